@@ -76,19 +76,12 @@ ADC inputs
      - ADC L bit clock, 280 MHz. Drives bank 6's edge clock through ``ECLKSYNCB`` and the
        140 MHz ``adc_l_clk`` through ``CLKDIVF``.
    * - ``adc_l_fco``
-     - AC7
-     - 6
-     - LVDS
-     - in
-     - ADC L frame clock, 40 MHz, first copy of the board's fan-out: frame lane of the
-       capture, through a ``DELAYF`` and an ``IDDRX2F``.
-   * - ``adc_l_fco_ref``
      - AD1 (``LLC_GPLL0T_IN``)
      - 6
      - LVDS
      - in
-     - ADC L frame clock, second copy of the board's fan-out: reference of the processing
-       PLL on its dedicated input.
+     - ADC L frame clock, 40 MHz, reference of the processing PLL on its dedicated input and
+       nothing else. ADC L's capture frames from its lanes.
    * - ``adc_l_data[7:0]``
      - T4, V6, R3, U2, W3, V1, Y5, AB7
      - 6
@@ -107,7 +100,8 @@ ADC inputs
      - 3
      - LVDS
      - in
-     - ADC R frame clock, 40 MHz, frame lane of the capture only.
+     - ADC R frame clock, 40 MHz, frame lane of the capture, used for drift tracking and as
+       an extra frame lock check. Alignment and slip detection do not use it.
    * - ``adc_r_data[7:0]``
      - T29, V27, R30, U31, W30, V32, Y28, AB26
      - 3
@@ -127,15 +121,16 @@ relies on the ADC timing below, all of it assumed.
      - at least 8 ``DELAYF`` taps (200 ps at 25 ps per tap) wide
    * - ``DELAYF`` tap
      - 25 ps, 128 taps
-   * - skew of a data lane against the frame lane
+   * - skew of a data lane (and ADC R's frame lane) against lane 0
      - within 3 bit periods (5.4 ns)
    * - ADC pipeline
      - 16 frames, equal in both ADCs
    * - skew between the sampling instants of ADC L and ADC R
      - up to 5 ns, the board rule
    * - drift of the data eye against DCO after training
-     - at most one tap (25 ps) per tracking interval of 4,096 capture cycles and two probes,
-       about 30 us, or 0.8 ps/us
+     - ADC R: at most one tap (25 ps) per tracking interval of 4,096 capture cycles and two
+       probes, about 30 us, or 0.8 ps/us. ADC L: less than half its narrowest eye between
+       trainings, as nothing tracks it
    * - resolution of the capture clock phase measurement
      - 0.2 ns per ADC
    * - drift and static phase error of the processing PLL
@@ -148,10 +143,11 @@ strobe depends on the board and must lie within 4 bit periods of the build param
 ``LEFT_ARRIVAL`` (7). No register sets it, so a board whose arrival, read in ``PROC_ALIGN``
 [11:8], lies outside that range needs a new build.
 
-nextpnr packs a ``DELAYF`` or ``IDDRX2F`` only on a pad net with no other load, so ADC L's
-frame clock reaches the FPGA twice: the board fans it out (assumed 1:2 LVDS fan-out buffer with
-matched traces) to ``adc_l_fco_ref`` on the PLL's dedicated input and to ``adc_l_fco`` on a lane
-pair. The two copies differ only by the fan-out's output skew.
+The board has exactly 20 ADC input pairs (16 lanes, two bit clocks, two frame clocks) and fans
+no signal out. nextpnr packs a ``DELAYF`` or ``IDDRX2F`` only on a pad net with no other load,
+so ADC L's frame clock, which the processing PLL needs, cannot also reach an I/O cell. The
+constraint check counts the LVDS ADC inputs of the pin plan and fails on any other number than
+20.
 
 Trigger pins
 ~~~~~~~~~~~~
@@ -883,8 +879,8 @@ Capture registers
 ~~~~~~~~~~~~~~~~~
 
 Each ADC has one block, at 0x1000 for ADC L in ``adc_l_clk`` and at 0x2000 for ADC R in
-``adc_r_clk``. Offsets are given. Every request is answered in the capture cycle after it
-arrives.
+``adc_r_clk``. Offsets are given. Every request is answered two capture cycles after it
+arrives, as the address is decoded in the first and the data read in the second.
 
 .. list-table::
    :header-rows: 1
@@ -898,9 +894,9 @@ arrives.
      - ``CAP_LANE_DELAY``
      - RW
      - 0, kept
-     - [6:0] stored tap of lane *l*, 0 to 7 for the data lanes and 8 for the frame lane.
-       Training sweeps every tap and, among complete eyes, picks the one nearest to this tap.
-       Training never writes it.
+     - [6:0] stored tap of lane *l*, 0 to 7 for the data lanes and, on ADC R only, 8 for the
+       frame lane. Training sweeps every tap and, among complete eyes, picks the one nearest
+       to this tap. Training never writes it.
    * - 0x010 + *l*
      - ``CAP_LANE_STATUS``
      - RO
@@ -911,22 +907,23 @@ arrives.
      - ``CAP_CONTROL``
      - RW
      - 1
-     - [0] drift tracking on. Other bits read 0.
+     - [0] drift tracking on (ADC R, no effect on ADC L). Other bits read 0.
    * - 0x021
      - ``CAP_STATUS``
      - RO
      - 0
      - [0] aligned, [1] align error, [7:4] training state, [12:8] ``bit_offset``, [16] tracking
-       reached a delay line end, [17] no eye, [18] sync word time-out, [19] lane skew over
-       three bits, [20] frame lock lost, [31] side (0 for L, 1 for R)
+       reached a delay line end (alignment is dropped), [17] no eye, [18] sync word time-out,
+       [19] lane skew over three bits, [20] frame lock lost, [30] frame lane present (ADC R),
+       [31] side (0 for L, 1 for R)
    * - 0x022
      - ``CAP_ERRORS``
      - RO
      - 0
      - [15:0] frame word misses at the centre tap, [31:16] drift corrections, both wrapping
 
-Offsets 0x009 to 0x00F, 0x019 to 0x01F, 0x023 and above give status 1, as does a write to
-``CAP_LANE_STATUS``, ``CAP_STATUS`` or ``CAP_ERRORS``. After a capture reset ``CAP_LANE_STATUS``
+Offsets 0x009 to 0x00F, 0x019 to 0x01F, 0x023 and above give status 1, as do 0x008 and 0x018
+on ADC L and a write to ``CAP_LANE_STATUS``, ``CAP_STATUS`` or ``CAP_ERRORS``. After a capture reset ``CAP_LANE_STATUS``
 [6:0] reads 0 until the next training moves the lines, although every delay line keeps its tap.
 
 .. list-table:: ``CAP_STATUS`` [7:4], training state
@@ -942,10 +939,12 @@ Offsets 0x009 to 0x00F, 0x019 to 0x01F, 0x023 and above give status 1, as does a
      - centre the lanes, settle
    * - 7
      - word search
-   * - 8 to 12
-     - aligned: wait, probe move, probe settle, probe evaluate, apply correction
-   * - 13
+   * - 8 to 11
+     - aligned: wait, probe settle, probe evaluate, apply correction
+   * - 12
      - failed
+   * - 13
+     - a delay line end reached, for one cycle before failed
 
 Processing registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -1131,8 +1130,13 @@ write to a read-only register that is not a counter has no effect.
      - ADC R arrival minus ADC L arrival, signed bit periods
    * - 22
      - fault: a capture clock stalled
+   * - 23
+     - fault: a frame arrived late
    * - 27:24
      - read delay in strobes (5)
+   * - 29:28
+     - fault: the capture clock cycle count of ADC L (28) or ADC R (29) broke its step of seven
+       per four processing cycles
 
 Role window, image A
 ~~~~~~~~~~~~~~~~~~~~

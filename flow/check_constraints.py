@@ -9,10 +9,12 @@ import sys
 
 BANK_STANDARDS = {0: {"LVCMOS33"}, 1: {"LVCMOS33"}, 4: {"LVCMOS33"},
                   2: {"LVCMOS25", "LVDS"}, 3: {"LVDS"}, 6: {"LVDS"}, 7: {"LVCMOS25", "LVDS"}}
+# The board carries 16 lanes, two bit clocks and two frame clocks, and fans nothing out
+ADC_PAIRS = 20
 PORT_BANKS = [(r"adc_l_(dco|fco|data)", {6}), (r"adc_r_(dco|fco|data)", {3}),
               (r"adc_l_", {7}), (r"adc_r_", {2}), (r"(trigger_in|sync_in|trigger_out)$", {7}),
               (r"(sdram_|rgmii_|phy_|clk25)", {0, 1}), (r"(monitor_|leds)", {4})]
-CLOCKS = {"clk25": 25.0, "adc_l_dco": 280.0, "adc_r_dco": 280.0, "adc_l_fco": 40.0, "adc_l_fco_ref": 40.0,
+CLOCKS = {"clk25": 25.0, "adc_l_dco": 280.0, "adc_r_dco": 280.0, "adc_l_fco": 40.0,
           "adc_r_fco": 40.0, "rgmii_rxc": 125.0, "proc_clk": 80.0, "capl_clk": 140.0,
           "capr_clk": 140.0, "rx_clk": 125.0, "sys_clk": 125.0}
 
@@ -85,6 +87,9 @@ def main():
                 break
         if standard == "LVDS" and pin["pio"] not in ("A", "C"):
             errors.append(f"{port}: LVDS on complement pin {pin['pio']}")
+    pairs = [port for port in ports if port.startswith("adc_") and iobuf.get(port, {}).get("IO_TYPE") == "LVDS"]
+    if len(pairs) != ADC_PAIRS:
+        errors.append(f"{len(pairs)} ADC input pairs, the board has {ADC_PAIRS}")
     extra = set(locate) - set(ports)
     if extra:
         errors.append(f"pins for unknown ports: {sorted(extra)[:5]}")

@@ -12,7 +12,7 @@ DEVICE = "LFE5U-85F"
 # Fixed clock and PLL input pins of the plan
 FIXED = {
     "adc_l_dco": "PCLKT6_0",
-    "adc_l_fco_ref": "LLC_GPLL0T_IN",
+    "adc_l_fco": "LLC_GPLL0T_IN",
     "adc_r_dco": "PCLKT3_0",
     "adc_r_fco": "LRC_GPLL0T_IN",
     "clk25": "URC_GPLL1T_IN",
@@ -73,22 +73,18 @@ def main():
                 result.append(true[0])
         return result
 
-    # ADC lanes, banks 6 and 3: eight C/D pairs between the DCO and FCO rows
+    # ADC pairs, banks 6 and 3: DCO, eight lanes on C/D pairs between the DCO and FCO rows,
+    # and FCO on the PLL input. ADC L's FCO feeds only the processing PLL.
     lane_rows = [53, 56, 59, 62, 65, 68, 71, 74]
     lvds_in = "IO_TYPE=LVDS DIFFRESISTOR=100"
     for side, bank in (("l", 6), ("r", 3)):
         take(f"adc_{side}_dco", by_function[FIXED[f"adc_{side}_dco"]], lvds_in)
-        lanes = true_pairs(bank, lane_rows + [77])
-        if len(lanes) < 9:
+        lanes = true_pairs(bank, lane_rows)
+        if len(lanes) < 8:
             sys.exit(f"pinplan: bank {bank} has only {len(lanes)} free lane pairs")
-        for index, pin in enumerate(lanes[:8]):
+        for index, pin in enumerate(lanes):
             take(f"adc_{side}_data[{index}]", pin, lvds_in)
-        if side == "l":
-            # ADC L's frame clock reaches the PLL input and, through a board fan-out, a lane pair
-            take("adc_l_fco_ref", by_function[FIXED["adc_l_fco_ref"]], lvds_in)
-            take("adc_l_fco", lanes[8], lvds_in)
-        else:
-            take("adc_r_fco", by_function[FIXED["adc_r_fco"]], lvds_in)
+        take(f"adc_{side}_fco", by_function[FIXED[f"adc_{side}_fco"]], lvds_in)
 
     # Trigger pairs, bank 7: trigger-out on a true LVDS A/B pair
     bank7 = {(p["row"], p["pio"]): p for p in pins if p["bank"] == 7}
@@ -140,7 +136,6 @@ def main():
         lpf.write('FREQUENCY PORT "adc_l_dco" 280 MHZ;\n')
         lpf.write('FREQUENCY PORT "adc_r_dco" 280 MHZ;\n')
         lpf.write('FREQUENCY PORT "adc_l_fco" 40 MHZ;\n')
-        lpf.write('FREQUENCY PORT "adc_l_fco_ref" 40 MHZ;\n')
         lpf.write('FREQUENCY PORT "adc_r_fco" 40 MHZ;\n')
         lpf.write('FREQUENCY PORT "rgmii_rxc" 125 MHZ;\n')
         # The processing clock leaves its switch through a LUT and the capture clocks leave

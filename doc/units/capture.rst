@@ -2,18 +2,26 @@ ADC capture and sample alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each octal ADC sends eight 560 Mb/s lanes, a 280 MHz bit clock (DCO) and a 40 MHz
-frame clock (FCO). One ``adc_capture`` per ADC deserializes its lanes in the I/O cells
-and hands out one 14-bit code per lane per frame in its own 140 MHz capture domain.
+frame clock (FCO). The board brings exactly these 20 pairs to the FPGA and fans none of
+them out. ADC L's frame clock goes to the processing PLL's dedicated input and nowhere
+else, because nextpnr packs a ``DELAYF`` or ``IDDRX2F`` only on a pad net with no other
+load. One ``adc_capture`` per ADC deserializes its lanes in the I/O cells and hands out
+one 14-bit code per lane per frame in its own 140 MHz capture domain. Both captures find
+the frame boundary on the data lanes' training pattern. ADC R also captures its frame
+clock as a ninth lane (``FRAME_LANES`` = 1), which it uses for drift tracking and as an
+extra frame lock check, but neither ADC's alignment or slip detection depends on it.
 ``sample_align`` then moves the frames of both ADCs into the processing domain so that
 the sixteen channels of one sampling instant carry one ``sample_index``, with the same
 delay from the sampling instant to ``sample_strobe`` after every power-up and relock.
+It also counts each capture clock against ``proc_clk``, so a bit clock that loses cycles
+raises ``capture_fault`` before any sample it disturbed reaches the role.
 
 Lane capture
 ^^^^^^^^^^^^
 
 The DCO pad drives an ``ECLKSYNCB`` whose output is the 280 MHz edge clock of the
 bank. A ``CLKDIVF`` (``DIV "2.0"``) divides it into the capture clock, which is the
-``capture_clk`` port. Every data lane and the frame lane pass through a ``DELAYF`` in
+``capture_clk`` port. Every data lane, and ADC R's frame lane, passes through a ``DELAYF`` in
 ``USER_DEFINED`` mode with dynamic control, then an ``IDDRX2F`` that gives four bits
 per capture clock cycle. We read the ``IDDRX2F`` receive timing diagram of the ECP5
 high-speed I/O interface guide as Q0 holding the earliest bit and Q3 the latest, and the
@@ -26,8 +34,9 @@ cycles, which is 28 bits or two frames, so cycle *g* of the gearbox holds bits 4
 to 4\ *g*\ +3. Frame alignment gives the bit at which a frame starts (``bit_offset``,
 0 to 13, and the second frame of the gearbox cycle starts 14 bits later). A frame is taken
 from the history one cycle after the cycle that holds its last bit, so ``frame_valid``
-comes two times in seven cycles, three and four cycles apart in turn. Each data lane
-has its own offset of up to three bits from the frame lane, found in training.
+comes two times in seven cycles, three and four cycles apart in turn. Lane 0 is the
+reference: ``bit_offset`` is its word position, and every other lane has its own offset
+of up to three bits from it, found in training.
 
 Training
 """"""""
@@ -35,44 +44,53 @@ Training
 A rising ``align_request`` starts training. The sweep always starts from tap 0, and the
 stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
 
-1. All nine delay lines are loaded to tap 0 and stepped through all 128 taps together.
-   At each tap, after the taps have settled for ``SETTLE_CYCLES``, a lane is good if
-   every 4-bit word over ``EYE_CYCLES`` equals the word seven cycles earlier. The
-   frame lane and the sync pattern (``0x3F80``) both repeat every 14 bits, so a word
-   equals the one 28 bits earlier everywhere except near bit transitions, where jitter
-   makes the samples disagree.
+1. All delay lines (eight on ADC L, nine on ADC R) are loaded to tap 0 and stepped
+   through all 128 taps together. At each tap, after the taps have settled for
+   ``SETTLE_CYCLES``, a lane is good if every 4-bit word over ``EYE_CYCLES`` equals the
+   word seven cycles earlier. The frame lane and the sync pattern (``0x3F80``) both
+   repeat every 14 bits, so a word equals the one 28 bits earlier everywhere except near
+   bit transitions, where jitter makes the samples disagree.
 2. The good taps form runs, and a run narrower than eight taps is ignored. For each lane
    we keep the best run. A run cut off by either end of the delay line loses to a
    complete one. Of two complete runs the one nearer to the stored tap wins (distance 0
    when the stored tap lies inside the run), and of two cut runs the wider one wins. On a
    tie the run found first, at the lower taps, is kept. The lane is set to the centre of
-   its best run.
-3. The frame lane centre is kept within the first bit period of the delay line (71
-   taps of the assumed 25 ps): a centre above 71 is moved down by 71 taps to the same
-   point of the previous bit. Its tap therefore adds less than one bit to the frame
-   arrival that ``sample_align`` measures.
-4. The frame lane (FCO) and every data lane, still carrying the sync word ``0x3F80``,
-   are searched for the word ``11111110000000``. A lane's word position counts once it
-   has been seen eight times at one position. The frame lane's position is
-   ``bit_offset``. Each data lane's offset from it must be within three bits.
+   its best run. The bookkeeping takes one lane at a time in four cycles (pick, measure,
+   decide, write back), so no comparison feeds a register enable in the same cycle.
+3. Lane 0 is kept within one bit period in the middle of the delay line, taps 28 to 98
+   (71 taps of the assumed 25 ps make a bit). A centre above 98 is moved down by 71 taps
+   to the same point of the previous bit, and one below 28 up by 71. Its tap therefore
+   adds 0.4 to 1.4 bits to the frame arrival that ``sample_align`` measures, the same
+   range on both ADCs, and leaves at least 28 taps for drift tracking either way.
+4. Every data lane, still carrying the sync word ``0x3F80``, and ADC R's frame lane are
+   searched for the word ``11111110000000``. A lane's word position counts once it has
+   been seen eight times at one position. Lane 0's position is ``bit_offset``. Every
+   other lane's offset from it, ADC R's frame lane included, must be within three bits.
 
-The whole sweep takes 128 x about 75 capture cycles, 69 us with the default
+The whole sweep takes 128 x about 80 capture cycles, about 75 us with the default
 parameters, and the word search then needs a few frames. A new rising ``align_request``
 restarts training at once, from tap 0 again.
 
 Drift tracking
 """"""""""""""
 
-Once aligned, the frame lane is not needed for the gearbox, so we use it as a phase
+Once aligned, ADC R's frame lane is not needed for the gearbox, so we use it as a phase
 detector while the data lanes carry samples. After ``TRACK_INTERVAL`` cycles at the
 centre, the frame lane is moved a probe depth *d* below its centre and checked over 16
 frames, then the same distance above. *d* is a quarter of the frame lane's eye width, at
 least 4 taps. If only the lower probe fails, the eye has moved up, and the frame lane
 centre and every data lane move up one tap. If only the upper probe fails they move down
-one tap. One tap at the eye centre does not disturb the samples. A lane that reaches
-either end of its delay line stops there and sets ``CAP_STATUS[16]``. Between probes the
-frame word is checked at the centre tap, and four consecutive misses mean the frame lock
-is lost.
+one tap. The moved taps are worked out a cycle ahead, while the probe runs. One tap at the
+eye centre does not disturb the samples. Between probes the frame word is checked at the
+centre tap, and four consecutive misses mean the frame lock is lost.
+
+A correction that takes any lane, or the frame lane's centre, to the last tap at either
+end of its delay line (0 or 127), or would take it past, sets ``CAP_STATUS[16]``, drops
+``aligned`` and raises ``align_error``. The
+processing domain sees ``aligned`` fall and raises ``capture_fault``, and the full
+recovery (reset, training from the stored taps, alignment) follows. Training picks a
+complete eye, so the lane comes back near the middle of the line. In the unit testbench
+a drift of 6 ps/us from stored taps of 127 reaches the end after about 200 us.
 
 This follows drift of the bit clock against the lanes (the ADC's output delays over
 temperature) by at most one tap per round. A round is the interval plus two probes. The
@@ -84,6 +102,14 @@ to 17 taps that is 30.5 to 31.0 us, so tracking follows at most one 25 ps tap pe
 drift against DCO, which is within this rate. Faster drift is followed only as far as
 the eye margin at the centre allows, and then costs frame lock.
 
+Nothing tracks ADC L after training. Its lanes carry samples, which have no known
+pattern, and its frame clock reaches only the PLL, so no lane can show where its eye has
+moved. Each lane stays at the centre found in training, and the eye's drift must stay
+below half the narrowest eye (``CAP_LANE_STATUS[14:8]``, in taps) until the next training.
+Any capture fault trains again, and the host can retrain at any time with a capture
+reset. We assume ADC L's drift is of the same order as ADC R's corrections
+(``CAP_ERRORS[31:16]``), which the host can watch, but nothing in the design relies on it.
+
 The drift term of the pairing budget below is a different quantity, the movement of the
 sampling instants against ``proc_clk``. Tracking neither follows nor adds to it, because
 moving a tap shifts the sampling point within a bit and leaves ``frame_valid`` and
@@ -93,10 +119,11 @@ Status and sequence with the control unit
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``aligned`` is high from the end of training until the capture domain is reset, a new
-``align_request`` rises, or the frame lock is lost. ``align_error`` is high when
-training failed (no eye on a lane, no sync word within ``SYNC_TIMEOUT`` cycles, or a
-lane more than three bits from the frame lane) or when the frame lock was lost. It
-clears with the next ``align_request`` or a capture-domain reset. Both are capture-domain
+``align_request`` rises, or, on ADC R, the frame lock is lost or tracking reaches a delay
+line end. ``align_error`` is high when training failed (no eye on a lane, no sync word
+within ``SYNC_TIMEOUT`` cycles, or a lane more than three bits from lane 0) or when
+ADC R lost its frame lock or reached a delay line end. It clears with the next
+``align_request`` or a capture-domain reset. Both are capture-domain
 levels that the control unit synchronizes.
 
 The control unit's reset sequencer trains the ADCs as follows, both at once after a hold
@@ -120,9 +147,9 @@ between. The data lanes carry the sync pattern for the whole of training, which 
 the capture needs: the eye sweep works on it because it repeats every 14 bits, and the
 word search looks for the sync word itself. The pattern has to be in place before
 ``align_request`` rises and must stay until ``aligned``, as the sequencer keeps it. A
-frame lock loss after training raises ``align_error`` and drops ``aligned``, which the
-processing domain sees as a capture fault, and the recovery that follows trains again
-from the hold. ``sample_align`` needs no further step, because it measures and loads the
+frame lock loss or a delay line end after training raises ``align_error`` and drops
+``aligned``, which the processing domain sees as a capture fault, and the recovery that
+follows trains again from the hold. ``sample_align`` needs no further step, because it measures and loads the
 frame counts by itself once both captures are aligned.
 
 Capture registers
@@ -130,21 +157,24 @@ Capture registers
 
 Offsets from ``REG_CAPL_BASE`` or ``REG_CAPR_BASE``. An unmapped address, or a write
 to a read-only register, is acknowledged with ``reg_err``. Every request gets exactly
-one ``reg_ack``, in the cycle after ``reg_req``.
+one ``reg_ack``, two cycles after ``reg_req``. The first cycle registers the decode of
+the address, which the register bridge holds until the answer, and the second reads.
 
 =================== ====== ===========================================================
 Offset              Access Contents
 =================== ====== ===========================================================
-``0x00`` + lane     RW     [6:0] stored tap of lane 0 to 7, lane 8 is the frame lane.
-                           Kept through a capture-domain reset, 0 at configuration.
+``0x00`` + lane     RW     [6:0] stored tap of lane 0 to 7, lane 8 is ADC R's frame
+                           lane. Kept through a capture-domain reset, 0 at
+                           configuration.
 ``0x10`` + lane     RO     [6:0] current tap, [14:8] width of the chosen eye in taps,
                            [19:16] word position, [24] delay line at its end (CFLAG),
                            [25] eye found, [26] word found.
-``0x20`` CONTROL    RW     [0] drift tracking enable, 1 after reset.
+``0x20`` CONTROL    RW     [0] drift tracking enable, 1 after reset (ADC R).
 ``0x21`` STATUS     RO     [0] aligned, [1] align_error, [7:4] sequencer state,
                            [12:8] ``bit_offset``, [16] tracking reached a delay line
                            end, [17] no eye, [18] sync word time-out, [19] lane skew
-                           over three bits, [20] frame lock lost, [31] side (1 = R).
+                           over three bits, [20] frame lock lost, [30] frame lane
+                           present, [31] side (1 = R).
 ``0x22`` ERRORS     RO     [15:0] frame word misses at the centre tap, [31:16] drift
                            corrections. Cleared by a capture-domain reset.
 =================== ====== ===========================================================
@@ -223,17 +253,18 @@ lands on the same read point and never half a sample away.
 ``capture_fault`` is high from reset until the first good read, whose index is
 ``restart_index``. It rises again, and stays until the processing domain is reset, at
 the first read that finds no frame, a count mismatch or a late frame, when either
-capture loses ``aligned``, on a Johnson marker slip, on a strobe phase slip, and when
-either capture clock stalls. A fault found by a read is raised with the strobe of that
-read, so the sample it rejects already carries ``capture_fault``.
+capture loses ``aligned``, on a Johnson marker slip, on a strobe phase slip, when either
+capture clock stalls, and when either capture clock's cycle count breaks its step. A
+fault found by a read is raised with the strobe of that read, so the sample it rejects
+already carries ``capture_fault``. The table under Fault sources lists them all.
 
 Arrival check
-"
+"""""""""""""
 
 A capture clock that stops and restarts on its old phase, as the ADC's clock does when
 the crate's clock distribution drops it for a moment, leaves the counts agreeing with
 each other. When the stop lasts a whole number of gearbox cycles (7 capture cycles, 50
-ns), the frame lane also looks intact. The frame in progress is then written after the
+ns), ADC R's frame lane also looks intact. The frame in progress is then written after the
 restart with bits from before the stop joined to bits from after it, and every later
 frame carries a count two lower than its sampling instant. All of them are written 50 ns
 late, yet still in time for their reads. To reject them we date every frame. The
@@ -263,7 +294,104 @@ already 4 cycles young and raises the fault with sample 73.
 
 The check adds no latency, because the stamp is read with the frame and compared in
 the same cycle as the count. A stop of one capture cycle delays the frames by less than
-its tolerance, so it is not caught (see the known limits).
+its tolerance, so it is not caught here. The cycle count below catches it.
+
+Capture clock count
+"""""""""""""""""""
+
+A bit clock that loses a few cycles while the frame clock and the lanes keep running
+leaves every frame check above intact. ``CLKDIVF`` keeps dividing, so frames still come
+every 25 ns, the counts still agree, and the vernier's phase repeats every capture
+period. Two lost cycles (7.14 ns) rotate the words of that ADC by four bits with no other
+sign. We therefore count capture clock cycles against ``proc_clk``.
+
+Each capture half (``frame_slots``) runs a free 5-bit Gray count of its capture cycles.
+``slip_check`` samples it on both edges of ``proc_clk``, through two rising-edge flops
+for the rising samples and two falling-edge flops and one rising-edge flop for the
+falling ones. Four processing cycles (50 ns) hold exactly seven capture cycles, so every
+sample should be seven counts ahead of the sample of the same edge four cycles earlier.
+``slip_check`` adds these eight steps (the last four cycles, both edges) and raises
+``slip`` when the sum is not 56 give or take one. ``sample_align`` turns ``slip`` into
+``capture_fault`` in the next cycle, in every state but waiting for the captures, and
+``PROC_ALIGN[29:28]`` shows which ADC it was.
+
+The tolerance of one follows from the edge positions. Measured in bit periods after the
+last capture edge, the eight edges of four processing cycles sit at 0, 3.5, 3, 2.5, 2,
+1.5, 1 and 0.5 plus one common offset, so they are half a bit apart. A sample that lands
+on a capture edge reads the old or the new count. At most one of the eight can do so at a
+time, because the synchronizer's window is far shorter than half a bit, so the sum moves
+by at most one. ADC L's capture clock is locked to ``proc_clk`` and a board can put one of
+its edges on a sampling edge for good, which a check on one edge alone would turn into
+random false faults. The sum needs no choice of edge. ADC R drifts by far less than half
+a bit in 50 ns, so the same rule holds for it.
+
+A loss of *n* bit-clock cycles delays the capture clock by *n* half periods (two bits
+each). For *n* = 1 the four edges that sat less than two bits after a capture edge lose
+one count each and the other four keep theirs, so the sum drops by 4, give or take one
+for a sample on an edge. The step at any single edge may stay at seven, which is why a
+phase reading or one chosen edge can miss it. Every larger loss drops the sum by 4\ *n*.
+
+============================= =============================== ===========================
+Disturbance                   Change of the eight-step sum    Caught by
+============================= =============================== ===========================
+1 bit-clock cycle lost        -4, give or take 1              cycle count
+2 bit-clock cycles lost       -8 (phase repeats)              cycle count
+4 bit-clock cycles lost       -16                             cycle count
+6 bit-clock cycles lost       -24                             cycle count
+7 ns dropout of the ADC       -4 or -8 (1 or 2 cycles lost)   cycle count
+50 ns or longer stop          -28 or more                     cycle count, arrival check,
+                                                              stall, missing frame
+============================= =============================== ===========================
+
+All eight edges are sampled within 50 ns after the first lost bit-clock edge, and a
+falling-edge sample reaches ``capture_fault`` 4.5 processing cycles (56.25 ns) after it
+is taken: two falling-edge flops, one rising-edge flop, the step sum, ``slip`` and
+``capture_fault``. The worst detection latency is therefore 50 + 56.25, about 107 ns
+from the first lost edge, with about 1 ns more for the Gray count's own clock-to-output
+and routing. In the unit testbench (``run``, seed 1) the slip case measured 58 to 92 ns
+over 40 losses (1, 2, 4 and 6 cycles and 7 ns dropouts, on each ADC alone, at four points of
+a frame).
+
+Every disturbed sample flagged
+""""""""""""""""""""""""""""""
+
+The role flags every window and hit that is open while ``capture_fault`` is high, and
+``restart_index`` marks the first good sample after the recovery. A sample disturbed by
+a slip must therefore never leave ``sample_align`` with ``capture_fault`` low. The first
+disturbed frame is the one whose bits straddle the first lost edge, so its last bit
+reaches the pins no earlier than that edge. Its read strobe follows that last bit by the
+read delay *X*. In the unit testbench ADC L's frames are read 148.5 ns after their last
+bit (573.5 ns from the sampling instant less 425 ns of pipeline and frame) with ADC L's
+arrival one bit behind ``LEFT_ARRIVAL``. The read point is fixed in strobes from
+``LEFT_ARRIVAL``, so *X* shrinks by one bit period for every bit that a frame arrives
+later. ADC L may arrive up to 4 bits behind ``LEFT_ARRIVAL`` and ADC R up to
+``SKEW_LIMIT`` (5) bits behind ADC L, so
+
+   *X* >= 148.5 + 1.79 - 4 x 1.79 - 5 x 1.79 = 134.2 ns
+
+against a detection latency of at most 107 ns. The bound holds with 27 ns to spare, so
+``READ_DELAY`` stays at 5 and ``restart_index`` keeps its meaning. The slip case checks
+it directly: the ADC models send test pattern 3 (a ramp), and every strobe taken with
+``capture_fault`` low must continue the ramp on all 16 channels. A read delay of 3 strobes
+(50 ns less) would leave about 84 ns, below the bound.
+
+Fault sources
+"""""""""""""
+
+======================================== ====================== ==============================
+Source                                   Where                  Shown in
+======================================== ====================== ==============================
+training failed, frame lock lost (R),    capture, drops         ``CAP_STATUS``,
+delay line end (R)                       ``aligned``            ``PROC_ALIGN[7]``
+capture clock cycle count off its step   ``slip_check``         ``PROC_ALIGN[29:28]``
+read finds no frame                      read check             ``PROC_ALIGN[5]``
+frame count mismatch                     read check             ``PROC_ALIGN[6]``
+frame arrived late                       arrival check          ``PROC_ALIGN[23]``
+capture clock stalled                    stall detector         ``PROC_ALIGN[22]``
+arrival out of tolerance, skew over      alignment              ``PROC_ALIGN[7]``
+the limit, marker slip, strobe phase
+slip
+======================================== ====================== ==============================
 
 ``PROC_ALIGN`` (``align_status``)
 """""""""""""""""""""""""""""""""
@@ -284,6 +412,7 @@ Bits    Contents
 [22]    fault: capture clock stall
 [23]    fault: a frame arrived late
 [27:24] ``READ_DELAY``
+[29:28] fault: capture clock cycle count of ADC L (28) or ADC R (29)
 ======= ================================================================================
 
 Error budget of the pairing decision
@@ -298,7 +427,7 @@ Term                                                 Contribution
 Board skew between the sampling instants (assumed)    +-5.00 ns
 Vernier step, each ADC 0 to +1 bit, difference        +-1.79 ns
 Synchronizer resolution, each ADC 0.2 ns (assumed)    +-0.40 ns
-Bit quantization: frame lane tap 0 to 1 bit, each     +-1.79 ns
+Bit quantization: lane 0 tap 0.4 to 1.4 bits, each   +-1.79 ns
 Drift and PLL static phase error (assumed)            +-0.50 ns
 Total, one side                                       9.48 ns
 ==================================================== ===================
@@ -351,8 +480,13 @@ capture to processing             write count              Gray code, ``sync_bit
 capture to processing             acknowledge, aligned,    ``sync_bit``, the parity is
                                   marked, parity, slip     static before it is used
 processing to capture             load request             ``sync_bit``, level handshake
-processing to capture             ``load_count``           held from before the request
-                                                           until the acknowledge
+processing to capture             ``load_count``           held from a processing cycle
+                                                           before the request until the
+                                                           acknowledge, copied into
+                                                           capture flops every cycle
+capture to processing             capture cycle count      Gray code, ``sync_bit`` on the
+                                                           rising edge and two falling-
+                                                           edge flops
 processing to capture             arrival stamp            Gray code, ``sync_bit``
 capture to processing             slot data, count, stamp  read 2 strobes later than
                                                            the Gray pointer first
@@ -380,91 +514,119 @@ The models in ``rtl/sim/ecp5`` follow the documented behaviour of the primitives
 Verification
 ^^^^^^^^^^^^
 
-``tb/unit/capture/run`` lints both modules, checks the primitive models in Icarus, and
-runs ``capture_tb`` in Verilator: two ADC models (random crate phase, skew up to 5 ns,
-drift, per-lane skew of 0.6 ns, DCO polarity and offset, 30 ps jitter), both captures,
-``sample_align`` and a behavioural 80/40 MHz clock pair locked to ADC L's frame clock.
+``tb/unit/capture/run`` lints both modules (``adc_capture`` with and without a frame
+lane), checks the primitive models in Icarus, and runs ``capture_tb`` in Verilator, one
+process per case: two ADC models (random crate phase, skew up to 5 ns, drift, per-lane
+skew of 0.6 ns, DCO polarity and offset, 30 ps jitter), ADC L's capture without a frame
+lane, ADC R's with one, ``sample_align`` and a behavioural 80/40 MHz clock pair locked
+to ADC L's frame clock. Gates between each ADC model and its capture can remove whole
+bit-clock cycles while the model's frame clock and lanes run on.
 
 ======================== ===============================================================
 Case                     Checks
 ======================== ===============================================================
 training                 training from stored tap 0; every lane with an eye and a word;
-                         frame lane tap below 72; decode error on an unmapped register;
-                         stored tap kept through a capture-domain reset
+                         lane 0 between taps 28 and 98; no lane 8 on ADC L; decode error
+                         on an unmapped register; acknowledge two cycles after the
+                         request; stored tap kept through a capture-domain reset
 powerup (R1)             full power-ups with new phases, divider start edges, skew and
                          drift, stored taps 0 and 127 in turn; one pulse on all 16
                          channels at one crate edge lands on one ``sample_index``
 relock (R2)              four relocks per power-up run and a retrain every eighth; the
                          delay from the sampling instant to the strobe takes one value
-loss                     ADC L clock stopped: ``capture_fault`` within 50 ns of the read
-                         of the first missing frame; 50 ns dropout on both ADCs raises
-                         it and it stays for 20 us until a reset
-drift                    +-600 ps of bit clock drift on the two ADCs over 100 us
-                         (6 ps/us), with ``TRACK_INTERVAL`` = 256 so that tracking
-                         follows about 7 ps/us: no frame lock miss, samples stay
-                         aligned, the pulse delay is unchanged
+loss                     ADC L clock stopped: ``capture_fault`` no later than 50 ns after
+                         the read of the first missing frame; 50 ns dropout on both ADCs
+                         raises it and it stays for 20 us until a reset
+drift                    -600 ps of bit clock drift on ADC R over 100 us (6 ps/us), with
+                         ``TRACK_INTERVAL`` = 256 so that tracking follows about 7 ps/us:
+                         no frame lock miss, samples stay aligned, the pulse delay is
+                         unchanged; ADC L reports no tracking activity
 dropout                  ADC test pattern 3 (a ramp, with channel *c* 1024 x (*c* mod 8)
                          above channel 0) and 50 ns stops of both ADC clocks at 16
                          points 1.56 ns apart across one ADC L frame, each followed by
                          a relock or, if a capture lost its frame lock, a retrain. Every
                          strobe taken with ``capture_fault`` low must continue the ramp
                          on all 16 channels, and every stop must raise the fault
+slip (E1)                the same ramp check for 1, 2, 4 and 6 lost bit-clock cycles and
+                         a 7 ns dropout, on each ADC alone, at ``+slip_steps`` (4) points
+                         across a frame, each followed by a retrain: every one raises
+                         ``capture_fault`` and no disturbed sample is taken as good
+drift_end                ADC R drifting at 6 ps/us from stored taps of 127 until a lane
+                         reaches the end of its delay line: ``capture_fault`` rises,
+                         ``CAP_STATUS`` shows the end with ``align_error`` and no frame
+                         lock loss, and a power-up recovers
+phase                    ADC L's bit clock offset stepped over one bit period
+                         (``+phase_steps``, 8 in CI, 32 in ``--long``), trained and
+                         aligned, then held 50 us: no ``capture_fault``
 ======================== ===============================================================
 
 The dropout case takes ``+dropout_steps=N`` and ``+dropout_ps=T`` for other sweeps.
-``run --long N`` runs N power-ups and 4N relocks, and adds the primitive checks in
-Verilator and the training case in Icarus. ``run --long 10`` passes on the RTL as
-it stands. Longer sweeps of ``capture_tb`` (60 power-ups, 100 relocks, the loss and
-drift cases, and ``run --long 30`` without its Icarus step) gave no error on an earlier
-revision that differs only in edits for timing and for Icarus, which leave the logic
-unchanged. Each check was seen to fail on a mutated copy of the RTL or its models:
-swapped ``IDDRX2F`` bit order, R frames paired one strobe off, the rounding of the
-strobe choice removed, the stall detector removed, drift tracking disabled, the decode
-error removed, and in ``primitives_tb`` a reversed word and a delay line that runs past
-tap 127. The dropout case was run against ``sample_align`` and ``frame_slots`` without
-the arrival check, where it fails on every seed tried. With seeds 1, 2, 3 and 5 it let
-disturbed samples through at 3, 7, 2 and 6 of the 16 start points. At 10 of those the stall
-detector never fired, so no fault came and the time base went on two samples off. At
-the others the fault came one strobe late. With the check, the same four seeds pass.
+``run --long N`` runs N power-ups and 4N relocks, 32 bit clock offsets, and adds the
+primitive checks in Verilator and the training case in Icarus. Each check was seen to fail
+on a mutated copy of the RTL or its models: swapped ``IDDRX2F`` bit order, R frames paired
+one strobe off, the rounding of the strobe choice removed, the stall detector removed,
+drift tracking disabled, the decode error removed, and in ``primitives_tb`` a reversed
+word and a delay line that runs past tap 127. The dropout case was run against
+``sample_align`` and ``frame_slots`` without the arrival check, where it fails on every
+seed tried. With seeds 1, 2, 3 and 5 it let disturbed samples through at 3, 7, 2 and 6 of
+the 16 start points. At 10 of those the stall detector never fired, so no fault came and
+the time base went on two samples off. At the others the fault came one strobe late. With
+the check, the same four seeds pass.
+
+The phase case with 32 steps passed on seeds 1 and 2. On a revision that still kept ADC R's
+frame lane in the first bit period, one 32-step run (seed 1) raised ``capture_fault`` with
+``PROC_ALIGN[7]`` at an ADC L offset of 446 ps, a loss of capture alignment and not the cycle
+count. Its cause was not found, and it did not come back on the final RTL.
+
+For this change the slip case was run with the step sum of ``slip_check`` held at zero
+(``+slip_steps=2``, seed 1), where the first loss already raised no fault and let
+disturbed samples through. The drift_end case was run with the delay line end no longer
+dropping alignment, where tracking stopped at the end and the frame lock was lost instead
+(seed 3).
 
 Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context runs of ``tb/unit/capture/timing`` (Yosys ``synth_ecp5 -nowidelut``,
-nextpnr ``--placer static``, seed 1). The ``adc_capture`` run replaces the I/O and clock
-primitives by fabric stand-ins and times the logic behind them on the DCO port.
+nextpnr ``--placer static``, seed 1, commit "this change"). The ``adc_capture`` runs replace
+the I/O and clock primitives by fabric stand-ins and time the logic behind them on the DCO
+port.
 
-=================== ============= ======== ======= ================ ==================
-Module              LUT4 (comb)   FF       LUT RAM Clock, target    Result
-=================== ============= ======== ======= ================ ==================
-``adc_capture``     3,393         1,359    0       capture, 187 MHz 162 MHz
-``sample_align``    1,896         830      64      capture, 187 MHz 214 and 217 MHz
-                                                   proc, 107 MHz    121 MHz
-=================== ============= ======== ======= ================ ==================
+=========================== ============= ======== ======= ================ ==================
+Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Result
+=========================== ============= ======== ======= ================ ==================
+``adc_capture``, ADC L      2,699         1,233    0       capture, 187 MHz 189.7 MHz
+``adc_capture``, ADC R      3,565         1,532    0       capture, 187 MHz 182.4 MHz
+``sample_align``            2,070         1,129    64      capture, 187 MHz 207 and 204 MHz
+                                                           proc, 107 MHz    117.9 MHz
+=========================== ============= ======== ======= ================ ==================
 
-The specification estimates 1,200 LUTs per capture. ``adc_capture`` is about three
-times that: the gearbox select (14 bits from ten positions per lane) and the per-lane
-word search and tap control make up most of it.
+On seed 2 ADC L reached 193.3 MHz and ADC R 173.7 MHz. Before this change one capture of nine
+lanes took 3,412 logic cells at 161.5 MHz. The specification estimates 1,200 LUTs per capture.
+``adc_capture`` is two to three times that: the gearbox select (14 bits from ten positions per
+lane), the per-lane word search and the tap control make up most of it, and ADC L saves the
+ninth lane and all of the tracking.
+
+The full-device fit in ``tb/unit/capture/fit`` (both captures, ``sample_align`` and the
+processing PLL on the 20 ADC pairs, no floorplan) packs, places and routes. ADC L's frame clock
+pin drives only the PLL, and both edge clocks are promoted to their bank's ``ECLK0``. Without a
+floorplan the placer puts ADC R's sample slots 73 columns from its capture, and that clock
+reaches 99.5 MHz there (its frame valid to the slots' count, 10.05 ns, of which 8.9 ns is
+routing), so the run ends in FAIL. ADC L's capture clock reaches 175.3 MHz and the processing
+clock 116.0 MHz. The image build keeps each side's slots in its capture's region.
 
 Known limits
 ^^^^^^^^^^^^
 
-* The plan feeds ADC L's FCO pad to both the processing PLL and its frame lane. The
-  nextpnr ECP5 packer only packs a ``DELAYF`` (or an ``IDDRX2F``) whose input net has
-  no other load, so this fails to pack. The full-device run in
-  ``tb/unit/capture/fit`` shows it; with the PLL on a separate pin the rest places and
-  routes, and both edge clocks are promoted to their bank's ``ECLK0`` and routed to all
-  nine lanes of each bank on the dedicated edge-clock network. nextpnr derives the
-  280 MHz constraint for them but reports no timing for those paths.
-* ``adc_capture`` meets its 140 MHz clock but not the 187 MHz target.
-* Drift tracking stops at either end of a delay line (``CAP_STATUS[16]``); a whole bit
-  of drift after training needs a retrain.
+* Nothing tracks ADC L's lanes after training (see Drift tracking). Eye drift beyond half
+  the narrowest eye before the next training garbles its samples without a fault.
+* ``adc_capture`` for ADC R meets its 140 MHz clock but not the 187 MHz target out of
+  context (see Implementation results).
+* Drift tracking has no bit slip. A lane that reaches either end of its delay line ends
+  the alignment, and the recovery trains again.
 * ``LEFT_ARRIVAL`` depends on the board and the PLL phase and has to be set from
   ``PROC_ALIGN[11:8]`` at bring-up.
-* A stop of one capture cycle (7 ns) still lets disturbed samples through. It delays
-  the frames by less than the arrival check's tolerance and shifts the gearbox by four
-  bits, so the frames are garbled until the frame lock check drops ``aligned`` after
-  four misses. In the dropout case with ``+dropout_ps=7000`` (seed 1), 12 of 16 start
-  points let samples through, as many as without the arrival check. Stops of 15, 30, 50
-  and 100 ns passed at all 16 points, where without the check 16, 15, 3 and 0 of them
-  failed.
+* A capture edge that sits within the synchronizer's window of a sampling edge is assumed
+  to disturb one of the eight samples at a time. The phase case sweeps ADC L's bit clock
+  in steps of 223 ps (CI) or 56 ps (``--long``) against the model's 30 ps jitter, which is
+  not a metastability model.

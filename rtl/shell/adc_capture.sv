@@ -1,16 +1,17 @@
 // Serial-LVDS capture of one octal ADC
 //
-// Every data lane and the frame lane pass through a DELAYF and an IDDRX2F clocked by
-// the ADC's own bit clock, so each capture clock cycle brings four bits per lane. On a
-// rising align_request we sweep all nine delay lines over their 128 taps, centre each
-// lane in the eye nearest its stored tap, then find the frame boundary on the frame
-// lane and the sync word on every data lane. Once aligned we probe both edges of the
-// frame lane's eye every TRACK_INTERVAL cycles and move all lanes one tap towards any
-// drift, which the frame lane shows while the data lanes carry samples.
+// Every lane passes through a DELAYF and an IDDRX2F clocked by the ADC's own bit clock,
+// so each capture clock cycle brings four bits per lane. On a rising align_request we
+// sweep every delay line over its 128 taps, centre each lane in the eye nearest its
+// stored tap, and find the sync word on every data lane, whose position on lane 0 is the
+// frame boundary. With FRAME_LANES = 1 the frame clock is captured too, and once aligned
+// we probe both edges of its eye every TRACK_INTERVAL cycles, move all lanes one tap
+// towards any drift, and drop alignment when a lane reaches the end of its delay line.
 module adc_capture
   import dgtz_pkg::*;
 #(
   parameter int SIDE           = 0,
+  parameter int FRAME_LANES    = 1,
   parameter int SETTLE_CYCLES  = 12,
   parameter int EYE_CYCLES     = 32,
   parameter int SYNC_TIMEOUT   = 1 << 17,
@@ -38,8 +39,13 @@ module adc_capture
   output logic                                   reg_err
 );
 
-  localparam int LANES      = LANES_PER_ADC + 1;
-  localparam int FRAME_LANE = LANES_PER_ADC;
+  localparam int LANES      = LANES_PER_ADC + FRAME_LANES;
+  localparam int REFERENCE  = 0;
+  localparam int LANE_BITS  = $clog2(LANES);
+  localparam bit TRACKING   = FRAME_LANES != 0;
+
+  // Without a frame lane this names the last data lane, and every use is under TRACKING
+  localparam int FRAME_LANE = LANES - 1;
   localparam int HISTORY    = 32;
   localparam int MIN_EYE    = 8;
   localparam int LOCK_LOSS  = 4;
@@ -65,7 +71,15 @@ module adc_capture
   logic [LANES-1:0]       delay_loadn, delay_move, delay_direction, delay_limit;
   logic [LANES-1:0][3:0]  gear_word;
 
-  assign pad = {fco, lanes};
+  logic unused_fco;
+
+  if (TRACKING) begin : g_frame_pad
+    assign pad        = {fco, lanes};
+    assign unused_fco = 1'b0;
+  end else begin : g_lane_pads
+    assign pad        = lanes;
+    assign unused_fco = fco;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
@@ -145,7 +159,7 @@ module adc_capture
   // Sequencer
   typedef enum logic [3:0] {
     IDLE, LOAD, SWEEP_SETTLE, SWEEP_EVAL, SWEEP_NEXT, CENTRE, CENTRE_SETTLE, WORD,
-    TRACK_WAIT, PROBE_SETTLE, PROBE_EVAL, TRACK_APPLY, FAILED
+    TRACK_WAIT, PROBE_SETTLE, PROBE_EVAL, TRACK_APPLY, FAILED, TRACK_END
   } state_t;
 
   state_t      state;
@@ -208,26 +222,47 @@ module adc_capture
     end
   end
 
-  // Run bookkeeping at the end of one tap's evaluation, one lane at a time in three
-  // steps: pick the lane's state, measure the run, compare it with the best so far
-  logic [3:0] cursor;
-  logic [1:0] step;
-  logic       pick_good, pick_in_run, pick_have, pick_complete;
-  logic [6:0] pick_start, pick_stored, pick_distance, pick_width, pick_last;
-  logic       run_closes, run_complete, run_better, run_good;
-  logic [6:0] run_width, run_centre, run_distance;
+  // Values the sequencer's enables need, registered a cycle ahead. Each one is steady for
+  // several cycles before it is used: the sweep tap and the eyes change only at the end of
+  // a tap, and the probe timer only once per frame. The interval and lock flags may be a
+  // cycle stale when tracking starts, which moves the first probe by a cycle and falls in
+  // a cycle without a frame check.
+  logic [6:0] sweep_next;
+  logic       all_eyes, interval_reached, probe_done, lock_settled;
+
+  always_ff @(posedge clk) begin
+    sweep_next       <= sweep_tap + 7'd1;
+    all_eyes         <= &have_eye;
+    interval_reached <= timer == 18'(TRACK_INTERVAL - 1);
+    probe_done       <= timer == 18'(PROBE_FRAMES - 1);
+    lock_settled     <= timer > 18'd16;
+  end
+
+  // Run bookkeeping at the end of one tap's evaluation, one lane at a time in four
+  // steps: pick the lane's state, measure the run, decide, write back
+  logic [3:0]       cursor;
+  logic [LANE_BITS-1:0] pick_lane;
+  logic [1:0]       step;
+  logic             pick_good, pick_in_run, pick_have, pick_complete;
+  logic [6:0]       pick_start, pick_stored, pick_distance, pick_width, pick_last;
+  logic             run_closes, run_complete, run_better, run_good;
+  logic [6:0]       run_width, run_centre, run_distance;
+  logic             open_run, close_run, keep_run, last_lane, last_tap;
+  logic [LANES-1:0] lane_select;
+
+  assign pick_lane = cursor[LANE_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (step == 2'd0) begin
-      pick_good     <= !eye_bad[cursor];
-      pick_last     <= eye_bad[cursor] ? sweep_tap - 7'd1 : sweep_tap;
-      pick_in_run   <= in_run[cursor];
-      pick_start    <= run_start[cursor];
-      pick_stored   <= stored_tap[cursor];
-      pick_have     <= have_eye[cursor];
-      pick_complete <= best_complete[cursor];
-      pick_distance <= best_distance[cursor];
-      pick_width    <= best_width[cursor];
+      pick_good     <= !eye_bad[pick_lane];
+      pick_last     <= eye_bad[pick_lane] ? sweep_tap - 7'd1 : sweep_tap;
+      pick_in_run   <= in_run[pick_lane];
+      pick_start    <= run_start[pick_lane];
+      pick_stored   <= stored_tap[pick_lane];
+      pick_have     <= have_eye[pick_lane];
+      pick_complete <= best_complete[pick_lane];
+      pick_distance <= best_distance[pick_lane];
+      pick_width    <= best_width[pick_lane];
     end
     if (step == 2'd1) begin
       run_good     <= pick_good;
@@ -239,6 +274,14 @@ module adc_capture
       else if (pick_stored > pick_last) run_distance <= pick_stored - pick_last;
       else                              run_distance <= '0;
     end
+    if (step == 2'd2) begin
+      open_run  <= run_good && !pick_in_run;
+      close_run <= run_closes;
+      keep_run  <= run_width >= 7'(MIN_EYE) && run_better;
+      last_lane <= cursor == 4'(LANES - 1);
+      last_tap  <= sweep_tap == 7'd127;
+      for (int lane = 0; lane < LANES; lane++) lane_select[lane] <= cursor == 4'(lane);
+    end
   end
 
   // A complete eye beats a cut one, then the nearer, then the wider
@@ -249,29 +292,35 @@ module adc_capture
     else                                    run_better = run_width > pick_width;
   end
 
-  // Frame lane centre is kept within the first bit period of the delay line, so its tap
-  // adds less than one bit to the frame arrival that sample_align measures.
-  function automatic logic [6:0] frame_lane_centre(input logic [6:0] centre);
-    return centre > BIT_TAPS ? centre - BIT_TAPS : centre;
+  // The reference lane is kept within one bit period in the middle of the delay line
+  // (taps 28 to 98), which leaves it 28 taps for drift tracking either way. Its tap then
+  // adds a delay of 0.4 to 1.4 bits to the frame arrival that sample_align measures, the
+  // same range for both ADCs, so the pairing of their frames does not see it.
+  localparam logic [6:0] REFERENCE_LOW  = 7'd28;
+  localparam logic [6:0] REFERENCE_HIGH = REFERENCE_LOW + BIT_TAPS;
+
+  function automatic logic [6:0] reference_centre(input logic [6:0] centre);
+    return centre >= REFERENCE_HIGH ? centre - BIT_TAPS : centre < REFERENCE_LOW ? centre + BIT_TAPS : centre;
   endfunction
 
-  // Lane skew check on the found words: difference, fold, then check
+  // Lane skew check on the found words: difference, fold, check, then gather
   logic signed [5:0] skew_difference [LANES];
   logic signed [4:0] skew_folded [LANES];
+  logic [LANES-1:0]  lane_skew_bad;
   logic              skew_bad;
 
   always_ff @(posedge clk) begin
-    skew_bad <= 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      skew_difference[lane] <= $signed({2'b0, word_position[lane]}) - $signed({2'b0, word_position[FRAME_LANE]});
+      skew_difference[lane] <= $signed({2'b0, word_position[lane]}) - $signed({2'b0, word_position[REFERENCE]});
       skew_folded[lane]     <= skew_difference[lane] >= 6'sd7  ? 5'(skew_difference[lane] - 6'sd14) :
                                skew_difference[lane] < -6'sd7 ? 5'(skew_difference[lane] + 6'sd14) :
                                                                 5'(skew_difference[lane]);
-      if (skew_folded[lane] > 5'sd3 || skew_folded[lane] < -5'sd3) skew_bad <= 1'b1;
+      lane_skew_bad[lane]   <= skew_folded[lane] > 5'sd3 || skew_folded[lane] < -5'sd3;
     end
+    skew_bad <= |lane_skew_bad;
   end
 
-  // Lane offsets from the frame lane, kept with the word positions
+  // Lane offsets from the reference lane, kept with the word positions
   always_ff @(posedge clk) begin
     if (state == WORD && &word_found)
       for (int lane = 0; lane < LANES; lane++) lane_offset[lane] <= skew_folded[lane];
@@ -293,14 +342,42 @@ module adc_capture
     end
   end
 
-  logic steady;
-  assign steady = settled && !move_phase && !target_moved && quiet > 5'(SETTLE_CYCLES);
+  // Steady is registered to keep the count compare out of the sequencer's enables. A
+  // target moved in the last cycle still blocks it, and one moved before that has
+  // already cleared the registered copy.
+  logic steady, steady_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) steady_seen <= 1'b0;
+    else     steady_seen <= settled && !move_phase && !target_moved && quiet > 5'(SETTLE_CYCLES);
+  end
+
+  assign steady = steady_seen && !target_moved;
 
   // Probe positions around the frame lane centre
   logic [6:0] frame_centre;
   logic [7:0] probe_high;
 
   assign probe_high = 8'(frame_centre) + 8'(probe_depth);
+
+  // Corrections worked out a cycle ahead of TRACK_APPLY, from taps that stay put while
+  // the frame lane probes
+  logic [LANES_PER_ADC-1:0][6:0] lane_up, lane_down;
+  logic [6:0]                    centre_up, centre_down;
+  logic                          top_reached, bottom_reached;
+
+  always_ff @(posedge clk) begin
+    centre_up      <= frame_centre == 7'd127 ? frame_centre : frame_centre + 7'd1;
+    centre_down    <= frame_centre == 7'd0 ? frame_centre : frame_centre - 7'd1;
+    top_reached    <= frame_centre >= 7'd126;
+    bottom_reached <= frame_centre <= 7'd1;
+    for (int lane = 0; lane < LANES_PER_ADC; lane++) begin
+      lane_up[lane]   <= target[lane] == 7'd127 ? target[lane] : target[lane] + 7'd1;
+      lane_down[lane] <= target[lane] == 7'd0 ? target[lane] : target[lane] - 7'd1;
+      if (target[lane] >= 7'd126) top_reached <= 1'b1;
+      if (target[lane] <= 7'd1)   bottom_reached <= 1'b1;
+    end
+  end
 
   // Sequencer
   always_ff @(posedge clk or posedge rst) begin
@@ -402,30 +479,31 @@ module adc_capture
         SWEEP_NEXT: begin
           step  <= step + 2'd1;
           timer <= '0;
-          if (step == 2'd2) begin
-            step <= '0;
-            if (run_good && !in_run[cursor]) begin
-              in_run[cursor]    <= sweep_tap != 7'd127;
-              run_start[cursor] <= sweep_tap;
-            end
-            if (run_closes) begin
-              in_run[cursor] <= 1'b0;
-              if (run_width >= 7'(MIN_EYE) && run_better) begin
-                have_eye[cursor]      <= 1'b1;
-                best_complete[cursor] <= run_complete;
-                best_centre[cursor]   <= run_centre;
-                best_width[cursor]    <= run_width;
-                best_distance[cursor] <= run_distance;
+          if (step == 2'd3) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (lane_select[lane] && open_run) begin
+                in_run[lane]    <= sweep_tap != 7'd127;
+                run_start[lane] <= sweep_tap;
+              end
+              if (lane_select[lane] && close_run) begin
+                in_run[lane] <= 1'b0;
+                if (keep_run) begin
+                  have_eye[lane]      <= 1'b1;
+                  best_complete[lane] <= run_complete;
+                  best_centre[lane]   <= run_centre;
+                  best_width[lane]    <= run_width;
+                  best_distance[lane] <= run_distance;
+                end
               end
             end
             cursor <= cursor + 4'd1;
-            if (cursor == 4'(LANES - 1)) begin
+            if (last_lane) begin
               cursor <= '0;
-              if (sweep_tap == 7'd127) begin
+              if (last_tap) begin
                 state <= CENTRE;
               end else begin
-                sweep_tap    <= sweep_tap + 7'd1;
-                target       <= {LANES{sweep_tap + 7'd1}};
+                sweep_tap    <= sweep_next;
+                target       <= {LANES{sweep_next}};
                 target_moved <= 1'b1;
                 state     <= SWEEP_SETTLE;
               end
@@ -433,18 +511,22 @@ module adc_capture
           end
         end
 
+        // One cycle for the last lane's eye to reach all_eyes, then centre every lane
         CENTRE: begin
-          if (&have_eye) begin
-            for (int lane = 0; lane < LANES; lane++)
-              target[lane] <= (lane == FRAME_LANE) ? frame_lane_centre(best_centre[lane]) : best_centre[lane];
-            probe_depth  <= (best_width[FRAME_LANE] >> 2) > 7'd4 ? best_width[FRAME_LANE] >> 2 : 7'd4;
-            target_moved <= 1'b1;
-            state       <= CENTRE_SETTLE;
-          end else begin
-            error_no_eye <= 1'b1;
-            state        <= FAILED;
+          timer <= timer + 18'd1;
+          if (timer[0]) begin
+            if (all_eyes) begin
+              for (int lane = 0; lane < LANES; lane++)
+                target[lane] <= lane == REFERENCE ? reference_centre(best_centre[lane]) : best_centre[lane];
+              probe_depth  <= (best_width[FRAME_LANE] >> 2) > 7'd4 ? best_width[FRAME_LANE] >> 2 : 7'd4;
+              target_moved <= 1'b1;
+              state        <= CENTRE_SETTLE;
+            end else begin
+              error_no_eye <= 1'b1;
+              state        <= FAILED;
+            end
+            timer <= '0;
           end
-          timer <= '0;
         end
 
         CENTRE_SETTLE: begin
@@ -455,8 +537,8 @@ module adc_capture
           if (steady) state <= WORD;
         end
 
-        // Frame clock on the frame lane and the sync word on every data lane, each seen
-        // eight times at one position
+        // The sync word on every data lane, and the frame clock on the frame lane, each
+        // seen eight times at one position
         WORD: begin
           for (int lane = 0; lane < LANES; lane++) begin
             if (seen_now[lane] && !word_found[lane]) begin
@@ -473,7 +555,7 @@ module adc_capture
           end
           timer <= timer + 18'd1;
           if (&word_found) begin
-            frame_start   <= word_position[FRAME_LANE];
+            frame_start   <= word_position[REFERENCE];
             lane_position <= word_position;
             frame_centre  <= tap[FRAME_LANE];
             timer         <= '0;
@@ -489,11 +571,13 @@ module adc_capture
           end
         end
 
-        // Drift tracking: wait, probe below the centre, probe above it, correct
-        // Frames are given out once the extraction points have settled
+        // Drift tracking: wait, probe below the centre, probe above it, correct. Frames
+        // are given out once the extraction points have settled. The timer enters from 0
+        // and stops at the interval, so an equality is enough and keeps a comparator out
+        // of the timer's own path.
         TRACK_WAIT: begin
           if (timer >= 18'd4) aligned <= 1'b1;
-          if (timer >= 18'(TRACK_INTERVAL - 1) && track_enable && steady) begin
+          if (TRACKING && interval_reached && track_enable && steady) begin
             timer              <= '0;
             probe_right        <= 1'b0;
             left_fail          <= 1'b0;
@@ -501,22 +585,22 @@ module adc_capture
             target[FRAME_LANE] <= frame_centre > probe_depth ? frame_centre - probe_depth : '0;
             target_moved       <= 1'b1;
             state              <= PROBE_SETTLE;
-          end else if (timer < 18'(TRACK_INTERVAL - 1)) begin
+          end else if (timer != 18'(TRACK_INTERVAL - 1)) begin
             timer <= timer + 18'd1;
           end
         end
 
-        PROBE_SETTLE: begin
+        PROBE_SETTLE: if (TRACKING) begin
           timer <= '0;
           if (steady) state <= PROBE_EVAL;
         end
 
-        PROBE_EVAL: begin
+        PROBE_EVAL: if (TRACKING) begin
           if (frame_check) begin
             if (!frame_ok && probe_right)  right_fail <= 1'b1;
             if (!frame_ok && !probe_right) left_fail  <= 1'b1;
             timer <= timer + 18'd1;
-            if (timer == 18'(PROBE_FRAMES - 1)) begin
+            if (probe_done) begin
               timer <= '0;
               if (!probe_right) begin
                 probe_right        <= 1'b1;
@@ -531,24 +615,18 @@ module adc_capture
         end
 
         // Back to the centre, moved one tap away from the side that failed
-        TRACK_APPLY: begin
+        TRACK_APPLY: if (TRACKING) begin
           if (left_fail && !right_fail) begin
-            if (frame_centre == 7'd127) track_limit <= 1'b1;
-            else                        frame_centre <= frame_centre + 7'd1;
-            target[FRAME_LANE] <= frame_centre == 7'd127 ? frame_centre : frame_centre + 7'd1;
-            for (int lane = 0; lane < LANES_PER_ADC; lane++) begin
-              if (target[lane] == 7'd127) track_limit <= 1'b1;
-              else                        target[lane] <= target[lane] + 7'd1;
-            end
+            if (top_reached) track_limit <= 1'b1;
+            frame_centre       <= centre_up;
+            target[FRAME_LANE] <= centre_up;
+            for (int lane = 0; lane < LANES_PER_ADC; lane++) target[lane] <= lane_up[lane];
             correction_count <= correction_count + 16'd1;
           end else if (right_fail && !left_fail) begin
-            if (frame_centre == 7'd0) track_limit <= 1'b1;
-            else                      frame_centre <= frame_centre - 7'd1;
-            target[FRAME_LANE] <= frame_centre == 7'd0 ? frame_centre : frame_centre - 7'd1;
-            for (int lane = 0; lane < LANES_PER_ADC; lane++) begin
-              if (target[lane] == 7'd0) track_limit <= 1'b1;
-              else                      target[lane] <= target[lane] - 7'd1;
-            end
+            if (bottom_reached) track_limit <= 1'b1;
+            frame_centre       <= centre_down;
+            target[FRAME_LANE] <= centre_down;
+            for (int lane = 0; lane < LANES_PER_ADC; lane++) target[lane] <= lane_down[lane];
             correction_count <= correction_count + 16'd1;
           end else begin
             target[FRAME_LANE] <= frame_centre;
@@ -556,6 +634,13 @@ module adc_capture
           target_moved <= 1'b1;
           timer        <= '0;
           state        <= TRACK_WAIT;
+        end
+
+        // A lane at the end of its delay line can follow no further drift, so alignment
+        // is dropped and the recovery trains again from the stored taps
+        TRACK_END: if (TRACKING) begin
+          aligned <= 1'b0;
+          state   <= FAILED;
         end
 
         FAILED: begin
@@ -566,8 +651,11 @@ module adc_capture
         default: state <= IDLE;
       endcase
 
+      // Tracking at a delay line end
+      if (track_limit && state == TRACK_WAIT) state <= TRACK_END;
+
       // Frame lock check at the centre tap
-      if (state == TRACK_WAIT && steady && frame_check && timer > 18'd16) begin
+      if (TRACKING && state == TRACK_WAIT && steady && frame_check && lock_settled) begin
         if (frame_ok) lock_misses <= '0;
         else begin
           lock_misses      <= lock_misses + 3'd1;
@@ -657,7 +745,8 @@ module adc_capture
 
   assign bit_offset = {1'b0, frame_start};
 
-  // Register block, writes use the low bits only
+  // Register block in two stages: the decode of the held address, then the read. Writes
+  // use the low bits only.
   logic [3:0] lane_index;
   logic       lane_valid;
   logic       unused_wdata;
@@ -667,9 +756,28 @@ module adc_capture
   assign lane_index = reg_addr[3:0];
   assign lane_valid = lane_index < 4'(LANES) && reg_addr[15:5] == '0;
 
+  logic       decode_req, decode_write;
+  logic       decode_stored, decode_lane, decode_control, decode_status, decode_errors;
+  logic [LANE_BITS-1:0] decode_index;
+
   always_ff @(posedge clk) begin
-    if (reg_req && reg_write && lane_valid && !reg_addr[4])
-      stored_tap[lane_index] <= reg_wdata[6:0];
+    decode_write   <= reg_write;
+    decode_index   <= lane_index[LANE_BITS-1:0];
+    decode_stored  <= lane_valid && !reg_addr[4];
+    decode_lane    <= lane_valid && reg_addr[4] && !reg_write;
+    decode_control <= reg_addr == CAP_CONTROL;
+    decode_status  <= reg_addr == CAP_STATUS && !reg_write;
+    decode_errors  <= reg_addr == CAP_ERRORS && !reg_write;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) decode_req <= 1'b0;
+    else     decode_req <= reg_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_req && decode_write && decode_stored)
+      stored_tap[decode_index] <= reg_wdata[6:0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -679,23 +787,25 @@ module adc_capture
       reg_rdata    <= '0;
       track_enable <= 1'b1;
     end else begin
-      reg_ack   <= reg_req;
+      reg_ack   <= decode_req;
       reg_err   <= 1'b0;
       reg_rdata <= '0;
-      if (reg_req) begin
-        if (lane_valid && !reg_addr[4]) begin
-          reg_rdata[6:0] <= stored_tap[lane_index];
-        end else if (lane_valid && reg_addr[4] && !reg_write) begin
-          reg_rdata[6:0]   <= tap[lane_index];
-          reg_rdata[14:8]  <= best_width[lane_index];
-          reg_rdata[19:16] <= lane_position[lane_index];
-          reg_rdata[24]    <= delay_limit[lane_index];
-          reg_rdata[25]    <= have_eye[lane_index];
-          reg_rdata[26]    <= word_found[lane_index];
-        end else if (reg_addr == CAP_CONTROL) begin
-          if (reg_write) track_enable <= reg_wdata[0];
+      if (decode_req) begin
+        if (decode_stored) begin
+          reg_rdata[6:0] <= stored_tap[decode_index];
+        end else if (decode_lane) begin
+          reg_rdata[6:0]   <= tap[decode_index];
+          reg_rdata[14:8]  <= best_width[decode_index];
+          reg_rdata[19:16] <= lane_position[decode_index];
+          reg_rdata[24]    <= delay_limit[decode_index];
+          reg_rdata[25]    <= have_eye[decode_index];
+          reg_rdata[26]    <= word_found[decode_index];
+        end else if (decode_control) begin
+          if (decode_write) track_enable <= reg_wdata[0];
           reg_rdata <= {31'd0, track_enable};
-        end else if (reg_addr == CAP_STATUS && !reg_write) begin
+        end else if (decode_errors) begin
+          reg_rdata <= {correction_count, lock_error_count};
+        end else if (decode_status) begin
           reg_rdata[0]     <= aligned;
           reg_rdata[1]     <= align_error;
           reg_rdata[7:4]   <= state;
@@ -705,9 +815,8 @@ module adc_capture
           reg_rdata[18]    <= error_timeout;
           reg_rdata[19]    <= error_skew;
           reg_rdata[20]    <= error_lock;
+          reg_rdata[30]    <= 1'(FRAME_LANES);
           reg_rdata[31]    <= 1'(SIDE);
-        end else if (reg_addr == CAP_ERRORS && !reg_write) begin
-          reg_rdata <= {correction_count, lock_error_count};
         end else begin
           reg_err <= 1'b1;
         end

@@ -8,12 +8,9 @@ module dgtz_top
 #(
   parameter int CLOCK_STEADY_CYCLES = 125_000
 ) (
-  // ADC L, bank 6. The board fans ADC L's frame clock out to two pairs: adc_l_fco_ref on the
-  // PLL's dedicated input and adc_l_fco into its lane's I/O cell, because nextpnr packs a
-  // DELAYF or IDDRX2F only on a pad net with no other load.
+  // ADC L, bank 6. Its frame clock drives only the processing PLL.
   input  logic        adc_l_dco,
   input  logic        adc_l_fco,
-  input  logic        adc_l_fco_ref,
   input  logic [7:0]  adc_l_data,
   // ADC R, bank 3
   input  logic        adc_r_dco,
@@ -70,7 +67,7 @@ module dgtz_top
 
   clock_reset u_clock_reset (
     .clk25            (clk25),
-    .frame_clock      (adc_l_fco_ref),
+    .frame_clock      (adc_l_fco),
     .proc_fallback    (proc_fallback),
     .sys_clk          (sys_clk),
     .sys_clk_shift    (sys_clk_shift),
@@ -99,9 +96,10 @@ module dgtz_top
   logic [REG_ADDR_BITS-1:0]             capl_reg_addr, capr_reg_addr;
   logic [REG_DATA_BITS-1:0]             capl_reg_wdata, capl_reg_rdata, capr_reg_wdata, capr_reg_rdata;
 
-  adc_capture #(.SIDE(0)) u_capture_l (
+  // ADC L frames from its lanes alone, as its frame clock pin feeds the PLL
+  adc_capture #(.SIDE(0), .FRAME_LANES(0)) u_capture_l (
     .dco           (adc_l_dco),
-    .fco           (adc_l_fco),
+    .fco           (1'b0),
     .lanes         (adc_l_data),
     .capture_clk   (capl_clk),
     .rst           (capl_rst),
@@ -121,7 +119,7 @@ module dgtz_top
     .reg_err       (capl_reg_err)
   );
 
-  adc_capture #(.SIDE(1)) u_capture_r (
+  adc_capture #(.SIDE(1), .FRAME_LANES(1)) u_capture_r (
     .dco           (adc_r_dco),
     .fco           (adc_r_fco),
     .lanes         (adc_r_data),

@@ -6,8 +6,9 @@
 // period, when its frames arrive, then load its frame count so that the frames of one
 // sampling instant carry one count equal to the strobe that will read them. Both
 // 16-slot FIFOs are read READ_DELAY strobes after that instant, and every read compares
-// the stored counts, write pointers and arrival stamps; a mismatch latches capture_fault
-// until reset.
+// the stored counts, write pointers and arrival stamps. Each capture clock is also
+// counted against proc_clk, so a lost bit-clock cycle shows even when the frames keep
+// coming. Any mismatch latches capture_fault until reset.
 module sample_align
   import dgtz_pkg::*;
 #(
@@ -51,6 +52,7 @@ module sample_align
   logic [1:0]                                    side_parity, side_toggle;
   logic [1:0]                                    load_request, load_ack;
   logic [1:0][7:0]                               load_count, count_gray, read_count;
+  logic [1:0][4:0]                               cycle_gray;
   logic [1:0][4:0]                               read_stamp;
   logic [4:0]                                    stamp_count, stamp_gray;
   logic [1:0][6:0]                               johnson;
@@ -81,6 +83,7 @@ module sample_align
       .marker_parity (marker_parity[side]),
       .slipped       (slipped[side]),
       .count_gray    (count_gray[side]),
+      .cycle_gray    (cycle_gray[side]),
       .stamp_gray    (stamp_gray),
       .read_slot     (read_slot),
       .read_count    (read_count[side]),
@@ -111,6 +114,18 @@ module sample_align
       .clk (clk), .rst (rst),
       .d   ({load_ack[side], side_aligned[side], marked[side], marker_parity[side], slipped[side]}),
       .q   ({ack_seen[side], aligned_seen[side], marked_seen[side], parity_seen[side], slipped_seen[side]})
+    );
+  end
+
+  // Capture cycles counted against the processing clock
+  logic [1:0] slipped_count;
+
+  for (genvar side = 0; side < 2; side++) begin : g_check
+    slip_check u_slip (
+      .clk        (clk),
+      .rst        (rst),
+      .count_gray (cycle_gray[side]),
+      .slip       (slipped_count[side])
     );
   end
 
@@ -266,6 +281,7 @@ module sample_align
   logic [7:0]            read_start;
   logic                  read_early;
   logic                  fault_missing, fault_count, fault_align, fault_stall, fault_late;
+  logic [1:0]            fault_slip;
   logic [1:0][5:0]       arrival;
 
   function automatic logic near(input logic [5:0] a, input logic [5:0] b);
@@ -390,6 +406,7 @@ module sample_align
       fault_align     <= 1'b0;
       fault_stall     <= 1'b0;
       fault_late      <= 1'b0;
+      fault_slip      <= '0;
     end else begin
       case (state)
         WAIT_CAPTURE: begin
@@ -505,7 +522,15 @@ module sample_align
         fault_stall <= 1'b1;
         state       <= FAULT;
       end
-      if (state == FAULT || (state == RUN && strobe_next && (|slot_missing || |slot_wrong || |slot_late))) begin
+      // A capture clock that gained or lost cycles against proc_clk. The fault is raised
+      // in this cycle, ahead of the FAULT state, to keep the detection latency short.
+      if (state != WAIT_CAPTURE && state != FAULT && |slipped_count) begin
+        fault_slip <= slipped_count;
+        state      <= FAULT;
+      end
+
+      if (state == FAULT || (state == RUN && strobe_next && (|slot_missing || |slot_wrong || |slot_late)) ||
+          (state != WAIT_CAPTURE && |slipped_count)) begin
         capture_fault   <= 1'b1;
         samples_aligned <= 1'b0;
       end
@@ -517,13 +542,21 @@ module sample_align
     if (strobe_next) sample_codes <= {side_read_data[RIGHT], side_read_data[LEFT]};
   end
 
-  // PROC_ALIGN, registered in two steps: the arrival slots change only at alignment, and the
-  // modulo would otherwise sit in one cycle with the register block's read multiplexer
+  // PROC_ALIGN, registered in two steps: the arrival slots change only at alignment. The
+  // remainder modulo 14 is read from a table, as a divider would not fit in one cycle.
+  function automatic logic [255:0] modulo14_table();
+    logic [255:0] table_value;
+    for (int value = 0; value < 64; value++) table_value[4 * value +: 4] = 4'(value % 14);
+    return table_value;
+  endfunction
+
+  localparam logic [255:0] MODULO_14 = modulo14_table();
+
   logic [1:0][3:0] arrival_slot;
 
   always_ff @(posedge clk) begin
-    arrival_slot[LEFT]  <= 4'(arrival[LEFT] % 14);
-    arrival_slot[RIGHT] <= 4'(arrival[RIGHT] % 14);
+    arrival_slot[LEFT]  <= MODULO_14[{arrival[LEFT], 2'b00} +: 4];
+    arrival_slot[RIGHT] <= MODULO_14[{arrival[RIGHT], 2'b00} +: 4];
   end
 
   always_ff @(posedge clk) begin
@@ -539,6 +572,7 @@ module sample_align
     align_status[22]    <= fault_stall;
     align_status[23]    <= fault_late;
     align_status[27:24] <= 4'(READ_DELAY);
+    align_status[29:28] <= fault_slip;
   end
 
 endmodule

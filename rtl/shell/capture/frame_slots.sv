@@ -6,7 +6,8 @@
 // sampling it, where a frame falls in its own time; its state 0 is the cycle of every
 // fourth frame. The processing domain loads the count through a level handshake: while
 // the synchronized request differs from the acknowledge, the next state-0 frame takes
-// load_count and the acknowledge copies the request.
+// load_count and the acknowledge copies the request. A free-running Gray count of the
+// capture cycles lets the processing domain count them against its own clock.
 module frame_slots
   import dgtz_pkg::*;
 (
@@ -24,6 +25,7 @@ module frame_slots
   output logic                                   marker_parity,
   output logic                                   slipped,
   output logic [7:0]                             count_gray,
+  output logic [4:0]                             cycle_gray,
   input  logic [4:0]                             stamp_gray,
   input  logic [3:0]                             read_slot,
   output logic [7:0]                             read_count,
@@ -67,12 +69,30 @@ module frame_slots
     end
   end
 
+  // Capture cycle count
+  logic [4:0] cycle_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cycle_count <= '0;
+      cycle_gray  <= '0;
+    end else begin
+      cycle_count <= cycle_count + 5'd1;
+      cycle_gray  <= (cycle_count + 5'd1) ^ ((cycle_count + 5'd1) >> 1);
+    end
+  end
+
   // Count load request from the processing domain. load_count is held by the sender
-  // from before the request changes until the acknowledge returns.
+  // from a processing cycle before the request changes until the acknowledge returns.
+  // We copy it here every cycle, so the crossing ends on these flops and not in the
+  // count logic. The copy used with a synchronized request was taken at least a capture
+  // cycle after the request reached the first synchronizer flop, by when it is steady.
   logic request_sync, loading;
-  logic [7:0] count, write_count;
+  logic [7:0] count, write_count, held_count;
 
   sync_bit u_request_sync (.clk(clk), .rst(rst), .d(load_request), .q(request_sync));
+
+  always_ff @(posedge clk) held_count <= load_count;
 
   // State 0 is flagged one cycle ahead, from state 13
   logic       at_state_0;
@@ -84,8 +104,8 @@ module frame_slots
   end
 
   assign loading     = frame_valid && at_state_0 && request_sync != load_ack;
-  assign write_count = loading ? load_count : count;
-  assign next_count  = loading ? load_count + 8'd1 : count + 8'd1;
+  assign write_count = loading ? held_count : count;
+  assign next_count  = loading ? held_count + 8'd1 : count + 8'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

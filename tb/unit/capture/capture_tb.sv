@@ -14,7 +14,7 @@ module capture_tb #(
   localparam int PULSE_CODE     = 15000;
 
   // Time the control unit allows for the eye sweep before it switches to the sync word
-  localparam real EYE_TIME_PS = 128.0 * (EYE_CYCLES + SETTLE_CYCLES + 35) * 7142.857 + 5.0e6;
+  localparam real EYE_TIME_PS = 128.0 * (EYE_CYCLES + SETTLE_CYCLES + 44) * 7142.857 + 5.0e6;
 
   // ADC models
   logic       adc_l_dco, adc_l_fco, adc_r_dco, adc_r_fco;
@@ -25,6 +25,13 @@ module capture_tb #(
 
   assign spi_l_sdio = spi_drive ? spi_mosi : 1'bz;
   assign spi_r_sdio = spi_drive ? spi_mosi : 1'bz;
+
+  // Bit clock gates, each removing whole cycles between an ADC model and its capture
+  logic dco_gate_l = 1'b0, dco_gate_r = 1'b0;
+  logic capture_dco_l, capture_dco_r;
+
+  assign capture_dco_l = adc_l_dco && !dco_gate_l;
+  assign capture_dco_r = adc_r_dco && !dco_gate_r;
 
   adc_serial_lvds u_adc_l (.dco(adc_l_dco), .fco(adc_l_fco), .lanes(adc_l_data),
                            .spi_csn(spi_l_csn), .spi_sclk(spi_sclk), .spi_sdio(spi_l_sdio));
@@ -77,9 +84,9 @@ module capture_tb #(
   logic                                 capl_reg_ack, capr_reg_ack, capl_reg_err, capr_reg_err;
   logic [31:0]                          capl_reg_rdata, capr_reg_rdata;
 
-  adc_capture #(.SIDE(0), .SETTLE_CYCLES(SETTLE_CYCLES), .EYE_CYCLES(EYE_CYCLES),
+  adc_capture #(.SIDE(0), .FRAME_LANES(0), .SETTLE_CYCLES(SETTLE_CYCLES), .EYE_CYCLES(EYE_CYCLES),
                 .TRACK_INTERVAL(TRACK_INTERVAL)) u_capture_l (
-    .dco(adc_l_dco), .fco(adc_l_fco), .lanes(adc_l_data), .capture_clk(capl_clk), .rst(capl_rst),
+    .dco(capture_dco_l), .fco(1'b0), .lanes(adc_l_data), .capture_clk(capl_clk), .rst(capl_rst),
     .align_request(align_request), .aligned(capl_aligned), .align_error(capl_align_error),
     .frame_valid(capl_frame_valid), .frame_data(capl_frame_data), .bit_offset(capl_bit_offset),
     .clock_toggle(capl_toggle), .reg_req(capl_reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
@@ -88,7 +95,7 @@ module capture_tb #(
 
   adc_capture #(.SIDE(1), .SETTLE_CYCLES(SETTLE_CYCLES), .EYE_CYCLES(EYE_CYCLES),
                 .TRACK_INTERVAL(TRACK_INTERVAL)) u_capture_r (
-    .dco(adc_r_dco), .fco(adc_r_fco), .lanes(adc_r_data), .capture_clk(capr_clk), .rst(capr_rst),
+    .dco(capture_dco_r), .fco(adc_r_fco), .lanes(adc_r_data), .capture_clk(capr_clk), .rst(capr_rst),
     .align_request(align_request), .aligned(capr_aligned), .align_error(capr_align_error),
     .frame_valid(capr_frame_valid), .frame_data(capr_frame_data), .bit_offset(capr_bit_offset),
     .clock_toggle(capr_toggle), .reg_req(capr_reg_req), .reg_write(reg_write), .reg_addr(reg_addr),
@@ -184,6 +191,9 @@ module capture_tb #(
     #1;
     capl_reg_req = 1'b0;
     capr_reg_req = 1'b0;
+    if (right ? capr_reg_ack : capl_reg_ack) fail("capture register acknowledged a cycle early");
+    if (right) @(posedge capr_clk); else @(posedge capl_clk);
+    #1;
     if (!(right ? capr_reg_ack : capl_reg_ack)) fail("capture register access not acknowledged");
     data  = right ? capr_reg_rdata : capl_reg_rdata;
     error = right ? capr_reg_err : capl_reg_err;
@@ -333,11 +343,18 @@ module capture_tb #(
     store_taps(0);
     train(ok);
     if (!ok) fail("training from tap 0 failed");
-    for (int lane = 0; lane <= 8; lane++) begin
+    for (int lane = 0; lane < 8; lane++) begin
       cap_access(1'b0, 1'b0, CAP_LANE_STATUS + 16'(lane), '0, data, error);
       if (!data[25] || !data[26]) fail($sformatf("ADC L lane %0d status 0x%08x", lane, data));
-      if (lane == 8 && data[6:0] > 7'd71) fail("frame lane tap beyond one bit period");
+      if (lane == 0 && (data[6:0] < 7'd28 || data[6:0] > 7'd98)) fail("ADC L reference lane tap outside taps 28 to 98");
     end
+    for (int lane = 0; lane <= 8; lane++) begin
+      cap_access(1'b1, 1'b0, CAP_LANE_STATUS + 16'(lane), '0, data, error);
+      if (!data[25] || !data[26]) fail($sformatf("ADC R lane %0d status 0x%08x", lane, data));
+      if (lane == 0 && (data[6:0] < 7'd28 || data[6:0] > 7'd98)) fail("ADC R reference lane tap outside taps 28 to 98");
+    end
+    cap_access(1'b0, 1'b0, CAP_LANE_STATUS + 16'd8, '0, data, error);
+    if (!error) fail("ADC L answered for a frame lane it does not have");
     cap_access(1'b0, 1'b0, 16'h0030, '0, data, error);
     if (!error) fail("unmapped capture register gave no decode error");
     cap_access(1'b0, 1'b1, CAP_LANE_DELAY + 16'd3, 32'd37, data, error);
@@ -432,12 +449,13 @@ module capture_tb #(
       end
     join
     // The first missing frame is read READ_DELAY strobes after its sampling instant,
-    // which is seventeen frames before its last bit would have come
+    // which is seventeen frames before its last bit would have come. The cycle count
+    // sees the stop itself, usually before that read.
     expected = lost_at + delay_seen - 17.0 * 25000.0;
-    $display("capture_tb: clock loss to capture_fault %0.1f ns, expected about %0.1f ns",
+    $display("capture_tb: clock loss to capture_fault %0.1f ns, read of the first missing frame at about %0.1f ns",
              (fault_at - lost_at) / 1000.0, (expected - lost_at) / 1000.0);
-    if (fault_at > expected + 50000.0 || fault_at < expected - 50000.0)
-      fail("capture_fault not at the first missing frame");
+    if (fault_at > expected + 50000.0)
+      fail("capture_fault later than the first missing frame");
 
     power_up(ok);
     if (!ok) return;
@@ -486,6 +504,10 @@ module capture_tb #(
   // ADC L. Each must raise capture_fault no later than the first sample it disturbs.
   int  dropout_steps;
   real dropout_ps;
+  int  slip_steps;
+  real drift_end_rate;
+  int  phase_steps;
+  real phase_hold_ps;
 
   task automatic case_dropout();
     bit ok;
@@ -544,39 +566,180 @@ module capture_tb #(
              dropout_steps, dropout_ps / 1000.0, ramp_errors);
   endtask
 
-  // Bit clock drifting against the lanes: the frame lane probes move every lane
+  // Bit clock drifting against the lanes of ADC R: its frame lane probes move every lane.
+  // ADC L has no lane with a known pattern after training and is not tracked.
   task automatic case_drift();
     bit          ok;
     logic [31:0] data;
     logic        error;
     longint      index;
     real         delay_ps;
-    logic [6:0]  frame_tap [2];
-    int          corrections;
+    logic [6:0]  frame_tap;
     store_taps(64);
     power_up(ok);
     if (!ok) return;
-    frame_tap[0] = u_capture_l.frame_centre;
-    frame_tap[1] = u_capture_r.frame_centre;
-    u_adc_l.set_drift(0.0, 6.0);
+    frame_tap = u_capture_r.frame_centre;
     u_adc_r.set_drift(u_adc_r.drift_ps_per_us, -6.0);
     #100.0e6;
-    u_adc_l.set_drift(0.0, 0.0);
     u_adc_r.set_drift(u_adc_r.drift_ps_per_us, 0.0);
     cap_access(1'b0, 1'b0, CAP_ERRORS, '0, data, error);
-    corrections = int'(data[31:16]);
-    $display("capture_tb: bit clock drift +600 ps, ADC L corrections %0d lock errors %0d", data[31:16], data[15:0]);
-    if (data[15:0] != 0) fail("ADC L lost frame lock under drift");
+    if (data != 0) fail($sformatf("ADC L reports tracking activity 0x%08x without a frame lane", data));
     cap_access(1'b1, 1'b0, CAP_ERRORS, '0, data, error);
-    corrections = corrections + int'(data[31:16]);
     $display("capture_tb: bit clock drift -600 ps, ADC R corrections %0d lock errors %0d", data[31:16], data[15:0]);
     if (data[15:0] != 0) fail("ADC R lost frame lock under drift");
-    if (corrections == 0) fail("no drift correction on either ADC");
+    if (data[31:16] == 0) fail("no drift correction on ADC R");
     if (!samples_aligned || capture_fault) fail("samples lost while tracking drift");
-    $display("capture_tb: frame lane centre taps L %0d to %0d, R %0d to %0d", frame_tap[0], u_capture_l.frame_centre,
-             frame_tap[1], u_capture_r.frame_centre);
+    $display("capture_tb: ADC R frame lane centre tap %0d to %0d", frame_tap, u_capture_r.frame_centre);
     pulse_check(index, delay_ps);
     check_delay(delay_ps);
+  endtask
+
+  // ADC L's capture clock is locked to proc_clk, so one power-up may put a capture edge on
+  // a sampling edge for good. The bit clock offset is swept over one bit period in steps
+  // below the 30 ps jitter's span, and the cycle count must never raise a fault.
+  task automatic case_phase_sweep();
+    bit ok;
+    for (int step = 0; step < phase_steps; step++) begin
+      power_up(ok);
+      if (!ok) continue;
+      u_adc_l.dco_offset_ps = -893.0 + 1786.0 * real'(step) / real'(phase_steps);
+      u_adc_r.dco_offset_ps = -893.0 + 1786.0 * real'((step * 7) % phase_steps) / real'(phase_steps);
+      capl_rst_raw = 1'b1;
+      capr_rst_raw = 1'b1;
+      #50000;
+      capl_rst_raw = 1'b0;
+      capr_rst_raw = 1'b0;
+      #50000;
+      train(ok);
+      if (ok) relock(ok);
+      if (!ok) begin
+        fail($sformatf("alignment failed at bit clock offset %0.0f ps", u_adc_l.dco_offset_ps));
+        continue;
+      end
+      #(phase_hold_ps);
+      if (capture_fault)
+        fail($sformatf("capture_fault at bit clock offset %0.0f ps, status 0x%08x, captures aligned %0d%0d error %0d%0d",
+                       u_adc_l.dco_offset_ps, align_status, capl_aligned, capr_aligned, capl_align_error, capr_align_error));
+    end
+    $display("capture_tb: bit clock offset sweep of %0d steps held %0.0f us each", phase_steps, phase_hold_ps / 1.0e6);
+  endtask
+
+  // Drift tracking into the end of a delay line must drop alignment and raise the fault
+  task automatic case_drift_end();
+    bit          ok;
+    logic [31:0] data;
+    logic        error;
+    real         waited;
+    store_taps(127);
+    power_up(ok);
+    if (!ok) return;
+    u_adc_r.set_drift(u_adc_r.drift_ps_per_us, drift_end_rate);
+    waited = 0.0;
+    while (!capture_fault && waited < 400.0e6) begin
+      #1.0e6;
+      waited = waited + 1.0e6;
+    end
+    u_adc_r.set_drift(u_adc_r.drift_ps_per_us, 0.0);
+    cap_access(1'b1, 1'b0, CAP_STATUS, '0, data, error);
+    $display("capture_tb: drift of %0.1f ps/us reached a delay line end after %0.0f us: capture_fault %0d, CAP_STATUS 0x%08x",
+             drift_end_rate, waited / 1.0e6, capture_fault, data);
+    if (!capture_fault) fail("drift past the delay line raised no capture_fault");
+    if (!data[16] || !data[1] || data[0]) fail("delay line end not reported in CAP_STATUS");
+    if (data[20]) fail("frame lock lost before the delay line end was reached");
+    power_up(ok);
+    if (!ok) fail("no recovery after the delay line end");
+  endtask
+
+  // Bit clock cycles removed on one ADC at a time, with the frame clock and lanes running,
+  // and 7 ns dropouts of one ADC. Every one must raise capture_fault no later than the
+  // first disturbed sample, and the lanes are trained again afterwards.
+  real slip_latency_worst = 0.0;
+
+  task automatic remove_cycles(input bit right, input int cycles);
+    if (right) begin
+      @(negedge adc_r_dco);
+      dco_gate_r = 1'b1;
+      repeat (cycles) @(posedge adc_r_dco);
+      @(negedge adc_r_dco);
+      dco_gate_r = 1'b0;
+    end else begin
+      @(negedge adc_l_dco);
+      dco_gate_l = 1'b1;
+      repeat (cycles) @(posedge adc_l_dco);
+      @(negedge adc_l_dco);
+      dco_gate_l = 1'b0;
+    end
+  endtask
+
+  task automatic case_slip();
+    bit ok;
+    int losses [5] = '{1, 2, 4, 6, 0};
+    power_up(ok);
+    if (!ok) return;
+    set_pattern(8'h03);
+    #1.0e6;
+    ramp_check = 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        for (int step = 0; step < slip_steps; step++) begin
+          longint frame;
+          real    offset_ps, start_ps, slipped_at, fault_at;
+          int     errors_before;
+          ramp_checked = 0;
+          #1.0e6;
+          if (capture_fault) fail("capture_fault before the slip");
+          if (ramp_checked < 20) fail($sformatf("only %0d strobes checked before the slip", ramp_checked));
+          errors_before = ramp_errors;
+          offset_ps = 25000.0 * real'(step) / real'(slip_steps);
+          frame     = longint'(($realtime - u_adc_l.crate_origin_ps - u_adc_l.sample_phase()) / 25000.0) + 4;
+          start_ps  = (side == 0 ? u_adc_l.frame_start_ps(frame) : u_adc_r.frame_start_ps(frame)) + offset_ps;
+          #(start_ps - $realtime);
+          slipped_at = $realtime;
+          fault_at   = -1.0;
+          fork
+            begin
+              if (losses[kind] > 0) remove_cycles(side == 1, losses[kind]);
+              else if (side == 0)   u_adc_l.lose_clock(7000.0, u_adc_l.sample_phase());
+              else                  u_adc_r.lose_clock(7000.0, u_adc_r.sample_phase());
+            end
+            begin
+              fork
+                wait (capture_fault);
+                #2.0e6;
+              join_any
+              disable fork;
+              if (capture_fault) fault_at = $realtime;
+            end
+          join
+          #2.0e6;
+          $display("capture_tb: ADC %s %s %0.2f ns into a frame: fault after %0.1f ns, %0d disturbed samples taken as good",
+                   side == 0 ? "L" : "R",
+                   losses[kind] > 0 ? $sformatf("%0d bit-clock cycles lost", losses[kind]) : "7 ns dropout",
+                   offset_ps / 1000.0, fault_at < 0.0 ? -1.0 : (fault_at - slipped_at) / 1000.0,
+                   ramp_errors - errors_before);
+          if (fault_at < 0.0) fail("slip raised no capture_fault");
+          else if (fault_at - slipped_at > slip_latency_worst) slip_latency_worst = fault_at - slipped_at;
+          if (ramp_errors != errors_before) fail("a disturbed sample was taken as good");
+
+          capl_rst_raw = 1'b1;
+          capr_rst_raw = 1'b1;
+          #50000;
+          capl_rst_raw = 1'b0;
+          capr_rst_raw = 1'b0;
+          #50000;
+          train(ok);
+          set_pattern(8'h03);
+          if (ok) relock(ok);
+          if (!ok) begin
+            fail($sformatf("no recovery after the slip, status 0x%08x", align_status));
+            return;
+          end
+        end
+      end
+    end
+    ramp_check = 1'b0;
+    $display("capture_tb: slip sweep, worst slip to capture_fault %0.1f ns, %0d disturbed samples taken as good",
+             slip_latency_worst / 1000.0, ramp_errors);
   endtask
 
   initial begin
@@ -584,6 +747,10 @@ module capture_tb #(
     if (!$value$plusargs("runs=%d", runs)) runs = 4;
     if (!$value$plusargs("dropout_steps=%d", dropout_steps)) dropout_steps = 16;
     if (!$value$plusargs("dropout_ps=%f", dropout_ps)) dropout_ps = 50000.0;
+    if (!$value$plusargs("slip_steps=%d", slip_steps)) slip_steps = 4;
+    if (!$value$plusargs("drift_end_rate=%f", drift_end_rate)) drift_end_rate = 6.0;
+    if (!$value$plusargs("phase_steps=%d", phase_steps)) phase_steps = 8;
+    if (!$value$plusargs("phase_hold_ps=%f", phase_hold_ps)) phase_hold_ps = 50.0e6;
     u_adc_l.crate_origin_ps = random_real(0.0, 25000.0);
     u_adc_r.crate_origin_ps = u_adc_l.crate_origin_ps;
     u_adc_l.pulse_code = PULSE_CODE;
@@ -598,6 +765,9 @@ module capture_tb #(
     if (test_case == "loss"     || test_case == "all") case_clock_loss();
     if (test_case == "drift"    || test_case == "all") case_drift();
     if (test_case == "dropout"  || test_case == "all") case_dropout();
+    if (test_case == "slip"     || test_case == "all") case_slip();
+    if (test_case == "drift_end" || test_case == "all") case_drift_end();
+    if (test_case == "phase"    || test_case == "all") case_phase_sweep();
 
     $display("capture_tb: status 0x%08x restart %0d errors %0d", align_status, restart_index, errors);
     if (errors == 0) $display("capture_tb: PASS");

@@ -52,9 +52,6 @@ IOBUF PORT "adc_r_data[6]" IO_TYPE=LVDS;
 IOBUF PORT "adc_r_data[7]" IO_TYPE=LVDS;
 
 # Control and observation pins for the fit only, bank 7, and a separate PLL reference
-LOCATE COMP "frame_reference" SITE "C4";
-IOBUF PORT "frame_reference" IO_TYPE=LVCMOS25;
-FREQUENCY PORT "frame_reference" 40 MHZ;
 LOCATE COMP "control[0]" SITE "D4";
 LOCATE COMP "control[1]" SITE "E4";
 LOCATE COMP "control[2]" SITE "F4";

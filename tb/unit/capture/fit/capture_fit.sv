@@ -1,11 +1,8 @@
 // Full-device fit of both ADC captures, sample alignment and the processing PLL on the
-// ADC pins, for the first place-and-route checks of the capture clocking
+// board's 20 ADC pairs, for the place-and-route checks of the capture clocking
 module capture_fit
   import dgtz_pkg::*;
-#(
-  parameter bit SHARED_FRAME_CLOCK = 1'b1
-) (
-  input  logic       frame_reference,
+(
   input  logic       adc_l_dco,
   input  logic       adc_l_fco,
   input  logic [7:0] adc_l_data,
@@ -16,11 +13,8 @@ module capture_fit
   output logic [5:0] observe
 );
 
-  // Processing PLL on ADC L's frame clock, as in the clock and reset unit, or on a
-  // separate reference pin when SHARED_FRAME_CLOCK is 0
-  logic proc_clk, phase_clk, proc_locked, pll_input;
-
-  assign pll_input = SHARED_FRAME_CLOCK ? adc_l_fco : frame_reference;
+  // Processing PLL on ADC L's frame clock, its only load, as in the clock and reset unit
+  logic proc_clk, phase_clk, proc_locked;
 
   /* verilator lint_off PINMISSING */
   EHXPLLL #(
@@ -36,7 +30,7 @@ module capture_fit
     .CLKOS_CPHASE (15),
     .CLKOS_FPHASE (0)
   ) u_proc_pll (
-    .CLKI(pll_input), .CLKFB(phase_clk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .CLKI(adc_l_fco), .CLKFB(phase_clk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(proc_clk), .CLKOS(phase_clk), .LOCK(proc_locked)
@@ -59,14 +53,14 @@ module capture_fit
   logic [1:0][7:0]                             side_lanes;
 
   assign side_dco   = {adc_r_dco, adc_l_dco};
-  assign side_fco   = {adc_r_fco, adc_l_fco};
+  assign side_fco   = {adc_r_fco, 1'b0};
   assign side_lanes = {adc_r_data, adc_l_data};
   assign side_rst   = {capr_rst, capl_rst};
   assign capl_clk   = side_clk[0];
   assign capr_clk   = side_clk[1];
 
   for (genvar side = 0; side < 2; side++) begin : g_capture
-    adc_capture #(.SIDE(side)) u_capture (
+    adc_capture #(.SIDE(side), .FRAME_LANES(side)) u_capture (
       .dco(side_dco[side]), .fco(side_fco[side]), .lanes(side_lanes[side]), .capture_clk(side_clk[side]),
       .rst(side_rst[side]), .align_request(control[3]), .aligned(aligned[side]), .align_error(align_error[side]),
       .frame_valid(frame_valid[side]), .frame_data(frame_data[side]), .bit_offset(bit_offset[side]),
