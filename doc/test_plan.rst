@@ -52,6 +52,22 @@ capture unit's ADC model carries one baseline and one pulse per run, and the che
 any waveform on any channel. ``x-check`` uses the capture unit's model, since Icarus has no
 DPI.
 
+Two more disturbances act on one ADC alone. A slip (``lose_bit_clock``) holds the bit clock low
+over a whole number of its cycles while the frame clock and the lanes run on. The hold starts a
+quarter cycle after a falling edge, so exactly that many rising and falling edges are missing
+and the clock comes back on the lanes' own timing. The edge clock loses two bits per missing
+cycle and ``CLKDIVF`` loses half a capture cycle, so every later bit lands two bits further on
+in the gearbox. A drift (``set_dco_drift``) moves the bit clock against the lanes at a set
+rate in ps/us, which walks the lanes' eyes along the delay lines. The model puts bits and bit
+clock edges out from one process in time order, and skips only steps more than a quarter bit
+in the past, because a drifting edge that lands on a bit start must still come out when that
+bit's jitter puts it first. The capture unit's ADC model has ``lose_bit_clock`` as well, and
+already had a bit clock drift of its own.
+
+Each disturbance records the first crate sample it may have cut (``disturbed_sample``): the
+frame on the lanes two bit periods before the first missing edge, or before a dropout starts.
+The two bits allow for an input delay line holding up to 3.2 ns of the lane.
+
 The SDRAM model is compiled from a copy that ``tb/top/patch_sdram_model.py`` writes into
 ``build/tb``, with its read data driver held in a value and an enable, because Verilator
 cannot schedule a delayed assignment of high impedance. Its timing checks are unchanged. The
@@ -106,6 +122,14 @@ faults seen at the strobes. Samples from the one before a capture fault onward a
 compared, because only the flag is specified for them. An event with ``FLAG_TRUNCATED`` is
 counted and its number checked, but its contents are not compared.
 
+Two checks do not depend on what the design saw. When a scenario injects a disturbance, its
+first cut sample is mapped to ``sample_index`` with the offset of the alignment in force, and
+every event of that alignment whose window reaches that sample must carry ``FLAG_CLOCK_LOSS``.
+A disturbance the design misses therefore fails twice: its samples are compared with the
+model, and the events over it lack the flag. The testbench also records every trigger
+accepted at the role boundary (``role_trigger_valid`` with its number), and the disturbance,
+host reset and drift cases require an event for each one, whole or with ``FLAG_TRUNCATED``.
+
 Running
 -------
 
@@ -121,15 +145,21 @@ case that could not run. Logs are kept in ``build/tb/runs``.
    tb/top/run r1 r4        # single cases
    build/tb/obj/tb_top +case=smoke +seed=1 +verbose   # one run by hand
 
-The CI set takes about 4.5 minutes on 15 cores with other work running: about 90 s for the
-Verilator build, then 2 min 50 s for the cases side by side, of which ``host-link``, ``r3``
-and ``x-check`` take longest. The long set took about 10 minutes, most of it ``r7``.
+The CI set of 24 cases took 9 min 38 s on 15 cores with other work loading the machine to
+about 27: 172 s for the Verilator build (about 90 s on a quiet machine), then the cases side
+by side, of which ``host-link``, ``host-reset`` and ``r3`` took longest at about 250 s each.
+On a quieter machine the 14 cases from ``smoke`` to ``back-pressure`` and ``x-check`` took
+3 min 20 s with the build. In the
+long set ``r7`` took 17.5 minutes, ``rate-a`` 25 minutes and ``drift-r`` about 2 minutes of
+wall time under the same load. ``r1-long`` and ``r2-long`` were not run again with it.
 
 Cases
 -----
 
 Results are those of the RTL as it stood at the end of this work. The findings below were
-made on earlier versions and have been fixed since.
+made on earlier versions and have been fixed since. The slip, ``dropout-7ns``, ``drift-r`` and
+``host-reset`` cases test the capture clock count, the end-of-line fault and the draining host
+reset, and their results below were taken on the RTL before those were added.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +253,35 @@ made on earlier versions and have been fixed since.
        accepted event delivered.
      -
      - pass (7 accepted, 13 refused)
+   * - ``slip-l1``, ``slip-l2``, ``slip-l4``, ``slip-l6``
+     - ADC L loses 1, 2, 4 or 6 bit clock cycles while its frame clock and lanes run on, four
+       times at points spread over a frame. Each time an event on all 16 channels (256
+       samples, 64 before the pulse) is open over the slip and must carry
+       ``FLAG_CLOCK_LOSS``, ADC L's lanes must train again (``aligned`` falls and rises,
+       ``CAP_STATUS`` reads aligned without error), ``CTRL_FAULT_COUNT`` or
+       ``CTRL_LOSS_COUNT`` must count, and the next event must be exact. No wrong code may
+       be taken as good, and every accepted trigger must have its event.
+     - E1
+     - fail: wrong codes taken as good, one or two samples in every round for 1, 2 and 4
+       cycles and in one round of four for 6
+   * - ``slip-r1``, ``slip-r2``, ``slip-r4``, ``slip-r6``
+     - The same on ADC R.
+     - E1
+     - fail for 1, 2 and 4 cycles (one wrong sample taken as good in every round),
+       ``slip-r6`` passes
+   * - ``dropout-7ns``
+     - 7 ns dropouts of every output of both ADCs (one capture cycle) at eight points of a
+       frame, with the checks of the slip cases on both ADCs.
+     - E1, D3
+     - fail: one wrong sample taken as good at four of eight points
+   * - ``host-reset``
+     - ``CTRL_RESET`` bit 2 written 40, 95 and 150 us into a train of 12 full-event pulses
+       37.5 us apart, so both event buffers of every channel are full. No trigger may be
+       accepted from 1 us after the control unit takes the write until the processing
+       reset, every accepted trigger must have its event at the host (whole and exact, or
+       with ``FLAG_TRUNCATED``), and the event after each reset must be exact.
+     - R3
+     - fail: two accepted triggers without an event
    * - ``x-check``
      - Icarus, four-state: power-up, alignment and the first event with a 32-sample window;
        no unknown value on any control output from 16 system cycles after ``sys_rst`` (and on
@@ -238,13 +297,29 @@ made on earlier versions and have been fixed since.
      - R2
      - pass, 693.69 to 693.81 ns over all 104 locks
    * - ``r7``
-     - ``r7-short`` over 10 ms: 75 pulses, 56 accepted and compared, 19 refused as dead
-       time, no overwritten ring word.
+     - ``r7-short`` over 10 ms.
      - R7
-     - pass
+     - pass: 91 pulses, 67 accepted and compared, 24 refused as dead time, no
+       overwritten ring word
+   * - ``drift-r``
+     - ADC R's bit clock drifts against its lanes at 0.6 ps/us, slower than the tracker's
+       one tap in about 30 us, until the last tap leaves the eye. The capture fault must come
+       after the eye centre passes the last tap and before the last tap leaves the eye, no
+       wrong code may be taken as good, the events on channel 8 (1,024 samples, one every
+       27.5 us) over the fault carry the flag, and ADC R's lanes train again.
+     - E1
+     - fail: no fault before the last tap left the eye
+   * - ``rate-a``
+     - Image A at full rate: 100 full events without suppression, one every 5,287 samples
+       (7,566/s, 250 MB/s), while the host takes 100 MB/s. No trigger refused, every event
+       exact and unflagged, no realignment. Reports SDRAM efficiency and the event buffer's
+       peak occupancy.
+     - R7
+     - pass: 100 accepted, 0 refused, SDRAM efficiency 90.99%, peak occupancy
+       1,999,336 bytes (60.5 full events)
 
 Every case but ``x-check`` runs in Verilator. The CI set is the cases from ``smoke`` to
-``x-check``, run side by side.
+``x-check``, run side by side, and the long set the cases after it.
 
 Trigger-in on the crate clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,6 +344,44 @@ section states. The path from the sample to the pin lies in the shell and does n
 the role, so image B must show the same value. Image B has no role yet, so this has not been
 run there.
 
+Disturbances of one ADC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL before the capture clock count, each slip of 1, 2 or 4 bit clock cycles, on either
+ADC, is caught by sample alignment's late-frame check or by the capture's frame lock check,
+but one sample with wrong codes reached the front ends before the fault in every round (two in
+one round of ``slip-l4``). Six cycles on ADC L let two wrong samples through in one round of
+four, and six on ADC R none. A 7 ns dropout of both ADCs let one wrong sample through at four
+of eight points of a frame, the case that finding 5 left open. Every event open over a
+disturbance still arrived with ``FLAG_CLOCK_LOSS``, because the fault came while its window
+was open. The wrong samples inside the windows are what the cases report, along with the same
+samples at the strobes.
+
+In ``drift-r`` no fault came before the codes went wrong at 3.917 ms. By the model's reckoning
+the last tap leaves the eye at 3.933 ms, and the case counts samples as disturbed from
+3.899 ms to allow 20 ps of jitter. The frame lock check raised the fault 11 us after the first
+wrong code, and one event that closed in between arrived with wrong samples and no flag.
+
+Host-requested processing reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL before the draining reset, ``CTRL_RESET`` bit 2 held the processing domain 40 ns
+after the control unit took the write. No trigger came after the write, but two accepted
+triggers never reached the host, because their windows were still in the role when the reset
+came, and three events in the event buffer were closed with ``FLAG_TRUNCATED``. With the drain
+the role finishes its windows first, so the case expects an event for every accepted trigger.
+The truncated path is then reached only when the drain runs into its 2 ms time-out, which the
+host link in this case never allows, so that path is left to the event buffer's unit test.
+
+Full rate
+~~~~~~~~~
+
+``rate-a`` and its figures are recorded in the run record *Image A at full rate*. On its run
+no trigger was refused, all 100 events matched the model, and the SDRAM moved data in 90.99%
+of the cycles in which data waited. The event buffer held at most 60.5 full events. ``r7``
+keeps the Poisson figure beside it: 91 pulses at 7,630/s on average over 10 ms gave 67 exact
+events and 24 refused triggers.
+
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -281,6 +394,16 @@ Checks seen failing
   lifetime was checked against events cut by processing resets in ``r3``.
 * ``x-check`` reported an unknown LED output when one LED pin was forced unknown for 100 ns
   (``+plant``), run by hand.
+* The flag check over injected disturbances: ``slip-r6`` with ``+false_disturbance`` records
+  a disturbance inside its first, undisturbed event, and the checker reported that event as
+  lacking ``FLAG_CLOCK_LOSS``, run by hand.
+* The check that every accepted trigger has its event: ``host-reset`` on the RTL before the
+  draining reset.
+* The trigger monitor across a host reset: ``host-reset`` with ``+keep_reset_request``, which
+  keeps each request open past its reset, reported the triggers accepted after the reset,
+  run by hand.
+* ``rate-a`` with ``+events=10 +period=2000`` (20,000 triggers/s) reported refused triggers,
+  run by hand.
 
 Protocol cases
 ~~~~~~~~~~~~~~
@@ -361,3 +484,10 @@ Limits
   release follows it as closely as the register bus allows.
 * Zero suppression runs in ``fir`` only, with one setting on all channels.
 * Sync-in edges are not swept in phase, and no sync-in meets a hit in flight (image B's R5).
+* No case drifts ADC L's bit clock against its lanes, and no slip is longer than six cycles
+  or cuts a clock pulse short.
+* ``drift-r`` takes the eye that the tracker follows from the trained tap, rounded to the
+  nearest eye centre of the model. A training that put the lanes more than half a bit from an
+  eye centre would make it pick the wrong eye.
+* The SDRAM efficiency of ``rate-a`` is the testbench's own measure at the controller's ports,
+  not the unit test's, which keeps the command queue full.

@@ -26,18 +26,23 @@ module adc_octal_source #(
   localparam real BIT_PS   = FRAME_PS / 14.0;
 
   // Timing, set by the testbench
-  real crate_origin_ps = 0.0;
-  real phase_ps        = 0.0;
-  real drift_ps_per_us = 0.0;
-  real drift_origin_ps = 0.0;
-  real dco_offset_ps   = 0.0;
-  real jitter_ps       = 5.0;
-  real start_ps        = 0.0;
-  real loss_start_ps   = -1.0;
-  real loss_end_ps     = -1.0;
+  real crate_origin_ps     = 0.0;
+  real phase_ps            = 0.0;
+  real drift_ps_per_us     = 0.0;
+  real drift_origin_ps     = 0.0;
+  real dco_offset_ps       = 0.0;
+  real dco_drift_ps_per_us = 0.0;
+  real dco_drift_origin_ps = 0.0;
+  real jitter_ps           = 5.0;
+  real start_ps            = 0.0;
+  real loss_start_ps       = -1.0;
+  real loss_end_ps         = -1.0;
+  real hold_start_ps       = -1.0;
+  real hold_end_ps         = -1.0;
 
   // Counters read by the testbench
-  longint frames_sent = 0;
+  longint frames_sent      = 0;
+  longint disturbed_sample = -1;
 
   logic [7:0] test_pattern = 8'h00;
 
@@ -57,17 +62,55 @@ module adc_octal_source #(
     return crate_origin_ps + real'(sample) * FRAME_PS + sample_phase();
   endfunction
 
+  // Bit clock edge against the lanes, with its own drift
+  function automatic real dco_shift();
+    return dco_offset_ps + dco_drift_ps_per_us * ($realtime - dco_drift_origin_ps) / 1.0e6;
+  endfunction
+
+  task automatic set_dco_drift(input real rate);
+    dco_offset_ps       = dco_shift();
+    dco_drift_origin_ps = $realtime;
+    dco_drift_ps_per_us = rate;
+  endtask
+
+  // Frame on the lanes at a given time
+  function automatic longint frame_at(input real when);
+    return longint'($floor((when - crate_origin_ps - sample_phase()) / FRAME_PS));
+  endfunction
+
+  // A disturbance at this time can reach back two bit periods through the input delay lines,
+  // so the frame on the lanes two bits earlier is the first one counted as disturbed
+  function automatic longint sample_disturbed_at(input real when);
+    return frame_at(when - 2.0 * BIT_PS) - LATENCY_FRAMES;
+  endfunction
+
   function automatic logic lost(input real when);
     return when >= loss_start_ps && when < loss_end_ps;
   endfunction
 
+  function automatic logic held(input real when);
+    return when >= hold_start_ps && when < hold_end_ps;
+  endfunction
+
   // Stop every output for a while; sampling resumes on the crate clock at a new phase
   task automatic lose_clock(input real duration_ps, input real new_phase_ps);
-    loss_start_ps = $realtime;
-    loss_end_ps   = $realtime + duration_ps;
+    loss_start_ps    = $realtime;
+    loss_end_ps      = $realtime + duration_ps;
+    disturbed_sample = sample_disturbed_at(loss_start_ps);
     #(duration_ps);
     phase_ps        = new_phase_ps;
     drift_origin_ps = $realtime;
+  endtask
+
+  // Drop whole bit clock cycles while the frame clock and the lanes run on. The hold starts
+  // a quarter cycle after a falling edge, so the clock stays low over exactly that many
+  // rising and falling edges and comes back on the lanes' own timing.
+  task automatic lose_bit_clock(input int cycles);
+    @(negedge dco);
+    hold_start_ps    = $realtime + BIT_PS / 2.0;
+    hold_end_ps      = hold_start_ps + 2.0 * BIT_PS * real'(cycles);
+    disturbed_sample = sample_disturbed_at(hold_start_ps + BIT_PS / 2.0);
+    #(hold_end_ps - $realtime);
   endtask
 
   function automatic logic [13:0] code_of(input int lane, input longint frame);
@@ -83,10 +126,23 @@ module adc_octal_source #(
     return jitter_ps * (real'($urandom_range(2000)) / 1000.0 - 1.0);
   endfunction
 
-  // Half-bit steps: even steps start a bit, odd steps are bit clock edges
+  function automatic real bit_time(input longint bit_index);
+    return crate_origin_ps + real'(bit_index) * BIT_PS + sample_phase();
+  endfunction
+
+  // Bit clock edge k sits in the middle of bit k, rising on even k
+  function automatic real edge_time(input longint edge_index);
+    return crate_origin_ps + (real'(edge_index) + 0.5) * BIT_PS + sample_phase() + dco_shift();
+  endfunction
+
+  // Bits and bit clock edges in time order, from one process. With the bit clock in the
+  // middle of each bit this is the same sequence of half-bit steps as a single counter, but
+  // the bit clock can drift past a whole bit against the lanes. Only steps more than a
+  // quarter bit in the past are skipped (after the start or a phase jump): a bit clock edge
+  // that drifts onto a bit start must still come out when the bit's jitter put it first.
   initial begin
-    longint      step, bit_index, frame;
-    real         due;
+    longint      bit_index, edge_index, frame;
+    real         bit_due, edge_due, due;
     logic [13:0] codes [8];
     logic [13:0] shifted;
     dco   = 1'b0;
@@ -94,21 +150,29 @@ module adc_octal_source #(
     lanes = '0;
     frame = -1;
     #(start_ps);
-    step = 0;
+    bit_index  = 0;
+    edge_index = 0;
     forever begin
-      due = crate_origin_ps + real'(step) * BIT_PS / 2.0 + sample_phase() + ((step % 2) ? dco_offset_ps : 0.0);
-      while (due < $realtime) begin
-        step = step + 1;
-        due = crate_origin_ps + real'(step) * BIT_PS / 2.0 + sample_phase() + ((step % 2) ? dco_offset_ps : 0.0);
+      bit_due = bit_time(bit_index);
+      while (bit_due < $realtime - BIT_PS / 4.0) begin
+        bit_index = bit_index + 1;
+        bit_due   = bit_time(bit_index);
       end
-      due = due + jitter();
+      edge_due = edge_time(edge_index);
+      while (edge_due < $realtime - BIT_PS / 4.0) begin
+        edge_index = edge_index + 1;
+        edge_due   = edge_time(edge_index);
+      end
+
+      due = (edge_due < bit_due ? edge_due : bit_due) + jitter();
       if (due > $realtime) #(due - $realtime);
-      bit_index = step / 2;
       if (lost($realtime)) begin
         dco   = 1'b0;
         fco   = 1'b0;
         lanes = '0;
-      end else if (step % 2 == 0) begin
+      end else if (edge_due < bit_due) begin
+        dco = !held($realtime) && (edge_index % 2) == 0;
+      end else begin
         if (bit_index / 14 != frame) begin
           frame = bit_index / 14;
           for (int lane = 0; lane < 8; lane++) codes[lane] = code_of(lane, frame);
@@ -119,10 +183,9 @@ module adc_octal_source #(
           lanes[lane] = shifted[13];
         end
         fco = (bit_index % 14) < 7;
-      end else begin
-        dco = (bit_index % 2) == 0;
       end
-      step = step + 1;
+      if (edge_due < bit_due) edge_index = edge_index + 1;
+      else                    bit_index = bit_index + 1;
     end
   end
 

@@ -33,6 +33,8 @@ module adc_serial_lvds #(
   bit  dco_invert          = 1'b0;
   real loss_start_ps       = -1.0;
   real loss_end_ps         = -1.0;
+  real hold_start_ps       = -1.0;
+  real hold_end_ps         = -1.0;
 
   // Sample source: a baseline per channel and one pulse at crate edge pulse_sample
   int     baseline [LANES];
@@ -84,12 +86,25 @@ module adc_serial_lvds #(
     return when >= loss_start_ps && when < loss_end_ps;
   endfunction
 
+  function automatic logic held(input real when);
+    return when >= hold_start_ps && when < hold_end_ps;
+  endfunction
+
   // Stop DCO, FCO and the lanes for a while, then resume at a new sampling phase
   task automatic lose_clock(input real duration_ps, input real new_phase_ps);
     loss_start_ps = $realtime;
     loss_end_ps   = $realtime + duration_ps;
     #(duration_ps);
     phase_ps = new_phase_ps - drift_now(drift_ps_per_us);
+  endtask
+
+  // Drop whole bit clock cycles while the frame clock and the lanes run on, from a quarter
+  // cycle after a falling edge, so the clock comes back on the lanes' own timing
+  task automatic lose_bit_clock(input int cycles);
+    @(negedge dco);
+    hold_start_ps = $realtime + BIT_PS / 2.0;
+    hold_end_ps   = hold_start_ps + 2.0 * BIT_PS * real'(cycles);
+    #(hold_end_ps - $realtime);
   endtask
 
   function automatic real jitter();
@@ -144,7 +159,7 @@ module adc_serial_lvds #(
                     + dco_offset_ps + drift_now(dco_drift_ps_per_us);
       end
       if (edge_time > $realtime) #(edge_time - $realtime);
-      dco = lost($realtime) ? 1'b0 : ((bit_index % 2 == 0) ^ dco_invert);
+      dco = (lost($realtime) || held($realtime)) ? 1'b0 : ((bit_index % 2 == 0) ^ dco_invert);
       bit_index = bit_index + 1;
     end
   end

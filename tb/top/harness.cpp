@@ -153,6 +153,9 @@ struct Alignment {
   uint32_t next_number = 0;
   std::vector<std::pair<uint64_t, uint64_t>> faults;  // sample ranges with capture_fault
   std::vector<uint64_t> trigger_indices;
+  std::vector<std::pair<uint32_t, uint64_t>> accepted;  // trigger number and index at the boundary
+  std::vector<uint32_t> delivered;                      // trigger numbers of the events received
+  int64_t disturbed_from = -1;                          // first sample cut by an injected disturbance
 };
 
 std::vector<Alignment> alignments;
@@ -200,6 +203,8 @@ int events_clock_loss = 0;
 int events_unsynced = 0;
 int events_overwritten = 0;
 int events_truncated = 0;
+int disturbed_flagged = 0;
+int disturbed_unflagged = 0;
 int samples_compared = 0;
 int stream_resends_checked = 0;
 uint8_t allowed_trigger_flags = FLAG_SOFTWARE;
@@ -278,6 +283,7 @@ void check_event(const std::vector<uint64_t>& words, const Event& received) {
   if (received.number != a.next_number)
     error(name + ": trigger number out of sequence, expected " + std::to_string(a.next_number));
   a.next_number = received.number + 1;
+  a.delivered.push_back(received.number);
 
   uint64_t index = index_of(a, received.time, received.epoch);
   a.trigger_indices.push_back(index);
@@ -289,6 +295,19 @@ void check_event(const std::vector<uint64_t>& words, const Event& received) {
   int64_t first = window_start(index, settings.window);
   uint64_t last = uint64_t(first) + length - 1;
   step_model(a, last);
+
+  // A window that holds a sample from an injected disturbance onward must carry the flag,
+  // whatever the design saw
+  if (a.disturbed_from >= 0 && int64_t(last) >= a.disturbed_from) {
+    if (received.flags & FLAG_CLOCK_LOSS) {
+      ++disturbed_flagged;
+    } else {
+      ++disturbed_unflagged;
+      error(name + " at index " + std::to_string(index) + ": window " + std::to_string(first) + " to " +
+            std::to_string(last) + " holds samples from the disturbance at " + std::to_string(a.disturbed_from) +
+            " on, without FLAG_CLOCK_LOSS");
+    }
+  }
 
   // Expected windows; samples before the restart hold stale ring words and are taken as received
   ChannelWindows windows;
@@ -376,6 +395,7 @@ void parse_stream() {
           error("truncated event " + std::to_string(number) + ": trigger number out of sequence, expected " +
                 std::to_string(a.next_number));
         a.next_number = number + 1;
+        a.delivered.push_back(number);
         if (verbose)
           std::printf("[%.1f us] event %u of alignment %zu truncated, %llu words\n", now_ns / 1000.0, number,
                       parse_alignment, (unsigned long long)length);
@@ -465,6 +485,38 @@ void tb_time_base(long long index_minus_time, int epoch, int synced) {
 
 void tb_capture_fault(long long first, long long last) {
   if (!alignments.empty()) alignments.back().faults.emplace_back(uint64_t(first), uint64_t(last));
+}
+
+// A disturbance injected into an ADC model, as the first crate sample it cut; it belongs to
+// the alignment in force, whose offset maps it to sample_index
+void tb_disturbance(long long crate_sample) {
+  if (alignments.empty() || !alignments.back().valid) return;
+  Alignment& a = alignments.back();
+  int64_t index = int64_t(crate_sample) - a.offset;
+  if (a.disturbed_from < 0 || index < a.disturbed_from) a.disturbed_from = index;
+  if (verbose) std::printf("disturbance from sample %lld of the current alignment\n", (long long)index);
+}
+
+// Trigger accepted at the role boundary
+void tb_trigger_accepted(int number, long long index) {
+  if (alignments.empty()) alignments.emplace_back();
+  alignments.back().accepted.emplace_back(uint32_t(number), uint64_t(index));
+}
+
+// Accepted triggers whose event has not reached the host, over every alignment so far
+int tb_triggers_undelivered(int report) {
+  int missing = 0;
+  for (size_t k = 0; k < alignments.size(); ++k) {
+    const Alignment& a = alignments[k];
+    for (auto& trigger : a.accepted) {
+      if (std::find(a.delivered.begin(), a.delivered.end(), trigger.first) != a.delivered.end()) continue;
+      ++missing;
+      if (report && missing <= 5)
+        std::printf("trigger %u of alignment %zu at index %llu accepted, its event never arrived\n", trigger.first, k,
+                    (unsigned long long)trigger.second);
+    }
+  }
+  return missing;
 }
 
 // Data packets: offset, then words; returns the host's received offset
@@ -564,6 +616,8 @@ int tb_events_clock_loss() { return events_clock_loss; }
 int tb_events_unsynced() { return events_unsynced; }
 int tb_events_overwritten() { return events_overwritten; }
 int tb_events_truncated() { return events_truncated; }
+int tb_disturbed_flagged() { return disturbed_flagged; }
+int tb_disturbed_unflagged() { return disturbed_unflagged; }
 long long tb_samples_compared() { return samples_compared; }
 long long tb_stream_bytes() { return (long long)stream.size(); }
 long long tb_parsed_bytes() { return (long long)parsed_bytes; }

@@ -23,6 +23,9 @@ module tb_top;
   import "DPI-C" function void tb_aligned(input longint restart, input longint offset, input real time_ns);
   import "DPI-C" function void tb_time_base(input longint index_minus_time, input int epoch, input int synced);
   import "DPI-C" function void tb_capture_fault(input longint first, input longint last);
+  import "DPI-C" function void tb_disturbance(input longint crate_sample);
+  import "DPI-C" function void tb_trigger_accepted(input int number, input longint index);
+  import "DPI-C" function int tb_triggers_undelivered(input int report);
   import "DPI-C" function void tb_packet_begin(input longint offset, input real time_ns);
   import "DPI-C" function void tb_packet_word(input longint word);
   import "DPI-C" function longint tb_packet_end();
@@ -38,6 +41,8 @@ module tb_top;
   import "DPI-C" function int tb_events_unsynced();
   import "DPI-C" function int tb_events_overwritten();
   import "DPI-C" function int tb_events_truncated();
+  import "DPI-C" function int tb_disturbed_flagged();
+  import "DPI-C" function int tb_disturbed_unflagged();
   import "DPI-C" function longint tb_samples_compared();
   import "DPI-C" function longint tb_stream_bytes();
   import "DPI-C" function longint tb_parsed_bytes();
@@ -174,6 +179,8 @@ module tb_top;
   bit     aligned_seen = 1'b0;
   bit     fault_open = 1'b0;
   longint fault_first;
+  realtime fault_time = 0.0;
+  int     capture_faults = 0;
   longint last_index;
   longint alignment_offset = 0;
   longint alignment_index = 0;
@@ -183,15 +190,22 @@ module tb_top;
   longint base_seen = -1;
   int     epoch_seen = -1, synced_seen = -1;
 
+  int      processing_resets = 0;
+  realtime processing_reset_time = 0.0;
+
   always @(posedge dut.proc_rst) begin
     tb_processing_reset($realtime);
     aligned_seen = 1'b0;
     fault_open   = 1'b0;
     base_seen    = -1;
+    alignment_code_errors = '{0, 0};
+    processing_resets++;
+    processing_reset_time = $realtime;
   end
 
   // Every aligned sample against what the ADC models were given
   longint code_errors [2];
+  int     alignment_code_errors [2];
   longint samples_seen = 0;
 
   task automatic check_codes();
@@ -201,7 +215,8 @@ module tb_top;
       expected = tb_adc_code(channel / 8, channel % 8, longint'(dut.sample_index) + alignment_offset);
       if (int'(dut.sample_codes[channel]) != expected) begin
         code_errors[channel / 8]++;
-        if (code_errors[channel / 8] <= 3)
+        alignment_code_errors[channel / 8]++;
+        if (alignment_code_errors[channel / 8] <= 3)
           fail($sformatf("sample %0d channel %0d: code %0d, ADC was given %0d for crate sample %0d", dut.sample_index,
                          channel, dut.sample_codes[channel], expected, longint'(dut.sample_index) + alignment_offset));
       end
@@ -234,6 +249,8 @@ module tb_top;
       if (aligned_seen && dut.capture_fault && !fault_open) begin
         fault_open  = 1'b1;
         fault_first = longint'(dut.sample_index);
+        fault_time  = $realtime;
+        capture_faults++;
         tb_capture_fault(fault_first, 64'h3FFF_FFFF_FFFF_FFFF);
         $display("[%0.1f us] capture fault from sample %0d", $realtime / 1000.0, fault_first);
       end
@@ -248,6 +265,88 @@ module tb_top;
         synced_seen = int'(dut.role_timestamp_synced);
         tb_time_base(base, epoch_seen, synced_seen);
       end
+    end
+  end
+
+  // Triggers accepted at the role boundary
+  int triggers_accepted = 0;
+
+  always @(posedge dut.proc_clk) begin
+    if (!dut.proc_rst && dut.role_trigger_valid) begin
+      tb_trigger_accepted(int'(dut.role_trigger_number), longint'(dut.role_trigger_index));
+      triggers_accepted++;
+    end
+  end
+
+  // Lane training of each ADC, from the capture units' aligned outputs
+  int capture_trainings [2] = '{0, 0};
+  int capture_losses [2]    = '{0, 0};
+
+  always @(posedge dut.capl_aligned) capture_trainings[0]++;
+  always @(posedge dut.capr_aligned) capture_trainings[1]++;
+  always @(negedge dut.capl_aligned) capture_losses[0]++;
+  always @(negedge dut.capr_aligned) capture_losses[1]++;
+
+  // Host writes of CTRL_RESET bit 2 as the control unit takes them. From the write to the
+  // processing reset no trigger may be accepted, after a grace time for the request to
+  // reach the trigger logic. +keep_reset_request keeps the request open past the reset, so
+  // the triggers after it must be reported.
+  localparam realtime RESET_GRACE = 1us;
+
+  bit      reset_requested = 1'b0;
+  bit      reset_request_kept = $test$plusargs("keep_reset_request");
+  realtime host_reset_write_time = 0.0;
+  int      late_triggers = 0;
+
+  always @(posedge dut.sys_clk) begin
+    if (dut.host_reg_req && dut.host_reg_write && dut.host_reg_addr == REG_CTRL_BASE + CTRL_RESET &&
+        dut.host_reg_wdata[2]) begin
+      reset_requested       = 1'b1;
+      host_reset_write_time = $realtime;
+    end
+  end
+
+  always @(posedge dut.proc_rst) if (!reset_request_kept) reset_requested = 1'b0;
+
+  always @(posedge dut.proc_clk) begin
+    if (reset_requested && !dut.proc_rst && dut.role_trigger_valid &&
+        $realtime > host_reset_write_time + RESET_GRACE) begin
+      late_triggers++;
+      fail($sformatf("trigger %0d accepted %0.1f ns after the CTRL_RESET write", dut.role_trigger_number,
+                     $realtime - host_reset_write_time));
+    end
+  end
+
+  // SDRAM data cycles against the cycles in which a command waits or a burst runs, and the
+  // committed bytes the host has not yet acknowledged. A gap of up to four cycles between one
+  // burst and the next command is the event buffer's burst boundary and counts as waiting.
+  bit      memory_watch = 1'b0;
+  longint  memory_data_cycles = 0;
+  longint  memory_wait_cycles = 0;
+  longint  memory_all_cycles = 0;
+  longint  memory_words_due = 0;
+  int      memory_gap = 1000;
+  longint  buffer_peak_bytes = 0;
+
+  always @(posedge dut.sys_clk) begin
+    if (memory_watch) begin
+      bit     moving, waiting;
+      longint held_bytes;
+      moving  = dut.mem_wr_ready || dut.mem_rd_valid;
+      waiting = dut.mem_cmd_valid || memory_words_due > 0;
+      memory_all_cycles++;
+      if (moving) memory_data_cycles++;
+      if (waiting) begin
+        memory_wait_cycles++;
+        if (memory_gap <= 4) memory_wait_cycles += memory_gap;
+        memory_gap = 0;
+      end else if (memory_gap < 1000) begin
+        memory_gap++;
+      end
+      if (dut.mem_cmd_valid && dut.mem_cmd_ready) memory_words_due += longint'(dut.mem_cmd_words);
+      if (moving) memory_words_due--;
+      held_bytes = longint'(32'(dut.buf_write - dut.buf_ack));
+      if (held_bytes > buffer_peak_bytes) buffer_peak_bytes = held_bytes;
     end
   end
 
@@ -281,6 +380,19 @@ module tb_top;
   task automatic send_host_ack(input longint offset);
     ack_queue.push_back(offset);
   endtask
+
+  // A host that takes a set number of bytes every 20 us and acknowledges only those
+  int     host_take_rate = 0;
+  longint host_taken     = 0;
+
+  initial forever begin
+    #20us;
+    if (host_take_rate > 0 && host_taken < host_received) begin
+      host_taken = host_taken + longint'(host_take_rate) < host_received ? host_taken + longint'(host_take_rate)
+                                                                          : host_received;
+      send_host_ack(host_taken & ~64'd7);
+    end
+  end
 
   task automatic send_ack_later(input longint offset, input realtime delay);
     fork

@@ -743,6 +743,329 @@ task automatic case_backpressure();
 endtask
 
 // ------------------------------------------------------------------
+// E1: bit clock slips and short dropouts inside an open window. Every round puts an event on
+// all 16 channels around the disturbance, which must arrive with FLAG_CLOCK_LOSS, waits for
+// the lanes to train again and the samples to realign, and then takes an event that must be
+// exact.
+
+localparam int DISTURB_SLIP    = 0;
+localparam int DISTURB_DROPOUT = 1;
+
+localparam int ADC_LATENCY_FRAMES = 16;
+
+task automatic wait_until(input realtime when);
+  if (when > $realtime) #(when - $realtime);
+endtask
+
+// Time at which one ADC's lanes start the frame of a crate sample, plus part of a frame
+function automatic realtime lane_time(input int side, input longint sample, input real fraction);
+  real start_ps;
+  start_ps = side == 0 ? adc_l.sample_time_ps(sample + ADC_LATENCY_FRAMES)
+                       : adc_r.sample_time_ps(sample + ADC_LATENCY_FRAMES);
+  return (start_ps + 25000.0 * fraction) / 1000.0;
+endfunction
+
+task automatic expect_retrained(input int side, input int trainings, input int losses);
+  logic [31:0] status;
+  string       name;
+  name = side == 0 ? "ADC L" : "ADC R";
+  check(capture_losses[side] > losses && capture_trainings[side] > trainings,
+        $sformatf("%s lanes not trained again (aligned fell %0d and rose %0d times)", name,
+                  capture_losses[side] - losses, capture_trainings[side] - trainings));
+  read_register((side == 0 ? REG_CAPL_BASE : REG_CAPR_BASE) + CAP_STATUS, status);
+  check(status[0] && !status[1], $sformatf("%s CAP_STATUS %08x after the recovery", name, status));
+endtask
+
+// One round: side 0 or 1 for a slip of `amount` bit clock cycles on that ADC, or a dropout of
+// `amount` ns on both ADCs. `fraction` places the disturbance within the frame on the lanes.
+task automatic disturb_in_window(input int kind, input int side, input int amount, input real fraction,
+                                 output bit recovered);
+  longint      sample, first_cut;
+  int          earlier, resets, events;
+  int          trainings [2], losses [2];
+  logic [31:0] faults_before, losses_before, faults_after, losses_after;
+  realtime     give_up;
+  read_register(REG_CTRL_BASE + CTRL_FAULT_COUNT, faults_before);
+  read_register(REG_CTRL_BASE + CTRL_LOSS_COUNT, losses_before);
+  earlier = alignments;
+  resets  = processing_resets;
+  events  = tb_events_checked();
+  for (int adc = 0; adc < 2; adc++) begin
+    trainings[adc] = capture_trainings[adc];
+    losses[adc]    = capture_losses[adc];
+  end
+
+  // Event whose window runs from 64 samples before the pulse to 191 after it, cut while the
+  // lanes carry the frame of the sample 100 after the pulse
+  pulse_channels(32'hFFFF, 2500, 200, sample);
+  wait_until(lane_time(side, sample + 100, fraction));
+  if (kind == DISTURB_SLIP) begin
+    $display("[%0.1f us] ADC %s loses %0d bit clock cycles, %0.2f ns into the frame", $realtime / 1000.0,
+             side == 0 ? "L" : "R", amount, 25.0 * fraction);
+    if (side == 0) adc_l.lose_bit_clock(amount);
+    else           adc_r.lose_bit_clock(amount);
+    first_cut = side == 0 ? adc_l.disturbed_sample : adc_r.disturbed_sample;
+  end else begin
+    $display("[%0.1f us] %0d ns dropout on both ADCs, %0.2f ns into the frame", $realtime / 1000.0, amount,
+             25.0 * fraction);
+    fork
+      adc_l.lose_clock(real'(amount) * 1000.0, adc_l.sample_phase());
+      adc_r.lose_clock(real'(amount) * 1000.0, adc_r.sample_phase());
+    join
+    first_cut = adc_l.disturbed_sample < adc_r.disturbed_sample ? adc_l.disturbed_sample : adc_r.disturbed_sample;
+  end
+  check(processing_resets == resets, "processing reset before the disturbance was recorded");
+  tb_disturbance(first_cut);
+
+  give_up = $realtime + 3ms;
+  while (alignments == earlier && $realtime < give_up) #5us;
+  recovered = alignments > earlier;
+  check(recovered, "samples not aligned again within 3 ms of the disturbance");
+  if (!recovered) return;
+  $display("[%0.1f us] realigned, first cut crate sample %0d, fault seen from index %0d", $realtime / 1000.0,
+           first_cut, fault_first);
+
+  for (int adc = 0; adc < 2; adc++)
+    if (kind == DISTURB_DROPOUT || adc == side) expect_retrained(adc, trainings[adc], losses[adc]);
+  read_register(REG_CTRL_BASE + CTRL_FAULT_COUNT, faults_after);
+  read_register(REG_CTRL_BASE + CTRL_LOSS_COUNT, losses_after);
+  check(faults_after + losses_after > faults_before + losses_before,
+        "neither CTRL_FAULT_COUNT nor CTRL_LOSS_COUNT counted the disturbance");
+
+  // Exact event after the realignment, its window clear of the restart
+  pulse_channels(32'hFFFF, 2500, 600, sample);
+  give_up = $realtime + 1ms;
+  while (tb_alignment_events() == 0 && $realtime < give_up) #5us;
+  #20us;
+  check(tb_alignment_events() == 1, $sformatf("%0d events after the realignment, 1 expected",
+                                              tb_alignment_events()));
+  check(tb_events_checked() == events + 2, $sformatf("%0d events in the round, 2 expected",
+                                                     tb_events_checked() - events));
+endtask
+
+task automatic case_disturbances(input int kind, input int side, input int amount, input int rounds);
+  longint sample;
+  int     done;
+  bit     recovered;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_full_events(256, 64);
+  tb_allow_trigger_flags(0);
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_ENABLE));
+  drain(1ms);
+
+  // One undisturbed event first. +false_disturbance records a disturbance inside its window,
+  // which the checker must then report as an event without FLAG_CLOCK_LOSS.
+  pulse_channels(32'hFFFF, 2500, 200, sample);
+  if ($test$plusargs("false_disturbance")) tb_disturbance(sample + 100);
+  wait_for_events(1, 1ms);
+
+  done = 0;
+  for (int round = 0; round < rounds; round++) begin
+    disturb_in_window(kind, side, amount, (real'(round) + real'(random_range(0, 999)) / 1000.0) / real'(rounds),
+                      recovered);
+    if (!recovered) break;
+    done++;
+  end
+  drain(2ms);
+
+  $display("%0d of %0d rounds recovered, %0d events over a disturbance flagged, %0d not, %0d ADC L and %0d ADC R codes wrong",
+           done, rounds, tb_disturbed_flagged(), tb_disturbed_unflagged(), code_errors[0], code_errors[1]);
+  check(tb_events_checked() == 1 + 2 * rounds, $sformatf("%0d events, %0d expected", tb_events_checked(),
+                                                         1 + 2 * rounds));
+  check(tb_disturbed_flagged() == rounds && tb_disturbed_unflagged() == 0,
+        $sformatf("%0d events over a disturbance with FLAG_CLOCK_LOSS and %0d without, %0d expected with it",
+                  tb_disturbed_flagged(), tb_disturbed_unflagged(), rounds));
+  check(tb_triggers_undelivered(1) == 0, "accepted triggers without an event");
+  check(code_errors[0] == 0 && code_errors[1] == 0,
+        $sformatf("%0d ADC L and %0d ADC R codes wrong on samples taken as good", code_errors[0], code_errors[1]));
+endtask
+
+// ------------------------------------------------------------------
+// E1: ADC R's bit clock drifts against its lanes until the tracked taps run off the end of
+// the delay line. ADC R is the one drifted because its frame lane is tracked. ADC L's frame
+// clock feeds only the processing PLL, so its lanes keep their trained taps and no tracker of
+// ADC L can reach an end. Events on channel 8 follow each other closely, so one is open when
+// the fault comes.
+
+task automatic case_drift();
+  localparam real RATE_PS_PER_US = 0.6;
+  localparam real TAP_PS         = 25.0;
+  localparam real BIT_PS         = 25000.0 / 14.0;
+  logic [31:0] lane_status;
+  int          tap, earlier, faults, trainings, losses;
+  real         centre_ps;
+  realtime     start, end_reached, eye_left, give_up;
+  longint      sample;
+  place_adcs(real'(random_range(-2000, 2000)), 0.0);
+  power_up();
+  configure_full_events(1024, 256);
+  write_register(16'h8002, 32'h0100);
+  tb_allow_trigger_flags(0);
+  write_register(trigger_register(PROC_TRG_MASK), 32'h0100);
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_ENABLE));
+  drain(1ms);
+
+  // Trained tap of ADC R's data lanes. The bit clock edge sits in the middle of a bit, so
+  // the eye centres lie at the clock's shift plus whole bits of delay, and the trained tap
+  // names the one the tracker follows.
+  tap = 0;
+  for (int lane = 0; lane < 8; lane++) begin
+    read_register(REG_CAPR_BASE + CAP_LANE_STATUS + 16'(lane), lane_status);
+    if (int'(lane_status[6:0]) > tap) tap = int'(lane_status[6:0]);
+  end
+  check(tap > 0 && tap < 127, $sformatf("ADC R data lanes trained at tap %0d", tap));
+  centre_ps = adc_r.dco_shift() + BIT_PS * $floor((real'(tap) * TAP_PS - adc_r.dco_shift()) / BIT_PS + 0.5);
+
+  // The eye centre passes the last tap at end_reached, and the last tap leaves the eye half a
+  // bit of drift later, less 20 ps for the jitter of the lanes and the clock
+  earlier   = alignments;
+  faults    = capture_faults;
+  trainings = capture_trainings[1];
+  losses    = capture_losses[1];
+  start     = $realtime;
+  adc_r.set_dco_drift(RATE_PS_PER_US);
+  end_reached = start + (127.0 * TAP_PS - centre_ps) / RATE_PS_PER_US * 1us;
+  eye_left    = start + (127.0 * TAP_PS + BIT_PS / 2.0 - 20.0 - centre_ps) / RATE_PS_PER_US * 1us;
+  $display("[%0.1f us] ADC R bit clock drifts %0.1f ps/us, trained at tap %0d, eye centre %0.1f taps: end of the line at %0.1f us, out of the eye at %0.1f us",
+           $realtime / 1000.0, RATE_PS_PER_US, tap, centre_ps / TAP_PS, end_reached / 1000.0, eye_left / 1000.0);
+
+  sample = crate_sample_now() + 200;
+  while (real'(sample - crate_sample_now()) * 25.0 < (eye_left - $realtime) / 1ns + 3.0e5) begin
+    tb_add_pulse(sample, 32'h0100, 2500, SHAPE_PULSE);
+    sample += 1100;
+  end
+
+  while (capture_faults == faults && $realtime < eye_left) #1us;
+  if (capture_faults == faults) begin
+    fail("no capture fault before the last tap left the eye");
+    tb_disturbance(adc_r.sample_disturbed_at(eye_left * 1000.0));
+  end
+  give_up = $realtime + 2ms;
+  while (alignments == earlier && $realtime < give_up) #5us;
+  adc_r.set_dco_drift(0.0);
+  if (alignments > earlier) begin
+    $display("[%0.1f us] realigned; the fault came %0.1f us after the eye centre passed the last tap",
+             $realtime / 1000.0, (fault_time - end_reached) / 1000.0);
+    check(fault_time > end_reached - 170us,
+          "capture fault before the tracked taps could reach the end of the delay line");
+    expect_retrained(1, trainings, losses);
+  end else begin
+    fail("samples not aligned again after the drift");
+  end
+
+  while (crate_sample_now() < sample + 1200) #10us;
+  drain(3ms);
+  check(tb_alignment_events() > 0, "no event after the realignment");
+  check(tb_disturbed_unflagged() == 0, "events over the disturbance without FLAG_CLOCK_LOSS");
+  check(tb_triggers_undelivered(1) == 0, "accepted triggers without an event");
+  check(code_errors[0] == 0 && code_errors[1] == 0,
+        $sformatf("%0d ADC L and %0d ADC R codes wrong on samples taken as good", code_errors[0], code_errors[1]));
+endtask
+
+// ------------------------------------------------------------------
+// Host-requested processing reset (CTRL_RESET bit 2) with events in flight. Triggers are
+// refused from the write on, every accepted trigger's event reaches the host (whole, or
+// closed with FLAG_TRUNCATED), and the event after the reset is exact.
+
+task automatic case_host_reset();
+  longint sample;
+  int     earlier, resets, accepted_before;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_full_events(1024, 256);
+  tb_allow_trigger_flags(0);
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_ENABLE));
+  drain(1ms);
+
+  for (int round = 0; round < 3; round++) begin
+    // Pulses every 1,500 samples, faster than full events leave, so both event buffers fill
+    sample = crate_sample_now() + 200;
+    for (int i = 0; i < 12; i++) tb_add_pulse(sample + 1500 * i, 32'hFFFF, 2500, SHAPE_PULSE);
+    wait_until(adc_l.sample_time_ps(sample) / 1000.0 + real'(40 + 55 * round) * 1us);
+
+    earlier         = alignments;
+    resets          = processing_resets;
+    accepted_before = triggers_accepted;
+    write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
+    while (processing_resets == resets && $realtime < host_reset_write_time + 3ms) #1us;
+    check(processing_resets > resets, "no processing reset within 3 ms of the CTRL_RESET write");
+    $display("[%0.1f us] CTRL_RESET bit 2 taken at %0.1f us, processing reset %0.2f us later, %0d triggers since the request was sent",
+             $realtime / 1000.0, host_reset_write_time / 1000.0,
+             (processing_reset_time - host_reset_write_time) / 1000.0, triggers_accepted - accepted_before);
+    wait_for_alignment(earlier + 1, 2ms);
+
+    // Exact event after the reset, its window clear of the restart
+    while (crate_sample_now() < sample + 1500 * 12 + 1200) #5us;
+    pulse_channels(32'hFFFF, 2500, 600, sample);
+    wait_until(adc_l.sample_time_ps(sample) / 1000.0 + 30us);
+    drain(3ms);
+    check(tb_alignment_events() >= 1, "no event after the reset");
+  end
+
+  $display("%0d events, %0d truncated, %0d triggers accepted", tb_events_checked(), tb_events_truncated(),
+           triggers_accepted);
+  check(late_triggers == 0, $sformatf("%0d triggers accepted more than %0.0f ns after a CTRL_RESET write",
+                                      late_triggers, RESET_GRACE));
+  check(tb_triggers_undelivered(1) == 0, "accepted triggers whose events were lost in the reset");
+  check(code_errors[0] == 0 && code_errors[1] == 0, "codes off their index");
+endtask
+
+// ------------------------------------------------------------------
+// Image A at full rate: periodic full events at the 250 MB/s write rate while the host takes
+// 100 MB/s, so the event buffer fills during the burst and empties after it
+
+task automatic case_rate_a(input int events, input int period);
+  longint      sample, first_pulse;
+  logic [31:0] accepted, refused, dead;
+  realtime     burst_end;
+  place_adcs(random_skew(), 10.0);
+  power_up();
+  configure_full_events(1024, 256);
+  tb_allow_trigger_flags(0);
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_ENABLE));
+  drain(1ms);
+  for (int i = 0; i < 3; i++) write_register(trigger_register(PROC_TRG_ACCEPTED + 8'(i)), 32'd0);
+
+  // The host takes 2,000 bytes every 20 us and acknowledges only what it has taken
+  ack_enable     = 1'b0;
+  host_taken     = host_received;
+  host_take_rate = 2000;
+
+  first_pulse = crate_sample_now() + 400;
+  for (int i = 0; i < events; i++) tb_add_pulse(first_pulse + longint'(period) * i, 32'hFFFF, 2500, SHAPE_PULSE);
+  sample = first_pulse + longint'(period) * (events - 1);
+  memory_watch = 1'b1;
+  while (crate_sample_now() < sample + 1200) #10us;
+  burst_end = $realtime;
+  drain(40ms);
+  memory_watch   = 1'b0;
+  host_take_rate = 0;
+  ack_enable     = 1'b1;
+  send_host_ack(host_received);
+
+  read_register(trigger_register(PROC_TRG_ACCEPTED), accepted);
+  read_register(trigger_register(PROC_TRG_REFUSED), refused);
+  read_register(trigger_register(PROC_TRG_DEAD), dead);
+  $display("rate-a: %0d triggers every %0d samples (%0.0f/s): %0d accepted, %0d refused, %0d dead samples",
+           events, period, 40.0e6 / real'(period), accepted, refused, dead);
+  $display("rate-a: %0d bytes, %0.1f MB/s at the trigger rate; drained %0.1f us after the last trigger",
+           tb_stream_bytes(), real'(tb_stream_bytes()) / real'(events) * 40.0 / real'(period),
+           ($realtime - burst_end) / 1000.0);
+  $display("rate-a: SDRAM %0d data cycles in %0d waiting cycles, efficiency %0.2f %%; busy %0.2f %% of %0d cycles",
+           memory_data_cycles, memory_wait_cycles, 100.0 * real'(memory_data_cycles) / real'(memory_wait_cycles),
+           100.0 * real'(memory_data_cycles) / real'(memory_all_cycles), memory_all_cycles);
+  $display("rate-a: event buffer peak %0d bytes unacknowledged (%0.1f full events)", buffer_peak_bytes,
+           real'(buffer_peak_bytes) / 33048.0);
+  check(int'(accepted) == events && refused == 0, "triggers refused at the full write rate");
+  check(tb_events_checked() == events, $sformatf("%0d events, %0d expected", tb_events_checked(), events));
+  check(tb_events_overwritten() == 0, $sformatf("%0d events with FLAG_RING_OVERWRITE", tb_events_overwritten()));
+  check(tb_events_clock_loss() == 0 && tb_events_truncated() == 0, "flagged or truncated events at full rate");
+  check(alignments == 1, "samples realigned during the run");
+  check(code_errors[0] == 0 && code_errors[1] == 0, "codes off their index");
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -760,6 +1083,21 @@ task automatic run_case(input string name);
     "r10":          case_r10();
     "hostlink":     case_hostlink();
     "backpressure": case_backpressure();
-    default:        fail({"unknown case ", name});
+    "dropout7":     case_disturbances(DISTURB_DROPOUT, 0, 7, 8);
+    "drift":        case_drift();
+    "hostreset":    case_host_reset();
+    "ratea":
+      begin
+        int events, period;
+        if (!$value$plusargs("events=%d", events)) events = 100;
+        if (!$value$plusargs("period=%d", period)) period = 5287;
+        case_rate_a(events, period);
+      end
+    default:
+      // slip-l2 is a slip of two bit clock cycles on ADC L, four times in a frame
+      if (name.len() >= 7 && name.substr(0, 4) == "slip-" && (name.substr(5, 5) == "l" || name.substr(5, 5) == "r"))
+        case_disturbances(DISTURB_SLIP, name.substr(5, 5) == "l" ? 0 : 1, name.substr(6, name.len() - 1).atoi(), 4);
+      else
+        fail({"unknown case ", name});
   endcase
 endtask
