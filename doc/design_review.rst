@@ -4,7 +4,9 @@ Design review record
 The plan was reviewed before design work by reviewers who had no part in it and who worked
 concrete cases through it. Every fault below was shown with a failing case. The table gives the
 fix and the test or run that covers it. Rows D1 to D5 come from a second reading of the plan
-against the requirements.
+against the requirements, and rows E1 to E3 from a review of the plan as changed after the first
+full-size build (frame clock on the PLL only, disjoint regions, drain before a clock-loss reset,
+free-running ``sample_index``).
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +138,41 @@ against the requirements.
      - critical
      - The first place-and-route of the capture with the real pins stopped in packing: nextpnr
        packs a DELAYF or IDDRX2F only on a pad net with no other load, so ADC L's frame clock
-       pin could not feed both the processing PLL and its lane's I/O cell.
-     - The board fans ADC L's frame clock out to two LVDS pairs, one on the PLL's dedicated
-       input (``adc_l_fco_ref``) and one into the frame lane's I/O cell (``adc_l_fco``). The
-       two copies differ only by the fan-out's output skew, which enters the alignment budget.
-     - ``pack-a`` in CI; the capture section's error budget
+       pin could not feed both the processing PLL and its lane's I/O cell. The board has exactly
+       20 ADC pairs and fans nothing out, so a second copy of the frame clock is not available.
+     - ADC L's frame clock pin drives only the processing PLL. Both captures take their word
+       boundary from the lanes' training pattern, and ADC R's frame lane serves only its drift
+       tracker and an extra lock check. The pin check requires exactly 20 ADC input pairs.
+     - ``constraints`` in CI (fails on a 21st pair); ``pack-a``; ``unit-capture``; top-level
+       CI set
+   * - E1
+     - major
+     - ADC L's bit clock loses two cycles. The divided clock keeps its phase, the vernier's phase
+       reading repeats every capture period and both ADCs still deliver one frame per 25 ns, so
+       channels 0 to 7 carry words rotated by 4 bits with no ``capture_fault``. A drift tracker
+       at the end of its delay line is equally silent.
+     - Each capture half keeps a Gray-coded count of its cycles, sampled on both processing
+       clock edges. Over four processing cycles the steps must sum to 56 within one, and any
+       other sum raises ``capture_fault``. A drift tracker that reaches either end of its delay
+       line raises it too. The capture section gives the detection latency against the read
+       delay.
+     - ``unit-capture`` slip sweep and delay-line end case; top-level cases ``slip-l1`` to
+       ``slip-l6``, ``slip-r1`` to ``slip-r6``, ``dropout-7ns`` and ``drift-r``
+   * - E2
+     - major
+     - A channel region of 1,500 + 250 LUT sites passed the count check, but image A's role ran
+       7% over its estimate, so image B needs about 1,604 LUTs and the later change 1,871, or 107%
+       of the sites. Flip-flops were not counted, and no region fills to 100%.
+     - Shell and role regions are disjoint at tile granularity. Each role region is sized from
+       image B's LUT and flip-flop counts times the worst measured overrun, plus the reserve, at
+       or below 80% of its sites, and image B is placed once in regions shrunk by the reserve's
+       share before the shell placement is frozen.
+     - ``flow-region-check`` in CI (fails on a short region and on a region above 80%); the
+       shrunk-region placement of image B in the run records
+   * - E3
+     - minor
+     - The system PLL drives ``sys_clk``, ``TXC`` at 90 degrees, the SDRAM clock and its read
+       capture, so no fifth output was left for the 62.5 MHz fallback.
+     - None needed: the fallback comes from ``CLKOS3`` and there is no separate read-capture
+       phase.
+     - ``pack-a`` in CI
