@@ -668,7 +668,8 @@ top address bits.
      - read 0 and write ignored with status 0 (image A)
      - status 2, the target sees nothing
 
-A domain counts as in reset from the sequencer's hold until its bridge is ready again. After the
+A domain counts as in reset from the sequencer's hold until its bridge is ready again, and the
+processing domain also during the drain that comes before a host reset. After the
 domain's reset is released, the target half of its bridge stays quiet for about 33 of the
 domain's clock cycles, and the system half sees it ready two system cycles later. An access in
 that time is answered with status 2, although ``CTRL_STATUS`` may already show the domain out of
@@ -721,7 +722,7 @@ three system cycles.
      - W1P
      - 0
      - [0] capture L, [1] capture R, [2] processing domain. A 1 requests that domain's reset.
-       Reads 0.
+       Reads 0. A processing reset drains first, as the section Resets describes.
    * - 0x0005
      - ``CTRL_FAULT_COUNT``
      - RO
@@ -848,7 +849,7 @@ status 1, and so does every address from 0x4000 to 0x7FFF.
    * - 19:16
      - sequencer step: 0 hold, 1 wait for clocks, 2 switch back, 3 release capture, 4 pattern on,
        5 align, 6 pattern off, 7 release processing, 8 wait for samples, 9 run, 10 to fallback,
-       11 drain, 12 host capture reset, 13 host processing reset
+       11 drain, 12 host capture reset, 13 host processing reset, 14 host processing drain
    * - 20, 21
      - ``proc_clk`` present, ``rx_clk`` present
    * - 31:22
@@ -1476,18 +1477,19 @@ Event path and memory
      - ``event_buffer``
      - none
    * - a processing reset or clock loss with an event open
-     - image A: the header is patched with ``FLAG_CLOCK_LOSS``, ``FLAG_TRUNCATED`` and the
-       length written, and the event is committed. A partial image B hit is dropped.
+     - image A: the header is patched with ``FLAG_TRUNCATED`` and the length written, and with
+       ``FLAG_CLOCK_LOSS`` too when the close came from a clock loss, and the event is
+       committed. A partial image B hit is dropped. The manager tells the images apart by the
+       role's identifier, never by the event's contents.
      - ``event_buffer``
-     - ``event_buffer_tb``, cases ``buffer_clock_loss_header_in_staging`` and
-       ``buffer_clock_loss_header_in_sdram``
+     - ``event_buffer_tb``, cases ``buffer_clock_loss_header_in_staging``,
+       ``buffer_clock_loss_header_in_sdram``, the host reset close and the partial hits
    * - a processing reset with words in the event FIFO
      - the FIFO is reset on both sides and its words are lost. The recovery after a capture
-       fault or clock loss first waits up to 2 ms for the role to go idle and the FIFO to empty.
-       A host reset of the processing domain does not wait, so the events in the role and the
-       FIFO are lost.
+       fault or clock loss, and a host reset of the processing domain, first wait up to 2 ms for
+       the role to go idle and the FIFO to empty, so words are lost only at that time-out.
      - ``async_fifo``, ``reset_sequencer``
-     - none
+     - ``control_tb`` (the sequencing only)
    * - an offer to the packetizer with both packet slots full
      - it waits
      - ``eth_packetizer``
@@ -1554,6 +1556,27 @@ reset of one domain alone has the following effect at the interface.
        An open event is closed by the event buffer manager. The shell's settings are kept and
        image A's role settings are not. The register bus, host link and event readout keep
        running.
+
+A host reset of the processing domain (``CTRL_RESET`` bit 2) drains before it resets, as the
+recovery after a clock loss does. From the run state of the sequencer it goes through these
+steps:
+
+1. New triggers are refused and counted as refused, and every access to 0x3000 to 0x3FFF and
+   0x8000 to 0xFFFF is answered with status 2 at once. ``CTRL_STATUS`` shows step 14.
+2. The sequencer waits until the role is idle and the event FIFO is empty, both for 16 system
+   cycles in a row, or until the drain time-out of 1 to 2 ms has passed.
+3. The processing domain is held for 64 system cycles with its crossing halves, and
+   ``proc_in_reset`` rises (step 13). ``clock_loss`` stays low.
+4. The domain is released and the samples align again. Accesses are answered normally again once
+   the bridge is ready, and triggers are taken again from the release.
+
+Every event committed before the hold is kept and read out. An event still open when
+``proc_in_reset`` rises (only after the drain time-out, with a role that did not finish its
+event) is closed by the event buffer manager with ``FLAG_TRUNCATED`` and its truncated length,
+without ``FLAG_CLOCK_LOSS``, and image B's partial hit is dropped, so no partial event reaches
+the host without the flag. A clock loss or capture fault during the drain ends the host reset
+and starts the recovery instead, which drains again and holds every domain. Capture resets
+(bits 0 and 1) do not drain.
 
 No port accepts a transfer while the logic behind it is in reset: the bridges answer status 2,
 the event FIFO keeps its ready and valid low, the event buffer manager keeps ``event_ready`` low

@@ -203,8 +203,9 @@ sequencer.
    * - ``proc_rst``
      - sequencer hold (power-up, recovery, host reset bit 2)
      - clears the processing shell, the role, sample alignment and both halves of the event FIFO.
-       Events in the role and words in the event FIFO are lost. ``proc_in_reset`` is high
-       meanwhile. Sample alignment runs again with the capture domains untouched.
+       Events still in the role and words still in the event FIFO are lost, which after a drain
+       happens only when the drain timed out. ``proc_in_reset`` is high meanwhile. Sample
+       alignment runs again with the capture domains untouched.
    * - ``rx_rst``
      - ``sys_rst``, through the network unit's synchronizer
      - not reset alone.
@@ -212,6 +213,24 @@ sequencer.
 At power-up the order is: system domain, then both capture domains once their clocks have been
 steady for ``CLOCK_STEADY_CYCLES`` and the processing PLL is locked, then the processing domain
 after lane training. After a capture fault or a clock loss the same order is used again.
+
+A host reset of the processing domain takes the recovery's drain before its hold. New triggers
+are refused, and the sequencer waits until the role is idle and the event FIFO is empty for 16
+system cycles in a row, or until the drain time-out of one to two milliseconds, the same as in
+the recovery. Only then is the processing domain held, with its crossing halves, for 64 system
+cycles. Throughout the drain and the hold the processing bridge is held too, so every register
+access to the processing domain is answered with an error at once. The event buffer manager
+closes an event that is still open when ``proc_in_reset`` rises with ``FLAG_TRUNCATED`` and its
+truncated length, and drops image B's partial hit. Every committed event is kept, so no partial
+event reaches the host without the flag. ``clock_loss`` stays low and ``FLAG_CLOCK_LOSS`` is not
+set. Host resets of the capture domains do not drain. Their frames stop, and the capture fault
+that follows starts the recovery with its own drain.
+
+The refusal of triggers needs no crossing of its own. The drain holds the processing bridge, and
+the bridge's target-side reset, asserted asynchronously and released on ``proc_clk``, is passed
+to the trigger logic through a two-flop synchronizer in the processing shell. The same signal
+also rises for a few cycles after a register time-out, which only happens when ``proc_clk`` has
+stopped.
 
 Every crossing into a capture or processing domain is reset as a pair. The register bridge's two
 halves are reset by the same hold, and the event FIFO and ``pulse_sync`` combine both resets
@@ -295,6 +314,12 @@ clock that samples it, because that clock samples it at least two edges after th
        domain reset state
      - ``sync_bit`` in the control unit
      - delay below 8 ns
+   * - ``proc_clk``
+     - ``sys_clk``
+     - image kind (``image_b``)
+     - ``sync_bit`` in the event buffer manager
+     - none of its own, because the kind follows the role's constant identifier and never
+       changes after configuration
    * - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``, ``rx_clk``
      - ``sys_clk``
      - clock monitor divider level

@@ -39,7 +39,7 @@ The register server in the network unit makes one access at a time, with a one-c
      - Target
      - Address given to the target
    * - 0x0000 to 0x0FFF
-     - local registers, answered one cycle after ``reg_req``
+     - local registers, answered four cycles after ``reg_req``
      - 
    * - 0x1000 to 0x1FFF
      - capture L through its bridge
@@ -53,6 +53,20 @@ The register server in the network unit makes one access at a time, with a one-c
    * - 0x4000 to 0x7FFF
      - none
      - answered at once with ``REG_ERR_DECODE``
+
+The router registers the request once. A local access then runs through three more register
+stages, so no stage holds more than a few LUT levels:
+
+1. decode: the held address is compared with every register address, and one bit per register
+   is registered, with the write flag and data.
+2. group: the read data is gathered in four groups of eight registers by the decoded bits and
+   registered, and a write is done in the same cycle, so a write reads the value before it.
+3. answer: ``reg_ack``, ``reg_rdata`` and ``reg_status`` are registered from the OR of the four
+   groups and the three bridges. Only one access is open at a time, so at most one of them is
+   non-zero.
+
+A bridged access takes its bridge's time plus one cycle, as before. The read data and status are
+valid only in the cycle of ``reg_ack``.
 
 Every request gets exactly one answer. ``reg_status`` is ``REG_OK``, ``REG_ERR_DECODE`` for an
 unknown local address or a target's ``reg_err``, ``REG_ERR_RESET`` when the target domain is held
@@ -239,7 +253,8 @@ time-out) are assumed values for a first contact and are meant to be changed by 
    * - 19:16
      - sequencer step (0 hold, 1 wait for clocks, 2 switch back, 3 release capture, 4 pattern
        on, 5 align, 6 pattern off, 7 release processing, 8 wait for samples, 9 run, 10 to
-       fallback, 11 drain, 12 host capture reset, 13 host processing reset)
+       fallback, 11 drain, 12 host capture reset, 13 host processing reset, 14 host processing
+       drain)
    * - 20, 21
      - ``proc_clk`` present, ``rx_clk`` present
 
@@ -296,9 +311,26 @@ counted, and starts the sequence again from the hold.
 Host resets run in the same sequencer from its run state, one at a time, capture L first. A
 capture reset holds that domain for 64 cycles, releases it and retrains that ADC alone. Its
 frames stop meanwhile, so the processing domain raises ``capture_fault``, which is counted and
-then recovered as above. A processing reset holds the processing domain for 64 cycles with
-``proc_in_reset`` high, releases it and waits for the samples to align again. It is not counted,
-because the latch is disarmed until the samples are aligned.
+then recovered as above.
+
+A processing reset drains first, like the recovery, so the events in the role and the event FIFO
+reach the buffer. In the drain step (14) the sequencer raises ``drain_proc``, which holds the
+processing bridge, so every access to the processing and role regions is answered with
+``REG_ERR_RESET`` at once. The bridge's target-side reset is already on ``proc_clk``, and it
+leaves the unit as ``proc_trigger_hold``. The processing shell passes it through a two-flop
+synchronizer (it rises asynchronously) and refuses triggers while it is high. The sequencer waits
+for ``proc_idle`` and ``event_fifo_empty`` as in step 2 of the recovery, with the same 16-cycle
+run and the same time-out of one to two ticks, then holds the processing domain for 64 cycles
+with ``proc_in_reset`` high and ``clock_loss`` low (step 13), releases it and waits for the
+samples to align again. ``drain_proc`` falls with the release. The reset is not counted, because
+the latch is disarmed until the samples are aligned. A clock loss or a capture fault during the
+drain turns it into the recovery at once, which drains again and holds every domain.
+
+For example, with the role halfway through a 32 KiB event when the host writes bit 2, the role
+finishes the event (about 4,100 words at up to one word per processing cycle, some 50 us)
+because no new trigger is taken, the FIFO empties into the buffer, and the reset follows about
+150 ns after both are seen empty. Only a role that stays busy past the time-out has its open
+event cut, and the event buffer manager then closes it with ``FLAG_TRUNCATED``.
 
 ADC set-up
 ^^^^^^^^^^
@@ -374,6 +406,11 @@ Where requests meet
    * - a host reset write during a recovery or before the run state
      - the write is dropped when the hold state is entered, because the sequence resets every
        domain anyway, and otherwise waits for the run state
+   * - a host processing reset with events in the role or the event FIFO
+     - triggers are refused and the events drain into the buffer before the hold, unless the
+       drain times out
+   * - a clock loss or capture fault during a host processing reset's drain
+     - the recovery takes over, drains again and holds every domain
    * - a capture fault and a clock loss together
      - one recovery, both counters step
    * - a host reset of capture L and capture R in one write
@@ -389,8 +426,9 @@ are always answered.
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
-Out of context (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
---out-of-context --placer static``) with every clock constrained a third above its target, so
+We time the unit out of context with ``python3 flow/ooc.py control --seed n``, which runs
+``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static --router router2`` with every clock a third above its target:
 ``clk`` at 167 MHz, the capture clocks at 187 MHz, ``proc_clk`` at 107 MHz and ``rx_clk`` at
 167 MHz.
 
@@ -402,27 +440,40 @@ Out of context (``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --85k --package CABGA7
      - CCU2C
      - FF
      - EBR
-     - Fmax, seed 1
+     - ``clk``, seeds 1, 2, 3
    * - ``control``
-     - 1,378
+     - 1,412
      - 119
-     - 1,359
+     - 1,615
      - 0
-     - ``clk`` 179.2 MHz, every other clock above 290 MHz
+     - 167.4, 178.0, 175.8 MHz
    * - ``event_fifo``
      - 68
      - 20
      - 116
      - 2
-     - ``wr_clk`` 243 MHz, ``rd_clk`` 240 MHz
+     - ``wr_clk`` 201.8 MHz, ``rd_clk`` 211.0 MHz (seed 1)
 
-``control`` on seeds 2, 3 and 4 reached 188.5, 172.5 and 185.5 MHz on ``clk``. The sequencer's
-state is one-hot, because with a binary state its next-state logic limited ``clk`` to 158.7 MHz
-on seed 2. Counting each CCU2C as two LUTs the unit uses 1,616 LUTs against the
-specification's 1,500, 8% over. The local register read multiplexer takes about a third of
-that, because without wide LUTs every 32-bit word costs about one LUT per two bits, and the
-three bridges take about 270. The count moved by up to 5% between small edits of the RTL, as
-the mapping varies.
+The other clocks of ``control`` stay above 230 MHz on every seed. The same flow on the unit as
+it stood before the read pipeline reached 117.8 MHz on seed 1, with the register decode and the
+read multiplexer as the longest path, which matches the 13.0 ns path of the routed image A.
+Four changes brought it over 167 MHz, each found as the next longest path:
+
+* the local read pipeline above, from decode to answer
+* the SPI start registered with its side and command, so the master's shift register no longer
+  waits for the arbitration of sequencer and host (the sequencer counts the registered start as
+  busy)
+* the sequencer's step conditions (capture released, processing released, aligned, align error)
+  registered a cycle ahead, since each waits on signals that were already false when its step
+  began
+* the bridges' held fields following the bus while the bridge is free, and their read data
+  loaded every cycle, so neither waits for the address decode or the answer logic.
+
+Seed 1 keeps a margin of 0.4 MHz, so a small change can push the unit under the mark again. Its
+longest paths are now three to four LUTs deep with about 4.5 ns of routing, spread over a unit
+that the out-of-context placer scatters. Counting each CCU2C as two LUTs the unit uses 1,650
+LUTs against the specification's 1,500, 10% over. The local register read multiplexer remains
+its largest part.
 
 Verification
 ^^^^^^^^^^^^
@@ -433,6 +484,13 @@ stopped target clock with a time-out, a sweep of answer latencies across the tim
 during an open access. ``control_tb`` runs the power-up, every region of the router, the
 frequency registers, a host SPI write and read, a capture fault with a delayed drain and an open
 access across the hold, a capture clock loss, a processing PLL loss with the fallback, and host
-resets of the processing domain and of capture R. ``serial_tb`` checks the MDIO frame and the
+resets of the processing domain and of capture R. The processing reset is run twice. The first
+time the role and the FIFO report busy for a while: the testbench checks that triggers are held
+and step 14 is shown, that an access during the drain gets ``REG_ERR_RESET`` within three
+cycles, that the domain is held neither before ``proc_idle`` nor before ``event_fifo_empty``, nor
+before both have lasted 16 cycles, that ``clock_loss`` stays low, and that the first access after
+the release is answered once the bridge is ready. The second time the role never goes idle, and
+the hold must come after one to two ticks. With the sequencer going straight to the hold, as it
+did before the drain was added, the first run fails on its step and hold checks. ``serial_tb`` checks the MDIO frame and the
 I2C read against small PHY and sensor models. ``clock_reset_tb`` checks every clock's frequency
 and phase, the loss of the frame clock and both switches under Icarus and Verilator.

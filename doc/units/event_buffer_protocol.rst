@@ -51,7 +51,7 @@ Every cycle runs the three stages below, in this order, on the values left by th
      - Condition
      - Length
    * - close
-     - a partial event must be closed after a clock loss
+     - a partial event must be closed after a clock loss or a processing reset
      - see below
    * - write
      - the staging buffer holds every word from sdram to the end of its page, or it holds at least one word and the event FIFO showed no word this cycle
@@ -95,14 +95,16 @@ Clock loss close
 
 When the processing domain is held in reset, whether after a clock loss, a capture fault or a host reset, ``proc_in_reset`` rises and the event FIFO's processing half is reset with the domain. If an event is open (its header accepted, its ``last`` word not) when ``proc_in_reset`` or ``clock_loss`` is asserted, the manager raises close pending and, at the next burst boundary, closes it:
 
-* The header word 0 of every open event is kept in a register when it is accepted. The patched header is that copy with length [31:0] set to write - start (in 64-bit words, header included, with start the offset of the header) and flags [55:48] OR'd with ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``.
+* The header word 0 of every open event is kept in a register when it is accepted. The patched header is that copy with length [31:0] set to write - start (in 64-bit words, header included, with start the offset of the header) and flags [55:48] OR'd with ``FLAG_TRUNCATED``, and with ``FLAG_CLOCK_LOSS`` when ``clock_loss`` was asserted by the time of the close. A host reset of the processing domain raises ``proc_in_reset`` alone, so its cut event carries ``FLAG_TRUNCATED`` only.
 * If the header is still in the staging buffer (start >= sdram), it is overwritten there in one cycle.
 * Otherwise a one-word write burst (the patch burst) writes it to SDRAM at start.
 * commit := write, and close pending is cleared.
 
 The close waits for a burst boundary because a write burst in progress may be reading the header's staging slot. Every committed event is kept and read out as usual. After the processing domain leaves reset, events are accepted again.
 
-Image B writes 16-byte hits without a length field, so a patched header would corrupt a hit. For image B the manager instead drops the partial hit at the burst boundary: write returns to commit and, if the hit's first word already went to SDRAM, so does sdram. No patch burst is needed. The manager has no image setting and decides from the open event itself: a first word that carries the image A event marker (0xE5 in bits 63:56) is patched, and any other open event is dropped. The memory unit's section gives the rare image B hit that carries 0xE5 there.
+Image B writes 16-byte hits without a length field, so a patched header would corrupt a hit. For image B the manager instead drops the partial hit at the burst boundary: write returns to commit and, if the hit's first word already went to SDRAM, so does sdram. No patch burst is needed.
+
+The manager decides by the image's kind, never by the event's contents. A hit's first word starts with bits 47:40 of its time, which can read as image A's marker 0xE5, so a test of the marker would patch such a hit. The shell netlist is the same in both images, so the kind comes from the role: the processing shell registers ``image_b`` from the role's constant ``role_id`` (``ROLE_ID_PULSE`` for image B), and the manager takes it through a two-flop synchronizer. The register has no reset, so it holds while the processing domain is in reset, which is exactly when the manager needs it.
 
 Collisions
 ^^^^^^^^^^

@@ -121,13 +121,24 @@ cycle in which the boundary presents sample *m*. The conditions are:
      - FLAG_SOFTWARE
 
 A trigger is accepted when any condition holds, ``TRG_RUN`` is set, ``capture_fault``
-is low in the decision cycle (the input as registered in cycle *b* + 3), sample *n*
+and the trigger hold are low in the decision cycle (the input as registered in cycle *b* + 3,
+the hold through its synchronizer), sample *n*
 was good, the credit is above zero and ``role_busy`` is low. FLAG_UNSYNCED is added when
 the timestamp of sample *n* was not synchronized. The accepted trigger leaves in cycle
 *b* + 4 as one ``role_trigger_valid`` pulse with ``trigger_index`` = *n*, the timestamp
 and epoch of sample *n*, the trigger number (from 0 after a processing reset) and the
 flags. Only one trigger can be accepted per sample, and the flags of every condition
 that held are reported.
+
+The trigger hold (``trigger_hold``) comes from the control unit while a host reset of this
+domain drains the role. It is the processing bridge's target-side reset, which rises
+asynchronously, so it passes a two-flop synchronizer (``u_hold_sync``) and takes effect two
+cycles after it rises. Triggers refused by it count as refused, as those refused for a capture
+fault do.
+
+The shell also tells the event buffer manager which image it runs in. ``image_b`` is registered
+from the role's ``role_id`` (high for ``ROLE_ID_PULSE``) and has no reset, so it keeps its value
+while this domain is in reset.
 
 A decision with a condition that is not accepted counts in PROC_TRG_REFUSED. A decision
 slot with the credit at zero or ``role_busy`` high counts in PROC_TRG_DEAD, whether a
@@ -527,3 +538,8 @@ The shell alone reaches 129.2 MHz on seed 1 and 119.4 MHz on seed 2 against the
 107 MHz aim (80 MHz plus a third). On both seeds the critical path runs from a front
 end's product register through the rounding adder to the saturation of the corrected
 sample (7.7 and 8.4 ns, a little more than half of it routing).
+
+``python3 flow/ooc.py proc_shell``, which routes with router2 where the runs above used
+router1, gave 116.5 MHz on seed 1 before the trigger hold and ``image_b`` were added and
+114.5 MHz after, with 10,472 logic cells. Its critical path then ran from the registered role
+latency into the trigger decision (8.7 ns, 5.9 ns of it routing).

@@ -349,21 +349,46 @@ The logic is 17% above the estimate. Synthesized one by one, the blocks take abo
 cells for a channel's buffers and suppression and 310 for its FIR, and the shared parts take
 about 4,400 for the readout, 4,400 for the registers and 480 for the copy controller.
 
-.. list-table::
+The role is timed like every other unit with ``python3 flow/ooc.py dgtz_role``, which routes
+with router2 on the static placer and takes the role's sources with ``--role`` (image B's role
+with ``--role rtl/role_b``). The first runs, with router1 and ``--freq 107``, reached 116.3 and
+114.9 MHz on seeds 1 and 2, with the readout packer to the word counter as the critical path.
+
+.. list-table:: Runs of ``flow/ooc.py dgtz_role``
    :header-rows: 1
 
-   * - Seed
+   * - RTL
+     - Seed
      - Fmax after routing
      - Critical path
-   * - 1
-     - 116.3 MHz
-     - Readout packer to the word counter, 6.3 ns of 8.6 ns in routing
-   * - 2
-     - 114.9 MHz
-     - Readout packer to the word counter, 6.4 ns of 8.7 ns in routing
+   * - before the readout changes below
+     - 1
+     - 100.6 MHz
+     - readout: ``enabled`` through the packer and the output word multiplexer, 8.5 ns of
+       9.9 ns in routing
+   * - with them
+     - 1
+     - 93.9 MHz
+     - register block: a channel's read offset through the channel read multiplexer, 9.4 ns of
+       10.7 ns in routing
+   * - with them
+     - 2
+     - 93.1 MHz
+     - register block: another channel's read offset into the channel read multiplexer, 9.6 ns
+       of 10.7 ns in routing
+   * - with them
+     - 3
+     - 100.6 MHz
+     - the shared FIR threshold into channel 8's comparison, 8.7 ns of 9.9 ns in routing
 
-Both seeds meet the 107 MHz aim, a third above the 80 MHz processing clock. The placement is
-not constrained, so the floorplan of the full image, with the channels in two strips, will
-lengthen the routes of the shared copy controller, readout and registers. Every path between a
+The role misses the 107 MHz aim, a third above the 80 MHz processing clock, on every run with
+router2. Two readout changes took the readout's paths off the top of the list. The output word
+is chosen by the state alone, since only ``push_count`` says whether it counts, and the scan's
+two end tests are registered for the count as it stands and for one more, with the step taken
+choosing between them, so no comparison sits in front of the pop enable that loads the whole
+packer. Each path that remains is four or five LUTs deep, but nearly nine tenths of its delay is
+routing. The out-of-context placer spreads the role's 24,000 logic cells over much of the die
+(the register path above crosses from column 39 to column 78), so routes of 2 to 4 ns appear on
+nets that the floorplan of the full image keeps within a channel strip. Every path between a
 shared block and the channels is registered at both ends for that reason, and the channel
-selects are made in two steps.
+selects are made in two steps. The placement is not constrained here.

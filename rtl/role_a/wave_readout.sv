@@ -235,9 +235,29 @@ module wave_readout
   assign pack_next = pack_lane(pack_mid, odd_present, pair_head[33], pair_head[32:17], {take_pair[8:0], 1'b1},
                                channel_first_count, channel_tail_open, channel_tail_first, channel_tail_count);
 
-  // The scan ends after the last pair, or once the last segment has been closed by a dropped sample
+  // The scan ends after the last pair, or once the last segment has been closed by a dropped
+  // sample. Both counters move by at most one per cycle, so each end test is registered for
+  // the count as it stands and for one more, and the step taken picks between them. That keeps
+  // the comparisons off the pop enable, which loads the whole packer.
+  logic take_end, take_end_next, take_step, take_clear, pairs_none;
+  logic all_started, start_end, start_end_next, start_step, segments_none;
+
+  always_ff @(posedge clk) begin
+    take_end       <= take_pair == pair_count;
+    take_end_next  <= take_pair + 10'd1 == pair_count;
+    pairs_none     <= pair_count == 10'd0;
+    start_end      <= started == channel_segments;
+    start_end_next <= started + 11'd1 == channel_segments;
+    segments_none  <= channel_segments == 11'd0;
+    take_clear     <= state == CHANNEL;
+    take_step      <= state != CHANNEL && pairs_pop;
+    start_step     <= state != CHANNEL && pairs_pop && (pack_mid.start || pack_next.start);
+  end
+
+  assign all_started = take_clear ? segments_none : start_step ? start_end_next : start_end;
   assign odd_present = 11'({take_pair[8:0], 1'b1}) < length_q;
-  assign scan_done   = take_pair == pair_count || (started == channel_segments && !keep_last);
+  assign scan_done   = (take_clear ? pairs_none : take_step ? take_end_next : take_end) ||
+                       (all_started && !keep_last);
   assign pairs_pop = state == SCAN && pairs_count != 0 && queue_room && !scan_done;
 
   // Words into the queue
@@ -252,12 +272,14 @@ module wave_readout
   assign push_channel = state == CHANNEL && queue_room && enabled;
   assign push_flush   = state == FINISH && queue_room && lane != 2'd0;
 
+  // The word is chosen by the state alone. It only counts when push_count says so, which keeps
+  // the room and enable terms off the 64-bit multiplexer.
   assign push_count   = pairs_pop ? pack_next.count : 2'(push_header || push_channel || push_flush);
-  assign push_word[0] = push_header  ? header[pushed[1:0]] :
-                        push_channel ? channel_word(channel, channel_flags[read_buffer], 16'(channel_segments),
-                                                    32'(channel_words)) :
-                        push_flush   ? 64'(gather) :
-                                       pack_next.out[0];
+  assign push_word[0] = state == HEADER  ? header[pushed[1:0]] :
+                        state == CHANNEL ? channel_word(channel, channel_flags[read_buffer], 16'(channel_segments),
+                                                        32'(channel_words)) :
+                        state == FINISH  ? 64'(gather) :
+                                           pack_next.out[0];
   assign push_word[1] = pack_next.out[1];
 
   // Sequence

@@ -1,7 +1,9 @@
 // System-domain control unit: register router, ADC set-up, monitoring and domain resets
 //
-// Host accesses to the CTRL region are answered here one cycle after the request. The
-// capture and processing regions go through one reg_bridge each, so their answers
+// Host accesses to the CTRL region run through a short pipeline: the held address is
+// decoded to one bit per register, the read data is gathered per group of registers and
+// the answer is picked from the groups and the bridges, four cycles after reg_req.
+// The capture and processing regions go through one reg_bridge each, so their answers
 // come back from the target clock or as an immediate error while that domain is held.
 // Every domain reset is asserted asynchronously from the sequencer's hold and released
 // on the domain's own clock, and the clock monitor, SPI, MDIO and I2C masters run
@@ -74,6 +76,7 @@ module control
   input  logic                     capture_fault,
   input  logic                     proc_idle,
   input  logic                     event_fifo_empty,
+  output logic                     proc_trigger_hold,
 
   // Clocks
   input  logic                     proc_locked,
@@ -181,12 +184,12 @@ module control
   );
 
   // Sequencer
-  logic       hold_capl, hold_capr, hold_proc;
+  logic       hold_capl, hold_capr, hold_proc, drain_proc;
   logic       capl_in_reset, capr_in_reset, proc_reset_seen;
   logic [2:0] host_reset, bridge_settled;
   logic       seq_spi_request, seq_spi_start, seq_spi_side;
   logic [23:0] seq_spi_command;
-  logic       spi_busy, spi_done;
+  logic       spi_busy, spi_done, spi_go;
   logic       fault_counted, loss_counted, align_failed, sequencer_running;
   logic [3:0] sequencer_step;
 
@@ -218,6 +221,7 @@ module control
     .hold_capl          (hold_capl),
     .hold_capr          (hold_capr),
     .hold_proc          (hold_proc),
+    .drain_proc         (drain_proc),
     .proc_in_reset      (proc_in_reset),
     .clock_loss         (clock_loss),
     .proc_fallback      (proc_fallback),
@@ -227,7 +231,7 @@ module control
     .spi_start          (seq_spi_start),
     .spi_side           (seq_spi_side),
     .spi_command        (seq_spi_command),
-    .spi_busy           (spi_busy),
+    .spi_busy           (spi_busy || spi_go),
     .spi_done           (spi_done),
     .fault_counted      (fault_counted),
     .loss_counted       (loss_counted),
@@ -256,6 +260,9 @@ module control
   logic [2:0]               bridge_ack;
   logic [2:0][REG_DATA_BITS-1:0] bridge_rdata;
   logic [2:0][1:0]          bridge_status;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]               capture_held;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign capl_select  = request_addr[15:12] == REG_CAPL_BASE[15:12];
   assign capr_select  = request_addr[15:12] == REG_CAPR_BASE[15:12];
@@ -275,6 +282,7 @@ module control
     .status         (bridge_status[0]),
     .settled        (bridge_settled[0]),
     .target_clk     (capl_clk),
+    .target_held    (capture_held[0]),
     .target_req     (capl_reg_req),
     .target_write   (capl_reg_write),
     .target_addr    (capl_reg_addr),
@@ -297,6 +305,7 @@ module control
     .status         (bridge_status[1]),
     .settled        (bridge_settled[1]),
     .target_clk     (capr_clk),
+    .target_held    (capture_held[1]),
     .target_req     (capr_reg_req),
     .target_write   (capr_reg_write),
     .target_addr    (capr_reg_addr),
@@ -306,10 +315,12 @@ module control
     .target_err     (capr_reg_err)
   );
 
+  // The processing bridge is held through a host reset's drain too, and its target-side reset,
+  // already on proc_clk, tells the trigger logic to refuse triggers meanwhile
   reg_bridge #(.TIMEOUT_CYCLES(BRIDGE_TIMEOUT)) u_proc_bridge (
     .clk            (clk),
     .rst            (rst),
-    .domain_hold    (hold_proc),
+    .domain_hold    (hold_proc || drain_proc),
     .req            (request && proc_select),
     .write          (request_write),
     .addr           (request_addr),
@@ -319,6 +330,7 @@ module control
     .status         (bridge_status[2]),
     .settled        (bridge_settled[2]),
     .target_clk     (proc_clk),
+    .target_held    (proc_trigger_hold),
     .target_req     (proc_reg_req),
     .target_write   (proc_reg_write),
     .target_addr    (proc_reg_addr),
@@ -328,20 +340,33 @@ module control
     .target_err     (proc_reg_err)
   );
 
-  // SPI master, sequencer first, a host transfer waits for its turn
+  // SPI master, sequencer first, a host transfer waits for its turn. The chosen start is
+  // registered before the master, and the sequencer counts it as busy meanwhile.
   logic        host_spi_pending, host_spi_running, host_spi_go, host_spi_side;
-  logic [23:0] spi_data;
+  logic        spi_go_side;
+  logic [23:0] spi_data, spi_go_command;
   logic [7:0]  spi_read_data;
   logic [1:0]  spi_csn, spi_sclk, spi_sdio_out, spi_sdio_oe;
 
-  assign host_spi_go = host_spi_pending && !host_spi_running && !seq_spi_request && !spi_busy && !seq_spi_start;
+  assign host_spi_go = host_spi_pending && !host_spi_running && !seq_spi_request && !spi_busy && !seq_spi_start
+                       && !spi_go;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) spi_go <= 1'b0;
+    else     spi_go <= seq_spi_start || host_spi_go;
+  end
+
+  always_ff @(posedge clk) begin
+    spi_go_side    <= seq_spi_start ? seq_spi_side : host_spi_side;
+    spi_go_command <= seq_spi_start ? seq_spi_command : spi_data;
+  end
 
   adc_spi #(.HALF_PERIOD(SPI_HALF_PERIOD)) u_adc_spi (
     .clk       (clk),
     .rst       (rst),
-    .start     (seq_spi_start || host_spi_go),
-    .side      (seq_spi_start ? seq_spi_side : host_spi_side),
-    .command   (seq_spi_start ? seq_spi_command : spi_data),
+    .start     (spi_go),
+    .side      (spi_go_side),
+    .command   (spi_go_command),
     .busy      (spi_busy),
     .done      (spi_done),
     .read_data (spi_read_data),
@@ -398,13 +423,7 @@ module control
   // Local registers
   logic [15:0] fault_count, loss_count;
   logic [2:0]  adc_control;
-  logic        local_write, local_read;
-  logic [REG_DATA_BITS-1:0] local_rdata;
-  logic        local_known;
   logic [31:0] status_word;
-
-  assign local_write = request && local_select && request_write;
-  assign local_read  = request && local_select;
 
   // Bits 8 to 0 in the order of the package's CTRL_STATUS_* positions
   assign status_word = {10'd0, clock_present[3:2], sequencer_step, link_up, sequencer_running, align_failed,
@@ -420,43 +439,144 @@ module control
   assign freq_proc = {14'd0, clock_toggles[2], 2'd0};
   assign freq_rx   = {14'd0, clock_toggles[3], 2'd0};
 
+  // Register numbers, in four read groups of eight
+  localparam int GROUPS    = 4;
+  localparam int REGISTERS = 8 * GROUPS;
+
+  localparam int R_ID          = 0;
+  localparam int R_VERSION     = 1;
+  localparam int R_STATUS      = 2;
+  localparam int R_CONTROL     = 3;
+  localparam int R_RESET       = 4;
+  localparam int R_FAULT_COUNT = 5;
+  localparam int R_LOSS_COUNT  = 6;
+  localparam int R_FREQ_ADC_L  = 8;
+  localparam int R_FREQ_ADC_R  = 9;
+  localparam int R_FREQ_PROC   = 10;
+  localparam int R_FREQ_RX     = 11;
+  localparam int R_SPI_CONTROL = 12;
+  localparam int R_SPI_DATA    = 13;
+  localparam int R_ADC_CONTROL = 14;
+  localparam int R_MONITOR     = 15;
+  localparam int R_NET_MAC_HI  = 16;
+  localparam int R_NET_MAC_LO  = 17;
+  localparam int R_NET_IP      = 18;
+  localparam int R_NET_PORTS   = 19;
+  localparam int R_NET_TIMEOUT = 20;
+  localparam int R_NET_STATUS  = 21;
+  localparam int R_BUF_WRITE   = 24;
+  localparam int R_BUF_SEND    = 25;
+  localparam int R_BUF_ACK     = 26;
+  localparam int R_BUF_EVENTS  = 27;
+  localparam int R_BUF_RESENDS = 28;
+
   logic [31:0] mac_high, mac_low;
 
   assign mac_high = {16'd0, net_mac[47:32]};
   assign mac_low  = net_mac[31:0];
 
+  logic [REGISTERS-1:0][REG_DATA_BITS-1:0] read_value;
+
   always_comb begin
-    local_known = 1'b1;
-    local_rdata = '0;
-    case (request_addr)
-      CTRL_ID:          local_rdata = ID_VALUE;
-      CTRL_VERSION:     local_rdata = VERSION_VALUE;
-      CTRL_STATUS:      local_rdata = status_word;
-      CTRL_CONTROL:     local_rdata = control_word;
-      CTRL_RESET:       local_rdata = '0;
-      CTRL_FAULT_COUNT: local_rdata = {16'd0, fault_count};
-      CTRL_LOSS_COUNT:  local_rdata = {16'd0, loss_count};
-      CTRL_FREQ_ADC_L:  local_rdata = freq_capl;
-      CTRL_FREQ_ADC_R:  local_rdata = freq_capr;
-      CTRL_FREQ_PROC:   local_rdata = freq_proc;
-      CTRL_FREQ_RX:     local_rdata = freq_rx;
-      CTRL_SPI_CONTROL: local_rdata = {host_spi_pending, 29'd0, host_spi_side, 1'b0};
-      CTRL_SPI_DATA:    local_rdata = {8'd0, spi_data};
-      CTRL_ADC_CONTROL: local_rdata = {29'd0, adc_control};
-      CTRL_MONITOR:     local_rdata = {14'd0, monitor_error, monitor_valid, monitor_reading};
-      CTRL_NET_MAC_HI:  local_rdata = mac_high;
-      CTRL_NET_MAC_LO:  local_rdata = mac_low;
-      CTRL_NET_IP:      local_rdata = net_ip;
-      CTRL_NET_PORTS:   local_rdata = {net_data_port, net_reg_port};
-      CTRL_NET_TIMEOUT: local_rdata = resend_timeout_us;
-      CTRL_NET_STATUS:  local_rdata = net_status;
-      CTRL_BUF_WRITE:   local_rdata = buf_write;
-      CTRL_BUF_SEND:    local_rdata = buf_send;
-      CTRL_BUF_ACK:     local_rdata = buf_ack;
-      CTRL_BUF_EVENTS:  local_rdata = buf_events;
-      CTRL_BUF_RESENDS: local_rdata = buf_resends;
-      default:          local_known = 1'b0;
-    endcase
+    read_value                = '0;
+    read_value[R_ID]          = ID_VALUE;
+    read_value[R_VERSION]     = VERSION_VALUE;
+    read_value[R_STATUS]      = status_word;
+    read_value[R_CONTROL]     = control_word;
+    read_value[R_FAULT_COUNT] = {16'd0, fault_count};
+    read_value[R_LOSS_COUNT]  = {16'd0, loss_count};
+    read_value[R_FREQ_ADC_L]  = freq_capl;
+    read_value[R_FREQ_ADC_R]  = freq_capr;
+    read_value[R_FREQ_PROC]   = freq_proc;
+    read_value[R_FREQ_RX]     = freq_rx;
+    read_value[R_SPI_CONTROL] = {host_spi_pending, 29'd0, host_spi_side, 1'b0};
+    read_value[R_SPI_DATA]    = {8'd0, spi_data};
+    read_value[R_ADC_CONTROL] = {29'd0, adc_control};
+    read_value[R_MONITOR]     = {14'd0, monitor_error, monitor_valid, monitor_reading};
+    read_value[R_NET_MAC_HI]  = mac_high;
+    read_value[R_NET_MAC_LO]  = mac_low;
+    read_value[R_NET_IP]      = net_ip;
+    read_value[R_NET_PORTS]   = {net_data_port, net_reg_port};
+    read_value[R_NET_TIMEOUT] = resend_timeout_us;
+    read_value[R_NET_STATUS]  = net_status;
+    read_value[R_BUF_WRITE]   = buf_write;
+    read_value[R_BUF_SEND]    = buf_send;
+    read_value[R_BUF_ACK]     = buf_ack;
+    read_value[R_BUF_EVENTS]  = buf_events;
+    read_value[R_BUF_RESENDS] = buf_resends;
+  end
+
+  // Decode stage: one bit per register from the held address
+  logic [REGISTERS-1:0]     selected;
+  logic                     decoded, decoded_write;
+  logic [REG_DATA_BITS-1:0] decoded_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      selected      <= '0;
+      decoded       <= 1'b0;
+      decoded_write <= 1'b0;
+    end else begin
+      selected      <= '0;
+      decoded       <= request && local_select;
+      decoded_write <= request && local_select && request_write;
+      if (request && local_select) begin
+        case (request_addr)
+          CTRL_ID:          selected[R_ID]          <= 1'b1;
+          CTRL_VERSION:     selected[R_VERSION]     <= 1'b1;
+          CTRL_STATUS:      selected[R_STATUS]      <= 1'b1;
+          CTRL_CONTROL:     selected[R_CONTROL]     <= 1'b1;
+          CTRL_RESET:       selected[R_RESET]       <= 1'b1;
+          CTRL_FAULT_COUNT: selected[R_FAULT_COUNT] <= 1'b1;
+          CTRL_LOSS_COUNT:  selected[R_LOSS_COUNT]  <= 1'b1;
+          CTRL_FREQ_ADC_L:  selected[R_FREQ_ADC_L]  <= 1'b1;
+          CTRL_FREQ_ADC_R:  selected[R_FREQ_ADC_R]  <= 1'b1;
+          CTRL_FREQ_PROC:   selected[R_FREQ_PROC]   <= 1'b1;
+          CTRL_FREQ_RX:     selected[R_FREQ_RX]     <= 1'b1;
+          CTRL_SPI_CONTROL: selected[R_SPI_CONTROL] <= 1'b1;
+          CTRL_SPI_DATA:    selected[R_SPI_DATA]    <= 1'b1;
+          CTRL_ADC_CONTROL: selected[R_ADC_CONTROL] <= 1'b1;
+          CTRL_MONITOR:     selected[R_MONITOR]     <= 1'b1;
+          CTRL_NET_MAC_HI:  selected[R_NET_MAC_HI]  <= 1'b1;
+          CTRL_NET_MAC_LO:  selected[R_NET_MAC_LO]  <= 1'b1;
+          CTRL_NET_IP:      selected[R_NET_IP]      <= 1'b1;
+          CTRL_NET_PORTS:   selected[R_NET_PORTS]   <= 1'b1;
+          CTRL_NET_TIMEOUT: selected[R_NET_TIMEOUT] <= 1'b1;
+          CTRL_NET_STATUS:  selected[R_NET_STATUS]  <= 1'b1;
+          CTRL_BUF_WRITE:   selected[R_BUF_WRITE]   <= 1'b1;
+          CTRL_BUF_SEND:    selected[R_BUF_SEND]    <= 1'b1;
+          CTRL_BUF_ACK:     selected[R_BUF_ACK]     <= 1'b1;
+          CTRL_BUF_EVENTS:  selected[R_BUF_EVENTS]  <= 1'b1;
+          CTRL_BUF_RESENDS: selected[R_BUF_RESENDS] <= 1'b1;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decoded_data <= request_data;
+  end
+
+  // Group stage: read data per group, taken in the cycle of the write, so a write reads the
+  // value before it
+  logic [GROUPS-1:0][REG_DATA_BITS-1:0] group_data;
+  logic                                 local_answer, local_known;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_data   <= '0;
+      local_answer <= 1'b0;
+      local_known  <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_data[g] <= '0;
+        for (int r = 0; r < 8; r++)
+          if (selected[8 * g + r]) group_data[g] <= read_value[8 * g + r];
+      end
+      local_answer <= decoded;
+      local_known  <= |selected;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -494,23 +614,20 @@ module control
         if (spi_data[23]) spi_data[7:0] <= spi_read_data;
       end
 
-      if (local_write) begin
-        case (request_addr)
-          CTRL_CONTROL:     control_word <= {23'd0, request_data[8], 3'd0, request_data[4:0]};
-          CTRL_RESET:       host_reset   <= request_data[2:0];
-          CTRL_ADC_CONTROL: adc_control  <= request_data[2:0];
-          CTRL_SPI_CONTROL: if (!host_spi_pending) begin
-                              host_spi_side    <= request_data[1];
-                              host_spi_pending <= request_data[0];
-                            end
-          CTRL_SPI_DATA:    if (!host_spi_pending) spi_data <= request_data[23:0];
-          CTRL_NET_MAC_HI:  net_mac[47:32]    <= request_data[15:0];
-          CTRL_NET_MAC_LO:  net_mac[31:0]     <= request_data;
-          CTRL_NET_IP:      net_ip            <= request_data;
-          CTRL_NET_PORTS:   {net_data_port, net_reg_port} <= request_data;
-          CTRL_NET_TIMEOUT: resend_timeout_us <= request_data;
-          default: ;
-        endcase
+      if (decoded_write) begin
+        if (selected[R_CONTROL])     control_word <= {23'd0, decoded_data[8], 3'd0, decoded_data[4:0]};
+        if (selected[R_RESET])       host_reset   <= decoded_data[2:0];
+        if (selected[R_ADC_CONTROL]) adc_control  <= decoded_data[2:0];
+        if (selected[R_SPI_CONTROL] && !host_spi_pending) begin
+          host_spi_side    <= decoded_data[1];
+          host_spi_pending <= decoded_data[0];
+        end
+        if (selected[R_SPI_DATA] && !host_spi_pending) spi_data <= decoded_data[23:0];
+        if (selected[R_NET_MAC_HI])  net_mac[47:32]    <= decoded_data[15:0];
+        if (selected[R_NET_MAC_LO])  net_mac[31:0]     <= decoded_data;
+        if (selected[R_NET_IP])      net_ip            <= decoded_data;
+        if (selected[R_NET_PORTS])   {net_data_port, net_reg_port} <= decoded_data;
+        if (selected[R_NET_TIMEOUT]) resend_timeout_us <= decoded_data;
       end
     end
   end
@@ -520,27 +637,31 @@ module control
   assign adc_l_powerdown = adc_control[2];
   assign adc_r_powerdown = adc_control[2];
 
-  // Answer: local one cycle after the request, bridged when the bridge answers
+  // Answer stage: the groups and the bridges. One access is open at a time, and each source
+  // reads zero outside its own answer, so the data is their OR. Data and status are valid with
+  // reg_ack only.
+  logic [REG_DATA_BITS-1:0] answer_data;
+  logic [1:0]               answer_status;
+
+  always_comb begin
+    answer_data   = '0;
+    answer_status = (local_answer && !local_known) ? REG_ERR_DECODE : REG_OK;
+    for (int g = 0; g < GROUPS; g++) answer_data = answer_data | group_data[g];
+    for (int i = 0; i < 3; i++) begin
+      answer_data = answer_data | bridge_rdata[i];
+      if (bridge_ack[i]) answer_status = answer_status | bridge_status[i];
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack    <= 1'b0;
       reg_rdata  <= '0;
       reg_status <= REG_OK;
     end else begin
-      reg_ack <= 1'b0;
-      if (local_read) begin
-        reg_ack    <= 1'b1;
-        reg_rdata  <= local_rdata;
-        reg_status <= local_known ? REG_OK : REG_ERR_DECODE;
-      end else begin
-        for (int i = 0; i < 3; i++) begin
-          if (bridge_ack[i]) begin
-            reg_ack    <= 1'b1;
-            reg_rdata  <= bridge_rdata[i];
-            reg_status <= bridge_status[i];
-          end
-        end
-      end
+      reg_ack    <= local_answer || bridge_ack != '0;
+      reg_rdata  <= answer_data;
+      reg_status <= answer_status;
     end
   end
 

@@ -187,7 +187,7 @@ module dgtz_top
   logic                                  proc_reg_req, proc_reg_write, proc_reg_ack, proc_reg_err;
   logic [REG_ADDR_BITS-1:0]              proc_reg_addr;
   logic [REG_DATA_BITS-1:0]              proc_reg_wdata, proc_reg_rdata;
-  logic                                  proc_idle;
+  logic                                  proc_idle, proc_trigger_hold, image_b;
   logic [EVENT_BITS-1:0]                 shell_event_data;
   logic                                  shell_event_valid, shell_event_last, shell_event_ready;
 
@@ -227,6 +227,8 @@ module dgtz_top
     .trigger_in_ddr        (trigger_in_ddr),
     .sync_in_ddr           (sync_in_ddr),
     .trigger_out_ddr       (trigger_out_ddr),
+    .trigger_hold          (proc_trigger_hold),
+    .image_b               (image_b),
     .reg_req               (proc_reg_req),
     .reg_write             (proc_reg_write),
     .reg_addr              (proc_reg_addr),
@@ -363,6 +365,7 @@ module dgtz_top
     .event_ready      (fifo_event_ready),
     .proc_in_reset    (proc_in_reset),
     .clock_loss       (clock_loss),
+    .image_b          (image_b),
     .mem_cmd_valid    (mem_cmd_valid),
     .mem_cmd_ready    (mem_cmd_ready),
     .mem_cmd_write    (mem_cmd_write),
@@ -513,6 +516,7 @@ module dgtz_top
     .capture_fault      (capture_fault),
     .proc_idle          (proc_idle),
     .event_fifo_empty   (event_fifo_empty),
+    .proc_trigger_hold  (proc_trigger_hold),
     .proc_locked        (proc_locked),
     .sys_locked         (sys_locked),
     .proc_fallback      (proc_fallback),

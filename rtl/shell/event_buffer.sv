@@ -23,6 +23,7 @@ module event_buffer
   output logic        event_ready,
   input  logic        proc_in_reset,
   input  logic        clock_loss,
+  input  logic        image_b,         // processing domain, static
 
   // SDRAM controller
   output logic        mem_cmd_valid,
@@ -87,9 +88,10 @@ module event_buffer
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Distance clamped to one page, for burst lengths
+  // Distance clamped to one page, for burst lengths. The test is on the high bits, so synthesis
+  // makes an OR tree of it and not a second carry chain behind the subtraction.
   function automatic logic [8:0] page_clamp(input span_t value);
-    return value >= span_t'(PAGE) ? 9'(PAGE) : value[8:0];
+    return value[SPAN-1:8] != '0 ? 9'(PAGE) : value[8:0];
   endfunction
 
   typedef enum logic [1:0] {IDLE, WRITE, READ, PATCH} engine_t;
@@ -138,26 +140,32 @@ module event_buffer
   assign queue_flush   = rewind_apply || ack_overtakes;
 
   // Second and third steps: the arbitration table on the pointers left by the first. The read
-  // limit min(commit, sdram) is registered every cycle and its distance from send in the second
-  // step, after send has settled. While no burst runs the limit can only have grown since, so
-  // the plan never reaches past commit or sdram.
+  // limit min(commit, sdram) is registered every cycle. Its distance from send is taken in the
+  // first step from the send that the step leaves, and clamped to a page in the second. While
+  // no burst runs the limit can only have grown since, so the plan never reaches past commit or
+  // sdram.
   logic [9:0] staged;
   logic [8:0] write_room, write_length, read_room, read_length, limit_room;
   pointer_t   read_limit;
-  logic       header_marked;
+  span_t      limit_distance;
 
   assign write_room   = 9'(PAGE) - {1'b0, sdram_ptr[7:0]};
   assign write_length = staged < {1'b0, write_room} ? staged[8:0] : write_room;
 
   always_ff @(posedge clk) begin
     read_limit <= below(commit_ptr, sdram_ptr) ? commit_ptr : sdram_ptr;
-    limit_room <= page_clamp(distance(read_limit, send_ptr));
+    limit_distance <= distance(read_limit, send_next);
+    limit_room     <= page_clamp(limit_distance);
     read_room  <= 9'(PAGE) - {1'b0, send_ptr[7:0]};
   end
 
   assign read_length = limit_room < read_room ? limit_room : read_room;
 
-  assign header_marked = header[31:24] == EVENT_MARKER;
+  // The role's kind, constant from configuration: image A events are patched, image B hits
+  // are dropped
+  logic hits;
+
+  sync_bit u_kind_sync (.clk(clk), .rst(rst), .d(image_b), .q(hits));
 
   logic       plan_drop, plan_patch_staged, plan_patch, plan_write, plan_read;
   logic [8:0] plan_write_length, plan_read_length;
@@ -170,9 +178,9 @@ module event_buffer
   // The table's outcome is registered as one flag per action
   always_ff @(posedge clk) begin
     if (engine == IDLE && step == EVALUATE) begin
-      plan_drop         <= close_pending && !header_marked;
-      plan_patch_staged <= close_pending && header_marked && header_staged;
-      plan_patch        <= close_pending && header_marked && !header_staged;
+      plan_drop         <= close_pending && hits;
+      plan_patch_staged <= close_pending && !hits && header_staged;
+      plan_patch        <= close_pending && !hits && !header_staged;
       plan_write        <= !close_pending && want_write;
       plan_read         <= !close_pending && !want_write && want_read;
       plan_write_length <= write_length;
@@ -206,11 +214,13 @@ module event_buffer
                         !ring_full && !staging_full;
   assign accept       = event_valid && event_ready;
 
-  // Patched header of the open event
+  // Patched header of the open event, with the clock-loss flag only when the close came from a
+  // clock loss and not from a host reset
   logic [63:0] header_patched;
   logic [7:0]  close_flags;
+  logic        close_loss;
 
-  assign close_flags    = header[23:16] | 8'(1 << FLAG_CLOCK_LOSS) | 8'(1 << FLAG_TRUNCATED);
+  assign close_flags    = header[23:16] | (8'(close_loss) << FLAG_CLOCK_LOSS) | 8'(1 << FLAG_TRUNCATED);
   assign header_patched = {header[31:24], close_flags, header[15:0], 32'(write_ptr - event_start)};
 
   // Staging buffer
@@ -245,6 +255,7 @@ module event_buffer
       staged        <= '0;
       event_open    <= 1'b0;
       close_pending <= 1'b0;
+      close_loss    <= 1'b0;
       burst_left    <= '0;
       half          <= 1'b0;
       events        <= '0;
@@ -363,6 +374,7 @@ module event_buffer
         staged <= accept ? staged + 1'b1 : staged - 1'b1;
       if ((proc_in_reset || clock_loss) && event_open && !close_pending)
         close_pending <= 1'b1;
+      close_loss <= close_pending ? close_loss || clock_loss : clock_loss;
 
       // Counted a cycle late to keep accept off the counter's enable
       event_counted <= (accept && event_last) || (engine == PATCH && burst_done) || close_in_staging;
@@ -371,8 +383,10 @@ module event_buffer
     end
   end
 
+  // Start and header follow the input while no event is open, so they hold the first word's
+  // once it is accepted, and their enable does not wait for accept
   always_ff @(posedge clk) begin
-    if (accept && !event_open) begin
+    if (!event_open) begin
       event_start <= write_ptr;
       header      <= event_data[63:32];
     end
@@ -385,26 +399,41 @@ module event_buffer
   // Acknowledges and resend time-out. The host's value is compared in full, one cycle after it
   // arrives, against the latch as it will be after any acknowledge taken in that cycle.
   logic        ack_seen, ack_check, ack_above, ack_within, ack_progress, timeout;
-  pointer_t    ack_value, ack_candidate;
+  logic        above_candidate, above_latch, progress_before, outstanding, idle_reached;
+  pointer_t    ack_value, ack_candidate, ack_value_latch, ack_value_sent;
   logic [6:0]  tick_count;
   logic [31:0] idle_us;
 
+  // Both comparisons are registered and the choice between them made after the registers,
+  // so the 61-bit carry chains end at a flop
+  assign ack_above    = progress_before ? above_candidate : above_latch;
   assign ack_progress = ack_check && ack_above && ack_within;
-  assign timeout      = resend_timeout_us != 0 && idle_us >= resend_timeout_us &&
-                        !rewind_latch && below(ack_latch, sent_ptr);
+  assign timeout      = idle_reached && !rewind_latch && outstanding;
 
   always_ff @(posedge clk) begin
     if (ack_valid)
       ack_value <= ack_offset[63:3];
-    ack_candidate <= ack_value;
-    ack_above     <= ack_progress ? ack_value > ack_candidate : ack_value > ack_latch;
-    ack_within    <= ack_value <= sent_ptr;
+    ack_candidate   <= ack_value;
+    above_candidate <= ack_value > ack_candidate;
+    above_latch     <= ack_value_latch > ack_latch;
+    ack_within      <= ack_value_sent <= sent_ptr;
+  end
+
+  // Copies of the acknowledge, one for each comparison, so each carry chain can sit by its own
+  // operands instead of sharing one spread-out register
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (ack_valid) begin
+      ack_value_latch <= ack_offset[63:3];
+      ack_value_sent  <= ack_offset[63:3];
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ack_seen     <= 1'b0;
       ack_check    <= 1'b0;
+      progress_before <= 1'b0;
       ack_latch    <= '0;
       ack_ahead    <= 1'b0;
       ack_target   <= '0;
@@ -412,12 +441,15 @@ module event_buffer
       full_after_ack <= '0;
       send_behind  <= 1'b0;
       rewind_latch <= 1'b0;
+      outstanding  <= 1'b0;
+      idle_reached <= 1'b0;
       tick_count   <= '0;
       idle_us      <= '0;
       resends      <= '0;
     end else begin
-      ack_seen  <= ack_valid;
-      ack_check <= ack_seen;
+      ack_seen        <= ack_valid;
+      ack_check       <= ack_seen;
+      progress_before <= ack_progress;
       if (ack_progress)
         ack_latch <= ack_candidate;
       ack_ahead <= below(ack_ptr, ack_latch) && !ack_apply;
@@ -433,7 +465,12 @@ module event_buffer
         resends      <= resends + 1'b1;
       end
 
-      if (ack_progress || timeout || !below(ack_latch, sent_ptr)) begin
+      // The time-out's comparisons are registered, a cycle behind the latch and the timer. The
+      // rewind latch keeps the registered reach from firing twice.
+      outstanding  <= below(ack_latch, sent_ptr);
+      idle_reached <= resend_timeout_us != 0 && idle_us >= resend_timeout_us;
+
+      if (ack_progress || timeout || !outstanding) begin
         tick_count <= '0;
         idle_us    <= '0;
       end else if (tick_count == 7'(TICK - 1)) begin
@@ -449,13 +486,14 @@ module event_buffer
   // Send queue: read words in, packets out
   logic       streaming, packet_idle, pop, drop, drop_due, present, window_open, queue_moved;
   logic       more_coming;
-  logic [9:0] drop_count;
+  logic [9:0] drop_count, drop_count_less;
+  logic [8:0] head_after_drop;
   logic [7:0] packet_length;
   logic [8:0] queue_head_next;
 
   assign pop             = streaming && send_data_ready;
   assign drop            = packet_idle && !apply_step && !queue_moved && drop_due;
-  assign queue_head_next = pop ? queue_head + 1'b1 : drop ? queue_head + drop_count[8:0] : queue_head;
+  assign queue_head_next = pop ? queue_head + 1'b1 : drop ? head_after_drop : queue_head;
 
   // Packet length, window and drop state are registered, and the queue is changed only once
   // it and the acknowledge have stood still for a cycle, so the registered values hold when
@@ -484,6 +522,8 @@ module event_buffer
       queue_moved   <= 1'b1;
       drop_due      <= 1'b0;
       drop_count    <= '0;
+      drop_count_less <= '0;
+      head_after_drop <= '0;
       packet_length <= '0;
       more_coming   <= 1'b0;
       send_valid    <= 1'b0;
@@ -495,16 +535,24 @@ module event_buffer
       queue_moved   <= queue_flush || drop || present || pop || apply_step;
       drop_due      <= below(queue_offset, ack_ptr);
       drop_count    <= ack_ptr[9:0] - queue_offset[9:0];
+      drop_count_less <= ack_ptr[9:0] - queue_offset[9:0] - 10'd1;
+
+      // A drop needs the queue to have stood still for a cycle, so the head that this sum uses is
+      // still the head when the drop is taken
+      head_after_drop <= queue_head + ack_ptr[8:0] - queue_offset[8:0];
       packet_length <= queue_count < 10'(MAX_PACKET) ? queue_count[7:0] : 8'(MAX_PACKET);
       more_coming   <= engine == READ || below(send_ptr, read_limit);
 
-      // pop depends on the packetizer's ready, so it only selects; it never meets a drop
+      // pop depends on the packetizer's ready, so it only selects; it never meets a drop. The
+      // word read and the drop only select too, between sums formed from registers.
       if (queue_flush)
         queue_count <= {2'b00, pop ? packet_left - 1'b1 : packet_left};
       else if (pop)
         queue_count <= word_read ? queue_count : queue_count - 1'b1;
+      else if (drop)
+        queue_count <= word_read ? queue_count - drop_count_less : queue_count - drop_count;
       else
-        queue_count <= queue_count + 10'(word_read) - (drop ? drop_count : 10'd0);
+        queue_count <= word_read ? queue_count + 1'b1 : queue_count;
 
       // Flags for "no packet" and "words going out", kept as registers for timing
       if (pop)

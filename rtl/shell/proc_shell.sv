@@ -25,6 +25,12 @@ module proc_shell
   input  logic [1:0]                                sync_in_ddr,
   output logic [1:0]                                trigger_out_ddr,
 
+  // Triggers refused while a host reset drains the role
+  input  logic                                      trigger_hold,
+
+  // Role kind, static, for the event buffer manager
+  output logic                                      image_b,
+
   // Register slave
   input  logic                                      reg_req,
   input  logic                                      reg_write,
@@ -320,6 +326,18 @@ module proc_shell
     role_id_seen           <= role_id;
   end
 
+  // Role kind. It has no reset, so it still holds while this domain is in reset, which is
+  // when the event buffer manager closes a cut event by it.
+  always_ff @(posedge clk) begin
+    image_b <= role_id_seen == ROLE_ID_PULSE;
+  end
+
+  // Trigger hold. It comes from the bridge's target-side reset, which rises asynchronously, so
+  // it passes a synchronizer before it reaches the trigger decision.
+  logic hold_in;
+
+  sync_bit u_hold_sync (.clk(clk), .rst(rst), .d(trigger_hold), .q(hold_in));
+
   // Trigger logic
   logic [4:0]  credit;
   logic        software_pending;
@@ -345,7 +363,7 @@ module proc_shell
     .clear_accepted   (clear_accepted),
     .clear_refused    (clear_refused),
     .clear_dead       (clear_dead),
-    .capture_fault    (fault_in),
+    .capture_fault    (fault_in || hold_in),
     .role_trigger     (role_trigger_seen),
     .role_busy        (role_busy_seen),
     .buffer_count     (role_buffer_count_seen),

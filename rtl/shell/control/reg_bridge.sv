@@ -26,6 +26,7 @@ module reg_bridge
   output logic                     settled,
 
   input  logic                     target_clk,
+  output logic                     target_held,
   output logic                     target_req,
   output logic                     target_write,
   output logic [REG_ADDR_BITS-1:0] target_addr,
@@ -47,6 +48,10 @@ module reg_bridge
   end
 
   reset_sync u_target_reset (.clk(target_clk), .rst_in(half_reset), .rst_out(target_reset));
+
+  // A copy of the target-side reset for use as a level in the target domain, kept apart from
+  // the one that resets the flops
+  reset_sync u_target_held (.clk(target_clk), .rst_in(half_reset), .rst_out(target_held));
 
   assign settled = !clearing;
 
@@ -106,12 +111,22 @@ module reg_bridge
   sync_bit u_answer_sync (.clk(clk), .rst(half_reset), .d(answer_toggle), .q(answer_sync));
   sync_bit u_alive_sync  (.clk(clk), .rst(half_reset), .d(target_alive),  .q(alive_sync));
 
+  // The fields follow the bus while the bridge is free and stop with the request that makes it
+  // busy, so their enable does not wait for the address decode. While clearing they stand still,
+  // because the target half may not be in reset yet.
   always_ff @(posedge clk) begin
-    if (req && !busy) begin
+    if (!busy && !clearing) begin
       held_write <= write;
       held_addr  <= addr;
       held_wdata <= wdata;
     end
+  end
+
+  // Read data is loaded every cycle, with the target's data alongside an answer's acknowledge
+  // and zero otherwise, so no enable waits for the answer logic
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rdata <= '0;
+    else     rdata <= (busy && !domain_hold && answer_sync != answer_last) ? answer_data : '0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -119,7 +134,6 @@ module reg_bridge
       busy           <= 1'b0;
       ack            <= 1'b0;
       status         <= REG_OK;
-      rdata          <= '0;
       request_toggle <= 1'b0;
       answer_last    <= 1'b0;
       timer          <= '0;
@@ -148,18 +162,15 @@ module reg_bridge
           busy   <= 1'b0;
           ack    <= 1'b1;
           status <= REG_ERR_RESET;
-          rdata  <= '0;
         end else if (answer_sync != answer_last) begin
           busy        <= 1'b0;
           ack         <= 1'b1;
           answer_last <= answer_sync;
           status      <= answer_err ? REG_ERR_DECODE : REG_OK;
-          rdata       <= answer_data;
         end else if (timer == TIMEOUT_CYCLES[TIMER_BITS-1:0]) begin
           busy        <= 1'b0;
           ack         <= 1'b1;
           status      <= REG_ERR_TIMEOUT;
-          rdata       <= '0;
           timed_out   <= 1'b1;
           clearing    <= 1'b1;
           clear_count <= '0;
@@ -172,7 +183,6 @@ module reg_bridge
         end else begin
           ack    <= 1'b1;
           status <= timed_out ? REG_ERR_TIMEOUT : REG_ERR_RESET;
-          rdata  <= '0;
         end
       end
     end

@@ -5,7 +5,9 @@
 // ADC test pattern on, and the processing domain is released last. A capture fault or
 // a confirmed clock loss first moves proc_clk to the fallback if its PLL has failed,
 // lets complete events drain, then holds every domain and runs the power-up sequence
-// again. Host resets of a single domain are served here too, one at a time.
+// again. Host resets of a single domain are served here too, one at a time, and a host
+// reset of the processing domain drains the role and the event FIFO first, as a recovery
+// does, while the processing bridge is held and the trigger logic refuses triggers.
 module reset_sequencer #(
   parameter int          CLOCK_STEADY_CYCLES = 125_000,
   parameter int          RESET_HOLD_CYCLES   = 64,
@@ -46,6 +48,7 @@ module reset_sequencer #(
   output logic        hold_capl,
   output logic        hold_capr,
   output logic        hold_proc,
+  output logic        drain_proc,
   output logic        proc_in_reset,
   output logic        clock_loss,
   output logic        proc_fallback,
@@ -70,7 +73,7 @@ module reset_sequencer #(
 
   typedef enum logic [3:0] {
     HOLD, WAIT_CLOCKS, SWITCH_BACK, RELEASE_CAPTURE, PATTERN_ON, ALIGN, PATTERN_OFF,
-    RELEASE_PROC, WAIT_SAMPLES, RUN, TO_FALLBACK, DRAIN, HOST_CAPTURE, HOST_PROC
+    RELEASE_PROC, WAIT_SAMPLES, RUN, TO_FALLBACK, DRAIN, HOST_CAPTURE, HOST_PROC, HOST_DRAIN
   } step_t;
 
   localparam int LONGEST    = (CLOCK_STEADY_CYCLES > SWITCH_CYCLES) ? CLOCK_STEADY_CYCLES : SWITCH_CYCLES;
@@ -109,10 +112,27 @@ module reset_sequencer #(
   assign spi_side    = !spi_pending[0];
   assign spi_command = {1'b0, 2'b00, PATTERN_ADDRESS, pattern_align ? PATTERN_ALIGN : PATTERN_NORMAL};
 
-  logic training;
+  // Step conditions, registered a cycle ahead of their use to keep the one-hot next-state
+  // logic short. Each waits on signals that were already false when its step began.
+  logic training, capture_clear, proc_clear, align_error_seen, align_done;
 
   assign training = (state == RELEASE_CAPTURE) || (state == PATTERN_ON) || (state == ALIGN) ||
                     (state == PATTERN_OFF) || (state == RELEASE_PROC) || (state == WAIT_SAMPLES);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      capture_clear    <= 1'b0;
+      proc_clear       <= 1'b0;
+      align_error_seen <= 1'b0;
+      align_done       <= 1'b0;
+    end else begin
+      capture_clear    <= !(target_capl && (hold_capl || capl_in_reset || !bridge_settled[0])) &&
+                          !(target_capr && (hold_capr || capr_in_reset || !bridge_settled[1]));
+      proc_clear       <= !hold_proc && !proc_reset_seen && bridge_settled[2];
+      align_error_seen <= (target_capl && capl_align_error) || (target_capr && capr_align_error);
+      align_done       <= (!target_capl || capl_aligned) && (!target_capr || capr_aligned);
+    end
+  end
 
   // Host resets are served from RUN, capture L first
   logic host_turn;
@@ -133,6 +153,7 @@ module reset_sequencer #(
       hold_capl          <= 1'b1;
       hold_capr          <= 1'b1;
       hold_proc          <= 1'b1;
+      drain_proc         <= 1'b0;
       proc_in_reset      <= 1'b1;
       clock_loss         <= 1'b0;
       proc_fallback      <= 1'b0;
@@ -219,8 +240,7 @@ module reset_sequencer #(
         RELEASE_CAPTURE: begin
           if (target_capl) hold_capl <= 1'b0;
           if (target_capr) hold_capr <= 1'b0;
-          if (!(target_capl && (hold_capl || capl_in_reset || !bridge_settled[0])) &&
-              !(target_capr && (hold_capr || capr_in_reset || !bridge_settled[1]))) begin
+          if (capture_clear) begin
             spi_pending   <= {target_capr, target_capl};
             spi_request   <= 1'b1;
             pattern_align <= 1'b1;
@@ -239,11 +259,11 @@ module reset_sequencer #(
         ALIGN: begin
           if (target_capl) capl_align_request <= 1'b1;
           if (target_capr) capr_align_request <= 1'b1;
-          if ((target_capl && capl_align_error) || (target_capr && capr_align_error) || ticks_done) begin
+          if (align_error_seen || ticks_done) begin
             align_failed <= 1'b1;
             timer        <= HOLD_LOAD;
             state        <= HOLD;
-          end else if ((!target_capl || capl_aligned) && (!target_capr || capr_aligned)) begin
+          end else if (align_done) begin
             align_failed  <= 1'b0;
             spi_pending   <= {target_capr, target_capl};
             spi_request   <= 1'b1;
@@ -261,8 +281,9 @@ module reset_sequencer #(
         end
 
         RELEASE_PROC: begin
-          hold_proc <= 1'b0;
-          if (!hold_proc && !proc_reset_seen && bridge_settled[2]) begin
+          hold_proc  <= 1'b0;
+          drain_proc <= 1'b0;
+          if (proc_clear) begin
             proc_in_reset <= 1'b0;
             clock_loss    <= 1'b0;
             ticks         <= SAMPLE_LOAD;
@@ -297,7 +318,9 @@ module reset_sequencer #(
             state       <= HOST_CAPTURE;
           end else if (host_serve[2]) begin
             target_proc <= 1'b1;
-            state       <= HOST_PROC;
+            drain_proc  <= 1'b1;
+            ticks       <= DRAIN_LOAD;
+            state       <= HOST_DRAIN;
           end
         end
 
@@ -329,6 +352,20 @@ module reset_sequencer #(
             capr_align_request <= 1'b0;
           end
           if (timer_done) state <= RELEASE_CAPTURE;
+        end
+
+        // Host reset of the processing domain: the recovery's drain, then the hold. A loss or
+        // fault meanwhile takes the recovery instead, which holds every domain anyway.
+        HOST_DRAIN: begin
+          timer <= HOLD_LOAD;
+          if (loss || fault_pending) begin
+            loss_counted <= loss;
+            if ((!proc_locked || !proc_present) && !proc_on_fallback) proc_fallback <= 1'b1;
+            timer <= SWITCH_LOAD;
+            state <= TO_FALLBACK;
+          end else if (drain_run == DRAIN_STABLE[4:0] || ticks_done) begin
+            state <= HOST_PROC;
+          end
         end
 
         HOST_PROC: begin
@@ -366,7 +403,8 @@ module reset_sequencer #(
   // event words reach the FIFO's read side a few cycles after proc_idle is seen
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                                     drain_run <= '0;
-    else if (state != DRAIN || !(proc_idle && event_fifo_empty)) drain_run <= '0;
+    else if ((state != DRAIN && state != HOST_DRAIN) || !(proc_idle && event_fifo_empty))
+                                                                 drain_run <= '0;
     else if (drain_run != DRAIN_STABLE[4:0])                     drain_run <= drain_run + 1'b1;
   end
 

@@ -8,7 +8,7 @@ module late_answer_tb;
   logic        req = 0, write = 0;
   logic [15:0] addr = '0;
   logic [31:0] wdata = '0;
-  logic        ack, settled;
+  logic        ack, settled, target_held;
   logic [31:0] rdata;
   logic [1:0]  status;
   logic        target_req, target_write, target_ack = 0, target_err = 0;

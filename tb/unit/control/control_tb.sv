@@ -43,7 +43,7 @@ module control_tb;
   logic proc_rst, proc_reg_req, proc_reg_write, proc_reg_ack, proc_reg_err;
   logic [15:0] capl_reg_addr, capr_reg_addr, proc_reg_addr;
   logic [31:0] capl_reg_wdata, capl_reg_rdata, capr_reg_wdata, capr_reg_rdata, proc_reg_wdata, proc_reg_rdata;
-  logic samples_aligned, capture_fault, proc_idle = 1, event_fifo_empty = 1;
+  logic samples_aligned, capture_fault, proc_idle = 1, event_fifo_empty = 1, proc_trigger_hold;
   logic proc_locked = 1, sys_locked = 1, proc_fallback, proc_on_fallback = 0;
   logic proc_in_reset, clock_loss;
   logic adc_l_spi_csn, adc_l_spi_sclk, adc_l_spi_sdio_out, adc_l_spi_sdio_oe, adc_l_spi_sdio_in, adc_l_reset, adc_l_powerdown;
@@ -252,10 +252,10 @@ module control_tb;
     fallback_seen = 0;
   endtask
 
-  logic [31:0] value;
+  logic [31:0] value, status, data;
   logic [1:0]  answer;
   int          cycles;
-  realtime     restart_at;
+  realtime     restart_at, drained_at;
 
   initial begin
     #50 rst = 0;
@@ -378,15 +378,51 @@ module control_tb;
     if (value != 2) fail($sformatf("loss count %0d after a PLL loss", value));
     expect_training(1, 1);
 
-    // Host reset of the processing domain alone
+    // Host reset of the processing domain: a drain first, with triggers held and the bridge
+    // refusing at once, then the processing domain alone is held
     read_reg(CTRL_FAULT_COUNT, value);
     clear_seen();
+    proc_idle        = 0;
+    event_fifo_empty = 0;
     write_reg(CTRL_RESET, 32'h4);
+    #200;
+    if (!proc_trigger_hold) fail("triggers not held during the drain");
+    read_reg(CTRL_STATUS, status);
+    if (status[19:16] != 4'd14) fail($sformatf("step %0d during the drain", status[19:16]));
+    access(0, REG_PROC_BASE + 16'h1, 0, answer, data, cycles);
+    if (answer != REG_ERR_RESET || cycles > 3) fail($sformatf("drain: status %0d after %0d cycles", answer, cycles));
+    #3000;
+    if (proc_seen || in_reset_seen) fail("processing held before the drain finished");
+    proc_idle = 1;
     #1000;
+    if (proc_seen || in_reset_seen) fail("processing held before the event FIFO emptied");
+    event_fifo_empty = 1;
+    drained_at = $realtime;
+    wait (proc_rst);
+    if ($realtime - drained_at < 16 * 8) fail("drain ended before the empty state had lasted 16 cycles");
+    if (!proc_in_reset || clock_loss) fail("host reset did not raise proc_in_reset alone");
+    access(1, REG_PROC_BASE + 16'h4, 32'h1, answer, data, cycles);
+    if (answer != REG_ERR_RESET || cycles > 3) fail($sformatf("reset: status %0d after %0d cycles", answer, cycles));
+    wait (!proc_rst);
+    hammer(REG_PROC_BASE + 16'h2, 400);
+    if (proc_trigger_hold) fail("triggers still held after the release");
     wait_running(50);
     if (!proc_seen || !in_reset_seen || capl_seen || capr_seen || loss_seen) fail("processing reset did not act alone");
     read_reg(CTRL_FAULT_COUNT, cycles);
     if (cycles != value) fail("processing reset counted as a fault");
+    expect_training(0, 0);
+
+    // A role that never goes idle is cut at the drain time-out, one to two ticks
+    clear_seen();
+    proc_idle = 0;
+    write_reg(CTRL_RESET, 32'h4);
+    drained_at = $realtime;
+    wait (proc_rst);
+    if ($realtime - drained_at < WINDOW * 8 || $realtime - drained_at > 2 * WINDOW * 8 + 2000)
+      fail($sformatf("drain time-out after %0t ns", $realtime - drained_at));
+    proc_idle = 1;
+    wait_running(100);
+    if (clock_loss || loss_seen) fail("drain time-out raised clock_loss");
     expect_training(0, 0);
 
     // Host reset of capture R: R alone is retrained, and the fault it causes is recovered

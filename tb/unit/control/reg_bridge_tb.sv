@@ -10,7 +10,7 @@ module reg_bridge_tb;
   logic        req = 0, write = 0;
   logic [15:0] addr = '0;
   logic [31:0] wdata = '0;
-  logic        ack, settled;
+  logic        ack, settled, target_held;
   logic [31:0] rdata;
   logic [1:0]  status;
   logic        target_req, target_write, target_ack = 0, target_err = 0;
@@ -111,6 +111,7 @@ module reg_bridge_tb;
     access(1, 16'h0003, 32'h1111_2222, answer, value, cycles);
     if (answer != REG_ERR_RESET || cycles > 2) fail($sformatf("held: status %0d after %0d cycles", answer, cycles));
     if (executed != 0) fail("held access reached the target");
+    if (!target_held) fail("target half not held with the domain");
 
     // Release, then try every cycle: the first answer that is not a reset error is good
     domain_hold = 0;
@@ -122,6 +123,7 @@ module reg_bridge_tb;
     end
     if (done_ok == 0) fail("no access succeeded after release");
     if (executed != 1) fail($sformatf("%0d executions after release, expected 1", executed));
+    if (target_held) fail("target half still held after release");
 
     // Normal traffic and decode errors
     access(0, 16'h0003, 0, answer, value, cycles);
@@ -177,6 +179,7 @@ module reg_bridge_tb;
       end
     join
     if (answer != REG_ERR_RESET) fail($sformatf("hold mid-access: status %0d", answer));
+    if (!target_held) fail("target half not held after a hold mid-access");
     #400 domain_hold = 0;
     latency = 1;
     access(0, 16'h0008, 0, answer, value, cycles);

@@ -76,7 +76,7 @@ task automatic run_cases;
   proc_in_reset <= 1'b1;
   clock_loss    <= 1'b1;
   @(posedge clk);
-  expect_close();
+  expect_close(1'b1);
   wait_cycles(3);
   event_valid <= 1'b0;
   wait_cycles(50);
@@ -92,7 +92,7 @@ task automatic run_cases;
   patches_before = patches;
   put_event(1, 1, 0);
   put_event(3000, 1201, 0);
-  processing_reset(50);
+  processing_reset(50, 1'b1);
   wait_until_received(1202, 20000, "buffer_clock_loss_header_in_sdram");
   if (patches != patches_before + 1)
     fail("buffer_clock_loss_header_in_sdram: no patch burst");
@@ -173,24 +173,37 @@ task automatic run_cases;
   wait_until_ack(768, 1000, "buffer_ack_at_burst_boundary");
   auto_ack = 1'b1;
 
-  // Processing reset in the middle of image B hits: the partial hit is dropped
+  // Image B: a processing reset in the middle of a hit drops the partial hit
   system_reset();
+  image_b = 1'b1;
   put_hit(2);
   put_hit(1);
-  processing_reset(20);
+  processing_reset(20, 1'b1);
   put_hit(2);
   drain(5000);
   if (received != 4)
     fail($sformatf("partial hit: %0d words delivered, expected 4", received));
 
-  // A word offered in the first cycle after a processing reset ends is taken
+  // Image B: a partial hit whose time field carries the image A marker is dropped too
+  put_hit(1, EVENT_MARKER);
+  processing_reset(20, 1'b0);
+  put_hit(2, EVENT_MARKER);
+  drain(5000);
+  if (received != 6)
+    fail($sformatf("partial hit with the marker: %0d words delivered, expected 6", received));
+
+  // Image A, host reset: the header is patched with FLAG_TRUNCATED alone, and a word offered
+  // in the first cycle after the reset ends is taken
+  system_reset();
+  image_b = 1'b0;
+  patches_before = patches;
   put_event(5, 3, 0);
   event_data  <= body_word(event_number, 3);
   event_last  <= 1'b0;
   event_valid <= 1'b1;
   proc_in_reset <= 1'b1;
   @(posedge clk);
-  expect_close();
+  expect_close(1'b0);
   wait_cycles(20);
   event_data  <= event_word0(8'h00, 16'h0002, 32'd1);
   event_last  <= 1'b1;
@@ -201,6 +214,8 @@ task automatic run_cases;
     fail("word offered in the first cycle after a processing reset not taken");
   event_valid <= 1'b0;
   drain(5000);
+  if (reference[0][55:48] != 8'(1 << FLAG_TRUNCATED) || reference[0][31:0] != 32'd3)
+    fail($sformatf("host reset close: header %h", reference[0]));
 endtask
 
 // Random events, stalls and acknowledge faults, processing resets and one sys reset
@@ -208,14 +223,14 @@ task automatic random_traffic(input int count);
   for (int n = 0; n < count; n++) begin
     int words;
     words = ({$random(seed)} % 8 == 0) ? 300 + {$random(seed)} % 600 : 1 + {$random(seed)} % 60;
-    if ({$random(seed)} % 10 == 0) begin
-      put_hit(2);
-    end else if ({$random(seed)} % 15 == 0) begin
-      if ({$random(seed)} % 3 == 0)
+    if ({$random(seed)} % 15 == 0) begin
+      if (image_b)
         put_hit(1);
       else
         put_event(words + 1, 1 + {$random(seed)} % words, 30);
-      processing_reset({$random(seed)} % 40);
+      processing_reset({$random(seed)} % 40, {$random(seed)} % 2);
+    end else if (image_b) begin
+      put_hit(2, {$random(seed)} % 4 == 0 ? EVENT_MARKER : 8'h00);
     end else begin
       put_event(words, words, 30);
     end
@@ -236,14 +251,14 @@ task automatic run_random;
   ack_duplicate = 10;
   ack_stale     = 10;
   ack_beyond    = 5;
-  random_traffic(30);
+  random_traffic(40);
   drain(60000);
   $display("random: %0d words committed, %0d packets, %0d resends, %0d events",
            committed, packets, status_resends, status_events);
   if (committed < 2000 || status_resends == 0)
     fail("random traffic too thin to count");
 
-  // Sys reset in mid-traffic, then more traffic from offset zero
+  // Sys reset in mid-traffic, then image B hits from offset zero
   fork
     random_traffic(10);
     begin
@@ -254,8 +269,10 @@ task automatic run_random;
   disable fork;
   event_valid <= 1'b0;
   system_reset();
-  random_traffic(10);
+  image_b = 1'b1;
+  random_traffic(400);
   drain(60000);
+  $display("random: image B, %0d words committed, %0d events", committed, status_events);
 endtask
 
 // Ring full: the host takes data but does not acknowledge

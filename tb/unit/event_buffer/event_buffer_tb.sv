@@ -23,6 +23,7 @@ module event_buffer_tb;
   logic [63:0] event_data = '0;
   logic        event_last = 1'b0, event_valid = 1'b0, event_ready;
   logic        proc_in_reset = 1'b0, clock_loss = 1'b0;
+  logic        image_b = 1'b0;
 
   // Packetizer side
   logic        send_valid, send_ready = 1'b0;
@@ -51,6 +52,7 @@ module event_buffer_tb;
     .event_ready       (event_ready),
     .proc_in_reset     (proc_in_reset),
     .clock_loss        (clock_loss),
+    .image_b           (image_b),
     .mem_cmd_valid     (mem_cmd_valid),
     .mem_cmd_ready     (mem_cmd_ready),
     .mem_cmd_write     (mem_cmd_write),
@@ -188,13 +190,14 @@ module event_buffer_tb;
       fail("more words held than the ring holds");
   end
 
-  // Expected effect of a close on the open event
-  task automatic expect_close;
+  // Expected effect of a close on the open event, by the image's kind: image A patches the
+  // header, with the clock-loss flag only for a clock loss, and image B drops the hit
+  task automatic expect_close(input bit loss);
     if (open_start >= 0) begin
       logic [63:0] header;
       header = reference[open_start % STREAM_WORDS];
-      if (header[63:56] == EVENT_MARKER) begin
-        header[55:48] = header[55:48] | 8'(1 << FLAG_CLOCK_LOSS) | 8'(1 << FLAG_TRUNCATED);
+      if (!image_b) begin
+        header[55:48] = header[55:48] | 8'(loss << FLAG_CLOCK_LOSS) | 8'(1 << FLAG_TRUNCATED);
         header[31:0]  = 32'(accepted - open_start);
         reference[open_start % STREAM_WORDS] = header;
         committed = accepted;
@@ -233,21 +236,21 @@ module event_buffer_tb;
     end
   endtask
 
-  // An image B hit, two words without a marker
-  task automatic put_hit(input int send_words);
+  // An image B hit, two words, its time field from the event number and a high part
+  task automatic put_hit(input int send_words, input logic [7:0] time_high = 8'h00);
     event_number++;
-    put_word(hit_word0(48'(event_number), 2'd0, 10'd0, 4'(event_number)), 1'b0);
+    put_word(hit_word0({time_high, 40'(event_number)}, 2'd0, 10'd0, 4'(event_number)), 1'b0);
     if (send_words > 1)
       put_word(hit_word1(16'(event_number), 8'd0, 20'd0, 20'd0), 1'b1);
   endtask
 
-  // Processing domain reset while an event may be open
-  task automatic processing_reset(input int cycles);
+  // Processing domain reset while an event may be open, after a clock loss or by the host
+  task automatic processing_reset(input int cycles, input bit loss);
     @(posedge clk);
     proc_in_reset <= 1'b1;
-    clock_loss    <= 1'b1;
+    clock_loss    <= loss;
     @(posedge clk);
-    expect_close();
+    expect_close(loss);
     repeat (cycles) @(posedge clk);
     proc_in_reset <= 1'b0;
     clock_loss    <= 1'b0;
@@ -258,7 +261,7 @@ module event_buffer_tb;
   bit     accepting = 1'b1, auto_ack = 1'b1;
   int     packet_loss = 0, ack_loss = 0, ack_duplicate = 0, ack_stale = 0, ack_beyond = 0;
   longint drop_offset = -1;
-  longint received = 0, acked = 0;
+  longint received = 0, acked = 0, offered_end = 0;
   longint packet_offset, packet_words, packet_index = 0;
   bit     in_packet = 1'b0;
   longint packets = 0, packet_log_offset [0:4095], packet_log_words [0:4095];
@@ -282,6 +285,8 @@ module event_buffer_tb;
           fail($sformatf("packet %0d+%0d words reaches past commit %0d", packet_offset, packet_words, committed));
         if (packet_offset + packet_words > acked + (1 << 17))
           fail("packet beyond the send window");
+        if (packet_offset + packet_words > offered_end)
+          offered_end = packet_offset + packet_words;
         packet_log_offset[packets % 4096] = packet_offset;
         packet_log_words[packets % 4096]  = packet_words;
         packets++;
@@ -311,7 +316,9 @@ module event_buffer_tb;
               if (!chance(ack_loss)) ack_queue.push_back(received);
               if (chance(ack_duplicate)) ack_queue.push_back(received);
               if (chance(ack_stale)) ack_queue.push_back(received - {$random(seed)} % 300);
-              if (chance(ack_beyond)) ack_queue.push_back(received + 1 + {$random(seed)} % 5000);
+              // Beyond everything offered, since an acknowledge at or below sent is one the
+              // board must take
+              if (chance(ack_beyond)) ack_queue.push_back(offered_end + 1 + {$random(seed)} % 5000);
             end
           end
         end
@@ -375,7 +382,7 @@ module event_buffer_tb;
     event_valid <= 1'b0;
     repeat (3) @(posedge clk);
     accepted = 0; committed = 0; open_start = -1; events_expected = 0;
-    received = 0; acked = 0; packets = 0; drop_offset = -1;
+    received = 0; acked = 0; offered_end = 0; packets = 0; drop_offset = -1;
     ack_queue.delete();
     #1 rst = 1'b0;
   endtask

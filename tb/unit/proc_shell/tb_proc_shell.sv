@@ -55,6 +55,7 @@ module tb_proc_shell;
   logic [3:0]                                role_buffer_count = 4'd4;
   logic [7:0]                                role_trigger_latency = 8'd3;
   logic [15:0]                               role_id = 16'h00A1;
+  logic                                      trigger_hold = 1'b0, image_b;
   logic [EVENT_BITS-1:0]                     role_event_data = '0;
   logic                                      role_event_valid = 1'b0, role_event_last = 1'b0, role_event_ready;
   logic                                      role_reg_req, role_reg_write;
@@ -80,6 +81,8 @@ module tb_proc_shell;
     .trigger_in_ddr        (trigger_in_ddr),
     .sync_in_ddr           (sync_in_ddr),
     .trigger_out_ddr       (trigger_out_ddr),
+    .trigger_hold          (trigger_hold),
+    .image_b               (image_b),
     .reg_req               (reg_req),
     .reg_write             (reg_write),
     .reg_addr              (reg_addr),
@@ -165,6 +168,7 @@ module tb_proc_shell;
   // Cycle histories
   bit          busy_at  [MAX_CYCLES];
   bit          fault_at [MAX_CYCLES];
+  bit          hold_at  [MAX_CYCLES];
   bit          free_at  [MAX_CYCLES];
   bit          out_at   [MAX_CYCLES];
   bit          out_known[MAX_CYCLES];
@@ -279,6 +283,7 @@ module tb_proc_shell;
     bit  good, sync;
 
     fault_at[now() - 1] = capture_fault;
+    hold_at[now() - 1]  = trigger_hold;
     if (streaming && strobe_phase) begin
       n = next_sample;
       next_sample++;
@@ -446,7 +451,8 @@ module tb_proc_shell;
       software       = software_at >= 0 && software_at + 4 <= decision;
       condition      = exp_disc[n] || (control[TRG_EXTERNAL] && exp_ext[n]) || role_condition || software;
       blocked        = credit_model == 0 || busy_at[decision - 1];
-      accept         = condition && control[TRG_RUN] && !fault_at[decision - 1] && exp_good[n] && !blocked;
+      accept         = condition && control[TRG_RUN] && !fault_at[decision - 1] && !hold_at[decision - 2]
+                       && exp_good[n] && !blocked;
       if (software) software_at = -1;
       if (blocked) dead_model++;
       if (condition && !accept) refused_model++;

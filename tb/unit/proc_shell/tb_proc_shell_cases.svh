@@ -185,6 +185,24 @@
     fault_again = -1;
     free_delay  = 20;
 
+    // Triggers held for a while, as during a host reset's drain
+    phase_name = "trigger hold";
+    reset_and_probe(15, 1, 0);
+    random_channels();
+    set_trigger(8'h45, 16'hFFFF, 1, 0, 16'hFFFF, 16'hFFFF, 2);
+    role_rate = 3;
+    fork
+      run_samples(1000);
+      begin
+        tick(600);
+        @(posedge clk) trigger_hold <= 1'b1;
+        tick(601);
+        @(posedge clk) trigger_hold <= 1'b0;
+      end
+    join
+    check_counters();
+    if (refused_model < 20) fail($sformatf("trigger hold: only %0d triggers refused", refused_model));
+
     // Long role latency and a busy role
     phase_name = "busy";
     reset_and_probe(3, 255, 0);
@@ -247,6 +265,14 @@
       access(1'b0, bad_addresses[i], 32'd0, rdata, error, cycles);
       if (!error) fail($sformatf("no decode error at %h", bad_addresses[i]));
     end
+
+    // Role kind from the role identifier
+    if (image_b !== 1'b0) fail("image_b set for image A's identifier");
+    role_id = ROLE_ID_PULSE;
+    tick(4);
+    if (image_b !== 1'b1) fail("image_b clear for image B's identifier");
+    role_id = ROLE_ID_WAVEFORM;
+    tick(4);
 
     // Event stream under back-pressure, in bursts with the role idle between them
     phase_name = "events";

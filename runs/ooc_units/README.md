@@ -1,26 +1,105 @@
 # Units timed alone
 
 Each unit was synthesized alone (`synth_ecp5 -nowidelut`) and placed and routed out of context
-(`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`, seed 1)
 with every clock about a third above its frequency: 107 MHz for the 80 MHz processing clock,
 167 MHz for the 125 MHz system and receive clocks, 187 MHz for the 140 MHz capture clocks.
-The full device takes that margin back. The commands are `python3 flow/ooc.py <unit>` for the
-units without I/O cells, and `tb/unit/capture/timing` and `tb/unit/eth/timing` for the two units
-whose I/O cells are replaced by fabric registers of the same clock for the run.
+The full device takes that margin back.
+
+`python3 flow/ooc.py <unit> [--seed n]` times the units without I/O cells, and
+`python3 flow/ooc.py dgtz_role --role rtl/role_b` times another role the same way (the common
+package and `rtl/common` are added). It runs `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static --router router2`, the placer and router of the full-device
+flow, and fails on a missed clock, a missing report line or a run longer than `--timeout`
+(30 minutes by default). Until this change it left the router at nextpnr's default, router1, on
+which the image A role had not finished. `tb/unit/capture/timing` and `tb/unit/eth/timing` time
+the two units whose I/O cells are replaced by fabric registers of the same clock for the run,
+and they still use router1.
 
 | Unit | Clock | Target (MHz) | Fmax (MHz) | Logic cells | Met |
 |---|---|---|---|---|---|
 | `adc_capture` (fabric behind the I/O cells) | capture | 187 | 161.5 | 3,393 LUT4 | no, meets 140 |
 | `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 115.3 / 214.7 / 208.4 | 1,799 | yes |
-| `proc_shell` | processing | 107 | 126.5 | 10,359 | yes |
-| `control` | system | 167 | 190.9 | 1,720 | yes |
-| `event_fifo` | write / read | 107 / 167 | 243.4 / 239.6 | 126 | yes |
-| `event_buffer` | system | 167 | 164.6 | 2,602 | no, meets 125 |
-| `eth_subsystem` | system / receive | 167 / 167 | 178.9 / 221.1 | 3,400 | yes |
+| `proc_shell` | processing | 107 | 114.5 (seed 1) | 10,472 | yes |
+| `control` | system | 167 | 167.4, 178.0, 175.8 (seeds 1 to 3) | 1,740 | yes |
+| `event_fifo` | write / read | 107 / 167 | 201.8 / 211.0 (seed 1) | 126 | yes |
+| `event_buffer` | system | 167 | 151.6, 148.7, 123.6 (seeds 1 to 3) | 2,626 | no, and seed 3 misses 125 |
+| `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
+| `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 178.9 / 221.1 (seed 1) | 3,400 | yes |
+| `dgtz_role`, image A | processing | 107 | 93.9, 93.1, 100.6 (seeds 1 to 3) | 24,181 | no, meets 80 |
 
-Two units miss the one-third margin while meeting their clocks. The capture's critical path is
-its ten-position gearbox multiplexer and word search behind the IDDRX2F outputs; the event buffer's
-is its pointer compare feeding the burst decision. Neither was changed for this record. The image
-A role (`dgtz_role`) reached 116.3 and 114.9 MHz against 107 MHz on seeds 1 and 2 in its own
-timing run (commands in the role's section of the specification); its `flow/ooc.py` run was not
-finished when this record was written.
+The rows of `proc_shell`, `control`, `event_fifo`, `event_buffer`, `sdram_ctrl`,
+`eth_subsystem` and `dgtz_role` come from this change. The capture and alignment rows are the
+earlier record's, with router1. `sdram_ctrl` was run by hand: `yosys` with the same
+`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
+--router router2 --seed 1` with the SDRAM lines of `constraints/dgtz.lpf`, a `FREQUENCY PORT
+"clk" 167 MHz` line and `--lpf-allow-unconstrained` for its client port. `eth_subsystem` ran
+with `FREQ=167` and again with `FREQ=187`. Both runs placed alike and gave the same figures, so
+the receive clock meets 187 MHz and the system clock 167 MHz but not 187.
+
+## Before and after
+
+The same flow (router2, seed 1) on the units as they stood before this change:
+
+| Unit | Before (MHz) | After, seed 1 (MHz) | Worst path before |
+|---|---|---|---|
+| `control` | 117.8 | 167.4 | register decode and read multiplexer into `reg_rdata`, 7 LUTs, 6.8 ns of 8.5 ns in routing |
+| `event_buffer` | 142.1 | 151.6 | 61-bit acknowledge comparison, then the choice of its reference, into `ack_above` |
+| `proc_shell` | 116.5 | 114.5 | a register block read group (after: the role's latency into the trigger decision) |
+| `dgtz_role` | 100.6 | 93.9 | readout: `enabled` through the packer and the output word multiplexer |
+
+Router2 on the static placer gives lower figures than router1 did for the earlier record
+(control 190.9, event buffer 164.6, the role 116.3 MHz), and the spread between seeds is about
+10%, so one seed says little.
+
+## Control
+
+The read path of the local registers went from address to `reg_rdata` in one cycle. It is now
+a decode stage (one bit per register from the held address), a group stage (four groups of
+eight registers, read data registered per group, writes done in the same cycle) and an answer
+stage (OR of the groups and the three bridges). The answer comes four cycles after `reg_req`
+instead of two, and the register bus protocol is unchanged. Each fix exposed the next path: the
+SPI master's start arbitration (now registered before the master), the sequencer's step
+conditions (registered a cycle ahead), and the bridges' held fields and read data (no longer
+enabled by the address decode or the answer logic). The last run keeps 0.4 MHz of margin on
+seed 1.
+
+## Event buffer
+
+Not met. Each change below moved the worst path elsewhere without closing the gap:
+
+* the acknowledge comparisons registered before the choice between them, and the acknowledge
+  held in one copy per comparison
+* the page clamp of the read limit written as a test of the high bits, and the read limit's
+  distance from send taken in the boundary's first step and clamped in the second
+* the resend time-out's comparisons registered, a cycle behind the timer
+* event start and header following the input while no event is open
+* the send queue's head after a drop and its count after a word read formed from registers, with
+  the late signals only selecting.
+
+The remaining paths are three to five LUTs deep with 5 to 7 ns of routing: the burst boundary's
+first step fanning out to both 61-bit pointer multiplexers, the input stalls and the send queue,
+the input's `accept` fanning out to the 61-bit write pointer and the occupancy counters, and the
+word read into the send queue's count. Closing them needs the boundary or the input to take one
+more cycle, which changes the pointer pipeline that the event buffer protocol model checks, so
+it was not done here. Seeds 1 and 2 meet 125 MHz, and seed 3 misses it at 123.6 MHz. The
+unit without the acknowledge copies and the send queue changes gave 151.1, 145.0 and 144.2 MHz,
+so those did not help on average.
+
+## Image A role
+
+Not met. `flow/ooc.py dgtz_role` now finishes, in 9 minutes for seed 1 before the changes and
+in 14 to 23 minutes for the later runs, which shared a loaded machine (load average 20 to 60).
+The two readout paths at the top of the first run were removed (the output word is chosen by the state alone, and the scan's end tests are registered
+for the count and for one more). The worst paths then moved to the role's register block and
+to the shared FIR threshold, four or five LUTs deep with 8.7 to 9.6 ns of routing in 10 ns.
+The out-of-context placer spreads the role's 24,000 logic cells over much of the die, with
+single routes of 4 ns, so we see the fixes only as the next path taking over, at figures that
+move by 7% between seeds. The earlier figures of 116.3 and 114.9 MHz came from router1 with
+`--freq 107`. We have not tried the role in its floorplan strips out of context.
+
+## Not run
+
+Hold timing (nextpnr-ecp5 0.11 does not report it), more than one seed for `proc_shell`,
+`event_fifo`, `sdram_ctrl` and `eth_subsystem`, and `eth_subsystem` with router2, because its
+timing script belongs to the network unit's tests. The figures name no commit, because they come
+from this change's working tree (commit "this change").
