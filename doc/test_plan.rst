@@ -361,3 +361,245 @@ Limits
   release follows it as closely as the register bus allows.
 * Zero suppression runs in ``fir`` only, with one setting on all channels.
 * Sync-in edges are not swept in phase, and no sync-in meets a hit in flight (image B's R5).
+
+Image B
+-------
+
+The image B testbench runs ``dgtz_top`` with the pulse processor role (``rtl/role_b``) in
+Verilator, around the same board as image A: the two ADC models, the SDRAM parts behind the
+same board delays and the RGMII host, with the SDRAM model copied by the same script. The
+role is the only source that differs. Registers are set over the host link, and no internal
+signal is forced.
+
+.. list-table:: Parts of the image B testbench
+   :header-rows: 1
+
+   * - Part
+     - File
+     - Role
+   * - ``tb_top_b``
+     - ``tb/top_b/tb_top_b.sv``
+     - board, monitors, register and stream tasks (taken from ``tb_top``)
+   * - scenarios
+     - ``tb/top_b/tb_top_b_cases.svh``
+     - one task per case, selected with ``+case=``
+   * - harness
+     - ``tb/top_b/harness_b.cpp``
+     - ADC waveforms, the host's copy of the hit stream, the hit checker (DPI)
+   * - reference
+     - ``tb/unit/role_b/hit_reference.hpp``
+     - the model's 16 pulse processors and merge, register decoding and the hit list
+       comparison, shared with the role's unit test
+   * - small event buffer
+     - ``tb/top_b/small_event_buffer.py``
+     - a copy of ``dgtz_top`` with a 64 KiB event buffer, for ``back-pressure`` only
+
+Waveforms
+~~~~~~~~~
+
+Each channel has the baseline of image A (8,192 + 25 (*c* - 8) codes). Pulses are exponential
+decays with a rise time constant of one sample, scaled so that the pole-zero corrected step has
+the given height, and every channel's decay is the one its pole-zero register is set for. The
+hashed noise of up to 3 codes starts at a crate sample that the scenario chooses, for the
+reason given below. Steps for trigger-out and Poisson trains for the rate cases are added the
+same way.
+
+Checker
+~~~~~~~
+
+The harness steps the reference model at every strobe that the role receives, with the
+boundary signals exactly as the role sees them (``role_sample``, ``role_sample_index``, the
+timestamp, epoch and synchronized bit, ``restart_index`` and ``capture_fault``), and resets it
+at every processing reset. The samples themselves are checked twice: the codes against what the
+ADC models were given (as in image A), and every aligned ``role_sample`` against the model's
+front end for those codes. The model's merge releases hits at the same strobes as the role's,
+and the host's byte stream is cut into 16-byte hits, each compared bit for bit with the next hit
+of the model's list.
+
+Three exceptions follow from the pulse processor section. Hits that the merge sends at once
+(those of an older epoch after a sync-in, and every held hit while ``capture_fault`` is high)
+reach the merge up to 96 samples after completion, each channel at its own time, so within such
+a run the order is free and the run is compared as a set. Hits the model released before a
+processing reset that never left the board are counted as lost in that reset, which the section
+allows for held hits. In ``back-pressure`` a hit missing from the stream counts as refused, and
+the count must equal the role's own (the sum of ``PULSE_CH_HITS`` less ``PULSE_HITS``).
+
+A register write lands at a strobe that the host cannot name to the sample. The scenarios
+therefore write every setting while the channel is off and enable it on a flat input (noise
+starts 1,500 samples later, past the longest shaper span), so that the start sample does not
+matter. A write of a value a register already holds, as in ``r3``, changes nothing. The
+checker decodes the writes into the model's settings and compares every role register and
+counter with it (``check_role_registers``).
+
+Running
+~~~~~~~
+
+``tb/top_b/run`` works like ``tb/top/run``, builds into ``build/tb_b`` and takes the role from
+``ROLE_DIR`` (``rtl/role_b`` by default). ``back-pressure`` runs on a second build with the
+small event buffer, made side by side with the main one.
+
+.. code-block:: sh
+
+   tb/top_b/run              # CI set
+   tb/top_b/run long         # r2-long and rate-b
+   build/tb_b/obj_main/tb_top_b +case=r5 +seed=2 +verbose   # one run by hand
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 8 24
+
+   * - Case
+     - Checks
+     - Finding
+     - Result
+   * - ``smoke``
+     - Sixteen unequal channel settings (rise 8 to 400 samples, fast filters 1 to 16, decays
+       1.5 to 75 us), pulses on all channels at once, on alternate channels and piled up. Every
+       hit bit for bit and in merge order, every role register and counter.
+     -
+     - fails: the first hit (channel 14) has time 21,343 and fraction 354 where the model has 21,342 and 385; 37 of 120 hits received
+   * - ``planted-error``
+     - ``smoke`` with one energy bit of hit 20 flipped on its way to the checker; passes only
+       if the checker reports that hit.
+     -
+     - fails, because ``smoke`` fails; passed on the stand-in role
+   * - ``r5``
+     - Five sync-in edges, the epoch wrapping from 3 to 0, each 0.2 to 2 us after pulses armed
+       on all 16 channels, so every channel's hit is timed, completed and merged across the
+       sync. Poisson pulses at 30,000 counts/s on every channel throughout.
+     - R5
+     - fails: hit 17 (channel 1) differs, and the case ran out of simulated time
+   * - ``r4``
+     - Both ADCs stop for 30 us about 10 samples after pulses armed on every channel. The
+       hits closed by the fault carry ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and every
+       committed hit reaches the host. After the retrain, a pulse on each channel whose span
+       reaches more than 45 samples past its energy delay, placed so that its span starts
+       about 11 samples before ``restart_index``. The settings must survive the recovery.
+     - R4, D2
+     - fails: hit 23 (channel 0, time 12,591) is not in the model's list
+   * - ``r2``
+     - Seeds 4 and 5, four locks each: a 2,000-code step on channel 3 and channel 11 to the
+       trigger-out pin, from ADC L's sampling instant. Every value must lie within 693.6 to
+       693.9 ns, image A's 693.7 to 693.8 ns with the spread seen there.
+     - R2
+     - pass, 693.75 to 693.77 ns
+   * - ``r3``
+     - Processing resets 30, 80 and 140 us into Poisson traffic at 60,000 counts/s per
+       channel, then capture L and capture R resets, each with 63 writes into the domain
+       across the reset (a role threshold, or the capture control word). Then a system reset:
+       the 25 MHz oscillator stops for 5 us, the system PLL drops lock, and the host reads
+       ``CTRL_ID`` as soon as ``sys_rst`` falls.
+     - R3
+     - fails: hit 84 carries ``FLAG_PILEUP`` where the model has none; the resets themselves behaved (17 to 21 of 63 accesses met each held domain)
+   * - ``back-pressure``
+     - The small event buffer, 250,000 counts/s on every channel, and no acknowledge for
+       1.5 ms, so the buffer fills and the event path backs up into the merge. Hits received
+       plus hits refused equal the model's hits, and the role's counters agree.
+     -
+     - fails: the role completed 188 hits where the model completed 9,398, and stopped producing hits once the path backed up
+   * - ``r2-long``
+     - ``r2`` with 8 seeds and 14 locks each (104 relocks).
+     - R2
+     - pass, 693.69 to 693.81 ns over 112 locks (104 relocks)
+   * - ``rate-b``
+     - 250,000 counts/s Poisson on every channel for 5.5 ms (about 22,000 hits) through the
+       event FIFO, SDRAM and Ethernet, every hit bit for bit; figures in
+       ``runs/image_b_rate``.
+     - rate
+     - passes on the stand-in role only (``runs/image_b_rate``)
+
+The CI set is the cases from ``smoke`` to ``back-pressure``. The results are those of the first
+complete role RTL, joined before it was merged, and the checker's first error line is given for
+each case that failed. On a stand-in role that calls the reference model through DPI, every
+case passed. The CI set took 5 minutes 49 seconds on that RTL and 3 minutes 9 seconds on the stand-in, on 15
+cores shared with other work, both Verilator builds included (about 90 s side by side). It
+takes longer on a failing role because each case then waits out its drain time.
+
+Unit test of the role
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/role_b/run`` lints the role, runs a four-state power-up in Icarus
+(``tb_role_b_smoke.sv``: no unknown control output after reset, one hit from a step), and
+then runs ``tb_role_b.cpp``, a behavioural shell around the role in Verilator with the same
+reference linked in. The shell presents strobes every second cycle, any waveform on any
+channel, sync-in epochs, capture faults and ``restart_index``, and an ``event_ready`` pattern.
+It checks the stream rules (a word offered stays until taken, ``event_last`` on word 1 only),
+``role_trigger`` low, ``role_id`` 0x00B1 and no acknowledge or hit word during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Checks
+   * - ``registers``
+     - the first access in the first cycle after reset, every reset value, random words into
+       every setting read back as their fields, read-only registers unchanged by writes, and
+       every setting kept through a processing reset
+   * - ``worked_examples``
+     - the section's examples: *alpha* one half (energy 8,192), the CFD step (time of sample
+       3,001, fraction 682), 4 units per code on the reset values (4,000 for 1,000 codes) and
+       the same with the input baseline at -7,192
+   * - ``pulses``
+     - Poisson pulses at 25,000 counts/s on all 16 channels with their unequal settings
+   * - ``pileup``
+     - pairs closer than each channel's span and bursts of 20 that fill the hit queue
+   * - ``sync``
+     - five sync-ins with hits in flight, the epoch wrapping from 3 to 0
+   * - ``capture_fault``
+     - a fault with hits waiting on every channel, then a restart whose ``restart_index``
+       lies 9 samples inside the spans of one pulse per channel
+   * - ``stalls``
+     - ``event_ready`` in short random gaps and 3,000-cycle stretches, short of a refusal
+   * - ``overload``
+     - ``event_ready`` low for 1 ms at 250,000 counts/s: the hits completed equal the model's,
+       the hits sent equal those received, and the difference equals the gaps in the list
+   * - ``reset_in_traffic``
+     - a reset with hits held and the stream stalled, an access in the first cycle after it
+
+The whole unit test, builds included, took about a minute. On the first complete role RTL,
+joined before it was merged, lint and ``registers`` passed. The four-state run found
+``role_busy`` and ``role_idle`` unknown from the first cycles after reset, and every other case
+failed on its first hit comparison. The first, in ``worked_examples``, is the *alpha* one half
+example on channel 0 (*kf* = 1, *D* = 1). The model finds the zero crossing between the
+arming sample 3,000 and the next (fraction 292), and the role reports fraction 0, as if it had
+found none. In the others the
+role reports an extra or differently timed hit on channel 0.
+
+Charge fields
+~~~~~~~~~~~~~
+
+The model case ``charge_half_scale_pulse_fits`` (``model/tests/test_charge.cpp``) integrates a
+noise-free half-scale pulse (8,192 codes, 1 us decay) over an 80-sample gate on the restored
+samples, as ``dgtz_model charge`` does. The sum is 280,767, 19 bits, and passes through both
+20-bit fields of a hit unchanged at shift 0. ``charge_shift_for_full_scale`` checks the bounds
+the section gives (a full 14-bit step needs shift 1, a full 16-bit sample shift 2). This covers
+review row R8.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+* ``planted-error`` runs in every CI set.
+* Before the role's RTL was complete, both benches were run against a stand-in role that
+  calls the reference model through DPI (kept out of the tree). All cases passed on it, and
+  the unit test reported each of three faults planted in it by hand: one hit's flag bit
+  flipped, one hit dropped and two hits swapped.
+* The charge case failed on all five of its field checks when built with 18-bit fields.
+
+Limits
+~~~~~~
+
+* The 64 MiB event buffer cannot be filled in simulation time, so ``back-pressure`` uses a
+  copy of the top level with a 64 KiB buffer. No other line of the design is changed.
+* An access in the first cycle after a reset cannot be placed from the host link. ``r3``
+  sends 63 back-to-back accesses across each processing and capture reset, and after the
+  system reset the host sends its request when ``sys_rst`` falls, which reaches the board some
+  microseconds later.
+* The system reset case checks that the board comes back and answers, and prints the role's
+  settings afterwards. The specification does not say whether they survive a system reset,
+  so they are not compared.
+* Register writes are made while channels are off or with unchanged values. A setting changed
+  under a running channel is not checked, because its first strobe cannot be named.

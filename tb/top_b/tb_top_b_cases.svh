@@ -1,0 +1,460 @@
+// Scenarios of the image B top-level testbench, included into tb_top_b
+
+// Channel settings: rise, flat top, fast filter, CFD delay, fraction, threshold, energy delay,
+// decay time constant in samples
+typedef struct {
+  int rise, flat, fast, cfd_delay, fraction, threshold, energy_delay, decay;
+} shaping_t;
+
+function automatic shaping_t channel_shaping(input int channel);
+  shaping_t settings [16] = '{
+    '{160, 40, 8, 4, 128, 1024, 180, 2000}, '{40, 16, 4, 2, 128, 512, 48, 200},
+    '{16, 4, 2, 2, 96, 300, 20, 100},       '{240, 60, 16, 8, 160, 4000, 270, 2000},
+    '{80, 20, 6, 3, 128, 700, 90, 400},     '{100, 0, 8, 5, 64, 900, 100, 1000},
+    '{24, 8, 3, 1, 200, 400, 28, 120},      '{200, 100, 12, 6, 128, 2500, 250, 3000},
+    '{60, 30, 5, 4, 128, 600, 75, 300},     '{120, 40, 10, 5, 150, 1500, 140, 1500},
+    '{32, 12, 4, 2, 128, 500, 38, 160},     '{180, 20, 8, 4, 100, 1200, 190, 2500},
+    '{50, 50, 6, 3, 128, 650, 75, 250},     '{140, 60, 9, 7, 180, 1100, 170, 1800},
+    '{8, 2, 1, 1, 128, 250, 10, 60},        '{400, 100, 16, 15, 128, 5000, 450, 2000}
+  };
+  return settings[channel];
+endfunction
+
+// Pole-zero multiplier and shift for a decay of tau samples, as the reference model's set_decay
+function automatic logic [31:0] polezero_word(input int tau);
+  real alpha, ratio;
+  longint multiplier;
+  int shift;
+  alpha = $exp(-1.0 / real'(tau));
+  ratio = alpha / (1.0 - alpha);
+  shift = 0;
+  for (int s = 15; s > 0; s--)
+    if (longint'(ratio * real'(longint'(1) << s) + 0.5) <= 64'h1FFFF) begin
+      shift = s;
+      break;
+    end
+  multiplier = longint'(ratio * real'(longint'(1) << shift) + 0.5);
+  if (multiplier > 64'h1FFFF) multiplier = 64'h1FFFF;
+  return 32'(multiplier) | (32'(shift) << 24);
+endfunction
+
+// Energy shift and gain for four units per code of step, as set_energy_scale
+function automatic int energy_shift(input shaping_t s, input logic [31:0] polezero);
+  real top, largest;
+  int  shift;
+  top = (real'(longint'(1) << polezero[27:24]) + real'(polezero[16:0])) * real'(s.rise);
+  largest = top * 65535.0 / 4.0;
+  shift = 0;
+  while (shift < 63 && largest / real'(longint'(1) << shift) > 131071.0) shift++;
+  return shift;
+endfunction
+
+function automatic logic [31:0] energy_word(input shaping_t s, input logic [31:0] polezero);
+  return 32'(s.energy_delay) | (32'(energy_shift(s, polezero)) << 16) | (32'd8 << 24);
+endfunction
+
+function automatic logic [31:0] gain_word(input shaping_t s, input logic [31:0] polezero);
+  real top, gain;
+  top = (real'(longint'(1) << polezero[27:24]) + real'(polezero[16:0])) * real'(s.rise);
+  gain = 4.0 * 65536.0 * real'(longint'(1) << energy_shift(s, polezero)) / top;
+  if (gain > 65535.0) gain = 65535.0;
+  return 32'(longint'(gain + 0.5));
+endfunction
+
+// Settings are written while the channels are off, and every channel is enabled on a flat
+// input: a write lands at a strobe the host cannot name, and on a flat input that strobe does
+// not matter. Noise starts once the longest shaper span has passed.
+task automatic configure_channels(input bit rate_settings);
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    shaping_t    s;
+    logic [31:0] polezero;
+    s = channel_shaping(channel);
+    if (rate_settings) s = '{40, 10, 4, 2, 128, 800, 48, 40};
+    polezero = polezero_word(s.decay);
+    write_register(pulse_register(channel, 0), 32'h4);
+    write_register(pulse_register(channel, 1), 32'h0080_0008);
+    write_register(pulse_register(channel, 2), 32'(s.rise) | (32'(s.flat) << 16));
+    write_register(pulse_register(channel, 3), polezero);
+    write_register(pulse_register(channel, 4), 32'(s.fast) | (32'(s.cfd_delay) << 8) | (32'(s.fraction) << 16));
+    write_register(pulse_register(channel, 5), 32'(s.threshold));
+    write_register(pulse_register(channel, 6), energy_word(s, polezero));
+    write_register(pulse_register(channel, 7), gain_word(s, polezero));
+  end
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    write_register(pulse_register(channel, 0), 32'h5);
+  tb_noise_from(crate_sample_now() + 1500);
+  #40us;
+endtask
+
+// One pulse on the channels of a mask, lead samples from now; returns the crate sample
+task automatic pulse_channels(input int channels, input real amplitude, input int lead, output longint sample);
+  sample = crate_sample_now() + longint'(lead);
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    if (channels[channel]) tb_add_pulse(sample, 1 << channel, amplitude, real'(channel_shaping(channel).decay));
+endtask
+
+task automatic expect_all_hits(input longint at_least);
+  check(tb_hits_missing() == 0, $sformatf("%0d hits released by the model never reached the host", tb_hits_missing()));
+  check(tb_hits_received() >= at_least, $sformatf("%0d hits received, at least %0d expected", tb_hits_received(),
+                                                  at_least));
+  check(code_errors[0] == 0 && code_errors[1] == 0,
+        $sformatf("%0d ADC L and %0d ADC R codes off their index", code_errors[0], code_errors[1]));
+endtask
+
+function automatic real random_phase();
+  return real'(random_range(0, 24999));
+endfunction
+
+function automatic real random_skew();
+  return real'(random_range(-4500, 4500));
+endfunction
+
+// ------------------------------------------------------------------
+// Smoke: pulses on all 16 channels, alone, together and piled up
+
+task automatic case_smoke();
+  longint sample;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_channels(1'b0);
+  check_role_registers();
+  for (int i = 0; i < 4; i++) begin
+    pulse_channels(32'hFFFF, 1500.0 + 500.0 * i, 100, sample);
+    #30us;
+    pulse_channels(32'h5555 << (i & 1), 3000.0, 50, sample);
+    pulse_channels(32'h00FF, 1000.0, 53 + 7 * i, sample);
+    #40us;
+  end
+  #60us;
+  drain(2ms);
+  check_role_registers();
+  expect_all_hits(100);
+endtask
+
+// ------------------------------------------------------------------
+// R5: sync-in with hits in flight on channels of unequal shaping time, four syncs so the
+// epoch wraps; the merge orders by epoch, then time
+
+task automatic case_r5();
+  longint sample;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_SYNC_ENABLE));
+  configure_channels(1'b0);
+  void'(tb_add_poisson(crate_sample_now() + 200, crate_sample_now() + 24000, 32'hFFFF, 30000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed));
+  #60us;
+  for (int i = 0; i < 5; i++) begin
+    // Pulses on every channel that arm 0.2 to 2 us before the sync (the pulse reaches the
+    // role about 24 samples after the ADC samples it), so each hit is timed, completed and
+    // merged across it
+    pulse_channels(32'hFFFF, 2500.0, 40, sample);
+    #(real'(random_range(1850, 3600)) * 1ns);
+    sync_in = 1'b1;
+    #200ns;
+    sync_in = 1'b0;
+    #(real'(random_range(70, 90)) * 1us);
+  end
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(200);
+  check(tb_hits_flagged(FLAG_UNSYNCED) > 0, "no hit before the first sync");
+endtask
+
+// ------------------------------------------------------------------
+// R4 and D2: both ADC clocks stop with hits waiting on every channel; after the restart,
+// pulses whose shaper spans reach before restart_index
+
+task automatic case_r4();
+  longint  sample, restart_crate;
+  int      placed, earlier;
+  real     phase, skew;
+  realtime give_up;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_channels(1'b0);
+  void'(tb_add_poisson(crate_sample_now() + 200, crate_sample_now() + 4000, 32'hFFFF, 50000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed));
+  #60us;
+
+  // Hits waiting for their energy samples and held in the merge when the clocks stop. A
+  // sample reaches the role about 24 samples after the ADC takes it.
+  pulse_channels(32'hFFFF, 3000.0, 20, sample);
+  while (crate_sample_now() < sample + 34) #25ns;
+  // The wait for the alignment follows it without polling, so the pulses below can be
+  // placed a few dozen samples after restart_index
+  earlier = alignments;
+  phase   = random_phase();
+  skew    = random_skew();
+  fork
+    adc_l.lose_clock(30.0e6, phase);
+    adc_r.lose_clock(30.0e6, phase + skew);
+  join
+  give_up = $realtime + 3ms;
+  wait (alignments > earlier || $realtime > give_up);
+  check(tb_hits_flagged(FLAG_TRUNCATED) >= 12, $sformatf("%0d hits closed by the fault, 12 or more expected",
+                                                         tb_hits_flagged(FLAG_TRUNCATED)));
+
+  // On every channel whose span k + l reaches far enough past its energy delay E, a pulse
+  // whose span starts about 11 samples before restart_index
+  restart_crate = alignment_index + alignment_offset;
+  placed = 0;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    shaping_t s;
+    int       reach;
+    s     = channel_shaping(channel);
+    reach = s.rise + (s.rise + s.flat > 1023 ? 1023 : s.rise + s.flat) - s.energy_delay - 12;
+    if (reach < 45) continue;
+    tb_add_pulse(restart_crate + longint'(reach), 1 << channel, 3000.0, real'(s.decay));
+    placed++;
+  end
+  check(crate_sample_now() < restart_crate + 40, "alignment seen too late to place the pulses");
+  #200us;
+  drain(3ms);
+
+  // Acquisition resumes without reconfiguration
+  check_role_registers();
+  expect_all_hits(60);
+  check(tb_hits_flagged(FLAG_CLOCK_LOSS) >= tb_hits_flagged(FLAG_TRUNCATED) + placed,
+        $sformatf("%0d hits flagged clock loss, %0d of them truncated: spans before restart_index not flagged",
+                  tb_hits_flagged(FLAG_CLOCK_LOSS), tb_hits_flagged(FLAG_TRUNCATED)));
+endtask
+
+// ------------------------------------------------------------------
+// R2: delay from an analog step to trigger-out over relocks, against image A's 693.7 to
+// 693.8 ns
+
+task automatic measure_step_latency(input int channel, output real latency_ns);
+  longint  sample;
+  realtime step_time;
+  int      rises;
+  sample    = crate_sample_now() + 100;
+  rises     = trigger_out_rises.size();
+  tb_add_step(sample, 1 << channel, 2000);
+  tb_add_step(sample + 200, 1 << channel, 0);
+  step_time = adc_l.sample_time_ps(sample) / 1000.0;
+  #12us;
+  latency_ns = -1.0;
+  for (int i = rises; i < trigger_out_rises.size(); i++)
+    if (trigger_out_rises[i] > step_time) begin
+      latency_ns = trigger_out_rises[i] - step_time;
+      break;
+    end
+  check(latency_ns > 0.0, $sformatf("no trigger-out after the step on channel %0d", channel));
+endtask
+
+task automatic case_r2(input int relocks);
+  real latencies [$];
+  real latency, low, high;
+  place_adcs(random_skew(), real'(random_range(-20, 20)));
+  power_up();
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT);
+  write_register(trigger_register(PROC_TRG_OUTMASK), 32'h0808);
+  for (int i = 0; i <= relocks; i++) begin
+    if (i > 0) lose_both_clocks(20us, random_phase(), random_skew(), 2ms);
+    measure_step_latency(3, latency);
+    latencies.push_back(latency);
+    measure_step_latency(11, latency);
+    latencies.push_back(latency);
+    $display("lock %0d: step to trigger-out %0.2f ns (ADC L) and %0.2f ns (ADC R)", i, latencies[2 * i],
+             latencies[2 * i + 1]);
+  end
+  low  = latencies[0];
+  high = latencies[0];
+  foreach (latencies[i]) begin
+    if (latencies[i] < low)  low  = latencies[i];
+    if (latencies[i] > high) high = latencies[i];
+  end
+  $display("step to trigger-out: %0.2f to %0.2f ns over %0d locks", low, high, relocks + 1);
+  check(low >= 693.6 && high <= 693.9,
+        $sformatf("step to trigger-out %0.2f to %0.2f ns, image A measured 693.7 to 693.8 ns", low, high));
+  check(code_errors[0] == 0 && code_errors[1] == 0, "codes off their index");
+endtask
+
+// ------------------------------------------------------------------
+// R3: each domain reset alone in mid-traffic with accesses outstanding
+
+// One write request: the reset, then 63 writes into the domain of a value it already holds.
+// Statuses must be OK, then REG_ERR_RESET while the domain is held, then OK again.
+task automatic reset_with_accesses(input int domain, input logic [15:0] address, input logic [31:0] data);
+  int phase, held;
+  host.request_address[0] = REG_CTRL_BASE + CTRL_RESET;
+  host.request_data[0]    = 32'd1 << domain;
+  for (int i = 1; i < 64; i++) begin
+    host.request_address[i] = address;
+    host.request_data[i]    = data;
+  end
+  while (register_busy) #100ns;
+  register_busy = 1'b1;
+  send_raw_request(request_sequence, 8'd2, 64);
+  await_response(request_sequence, 500us);
+  request_sequence++;
+  register_busy = 1'b0;
+  check(host.frame_length > 0, "accesses across the reset not answered");
+  check(host.frame_length == 0 || entry_status(0) == 0, "CTRL_RESET write refused");
+  held  = 0;
+  phase = 0;
+  for (int i = 1; i < 64 && host.frame_length > 0; i++) begin
+    int status;
+    status = entry_status(i);
+    if (status == int'(REG_ERR_RESET)) held++;
+    if (status != int'(REG_OK) && status != int'(REG_ERR_RESET))
+      fail($sformatf("access %0d across the reset of domain %0d: status %0d", i, domain, status));
+    if (phase == 0 && status == int'(REG_ERR_RESET)) phase = 1;
+    if (phase == 1 && status == int'(REG_OK)) phase = 2;
+    if (phase == 2 && status == int'(REG_ERR_RESET))
+      fail($sformatf("access %0d: REG_ERR_RESET after the domain answered again", i));
+  end
+  $display("[%0.1f us] reset of domain %0d: %0d of 63 accesses answered REG_ERR_RESET, first answer %0d",
+           $realtime / 1000.0, domain, held, host.frame_length > 0 ? entry_status(1) : -1);
+  check(held > 0, "no access met the held domain");
+endtask
+
+task automatic case_r3();
+  int          earlier;
+  logic [31:0] capture_control, value;
+  shaping_t    s;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_channels(1'b0);
+  s = channel_shaping(9);
+
+  // Processing resets with hits held in the merge and in the event FIFO
+  for (int k = 0; k < 3; k++) begin
+    void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 6000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
+                         4000.0, 600.0, seed + k));
+    #(real'(k == 0 ? 30 : k == 1 ? 80 : 140) * 1us);
+    earlier = alignments;
+    reset_with_accesses(2, pulse_register(9, 5), 32'(s.threshold));
+    wait_for_alignment(earlier + 1, 2ms);
+    #200us;
+  end
+
+  // Capture resets: each faults the samples, and the full recovery follows
+  for (int side = 0; side < 2; side++) begin
+    logic [15:0] base;
+    base = side == 0 ? REG_CAPL_BASE : REG_CAPR_BASE;
+    void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 4000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
+                         4000.0, 600.0, seed + 10 + side));
+    #50us;
+    read_register(base + CAP_CONTROL, capture_control);
+    earlier = alignments;
+    reset_with_accesses(side, base + CAP_CONTROL, capture_control);
+    wait_for_alignment(earlier + 1, 2ms);
+    #100us;
+  end
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(100);
+  $display("%0d hits released by the model before a reset did not leave the board", tb_hits_lost_in_reset());
+
+  // System reset: the 25 MHz oscillator stops, the system PLL drops lock and every domain is
+  // reset. The host asks for a register as soon as sys_rst falls.
+  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 2000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed + 20));
+  #20us;
+  stop_oscillator(5us);
+  read_register(REG_CTRL_BASE + CTRL_ID, value);
+  check(value == 32'h4447545A, $sformatf("CTRL_ID reads %08x after the system reset", value));
+  wait_for_run(3ms);
+  read_register(pulse_register(9, 2), value);
+  $display("[%0.1f us] after the system reset PULSE_SHAPER of channel 9 reads %08x", $realtime / 1000.0, value);
+endtask
+
+// ------------------------------------------------------------------
+// Back-pressure: the host withholds acknowledges until the event buffer is full, so the event
+// path backs up into the merge. Hits received plus hits refused must equal the model's hits.
+
+task automatic case_backpressure();
+  logic [31:0] sent, completed, value;
+  longint      pulses;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_channels(1'b1);
+  tb_allow_gaps(1);
+  pulses = tb_add_poisson(crate_sample_now() + 200, crate_sample_now() + 100000, 32'hFFFF, 250000.0 * 25.0e-9,
+                          500.0, 4000.0, 40.0, seed);
+  #100us;
+  ack_enable = 1'b0;
+  #1500us;
+  ack_enable = 1'b1;
+  send_host_ack(host_received);
+  #1200us;
+  drain(3ms);
+  completed = 0;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    read_register(pulse_register(channel, 8), value);
+    completed += value;
+  end
+  read_register(16'h8000, sent);
+  $display("%0d pulses: model %0d hits, role %0d completed and %0d sent, host received %0d, %0d refused",
+           pulses, tb_hits_produced(), completed, sent, tb_hits_received(), tb_hits_skipped());
+  check(longint'(sent) == tb_hits_received(), "PULSE_HITS differs from the hits received");
+  check(longint'(completed) == tb_hits_produced(), "hits completed differ from the model's");
+  check(longint'(completed - sent) == tb_hits_skipped(), "refused hits and gaps in the hit list differ");
+  check(tb_hits_skipped() > 0, "the event path never backed up");
+  check(tb_hits_missing() == 0, "hits missing at the end");
+endtask
+
+// ------------------------------------------------------------------
+// Rate: 250,000 counts/s Poisson on every channel through the event FIFO, SDRAM and Ethernet
+
+task automatic case_rate(input realtime span);
+  logic [31:0] write_offset, ack_offset, sent, completed, value;
+  longint      pulses, first, last, occupancy_peak, words_before, clocks_before;
+  realtime     start, stop;
+  place_adcs(random_skew(), 10.0);
+  power_up();
+  configure_channels(1'b1);
+  first  = crate_sample_now() + 200;
+  last   = first + longint'(span / 25ns);
+  pulses = tb_add_poisson(first, last, 32'hFFFF, 250000.0 * 25.0e-9, 500.0, 4000.0, 40.0, seed);
+  $display("%0d pulses over %0.0f us on 16 channels", pulses, span / 1us);
+  start = $realtime;
+  words_before  = g_sdram[0].u_part.reads + g_sdram[0].u_part.writes;
+  clocks_before = g_sdram[0].u_part.clock_count;
+  occupancy_peak = 0;
+  while (crate_sample_now() < last + 200) begin
+    #50us;
+    read_register(REG_CTRL_BASE + CTRL_BUF_WRITE, write_offset);
+    read_register(REG_CTRL_BASE + CTRL_BUF_ACK, ack_offset);
+    if (longint'(write_offset - ack_offset) > occupancy_peak) occupancy_peak = longint'(write_offset - ack_offset);
+    if (verbose) $display("[%0.1f us] %0d hits received, buffer %0d bytes", $realtime / 1000.0, tb_hits_received(),
+                          write_offset - ack_offset);
+  end
+  stop = $realtime;
+  drain(3ms);
+  completed = 0;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    read_register(pulse_register(channel, 8), value);
+    completed += value;
+  end
+  read_register(16'h8000, sent);
+  $display("rate: %0d hits received in %0.1f us of pulses, %0.3f Mhits/s, %0.1f MB/s of hits",
+           tb_hits_received(), (stop - start) / 1us, real'(tb_hits_received()) / ((stop - start) / 1us),
+           16.0 * real'(tb_hits_received()) / ((stop - start) / 1us));
+  $display("rate: role completed %0d and sent %0d, refused %0d, model %0d", completed, sent, completed - sent,
+           tb_hits_produced());
+  $display("rate: SDRAM %0d bursts in %0d clocks, event buffer peak %0d bytes unacknowledged, merge peak %0d hits",
+           g_sdram[0].u_part.reads + g_sdram[0].u_part.writes - words_before,
+           g_sdram[0].u_part.clock_count - clocks_before, occupancy_peak, tb_hits_held_peak());
+  check(longint'(sent) == tb_hits_received(), "PULSE_HITS differs from the hits received");
+  check(longint'(completed) == tb_hits_produced(), "hits completed differ from the model's");
+  expect_all_hits(20000);
+endtask
+
+// ------------------------------------------------------------------
+
+task automatic run_case(input string name);
+  case (name)
+    "smoke":        case_smoke();
+    "r5":           case_r5();
+    "r4":           case_r4();
+    "r2":           case_r2(3);
+    "r2long":       case_r2(13);
+    "r3":           case_r3();
+    "backpressure": case_backpressure();
+    "rate":         case_rate(5.5ms);
+    default:        fail({"unknown case ", name});
+  endcase
+endtask

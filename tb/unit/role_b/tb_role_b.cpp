@@ -1,0 +1,672 @@
+// Unit testbench of the image B role, a behavioural shell against the reference model
+#include <array>
+#include <cinttypes>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vdgtz_role.h"
+#include "verilated.h"
+
+#include "hit_reference.hpp"
+
+namespace {
+
+using role_b::CHANNELS;
+using role_b::channel_register;
+
+constexpr uint16_t ROLE_ID_PULSE = 0x00B1;
+constexpr unsigned ACK_LIMIT = 16;
+
+struct Failure {
+  std::string message;
+};
+
+[[noreturn]] void fail(const std::string& message) { throw Failure{message}; }
+
+std::string hex(uint64_t value) { return role_b::hex64(value); }
+
+uint32_t mix(uint64_t value) {
+  value ^= value >> 33;
+  value *= 0xff51afd7ed558ccdULL;
+  value ^= value >> 33;
+  value *= 0xc4ceb9fe1a85ec53ULL;
+  value ^= value >> 33;
+  return uint32_t(value);
+}
+
+// Waveforms of the corrected samples, per channel: a baseline, noise from a chosen sample on,
+// and pulses with a rise and a decay time constant, or exact shapes given sample by sample
+struct Pulse {
+  double amplitude;
+  double rise;
+  double decay;
+};
+
+struct Channel {
+  int baseline = 0;
+  int noise = 0;
+  uint64_t noise_from = UINT64_MAX;
+  bool negative = false;
+  std::multimap<uint64_t, Pulse> pulses;
+  std::map<uint64_t, int> exact;
+
+  int16_t value(uint64_t index, unsigned channel) const {
+    double signal = 0.0;
+    for (auto it = pulses.lower_bound(index > 20000 ? index - 20000 : 0); it != pulses.end() && it->first <= index;
+         ++it) {
+      double t = double(index - it->first);
+      const Pulse& p = it->second;
+      double shape = std::exp(-t / p.decay) - (p.rise > 0.0 ? std::exp(-t / p.rise) : 0.0);
+      signal += p.amplitude * shape;
+    }
+    auto exact_it = exact.find(index);
+    if (exact_it != exact.end()) signal += exact_it->second;
+    double total = negative ? -signal : signal;
+    int64_t sample = baseline + int64_t(std::llround(total));
+    if (index >= noise_from && noise > 0) sample += int64_t(mix(index * 17 + channel) % uint32_t(2 * noise + 1)) - noise;
+    return int16_t(std::clamp<int64_t>(sample, -32768, 32767));
+  }
+};
+
+// Behavioural shell around the role: strobes and boundary signals, sync-in epochs, capture
+// faults, a register master and an event sink that checks every hit against the model
+class Bench {
+ public:
+  std::unique_ptr<Vdgtz_role> top;
+  role_b::HitReference reference;
+  std::array<Channel, CHANNELS> channels;
+  uint64_t cycle = 0;
+
+  std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
+  uint64_t restart_index = 0;
+  uint64_t fault_at = UINT64_MAX;  // sample index from which capture_fault is high
+
+  uint64_t hits = 0;
+  uint64_t stall_cycles = 0;
+  uint64_t valid_cycles = 0;
+
+  Bench() : top(new Vdgtz_role) {
+    top->clk = 0;
+    top->rst = 1;
+    top->eval();
+  }
+
+  void step() {
+    apply_inputs();
+    top->clk = 0;
+    top->eval();
+    observe();
+    advance();
+    top->clk = 1;
+    top->eval();
+    ++cycle;
+  }
+
+  void run(uint64_t cycles) {
+    for (uint64_t i = 0; i < cycles; ++i) step();
+  }
+
+  void run_to_index(uint64_t index) {
+    while (!started_ || next_index_ <= index) step();
+  }
+
+  uint64_t index() const { return next_index_; }
+
+  // The processing domain's reset. Settings stay, the sample index runs on.
+  void reset(unsigned cycles = 6) {
+    rst_ = true;
+    for (unsigned i = 0; i < cycles; ++i) {
+      step();
+      if (top->event_valid || top->reg_ack || top->role_trigger)
+        fail("event_valid, reg_ack or role_trigger active while rst is asserted");
+    }
+    rst_ = false;
+    reference.reset();
+    half_word_ = false;
+    time_base_ = next_index_;
+    epoch_ = 0;
+    synced_ = false;
+  }
+
+  // Sync-in: the timestamp restarts at zero in the next epoch from the next strobe on
+  void sync() {
+    sync_pending_ = true;
+  }
+
+  uint32_t access(bool write, uint16_t address, uint32_t data) {
+    reg_req_ = true;
+    reg_write_ = write;
+    reg_addr_ = address;
+    reg_wdata_ = data;
+    acks_expected_ = 1;
+    step();
+    reg_req_ = false;
+    for (unsigned wait = 0; wait < ACK_LIMIT && acks_expected_ > 0; ++wait) step();
+    if (acks_expected_ > 0) fail("no reg_ack within 16 cycles for " + hex(address));
+    if (write) reference.write(address, data);
+    for (unsigned wait = 0; wait < 3; ++wait) step();
+    return last_rdata_;
+  }
+
+  void write(uint16_t address, uint32_t data) { access(true, address, data); }
+  uint32_t read(uint16_t address) { return access(false, address, 0); }
+
+  void write_channel(unsigned channel, unsigned offset, uint32_t data) {
+    write(channel_register(channel, offset), data);
+  }
+
+  // Every register that has a fixed answer now, against the model
+  void check_registers() {
+    for (unsigned c = 0; c < CHANNELS; ++c)
+      for (unsigned offset = 0; offset <= role_b::PULSE_CH_PILEUPS; ++offset) {
+        uint16_t address = channel_register(c, offset);
+        uint32_t got = read(address);
+        int64_t want = reference.read_value(address);
+        if (want >= 0 && got != uint32_t(want))
+          fail("register " + hex(address) + " reads " + hex(got) + ", model " + hex(uint64_t(want)));
+      }
+    uint32_t sent = read(role_b::PULSE_HITS);
+    if (sent != reference.sent) fail("PULSE_HITS reads " + std::to_string(sent) + ", model " + std::to_string(reference.sent));
+  }
+
+  // Runs until the merge has had time to release every hit and all have been received
+  void drain(uint64_t limit = 40000) {
+    uint64_t start = next_index_;
+    uint64_t settle = dgtz::MERGE_HOLD + 2048 + 2 * dgtz::HANDOVER_LIMIT;
+    while (next_index_ < start + settle || reference.missing() > 0 || reference.held() > 0 || top->event_valid) {
+      step();
+      if (next_index_ > start + limit)
+        fail("hits not drained: " + std::to_string(reference.missing()) + " released by the model still missing");
+    }
+    if (half_word_) fail("hit stream ends after word 0");
+  }
+
+  void report(const char* label) {
+    std::printf("  %s: %" PRIu64 " hits compared (%" PRIu64 " pile-up, %" PRIu64 " clock loss, %" PRIu64
+                " truncated, %" PRIu64 " unsynced), %" PRIu64 " taken out of order within a run, merge held %zu at most\n",
+                label, reference.received, reference.flagged_pileup, reference.flagged_clock_loss,
+                reference.flagged_truncated, reference.flagged_unsynced, reference.unordered, reference.held_peak);
+  }
+
+ private:
+  bool rst_ = true;
+  bool started_ = false;
+  unsigned start_delay_ = 0;
+  bool strobe_ = false;
+  uint64_t next_index_ = 0;
+  role_b::Strobe out_;
+  uint64_t time_base_ = 0;
+  uint8_t epoch_ = 0;
+  bool synced_ = false;
+  bool sync_pending_ = false;
+
+  bool reg_req_ = false, reg_write_ = false;
+  uint16_t reg_addr_ = 0;
+  uint32_t reg_wdata_ = 0;
+  int acks_expected_ = 0;
+  uint32_t last_rdata_ = 0;
+
+  bool last_valid_ = false, last_ready_ = false, last_last_ = false;
+  uint64_t last_data_ = 0;
+  bool half_word_ = false;
+  uint64_t first_word_ = 0;
+  bool ready_now_ = false;
+
+  void apply_inputs() {
+    top->rst = rst_;
+    top->sample_strobe = strobe_;
+    for (unsigned w = 0; w < CHANNELS / 2; ++w)
+      top->sample[w] = uint32_t(uint16_t(out_.sample[2 * w])) | uint32_t(uint16_t(out_.sample[2 * w + 1])) << 16;
+    top->sample_flags = mix(out_.index) & 0x55555555u;
+    top->sample_index = out_.index;
+    top->timestamp = out_.timestamp;
+    top->timestamp_epoch = out_.epoch;
+    top->timestamp_synced = out_.synced;
+    top->restart_index = out_.restart_index;
+    top->capture_fault = out_.capture_fault;
+    top->trigger_valid = 0;
+    top->trigger_index = 0;
+    top->trigger_time = 0;
+    top->trigger_epoch = 0;
+    top->trigger_number = 0;
+    top->trigger_flags = 0;
+    for (unsigned w = 0; w < CHANNELS / 2; ++w) top->ring_data[w] = 0;
+    ready_now_ = !rst_ && ready(cycle);
+    top->event_ready = ready_now_;
+    top->reg_req = reg_req_;
+    top->reg_write = reg_write_;
+    top->reg_addr = reg_addr_;
+    top->reg_wdata = reg_wdata_;
+  }
+
+  void observe() {
+    if (top->role_id != ROLE_ID_PULSE) fail("role_id " + hex(top->role_id));
+    if (rst_) {
+      last_valid_ = false;
+      return;
+    }
+    if (top->role_trigger) fail("role_trigger " + hex(top->role_trigger) + ", tied low in image B");
+
+    if (top->reg_ack) {
+      if (acks_expected_ <= 0) fail("reg_ack without an outstanding request");
+      --acks_expected_;
+      last_rdata_ = top->reg_rdata;
+    }
+
+    // A word offered stays until it is taken
+    if (last_valid_ && !last_ready_) {
+      if (!top->event_valid) fail("event_valid dropped before the word was taken");
+      if (top->event_data != last_data_ || top->event_last != last_last_) fail("event word changed before it was taken");
+    }
+    last_valid_ = top->event_valid;
+    last_ready_ = ready_now_;
+    last_data_ = top->event_data;
+    last_last_ = top->event_last;
+    if (top->event_valid) {
+      ++valid_cycles;
+      if (!ready_now_) ++stall_cycles;
+    }
+
+    if (top->event_valid && ready_now_) {
+      if (!half_word_) {
+        if (top->event_last) fail("event_last on word 0 of a hit: " + hex(top->event_data));
+        first_word_ = top->event_data;
+        half_word_ = true;
+      } else {
+        if (!top->event_last) fail("word 1 of a hit without event_last: " + hex(top->event_data));
+        uint64_t words[2] = {first_word_, top->event_data};
+        half_word_ = false;
+        ++hits;
+        std::string message;
+        if (!reference.receive(words, &message)) fail(message);
+      }
+    }
+  }
+
+  void advance() {
+    if (rst_) {
+      started_ = false;
+      start_delay_ = 0;
+      strobe_ = false;
+      out_.capture_fault = false;
+      return;
+    }
+    if (!started_ && ++start_delay_ >= 3) started_ = true;
+    bool strobe_next = started_ && !strobe_;
+    if (strobe_next) {
+      uint64_t n = next_index_++;
+      if (sync_pending_) {
+        sync_pending_ = false;
+        time_base_ = n;
+        epoch_ = uint8_t((epoch_ + 1) & 3);
+        synced_ = true;
+      }
+      out_.index = n;
+      out_.timestamp = n - time_base_;
+      out_.epoch = epoch_;
+      out_.synced = synced_;
+      out_.restart_index = restart_index;
+      out_.capture_fault = n >= fault_at;
+      for (unsigned c = 0; c < CHANNELS; ++c) out_.sample[c] = channels[c].value(n, c);
+      reference.strobe(out_);
+    }
+    strobe_ = strobe_next;
+  }
+};
+
+// Channel settings
+struct Shaping {
+  unsigned rise, flat, fast, cfd_delay, fraction, threshold, energy_delay, baseline_shift, hold, energy_baseline_shift;
+  double decay;
+  double units_per_code;
+  bool negative, restorer;
+};
+
+void configure(Bench& bench, unsigned c, const Shaping& s) {
+  dgtz::PulseRegisters r = role_b::reset_registers();
+  r.rise = uint16_t(s.rise);
+  r.flat = uint16_t(s.flat);
+  r.set_decay(s.decay);
+  r.set_energy_scale(s.units_per_code);
+  bench.write_channel(c, role_b::PULSE_BASELINE, s.baseline_shift | s.hold << 16);
+  bench.write_channel(c, role_b::PULSE_SHAPER, s.rise | s.flat << 16);
+  bench.write_channel(c, role_b::PULSE_POLEZERO, r.pz_multiplier | uint32_t(r.pz_shift) << 24);
+  bench.write_channel(c, role_b::PULSE_FAST, s.fast | s.cfd_delay << 8 | s.fraction << 16);
+  bench.write_channel(c, role_b::PULSE_THRESHOLD, s.threshold);
+  bench.write_channel(c, role_b::PULSE_ENERGY, s.energy_delay | uint32_t(r.energy_shift) << 16 | s.energy_baseline_shift << 24);
+  bench.write_channel(c, role_b::PULSE_GAIN, r.energy_gain);
+  bench.channels[c].negative = s.negative;
+  bench.write_channel(c, role_b::PULSE_CONTROL, 1u | (s.negative ? 2u : 0u) | (s.restorer ? 4u : 0u));
+}
+
+// Sixteen unequal settings: shaping from 0.4 to 6 us, fast filters of 2 to 16, both polarities
+Shaping shaping_of(unsigned c) {
+  static const Shaping table[CHANNELS] = {
+      {160, 40, 8, 4, 128, 1024, 180, 8, 512, 8, 2000, 4.0, false, true},
+      {40, 16, 4, 2, 128, 512, 48, 6, 128, 6, 200, 4.0, false, true},
+      {16, 4, 2, 2, 96, 300, 20, 4, 64, 4, 100, 8.0, true, true},
+      {240, 60, 16, 8, 160, 4000, 270, 8, 600, 8, 2000, 2.0, false, true},
+      {80, 20, 6, 3, 128, 700, 90, 7, 256, 7, 400, 4.0, true, false},
+      {100, 0, 8, 5, 64, 900, 100, 8, 300, 8, 1000, 3.0, false, true},
+      {24, 8, 3, 1, 200, 400, 28, 5, 80, 5, 120, 6.0, false, true},
+      {200, 100, 12, 6, 128, 2500, 250, 9, 700, 9, 3000, 4.0, true, true},
+      {60, 30, 5, 4, 128, 600, 75, 6, 200, 6, 300, 4.0, false, false},
+      {120, 40, 10, 5, 150, 1500, 140, 8, 400, 8, 1500, 4.0, false, true},
+      {32, 12, 4, 2, 128, 500, 38, 5, 100, 5, 160, 5.0, true, true},
+      {180, 20, 8, 4, 100, 1200, 190, 8, 500, 8, 2500, 4.0, false, true},
+      {50, 50, 6, 3, 128, 650, 75, 6, 150, 6, 250, 4.0, false, true},
+      {140, 60, 9, 7, 180, 1100, 170, 8, 450, 8, 1800, 3.5, true, true},
+      {8, 2, 1, 1, 128, 250, 10, 3, 32, 3, 60, 8.0, false, true},
+      {400, 100, 16, 15, 128, 5000, 450, 10, 900, 10, 2000, 2.0, false, true},
+  };
+  return table[c];
+}
+
+// Every channel is enabled on a constant input, which it must keep until the longest shaper
+// span has passed. A write takes effect at a strobe the bench cannot name to the sample, and
+// on a constant input that sample does not matter. Returns the first index for pulses.
+uint64_t setup_all(Bench& bench) {
+  bench.reset();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = shaping_of(c);
+    bench.channels[c].baseline = s.restorer ? int(c * 977 % 1000) - 500 : 0;
+    bench.channels[c].noise = 2 + int(c % 3);
+    configure(bench, c, s);
+  }
+  uint64_t quiet_until = bench.index() + 1300;
+  for (auto& channel : bench.channels) channel.noise_from = quiet_until;
+  return quiet_until;
+}
+
+// Poisson pulses on every channel between two indices
+void add_poisson(Bench& bench, uint64_t first, uint64_t last, double per_sample, std::mt19937_64& random) {
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = shaping_of(c);
+    double at = double(first);
+    std::exponential_distribution<double> gap(per_sample);
+    std::uniform_real_distribution<double> height(300.0, 6000.0);
+    while (true) {
+      at += gap(random);
+      if (at >= double(last)) break;
+      bench.channels[c].pulses.emplace(uint64_t(at), Pulse{height(random), 1.5, s.decay});
+    }
+  }
+}
+
+// Cases
+
+void case_registers(Bench& bench) {
+  // First access in the first cycle after reset, then reset values
+  bench.reset();
+  uint32_t first = bench.read(channel_register(3, role_b::PULSE_SHAPER));
+  if (first != 0x002800A0) fail("first access after reset: PULSE_SHAPER reads " + hex(first));
+  bench.check_registers();
+
+  std::mt19937 random(11);
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned offset = role_b::PULSE_BASELINE; offset <= role_b::PULSE_GAIN; ++offset)
+      bench.write_channel(c, offset, random());
+  for (unsigned c = 0; c < CHANNELS; ++c) bench.write_channel(c, role_b::PULSE_CONTROL, random() & ~1u);
+  bench.check_registers();
+
+  // Read-only registers ignore writes
+  bench.write(role_b::PULSE_HITS, 0x1234);
+  bench.write_channel(7, role_b::PULSE_CH_HITS, 99);
+  bench.check_registers();
+
+  // Settings survive a processing reset, so a clock-loss recovery needs no reconfiguration
+  bench.reset();
+  bench.check_registers();
+}
+
+void case_worked_examples(Bench& bench) {
+  bench.reset();
+  bench.reference.keep_log = true;
+
+  // Channel 0: alpha one half, F = 0, M = 1, k = 4, l = 6, A = 16,384
+  bench.write_channel(0, role_b::PULSE_SHAPER, 4 | 2 << 16);
+  bench.write_channel(0, role_b::PULSE_POLEZERO, 1);
+  bench.write_channel(0, role_b::PULSE_FAST, 1 | 1 << 8 | 128 << 16);
+  bench.write_channel(0, role_b::PULSE_THRESHOLD, 8000);
+  bench.write_channel(0, role_b::PULSE_ENERGY, 4 | 3 << 16 | 8 << 24);
+  bench.write_channel(0, role_b::PULSE_GAIN, 32768);
+  bench.write_channel(0, role_b::PULSE_CONTROL, 1);
+  for (unsigned j = 0; j < 15; ++j) bench.channels[0].exact[3000 + j] = 16384 >> j;
+
+  // Channel 1: kf = 2, D = 2, alpha = 128, T = 500, a step of 1,000 (fraction 682)
+  bench.write_channel(1, role_b::PULSE_FAST, 2 | 2 << 8 | 128 << 16);
+  bench.write_channel(1, role_b::PULSE_THRESHOLD, 500);
+  bench.write_channel(1, role_b::PULSE_ENERGY, 20 | 22 << 16 | 8 << 24);
+  bench.write_channel(1, role_b::PULSE_CONTROL, 1);
+  for (uint64_t n = 3000; n < 3400; ++n) bench.channels[1].exact[n] = 1000;
+
+  // Channel 2: the reset values, 50 us decay and 4 units per code, a 1,000-code pulse
+  bench.write_channel(2, role_b::PULSE_CONTROL, 5);
+  bench.channels[2].pulses.emplace(3000, Pulse{1000.0, 0.0, 2000.0});
+
+  // Channel 3: the reset values with the input baseline at -7,192 (ADC code 1,000)
+  bench.channels[3].baseline = -7192;
+  bench.write_channel(3, role_b::PULSE_CONTROL, 5);
+  bench.channels[3].pulses.emplace(4000, Pulse{2000.0, 1.0, 2000.0});
+
+  bench.run_to_index(4600);
+  bench.drain();
+  bench.check_registers();
+  bench.report("worked examples");
+
+  // The figures of the pulse processor section
+  std::array<const dgtz::Hit*, 4> found{};
+  for (const dgtz::Hit& hit : bench.reference.log)
+    if (hit.channel < 4 && !found[hit.channel]) found[hit.channel] = &hit;
+  for (unsigned c = 0; c < 4; ++c)
+    if (!found[c]) fail("no hit from worked example on channel " + std::to_string(c));
+  if (found[0]->energy != 8192) fail("alpha one half: energy " + std::to_string(found[0]->energy) + ", 8192 expected");
+  if (found[1]->fraction != 682 || found[1]->time != 3001)
+    fail("CFD example: time " + std::to_string(found[1]->time) + " fraction " + std::to_string(found[1]->fraction) +
+         ", 3001 and 682 expected");
+  if (found[2]->energy < 3990 || found[2]->energy > 4010)
+    fail("1,000 codes at 4 units per code gave " + std::to_string(found[2]->energy));
+  if (found[3]->energy < 7980 || found[3]->energy > 8020)
+    fail("2,000 codes on a baseline of -7,192 gave " + std::to_string(found[3]->energy));
+  std::printf("  energies %u, %u, %u, CFD time %llu fraction %u\n", found[0]->energy, found[2]->energy,
+              found[3]->energy, (unsigned long long)found[1]->time, found[1]->fraction);
+}
+
+void case_pulses(Bench& bench) {
+  // All 16 channels at about 25,000 counts/s each with noise, pile-up included
+  std::mt19937_64 random(5);
+  uint64_t t0 = setup_all(bench);
+  add_poisson(bench, t0, t0 + 40000, 25000.0 * 25e-9, random);
+  bench.run_to_index(t0 + 40000);
+  bench.drain();
+  bench.check_registers();
+  bench.report("Poisson pulses");
+  if (bench.reference.flagged_pileup == 0) fail("no pile-up in the pulse case");
+}
+
+void case_pileup(Bench& bench) {
+  // Pairs of pulses closer than each channel's span, and bursts that fill the hit queue
+  uint64_t t0 = setup_all(bench);
+  uint64_t end = t0;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = shaping_of(c);
+    uint64_t at = t0 + 100 + 37 * c;
+    for (unsigned k = 0; k < 6; ++k) {
+      bench.channels[c].pulses.emplace(at, Pulse{3000.0, 1.5, s.decay});
+      bench.channels[c].pulses.emplace(at + 3 + (s.rise + s.flat) * k / 4, Pulse{2000.0, 1.5, s.decay});
+      at += 3 * (s.rise + s.flat) + s.energy_delay + 200;
+    }
+    at += 500;
+    for (unsigned k = 0; k < 20; ++k)
+      bench.channels[c].pulses.emplace(at + 2 * s.fast * k + 4 * k, Pulse{1500.0, 0.5, s.decay});
+    end = std::max(end, at + 1000);
+  }
+  bench.run_to_index(end);
+  bench.drain();
+  bench.check_registers();
+  bench.report("pile-up");
+  if (bench.reference.flagged_pileup == 0) fail("no pile-up flagged");
+}
+
+void case_sync(Bench& bench) {
+  // Sync-in with hits in flight on channels of unequal shaping time, five times so the epoch
+  // wraps from 3 to 0; the first sync ends the unsynchronized part
+  std::mt19937_64 random(21);
+  uint64_t t0 = setup_all(bench);
+  add_poisson(bench, t0, t0 + 28000, 40000.0 * 25e-9, random);
+  for (uint64_t offset : {3000u, 7500u, 12000u, 16500u, 21000u}) {
+    uint64_t at = t0 + offset;
+    for (unsigned c = 0; c < CHANNELS; ++c)
+      bench.channels[c].pulses.emplace(at - shaping_of(c).energy_delay / 2 - 5, Pulse{2500.0, 1.0, shaping_of(c).decay});
+    bench.run_to_index(at - 1);
+    bench.sync();
+  }
+  bench.run_to_index(t0 + 28000);
+  bench.drain();
+  bench.check_registers();
+  bench.report("sync-in epochs");
+  if (bench.reference.flagged_unsynced == 0) fail("no hit before the first sync");
+}
+
+void case_capture_fault(Bench& bench) {
+  // A fault with hits waiting on every channel
+  std::mt19937_64 random(31);
+  uint64_t t0 = setup_all(bench);
+  uint64_t fault = t0 + 7000;
+  add_poisson(bench, t0, fault, 50000.0 * 25e-9, random);
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    bench.channels[c].pulses.emplace(fault - 10 - shaping_of(c).energy_delay / 3, Pulse{4000.0, 1.0, shaping_of(c).decay});
+  bench.fault_at = fault;
+  bench.run_to_index(fault + 200);
+  bench.drain();
+  if (bench.reference.flagged_truncated == 0) fail("no hit closed by the fault");
+  bench.check_registers();
+  bench.report("capture fault");
+
+  // The restart: restart_index 3,000 samples on, so the energy baselines are loaded by then,
+  // and one pulse per channel whose shaper span starts 9 samples before it
+  bench.reset();
+  bench.fault_at = UINT64_MAX;
+  uint64_t start = bench.index();
+  bench.restart_index = start + 3000;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = shaping_of(c);
+    unsigned gap = std::min(s.rise + s.flat, 1023u);
+    bench.channels[c].pulses.emplace(bench.restart_index + s.rise + gap - s.energy_delay - 10, Pulse{3000.0, 0.5, s.decay});
+  }
+  add_poisson(bench, start + 5000, start + 9000, 30000.0 * 25e-9, random);
+  bench.run_to_index(start + 9000);
+  bench.drain();
+  bench.check_registers();
+  bench.report("after the restart");
+  if (bench.reference.flagged_clock_loss <= bench.reference.flagged_truncated)
+    fail("no hit flagged for a span before restart_index");
+}
+
+void case_stalls(Bench& bench) {
+  // event_ready low in random short gaps and in long stretches, short of refusing a hit
+  std::mt19937_64 random(41);
+  uint64_t t0 = setup_all(bench);
+  add_poisson(bench, t0, t0 + 28000, 40000.0 * 25e-9, random);
+  bench.ready = [](uint64_t cycle) {
+    uint64_t phase = cycle % 20000;
+    if (phase > 12000 && phase < 15000) return false;
+    return mix(cycle) % 8 < 3;
+  };
+  bench.run_to_index(t0 + 28000);
+  bench.ready = [](uint64_t) { return true; };
+  bench.drain();
+  bench.check_registers();
+  std::printf("  stalls: %" PRIu64 " of %" PRIu64 " cycles with event_valid were stalled\n", bench.stall_cycles,
+              bench.valid_cycles);
+  bench.report("event_ready stalls");
+}
+
+void case_overload(Bench& bench) {
+  // event_ready low for 1 ms at 250,000 counts/s: hits the role refuses leave gaps, and the
+  // counters must account for every one (hits completed = hits sent + hits refused)
+  std::mt19937_64 random(51);
+  uint64_t t0 = setup_all(bench);
+  bench.reference.allow_gaps = true;
+  add_poisson(bench, t0, t0 + 60000, 250000.0 * 25e-9, random);
+  uint64_t stall_from = bench.cycle + 10000;
+  bench.ready = [stall_from](uint64_t cycle) { return cycle < stall_from || cycle > stall_from + 80000; };
+  bench.run_to_index(t0 + 60000);
+  bench.ready = [](uint64_t) { return true; };
+  bench.drain(60000);
+  uint64_t completed = 0;
+  for (unsigned c = 0; c < CHANNELS; ++c) completed += bench.read(channel_register(c, role_b::PULSE_CH_HITS));
+  uint32_t sent = bench.read(role_b::PULSE_HITS);
+  std::printf("  overload: model %" PRIu64 " hits, received %" PRIu64 ", skipped %" PRIu64
+              "; role counts %" PRIu64 " completed, %u sent\n",
+              bench.reference.produced, bench.reference.received, bench.reference.skipped, completed, sent);
+  if (sent != bench.reference.received) fail("PULSE_HITS differs from the hits received");
+  if (completed != bench.reference.produced) fail("hits completed differ from the model's");
+  if (completed - sent != bench.reference.skipped) fail("refused hits and gaps in the received list differ");
+}
+
+void case_reset_in_traffic(Bench& bench) {
+  // A reset with hits held in the merge and a stalled stream, a register access in the first
+  // cycle after it, then hits from a fresh start of every channel
+  std::mt19937_64 random(61);
+  uint64_t t0 = setup_all(bench);
+  add_poisson(bench, t0, t0 + 18000, 60000.0 * 25e-9, random);
+  bench.ready = [](uint64_t cycle) { return cycle % 3 != 0; };
+  bench.run_to_index(t0 + 7000);
+  bench.reset();
+  uint32_t first = bench.read(channel_register(9, role_b::PULSE_SHAPER));
+  if (first != (shaping_of(9).rise | shaping_of(9).flat << 16)) fail("first access after reset: " + hex(first));
+  bench.ready = [](uint64_t) { return true; };
+  bench.run_to_index(t0 + 18000);
+  bench.drain();
+  bench.check_registers();
+  std::printf("  %" PRIu64 " hits released by the model before the reset did not leave\n", bench.reference.lost());
+  bench.report("reset in traffic");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  const char* only = argc > 1 ? argv[argc - 1] : nullptr;
+  if (only && only[0] == '+') only = nullptr;
+
+  struct Case {
+    const char* name;
+    std::function<void(Bench&)> run;
+  };
+  std::vector<Case> cases = {
+      {"registers", case_registers},
+      {"worked_examples", case_worked_examples},
+      {"pulses", case_pulses},
+      {"pileup", case_pileup},
+      {"sync", case_sync},
+      {"capture_fault", case_capture_fault},
+      {"stalls", case_stalls},
+      {"overload", case_overload},
+      {"reset_in_traffic", case_reset_in_traffic},
+  };
+
+  unsigned passed = 0, failed = 0;
+  for (const Case& c : cases) {
+    if (only && std::string(only) != c.name) continue;
+    Bench bench;
+    try {
+      c.run(bench);
+      std::printf("pass %s (%" PRIu64 " hits, %" PRIu64 " cycles)\n", c.name, bench.hits, bench.cycle);
+      ++passed;
+    } catch (const Failure& f) {
+      std::printf("FAIL %s at cycle %" PRIu64 ": %s\n", c.name, bench.cycle, f.message.c_str());
+      ++failed;
+    }
+  }
+  std::printf("%u passed, %u failed\n", passed, failed);
+  return failed == 0 && passed > 0 ? 0 : 1;
+}
