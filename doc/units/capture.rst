@@ -29,14 +29,22 @@ gearbox relies on that order. The divider starts on either edge-clock edge, so t
 word boundary is arbitrary. The gearbox finds the frame boundary itself, so neither
 ``ALIGNWD`` input is used.
 
-Each lane keeps a 32-bit history of its bits. A gearbox counter runs over seven capture
+Each lane keeps an 18-bit history of its bits. A gearbox counter runs over seven capture
 cycles, which is 28 bits or two frames, so cycle *g* of the gearbox holds bits 4\ *g*
 to 4\ *g*\ +3. Frame alignment gives the bit at which a frame starts (``bit_offset``,
 0 to 13, and the second frame of the gearbox cycle starts 14 bits later). A frame is taken
-from the history one cycle after the cycle that holds its last bit, so ``frame_valid``
-comes two times in seven cycles, three and four cycles apart in turn. Lane 0 is the
-reference: ``bit_offset`` is its word position, and every other lane has its own offset
-of up to three bits from it, found in training.
+one cycle after the cycle that holds its last bit, so ``frame_valid`` comes two times in
+seven cycles, three and four cycles apart in turn. Lane 0 is the reference:
+``bit_offset`` is its word position, and every other lane has its own offset of up to
+three bits from it, found in training.
+
+The frames are not cut from the histories directly. Each lane also shifts its bits into
+a 17-bit deskewed history, taking every new 4-bit group from a point that its offset
+fixes, so all lanes' frames sit at the same place there. The new bits come straight from
+the gearing, so the deskewed history is not a cycle behind. A single 2-bit select, which
+follows from ``bit_offset`` and which of the two frames is due, then picks one of four
+positions for every lane. A lane whose word starts 2 bits after lane 0's, for example,
+takes its groups 2 bits nearer to the newest bit than lane 0 does.
 
 Training
 """"""""
@@ -47,9 +55,9 @@ stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
 1. All delay lines (eight on ADC L, nine on ADC R) are loaded to tap 0 and stepped
    through all 128 taps together. At each tap, after the taps have settled for
    ``SETTLE_CYCLES``, a lane is good if every 4-bit word over ``EYE_CYCLES`` equals the
-   word seven cycles earlier. The frame lane and the sync pattern (``0x3F80``) both
-   repeat every 14 bits, so a word equals the one 28 bits earlier everywhere except near
-   bit transitions, where jitter makes the samples disagree.
+   four bits taken 14 bits earlier. The frame lane and the sync pattern (``0x3F80``) both
+   repeat every 14 bits, so the two agree everywhere except near bit transitions, where
+   jitter makes the samples disagree.
 2. The good taps form runs, and a run narrower than eight taps is ignored. For each lane
    we keep the best run. A run cut off by either end of the delay line loses to a
    complete one. Of two complete runs the one nearer to the stored tap wins (distance 0
@@ -66,10 +74,15 @@ stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
    searched for the word ``11111110000000``. A lane's word position counts once it has
    been seen eight times at one position. Lane 0's position is ``bit_offset``. Every
    other lane's offset from it, ADC R's frame lane included, must be within three bits.
+   One search serves all lanes, lane 0 first. It copies the selected lane's bits into
+   a history of its own, waits seven cycles for that history to fill, and moves on to
+   the next lane once the word is found. Each lane's offset is taken and checked as its
+   word is found.
 
 The whole sweep takes 128 x about 80 capture cycles, about 75 us with the default
-parameters, and the word search then needs a few frames. A new rising ``align_request``
-restarts training at once, from tap 0 again.
+parameters. The word search then takes about 42 cycles per lane (seven to fill, and nine
+sightings of a word that comes every 3.5 cycles), about 2.7 us for ADC R's nine lanes.
+A new rising ``align_request`` restarts training at once, from tap 0 again.
 
 Drift tracking
 """"""""""""""
@@ -80,9 +93,11 @@ centre, the frame lane is moved a probe depth *d* below its centre and checked o
 frames, then the same distance above. *d* is a quarter of the frame lane's eye width, at
 least 4 taps. If only the lower probe fails, the eye has moved up, and the frame lane
 centre and every data lane move up one tap. If only the upper probe fails they move down
-one tap. The moved taps are worked out a cycle ahead, while the probe runs. One tap at the
-eye centre does not disturb the samples. Between probes the frame word is checked at the
-centre tap, and four consecutive misses mean the frame lock is lost.
+one tap. A move can go up only when the lower probe failed, so the direction is known after
+the first probe, and the moved taps are worked out while the second probe decides whether
+the move happens. One tap at the eye centre does not disturb the samples. Between probes
+the frame word is checked at the centre tap, and four consecutive misses mean the frame
+lock is lost.
 
 A correction that takes any lane, or the frame lane's centre, to the last tap at either
 end of its delay line (0 or 127), or would take it past, sets ``CAP_STATUS[16]``, drops
@@ -90,7 +105,7 @@ end of its delay line (0 or 127), or would take it past, sets ``CAP_STATUS[16]``
 processing domain sees ``aligned`` fall and raises ``capture_fault``, and the full
 recovery (reset, training from the stored taps, alignment) follows. Training picks a
 complete eye, so the lane comes back near the middle of the line. In the unit testbench
-a drift of 6 ps/us from stored taps of 127 reaches the end after about 200 us.
+(``run``, seed 1) a drift of 6 ps/us from stored taps of 127 reaches the end after 239 us.
 
 This follows drift of the bit clock against the lanes (the ADC's output delays over
 temperature) by at most one tap per round. A round is the interval plus two probes. The
@@ -158,7 +173,9 @@ Capture registers
 Offsets from ``REG_CAPL_BASE`` or ``REG_CAPR_BASE``. An unmapped address, or a write
 to a read-only register, is acknowledged with ``reg_err``. Every request gets exactly
 one ``reg_ack``, two cycles after ``reg_req``. The first cycle registers the decode of
-the address, which the register bridge holds until the answer, and the second reads.
+the address, which the register bridge holds until the answer, together with the
+addressed lane's values, and the second reads. A lane register therefore shows its value
+from one cycle before the read.
 
 =================== ====== ===========================================================
 Offset              Access Contents
@@ -578,50 +595,68 @@ frame lane in the first bit period, one 32-step run (seed 1) raised ``capture_fa
 ``PROC_ALIGN[7]`` at an ADC L offset of 446 ps, a loss of capture alignment and not the cycle
 count. Its cause was not found, and it did not come back on the final RTL.
 
-For this change the slip case was run with the step sum of ``slip_check`` held at zero
+When ``slip_check`` was added, the slip case was run with its step sum held at zero
 (``+slip_steps=2``, seed 1), where the first loss already raised no fault and let
 disturbed samples through. The drift_end case was run with the delay line end no longer
 dropping alignment, where tracking stopped at the end and the frame lock was lost instead
 (seed 3).
 
+The shared word search was run with every lane's offset held at zero (seed 1). The powerup
+case then missed the pulse on channel 1, and the dropout case let disturbed samples through
+at every start point. The training case still passed, because it checks only that every
+lane found an eye and a word.
+
 Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context runs of ``tb/unit/capture/timing`` (Yosys ``synth_ecp5 -nowidelut``,
-nextpnr ``--placer static``, seed 1, commit "this change"). The ``adc_capture`` runs replace
-the I/O and clock primitives by fabric stand-ins and time the logic behind them on the DCO
-port.
+nextpnr ``--placer static``, seed 1). The ``adc_capture`` runs replace the I/O and clock
+primitives by fabric stand-ins and time the logic behind them on the DCO port. The capture
+rows are from commit "this change" and the ``sample_align`` rows from its parent, which has
+the same ``sample_align``.
 
 =========================== ============= ======== ======= ================ ==================
 Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Result
 =========================== ============= ======== ======= ================ ==================
-``adc_capture``, ADC L      2,699         1,233    0       capture, 187 MHz 189.7 MHz
-``adc_capture``, ADC R      3,565         1,532    0       capture, 187 MHz 182.4 MHz
+``adc_capture``, ADC L      2,165         1,198    0       capture, 187 MHz 204.3 MHz
+``adc_capture``, ADC R      2,806         1,444    0       capture, 187 MHz 196.0 MHz
 ``sample_align``            2,070         1,129    64      capture, 187 MHz 207 and 204 MHz
                                                            proc, 107 MHz    117.9 MHz
 =========================== ============= ======== ======= ================ ==================
 
-On seed 2 ADC L reached 193.3 MHz and ADC R 173.7 MHz. Before this change one capture of nine
-lanes took 3,412 logic cells at 161.5 MHz. The specification estimates 1,200 LUTs per capture.
-``adc_capture`` is two to three times that: the gearbox select (14 bits from ten positions per
-lane), the per-lane word search and the tap control make up most of it, and ADC L saves the
-ninth lane and all of the tracking.
+On seed 2 ADC L reached 189.6 MHz and ADC R 192.9 MHz. On the parent commit they reached
+189.7 and 193.3 MHz (ADC L) and 182.4 and 173.7 MHz (ADC R), with 2,699 and 3,565 LUT4. ADC R's
+worst paths then ran from the binary-coded sequencer state through its decodes into the
+next-state and register enable logic, with the nine-wide AND of the word-found flags and
+18-bit timer compares in the same cycle. The sequencer is now one-hot, those compares are
+registered a cycle ahead, the word search is shared (see Training), and the register block
+selects a lane's values in its decode stage. The worst paths are now the word search's lane
+select, the one-hot next state and the sweep bookkeeping, each five or six LUTs.
+
+The stand-in gearing of these runs is a chain of fabric flops, which Yosys can merge with
+part of each lane's history, so their LUT4 counts are not those of the image. In the image netlist
+(``make synth-a``, LUT4 counted by instance name) ``u_capture_l`` went from 2,328 to 1,615 and
+``u_capture_r`` from 2,884 to 2,048. The shared word search and the deskewed history with
+its common 4-way frame select (see Lane capture) account for most of the saving, and on ADC R
+the drift tracker now works out one next tap per lane instead of two. The specification
+estimates 1,200 LUTs per capture. What is left above it is mostly the per-lane tap mover,
+deskew and frame select. ADC L saves the ninth lane and all of the tracking.
 
 The full-device fit in ``tb/unit/capture/fit`` (both captures, ``sample_align`` and the
-processing PLL on the 20 ADC pairs, no floorplan) packs, places and routes. ADC L's frame clock
-pin drives only the PLL, and both edge clocks are promoted to their bank's ``ECLK0``. Without a
-floorplan the placer puts ADC R's sample slots 73 columns from its capture, and that clock
-reaches 99.5 MHz there (its frame valid to the slots' count, 10.05 ns, of which 8.9 ns is
-routing), so the run ends in FAIL. ADC L's capture clock reaches 175.3 MHz and the processing
-clock 116.0 MHz. The image build keeps each side's slots in its capture's region.
+processing PLL on the 20 ADC pairs, no floorplan, seed 1, commit "this change") packs, places
+and routes. ADC L's frame clock pin drives only the PLL, and both edge clocks are promoted to
+their bank's ``ECLK0``. Without a floorplan the placer puts ADC R's sample slots 75 columns
+from its capture, and that clock reaches 99.7 MHz there (its frame valid to the slots' count,
+10.03 ns, of which 9.1 ns is routing), so the run ends in FAIL. ADC L's capture clock reaches
+166.5 MHz, its worst path the tap mover's compare into ``move_phase``, and the processing
+clock 107.4 MHz. On the parent commit these were 99.5, 175.3 and 116.0 MHz. The image build keeps each side's
+slots in its capture's region.
 
 Known limits
 ^^^^^^^^^^^^
 
 * Nothing tracks ADC L's lanes after training (see Drift tracking). Eye drift beyond half
   the narrowest eye before the next training garbles its samples without a fault.
-* ``adc_capture`` for ADC R meets its 140 MHz clock but not the 187 MHz target out of
-  context (see Implementation results).
 * Drift tracking has no bit slip. A lane that reaches either end of its delay line ends
   the alignment, and the recovery trains again.
 * ``LEFT_ARRIVAL`` depends on the board and the PLL phase and has to be set from

@@ -46,7 +46,7 @@ module adc_capture
 
   // Without a frame lane this names the last data lane, and every use is under TRACKING
   localparam int FRAME_LANE = LANES - 1;
-  localparam int HISTORY    = 32;
+  localparam int HISTORY    = 18;
   localparam int MIN_EYE    = 8;
   localparam int LOCK_LOSS  = 4;
 
@@ -156,13 +156,20 @@ module adc_capture
       if (tap[lane] != target[lane]) taps_settled = 1'b0;
   end
 
-  // Sequencer
+  // Sequencer, one-hot in in_state, with the encoded state kept for the status register
   typedef enum logic [3:0] {
     IDLE, LOAD, SWEEP_SETTLE, SWEEP_EVAL, SWEEP_NEXT, CENTRE, CENTRE_SETTLE, WORD,
     TRACK_WAIT, PROBE_SETTLE, PROBE_EVAL, TRACK_APPLY, FAILED, TRACK_END
   } state_t;
 
-  state_t      state;
+  localparam int STATES = 14;
+
+  function automatic logic [STATES-1:0] enter(input state_t next);
+    return {{(STATES-1){1'b0}}, 1'b1} << next;
+  endfunction
+
+  logic [STATES-1:0] in_state;
+  state_t            state;
   logic [6:0]  sweep_tap;
   logic [17:0] timer;
   logic        probe_right;
@@ -177,16 +184,13 @@ module adc_capture
   logic [LANES-1:0]      have_eye, best_complete;
   logic [LANES-1:0][6:0] best_centre, best_width, best_distance;
 
-  // Per-lane word search
-  logic [LANES-1:0]      word_seen;
+  // Word search results per lane
   logic [LANES-1:0][3:0] word_position;
-  logic [LANES-1:0][3:0] word_count;
   logic [LANES-1:0]      word_found;
 
   // Frame timing found by alignment
   logic [3:0]                   frame_start;
   logic [1:0][2:0]              extract_gear;
-  logic [3:0]                   extract_index [LANES][2];
   logic [LANES-1:0][3:0]        lane_position;
   logic signed [4:0]            lane_offset [LANES];
   logic                         frame_check, frame_ok;
@@ -203,39 +207,55 @@ module adc_capture
     return 4'(base >= 5'd28 ? base - 5'd28 : base >= 5'd14 ? base - 5'd14 : base);
   endfunction
 
-  // Word search in two steps: the four match flags, then the position
-  logic [LANES-1:0]      seen_now;
-  logic [LANES-1:0][3:0] seen_position;
-  logic [LANES-1:0][3:0] match;
-  logic [2:0]            match_gear;
+  // Word search, one lane at a time. Training has time to spare, so a single search
+  // serves every lane: the selected lane's words are copied into a history of its own,
+  // which takes SEARCH_FILL cycles to fill after the lane changes. The match flags and
+  // the position then follow in two steps, with the gearbox cycle delayed to match.
+  localparam int SEARCH_FILL = 7;
 
-  always_ff @(posedge clk) match_gear <= gear;
+  logic [3:0]          search_lane;
+  logic [2:0]          search_wait;
+  logic [ADC_BITS+2:0] search_history;
+  logic [3:0]          match;
+  logic [2:0]          gear_last, match_gear;
+  logic                seen_now;
+  logic [3:0]          seen_position;
+  logic                word_seen, found_pulse, words_done;
+  logic [3:0]          word_count, candidate;
+  logic [LANE_BITS-1:0] found_lane;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_search
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 4; k++) match[lane][k] <= history[lane][k +: ADC_BITS] == FRAME_WORD;
-      seen_now[lane] <= |match[lane];
-      seen_position[lane] <= match[lane][3] ? frame_start_of(match_gear, 2'd3) :
-                             match[lane][2] ? frame_start_of(match_gear, 2'd2) :
-                             match[lane][1] ? frame_start_of(match_gear, 2'd1) :
-                                              frame_start_of(match_gear, 2'd0);
-    end
+  always_ff @(posedge clk) begin
+    search_history <= {search_history[ADC_BITS-2:0], history[search_lane[LANE_BITS-1:0]][3:0]};
+    gear_last      <= gear;
+    match_gear     <= gear_last;
+    for (int k = 0; k < 4; k++) match[k] <= search_history[k +: ADC_BITS] == FRAME_WORD;
+    seen_now      <= |match;
+    seen_position <= match[3] ? frame_start_of(match_gear, 2'd3) :
+                     match[2] ? frame_start_of(match_gear, 2'd2) :
+                     match[1] ? frame_start_of(match_gear, 2'd1) :
+                                frame_start_of(match_gear, 2'd0);
   end
 
-  // Values the sequencer's enables need, registered a cycle ahead. Each one is steady for
-  // several cycles before it is used: the sweep tap and the eyes change only at the end of
-  // a tap, and the probe timer only once per frame. The interval and lock flags may be a
-  // cycle stale when tracking starts, which moves the first probe by a cycle and falls in
-  // a cycle without a frame check.
+  // Values the sequencer's enables need, registered a cycle ahead. The sweep tap and the
+  // eyes change only at the end of a tap, and the probe timer only once per frame. The
+  // timer compares that end a count are made one below their limit, and they include
+  // the state, so a count left from the state before never passes for one just reached.
+  // The lock flag may be a cycle stale when tracking starts, in a cycle without a frame
+  // check.
   logic [6:0] sweep_next;
   logic       all_eyes, interval_reached, probe_done, lock_settled;
+  logic       eye_done, sync_expired, track_started;
 
   always_ff @(posedge clk) begin
     sweep_next       <= sweep_tap + 7'd1;
     all_eyes         <= &have_eye;
-    interval_reached <= timer == 18'(TRACK_INTERVAL - 1);
+    interval_reached <= in_state[TRACK_WAIT] && timer >= 18'(TRACK_INTERVAL - 1);
+    track_started    <= in_state[TRACK_WAIT] && timer >= 18'd3;
     probe_done       <= timer == 18'(PROBE_FRAMES - 1);
     lock_settled     <= timer > 18'd16;
+    eye_done         <= in_state[SWEEP_EVAL] && timer == 18'(EYE_CYCLES - 2);
+    sync_expired     <= in_state[WORD] && timer == 18'(SYNC_TIMEOUT - 2);
+    words_done       <= in_state[WORD] && search_lane == 4'(LANES) && search_wait == '0;
   end
 
   // Run bookkeeping at the end of one tap's evaluation, one lane at a time in four
@@ -247,7 +267,7 @@ module adc_capture
   logic [6:0]       pick_start, pick_stored, pick_distance, pick_width, pick_last;
   logic             run_closes, run_complete, run_better, run_good;
   logic [6:0]       run_width, run_centre, run_distance;
-  logic             open_run, close_run, keep_run, last_lane, last_tap;
+  logic             open_run, close_run, keep_run, last_lane, sweep_advance, sweep_finish;
   logic [LANES-1:0] lane_select;
 
   assign pick_lane = cursor[LANE_BITS-1:0];
@@ -278,8 +298,9 @@ module adc_capture
       open_run  <= run_good && !pick_in_run;
       close_run <= run_closes;
       keep_run  <= run_width >= 7'(MIN_EYE) && run_better;
-      last_lane <= cursor == 4'(LANES - 1);
-      last_tap  <= sweep_tap == 7'd127;
+      last_lane     <= cursor == 4'(LANES - 1);
+      sweep_advance <= cursor == 4'(LANES - 1) && sweep_tap != 7'd127;
+      sweep_finish  <= cursor == 4'(LANES - 1) && sweep_tap == 7'd127;
       for (int lane = 0; lane < LANES; lane++) lane_select[lane] <= cursor == 4'(lane);
     end
   end
@@ -303,27 +324,31 @@ module adc_capture
     return centre >= REFERENCE_HIGH ? centre - BIT_TAPS : centre < REFERENCE_LOW ? centre + BIT_TAPS : centre;
   endfunction
 
-  // Lane skew check on the found words: difference, fold, check, then gather
-  logic signed [5:0] skew_difference [LANES];
-  logic signed [4:0] skew_folded [LANES];
-  logic [LANES-1:0]  lane_skew_bad;
-  logic              skew_bad;
+  // Lane offset from the reference lane, taken as each lane's word is found: difference,
+  // fold, then store and check. The reference lane is searched first, so its position is
+  // in place by the time any difference is taken.
+  logic                 difference_valid, folded_valid;
+  logic [LANE_BITS-1:0] difference_lane, folded_lane;
+  logic signed [5:0]    skew_difference;
+  logic signed [4:0]    skew_folded;
+  logic                 skew_bad;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      skew_difference[lane] <= $signed({2'b0, word_position[lane]}) - $signed({2'b0, word_position[REFERENCE]});
-      skew_folded[lane]     <= skew_difference[lane] >= 6'sd7  ? 5'(skew_difference[lane] - 6'sd14) :
-                               skew_difference[lane] < -6'sd7 ? 5'(skew_difference[lane] + 6'sd14) :
-                                                                5'(skew_difference[lane]);
-      lane_skew_bad[lane]   <= skew_folded[lane] > 5'sd3 || skew_folded[lane] < -5'sd3;
-    end
-    skew_bad <= |lane_skew_bad;
+    difference_valid <= found_pulse;
+    difference_lane  <= found_lane;
+    skew_difference  <= $signed({2'b0, candidate}) - $signed({2'b0, word_position[REFERENCE]});
+    folded_valid     <= difference_valid;
+    folded_lane      <= difference_lane;
+    skew_folded      <= skew_difference >= 6'sd7  ? 5'(skew_difference - 6'sd14) :
+                        skew_difference < -6'sd7 ? 5'(skew_difference + 6'sd14) :
+                                                   5'(skew_difference);
+    if (folded_valid) lane_offset[folded_lane] <= skew_folded;
   end
 
-  // Lane offsets from the reference lane, kept with the word positions
-  always_ff @(posedge clk) begin
-    if (state == WORD && &word_found)
-      for (int lane = 0; lane < LANES; lane++) lane_offset[lane] <= skew_folded[lane];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                          skew_bad <= 1'b0;
+    else if (in_state[CENTRE_SETTLE]) skew_bad <= 1'b0;
+    else if (folded_valid && (skew_folded > 5'sd3 || skew_folded < -5'sd3)) skew_bad <= 1'b1;
   end
 
   // Cycles since the taps last stopped moving. The settled flag is registered, so every
@@ -360,29 +385,42 @@ module adc_capture
 
   assign probe_high = 8'(frame_centre) + 8'(probe_depth);
 
-  // Corrections worked out a cycle ahead of TRACK_APPLY, from taps that stay put while
-  // the frame lane probes
-  logic [LANES_PER_ADC-1:0][6:0] lane_up, lane_down;
-  logic [6:0]                    centre_up, centre_down;
-  logic                          top_reached, bottom_reached;
+  // Corrections worked out ahead of TRACK_APPLY, from taps that stay put while the frame
+  // lane probes. A correction can only go up once the lower probe has failed and only
+  // down otherwise, so the direction is known from the end of the first probe, and the
+  // second probe only decides whether to move. The end-of-line flag takes two cycles.
+  logic [LANES_PER_ADC-1:0][6:0] lane_next;
+  logic [6:0]                    centre_next;
+  logic [LANES_PER_ADC:0]        lane_near_end;
+  logic                          limit_reached;
+
+  function automatic logic [6:0] tap_step(input logic [6:0] value, input logic up);
+    logic [6:0] stepped;
+    stepped = value + (up ? 7'd1 : 7'h7F);
+    return value == (up ? 7'd127 : 7'd0) ? value : stepped;
+  endfunction
+
+  // Within one tap of the end the correction moves towards, tap 0 or 127
+  function automatic logic near_end(input logic [6:1] value, input logic up);
+    return up ? &value : ~|value;
+  endfunction
 
   always_ff @(posedge clk) begin
-    centre_up      <= frame_centre == 7'd127 ? frame_centre : frame_centre + 7'd1;
-    centre_down    <= frame_centre == 7'd0 ? frame_centre : frame_centre - 7'd1;
-    top_reached    <= frame_centre >= 7'd126;
-    bottom_reached <= frame_centre <= 7'd1;
+    centre_next                  <= tap_step(frame_centre, left_fail);
+    lane_near_end[LANES_PER_ADC] <= near_end(frame_centre[6:1], left_fail);
     for (int lane = 0; lane < LANES_PER_ADC; lane++) begin
-      lane_up[lane]   <= target[lane] == 7'd127 ? target[lane] : target[lane] + 7'd1;
-      lane_down[lane] <= target[lane] == 7'd0 ? target[lane] : target[lane] - 7'd1;
-      if (target[lane] >= 7'd126) top_reached <= 1'b1;
-      if (target[lane] <= 7'd1)   bottom_reached <= 1'b1;
+      logic [6:0] lane_target;
+      lane_target         = target[lane];
+      lane_next[lane]     <= tap_step(lane_target, left_fail);
+      lane_near_end[lane] <= near_end(lane_target[6:1], left_fail);
     end
+    limit_reached <= |lane_near_end;
   end
 
   // Sequencer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state            <= IDLE;
+      in_state         <= enter(IDLE);
       aligned          <= 1'b0;
       align_error      <= 1'b0;
       tap              <= '0;
@@ -410,9 +448,14 @@ module adc_capture
       best_centre      <= '0;
       best_width       <= '0;
       best_distance    <= '0;
-      word_seen        <= '0;
-      word_position    <= '0;
+      search_lane      <= '0;
+      search_wait      <= '0;
+      word_seen        <= 1'b0;
       word_count       <= '0;
+      candidate        <= '0;
+      found_pulse      <= 1'b0;
+      found_lane       <= '0;
+      word_position    <= '0;
       word_found       <= '0;
       frame_start      <= '0;
       lane_position    <= '0;
@@ -426,6 +469,7 @@ module adc_capture
     end else begin
       delay_loadn  <= '1;
       target_moved <= 1'b0;
+      found_pulse  <= 1'b0;
 
       // Tap mover
       if (!move_phase) begin
@@ -441,11 +485,11 @@ module adc_capture
         move_phase <= 1'b0;
       end
 
-      case (state)
-        IDLE: ;
+      unique case (1'b1)
+        in_state[IDLE]: ;
 
         // Every delay line back to tap 0
-        LOAD: begin
+        in_state[LOAD]: begin
           delay_loadn   <= '0;
           tap           <= '0;
           target        <= '0;
@@ -459,24 +503,24 @@ module adc_capture
           best_complete <= '0;
           timer         <= '0;
           target_moved  <= 1'b1;
-          state         <= SWEEP_SETTLE;
+          in_state      <= enter(SWEEP_SETTLE);
         end
 
-        SWEEP_SETTLE: begin
+        in_state[SWEEP_SETTLE]: begin
           eye_bad <= '0;
           timer   <= '0;
-          if (steady) state <= SWEEP_EVAL;
+          if (steady) in_state <= enter(SWEEP_EVAL);
         end
 
-        // A lane is good at this tap when every word repeats the one seven cycles earlier
-        SWEEP_EVAL: begin
+        // A lane is good at this tap when every word repeats the one 14 bits earlier
+        in_state[SWEEP_EVAL]: begin
           for (int lane = 0; lane < LANES; lane++)
-            if (history[lane][3:0] != history[lane][31:28]) eye_bad[lane] <= 1'b1;
-          if (timer == 18'(EYE_CYCLES - 1)) state <= SWEEP_NEXT;
+            if (history[lane][3:0] != history[lane][17:14]) eye_bad[lane] <= 1'b1;
+          if (eye_done) in_state <= enter(SWEEP_NEXT);
           timer <= timer + 18'd1;
         end
 
-        SWEEP_NEXT: begin
+        in_state[SWEEP_NEXT]: begin
           step  <= step + 2'd1;
           timer <= '0;
           if (step == 2'd3) begin
@@ -496,23 +540,19 @@ module adc_capture
                 end
               end
             end
-            cursor <= cursor + 4'd1;
-            if (last_lane) begin
-              cursor <= '0;
-              if (last_tap) begin
-                state <= CENTRE;
-              end else begin
-                sweep_tap    <= sweep_next;
-                target       <= {LANES{sweep_next}};
-                target_moved <= 1'b1;
-                state     <= SWEEP_SETTLE;
-              end
+            cursor <= last_lane ? '0 : cursor + 4'd1;
+            if (sweep_finish) in_state <= enter(CENTRE);
+            if (sweep_advance) begin
+              sweep_tap    <= sweep_next;
+              target       <= {LANES{sweep_next}};
+              target_moved <= 1'b1;
+              in_state     <= enter(SWEEP_SETTLE);
             end
           end
         end
 
         // One cycle for the last lane's eye to reach all_eyes, then centre every lane
-        CENTRE: begin
+        in_state[CENTRE]: begin
           timer <= timer + 18'd1;
           if (timer[0]) begin
             if (all_eyes) begin
@@ -520,63 +560,72 @@ module adc_capture
                 target[lane] <= lane == REFERENCE ? reference_centre(best_centre[lane]) : best_centre[lane];
               probe_depth  <= (best_width[FRAME_LANE] >> 2) > 7'd4 ? best_width[FRAME_LANE] >> 2 : 7'd4;
               target_moved <= 1'b1;
-              state        <= CENTRE_SETTLE;
+              in_state     <= enter(CENTRE_SETTLE);
             end else begin
               error_no_eye <= 1'b1;
-              state        <= FAILED;
+              in_state     <= enter(FAILED);
             end
             timer <= '0;
           end
         end
 
-        CENTRE_SETTLE: begin
-          word_seen  <= '0;
-          word_count <= '0;
-          word_found <= '0;
-          timer      <= '0;
-          if (steady) state <= WORD;
+        in_state[CENTRE_SETTLE]: begin
+          word_found  <= '0;
+          word_seen   <= 1'b0;
+          search_lane <= '0;
+          search_wait <= 3'(SEARCH_FILL);
+          timer       <= '0;
+          if (steady) in_state <= enter(WORD);
         end
 
         // The sync word on every data lane, and the frame clock on the frame lane, each
-        // seen eight times at one position
-        WORD: begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (seen_now[lane] && !word_found[lane]) begin
-              if (!word_seen[lane] || word_position[lane] != seen_position[lane]) begin
-                word_seen[lane]     <= 1'b1;
-                word_position[lane] <= seen_position[lane];
-                word_count[lane]    <= '0;
-              end else if (word_count[lane] == 4'd7) begin
-                word_found[lane] <= 1'b1;
-              end else begin
-                word_count[lane] <= word_count[lane] + 4'd1;
-              end
+        // seen eight times at one position, lane 0 first
+        in_state[WORD]: begin
+          if (search_wait != '0) begin
+            search_wait <= search_wait - 3'd1;
+          end else if (seen_now && search_lane != 4'(LANES)) begin
+            if (!word_seen || candidate != seen_position) begin
+              word_seen  <= 1'b1;
+              candidate  <= seen_position;
+              word_count <= '0;
+            end else if (word_count == 4'd7) begin
+              for (int lane = 0; lane < LANES; lane++)
+                if (search_lane == 4'(lane)) begin
+                  word_found[lane]    <= 1'b1;
+                  word_position[lane] <= candidate;
+                end
+              found_pulse <= 1'b1;
+              found_lane  <= search_lane[LANE_BITS-1:0];
+              word_seen   <= 1'b0;
+              search_lane <= search_lane + 4'd1;
+              search_wait <= 3'(SEARCH_FILL);
+            end else begin
+              word_count <= word_count + 4'd1;
             end
           end
           timer <= timer + 18'd1;
-          if (&word_found) begin
+          if (words_done) begin
             frame_start   <= word_position[REFERENCE];
             lane_position <= word_position;
             frame_centre  <= tap[FRAME_LANE];
             timer         <= '0;
             if (skew_bad) begin
               error_skew <= 1'b1;
-              state      <= FAILED;
+              in_state   <= enter(FAILED);
             end else begin
-              state <= TRACK_WAIT;
+              in_state <= enter(TRACK_WAIT);
             end
-          end else if (timer == 18'(SYNC_TIMEOUT - 1)) begin
+          end else if (sync_expired) begin
             error_timeout <= 1'b1;
-            state         <= FAILED;
+            in_state      <= enter(FAILED);
           end
         end
 
         // Drift tracking: wait, probe below the centre, probe above it, correct. Frames
         // are given out once the extraction points have settled. The timer enters from 0
-        // and stops at the interval, so an equality is enough and keeps a comparator out
-        // of the timer's own path.
-        TRACK_WAIT: begin
-          if (timer >= 18'd4) aligned <= 1'b1;
+        // and stops one past the interval.
+        in_state[TRACK_WAIT]: begin
+          if (track_started) aligned <= 1'b1;
           if (TRACKING && interval_reached && track_enable && steady) begin
             timer              <= '0;
             probe_right        <= 1'b0;
@@ -584,18 +633,18 @@ module adc_capture
             right_fail         <= 1'b0;
             target[FRAME_LANE] <= frame_centre > probe_depth ? frame_centre - probe_depth : '0;
             target_moved       <= 1'b1;
-            state              <= PROBE_SETTLE;
-          end else if (timer != 18'(TRACK_INTERVAL - 1)) begin
+            in_state           <= enter(PROBE_SETTLE);
+          end else if (!interval_reached) begin
             timer <= timer + 18'd1;
           end
         end
 
-        PROBE_SETTLE: if (TRACKING) begin
+        in_state[PROBE_SETTLE]: if (TRACKING) begin
           timer <= '0;
-          if (steady) state <= PROBE_EVAL;
+          if (steady) in_state <= enter(PROBE_EVAL);
         end
 
-        PROBE_EVAL: if (TRACKING) begin
+        in_state[PROBE_EVAL]: if (TRACKING) begin
           if (frame_check) begin
             if (!frame_ok && probe_right)  right_fail <= 1'b1;
             if (!frame_ok && !probe_right) left_fail  <= 1'b1;
@@ -606,56 +655,50 @@ module adc_capture
                 probe_right        <= 1'b1;
                 target[FRAME_LANE] <= probe_high > 8'd127 ? 7'd127 : probe_high[6:0];
                 target_moved       <= 1'b1;
-                state              <= PROBE_SETTLE;
+                in_state           <= enter(PROBE_SETTLE);
               end else begin
-                state <= TRACK_APPLY;
+                in_state <= enter(TRACK_APPLY);
               end
             end
           end
         end
 
         // Back to the centre, moved one tap away from the side that failed
-        TRACK_APPLY: if (TRACKING) begin
-          if (left_fail && !right_fail) begin
-            if (top_reached) track_limit <= 1'b1;
-            frame_centre       <= centre_up;
-            target[FRAME_LANE] <= centre_up;
-            for (int lane = 0; lane < LANES_PER_ADC; lane++) target[lane] <= lane_up[lane];
-            correction_count <= correction_count + 16'd1;
-          end else if (right_fail && !left_fail) begin
-            if (bottom_reached) track_limit <= 1'b1;
-            frame_centre       <= centre_down;
-            target[FRAME_LANE] <= centre_down;
-            for (int lane = 0; lane < LANES_PER_ADC; lane++) target[lane] <= lane_down[lane];
+        in_state[TRACK_APPLY]: if (TRACKING) begin
+          if (left_fail != right_fail) begin
+            if (limit_reached) track_limit <= 1'b1;
+            frame_centre       <= centre_next;
+            target[FRAME_LANE] <= centre_next;
+            for (int lane = 0; lane < LANES_PER_ADC; lane++) target[lane] <= lane_next[lane];
             correction_count <= correction_count + 16'd1;
           end else begin
             target[FRAME_LANE] <= frame_centre;
           end
           target_moved <= 1'b1;
           timer        <= '0;
-          state        <= TRACK_WAIT;
+          in_state     <= enter(TRACK_WAIT);
         end
 
         // A lane at the end of its delay line can follow no further drift, so alignment
         // is dropped and the recovery trains again from the stored taps
-        TRACK_END: if (TRACKING) begin
-          aligned <= 1'b0;
-          state   <= FAILED;
+        in_state[TRACK_END]: if (TRACKING) begin
+          aligned  <= 1'b0;
+          in_state <= enter(FAILED);
         end
 
-        FAILED: begin
+        in_state[FAILED]: begin
           aligned     <= 1'b0;
           align_error <= 1'b1;
         end
 
-        default: state <= IDLE;
+        default: in_state <= enter(IDLE);
       endcase
 
       // Tracking at a delay line end
-      if (track_limit && state == TRACK_WAIT) state <= TRACK_END;
+      if (track_limit && in_state[TRACK_WAIT]) in_state <= enter(TRACK_END);
 
       // Frame lock check at the centre tap
-      if (TRACKING && state == TRACK_WAIT && steady && frame_check && lock_settled) begin
+      if (TRACKING && in_state[TRACK_WAIT] && steady && frame_check && lock_settled) begin
         if (frame_ok) lock_misses <= '0;
         else begin
           lock_misses      <= lock_misses + 3'd1;
@@ -663,14 +706,14 @@ module adc_capture
           if (lock_misses == 3'(LOCK_LOSS - 1)) begin
             error_lock <= 1'b1;
             aligned    <= 1'b0;
-            state      <= FAILED;
+            in_state   <= enter(FAILED);
           end
         end
       end
 
       // A new request restarts training from the stored taps
       if (request_rise) begin
-        state         <= LOAD;
+        in_state      <= enter(LOAD);
         aligned       <= 1'b0;
         align_error   <= 1'b0;
         error_no_eye  <= 1'b0;
@@ -683,48 +726,65 @@ module adc_capture
     end
   end
 
+  // Encoded state for the status register
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) state <= IDLE;
+    else
+      for (int code = 0; code < STATES; code++)
+        if (in_state[code]) state <= state_t'(code);
+  end
+
   // Extraction points, derived from the frame start once the words are found. Frame
   // f (0 or 1) of each gearbox cycle ends at bit start+13+14f and is taken one cycle
-  // after the cycle that holds its last bit; its last bit then sits 4 to 7 bits behind
-  // the newest one, shifted by the lane's own skew.
+  // after the cycle that holds its last bit.
+  logic [1:0] extract_low [2];
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       logic [5:0] end_bit;
       end_bit = 6'(frame_start) + (f == 0 ? 6'd13 : 6'd27);
       if (end_bit >= 6'd28) end_bit = end_bit - 6'd28;
       extract_gear[f] <= end_bit[4:2] == 3'd6 ? 3'd0 : end_bit[4:2] + 3'd1;
-      for (int lane = 0; lane < LANES; lane++)
-        extract_index[lane][f] <= 4'(5'sd6 - $signed({3'b0, end_bit[1:0]}) - lane_offset[lane]);
+      extract_low[f]  <= end_bit[1:0];
     end
   end
 
-  // Frame word whose last bit is index+1 bits behind the newest; window is history[23:1]
-  function automatic logic [ADC_BITS-1:0] frame_bits(input logic [22:0] window, input logic [3:0] index);
-    case (index)
-      4'd1:    return window[14:1];
-      4'd2:    return window[15:2];
-      4'd3:    return window[16:3];
-      4'd4:    return window[17:4];
-      4'd5:    return window[18:5];
-      4'd6:    return window[19:6];
-      4'd7:    return window[20:7];
-      4'd8:    return window[21:8];
-      4'd9:    return window[22:9];
-      default: return window[13:0];
+  // Deskew. Each lane's bits are copied into a second history, moved by the lane's offset
+  // from lane 0, so that one select serves every lane. The copy takes the gearing's new
+  // bits together with the history, so it lags the history by nothing, and deskewed bit k
+  // is history bit k + 4 - offset.
+  logic [3:0]  deskew_shift [LANES];
+  logic [16:0] deskewed [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [10:0] incoming;
+      incoming = {history[lane][6:0], gear_word[lane]};
+      deskew_shift[lane] <= 4'(5'sd4 - lane_offset[lane]);
+      deskewed[lane]     <= {deskewed[lane][12:0], incoming[deskew_shift[lane] +: 4]};
+    end
+  end
+
+  // Frame word whose last bit is select bits behind the newest deskewed bit
+  function automatic logic [ADC_BITS-1:0] frame_bits(input logic [16:0] bits, input logic [1:0] select);
+    case (select)
+      2'd0:    return bits[13:0];
+      2'd1:    return bits[14:1];
+      2'd2:    return bits[15:2];
+      default: return bits[16:3];
     endcase
   endfunction
 
   // Gearbox output, with the frame select worked out for the cycle ahead
   logic       extract_now;
   logic [2:0] gear_next;
-  logic [3:0] index_now [LANES];
+  logic [1:0] select_now;
 
   assign gear_next = gear == 3'd6 ? 3'd0 : gear + 3'd1;
 
   always_ff @(posedge clk) begin
-    extract_now    <= gear_next == extract_gear[0] || gear_next == extract_gear[1];
-    for (int lane = 0; lane < LANES; lane++)
-      index_now[lane] <= extract_index[lane][gear_next == extract_gear[1]];
+    extract_now <= gear_next == extract_gear[0] || gear_next == extract_gear[1];
+    select_now  <= 2'd3 - extract_low[gear_next == extract_gear[1]];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -733,20 +793,21 @@ module adc_capture
       frame_check <= 1'b0;
     end else begin
       frame_valid <= aligned && extract_now;
-      frame_check <= extract_now && (state == TRACK_WAIT || state == PROBE_EVAL);
+      frame_check <= extract_now && (in_state[TRACK_WAIT] || in_state[PROBE_EVAL]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES_PER_ADC; lane++)
-      frame_data[lane] <= frame_bits(history[lane][23:1], index_now[lane]);
-    frame_ok <= frame_bits(history[FRAME_LANE][23:1], index_now[FRAME_LANE]) == FRAME_WORD;
+      frame_data[lane] <= frame_bits(deskewed[lane], select_now);
+    frame_ok <= frame_bits(deskewed[FRAME_LANE], select_now) == FRAME_WORD;
   end
 
   assign bit_offset = {1'b0, frame_start};
 
-  // Register block in two stages: the decode of the held address, then the read. Writes
-  // use the low bits only.
+  // Register block in two stages: the decode of the held address, then the read. The
+  // lane registers are selected in the decode stage already, so a lane value read is one
+  // cycle old. Writes use the low bits only.
   logic [3:0] lane_index;
   logic       lane_valid;
   logic       unused_wdata;
@@ -759,10 +820,20 @@ module adc_capture
   logic       decode_req, decode_write;
   logic       decode_stored, decode_lane, decode_control, decode_status, decode_errors;
   logic [LANE_BITS-1:0] decode_index;
+  logic [6:0]           decode_stored_tap;
+  logic [26:0]          decode_lane_word;
 
   always_ff @(posedge clk) begin
-    decode_write   <= reg_write;
-    decode_index   <= lane_index[LANE_BITS-1:0];
+    decode_write      <= reg_write;
+    decode_index      <= lane_index[LANE_BITS-1:0];
+    decode_stored_tap <= stored_tap[lane_index[LANE_BITS-1:0]];
+    decode_lane_word  <= '0;
+    decode_lane_word[6:0]   <= tap[lane_index[LANE_BITS-1:0]];
+    decode_lane_word[14:8]  <= best_width[lane_index[LANE_BITS-1:0]];
+    decode_lane_word[19:16] <= lane_position[lane_index[LANE_BITS-1:0]];
+    decode_lane_word[24]    <= delay_limit[lane_index[LANE_BITS-1:0]];
+    decode_lane_word[25]    <= have_eye[lane_index[LANE_BITS-1:0]];
+    decode_lane_word[26]    <= word_found[lane_index[LANE_BITS-1:0]];
     decode_stored  <= lane_valid && !reg_addr[4];
     decode_lane    <= lane_valid && reg_addr[4] && !reg_write;
     decode_control <= reg_addr == CAP_CONTROL;
@@ -792,14 +863,9 @@ module adc_capture
       reg_rdata <= '0;
       if (decode_req) begin
         if (decode_stored) begin
-          reg_rdata[6:0] <= stored_tap[decode_index];
+          reg_rdata[6:0] <= decode_stored_tap;
         end else if (decode_lane) begin
-          reg_rdata[6:0]   <= tap[decode_index];
-          reg_rdata[14:8]  <= best_width[decode_index];
-          reg_rdata[19:16] <= lane_position[decode_index];
-          reg_rdata[24]    <= delay_limit[decode_index];
-          reg_rdata[25]    <= have_eye[decode_index];
-          reg_rdata[26]    <= word_found[decode_index];
+          reg_rdata[26:0] <= decode_lane_word;
         end else if (decode_control) begin
           if (decode_write) track_enable <= reg_wdata[0];
           reg_rdata <= {31'd0, track_enable};

@@ -685,6 +685,7 @@ module capture_tb #(
           longint frame;
           real    offset_ps, start_ps, slipped_at, fault_at;
           int     errors_before;
+          string  disturbance;
           ramp_checked = 0;
           #1.0e6;
           if (capture_fault) fail("capture_fault before the slip");
@@ -712,9 +713,10 @@ module capture_tb #(
             end
           join
           #2.0e6;
+          if (losses[kind] > 0) disturbance = $sformatf("%0d bit-clock cycles lost", losses[kind]);
+          else                  disturbance = "7 ns dropout";
           $display("capture_tb: ADC %s %s %0.2f ns into a frame: fault after %0.1f ns, %0d disturbed samples taken as good",
-                   side == 0 ? "L" : "R",
-                   losses[kind] > 0 ? $sformatf("%0d bit-clock cycles lost", losses[kind]) : "7 ns dropout",
+                   side == 0 ? "L" : "R", disturbance,
                    offset_ps / 1000.0, fault_at < 0.0 ? -1.0 : (fault_at - slipped_at) / 1000.0,
                    ramp_errors - errors_before);
           if (fault_at < 0.0) fail("slip raised no capture_fault");
