@@ -18,7 +18,8 @@ event buffer's occupancy is the committed stream the host has not yet acknowledg
 
     tb/top/run rate-a
 
-The run below is seed 63 on commit "this change". It simulated 28 ms in 1,499 s of wall
+The run below is seed 63 on commit 39c4ca1, whose RTL is that of commit 945a88e (the slip
+detection and the drain before a host reset came later and were not in this run). It simulated 28 ms in 1,499 s of wall
 time (32.5 us/s) while the machine carried other work.
 
 | Figure | Target | Measured |
