@@ -305,25 +305,48 @@ how far the host may fall behind before the input stalls.
 Pipeline
 """"""""
 
-Each cycle runs the SDRAM port stage, the burst boundary and the input stage in that order, as
-the protocol states, with two differences of timing that change no rule.
+Each cycle runs the SDRAM port, one step of the burst boundary, the input store and the input
+port side by side, as the protocol states. The SDRAM port moves half a stream word per cycle and
+waits for the controller, so a burst takes longer than its length in cycles. sdram moves when
+the controller pulls the second half of a word, and send moves when the second half of a read
+word arrives.
 
-The SDRAM port moves half a stream word per cycle and waits for the controller, so a burst
-takes longer than its length in cycles. sdram moves when the controller pulls the second half of
-a word, and send moves when the second half of a read word arrives.
+The boundary takes five cycles after a burst ends, so that every value it uses comes from a
+register:
 
-The boundary takes four cycles after a burst ends, so that every value it uses comes from a
-register. The first cycle (apply) takes the acknowledge and the rewind, the second (settle) lets
-send settle and registers the readable distances, the third (evaluate) registers the decision of
-the arbitration table, and the fourth (start) issues the command. Between evaluate and start
-the input stage may accept words and commit may grow, so a decision can only be more cautious
-than one taken on the current values and never reaches past commit or sdram. An idle manager
-cycles through the four steps, so a latched acknowledge or rewind is applied within four cycles.
+.. list-table::
+   :header-rows: 1
 
-The same-cycle releases of the protocol's stall table are kept: an acknowledge applied in the
-apply cycle releases a full ring in that cycle, and a word written to SDRAM releases a full
-staging buffer in that cycle. The acknowledge taken at apply is the latch as it stood one cycle earlier, together with
-its registered distance from ack, so a later acknowledge waits for the next boundary.
+   * - Step
+     - Registers written
+   * - prepare
+     - the acknowledge to apply, whether it overtakes send, a latched rewind, the new send, and
+       the ring occupancy after the acknowledge, all from the latch as it stood a cycle earlier
+   * - apply
+     - ack and send from prepare, and the readable distance from the new send
+   * - settle
+     - the readable distance clamped to a page
+   * - evaluate
+     - the decision of the arbitration table, one flag per action, and the burst lengths
+   * - start
+     - the command to the controller
+
+Between prepare and start the input may accept words and commit may grow, so a decision can only
+be more cautious than one taken on the current values and never reaches past commit or sdram. An
+idle manager cycles through the five steps, so a latched acknowledge or rewind is applied within
+six cycles. A patch burst commits its event in the cycle after its last word.
+
+The input takes two cycles. The port accepts a word whenever ``event_ready`` is asserted and
+holds it in a store register, and the store writes it into the staging buffer in the next cycle
+and moves write and commit. The ring occupancy and the staging count are kept at the port, so
+they include the word in the store, and their full flags are registers. ``event_ready`` is
+therefore a function of registers and of the reset inputs only. Space freed by an acknowledge or
+by a word written to SDRAM is offered to the input from the next cycle, which costs nothing in
+rate because a staging slot is freed at most every second cycle.
+
+A processing reset that arrives while a word is in the store is judged on the event as the store
+leaves it: a header in the store opens an event that is then closed, and a ``last`` word in the
+store completes its event, which is not closed again.
 
 ``event_ready`` is low while the sys domain is in reset, during a close, on a full ring or a
 full staging buffer, and also while ``proc_in_reset`` or ``clock_loss`` is asserted, because the
@@ -334,21 +357,23 @@ Trickle of events
 
 A write burst normally fills a page. A shorter one is issued when the event FIFO shows no word
 in the evaluate cycle, so a small event waits in the staging buffer only until the FIFO runs dry.
-For the FIFO to show a word at every evaluate cycle, words must arrive at least once in four
-cycles, and a page then fills within 1,024 cycles. A committed word is therefore in SDRAM within
-8.2 us plus one burst (4.2 us) of leaving the FIFO, and in the send queue one read burst later.
-A packet is offered as soon as 183 words are queued or nothing more is readable, so a single
-small event reaches the packetizer within about 17 us. At 250 MB/s a page fills in 8.2 us in
-any case.
+For the FIFO to show a word at every evaluate cycle, words must arrive at least once in five
+cycles, and a page of 256 words then fills within 1,280 cycles. A committed word is therefore in
+SDRAM within 10.2 us plus one burst (4.2 us) of leaving the FIFO, and in the send queue one read
+burst later. A packet is offered as soon as 183 words are queued or nothing more is readable, so
+a single small event reaches the packetizer within about 19 us. At 250 MB/s a page fills in
+8.2 us in any case.
 
 Send queue and packets
 """"""""""""""""""""""
 
-A read burst starts only when the send queue has a free page. A packet is offered when the
-queue holds 183 words, or when it holds fewer and nothing more is readable. Its length is
-registered, and the queue must stand still for one cycle before an offer, so the length never
-exceeds what is queued. A packet is offered only while it ends inside the send window
-(1 MiB above ack). The manager waits for the window to open rather than send a shorter packet.
+A read burst starts only when the send queue has a free page. A read word is written into the
+queue and counted a cycle after send moves past it. A packet is offered when the queue holds
+183 words, or when it holds fewer and nothing more is readable or on its way. Its length is
+registered, and the queue must stand still for two cycles before an offer, so the length never
+exceeds what is queued and the window test, which takes two registers, is up to date. A packet
+is offered only while it ends inside the send window (1 MiB above ack). The manager waits for
+the window to open rather than send a shorter packet.
 
 When an acknowledge overtakes send, or a rewind moves send back to ack, the queue is emptied
 except for the words of a packet already offered, which still go out. When ack passes queued
@@ -361,10 +386,12 @@ Acknowledges and resend
 The manager checks every acknowledge itself, because the packetizer passes them on unfiltered.
 The low three bits of ``ack_offset`` are ignored. An acknowledge is latched only if it is above
 the latch and at most sent, so stale, repeated and overtaken acknowledges and any acknowledge
-beyond what was read are dropped. The comparison takes two cycles over the full 61 bits.
+beyond what was read are dropped. The comparison takes two cycles over the full 61 bits, and
+each 61-bit comparison is registered as two halves that are joined after the registers.
 
 The resend timer counts microseconds (125 cycles each) while the latch is below sent. It starts
-again on every latched acknowledge and on every time-out. When it reaches
+again a cycle after every latched acknowledge and every time-out. The rewind latch, which is set
+by the time-out and cleared only at apply, keeps that cycle from firing a second time-out. When it reaches
 ``resend_timeout_us`` the rewind latch is set and ``status_resends`` counts one. A value of 0
 disables resends.
 
@@ -372,18 +399,24 @@ Clock loss close
 """"""""""""""""
 
 An event is open from its first word until its ``last`` word. When ``proc_in_reset`` or
-``clock_loss`` rises with an event open, close pending is raised and the next boundary closes
-the event. The header word 0 kept at the event's start gets its flags OR'd with
-``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED`` and its length set to the words written, header
-included. It is written into the staging buffer if it is still there, or to SDRAM by a burst of
-two SDRAM words otherwise, and commit then moves to write.
+``clock_loss`` is asserted with an event open, close pending is raised and the next boundary
+closes the event. What happens then depends on the image.
 
-Image B's 16-byte hits have no length field and are dropped instead of patched. The manager has
-no image input and decides from the event itself: a first word that carries the image A marker
-(0xE5 in bits 63:56) is patched, and any other open event is dropped by returning write to
-commit. An image B hit carries bits 47:40 of its timestamp there, which read 0xE5 only after
-about 73 days without a sync-in. Such a hit would be patched instead of dropped, with its flags
-and length fields overwritten.
+For image A, the header word 0 kept at the event's start gets ``FLAG_TRUNCATED`` in its flags
+and its length set to the words written, header included. A clock loss asserts ``clock_loss``
+as well as ``proc_in_reset``, and its cut event also carries ``FLAG_CLOCK_LOSS``. A host reset of
+the processing domain asserts ``proc_in_reset`` alone, so its cut event carries
+``FLAG_TRUNCATED`` only. The patched header is written into the staging buffer if it is still
+there, or to SDRAM by a burst of two SDRAM words otherwise, and commit then moves to write.
+
+Image B's 16-byte hits have no length field, so a partial hit is dropped instead of patched:
+write returns to commit and, if the hit's first word already went to SDRAM, so does sdram. The
+manager never looks at the event's contents to tell the images apart, because a hit's first
+word carries bits 47:40 of its time where image A has its marker. The shell netlist is the same
+in both images, so the kind comes from the role. The processing shell registers ``image_b`` from
+the role's constant ``role_id`` (``ROLE_ID_PULSE`` for image B), and the manager takes it through
+a two-flop synchronizer. That register has no reset, so it holds while the processing domain is
+in reset, which is when the manager needs it.
 
 Reset
 """""
@@ -408,8 +441,9 @@ Shared resources
      - close first, then write, then read, by the protocol's table
    * - a refresh and a manager command
      - the refresh goes first, in the controller
-   * - an input word and a header patch on the staging write port
-     - never in one cycle, because close pending stalls the input
+   * - an input store and a header patch on the staging write port
+     - never in one cycle, because the processing reset and close pending stall the port, and
+       the patch comes at least two cycles after the last word accepted
    * - an acknowledge and a rewind at one boundary
      - the acknowledge is applied first, then send moves to the new ack
    * - an acknowledge arriving during a burst
@@ -484,24 +518,28 @@ with the project's models. The power-up wait is cut to 4 us in both testbenches.
      - a word in the first cycle after sys reset, the protocol counterexamples
        ``buffer_send_committed_only``, ``buffer_clock_loss_header_in_staging``,
        ``buffer_clock_loss_header_in_sdram``, ``stream_free_only_acknowledged``,
-       ``stream_resend_from_acknowledge`` and ``buffer_ack_at_burst_boundary``, a partial image B
-       hit, a word in the first cycle after a processing reset
+       ``stream_resend_from_acknowledge`` and ``buffer_ack_at_burst_boundary``, partial image B
+       hits with and without image A's marker in the time field, an image A host reset with
+       a word in the first cycle after it, and ``buffer_close_word_in_store``, a one-cycle
+       processing reset while a header is between port and store
      - pass
    * - random
-     - 30 events of 1 to 900 words with hits, truncated events and processing resets, packet
-       loss, lost, duplicated, stale and out-of-range acknowledges, ready stalls on both
-       packetizer handshakes, then a sys reset in mid-traffic and more traffic
-     - pass, 2 resends
+     - 40 events of 1 to 900 words with truncated events and processing resets, packet loss,
+       lost, duplicated, stale and out-of-range acknowledges, ready stalls on both packetizer
+       handshakes, then a sys reset in mid-traffic and 400 image B hits
+     - pass, 4,419 words in 40 events, 1 resend, then 376 hits
    * - full
      - a 16 KiB ring and a host that never acknowledges
      - pass, input stalled at exactly 2,048 words, then drained
    * - rate
      - 1,024-word events at 0.64 words per cycle, 250 MB/s on average, through a modelled event
        FIFO, and a packetizer taking one word in eight cycles
-     - pass, input taken as offered, 119 MB/s delivered, event FIFO backlog at most 2 words
+     - pass, 298.7 of 300.1 MB/s offered taken, 119.0 MB/s delivered, event FIFO backlog at most
+       41 words
    * - planted bugs
      - read limit without commit, no patch burst, acknowledge latched at sent, rewind to send,
-       ``event_ready`` ignoring the processing reset
+       image kind taken from the marker, clock-loss flag on every close, a close that ignores
+       the word in the store, ``event_ready`` ignoring the processing reset
      - each caught by the cases run
 
 The host model checks every word against a reference stream built from the accepted words, with
@@ -515,10 +553,11 @@ Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
 Each module was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and routed with
-nextpnr-ecp5 for the LFE5U-85F-8BG756 at a 167 MHz target, a third above ``sys_clk``. The event
-buffer ran out of context. The controller cannot, because its I/O-cell registers must drive top
-level pins, so it ran with the SDRAM pins of the board's constraint file and its client port left
-on unconstrained pins.
+nextpnr-ecp5 (static placer, router2) for the LFE5U-85F-8BG756 at a 167 MHz target, a third above
+``sys_clk``. The event buffer ran out of context with ``flow/ooc.py``. The controller cannot,
+because its I/O-cell registers must drive top level pins, so it ran with the SDRAM pins of the
+board's constraint file and its client port left on unconstrained pins. Both runs are recorded in
+the run record of the units timed alone. The event buffer figures are from commit "this change".
 
 .. list-table::
    :header-rows: 1
@@ -532,18 +571,20 @@ on unconstrained pins.
      - 212
      - 216, and 57 I/O-cell register pairs
      - 0
-     - 199
+     - 175.4 on seed 1
    * - ``event_buffer``
-     - 2,602
-     - 1,171
+     - 2,480
+     - 1,741
      - 4
-     - 165, 157 and 160 on seeds 1 to 3
+     - 157.1, 175.3 and 161.4 on seeds 1 to 3
    * - total against the specification's budget
-     - 2,814 of 3,000
+     - 2,692 of 3,000
      - 
      - 4 of 8
      - 
 
-Both meet 125 MHz. The event buffer misses the 167 MHz aim by 1 to 6%. Its longest paths are
-carry chains on the pointers (the readable distance, the ring occupancy and the packet offset)
-behind a few levels of handshake logic, and routing makes up most of their delay.
+Both meet 125 MHz. The event buffer meets the 167 MHz aim on seed 2 only, and misses it by 6%
+on seed 1 and 3% on seed 3. The boundary's first step and the input's accept no longer reach the
+pointers, since both are registers now. The worst paths left are in the send queue: the drop
+decision into the queue's read address (seed 1, three LUTs) and the offer decision into the
+packet offset's enable (seed 3, five LUTs), with routing making up most of their delay.

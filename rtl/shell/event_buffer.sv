@@ -5,8 +5,9 @@
 // of up to 183 words are offered to the packetizer. Acknowledges free ring space at a burst
 // boundary, and a resend time-out rewinds the read position to the acknowledged offset. The
 // pointers, the order of acknowledge, rewind and arbitration, and the stalls follow the event
-// buffer protocol. A boundary takes four cycles here (apply, settle, evaluate, start), which
-// the memory unit's specification explains.
+// buffer protocol. A boundary takes five cycles here (prepare, apply, settle, evaluate, start),
+// and an input word is registered at the port and stored a cycle later, as the memory unit's
+// specification explains.
 module event_buffer
   import dgtz_pkg::*;
 #(
@@ -68,6 +69,7 @@ module event_buffer
   localparam int MAX_PACKET = 183;
   localparam int WINDOW     = 1 << 17;
   localparam int TICK       = 125;
+  localparam logic [RING_LOG2:0] RING_LIMIT = (RING_LOG2 + 1)'(1 << RING_LOG2);
 
   typedef logic [W-1:0]    pointer_t;
   typedef logic [SPAN-1:0] span_t;
@@ -95,14 +97,15 @@ module event_buffer
   endfunction
 
   typedef enum logic [1:0] {IDLE, WRITE, READ, PATCH} engine_t;
-  typedef enum logic [1:0] {APPLY, SETTLE, EVALUATE, START} step_t;
+  typedef enum logic [2:0] {PREPARE, APPLY, SETTLE, EVALUATE, START} step_t;
 
   engine_t     engine;
   step_t       step;
   pointer_t    write_ptr, commit_ptr, sdram_ptr, send_ptr, sent_ptr, ack_ptr, ack_latch, ack_target;
   pointer_t    event_start, queue_offset;
-  logic        event_open, close_pending, rewind_latch, ack_ahead, send_behind, apply_step;
-  logic [RING_LOG2:0] ring_used, ack_gap, full_after_ack;
+  logic        event_open, close_pending, rewind_latch, ack_ahead, send_behind;
+  logic        prepare_step, apply_step, patch_done;
+  logic [RING_LOG2:0] ring_used, ack_gap;
   logic [31:0] header;
   logic [63:0] patch_word;
   logic [9:0]  burst_left;
@@ -120,36 +123,65 @@ module event_buffer
   // SDRAM port stage
   logic word_pulled, word_written, word_read, burst_done;
 
+  // Read words come at most every second cycle, so a comparison registered a cycle earlier
+  // still holds when the next one arrives
+  logic send_at_sent;
+
+  always_ff @(posedge clk)
+    send_at_sent <= !below(send_ptr, sent_ptr);
+
   assign word_pulled  = (engine == WRITE || engine == PATCH) && mem_wr_ready;
   assign word_written = engine == WRITE && mem_wr_ready && half;
   assign word_read    = engine == READ && mem_rd_valid && half;
   assign burst_done   = burst_left == 10'd1 && (word_pulled || (engine == READ && mem_rd_valid));
 
-  // Burst boundary, first step: acknowledge, then rewind. The acknowledge taken is the latch as
-  // it stood a cycle earlier, with its distance from ack and whether send lay below it, and a
-  // later one waits for the next boundary. send can have moved by the last word of a read since,
-  // which at worst empties the queue of words that the acknowledge frees anyway.
-  logic     ack_apply, ack_overtakes, rewind_apply, queue_flush;
-  pointer_t ack_next, send_next;
+  // Burst boundary, first two steps: acknowledge, then rewind. Prepare registers the outcome
+  // from the latch as it stood a cycle earlier, with its distance from ack and whether send lay
+  // below it, and apply only loads it, so a later acknowledge waits for the next boundary. send
+  // can have moved by the last word of a read since, which at worst empties the queue of words
+  // that the acknowledge frees anyway.
+  logic     ack_apply, rewind_apply, queue_flush;
+  pointer_t ack_apply_target, send_target, send_next;
+  logic [RING_LOG2:0] apply_gap, apply_gap_less, apply_full;
 
-  assign ack_apply     = apply_step && ack_ahead;
-  assign ack_next      = ack_apply ? ack_target : ack_ptr;
-  assign ack_overtakes = ack_apply && send_behind;
-  assign rewind_apply  = apply_step && rewind_latch;
-  assign send_next     = (rewind_apply || ack_overtakes) ? ack_next : send_ptr;
-  assign queue_flush   = rewind_apply || ack_overtakes;
+  always_ff @(posedge clk) begin
+    ack_apply_target <= ack_target;
+    send_target      <= ack_ahead ? ack_target : ack_ptr;
+    apply_gap        <= ack_gap;
+    apply_gap_less   <= ack_gap - 1'b1;
+    apply_full       <= ack_gap + RING_LIMIT - 1'b1;
+  end
 
-  // Second and third steps: the arbitration table on the pointers left by the first. The read
-  // limit min(commit, sdram) is registered every cycle. Its distance from send is taken in the
-  // first step from the send that the step leaves, and clamped to a page in the second. While
-  // no burst runs the limit can only have grown since, so the plan never reaches past commit or
-  // sdram.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ack_apply    <= 1'b0;
+      rewind_apply <= 1'b0;
+      queue_flush  <= 1'b0;
+    end else begin
+      ack_apply    <= prepare_step && ack_ahead;
+      rewind_apply <= prepare_step && rewind_latch;
+      queue_flush  <= prepare_step && (rewind_latch || (ack_ahead && send_behind));
+    end
+  end
+
+  assign send_next = queue_flush ? send_target : send_ptr;
+
+  // Settle and evaluate: the arbitration table on the pointers left by apply. The read limit
+  // min(commit, sdram) and the rooms to the page ends are registered every cycle. The limit's
+  // distance from send is taken in apply from the send that apply leaves, and clamped to a page
+  // in settle. While no burst runs the limit can only have grown since prepare, so the plan
+  // never reaches past commit or sdram. A drop likewise uses commit, ack and sdram as
+  // registered a cycle earlier, since none of them moves in the boundary while a close is
+  // pending.
   logic [9:0] staged;
   logic [8:0] write_room, write_length, read_room, read_length, limit_room;
   pointer_t   read_limit;
   span_t      limit_distance;
+  logic [RING_LOG2:0] drop_used;
+  logic               drop_in_sdram;
+  logic [9:0]         drop_staged;
+  logic [8:0]         drop_following;
 
-  assign write_room   = 9'(PAGE) - {1'b0, sdram_ptr[7:0]};
   assign write_length = staged < {1'b0, write_room} ? staged[8:0] : write_room;
 
   always_ff @(posedge clk) begin
@@ -157,6 +189,11 @@ module event_buffer
     limit_distance <= distance(read_limit, send_next);
     limit_room     <= page_clamp(limit_distance);
     read_room  <= 9'(PAGE) - {1'b0, send_ptr[7:0]};
+    write_room <= 9'(PAGE) - {1'b0, sdram_ptr[7:0]};
+    drop_used  <= (RING_LOG2 + 1)'(distance(commit_ptr, ack_ptr));
+    drop_in_sdram   <= below(commit_ptr, sdram_ptr);
+    drop_staged     <= 10'(distance(commit_ptr, sdram_ptr));
+    drop_following  <= commit_ptr[8:0] + 1'b1;
   end
 
   assign read_length = limit_room < read_room ? limit_room : read_room;
@@ -175,44 +212,70 @@ module event_buffer
   assign want_write    = staged >= {1'b0, write_room} || (staged != 0 && !event_valid);
   assign want_read     = limit_room != 0 && queue_count <= 10'(PAGE);
 
-  // The table's outcome is registered as one flag per action
+  // The table's outcome is registered as one flag per action, each asserted in the start step
+  // only, so no action needs a decode of the step
+  logic evaluate_step, start_step;
+
+  assign evaluate_step = engine == IDLE && step == EVALUATE;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      start_step        <= 1'b0;
+      plan_drop         <= 1'b0;
+      plan_patch_staged <= 1'b0;
+      plan_patch        <= 1'b0;
+      plan_write        <= 1'b0;
+      plan_read         <= 1'b0;
+    end else begin
+      start_step        <= evaluate_step;
+      plan_drop         <= evaluate_step && close_pending && hits;
+      plan_patch_staged <= evaluate_step && close_pending && !hits && header_staged;
+      plan_patch        <= evaluate_step && close_pending && !hits && !header_staged;
+      plan_write        <= evaluate_step && !close_pending && want_write;
+      plan_read         <= evaluate_step && !close_pending && !want_write && want_read;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (engine == IDLE && step == EVALUATE) begin
-      plan_drop         <= close_pending && hits;
-      plan_patch_staged <= close_pending && !hits && header_staged;
-      plan_patch        <= close_pending && !hits && !header_staged;
-      plan_write        <= !close_pending && want_write;
-      plan_read         <= !close_pending && !want_write && want_read;
+    if (evaluate_step) begin
       plan_write_length <= write_length;
       plan_read_length  <= read_length;
     end
   end
 
-  // Fourth step: start the chosen burst
-  logic start_step, start_drop, start_patch, start_write, start_read, close_in_staging;
+  // Start step: start the chosen burst
+  logic start_drop, start_patch, start_write, start_read, close_in_staging;
 
-  assign start_step       = engine == IDLE && step == START;
-  assign start_drop       = start_step && plan_drop;
-  assign close_in_staging = start_step && plan_patch_staged;
-  assign start_patch      = start_step && plan_patch;
-  assign start_write      = start_step && plan_write;
-  assign start_read       = start_step && plan_read;
+  assign start_drop       = plan_drop;
+  assign close_in_staging = plan_patch_staged;
+  assign start_patch      = plan_patch;
+  assign start_write      = plan_write;
+  assign start_read       = plan_read;
 
   // Ring occupancy after the acknowledge of this cycle
-  localparam logic [RING_LOG2:0] RING_LIMIT = (RING_LOG2 + 1)'(1 << RING_LOG2);
-  logic [RING_LOG2:0] ring_freed;
+  logic [RING_LOG2:0] ring_freed, ring_freed_accept;
 
-  assign ring_freed = ring_used - ack_gap;
+  assign ring_freed        = ring_used - apply_gap;
+  assign ring_freed_accept = ring_used - apply_gap_less;
 
-  // Input stage. An acknowledge applied in this cycle frees at least one word, and a word
-  // written in this cycle frees a staging slot, so either stall is released at once.
-  logic ring_full, ring_at_limit, staging_full, accept;
+  // Input port. Both occupancies count words when they are accepted, and their full flags are
+  // registers, so event_ready depends on no logic of this cycle. Space freed in a cycle is
+  // offered from the next one.
+  logic ring_at_limit, staging_full, accept;
 
-  assign ring_full    = ring_at_limit && !ack_apply;
-  assign staging_full = staged[9] && !word_written;
   assign event_ready  = !rst && !close_pending && !proc_in_reset && !clock_loss &&
-                        !ring_full && !staging_full;
+                        !ring_at_limit && !staging_full;
   assign accept       = event_valid && event_ready;
+
+  // Input store, a cycle after the port
+  logic        stored;
+  logic        stored_last;
+  logic [63:0] stored_data;
+
+  always_ff @(posedge clk) begin
+    stored_data <= event_data;
+    stored_last <= event_last;
+  end
 
   // Patched header of the open event, with the clock-loss flag only when the close came from a
   // clock loss and not from a host reset
@@ -225,13 +288,14 @@ module event_buffer
 
   // Staging buffer
   logic [63:0] staging_out, write_word;
+  logic [8:0]  sdram_following;
 
   buffer_ram #(.WIDTH(64), .DEPTH_LOG2(9)) u_staging (
     .clk           (clk),
-    .write_enable  (accept || close_in_staging),
+    .write_enable  (stored || close_in_staging),
     .write_address (close_in_staging ? event_start[8:0] : write_ptr[8:0]),
-    .write_data    (close_in_staging ? header_patched : event_data),
-    .read_address  (sdram_ptr[8:0] + 9'(word_written)),
+    .write_data    (close_in_staging ? header_patched : stored_data),
+    .read_address  (word_written ? sdram_following : sdram_ptr[8:0]),
     .read_data     (staging_out)
   );
 
@@ -242,11 +306,16 @@ module event_buffer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       engine        <= IDLE;
-      step          <= APPLY;
-      apply_step    <= 1'b1;
+      step          <= PREPARE;
+      prepare_step  <= 1'b1;
+      apply_step    <= 1'b0;
+      stored        <= 1'b0;
+      staging_full  <= 1'b0;
+      patch_done    <= 1'b0;
       write_ptr     <= '0;
       commit_ptr    <= '0;
       sdram_ptr     <= '0;
+      sdram_following <= 9'd1;
       send_ptr      <= '0;
       sent_ptr      <= '0;
       ack_ptr       <= '0;
@@ -273,14 +342,18 @@ module event_buffer
         half       <= !half;
         burst_left <= burst_left - 1'b1;
       end
-      if (word_written)
-        sdram_ptr <= sdram_ptr + 1'b1;
+      if (word_written) begin
+        sdram_ptr       <= sdram_ptr + 1'b1;
+        sdram_following <= sdram_following + 1'b1;
+      end
       if (word_read) begin
         send_ptr <= send_ptr + 1'b1;
-        if (!below(send_ptr, sent_ptr))
+        if (send_at_sent)
           sent_ptr <= send_ptr + 1'b1;
       end
-      if (engine == PATCH && burst_done) begin
+      // A patch commits a cycle after its burst, before the boundary reads commit again
+      patch_done <= engine == PATCH && burst_done;
+      if (patch_done) begin
         commit_ptr    <= write_ptr;
         close_pending <= 1'b0;
         event_open    <= 1'b0;
@@ -290,33 +363,36 @@ module event_buffer
 
       // The first step is known a cycle ahead: it follows a start that started nothing, or the
       // end of a burst.
-      apply_step <= burst_done || (start_step && !plan_write && !plan_read && !plan_patch);
+      prepare_step <= burst_done || (start_step && !plan_write && !plan_read && !plan_patch);
+      apply_step   <= prepare_step;
 
       // Burst boundary
       if (engine == IDLE) begin
         case (step)
+          PREPARE:  step <= APPLY;
           APPLY:    step <= SETTLE;
           SETTLE:   step <= EVALUATE;
           EVALUATE: step <= START;
-          default:  step <= APPLY;
+          default:  step <= PREPARE;
         endcase
       end
-      if (apply_step) begin
-        ack_ptr  <= ack_next;
-        send_ptr <= send_next;
-      end
+      if (ack_apply)
+        ack_ptr <= ack_apply_target;
+      if (queue_flush)
+        send_ptr <= send_target;
 
       if (start_drop) begin
         // A hit has no length field, so a partial one is dropped instead of patched
         write_ptr     <= commit_ptr;
-        ring_used     <= (RING_LOG2 + 1)'(distance(commit_ptr, ack_ptr));
+        ring_used     <= drop_used;
         close_pending <= 1'b0;
         event_open    <= 1'b0;
-        if (below(commit_ptr, sdram_ptr)) begin
-          sdram_ptr <= commit_ptr;
+        if (drop_in_sdram) begin
+          sdram_ptr       <= commit_ptr;
+          sdram_following <= drop_following;
           staged    <= '0;
         end else begin
-          staged <= 10'(distance(commit_ptr, sdram_ptr));
+          staged <= drop_staged;
         end
       end
       if (close_in_staging) begin
@@ -351,10 +427,11 @@ module event_buffer
       if (start_step)
         half <= 1'b0;
 
-      // Input
-      if (accept) begin
+      // Input store
+      stored <= accept;
+      if (stored) begin
         write_ptr <= write_ptr + 1'b1;
-        if (event_last) begin
+        if (stored_last) begin
           commit_ptr <= write_ptr + 1'b1;
           event_open <= 1'b0;
         end else begin
@@ -363,32 +440,35 @@ module event_buffer
       end
       // accept arrives late in the cycle, so it only selects between sums formed without it
       if (ack_apply)
-        ring_used <= accept ? ring_freed + 1'b1 : ring_freed;
+        ring_used <= accept ? ring_freed_accept : ring_freed;
       else if (accept)
         ring_used <= ring_used + 1'b1;
       if (ack_apply)
-        ring_at_limit <= accept && ring_used == full_after_ack;
+        ring_at_limit <= accept && ring_used == apply_full;
       else
         ring_at_limit <= ring_used == RING_LIMIT || (accept && ring_used == RING_LIMIT - 1'b1);
       if (accept != word_written)
         staged <= accept ? staged + 1'b1 : staged - 1'b1;
-      if ((proc_in_reset || clock_loss) && event_open && !close_pending)
+      staging_full <= staged[9] ? !word_written : accept && !word_written && staged == 10'd511;
+      // The word in the store decides whether an event is open after this cycle
+      if ((proc_in_reset || clock_loss) && !close_pending &&
+          (event_open ? !(stored && stored_last) : stored && !stored_last))
         close_pending <= 1'b1;
       close_loss <= close_pending ? close_loss || clock_loss : clock_loss;
 
       // Counted a cycle late to keep accept off the counter's enable
-      event_counted <= (accept && event_last) || (engine == PATCH && burst_done) || close_in_staging;
+      event_counted <= (stored && stored_last) || patch_done || close_in_staging;
       if (event_counted)
         events <= events + 1'b1;
     end
   end
 
-  // Start and header follow the input while no event is open, so they hold the first word's
-  // once it is accepted, and their enable does not wait for accept
+  // Start and header follow the store while no event is open, so they hold the first word's
+  // once it is stored, and their enable does not wait for the store
   always_ff @(posedge clk) begin
     if (!event_open) begin
       event_start <= write_ptr;
-      header      <= event_data[63:32];
+      header      <= stored_data[63:32];
     end
     if (start_patch)
       patch_word <= header_patched;
@@ -399,14 +479,37 @@ module event_buffer
   // Acknowledges and resend time-out. The host's value is compared in full, one cycle after it
   // arrives, against the latch as it will be after any acknowledge taken in that cycle.
   logic        ack_seen, ack_check, ack_above, ack_within, ack_progress, timeout;
-  logic        above_candidate, above_latch, progress_before, outstanding, idle_reached;
+  logic        progress_before, outstanding, idle_reached, timer_restart;
   pointer_t    ack_value, ack_candidate, ack_value_latch, ack_value_sent;
   logic [6:0]  tick_count;
   logic [31:0] idle_us;
 
-  // Both comparisons are registered and the choice between them made after the registers,
-  // so the 61-bit carry chains end at a flop
-  assign ack_above    = progress_before ? above_candidate : above_latch;
+  // Every comparison is registered in a high and a low half and the halves are joined after
+  // the registers, so no carry chain is longer than 31 bits
+  localparam int LOW = W / 2;
+
+  typedef struct packed {
+    logic high_above;
+    logic high_equal;
+    logic low_above;
+  } compare_t;
+
+  function automatic compare_t compare(input pointer_t a, input pointer_t b);
+    compare_t result;
+    result.high_above = a[W-1:LOW] > b[W-1:LOW];
+    result.high_equal = a[W-1:LOW] == b[W-1:LOW];
+    result.low_above  = a[LOW-1:0] > b[LOW-1:0];
+    return result;
+  endfunction
+
+  function automatic logic above(input compare_t c);
+    return c.high_above || (c.high_equal && c.low_above);
+  endfunction
+
+  compare_t candidate_order, latch_order, sent_order;
+
+  assign ack_above    = progress_before ? above(candidate_order) : above(latch_order);
+  assign ack_within   = !above(sent_order);
   assign ack_progress = ack_check && ack_above && ack_within;
   assign timeout      = idle_reached && !rewind_latch && outstanding;
 
@@ -414,9 +517,9 @@ module event_buffer
     if (ack_valid)
       ack_value <= ack_offset[63:3];
     ack_candidate   <= ack_value;
-    above_candidate <= ack_value > ack_candidate;
-    above_latch     <= ack_value_latch > ack_latch;
-    ack_within      <= ack_value_sent <= sent_ptr;
+    candidate_order <= compare(ack_value, ack_candidate);
+    latch_order     <= compare(ack_value_latch, ack_latch);
+    sent_order      <= compare(ack_value_sent, sent_ptr);
   end
 
   // Copies of the acknowledge, one for each comparison, so each carry chain can sit by its own
@@ -438,11 +541,11 @@ module event_buffer
       ack_ahead    <= 1'b0;
       ack_target   <= '0;
       ack_gap      <= '0;
-      full_after_ack <= '0;
       send_behind  <= 1'b0;
       rewind_latch <= 1'b0;
       outstanding  <= 1'b0;
       idle_reached <= 1'b0;
+      timer_restart <= 1'b0;
       tick_count   <= '0;
       idle_us      <= '0;
       resends      <= '0;
@@ -455,7 +558,6 @@ module event_buffer
       ack_ahead <= below(ack_ptr, ack_latch) && !ack_apply;
       ack_target     <= ack_latch;
       ack_gap        <= (RING_LOG2 + 1)'(distance(ack_latch, ack_ptr));
-      full_after_ack <= (RING_LOG2 + 1)'(distance(ack_latch, ack_ptr)) + RING_LIMIT - 1'b1;
       send_behind    <= below(send_ptr, ack_latch);
 
       if (rewind_apply)
@@ -470,7 +572,9 @@ module event_buffer
       outstanding  <= below(ack_latch, sent_ptr);
       idle_reached <= resend_timeout_us != 0 && idle_us >= resend_timeout_us;
 
-      if (ack_progress || timeout || !outstanding) begin
+      // The timer restarts a cycle after a progress or a time-out, which the rewind latch covers
+      timer_restart <= ack_progress || timeout;
+      if (timer_restart || !outstanding) begin
         tick_count <= '0;
         idle_us    <= '0;
       end else if (tick_count == 7'(TICK - 1)) begin
@@ -483,13 +587,40 @@ module event_buffer
     end
   end
 
-  // Send queue: read words in, packets out
+  // Send queue: read words in, packets out. A word read is written to the queue and counted a
+  // cycle after send moves past it.
+  logic        queued;
+  logic [63:0] queued_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      queued <= 1'b0;
+    else
+      queued <= word_read;
+  end
+
+  always_ff @(posedge clk)
+    queued_data <= {mem_rd_data, read_low};
+
   logic       streaming, packet_idle, pop, drop, drop_due, present, window_open, queue_moved;
+  logic       queue_moved_before;
+  span_t      window_distance;
   logic       more_coming;
   logic [9:0] drop_count, drop_count_less;
   logic [8:0] head_after_drop;
   logic [7:0] packet_length;
   logic [8:0] queue_head_next;
+
+  // A packet adds at most 183 to the queue offset, so its upper bits take only a carry. Their
+  // increment is registered, and holds at an offer because the queue stood still a cycle.
+  localparam int OFFSET_LOW = 9;
+  logic [W-1:OFFSET_LOW]  offset_high_next;
+  logic [OFFSET_LOW:0]    offset_low_sum;
+
+  always_ff @(posedge clk)
+    offset_high_next <= queue_offset[W-1:OFFSET_LOW] + 1'b1;
+
+  assign offset_low_sum = {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_length);
 
   assign pop             = streaming && send_data_ready;
   assign drop            = packet_idle && !apply_step && !queue_moved && drop_due;
@@ -497,15 +628,17 @@ module event_buffer
 
   // Packet length, window and drop state are registered, and the queue is changed only once
   // it and the acknowledge have stood still for a cycle, so the registered values hold when
-  // they are used. Words read in meanwhile only lengthen a later packet.
-  assign present = packet_idle && !apply_step && !drop && !queue_moved && window_open &&
+  // they are used. The window takes two registers and an offer a second still cycle. Words
+  // read in meanwhile only lengthen a later packet.
+  assign present = packet_idle && !apply_step && !drop && !queue_moved && !queue_moved_before &&
+                   window_open &&
                    packet_length != 0 && (packet_length == 8'(MAX_PACKET) || !more_coming);
 
   buffer_ram #(.WIDTH(64), .DEPTH_LOG2(9)) u_queue (
     .clk           (clk),
-    .write_enable  (word_read),
+    .write_enable  (queued),
     .write_address (queue_head + queue_count[8:0]),
-    .write_data    ({mem_rd_data, read_low}),
+    .write_data    (queued_data),
     .read_address  (queue_head_next),
     .read_data     (queue_out)
   );
@@ -519,6 +652,8 @@ module event_buffer
       packet_idle   <= 1'b1;
       streaming     <= 1'b0;
       window_open   <= 1'b0;
+      window_distance <= '0;
+      queue_moved_before <= 1'b1;
       queue_moved   <= 1'b1;
       drop_due      <= 1'b0;
       drop_count    <= '0;
@@ -531,28 +666,30 @@ module event_buffer
       send_words    <= '0;
     end else begin
       queue_head    <= queue_head_next;
-      window_open   <= distance(queue_offset, ack_ptr) <= span_t'(WINDOW - MAX_PACKET);
+      window_distance <= distance(queue_offset, ack_ptr);
+      window_open   <= window_distance <= span_t'(WINDOW - MAX_PACKET);
+      queue_moved_before <= queue_moved;
       queue_moved   <= queue_flush || drop || present || pop || apply_step;
       drop_due      <= below(queue_offset, ack_ptr);
       drop_count    <= ack_ptr[9:0] - queue_offset[9:0];
-      drop_count_less <= ack_ptr[9:0] - queue_offset[9:0] - 10'd1;
+      drop_count_less <= ack_ptr[9:0] + ~queue_offset[9:0];
 
       // A drop needs the queue to have stood still for a cycle, so the head that this sum uses is
       // still the head when the drop is taken
       head_after_drop <= queue_head + ack_ptr[8:0] - queue_offset[8:0];
       packet_length <= queue_count < 10'(MAX_PACKET) ? queue_count[7:0] : 8'(MAX_PACKET);
-      more_coming   <= engine == READ || below(send_ptr, read_limit);
+      more_coming   <= engine == READ || queued || below(send_ptr, read_limit);
 
       // pop depends on the packetizer's ready, so it only selects; it never meets a drop. The
-      // word read and the drop only select too, between sums formed from registers.
+      // queued word and the drop only select too, between sums formed from registers.
       if (queue_flush)
         queue_count <= {2'b00, pop ? packet_left - 1'b1 : packet_left};
       else if (pop)
-        queue_count <= word_read ? queue_count : queue_count - 1'b1;
+        queue_count <= queued ? queue_count : queue_count - 1'b1;
       else if (drop)
-        queue_count <= word_read ? queue_count - drop_count_less : queue_count - drop_count;
+        queue_count <= queued ? queue_count - drop_count_less : queue_count - drop_count;
       else
-        queue_count <= word_read ? queue_count + 1'b1 : queue_count;
+        queue_count <= queued ? queue_count + 1'b1 : queue_count;
 
       // Flags for "no packet" and "words going out", kept as registers for timing
       if (pop)
@@ -576,7 +713,8 @@ module event_buffer
         send_offset  <= {queue_offset, 3'b000};
         send_words   <= packet_length;
         packet_left  <= packet_length;
-        queue_offset <= queue_offset + pointer_t'(packet_length);
+        queue_offset <= {offset_low_sum[OFFSET_LOW] ? offset_high_next : queue_offset[W-1:OFFSET_LOW],
+                         offset_low_sum[OFFSET_LOW-1:0]};
       end
     end
   end

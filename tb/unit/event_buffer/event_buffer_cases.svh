@@ -216,6 +216,23 @@ task automatic run_cases;
   drain(5000);
   if (reference[0][55:48] != 8'(1 << FLAG_TRUNCATED) || reference[0][31:0] != 32'd3)
     fail($sformatf("host reset close: header %h", reference[0]));
+
+  // buffer_close_word_in_store: a one-cycle processing reset that comes while the header is
+  // still between the port and the store closes the event that the header opens
+  system_reset();
+  put_event(1, 1, 0);
+  put_event(4, 1, 0);
+  proc_in_reset <= 1'b1;
+  clock_loss    <= 1'b1;
+  @(posedge clk);
+  expect_close(1'b1);
+  proc_in_reset <= 1'b0;
+  clock_loss    <= 1'b0;
+  wait_cycles(20);
+  put_event(2, 2, 0);
+  drain(5000);
+  if (received != 4 || reference[1][31:0] != 32'd1)
+    fail($sformatf("buffer_close_word_in_store: %0d words delivered, header %h", received, reference[1]));
 endtask
 
 // Random events, stalls and acknowledge faults, processing resets and one sys reset

@@ -23,13 +23,13 @@ and they still use router1.
 | `proc_shell` | processing | 107 | 114.5 (seed 1) | 10,472 | yes |
 | `control` | system | 167 | 167.4, 178.0, 175.8 (seeds 1 to 3) | 1,740 | yes |
 | `event_fifo` | write / read | 107 / 167 | 201.8 / 211.0 (seed 1) | 126 | yes |
-| `event_buffer` | system | 167 | 151.6, 148.7, 123.6 (seeds 1 to 3) | 2,626 | no, and seed 3 misses 125 |
+| `event_buffer` | system | 167 | 157.1, 175.3, 161.4 (seeds 1 to 3) | 2,694 | no, meets 125 (seed 2 meets 167) |
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
 | `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 178.9 / 221.1 (seed 1) | 3,400 | yes |
 | `dgtz_role`, image A | processing | 107 | 93.9, 93.1, 100.6 (seeds 1 to 3) | 24,181 | no, meets 80 |
 
-Three units miss the one-third margin: ADC R's capture (it meets 140 MHz), the event buffer (seed 3
-misses even 125 MHz) and image A's role (it meets 80 MHz). Their causes are below.
+Three units miss the one-third margin: ADC R's capture (it meets 140 MHz), the event buffer (seed 2
+meets it, seeds 1 and 3 meet 125 MHz) and image A's role (it meets 80 MHz). Their causes are below.
 
 ## Capture and alignment
 
@@ -91,25 +91,48 @@ seed 1.
 
 ## Event buffer
 
-Not met. Each change below moved the worst path elsewhere without closing the gap:
+Not met on seeds 1 and 3. The earlier pass left the event buffer at 151.6, 148.7 and 123.6 MHz,
+its paths running from the burst boundary's first step and from the input's `accept` into the
+61-bit pointers. Both now take a cycle more, which changes the pointer pipeline, and the event
+buffer protocol model was changed cycle by cycle to match before the figures below were taken:
 
-* the acknowledge comparisons registered before the choice between them, and the acknowledge
-  held in one copy per comparison
-* the page clamp of the read limit written as a test of the high bits, and the read limit's
-  distance from send taken in the boundary's first step and clamped in the second
-* the resend time-out's comparisons registered, a cycle behind the timer
-* event start and header following the input while no event is open
-* the send queue's head after a drop and its count after a word read formed from registers, with
-  the late signals only selecting.
+* the boundary has a prepare step of its own, which registers the acknowledge to apply, the new
+  send, the flush and the ring occupancy after the acknowledge, so the apply step only loads
+  registers
+* the input port registers the word and a store writes it a cycle later. The occupancies are
+  counted at the port and their full flags are registers, so `event_ready` no longer releases a
+  stall in the cycle that frees space
+* a word read goes into the send queue a cycle after send moves, the start step's actions are
+  registered pulses, and a drop takes its distances from registers
+* the 61-bit acknowledge comparisons are registered in two halves, the packet offset adds only
+  into its low 9 bits, the staging read address and the sent comparison are formed a cycle
+  ahead, and the resend timer restarts a cycle late.
 
-The remaining paths are three to five LUTs deep with 5 to 7 ns of routing: the burst boundary's
-first step fanning out to both 61-bit pointer multiplexers, the input stalls and the send queue,
-the input's `accept` fanning out to the 61-bit write pointer and the occupancy counters, and the
-word read into the send queue's count. Closing them needs the boundary or the input to take one
-more cycle, which changes the pointer pipeline that the event buffer protocol model checks, so
-it was not done here. Seeds 1 and 2 meet 125 MHz, and seed 3 misses it at 123.6 MHz. The
-unit without the acknowledge copies and the send queue changes gave 151.1, 145.0 and 144.2 MHz,
-so those did not help on average.
+Each step moved the worst path, and the figures spread by 10% over seeds, so the table shows
+the runs in order. Every run is `python3 flow/ooc.py event_buffer --seed n` on seeds 1 to 3, on
+the working tree of commit "this change".
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path afterwards |
+|---|---|---|---|---|
+| before | 151.6 | 148.7 | 123.6 | boundary's first step into both pointer multiplexers |
+| prepare step, input store, queued read | 139.7 | 143.4 | 158.5 | 61-bit acknowledge comparison, packet offset sum |
+| split comparisons, offset low sum, ring sums from registers | 121.2 | 135.1 | 132.8 | ack distance plus ring limit, two carry chains |
+| ring limit and window from registers | 164.3 | 165.0 | 155.0 | acknowledge progress into the timer, staging read address |
+| timer, read address and sent comparison a cycle ahead | 158.2 | 168.1 | 149.5 | patch end into commit, queue count |
+| patch commits a cycle later | 151.3 | 160.1 | 160.0 | start step into commit, write room |
+| start pulses registered, drop sums from registers (final) | 157.1 | 175.3 | 161.4 | drop into the queue's read address, offer into the packet offset's enable |
+
+```
+seed 1:  ERROR: Max frequency for clock 'clk': 157.13 MHz (FAIL at 167.00 MHz)
+seed 2:  Info: Max frequency for clock 'clk': 175.32 MHz (PASS at 167.00 MHz)
+seed 3:  ERROR: Max frequency for clock 'clk': 161.42 MHz (FAIL at 167.00 MHz)
+```
+
+The final unit has 2,480 LUTs, 1,741 flip-flops and 4 EBRs, against 2,436, 1,285 and 4 before.
+The paths left on seeds 1 and 3 are in the send queue: `drop` into the queue's next head, which
+is the EBR read address (three LUTs and 1.8 ns of routing into the EBR), and `present` into the
+enable of the 61-bit packet offset (five LUTs). Neither touches the pointer pipeline. Registering
+the offer's length test and the drop decision is the next step, and it was not run here.
 
 ## Image A role
 
