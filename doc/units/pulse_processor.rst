@@ -208,86 +208,233 @@ The latency of a hit counts from the first sample of its pulse.
    * - sent by the merge
      - when ``timestamp`` reaches the time sample + 2,176, then as ``event_ready`` allows
 
-Each sample has two 80 MHz cycles. The recursive loops close as follows.
+Each sample has two 80 MHz cycles, and a sample walks a fixed pipeline of one stage per cycle,
+so stage *k* of sample *n* runs *k* cycles after its strobe. Every recursive loop updates once
+per sample and closes within two cycles, as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Loop
      - Width
-     - Cycles
+     - Stages
      - Closure
-   * - input baseline *A*
+   * - input baseline *A*, with *S* = *A* >>> *kb* and *b* = sat16(*S*)
      - 32
-     - 2
-     - shift and subtract in the first cycle, add of the delayed *z* in the second
-   * - fast filter *f*
-     - 21
-     - 1
-     - three-tap step formed outside the loop, one add
+     - 1 and 2
+     - *A* + *z*\[*n* - 16] - *S* in stage 1, its shift and saturation in stage 2, then the hold
+       chooses between the held and the updated values
+   * - fast filter *f* and discriminator with hold
+     - 21, 1, 12
+     - 1 and 2
+     - *f*\[*n* - 1] plus the two older taps, and the same less *T* and less *T* >>> 1, in
+       stage 1, then three adds of *u*\[*n*] whose signs are the compares, arming and the hold
+       count in stage 2
    * - shaper *p*
      - 27
-     - 1
+     - 3
      - one add
    * - trapezoid *s*
      - 52
-     - 1
-     - *r* formed outside the loop by the multiplier pipeline, one add
+     - 7
+     - *r* formed in stages 4 to 6 by the multipliers, one add
    * - energy baseline *B*
      - 34
-     - 2
-     - as the input baseline
-   * - discriminator and hold
-     - 1, 12
-     - 1
-     - compare result registered outside the loop
+     - 12 and 13
+     - shift and add in stage 12, the choice in stage 13
 
-The figures below are our per-channel estimates against the specification's 1,500 LUTs, 2 EBRs
-and 5 MULT18X18D. No synthesis has been run yet.
+The input baseline and the discriminator form one loop, which the loop list does not show on
+its own: the hold of sample *n* depends on *f*\[*n*], which depends on *u*\[*n*] and so on
+*A*. We therefore form both the held and the updated *A*, *S* and *b* before the hold is known,
+and the hold only selects one of them at the end of stage 2, in time for stage 1 of the next
+sample. The restored sample *u*\[*n*] = sat16(*z*\[*n*] - *b*) is formed in stage 1. The
+threshold compares take the sign of a sum formed without the 21-bit wrap of *f*, so they equal
+the equations' compares whenever *f* does not wrap, which holds for settings constant since the
+start.
+
+The fast filter's delay line is read twice per sample through one port: the 2 *kf* tap of the
+next sample in stage 1 and its *kf* tap in stage 2. With *kf* = 1 that tap is the sample just
+restored, which is taken from its register. The product *alpha* x *f* uses one multiplier in
+two stages, the low 12 bits of *f* and then the high 9, and *p* x 2\ :sup:`F` is formed by two
+multipliers on the two halves of *p*. The energy scale shift takes stages 8 to 10, and the
+energy of every sample, with its *eb* and whether *B* was loaded, is ready in stage 16.
+
+Hits and hand-over
+""""""""""""""""""
+
+A sample that arms opens an entry in a ring of 16 slots in stage 5, and the crossing search and
+completion run in stage 6. Entries complete in the order they opened, at sample
+max(*a* + *E*, completion of the entry before), so several entries can complete at one sample
+only as a run of equal completion samples (after *E* was lowered) or at a capture fault. A run
+queue holds the completion sample and length of each run, so each sample completes its whole
+run at once. Each completion is queued as an event with the arming count of that sample, and
+the event takes its energy in stage 16. An entry is marked as piled up by a later arming when
+that count differs from its own.
+
+A serial divider works out the fraction of each entry in entry order as soon as its search has
+ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one without). A
+mover joins completed entries with their event and offers them to the merge one at a time. The
+merge takes one hit per cycle from the offering channels in turn and answers each with a take,
+after which the channel offers its next hit.
+
+A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
+
+- a sample arms while fewer than 16 entries are pending but all 16 slots of the ring are taken
+  by completed hits still waiting for the hand-over, so no entry can be opened;
+- the merge finds the channel's queue full (64 hits) when it takes the hit.
+
+A sample that arms while 16 entries are pending opens no hit, as in the equations, and is not
+counted. Refused hits are the only ones the role drops. A channel's queue fills only when the
+event stream is held back long enough for 64 of its hits to gather, or when the channel's own
+rate exceeds what the hold can keep (64 hits in 2,176 samples, about 1.2 million counts/s).
+
+The hand-over limit of 96 samples holds when a channel's divider keeps up. Each divider serves
+one crossing per 11 cycles (5.5 samples), and a run of 16 entries closed together by a fault,
+whose searches ended at most 30 samples earlier (arming needs at least two samples between
+hits), is handed over within about 16 x 11 + 16 cycles, 96 samples, so the limit is met only
+just. A channel that arms more often
+than once per 5.5 samples for long, or a capture fault that closes 16 hits in every channel at
+once (256 hits at one merge write per cycle, 128 samples), can exceed the limit. The
+testbench has not checked this bound.
+
+Measured resources
+""""""""""""""""""
+
+The table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys 0.69,
+commit "this change") against the specification's estimates. A CCU2C holds two bits of a carry
+chain in two LUTs, and a TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - LUTs
+   * - Unit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
      - EBR
-     - MULT18
-   * - polarity, input baseline, 16-sample delay
-     - 120
-     -
-     -
-   * - shaper delay lines (*z* by *k*, *a* by *l*), *p*, *s*, pole-zero shift
-     - 220
-     - 2 (1K x 18 each)
-     - 1 (*M* x *d*)
-   * - energy scale shift and saturation, energy baseline
-     - 340
-     -
-     -
-   * - fast filter, CFD, discriminator (LUT RAM of 32 and 16 words)
-     - 200
-     -
-     - 1 (*alpha* x *f*, two partial products)
-   * - serial fraction divider
-     - 110
-     -
-     -
-   * - hit queue, flags, energy product
-     - 180
-     -
-     - 1 (*G* x height, once per hit)
-   * - registers and counters
-     - 150
-     -
-     -
-   * - total
-     - 1,320
+     - MULT18X18D
+     - Estimate (LUTs, EBR, MULT18)
+   * - one channel (``pulse_channel``)
+     - 1,911
+     - 678
+     - 73
+     - 2,076
      - 2
-     - 3
+     - 5
+     - 1,500, 2, 5
+   * - of which hits, divider and mover (``pulse_hits``)
+     - 433
+     - 186
+     - 50
+     - 455
+     - 0
+     - 0
+     -
+   * - merge (``pulse_merge``)
+     - 3,730
+     - 742
+     - 0
+     - 4,081
+     - 5
+     - 0
+     - 1,500, 4, 0
+   * - registers of all channels (``pulse_regs``)
+     - 3,151
+     - 0
+     - 0
+     - 3,494
+     - 0
+     - 0
+     -
+   * - whole role (``dgtz_role``, ``make synth-b``)
+     - 37,497
+     - 11,623
+     - 1,168
+     - 41,703
+     - 37
+     - 80
+     - 25,500, 36, 80
+
+Packed with the shell (``nextpnr-ecp5 --pack-only`` on the joined netlist of ``make synth-b``),
+image B needs 101,428 LUT sites (TRELLIS_COMB, which counts both LUTs of a CCU2C and the LUTs of
+the distributed RAM), 121% of the device's 83,640, with 60,488 flip-flops (72%), 117 EBRs and 98
+MULT18X18D. Image B therefore does not fit the device, and this is the main open item of the
+role. The channel's carry chains (the saturating adders, the 52-bit trapezoid and its scale, the
+34-bit energy baseline, the compares of the delay-line taps and three 32-bit counters) and the
+distributed RAM of its 16 hit entries are its largest parts. The merge spends most of its logic
+on the 15 comparators of its tree and on gathering 84-bit hits from 16 channels, and the
+register block on reading back 11 registers per channel.
+
+Out-of-context timing
+"""""""""""""""""""""
+
+Each unit is placed and routed alone at 107 MHz, a third above the processing clock
+(``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router
+router2 --seed 1`` with a 9.346 ns clock on ``clk``, commit "this change"). The channel's worst
+path was the loop of the input baseline through the discriminator, as expected, and the table
+shows how each change moved it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and change
+     - Fmax (MHz)
+     - Worst path after the change
+   * - channel, first version
+     - 100.5
+     - *u* to *f* add, threshold compare, arming, hold, enable of the baseline registers
+   * - channel, compares from sums prepared with the partial sum
+     - 88.4
+     - fast-line address, read and the new *T* terms in one stage
+   * - channel, fast-line addresses registered, *T* taken from the far tap in stage 1
+     - 97.5
+     - crossing test (two 30-bit compares) selecting the slot-RAM write address
+   * - channel, crossing test as sign and zero logic
+     - 95.8
+     - the same path through the zero test
+   * - channel, sign of *c* registered with *c*, newest slot registered
+     - 106.3
+     - opening decision selecting the slot-RAM write address
+   * - channel, write data selected by stage, derived spans over three registers
+     - 109.9
+     - start of a division: slot pointer, crossing-RAM read and the load of the divisor
+   * - merge, first version
+     - 73.9
+     - queue counts, fetch pick and slot select into the EBR address
+   * - merge, fetch pick registered
+     - 79.9
+     - round-robin loop over 16 requests
+   * - merge, round robin from two first-one encoders
+     - 92.4
+     - fetch pick and slot select
+   * - merge, fetch in pick, slot and read cycles
+     - 88.6
+     - grant index through the queue-full test into the counts
+   * - merge, registered full and non-empty flags
+     - 87.9
+     - EBR read port without output register, routed across the merge
+   * - merge, hit memory read registered once more
+     - 91.7
+     - grant into the queue count through an add, a subtract and two compares
+   * - merge, every count outcome formed from the registered count
+     - 107.8
+     - pick among 16 queues waiting for a fetch, into the fetching flags
+
+Both units now meet 107 MHz alone, the channel with 0.25 ns of slack on its worst path (so
+every path through its loops has at least that much) and the merge with 0.07 ns. We have not
+extracted the slack of each loop on its own, and the whole role has not been placed and routed
+with these changes. A run on an earlier full version (69,383 LUT sites, 82% of the device)
+still had 6,257 overused wires, and rising, after 28 router iterations when we stopped it after
+about 50 minutes, so the role alone is already hard to route.
+
+The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
+84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
+specified rate, because at 250,000 counts/s a channel holds 13.6 hits on average.
 
 The later charge integration adds two gate accumulators on *u* with a programmable shift. The
-architecture's reserve of 250 LUTs and one multiplier per channel covers it, and two multipliers
-stay free. A half-scale (8,192 codes) pulse with a 1 us decay integrates to 280,767 over an
+architecture's reserve of 250 LUTs and one multiplier per channel covers the multiplier, since
+the accumulators need none. A half-scale (8,192 codes) pulse with a 1 us decay integrates to 280,767 over an
 80-sample gate in the reference model (``dgtz_model charge``), which needs 19 bits and fits the
 20-bit field at shift 0. A full 14-bit step held for 80 samples (1,310,640) needs shift 1, and a
 full-scale 16-bit sample at the front end's largest gain (2,621,360) needs shift 2.
@@ -314,6 +461,48 @@ and then word 1, with ``event_last`` on word 1. While ``capture_fault`` is high 
 every held hit without waiting, so the hits closed by the fault reach the event buffer before the
 processing domain is reset.
 
+Each channel hands over its hits in time order, because entries complete in the order they
+opened and each search ends before the next entry opens. The merge therefore keeps one queue per
+channel, 64 hits deep in a shared memory of five EBRs, and only compares the 16 queue heads. A
+tree of 15 comparators, one register per level, finds the smallest head by age, time and
+fraction, and a tie goes to the lower channel. After a head leaves, no other leaves until the
+tree has seen that channel's next head, because the next head may be the new smallest. So the
+merge sends one hit per 7 cycles, or per 11 when the same channel must refill its head, which
+is at least 7 million hits/s against the 4 million of 16 channels at 250,000 counts/s.
+
+A hit of an older epoch leaves at once, so its place on the stream depends on when it reaches
+the merge and not on its key alone. The RTL hands a hit over up to 96 samples after the model
+does, so hits completed shortly before a sync-in can leave in a different order than the model
+gives them, although the same hits leave. Our smoke run with one sync-in in a pulse train on
+16 channels at 250,000 counts/s showed 6 of 1,031 hits out of the model's order.
+
+Boundary signals
+^^^^^^^^^^^^^^^^
+
+The role takes no global triggers for its data, so the trigger signals only keep the shell's
+credit full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - ``role_trigger``, ``ring_addr``
+     - tied low
+   * - ``buffer_count``, ``buffer_free``
+     - 15, and one pulse two cycles after every ``trigger_valid``, so the shell's credit never
+       runs out and triggers are accepted and counted by the shell as usual
+   * - ``trigger_latency``
+     - 1
+   * - ``role_busy``
+     - high while any channel's merge queue is full, so the shell's dead-sample count
+       (``PROC_TRG_DEAD``) also counts the samples in which that channel's hits would be refused
+   * - ``role_idle``
+     - high when no channel holds an entry or an offered hit and the merge holds no hit and
+       no word
+   * - ``role_id``
+     - ``ROLE_ID_PULSE`` (0x00B1)
+
 Reset and enable
 ^^^^^^^^^^^^^^^^
 
@@ -325,11 +514,23 @@ again at the first sample with the bit set. Register writes take effect from the
 The outputs are defined by the equations above even when a shaping register changes under a
 running channel, but the hits of the next 2 *k* + *l* samples are then of no use.
 
+As built, every stage reads the register block directly (the spans derived from the settings
+follow within three cycles), so a write reaches all stages at about the same time. The up to
+eight samples then in the channel's pipeline see the new value in their later stages and the
+old one in their earlier stages, so the RTL agrees with the equations for a write made while
+the channel is disabled, and only from the next restart for a write under a running channel. Registers keep their values through a processing reset and take the reset
+values in the tables only at configuration, so acquisition resumes after a clock-loss recovery.
+The counters are cleared by the reset.
+
 Registers
 ^^^^^^^^^
 
 The global registers sit at the start of the role window. Each channel has a block of 16
-registers at 0x8100 + 16 x channel.
+registers at 0x8100 + 16 x channel. The role answers every address from 0x8000 to 0xFFFF four
+processing cycles after the shell passes the request on. Unmapped addresses read 0 and ignore
+writes, and writes to the counters have no effect. Fields are stored as written and read back as
+stored, and the clipping of the equations (*k* = 0 acting as 1, for example) is applied where
+the field is used.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -402,6 +603,11 @@ registers at 0x8100 + 16 x channel.
      - ``PULSE_CH_PILEUPS``
      - RO
      - [31:0] hits completed with ``FLAG_PILEUP``
+     - 0
+   * - 0xA
+     - ``PULSE_CH_REFUSED``
+     - RO
+     - [31:0] hits refused (dead time), see Hits and hand-over
      - 0
 
 The reset values describe a 50 us preamplifier decay, a 4 us rise, a 1 us flat top, and 4 energy

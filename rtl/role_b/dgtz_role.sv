@@ -1,0 +1,251 @@
+// Image B role: the pulse processor
+//
+// Sixteen channel processors turn the corrected samples into hits, and the merge sends the hits
+// of all channels in order of epoch, time, fraction and channel as two words each. Every
+// boundary input passes a flop on this side except event_ready, which drives the merge's output
+// register enables directly. The role takes no global triggers: it returns a trigger buffer at
+// once for every trigger_valid, and it raises role_busy while a channel's merge queue is full.
+module dgtz_role
+  import dgtz_pkg::*;
+  import pulse_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst,
+
+  input  logic                                       sample_strobe,
+  input  logic [NUM_CHANNELS-1:0][SAMPLE_BITS-1:0]   sample,
+  input  logic [NUM_CHANNELS-1:0][1:0]               sample_flags,
+  input  logic [INDEX_BITS-1:0]                      sample_index,
+  input  logic [INDEX_BITS-1:0]                      timestamp,
+  input  logic [EPOCH_BITS-1:0]                      timestamp_epoch,
+  input  logic                                       timestamp_synced,
+  input  logic [INDEX_BITS-1:0]                      restart_index,
+  input  logic                                       capture_fault,
+
+  input  logic                                       trigger_valid,
+  input  logic [INDEX_BITS-1:0]                      trigger_index,
+  input  logic [INDEX_BITS-1:0]                      trigger_time,
+  input  logic [EPOCH_BITS-1:0]                      trigger_epoch,
+  input  logic [31:0]                                trigger_number,
+  input  logic [7:0]                                 trigger_flags,
+
+  output logic [NUM_CHANNELS-1:0][RING_ADDR_BITS-1:0] ring_addr,
+  input  logic [NUM_CHANNELS-1:0][SAMPLE_BITS-1:0]   ring_data,
+
+  output logic [NUM_CHANNELS-1:0]                    role_trigger,
+  output logic                                       role_busy,
+  output logic [3:0]                                 buffer_count,
+  output logic                                       buffer_free,
+  output logic [7:0]                                 trigger_latency,
+  output logic [15:0]                                role_id,
+  output logic                                       role_idle,
+
+  output logic [EVENT_BITS-1:0]                      event_data,
+  output logic                                       event_valid,
+  output logic                                       event_last,
+  input  logic                                       event_ready,
+
+  input  logic                                       reg_req,
+  input  logic                                       reg_write,
+  input  logic [REG_ADDR_BITS-1:0]                   reg_addr,
+  input  logic [REG_DATA_BITS-1:0]                   reg_wdata,
+  output logic                                       reg_ack,
+  output logic [REG_DATA_BITS-1:0]                   reg_rdata
+);
+
+  assign ring_addr       = '0;
+  assign role_trigger    = '0;
+  assign buffer_count    = 4'd15;
+  assign trigger_latency = 8'd1;
+  assign role_id         = ROLE_ID_PULSE;
+
+  // The pulse processor reads neither the rings nor the front-end flags, and ignores the
+  // contents of global triggers
+  logic unused;
+  assign unused = ^{sample_flags, ring_data, trigger_index, trigger_time, trigger_epoch, trigger_number,
+                    trigger_flags};
+
+  // Boundary registers
+  logic                                     strobe_q, fault_q, trigger_q, reg_req_q;
+  logic [NUM_CHANNELS-1:0][SAMPLE_BITS-1:0] sample_q;
+  logic [INDEX_BITS-1:0]                    index_q, restart_q, timestamp_q;
+  logic [EPOCH_BITS-1:0]                    epoch_q;
+  logic                                     synced_q;
+  logic                                     reg_write_q;
+  logic [REG_ADDR_BITS-1:0]                 reg_addr_q;
+  logic [REG_DATA_BITS-1:0]                 reg_wdata_q;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      strobe_q    <= 1'b0;
+      fault_q     <= 1'b0;
+      trigger_q   <= 1'b0;
+      reg_req_q   <= 1'b0;
+      buffer_free <= 1'b0;
+    end else begin
+      strobe_q    <= sample_strobe;
+      fault_q     <= capture_fault;
+      trigger_q   <= trigger_valid;
+      reg_req_q   <= reg_req;
+      buffer_free <= trigger_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_q    <= sample;
+    index_q     <= sample_index;
+    restart_q   <= restart_index;
+    timestamp_q <= timestamp;
+    epoch_q     <= timestamp_epoch;
+    synced_q    <= timestamp_synced;
+    reg_write_q <= reg_write;
+    reg_addr_q  <= reg_addr;
+    reg_wdata_q <= reg_wdata;
+  end
+
+  // Channel resets, strobes and faults, one register each, so that no net fans out from the
+  // boundary to all channels. rst is already released in step with clk, so every copy releases
+  // on the same edge and each channel still sees reset values at that edge.
+  logic [NUM_CHANNELS-1:0] channel_rst, channel_strobe, channel_fault;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_reset
+    logic reset_copy, strobe_copy, fault_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        reset_copy  <= 1'b1;
+        strobe_copy <= 1'b0;
+        fault_copy  <= 1'b0;
+      end else begin
+        reset_copy  <= 1'b0;
+        strobe_copy <= sample_strobe;
+        fault_copy  <= capture_fault;
+      end
+    end
+
+    assign channel_rst[c]    = reset_copy;
+    assign channel_strobe[c] = strobe_copy;
+    assign channel_fault[c]  = fault_copy;
+  end
+
+  // Sample fields for the hit stages: time, epoch and sync state of each sample in stage 5,
+  // those of the sample before in stage 6, and the distance from restart_index in stage 5
+  logic [6:1][47:0]   time_line;
+  logic [6:1][1:0]    epoch_line;
+  logic [6:1]         unsynced_line;
+  logic [6:1]         strobe_line;
+  logic [5:1][12:0]   distance_line;
+  logic [47:0]        previous_time;
+  logic [1:0]         previous_epoch;
+  logic               previous_unsynced;
+
+  always_ff @(posedge clk) begin
+    logic signed [48:0] distance;
+
+    time_line     <= {time_line[5:1], timestamp_q};
+    epoch_line    <= {epoch_line[5:1], epoch_q};
+    unsynced_line <= {unsynced_line[5:1], !synced_q};
+    distance      = $signed({1'b0, index_q}) - $signed({1'b0, restart_q});
+    distance_line[1] <= distance < 0 ? -13'sd1 : distance > 49'sd4095 ? 13'sd4095 : distance[12:0];
+    distance_line[5:2] <= distance_line[4:1];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) strobe_line <= '0;
+    else     strobe_line <= {strobe_line[5:1], strobe_q};
+  end
+
+  always_ff @(posedge clk) begin
+    if (strobe_line[6]) begin
+      previous_time     <= time_line[6];
+      previous_epoch    <= epoch_line[6];
+      previous_unsynced <= unsynced_line[6];
+    end
+  end
+
+  // Registers
+  pulse_settings_t [NUM_CHANNELS-1:0] settings;
+  logic [NUM_CHANNELS-1:0][31:0]      hit_count, pileup_count, refused_count;
+  logic [31:0]                        sent_count;
+
+  pulse_regs u_regs (
+    .clk           (clk),
+    .rst           (rst),
+    .req           (reg_req_q),
+    .write         (reg_write_q),
+    .addr          (reg_addr_q),
+    .wdata         (reg_wdata_q),
+    .ack           (reg_ack),
+    .rdata         (reg_rdata),
+    .sent_count    (sent_count),
+    .hit_count     (hit_count),
+    .pileup_count  (pileup_count),
+    .refused_count (refused_count),
+    .settings      (settings)
+  );
+
+  // Channels
+  logic [NUM_CHANNELS-1:0] hit_valid, hit_take, hit_refused, channel_idle;
+  pulse_hit_t [NUM_CHANNELS-1:0] hit;
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    pulse_channel u_channel (
+      .clk               (clk),
+      .rst               (channel_rst[c]),
+      .strobe            (channel_strobe[c]),
+      .sample            (sample_q[c]),
+      .capture_fault     (channel_fault[c]),
+      .settings          (settings[c]),
+      .sample_time       (time_line[5]),
+      .sample_epoch      (epoch_line[5]),
+      .sample_unsynced   (unsynced_line[5]),
+      .restart_distance  (distance_line[5]),
+      .previous_time     (previous_time),
+      .previous_epoch    (previous_epoch),
+      .previous_unsynced (previous_unsynced),
+      .hit_valid         (hit_valid[c]),
+      .hit               (hit[c]),
+      .hit_take          (hit_take[c]),
+      .hit_refused       (hit_refused[c]),
+      .hit_count         (hit_count[c]),
+      .pileup_count      (pileup_count[c]),
+      .refused_count     (refused_count[c]),
+      .idle              (channel_idle[c])
+    );
+  end
+
+  // Merge
+  logic merge_idle, merge_full;
+
+  pulse_merge u_merge (
+    .clk             (clk),
+    .rst             (rst),
+    .hit_valid       (hit_valid),
+    .hit             (hit),
+    .hit_take        (hit_take),
+    .hit_refused     (hit_refused),
+    .timestamp       (timestamp_q),
+    .timestamp_epoch (epoch_q),
+    .capture_fault   (fault_q),
+    .event_data      (event_data),
+    .event_valid     (event_valid),
+    .event_last      (event_last),
+    .event_ready     (event_ready),
+    .sent_count      (sent_count),
+    .idle            (merge_idle),
+    .full            (merge_full)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      role_busy <= 1'b0;
+      role_idle <= 1'b0;
+    end else begin
+      role_busy <= merge_full;
+      role_idle <= &channel_idle && merge_idle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// Image B role: register map, settings and fixed sizes of the pulse processors and the merge
+package pulse_pkg;
+
+  // Global registers
+  localparam logic [15:0] PULSE_HITS       = 16'h8000;  // RO hits sent by the merge
+
+  // Channel registers, PULSE_CHANNEL + 16*channel + offset
+  localparam logic [15:0] PULSE_CHANNEL    = 16'h8100;
+  localparam logic [3:0]  PULSE_CONTROL    = 4'h0;
+  localparam logic [3:0]  PULSE_BASELINE   = 4'h1;
+  localparam logic [3:0]  PULSE_SHAPER     = 4'h2;
+  localparam logic [3:0]  PULSE_POLEZERO   = 4'h3;
+  localparam logic [3:0]  PULSE_FAST       = 4'h4;
+  localparam logic [3:0]  PULSE_THRESHOLD  = 4'h5;
+  localparam logic [3:0]  PULSE_ENERGY     = 4'h6;
+  localparam logic [3:0]  PULSE_GAIN       = 4'h7;
+  localparam logic [3:0]  PULSE_CH_HITS    = 4'h8;
+  localparam logic [3:0]  PULSE_CH_PILEUPS = 4'h9;
+  localparam logic [3:0]  PULSE_CH_REFUSED = 4'hA;
+
+  // Channel settings as stored, before clipping to the legal ranges
+  typedef struct packed {
+    logic        enable;
+    logic        negative;
+    logic        restorer;
+    logic [3:0]  baseline_shift;
+    logic [11:0] baseline_hold;
+    logic [9:0]  rise;
+    logic [9:0]  flat;
+    logic [16:0] pz_multiplier;
+    logic [3:0]  pz_shift;
+    logic [4:0]  fast_length;
+    logic [3:0]  cfd_delay;
+    logic [7:0]  cfd_fraction;
+    logic [19:0] threshold;
+    logic [10:0] energy_delay;
+    logic [5:0]  energy_shift;
+    logic [3:0]  energy_baseline_shift;
+    logic [15:0] energy_gain;
+  } pulse_settings_t;
+
+  // Reset values of the register map, in field order
+  localparam pulse_settings_t PULSE_SETTINGS_RESET = {
+    1'b0, 1'b0, 1'b1,             // disabled, positive, restorer on
+    4'd8, 12'd512,                // kb, hold
+    10'd160, 10'd40,              // rise, flat top
+    17'd127968, 4'd6,             // M, F
+    5'd8, 4'd4, 8'd128,           // kf, D, alpha
+    20'd1024,                     // threshold
+    11'd180, 6'd22, 4'd8,         // E, shift, kb2
+    16'd53674                     // gain
+  };
+
+
+  // A completed hit as it travels from a channel to the merge
+  typedef struct packed {
+    logic [47:0] time_value;
+    logic [1:0]  epoch;
+    logic [9:0]  fraction;
+    logic [15:0] energy;
+    logic [7:0]  flags;
+  } pulse_hit_t;
+
+  // Hits waiting in one channel, pending or completed, and hits held per channel in the merge
+  localparam int PENDING_DEPTH  = 16;
+  localparam int MERGE_DEPTH    = 64;
+  localparam int MERGE_HOLD     = 2176;
+
+endpackage
