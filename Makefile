@@ -14,6 +14,7 @@ ROLE_A_SRC  := $(COMMON_SRC) $(sort $(wildcard rtl/role_a/*.sv rtl/role_a/*/*.sv
 ROLE_B_SRC  := $(COMMON_SRC) $(sort $(wildcard rtl/role_b/*.sv rtl/role_b/*/*.sv))
 SIM_SRC     := $(sort $(wildcard rtl/sim/ecp5/*.sv))
 ECP5_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
 export BUILD
 
@@ -41,12 +42,17 @@ $(BUILD)/synth/role_%.json: FORCE
 	@mkdir -p $(BUILD)/synth
 	SOURCES="$(ROLE_$(shell echo $* | tr a-z A-Z)_SRC)" OUTPUT=$@ ECP5_CELLS=$(ECP5_CELLS) \
 	$(STAGE) synth-role-$* --inputs $(ROLE_$(shell echo $* | tr a-z A-Z)_SRC) flow/synth_role.tcl \
+	  flow/io_cells.v $(ECP5_CELLS) --key "$(YOSYS_VERSION)" \
 	  --outputs $@ --log $(BUILD)/synth/role_$*.log -- yosys -c flow/synth_role.tcl
 
 $(BUILD)/synth/image_%.json: $(BUILD)/synth/shell.json $(BUILD)/synth/role_%.json FORCE
 	$(STAGE) join-$* --inputs $(BUILD)/synth/shell.json $(BUILD)/synth/role_$*.json flow/join.py \
 	  --outputs $@ -- python3 flow/join.py --shell $(BUILD)/synth/shell.json \
 	  --role $(BUILD)/synth/role_$*.json --output $@
+
+# Keep each role netlist: make would delete it as an intermediate file, and the role stage
+# would then rerun on every build
+.PRECIOUS: $(BUILD)/synth/role_%.json
 
 synth: synth-a
 synth-a: $(BUILD)/synth/image_a.json
@@ -60,7 +66,8 @@ pack: $(BUILD)/synth/image_a.json
 PLACEMENT ?= $(wildcard constraints/shell_placement.json)
 FLOORPLAN ?= constraints/floorplan.json
 
-pnr-%: $(BUILD)/synth/image_%.json
+# A static pattern rule, because make applies no implicit rule to a phony target
+pnr-a pnr-b: pnr-%: $(BUILD)/synth/image_%.json
 	python3 flow/pnr.py --image $* --seed $(SEED) --json $< --lpf $(LPF) --floorplan $(FLOORPLAN) \
 	  $(if $(PLACEMENT),--placement $(PLACEMENT)) --out $(BUILD)/pnr/$*_seed$(SEED)
 

@@ -1,10 +1,121 @@
 Verification flow
 =================
 
-Two checks sit beside the unit tests. The crossing check reads the routed images and shows that
-every clock crossing is listed, synchronized and within its delay bound, which nextpnr cannot do
-because it times each clock alone and ignores false paths. The planted-bug run puts drawn faults
-into copies of the design and its constraints and shows that the CI checks catch each of them.
+Several checks sit beside the unit tests. The crossing check reads the routed images and shows
+that every clock crossing is listed, synchronized and within its delay bound, which nextpnr cannot
+do because it times each clock alone and ignores false paths. The region checks show that the
+floorplan can hold both images and that placement kept to it, and the timing check reads the
+figures of every routed run, hold included. The planted-bug run puts drawn faults into copies of
+the design and its constraints and shows that the CI checks catch each of them.
+
+Floorplan region checks
+-----------------------
+
+The pre-place script ``flow/floorplan.py`` gives every fabric, EBR and multiplier cell a region
+from ``constraints/floorplan.json``. A region is a shell region or a role region, and the boxes
+never overlap, so no PLC, EBR or DSP tile can take cells of both sides. The script refuses
+overlapping boxes and a border that cuts an EBR's pair of tiles. Cells that the packer renamed
+from a running count (carry cells, ``$nextpnr_CCU2C_<n>``) take the side of their slice group,
+or of most of their neighbours when the whole group was renamed, and the same split decides which
+cells the shell placement file holds.
+
+The site-count check then compares each region's demand with its LUT, flip-flop, EBR and MULT18
+sites, counted from the device database. The demand of a resource is the larger of this build's
+count and the region's ``image_b`` figure, plus its ``reserve`` for the later change. LUTs and
+flip-flops must stay within the region's ``fill`` limit (0.8 for every region), EBR and MULT18
+within the sites. A third count covers the way nextpnr packs flip-flops: the eight flip-flops of
+a logic tile share one clock and one LSR net, and the two of a slice share a clock enable. The
+check groups each region's flip-flops by clock and LSR, then by clock enable, and counts the
+tiles they need at best (``ff_tiles``), which must also stay within the limit. A region whose
+flip-flops fill 75% of its sites but come in many reset groups can need far more tiles than that.
+A shortfall stops the run with ``REGION CHECK FAILED`` and one entry per short resource.
+``DGTZ_REGION_CHECK_ONLY=1`` stops after the check, which takes about a minute on image A.
+
+After placement the pre-route script ``flow/dump_sites.py`` writes the site of every cell and runs
+``flow/check_membership.py`` on it with the region of every cell (``regions.json`` in the run's
+folder). The run stops before routing when a cell sits outside its own region, a tile holds shell
+and role cells, or a constrained cell has no site. The check also runs alone::
+
+    python3 flow/check_membership.py --sites build/pnr/reference/shell_sites_all.json \
+        --regions build/pnr/reference/regions.json
+
+``flow/tests/region_check_fails.sh`` runs the site-count check on image A's netlist with three
+floorplans side by side, about 90 s. ``flow/tests/membership_fails.sh`` runs the membership check
+on small site dumps in ``tests/cases/membership/``.
+
+.. list-table:: Cases of the region tests
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected result
+   * - short
+     - ``floorplan_short.json``: every role cell in a 19 by 20 tile box
+     - LUT, flip-flop, EBR and MULT18 short
+   * - fill
+     - ``floorplan_fill.json``: an ``image_b`` figure of 36,000 flip-flops in 43,520 sites
+     - flip-flops over 80% of the sites, nothing else short
+   * - committed
+     - ``constraints/floorplan.json``
+     - passes
+   * - inside
+     - every cell in its region
+     - passes
+   * - outside
+     - a role carry cell one row below its region, beside a shell flop
+     - one cell outside, one tile with both sides
+   * - wrong-box
+     - capture box moved one column to the right
+     - one cell outside
+   * - missing-site
+     - the ring's EBR has no site
+     - one cell without a site
+   * - no-regions
+     - region file without cells
+     - refused
+
+Timing and hold check
+---------------------
+
+nextpnr-ecp5 checks hold within each clock, and after routing it prints
+``N Hold/min time violations (showing 10 worst paths)`` only when N is above zero, so a clean log
+has no hold line at all. ``flow/check_timing.py`` therefore reads the whole timing section after
+``Routing complete.``: the Fmax line of every clock, the hold summary and each shown hold path
+when there is one, and the slack histogram, which closes every report. A missing section, an Fmax
+or hold line that does not parse, or fewer hold paths than the summary announces fails the check
+(exit 2). Hold is reported as ``hold: none`` or as the count with the worst slack, which is the
+running total on the path's ``hold`` line. ``flow/pnr.py`` runs it on every routed log and
+stores the result in ``summary.json``, and a run whose section cannot be read fails.
+
+``flow/tests/hold_check.sh`` routes a 256-stage shift register (``tests/cases/hold/``) twice in
+about 20 s. With ``--no-promote-globals`` its clock stays in fabric routing, and the clock skew
+between neighbouring stages exceeds their clock-to-output and routing delay, which gives real hold
+violations. On the global clock network it has none.
+
+.. list-table:: Cases of the hold test
+   :header-rows: 1
+
+   * - Case
+     - Log
+     - Expected result
+   * - fabric-clock
+     - shift register, clock in fabric
+     - hold violations read, worst slack negative, exit 1
+   * - global-clock
+     - shift register, global clock
+     - ``hold: none``, exit 0
+   * - cut-short
+     - fabric-clock log cut before the histogram
+     - refused
+   * - fmax-unreadable
+     - an Fmax line with ``OK`` for ``PASS``
+     - refused
+   * - not-routed
+     - ``Routing complete.`` removed
+     - refused
+   * - hold-path-lost
+     - one of the shown hold paths removed
+     - refused
 
 Clock-crossing check
 --------------------

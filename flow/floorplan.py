@@ -1,33 +1,79 @@
-# nextpnr pre-place script: region constraints, region site-count check, fixed shell placement
+# nextpnr pre-place script: floorplan regions, their site-count check, fixed shell placement
 import json
 import os
 import re
 
 ROLE_PREFIX = "u_role."
-SITE_TYPES = {"TRELLIS_COMB": "lut", "DP16KD": "ebr", "MULT18X18D": "mult"}
+SITE_TYPES = {"TRELLIS_COMB": "lut", "TRELLIS_FF": "ff", "DP16KD": "ebr", "MULT18X18D": "mult"}
+RESOURCES = ("lut", "ff", "ff_tiles", "ebr", "mult")
+FILLED = ("lut", "ff", "ff_tiles")
 
 floorplan = json.load(open(os.environ["DGTZ_FLOORPLAN"]))
 placement_path = os.environ.get("DGTZ_PLACEMENT", "")
+regions_out = os.environ.get("DGTZ_REGIONS_OUT", "")
+
+# Side of each cell, filled in once the slice groups are known
+RENAMED = "$nextpnr_"
+cell_kind = {}
+
+
+def kind_of(name):
+    return cell_kind.get(name) or ("role" if name.startswith(ROLE_PREFIX) else "shell")
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
 
 # Regions
-regions = []
-for region in floorplan["regions"]:
+regions = floorplan["regions"]
+by_name = {region["name"]: region for region in regions}
+for region in regions:
+    if region.get("kind") not in ("shell", "role"):
+        raise RuntimeError(f"FLOORPLAN: region {region['name']} has no kind (shell or role)")
     x0, y0, x1, y1 = region["box"]
     ctx.createRectangularRegion(region["name"], x0, y0, x1, y1)
-    regions.append((region, [re.compile(pattern) for pattern in region["cells"]]))
+    rules = []
+    for rule in region["cells"]:
+        if isinstance(rule, str):
+            rule = {"pattern": rule}
+        rules.append((re.compile(rule["pattern"]), set(rule["types"]) if "types" in rule else None,
+                      bool(rule.get("inputs") or "types" in rule)))
+    region["rules"] = rules
+    region["clock_patterns"] = [re.compile(pattern) for pattern in region.get("clocks", [".*"])]
 
-# Sites in each region
-capacity = {region["name"]: {"lut": 0, "ebr": 0, "mult": 0} for region, _ in regions}
+# Boxes are disjoint, so no tile can take cells of two regions
+for index, first in enumerate(regions):
+    for second in regions[index + 1:]:
+        a, b = first["box"], second["box"]
+        if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+            raise RuntimeError(f"FLOORPLAN: boxes of {first['name']} and {second['name']} overlap")
+
+
+def region_at(x, y):
+    for region in regions:
+        if inside(region["box"], x, y):
+            return region["name"]
+    return None
+
+
+# Sites in each region. An EBR takes its own tile and the next one to the right, so a border
+# between the two would give one EBR to two regions.
+capacity = {region["name"]: dict.fromkeys(RESOURCES, 0) for region in regions}
+logic_tiles = set()
 for bel in ctx.getBels():
-    kind = SITE_TYPES.get(ctx.getBelType(bel))
-    if kind is None:
+    resource = SITE_TYPES.get(ctx.getBelType(bel))
+    if resource is None:
         continue
     location = ctx.getBelLocation(bel)
-    for region, _ in regions:
-        x0, y0, x1, y1 = region["box"]
-        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-            capacity[region["name"]][kind] += 1
-            break
+    name = region_at(location.x, location.y)
+    if resource == "ebr" and name != region_at(location.x + 1, location.y):
+        raise RuntimeError(f"FLOORPLAN: a region border splits the EBR at X{location.x}/Y{location.y}")
+    if name is not None:
+        capacity[name][resource] += 1
+        if resource == "ff" and (location.x, location.y) not in logic_tiles:
+            logic_tiles.add((location.x, location.y))
+            capacity[name]["ff_tiles"] += 1
 
 # Cells to regions by hierarchy. Only fabric, EBR and multiplier cells take a region: I/O
 # cells and clock buffers have fixed sites outside every region.
@@ -46,10 +92,15 @@ for name, cell in ctx.cells:
         continue
     fabric.append(name)
     reader = AUTONAME.search(name)
-    if reader and not OUTPUT_PORT.match(reader.group(2)):
-        continue
-    for region, patterns in regions:
-        if any(pattern.match(name) for pattern in patterns):
+    from_input = bool(reader and not OUTPUT_PORT.match(reader.group(2)))
+    for region in regions:
+        # A rule for one cell type (multipliers, say) also takes names from inputs, because a
+        # multiplier is named after its operands and sits in the unit that names it. Other rules
+        # take them only when they say so.
+        if any(pattern.match(name) and (types is None or cell.type in types) and (inputs or not from_input)
+               for pattern, types, inputs in region["rules"]):
+            if region["kind"] != kind_of(name):
+                raise RuntimeError(f"FLOORPLAN: {kind_of(name)} cell {name} matches {region['kind']} region {region['name']}")
             named[name] = region["name"]
             break
 
@@ -83,8 +134,27 @@ members = {}
 for name in parent:
     members.setdefault(group_root(name), []).append(name)
 
+
+def group_of(name):
+    return members[group_root(name)] if name in parent else [name]
+
+
+# Shell or role. The packer renames carry cells from a running count, so a renamed cell takes
+# the side of its group, or of most of its neighbours when the whole group was renamed. A group
+# never holds both sides, because the role boundary is registered on both sides.
+mixed = []
+for root, cells in members.items():
+    sides = {"role" if name.startswith(ROLE_PREFIX) else "shell" for name in cells if not name.startswith(RENAMED)}
+    if len(sides) > 1:
+        mixed.append(root)
+    side = next(iter(sides)) if len(sides) == 1 else None
+    for name in cells:
+        cell_kind[name] = side
+if mixed:
+    raise RuntimeError(f"FLOORPLAN: {len(mixed)} slice groups mix shell and role cells, first {members[mixed[0]][:4]}")
+
 # Region of each group by majority. A group without a named cell (a carry chain renamed by the
-# packer) votes through its local nets instead.
+# packer) votes through its local nets instead, among regions of its own kind.
 LOCAL_NET_ENDS = 32
 local_nets = {}
 for name, net in ctx.nets:
@@ -97,6 +167,47 @@ for name, net in ctx.nets:
     else:
         local_nets[name] = ends
 
+# The cell map iterates only in a plain loop
+all_cells = []
+for name, cell in ctx.cells:
+    all_cells.append(name)
+undecided = [name for name in all_cells if name.startswith(RENAMED) and not cell_kind.get(name)]
+undecided_groups = {}
+for name in undecided:
+    undecided_groups.setdefault(group_root(name) if name in parent else name, []).append(name)
+for cells in undecided_groups.values():
+    votes = {"role": 0, "shell": 0}
+    for name in cells:
+        for port, info in ctx.cells[name].ports:
+            if info.net is None:
+                continue
+            for other in local_nets.get(info.net.name, ()):
+                if not other.startswith(RENAMED):
+                    votes["role" if other.startswith(ROLE_PREFIX) else "shell"] += 1
+    if votes["role"] == votes["shell"]:
+        raise RuntimeError(f"FLOORPLAN: cannot tell the side of renamed cells {cells[:4]}")
+    for name in cells:
+        cell_kind[name] = max(votes, key=votes.get)
+role_cells = sorted(name for name in all_cells if kind_of(name) == "role")
+print(f"sides: {len(role_cells)} role cells, {len(undecided)} renamed cells placed by their neighbours")
+
+
+def neighbour_votes(cells, assigned_now):
+    cell_set = set(cells)
+    kind = kind_of(cells[0])
+    votes = {}
+    for name in cells:
+        for port, info in ctx.cells[name].ports:
+            if info.net is None:
+                continue
+            for other in local_nets.get(info.net.name, ()):
+                region_name = assigned_now.get(other)
+                if other in cell_set or region_name is None or by_name[region_name]["kind"] != kind:
+                    continue
+                votes[region_name] = votes.get(region_name, 0) + 1
+    return votes
+
+
 assigned = dict(named)
 split_groups = 0
 voted_groups = 0
@@ -108,14 +219,7 @@ for root, cells in members.items():
     if len(votes) > 1:
         split_groups += 1
     if not votes:
-        cell_set = set(cells)
-        for name in cells:
-            for port, info in ctx.cells[name].ports:
-                if info.net is None:
-                    continue
-                for other in local_nets.get(info.net.name, ()):
-                    if other not in cell_set and other in named:
-                        votes[named[other]] = votes.get(named[other], 0) + 1
+        votes = neighbour_votes(cells, named)
         if votes:
             voted_groups += 1
     if not votes:
@@ -136,30 +240,22 @@ for _ in range(FILL_ROUNDS):
     for name in fabric:
         if name in assigned:
             continue
-        votes = {}
-        for port, info in ctx.cells[name].ports:
-            if info.net is None:
-                continue
-            for other in local_nets.get(info.net.name, ()):
-                if other != name and other in assigned:
-                    votes[assigned[other]] = votes.get(assigned[other], 0) + 1
+        votes = neighbour_votes([name], assigned)
         if not votes:
             continue
         region_name = max(sorted(votes), key=votes.get)
         if votes[region_name] >= 2 and 3 * votes[region_name] >= 2 * sum(votes.values()):
             joined[name] = region_name
     for name, region_name in joined.items():
-        group = members[group_root(name)] if name in parent else [name]
-        for other in group:
+        for other in group_of(name):
             assigned[other] = region_name
     print(f"joined by connection: {len(joined)}")
 
-# Crossing halves on a foreign clock are left free with their groups. The heap legaliser only
-# searches within half a region's size of the solved position, and a flop pulled out by its own
-# domain never reaches a site back inside the region.
-region_clocks = {region["name"]: [re.compile(pattern) for pattern in region.get("clocks", [".*"])]
-                 for region, _ in regions}
-freed = {}
+# Crossing halves on a foreign clock move with their groups to a region of the same kind that
+# runs their clock, the one most of their neighbours are in. The heap legaliser only searches
+# within half a region's size of the solved position, and a flop pulled out by its own domain
+# never reaches a site back inside a region of another domain.
+moved = {}
 for name in fabric:
     region_name = assigned.get(name)
     cell = ctx.cells[name]
@@ -169,41 +265,103 @@ for name in fabric:
     for port, info in cell.ports:
         if str(port) == "CLK" and info.net is not None:
             clock = info.net.name
-    if clock is None or any(pattern.search(clock) for pattern in region_clocks[region_name]):
+    region = by_name[region_name]
+    if clock is None or any(pattern.search(clock) for pattern in region["clock_patterns"]):
         continue
-    key = f"{region_name}/{clock}"
-    for other in members[group_root(name)] if name in parent else [name]:
-        if assigned.pop(other, None) is not None:
-            freed[key] = freed.get(key, 0) + 1
-for key in sorted(freed):
-    print(f"left free, foreign clock: {key} {freed[key]} cells")
+    homes = [other["name"] for other in regions if other["kind"] == region["kind"] and
+             any(pattern.search(clock) for pattern in other["clock_patterns"])]
+    if not homes:
+        raise RuntimeError(f"FLOORPLAN: no {region['kind']} region runs clock {clock} of {name}")
+    group = group_of(name)
+    votes = neighbour_votes(group, assigned)
+    home = max(homes, key=lambda other: (votes.get(other, 0), -homes.index(other)))
+    for other in group:
+        assigned[other] = home
+    key = f"{region_name} to {home}, {clock}"
+    moved[key] = moved.get(key, 0) + len(group)
+for key in sorted(moved):
+    print(f"foreign clock, moved {key}: {moved[key]} cells")
+
+# Every fabric cell takes a region, so that no free cell can share a tile with the other kind.
+# Cells still without one go to their kind's default region.
+defaults = {region["kind"]: region["name"] for region in regions if region.get("default")}
+left_over = {}
+for name in fabric if regions else []:
+    if name not in assigned:
+        if kind_of(name) not in defaults:
+            raise RuntimeError(f"FLOORPLAN: {name} has no region and there is no default {kind_of(name)} region")
+        assigned[name] = defaults[kind_of(name)]
+        left_over[assigned[name]] = left_over.get(assigned[name], 0) + 1
+for region_name in sorted(left_over):
+    print(f"default region {region_name}: {left_over[region_name]} cells")
 
 # Constraints, and demand per region
-demand = {region["name"]: {"lut": 0, "ebr": 0, "mult": 0} for region, _ in regions}
+demand = {region["name"]: dict.fromkeys(RESOURCES, 0) for region in regions}
+control_sets = {region["name"]: {} for region in regions}
 for name in fabric:
     region_name = assigned.get(name)
     if region_name is None:
         continue
     ctx.constrainCellToRegion(name, region_name)
-    kind = SITE_TYPES.get(ctx.cells[name].type)
-    if kind:
-        demand[region_name][kind] += 1
-print(f"region cells unassigned: {len(fabric) - len(assigned)}")
+    cell = ctx.cells[name]
+    resource = SITE_TYPES.get(cell.type)
+    if resource:
+        demand[region_name][resource] += 1
+    if cell.type == "TRELLIS_FF":
+        # Port and parameter maps iterate only in a plain loop
+        nets, params = {}, {}
+        for port, info in cell.ports:
+            nets[str(port)] = info.net.name if info.net is not None else ""
+        for key, value in cell.params:
+            params[str(key)] = str(value)
+        tile_key = (nets.get("CLK", ""), nets.get("LSR", ""), params.get("CLKMUX", ""), params.get("LSRMUX", ""),
+                    params.get("SRMODE", ""), params.get("GSR", ""))
+        slice_key = (nets.get("CE", ""), params.get("CEMUX", ""))
+        per_tile = control_sets[region_name].setdefault(tile_key, {})
+        per_tile[slice_key] = per_tile.get(slice_key, 0) + 1
 
-# Region check: demand plus the reserve for the later change must fit
+# A logic tile's eight flip-flops share one clock and one LSR net, and the two of a slice share
+# a clock enable, so a region needs at least this many tiles for its flip-flops
+SLICES_PER_TILE = 4
+for region_name, sets in control_sets.items():
+    tiles = 0
+    for enables in sets.values():
+        slices = sum((count + 1) // 2 for count in enables.values())
+        tiles += -(-slices // SLICES_PER_TILE)
+    demand[region_name]["ff_tiles"] = tiles
+    print(f"region {region_name}: {len(sets)} clock and LSR sets, "
+          f"{sum(len(enables) for enables in sets.values())} with their clock enables")
+
+if regions_out:
+    with open(regions_out, "w") as handle:
+        json.dump({"regions": {region["name"]: {"box": region["box"], "kind": region["kind"]} for region in regions},
+                   "cells": assigned, "role_cells": role_cells}, handle)
+
+# Region check. A region must hold the larger of this build's demand and image B's figure, plus
+# the reserve for the later change. LUT and flip-flop sites are filled only to the region's
+# limit, because carry chains and shared slice controls keep a region from filling.
 short = []
-for region, _ in regions:
+print("region check: need = max(this build, image B) + reserve, against the region's limit")
+for region in regions:
     name = region["name"]
+    image_b = region.get("image_b", {})
     reserve = region.get("reserve", {})
-    for kind in ("lut", "ebr", "mult"):
-        need = demand[name][kind] + reserve.get(kind, 0)
-        have = capacity[name][kind]
-        print(f"region {name:<12} {kind:<4} need {need:>6} (reserve {reserve.get(kind, 0)}) have {have:>6}")
-        if need > have:
-            short.append(f"{name} {kind} {need} > {have}")
+    for resource in RESOURCES:
+        need = max(demand[name][resource], image_b.get(resource, 0)) + reserve.get(resource, 0)
+        sites = capacity[name][resource]
+        limit = region.get("fill", 1.0) if resource in FILLED else 1.0
+        usable = int(sites * limit)
+        percent = 100.0 * need / sites if sites else (0.0 if need == 0 else float("inf"))
+        print(f"region {name:<14} {region['kind']:<5} {resource:<4} need {need:>6} (build {demand[name][resource]:>6}, "
+              f"image B {image_b.get(resource, 0):>6}, reserve {reserve.get(resource, 0):>4}) "
+              f"sites {sites:>6} fill {percent:5.1f}% limit {100 * limit:.0f}%")
+        if need > usable:
+            short.append(f"{name} {resource} {need} > {usable} ({100 * limit:.0f}% of {sites})")
 if short:
     raise RuntimeError("REGION CHECK FAILED: " + "; ".join(short))
 print("REGION CHECK PASSED")
+if os.environ.get("DGTZ_REGION_CHECK_ONLY"):
+    raise RuntimeError("REGION CHECK ONLY: stopped before placement")
 
 # Fixed shell placement from the committed placement file
 if placement_path:
@@ -216,7 +374,7 @@ if placement_path:
     placement = record["cells"]
     applied = bound = 0
     for name, cell in ctx.cells:
-        if name.startswith(ROLE_PREFIX):
+        if kind_of(name) == "role":
             continue
         bel = placement.get(name)
         if bel is None:

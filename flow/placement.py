@@ -12,7 +12,7 @@ def load(path):
 def extract(args):
     cells = load(args.routed)
     record = {
-        "generator": "flow/placement.py extract, from the routed reference build",
+        "generator": "flow/placement.py extract, from the site dump of the reference build (make placement)",
         "shell_netlist_sha256": open(args.shell_digest).read().strip() if args.shell_digest else "",
         "cells": cells,
     }

@@ -33,16 +33,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sites")
     parser.add_argument("output")
+    parser.add_argument("--regions", help="region file of the build, so that renamed role carry cells take the role's colour")
     args = parser.parse_args()
     cells = json.load(open(args.sites))["cells"]
+    role_cells = set(json.load(open(args.regions)).get("role_cells", [])) if args.regions else set()
     units = [(re.compile(pattern), colour) for pattern, colour in UNITS]
+    role_colour = UNITS[0][1]
     counts = {}
     for name, site in cells.items():
         match = re.match(r"X(\d+)/Y(\d+)/", site)
         if not match:
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        colour = next(colour for pattern, colour in units if pattern.match(name))
+        colour = role_colour if name in role_cells else next(colour for pattern, colour in units if pattern.match(name))
         counts.setdefault((x, y), {}).setdefault(colour, 0)
         counts[(x, y)][colour] += 1
     width, height = WIDTH * SCALE, HEIGHT * SCALE

@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+import check_timing
+
 CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_clk": 140.0,
                  "rx_clk": 125.0}
 
@@ -36,6 +38,8 @@ def main():
     env["DGTZ_PLACEMENT"] = os.path.abspath(args.placement) if args.placement else ""
     env["DGTZ_SITES_OUT"] = os.path.join(os.path.abspath(args.out), "shell_sites.json")
     env["DGTZ_CROSSINGS_OUT"] = os.path.join(os.path.abspath(args.out), "crossings.json")
+    env["DGTZ_REGIONS_OUT"] = os.path.join(os.path.abspath(args.out), "regions.json")
+    env["DGTZ_FLOW_DIR"] = os.path.abspath("flow")
     digest_path = args.json + ".shell_sha256"
     env["DGTZ_SHELL_SHA"] = open(digest_path).read().strip() if os.path.exists(digest_path) else ""
     log = os.path.join(args.out, "nextpnr.log")
@@ -46,6 +50,11 @@ def main():
                "--report", os.path.join(args.out, "report.json"), "--detailed-timing-report",
                "--placed-svg", os.path.join(args.out, "placed.svg"),
                "--log", log, "-q"]
+    if args.placer == "heap":
+        # nextpnr 0.11 allows max(10000, cells^2 / N) attempts per cell, about 80 million here,
+        # so a cell without a legal site in its region keeps the run searching. A huge N leaves
+        # the floor of 10,000, and such a cell stops the run with its name.
+        command += ["--placer-heap-cell-placement-timeout", "1000000000"]
     if args.density:
         command += ["--placer-heap-beta", str(args.density)]
     if args.diagnostic:
@@ -65,19 +74,24 @@ def main():
                "minutes": round(minutes, 1)}
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
-    clocks = {}
-    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", text):
-        clocks[match.group(1)] = {"fmax": float(match.group(2)), "target": float(match.group(4)),
-                                  "pass": match.group(3) == "PASS"}
-    summary["clocks"] = clocks
-    hold = re.findall(r"(?i)hold.*", text)
-    summary["hold_lines"] = hold[-5:]
+
+    # Timing after routing, hold included; a missing or unreadable section fails the run
+    summary["clocks"], summary["hold"], timing_error = {}, None, ""
+    if not args.no_route:
+        try:
+            timing = check_timing.read(text.splitlines())
+            summary["clocks"], summary["hold"] = timing["clocks"], timing["hold"]
+            print(f"{args.out}: {check_timing.describe(timing)}")
+        except check_timing.Unparsed as error:
+            timing_error = str(error)
+            print(f"TIMING FAILED: {log}: {error}")
+    summary["timing_error"] = timing_error
     summary["utilization"] = {m.group(1): (int(m.group(2)), int(m.group(3)))
                               for m in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", text)}
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
     print(json.dumps(summary, indent=1))
-    return result.returncode
+    return result.returncode or (1 if timing_error else 0)
 
 
 if __name__ == "__main__":

@@ -60,10 +60,15 @@ def main():
             results.append((f"timing-{image}-seed{seed}", False))
             continue
         summary = json.load(open(summary_path))
-        met = summary["exit"] == 0 and summary["clocks"] and all(c["pass"] for c in summary["clocks"].values())
+        hold = summary.get("hold")
+        met = (summary["exit"] == 0 and summary["clocks"] and hold is not None and not hold["violations"] and
+               all(c["pass"] for c in summary["clocks"].values()))
         results.append((f"timing-{image}-seed{seed}", bool(met)))
+        hold_text = ("hold unread" if hold is None else "hold none" if not hold["violations"] else
+                     f"hold {hold['violations']} violations, worst {hold['worst_ns']:.2f} ns")
         print(f"{'PASS' if met else 'FAIL'} timing-{image}-seed{seed}: " +
-              ", ".join(f"{name} {c['fmax']:.1f}/{c['target']:.0f}" for name, c in summary["clocks"].items()))
+              ", ".join(f"{name} {c['fmax']:.1f}/{c['target']:.0f}" for name, c in summary["clocks"].items()) +
+              f", {hold_text}")
 
     # Crossing bounds and bitstreams on every routed run
     for image, seed, out, _ in jobs:

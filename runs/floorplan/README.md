@@ -133,3 +133,217 @@ far as we read nextpnr's source.
   still missing.
 - Demand counts only constrained cells, so the 11,812 free fabric cells are in no region's
   count. The joining rule and its two-thirds threshold were tried once and not tuned.
+
+## Disjoint shell and role regions
+
+The floorplan now gives the shell and the role separate rectangles, so no PLC, EBR or DSP tile
+holds cells of both. Every fabric, EBR and multiplier cell is constrained to a region, because a
+free cell could share a tile with the other side. Image B's role is not in the tree yet, so every
+run below is image A, synthesized from the RTL of commit 945a88e (shell netlist `a03c863a`), and
+image B enters only through the region check's figures.
+
+### Device
+
+We counted the sites from the Trellis database for the LFE5U-85F (tile grid) and from nextpnr's
+bel list. Logic tiles take columns 2 to 124 and rows 2 to 93, except the multiplier rows 10, 34
+and 58 and the EBR rows 22, 46, 70 and 82, each with 52 sites. DSP and EBR sites come in blocks
+of nine columns, starting at columns 4, 13, 22, 31, 40, 49 and 58, then 69, 78, 87, 96, 105 and
+114 (the right half is two columns further on). A DSP block holds MULT18 sites at offsets 0, 1,
+4 and 5 and ALU54 sites at 3 and 7. The two MULT18 sites of a DSP slice do not share a tile
+(`MIB_DSP0` and `MIB_DSP1`), but an EBR spans two tiles, so every border between regions falls
+between EBR pairs, and the pre-place script refuses one that does not.
+
+### Regions
+
+Each strip of the role takes four DSP blocks, the 48 MULT18 sites that image B's eight channels
+need with the reserve, and rows 2 to 69. The front ends' 64 ring EBRs sit in rows 70 and 82 under
+the strips, together with the captures near banks 6 and 3. The middle columns hold the system
+units in the top rows near banks 0 and 1, then the trigger and processing registers beside the
+role's shared units (image A's copy, readout and register block, image B's merge). Figures are
+from the check in the `reference` run, against the 80% limit that every region now has.
+
+The plan puts each role channel beside its front end in the same band, and this layout does not.
+A strip needs all three multiplier rows and rows 2 to 69 to hold image B within 80%, so the rings
+cannot sit in the strips' EBR rows without sharing their tiles, and the middle's EBR rows are
+taken by the system and the shared units. Rows 70 and 82 under the strips are the only place left
+for 64 ring EBRs, so each front end sits below its strip, and its ring and samples travel up to
+the channel.
+
+| Region | Kind | Columns, rows | Contents | LUTs / sites | Flip-flop tiles / tiles | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|
+| `role_left` | role | 2-38, 2-69 | channels 0 to 7 and their registers | 14,822 / 18,648 (79.5%) | 1,254 / 2,331 | 16 / 32 | 48 / 48 |
+| `role_right` | role | 87-124, 2-69 | channels 8 to 15 and their registers | 14,822 / 19,152 (77.4%) | 1,252 / 2,394 | 16 / 32 | 48 / 48 |
+| `role_middle` | role | 60-86, 30-69 | shared units, image B's merge | 6,355 / 7,992 (79.5%) | 643 / 999 | 4 / 11 | 0 / 20 |
+| `system` | shell | 39-86, 2-29 | control, Ethernet, event buffer, SDRAM, clocks | 7,739 / 9,984 (77.5%) | 703 / 1,248 | 12 / 20 | 0 / 20 |
+| `shell_middle` | shell | 39-59, 30-69 | trigger, event FIFO, register select, front-end multipliers | 4,076 / 6,216 (65.6%) | 448 / 777 | 4 / 9 | 18 / 20 |
+| `capture_left` | shell | 2-68, 70-93 | ADC L capture, alignment, front ends 0 to 7 | 9,066 / 11,792 (76.9%) | 732 / 1,474 | 32 / 56 | 0 / 0 |
+| `capture_right` | shell | 69-124, 70-93 | ADC R capture, front ends 8 to 15 | 7,146 / 9,856 (72.5%) | 602 / 1,232 | 32 / 48 | 0 / 0 |
+
+A role strip's demand is the larger of the build's count and image B's figure, plus the reserve
+of 250 LUTs and one MULT18 per channel. Image B's figure is the specification's 1,500 LUTs per
+channel (and 1,500 for the merge) times the worst overrun of a measured role unit, image A's
+role at 22,225 LUTs (LUT4 plus two per carry cell) against 16 x 1,300, or 1.0685. Its flip-flops
+are image A's 1,536 per channel scaled by 1,500/1,300. For each strip that gives 12,822 LUTs and
+14,176 flip-flops, and for the merge 1,603 and 1,772. The front ends' multipliers sit in the
+shell middle's multiplier rows, 5 to 40 rows above their rings, because the capture band has no
+multiplier row. The border at column 59/60 crosses DSP block 58 in rows 34 and 58. nextpnr 0.11
+checks no shared DSP controls, and the role middle needs no multiplier in either image.
+
+### Locked builds and the unplaced role cells
+
+The old locked build, run again on today's netlist with the old regions and the committed
+placement of the previous reference (`old_locked_s2`), reproduced the failure:
+
+    PLACEMENT: applied 48806 shell sites, 9 bound in packing, 0 committed sites without a cell
+    RuntimeError: SITES: 9715 cells were left unplaced, first u_role.g_channel[5].u_fir.product[1]_CCU2C_B1_S1_CCU2C_S0$CCU2_COMB1
+
+The first unplaced cell belongs to a carry chain whose other cells the packer had renamed
+(`$nextpnr_CCU2C_1959$CCU2_COMB0`). The flow told shell from role by the `u_role.` prefix alone,
+so the placement file held 1,540 renamed role carry cells as shell cells, and each locked build
+pinned those pieces of role chains to the reference's sites. The static placer then could not
+place the rest of those chains. The pre-place script now gives a renamed cell the side of its
+slice group, or of most of its neighbours when the whole group was renamed, and the site dump
+and the placement file use the same split. The new placement file holds 47,275 shell cells.
+
+With the new split, `make placement` took the reference build's sites, and two locked builds of
+the same netlist (`make pnr-a SEED=2` and `SEED=3`, static placer, no allow-fail or
+allow-unconstrained option) placed the whole role around them:
+
+    PLACEMENT: applied 47266 shell sites, 9 bound in packing, 0 committed sites without a cell
+    SITES: wrote 47275 shell cell sites of 96155 cells
+    MEMBERSHIP: 95936 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    compare: 47275 and 47275 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+48,644 (seed 2) and 48,657 (seed 3) of the 48,880 role cells took other sites than in the
+reference. A heap-placer locked build of seed 2 also legalised the role and reached its
+refinement after 16 minutes, where we stopped it to free the machine. `make pnr-a` itself had
+never run a build: make applies no pattern rule to a phony target, so it now has a static
+pattern rule.
+
+### Legalisation stalls
+
+The first disjoint layout put 85% of the shell middle's LUT sites to use, and the static placer
+sat in `Strict legalising 58366 cells...` for 19 minutes before we stopped it. Its legaliser
+moves a carry chain or a LUT and flip-flop pair only onto sites that no other such cluster holds,
+and loops without limit when no such site is left in the cell's region. nextpnr's ECP5 rules
+explain why 85% is too much. The eight flip-flops of a logic tile share one clock and one LSR
+net, and the two of a slice share a clock enable. The shell middle had 30 clock and LSR sets
+with 174 clock enables among them. Bringing LUTs and flip-flops to 80% was not enough either
+(`reference_hung80`, stopped after 21 minutes), and the heap placer on the same layout named the
+cell it could not place:
+
+    ERROR: Unable to find legal placement for cell 'u_proc.u_regs.disc_setting_TRELLIS_FF_Q_79' of type 'TRELLIS_FF' after 10001 attempts
+
+The region check now also counts the tiles each region's flip-flops need at best, grouped by
+clock and LSR and then by clock enable, against the same 80% limit, and the shell regions were
+rebalanced: per-channel sample registers and the register read logic of channels 0 to 7 follow
+their front ends, and the captures were widened to column 68. The shell middle fell to 448 of
+777 tiles, and both placers legalised the committed layout.
+
+The heap placer of nextpnr 0.11 allows max(10,000, cells²/8) attempts per cell, which the log
+shows as `max placement attempts per cell = 81981179` for this design. A cell without a legal
+site therefore keeps the run searching instead of failing, which fits the earlier heap locked
+builds that were still placing after 17 minutes. `flow/pnr.py` now sets the limit back to 10,000
+for heap runs, and the failure above came 12 minutes into the run.
+
+### Membership after placement
+
+The pre-route site dump now runs `flow/check_membership.py`, which stops the run before routing
+when a constrained cell sits outside its region or a tile holds shell and role cells. On the
+reference build:
+
+    MEMBERSHIP: 95936 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+
+With every cell constrained and the boxes disjoint, the refinement's swaps found no stray, unlike
+the 31 strays of the old regions with 11,812 free cells. The same placement checked against a
+left role box moved one column to the right gave `417 outside their region` and
+`MEMBERSHIP FAILED` (exit 1). CI runs the check on small dumps (`flow-membership`).
+
+### Synthesis stage
+
+`make synth-a` reran the role synthesis every time because make deleted `role_a.json` as an
+intermediate file of the pattern rules, so the role stage found its output missing. The file is
+now kept, and the stage's digest also covers `flow/io_cells.v`, the cell library and the Yosys
+version. After one rerun for the new digest, a second `make synth-a` kept all three stages in
+1.8 s, and the joined netlist stayed byte for byte the one the runs below used.
+
+### Hold
+
+nextpnr-ecp5 0.11 checks hold within each clock and prints a hold line only when there is a
+violation, so `flow/check_timing.py` reads the whole timing section after routing and fails when
+a part is missing or unreadable. `flow/pnr.py` stores its result in every run's `summary.json`.
+
+| Log | Fmax lines | Hold |
+|---|---|---|
+| previous reference (old regions, routed) | 8 clocks | none |
+| 256-stage shift register, clock in fabric routing (`flow-hold`) | 1 clock | 16 violations, worst -2.10 ns |
+| the same on the global clock network | 1 clock | none |
+
+    Info: 16 Hold/min time violations (showing 10 worst paths):
+    ERROR: Hold/min time violation for clock 'posedge clk$TRELLIS_IO_IN':
+    Info:       hold -0.23 -2.10 Source stages_TRELLIS_FF_Q_30.M
+
+The violations are real: without global promotion the clock reaches the worst pair of
+neighbouring stages 2.58 ns apart through fabric routing, against 0.71 ns of clock-to-output and
+routing delay between them.
+
+### Image B's role
+
+Image B's role is not in the tree. A first, unfinished version of it (six files, the channel
+processor, hit handling, merge and registers) synthesized with `flow/synth_role.tcl` to 40,247
+LUT4, 11,452 carry cells, 1,168 LUT RAMs, 41,528 flip-flops, 37 EBRs and 80 MULT18, about 3,680
+LUTs per channel against the 1,500 estimated. With the shell's 28,027 packed LUTs that is more
+than the device holds, so no floorplan can take it, and the regions above use the estimate
+instead. Its hierarchy follows image A's (`u_role.g_channel[i].`), so the strip rules apply
+unchanged. The check also counts in packed cells while the estimate and the overrun are netlist
+counts (LUT4 plus two per carry cell). The packer adds carry cells at chain ends and RAM cells,
+and image A's role packs to 24,149 cells against 22,225 in the netlist. In packed cells image
+B's estimate with the reserve would fill 85.4% of the left strip and 83.2% of the right one.
+Image B's own builds are checked on their packed count, because the check takes the larger of
+the build and the figure.
+
+### Runs
+
+All runs are image A on the same netlist, seed 1 unless named, with the static placer and
+router2 unless named. The machine carried other builds (load average 20 to 40 on 15 cores), so
+the minutes are wall-clock and stretch with the load.
+
+| Run | Floorplan | Result | Minutes |
+|---|---|---|---|
+| `old_locked_s2` | old regions, previous placement file, seed 2 | 9,715 role cells unplaced | 10.3 |
+| `reference_hung85` | first disjoint layout, shell middle at 85% | stalled in strict legalisation, stopped | 29 |
+| `heap_ref80` | LUTs and flip-flops at 80% or less, heap placer | no legal site for `disc_setting_TRELLIS_FF_Q_79` | 11.8 |
+| `reference_hung80` | the same layout, static placer | stalled in strict legalisation, stopped | 33 |
+| `reference` | committed layout | placed, membership passed, routing stalled, stopped at its tenth iteration | 21 to placement, 92 in all |
+| `a_seed2`, `a_seed3` | committed layout and placement | role placed, 0 shell-site differences, routing stalled, stopped | 20.5 and 21.5 to placement, 67 and 59 in all |
+| heap, committed layout and locked seed 2 | committed layout | legalised, stopped in refinement | 16 |
+| reference with congestion maps | committed layout | same placement (wirelength 619,253), stopped after three router iterations | 27 |
+
+### Not checked, or open
+
+- The committed layout does not route. router2 stalled near 20,000 overused wires and then
+  rose (reference 20,296 at its seventh iteration and 21,653 at its ninth, against 2,469 at the
+  seventh in the previous reference), and both locked builds followed the same course. We
+  stopped all three. Wirelength after legalisation was 620,045 against 450,891, while local
+  density is about the same (5.95 against 5.77 LUTs per used tile). A rerun of the reference
+  with router2's congestion maps (`--router2-heatmap`) put the congestion in the middle
+  columns, rows 30 to 60:
+
+  | Region | Overused wires, third iteration | Per tile |
+  |---|---|---|
+  | `shell_middle` | 11,088 | 13.2 |
+  | `role_middle` | 12,522 | 11.6 |
+  | `system` | 8,407 | 6.3 |
+  | `role_left`, `role_right` | 13,809, 11,613 | 5.5, 4.5 |
+  | `capture_left`, `capture_right` | 7,074, 6,955 | 4.4, 5.2 |
+
+  By unit, the congested nets are mostly the role's channels and register block, image A's
+  readout and the processing registers, the buses between the shared middle units and the
+  channels in the strips. The middle regions appear too narrow for the traffic that crosses
+  them, and the next layout has to widen them or move shared logic out to the strips. So no run of
+  this layout has routed timing, a hold result, a crossing check or a bitstream.
+- Image B was not placed, neither in full regions nor in regions shrunk by the reserve's share.
+- The reserve counts no flip-flops, and image B's figures are netlist counts (see above).
+- The reference and locked builds ran with a version of the pre-place script that left the side
+  of 2,971 renamed cells to the neighbour vote. The fixed version gives every cell of this
+  netlist the same side and region.
