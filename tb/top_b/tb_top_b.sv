@@ -89,7 +89,7 @@ module tb_top_b;
   );
 
   dgtz_top #(.CLOCK_STEADY_CYCLES(CLOCK_STEADY)) dut (
-    .adc_l_dco, .adc_l_fco, .adc_l_fco_ref (adc_l_fco), .adc_l_data,
+    .adc_l_dco, .adc_l_fco, .adc_l_data,
     .adc_r_dco, .adc_r_fco, .adc_r_data,
     .adc_l_spi_csn, .adc_l_spi_sclk, .adc_l_spi_sdio, .adc_l_reset, .adc_l_powerdown,
     .adc_r_spi_csn, .adc_r_spi_sclk, .adc_r_spi_sdio, .adc_r_reset, .adc_r_powerdown,
