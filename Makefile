@@ -18,7 +18,7 @@ YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
 export BUILD
 
-.PHONY: all lint test unit tb synth synth-a synth-b pack pnr-a pnr-b reference placement compare docs \
+.PHONY: all lint test unit tb synth synth-a synth-b pack pack-a pack-b pnr-a pnr-b reference placement compare docs \
         model release clean
 
 all: test
@@ -59,8 +59,10 @@ synth-a: $(BUILD)/synth/image_a.json
 synth-b: $(BUILD)/synth/image_b.json
 
 # Packing only, for CI
-pack: $(BUILD)/synth/image_a.json
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack_a.log -q
+pack: pack-a
+pack-a pack-b: pack-%: $(BUILD)/synth/image_%.json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack_$*.log -q
+	python3 flow/check_pack.py $(BUILD)/synth/pack_$*.log
 
 # Place and route, one image and seed; the shell comes from the committed placement when it exists
 PLACEMENT ?= $(wildcard constraints/shell_placement.json)

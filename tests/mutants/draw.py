@@ -32,6 +32,12 @@ POOLS = {
         ("rtl/shell/eth_subsystem.sv", ["unit-eth"]),
         ("rtl/shell/eth/*.sv", ["unit-eth"]),
     ],
+    "role_b": [
+        ("rtl/role_b/*.sv", ["unit-role-b"]),
+    ],
+    "merge": [
+        ("rtl/role_b/pulse_merge.sv", ["unit-role-b"]),
+    ],
     "settings": [
         ("constraints/dgtz.lpf", ["constraints"]),
         ("flow/lint.vlt", ["lint-verilator"]),
@@ -289,6 +295,8 @@ def main():
     parser.add_argument("--table", default="tests/mutants/table.csv")
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--rtl", type=int, default=0, help="rows to draw from the RTL")
+    parser.add_argument("--role-b", type=int, default=0, help="rows to draw from image B's role and merge")
+    parser.add_argument("--merge", type=int, default=0, help="rows to draw from image B's event-list merge")
     parser.add_argument("--settings", type=int, default=0, help="rows to draw from constraints and flow settings")
     parser.add_argument("--checks", default="tests/checks.list")
     args = parser.parse_args()
@@ -311,7 +319,8 @@ def main():
     tracked = tracked_files()
 
     # Each new row has its own generator, so a later draw never changes an earlier one
-    for category, count in (("rtl", args.rtl), ("settings", args.settings)):
+    for category, count in (("rtl", args.rtl), ("role_b", args.role_b), ("merge", args.merge),
+                            ("settings", args.settings)):
         files = pool_files(category, tracked)
         pool = []
         for path, checks in files:
