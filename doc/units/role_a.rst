@@ -7,6 +7,17 @@ suppressed. Each of the 16 channels has a waveform engine with two window buffer
 FIR. All channels copy the same window, so one copy controller walks the window and drives the
 same ring address to every channel, and one readout assembles the events.
 
+Everything that belongs to one channel sits together in the channel's part of the role: its
+boundary registers for ``sample`` and ``ring_data``, its settings, its engine and FIR, and its
+side of every register pair to the shared units. The copy controller, the readout and the
+register block are shared. Each signal between a shared unit and a channel passes one
+register in the shared unit and one in the channel, with no logic between them, so a channel's
+logic reads only the channel's own flops and no path runs from a channel to the middle of the
+device in one cycle. The register bus passes one more level, a register for each group of four
+channels, so that no register drives more than four channels. In the full image the channels
+sit in the left and right strips and the shared units in the middle, so these are the device's
+long wires.
+
 The role has two window slots, and each slot owns one buffer in every engine. A trigger takes
 the next slot in turn. The copy controller copies the slot's window from the shell's rings into
 the engines while the window closes, and the readout sends the complete slot as an event and
@@ -23,10 +34,11 @@ For a trigger at sample index *n*, the window is samples *n* - *P* to *n* - *P* 
 *L*, *P* and the readout mask are taken when the role registers ``trigger_valid``, and *P* is
 cut to *L* - 1 if it is larger. The copy controller reads one ring word per cycle. A sample is
 read once the role has registered the strobe of the sample after it. Its address then reaches
-the shell four cycles (two samples) after the shell's rule first allows it. So the pre-trigger
-part is copied at two samples per sample period, and the rest follows a few samples behind
-the ring writes. Ring data is taken from the
-role's own register on ``ring_data``, four cycles after the decision that issues the address.
+the shell five cycles after the shell's rule first allows it, because it passes the copy
+controller's register and the channel's. So the pre-trigger part is copied at two samples per
+sample period, and the rest follows a few samples behind the ring writes. Ring data is taken
+from the channel's own register on ``ring_data``, five cycles after the decision that issues
+the address.
 
 Slots are copied one at a time in trigger order. A second trigger that arrives while the first
 window is still open waits until the first window has closed. It then catches up at one sample
@@ -52,7 +64,7 @@ Event readout
 """""""""""""
 
 When a slot is complete, the readout first sums the block lengths of the enabled channels
-(21 cycles). It then writes the three header words, and for each enabled channel in ascending
+(23 cycles). It then writes the three header words, and for each enabled channel in ascending
 order the channel word followed by its segments. It reads each buffer as pairs of samples and
 follows the keep bits. A kept sample after a dropped one starts a segment, and its count is the
 dropped word before it (or a register, at offset 0 and for a segment that reaches the window
@@ -61,7 +73,15 @@ part-filled word. The channel is finished when its last segment has closed, so a
 tail is not read. The words pass through a staging register and an eight-word queue to the
 output register. ``event_last`` marks the last word of the event, and ``buffer_free`` pulses
 in the cycle after that word has moved. At most one word moves every two cycles while samples
-are read, so a full event takes 8,369 cycles (105 us).
+are read, so a full event takes 8,433 cycles (105 us).
+
+The channel select and the buffer address reach the channels through a register on each side,
+and the channel registers its fields and sample pairs before they are gathered in groups of
+four. A channel's fields are therefore valid in the readout four cycles after it is selected,
+and a pair six cycles after its address is issued. The readout starts a channel five cycles
+after selecting it, because its test for a channel without segments is registered once more,
+and keeps at most eight pairs in flight or queued. The pair queue shifts towards its head, so
+the packer always reads the same register.
 
 Event flags are the trigger's flags, ``FLAG_UNSYNCED`` when ``timestamp_synced`` was low with
 the trigger, and the channel flags when at least one channel is enabled. Every channel of one
@@ -78,20 +98,27 @@ event carries the same flags, because the channels share one window:
    * - ``FLAG_RING_OVERWRITE``
      - A ring word was read after the role had already seen the sample 4,088 samples newer.
        The eight samples short of the ring depth cover the shell's ring write, which may lead
-       the boundary, and the one-cycle-old index the compare uses.
+       the boundary, the one-cycle-old index the compare uses and the two registers between
+       the decision and the shell's read port.
 
 Trigger FIR
 """""""""""
 
 Each channel computes *f*\[*n*] = sum of *c*\ :sub:`j` *y*\[*n* - *j*] for *j* = 0 to 7 on the
 registered ``sample``, with the even taps multiplied in the first cycle of a sample and the odd
-taps in the second, on four multipliers. The register block refreshes one channel's compare
-limit per cycle as the threshold shifted left by the FIR shift and clamped to 36 bits. Because
-floor(*f* / 2\ :sup:`s`) >= *T* holds exactly when *f* >= *T* 2\ :sup:`s`, the engine needs no
-shifter. The FIR history is cleared by reset.
+taps in the second, on four multipliers. The compare limit is the threshold shifted left by the
+FIR shift and clamped to 36 bits. Because floor(*f* / 2\ :sup:`s`) >= *T* holds exactly when
+*f* >= *T* 2\ :sup:`s`, the compare needs no shifter. Each channel forms its own limit after a
+threshold or shift write, one left shift per cycle from the sign-extended threshold, and a shift
+that leaves the 36-bit range saturates to the largest or smallest value, which further shifts
+keep. The limit changes once, when the last shift is done. For example, a threshold of
+-7 x 2\ :sup:`26` with a shift of 8 gives -2\ :sup:`35`, so the channel fires on every sample,
+where a wrapped shift would have given +2\ :sup:`34` and never fired. The FIR history is
+cleared by reset, and the limit is kept like the settings.
 
 A rising edge of the compare at sample *n* asserts ``role_trigger`` for two cycles, starting in
-the cycle in which the role's ``sample_strobe`` input carries sample *n* + 5. The stated
+the cycle in which the role's ``sample_strobe`` input carries sample *n* + 5. The FIR forms the
+two-cycle pulse itself, so the boundary register only copies it. The stated
 ``trigger_latency`` is therefore 5 samples. The shell sees the pulse in its own input register
 one cycle after its boundary register presented sample *n* + 5.
 
@@ -107,9 +134,9 @@ A full event (16 channels of 1,024 samples, suppression off) is 3 + 16 x (1 + 1 
    * - Figure
      - Value
    * - Readout, two samples per 80 MHz cycle
-     - 320 MB/s peak, 316 MB/s measured over a full event (4,131 words in 8,369 cycles)
+     - 320 MB/s peak, 314 MB/s measured over a full event (4,131 words in 8,433 cycles)
    * - Margin over 252 MB/s
-     - 25%
+     - 24%
    * - Window close after the trigger (*L* = 1,024, *P* = 256)
      - 768 samples, 19.2 us
    * - Longest ring lag of a copied sample
@@ -135,8 +162,14 @@ Registers
 ^^^^^^^^^
 
 All registers are 32 bits wide. Unused bits and unmapped addresses read as zero, and writes to
-them are ignored. Every request is acknowledged five cycles after ``reg_req`` at the role's
-port.
+them are ignored. Every request is acknowledged seven cycles after ``reg_req`` at the role's
+port. The request passes the role's boundary registers and then a tree of bus registers: one
+copy for the register block and one for each group of four channels, each feeding the bus
+registers of its four channels. The register block writes the global registers in the third
+cycle. Each channel decodes the request into one select bit per register in the fourth cycle,
+writes the selected register in the fifth and answers a read in the fifth, with zero from
+every channel that was not addressed. The register block ORs the channel answers in four
+groups of four, then merges them with the global answer.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +245,9 @@ Changes while windows are open:
   acquisition is stopped.
 * A coefficient change applies from the next multiply. A change between the two halves of a
   sample mixes old and new taps for that one sample.
-* A threshold or shift change reaches the compare within 21 cycles of the request. Write them
-  before setting the enable, or the old limit can give one false edge.
+* A threshold or shift change reaches the compare within 38 cycles of the request (31 shifts
+  after the write in the fifth cycle). Write them before setting the enable, or the old limit
+  can give one false edge.
 
 Reset
 ^^^^^
@@ -221,10 +255,10 @@ Reset
 A processing-domain reset alone clears both slots, the copy controller, the readout and its
 queue and the FIR histories. Each channel's logic takes its reset from a register of its own,
 set with ``rst`` and released one edge after it, the same edge in every channel, so that the
-reset does not fan out across the device from one net; no port sees a difference. The settings registers keep their values, so that acquisition
-resumes with them after a clock-loss recovery, and take the listed reset values only when the
-device is configured. The buffer EBRs keep their
-contents, but no slot refers to them. Windows and events in progress are lost with the reset,
+reset does not fan out across the device from one net. No port sees a difference. The settings
+registers and the FIR compare limits keep their values, so that acquisition resumes with them
+after a clock-loss recovery, and take the listed reset values only when the device is
+configured. The buffer EBRs keep their contents, but no slot refers to them. Windows and events in progress are lost with the reset,
 and the shell's credit is reloaded from ``buffer_count`` at the same time. While ``rst`` is
 asserted, ``reg_ack``, ``event_valid``, ``buffer_free`` and ``role_trigger`` stay low and a
 ``trigger_valid`` is not registered, so no port takes part in a transfer. A register request in
@@ -301,7 +335,9 @@ access and one event pass.
      - 16 windows with marks on the first and last samples and just outside the window, all
        samples suppressed, one-sample segments, merging segments, random lead and trail
    * - ``fir``
-     - Sub-threshold pulses firing the FIR on channels 6, 9 and 10, turned into triggers
+     - Sub-threshold pulses firing the FIR on channels 6, 9 and 10, turned into triggers, and
+       limits beyond 36 bits on channels 11 (must fire once, counted rather than compared,
+       because the model takes the enable a few samples later) and 12 (must never fire)
    * - ``back_pressure``
      - ``event_ready`` high in 30% of cycles, suppression on half the channels
    * - ``capture_fault``
@@ -317,9 +353,8 @@ access and one event pass.
 Resources
 ^^^^^^^^^
 
-The figures come from ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756
---speed 8 --out-of-context --placer static --freq 107`` on ``dgtz_role`` alone, with the
-device's counts of placed cells.
+The figures come from ``python3 flow/ooc.py dgtz_role --seed 1`` (``synth_ecp5 -nowidelut``,
+then out-of-context placement and routing), with the device's counts of placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +364,8 @@ device's counts of placed cells.
      - Per channel
      - Specification's estimate per channel
    * - Logic cells (``TRELLIS_COMB``)
-     - 24,302
-     - 1,519
+     - 24,563
+     - 1,535
      - 1,300
    * - EBR (``DP16KD``)
      - 32
@@ -341,18 +376,23 @@ device's counts of placed cells.
      - 4
      - 4
    * - Flip-flops
-     - 22,979
-     - 1,436
+     - 27,327
+     - 1,708
      -
 
-The logic is 17% above the estimate. Synthesized one by one, the blocks take about 560 logic
-cells for a channel's buffers and suppression and 310 for its FIR, and the shared parts take
-about 4,400 for the readout, 4,400 for the registers and 480 for the copy controller.
+The logic is 18% above the estimate. Keeping every channel's settings and interface registers
+in the channel cost about 2,700 flip-flops and 380 placed logic cells (24,181 before) against
+the shared register block it replaced. ``make synth-a`` gives the role 15,921 LUT4 and 3,324
+CCU2C cells and 27,327 flip-flops, against 15,699, 3,276 and 24,580 before.
+
+Timing
+^^^^^^
 
 The role is timed like every other unit with ``python3 flow/ooc.py dgtz_role``, which routes
 with router2 on the static placer and takes the role's sources with ``--role`` (image B's role
-with ``--role rtl/role_b``). The first runs, with router1 and ``--freq 107``, reached 116.3 and
-114.9 MHz on seeds 1 and 2, with the readout packer to the word counter as the critical path.
+with ``--role rtl/role_b``). The aim is 107 MHz, a third above the 80 MHz processing clock.
+The placement is not constrained, so the placer spreads the role's 24,500 logic cells over much
+of the die and the 16 channels land wherever their EBRs and multipliers pull them.
 
 .. list-table:: Runs of ``flow/ooc.py dgtz_role``
    :header-rows: 1
@@ -361,34 +401,56 @@ with ``--role rtl/role_b``). The first runs, with router1 and ``--freq 107``, re
      - Seed
      - Fmax after routing
      - Critical path
-   * - before the readout changes below
-     - 1
-     - 100.6 MHz
-     - readout: ``enabled`` through the packer and the output word multiplexer, 8.5 ns of
-       9.9 ns in routing
-   * - with them
+   * - shared register block and FIR limit
      - 1
      - 93.9 MHz
      - register block: a channel's read offset through the channel read multiplexer, 9.4 ns of
        10.7 ns in routing
-   * - with them
+   * - shared register block and FIR limit
      - 2
      - 93.1 MHz
      - register block: another channel's read offset into the channel read multiplexer, 9.6 ns
        of 10.7 ns in routing
-   * - with them
+   * - shared register block and FIR limit
      - 3
      - 100.6 MHz
      - the shared FIR threshold into channel 8's comparison, 8.7 ns of 9.9 ns in routing
+   * - per-channel settings and register pairs
+     - 1
+     - 106.9 MHz
+     - channel 15's word count: ``ended_count`` through two carry chains into ``words_q``,
+       7.5 ns of 9.4 ns in routing
+   * - per-channel settings and register pairs
+     - 2
+     - 104.4 MHz
+     - readout: the pair queue's head through the packer and the output word multiplexer
+       into ``staged_word``, 8.3 ns of 9.6 ns in routing
+   * - per-channel settings and register pairs
+     - 3
+     - 101.8 MHz
+     - copy controller: its count of samples left into its own enable, 8.4 ns of 9.8 ns in
+       routing
 
-The role misses the 107 MHz aim, a third above the 80 MHz processing clock, on every run with
-router2. Two readout changes took the readout's paths off the top of the list. The output word
-is chosen by the state alone, since only ``push_count`` says whether it counts, and the scan's
-two end tests are registered for the count as it stands and for one more, with the step taken
-choosing between them, so no comparison sits in front of the pop enable that loads the whole
-packer. Each path that remains is four or five LUTs deep, but nearly nine tenths of its delay is
-routing. The out-of-context placer spreads the role's 24,000 logic cells over much of the die
-(the register path above crosses from column 39 to column 78), so routes of 2 to 4 ns appear on
-nets that the floorplan of the full image keeps within a channel strip. Every path between a
-shared block and the channels is registered at both ends for that reason, and the channel
-selects are made in two steps. The placement is not constrained here.
+The worst paths of the shared design all ran from one register or one shifter to all 16
+channels, so we moved everything a channel uses into the channel and put a register on each
+side of every wire between a channel and a shared unit, as described above. The first runs of
+that structure showed two more faults. Synthesis had merged the 16 settings bus copies, which
+then lacked the keep attribute, and shared their decode across channels (a path from channel
+15's bus register through channel 2's decode to channel 12's coefficient enable). In the
+readout, a state bit reached the packer through a 5.3 ns route, so the packer and word
+multiplexer now decode the state from flags of their own. The last round added the register
+bus tree, after one write data register had needed a 10.2 ns route to reach a far channel,
+registered each channel's write decode, and made the pair queue shift towards a fixed head.
+
+The role still misses 107 MHz, by 0.1% on seed 1, 2.5% on seed 2 and 4.9% on seed 3, and it
+meets 80 MHz.
+What remains are paths inside one unit, four or five LUTs deep or two carry chains, with three
+quarters of their delay in routing because the unconstrained placer spreads one channel over
+about 25 columns. Next steps would be a register between the two adders of the word count and
+a shorter packer path from the pair queue to ``staged_word``.
+
+In its floorplan the role does better. With channels 0 to 7 constrained to the left region of
+the image's floorplan, channels 8 to 15 to the right region and the copy controller and
+readout to the middle region, the same command reached 120.3 and 116.9 MHz on seeds 1 and 2.
+Those constraints were applied by a pre-place script outside the flow, so these figures are
+not ``flow/ooc.py`` results.

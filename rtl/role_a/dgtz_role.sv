@@ -5,7 +5,10 @@
 // slots into events in trigger order and returns each slot with buffer_free once the event's
 // last word has left. Each channel also runs a trigger FIR that reports rising edges on
 // role_trigger. Every boundary signal passes a flop on this side except event_ready, which
-// drives the output register enables directly.
+// drives the output register enables directly. Everything that belongs to one channel (its
+// boundary registers, settings, engine and FIR, and its side of every register pair to the
+// shared units) sits in g_channel, so a channel's logic reads only its own flops and no path
+// runs from a channel to a shared unit in one cycle.
 module dgtz_role
   import dgtz_pkg::*;
   import wave_pkg::*;
@@ -60,7 +63,6 @@ module dgtz_role
 
   // Boundary registers
   logic                                     strobe_q, synced_q, fault_q, trigger_q, reg_req_q;
-  logic [NUM_CHANNELS-1:0][SAMPLE_BITS-1:0] sample_q, ring_q;
   logic [INDEX_BITS-1:0]                    index_q, restart_q, trigger_index_q, trigger_time_q;
   logic [EPOCH_BITS-1:0]                    trigger_epoch_q;
   logic [31:0]                              trigger_number_q;
@@ -86,8 +88,6 @@ module dgtz_role
   end
 
   always_ff @(posedge clk) begin
-    sample_q         <= sample;
-    ring_q           <= ring_data;
     index_q          <= sample_index;
     synced_q         <= timestamp_synced;
     restart_q        <= restart_index;
@@ -101,72 +101,33 @@ module dgtz_role
     reg_wdata_q      <= reg_wdata;
   end
 
-  // Channel resets. Each channel's logic takes its reset from a register of its own instead of
-  // the shared rst net, which would otherwise reach every channel across the device. These are
-  // not synchronizers: rst is already released in step with clk, so every copy releases on the
-  // same edge, the first after rst falls. At that edge every input of a channel still carries
-  // its reset value, because it comes from a register held by rst until the same edge, so
-  // holding the channel for one more edge changes nothing.
-  logic [NUM_CHANNELS-1:0] channel_rst, channel_strobe;
-
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_reset
-    logic reset_copy, strobe_copy;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) reset_copy <= 1'b1;
-      else     reset_copy <= 1'b0;
-    end
-
-    // Sample strobe, one boundary register per channel
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) strobe_copy <= 1'b0;
-      else     strobe_copy <= sample_strobe;
-    end
-
-    assign channel_rst[c]    = reset_copy;
-    assign channel_strobe[c] = strobe_copy;
-  end
-
   // The engines use neither the front-end flags nor the running timestamp
   logic unused;
   assign unused = ^{sample_flags, timestamp, timestamp_epoch};
 
   // Registers
-  logic [10:0]                              window_length;
-  logic [9:0]                               pretrigger;
-  logic [NUM_CHANNELS-1:0]                  channel_mask, zs_enable, fir_enable;
-  logic [NUM_CHANNELS-1:0][13:0]            zs_baseline, zs_threshold;
-  logic [NUM_CHANNELS-1:0][3:0]             zs_lead, zs_trail;
-  logic [NUM_CHANNELS-1:0][7:0][15:0]       fir_coeff;
-  logic [NUM_CHANNELS-1:0][35:0]            fir_limit;
-  logic [31:0]                              events;
-  logic                                     dropped, fault_seen;
+  logic [10:0]                   window_length;
+  logic [9:0]                    pretrigger;
+  logic [NUM_CHANNELS-1:0]       channel_mask;
+  logic [NUM_CHANNELS-1:0][31:0] channel_value;
+  logic [31:0]                   events;
+  logic                          dropped, fault_seen;
 
   wave_regs u_regs (
     .clk           (clk),
     .rst           (rst),
-    .channel_rst   (channel_rst),
-    .req           (reg_req_q),
-    .write         (reg_write_q),
-    .addr          (reg_addr_q),
-    .wdata         (reg_wdata_q),
+    .bus_req       (reg_req_q),
+    .bus_write     (reg_write_q),
+    .bus_addr      (reg_addr_q),
+    .bus_wdata     (reg_wdata_q),
     .ack           (reg_ack),
     .rdata         (reg_rdata),
     .status        ({dropped, fault_seen, role_idle, role_busy}),
     .events        (events),
+    .channel_value (channel_value),
     .window_length (window_length),
     .pretrigger    (pretrigger),
-    .channel_mask  (channel_mask),
-    .zs_enable     (zs_enable),
-    .zs_baseline   (zs_baseline),
-    .zs_threshold  (zs_threshold),
-    .zs_lead       (zs_lead),
-    .zs_trail      (zs_trail),
-    .fir_enable    (fir_enable),
-    .fir_coeff     (fir_coeff),
-    .fir_limit     (fir_limit)
+    .channel_mask  (channel_mask)
   );
 
   // Window slots
@@ -248,16 +209,16 @@ module dgtz_role
   end
 
   // Copy
-  logic [1:0]            window_ready;
-  logic [NUM_CHANNELS-1:0]             step_window_start, step_valid, step_zero, step_buffer;
-  logic [NUM_CHANNELS-1:0][10:0]       step_offset, step_length;
+  logic [1:0]                window_ready;
+  logic                      step_window_start, step_valid, step_zero;
+  logic [10:0]               step_offset, step_length;
+  logic [RING_ADDR_BITS-1:0] ring_address;
 
   assign window_ready = {slot[1] == OPEN, slot[0] == OPEN};
 
   wave_copy u_copy (
     .clk               (clk),
     .rst               (rst),
-    .channel_rst       (channel_rst),
     .sample_strobe     (strobe_q),
     .sample_index      (index_q),
     .capture_fault     (fault_q),
@@ -268,67 +229,167 @@ module dgtz_role
     .done              (copy_done),
     .done_zero         (copy_zero),
     .done_overwrite    (copy_overwrite),
-    .ring_addr         (ring_addr),
+    .ring_address      (ring_address),
     .step_window_start (step_window_start),
     .step_valid        (step_valid),
     .step_offset       (step_offset),
     .step_zero         (step_zero),
     .step_length       (step_length),
-    .step_buffer       (step_buffer),
     .fault_seen        (fault_seen)
   );
 
+  // Register bus to the channels, one copy for each group of four. Together with each
+  // channel's own copy this makes a tree, so no bus register drives more than four channels.
+  logic [3:0]                          bus_req, bus_write;
+  logic [3:0][REG_ADDR_BITS-1:0]       bus_addr;
+  logic [3:0][REG_DATA_BITS-1:0]       bus_wdata;
+
+  for (genvar group = 0; group < 4; group++) begin : g_bus
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) bus_req[group] <= 1'b0;
+      else     bus_req[group] <= reg_req_q;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bus_write[group] <= reg_write_q;
+      bus_addr[group]  <= reg_addr_q;
+      bus_wdata[group] <= reg_wdata_q;
+    end
+  end
+
   // Channels
-  logic [3:0][9:0]                     read_addr;
-  logic [NUM_CHANNELS-1:0][1:0][16:0]  read_pair;
-  wave_info_t [NUM_CHANNELS-1:0]       info;
-  logic [NUM_CHANNELS-1:0]             rise, rise_last;
-  logic [NUM_CHANNELS-1:0]             channel_select, channel_buffer;
+  logic [3:0][9:0]                    read_addr;
+  logic [NUM_CHANNELS-1:0][1:0][16:0] read_pair;
+  wave_info_t [NUM_CHANNELS-1:0]      info;
+  logic [NUM_CHANNELS-1:0]            channel_select, channel_trigger;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    logic                       channel_rst, strobe_copy;
+    logic [SAMPLE_BITS-1:0]     sample_copy, ring_copy;
+    logic                       start_copy, valid_copy, zero_copy, copy_buffer_copy;
+    logic [10:0]                offset_copy, length_copy;
+    logic [RING_ADDR_BITS-1:0]  address_copy;
+    logic                       select_copy, read_buffer_copy;
+    logic [9:0]                 read_addr_copy;
+
+    // Channel reset. The channel takes its reset from a register of its own instead of the
+    // shared rst net, which would otherwise reach every channel across the device. This is not a
+    // synchronizer: rst is already released in step with clk, so every copy releases on the
+    // same edge, the first after rst falls. At that edge every input of a channel still carries
+    // its reset value, because it comes from a register held by rst until the same edge, so
+    // holding the channel for one more edge changes nothing.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        channel_rst <= 1'b1;
+        strobe_copy <= 1'b0;
+      end else begin
+        channel_rst <= 1'b0;
+        strobe_copy <= sample_strobe;
+      end
+    end
+
+    // Boundary registers of the channel's own signals
+    always_ff @(posedge clk) begin
+      sample_copy <= sample[c];
+      ring_copy   <= ring_data[c];
+    end
+
+    // Channel side of the copy and readout registers. Each shared signal is registered once in
+    // its unit and once here, so the long wire between them carries no logic. The keep
+    // attribute stops synthesis from merging the 16 copies back into one. copy_buffer and
+    // read_buffer only change after the last step or read of a window, so the copies taken
+    // each cycle hold the next window's buffer long before its first step arrives.
+    (* keep *)
+    always_ff @(posedge clk or posedge channel_rst) begin
+      if (channel_rst) begin
+        start_copy <= 1'b0;
+        valid_copy <= 1'b0;
+      end else begin
+        start_copy <= step_window_start;
+        valid_copy <= step_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      zero_copy        <= step_zero;
+      offset_copy      <= step_offset;
+      length_copy      <= step_length;
+      copy_buffer_copy <= copy_buffer;
+      address_copy     <= ring_address;
+      select_copy      <= channel_select[c];
+      read_buffer_copy <= read_buffer;
+      read_addr_copy   <= read_addr[c / 4];
+    end
+
+    assign ring_addr[c] = address_copy;
+
+    // Settings
+    logic                zs_enable, fir_enable;
+    logic [13:0]         zs_baseline, zs_threshold;
+    logic [3:0]          zs_lead, zs_trail;
+    logic [7:0][15:0]    fir_coeff;
+    logic [35:0]         fir_limit;
+
+    wave_settings #(.CHANNEL(4'(c))) u_settings (
+      .clk          (clk),
+      .rst          (channel_rst),
+      .req          (bus_req[c / 4]),
+      .write        (bus_write[c / 4]),
+      .addr         (bus_addr[c / 4]),
+      .wdata        (bus_wdata[c / 4]),
+      .read_value   (channel_value[c]),
+      .zs_enable    (zs_enable),
+      .zs_baseline  (zs_baseline),
+      .zs_threshold (zs_threshold),
+      .zs_lead      (zs_lead),
+      .zs_trail     (zs_trail),
+      .fir_enable   (fir_enable),
+      .fir_coeff    (fir_coeff),
+      .fir_limit    (fir_limit)
+    );
+
     wave_channel u_channel (
       .clk               (clk),
-      .rst               (channel_rst[c]),
-      .window_start      (step_window_start[c]),
-      .copy_buffer       (step_buffer[c]),
-      .window_length     (step_length[c]),
-      .step_valid        (step_valid[c]),
-      .step_offset       (step_offset[c]),
-      .step_zero         (step_zero[c]),
-      .ring_word         (ring_q[c]),
-      .zs_enable         (zs_enable[c]),
-      .zs_baseline       (zs_baseline[c]),
-      .zs_threshold      (zs_threshold[c]),
-      .zs_lead           (zs_lead[c]),
-      .zs_trail          (zs_trail[c]),
-      .read_select       (channel_select[c]),
-      .read_addr         (read_addr[c / 4]),
+      .rst               (channel_rst),
+      .window_start      (start_copy),
+      .copy_buffer       (copy_buffer_copy),
+      .window_length     (length_copy),
+      .step_valid        (valid_copy),
+      .step_offset       (offset_copy),
+      .step_zero         (zero_copy),
+      .ring_word         (ring_copy),
+      .zs_enable         (zs_enable),
+      .zs_baseline       (zs_baseline),
+      .zs_threshold      (zs_threshold),
+      .zs_lead           (zs_lead),
+      .zs_trail          (zs_trail),
+      .read_select       (select_copy),
+      .read_addr         (read_addr_copy),
       .read_pair         (read_pair[c]),
-      .read_buffer       (channel_buffer[c]),
+      .read_buffer       (read_buffer_copy),
       .info              (info[c])
     );
 
     wave_fir u_fir (
-      .clk    (clk),
-      .rst    (channel_rst[c]),
-      .strobe (channel_strobe[c]),
-      .sample (sample_q[c]),
-      .enable (fir_enable[c]),
-      .coeff  (fir_coeff[c]),
-      .limit  (fir_limit[c]),
-      .rise   (rise[c])
+      .clk     (clk),
+      .rst     (channel_rst),
+      .strobe  (strobe_copy),
+      .sample  (sample_copy),
+      .enable  (fir_enable),
+      .coeff   (fir_coeff),
+      .limit   (fir_limit),
+      .trigger (channel_trigger[c])
     );
   end
 
-  // Each edge is held for one sample period, starting with the strobe of sample n + latency
+  // Channel triggers, each already held for one sample period in its FIR
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rise_last    <= '0;
-      role_trigger <= '0;
-    end else begin
-      rise_last    <= rise;
-      role_trigger <= rise | rise_last;
-    end
+    if (rst) role_trigger <= '0;
+    else     role_trigger <= channel_trigger;
   end
 
   // Events
@@ -339,9 +400,7 @@ module dgtz_role
   wave_readout u_readout (
     .clk             (clk),
     .rst             (rst),
-    .channel_rst     (channel_rst),
     .read_buffer     (read_buffer),
-    .channel_buffer  (channel_buffer),
     .window_complete (window_complete),
     .window_taken    (window_taken),
     .event_flags     (slot_event_flags),

@@ -28,7 +28,8 @@ module wave_channel
   input  logic [3:0]              zs_lead,
   input  logic [3:0]              zs_trail,
 
-  // Readout, zero unless the channel is selected
+  // Readout, zero unless the channel is selected. info follows read_select by one cycle and
+  // read_pair follows read_addr by two.
   input  logic                    read_select,
   input  logic [9:0]              read_addr,
   output logic [1:0][16:0]        read_pair,
@@ -182,9 +183,11 @@ module wave_channel
     end
   end
 
-  assign info = !read_select ? '0 :
-                {segments_q[read_buffer], words_q[read_buffer], first_count_q[read_buffer],
-                 tail_open_q[read_buffer], tail_first_q[read_buffer], tail_count_q[read_buffer]};
+  always_ff @(posedge clk) begin
+    info <= !read_select ? '0 :
+            {segments_q[read_buffer], words_q[read_buffer], first_count_q[read_buffer],
+             tail_open_q[read_buffer], tail_first_q[read_buffer], tail_count_q[read_buffer]};
+  end
 
   // Count write-back over the dropped sample before the segment. It waits at most one cycle
   // for its lane, because sample writes alternate lanes and segments end two steps apart.

@@ -11,7 +11,6 @@ module wave_copy
 (
   input  logic                          clk,
   input  logic                          rst,
-  input  logic [NUM_CHANNELS-1:0]       channel_rst,
 
   input  logic                          sample_strobe,
   input  logic [INDEX_BITS-1:0]         sample_index,
@@ -26,16 +25,13 @@ module wave_copy
   output logic                          done_zero,
   output logic                          done_overwrite,
 
-  // Ring read, one address register per channel
-  output logic [NUM_CHANNELS-1:0][RING_ADDR_BITS-1:0] ring_addr,
-
-  // Steps to each channel, aligned with the registered ring word
-  output logic [NUM_CHANNELS-1:0]       step_window_start,
-  output logic [NUM_CHANNELS-1:0]       step_valid,
-  output logic [NUM_CHANNELS-1:0][10:0] step_offset,
-  output logic [NUM_CHANNELS-1:0]       step_zero,
-  output logic [NUM_CHANNELS-1:0][10:0] step_length,
-  output logic [NUM_CHANNELS-1:0]       step_buffer,
+  // Ring address and steps, registered again in every channel
+  output logic [RING_ADDR_BITS-1:0]     ring_address,
+  output logic                          step_window_start,
+  output logic                          step_valid,
+  output logic [10:0]                   step_offset,
+  output logic                          step_zero,
+  output logic [10:0]                   step_length,
   output logic                          fault_seen
 );
 
@@ -151,62 +147,33 @@ module wave_copy
     overwrite_next <= behind >= (INDEX_BITS+2)'(WAVE_RING_SAFE + 1);
   end
 
-  // Ring address and step tags, four cycles to the registered ring word. The last stage is
-  // one register per channel, because a single driver would have to reach all 16 channels
-  // across the device in one cycle.
-  logic [2:0]       tag_start, tag_valid, tag_zero;
-  logic [2:0][10:0] tag_offset;
+  // Ring address and step tags. The ring word of an address issued in cycle t is in the
+  // channel's boundary register at t + 5: here at t + 1, the channel's copy at t + 2, the
+  // shell's two-cycle read and the boundary register. The tags take four cycles here and one
+  // in the channel.
+  logic [3:0]       tag_start, tag_valid, tag_zero;
+  logic [3:0][10:0] tag_offset;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tag_start <= '0;
       tag_valid <= '0;
     end else begin
-      tag_start <= {tag_start[1:0], begin_window};
-      tag_valid <= {tag_valid[1:0], issue_read || issue_zero || issue_flush};
+      tag_start <= {tag_start[2:0], begin_window};
+      tag_valid <= {tag_valid[2:0], issue_read || issue_zero || issue_flush};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_zero   <= {tag_zero[1:0], !issue_read};
-    tag_offset <= {tag_offset[1:0], offset};
+    tag_zero   <= {tag_zero[2:0], !issue_read};
+    tag_offset <= {tag_offset[2:0], offset};
+    if (issue_read)   ring_address <= sample[RING_ADDR_BITS-1:0];
+    if (begin_window) step_length  <= window_length[copy_buffer];
   end
 
-  // Channel copies. The keep attribute stops synthesis from merging them back into one.
-  // copy_buffer only changes at the end of a drain, so the copy taken each cycle holds the
-  // window's buffer by the time its start step arrives.
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic                      start_copy, valid_copy, zero_copy, buffer_copy;
-    logic [10:0]               offset_copy, length_copy;
-    logic [RING_ADDR_BITS-1:0] address_copy;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge channel_rst[c]) begin
-      if (channel_rst[c]) begin
-        start_copy <= 1'b0;
-        valid_copy <= 1'b0;
-      end else begin
-        start_copy <= tag_start[2];
-        valid_copy <= tag_valid[2];
-      end
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      zero_copy   <= tag_zero[2];
-      offset_copy <= tag_offset[2];
-      buffer_copy <= copy_buffer;
-      if (issue_read)   address_copy <= sample[RING_ADDR_BITS-1:0];
-      if (begin_window) length_copy  <= window_length[copy_buffer];
-    end
-
-    assign step_window_start[c] = start_copy;
-    assign step_valid[c]        = valid_copy;
-    assign step_zero[c]         = zero_copy;
-    assign step_offset[c]       = offset_copy;
-    assign step_length[c]       = length_copy;
-    assign step_buffer[c]       = buffer_copy;
-    assign ring_addr[c]         = address_copy;
-  end
+  assign step_window_start = tag_start[3];
+  assign step_valid        = tag_valid[3];
+  assign step_zero         = tag_zero[3];
+  assign step_offset       = tag_offset[3];
 
 endmodule

@@ -3,8 +3,9 @@
 // Eight taps on four multipliers: the even taps are multiplied in the first cycle after a sample
 // enters the delay line and the odd taps in the second, and one adder tree sums both halves in
 // turn. The compare limit is the threshold already shifted by the FIR shift, so
-// floor(f / 2^shift) >= threshold becomes f >= limit with no shifter per channel. The rising-edge
-// pulse leaves exactly 8 cycles after the strobe that brought the sample in.
+// floor(f / 2^shift) >= threshold becomes f >= limit with no shifter in the compare. A rising
+// edge of the compare sets trigger for two cycles, from exactly 8 cycles after the strobe that
+// brought the sample in.
 module wave_fir (
   input  logic                    clk,
   input  logic                    rst,
@@ -13,7 +14,7 @@ module wave_fir (
   input  logic                    enable,
   input  logic [7:0][15:0]        coeff,
   input  logic [35:0]             limit,
-  output logic                    rise
+  output logic                    trigger
 );
 
   // Strobe phases
@@ -58,18 +59,21 @@ module wave_fir (
     sum         <= 35'(even_sum) + 35'(half_sum);
   end
 
-  // Compare and rising edge
-  logic fire, fire_last;
+  // Compare and rising edge, held for two cycles
+  logic fire, fire_last, rise, rise_last;
 
   assign fire = enable && ($signed(36'(sum)) >= $signed(limit));
+  assign rise = phase[6] && fire && !fire_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fire_last <= 1'b0;
-      rise      <= 1'b0;
+      rise_last <= 1'b0;
+      trigger   <= 1'b0;
     end else begin
-      rise <= phase[6] && fire && !fire_last;
       if (phase[6]) fire_last <= fire;
+      rise_last <= rise;
+      trigger   <= rise || rise_last;
     end
   end
 

@@ -12,11 +12,9 @@ module wave_readout
 (
   input  logic                                  clk,
   input  logic                                  rst,
-  input  logic [NUM_CHANNELS-1:0]               channel_rst,
 
-  // Window of the read buffer, with one copy per channel
+  // Window of the read buffer
   output logic                                  read_buffer,
-  output logic [NUM_CHANNELS-1:0]               channel_buffer,
   input  logic [1:0]                            window_complete,
   output logic                                  window_taken,
   input  logic [1:0][7:0]                       event_flags,
@@ -28,7 +26,8 @@ module wave_readout
   input  logic [1:0][9:0]                       pretrigger,
   input  logic [1:0][NUM_CHANNELS-1:0]          channel_mask,
 
-  // Channel buffers. Only the selected channel drives its pair and fields, the others give zero.
+  // Channel buffers, through a register on each side. Only the selected channel drives its pair
+  // and fields, the others give zero.
   output logic [NUM_CHANNELS-1:0]               channel_select,
   output logic [3:0][9:0]                       read_addr,
   input  logic [NUM_CHANNELS-1:0][1:0][16:0]    read_pair,
@@ -44,7 +43,27 @@ module wave_readout
 );
 
   typedef enum logic [3:0] {IDLE, SUM, TOTAL, HEADER, PICK, PICK_WAIT, CHANNEL, SCAN, FINISH} state_t;
-  state_t state;
+  state_t state, state_next;
+
+  // The packer and the output word multiplexer load about 200 flops, so they decode the state
+  // from registers of their own instead of from the state register that the rest of the
+  // readout reads. Each flag equals one state test.
+  logic at_header, at_channel, at_scan, at_finish;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      at_header  <= 1'b0;
+      at_channel <= 1'b0;
+      at_scan    <= 1'b0;
+      at_finish  <= 1'b0;
+    end else begin
+      at_header  <= state_next == HEADER;
+      at_channel <= state_next == CHANNEL;
+      at_scan    <= state_next == SCAN;
+      at_finish  <= state_next == FINISH;
+    end
+  end
 
   // Event fields
   logic [7:0]              flags_q;
@@ -94,12 +113,14 @@ module wave_readout
     if (queue_pop) {event_last, event_data} <= queue[queue_head];
   end
 
-  // Fields of the channel being read, an OR over four groups of four, valid two cycles after
-  // channel
+  // Fields of the channel being read, an OR over four groups of four. They are valid four
+  // cycles after channel: the select here, its copy in the channel, the channel's field
+  // register and the group register. The test for a channel without segments is registered
+  // once more, so a channel is started five cycles after it is picked.
   wave_info_t [3:0] info_group;
   wave_info_t       picked;
-  logic [3:0]       sum_channel [2];
-  logic [1:0]       sum_valid;
+  logic [3:0][3:0]  sum_channel;
+  logic [3:0]       sum_valid;
   logic [3:0]       settle;
   logic [10:0]      channel_segments, channel_words, channel_first_count, channel_tail_count;
   logic             channel_tail_open;
@@ -120,25 +141,27 @@ module wave_readout
 
   // Pair reads
   logic [9:0]       issue_pair, pair_count;
-  logic [4:0]       in_flight;
+  logic [5:0]       in_flight;
   logic [7:0][33:0] pairs;
-  logic [2:0]       pairs_head, pairs_tail;
-  logic [3:0]       pairs_count;
+  logic [3:0]       pairs_count, pairs_slot;
   logic             issue, pairs_pop;
   logic [3:0][33:0] pair_group;
   logic [33:0]      pair_mux;
   logic [33:0]      pair_head;
 
   assign issue     = state == SCAN && issue_pair < pair_count && 4'(in_flight[0]) + 4'(in_flight[1])
-                     + 4'(in_flight[2]) + 4'(in_flight[3]) + 4'(in_flight[4]) + pairs_count < 4'd8;
-  assign pair_head = pairs[pairs_head];
+                     + 4'(in_flight[2]) + 4'(in_flight[3]) + 4'(in_flight[4]) + 4'(in_flight[5])
+                     + pairs_count < 4'd8;
+  assign pair_head = pairs[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) in_flight <= '0;
-    else     in_flight <= {in_flight[3:0], issue};
+    else     in_flight <= {in_flight[4:0], issue};
   end
 
-  // Buffer address, one copy for each group of four channels
+  // Buffer address, one copy for each group of four channels. A pair reaches pair_mux six cycles
+  // after its issue: the address here, its copy in the channel, the buffer read, the channel's
+  // pair register, the group register and pair_mux.
   for (genvar group = 0; group < 4; group++) begin : g_address
     logic [9:0] address;
 
@@ -155,7 +178,13 @@ module wave_readout
       pair_group[group] <= read_pair[4 * group] | read_pair[4 * group + 1]
                          | read_pair[4 * group + 2] | read_pair[4 * group + 3];
     pair_mux <= pair_group[0] | pair_group[1] | pair_group[2] | pair_group[3];
-    if (in_flight[4]) pairs[pairs_tail] <= pair_mux;
+
+    // Pair queue, with its head always in entry 0 so that the packer reads a register. A pop
+    // moves every entry down by one, and a new pair goes in behind the last one kept.
+    for (int entry = 0; entry < 8; entry++) begin
+      if (in_flight[5] && pairs_slot == 4'(entry)) pairs[entry] <= pair_mux;
+      else if (pairs_pop && entry < 7)             pairs[entry] <= pairs[entry + 1];
+    end
   end
 
   // Packer state
@@ -249,36 +278,39 @@ module wave_readout
     start_end      <= started == channel_segments;
     start_end_next <= started + 11'd1 == channel_segments;
     segments_none  <= channel_segments == 11'd0;
-    take_clear     <= state == CHANNEL;
-    take_step      <= state != CHANNEL && pairs_pop;
-    start_step     <= state != CHANNEL && pairs_pop && (pack_mid.start || pack_next.start);
+    take_clear     <= at_channel;
+    take_step      <= !at_channel && pairs_pop;
+    start_step     <= !at_channel && pairs_pop && (pack_mid.start || pack_next.start);
   end
 
   assign all_started = take_clear ? segments_none : start_step ? start_end_next : start_end;
   assign odd_present = 11'({take_pair[8:0], 1'b1}) < length_q;
   assign scan_done   = (take_clear ? pairs_none : take_step ? take_end_next : take_end) ||
                        (all_started && !keep_last);
-  assign pairs_pop = state == SCAN && pairs_count != 0 && queue_room && !scan_done;
+  assign pairs_pop  = at_scan && pairs_count != 0 && queue_room && !scan_done;
+  assign pairs_slot = pairs_count - 4'(pairs_pop);
 
   // Words into the queue
   logic [2:0][EVENT_BITS-1:0] header;
-  logic                       push_header, push_channel, push_flush;
+  logic                       push_header, push_channel, push_flush, header_done;
+
+  assign header_done = pushed[1:0] == 2'd2;
 
   assign header[0] = event_word0(flags_q, mask_q, 32'(total));
   assign header[1] = event_word1(trigger_epoch[read_buffer], trigger_time[read_buffer]);
   assign header[2] = event_word2(trigger_number[read_buffer], 16'(length_q), 16'(pretrigger[read_buffer]));
 
-  assign push_header  = state == HEADER && queue_room;
-  assign push_channel = state == CHANNEL && queue_room && enabled;
-  assign push_flush   = state == FINISH && queue_room && lane != 2'd0;
+  assign push_header  = at_header && queue_room;
+  assign push_channel = at_channel && queue_room && enabled;
+  assign push_flush   = at_finish && queue_room && lane != 2'd0;
 
   // The word is chosen by the state alone. It only counts when push_count says so, which keeps
   // the room and enable terms off the 64-bit multiplexer.
   assign push_count   = pairs_pop ? pack_next.count : 2'(push_header || push_channel || push_flush);
-  assign push_word[0] = state == HEADER  ? header[pushed[1:0]] :
-                        state == CHANNEL ? channel_word(channel, channel_flags[read_buffer], 16'(channel_segments),
+  assign push_word[0] = at_header  ? header[pushed[1:0]] :
+                        at_channel ? channel_word(channel, channel_flags[read_buffer], 16'(channel_segments),
                                                         32'(channel_words)) :
-                        state == FINISH  ? 64'(gather) :
+                        at_finish  ? 64'(gather) :
                                            pack_next.out[0];
   assign push_word[1] = pack_next.out[1];
 
@@ -287,8 +319,8 @@ module wave_readout
   logic [3:0] channel_next;
 
   assign channel_last = channel == 4'd15;
-  assign finish_done  = lane == 2'd0 && in_flight == 5'd0;
-  assign channel_done = (state == CHANNEL && (!enabled || (queue_room && channel_segments == 11'd0)))
+  assign finish_done  = lane == 2'd0 && in_flight == 6'd0;
+  assign channel_done = (state == CHANNEL && (!enabled || (queue_room && segments_none)))
                         || (state == FINISH && finish_done);
 
   always_comb begin
@@ -297,23 +329,9 @@ module wave_readout
     else if (state == SUM || channel_done) channel_next = channel + 4'd1;
   end
 
-  // Channel select and read buffer, one copy per channel, each loaded like the shared one
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic select_copy, buffer_copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      select_copy <= channel_next == 4'(c);
-    end
-
-    (* keep *)
-    always_ff @(posedge clk or posedge channel_rst[c]) begin
-      if (channel_rst[c])                   buffer_copy <= 1'b0;
-      else if (channel_done && channel_last) buffer_copy <= !buffer_copy;
-    end
-
-    assign channel_select[c] = select_copy;
-    assign channel_buffer[c] = buffer_copy;
+  // Channel select, one-hot
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) channel_select[c] <= channel_next == 4'(c);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -322,58 +340,62 @@ module wave_readout
       read_buffer  <= 1'b0;
       window_taken <= 1'b0;
       issue_pair   <= '0;
-      pairs_head   <= '0;
-      pairs_tail   <= '0;
       pairs_count  <= '0;
     end else begin
       window_taken <= 1'b0;
-      if (in_flight[4]) pairs_tail <= pairs_tail + 3'd1;
-      if (pairs_pop) pairs_head <= pairs_head + 3'd1;
-      pairs_count <= pairs_count + 4'(in_flight[4]) - 4'(pairs_pop);
+      pairs_count <= pairs_count + 4'(in_flight[5]) - 4'(pairs_pop);
       if (issue) issue_pair <= issue_pair + 10'd1;
 
+      state <= state_next;
       case (state)
         IDLE:
-          if (window_complete[read_buffer]) begin
-            state        <= SUM;
-            window_taken <= 1'b1;
-          end
-        SUM:
-          if (channel_last) state <= TOTAL;
-        TOTAL:
-          if (settle == 4'd4) state <= HEADER;
-        HEADER:
-          if (queue_room && pushed[1:0] == 2'd2) state <= PICK;
-        PICK:
-          state <= PICK_WAIT;
-        PICK_WAIT:
-          state <= CHANNEL;
+          if (window_complete[read_buffer]) window_taken <= 1'b1;
         CHANNEL:
-          if (!enabled || (queue_room && channel_segments == 11'd0)) begin
-            state <= PICK;
-            if (channel_last) begin
-              state       <= IDLE;
-              read_buffer <= !read_buffer;
-            end
+          if (!enabled || (queue_room && segments_none)) begin
+            if (channel_last) read_buffer <= !read_buffer;
           end else if (queue_room) begin
-            state      <= SCAN;
             issue_pair <= '0;
           end
-        SCAN:
-          if (scan_done) state <= FINISH;
-        default:
+        FINISH:
           if (finish_done) begin
-            pairs_head  <= '0;
-            pairs_tail  <= '0;
             pairs_count <= '0;
-            state       <= PICK;
-            if (channel_last) begin
-              state       <= IDLE;
-              read_buffer <= !read_buffer;
-            end
+            if (channel_last) read_buffer <= !read_buffer;
           end
+        default: ;
       endcase
     end
+  end
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:
+        if (window_complete[read_buffer]) state_next = SUM;
+      SUM:
+        if (channel_last) state_next = TOTAL;
+      TOTAL:
+        if (settle == 4'd6) state_next = HEADER;
+      HEADER:
+        if (queue_room && header_done) state_next = PICK;
+      PICK:
+        state_next = PICK_WAIT;
+      PICK_WAIT:
+        if (settle == 4'd3) state_next = CHANNEL;
+      CHANNEL:
+        if (!enabled || (queue_room && segments_none)) begin
+          if (channel_last) state_next = IDLE;
+          else              state_next = PICK;
+        end else if (queue_room) begin
+          state_next = SCAN;
+        end
+      SCAN:
+        if (scan_done) state_next = FINISH;
+      default:
+        if (finish_done) begin
+          if (channel_last) state_next = IDLE;
+          else              state_next = PICK;
+        end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -389,12 +411,11 @@ module wave_readout
     end else begin
       pushed  <= pushed + 15'(push_count);
       queued  <= queued + 15'(staged_count);
-      sum_valid      <= {sum_valid[0], state == SUM};
-      sum_channel[0] <= channel;
-      sum_channel[1] <= sum_channel[0];
-      summand        <= (sum_valid[1] && mask_q[sum_channel[1]]) ? picked.words : 11'd0;
-      total          <= total + 15'(summand);
-      settle         <= state == TOTAL ? settle + 4'd1 : 4'd0;
+      sum_valid   <= {sum_valid[2:0], state == SUM};
+      sum_channel <= {sum_channel[2:0], channel};
+      summand     <= (sum_valid[3] && mask_q[sum_channel[3]]) ? picked.words : 11'd0;
+      total       <= total + 15'(summand);
+      settle      <= (state == TOTAL || state == PICK_WAIT) ? settle + 4'd1 : 4'd0;
     end
     channel     <= channel_next;
     last_index  <= total - 15'd1;
@@ -402,7 +423,7 @@ module wave_readout
 
     if (state == PICK) enabled <= mask_q[channel];
 
-    if (state == CHANNEL) begin
+    if (at_channel) begin
       keep_last <= 1'b0;
       lane      <= '0;
       gather    <= '0;

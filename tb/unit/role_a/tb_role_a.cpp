@@ -127,6 +127,8 @@ class Bench {
   uint64_t restart_index = 0;
   uint64_t fault_cycle = UINT64_MAX;
   bool role_triggers = false;
+  // Channels whose role_trigger is not compared with the model
+  uint16_t unchecked_triggers = 0;
   double poisson_per_sample = 0.0;
   std::mt19937_64 random{12345};
 
@@ -134,7 +136,7 @@ class Bench {
   unsigned events = 0;
   unsigned refused = 0;
   unsigned accepted_count = 0;
-  unsigned channel6_edges = 0;
+  std::array<unsigned, CHANNELS> trigger_edges{};
   uint64_t event_words_total = 0;
   unsigned overwrite_events = 0;
   uint64_t last_event_span = 0;
@@ -308,10 +310,11 @@ class Bench {
       uint64_t n = index_out_;
       role_trigger_expected_ = n >= LATENCY ? fir_rise_[n - LATENCY] : 0;
     }
-    if (top->role_trigger != role_trigger_expected_)
+    if ((top->role_trigger ^ role_trigger_expected_) & ~unchecked_triggers & 0xFFFF)
       fail("role_trigger " + hex(top->role_trigger) + " expected " + hex(role_trigger_expected_) + " at index " +
            std::to_string(index_out_));
-    if (strobe_ && (top->role_trigger >> 6 & 1)) ++channel6_edges;
+    if (strobe_)
+      for (unsigned c = 0; c < CHANNELS; ++c) trigger_edges[c] += top->role_trigger >> c & 1;
     if (role_triggers && strobe_ && top->role_trigger) request(index_out_ - LATENCY, dgtz::FLAG_ROLE_TRIGGER);
 
     // Registers
@@ -720,11 +723,22 @@ void case_fir(Bench& bench) {
   for (unsigned t = 0; t < 8; ++t) bench.write(channel_register(10, uint16_t(FIR_COEFF + t)), 1);
   bench.write(channel_register(10, FIR_THRESHOLD), uint32_t(-5));
   bench.write(channel_register(10, FIR_CONTROL), 4u << 8);
-  // The compare limit follows a threshold or shift write within 21 cycles, so enable after it
-  bench.run(24);
+  // Channels 11 and 12 have all coefficients zero and limits beyond 36 bits. Wrapped instead of
+  // saturated, -7 * 2^26 shifted by 8 would become +2^34 and never fire, and +7 * 2^26 would
+  // become -2^34 and fire at once. Channel 11 fires as soon as it is enabled, which the model
+  // sees a few samples later than the role, so its edges are counted instead of compared.
+  bench.unchecked_triggers = 1u << 11;
+  bench.write(channel_register(11, FIR_THRESHOLD), uint32_t(-7 * (1 << 26)));
+  bench.write(channel_register(11, FIR_CONTROL), 8u << 8);
+  bench.write(channel_register(12, FIR_THRESHOLD), uint32_t(7 * (1 << 26)));
+  bench.write(channel_register(12, FIR_CONTROL), 8u << 8);
+  // The compare limit follows a threshold or shift write within 36 cycles, so enable after it
+  bench.run(40);
   bench.write(channel_register(6, FIR_CONTROL), 1 | 2u << 8);
   bench.write(channel_register(9, FIR_CONTROL), 1 | 20u << 8);
   bench.write(channel_register(10, FIR_CONTROL), 1 | 4u << 8);
+  bench.write(channel_register(11, FIR_CONTROL), 1 | 8u << 8);
+  bench.write(channel_register(12, FIR_CONTROL), 1 | 8u << 8);
   bench.write(WAVE_WINDOW, 48);
   bench.write(WAVE_PRETRIGGER, 16);
   for (unsigned k = 0; k < 12; ++k) {
@@ -739,7 +753,11 @@ void case_fir(Bench& bench) {
   bench.run_to_index(2400);
   bench.role_triggers = false;
   bench.drain();
-  if (bench.channel6_edges < 12) fail("channel 6 FIR fired " + std::to_string(bench.channel6_edges) + " times, expected 12 or more");
+  if (bench.trigger_edges[6] < 12)
+    fail("channel 6 FIR fired " + std::to_string(bench.trigger_edges[6]) + " times, expected 12 or more");
+  if (bench.trigger_edges[11] != 1 || bench.trigger_edges[12] != 0)
+    fail("saturated limits: channel 11 fired " + std::to_string(bench.trigger_edges[11]) +
+         " times and channel 12 " + std::to_string(bench.trigger_edges[12]) + " times, expected once and never");
   if (bench.accepted_count + bench.refused == 0 || bench.events != bench.accepted_count) fail("role triggers lost");
   std::printf("  role triggers: %u accepted, %u refused for want of a buffer\n", bench.accepted_count, bench.refused);
 }

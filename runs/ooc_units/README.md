@@ -26,7 +26,7 @@ and they still use router1.
 | `event_buffer` | system | 167 | 151.6, 148.7, 123.6 (seeds 1 to 3) | 2,626 | no, and seed 3 misses 125 |
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
 | `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 178.9 / 221.1 (seed 1) | 3,400 | yes |
-| `dgtz_role`, image A | processing | 107 | 93.9, 93.1, 100.6 (seeds 1 to 3) | 24,181 | no, meets 80 |
+| `dgtz_role`, image A | processing | 107 | 106.9, 104.4, 101.8 (seeds 1 to 3) | 24,563 | no, meets 80 |
 
 Three units miss the one-third margin: ADC R's capture (it meets 140 MHz), the event buffer (seed 3
 misses even 125 MHz) and image A's role (it meets 80 MHz). Their causes are below.
@@ -113,15 +113,49 @@ so those did not help on average.
 
 ## Image A role
 
-Not met. `flow/ooc.py dgtz_role` now finishes, in 9 minutes for seed 1 before the changes and
-in 14 to 23 minutes for the later runs, which shared a loaded machine (load average 20 to 60).
-The two readout paths at the top of the first run were removed (the output word is chosen by the state alone, and the scan's end tests are registered
-for the count and for one more). The worst paths then moved to the role's register block and
-to the shared FIR threshold, four or five LUTs deep with 8.7 to 9.6 ns of routing in 10 ns.
-The out-of-context placer spreads the role's 24,000 logic cells over much of the die, with
-single routes of 4 ns, so we see the fixes only as the next path taking over, at figures that
-move by 7% between seeds. The earlier figures of 116.3 and 114.9 MHz came from router1 with
-`--freq 107`. We have not tried the role in its floorplan strips out of context.
+Not met, by 0.1% on seed 1, 2.5% on seed 2 and 4.9% on seed 3. Before this change the role reached 93.9, 93.1
+and 100.6 MHz on seeds 1 to 3, its worst paths in the register block and the shared FIR
+threshold. Each of them ran from one register or one shifter to all 16 channels, and the
+out-of-context placer spreads the role over much of the die, so a single route took 4 ns.
+
+We moved everything a channel uses into the channel. Each channel now holds its settings and
+decodes the register bus itself, behind bus registers of its own fed by a tree of one register
+per group of four channels. It forms its own FIR compare limit with a one-bit-per-cycle
+shifter. It also keeps its boundary registers for `sample` and `ring_data`. The copy
+controller and the readout register each signal to a channel once on their side, and the
+channel registers it again, so no long wire carries logic. Reads come back through a register
+in each channel and a register per group of four. A register access now takes seven cycles
+instead of five, and a full event 8,433 cycles instead of 8,369.
+
+| Run (`python3 flow/ooc.py dgtz_role`) | Seed 1 (MHz) | Seed 2 (MHz) | Worst path |
+|---|---|---|---|
+| before this change | 93.9 | 93.1 | a channel's read offset through its read multiplexer |
+| channels own their settings and interface registers | 84.6 | 98.2 | seed 1: a readout state bit to the packer over a 5.3 ns route; seed 2: the 16 bus copies merged in synthesis, with one decode shared across channels |
+| keep on the bus copies, state flags for the packer | 101.6 | 94.0 | seed 1: a channel's write decode into its coefficient enables, six LUTs; seed 2: one write data register to a far channel, a 10.2 ns route |
+| bus tree, registered write decode, shifting pair queue | 106.9 | 104.4 | see below |
+
+The middle two rows ran the same commands on a copy of the sources, with nextpnr's JSON report
+written as well. The last row comes from the command itself, on this change's sources.
+
+```
+seed 1: ERROR: Max frequency for clock 'clk': 106.94 MHz (FAIL at 107.00 MHz)
+seed 2: ERROR: Max frequency for clock 'clk': 104.37 MHz (FAIL at 107.00 MHz)
+seed 3: ERROR: Max frequency for clock 'clk': 101.80 MHz (FAIL at 107.00 MHz)
+```
+
+The remaining paths lie inside one unit. On seed 1 it is channel 15's word count, from
+`ended_count` through two carry chains into `words_q`, with 7.5 ns of 9.4 ns in routing, because
+the placer spread that channel from column 39 to column 65. On seed 2 it is the readout, from
+the pair queue's head through the packer and the output word multiplexer into `staged_word`,
+with 8.3 ns of 9.6 ns in routing. On seed 3 it is the copy controller's own enable of
+`samples_left`, with 8.4 ns of 9.8 ns in routing. A register between the word count's two adders and a shorter
+path from the pair queue to `staged_word` are the next steps, and neither was tried.
+
+In its floorplan the role meets the aim. A run of the same command with channels 0 to 7
+constrained to the left region of `constraints/floorplan.json`, channels 8 to 15 to the right
+region and the copy controller and readout to the middle region reached 120.3 and 116.9 MHz on
+seeds 1 and 2. It used a pre-place script outside the flow, so `flow/ooc.py` cannot repeat it
+yet.
 
 ## Not run
 
