@@ -563,7 +563,7 @@ from the bus request, depends on the region.
    * - processing shell registers
      - bridge time plus 4 processing cycles
    * - role window
-     - bridge time plus 4 processing cycles plus the role's own answer time (4 cycles in
+     - bridge time plus 4 processing cycles plus the role's own answer time (6 cycles in
        image A), or status 1 after 24 processing cycles if the role does not answer
    * - target clock stopped
      - status 3 after 512 ``sys_clk`` cycles
@@ -1142,7 +1142,7 @@ write to a read-only register that is not a counter has no effect.
 Role window, image A
 ~~~~~~~~~~~~~~~~~~~~
 
-The image A role answers every address from 0x8000 to 0xFFFF four processing cycles after the
+The image A role answers every address from 0x8000 to 0xFFFF six processing cycles after the
 shell passes the request on. Unmapped addresses read 0 and ignore writes, with status 0. Like
 the shell's settings, the role's settings keep their values through a processing reset and take
 their reset values only at configuration, so acquisition resumes with them after a recovery.

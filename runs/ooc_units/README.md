@@ -237,7 +237,7 @@ the offer's length test and the drop decision is the next step, and it was not r
 
 ## Image A role
 
-Not met, by 0.1% on seed 1, 2.5% on seed 2 and 4.9% on seed 3. Before this change the role reached 93.9, 93.1
+Not met, by 0.1% on seed 1, 2.5% on seed 2 and 4.9% on seed 3. Before commit 24c1e42 the role reached 93.9, 93.1
 and 100.6 MHz on seeds 1 to 3, its worst paths in the register block and the shared FIR
 threshold. Each of them ran from one register or one shifter to all 16 channels, and the
 out-of-context placer spreads the role over much of the die, so a single route took 4 ns.
@@ -253,13 +253,13 @@ instead of five, and a full event 8,433 cycles instead of 8,369.
 
 | Run (`python3 flow/ooc.py dgtz_role`) | Seed 1 (MHz) | Seed 2 (MHz) | Worst path |
 |---|---|---|---|
-| before this change | 93.9 | 93.1 | a channel's read offset through its read multiplexer |
+| before commit 24c1e42 | 93.9 | 93.1 | a channel's read offset through its read multiplexer |
 | channels own their settings and interface registers | 84.6 | 98.2 | seed 1: a readout state bit to the packer over a 5.3 ns route; seed 2: the 16 bus copies merged in synthesis, with one decode shared across channels |
 | keep on the bus copies, state flags for the packer | 101.6 | 94.0 | seed 1: a channel's write decode into its coefficient enables, six LUTs; seed 2: one write data register to a far channel, a 10.2 ns route |
 | bus tree, registered write decode, shifting pair queue | 106.9 | 104.4 | see below |
 
 The middle two rows ran the same commands on a copy of the sources, with nextpnr's JSON report
-written as well. The last row comes from the command itself, on this change's sources.
+written as well. The last row comes from the command itself, on the sources of commit 24c1e42.
 
 ```
 seed 1: ERROR: Max frequency for clock 'clk': 106.94 MHz (FAIL at 107.00 MHz)
