@@ -301,7 +301,7 @@ Measured resources
 """"""""""""""""""
 
 The table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys 0.69,
-commit f437cdd) against the specification's estimates. A CCU2C holds two bits of a carry
+commit 4a05c7f) against the specification's estimates. A CCU2C holds two bits of a carry
 chain in two LUTs, and a TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM.
 
 .. list-table::
@@ -371,7 +371,7 @@ Out-of-context timing
 
 Each unit is placed and routed alone at 107 MHz, a third above the processing clock
 (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router
-router2 --seed 1`` with a 9.346 ns clock on ``clk``, commit f437cdd). The channel's worst
+router2 --seed 1`` with a 9.346 ns clock on ``clk``, commit 4a05c7f). The channel's worst
 path was the loop of the input baseline through the discriminator, as expected, and the table
 shows how each change moved it.
 
