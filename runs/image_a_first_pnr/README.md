@@ -32,7 +32,9 @@ dump.
     ERROR: Max frequency for clock                 '$glbnet$sys_clk': 76.99 MHz (FAIL at 125.00 MHz)
 
 The reference run placed in 10 minutes and routed in 9 (router2, 143 iterations), 29.7 minutes
-in all. Hold is not reported by nextpnr-ecp5 0.11, so it was not checked. `ecppack --compress`
+in all. nextpnr-ecp5 0.11 checks hold within each clock and prints a line of hold violations
+only when it finds some. `flow/check_timing.py`, written later, read both routed logs and found
+no hold violation in either (`hold: none`). `ecppack --compress`
 packed both routed designs (bitstreams not committed). `flow/check_crossings.py` on the routed
 dumps passed every crossing but the held frame count from the processing domain to the capture
 domains: 7.11 and 8.17 ns in `b2_a_regions`, and 7.36 ns for ADC R only in `reference`, against
