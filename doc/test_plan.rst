@@ -590,18 +590,18 @@ Cases
        1.5 to 75 us), pulses on all channels at once, on alternate channels and piled up. Every
        hit bit for bit and in merge order, every role register and counter.
      -
-     - fails: the first hit (channel 14) has time 21,343 and fraction 354 where the model has 21,342 and 385; 37 of 120 hits received
+     - pass
    * - ``planted-error``
      - ``smoke`` with one energy bit of hit 20 flipped on its way to the checker; passes only
        if the checker reports that hit.
      -
-     - fails, because ``smoke`` fails; passed on the stand-in role
+     - pass (the planted hit is reported)
    * - ``r5``
      - Five sync-in edges, the epoch wrapping from 3 to 0, each 0.2 to 2 us after pulses armed
        on all 16 channels, so every channel's hit is timed, completed and merged across the
        sync. Poisson pulses at 30,000 counts/s on every channel throughout.
      - R5
-     - fails: hit 17 (channel 1) differs, and the case ran out of simulated time
+     - pass
    * - ``r4``
      - Both ADCs stop for 30 us about 10 samples after pulses armed on every channel. The
        hits closed by the fault carry ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and every
@@ -609,7 +609,7 @@ Cases
        reaches more than 45 samples past its energy delay, placed so that its span starts
        about 11 samples before ``restart_index``. The settings must survive the recovery.
      - R4, D2
-     - fails: hit 23 (channel 0, time 12,591) is not in the model's list
+     - pass
    * - ``r2``
      - Seeds 4 and 5, four locks each: a 2,000-code step on channel 3 and channel 11 to the
        trigger-out pin, from ADC L's sampling instant. Every value must lie within 693.6 to
@@ -623,13 +623,13 @@ Cases
        the 25 MHz oscillator stops for 5 us, the system PLL drops lock, and the host reads
        ``CTRL_ID`` as soon as ``sys_rst`` falls.
      - R3
-     - fails: hit 84 carries ``FLAG_PILEUP`` where the model has none; the resets themselves behaved (17 to 21 of 63 accesses met each held domain)
+     - pass
    * - ``back-pressure``
      - The small event buffer, 250,000 counts/s on every channel, and no acknowledge for
        1.5 ms, so the buffer fills and the event path backs up into the merge. Hits received
        plus hits refused equal the model's hits, and the role's counters agree.
      -
-     - fails: the role completed 188 hits where the model completed 9,398, and stopped producing hits once the path backed up
+     - pass
    * - ``r2-long``
      - ``r2`` with 8 seeds and 14 locks each (104 relocks).
      - R2
@@ -639,14 +639,15 @@ Cases
        event FIFO, SDRAM and Ethernet, every hit bit for bit; figures in
        ``runs/image_b_rate``.
      - rate
-     - passes on the stand-in role only (``runs/image_b_rate``)
+     - pass: 21,269 hits bit-exact, none refused, 61.7 MB/s (``runs/image_b_rate``)
 
-The CI set is the cases from ``smoke`` to ``back-pressure``. The results are those of the first
-complete role RTL, joined before it was merged, and the checker's first error line is given for
-each case that failed. On a stand-in role that calls the reference model through DPI, every
-case passed. The CI set took 5 minutes 49 seconds on that RTL and 3 minutes 9 seconds on the stand-in, on 15
-cores shared with other work, both Verilator builds included (about 90 s side by side). It
-takes longer on a failing role because each case then waits out its drain time.
+The CI set is the cases from ``smoke`` to ``back-pressure``. The results above are those of
+the role of commit 4a05c7f joined to the shell of commit 7dc048b: the CI set on commit 5523fc9
+(7 passed, about 6 minutes on 15 cores shared with other work, builds included), and
+``rate-b`` on commit 52e500a. ``r2-long`` ran on the shell before the capture changes of
+commit 642332f, with a stand-in role. Before the role was complete, every hit-carrying case
+failed on an unfinished copy of it, and every case passed on a stand-in role that calls the
+reference model through DPI.
 
 Unit test of the role
 ~~~~~~~~~~~~~~~~~~~~~
@@ -690,14 +691,11 @@ It checks the stream rules (a word offered stays until taken, ``event_last`` on 
    * - ``reset_in_traffic``
      - a reset with hits held and the stream stalled, an access in the first cycle after it
 
-The whole unit test, builds included, took about a minute. On the first complete role RTL,
-joined before it was merged, lint and ``registers`` passed. The four-state run found
-``role_busy`` and ``role_idle`` unknown from the first cycles after reset, and every other case
-failed on its first hit comparison. The first, in ``worked_examples``, is the *alpha* one half
-example on channel 0 (*kf* = 1, *D* = 1). The model finds the zero crossing between the
-arming sample 3,000 and the next (fraction 292), and the role reports fraction 0, as if it had
-found none. In the others the
-role reports an extra or differently timed hit on channel 0.
+The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
+nine cases pass (commit f437cdd). An unfinished copy of the role had failed every hit
+comparison and left ``role_busy`` and ``role_idle`` unknown after reset in the four-state run;
+the first failure, in ``worked_examples``, was a fraction of 0 where the model found the
+crossing (fraction 292).
 
 Charge fields
 ~~~~~~~~~~~~~
