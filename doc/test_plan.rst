@@ -262,18 +262,17 @@ reset, and their results below were taken on the RTL before those were added.
        ``CTRL_LOSS_COUNT`` must count, and the next event must be exact. No wrong code may
        be taken as good, and every accepted trigger must have its event.
      - E1
-     - fail: wrong codes taken as good, one or two samples in every round for 1, 2 and 4
-       cycles and in one round of four for 6
+     - pass
    * - ``slip-r1``, ``slip-r2``, ``slip-r4``, ``slip-r6``
      - The same on ADC R.
      - E1
-     - fail for 1, 2 and 4 cycles (one wrong sample taken as good in every round),
-       ``slip-r6`` passes
+     - pass; before the cycle count (commit 945a88e) 1, 2 and 4 cycles let one wrong sample
+       through in every round
    * - ``dropout-7ns``
      - 7 ns dropouts of every output of both ADCs (one capture cycle) at eight points of a
        frame, with the checks of the slip cases on both ADCs.
      - E1, D3
-     - fail: one wrong sample taken as good at four of eight points
+     - pass; before the cycle count one wrong sample was taken as good at four of eight points
    * - ``host-reset``
      - ``CTRL_RESET`` bit 2 written 40, 95 and 150 us into a train of 12 full-event pulses
        37.5 us apart, so both event buffers of every channel are full. No trigger may be
@@ -281,7 +280,7 @@ reset, and their results below were taken on the RTL before those were added.
        reset, every accepted trigger must have its event at the host (whole and exact, or
        with ``FLAG_TRUNCATED``), and the event after each reset must be exact.
      - R3
-     - fail: two accepted triggers without an event
+     - pass; before the drain (commit 945a88e) two accepted triggers had no event
    * - ``x-check``
      - Icarus, four-state: power-up, alignment and the first event with a 32-sample window;
        no unknown value on any control output from 16 system cycles after ``sys_rst`` (and on
@@ -308,7 +307,7 @@ reset, and their results below were taken on the RTL before those were added.
        wrong code may be taken as good, the events on channel 8 (1,024 samples, one every
        27.5 us) over the fault carry the flag, and ADC R's lanes train again.
      - E1
-     - fail: no fault before the last tap left the eye
+     - pass; before the delay-line end fault the last tap left the eye with no fault
    * - ``rate-a``
      - Image A at full rate: 100 full events without suppression, one every 5,287 samples
        (7,566/s, 250 MB/s), while the host takes 100 MB/s. No trigger refused, every event
@@ -347,6 +346,10 @@ run there.
 Disturbances of one ADC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+With the capture clock count (commit 642332f and later) every slip case, ``dropout-7ns`` and
+``drift-r`` pass: no wrong code is taken as good, the events over each disturbance carry
+``FLAG_CLOCK_LOSS``, and the lanes train again. The CI set passed on commit 55f6cfd.
+
 On the RTL before the capture clock count, each slip of 1, 2 or 4 bit clock cycles, on either
 ADC, is caught by sample alignment's late-frame check or by the capture's frame lock check,
 but one sample with wrong codes reached the front ends before the fault in every round (two in
@@ -364,6 +367,8 @@ wrong code, and one event that closed in between arrived with wrong samples and 
 
 Host-requested processing reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``host-reset`` passes on the draining reset (commit b0ce7e5 and later).
 
 On the RTL before the draining reset, ``CTRL_RESET`` bit 2 held the processing domain 40 ns
 after the control unit took the write. No trigger came after the write, but two accepted
