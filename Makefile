@@ -25,7 +25,7 @@ all: test
 
 # Lint
 lint:
-	python3 tests/run_checks.py --only lint-verilator lint-icarus
+	python3 tests/run_checks.py --only lint-verilator lint-icarus lint-verilator-b lint-icarus-b
 
 # CI checks: lint, unit tests, top-level testbench, synthesis and packing
 test:

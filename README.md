@@ -35,16 +35,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs every check listed in `tests/checks.list` (constraints, lint, unit tests, the short
-top-level testbench, synthesis of the shell and image A, and nextpnr packing) and ends with a line
-`N passed, N failed`.
+It runs every check listed in `tests/checks.list` (pin and flow checks, lint of both images, unit
+tests, the short top-level testbenches of both images, synthesis and nextpnr packing of both
+images, and the planted bugs of `tests/mutants/table.csv`) and ends with a line
+`N passed, N failed`. A check listed in `tests/known_misses.list` still runs and is reported as
+a miss with its reason; it fails the run if it passes.
 
 | Target | What it does |
 |---|---|
-| `make lint` | Verilator lint and Icarus parse of the whole of image A |
-| `make synth-a` | shell alone, role alone, joined netlist in `build/synth/image_a.json` |
-| `make pack` | nextpnr packing of image A with the real pin plan |
-| `make pnr-a SEED=n` | full place and route of image A on one seed |
+| `make lint` | Verilator lint and Icarus parse of both images |
+| `make synth-a`, `make synth-b` | shell alone, role alone, joined netlist in `build/synth/image_a.json` or `image_b.json` |
+| `make pack-a`, `make pack-b` | nextpnr packing with the real pin plan, failing when a resource is over capacity |
+| `make reference` | region-constrained build of image A whose shell placement the others apply |
+| `make placement` | writes `constraints/shell_placement.json` from the reference build |
+| `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied |
+| `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
 | `make model` | Murphi models with their planted bugs |
 | `make release` | every full-size run: both images on four seeds, placement comparison, crossing bounds, coverage and bitstreams |
 
@@ -58,58 +63,77 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 | Target | State | Figure and source |
 |---|---|---|
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | capture unit test and top-level `r1`, commit d2bcb71; `r1-long` (16 seeds) on commit 69df323 |
-| Trigger-out latency one value, the same in both images | met in simulation for image A | 693.7 to 693.8 ns from ADC L's sampling instant over 104 locks (`r2-long`, commit 69df323); image B not built |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 14 cases pass, commit d2bcb71 |
-| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | top-level `r4` and `dropout`; a 7 ns dropout still passes (known issue 6) |
-| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram` |
-| Host link of 100 MB/s for image A | met in simulation | 119 MB/s of stream in `tb/unit/eth` |
-| Event buffer of about 2,000 full events | met by design | 2,030 events of 33,048 bytes in 64 MiB |
-| Protocol models pass and catch their planted bugs | met | `make model`: four runs pass, ten planted bugs caught (`doc/units/host_protocol.rst`) |
-| Planted bugs caught by CI | met | seven rows of `tests/mutants/table.csv`, all caught |
-| Units timed alone with a third of margin | met except two | `runs/ooc_units`: capture 161 of 187 MHz, event buffer 165 of 167 MHz |
-| Image A placed and routed at full size with the real I/O | done | `runs/image_a_first_pnr`, commits 4cb110f and d2bcb71 |
-| Image A meets 80, 125 and 140 MHz | open | 63.1, 77.0, 110.6 and 105.8 MHz (processing, system, capture L and R) and 139.9 of 125 MHz receive, run `reference` on commit d2bcb71 |
-| Crossings within their bounds in the routed design | open | all but ADC R's held frame count (7.36 ns of 7.1 ns), run `reference` |
-| Shell placement reproduced by a later build | met for the shell sites | 48,698 shell cells, zero differences (netlist of commit 4cb110f); that build left role cells unplaced (known issue 3) |
-| Shell placement identical in both images | open | image B not built |
-| Image B | not built | |
+| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` check, commit 642332f |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1`, commit 55f6cfd; `r1-long` (16 seeds) see known issue 11 |
+| Trigger-out latency one value, the same in both images | met in simulation | image A 693.7 to 693.8 ns over 104 locks (`r2-long`, commit 69df323); image B 693.75 to 693.77 ns (`r2` of the image B CI set, commit 5523fc9) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*`, `dropout-7ns`, `drift-r`, commits 55f6cfd and 134bf0d |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 55f6cfd |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 (commit f437cdd), top-level CI set 7 of 7 (commit 5523fc9) |
+| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4` |
+| Host-requested processing reset drains or flags what it cuts | met in simulation | top-level `host-reset`, commit 1ceef8d; event buffer unit test for the truncated close |
+| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 91.0%, peak 1,999,336 bytes, commit 39c4ca1 on the RTL of 945a88e (`runs/image_a_rate`) |
+| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,269 hits bit-exact, none refused, 61.7 MB/s, commit 52e500a (`runs/image_b_rate`) |
+| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 91.0% in `rate-a` |
+| Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
+| Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
+| Units timed alone with a third of margin | met except two | `runs/ooc_units`: event buffer 157.1, 175.3 and 161.4 MHz of 167 (commit 0d897b0); image A's role 106.9, 104.4 and 101.8 of 107 (commit 24c1e42) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A's placement | region check and membership check in CI; reference of `runs/floorplan` (RTL of 945a88e): 95,936 cells, 0 outside |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | two locked builds of image A, 47,275 shell cells, 0 differences (RTL of 945a88e, `runs/floorplan`) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | see known issue 1 |
+| Crossings within their bounds in the routed design | open | see known issue 1 |
+| Image B placed and routed; shell placement identical in both images | open | see known issue 2 |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A does not meet its clocks in the full device (figures above). The worst paths of both
-   routed runs are in `runs/image_a_first_pnr`; those of the reference run (the vernier's modulo,
-   the control read multiplexer, the capture register read and training bookkeeping) are not
-   fixed yet.
-2. ADC R's held frame count from the processing domain took 7.36 ns in the routed reference
-   design against its 7.1 ns bound.
-3. A locked build (shell placement applied) with the static placer left about 9,700 role cells
-   unplaced around the fixed shell cells and stopped before routing. The site dump now stops
-   such a run. Locked builds with the heap placer had not finished placing when this landed,
-   so no locked build has been routed yet.
-4. Hold timing is not reported by nextpnr-ecp5 0.11 and was not checked.
-5. ADC L's frame clock must be fanned out on the board to two LVDS pairs (review row D6), because
-   nextpnr packs a DELAYF or IDDRX2F only on a pad net with no other load.
-6. A dropout of one capture cycle (7 ns) still lets disturbed samples through until the frame
-   lock check drops alignment; dropouts of 37.5 ns or more are always caught.
-7. Image B's role, its merge and its top-level tests are not built. Its processing is defined
-   in the pulse processor section and modelled bit-exactly in `model/`.
-8. The event buffer manager tells an image A event by its 0xE5 marker. A partial image B hit
-   whose time field carries that value (after about 73 days without a sync-in) would be patched
-   instead of dropped.
-9. The ADC capture uses about 3,500 LUTs per ADC against the specification's estimate of 1,200
-   (gearbox and word search), and image A's role about 1,390 per channel against 1,300. The
-   estimates are not targets, and the logic was not trimmed to meet them.
-10. The capture's drift tracking stops at the ends of a delay line and has no bit slip, so a whole
-    bit of drift after training needs a retrain.
-11. `LEFT_ARRIVAL`, the arrival slot of ADC L's frames, depends on the board's PLL phase and is a
+1. Image A does not meet its clocks in the full device. The last routed build with the older,
+   mixed regions (`reference`, commit d2bcb71) reached 63.1, 77.0, 110.6 and 105.8 MHz
+   (processing, system, capture L and R) with no hold violation. The disjoint layout of
+   `runs/floorplan` places but did not route on the RTL of commit 945a88e: router2 stalled near
+   20,000 overused wires, with the congestion in the two middle regions. The full-device worst
+   paths listed after the reference run (vernier modulo, control read multiplexer, capture
+   register read and training bookkeeping, ADC R's held frame count) are fixed in the RTL
+   (commits 642332f, 305138b, b0ce7e5) but have not been through a routed build.
+2. Image B does not fit the device. Joined with the shell it needs 98,916 LUT sites of 83,640
+   (`pack-b`, a listed miss, commit 52e500a): each channel takes about 1,911 LUT4 and 678 carry
+   cells against the specification's 1,500 LUTs, and the merge 3,730 LUT4 and 742 carry cells
+   against 1,500. It has therefore not been placed or routed, the shrunk-region placement of
+   review row E2 has not been made, and the shell placement has not been compared between the
+   images.
+3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
+   as review row E2 allows until image B is measured. Image B's measured size (known issue 2)
+   does not fit those regions, so they are not yet sized from it.
+4. The committed shell placement comes from a reference build of the RTL of commit 945a88e,
+   which did not route. Its shell digest does not match the current shell, so every build
+   stops until `make reference` and `make placement` are run again.
+5. Out of context the event buffer reaches 157.1, 175.3 and 161.4 MHz (seeds 1 to 3) against
+   167 MHz, and image A's role 106.9, 104.4 and 101.8 MHz against 107 MHz.
+6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
+   A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
+   garble samples without a fault until the next training.
+7. Image B's merge sends the hits of an older epoch at once, so their order around a sync-in
+   depends on when each reaches the merge, and the role hands hits over later than the model.
+   The benches compare the hits sent together after a sync-in or a capture fault as a set. In
+   one run 6 of 1,031 hits left in another order than the model's.
+8. Image B's settings are read live, so for about 8 samples after a write to a running channel
+   its hits differ from the model. Writes to a disabled channel are exact.
+9. Image B's hand-over limit of 96 samples after completion is derived, not tested. A capture
+   fault that closes 16 hits on every channel at once needs about 128 samples to hand them all
+   over. The merge uses 5 EBRs against the estimate of 4.
+10. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
+    estimate of 1,200, image A's role about 1,400 per channel against 1,300, and image B's role
+    the figures of known issue 2. The estimates are not targets.
+11. `r1-long` and `r2-long` of image A were last run on commit 69df323, before this landing's
+    capture changes; image B's `r2-long` ran on a tree without them either.
+12. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
+    refused as dead time with two event buffers per channel; no window is lost or corrupted.
+13. `LEFT_ARRIVAL`, the arrival slot of ADC L's frames, depends on the board's PLL phase and is a
     build parameter; it is reported in `PROC_ALIGN` for bring-up.
-12. Poisson triggers at image A's full rate (7,630/s of full events) leave about a third refused
-    as dead time with two event buffers per channel; no window is lost or corrupted.
-13. The SDRAM and RGMII pin timing rests on budgets with assumed board and part figures
+14. The SDRAM and RGMII pin timing rests on budgets with assumed board and part figures
     (memory and network sections); nextpnr does not time the pads.
-14. A crate-synchronous trigger-in edge that falls on the processing clock's sampling edge can be
+15. A crate-synchronous trigger-in edge that falls on the processing clock's sampling edge can be
     taken by either of two samples (top-level `r10`); the interface budget must keep trigger-in
     edges away from the crate clock edge.
+16. The release items other than place and route (line coverage, the netlist smoke test and
+    bitstreams of both images) have not been run on this tree.
