@@ -64,9 +64,9 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Target | State | Figure and source |
 |---|---|---|
 | Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` check, commit 642332f |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1`, commit 55f6cfd; `r1-long` (16 seeds) see known issue 11 |
-| Trigger-out latency one value, the same in both images | met in simulation | image A 693.7 to 693.8 ns over 104 locks (`r2-long`, commit 69df323); image B 693.75 to 693.77 ns (`r2` of the image B CI set, commit 5523fc9) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*`, `dropout-7ns`, `drift-r`, commits 55f6cfd and 134bf0d |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1`, commit 55f6cfd; `r1-long` (16 seeds, three locks each), commit a734dcd |
+| Trigger-out latency one value, the same in both images | met in simulation | 693.69 to 693.81 ns from ADC L's sampling instant in both images: image A over 104 locks, image B over 112 (`r2-long` of each, commit a734dcd) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*` and `dropout-7ns` (commit 55f6cfd) and `drift-r` (commit a734dcd) |
 | Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 55f6cfd |
 | Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 (commit f437cdd), top-level CI set 7 of 7 (commit 5523fc9) |
 | Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4` |
@@ -124,16 +124,14 @@ Every missed target, failing test and part not yet built, with its reason.
 10. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
     estimate of 1,200, image A's role about 1,400 per channel against 1,300, and image B's role
     the figures of known issue 2. The estimates are not targets.
-11. `r1-long` and `r2-long` of image A were last run on commit 69df323, before this landing's
-    capture changes; image B's `r2-long` ran on a tree without them either.
-12. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
+11. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
     refused as dead time with two event buffers per channel; no window is lost or corrupted.
-13. `LEFT_ARRIVAL`, the arrival slot of ADC L's frames, depends on the board's PLL phase and is a
+12. `LEFT_ARRIVAL`, the arrival slot of ADC L's frames, depends on the board's PLL phase and is a
     build parameter; it is reported in `PROC_ALIGN` for bring-up.
-14. The SDRAM and RGMII pin timing rests on budgets with assumed board and part figures
+13. The SDRAM and RGMII pin timing rests on budgets with assumed board and part figures
     (memory and network sections); nextpnr does not time the pads.
-15. A crate-synchronous trigger-in edge that falls on the processing clock's sampling edge can be
+14. A crate-synchronous trigger-in edge that falls on the processing clock's sampling edge can be
     taken by either of two samples (top-level `r10`); the interface budget must keep trigger-in
     edges away from the crate clock edge.
-16. The release items other than place and route (line coverage, the netlist smoke test and
+15. The release items other than place and route (line coverage, the netlist smoke test and
     bitstreams of both images) have not been run on this tree.
