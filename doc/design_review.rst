@@ -34,7 +34,8 @@ free-running ``sample_index``).
        power-ups.
      - The strobe is phased from the frame clock, the read point is counted in strobes from the
        sampling instant, and no retry moves it by half a sample.
-     - ``unit-capture`` relock loop; top-level case ``r2``
+     - ``unit-capture`` relock loop; top-level case ``r2`` of each image; ``r2-long`` of each
+       image (693.69 to 693.81 ns in both, 104 and 112 locks)
    * - R3
      - major
      - A processing reset cleared the event FIFO's write pointer while the system side kept its
@@ -42,7 +43,8 @@ free-running ``sample_index``).
        repeated the last register access after release.
      - Every crossing is reset as a pair, a domain is released only when both halves are clear,
        and a timed-out register access is cleared the same way.
-     - ``unit-common`` and ``unit-event-fifo`` reset cases; top-level case ``r3``
+     - ``unit-common`` and ``unit-event-fifo`` reset cases; top-level case ``r3`` of each image;
+       image A ``host-reset``
    * - R4
      - major
      - Windows and hits closed between the ADC clock stopping and the system monitor noticing
@@ -50,13 +52,15 @@ free-running ``sample_index``).
      - ``capture_fault`` is raised in the processing domain at the first missing frame,
        ``restart_index`` is kept by the shell, and windows and shaper spans reaching before it
        are flagged.
-     - ``unit-role-a`` fault cases; top-level case ``clock-loss``
+     - ``unit-role-a`` fault cases; ``unit-role-b`` ``capture_fault`` case; top-level case
+       ``clock-loss`` (image A) and ``r4`` (image B, spans reaching before ``restart_index``)
    * - R5
      - major
      - The timestamp restarted at sync-in while hits were still in the shapers, so a hit from
        before the sync and one after it were merged in the wrong order.
      - A 2-bit sync epoch travels with every time and the merge orders by epoch, then time.
-     - reference model merge tests; image B top-level case (not built yet)
+     - reference model merge tests; ``unit-role-b`` ``sync`` case; image B top-level case
+       ``r5``
    * - R6
      - critical
      - All multipliers sit in tile rows 10, 34 and 58. A quadrant floorplan put the channels
@@ -65,7 +69,8 @@ free-running ``sample_index``).
        that span all three multiplier rows, and the flow checks each region's sites against
        demand plus the reserve for the later change.
      - ``flow-region-check`` (fails on a short region); region report of every place-and-route
-       run
+       run. Image B's place and route on four seeds with its shaper loop slack is not done,
+       because image B does not fit the device yet (README known issues)
    * - R7
      - major
      - Full image A events at 250 MB/s left in channel order, and the ring keeps a sample for only
@@ -80,6 +85,7 @@ free-running ``sample_index``).
      - A reserve of 250 LUTs and one MULT18 per channel is kept in each region, and the charge
        fields are 20 bits with a programmable shift.
      - region check reserve; reference model charge-field case
+       ``charge_half_scale_pulse_fits`` (280,767 in the 20-bit field at shift 0)
    * - R9
      - major
      - Image A's FIR fired on a sub-threshold pulse, but nothing carried it to the trigger logic.
@@ -109,7 +115,8 @@ free-running ``sample_index``).
      - The processing clock is switched to a 62.5 MHz fallback from the oscillator, triggers
        are refused, and control waits for ``proc_idle`` and an empty event FIFO before it resets
        the domain.
-     - ``unit-control`` recovery case; top-level case ``clock-loss``
+     - ``unit-control`` recovery case; top-level case ``clock-loss`` (image A) and ``r4``
+       (image B)
    * - D3
      - major
      - A 50 ns dropout on both ADCs left the two frame counts equal but two frames short, so
@@ -167,8 +174,9 @@ free-running ``sample_index``).
        image B's LUT and flip-flop counts times the worst measured overrun, plus the reserve, at
        or below 80% of its sites, and image B is placed once in regions shrunk by the reserve's
        share before the shell placement is frozen.
-     - ``flow-region-check`` in CI (fails on a short region and on a region above 80%); the
-       shrunk-region placement of image B in the run records
+     - ``flow-region-check`` in CI (fails on a short region and on a region above 80%). The
+       shrunk-region placement of image B is not done, because image B does not fit the
+       device yet (README known issues)
    * - E3
      - minor
      - The system PLL drives ``sys_clk``, ``TXC`` at 90 degrees, the SDRAM clock and its read
