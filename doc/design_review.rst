@@ -77,7 +77,8 @@ free-running ``sample_index``).
        102.4 us, so channels 8 to 15 were overwritten before they were read.
      - Each waveform engine copies its window into its own double-buffered EBRs while the window
        closes.
-     - ``unit-role-a`` rate case; top-level case ``r7``
+     - ``unit-role-a`` rate case; top-level cases ``r7`` and ``rate-a`` (100 full events at
+       7,566/s, none refused, every event exact)
    * - R8
      - major
      - After image B the lower half had too few LUTs and no free multiplier for charge
