@@ -122,9 +122,12 @@ def group_root(name):
     return name
 
 
+# The packer's constant drivers feed flip-flops all over the device without sharing their slices
+CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
+
 for name, net in ctx.nets:
     driver = net.driver.cell
-    if driver is None or driver.type not in SLICE_DRIVERS:
+    if driver is None or driver.type not in SLICE_DRIVERS or driver.name.startswith(CONSTANT_DRIVERS):
         continue
     for user in net.users:
         if (user.cell.type, str(user.port)) in SLICE_PORTS:
