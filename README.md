@@ -71,9 +71,9 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 (commit f437cdd), top-level CI set 7 of 7 (commit 5523fc9) |
 | Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4` |
 | Host-requested processing reset drains or flags what it cuts | met in simulation | top-level `host-reset`, commit 1ceef8d; event buffer unit test for the truncated close |
-| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 91.0%, peak 1,999,336 bytes, commit 39c4ca1 on the RTL of 945a88e (`runs/image_a_rate`) |
+| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.6%, peak 1,999,336 bytes, commit 52e500a (`runs/image_a_rate`) |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,269 hits bit-exact, none refused, 61.7 MB/s, commit 52e500a (`runs/image_b_rate`) |
-| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 91.0% in `rate-a` |
+| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.6% in `rate-a` |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
 | Units timed alone with a third of margin | met except two | `runs/ooc_units`: event buffer 157.1, 175.3 and 161.4 MHz of 167 (commit 0d897b0); image A's role 106.9, 104.4 and 101.8 of 107 (commit 24c1e42) |

@@ -18,9 +18,10 @@ event buffer's occupancy is the committed stream the host has not yet acknowledg
 
     tb/top/run rate-a
 
-The run below is seed 63 on commit 39c4ca1, whose RTL is that of commit 945a88e (the slip
-detection and the drain before a host reset came later and were not in this run). It simulated 28 ms in 1,499 s of wall
-time (32.5 us/s) while the machine carried other work.
+The run below is seed 63 on commit 52e500a, with the shell of that commit (slip detection,
+draining host reset, the event buffer's new input and boundary stages) and image A's role as it
+stood before commit 24c1e42. The first run of the case, on commit 39c4ca1 with the RTL of commit
+945a88e, gave the same counts and an SDRAM efficiency of 90.99%.
 
 | Figure | Target | Measured |
 |---|---|---|
@@ -28,7 +29,7 @@ time (32.5 us/s) while the machine carried other work.
 | Triggers refused, dead samples | 0 | 0 and 0 |
 | Events compared word for word | 100 | 100, no flag |
 | Write rate at the trigger rate | 250 MB/s | 250.0 MB/s |
-| SDRAM efficiency while data waits | 85% (specification, memory bandwidth) | 90.99% |
+| SDRAM efficiency while data waits | 85% (specification, memory bandwidth) | 94.61% |
 | SDRAM busy over the whole run | | 46.67% |
 | Event buffer peak occupancy | 64 MiB held | 1,999,336 bytes (60.5 full events) |
 | Drained after the last trigger | | 15.2 ms |
@@ -36,16 +37,16 @@ time (32.5 us/s) while the machine carried other work.
 ```
 rate-a: 100 triggers every 5287 samples (7566/s): 100 accepted, 0 refused, 0 dead samples
 rate-a: 3304800 bytes, 250.0 MB/s at the trigger rate; drained 15198.5 us after the last trigger
-rate-a: SDRAM 1652400 data cycles in 1816048 waiting cycles, efficiency 90.99 %; busy 46.67 % of 3540402 cycles
+rate-a: SDRAM 1652400 data cycles in 1746501 waiting cycles, efficiency 94.61 %; busy 46.67 % of 3540398 cycles
 rate-a: event buffer peak 1999336 bytes unacknowledged (60.5 full events)
 checked 100 events (0 with clock loss, 0 truncated, 0 overwritten), 1638400 samples, 3304800 stream bytes
-1133774 aligned strobes of 16 codes checked, 0 resent words compared, 0 register requests repeated
+1137372 aligned strobes of 16 codes checked, 0 resent words compared, 0 register requests repeated
 PASS ratea
 ```
 
 The SDRAM moved 3.30 MB of writes and 3.30 MB of reads, so no byte was sent twice. The memory
 unit's section derives 98.1% for full-page bursts, and the unit test measured 98.02% with its command
-queue kept full. We did not break down the difference to the 90.99% here. The likely causes are
+queue kept full. We did not break down the difference to the 94.61% here. The likely causes are
 the event buffer's shorter bursts (the tail of each event, and reads no longer than the
 committed data) and its four cycles between bursts. The figure stays above the 85% that the
 architecture asks of the controller under this mix. The peak of 2.0 MB is what 13.1 ms at
