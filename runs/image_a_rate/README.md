@@ -55,7 +55,7 @@ architecture asks of the controller under this mix. The peak of 2.0 MB is what 1
 The Poisson case `r7` is kept beside it. With triggers at random times, 7,630/s on average, and
 two event buffers per channel, a quarter of them come while both buffers are still busy and
 are refused as dead time, while periodic triggers at 7,566/s are all accepted. The run of `r7`
-on the same commit (seed 12, pulses over 10 ms, `tb/top/run r7`) gave:
+on commit 39c4ca1 (RTL of commit 945a88e; seed 12, pulses over 10 ms, `tb/top/run r7`) gave:
 
 ```
 91 pulses: 67 accepted, 24 refused, 99236 dead samples
