@@ -1215,11 +1215,22 @@ their reset values only at configuration, so acquisition resumes with them after
 Role window, image B
 ~~~~~~~~~~~~~~~~~~~~
 
-The image B registers (``PULSE_HITS`` at 0x8000 and a block of ten per channel at 0x8100 + 16
-*c*) are listed with their reset values in the pulse processor's section. That role has no RTL
-yet, so this map has not been checked against a decoder. Its section states that register
-requests are not answered while the processing domain is in reset, which the bridge turns into
-status 2 for the host, and that a write takes effect from the next strobe.
+The image B registers (``PULSE_HITS`` at 0x8000 and a block of eleven per channel at 0x8100 +
+16 *c*, offsets 0x0 to 0xA) are listed with their fields and reset values in the pulse
+processor's section, and the role's decoder (``pulse_regs``) follows that list. The role answers
+every address from 0x8000 to 0xFFFF four processing cycles after the shell passes the request
+on, with status 0. Unmapped addresses and offsets 0xB to 0xF of a channel block read 0 and
+ignore writes, and writes to the read-only registers have no effect. Register requests are not
+answered while the processing domain is in reset, which the bridge turns into status 2 for the
+host, and a write takes effect from the next strobe. Settings keep their values through a
+processing reset, and the counters read 0 after it.
+
+``PULSE_HITS`` reads the count of the hits sent up to the request. The three counters of a
+channel (``PULSE_CH_HITS``, ``PULSE_CH_PILEUPS`` and ``PULSE_CH_REFUSED``) are gathered by a
+sweep and can read late. A read includes everything the channel counted at least 54
+processing cycles before the request arrived at the role's boundary, plus one cycle for each
+other register request in that time. A count read that long after the channel's last hit is
+therefore exact, and the testbenches read the counters only after the hits have drained.
 
 Role boundary and data formats
 ------------------------------

@@ -252,12 +252,28 @@ threshold compares take the sign of a sum formed without the 21-bit wrap of *f*,
 the equations' compares whenever *f* does not wrap, which holds for settings constant since the
 start.
 
+The first sample does not need a second barrel shifter for its load *A* = *z*\[0] x
+2\ :sup:`kb`. It loads *A* = *z*\[0], takes *S* and *b* from it with a shift of zero, and then
+shifts *A* left by one place per cycle, *kb* times. *S* and *b* are all that samples 1 to 15
+use, and *A* itself is next read by the update of sample 16, more than 30 cycles later. The *kb*
+used for these shifts is the one in force at the first sample's stage 2.
+
 The fast filter's delay line is read twice per sample through one port: the 2 *kf* tap of the
 next sample in stage 1 and its *kf* tap in stage 2. With *kf* = 1 that tap is the sample just
 restored, which is taken from its register. The product *alpha* x *f* uses one multiplier in
 two stages, the low 12 bits of *f* and then the high 9, and *p* x 2\ :sup:`F` is formed by two
 multipliers on the two halves of *p*. The energy scale shift takes stages 8 to 10, and the
-energy of every sample, with its *eb* and whether *B* was loaded, is ready in stage 16.
+energy of every sample, with its *eb* and whether *B* was loaded, is ready in stage 16. Each
+shift stage keeps only the bits that can still reach *e* (33, then 21, then 18 of the 52) and
+checks the bits it drops against the sign of *s*, so sat18 is decided from three small checks
+rather than a 35-bit test after a full-width shift. The tests of a tap against the age of the
+channel compare only the low bits of the age where the other side is small, for example
+*age* >= 2 *kf* - 1 rather than *age* + 1 >= 2 *kf*, and the energy rounding adds 2\ :sup:`15`
+to bits 34 to 15 of the product only, because the bits below are not changed by it. Each of
+these three rewrites was checked against the expression it replaces with a Yosys SAT miter over
+all inputs (the rounding over the products that 18-bit heights and 16-bit gains can give), and
+each miter reported a difference once one of its terms was changed by a bit. The miters are not
+part of the test suite, where the unit testbench covers the same logic against the model.
 
 Hits and hand-over
 """"""""""""""""""
@@ -297,12 +313,33 @@ than once per 5.5 samples for long, or a capture fault that closes 16 hits in ev
 once (256 hits at one merge write per cycle, 128 samples), can exceed the limit. The
 testbench has not checked this bound.
 
+Register block
+""""""""""""""
+
+The settings of each channel live in flops beside their decoder, and reads never touch them.
+Every write to a settings register also goes, in its read format, into one block RAM of 256 x 32
+bits that holds the 16 offsets of every channel block, so a read is a single RAM access. The
+same RAM holds the three counters of each channel. A channel only sends an increment for each
+hit, pile-up and refusal, and the register block adds these into one 8-bit counter per
+counter register. A sweep visits the 48 counters in turn, one in every cycle without a register
+request. It reads the counter's RAM word, adds what the 8-bit counter has gained since the last
+visit (the difference of the two low bytes, modulo 256) and writes the word back four cycles
+after the read. A request uses the read port in its own cycle and the write port four cycles
+later, so the sweep skips its read whenever a request arrives and the ports never collide, and a
+request that reads a word in the cycle the sweep writes it takes the written value. A visit
+comes at least once every 96 cycles even with a request in every other cycle, and no counter
+gains more than one per cycle on average, so the 8-bit counters never gain 256 between visits.
+One valid bit per counter, cleared by the processing reset, makes a counter read 0 until the
+sweep has written it again. The delay this gives a counter read is stated in the interface
+specification, section Role window, image B.
+
 Measured resources
 """"""""""""""""""
 
 The table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys 0.69,
 commit "this change") against the specification's estimates. A CCU2C holds two bits of a carry
-chain in two LUTs, and a TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM.
+chain in two LUTs, and a TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which also takes
+two LUTs for its read port.
 
 .. list-table::
    :header-rows: 1
@@ -316,55 +353,109 @@ chain in two LUTs, and a TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM.
      - MULT18X18D
      - Estimate (LUTs, EBR, MULT18)
    * - one channel (``pulse_channel``)
-     - 1,911
-     - 678
+     - 1,780
+     - 600
      - 73
-     - 2,076
+     - 1,948
      - 2
      - 5
      - 1,500, 2, 5
    * - of which hits, divider and mover (``pulse_hits``)
-     - 433
-     - 186
+     - 408
+     - 138
      - 50
-     - 455
+     - 363
      - 0
      - 0
      -
    * - merge (``pulse_merge``)
-     - 3,730
-     - 742
-     - 0
-     - 4,081
+     - 2,174
+     - 379
+     - 30
+     - 1,455
      - 5
      - 0
      - 1,500, 4, 0
-   * - registers of all channels (``pulse_regs``)
-     - 3,151
+   * - registers and counters of all channels (``pulse_regs``)
+     - 900
+     - 208
      - 0
-     - 0
-     - 3,494
-     - 0
+     - 3,552
+     - 1
      - 0
      -
    * - whole role (``dgtz_role``, ``make synth-b``)
-     - 37,497
-     - 11,623
-     - 1,168
-     - 41,703
-     - 37
+     - 31,412
+     - 10,220
+     - 1,198
+     - 37,099
+     - 38
      - 80
      - 25,500, 36, 80
 
-Packed with the shell (``nextpnr-ecp5 --pack-only`` on the joined netlist of ``make synth-b``),
-image B needs 101,428 LUT sites (TRELLIS_COMB, which counts both LUTs of a CCU2C and the LUTs of
-the distributed RAM), 121% of the device's 83,640, with 60,488 flip-flops (72%), 117 EBRs and 98
-MULT18X18D. Image B therefore does not fit the device, and this is the main open item of the
-role. The channel's carry chains (the saturating adders, the 52-bit trapezoid and its scale, the
-34-bit energy baseline, the compares of the delay-line taps and three 32-bit counters) and the
-distributed RAM of its 16 hit entries are its largest parts. The merge spends most of its logic
-on the 15 comparators of its tree and on gathering 84-bit hits from 16 channels, and the
-register block on reading back 11 registers per channel.
+In LUT sites (LUT4 + 2 x CCU2C + 2 x DPR16X4, the way nextpnr counts TRELLIS_COMB cells) this
+change moved the units as follows. The figures before it come from the same commands on
+the version before this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT sites before
+     - LUT sites after
+     - FF before
+     - FF after
+   * - one channel
+     - 3,413
+     - 3,126
+     - 2,076
+     - 1,948
+   * - merge
+     - 5,214
+     - 2,992
+     - 4,081
+     - 1,455
+   * - registers and counters
+     - 3,151
+     - 1,316
+     - 3,494
+     - 3,552
+   * - whole role
+     - 63,079
+     - 54,248
+     - 41,703
+     - 37,099
+
+The merge lost its tree of 15 comparators and the 16 head and tree registers, and now scans
+two small RAMs of head keys with three comparators. The register block no longer multiplexes
+the flops of 16 channels for a read, because a RAM keeps a copy of every register, and the
+channels lost their three 32-bit counters to one 8-bit counter each in the register block. The
+channel itself changed least: its energy scale shifts only the bits that can reach *e*, the
+first load of *A* needs no second shifter, and its tap tests and rounding are narrower. The
+register block gained one EBR for its RAM, so the role uses 38 EBRs against the estimate of 36.
+
+Packed with the shell (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --pack-only`` on the
+joined netlist of ``make synth-b``), image B needs 89,905 LUT sites (107% of the device's
+83,640), 56,601 flip-flops (67%), 118 EBRs and 98 MULT18X18D. Before this change the same run
+gave 98,916 LUT sites (118%) and 61,205 flip-flops. Image B therefore still does not fit, and
+this remains the main open item of the role. The shell takes about 35,700 LUT sites of the
+joined netlist (the packed total less the role's cells), so the role must lose another 6,300 to
+fit at all. Filled to 80%, the 47,900 sites that the shell leaves hold about 38,300, and the
+reserve of 250 LUTs per channel takes 4,000 of those, so the role has to come to about 34,000,
+another 20,000 below where it is.
+
+The channel is where the rest must come from, since 16 copies of it make 50,000 of the role's
+54,200 sites. Its largest parts are still its carry chains (the 52-bit trapezoid, the 43-bit
+pole-zero sum, the 34-bit energy baseline, the eleven adders of the fast filter and its two
+threshold compares, and the divider), its three barrel shifters by *kb* and *kb2*, and the
+distributed RAM of its 16 hit entries. By our count, sharing one adder between two operations
+on alternate cycles does not pay on this device as synthesized, because the two operand
+multiplexers cost a LUT per bit each, as much as the carry chain they save. The step that should
+pay is the same idea applied to a pair of channels. Every pipeline stage of a channel is busy in
+only one of the two cycles of a sample, so two channels can share one datapath, with their loop
+registers and settings swapped every cycle. That roughly halves the datapath and its
+multipliers, at the price of per-channel loop registers, settings multiplexers and a new timing
+closure. We have not built or measured it.
 
 Out-of-context timing
 """""""""""""""""""""
@@ -399,6 +490,15 @@ shows how each change moved it.
    * - channel, write data selected by stage, derived spans over three registers
      - 109.9
      - start of a division: slot pointer, crossing-RAM read and the load of the divisor
+   * - channel, energy scale in narrowing stages, counters moved to the register block
+     - 103.8
+     - fast-line read and the 13-bit age test of the *kf* tap, into the next sample's *T* terms
+   * - channel, tap tests on the low bits of the age, rounding on 20 bits
+     - 117.9
+     - shift and saturation of the candidate *A* into *b*
+   * - channel, first *A* shifted serially, crossing write without its gate
+     - 112.8
+     - arming and hold into the enables of the input baseline registers
    * - merge, first version
      - 73.9
      - queue counts, fetch pick and slot select into the EBR address
@@ -420,13 +520,42 @@ shows how each change moved it.
    * - merge, every count outcome formed from the registered count
      - 107.8
      - pick among 16 queues waiting for a fetch, into the fetching flags
+   * - merge, scan of two head RAMs in place of the tree
+     - 112.0
+     - the same pick into the fetching flags
+   * - merge, fetch pick and round robin as trees of four-channel groups
+     - 117.7
+     - round-robin pick from the last grant into the next grant
+   * - merge, full flag of the granted queue looked up a cycle early
+     - 125.4
+     - the same round-robin loop
+   * - register block, read RAM and counter sweep
+     - 143.1
+     - counter valid select into the sweep's sum
 
-Both units now meet 107 MHz alone, the channel with 0.25 ns of slack on its worst path (so
-every path through its loops has at least that much) and the merge with 0.07 ns. We have not
-extracted the slack of each loop on its own, and the whole role has not been placed and routed
-with these changes. A run on an earlier full version (69,383 LUT sites, 82% of the device)
-still had 6,257 overused wires, and rising, after 28 router iterations when we stopped it after
-about 50 minutes, so the role alone is already hard to route.
+All three units meet 107 MHz alone on seed 1, the channel with 0.48 ns of slack on its worst
+path (so every path through its loops has at least that much), the merge with 1.37 ns and the
+register block with 2.36 ns. On seeds 2 and 3 the merge reached 108.9 and 132.5 MHz, but the
+channel reached only 102.5 MHz on seed 2 (on the arming and hold path into the input baseline,
+which this change did not touch) and 113.8 MHz on seed 3. The version before this change reached
+90.9 MHz (channel) and 96.9 MHz (merge) on seed 2, so the channel's loop misses 107 MHz on some
+seeds, as it did before, and its margin is not settled. We have not extracted the slack of each
+loop on its own.
+
+The whole role alone (``python3 flow/ooc.py dgtz_role --role rtl/role_b``, seed 1) now routes.
+A run on an earlier full version (69,383 LUT sites, 82% of the device) still had 6,257 overused
+wires, and rising, after 28 router iterations when we stopped it after about 50 minutes. The run
+on an earlier state of this change needed 64,407 logic cells (77%), routed in 53
+iterations and about 30 minutes, and reached 82.2 MHz against 107. Its worst path was the
+hand-over write of the merge, from the full flag of the granted queue through the write decision
+into the counts of the 16 queues, 10.2 ns of its 12.2 ns in routing across the spread-out role.
+That is why the full flag is now looked up a cycle early. The run of the final version needed
+64,392 logic cells, routed in 91 iterations and about 33 minutes, and reached 79.4 MHz. Its
+worst path starts at the role's one register of the distance from ``restart_index``, which feeds
+all 16 channels, and spends 7.5 ns on that one net before the early-span test of channel 13.
+A copy of that register per channel, as the strobe, fault and reset already have, is the next
+step. The whole role therefore misses 107 MHz by a wide margin, and the figures of the units
+alone do not carry over to it.
 
 The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
 84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
@@ -463,12 +592,18 @@ processing domain is reset.
 
 Each channel hands over its hits in time order, because entries complete in the order they
 opened and each search ends before the next entry opens. The merge therefore keeps one queue per
-channel, 64 hits deep in a shared memory of five EBRs, and only compares the 16 queue heads. A
-tree of 15 comparators, one register per level, finds the smallest head by age, time and
-fraction, and a tie goes to the lower channel. After a head leaves, no other leaves until the
-tree has seen that channel's next head, because the next head may be the new smallest. So the
-merge sends one hit per 7 cycles, or per 11 when the same channel must refill its head, which
-is at least 7 million hits/s against the 4 million of 16 channels at 250,000 counts/s.
+channel, 64 hits deep in a shared memory of five EBRs, and only compares the 16 queue heads.
+The head keys (time, epoch and fraction) sit in two distributed RAMs, one for channels 0 to 7
+and one for 8 to 15. A scan reads one head from each RAM per cycle and keeps the smaller of it
+and the best so far, so after eight cycles a last comparator gives the smallest head of all. The
+key is age, time, fraction and channel, so a tie of the first three goes to the lower channel.
+After a head leaves, the next scan starts one channel past it, so that channel is read last, by
+when its next head has been fetched, and no hit leaves until that scan has ended. So the merge
+sends at most one hit per 12 cycles (6.7 million hits/s against the 4 million of 16 channels at
+250,000 counts/s), and one per 20 when the popped channel's next head is late and a second scan
+is needed. A head that reaches its queue just after the scan has read that channel is seen up to
+20 cycles later, which is well inside the 32 samples between the hold and the longest path to
+the merge.
 
 A hit of an older epoch leaves at once, so its place on the stream depends on when it reaches
 the merge and not on its key alone. The RTL hands a hit over up to 96 samples after the model

@@ -167,7 +167,8 @@ module dgtz_role
 
   // Registers
   pulse_settings_t [NUM_CHANNELS-1:0] settings;
-  logic [NUM_CHANNELS-1:0][31:0]      hit_count, pileup_count, refused_count;
+  logic [NUM_CHANNELS-1:0]            count_hit, count_pileup;
+  logic [NUM_CHANNELS-1:0][1:0]       count_refused;
   logic [31:0]                        sent_count;
 
   pulse_regs u_regs (
@@ -180,9 +181,9 @@ module dgtz_role
     .ack           (reg_ack),
     .rdata         (reg_rdata),
     .sent_count    (sent_count),
-    .hit_count     (hit_count),
-    .pileup_count  (pileup_count),
-    .refused_count (refused_count),
+    .count_hit     (count_hit),
+    .count_pileup  (count_pileup),
+    .count_refused (count_refused),
     .settings      (settings)
   );
 
@@ -209,9 +210,9 @@ module dgtz_role
       .hit               (hit[c]),
       .hit_take          (hit_take[c]),
       .hit_refused       (hit_refused[c]),
-      .hit_count         (hit_count[c]),
-      .pileup_count      (pileup_count[c]),
-      .refused_count     (refused_count[c]),
+      .count_hit         (count_hit[c]),
+      .count_pileup      (count_pileup[c]),
+      .count_refused     (count_refused[c]),
       .idle              (channel_idle[c])
     );
   end

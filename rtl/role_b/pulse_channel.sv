@@ -32,9 +32,9 @@ module pulse_channel
   input  logic                 hit_take,
   input  logic                 hit_refused,
 
-  output logic [31:0]          hit_count,
-  output logic [31:0]          pileup_count,
-  output logic [31:0]          refused_count,
+  output logic                 count_hit,
+  output logic                 count_pileup,
+  output logic [1:0]           count_refused,
   output logic                 idle
 );
 
@@ -77,6 +77,7 @@ module pulse_channel
   logic [9:0]         rise, gap;
   logic [4:0]         fast;
   logic [5:0]         fast_twice;
+  logic [3:0]         fast_less;  // kf - 1, so the tap tests below look at the low bits of the age only
   logic [3:0]         cfd_delay;
   logic [11:0]        quiet_span;
   logic signed [12:0] pile_limit, span_back, span_energy, span_fast;
@@ -96,6 +97,7 @@ module pulse_channel
     gap        <= gap_sum > 11'd1023 ? 10'd1023 : gap_sum[9:0];
     fast       <= fast_value;
     fast_twice <= {fast_value, 1'b0};
+    fast_less  <= 4'(fast_value - 5'd1);
     cfd_delay  <= cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
     pz_power   <= 16'(1) << cfg.pz_shift;
 
@@ -194,15 +196,15 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [15:0] rise_tap;
 
-    rise_tap          = age_1 >= 12'(rise) ? rise_read : 16'sd0;
+    rise_tap          = age_1[11:10] != '0 || age_1[9:0] >= rise ? rise_read : 16'sd0;
     rise_difference_2 <= 17'(polar_1) - 17'(rise_tap);
 
     if (!cfg.restorer)  restored_2 <= polar_1;
     else if (first[1])  restored_2 <= '0;
     else                restored_2 <= saturate16(33'(polar_1) - 33'(baseline));
 
-    // The first sample loads z x 2^kb, which is taken as an update
-    if (first[1]) update_2 <= 32'(polar_1) <<< cfg.baseline_shift;
+    // The first sample loads z, which is taken as an update and shifted up to z x 2^kb below
+    if (first[1]) update_2 <= 32'(polar_1);
     else          update_2 <= accumulator + 32'(restorer_tap_1) - baseline_shifted;
 
     fast_partial  <= first[1] ? 21'sd0 : fast_sum + fast_rest;
@@ -242,7 +244,7 @@ module pulse_channel
 
     if (stage[2]) fast_line[position_2[4:0]] <= restored_2;
     if (stage[1]) begin
-      far       = 13'(age_1) + 13'd1 >= 13'(fast_twice) ? fast_read : 16'sd0;
+      far       = age_1[11:5] != '0 || age_1[4:0] >= {fast_less, 1'b1} ? fast_read : 16'sd0;
       fast_far  <= far;
       far_above <= 22'(far) - 22'($signed({1'b0, cfg.threshold}));
       far_half  <= 22'(far) - 22'($signed({1'b0, cfg.threshold[19:1]}));
@@ -267,7 +269,7 @@ module pulse_channel
   // Only the signs of the two compare sums are used
   logic unused_sums;
   assign unused_sums = ^{above_sum[21:0], half_sum[21:0]};
-  assign update_shift_2    = update_2 >>> cfg.baseline_shift;
+  assign update_shift_2    = update_2 >>> (first[2] ? 4'd0 : cfg.baseline_shift);
   assign update_baseline_2 = saturate16(33'(update_shift_2));
 
   always_comb begin
@@ -291,9 +293,27 @@ module pulse_channel
     take_update_2 = first[2] || (!hold_2 && age_2 >= 12'd16);
   end
 
+  // The first sample loads A = z and then shifts it left one place per cycle, kb times. A is next
+  // used by the update of sample 16, over 30 cycles later, and this saves a second barrel shifter.
+  logic [3:0] load_shift;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                        load_shift <= '0;
+    else if (stage[2] && first[2])  load_shift <= cfg.baseline_shift;
+    else if (load_shift != '0)      load_shift <= load_shift - 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[2] && !cfg.restorer)       accumulator <= '0;
+    else if (stage[2] && take_update_2)  accumulator <= update_2;
+    else if (load_shift != '0)           accumulator <= accumulator <<< 1;
+  end
+
   logic signed [15:0] fast_near;
 
-  assign fast_near = 13'(age_2) + 13'd1 < 13'(fast) ? 16'sd0 : fast == 5'd1 ? restored_2 : fast_read;
+  assign fast_near = age_2[11:4] == '0 && age_2[3:0] < fast_less ? 16'sd0
+                   : fast == 5'd1                               ? restored_2
+                   :                                              fast_read;
 
   always_ff @(posedge clk) begin
     if (stage[2]) begin
@@ -308,11 +328,9 @@ module pulse_channel
       fast_sum <= fast_value_2;
 
       if (!cfg.restorer) begin
-        accumulator      <= '0;
         baseline_shifted <= '0;
         baseline         <= '0;
       end else if (take_update_2) begin
-        accumulator      <= update_2;
         baseline_shifted <= update_shift_2;
         baseline         <= update_baseline_2;
       end
@@ -332,7 +350,7 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [16:0] gap_tap;
 
-    gap_tap      = age_2 >= 12'(gap) ? gap_read : 17'sd0;
+    gap_tap      = age_2[11:10] != '0 || age_2[9:0] >= gap ? gap_read : 17'sd0;
     difference_3 <= 18'(rise_difference_2) - 18'(gap_tap);
   end
 
@@ -351,7 +369,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     if (stage[3]) cfd_line[position_3] <= fast_sum;
-    fast_delayed_4 <= age_3 >= 12'(cfd_delay) ? cfd_line[position_3 - cfd_delay] : 21'sd0;
+    fast_delayed_4 <= age_3[11:4] != '0 || age_3[3:0] >= cfd_delay ? cfd_line[position_3 - cfd_delay] : 21'sd0;
   end
 
   // alpha x f on one multiplier: low 12 bits of f in stage 3, high 9 bits in stage 4
@@ -435,18 +453,54 @@ module pulse_channel
     if (stage[7]) trapezoid <= (first[7] ? 52'sd0 : trapezoid) + 52'(pz_term_7);
   end
 
-  // Stages 8 to 10: energy scale e = sat18(s >>> shift), in three shifts
-  logic signed [51:0] scale_9, scale_10;
+  // Stages 8 to 10: energy scale e = sat18(s >>> shift), in three shifts. Each stage keeps only
+  // the bits that can still reach e, and checks the bits it drops against the sign of s, so the
+  // saturation test is the AND of three small checks.
+  logic               sign_9, sign_10;
+  logic signed [32:0] scale_9;
+  logic signed [20:0] scale_10;
+  logic               fits_9, fits_10;
   logic signed [17:0] scaled_11;
 
-  always_ff @(posedge clk) begin
-    logic signed [51:0] last;
+  function automatic logic all_sign(input logic [18:0] bits, input logic [4:0] count, input logic sign);
+    for (int i = 0; i < 19; i++)
+      if (i < int'(count) && bits[i] != sign) return 1'b0;
+    return 1'b1;
+  endfunction
 
-    scale_9   <= trapezoid >>> {cfg.energy_shift[5:4], 4'd0};
-    scale_10  <= scale_9 >>> {cfg.energy_shift[3:2], 2'd0};
-    last      = scale_10 >>> cfg.energy_shift[1:0];
-    if (last[51:17] == {35{last[51]}}) scaled_11 <= last[17:0];
-    else                               scaled_11 <= last[51] ? 18'sh20000 : 18'sh1FFFF;
+  always_ff @(posedge clk) begin
+    logic upper_fits;
+
+    case (cfg.energy_shift[5:4])
+      2'd0:    upper_fits = all_sign(trapezoid[51:33], 5'd19, trapezoid[51]);
+      2'd1:    upper_fits = all_sign(19'(trapezoid[51:49]), 5'd3, trapezoid[51]);
+      default: upper_fits = 1'b1;
+    endcase
+    scale_9 <= 33'(trapezoid >>> {cfg.energy_shift[5:4], 4'd0});
+    sign_9  <= trapezoid[51];
+    fits_9  <= upper_fits;
+  end
+
+  always_ff @(posedge clk) begin
+    logic upper_fits;
+
+    case (cfg.energy_shift[3:2])
+      2'd0:    upper_fits = all_sign(19'(scale_9[32:21]), 5'd12, sign_9);
+      2'd1:    upper_fits = all_sign(19'(scale_9[32:25]), 5'd8, sign_9);
+      2'd2:    upper_fits = all_sign(19'(scale_9[32:29]), 5'd4, sign_9);
+      default: upper_fits = 1'b1;
+    endcase
+    scale_10 <= 21'($signed({sign_9, scale_9}) >>> {cfg.energy_shift[3:2], 2'd0});
+    sign_10  <= sign_9;
+    fits_10  <= fits_9 && upper_fits;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [20:0] last;
+
+    last = 21'($signed({sign_10, scale_10}) >>> cfg.energy_shift[1:0]);
+    if (fits_10 && all_sign(19'(last[20:17]), 5'd4, sign_10)) scaled_11 <= last[17:0];
+    else                                                       scaled_11 <= sign_10 ? 18'sh20000 : 18'sh1FFFF;
   end
 
   // Stage 11: e delayed by 16 for the energy baseline
@@ -505,21 +559,24 @@ module pulse_channel
 
   // Stages 13 to 15: energy = clamp((sat18(e - eb) x G + 2^15) >>> 16)
   logic signed [17:0] height_14;
-  logic signed [34:0] energy_product_15;
+  logic signed [19:0] energy_upper_15;
   logic [15:0]        energy_16;
   logic               ready_14, ready_15, ready_16;
 
   always_ff @(posedge clk) begin
     logic signed [32:0] difference;
     logic signed [34:0] rounded;
+    logic signed [20:0] halves;
 
     difference = 33'(scaled_13) - 33'(energy_baseline_13);
     if (difference[32:17] == {16{difference[32]}}) height_14 <= difference[17:0];
     else                                           height_14 <= difference[32] ? 18'sh20000 : 18'sh1FFFF;
 
-    energy_product_15 <= 35'(height_14 * $signed({1'b0, cfg.energy_gain}));
+    energy_upper_15 <= 20'(35'(height_14 * $signed({1'b0, cfg.energy_gain})) >>> 15);
 
-    rounded = (energy_product_15 + 35'sd32768) >>> 16;
+    // The rounding adds 2^15, which leaves bits 14:0 alone, so only bits 34:15 are kept and added
+    halves  = 21'(energy_upper_15) + 21'sd1;
+    rounded = 35'(halves >>> 1);
     if (rounded[34])              energy_16 <= '0;
     else if (rounded[33:16] != 0) energy_16 <= 16'hFFFF;
     else                          energy_16 <= rounded[15:0];
@@ -573,9 +630,9 @@ module pulse_channel
     .hit               (hit),
     .hit_take          (hit_take),
     .hit_refused       (hit_refused),
-    .hit_count         (hit_count),
-    .pileup_count      (pileup_count),
-    .refused_count     (refused_count),
+    .count_hit         (count_hit),
+    .count_pileup      (count_pileup),
+    .count_refused     (count_refused),
     .idle              (idle)
   );
 

@@ -48,9 +48,9 @@ module pulse_hits
   input  logic                 hit_take,
   input  logic                 hit_refused,
 
-  output logic [31:0]          hit_count,
-  output logic [31:0]          pileup_count,
-  output logic [31:0]          refused_count,
+  output logic                 count_hit,
+  output logic                 count_pileup,
+  output logic [1:0]           count_refused,
   output logic                 idle
 );
 
@@ -158,16 +158,16 @@ module pulse_hits
   crossing_t crossing_write;
 
   always_comb begin
-    if (check_stage) begin
-      entry_write    = {check_first ? 48'd0 : previous_time, check_first ? 2'd0 : previous_epoch,
-                        check_first ? 1'b0 : previous_unsynced, newest_pileup, newest_early, newest_tag};
-      crossing_write = {1'b1, cfd_before, cfd};
-    end else begin
-      entry_write    = {sample_time, sample_epoch, sample_unsynced, pileup_self,
-                        restart_distance < span_back, arm_count + 11'd1};
-      crossing_write = {1'b0, 30'd0, 30'd0};
-    end
+    if (check_stage)
+      entry_write = {check_first ? 48'd0 : previous_time, check_first ? 2'd0 : previous_epoch,
+                     check_first ? 1'b0 : previous_unsynced, newest_pileup, newest_early, newest_tag};
+    else
+      entry_write = {sample_time, sample_epoch, sample_unsynced, pileup_self,
+                     restart_distance < span_back, arm_count + 11'd1};
   end
+
+  // An opening entry has no crossing yet, and the divider ignores the two values while found is low
+  assign crossing_write = {check_stage, cfd_before, cfd};
 
   always_ff @(posedge clk) begin
     if (open || crossing) begin
@@ -302,9 +302,9 @@ module pulse_hits
       divide_step      <= '0;
       moving           <= 1'b0;
       hit_valid        <= 1'b0;
-      hit_count        <= '0;
-      pileup_count     <= '0;
-      refused_count    <= '0;
+      count_hit        <= 1'b0;
+      count_pileup     <= 1'b0;
+      count_refused    <= '0;
     end else begin
       // Opening stage
       if (drop) begin
@@ -379,14 +379,16 @@ module pulse_hits
         moving <= 1'b0;
       end
       if (emit) begin
-        head         <= head + 5'd1;
-        hit_valid    <= 1'b1;
-        hit_count    <= hit_count + 32'd1;
-        pileup_count <= pileup_count + 32'(emit_pileup);
+        head      <= head + 5'd1;
+        hit_valid <= 1'b1;
       end else if (hit_take) begin
         hit_valid <= 1'b0;
       end
-      refused_count <= refused_count + 32'(open_refused) + 32'(hit_take && hit_refused);
+
+      // Counter increments, added up in the register block
+      count_hit     <= emit;
+      count_pileup  <= emit && emit_pileup;
+      count_refused <= 2'(open_refused) + 2'(hit_take && hit_refused);
     end
   end
 

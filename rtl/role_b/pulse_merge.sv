@@ -1,11 +1,11 @@
 // Event-list merge of the 16 channels
 //
 // Each channel hands over its hits in time order, so the merge keeps one queue per channel (64
-// hits each, in five EBRs) and only has to compare the queue heads. A registered tree of 15
-// comparators finds the smallest head by epoch age, time and fraction (ties go to the lower
-// channel). The smallest head leaves as two words once it is old enough or while
-// capture_fault is high. After a head leaves, no other is sent until the tree has seen its
-// channel's next head, because that one may be the new smallest.
+// hits each, in five EBRs) and only has to compare the queue heads. An eight-cycle scan over two
+// small RAMs of head keys finds the smallest head by epoch age, time, fraction and channel. The
+// smallest head leaves as two words once it is old enough or while capture_fault is high. After
+// a head leaves, no other is sent until a scan that reads its channel's next head has ended,
+// because that one may be the new smallest.
 module pulse_merge
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -44,27 +44,43 @@ module pulse_merge
   logic [NUM_CHANNELS-1:0][6:0] queue_count;
   logic                         write, write_full;
   logic [NUM_CHANNELS-1:0]      queue_full;
+  logic                         pop;
+  logic [3:0]                   pop_index;
 
   assign request  = hit_valid & ~grant_b & ~grant_c & ~hit_take;
 
-  // Round robin: the first request at or above round, else the first request at all
-  function automatic logic [4:0] first_request(input logic [NUM_CHANNELS-1:0] requests);
-    for (int c = 0; c < NUM_CHANNELS; c++)
-      if (requests[c]) return {1'b1, 4'(c)};
-    return '0;
+  // Lowest of four, or 3 when none of the lower three is set
+  function automatic logic [1:0] first_of_four(input logic [2:0] lower);
+    return lower[0] ? 2'd0 : lower[1] ? 2'd1 : lower[2] ? 2'd2 : 2'd3;
   endfunction
 
+  // Lowest request and whether there is one, in groups of four so that the pick is a shallow tree
+  function automatic logic [4:0] first_request(input logic [NUM_CHANNELS-1:0] requests);
+    logic [3:0]      group_any;
+    logic [3:0][1:0] group_pick;
+    logic [1:0]      group;
+
+    for (int g = 0; g < 4; g++) begin
+      group_any[g]  = |requests[4 * g +: 4];
+      group_pick[g] = first_of_four(requests[4 * g +: 3]);
+    end
+    group = first_of_four(group_any[2:0]);
+    return {|group_any, group, group_pick[group]};
+  endfunction
+
+  // Round robin: the first request at or above round, else the first request at all
   logic [NUM_CHANNELS-1:0] request_upper;
   logic [4:0]              pick_upper, pick_lower;
 
-  assign request_upper = request & ~((NUM_CHANNELS'(1) << round) - NUM_CHANNELS'(1));
+  assign request_upper = request & ({NUM_CHANNELS{1'b1}} << round);
   assign pick_upper    = first_request(request_upper);
   assign pick_lower    = first_request(request);
   assign pick          = pick_upper[4] ? pick_upper[3:0] : pick_lower[3:0];
   assign pick_any      = pick_lower[4];
 
-  assign write_full = queue_full[grant_index_c];
-  assign write      = grant_valid_c && !write_full;
+  // The full flag of the granted queue is looked up a cycle early. Only a pop can change it in
+  // between, because a channel is never granted while its last grant is still being written.
+  assign write = grant_valid_c && !write_full;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -75,6 +91,7 @@ module pulse_merge
       round         <= '0;
       hit_take      <= '0;
       hit_refused   <= '0;
+      write_full    <= 1'b0;
     end else begin
       grant_b       <= pick_any ? NUM_CHANNELS'(1) << pick : '0;
       grant_valid_b <= pick_any;
@@ -83,6 +100,7 @@ module pulse_merge
       if (pick_any) round <= pick + 4'd1;
       hit_take      <= grant_c;
       hit_refused   <= write_full ? grant_c : '0;
+      write_full    <= queue_full[grant_index_b] && !(pop && pop_index == grant_index_b);
     end
   end
 
@@ -99,16 +117,12 @@ module pulse_merge
 
   // Heads and their fetch
   logic [NUM_CHANNELS-1:0]       head_valid, fetching;
-  logic [NUM_CHANNELS-1:0][47:0] head_time;
-  logic [NUM_CHANNELS-1:0][1:0]  head_epoch;
-  logic [NUM_CHANNELS-1:0][9:0]  head_fraction;
   logic [NUM_CHANNELS-1:0]       fetch_wanted;
   logic [3:0]                    fetch_index, fetch_index_q, fetch_index_data;
   logic                          fetch, fetch_q, fetch_data;
 
   // Pop of the smallest head
-  logic       pop, pop_q, pop_data;
-  logic [3:0] pop_index;
+  logic       pop_q, pop_data;
   logic [5:0] chosen_slot;
 
   // One fetch at a time: pick a channel, look up its slot, then read in a cycle without a pop
@@ -120,17 +134,9 @@ module pulse_merge
   logic                    fetch_any;
   logic [NUM_CHANNELS-1:0] queue_filled;
 
-  always_comb begin
-    fetch_pick = '0;
-    fetch_any  = 1'b0;
-    for (int c = NUM_CHANNELS - 1; c >= 0; c--) begin
-      fetch_wanted[c] = !head_valid[c] && !fetching[c] && queue_filled[c];
-      if (fetch_wanted[c]) begin
-        fetch_any  = 1'b1;
-        fetch_pick = 4'(c);
-      end
-    end
-  end
+  // Lowest channel that wants a fetch
+  assign fetch_wanted            = ~head_valid & ~fetching & queue_filled;
+  assign {fetch_any, fetch_pick} = first_request(fetch_wanted);
 
   assign fetch       = fetch_state == FETCH_IDLE && fetch_any;
   assign fetch_issue = fetch_state == FETCH_READ && !pop;
@@ -216,29 +222,36 @@ module pulse_merge
   always_ff @(posedge clk) begin
     if (fetch_issue) fetch_index_q <= fetch_index;
     fetch_index_data <= fetch_index_q;
-    if (fetch_data) begin
-      head_time[fetch_index_data]     <= memory_data[83:36];
-      head_epoch[fetch_index_data]    <= memory_data[35:34];
-      head_fraction[fetch_index_data] <= memory_data[33:24];
-    end
   end
 
-  // Comparator tree, one register per level
+  // Head keys in two distributed RAMs, channels 0 to 7 and 8 to 15: time, epoch, fraction
+  logic [59:0] head_lower [8];
+  logic [59:0] head_upper [8];
+
+  always_ff @(posedge clk) begin
+    if (fetch_data && !fetch_index_data[3]) head_lower[fetch_index_data[2:0]] <= memory_data[83:24];
+    if (fetch_data && fetch_index_data[3])  head_upper[fetch_index_data[2:0]] <= memory_data[83:24];
+  end
+
+  // Scan of the heads: each cycle one head from each RAM, kept if smaller than the best so far.
+  // A scan takes eight cycles, and after a pop the next one starts one past the popped channel,
+  // so that channel is read last, when its next head has been fetched.
   typedef struct packed {
     logic        valid;
     logic        unknown;
     logic [1:0]  newness;
     logic [47:0] time_value;
     logic [9:0]  fraction;
-    logic [1:0]  epoch;
     logic [3:0]  channel;
+    logic [1:0]  epoch;
   } node_t;
 
+  // Ties cannot occur, because the channel is part of the key
   function automatic node_t smaller(input node_t first, input node_t second);
     node_t chosen;
 
-    if (!second.valid || (first.valid && {first.newness, first.time_value, first.fraction}
-                                      <= {second.newness, second.time_value, second.fraction}))
+    if (!second.valid || (first.valid && {first.newness, first.time_value, first.fraction, first.channel}
+                                      < {second.newness, second.time_value, second.fraction, second.channel}))
       chosen = first;
     else
       chosen = second;
@@ -246,28 +259,53 @@ module pulse_merge
     return chosen;
   endfunction
 
-  node_t [NUM_CHANNELS-1:0] leaf;
-  node_t [7:0]              level_1;
-  node_t [3:0]              level_2;
-  node_t [1:0]              level_3;
-  node_t                    root;
+  // Newness is the inverse of the epoch age, so an older epoch compares smaller
+  function automatic node_t candidate(input logic [59:0] key, input logic [3:0] channel, input logic valid,
+                                      input logic filled, input logic [1:0] epoch_now);
+    return {valid, !valid && filled, ~(epoch_now - key[11:10]), key[59:12], key[9:0], channel, key[11:10]};
+  endfunction
+
+  logic [2:0] scan_position, scan_step;
+  node_t      lower_candidate, upper_candidate, lower_best, upper_best, root;
+  logic       candidate_first, candidate_last, scan_done;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scan_position   <= '0;
+      scan_step       <= '0;
+      candidate_first <= 1'b0;
+      candidate_last  <= 1'b0;
+      scan_done       <= 1'b0;
+    end else begin
+      scan_position   <= pop ? pop_index[2:0] + 3'd1 : scan_position + 3'd1;
+      scan_step       <= pop ? 3'd0 : scan_step + 3'd1;
+      candidate_first <= !pop && scan_step == 3'd0;
+      candidate_last  <= !pop && scan_step == 3'd7;
+      scan_done       <= candidate_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    // Newness is the inverse of the epoch age, so an older epoch compares smaller
-    for (int c = 0; c < NUM_CHANNELS; c++)
-      leaf[c] <= {head_valid[c], !head_valid[c] && queue_count[c] != '0, ~(timestamp_epoch - head_epoch[c]),
-                  head_time[c], head_fraction[c], head_epoch[c], 4'(c)};
-    for (int k = 0; k < 8; k++) level_1[k] <= smaller(leaf[2 * k], leaf[2 * k + 1]);
-    for (int k = 0; k < 4; k++) level_2[k] <= smaller(level_1[2 * k], level_1[2 * k + 1]);
-    for (int k = 0; k < 2; k++) level_3[k] <= smaller(level_2[2 * k], level_2[2 * k + 1]);
-    root <= smaller(level_3[0], level_3[1]);
+    lower_candidate <= candidate(head_lower[scan_position], {1'b0, scan_position},
+                                 head_valid[{1'b0, scan_position}], queue_filled[{1'b0, scan_position}],
+                                 timestamp_epoch);
+    upper_candidate <= candidate(head_upper[scan_position], {1'b1, scan_position},
+                                 head_valid[{1'b1, scan_position}], queue_filled[{1'b1, scan_position}],
+                                 timestamp_epoch);
+    lower_best <= candidate_first ? lower_candidate : smaller(lower_best, lower_candidate);
+    upper_best <= candidate_first ? upper_candidate : smaller(upper_best, upper_candidate);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            root <= '0;
+    else if (scan_done) root <= smaller(lower_best, upper_best);
   end
 
   // Release, decided a cycle after the root so that the decision, the slot select and the
   // memory address do not share one cycle
   logic [47:0] hold_limit;
   logic        hold_reached, fault_q;
-  logic [2:0]  settle;
+  logic [3:0]  settle;
   node_t       chosen;
   logic        releasable;
 
@@ -300,8 +338,9 @@ module pulse_merge
       event_last  <= 1'b0;
       sent_count  <= '0;
     end else begin
-      if (pop)                settle <= 3'd6;
-      else if (settle != '0)  settle <= settle - 3'd1;
+      // No pop until the root comes from a scan that started after the last pop
+      if (pop)                settle <= 4'd11;
+      else if (settle != '0)  settle <= settle - 4'd1;
       case (out_state)
         // Word 0 waits a cycle so that word 1 is read by the time it is needed
         OUT_IDLE:

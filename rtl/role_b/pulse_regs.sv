@@ -1,8 +1,12 @@
 // Role register block of the pulse processor
 //
 // Requests arrive registered from the boundary and every request is acknowledged four cycles
-// later. Each channel keeps its settings and decodes its own block from a private copy of the
-// address and write data, and only the addressed channel drives its read value onto an OR.
+// later. Each channel keeps its settings in flops and decodes its writes from a private copy of
+// the address and write data. Reads never touch those flops: every write also lands, in read
+// format, in one block RAM of 16 words per channel, which holds the three counters of each
+// channel as well. The channels send counter increments to small counters here, and a sweep
+// folds each of them into its RAM word once every 48 free cycles, so a counter reads up to that
+// many cycles late.
 module pulse_regs
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -18,9 +22,9 @@ module pulse_regs
   output logic [REG_DATA_BITS-1:0]             rdata,
 
   input  logic [31:0]                          sent_count,
-  input  logic [NUM_CHANNELS-1:0][31:0]        hit_count,
-  input  logic [NUM_CHANNELS-1:0][31:0]        pileup_count,
-  input  logic [NUM_CHANNELS-1:0][31:0]        refused_count,
+  input  logic [NUM_CHANNELS-1:0]              count_hit,
+  input  logic [NUM_CHANNELS-1:0]              count_pileup,
+  input  logic [NUM_CHANNELS-1:0][1:0]         count_refused,
 
   output pulse_settings_t [NUM_CHANNELS-1:0]   settings
 );
@@ -32,16 +36,44 @@ module pulse_regs
   assign channel    = addr[7:4];
   assign offset     = addr[3:0];
 
-  // Global read
-  logic        read_is_channel;
-  logic [31:0] global_value;
+  // Read format of the settings registers
+  function automatic logic [31:0] setting_word(input pulse_settings_t value, input logic [3:0] index);
+    case (index)
+      PULSE_CONTROL:   return {29'd0, value.restorer, value.negative, value.enable};
+      PULSE_BASELINE:  return {4'd0, value.baseline_hold, 12'd0, value.baseline_shift};
+      PULSE_SHAPER:    return {6'd0, value.flat, 6'd0, value.rise};
+      PULSE_POLEZERO:  return {4'd0, value.pz_shift, 7'd0, value.pz_multiplier};
+      PULSE_FAST:      return {8'd0, value.cfd_fraction, 4'd0, value.cfd_delay, 3'd0, value.fast_length};
+      PULSE_THRESHOLD: return {12'd0, value.threshold};
+      PULSE_ENERGY:    return {4'd0, value.energy_baseline_shift, 2'd0, value.energy_shift, 5'd0,
+                               value.energy_delay};
+      PULSE_GAIN:      return {16'd0, value.energy_gain};
+      default:         return '0;
+    endcase
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (req) begin
-      read_is_channel <= is_channel;
-      global_value    <= addr == PULSE_HITS ? sent_count : 32'd0;
-    end
-  end
+  // Field mask of each settings register, the read format of a settings value of all ones
+  function automatic logic [31:0] setting_mask(input logic [3:0] index);
+    return setting_word('1, index);
+  endfunction
+
+  // Counter k of a channel, in its register offset and back
+  function automatic logic [3:0] counter_offset(input logic [1:0] kind);
+    case (kind)
+      2'd0:    return PULSE_CH_HITS;
+      2'd1:    return PULSE_CH_PILEUPS;
+      default: return PULSE_CH_REFUSED;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] counter_kind(input logic [3:0] index);
+    case (index)
+      PULSE_CH_HITS:    return 3'b100;
+      PULSE_CH_PILEUPS: return 3'b101;
+      PULSE_CH_REFUSED: return 3'b110;
+      default:          return 3'b000;
+    endcase
+  endfunction
 
   logic [NUM_CHANNELS-1:0] write_channel;
 
@@ -52,16 +84,13 @@ module pulse_regs
 
   // Channel blocks. Settings keep their values through a processing reset and take the reset
   // values of the register map only at configuration.
-  logic [NUM_CHANNELS-1:0][31:0] channel_value;
-
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     /* verilator lint_off PROCASSINIT */
     pulse_settings_t stored = PULSE_SETTINGS_RESET;
     /* verilator lint_on PROCASSINIT */
 
-    logic [3:0]  write_offset, read_offset;
+    logic [3:0]  write_offset;
     logic [31:0] write_data;
-    logic        read_here;
 
     assign settings[c] = stored;
 
@@ -72,10 +101,6 @@ module pulse_regs
     always_ff @(posedge clk) begin
       write_offset <= offset;
       write_data   <= wdata;
-      if (req) begin
-        read_here   <= is_channel && channel == 4'(c);
-        read_offset <= offset;
-      end
     end
 
     always_ff @(posedge clk) begin
@@ -114,35 +139,117 @@ module pulse_regs
         endcase
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (!read_here) channel_value[c] <= '0;
-      else begin
-        case (read_offset)
-          PULSE_CONTROL:    channel_value[c] <= {29'd0, stored.restorer, stored.negative, stored.enable};
-          PULSE_BASELINE:   channel_value[c] <= {4'd0, stored.baseline_hold, 12'd0, stored.baseline_shift};
-          PULSE_SHAPER:     channel_value[c] <= {6'd0, stored.flat, 6'd0, stored.rise};
-          PULSE_POLEZERO:   channel_value[c] <= {4'd0, stored.pz_shift, 7'd0, stored.pz_multiplier};
-          PULSE_FAST:       channel_value[c] <= {8'd0, stored.cfd_fraction, 4'd0, stored.cfd_delay,
-                                                 3'd0, stored.fast_length};
-          PULSE_THRESHOLD:  channel_value[c] <= {12'd0, stored.threshold};
-          PULSE_ENERGY:     channel_value[c] <= {4'd0, stored.energy_baseline_shift, 2'd0, stored.energy_shift,
-                                                 5'd0, stored.energy_delay};
-          PULSE_GAIN:       channel_value[c] <= {16'd0, stored.energy_gain};
-          PULSE_CH_HITS:    channel_value[c] <= hit_count[c];
-          PULSE_CH_PILEUPS: channel_value[c] <= pileup_count[c];
-          PULSE_CH_REFUSED: channel_value[c] <= refused_count[c];
-          default:          channel_value[c] <= '0;
-        endcase
+  // Read RAM, 16 words per channel at the register offsets: settings, counters, zero elsewhere
+  logic [31:0] read_memory [NUM_CHANNELS * 16];
+
+  initial begin
+    for (int i = 0; i < NUM_CHANNELS * 16; i++) read_memory[i] = setting_word(PULSE_SETTINGS_RESET, 4'(i));
+  end
+
+  // Counts since the reset, eight bits each, indexed by channel and counter. The RAM holds the
+  // full count as of the last sweep, so the sweep adds what these gained since, (count - RAM)
+  // mod 256. The sweep comes back to each counter within 96 cycles, even with a request in
+  // every other cycle, and no counter gains more than one a cycle on average, so the gain never
+  // reaches 256.
+  logic [NUM_CHANNELS*4-1:0][7:0] recent;
+  logic [NUM_CHANNELS*4-1:0]      counter_valid;
+  logic [3:0]                     sweep_channel, take_channel, add_channel, store_channel;
+  logic [1:0]                     sweep_kind, take_kind, add_kind, store_kind;
+  logic                           sweep_read, sweep_take, sweep_add, sweep_store;
+  logic [7:0]                     taken;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) recent <= '0;
+    else begin
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        recent[4 * c]     <= recent[4 * c] + 8'(count_hit[c]);
+        recent[4 * c + 1] <= recent[4 * c + 1] + 8'(count_pileup[c]);
+        recent[4 * c + 2] <= recent[4 * c + 2] + 8'(count_refused[c]);
       end
     end
   end
 
-  // Read: the addressed register in every channel, then an OR of four groups of four
-  logic [2:0]       read_stage;
-  logic             group_is_channel;
-  logic [31:0]      group_global;
-  logic [3:0][31:0] group_value;
+  // Sweep: read a counter, take its recent count, add, write back four cycles after the read.
+  // A request takes the RAM's read port in its own cycle and the write port four cycles later,
+  // so the sweep skips its read whenever a request arrives and the ports never collide.
+  assign sweep_read = !req;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweep_channel <= '0;
+      sweep_kind    <= '0;
+      sweep_take    <= 1'b0;
+      sweep_add     <= 1'b0;
+      sweep_store   <= 1'b0;
+    end else begin
+      if (sweep_read) begin
+        sweep_kind <= sweep_kind == 2'd2 ? 2'd0 : sweep_kind + 2'd1;
+        if (sweep_kind == 2'd2) sweep_channel <= sweep_channel + 4'd1;
+      end
+      sweep_take  <= sweep_read;
+      sweep_add   <= sweep_take;
+      sweep_store <= sweep_add;
+    end
+  end
+
+  // RAM ports: reads by the request or the sweep, writes by the request or the sweep
+  logic [7:0]       read_address, write_address;
+  logic [31:0]      memory_read, memory_data, write_value, sweep_sum;
+  logic             memory_write, write_counter;
+  logic [5:0]       write_index;
+  logic [3:1]       shadow_write;
+  logic [3:1][7:0]  shadow_address;
+  logic [3:1][31:0] shadow_data;
+
+  assign read_address = req ? addr[7:0] : {sweep_channel, counter_offset(sweep_kind)};
+
+  always_ff @(posedge clk) begin
+    memory_read   <= read_memory[read_address];
+    memory_data   <= memory_read;
+    take_channel  <= sweep_channel;
+    take_kind     <= sweep_kind;
+    add_channel   <= take_channel;
+    add_kind      <= take_kind;
+    taken         <= recent[{take_channel, take_kind}];
+    store_channel <= add_channel;
+    store_kind    <= add_kind;
+    if (!counter_valid[{add_channel, add_kind}]) sweep_sum <= 32'(taken);
+    else sweep_sum <= {memory_data[31:8] + 24'(taken < memory_data[7:0]), taken};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      shadow_write  <= '0;
+      memory_write  <= 1'b0;
+      write_counter <= 1'b0;
+      counter_valid <= '0;
+    end else begin
+      shadow_write  <= {shadow_write[2:1], req && write && is_channel && !offset[3]};
+      memory_write  <= shadow_write[3] || sweep_store;
+      write_counter <= !shadow_write[3] && sweep_store;
+      if (write_counter) counter_valid[write_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shadow_address  <= {shadow_address[2:1], addr[7:0]};
+    shadow_data     <= {shadow_data[2:1], wdata & setting_mask(offset)};
+    write_address   <= shadow_write[3] ? shadow_address[3] : {store_channel, counter_offset(store_kind)};
+    write_index     <= {store_channel, store_kind};
+    write_value     <= shadow_write[3] ? shadow_data[3] : sweep_sum;
+    if (memory_write) read_memory[write_address] <= write_value;
+  end
+
+  // Read: RAM word, counter validity and the global registers. A sweep write to the counter being
+  // read in the same cycle is taken from the write port, because the RAM does not define the
+  // read data of a collision.
+  logic [2:0]  read_stage;
+  logic        read_is_channel, read_valid;
+  logic [2:1]  read_collision;
+  logic [2:1][31:0] collision_value;
+  logic [31:0] global_value, request_value;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -155,14 +262,18 @@ module pulse_regs
   end
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++)
-      group_value[group] <= channel_value[4 * group] | channel_value[4 * group + 1]
-                          | channel_value[4 * group + 2] | channel_value[4 * group + 3];
-    group_is_channel <= read_is_channel;
-    group_global     <= global_value;
+    logic [2:0] kind;
 
-    rdata <= group_is_channel ? group_value[0] | group_value[1] | group_value[2] | group_value[3]
-                              : group_global;
+    kind = counter_kind(offset);
+    if (req) begin
+      read_is_channel <= is_channel;
+      read_valid      <= !kind[2] || counter_valid[{channel, kind[1:0]}];
+      global_value    <= addr == PULSE_HITS ? sent_count : 32'd0;
+    end
+    read_collision  <= {read_collision[1], memory_write && write_address == read_address};
+    collision_value <= {collision_value[1], write_value};
+    if (read_stage[1]) request_value <= read_collision[2] ? collision_value[2] : memory_data;
+    if (read_stage[2]) rdata <= !read_is_channel ? global_value : read_valid ? request_value : 32'd0;
   end
 
 endmodule
