@@ -395,7 +395,7 @@ two LUTs for its read port.
 
 In LUT sites (LUT4 + 2 x CCU2C + 2 x DPR16X4, the way nextpnr counts TRELLIS_COMB cells) this
 change moved the units as follows. The figures before it come from the same commands on
-the version before this change.
+the version of commit 4a05c7f.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +436,7 @@ register block gained one EBR for its RAM, so the role uses 38 EBRs against the 
 
 Packed with the shell (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --pack-only`` on the
 joined netlist of ``make synth-b``), image B needs 89,905 LUT sites (107% of the device's
-83,640), 56,601 flip-flops (67%), 118 EBRs and 98 MULT18X18D. Before this change the same run
+83,640), 56,601 flip-flops (67%), 118 EBRs and 98 MULT18X18D. Before commit 76e60de the same run
 gave 98,916 LUT sites (118%) and 61,205 flip-flops. Image B therefore still does not fit, and
 this remains the main open item of the role. The shell takes about 35,700 LUT sites of the
 joined netlist (the packed total less the role's cells), so the role must lose another 6,300 to
@@ -537,7 +537,7 @@ All three units meet 107 MHz alone on seed 1, the channel with 0.48 ns of slack 
 path (so every path through its loops has at least that much), the merge with 1.37 ns and the
 register block with 2.36 ns. On seeds 2 and 3 the merge reached 108.9 and 132.5 MHz, but the
 channel reached only 102.5 MHz on seed 2 (on the arming and hold path into the input baseline,
-which this change did not touch) and 113.8 MHz on seed 3. The version before this change reached
+which commit 76e60de did not touch) and 113.8 MHz on seed 3. The version of commit 4a05c7f reached
 90.9 MHz (channel) and 96.9 MHz (merge) on seed 2, so the channel's loop misses 107 MHz on some
 seeds, as it did before, and its margin is not settled. We have not extracted the slack of each
 loop on its own.
@@ -545,7 +545,7 @@ loop on its own.
 The whole role alone (``python3 flow/ooc.py dgtz_role --role rtl/role_b``, seed 1) now routes.
 A run on an earlier full version (69,383 LUT sites, 82% of the device) still had 6,257 overused
 wires, and rising, after 28 router iterations when we stopped it after about 50 minutes. The run
-on an earlier state of this change needed 64,407 logic cells (77%), routed in 53
+on an earlier state of commit 76e60de needed 64,407 logic cells (77%), routed in 53
 iterations and about 30 minutes, and reached 82.2 MHz against 107. Its worst path was the
 hand-over write of the merge, from the full flag of the granted queue through the write decision
 into the counts of the 16 queues, 10.2 ns of its 12.2 ns in routing across the spread-out role.
