@@ -393,8 +393,8 @@ two LUTs for its read port.
      - 80
      - 25,500, 36, 80
 
-In LUT sites (LUT4 + 2 x CCU2C + 2 x DPR16X4, the way nextpnr counts TRELLIS_COMB cells) this
-change moved the units as follows. The figures before it come from the same commands on
+In LUT sites (LUT4 + 2 x CCU2C + 2 x DPR16X4, the way nextpnr counts TRELLIS_COMB cells) commit
+76e60de moved the units as follows. The figures before it come from the same commands on
 the version of commit 4a05c7f.
 
 .. list-table::
