@@ -68,7 +68,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Trigger-out latency one value, the same in both images | met in simulation | 693.69 to 693.81 ns from ADC L's sampling instant in both images: image A over 104 locks, image B over 112 (`r2-long` of each, commit a734dcd) |
 | Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*` and `dropout-7ns` (commit 55f6cfd) and `drift-r` (commit a734dcd) |
 | Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 55f6cfd |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 (commit f437cdd), top-level CI set 7 of 7 (commit 5523fc9) |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 and top-level CI set 7 of 7, commit 817d502 |
 | Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4` |
 | Host-requested processing reset drains or flags what it cuts | met in simulation | top-level `host-reset`, commit 1ceef8d; event buffer unit test for the truncated close |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.6%, peak 1,999,336 bytes, commit 52e500a (`runs/image_a_rate`) |
@@ -95,12 +95,18 @@ Every missed target, failing test and part not yet built, with its reason.
    paths listed after the reference run (vernier modulo, control read multiplexer, capture
    register read and training bookkeeping, ADC R's held frame count) are fixed in the RTL
    (commits 642332f, 305138b, b0ce7e5) but have not been through a routed build.
-2. Image B does not fit the device. Joined with the shell it needs 98,916 LUT sites of 83,640
-   (`pack-b`, a listed miss, commit 52e500a): each channel takes about 1,911 LUT4 and 678 carry
-   cells against the specification's 1,500 LUTs, and the merge 3,730 LUT4 and 742 carry cells
-   against 1,500. It has therefore not been placed or routed, the shrunk-region placement of
-   review row E2 has not been made, and the shell placement has not been compared between the
-   images.
+2. Image B does not fit the device. Joined with the shell it needs 89,905 LUT sites of 83,640
+   (`pack-b`, a listed miss, commit 76e60de; 98,916 before that commit's register file in
+   block RAM and scanned merge). Each channel takes 1,780 LUT4, 600 carry cells and 73 LUT RAM
+   cells (3,126 LUT sites) against the specification's 1,500 LUTs; the shell takes about 35,700
+   sites, so the role must come down by about 20,000 more. The next step, not built, is to let
+   each pair of channels share one datapath on alternate processing cycles, since every stage
+   is busy only every other cycle. Image B has therefore not been placed or routed, the
+   shrunk-region placement of review row E2 has not been made, and the shell placement has not
+   been compared between the images. Out of context the whole role routes at 79.4 MHz against
+   107 MHz (seed 1, commit 76e60de), limited by one role-wide register of the distance from
+   `restart_index` that fans out to all 16 channels; one channel reaches 112.8, 102.5 and
+   113.8 MHz and the merge 125.4, 108.9 and 132.5 MHz on seeds 1 to 3.
 3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
    as review row E2 allows until image B is measured. Image B's measured size (known issue 2)
    does not fit those regions, so they are not yet sized from it.
