@@ -10,8 +10,9 @@ the role window itself. Figures that depend on the board and not on the firmware
 The port list and pins below were compared with the top level and the pin plan, and the
 register map line by line with the package ``dgtz_pkg`` and the decoders of the control unit,
 the captures, the processing shell and the image A role. The outcomes where requests meet were
-read from the RTL. Timing budgets are taken from the unit sections. Image B's role has no RTL
-yet, so its register window is given from the pulse processor's section alone.
+read from the RTL. Timing budgets are taken from the unit sections. Image B's register window
+was written from the pulse processor's section and its register block, and was not compared
+line by line with the RTL.
 
 Pins
 ----
