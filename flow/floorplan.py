@@ -85,12 +85,17 @@ REGION_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X
 # end against about 50 in each other channel), so these cells go by their connections.
 AUTONAME = re.compile(r"_(LUT4|TRELLIS_FF|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_([A-Z]+[0-9]*)")
 OUTPUT_PORT = re.compile(r"(Z|Q|S0|S1|COUT|DO[0-9]*|P[0-9]*)$")
+# Cells of a unit that serves every channel, but whose name does not say which channel
+# (registers synthesized from one packed array), follow their neighbours instead of the unit
+follow = [re.compile(pattern) for pattern in floorplan.get("follow", [])]
 named = {}
 fabric = []
 for name, cell in ctx.cells:
     if cell.type not in REGION_TYPES:
         continue
     fabric.append(name)
+    if any(pattern.match(name) for pattern in follow):
+        continue
     reader = AUTONAME.search(name)
     from_input = bool(reader and not OUTPUT_PORT.match(reader.group(2)))
     for region in regions:
@@ -250,6 +255,20 @@ for _ in range(FILL_ROUNDS):
         for other in group_of(name):
             assigned[other] = region_name
     print(f"joined by connection: {len(joined)}")
+
+# Cells on the follow list
+followed = {}
+for name in fabric:
+    if name in assigned or not any(pattern.match(name) for pattern in follow):
+        continue
+    votes = neighbour_votes(group_of(name), assigned)
+    if votes:
+        region_name = max(sorted(votes), key=votes.get)
+        for other in group_of(name):
+            assigned[other] = region_name
+        followed[region_name] = followed.get(region_name, 0) + 1
+for region_name in sorted(followed):
+    print(f"following neighbours into {region_name}: {followed[region_name]} cells")
 
 # Crossing halves on a foreign clock move with their groups to a region of the same kind that
 # runs their clock, the one most of their neighbours are in. The heap legaliser only searches

@@ -155,6 +155,9 @@ between EBR pairs, and the pre-place script refuses one that does not.
 
 ### Regions
 
+This first disjoint layout placed but did not route. The committed layout that followed it is
+described under "Routing the disjoint layout" below.
+
 Each strip of the role takes four DSP blocks, the 48 MULT18 sites that image B's eight channels
 need with the reserve, and rows 2 to 69. The front ends' 64 ring EBRs sit in rows 70 and 82 under
 the strips, together with the captures near banks 6 and 3. The middle columns hold the system
@@ -238,7 +241,7 @@ The region check now also counts the tiles each region's flip-flops need at best
 clock and LSR and then by clock enable, against the same 80% limit, and the shell regions were
 rebalanced: per-channel sample registers and the register read logic of channels 0 to 7 follow
 their front ends, and the captures were widened to column 68. The shell middle fell to 448 of
-777 tiles, and both placers legalised the committed layout.
+777 tiles, and both placers legalised that layout.
 
 The heap placer of nextpnr 0.11 allows max(10,000, cells²/8) attempts per cell, which the log
 shows as `max placement attempts per cell = 81981179` for this design. A cell without a legal
@@ -314,14 +317,14 @@ the minutes are wall-clock and stretch with the load.
 | `reference_hung85` | first disjoint layout, shell middle at 85% | stalled in strict legalisation, stopped | 29 |
 | `heap_ref80` | LUTs and flip-flops at 80% or less, heap placer | no legal site for `disc_setting_TRELLIS_FF_Q_79` | 11.8 |
 | `reference_hung80` | the same layout, static placer | stalled in strict legalisation, stopped | 33 |
-| `reference` | committed layout | placed, membership passed, routing stalled, stopped at its tenth iteration | 21 to placement, 92 in all |
-| `a_seed2`, `a_seed3` | committed layout and placement | role placed, 0 shell-site differences, routing stalled, stopped | 20.5 and 21.5 to placement, 67 and 59 in all |
-| heap, committed layout and locked seed 2 | committed layout | legalised, stopped in refinement | 16 |
-| reference with congestion maps | committed layout | same placement (wirelength 619,253), stopped after three router iterations | 27 |
+| `reference` | first disjoint layout | placed, membership passed, routing stalled, stopped at its tenth iteration | 21 to placement, 92 in all |
+| `a_seed2`, `a_seed3` | first disjoint layout and its placement | role placed, 0 shell-site differences, routing stalled, stopped | 20.5 and 21.5 to placement, 67 and 59 in all |
+| heap, locked seed 2 | first disjoint layout | legalised, stopped in refinement | 16 |
+| reference with congestion maps | first disjoint layout | same placement (wirelength 619,253), stopped after three router iterations | 27 |
 
 ### Not checked, or open
 
-- The committed layout does not route. router2 stalled near 20,000 overused wires and then
+- The first disjoint layout does not route. router2 stalled near 20,000 overused wires and then
   rose (reference 20,296 at its seventh iteration and 21,653 at its ninth, against 2,469 at the
   seventh in the previous reference), and both locked builds followed the same course. We
   stopped all three. Wirelength after legalisation was 620,045 against 450,891, while local
@@ -347,3 +350,127 @@ the minutes are wall-clock and stretch with the load.
 - The reference and locked builds ran with a version of the pre-place script that left the side
   of 2,971 renamed cells to the neighbour vote. The fixed version gives every cell of this
   netlist the same side and region.
+
+## Routing the disjoint layout
+
+The layout above was rebuilt around the congestion figures, and six variants were run side by
+side. None of them routed in the flow, so image A has no routed reference and no locked build on
+this netlist. The committed floorplan is the variant that came closest (V3 below).
+
+### Cause
+
+Most of the traffic through the middle came from cells that belong to one channel but were given
+to the role middle. The role's register block, copy controller and readout each keep one copy of
+their per-channel registers in a `g_channel[i]` block, so that each copy can sit beside its
+channel, but the role middle's catch-all rule `u_role\.` took all of them (705 cells in the copy
+controller alone). The 512 boundary flip-flops `sample_q` and `ring_q` went the same way. They
+are one packed array, so their names carry no channel. Every channel's samples, ring words, ring
+addresses and register traffic therefore went from the capture band to the middle and back out
+to the strips. The register block's per-channel read logic, which synthesis names after its
+channel's register wires (an input), fell to the middle as well. The front ends' multipliers sat
+in the left part of the middle, up to 85 columns from the right-hand front ends.
+
+### Committed layout
+
+The role strips now take the `g_channel[i]` blocks of the register block, copy controller and
+readout by name, inputs included, together with the channel resets. A new `follow` list in the
+floorplan names cells that take the region most of their local neighbours are in. It holds the
+role's boundary registers, and 256 of them go to each strip.
+
+The middle is split across its height instead of its width. The role middle takes the upper part
+(columns 39 to 86, rows 30 to 53), where it meets both strips and the system units. The shell
+middle takes rows 54 to 69, directly above both capture bands, and its MULT18 row 58 holds the
+front ends' multipliers, 12 to 35 rows from their front ends. The shell middle has no EBR row,
+so the event FIFO and the trigger's record RAM sit in the system region's row 22. The system
+region now also runs `proc_clk`, so that the event FIFO's write side stays beside its RAM and
+the Gray pointers cross within one region. Region check, image A (shell netlist `fe5a436b`):
+
+| Region | Kind | Columns, rows | LUTs / sites | Flip-flop tiles / tiles | EBR | MULT18 |
+|---|---|---|---|---|---|---|
+| `role_left` | role | 2-38, 2-69 | 14,822 / 18,648 (79.5%) | 1,343 / 2,331 | 16 / 32 | 48 / 48 |
+| `role_right` | role | 87-124, 2-69 | 14,822 / 19,152 (77.4%) | 1,323 / 2,394 | 16 / 32 | 48 / 48 |
+| `role_middle` | role | 39-86, 30-53 | 5,758 / 8,448 (68.2%) | 484 / 1,056 | 4 / 20 | 0 / 20 |
+| `system` | shell | 39-86, 2-29 | 7,913 / 9,984 (79.3%) | 831 / 1,248 | 16 / 20 | 0 / 20 |
+| `shell_middle` | shell | 39-86, 54-69 | 3,563 / 5,760 (61.9%) | 401 / 720 | 0 / 0 | 18 / 20 |
+| `capture_left` | shell | 2-68, 70-93 | 7,916 / 11,792 (67.1%) | 731 / 1,474 | 32 / 56 | 0 / 0 |
+| `capture_right` | shell | 69-124, 70-93 | 6,123 / 9,856 (62.1%) | 590 / 1,232 | 32 / 48 | 0 / 0 |
+
+Role strip LUTs include image B's figure and the reserve, as before. The front ends still sit
+below the strips for the reason given under "Regions", and the event FIFO and record RAM sit in
+the system region, more than 30 rows from the trigger. Both depart from the plan.
+
+### Variants
+
+Every variant ran through `flow/pnr.py` (static placer, router2, seed 1, no allow-fail option)
+on one netlist, the RTL of commit 5523fc9 (shell netlist `fe5a436b`), with the floorplan script
+of this change, up to four side by side on a shared 15-core host. V1 without its register
+read rule failed the region check (`role_middle lut 6400 > 6393 (80% of 7992)`), and ran with
+it. Wirelength is the annealer's last figure, and the router figures are overused wires.
+
+| Variant | Change | Role / shell middle LUT fill | Wirelength | Overused wires | Result |
+|---|---|---|---|---|---|
+| V1 | per-channel copies, boundary registers and register read logic to the strips, vertical split as before | 72.0% / 59.4% | | | MULT18 overlap held at 15.9% from the placer's 448th to its 2,638th iteration, stopped in placement after 24 minutes |
+| V2 | per-channel copies and boundary registers to the strips, horizontal split at rows 53/54 | 75.8% / 61.9% | 467,143 | 6,527 at the 7th iteration, lowest 3,506 at the 16th, 3,675 at the 18th | stopped |
+| V3 | V2 and the role's per-channel register read logic to the strips (V1's rules, split as V2) | 68.2% / 61.9% | 446,810 | 4,643 at the 7th, lowest 194 at the 49th, 1,329 at the 82nd | stopped, committed |
+| V4 | V3 and the register read logic of channels 8 to 15 to their capture band (1,500 LUTs) | 68.2% / 35.6% | 458,511 | 5,715 at the 7th, lowest 1,750 at the 24th, 1,976 at the 28th | stopped |
+| V5 | V4 and the front ends' setting registers following their front ends | 68.2% / 35.3% | 458,545 | 6,578 at the 7th, lowest 1,788 at the 24th, 1,883 at the 27th | stopped |
+| V6 | V5 with the split moved to rows 57/58 | 57.7% / 48.2% | 453,246 | 5,385 at the 7th, lowest 871 at the 30th, 2,416 at the 49th | stopped |
+
+For comparison, the first disjoint layout ended at 553,224 and stalled near 20,000 overused
+wires, and the earlier mixed layout ended at 410,339 on an older netlist and routed in 143
+iterations. With the channels' copies out of the middle and the horizontal split (V2) the stall
+fell from about 20,000 to about 3,500, and taking the register read logic out as well (V3)
+brought it to a few hundred. Moving shell logic out of the shell middle (V4, V5) made things
+worse, and a lower fill in the role middle (V6) did not make up for that.
+
+We took V6 as the reference while it was still routing, so that locked builds could run beside
+it. `make placement` reads the site dump written before routing, so it took V6's shell placement
+at once, and four locked builds (`make pnr-a SEED=1` to `4`) started. Each applied 45,469 shell
+sites (9 more bound in packing, none missing), passed the membership check (94,180 constrained
+cells, 0 outside, 0 shared tiles) and compared with 0 differences over 45,478 shell cells, while
+48,593 to 48,753 of the 48,919 role cells took other sites. Their wirelength was 466,489 to
+474,063, and router2 levelled off at 2,500 to 4,500 overused wires by its 18th to 25th
+iteration, so we stopped them. The placement file was then put back to its committed version,
+because no routed reference exists to take it from.
+
+### What the diagnostic runs show
+
+After V3 turned, we loaded its placement as fixed sites into a second nextpnr run with router2's
+congestion maps and `--timing-allow-fail`. This was a diagnostic, never sign-off. It routed
+after 291 iterations and 22 minutes of router2, although the flow run of the same placement had
+climbed away from 194. Its maps at the 15th iteration showed every overused wire in general
+routing (H02, V02, H06, V06 and the like), none in DSP, EBR or clock wires. The worst tiles sat
+on the role middle's borders with the strips (X39 to X43 and X85 to X88, rows 32 to 52), on the
+readout's and register block's nets to the channels. Its timing, read by `flow/check_timing.py`:
+
+| Clock | Required (MHz) | V3 diagnostic (MHz) | Critical path |
+|---|---|---|---|
+| `proc_clk` | 80 | 64.6 | role register block, `g_channel[12].read_offset` to `channel_value`, 0.94 ns logic and 14.55 ns routing |
+| `sys_clk` | 125 | 122.3 | control sequencer, `spi_start` to `sequencer_running` |
+| `capl_clk` | 140 | 108.8 | ADC L capture, `last_lane` to `pick_last` |
+| `capr_clk` | 140 | 126.9 | ADC R capture, `taps_settled` to `eye_done` |
+| `rgmii_rxc` | 125 | 136.7 | MAC receive overflow to receive FIFO data |
+
+No hold violation was reported. The same kind of rerun of V6's placement followed V6's own
+course, with its lowest figure at the 30th iteration (800) and 2,453 at the 52nd, when we stopped
+it. One with `--router2-alt-weights` did worse (11,094 at the 7th iteration, 4,074 at the 27th),
+and we stopped it too.
+
+So V3's placement can route, but router2 runs close to its limit on it, and that placement
+converged in one run and diverged in the other. V6's placement diverged in both. We read the cause
+as the buses between the role's shared units and sixteen channels, which must cross a border of
+24 rows on each side of the role middle. The `proc_clk` path above crosses that border with
+14.55 ns of routing. We do not expect further floorplan rules to remove that traffic. We propose
+a pipeline stage or a narrower read bus in the role's register block, and a first reduction of
+the readout's `read_pair` and `info` buses within each strip, before the next layout pass.
+
+### Not checked, or open
+
+- No flow run of a disjoint layout has routed, so there is no routed reference, no routed
+  locked build, no crossing check on routed delays, no hold result from the flow and no
+  bitstream. The timing above comes from a diagnostic run.
+- The committed shell placement was taken from the earlier shell netlist (`a03c863a`), so a
+  locked build of today's netlist stops at the digest check until a reference routes and
+  `make placement` is run again.
+- Image B was not placed in the new regions, neither in full nor shrunk by the reserve's share.
+- The `follow` rule and the horizontal split were tried on image A only.
