@@ -77,8 +77,8 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
 | Units timed alone with a third of margin | met except two | `runs/ooc_units`: event buffer 157.1, 175.3 and 161.4 MHz of 167 (commit 0d897b0); image A's role 106.9, 104.4 and 101.8 of 107 (commit 24c1e42) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A's placement | region check and membership check in CI; reference of `runs/floorplan` (RTL of 945a88e): 95,936 cells, 0 outside |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | two locked builds of image A, 47,275 shell cells, 0 differences (RTL of 945a88e, `runs/floorplan`) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A's placement | region and membership checks in CI; locked builds of `runs/floorplan` (RTL of 5523fc9): 94,180 constrained cells, 0 outside, 0 tiles with both sides |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | four locked builds of image A on the V6 layout, 45,478 shell cells, 0 differences (RTL of 5523fc9, `runs/floorplan`); none routed |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | open | see known issue 1 |
 | Crossings within their bounds in the routed design | open | see known issue 1 |
 | Image B placed and routed; shell placement identical in both images | open | see known issue 2 |
@@ -87,14 +87,20 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A does not meet its clocks in the full device. The last routed build with the older,
-   mixed regions (`reference`, commit d2bcb71) reached 63.1, 77.0, 110.6 and 105.8 MHz
-   (processing, system, capture L and R) with no hold violation. The disjoint layout of
-   `runs/floorplan` places but did not route on the RTL of commit 945a88e: router2 stalled near
-   20,000 overused wires, with the congestion in the two middle regions. The full-device worst
-   paths listed after the reference run (vernier modulo, control read multiplexer, capture
-   register read and training bookkeeping, ADC R's held frame count) are fixed in the RTL
-   (commits 642332f, 305138b, b0ce7e5) but have not been through a routed build.
+1. Image A has no routed build of the current tree, and does not meet its clocks in the full
+   device. With the disjoint regions, six layout variants were placed and routed side by side on
+   the RTL of commit 5523fc9 (`runs/floorplan`, section "Routing the disjoint layout"); router2
+   brought the overuse down from about 20,000 wires to a low of 194 on the committed layout (V3)
+   but converged on none of them in the flow. A diagnostic reroute of V3's placement (fixed
+   sites, `--timing-allow-fail`, never sign-off) routed after 291 iterations at 64.6, 122.3,
+   108.8 and 126.9 MHz (processing, system, capture L and R) and 136.7 MHz receive, with no hold
+   violation. Its worst processing path is image A's register block read across the border
+   between the role middle and a strip, 14.55 ns of routing. The cause is the traffic between
+   the role's shared units and the sixteen channels, which must cross a border of 24 rows on
+   each side; the next step is a register stage or narrower read bus in the role's register
+   block and a per-strip reduction of the readout's buses. The last routed build with the
+   older, mixed regions (`reference`, commit d2bcb71) reached 63.1, 77.0, 110.6 and 105.8 MHz.
+   No crossing bound has been checked on routed delays of the current tree.
 2. Image B does not fit the device. Joined with the shell it needs 89,905 LUT sites of 83,640
    (`pack-b`, a listed miss, commit 76e60de; 98,916 before that commit's register file in
    block RAM and scanned merge). Each channel takes 1,780 LUT4, 600 carry cells and 73 LUT RAM
@@ -110,9 +116,11 @@ Every missed target, failing test and part not yet built, with its reason.
 3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
    as review row E2 allows until image B is measured. Image B's measured size (known issue 2)
    does not fit those regions, so they are not yet sized from it.
-4. The committed shell placement comes from a reference build of the RTL of commit 945a88e,
-   which did not route. Its shell digest does not match the current shell, so every build
-   stops until `make reference` and `make placement` are run again.
+4. The committed shell placement comes from a reference build of the RTL of commit 945a88e
+   (shell netlist `a03c863a`). Its digest does not match the current shell, so every locked
+   build stops until a layout routes and `make reference` and `make placement` are run again.
+   Locked builds of the current shell on the V6 layout applied 45,469 shell sites with 0
+   differences over 45,478 shell cells and every cell inside its region, but did not route.
 5. Out of context the event buffer reaches 157.1, 175.3 and 161.4 MHz (seeds 1 to 3) against
    167 MHz, and image A's role 106.9, 104.4 and 101.8 MHz against 107 MHz.
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.

@@ -403,7 +403,7 @@ the system region, more than 30 rows from the trigger. Both depart from the plan
 
 Every variant ran through `flow/pnr.py` (static placer, router2, seed 1, no allow-fail option)
 on one netlist, the RTL of commit 5523fc9 (shell netlist `fe5a436b`), with the floorplan script
-of this change, up to four side by side on a shared 15-core host. V1 without its register
+of commit f14d3f9, up to four side by side on a shared 15-core host. V1 without its register
 read rule failed the region check (`role_middle lut 6400 > 6393 (80% of 7992)`), and ran with
 it. Wirelength is the annealer's last figure, and the router figures are overused wires.
 
