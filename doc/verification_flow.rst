@@ -17,7 +17,10 @@ never overlap, so no PLC, EBR or DSP tile can take cells of both sides. The scri
 overlapping boxes and a border that cuts an EBR's pair of tiles. Cells that the packer renamed
 from a running count (carry cells, ``$nextpnr_CCU2C_<n>``) take the side of their slice group,
 or of most of their neighbours when the whole group was renamed, and the same split decides which
-cells the shell placement file holds.
+cells the shell placement file holds. The packer's constant drivers (``$PACKER_GND`` and
+``$PACKER_VCC``) join no slice group, because they feed flip-flops of both sides without sharing
+their slices. Cells whose names do not tell their channel, such as the role's packed boundary
+registers, are listed under ``follow`` and take the region most of their local neighbours are in.
 
 The site-count check then compares each region's demand with its LUT, flip-flop, EBR and MULT18
 sites, counted from the device database. The demand of a resource is the larger of this build's
