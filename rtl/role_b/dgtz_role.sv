@@ -136,7 +136,7 @@ module dgtz_role
   logic [6:1][1:0]    epoch_line;
   logic [6:1]         unsynced_line;
   logic [6:1]         strobe_line;
-  logic [5:1][12:0]   distance_line;
+  logic [4:1][12:0]   distance_line;
   logic [47:0]        previous_time;
   logic [1:0]         previous_epoch;
   logic               previous_unsynced;
@@ -149,7 +149,7 @@ module dgtz_role
     unsynced_line <= {unsynced_line[5:1], !synced_q};
     distance      = $signed({1'b0, index_q}) - $signed({1'b0, restart_q});
     distance_line[1] <= distance < 0 ? -13'sd1 : distance > 49'sd4095 ? 13'sd4095 : distance[12:0];
-    distance_line[5:2] <= distance_line[4:1];
+    distance_line[4:2] <= distance_line[3:1];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -192,6 +192,13 @@ module dgtz_role
   pulse_hit_t [NUM_CHANNELS-1:0] hit;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    // Stage 5 of the distance from restart_index is copied per channel, because one register
+    // driving all 16 channels was the role's worst path out of context
+    logic [12:0] distance_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) distance_copy <= distance_line[4];
+
     pulse_channel u_channel (
       .clk               (clk),
       .rst               (channel_rst[c]),
@@ -202,7 +209,7 @@ module dgtz_role
       .sample_time       (time_line[5]),
       .sample_epoch      (epoch_line[5]),
       .sample_unsynced   (unsynced_line[5]),
-      .restart_distance  (distance_line[5]),
+      .restart_distance  (distance_copy),
       .previous_time     (previous_time),
       .previous_epoch    (previous_epoch),
       .previous_unsynced (previous_unsynced),
