@@ -16,7 +16,9 @@ frequent but the hit queue of 16 never fills.
 
 The run below is seed 8 on commit 52e500a, with the pulse processor RTL of commit 4a05c7f joined
 to the shell. It passes: every hit the model produced reached the host bit-exact and in merge
-order, none was refused, and no sample left its index.
+order, none was refused, and no sample left its index. The case was run again on commit 817d502, with the
+smaller role of commit 76e60de (register file in block RAM, scanned merge), and gave the same
+figures.
 
 | Figure | Result |
 |---|---|
