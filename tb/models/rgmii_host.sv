@@ -182,7 +182,7 @@ module rgmii_host #(
     end
   end
 
-  // Frame assembly helpers
+  // Frame assembly
   task automatic put8(input logic [7:0] value);
     build[build_length] = value;
     build_length++;
