@@ -111,8 +111,11 @@ Every missed target, failing test and part not yet built, with its reason.
    shrunk-region placement of review row E2 has not been made, and the shell placement has not
    been compared between the images. Out of context the whole role routes at 79.4 MHz against
    107 MHz (seed 1, commit 76e60de), limited by one role-wide register of the distance from
-   `restart_index` that fans out to all 16 channels; one channel reaches 112.8, 102.5 and
-   113.8 MHz and the merge 125.4, 108.9 and 132.5 MHz on seeds 1 to 3.
+   `restart_index` that fans out to all 16 channels. That register is copied per channel since
+   commit b040309; the rerun of `flow/ooc.py dgtz_role --role rtl/role_b` on it passed its
+   30-minute limit while routing on a loaded machine, so the whole role has no figure after the
+   change. One channel reaches 112.8, 102.5 and 113.8 MHz and the merge 125.4, 108.9 and
+   132.5 MHz on seeds 1 to 3.
 3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
    as review row E2 allows until image B is measured. Image B's measured size (known issue 2)
    does not fit those regions, so they are not yet sized from it.
