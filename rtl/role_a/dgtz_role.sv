@@ -110,6 +110,7 @@ module dgtz_role
   logic [9:0]                    pretrigger;
   logic [NUM_CHANNELS-1:0]       channel_mask;
   logic [NUM_CHANNELS-1:0][31:0] channel_value;
+  logic [3:0][31:0]              value_group;
   logic [31:0]                   events;
   logic                          dropped, fault_seen;
 
@@ -124,7 +125,7 @@ module dgtz_role
     .rdata         (reg_rdata),
     .status        ({dropped, fault_seen, role_idle, role_busy}),
     .events        (events),
-    .channel_value (channel_value),
+    .value_group   (value_group),
     .window_length (window_length),
     .pretrigger    (pretrigger),
     .channel_mask  (channel_mask)
@@ -386,6 +387,31 @@ module dgtz_role
     );
   end
 
+  // Channel answers in groups of four. Only the addressed or selected channel drives a non-zero
+  // word, so each group register is an OR of its four channels. The groups are named apart from
+  // the shared units, so that they are placed beside their channels and only four buses of each
+  // kind run to the readout and the register block.
+  logic [3:0][1:0][16:0] pair_group;
+  wave_info_t [3:0]      info_group;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    logic [1:0][16:0] pair;
+    wave_info_t       info_value;
+    logic [31:0]      value;
+
+    always_ff @(posedge clk) begin
+      pair       <= read_pair[4 * group] | read_pair[4 * group + 1]
+                  | read_pair[4 * group + 2] | read_pair[4 * group + 3];
+      info_value <= info[4 * group] | info[4 * group + 1] | info[4 * group + 2] | info[4 * group + 3];
+      value      <= channel_value[4 * group] | channel_value[4 * group + 1]
+                  | channel_value[4 * group + 2] | channel_value[4 * group + 3];
+    end
+
+    assign pair_group[group]  = pair;
+    assign info_group[group]  = info_value;
+    assign value_group[group] = value;
+  end
+
   // Channel triggers, each already held for one sample period in its FIR
   always_ff @(posedge clk or posedge rst) begin
     if (rst) role_trigger <= '0;
@@ -413,8 +439,8 @@ module dgtz_role
     .channel_mask    (slot_mask),
     .channel_select  (channel_select),
     .read_addr       (read_addr),
-    .read_pair       (read_pair),
-    .info            (info),
+    .pair_group      (pair_group),
+    .info_group      (info_group),
     .event_data      (event_data),
     .event_valid     (event_valid),
     .event_last      (event_last),

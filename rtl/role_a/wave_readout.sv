@@ -26,12 +26,12 @@ module wave_readout
   input  logic [1:0][9:0]                       pretrigger,
   input  logic [1:0][NUM_CHANNELS-1:0]          channel_mask,
 
-  // Channel buffers, through a register on each side. Only the selected channel drives its pair
-  // and fields, the others give zero.
+  // Channel buffers, through a register on each side and the group registers beside the
+  // channels. Only the selected channel drives its pair and fields, the others give zero.
   output logic [NUM_CHANNELS-1:0]               channel_select,
   output logic [3:0][9:0]                       read_addr,
-  input  logic [NUM_CHANNELS-1:0][1:0][16:0]    read_pair,
-  input  wave_info_t [NUM_CHANNELS-1:0]         info,
+  input  logic [3:0][1:0][16:0]                 pair_group,
+  input  wave_info_t [3:0]                      info_group,
 
   // Event stream. event_ready only enables the output register and the queue's read side.
   output logic [EVENT_BITS-1:0]                 event_data,
@@ -117,7 +117,6 @@ module wave_readout
   // cycles after channel: the select here, its copy in the channel, the channel's field
   // register and the group register. The test for a channel without segments is registered
   // once more, so a channel is started five cycles after it is picked.
-  wave_info_t [3:0] info_group;
   wave_info_t       picked;
   logic [3:0][3:0]  sum_channel;
   logic [3:0]       sum_valid;
@@ -133,11 +132,8 @@ module wave_readout
   assign channel_tail_first  = picked.tail_first;
   assign channel_tail_count  = picked.tail_count;
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++)
-      info_group[group] <= info[4 * group] | info[4 * group + 1] | info[4 * group + 2] | info[4 * group + 3];
+  always_ff @(posedge clk)
     picked <= info_group[0] | info_group[1] | info_group[2] | info_group[3];
-  end
 
   // Pair reads
   logic [9:0]       issue_pair, pair_count;
@@ -145,7 +141,6 @@ module wave_readout
   logic [7:0][33:0] pairs;
   logic [3:0]       pairs_count, pairs_slot;
   logic             issue, pairs_pop;
-  logic [3:0][33:0] pair_group;
   logic [33:0]      pair_mux;
   logic [33:0]      pair_head;
 
@@ -174,9 +169,6 @@ module wave_readout
   end
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++)
-      pair_group[group] <= read_pair[4 * group] | read_pair[4 * group + 1]
-                         | read_pair[4 * group + 2] | read_pair[4 * group + 3];
     pair_mux <= pair_group[0] | pair_group[1] | pair_group[2] | pair_group[3];
 
     // Pair queue, with its head always in entry 0 so that the packer reads a register. A pop

@@ -3,8 +3,8 @@
 // Requests arrive already registered from the boundary, and the block takes its own copy
 // before decoding them, because the boundary registers also feed the channels' bus tree. The
 // channel registers live in each channel's settings block, which answers a read three cycles
-// after this block's copy, so the channel words are gathered in groups of four and then merged
-// with the global word. Every request is acknowledged six cycles after it arrives here.
+// after this block's copy, and the role gathers the channel words in groups of four beside the
+// channels, so this block only merges the four groups with the global word. Every request is acknowledged six cycles after it arrives here.
 module wave_regs
   import dgtz_pkg::*;
   import wave_pkg::*;
@@ -21,7 +21,7 @@ module wave_regs
 
   input  logic [3:0]                           status,
   input  logic [31:0]                          events,
-  input  logic [NUM_CHANNELS-1:0][31:0]        channel_value,
+  input  logic [3:0][31:0]                     value_group,
 
   output logic [10:0]                          window_length,
   output logic [9:0]                           pretrigger,
@@ -90,9 +90,8 @@ module wave_regs
     end
   end
 
-  // Answer: channel words in four groups of four, then the merge with the global word
-  logic [3:0]       read_stage;
-  logic [3:0][31:0] group_value;
+  // Answer: the channel groups merged with the global word
+  logic [3:0] read_stage;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -104,12 +103,7 @@ module wave_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++)
-      group_value[group] <= channel_value[4 * group] | channel_value[4 * group + 1]
-                          | channel_value[4 * group + 2] | channel_value[4 * group + 3];
-
-    rdata <= is_channel ? group_value[0] | group_value[1] | group_value[2] | group_value[3] : global_value;
-  end
+  always_ff @(posedge clk)
+    rdata <= is_channel ? value_group[0] | value_group[1] | value_group[2] | value_group[3] : global_value;
 
 endmodule
