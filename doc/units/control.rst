@@ -304,9 +304,13 @@ fault with it, so both counters then step. Either one starts the same recovery.
    domain as at power-up.
 
 The 16-cycle wait in step 2 covers the last event words, which reach the FIFO's read side a few
-cycles after ``proc_idle`` is seen in the system domain. A clock loss during training (from the
-capture release to the aligned samples) holds every domain at once, raises ``clock_loss``, is
-counted, and starts the sequence again from the hold.
+cycles after ``proc_idle`` is seen in the system domain. ``event_fifo_empty`` is a register in
+the event FIFO, and the sequencer registers both flags once more before it counts them, so the
+FIFO's level subtraction and zero test never share a cycle with the sequencer's state logic.
+This ends the drain two cycles later. A word still on its way shows in the empty flag one
+cycle later than before, which is small against the run of 16. A clock loss during training
+(from the capture release to the aligned samples) holds every domain at once, raises
+``clock_loss``, is counted, and starts the sequence again from the hold.
 
 Host resets run in the same sequencer from its run state, one at a time, capture L first. A
 capture reset holds that domain for 64 cycles, releases it and retrains that ADC alone. Its
@@ -329,7 +333,7 @@ drain turns it into the recovery at once, which drains again and holds every dom
 For example, with the role halfway through a 32 KiB event when the host writes bit 2, the role
 finishes the event (about 4,100 words at up to one word per processing cycle, some 50 us)
 because no new trigger is taken, the FIFO empties into the buffer, and the reset follows about
-150 ns after both are seen empty. Only a role that stays busy past the time-out has its open
+170 ns after both are seen empty. Only a role that stays busy past the time-out has its open
 event cut, and the event buffer manager then closes it with ``FLAG_TRUNCATED``.
 
 ADC set-up
@@ -442,19 +446,19 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - EBR
      - ``clk``, seeds 1, 2, 3
    * - ``control``
-     - 1,412
-     - 119
-     - 1,615
+     - 1,350
+     - 121
+     - 1,629
      - 0
-     - 167.4, 178.0, 175.8 MHz
+     - 178.8, 175.3, 174.7 MHz
    * - ``event_fifo``
      - 68
      - 20
-     - 116
+     - 117
      - 2
-     - ``wr_clk`` 201.8 MHz, ``rd_clk`` 211.0 MHz (seed 1)
+     - ``wr_clk`` 233.0 MHz, ``rd_clk`` 233.4 MHz (seed 1)
 
-The other clocks of ``control`` stay above 230 MHz on every seed. The same flow on the unit as
+The other clocks of ``control`` stay above 210 MHz on every seed. The same flow on the unit as
 it stood before the read pipeline reached 117.8 MHz on seed 1, with the register decode and the
 read multiplexer as the longest path, which matches the 13.0 ns path of the routed image A.
 Four changes brought it over 167 MHz, each found as the next longest path:
@@ -469,11 +473,30 @@ Four changes brought it over 167 MHz, each found as the next longest path:
 * the bridges' held fields following the bus while the bridge is free, and their read data
   loaded every cycle, so neither waits for the address decode or the answer logic.
 
-Seed 1 keeps a margin of 0.4 MHz, so a small change can push the unit under the mark again. Its
-longest paths are now three to four LUTs deep with about 4.5 ns of routing, spread over a unit
-that the out-of-context placer scatters. Counting each CCU2C as two LUTs the unit uses 1,650
-LUTs against the specification's 1,500, 10% over. The local register read multiplexer remains
-its largest part.
+The diagnostic reroute of image A's floorplan (recorded in ``runs/floorplan``) reached
+122.3 MHz on ``sys_clk``, on a path that the out-of-context runs cannot show: the event FIFO's
+read level (a subtraction of the two read-side pointers), its zero test, which was
+``event_fifo_empty``, and the sequencer's drain run behind it, five LUT levels between two
+units. The FIFO now registers its empty flag and the sequencer registers the drain condition,
+so only a route from one flip-flop to another is left between the two units. We then took every
+wide compare out of a cycle that also feeds state or enable logic:
+
+* the sequencer's timer is loaded with one less than its count and runs down to -1, so its top
+  bit is the done flag instead of a 17-bit zero test
+* the drain's end is a register updated with the run count
+* the clock monitor's window end, which enables every count and toggle register, is registered
+  a cycle ahead, as are the bridges' time-out compare, the I2C master's quarter end and the SPI
+  master's half-period end
+* the SPI master's bit position tests are updated together with ``bit_index``, and its state is
+  one-hot
+* each read group is an AND-OR of its eight registers, since at most one of them is selected,
+  instead of a priority chain.
+
+None of these moves a port's timing except the drain, which ends two cycles later. The longest
+paths are now four to five LUTs deep with 4.4 to 4.7 ns of routing: a bridge's answer into the
+read data on seed 1 and the sequencer's state into its timer's load on seeds 2 and 3. Counting
+each CCU2C as two LUTs the unit uses 1,592 LUTs against the specification's 1,500, 6% over. The
+local register read multiplexer remains its largest part.
 
 Verification
 ^^^^^^^^^^^^
@@ -482,8 +505,8 @@ Verification
 Verilator testbench. ``reg_bridge_tb`` covers held domains, the first access after release, a
 stopped target clock with a time-out, a sweep of answer latencies across the time-out and a hold
 during an open access. ``control_tb`` runs the power-up, every region of the router, the
-frequency registers, a host SPI write and read, a capture fault with a delayed drain and an open
-access across the hold, a capture clock loss, a processing PLL loss with the fallback, and host
+frequency registers, two host SPI writes and reads, a capture fault with a delayed drain and an
+open access across the hold, a capture clock loss, a processing PLL loss with the fallback, and host
 resets of the processing domain and of capture R. The processing reset is run twice. The first
 time the role and the FIFO report busy for a while: the testbench checks that triggers are held
 and step 14 is shown, that an access during the drain gets ``REG_ERR_RESET`` within three
@@ -491,6 +514,11 @@ cycles, that the domain is held neither before ``proc_idle`` nor before ``event_
 before both have lasted 16 cycles, that ``clock_loss`` stays low, and that the first access after
 the release is answered once the bridge is ready. The second time the role never goes idle, and
 the hold must come after one to two ticks. With the sequencer going straight to the hold, as it
-did before the drain was added, the first run fails on its step and hold checks. ``serial_tb`` checks the MDIO frame and the
-I2C read against small PHY and sensor models. ``clock_reset_tb`` checks every clock's frequency
-and phase, the loss of the frame clock and both switches under Icarus and Verilator.
+did before the drain was added, the first run fails on its step and hold checks. The ADC models
+flag SDIO driven from both ends at a sampling edge and an SCLK phase shorter than eight system
+cycles, and the second SPI read (0xA5) has both end bits of its data set. A read window one bit
+late, a drive released one bit late and a half period one cycle short each fail the testbench. A
+window one bit early is equivalent, because the extra first bit leaves the 8-bit register.
+``serial_tb`` checks the MDIO frame and the I2C read against small PHY and sensor models.
+``clock_reset_tb`` checks every clock's frequency and phase, the loss of the frame clock and both
+switches under Icarus and Verilator.

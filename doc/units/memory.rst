@@ -339,10 +339,10 @@ six cycles. A patch burst commits its event in the cycle after its last word.
 The input takes two cycles. The port accepts a word whenever ``event_ready`` is asserted and
 holds it in a store register, and the store writes it into the staging buffer in the next cycle
 and moves write and commit. The ring occupancy and the staging count are kept at the port, so
-they include the word in the store, and their full flags are registers. ``event_ready`` is
-therefore a function of registers and of the reset inputs only. Space freed by an acknowledge or
-by a word written to SDRAM is offered to the input from the next cycle, which costs nothing in
-rate because a staging slot is freed at most every second cycle.
+they include the word in the store. The close and both full conditions are gathered into one
+register, so ``event_ready`` is a function of that register and of the reset inputs only. Space
+freed by an acknowledge or by a word written to SDRAM is offered to the input from the next
+cycle, which costs nothing in rate because a staging slot is freed at most every second cycle.
 
 A processing reset that arrives while a word is in the store is judged on the event as the store
 leaves it: a header in the store opens an event that is then closed, and a ``last`` word in the
@@ -373,7 +373,10 @@ queue and counted a cycle after send moves past it. A packet is offered when the
 registered, and the queue must stand still for two cycles before an offer, so the length never
 exceeds what is queued and the window test, which takes two registers, is up to date. A packet
 is offered only while it ends inside the send window (1 MiB above ack). The manager waits for
-the window to open rather than send a shorter packet.
+the window to open rather than send a shorter packet. The offer sets only the packet's own
+registers. The queue's offset advances by the packet's length a cycle later, and that cycle
+counts as a move of the queue. ``send_offset`` and ``send_words`` follow the queue while
+``send_valid`` is low, so they hold a meaningful value only with ``send_valid``.
 
 When an acknowledge overtakes send, or a rewind moves send back to ack, the queue is emptied
 except for the words of a packet already offered, which still go out. When ack passes queued
@@ -520,8 +523,9 @@ with the project's models. The power-up wait is cut to 4 us in both testbenches.
        ``buffer_clock_loss_header_in_sdram``, ``stream_free_only_acknowledged``,
        ``stream_resend_from_acknowledge`` and ``buffer_ack_at_burst_boundary``, partial image B
        hits with and without image A's marker in the time field, an image A host reset with
-       a word in the first cycle after it, and ``buffer_close_word_in_store``, a one-cycle
-       processing reset while a header is between port and store
+       a word in the first cycle after it, ``buffer_close_word_in_store``, a one-cycle
+       processing reset while a header is between port and store, and a queue drop, in which a
+       late acknowledge after a rewind passes 317 queued words
      - pass
    * - random
      - 40 events of 1 to 900 words with truncated events and processing resets, packet loss,
@@ -557,7 +561,8 @@ nextpnr-ecp5 (static placer, router2) for the LFE5U-85F-8BG756 at a 167 MHz targ
 ``sys_clk``. The event buffer ran out of context with ``flow/ooc.py``. The controller cannot,
 because its I/O-cell registers must drive top level pins, so it ran with the SDRAM pins of the
 board's constraint file and its client port left on unconstrained pins. Both runs are recorded in
-the run record of the units timed alone. The event buffer figures are from commit 0d897b0.
+the run record of the units timed alone. The event buffer figures are from this change and the
+controller's from commit b0ce7e5.
 
 .. list-table::
    :header-rows: 1
@@ -573,18 +578,21 @@ the run record of the units timed alone. The event buffer figures are from commi
      - 0
      - 175.4 on seed 1
    * - ``event_buffer``
-     - 2,480
-     - 1,741
+     - 2,503
+     - 1,761
      - 4
-     - 157.1, 175.3 and 161.4 on seeds 1 to 3
+     - 182.0, 159.7 and 177.2 on seeds 1 to 3
    * - total against the specification's budget
-     - 2,692 of 3,000
+     - 2,715 of 3,000
      - 
      - 4 of 8
      - 
 
-Both meet 125 MHz. The event buffer meets the 167 MHz aim on seed 2 only, and misses it by 6%
-on seed 1 and 3% on seed 3. The boundary's first step and the input's accept no longer reach the
-pointers, since both are registers now. The worst paths left are in the send queue: the drop
-decision into the queue's read address (seed 1, three LUTs) and the offer decision into the
-packet offset's enable (seed 3, five LUTs), with routing making up most of their delay.
+Both meet 125 MHz. The event buffer meets the 167 MHz aim on seeds 1 and 3 and misses it by 4%
+on seed 2, on a path of five LUTs with 5.0 ns of its 6.3 ns in routing. The boundary's first
+step and the input's accept no longer reach the pointers, since both are registers now. In the
+send queue the head's increment is a register with its own sums, the offer's length tests are
+registers, and the offer enables only the packet's own registers, so neither the drop nor the
+offer drives a carry or a 61-bit enable any more. At the port the close and both full
+conditions are one register, so ``accept`` is formed from that register and the reset inputs
+alone.

@@ -559,9 +559,17 @@ module control
   end
 
   // Group stage: read data per group, taken in the cycle of the write, so a write reads the
-  // value before it
-  logic [GROUPS-1:0][REG_DATA_BITS-1:0] group_data;
+  // value before it. At most one bit of selected is set, so each group is an AND-OR of its eight
+  // registers rather than a priority chain.
+  logic [GROUPS-1:0][REG_DATA_BITS-1:0] group_data, group_next;
   logic                                 local_answer, local_known;
+
+  always_comb begin
+    group_next = '0;
+    for (int g = 0; g < GROUPS; g++)
+      for (int r = 0; r < 8; r++)
+        group_next[g] = group_next[g] | ({REG_DATA_BITS{selected[8 * g + r]}} & read_value[8 * g + r]);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -569,11 +577,7 @@ module control
       local_answer <= 1'b0;
       local_known  <= 1'b0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_data[g] <= '0;
-        for (int r = 0; r < 8; r++)
-          if (selected[8 * g + r]) group_data[g] <= read_value[8 * g + r];
-      end
+      group_data   <= group_next;
       local_answer <= decoded;
       local_known  <= |selected;
     end

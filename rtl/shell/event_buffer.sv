@@ -258,19 +258,32 @@ module event_buffer
   assign ring_freed        = ring_used - apply_gap;
   assign ring_freed_accept = ring_used - apply_gap_less;
 
-  // Input port. Both occupancies count words when they are accepted, and their full flags are
-  // registers, so event_ready depends on no logic of this cycle. Space freed in a cycle is
-  // offered from the next one.
-  logic ring_at_limit, staging_full, accept;
+  // Input port. Both occupancies count words when they are accepted, and the close, ring full
+  // and staging full conditions are gathered into one register, so event_ready depends on no
+  // logic of this cycle and accept, which has a wide fan-out, comes from that register and the
+  // reset inputs alone. Space freed in a cycle is offered from the next one.
+  logic port_open, accept;
 
-  assign event_ready  = !rst && !close_pending && !proc_in_reset && !clock_loss &&
-                        !ring_at_limit && !staging_full;
-  assign accept       = event_valid && event_ready;
+  assign event_ready = !rst && !proc_in_reset && !clock_loss && port_open;
+  assign accept      = event_valid && event_ready;
 
   // Input store, a cycle after the port
   logic        stored;
   logic        stored_last;
   logic [63:0] stored_data;
+
+  // Next close, ring full and staging full. The word in the store decides whether an event is
+  // open after this cycle, and accept only selects, as everywhere at the port.
+  logic close_start, close_next, limit_next, full_next;
+
+  always_comb begin
+    close_start = (proc_in_reset || clock_loss) && !close_pending &&
+                  (event_open ? !(stored && stored_last) : stored && !stored_last);
+    close_next  = close_start || (close_pending && !(patch_done || start_drop || close_in_staging));
+    limit_next  = ack_apply ? accept && ring_used == apply_full
+                            : ring_used == RING_LIMIT || (accept && ring_used == RING_LIMIT - 1'b1);
+    full_next   = staged[9] ? !word_written : accept && !word_written && staged == 10'd511;
+  end
 
   always_ff @(posedge clk) begin
     stored_data <= event_data;
@@ -310,7 +323,7 @@ module event_buffer
       prepare_step  <= 1'b1;
       apply_step    <= 1'b0;
       stored        <= 1'b0;
-      staging_full  <= 1'b0;
+      port_open     <= 1'b1;
       patch_done    <= 1'b0;
       write_ptr     <= '0;
       commit_ptr    <= '0;
@@ -320,7 +333,6 @@ module event_buffer
       sent_ptr      <= '0;
       ack_ptr       <= '0;
       ring_used     <= '0;
-      ring_at_limit <= 1'b0;
       staged        <= '0;
       event_open    <= 1'b0;
       close_pending <= 1'b0;
@@ -354,9 +366,8 @@ module event_buffer
       // A patch commits a cycle after its burst, before the boundary reads commit again
       patch_done <= engine == PATCH && burst_done;
       if (patch_done) begin
-        commit_ptr    <= write_ptr;
-        close_pending <= 1'b0;
-        event_open    <= 1'b0;
+        commit_ptr <= write_ptr;
+        event_open <= 1'b0;
       end
       if (burst_done)
         engine <= IDLE;
@@ -385,7 +396,6 @@ module event_buffer
         // A hit has no length field, so a partial one is dropped instead of patched
         write_ptr     <= commit_ptr;
         ring_used     <= drop_used;
-        close_pending <= 1'b0;
         event_open    <= 1'b0;
         if (drop_in_sdram) begin
           sdram_ptr       <= commit_ptr;
@@ -396,9 +406,8 @@ module event_buffer
         end
       end
       if (close_in_staging) begin
-        commit_ptr    <= write_ptr;
-        close_pending <= 1'b0;
-        event_open    <= 1'b0;
+        commit_ptr <= write_ptr;
+        event_open <= 1'b0;
       end
       if (start_patch) begin
         engine        <= PATCH;
@@ -443,18 +452,11 @@ module event_buffer
         ring_used <= accept ? ring_freed_accept : ring_freed;
       else if (accept)
         ring_used <= ring_used + 1'b1;
-      if (ack_apply)
-        ring_at_limit <= accept && ring_used == apply_full;
-      else
-        ring_at_limit <= ring_used == RING_LIMIT || (accept && ring_used == RING_LIMIT - 1'b1);
       if (accept != word_written)
         staged <= accept ? staged + 1'b1 : staged - 1'b1;
-      staging_full <= staged[9] ? !word_written : accept && !word_written && staged == 10'd511;
-      // The word in the store decides whether an event is open after this cycle
-      if ((proc_in_reset || clock_loss) && !close_pending &&
-          (event_open ? !(stored && stored_last) : stored && !stored_last))
-        close_pending <= 1'b1;
-      close_loss <= close_pending ? close_loss || clock_loss : clock_loss;
+      close_pending <= close_next;
+      port_open     <= !close_next && !limit_next && !full_next;
+      close_loss    <= close_pending ? close_loss || clock_loss : clock_loss;
 
       // Counted a cycle late to keep accept off the counter's enable
       event_counted <= (stored && stored_last) || patch_done || close_in_staging;
@@ -603,16 +605,19 @@ module event_buffer
     queued_data <= {mem_rd_data, read_low};
 
   logic       streaming, packet_idle, pop, drop, drop_due, present, window_open, queue_moved;
-  logic       queue_moved_before;
+  logic       queue_moved_before, offset_advance;
   span_t      window_distance;
   logic       more_coming;
   logic [9:0] drop_count, drop_count_less;
-  logic [8:0] head_after_drop;
+  logic [8:0] head_after_drop, head_after_drop_plus, queue_head_plus;
   logic [7:0] packet_length;
+  logic       packet_some, packet_full;
   logic [8:0] queue_head_next;
 
   // A packet adds at most 183 to the queue offset, so its upper bits take only a carry. Their
-  // increment is registered, and holds at an offer because the queue stood still a cycle.
+  // increment is registered, and holds when the offset advances, because the queue stood still
+  // through the offer. The offset advances a cycle after the offer by the packet's length, so
+  // the offer enables only the few registers of the packet itself.
   localparam int OFFSET_LOW = 9;
   logic [W-1:OFFSET_LOW]  offset_high_next;
   logic [OFFSET_LOW:0]    offset_low_sum;
@@ -620,19 +625,18 @@ module event_buffer
   always_ff @(posedge clk)
     offset_high_next <= queue_offset[W-1:OFFSET_LOW] + 1'b1;
 
-  assign offset_low_sum = {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_length);
+  assign offset_low_sum = {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_left);
 
   assign pop             = streaming && send_data_ready;
   assign drop            = packet_idle && !apply_step && !queue_moved && drop_due;
-  assign queue_head_next = pop ? queue_head + 1'b1 : drop ? head_after_drop : queue_head;
+  assign queue_head_next = pop ? queue_head_plus : drop ? head_after_drop : queue_head;
 
   // Packet length, window and drop state are registered, and the queue is changed only once
   // it and the acknowledge have stood still for a cycle, so the registered values hold when
   // they are used. The window takes two registers and an offer a second still cycle. Words
   // read in meanwhile only lengthen a later packet.
   assign present = packet_idle && !apply_step && !drop && !queue_moved && !queue_moved_before &&
-                   window_open &&
-                   packet_length != 0 && (packet_length == 8'(MAX_PACKET) || !more_coming);
+                   window_open && packet_some && (packet_full || !more_coming);
 
   buffer_ram #(.WIDTH(64), .DEPTH_LOG2(9)) u_queue (
     .clk           (clk),
@@ -646,6 +650,7 @@ module event_buffer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       queue_head    <= '0;
+      queue_head_plus <= 9'd1;
       queue_count   <= '0;
       queue_offset  <= '0;
       packet_left   <= '0;
@@ -655,29 +660,37 @@ module event_buffer
       window_distance <= '0;
       queue_moved_before <= 1'b1;
       queue_moved   <= 1'b1;
+      offset_advance <= 1'b0;
       drop_due      <= 1'b0;
       drop_count    <= '0;
       drop_count_less <= '0;
       head_after_drop <= '0;
+      head_after_drop_plus <= 9'd1;
       packet_length <= '0;
+      packet_some   <= 1'b0;
+      packet_full   <= 1'b0;
       more_coming   <= 1'b0;
       send_valid    <= 1'b0;
-      send_offset   <= '0;
-      send_words    <= '0;
     end else begin
-      queue_head    <= queue_head_next;
+      // The head's increment is kept in a register, with its own sums, so no carry lies behind
+      // the drop or the pop
+      queue_head      <= queue_head_next;
+      queue_head_plus <= pop ? queue_head_plus + 1'b1 : drop ? head_after_drop_plus : queue_head_plus;
       window_distance <= distance(queue_offset, ack_ptr);
       window_open   <= window_distance <= span_t'(WINDOW - MAX_PACKET);
       queue_moved_before <= queue_moved;
-      queue_moved   <= queue_flush || drop || present || pop || apply_step;
+      queue_moved   <= queue_flush || drop || present || pop || apply_step || offset_advance;
       drop_due      <= below(queue_offset, ack_ptr);
       drop_count    <= ack_ptr[9:0] - queue_offset[9:0];
       drop_count_less <= ack_ptr[9:0] + ~queue_offset[9:0];
 
       // A drop needs the queue to have stood still for a cycle, so the head that this sum uses is
       // still the head when the drop is taken
-      head_after_drop <= queue_head + ack_ptr[8:0] - queue_offset[8:0];
+      head_after_drop      <= queue_head + ack_ptr[8:0] - queue_offset[8:0];
+      head_after_drop_plus <= queue_head_plus + ack_ptr[8:0] - queue_offset[8:0];
       packet_length <= queue_count < 10'(MAX_PACKET) ? queue_count[7:0] : 8'(MAX_PACKET);
+      packet_some   <= queue_count != '0;
+      packet_full   <= queue_count >= 10'(MAX_PACKET);
       more_coming   <= engine == READ || queued || below(send_ptr, read_limit);
 
       // pop depends on the packetizer's ready, so it only selects; it never meets a drop. The
@@ -703,19 +716,31 @@ module event_buffer
         streaming  <= 1'b1;
       end
 
+      // A flush in the cycle after an offer wins over the offer's advance, as it would a cycle
+      // later
+      offset_advance <= present;
       if (queue_flush) begin
         queue_offset <= send_next;
       end else if (drop) begin
         queue_offset <= ack_ptr;
-      end else if (present) begin
-        send_valid   <= 1'b1;
-        packet_idle  <= 1'b0;
-        send_offset  <= {queue_offset, 3'b000};
-        send_words   <= packet_length;
-        packet_left  <= packet_length;
+      end else if (offset_advance) begin
         queue_offset <= {offset_low_sum[OFFSET_LOW] ? offset_high_next : queue_offset[W-1:OFFSET_LOW],
                          offset_low_sum[OFFSET_LOW-1:0]};
       end
+      if (present) begin
+        send_valid  <= 1'b1;
+        packet_idle <= 1'b0;
+        packet_left <= packet_length;
+      end
+    end
+  end
+
+  // The offer's offset and length follow the queue until they are offered, and are sampled
+  // only with send_ready
+  always_ff @(posedge clk) begin
+    if (!send_valid) begin
+      send_offset <= {queue_offset, 3'b000};
+      send_words  <= packet_length;
     end
   end
 

@@ -47,8 +47,15 @@ module event_fifo
     .rd_level (rd_level)
   );
 
-  assign rd_data  = fifo_rd_data[EVENT_BITS-1:0];
-  assign rd_last  = fifo_rd_data[EVENT_BITS];
-  assign rd_empty = (rd_level == '0);
+  assign rd_data = fifo_rd_data[EVENT_BITS-1:0];
+  assign rd_last = fifo_rd_data[EVENT_BITS];
+
+  // Empty flag, registered so that the level's subtraction and zero test end here and do not
+  // reach into the reset sequencer. It rises a cycle after the last word leaves, and when a
+  // word arrives it falls a cycle after the pointer, together with rd_valid.
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) rd_empty <= 1'b1;
+    else        rd_empty <= (rd_level == '0);
+  end
 
 endmodule

@@ -26,22 +26,35 @@ module adc_spi #(
   typedef enum logic [2:0] {IDLE, LOW, HIGH, FINISH, GAP} spi_state_t;
 
   localparam int COUNT_BITS = $clog2(HALF_PERIOD);
-  localparam logic [COUNT_BITS-1:0] HALF_LAST = COUNT_BITS'(HALF_PERIOD - 1);
 
+  // One-hot, so each step's enables do not first decode a binary state
+  (* fsm_encoding = "one-hot" *)
   spi_state_t                         state;
   logic [COUNT_BITS-1:0]              count;
   logic [4:0]                         bit_index;
   logic [23:0]                        shift;
-  logic                               selected, reading, clock_out, chip_select, drive;
+  logic                               selected, reading, clock_out, chip_select, drive, half_end;
+  logic                               last_bit, read_phase, release_bit;
   logic [1:0]                         sdio_sync;
 
   sync_bit #(.WIDTH(2)) u_sdio_sync (.clk(clk), .rst(rst), .d(sdio_in), .q(sdio_sync));
+
+  // The half period's end is registered a cycle ahead of the count, and the bit position's
+  // tests are updated together with bit_index, so no compare sits in front of the state and
+  // shift enables. half_end is low while idle, where nothing reads it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) half_end <= 1'b0;
+    else     half_end <= (state != IDLE) && !half_end && (count == COUNT_BITS'(HALF_PERIOD - 2));
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= IDLE;
       count       <= '0;
       bit_index   <= '0;
+      last_bit    <= 1'b0;
+      read_phase  <= 1'b0;
+      release_bit <= 1'b0;
       shift       <= '0;
       selected    <= 1'b0;
       reading     <= 1'b0;
@@ -61,6 +74,9 @@ module adc_spi #(
             state       <= LOW;
             count       <= '0;
             bit_index   <= '0;
+            last_bit    <= 1'b0;
+            read_phase  <= 1'b0;
+            release_bit <= 1'b0;
             shift       <= command;
             selected    <= side;
             reading     <= command[23];
@@ -71,7 +87,7 @@ module adc_spi #(
         end
 
         LOW: begin
-          if (count == HALF_LAST) begin
+          if (half_end) begin
             clock_out <= 1'b1;
             count     <= '0;
             state     <= HIGH;
@@ -79,16 +95,19 @@ module adc_spi #(
         end
 
         HIGH: begin
-          if (count == HALF_LAST) begin
-            if (reading && bit_index >= 5'd16) read_data <= {read_data[6:0], sdio_sync[selected]};
+          if (half_end) begin
+            if (read_phase) read_data <= {read_data[6:0], sdio_sync[selected]};
             clock_out <= 1'b0;
             count     <= '0;
-            if (bit_index == 5'd23) begin
+            if (last_bit) begin
               state <= FINISH;
             end else begin
-              bit_index <= bit_index + 1'b1;
-              shift     <= {shift[22:0], 1'b0};
-              if (reading && bit_index == 5'd15) drive <= 1'b0;
+              bit_index   <= bit_index + 1'b1;
+              last_bit    <= (bit_index == 5'd22);
+              read_phase  <= reading && (bit_index >= 5'd15);
+              release_bit <= reading && (bit_index == 5'd14);
+              shift       <= {shift[22:0], 1'b0};
+              if (release_bit) drive <= 1'b0;
               state <= LOW;
             end
           end
@@ -96,7 +115,7 @@ module adc_spi #(
 
         FINISH: begin
           drive <= 1'b0;
-          if (count == HALF_LAST) begin
+          if (half_end) begin
             chip_select <= 1'b0;
             count       <= '0;
             state       <= GAP;
@@ -104,7 +123,7 @@ module adc_spi #(
         end
 
         GAP: begin
-          if (count == HALF_LAST) begin
+          if (half_end) begin
             busy  <= 1'b0;
             done  <= 1'b1;
             state <= IDLE;

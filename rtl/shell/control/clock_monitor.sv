@@ -23,21 +23,23 @@ module clock_monitor #(
   localparam int WINDOW_BITS = $clog2(WINDOW_CYCLES);
   localparam int GAP_BITS    = $clog2(GAP_CYCLES);
 
-  // Shared measurement and presence windows
+  // Shared measurement and presence windows. The window's end is registered a cycle ahead,
+  // because it enables every count and toggle register.
   logic [WINDOW_BITS-1:0] window_count;
   logic [GAP_BITS-1:0]    gap_count;
   logic                   window_end, gap_end;
 
-  assign window_end = (window_count == WINDOW_BITS'(WINDOW_CYCLES - 1));
-  assign gap_end    = (gap_count == '1);
+  assign gap_end = (gap_count == '1);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       window_count <= '0;
+      window_end   <= 1'b0;
       gap_count    <= '0;
       tick         <= 1'b0;
     end else begin
       window_count <= window_end ? '0 : window_count + 1'b1;
+      window_end   <= (window_count == WINDOW_BITS'(WINDOW_CYCLES - 2));
       gap_count    <= gap_count + 1'b1;
       tick         <= window_end;
     end

@@ -36,11 +36,19 @@ module monitor_i2c #(
   logic [7:0]             out_byte;
   logic [15:0]            in_data;
   logic                   nack;
-  logic                   scl_sync, sda_sync, quarter_end;
+  logic                   scl_sync, sda_sync, quarter_end, stretched;
 
   sync_bit #(.WIDTH(2)) u_line_sync (.clk(clk), .rst(rst), .d({scl_in, sda_in}), .q({scl_sync, sda_sync}));
 
-  assign quarter_end = (quarter_count == QUARTER_BITS'(QUARTER_CYCLES - 1));
+  // The quarter's end is registered a cycle ahead of the count, so its compare does not feed
+  // the bit logic directly. It is low while idle, where nothing reads it.
+  assign stretched = (state == BIT) && (quarter == 2'd2) && !scl_sync;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) quarter_end <= 1'b0;
+    else     quarter_end <= (state != IDLE) && !stretched &&
+                            (quarter_count == QUARTER_BITS'(QUARTER_CYCLES - 2));
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -94,7 +102,7 @@ module monitor_i2c #(
             if (bit_index == 4'd8) sda_oe <= (byte_index == 2'd1);
             else                   sda_oe <= (byte_index == 2'd0) && !out_byte[7];
           end
-          if (quarter == 2'd2 && !scl_sync) begin
+          if (stretched) begin
             quarter_count <= '0;
           end else if (quarter_end) begin
             quarter <= quarter + 1'b1;

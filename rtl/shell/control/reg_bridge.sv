@@ -105,7 +105,7 @@ module reg_bridge
   end
 
   // System half
-  logic answer_sync, answer_last, alive_sync, timed_out, busy;
+  logic answer_sync, answer_last, alive_sync, timed_out, busy, timer_end;
   logic [TIMER_BITS-1:0] timer;
 
   sync_bit u_answer_sync (.clk(clk), .rst(half_reset), .d(answer_toggle), .q(answer_sync));
@@ -137,6 +137,7 @@ module reg_bridge
       request_toggle <= 1'b0;
       answer_last    <= 1'b0;
       timer          <= '0;
+      timer_end      <= 1'b0;
       timed_out      <= 1'b0;
       clearing       <= 1'b0;
       clear_count    <= '0;
@@ -156,6 +157,10 @@ module reg_bridge
 
       if (alive_sync && !clearing) timed_out <= 1'b0;
 
+      // The time-out compare is registered a cycle ahead of the count it stands for. A new
+      // access clears the timer while busy is low, so the flag is low in its first cycle.
+      timer_end <= busy && (timer == TIMER_BITS'(TIMEOUT_CYCLES - 1));
+
       if (busy) begin
         timer <= timer + 1'b1;
         if (domain_hold) begin
@@ -167,7 +172,7 @@ module reg_bridge
           ack         <= 1'b1;
           answer_last <= answer_sync;
           status      <= answer_err ? REG_ERR_DECODE : REG_OK;
-        end else if (timer == TIMEOUT_CYCLES[TIMER_BITS-1:0]) begin
+        end else if (timer_end) begin
           busy        <= 1'b0;
           ack         <= 1'b1;
           status      <= REG_ERR_TIMEOUT;

@@ -76,12 +76,14 @@ module reset_sequencer #(
     RELEASE_PROC, WAIT_SAMPLES, RUN, TO_FALLBACK, DRAIN, HOST_CAPTURE, HOST_PROC, HOST_DRAIN
   } step_t;
 
+  // The timer is loaded with one less than its cycle count and runs down to -1, so its top bit
+  // is the done flag and no wide zero test feeds the next-state logic
   localparam int LONGEST    = (CLOCK_STEADY_CYCLES > SWITCH_CYCLES) ? CLOCK_STEADY_CYCLES : SWITCH_CYCLES;
-  localparam int TIMER_BITS = $clog2(LONGEST + 1);
+  localparam int TIMER_BITS = $clog2(LONGEST + 1) + 1;
 
-  localparam logic [TIMER_BITS-1:0] STEADY_LOAD = TIMER_BITS'(CLOCK_STEADY_CYCLES);
-  localparam logic [TIMER_BITS-1:0] HOLD_LOAD   = TIMER_BITS'(RESET_HOLD_CYCLES);
-  localparam logic [TIMER_BITS-1:0] SWITCH_LOAD = TIMER_BITS'(SWITCH_CYCLES);
+  localparam logic [TIMER_BITS-1:0] STEADY_LOAD = TIMER_BITS'(CLOCK_STEADY_CYCLES - 1);
+  localparam logic [TIMER_BITS-1:0] HOLD_LOAD   = TIMER_BITS'(RESET_HOLD_CYCLES - 1);
+  localparam logic [TIMER_BITS-1:0] SWITCH_LOAD = TIMER_BITS'(SWITCH_CYCLES - 1);
   localparam logic [3:0]            ALIGN_LOAD  = 4'(ALIGN_TICKS);
   localparam logic [3:0]            SAMPLE_LOAD = 4'(SAMPLES_TICKS);
   localparam logic [3:0]            DRAIN_LOAD  = 4'(DRAIN_TICKS);
@@ -99,10 +101,11 @@ module reset_sequencer #(
   logic                  spi_waiting;
   logic                  loss;
   logic [4:0]            drain_run;
+  logic                  drain_clear, drain_done;
 
   assign step       = state;
   assign running    = (state == RUN);
-  assign timer_done = (timer == '0);
+  assign timer_done = timer[TIMER_BITS-1];
   assign ticks_done = (ticks == '0);
 
   // ADC command for the pattern steps, ADC L first. spi_request is high exactly in the
@@ -335,7 +338,7 @@ module reset_sequencer #(
         end
 
         DRAIN: begin
-          if (drain_run == DRAIN_STABLE[4:0] || ticks_done) begin
+          if (drain_done || ticks_done) begin
             clock_loss <= 1'b1;
             timer      <= HOLD_LOAD;
             state      <= HOLD;
@@ -363,7 +366,7 @@ module reset_sequencer #(
             if ((!proc_locked || !proc_present) && !proc_on_fallback) proc_fallback <= 1'b1;
             timer <= SWITCH_LOAD;
             state <= TO_FALLBACK;
-          end else if (drain_run == DRAIN_STABLE[4:0] || ticks_done) begin
+          end else if (drain_done || ticks_done) begin
             state <= HOST_PROC;
           end
         end
@@ -399,13 +402,30 @@ module reset_sequencer #(
     else     loss <= !capl_present || !capr_present || !proc_locked || (!proc_present && !proc_on_fallback);
   end
 
-  // The drain condition must hold for DRAIN_STABLE cycles in a row, because the last
-  // event words reach the FIFO's read side a few cycles after proc_idle is seen
+  // The drain condition must hold for DRAIN_STABLE cycles in a row, because the last event
+  // words reach the FIFO's read side a few cycles after proc_idle is seen. The condition is
+  // registered before it is counted, to keep the FIFO's level logic off the next-state logic.
+  // The extra cycle only moves the whole run later, and the run still has to last
+  // DRAIN_STABLE cycles, so a late word still breaks it.
+  logic draining;
+
+  assign draining = (state == DRAIN) || (state == HOST_DRAIN);
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                                                     drain_run <= '0;
-    else if ((state != DRAIN && state != HOST_DRAIN) || !(proc_idle && event_fifo_empty))
-                                                                 drain_run <= '0;
-    else if (drain_run != DRAIN_STABLE[4:0])                     drain_run <= drain_run + 1'b1;
+    if (rst) begin
+      drain_clear <= 1'b0;
+      drain_run   <= '0;
+      drain_done  <= 1'b0;
+    end else begin
+      drain_clear <= proc_idle && event_fifo_empty;
+      if (!draining || !drain_clear) begin
+        drain_run  <= '0;
+        drain_done <= 1'b0;
+      end else if (!drain_done) begin
+        drain_run  <= drain_run + 1'b1;
+        drain_done <= (drain_run == 5'(DRAIN_STABLE - 1));
+      end
+    end
   end
 
 endmodule

@@ -127,7 +127,9 @@ module processing_model (
 endmodule
 
 // Three-wire ADC SPI port with a register file, logging every transfer
-module adc_spi_model (
+module adc_spi_model #(
+  parameter realtime HALF_PERIOD_NS = 64.0
+) (
   input  logic csn,
   input  logic sclk,
   input  logic sdio_master,
@@ -141,12 +143,38 @@ module adc_spi_model (
   int          bit_count;
   logic        reading = 0, driving = 0, drive_bit = 1;
   logic [23:0] log_word [$];
+  int          faults = 0;
+  realtime     last_rise = 0, last_fall = 0;
+  logic        clock_seen = 0;
 
   initial foreach (registers[i]) registers[i] = 8'h00;
+
+  // Both ends driving SDIO at a sampling edge, or an SCLK phase shorter than a half period
+  always @(posedge sclk) begin
+    if (!csn && driving && sdio_master_oe) begin
+      faults++;
+      $display("ERROR %0t: SDIO driven by master and ADC", $realtime);
+    end
+    if (!csn && clock_seen && $realtime - last_fall < HALF_PERIOD_NS - 0.01) begin
+      faults++;
+      $display("ERROR %0t: SCLK low for %0.1f ns", $realtime, $realtime - last_fall);
+    end
+    last_rise  = $realtime;
+    clock_seen = 1;
+  end
+
+  always @(negedge sclk) begin
+    if (!csn && $realtime - last_rise < HALF_PERIOD_NS - 0.01) begin
+      faults++;
+      $display("ERROR %0t: SCLK high for %0.1f ns", $realtime, $realtime - last_rise);
+    end
+    last_fall = $realtime;
+  end
 
   assign sdio_line = sdio_master_oe ? sdio_master : (driving ? drive_bit : 1'b1);
 
   always @(negedge csn) begin
+    clock_seen = 0;
     bit_count = 0;
     shift     = '0;
     reading   = 0;

@@ -316,6 +316,17 @@ module control_tb;
     value = 32'h8000_0000;
     while (value[31]) read_reg(CTRL_SPI_CONTROL, value);
     expect_read(CTRL_SPI_DATA, {8'd0, 3'b100, 13'h0020, 8'h5A}, REG_OK);
+
+    // Again with both end bits of the data set, which a read window off by one bit would change
+    write_reg(CTRL_SPI_DATA, {3'b000, 13'h0021, 8'hA5});
+    write_reg(CTRL_SPI_CONTROL, 32'h3);
+    value = 32'h8000_0000;
+    while (value[31]) read_reg(CTRL_SPI_CONTROL, value);
+    write_reg(CTRL_SPI_DATA, {3'b100, 13'h0021, 8'h00});
+    write_reg(CTRL_SPI_CONTROL, 32'h3);
+    value = 32'h8000_0000;
+    while (value[31]) read_reg(CTRL_SPI_CONTROL, value);
+    expect_read(CTRL_SPI_DATA, {8'd0, 3'b100, 13'h0021, 8'hA5}, REG_OK);
     u_adc_r.log_word.delete();
 
     // Capture fault: drain first, then hold everything, with an access outstanding
@@ -453,6 +464,7 @@ module control_tb;
 
     #1000;
     if (outstanding != 0) fail("request left without an answer");
+    if (u_adc_l.faults + u_adc_r.faults != 0) fail("SPI line faults, see above");
     if (errors == 0) $display("control: PASS");
     else             $display("control: FAIL, %0d errors", errors);
     $finish;

@@ -37,7 +37,7 @@ endtask
 // Directed cases, among them the protocol models' counterexamples
 task automatic run_cases;
   longint first, resends_before;
-  int     patches_before;
+  int     patches_before, drops_before;
 
   // A word offered in the first cycle after sys reset is taken in that cycle
   repeat (3) @(posedge clk);
@@ -142,6 +142,41 @@ task automatic run_cases;
   wait_until_ack(500, 1000, "stream_resend_from_acknowledge");
   if (status_resends != resends_before + 1)
     fail($sformatf("stream_resend_from_acknowledge: %0d resends, expected 1", status_resends - resends_before));
+  auto_ack = 1'b1;
+
+  // Queue drop: after a rewind, a late acknowledge of words that the host already holds passes
+  // words still in the send queue, which are dropped before the next offer
+  system_reset();
+  auto_ack = 1'b0;
+  for (int n = 0; n < 5; n++)
+    put_event(100, 100, 0);
+  wait_until_received(500, 5000, "queue drop");
+  accepting      = 1'b0;
+  resends_before = status_resends;
+  drops_before   = queue_drops;
+  for (int cycles = 0; status_resends == resends_before || status_send == 32'd4000; cycles++) begin
+    if (cycles == 2 * TIMEOUT_US * 125 + 2000) begin
+      fail("queue drop: no rewind");
+      break;
+    end
+    @(posedge clk);
+  end
+  for (int cycles = 0; status_send != 32'd4000; cycles++) begin
+    if (cycles == 5000) begin
+      fail("queue drop: the queue did not fill again");
+      break;
+    end
+    @(posedge clk);
+  end
+  send_ack(500);
+  wait_until_ack(500, 1000, "queue drop");
+  accepting = 1'b1;
+  put_event(50, 50, 0);
+  wait_until_received(550, 5000, "queue drop");
+  send_ack(550);
+  wait_until_ack(550, 1000, "queue drop");
+  if (queue_drops == drops_before)
+    fail("queue drop: no words were dropped");
   auto_ack = 1'b1;
 
   // buffer_ack_at_burst_boundary: an acknowledge during a resend waits for the burst to end

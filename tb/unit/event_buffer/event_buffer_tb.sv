@@ -342,12 +342,14 @@ module event_buffer_tb;
     end
   end
 
-  // Patch bursts seen
-  int patches = 0;
+  // Patch bursts and queue drops seen
+  int patches = 0, queue_drops = 0;
 
   always @(posedge clk) begin
     if (!rst && dut.engine == dut.PATCH && dut.burst_done)
       patches++;
+    if (!rst && dut.drop)
+      queue_drops++;
   end
 
   // Nothing unacknowledged is freed

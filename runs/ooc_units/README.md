@@ -21,14 +21,14 @@ and they still use router1.
 | `adc_capture`, ADC R with its frame lane (fabric behind the I/O cells) | capture | 187 | 196.0 (seed 2: 192.9) | 2,806 | yes |
 | `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 117.9 / 207.2 / 204.5 (seed 2: 115.8 / 213.2 / 192.2) | 2,070 | yes |
 | `proc_shell` | processing | 107 | 114.5 (seed 1) | 10,472 | yes |
-| `control` | system | 167 | 167.4, 178.0, 175.8 (seeds 1 to 3) | 1,740 | yes |
-| `event_fifo` | write / read | 107 / 167 | 201.8 / 211.0 (seed 1) | 126 | yes |
-| `event_buffer` | system | 167 | 157.1, 175.3, 161.4 (seeds 1 to 3) | 2,694 | no, meets 125 (seed 2 meets 167) |
+| `control` | system | 167 | 178.8, 175.3, 174.7 (seeds 1 to 3) | 1,686 | yes |
+| `event_fifo` | write / read | 107 / 167 | 233.0 / 233.4 (seed 1) | 126 | yes |
+| `event_buffer` | system | 167 | 182.0, 159.7, 177.2 (seeds 1 to 3) | 2,721 | no, meets 125 (seeds 1 and 3 meet 167) |
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
 | `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 178.9 / 221.1 (seed 1) | 3,400 | yes |
 | `dgtz_role`, image A | processing | 107 | 106.9, 104.4, 101.8 (seeds 1 to 3) | 24,563 | no, meets 80 |
 
-Two units miss the one-third margin: the event buffer (seed 2 meets it, seeds 1 and 3 meet
+Two units miss the one-third margin: the event buffer (seeds 1 and 3 meet it, seed 2 meets
 125 MHz) and image A's role (it meets 80 MHz). Their causes are below.
 
 ## Capture and alignment
@@ -154,9 +154,9 @@ and the per-lane deskew and frame select. A shift written as `window >> index` i
 
 ## Other units
 
-The rows of `proc_shell`, `control`, `event_fifo`, `event_buffer`, `sdram_ctrl`,
-`eth_subsystem` and `dgtz_role` come from commit b0ce7e5. The capture and alignment rows are
-described above. `sdram_ctrl` was run by hand: `yosys` with the same
+The rows of `proc_shell`, `sdram_ctrl`, `eth_subsystem` and `dgtz_role` come from commit
+b0ce7e5, and those of `control`, `event_fifo` and `event_buffer` from this change, as the
+sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
 `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 --router router2 --seed 1` with the SDRAM lines of `constraints/dgtz.lpf`, a `FREQUENCY PORT
 "clk" 167 MHz` line and `--lpf-allow-unconstrained` for its client port. `eth_subsystem` ran
@@ -190,6 +190,71 @@ conditions (registered a cycle ahead), and the bridges' held fields and read dat
 enabled by the address decode or the answer logic). The last run keeps 0.4 MHz of margin on
 seed 1.
 
+### The drain path and other wide compares
+
+On the parent of this change (commit c5b5ca3) the same command gave 175.6, 158.5 and 168.1 MHz
+on seeds 1 to 3, so seed 2 had fallen under 167 MHz since commit b0ce7e5. The diagnostic
+reroute of image A in `runs/floorplan` reached 122.3 MHz on `sys_clk`, its worst path named
+after `spi_start` and `sequencer_running` (2.09 ns of logic, 6.09 ns of routing). Yosys names
+cells after nets near them after flattening, so the names mislead: the path starts in a carry
+chain that comes from the read level of the event FIFO's `async_fifo`
+(`rd_level = rd_wr_bin - rd_bin`) and runs through five LUT levels of the sequencer's drain
+logic. The RTL confirms it: `event_fifo` formed `rd_empty` as that level's zero test without a register, and
+the sequencer's drain run (`proc_idle && event_fifo_empty`, cleared outside the drain steps)
+used it in the same cycle. Out of context that path does not exist, because
+`event_fifo_empty` is an input port of `control`.
+
+We registered `rd_empty` in `event_fifo` and the drain condition in the sequencer, and made the
+end of the drain run a register updated with the count. The flag rises a cycle after the last
+word leaves and falls together with `rd_valid` when a word arrives, which `event_fifo_tb`
+checks. The drain ends two cycles later, and the 16-cycle run that it waits for is unchanged.
+We then took out every compare of the same shape that we found in the unit, a wide test in a
+cycle that also feeds state or enable logic: the sequencer's 17-bit timer zero test (the timer
+now runs down to -1 and its top bit is the done flag), the clock monitor's 17-bit window end
+in front of the enables of 128 count and toggle flip-flops, the bridges' time-out compare, the I2C quarter end
+and the SPI half-period end (each registered a cycle ahead), and the SPI bit position tests
+(updated with `bit_index`). The next runs showed the SPI master's enables (its state was a
+3-bit code, which Yosys chose not to recode) and the read groups' priority chain, so the SPI
+state is one-hot now and each group is an AND-OR, because at most one register is selected.
+
+| Run (`python3 flow/ooc.py control --seed n`) | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path afterwards |
+|---|---|---|---|---|
+| parent, commit c5b5ca3 | 175.6 | 158.5 | 168.1 | seed 2: window end into the count enables |
+| empty flag, drain, timer, window end, bridge time-out | 166.4 | 160.6 | 180.2 (capture L 171.7) | I2C bit enables, a bridge's read data, capture L's field enable |
+| I2C quarter end | 162.8 | 159.2 | 169.1 | SPI master enables |
+| SPI half-period end | 171.7 | 161.1 | 169.3 | SPI master enables |
+| SPI bit position tests | 150.1 | 180.5 | 156.7 | read group into its register, five LUTs |
+| read groups as AND-OR | 182.4 | 171.2 | 148.7 | SPI master enables |
+| SPI state one-hot (this change) | 178.8 | 175.3 | 174.7 | see below |
+
+```
+seed 1:  Info: Max frequency for clock      'clk': 178.83 MHz (PASS at 167.00 MHz)
+seed 2:  Info: Max frequency for clock      'clk': 175.32 MHz (PASS at 167.00 MHz)
+seed 3:  Info: Max frequency for clock      'clk': 174.73 MHz (PASS at 167.00 MHz)
+```
+
+The other clocks of the unit stay above 210 MHz. The worst paths left are a bridge's answer into
+the read data on seed 1 (four LUTs, 4.66 ns of 5.60 ns in routing) and the sequencer's state into
+its timer's load on seeds 2 and 3 (five LUTs, 4.4 ns of routing). The unit has 1,350 LUT4, 121
+CCU2C and 1,629 flip-flops against 1,413, 119 and 1,615 on the parent. `event_fifo` reached
+233.0 MHz on `wr_clk` and 233.4 MHz on `rd_clk` on seed 1, against 201.8 and 211.0 MHz, with one
+flip-flop more.
+
+The control testbench passes on each step. The SPI master's rewrite was also run against the
+testbench with four planted faults. A read window one bit late, a drive released one bit late
+and a half period one cycle short passed the testbench at first, because its only SPI read
+returned 0x5A, whose top bit is zero, and nothing checked the lines. The ADC models now flag
+SDIO driven from both ends and an SCLK phase under 64 ns, and a second read returns 0xA5. All
+three faults then fail it. A window one bit early is equivalent, because the extra first bit
+leaves the 8-bit register.
+
+Not run: the full device, so the 122.3 MHz figure has not been retaken. Instead we traced the
+shell netlist of `make synth-a` forward from the FIFO's `rd_bin` through every LUT and carry
+cell. The cone ends at five flip-flops of the FIFO and one more, an asynchronously set
+flip-flop (the empty flag, which Yosys names after the synchronizer next to it) behind the
+level's carry chain and two LUTs. That flip-flop reaches the sequencer's drain condition
+register through one LUT.
+
 ## Event buffer
 
 Not met on seeds 1 and 3. The earlier pass left the event buffer at 151.6, 148.7 and 123.6 MHz,
@@ -221,7 +286,7 @@ the working tree of commit 0d897b0.
 | ring limit and window from registers | 164.3 | 165.0 | 155.0 | acknowledge progress into the timer, staging read address |
 | timer, read address and sent comparison a cycle ahead | 158.2 | 168.1 | 149.5 | patch end into commit, queue count |
 | patch commits a cycle later | 151.3 | 160.1 | 160.0 | start step into commit, write room |
-| start pulses registered, drop sums from registers (final) | 157.1 | 175.3 | 161.4 | drop into the queue's read address, offer into the packet offset's enable |
+| start pulses registered, drop sums from registers (commit 0d897b0) | 157.1 | 175.3 | 161.4 | drop into the queue's read address, offer into the packet offset's enable |
 
 ```
 seed 1:  ERROR: Max frequency for clock 'clk': 157.13 MHz (FAIL at 167.00 MHz)
@@ -229,11 +294,66 @@ seed 2:  Info: Max frequency for clock 'clk': 175.32 MHz (PASS at 167.00 MHz)
 seed 3:  ERROR: Max frequency for clock 'clk': 161.42 MHz (FAIL at 167.00 MHz)
 ```
 
-The final unit has 2,480 LUTs, 1,741 flip-flops and 4 EBRs, against 2,436, 1,285 and 4 before.
-The paths left on seeds 1 and 3 are in the send queue: `drop` into the queue's next head, which
+That unit had 2,480 LUTs, 1,741 flip-flops and 4 EBRs, against 2,436, 1,285 and 4 before.
+The paths left on seeds 1 and 3 were in the send queue: `drop` into the queue's next head, which
 is the EBR read address (three LUTs and 1.8 ns of routing into the EBR), and `present` into the
-enable of the 61-bit packet offset (five LUTs). Neither touches the pointer pipeline. Registering
-the offer's length test and the drop decision is the next step, and it was not run here.
+enable of the 61-bit packet offset (five LUTs). Neither touches the pointer pipeline.
+
+### Send queue and input port
+
+The parent of this change (commit c5b5ca3) gave the same 157.1, 175.3 and 161.4 MHz. We worked
+on the send queue and the input port only, and none of the steps below moves a pointer, a burst
+or a boundary step, so the event buffer protocol model was not changed. `make model` still
+passes on this change: `event_buffer` 2,869,074 states in 117 s, `event_buffer_hits` 1,798,075
+states in 83 s, the host link halves in 9 and 22 s, and all 13 planted bugs caught.
+
+* The head's increment is a register. The first version formed it from the next head, which put
+  the carry behind the drop. It now has its own sums (`head_after_drop_plus`), so the drop and
+  the pop only select.
+* `packet_length != 0` and `packet_length == 183` are registers, loaded with the length.
+* The offer sets only the packet's own registers (`send_valid`, `packet_idle`, `packet_left`).
+  `send_offset` and `send_words` follow the queue while `send_valid` is low, and the queue
+  offset advances by `packet_left` a cycle after the offer, a cycle that counts as a queue move.
+  A flush in that cycle wins, as it would have a cycle later. The window, drop and length
+  registers are used only after the queue has stood still, so no decision takes the offset
+  from between the offer and its advance.
+* The close, ring full and staging full conditions are one register, `port_open`, computed
+  from their next values, so `accept` is formed from it and the reset inputs alone. The close
+  is now one assignment from `close_next`.
+
+| Run (`python3 flow/ooc.py event_buffer --seed n`) | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Worst path afterwards |
+|---|---|---|---|---|
+| parent, commit c5b5ca3 | 157.1 | 175.3 | 161.4 | as above |
+| head increment from the next head, length tests registered | 156.8 | 166.3 | 153.3 | offer into the packet and queue offset enables (seeds 1, 3), `ack_ptr` into a 25-bit comparison over a 3.3 ns route (seed 2) |
+| offset advance a cycle after the offer | 155.9 | 179.9 | 169.6 | `accept` into the occupancy enables |
+| `port_open` | 171.6 | 159.5 | 161.0 | store into `port_open` (seed 2), drop into the head increment's carry (seed 3) |
+| head increment from its own sums (this change) | 182.0 | 159.7 | 177.2 | seed 2: five LUTs from `send_at_sent`'s neighbourhood, 5.0 ns of 6.3 ns in routing |
+
+```
+seed 1:  Info: Max frequency for clock 'clk': 181.95 MHz (PASS at 167.00 MHz)
+seed 2:  ERROR: Max frequency for clock 'clk': 159.69 MHz (FAIL at 167.00 MHz)
+seed 3:  Info: Max frequency for clock 'clk': 177.18 MHz (PASS at 167.00 MHz)
+```
+
+Between the second and third rows we also tried a copy of `ack_ptr` for the queue's distances,
+with `(* keep *)` on its always block, as `ack_value_latch` and `ack_value_sent` have. Yosys
+merged it into `ack_ptr` (the netlist gives both names the same flip-flops), and the run gave
+162.2, 160.7 and 176.2 MHz, so we dropped it. The same attribute does not keep `ack_value_sent`
+apart either: the netlist shares its flip-flops with `ack_value`, and only `ack_value_latch` is
+a separate copy. We did not change that.
+
+The unit has 2,503 LUTs (1,365 LUT4 and 569 CCU2C) and 1,761 flip-flops, 23 LUTs and 20
+flip-flops more than the parent. Seed 2 still misses by 4%. Its path has no name that
+survives synthesis, and the spread over seeds is as wide as before, so the next step is to read
+it from a netlist with kept names, which was not done.
+
+`tb/unit/event_buffer/run` passes on every step with the same word counts, resends and planted
+bug reports as on the parent. None of its runs took a queue drop before, so the changed drop
+path was untested. A new case in `cases` loses the acknowledges until the resend time-out, lets
+the queue fill again from ack and then acknowledges the 500 words that the host already holds,
+which drops 317 queued words. It checks that a drop was taken and that the next event arrives
+intact. It passes on the parent, and fails with 49 errors when either drop sum starts from the
+wrong head.
 
 ## Image A role
 
@@ -283,7 +403,8 @@ yet.
 
 ## Not run
 
-Hold timing (nextpnr-ecp5 0.11 prints hold violations only when it finds some, and these runs
-were not read for them), more than one seed for `proc_shell`,
-`event_fifo`, `sdram_ctrl` and `eth_subsystem`, and `eth_subsystem` with router2, because its
-timing script belongs to the network unit's tests.
+Hold timing, except in this change's runs of `control`, `event_fifo` and `event_buffer`, whose
+logs report no hold violation (nextpnr-ecp5 0.11 prints hold violations only when it finds some,
+and the other runs were not read for them), more than one seed for `proc_shell`, `event_fifo`,
+`sdram_ctrl` and `eth_subsystem`, `eth_subsystem` with router2, because its timing script
+belongs to the network unit's tests, and a full-device run after this change.
