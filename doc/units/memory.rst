@@ -561,7 +561,7 @@ nextpnr-ecp5 (static placer, router2) for the LFE5U-85F-8BG756 at a 167 MHz targ
 ``sys_clk``. The event buffer ran out of context with ``flow/ooc.py``. The controller cannot,
 because its I/O-cell registers must drive top level pins, so it ran with the SDRAM pins of the
 board's constraint file and its client port left on unconstrained pins. Both runs are recorded in
-the run record of the units timed alone. The event buffer figures are from this change and the
+the run record of the units timed alone. The event buffer figures are from commit 8138374 and the
 controller's from commit b0ce7e5.
 
 .. list-table::

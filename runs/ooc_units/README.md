@@ -155,7 +155,7 @@ and the per-lane deskew and frame select. A shift written as `window >> index` i
 ## Other units
 
 The rows of `proc_shell`, `sdram_ctrl`, `eth_subsystem` and `dgtz_role` come from commit
-b0ce7e5, and those of `control`, `event_fifo` and `event_buffer` from this change, as the
+b0ce7e5, and those of `control`, `event_fifo` and `event_buffer` from commit 8138374, as the
 sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
 `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 --router router2 --seed 1` with the SDRAM lines of `constraints/dgtz.lpf`, a `FREQUENCY PORT
@@ -192,7 +192,7 @@ seed 1.
 
 ### The drain path and other wide compares
 
-On the parent of this change (commit c5b5ca3) the same command gave 175.6, 158.5 and 168.1 MHz
+On commit c5b5ca3 the same command gave 175.6, 158.5 and 168.1 MHz
 on seeds 1 to 3, so seed 2 had fallen under 167 MHz since commit b0ce7e5. The diagnostic
 reroute of image A in `runs/floorplan` reached 122.3 MHz on `sys_clk`, its worst path named
 after `spi_start` and `sequencer_running` (2.09 ns of logic, 6.09 ns of routing). Yosys names
@@ -225,7 +225,7 @@ state is one-hot now and each group is an AND-OR, because at most one register i
 | SPI half-period end | 171.7 | 161.1 | 169.3 | SPI master enables |
 | SPI bit position tests | 150.1 | 180.5 | 156.7 | read group into its register, five LUTs |
 | read groups as AND-OR | 182.4 | 171.2 | 148.7 | SPI master enables |
-| SPI state one-hot (this change) | 178.8 | 175.3 | 174.7 | see below |
+| SPI state one-hot (commit 8138374) | 178.8 | 175.3 | 174.7 | see below |
 
 ```
 seed 1:  Info: Max frequency for clock      'clk': 178.83 MHz (PASS at 167.00 MHz)
@@ -301,10 +301,10 @@ enable of the 61-bit packet offset (five LUTs). Neither touches the pointer pipe
 
 ### Send queue and input port
 
-The parent of this change (commit c5b5ca3) gave the same 157.1, 175.3 and 161.4 MHz. We worked
+Commit c5b5ca3 gave the same 157.1, 175.3 and 161.4 MHz. We worked
 on the send queue and the input port only, and none of the steps below moves a pointer, a burst
 or a boundary step, so the event buffer protocol model was not changed. `make model` still
-passes on this change: `event_buffer` 2,869,074 states in 117 s, `event_buffer_hits` 1,798,075
+passes on commit 8138374: `event_buffer` 2,869,074 states in 117 s, `event_buffer_hits` 1,798,075
 states in 83 s, the host link halves in 9 and 22 s, and all 13 planted bugs caught.
 
 * The head's increment is a register. The first version formed it from the next head, which put
@@ -327,7 +327,7 @@ states in 83 s, the host link halves in 9 and 22 s, and all 13 planted bugs caug
 | head increment from the next head, length tests registered | 156.8 | 166.3 | 153.3 | offer into the packet and queue offset enables (seeds 1, 3), `ack_ptr` into a 25-bit comparison over a 3.3 ns route (seed 2) |
 | offset advance a cycle after the offer | 155.9 | 179.9 | 169.6 | `accept` into the occupancy enables |
 | `port_open` | 171.6 | 159.5 | 161.0 | store into `port_open` (seed 2), drop into the head increment's carry (seed 3) |
-| head increment from its own sums (this change) | 182.0 | 159.7 | 177.2 | seed 2: five LUTs from `send_at_sent`'s neighbourhood, 5.0 ns of 6.3 ns in routing |
+| head increment from its own sums (commit 8138374) | 182.0 | 159.7 | 177.2 | seed 2: five LUTs from `send_at_sent`'s neighbourhood, 5.0 ns of 6.3 ns in routing |
 
 ```
 seed 1:  Info: Max frequency for clock 'clk': 181.95 MHz (PASS at 167.00 MHz)
@@ -403,8 +403,8 @@ yet.
 
 ## Not run
 
-Hold timing, except in this change's runs of `control`, `event_fifo` and `event_buffer`, whose
+Hold timing, except in the commit 8138374 runs of `control`, `event_fifo` and `event_buffer`, whose
 logs report no hold violation (nextpnr-ecp5 0.11 prints hold violations only when it finds some,
 and the other runs were not read for them), more than one seed for `proc_shell`, `event_fifo`,
 `sdram_ctrl` and `eth_subsystem`, `eth_subsystem` with router2, because its timing script
-belongs to the network unit's tests, and a full-device run after this change.
+belongs to the network unit's tests, and a full-device run after commit 8138374.
