@@ -57,8 +57,10 @@ Each ring word goes through its channel as follows:
    readout gets two samples per cycle.
 4. When a segment ends, its sample count is written over the dropped sample just before it.
    The counts of a segment that starts at offset 0 and of one that reaches the window end are
-   kept in registers instead. The segment count and the channel's block length are
-   accumulated at the same time.
+   kept in registers instead. The segment count is accumulated at the same time, and the
+   segment's block length (one header word and its samples four to a word) is added to the
+   channel's block length a cycle later, so that no cycle holds two carry chains. Both are
+   complete several cycles before the copy controller reports the window done.
 
 Event readout
 """""""""""""
@@ -81,7 +83,10 @@ four. A channel's fields are therefore valid in the readout four cycles after it
 and a pair six cycles after its address is issued. The readout starts a channel five cycles
 after selecting it, because its test for a channel without segments is registered once more,
 and keeps at most eight pairs in flight or queued. The pair queue shifts towards its head, so
-the packer always reads the same register.
+the packer always reads the same register. The head pair's offset tests (odd sample inside the
+window, tail segment, offset 0) are registered for the pair as it stands, for the next one and
+for the first, and the step taken in the last cycle picks one of them, as for the scan's end
+tests. The packer therefore sees no comparison, only registers.
 
 Event flags are the trigger's flags, ``FLAG_UNSYNCED`` when ``timestamp_synced`` was low with
 the trigger, and the channel flags when at least one channel is enabled. Every channel of one
@@ -106,15 +111,18 @@ Trigger FIR
 
 Each channel computes *f*\[*n*] = sum of *c*\ :sub:`j` *y*\[*n* - *j*] for *j* = 0 to 7 on the
 registered ``sample``, with the even taps multiplied in the first cycle of a sample and the odd
-taps in the second, on four multipliers. The compare limit is the threshold shifted left by the
-FIR shift and clamped to 36 bits. Because floor(*f* / 2\ :sup:`s`) >= *T* holds exactly when
-*f* >= *T* 2\ :sup:`s`, the compare needs no shifter. Each channel forms its own limit after a
-threshold or shift write, one left shift per cycle from the sign-extended threshold, and a shift
-that leaves the 36-bit range saturates to the largest or smallest value, which further shifts
-keep. The limit changes once, when the last shift is done. For example, a threshold of
--7 x 2\ :sup:`26` with a shift of 8 gives -2\ :sup:`35`, so the channel fires on every sample,
-where a wrapped shift would have given +2\ :sup:`34` and never fired. The FIR history is
-cleared by reset, and the limit is kept like the settings.
+taps in the second, on four multipliers. Each product passes two registers, because a
+multiplier site can lie well away from the rest of its channel. To keep the latency, the sum of
+the two halves has no register of its own and goes straight from its adder into the compare.
+The compare limit is the threshold shifted left by the FIR shift and clamped to 36 bits.
+Because floor(*f* / 2\ :sup:`s`) >= *T* holds exactly when *f* >= *T* 2\ :sup:`s`, the compare
+needs no shifter. Each channel forms its own limit after a threshold or shift write, one left
+shift per cycle from the sign-extended threshold, and a shift that leaves the 36-bit range
+saturates to the largest or smallest value, which further shifts keep. The limit changes once,
+when the last shift is done. For example, a threshold of -7 x 2\ :sup:`26` with a shift of 8
+gives -2\ :sup:`35`, so the channel fires on every sample, where a wrapped shift would have
+given +2\ :sup:`34` and never fired. The FIR history is cleared by reset, and the limit is kept
+like the settings.
 
 A rising edge of the compare at sample *n* asserts ``role_trigger`` for two cycles, starting in
 the cycle in which the role's ``sample_strobe`` input carries sample *n* + 5. The FIR forms the
@@ -165,11 +173,13 @@ All registers are 32 bits wide. Unused bits and unmapped addresses read as zero,
 them are ignored. Every request is acknowledged seven cycles after ``reg_req`` at the role's
 port. The request passes the role's boundary registers and then a tree of bus registers: one
 copy for the register block and one for each group of four channels, each feeding the bus
-registers of its four channels. The register block writes the global registers in the third
-cycle. Each channel decodes the request into one select bit per register in the fourth cycle,
-writes the selected register in the fifth and answers a read in the fifth, with zero from
-every channel that was not addressed. The register block ORs the channel answers in four
-groups of four, then merges them with the global answer.
+registers of its four channels. The group copy carries one select per channel, set when the
+address lies in that channel's window, and only the 4-bit offset of the address. The register
+block writes the global registers in the third cycle. Each channel decodes its select and the
+offset into one select bit per register in the fourth cycle, writes the selected register in
+the fifth and answers a read in the fifth, with zero from every channel that was not
+addressed. The register block ORs the channel answers in four groups of four, then merges them
+with the global answer.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +363,9 @@ access and one event pass.
 Resources
 ^^^^^^^^^
 
-The figures come from ``python3 flow/ooc.py dgtz_role --seed 1`` (``synth_ecp5 -nowidelut``,
-then out-of-context placement and routing), with the device's counts of placed cells.
+The figures come from ``python3 flow/ooc.py dgtz_role --seed 1`` on this change
+(``synth_ecp5 -nowidelut``, then out-of-context placement and routing), with the device's
+counts of placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +375,8 @@ then out-of-context placement and routing), with the device's counts of placed c
      - Per channel
      - Specification's estimate per channel
    * - Logic cells (``TRELLIS_COMB``)
-     - 24,563
-     - 1,535
+     - 24,736
+     - 1,546
      - 1,300
    * - EBR (``DP16KD``)
      - 32
@@ -376,14 +387,16 @@ then out-of-context placement and routing), with the device's counts of placed c
      - 4
      - 4
    * - Flip-flops
-     - 27,327
-     - 1,708
+     - 28,789
+     - 1,799
      -
 
-The logic is 18% above the estimate. Keeping every channel's settings and interface registers
+The logic is 19% above the estimate. Keeping every channel's settings and interface registers
 in the channel cost about 2,700 flip-flops and 380 placed logic cells (24,181 before) against
-the shared register block it replaced. ``make synth-a`` gives the role 15,921 LUT4 and 3,324
-CCU2C cells and 27,327 flip-flops, against 15,699, 3,276 and 24,580 before.
+the shared register block it replaced. The timing work described below added 1,462
+flip-flops, most of them the FIR's second product register, and 185 placed logic cells
+(24,551 before). ``make synth-a`` gives the role 15,866 LUT4 and 3,418 CCU2C cells and 28,789
+flip-flops, against 15,909, 3,324 and 27,327 before that work.
 
 Timing
 ^^^^^^
@@ -391,7 +404,7 @@ Timing
 The role is timed like every other unit with ``python3 flow/ooc.py dgtz_role``, which routes
 with router2 on the static placer and takes the role's sources with ``--role`` (image B's role
 with ``--role rtl/role_b``). The aim is 107 MHz, a third above the 80 MHz processing clock.
-The placement is not constrained, so the placer spreads the role's 24,500 logic cells over much
+The placement is not constrained, so the placer spreads the role's 24,700 logic cells over much
 of the die and the 16 channels land wherever their EBRs and multipliers pull them.
 
 .. list-table:: Runs of ``flow/ooc.py dgtz_role``
@@ -430,6 +443,36 @@ of the die and the 16 channels land wherever their EBRs and multipliers pull the
      - 101.8 MHz
      - copy controller: its count of samples left into its own enable, 8.4 ns of 9.8 ns in
        routing
+   * - group registers beside the channels (commit 8777ee2)
+     - 1
+     - 112.7 MHz
+     - channel 9's write decode: the held address through six LUTs into ``write_select``,
+       7.2 ns of 8.9 ns in routing
+   * - group registers beside the channels (commit 8777ee2)
+     - 2
+     - 112.4 MHz
+     - readout: ``length_q`` through the odd-sample compare and the packer into ``gather``,
+       7.0 ns of 8.9 ns in routing
+   * - group registers beside the channels (commit 8777ee2)
+     - 3
+     - 98.8 MHz
+     - channel 8's FIR: a multiplier placed 44 columns from its operand and product
+       registers, 6.7 ns of 10.1 ns in routing
+   * - registered paths inside the units (this change)
+     - 1
+     - 124.7 MHz
+     - channel 0's FIR: the sum of both halves and the compare into the rising edge, 5.4 ns of
+       8.0 ns in routing
+   * - registered paths inside the units (this change)
+     - 2
+     - 112.0 MHz
+     - readout: a register of the scan's end test through ``pairs_pop`` into the pair queue's
+       load enables, 7.6 ns of 8.9 ns in routing
+   * - registered paths inside the units (this change)
+     - 3
+     - 117.7 MHz
+     - readout: the staged count through the queue's write select into a queue entry, 7.6 ns
+       of 8.5 ns in routing
 
 The worst paths of the shared design all ran from one register or one shifter to all 16
 channels, so we moved everything a channel uses into the channel and put a register on each
@@ -442,15 +485,30 @@ multiplexer now decode the state from flags of their own. The last round added t
 bus tree, after one write data register had needed a 10.2 ns route to reach a far channel,
 registered each channel's write decode, and made the pair queue shift towards a fixed head.
 
-The role still misses 107 MHz, by 0.1% on seed 1, 2.5% on seed 2 and 4.9% on seed 3, and it
-meets 80 MHz.
-What remains are paths inside one unit, four or five LUTs deep or two carry chains, with three
-quarters of their delay in routing because the unconstrained placer spreads one channel over
-about 25 columns. Next steps would be a register between the two adders of the word count and
-a shorter packer path from the pair queue to ``staged_word``.
+That structure still missed 107 MHz by up to 5%. Once the group registers sat beside their
+channels, the worst paths lay inside single units, a few LUTs deep or two carry chains, with
+three quarters of their delay in routing because the unconstrained placer spreads a channel
+over 25 columns or more and can put a multiplier 44 columns away. We registered each of them
+without moving a latency at the role's ports:
 
-In its floorplan the role does better. With channels 0 to 7 constrained to the left region of
-the image's floorplan, channels 8 to 15 to the right region and the copy controller and
-readout to the middle region, the same command reached 120.3 and 116.9 MHz on seeds 1 and 2.
-Those constraints were applied by a pre-place script outside the flow, so these figures are
-not ``flow/ooc.py`` results.
+* Each FIR product passes a second register, so a far multiplier sits between two flops. The
+  sum of the two halves lost its register instead, and the even half is now held one cycle
+  later, so a trigger still leaves at the same cycle.
+* A segment's block length is registered and added to the channel's word count a cycle after
+  the segment ends.
+* The copy controller keeps the ends of its count of samples left as flags, so the decision to
+  issue a step does not wait on a zero test of the count it enables.
+* Each group bus register carries a select per channel, so a channel decodes only the offset.
+* The readout registers the head pair's offset tests ahead, like its end tests, and counts the
+  header words on their own, so no comparison and no word count sits behind the packer.
+
+The role now meets 107 MHz on seeds 1 to 3 with at least 0.4 ns of slack. Forming the packer's
+words after the staging register was tried as well and dropped, because the word selects then
+loaded every entry of the output queue. Every run of this round is listed in the run record
+"Units timed alone", section "Image A role".
+
+In its floorplan the role did better on commit 24c1e42. With channels 0 to 7 constrained to
+the left region of the image's floorplan, channels 8 to 15 to the right region and the copy
+controller and readout to the middle region, the same command reached 120.3 and 116.9 MHz on
+seeds 1 and 2. Those constraints were applied by a pre-place script outside the flow, so these
+figures are not ``flow/ooc.py`` results, and they were not taken again on the present RTL.

@@ -241,22 +241,27 @@ module dgtz_role
 
   // Register bus to the channels, one copy for each group of four. Together with each
   // channel's own copy this makes a tree, so no bus register drives more than four channels.
-  logic [3:0]                          bus_req, bus_write;
-  logic [3:0][REG_ADDR_BITS-1:0]       bus_addr;
+  // The group copy already tells each of its channels whether the request is in its window.
+  logic [3:0][3:0]                     bus_select;
+  logic [3:0]                          bus_write;
+  logic [3:0][3:0]                     bus_offset;
   logic [3:0][REG_DATA_BITS-1:0]       bus_wdata;
 
   for (genvar group = 0; group < 4; group++) begin : g_bus
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
-      if (rst) bus_req[group] <= 1'b0;
-      else     bus_req[group] <= reg_req_q;
+      if (rst) bus_select[group] <= '0;
+      else
+        for (int member = 0; member < 4; member++)
+          bus_select[group][member] <= reg_req_q && reg_addr_q[15:8] == WAVE_CHANNEL[15:8]
+                                       && reg_addr_q[7:4] == 4'(4 * group + member);
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-      bus_write[group] <= reg_write_q;
-      bus_addr[group]  <= reg_addr_q;
-      bus_wdata[group] <= reg_wdata_q;
+      bus_write[group]  <= reg_write_q;
+      bus_offset[group] <= reg_addr_q[3:0];
+      bus_wdata[group]  <= reg_wdata_q;
     end
   end
 
@@ -335,12 +340,12 @@ module dgtz_role
     logic [7:0][15:0]    fir_coeff;
     logic [35:0]         fir_limit;
 
-    wave_settings #(.CHANNEL(4'(c))) u_settings (
+    wave_settings u_settings (
       .clk          (clk),
       .rst          (channel_rst),
-      .req          (bus_req[c / 4]),
+      .select       (bus_select[c / 4][c % 4]),
       .write        (bus_write[c / 4]),
-      .addr         (bus_addr[c / 4]),
+      .offset       (bus_offset[c / 4]),
       .wdata        (bus_wdata[c / 4]),
       .read_value   (channel_value[c]),
       .zs_enable    (zs_enable),

@@ -148,6 +148,19 @@ module wave_channel
     ended_count     <= write_keep ? window_length - 11'(first_now) : segment_count;
   end
 
+  // Block length of the segment, a header word and its samples four to a word. It is added a
+  // cycle after the segment ends, so the word count never takes two carry chains in one cycle.
+  logic        counted;
+  logic [10:0] counted_words;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) counted <= 1'b0;
+    else     counted <= ended;
+  end
+
+  always_ff @(posedge clk)
+    counted_words <= 11'd1 + 11'((ended_count + 11'd3) >> 2);
+
   logic [1:0][10:0] segments_q, words_q, first_count_q;
   logic [1:0]       tail_open_q;
   logic [1:0][9:0]  tail_first_q;
@@ -171,15 +184,17 @@ module wave_channel
       words_q[copy_buffer]       <= 11'd1;
       first_count_q[copy_buffer] <= '0;
       tail_open_q[copy_buffer]   <= 1'b0;
-    end else if (ended) begin
-      segments_q[buffer_q] <= segments_q[buffer_q] + 11'd1;
-      words_q[buffer_q]    <= words_q[buffer_q] + 11'd1 + 11'((ended_count + 11'd3) >> 2);
-      if (ended_at_tail) begin
-        tail_open_q[buffer_q]  <= 1'b1;
-        tail_first_q[buffer_q] <= ended_first;
-        tail_count_q[buffer_q] <= ended_count;
+    end else begin
+      if (counted) words_q[buffer_q] <= words_q[buffer_q] + counted_words;
+      if (ended) begin
+        segments_q[buffer_q] <= segments_q[buffer_q] + 11'd1;
+        if (ended_at_tail) begin
+          tail_open_q[buffer_q]  <= 1'b1;
+          tail_first_q[buffer_q] <= ended_first;
+          tail_count_q[buffer_q] <= ended_count;
+        end
+        else if (ended_from_zero) first_count_q[buffer_q] <= ended_count;
       end
-      else if (ended_from_zero) first_count_q[buffer_q] <= ended_count;
     end
   end
 

@@ -62,6 +62,7 @@ module wave_copy
   logic [10:0]             offset, samples_left;
   logic [3:0]              flush_left;
   logic [3:0]              drain;
+  logic                    left_none, left_one;
   logic                    prime, issued, issue_read, issue_zero, issue_flush, begin_window;
   logic                    readable_now, readable_next, overwrite_now, overwrite_next;
   logic                    readable, overwritten, saw_zero, saw_overwrite;
@@ -69,9 +70,9 @@ module wave_copy
   assign readable     = !prime && (issued ? readable_next : readable_now);
   assign overwritten  = issued ? overwrite_next : overwrite_now;
   assign begin_window = state == IDLE && window_ready[copy_buffer];
-  assign issue_read   = state == RUN && samples_left != 0 && readable;
-  assign issue_zero   = state == RUN && samples_left != 0 && !readable && !prime && fault_seen;
-  assign issue_flush  = state == RUN && samples_left == 0 && flush_left != 0;
+  assign issue_read   = state == RUN && !left_none && readable;
+  assign issue_zero   = state == RUN && !left_none && !readable && !prime && fault_seen;
+  assign issue_flush  = state == RUN && left_none && flush_left != 0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -98,7 +99,7 @@ module wave_copy
         RUN: begin
           if (issue_zero) saw_zero <= 1'b1;
           if (issue_read && overwritten) saw_overwrite <= 1'b1;
-          if (samples_left == 0 && flush_left == 0) begin
+          if (left_none && flush_left == 0) begin
             state <= DRAIN;
             drain <= '0;
           end
@@ -115,16 +116,22 @@ module wave_copy
     end
   end
 
+  // The ends of the count are kept as flags, updated with it, so that the issue decision
+  // never waits on an 11-bit zero test of the count it enables.
   always_ff @(posedge clk) begin
     if (begin_window) begin
       sample       <= window_first[copy_buffer];
       samples_left <= window_length[copy_buffer];
+      left_none    <= window_length[copy_buffer] == 11'd0;
+      left_one     <= window_length[copy_buffer] == 11'd1;
       flush_left   <= 4'(WAVE_FLUSH);
       offset       <= '0;
     end else begin
       if (issue_read || issue_zero) begin
         sample       <= sample + 49'sd1;
         samples_left <= samples_left - 11'd1;
+        left_none    <= left_one;
+        left_one     <= samples_left == 11'd2;
       end
       if (issue_flush) flush_left <= flush_left - 4'd1;
       if (issue_read || issue_zero || issue_flush) offset <= offset + 11'd1;

@@ -37,27 +37,32 @@ module wave_fir (
   logic signed [15:0] operand_a [4];
   logic signed [15:0] operand_b [4];
   logic signed [31:0] product   [4];
+  logic signed [31:0] product_q [4];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       operand_a[k] <= phase[0] ? history[2*k]     : history[2*k+1];
       operand_b[k] <= phase[0] ? coeff[2*k]       : coeff[2*k+1];
       product[k]   <= operand_a[k] * operand_b[k];
+      product_q[k] <= product[k];
     end
   end
 
-  // Adder tree, shared by both halves
+  // Adder tree, shared by both halves. The products take a second register because the
+  // multiplier sites can lie far from the channel's other logic. To keep the latency, the last
+  // sum is not registered and the compare takes it directly.
   logic signed [32:0] pair_sum [2];
   logic signed [33:0] half_sum, even_sum;
   logic signed [34:0] sum;
 
   always_ff @(posedge clk) begin
-    pair_sum[0] <= 33'(product[0]) + 33'(product[1]);
-    pair_sum[1] <= 33'(product[2]) + 33'(product[3]);
+    pair_sum[0] <= 33'(product_q[0]) + 33'(product_q[1]);
+    pair_sum[1] <= 33'(product_q[2]) + 33'(product_q[3]);
     half_sum    <= 34'(pair_sum[0]) + 34'(pair_sum[1]);
-    if (phase[4]) even_sum <= half_sum;
-    sum         <= 35'(even_sum) + 35'(half_sum);
+    if (phase[5]) even_sum <= half_sum;
   end
+
+  assign sum = 35'(even_sum) + 35'(half_sum);
 
   // Compare and rising edge, held for two cycles
   logic fire, fire_last, rise, rise_last;

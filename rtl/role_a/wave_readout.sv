@@ -69,7 +69,8 @@ module wave_readout
   logic [7:0]              flags_q;
   logic [NUM_CHANNELS-1:0] mask_q;
   logic [10:0]             length_q;
-  logic [14:0]             total, pushed, last_index;
+  logic [14:0]             total, last_index;
+  logic [1:0]              header_count;
   logic                    enabled;
   logic [10:0]             summand;
   logic [3:0]              channel;
@@ -208,16 +209,16 @@ module wave_readout
 
   function automatic pack_t pack_lane(input pack_t now, input logic present, input logic keep,
                                       input logic [15:0] value, input logic [9:0] offset,
-                                      input logic [10:0] first, input logic tail_open_now,
-                                      input logic [9:0] tail_first_now, input logic [10:0] tail_count);
+                                      input logic at_tail, input logic at_zero,
+                                      input logic [10:0] first, input logic [10:0] tail_count);
     pack_t                 next;
     logic [10:0]           size;
     logic [EVENT_BITS-1:0] word;
     next = now;
     word = 64'(now.gather) | (64'(value) << (16 * now.lane));
-    if (tail_open_now && offset == tail_first_now) size = tail_count;
-    else if (offset == 10'd0)                      size = first;
-    else                                           size = now.carrier[10:0];
+    if (at_tail)      size = tail_count;
+    else if (at_zero) size = first;
+    else              size = now.carrier[10:0];
     if (present) begin
       next.keep_last = keep;
       next.carrier   = value;
@@ -247,23 +248,48 @@ module wave_readout
     return next;
   endfunction
 
-  pack_t pack_now, pack_mid, pack_next;
-  logic  scan_done;
+  // Offset tests of a pair: the even sample opens the tail segment or lies at offset 0, the odd
+  // sample opens the tail segment or lies inside the window
+  typedef struct packed {
+    logic even_tail;
+    logic even_zero;
+    logic odd_tail;
+    logic odd_present;
+  } pair_tests_t;
+
+  function automatic pair_tests_t pair_tests(input logic [8:0] pair, input logic tail_open,
+                                             input logic [9:0] tail_first, input logic [10:0] length);
+    pair_tests_t tests;
+    tests.even_tail   = tail_open && {pair, 1'b0} == tail_first;
+    tests.even_zero   = pair == 9'd0;
+    tests.odd_tail    = tail_open && {pair, 1'b1} == tail_first;
+    tests.odd_present = 11'({pair, 1'b1}) < length;
+    return tests;
+  endfunction
+
+  pair_tests_t tests_now, tests_next, tests_first, head_tests;
+  pack_t       pack_now, pack_mid, pack_next;
+  logic        scan_done;
 
   assign pack_now  = {keep_last, lane, gather, carrier, 1'b0, 2'd0, 128'd0};
   assign pack_mid  = pack_lane(pack_now, 1'b1, pair_head[16], pair_head[15:0], {take_pair[8:0], 1'b0},
-                               channel_first_count, channel_tail_open, channel_tail_first, channel_tail_count);
+                               head_tests.even_tail, head_tests.even_zero, channel_first_count,
+                               channel_tail_count);
   assign pack_next = pack_lane(pack_mid, odd_present, pair_head[33], pair_head[32:17], {take_pair[8:0], 1'b1},
-                               channel_first_count, channel_tail_open, channel_tail_first, channel_tail_count);
+                               head_tests.odd_tail, 1'b0, channel_first_count, channel_tail_count);
 
   // The scan ends after the last pair, or once the last segment has been closed by a dropped
   // sample. Both counters move by at most one per cycle, so each end test is registered for
   // the count as it stands and for one more, and the step taken picks between them. That keeps
-  // the comparisons off the pop enable, which loads the whole packer.
+  // the comparisons off the pop enable, which loads the whole packer. The head pair's offset
+  // tests are registered the same way, for the pair as it stands, the next one and the first.
   logic take_end, take_end_next, take_step, take_clear, pairs_none;
   logic all_started, start_end, start_end_next, start_step, segments_none;
 
   always_ff @(posedge clk) begin
+    tests_now      <= pair_tests(take_pair[8:0], channel_tail_open, channel_tail_first, length_q);
+    tests_next     <= pair_tests(take_pair[8:0] + 9'd1, channel_tail_open, channel_tail_first, length_q);
+    tests_first    <= pair_tests(9'd0, channel_tail_open, channel_tail_first, length_q);
     take_end       <= take_pair == pair_count;
     take_end_next  <= take_pair + 10'd1 == pair_count;
     pairs_none     <= pair_count == 10'd0;
@@ -275,8 +301,9 @@ module wave_readout
     start_step     <= !at_channel && pairs_pop && (pack_mid.start || pack_next.start);
   end
 
+  assign head_tests  = take_clear ? tests_first : take_step ? tests_next : tests_now;
   assign all_started = take_clear ? segments_none : start_step ? start_end_next : start_end;
-  assign odd_present = 11'({take_pair[8:0], 1'b1}) < length_q;
+  assign odd_present = head_tests.odd_present;
   assign scan_done   = (take_clear ? pairs_none : take_step ? take_end_next : take_end) ||
                        (all_started && !keep_last);
   assign pairs_pop  = at_scan && pairs_count != 0 && queue_room && !scan_done;
@@ -286,7 +313,7 @@ module wave_readout
   logic [2:0][EVENT_BITS-1:0] header;
   logic                       push_header, push_channel, push_flush, header_done;
 
-  assign header_done = pushed[1:0] == 2'd2;
+  assign header_done = header_count == 2'd2;
 
   assign header[0] = event_word0(flags_q, mask_q, 32'(total));
   assign header[1] = event_word1(trigger_epoch[read_buffer], trigger_time[read_buffer]);
@@ -299,7 +326,7 @@ module wave_readout
   // The word is chosen by the state alone. It only counts when push_count says so, which keeps
   // the room and enable terms off the 64-bit multiplexer.
   assign push_count   = pairs_pop ? pack_next.count : 2'(push_header || push_channel || push_flush);
-  assign push_word[0] = at_header  ? header[pushed[1:0]] :
+  assign push_word[0] = at_header  ? header[header_count] :
                         at_channel ? channel_word(channel, channel_flags[read_buffer], 16'(channel_segments),
                                                         32'(channel_words)) :
                         at_finish  ? 64'(gather) :
@@ -392,16 +419,16 @@ module wave_readout
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      total     <= 15'd3;
-      pushed    <= '0;
-      queued    <= '0;
-      summand   <= '0;
-      sum_valid <= '0;
-      mask_q    <= channel_mask[read_buffer];
-      length_q  <= window_length[read_buffer];
-      flags_q   <= event_flags[read_buffer] | ((channel_mask[read_buffer] != 0) ? channel_flags[read_buffer] : 8'd0);
+      total        <= 15'd3;
+      header_count <= '0;
+      queued       <= '0;
+      summand      <= '0;
+      sum_valid    <= '0;
+      mask_q       <= channel_mask[read_buffer];
+      length_q     <= window_length[read_buffer];
+      flags_q      <= event_flags[read_buffer] | ((channel_mask[read_buffer] != 0) ? channel_flags[read_buffer] : 8'd0);
     end else begin
-      pushed  <= pushed + 15'(push_count);
+      if (push_header) header_count <= header_count + 2'd1;
       queued  <= queued + 15'(staged_count);
       sum_valid   <= {sum_valid[2:0], state == SUM};
       sum_channel <= {sum_channel[2:0], channel};

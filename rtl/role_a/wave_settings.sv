@@ -2,23 +2,22 @@
 //
 // The register bus reaches each channel through bus registers of its own, and the channel
 // decodes, writes and reads its registers there, so its engine and FIR use only local flops. The
-// decode is registered as one select bit per offset, so a write lands two cycles after the bus
-// copy, and a read answers with the addressed register in the same cycle and with zero in every
-// other channel. The FIR compare limit (threshold shifted left by the FIR shift, clamped to 36
+// request arrives as a select that is set only for this channel's addresses. The decode is
+// registered as one select bit per offset, so a write lands two cycles after the bus copy, and a
+// read answers with the addressed register in the same cycle and with zero in every other
+// channel. The FIR compare limit (threshold shifted left by the FIR shift, clamped to 36
 // bits) is formed here one shift per cycle after each threshold or shift write.
 module wave_settings
   import dgtz_pkg::*;
   import wave_pkg::*;
-#(
-  parameter logic [3:0] CHANNEL = 4'd0
-) (
+(
   input  logic                     clk,
   input  logic                     rst,
 
-  // Register bus, from the role's boundary registers
-  input  logic                     req,
+  // Register bus, from the bus register of the channel's group
+  input  logic                     select,
   input  logic                     write,
-  input  logic [REG_ADDR_BITS-1:0] addr,
+  input  logic [3:0]               offset,
   input  logic [REG_DATA_BITS-1:0] wdata,
   output logic [REG_DATA_BITS-1:0] read_value,
 
@@ -34,37 +33,34 @@ module wave_settings
 
   // Bus copy. The keep attribute stops synthesis from merging the 16 channels' copies, and with
   // them each channel's decode, back into one.
-  logic                     bus_req, bus_write;
-  logic [REG_ADDR_BITS-1:0] bus_addr;
+  logic                     bus_select, bus_write;
+  logic [3:0]               bus_offset;
   logic [REG_DATA_BITS-1:0] bus_data;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) bus_req <= 1'b0;
-    else     bus_req <= req;
+    if (rst) bus_select <= 1'b0;
+    else     bus_select <= select;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    bus_write <= write;
-    bus_addr  <= addr;
-    bus_data  <= wdata;
+    bus_write  <= write;
+    bus_offset <= offset;
+    bus_data   <= wdata;
   end
 
   // Decode, one select bit per offset
-  logic        hit;
   logic [15:0] write_select, read_select;
   logic [31:0] write_data;
-
-  assign hit = bus_req && bus_addr[15:8] == WAVE_CHANNEL[15:8] && bus_addr[7:4] == CHANNEL;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_select <= '0;
       read_select  <= '0;
     end else begin
-      write_select <= (hit && bus_write) ? 16'(1) << bus_addr[3:0] : '0;
-      read_select  <= hit ? 16'(1) << bus_addr[3:0] : '0;
+      write_select <= (bus_select && bus_write) ? 16'(1) << bus_offset : '0;
+      read_select  <= bus_select ? 16'(1) << bus_offset : '0;
     end
   end
 

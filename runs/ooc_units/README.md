@@ -237,10 +237,11 @@ the offer's length test and the drop decision is the next step, and it was not r
 
 ## Image A role
 
-Not met, by 0.1% on seed 1, 2.5% on seed 2 and 4.9% on seed 3. Before commit 24c1e42 the role reached 93.9, 93.1
-and 100.6 MHz on seeds 1 to 3, its worst paths in the register block and the shared FIR
-threshold. Each of them ran from one register or one shifter to all 16 channels, and the
-out-of-context placer spreads the role over much of the die, so a single route took 4 ns.
+Met on seeds 1 to 3 since this change, at 124.7, 112.0 and 117.7 MHz. Before commit 24c1e42
+the role reached 93.9, 93.1 and 100.6 MHz on seeds 1 to 3, its worst paths in the register
+block and the shared FIR threshold. Each of them ran from one register or one shifter to all
+16 channels, and the out-of-context placer spreads the role over much of the die, so a single
+route took 4 ns.
 
 We moved everything a channel uses into the channel. Each channel now holds its settings and
 decodes the register bus itself, behind bus registers of its own fed by a tree of one register
@@ -256,30 +257,100 @@ instead of five, and a full event 8,433 cycles instead of 8,369.
 | before commit 24c1e42 | 93.9 | 93.1 | a channel's read offset through its read multiplexer |
 | channels own their settings and interface registers | 84.6 | 98.2 | seed 1: a readout state bit to the packer over a 5.3 ns route; seed 2: the 16 bus copies merged in synthesis, with one decode shared across channels |
 | keep on the bus copies, state flags for the packer | 101.6 | 94.0 | seed 1: a channel's write decode into its coefficient enables, six LUTs; seed 2: one write data register to a far channel, a 10.2 ns route |
-| bus tree, registered write decode, shifting pair queue | 106.9 | 104.4 | see below |
+| bus tree, registered write decode, shifting pair queue | 106.9 | 104.4 | channel 15's word count (seed 1), the readout's packer into `staged_word` (seed 2) |
 
 The middle two rows ran the same commands on a copy of the sources, with nextpnr's JSON report
-written as well. The last row comes from the command itself, on the sources of commit 24c1e42.
+written as well. The last row comes from the command itself, on the sources of commit 24c1e42,
+where seed 3 reached 101.8 MHz with the copy controller's enable of `samples_left` as its worst
+path.
+
+### Paths inside the units
+
+Commit 8777ee2 moved the group registers of the readout's pairs and fields and of the register
+block's channel words beside the channels. On that commit the same command gave 112.7, 112.4
+and 98.8 MHz:
 
 ```
-seed 1: ERROR: Max frequency for clock 'clk': 106.94 MHz (FAIL at 107.00 MHz)
-seed 2: ERROR: Max frequency for clock 'clk': 104.37 MHz (FAIL at 107.00 MHz)
-seed 3: ERROR: Max frequency for clock 'clk': 101.80 MHz (FAIL at 107.00 MHz)
+seed 1: Info: Max frequency for clock 'clk': 112.73 MHz (PASS at 107.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 112.36 MHz (PASS at 107.00 MHz)
+seed 3: ERROR: Max frequency for clock 'clk': 98.76 MHz (FAIL at 107.00 MHz)
 ```
 
-The remaining paths lie inside one unit. On seed 1 it is channel 15's word count, from
-`ended_count` through two carry chains into `words_q`, with 7.5 ns of 9.4 ns in routing, because
-the placer spread that channel from column 39 to column 65. On seed 2 it is the readout, from
-the pair queue's head through the packer and the output word multiplexer into `staged_word`,
-with 8.3 ns of 9.6 ns in routing. On seed 3 it is the copy controller's own enable of
-`samples_left`, with 8.4 ns of 9.8 ns in routing. A register between the word count's two adders and a shorter
-path from the pair queue to `staged_word` are the next steps, and neither was tried.
+Seed 3 failed on channel 8's FIR. The placer put one of its multipliers at column 87 and the
+operand and product registers at column 43, so the multiplier's 3.1 ns sat between routes of
+2.5 and 4.1 ns (10.1 ns, 6.7 ns of it routing). Seed 1's worst path was channel 9's write
+decode, from the held address through six LUTs into `write_select`, and seed 2's was the
+readout's odd-sample test, from `length_q` through a carry chain and the packer into `gather`.
+The three paths that the earlier record named were the worst on no seed of that commit, and
+this change fixes them as well.
 
-In its floorplan the role meets the aim. A run of the same command with channels 0 to 7
-constrained to the left region of `constraints/floorplan.json`, channels 8 to 15 to the right
-region and the copy controller and readout to the middle region reached 120.3 and 116.9 MHz on
-seeds 1 and 2. It used a pre-place script outside the flow, so `flow/ooc.py` cannot repeat it
-yet.
+This change fixes six causes. None of them moves a latency at the role's ports.
+
+* FIR: each product passes a second register, so a far multiplier sits between two flops. To
+  keep the latency, the sum of the two halves is no longer registered and the compare takes it
+  straight from its adder.
+* Word count: a segment's block length is registered a cycle after the segment ends and then
+  added to `words_q`, so no cycle holds two carry chains.
+* Copy controller: the ends of `samples_left` are kept as flags that move with it, so the
+  issue decision no longer waits on an 11-bit zero test of the count it enables.
+* Register decode: the group copy of the register bus tells each of its four channels whether
+  the request lies in that channel's window, so a channel decodes only the 4-bit offset.
+* Readout packer: the head pair's offset tests (odd sample present, tail segment, offset 0) are
+  registered for the pair as it stands, the next one and the first, and the step taken picks
+  one, as the end tests already did. The comparisons leave the paths into `gather` and
+  `staged_word`.
+* Readout header: the header words are counted on their own instead of by a count of every word
+  pushed, which had put `pairs_pop` in front of a carry chain.
+
+Each step moved the worst path, and the figures spread by 10 to 20% over seeds, so the table
+shows every run in order. All of them ran `python3 flow/ooc.py dgtz_role --seed n` on the
+working tree as it stood, except the multiplier row, which took a copy of the sources with
+`--role`. The last column is the synthesis in the same runs.
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Logic cells | LUT4 / CCU2C / FF in synthesis |
+|---|---|---|---|---|---|
+| commit 24c1e42 | 106.9 | 104.4 | 101.8 | 24,563 | |
+| commit 8777ee2, before this change | 112.7 | 112.4 | 98.8 | 24,551 | 15,909 / 3,324 / 27,327 |
+| five fixes, the FIR's four products added in one cycle | 116.1 | 119.2 | 124.9 | 25,657 | 17,965 / 2,875 / 28,293 |
+| the same, packer words formed after the staging register (dropped) | 104.3 | 116.7 | 120.4 | 25,496 | 17,804 / 2,875 / 28,393 |
+| five fixes, multipliers fed from the operand selects (dropped) | 97.7 | 109.8 | 93.1 | 24,766 | 15,858 / 3,419 / 27,301 |
+| five fixes, the FIR's last sum unregistered | 103.8 | 117.8 | 115.3 | 24,694 | 15,818 / 3,419 / 28,789 |
+| all six fixes (this change) | 124.7 | 112.0 | 117.7 | 24,736 | 15,866 / 3,418 / 28,789 |
+
+```
+seed 1: Info: Max frequency for clock 'clk': 124.67 MHz (PASS at 107.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 112.02 MHz (PASS at 107.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 117.70 MHz (PASS at 107.00 MHz)
+```
+
+The first FIR fix added the four products in one cycle, which met 107 MHz on every seed, but
+Yosys built that sum as a carry-save adder with 128 more LUT4 cells per channel (the role's
+LUT4 count rose by 2,056). Feeding the multipliers from the operand selects instead put the select's 64 loads and
+the multiplier in one cycle (10.7 ns on seed 3). Keeping the adder tree and dropping the
+register of the last sum cost no LUT, and its 35-bit add and 36-bit compare in one cycle took
+8.5 ns on seed 2. With it, seed 1 moved to the readout, where `take_step` went through the
+packer and the push count into the carry chain of the word count that picks the header word
+(9.6 ns). That count now counts header words only.
+
+Forming the packer's words after the staging register, so that the path from the pair queue
+ended at the staging register, made the word multiplexer's selects load all eight queue
+entries, and on seed 1 one of them needed a 5.9 ns route (9.6 ns in all). We kept the words
+formed ahead of `staged_word`.
+
+Every seed now keeps at least 0.4 ns of slack. The worst paths are channel 0's FIR sum and
+compare on seed 1 (8.0 ns, 5.4 ns of it routing) and two in the readout with about 85% of their
+delay in routing: a register of the scan's end test through `pairs_pop` into the pair queue's
+load enables on seed 2 (8.9 ns), and the staged count through the queue's write select into a queue entry
+on seed 3 (8.5 ns). The placed logic grew by 185 cells and the flip-flops by 1,462, most of
+them the second product register.
+
+`flow/check_timing.py` reads no hold violation in the three routed logs of this change.
+
+In its floorplan the role did better still on commit 24c1e42. A run of the same command with
+channels 0 to 7 constrained to the left region of `constraints/floorplan.json`, channels 8 to
+15 to the right region and the copy controller and readout to the middle region reached 120.3
+and 116.9 MHz on seeds 1 and 2. It used a pre-place script outside the flow, so `flow/ooc.py`
+cannot repeat it yet, and it was not run on this change.
 
 ## Not run
 
