@@ -363,7 +363,7 @@ access and one event pass.
 Resources
 ^^^^^^^^^
 
-The figures come from ``python3 flow/ooc.py dgtz_role --seed 1`` on this change
+The figures come from ``python3 flow/ooc.py dgtz_role --seed 1`` on commit 94f507e
 (``synth_ecp5 -nowidelut``, then out-of-context placement and routing), with the device's
 counts of placed cells.
 
@@ -458,17 +458,17 @@ of the die and the 16 channels land wherever their EBRs and multipliers pull the
      - 98.8 MHz
      - channel 8's FIR: a multiplier placed 44 columns from its operand and product
        registers, 6.7 ns of 10.1 ns in routing
-   * - registered paths inside the units (this change)
+   * - registered paths inside the units (commit 94f507e)
      - 1
      - 124.7 MHz
      - channel 0's FIR: the sum of both halves and the compare into the rising edge, 5.4 ns of
        8.0 ns in routing
-   * - registered paths inside the units (this change)
+   * - registered paths inside the units (commit 94f507e)
      - 2
      - 112.0 MHz
      - readout: a register of the scan's end test through ``pairs_pop`` into the pair queue's
        load enables, 7.6 ns of 8.9 ns in routing
-   * - registered paths inside the units (this change)
+   * - registered paths inside the units (commit 94f507e)
      - 3
      - 117.7 MHz
      - readout: the staged count through the queue's write select into a queue entry, 7.6 ns

@@ -237,7 +237,7 @@ the offer's length test and the drop decision is the next step, and it was not r
 
 ## Image A role
 
-Met on seeds 1 to 3 since this change, at 124.7, 112.0 and 117.7 MHz. Before commit 24c1e42
+Met on seeds 1 to 3 since commit 94f507e, at 124.7, 112.0 and 117.7 MHz. Before commit 24c1e42
 the role reached 93.9, 93.1 and 100.6 MHz on seeds 1 to 3, its worst paths in the register
 block and the shared FIR threshold. Each of them ran from one register or one shifter to all
 16 channels, and the out-of-context placer spreads the role over much of the die, so a single
@@ -282,7 +282,7 @@ operand and product registers at column 43, so the multiplier's 3.1 ns sat betwe
 decode, from the held address through six LUTs into `write_select`, and seed 2's was the
 readout's odd-sample test, from `length_q` through a carry chain and the packer into `gather`.
 The three paths that the earlier record named were the worst on no seed of that commit, and
-this change fixes them as well.
+commit 94f507e fixes them as well.
 
 This change fixes six causes. None of them moves a latency at the role's ports.
 
@@ -310,12 +310,12 @@ working tree as it stood, except the multiplier row, which took a copy of the so
 | Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Logic cells | LUT4 / CCU2C / FF in synthesis |
 |---|---|---|---|---|---|
 | commit 24c1e42 | 106.9 | 104.4 | 101.8 | 24,563 | |
-| commit 8777ee2, before this change | 112.7 | 112.4 | 98.8 | 24,551 | 15,909 / 3,324 / 27,327 |
+| commit 8777ee2, before commit 94f507e | 112.7 | 112.4 | 98.8 | 24,551 | 15,909 / 3,324 / 27,327 |
 | five fixes, the FIR's four products added in one cycle | 116.1 | 119.2 | 124.9 | 25,657 | 17,965 / 2,875 / 28,293 |
 | the same, packer words formed after the staging register (dropped) | 104.3 | 116.7 | 120.4 | 25,496 | 17,804 / 2,875 / 28,393 |
 | five fixes, multipliers fed from the operand selects (dropped) | 97.7 | 109.8 | 93.1 | 24,766 | 15,858 / 3,419 / 27,301 |
 | five fixes, the FIR's last sum unregistered | 103.8 | 117.8 | 115.3 | 24,694 | 15,818 / 3,419 / 28,789 |
-| all six fixes (this change) | 124.7 | 112.0 | 117.7 | 24,736 | 15,866 / 3,418 / 28,789 |
+| all six fixes (commit 94f507e) | 124.7 | 112.0 | 117.7 | 24,736 | 15,866 / 3,418 / 28,789 |
 
 ```
 seed 1: Info: Max frequency for clock 'clk': 124.67 MHz (PASS at 107.00 MHz)
@@ -344,13 +344,13 @@ load enables on seed 2 (8.9 ns), and the staged count through the queue's write 
 on seed 3 (8.5 ns). The placed logic grew by 185 cells and the flip-flops by 1,462, most of
 them the second product register.
 
-`flow/check_timing.py` reads no hold violation in the three routed logs of this change.
+`flow/check_timing.py` reads no hold violation in the three routed logs of commit 94f507e.
 
 In its floorplan the role did better still on commit 24c1e42. A run of the same command with
 channels 0 to 7 constrained to the left region of `constraints/floorplan.json`, channels 8 to
 15 to the right region and the copy controller and readout to the middle region reached 120.3
 and 116.9 MHz on seeds 1 and 2. It used a pre-place script outside the flow, so `flow/ooc.py`
-cannot repeat it yet, and it was not run on this change.
+cannot repeat it yet, and it was not run on commit 94f507e.
 
 ## Not run
 
