@@ -24,7 +24,7 @@ unplaced = [name for name, site in every.items() if site in ("", "None")]
 print(f"SITES: wrote {len(shell)} shell cell sites of {len(every)} cells")
 if unplaced:
     # nextpnr's router asserts on an unplaced cell; stop here with the names instead
-    raise RuntimeError(f"SITES: {len(unplaced)} cells were left unplaced, first {unplaced[0]}")
+    raise RuntimeError(f"SITES: {len(unplaced)} cells were left unplaced: {', '.join(unplaced[:10])}")
 
 if regions.get("cells"):
     sys.path.insert(0, os.environ["DGTZ_FLOW_DIR"])

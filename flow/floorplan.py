@@ -317,6 +317,33 @@ for name in fabric if regions else []:
 for region_name in sorted(left_over):
     print(f"default region {region_name}: {left_over[region_name]} cells")
 
+# The packer puts each constant driver in the slice of the one flip-flop whose data input it
+# drives (every other constant input is tied inside its own slice), so a driver takes the region
+# of that flop. A role flop there would take the driver into a role tile and let it move between
+# images, so none is allowed.
+constant_flops = []
+for name in CONSTANT_DRIVERS:
+    if name not in ctx.cells:
+        continue
+    flops = []
+    for port, info in ctx.cells[name].ports:
+        if info.net is None:
+            continue
+        for user in info.net.users:
+            if user.cell.type == "TRELLIS_FF" and str(user.port) == "DI":
+                flops.append(user.cell.name)
+    constant_flops += [flop for flop in flops if kind_of(flop) == "role"]
+    homes = {assigned.get(flop) for flop in flops}
+    if len(homes) == 1 and None not in homes:
+        assigned[name] = homes.pop()
+        print(f"constant driver {name} follows {', '.join(flops)} to {assigned[name]}")
+    else:
+        assigned.pop(name, None)
+        print(f"constant driver {name} takes no region ({len(flops)} flip-flops on its data net)")
+if constant_flops:
+    raise RuntimeError(f"FLOORPLAN: {len(constant_flops)} role flip-flops take a constant data input, "
+                       f"first {sorted(constant_flops)[0]}")
+
 # Constraints, and demand per region
 demand = {region["name"]: dict.fromkeys(RESOURCES, 0) for region in regions}
 control_sets = {region["name"]: {} for region in regions}

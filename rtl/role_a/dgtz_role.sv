@@ -285,14 +285,16 @@ module dgtz_role
     // synchronizer: rst is already released in step with clk, so every copy releases on the
     // same edge, the first after rst falls. At that edge every input of a channel still carries
     // its reset value, because it comes from a register held by rst until the same edge, so
-    // holding the channel for one more edge changes nothing.
+    // holding the channel for one more edge changes nothing. The copy loads rst, which is low
+    // whenever that branch runs, because a constant data input would tie the flop to the
+    // packer's one shared constant driver and leave it without a legal site.
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         channel_rst <= 1'b1;
         strobe_copy <= 1'b0;
       end else begin
-        channel_rst <= 1'b0;
+        channel_rst <= rst;
         strobe_copy <= sample_strobe;
       end
     end
