@@ -26,10 +26,10 @@ and they still use router1.
 | `event_buffer` | system | 167 | 182.0, 159.7, 177.2 (seeds 1 to 3) | 2,721 | no, meets 125 (seeds 1 and 3 meet 167) |
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
 | `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 178.9 / 221.1 (seed 1) | 3,400 | yes |
-| `dgtz_role`, image A | processing | 107 | 106.9, 104.4, 101.8 (seeds 1 to 3) | 24,563 | no, meets 80 |
+| `dgtz_role`, image A | processing | 107 | 124.7, 112.0, 117.7 (seeds 1 to 3) | 24,736 | yes |
 
-Two units miss the one-third margin: the event buffer (seeds 1 and 3 meet it, seed 2 meets
-125 MHz) and image A's role (it meets 80 MHz). Their causes are below.
+One unit misses the one-third margin: the event buffer on seed 2 (seeds 1 and 3 meet it, and
+seed 2 meets 125 MHz). Its cause is below.
 
 ## Capture and alignment
 
@@ -154,9 +154,9 @@ and the per-lane deskew and frame select. A shift written as `window >> index` i
 
 ## Other units
 
-The rows of `proc_shell`, `sdram_ctrl`, `eth_subsystem` and `dgtz_role` come from commit
-b0ce7e5, and those of `control`, `event_fifo` and `event_buffer` from commit 8138374, as the
-sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
+The rows of `proc_shell`, `sdram_ctrl` and `eth_subsystem` come from commit b0ce7e5, those of
+`control`, `event_fifo` and `event_buffer` from commit 8138374 and that of `dgtz_role` from
+commit 94f507e, as the sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
 `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 --router router2 --seed 1` with the SDRAM lines of `constraints/dgtz.lpf`, a `FREQUENCY PORT
 "clk" 167 MHz` line and `--lpf-allow-unconstrained` for its client port. `eth_subsystem` ran
