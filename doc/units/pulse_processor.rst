@@ -208,9 +208,27 @@ The latency of a hit counts from the first sample of its pulse.
    * - sent by the merge
      - when ``timestamp`` reaches the time sample + 2,176, then as ``event_ready`` allows
 
-Each sample has two 80 MHz cycles, and a sample walks a fixed pipeline of one stage per cycle,
-so stage *k* of sample *n* runs *k* cycles after its strobe. Every recursive loop updates once
-per sample and closes within two cycles, as follows.
+Each sample has two 80 MHz cycles, and a pipeline stage that served one channel would be busy
+in only one of them. Two channels therefore share one datapath (``pulse_channel``), channel 2 *m*
+with channel 2 *m* + 1. The first channel's sample enters stage 0 with the strobe, and the second
+channel's sample, held for one cycle, enters in the next cycle. A sample then walks a fixed
+pipeline of one stage per cycle, so stage *k* of a sample runs *k* cycles after it entered. In
+every cycle the even stages hold one channel of the pair and the odd stages the other, and a
+channel bit travels down the pipeline with the valid bits. Both channels keep their own
+``pulse_hits``, which take their stage valids from that bit.
+
+Registers that only carry a sample forward are shared. What a loop needs depends on how long
+its value waits between the write and the read. A loop register written in stage *k* and read by
+the same channel's next sample in stage *k* - 1 is read in the very next cycle, before the other
+channel writes it, so it is shared too (the fast filter sum and its taps). A value read two
+cycles after its write needs one copy per channel. We keep most of these as a pair that rotates
+in every cycle: the stage writes the first register, the second takes it over a cycle later, and
+the stage reads the second when the same channel comes back. The rotation has no enable, because
+a slot without a valid sample belongs to a channel that is off, and the channel's next first
+sample reloads every loop. Where a first sample needs a start value, the second register takes it
+by a synchronous reset one stage ahead, so the loop itself has no multiplexer. The input baseline
+keeps one set of registers per channel with an enable instead, because its hold is decided late
+in stage 2 and should drive only the enables, as it did in the single channel.
 
 .. list-table::
    :header-rows: 1
@@ -219,61 +237,95 @@ per sample and closes within two cycles, as follows.
      - Width
      - Stages
      - Closure
+     - Per channel
    * - input baseline *A*, with *S* = *A* >>> *kb* and *b* = sat16(*S*)
      - 32
      - 1 and 2
-     - *A* + *z*\[*n* - 16] - *S* in stage 1, its shift and saturation in stage 2, then the hold
-       chooses between the held and the updated values
+     - *A* + *z*\[*n* - 16] - *S* and its shift by the low two bits of *kb* in stage 1, the
+       rest of the shift and the saturation in stage 2, then the hold enables the registers
+     - one set each, with enables, selected by the channel bit in stage 1
    * - fast filter *f* and discriminator with hold
      - 21, 1, 12
      - 1 and 2
-     - *f*\[*n* - 1] plus the two older taps, and the same less *T* and less *T* >>> 1, in
-       stage 1, then three adds of *u*\[*n*] whose signs are the compares, arming and the hold
-       count in stage 2
+     - *f*\[*n* - 1] plus the two older taps and *u*\[*n*], and the same less *T* and less
+       *T* >>> 1, in stage 1, whose signs are the compares, then arming and the hold count in
+       stage 2
+     - *f* and the taps shared, armed state and hold count rotating
    * - shaper *p*
      - 27
      - 3
      - one add
+     - rotating
    * - trapezoid *s*
      - 52
      - 7
      - *r* formed in stages 4 to 6 by the multipliers, one add
+     - rotating
    * - energy baseline *B*
      - 34
      - 12 and 13
      - shift and add in stage 12, the choice in stage 13
+     - rotating
+   * - position, age, samples since the last arming
+     - 10, 12, 12
+     - 0, 0, 3
+     - one increment
+     - rotating
 
 The input baseline and the discriminator form one loop, which the loop list does not show on
 its own: the hold of sample *n* depends on *f*\[*n*], which depends on *u*\[*n*] and so on
-*A*. We therefore form both the held and the updated *A*, *S* and *b* before the hold is known,
-and the hold only selects one of them at the end of stage 2, in time for stage 1 of the next
-sample. The restored sample *u*\[*n*] = sat16(*z*\[*n*] - *b*) is formed in stage 1. The
-threshold compares take the sign of a sum formed without the 21-bit wrap of *f*, so they equal
-the equations' compares whenever *f* does not wrap, which holds for settings constant since the
-start.
+*A*. We therefore form the updated *A*, *S* and *b* before the hold is known, and the hold only
+enables their registers at the end of stage 2, in time for stage 1 of the next sample. The
+restored sample *u*\[*n*] = sat16(*z*\[*n*] - *b*) is formed in stage 1, and so are the two
+threshold compares, whose signs reach stage 2 in two flops. *z* - *b* is formed with the *b* of
+both channels and chosen after the subtraction, because the channel bit has many loads and would
+otherwise arrive last. The compares take the sign of a sum formed without the 21-bit wrap of *f*,
+so they equal the equations' compares whenever *f* does not wrap, which holds for settings
+constant since the start.
 
 The first sample does not need a second barrel shifter for its load *A* = *z*\[0] x
 2\ :sup:`kb`. It loads *A* = *z*\[0], takes *S* and *b* from it with a shift of zero, and then
 shifts *A* left by one place per cycle, *kb* times. *S* and *b* are all that samples 1 to 15
-use, and *A* itself is next read by the update of sample 16, more than 30 cycles later. The *kb*
-used for these shifts is the one in force at the first sample's stage 2.
+use, and *A* itself is next read by the update of sample 16, more than 30 cycles later. Each
+channel has its own *A* and its own shift count, so the shifts go on in the other channel's
+cycles as well. The *kb* used for these shifts is the one in force at the first sample's
+stage 2.
 
-The fast filter's delay line is read twice per sample through one port: the 2 *kf* tap of the
-next sample in stage 1 and its *kf* tap in stage 2. With *kf* = 1 that tap is the sample just
-restored, which is taken from its register. The product *alpha* x *f* uses one multiplier in
-two stages, the low 12 bits of *f* and then the high 9, and *p* x 2\ :sup:`F` is formed by two
-multipliers on the two halves of *p*. The energy scale shift takes stages 8 to 10, and the
-energy of every sample, with its *eb* and whether *B* was loaded, is ready in stage 16. Each
-shift stage keeps only the bits that can still reach *e* (33, then 21, then 18 of the 52) and
-checks the bits it drops against the sign of *s*, so sat18 is decided from three small checks
-rather than a 35-bit test after a full-width shift. The tests of a tap against the age of the
-channel compare only the low bits of the age where the other side is small, for example
-*age* >= 2 *kf* - 1 rather than *age* + 1 >= 2 *kf*, and the energy rounding adds 2\ :sup:`15`
-to bits 34 to 15 of the product only, because the bits below are not changed by it. Each of
-these three rewrites was checked against the expression it replaces with a Yosys SAT miter over
-all inputs (the rounding over the products that 18-bit heights and 16-bit gains can give), and
-each miter reported a difference once one of its terms was changed by a bit. The miters are not
-part of the test suite, where the unit testbench covers the same logic against the model.
+Delay lines take the channel as their top address bit. The rise and gap lines hold 1,024 samples
+per channel in two EBRs each, as the two channels did before, and the CFD delay line becomes 32
+deep. The two plain delays of 16 samples (*z*\[*n* - 16] for the input baseline and
+*e*\[*n* - 16] for the energy baseline) are shift registers of 32 cycles, because their flops cost
+no LUTs where a distributed RAM costs six LUT sites per 16 x 4 bits. The fast filter's line is read twice per sample through one port: the 2 *kf* tap in
+stage 1 and the *kf* tap in stage 2. Stages 1 and 2 hold different channels in every cycle, so
+each channel keeps its own line of 32 samples, and each line serves one tap per cycle through
+its one read port. Its two read addresses are formed and multiplexed a stage earlier. With
+*kf* = 1 the *kf* tap is the sample just restored, which is taken from its register.
+
+A stage uses the settings of the channel it holds. The settings of the channel in the even
+stages are registered once per pair, chosen by the strobe, and the odd stages use a copy of
+them delayed by one cycle, which then belongs to their channel. The derived spans follow the same
+rule: each register step moves a value from the even stages' channel to the odd stages', so every
+span is used in a stage of the parity on which its chain of registers ends. A register write
+therefore reaches the stages one cycle later than a direct read would, and the spans within six.
+
+The product *alpha* x *f* is formed in stage 3 on two multipliers, the low 12 bits of *f* and the
+high 9, because stage 4 already holds the other channel. *p* x 2\ :sup:`F` is formed by two
+multipliers on the two halves of *p*, so a pair uses six multipliers where one channel used five.
+The divider of a crossing needs -*c*\[*n* - 1] and *c*\[*n*] - *c*\[*n* - 1], which the datapath
+forms once for both channels from *c* and the value of *c* two cycles before. The energy baseline
+needs *B* >>> *kb2* for an update and *e* x 2\ :sup:`kb2` for a load, never both for one sample, so
+one right shifter forms both, the load as (*e* x 2\ :sup:`15`) >>> (15 - *kb2*). The energy scale
+shift takes stages 8 to 10, and the energy of every sample, with its *eb* and whether *B* was
+loaded, is ready in stage 16. Each shift stage keeps only the bits that can still reach *e* (33,
+then 21, then 18 of the 52) and checks the bits it drops against the sign of *s*, so sat18 is
+decided from three small checks rather than a 35-bit test after a full-width shift. The tests of a
+tap against the age of the channel compare only the low bits of the age where the other side is
+small, for example *age* >= 2 *kf* - 1 rather than *age* + 1 >= 2 *kf*, and the energy rounding
+adds 2\ :sup:`15` to bits 34 to 15 of the product only, because the bits below are not changed by
+it. Each of these three rewrites was checked against the expression it replaces with a Yosys SAT
+miter over all inputs (the rounding over the products that 18-bit heights and 16-bit gains can
+give), and each miter reported a difference once one of its terms was changed by a bit. The miters
+are not part of the test suite, where the unit testbench covers the same logic against the model.
 
 Hits and hand-over
 """"""""""""""""""
@@ -288,10 +340,13 @@ the event takes its energy in stage 16. An entry is marked as piled up by a late
 that count differs from its own.
 
 A serial divider works out the fraction of each entry in entry order as soon as its search has
-ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one without). A
-mover joins completed entries with their event and offers them to the merge one at a time. The
-merge takes one hit per cycle from the offering channels in turn and answers each with a take,
-after which the channel offers its next hit.
+ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one without). A mover
+joins completed entries with their event and offers them to the merge one at a time. An entry takes
+its time fields from one bus per channel, which carries those of the opening sample in the opening
+stage and those of the sample before in the crossing stage. A crossing at the first sample after a
+start has no sample before it, and its time fields must read zero, so a mark stored with the
+fraction clears them at the hand-over. The merge takes one hit per cycle from the offering channels
+in turn and answers each with a take, after which the channel offers its next hit.
 
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
 
@@ -336,10 +391,13 @@ specification, section Role window, image B.
 Measured resources
 """"""""""""""""""
 
-The table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys 0.69,
-commit 76e60de) against the specification's estimates. A CCU2C holds two bits of a carry
-chain in two LUTs, and a TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which also takes
-two LUTs for its read port.
+The first table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys
+0.69, commit "this change") against the specification's estimates. A CCU2C holds two bits of a
+carry chain in two LUTs. A TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which nextpnr packs
+into six LUT sites, four for the data and two for the write port. The last column of the second
+table is what counts against the device and the regions: the LUT sites (TRELLIS_COMB) that
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only`` gives for the
+unit's netlist, which also counts the LUTs that the packer adds.
 
 .. list-table::
    :header-rows: 1
@@ -352,19 +410,19 @@ two LUTs for its read port.
      - EBR
      - MULT18X18D
      - Estimate (LUTs, EBR, MULT18)
-   * - one channel (``pulse_channel``)
-     - 1,780
-     - 600
-     - 73
-     - 1,948
-     - 2
-     - 5
-     - 1,500, 2, 5
-   * - of which hits, divider and mover (``pulse_hits``)
-     - 408
-     - 138
-     - 50
-     - 363
+   * - pair of channels (``pulse_channel``)
+     - 2,240
+     - 709
+     - 128
+     - 3,792
+     - 4
+     - 6
+     - 3,000, 4, 10
+   * - of which hits, divider and mover of both channels (2 x ``pulse_hits``)
+     - 604
+     - 206
+     - 100
+     - 666
      - 0
      - 0
      -
@@ -385,77 +443,82 @@ two LUTs for its read port.
      - 0
      -
    * - whole role (``dgtz_role``, ``make synth-b``)
-     - 31,412
-     - 10,220
-     - 1,198
-     - 37,099
+     - 21,069
+     - 6,289
+     - 1,054
+     - 36,489
      - 38
-     - 80
+     - 48
      - 25,500, 36, 80
 
-In LUT sites (LUT4 + 2 x CCU2C + 2 x DPR16X4, the way nextpnr counts TRELLIS_COMB cells) commit
-76e60de moved the units as follows. The figures before it come from the same commands on
-the version of commit 4a05c7f.
+The pair replaced two copies of the single-channel processor of commit c5b5ca3, which the
+following table compares with it. The figures before come from the same commands on that commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUT sites before
-     - LUT sites after
-     - FF before
-     - FF after
-   * - one channel
-     - 3,413
-     - 3,126
-     - 2,076
-     - 1,948
-   * - merge
-     - 5,214
-     - 2,992
-     - 4,081
-     - 1,455
-   * - registers and counters
-     - 3,151
-     - 1,316
-     - 3,494
-     - 3,552
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - MULT18X18D
+     - Packed LUT sites
+   * - two channels before
+     - 3,560
+     - 1,200
+     - 146
+     - 3,896
+     - 10
+     - 7,448
+   * - pair of channels
+     - 2,240
+     - 709
+     - 128
+     - 3,792
+     - 6
+     - 4,828
+   * - whole role before
+     - 31,346
+     - 10,218
+     - 1,198
+     - 37,294
+     - 80
+     - 64,322
    * - whole role
-     - 63,079
-     - 54,248
-     - 41,703
-     - 37,099
+     - 21,069
+     - 6,289
+     - 1,054
+     - 36,489
+     - 48
+     - 43,659
 
-The merge lost its tree of 15 comparators and the 16 head and tree registers, and now scans
-two small RAMs of head keys with three comparators. The register block no longer multiplexes
-the flops of 16 channels for a read, because a RAM keeps a copy of every register, and the
-channels lost their three 32-bit counters to one 8-bit counter each in the register block. The
-channel itself changed least: its energy scale shifts only the bits that can reach *e*, the
-first load of *A* needs no second shifter, and its tap tests and rounding are narrower. The
-register block gained one EBR for its RAM, so the role uses 38 EBRs against the estimate of 36.
+Sharing the datapath halves the shared pipeline, its carry chains, its barrel shifters and the
+derived spans. The two plain delays that became shift registers hold 1,088 of the pair's
+flip-flops. The price of the pair is one copy of each loop register per channel, the settings
+multiplexer (one LUT per settings bit and pair) and two more multipliers than one channel, for the
+alpha product. Each ``pulse_hits`` also became cheaper. Its entry memory takes the time fields from
+one bus per channel instead of multiplexing two, and its divider loads -lower and upper - lower as
+the datapath formed them. Each change was run against the unit testbench on its own, which passed
+every time.
 
-Packed with the shell (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --pack-only`` on the
-joined netlist of ``make synth-b``), image B needs 89,905 LUT sites (107% of the device's
-83,640), 56,601 flip-flops (67%), 118 EBRs and 98 MULT18X18D. Before commit 76e60de the same run
-gave 98,916 LUT sites (118%) and 61,205 flip-flops. Image B therefore still does not fit, and
-this remains the main open item of the role. The shell takes about 35,700 LUT sites of the
-joined netlist (the packed total less the role's cells), so the role must lose another 6,300 to
-fit at all. Filled to 80%, the 47,900 sites that the shell leaves hold about 38,300, and the
-reserve of 250 LUTs per channel takes 4,000 of those, so the role has to come to about 34,000,
-another 20,000 below where it is.
+Packed with the shell (``make pack-b``), image B needs 69,172 LUT sites (83% of the device's
+83,640), 55,991 flip-flops, 118 EBRs and 66 MULT18X18D. The same run on commit c5b5ca3 gave
+89,835 LUT sites (107%), 56,796 flip-flops and 98 MULT18X18D. Image B therefore fits the device
+now, but not yet its regions. The shell takes 25,513 LUT sites of the joined netlist in both runs
+(the packed total less the role packed alone). Filled to 80%, its regions need 31,900 sites,
+which leaves 51,700 for the role regions. These hold 41,400 at 80%, and the reserve of 250 LUTs
+per channel takes 4,000 of that, so the role may take about 37,400 at most. It packs into
+43,659, about 6,300 above that bound. Counted as LUT4 + 2 x CCU2C + 2 x DPR16X4, the way the
+earlier versions of this section did, the role comes to 35,755 against 54,178 before, but that
+count leaves out four of the six sites of each DPR16X4 and the 3,688 further LUTs that the packer
+adds.
 
-The channel is where the rest must come from, since 16 copies of it make 50,000 of the role's
-54,200 sites. Its largest parts are still its carry chains (the 52-bit trapezoid, the 43-bit
-pole-zero sum, the 34-bit energy baseline, the eleven adders of the fast filter and its two
-threshold compares, and the divider), its three barrel shifters by *kb* and *kb2*, and the
-distributed RAM of its 16 hit entries. By our count, sharing one adder between two operations
-on alternate cycles does not pay on this device as synthesized, because the two operand
-multiplexers cost a LUT per bit each, as much as the carry chain they save. The step that should
-pay is the same idea applied to a pair of channels. Every pipeline stage of a channel is busy in
-only one of the two cycles of a sample, so two channels can share one datapath, with their loop
-registers and settings swapped every cycle. That roughly halves the datapath and its
-multipliers, at the price of per-channel loop registers, settings multiplexers and a new timing
-closure. We have not built or measured it.
+What is left is spread out. The 16 ``pulse_hits`` take about 13,000 of the role's sites, of which
+4,800 are the distributed RAM of their entries, crossings, runs and events, and the merge and the
+register block together about 4,400. The shared datapath has no single large part left: its
+carry chains and barrel shifters are needed once per pair, and its remaining distributed RAM (the
+fast filter's and the CFD delay lines) serves taps that move with the settings.
 
 Out-of-context timing
 """""""""""""""""""""
@@ -533,29 +596,84 @@ shows how each change moved it.
      - 143.1
      - counter valid select into the sweep's sum
 
-All three units meet 107 MHz alone on seed 1, the channel with 0.48 ns of slack on its worst
-path (so every path through its loops has at least that much), the merge with 1.37 ns and the
-register block with 2.36 ns. On seeds 2 and 3 the merge reached 108.9 and 132.5 MHz, but the
-channel reached only 102.5 MHz on seed 2 (on the arming and hold path into the input baseline,
-which commit 76e60de did not touch) and 113.8 MHz on seed 3. The version of commit 4a05c7f reached
-90.9 MHz (channel) and 96.9 MHz (merge) on seed 2, so the channel's loop misses 107 MHz on some
-seeds, as it did before, and its margin is not settled. We have not extracted the slack of each
-loop on its own.
+Before the channels were paired, all three units met 107 MHz alone on seed 1, the channel with
+0.48 ns of slack on its worst path, the merge with 1.37 ns and the register block with 2.36 ns.
+On seeds 2 and 3 the merge reached 108.9 and 132.5 MHz, but the single channel reached only
+102.5 MHz on seed 2 (on the arming and hold path into the input baseline) and 113.8 MHz on
+seed 3. The merge and the register block have not changed since. We have not extracted the slack
+of each loop on its own.
 
-The whole role alone (``python3 flow/ooc.py dgtz_role --role rtl/role_b``, seed 1) now routes.
-A run on an earlier full version (69,383 LUT sites, 82% of the device) still had 6,257 overused
-wires, and rising, after 28 router iterations when we stopped it after about 50 minutes. The run
-on an earlier state of commit 76e60de needed 64,407 logic cells (77%), routed in 53
-iterations and about 30 minutes, and reached 82.2 MHz against 107. Its worst path was the
-hand-over write of the merge, from the full flag of the granted queue through the write decision
-into the counts of the 16 queues, 10.2 ns of its 12.2 ns in routing across the spread-out role.
-That is why the full flag is now looked up a cycle early. The run of the final version needed
-64,392 logic cells, routed in 91 iterations and about 33 minutes, and reached 79.4 MHz. Its
-worst path starts at the role's one register of the distance from ``restart_index``, which feeds
-all 16 channels, and spends 7.5 ns on that one net before the early-span test of channel 13.
-A copy of that register per channel, as the strobe, fault and reset already have, is the next
-step. The whole role therefore misses 107 MHz by a wide margin, and the figures of the units
-alone do not carry over to it.
+The pair of channels was timed the same way, on seeds 1 to 3. We synthesized it alone with
+``read_slang --top pulse_channel`` of the common and role packages, ``pulse_channel.sv`` and
+``pulse_hits.sv``, then ``synth_ecp5 -nowidelut -top pulse_channel``, and placed and routed it with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router
+router2 --seed N --sdc clocks.sdc``, where ``clocks.sdc`` holds ``create_clock -period 9.346
+[get_ports clk]`` (commit "this change"). The table shows the seed 1 figure after each of the
+main steps and names the worst path after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair of channels, change
+     - Fmax (MHz)
+     - Worst path after the change
+   * - first version, every loop register a rotating pair, hit stage valids decoded in their stage
+     - 96.2
+     - stage 5 valid and channel bit into the opening decision of ``pulse_hits``
+   * - hit stage valids decoded a stage early
+     - 101.0
+     - *u* into the threshold compare, arming and hold, into the data select of the rotating
+       input baseline registers
+   * - input baseline per channel with enables, start values by synchronous reset
+     - 91.3
+     - arming and hold into the data select of *A* (seeds 2 and 3, 95.9 and 93.5 MHz: shift and
+       saturation of the candidate *A* into *b*)
+   * - shift of *A* split over stages 1 and 2, the hold in the enables only
+     - 109.6
+     - on seed 2 (95.5 MHz) arming and hold into the enable of *A*
+   * - threshold compares in stage 1, the hold terms a stage early
+     - 110.5
+     - on seeds 2 and 3 (103.5 and 102.3 MHz) the opening decision of ``pulse_hits`` into the
+       run queue's write address
+   * - opening terms of ``pulse_hits`` from registers, so that the drop only selects
+     - 115.6
+     - channel bit into the *b* select, *u* and the threshold compare
+   * - compare signs straight into their flops, one shifter for the energy baseline
+     - 105.7
+     - the same path
+   * - *z* - *b* formed for both channels and selected after the subtraction
+     - 122.5
+     - *z* through *u* into the threshold compare
+
+The final version reaches 122.5, 115.1 and 120.3 MHz on seeds 1, 2 and 3, so every path through
+the pair's loops has at least 0.65 ns of slack on each of them. On seed 2 the worst path is the
+opening decision of ``pulse_hits`` into the run queue's write address, and on seeds 1 and 3 it is
+the threshold compare of stage 1. Packed and placed alone, the pair takes 4,828 LUT sites and
+3,792 flip-flops. A version that read *z*\[*n* - 16] through the second port of the rise line's
+EBRs never finished placement: after 17,000 iterations of the static placer two of its EBRs still
+shared a site, and we stopped it after 30 minutes. That change was dropped.
+
+The whole role alone (``python3 flow/ooc.py dgtz_role --role rtl/role_b``, seed 1) now routes. A
+run on an earlier full version (69,383 LUT sites, 82% of the device) still had 6,257 overused
+wires, and rising, after 28 router iterations when we stopped it after about 50 minutes. The run on
+an earlier state of commit 76e60de needed 64,407 logic cells (77%), routed in 53 iterations and
+about 30 minutes, and reached 82.2 MHz against 107. Its worst path was the hand-over write of the
+merge, from the full flag of the granted queue through the write decision into the counts of the 16
+queues, 10.2 ns of its 12.2 ns in routing across the spread-out role. That is why the full flag is
+now looked up a cycle early. The run of the last version before the pairing needed 64,392 logic
+cells, routed in 91 iterations and about 33 minutes, and reached 79.4 MHz. Its worst path starts at
+the role's one register of the distance from ``restart_index``, which feeds all 16 channels, and
+spends 7.5 ns on that one net before the early-span test of channel 13. That register is now copied
+per pair, with a second copy a cycle later for the pair's second channel.
+
+The run with the channels in pairs (commit "this change", seed 1) needed 43,659 logic cells, routed
+in 34 iterations and about 10 minutes, and reached 91.8 MHz. Its worst path is stage 1 of the pair
+of channels 2 and 3: the register of *z*, which also feeds the rise line, the updates of *A* and
+both subtractions of *b*, spends 3.6 ns on one net before *u* and the threshold compare. The same
+path takes 8.2 ns in all on seed 1 of the pair alone. The whole role therefore still misses 107
+MHz, and the figures of the units alone do not carry over to it. A copy of *z* of its own for the
+subtractions of *b* did not help the pair alone (106.8 MHz on seed 1, on the opening decision of
+``pulse_hits``), so we have not kept it and have not timed the whole role with it.
 
 The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
 84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
@@ -649,11 +767,12 @@ again at the first sample with the bit set. Register writes take effect from the
 The outputs are defined by the equations above even when a shaping register changes under a
 running channel, but the hits of the next 2 *k* + *l* samples are then of no use.
 
-As built, every stage reads the register block directly (the spans derived from the settings
-follow within three cycles), so a write reaches all stages at about the same time. The up to
-eight samples then in the channel's pipeline see the new value in their later stages and the
-old one in their earlier stages, so the RTL agrees with the equations for a write made while
-the channel is disabled, and only from the next restart for a write under a running channel. Registers keep their values through a processing reset and take the reset
+As built, the settings reach every stage of a pair one cycle after the register block takes a
+write, and the spans derived from them within six cycles, so a write reaches all stages at
+about the same time. The up to eight samples then in the channel's pipeline see the new value in
+their later stages and the old one in their earlier stages, so the RTL agrees with the equations
+for a write made while the channel is disabled, and only from the next restart for a write under
+a running channel. Registers keep their values through a processing reset and take the reset
 values in the tables only at configuration, so acquisition resumes after a clock-loss recovery.
 The counters are cleared by the reset.
 

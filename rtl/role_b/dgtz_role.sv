@@ -1,10 +1,11 @@
 // Image B role: the pulse processor
 //
-// Sixteen channel processors turn the corrected samples into hits, and the merge sends the hits
-// of all channels in order of epoch, time, fraction and channel as two words each. Every
-// boundary input passes a flop on this side except event_ready, which drives the merge's output
-// register enables directly. The role takes no global triggers: it returns a trigger buffer at
-// once for every trigger_valid, and it raises role_busy while a channel's merge queue is full.
+// Eight processors, each shared by a pair of channels, turn the corrected samples into hits, and
+// the merge sends the hits of all channels in order of epoch, time, fraction and channel as two
+// words each. Every boundary input passes a flop on this side except event_ready, which drives
+// the merge's output register enables directly. The role takes no global triggers: it returns a
+// trigger buffer at once for every trigger_valid, and it raises role_busy while a channel's merge
+// queue is full.
 module dgtz_role
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -104,12 +105,13 @@ module dgtz_role
     reg_wdata_q <= reg_wdata;
   end
 
-  // Channel resets, strobes and faults, one register each, so that no net fans out from the
-  // boundary to all channels. rst is already released in step with clk, so every copy releases
-  // on the same edge and each channel still sees reset values at that edge.
-  logic [NUM_CHANNELS-1:0] channel_rst, channel_strobe, channel_fault;
+  // Resets, strobes and faults, one register each per pair of channels, so that no net fans out
+  // from the boundary to all pairs. rst is already released in step with clk, so every copy
+  // releases on the same edge and each pair still sees reset values at that edge. The copies
+  // are named after the pair's first channel.
+  logic [NUM_CHANNELS/2-1:0] pair_rst, pair_strobe, pair_fault;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_reset
+  for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_reset
     logic reset_copy, strobe_copy, fault_copy;
 
     (* keep *)
@@ -125,21 +127,24 @@ module dgtz_role
       end
     end
 
-    assign channel_rst[c]    = reset_copy;
-    assign channel_strobe[c] = strobe_copy;
-    assign channel_fault[c]  = fault_copy;
+    assign pair_rst[c/2]    = reset_copy;
+    assign pair_strobe[c/2] = strobe_copy;
+    assign pair_fault[c/2]  = fault_copy;
   end
 
   // Sample fields for the hit stages: time, epoch and sync state of each sample in stage 5,
-  // those of the sample before in stage 6, and the distance from restart_index in stage 5
+  // those of the sample before in stage 6, and the distance from restart_index in stage 5. The
+  // second channel of a pair reaches each stage a cycle later and takes every field a cycle
+  // later. Stages 5 and 6 of one channel fall in alternate cycles, so each channel of a pair
+  // takes the two kinds of time fields on one bus.
   logic [6:1][47:0]   time_line;
   logic [6:1][1:0]    epoch_line;
   logic [6:1]         unsynced_line;
   logic [6:1]         strobe_line;
   logic [4:1][12:0]   distance_line;
-  logic [47:0]        previous_time;
-  logic [1:0]         previous_epoch;
-  logic               previous_unsynced;
+  logic [1:0][47:0]   previous_time;
+  logic [1:0][1:0]    previous_epoch;
+  logic [1:0]         previous_unsynced;
 
   always_ff @(posedge clk) begin
     logic signed [48:0] distance;
@@ -159,10 +164,23 @@ module dgtz_role
 
   always_ff @(posedge clk) begin
     if (strobe_line[6]) begin
-      previous_time     <= time_line[6];
-      previous_epoch    <= epoch_line[6];
-      previous_unsynced <= unsynced_line[6];
+      previous_time[0]     <= time_line[6];
+      previous_epoch[0]    <= epoch_line[6];
+      previous_unsynced[0] <= unsynced_line[6];
     end
+    previous_time[1]     <= previous_time[0];
+    previous_epoch[1]    <= previous_epoch[0];
+    previous_unsynced[1] <= previous_unsynced[0];
+  end
+
+  logic [1:0][47:0] entry_time;
+  logic [1:0][1:0]  entry_epoch;
+  logic [1:0]       entry_unsynced;
+
+  for (genvar c = 0; c < 2; c++) begin : g_entry
+    assign entry_time[c]     = strobe_line[5+c] ? time_line[5+c] : previous_time[c];
+    assign entry_epoch[c]    = strobe_line[5+c] ? epoch_line[5+c] : previous_epoch[c];
+    assign entry_unsynced[c] = strobe_line[5+c] ? unsynced_line[5+c] : previous_unsynced[c];
   end
 
   // Registers
@@ -187,40 +205,40 @@ module dgtz_role
     .settings      (settings)
   );
 
-  // Channels
+  // Channels, in pairs on one datapath each
   logic [NUM_CHANNELS-1:0] hit_valid, hit_take, hit_refused, channel_idle;
   pulse_hit_t [NUM_CHANNELS-1:0] hit;
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    // Stage 5 of the distance from restart_index is copied per channel, because one register
-    // driving all 16 channels was the role's worst path out of context
-    logic [12:0] distance_copy;
+  for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_channel
+    // Stage 5 of the distance from restart_index is copied per pair, because one register
+    // driving all channels was the role's worst path out of context
+    logic [1:0][12:0] distance_copy;
 
     (* keep *)
-    always_ff @(posedge clk) distance_copy <= distance_line[4];
+    always_ff @(posedge clk) begin
+      distance_copy[0] <= distance_line[4];
+      distance_copy[1] <= distance_copy[0];
+    end
 
     pulse_channel u_channel (
       .clk               (clk),
-      .rst               (channel_rst[c]),
-      .strobe            (channel_strobe[c]),
-      .sample            (sample_q[c]),
-      .capture_fault     (channel_fault[c]),
-      .settings          (settings[c]),
-      .sample_time       (time_line[5]),
-      .sample_epoch      (epoch_line[5]),
-      .sample_unsynced   (unsynced_line[5]),
+      .rst               (pair_rst[c/2]),
+      .strobe            (pair_strobe[c/2]),
+      .sample            (sample_q[c+1:c]),
+      .capture_fault     (pair_fault[c/2]),
+      .settings          (settings[c+1:c]),
+      .entry_time        (entry_time),
+      .entry_epoch       (entry_epoch),
+      .entry_unsynced    (entry_unsynced),
       .restart_distance  (distance_copy),
-      .previous_time     (previous_time),
-      .previous_epoch    (previous_epoch),
-      .previous_unsynced (previous_unsynced),
-      .hit_valid         (hit_valid[c]),
-      .hit               (hit[c]),
-      .hit_take          (hit_take[c]),
-      .hit_refused       (hit_refused[c]),
-      .count_hit         (count_hit[c]),
-      .count_pileup      (count_pileup[c]),
-      .count_refused     (count_refused[c]),
-      .idle              (channel_idle[c])
+      .hit_valid         (hit_valid[c+1:c]),
+      .hit               (hit[c+1:c]),
+      .hit_take          (hit_take[c+1:c]),
+      .hit_refused       (hit_refused[c+1:c]),
+      .count_hit         (count_hit[c+1:c]),
+      .count_pileup      (count_pileup[c+1:c]),
+      .count_refused     (count_refused[c+1:c]),
+      .idle              (channel_idle[c+1:c])
     );
   end
 

@@ -1,88 +1,106 @@
-// Pulse processor of one channel
+// Pulse processor of a pair of channels on one datapath
 //
-// A sample enters with its strobe (stage 0) and walks a fixed pipeline, one stage per cycle, so
-// stage k of sample n runs k cycles after its strobe. Every recursive loop updates once per
-// sample and closes in at most two cycles. The input baseline is the exception worth knowing:
-// the discriminator decides in stage 2 whether the baseline holds, and the next sample needs
-// the result in its stage 1, so both candidates (held and updated) are shifted ahead and the
-// hold only selects between them. Completed hits leave through pulse_hits.
+// Channel 0 of the pair enters stage 0 with the strobe and channel 1 one cycle later, so every
+// stage serves the two channels in turn and stage k of a sample runs k cycles after it entered.
+// Registers that only carry a sample forward are shared. A loop register that is read two cycles
+// after its write becomes a pair that rotates every cycle, so each channel finds its own value
+// again, and the delay lines take the channel as an address bit. The input baseline is the loop
+// worth knowing: the discriminator decides in stage 2 whether the baseline holds, and the next
+// sample needs the result in its stage 1, so the updated values are formed ahead and the hold
+// only enables their registers, which are kept per channel. Each channel hands its hits to its
+// own pulse_hits.
 module pulse_channel
   import dgtz_pkg::*;
   import pulse_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 strobe,
-  input  logic signed [15:0]   sample,
-  input  logic                 capture_fault,
-  input  pulse_settings_t      settings,
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        strobe,
+  input  logic [1:0][15:0]            sample,
+  input  logic                        capture_fault,
+  input  pulse_settings_t [1:0]       settings,
 
-  // Shared sample fields, aligned with the hit stages
-  input  logic [47:0]          sample_time,
-  input  logic [1:0]           sample_epoch,
-  input  logic                 sample_unsynced,
-  input  logic signed [12:0]   restart_distance,
-  input  logic [47:0]          previous_time,
-  input  logic [1:0]           previous_epoch,
-  input  logic                 previous_unsynced,
+  // Shared sample fields, aligned with each channel's hit stages
+  input  logic [1:0][47:0]            entry_time,
+  input  logic [1:0][1:0]             entry_epoch,
+  input  logic [1:0]                  entry_unsynced,
+  input  logic [1:0][12:0]            restart_distance,
 
   // Hand-over to the merge
-  output logic                 hit_valid,
-  output pulse_hit_t           hit,
-  input  logic                 hit_take,
-  input  logic                 hit_refused,
+  output logic [1:0]                  hit_valid,
+  output pulse_hit_t [1:0]            hit,
+  input  logic [1:0]                  hit_take,
+  input  logic [1:0]                  hit_refused,
 
-  output logic                 count_hit,
-  output logic                 count_pileup,
-  output logic [1:0]           count_refused,
-  output logic                 idle
+  output logic [1:0]                  count_hit,
+  output logic [1:0]                  count_pileup,
+  output logic [1:0][1:0]             count_refused,
+  output logic [1:0]                  idle
 );
 
   localparam int STAGES = 17;
 
-  // Stage valids, bit k high in the k-th cycle after the strobe: an enabled sample, the first
-  // after a start, a strobe with the channel off
-  logic [STAGES-1:0] stage, first, off;
-  logic [STAGES-1:1] stage_q, first_q, off_q;
-  logic              running;
-  logic              enabled_now, first_now;
-
-  assign enabled_now = strobe && settings.enable;
-  assign first_now   = enabled_now && !running;
-  assign stage       = {stage_q, enabled_now};
-  assign first       = {first_q, first_now};
-  assign off         = {off_q, strobe && !settings.enable};
+  // Channel 1 enters a cycle after the strobe
+  logic               strobe_late, fault_late;
+  logic signed [15:0] sample_late;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      stage_q <= '0;
-      first_q <= '0;
-      off_q   <= '0;
-      running <= 1'b0;
-    end else begin
-      stage_q <= stage[STAGES-2:0];
-      first_q <= first[STAGES-2:0];
-      off_q   <= off[STAGES-2:0];
-      if (strobe) running <= settings.enable;
-    end
+    if (rst) strobe_late <= 1'b0;
+    else     strobe_late <= strobe;
   end
 
-  // Settings are used as the register block holds them, so a write lands in every stage at once
+  always_ff @(posedge clk) begin
+    sample_late <= sample[1];
+    fault_late  <= capture_fault;
+  end
+
+  logic               entering, entering_fault;
+  logic signed [15:0] entering_sample;
+
+  assign entering        = strobe || strobe_late;
+  assign entering_sample = strobe_late ? sample_late : sample[0];
+  assign entering_fault  = strobe_late ? fault_late : capture_fault;
+
+  // Settings of the channel in the even stages, registered from the strobe, so they take a
+  // cycle longer to land than a direct read would. The odd stages hold the other channel, whose
+  // settings are the even ones of a cycle before.
   pulse_settings_t cfg;
 
-  assign cfg = settings;
+  always_ff @(posedge clk) cfg <= strobe ? settings[1] : settings[0];
 
-  // Clipped settings and the spans derived from them, over three registers because they only
-  // change with a register write
-  logic [9:0]         rise, gap;
-  logic [4:0]         fast;
-  logic [5:0]         fast_twice;
-  logic [3:0]         fast_less;  // kf - 1, so the tap tests below look at the low bits of the age only
-  logic [3:0]         cfd_delay;
-  logic [11:0]        quiet_span;
-  logic signed [12:0] pile_limit, span_back, span_energy, span_fast;
-  logic [10:0]        search_length;
+  logic               restorer_odd;
+  logic [3:0]         baseline_shift_odd;
+  logic [19:0]        threshold_odd;
+  logic               threshold_set;
+  logic [16:0]        multiplier_odd;
+  logic [3:0]         pz_shift_odd;
+  logic [7:0]         fraction_odd;
+  logic [1:0]         energy_shift_odd;
+
+  always_ff @(posedge clk) begin
+    restorer_odd       <= cfg.restorer;
+    baseline_shift_odd <= cfg.baseline_shift;
+    threshold_odd      <= cfg.threshold;
+    threshold_set      <= threshold_odd != '0;
+    multiplier_odd     <= cfg.pz_multiplier;
+    pz_shift_odd       <= cfg.pz_shift;
+    fraction_odd       <= cfg.cfd_fraction;
+    energy_shift_odd   <= cfg.energy_shift[3:2];
+  end
+
+  // Clipped settings and the spans derived from them. Each register step moves a value from the
+  // even stages' channel to the odd stages' channel, so every span is used at a stage of the
+  // parity its chain of registers ends on.
+  logic [9:0]         rise_odd, rise_even, gap_odd, gap_even;
+  logic [4:0]         fast_odd;
+  logic [5:0]         fast_twice_odd, fast_twice_even;
+  logic [3:0]         fast_less_odd, fast_less_even;  // kf - 1, so the tap tests look at the low bits of the age only
+  logic               fast_one_even;
+  logic [3:0]         cfd_delay_odd, cfd_delay_even;
   logic [15:0]        pz_power;
+  logic [11:0]        quiet_span;
+  logic signed [12:0] pile_limit, span_fast_odd, span_energy_even, span_fast_even, span_back;
+  logic [10:0]        search_length;
 
   always_ff @(posedge clk) begin
     logic [9:0]  rise_value;
@@ -93,56 +111,86 @@ module pulse_channel
     gap_sum    = 11'(rise_value) + 11'(cfg.flat);
     fast_value = cfg.fast_length == '0 ? 5'd1 : cfg.fast_length > 5'd16 ? 5'd16 : cfg.fast_length;
 
-    rise       <= rise_value;
-    gap        <= gap_sum > 11'd1023 ? 10'd1023 : gap_sum[9:0];
-    fast       <= fast_value;
-    fast_twice <= {fast_value, 1'b0};
-    fast_less  <= 4'(fast_value - 5'd1);
-    cfd_delay  <= cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
-    pz_power   <= 16'(1) << cfg.pz_shift;
+    rise_odd       <= rise_value;
+    gap_odd        <= gap_sum > 11'd1023 ? 10'd1023 : gap_sum[9:0];
+    fast_odd       <= fast_value;
+    fast_twice_odd <= {fast_value, 1'b0};
+    fast_less_odd  <= 4'(fast_value - 5'd1);
+    cfd_delay_odd  <= cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
-    quiet_span  <= 12'(rise) + 12'(gap) + 12'd16;
-    span_energy <= 13'(rise) + 13'(gap) - 13'd1 - 13'(cfg.energy_delay);
-    span_fast   <= 13'(fast_twice) + 13'(cfd_delay);
+    rise_even       <= rise_odd;
+    gap_even        <= gap_odd;
+    fast_twice_even <= fast_twice_odd;
+    fast_less_even  <= fast_less_odd;
+    fast_one_even   <= fast_odd == 5'd1;
+    cfd_delay_even  <= cfd_delay_odd;
+    pz_power        <= 16'(1) << pz_shift_odd;
 
-    pile_limit    <= span_energy;
-    span_back     <= span_energy > span_fast ? span_energy : span_fast;
-    search_length <= 11'(span_fast) < cfg.energy_delay ? 11'(span_fast) : cfg.energy_delay;
+    quiet_span    <= 12'(rise_even) + 12'(gap_even) + 12'd16;
+    pile_limit    <= 13'(rise_even) + 13'(gap_even) - 13'd1 - 13'(cfg.energy_delay);
+    span_fast_odd <= 13'(fast_twice_even) + 13'(cfd_delay_even);
+
+    span_energy_even <= pile_limit;
+    span_fast_even   <= span_fast_odd;
+    span_back        <= span_energy_even > span_fast_even ? span_energy_even : span_fast_even;
+    search_length    <= 11'(span_fast_even) < cfg.energy_delay ? 11'(span_fast_even) : cfg.energy_delay;
   end
 
-  // Stage 0: position, polarity, delay-line reads
-  logic [9:0]  position, position_0;
-  logic [11:0] age, age_0;
+  // Stage valids and the channel of each stage, bit k high in the k-th cycle after the sample
+  // entered: an enabled sample, the first after a start, a strobe with the channel off
+  logic [STAGES-1:0] stage, first, off, lane;
+  logic [STAGES-1:1] stage_q, first_q, off_q, lane_q;
+  logic [1:0]        running;
+  logic              enabled_now, first_now;
 
-  assign position_0 = first_now ? '0 : position;
-  assign age_0      = first_now ? '0 : age;
+  assign enabled_now = entering && cfg.enable;
+  assign first_now   = enabled_now && !running[strobe_late];
+  assign stage       = {stage_q, enabled_now};
+  assign first       = {first_q, first_now};
+  assign off         = {off_q, entering && !cfg.enable};
+  assign lane        = {lane_q, strobe_late};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_q <= '0;
+      first_q <= '0;
+      off_q   <= '0;
+      running <= '0;
+    end else begin
+      stage_q <= stage[STAGES-2:0];
+      first_q <= first[STAGES-2:0];
+      off_q   <= off[STAGES-2:0];
+      if (entering) running[strobe_late] <= cfg.enable;
+    end
+  end
+
+  always_ff @(posedge clk) lane_q <= lane[STAGES-2:0];
+
+  // Loop registers come in pairs: the first is written in the stage's cycle and the second takes
+  // it a cycle later, when it belongs to the channel back in that stage. They rotate in every
+  // cycle without an enable, because a slot without a valid sample belongs to a channel that is
+  // off, and the first sample after its start reloads every loop. The second register takes the
+  // start value instead when a first sample is one stage away, which costs a synchronous reset
+  // and no multiplexer in the loop.
+
+  // Stage 0: position, polarity, delay-line reads
+  logic [9:0]  position, position_held, position_0;
+  logic [11:0] age, age_held, age_0;
+
+  assign position_0 = first_now ? '0 : position_held;
+  assign age_0      = first_now ? '0 : age_held;
 
   always_ff @(posedge clk) begin
-    if (enabled_now) begin
-      position <= position_0 + 10'd1;
-      age      <= age_0 == 12'hFFF ? age_0 : age_0 + 12'd1;
-    end
+    position      <= position_0 + 10'd1;
+    age           <= age_0 == 12'hFFF ? age_0 : age_0 + 12'd1;
+    position_held <= position;
+    age_held      <= age;
   end
 
   logic signed [15:0] polar_0;
 
-  assign polar_0 = !settings.negative ? sample : sample == 16'sh8000 ? 16'sh7FFF : -sample;
-
-  // Input baseline delay, 16 samples, read before the write of the same address
-  logic signed [15:0] restorer_line [16];
-  logic signed [15:0] restorer_tap_1;
-
-  always_ff @(posedge clk) begin
-    if (enabled_now) restorer_line[position_0[3:0]] <= polar_0;
-    restorer_tap_1 <= restorer_line[position_0[3:0]];
-  end
-
-  // Rise delay line, z by k, in one EBR
-  logic signed [15:0] rise_line [1024];
-  logic signed [15:0] rise_read;
-  logic [9:0]         rise_address;
-
-  assign rise_address = position_0 - rise;
+  assign polar_0 = !cfg.negative ? entering_sample
+                 : entering_sample == 16'sh8000 ? 16'sh7FFF : -entering_sample;
 
   logic signed [15:0] polar_1;
   logic [9:0]         position_1, position_2;
@@ -159,33 +207,55 @@ module pulse_channel
     age_3      <= age_2;
   end
 
+  // Input baseline delay, 16 samples of each channel in one shift register of 32 cycles. Flops
+  // cost no logic here, where a distributed RAM needs its read multiplexer and write port.
+  logic [31:0][15:0]  restorer_line;
+  logic signed [15:0] restorer_tap_1;
+
   always_ff @(posedge clk) begin
-    if (stage[1]) rise_line[position_1] <= polar_1;
-    rise_read <= rise_line[rise_address];
+    restorer_line  <= {restorer_line[30:0], polar_0};
+    restorer_tap_1 <= restorer_line[31];
+  end
+
+  // Rise delay line, z by k, 1,024 samples per channel in two EBRs
+  logic signed [15:0] rise_line [2048];
+  logic signed [15:0] rise_read;
+  logic [9:0]         rise_address;
+
+  assign rise_address = position_0 - rise_even;
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) rise_line[{lane[1], position_1}] <= polar_1;
+    rise_read <= rise_line[{lane[0], rise_address}];
   end
 
   // Fault of each sample, carried along
   logic [STAGES-1:0] fault;
   logic [STAGES-1:1] fault_q;
 
-  assign fault = {fault_q, capture_fault};
+  assign fault = {fault_q, entering_fault};
 
   always_ff @(posedge clk) fault_q <= fault[STAGES-2:0];
 
-  // Input baseline loop registers: accumulator A, its shift S = A >>> kb and b = sat16(S)
-  logic signed [31:0] accumulator, baseline_shifted;
-  logic signed [15:0] baseline;
+  // Input baseline loop registers: accumulator A, its shift S = A >>> kb and b = sat16(S), one
+  // set per channel with an enable, so that the late hold decision only drives the enables
+  logic [1:0][31:0] accumulator, baseline_shifted;
+  logic [1:0][15:0] baseline;
 
-  // Fast filter loop registers. The threshold compares are prepared with the partial sum, so that
-  // stage 2 needs one carry chain for each; they equal compares of f itself while f does not wrap,
+  // Fast filter registers, each read in the cycle after its write. The threshold compares are
+  // taken in stage 1 as the signs of f[n] - T and f[n] - T >>> 1 formed from the older taps and
+  // u[n], so that stage 2 starts the arming from two registered bits. Each sign goes straight
+  // from its carry chain into its flop. They equal compares of f itself while f does not wrap,
   // which holds for settings constant since the start.
   logic signed [20:0] fast_sum, fast_partial, fast_rest;
   logic signed [21:0] rest_above, rest_half;
-  logic signed [22:0] partial_above, partial_half;
+  logic signed [22:0] above_sum, half_sum;
+  logic               below_2, below_half_2;
 
-  // Stage 1: restored sample, candidate accumulator, first difference
+  // Stage 1: restored sample, threshold compares, candidate accumulator, first difference
   logic signed [15:0] restored_2;
-  logic signed [31:0] update_2;
+  logic signed [31:0] update_2, update_low_2;
+  logic [1:0]         update_high_shift_2;
   logic signed [16:0] rise_difference_2;
 
   function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
@@ -193,153 +263,192 @@ module pulse_channel
     else                                 return value[32] ? 16'sh8000 : 16'sh7FFF;
   endfunction
 
-  always_ff @(posedge clk) begin
-    logic signed [15:0] rise_tap;
+  // z - b is formed with the b of both channels and selected after the subtraction, so the
+  // channel bit, with its many loads, runs beside the carry chain rather than ahead of it
+  logic signed [16:0] lifted [2];
+  logic signed [15:0] restored_1;
 
-    rise_tap          = age_1[11:10] != '0 || age_1[9:0] >= rise ? rise_read : 16'sd0;
-    rise_difference_2 <= 17'(polar_1) - 17'(rise_tap);
+  assign lifted[0] = 17'(polar_1) - 17'($signed(baseline[0]));
+  assign lifted[1] = 17'(polar_1) - 17'($signed(baseline[1]));
 
-    if (!cfg.restorer)  restored_2 <= polar_1;
-    else if (first[1])  restored_2 <= '0;
-    else                restored_2 <= saturate16(33'(polar_1) - 33'(baseline));
-
-    // The first sample loads z, which is taken as an update and shifted up to z x 2^kb below
-    if (first[1]) update_2 <= 32'(polar_1);
-    else          update_2 <= accumulator + 32'(restorer_tap_1) - baseline_shifted;
-
-    fast_partial  <= first[1] ? 21'sd0 : fast_sum + fast_rest;
-    partial_above <= first[1] ? -23'($signed({1'b0, cfg.threshold})) : 23'(fast_sum) + 23'(rest_above);
-    partial_half  <= first[1] ? -23'($signed({1'b0, cfg.threshold[19:1]})) : 23'(fast_sum) + 23'(rest_half);
+  always_comb begin
+    if (!restorer_odd)  restored_1 = polar_1;
+    else if (first[1])  restored_1 = '0;
+    else                restored_1 = saturate16(33'(lifted[lane[1]]));
   end
 
-  // Shaper gap delay line, a by l, in one EBR
-  logic signed [16:0] gap_line [1024];
+  assign above_sum = (first[1] ? -23'($signed({1'b0, threshold_odd}))
+                               : 23'(fast_sum) + 23'(rest_above)) + 23'(restored_1);
+  assign half_sum  = (first[1] ? -23'($signed({1'b0, threshold_odd[19:1]}))
+                               : 23'(fast_sum) + 23'(rest_half)) + 23'(restored_1);
+
+  // Only the signs of the two compare sums are used
+  logic unused_sums;
+  assign unused_sums = ^{above_sum[21:0], half_sum[21:0]};
+
+  always_ff @(posedge clk) begin
+    logic signed [15:0] rise_tap;
+    logic signed [31:0] update;
+
+    rise_tap          = age_1[11:10] != '0 || age_1[9:0] >= rise_odd ? rise_read : 16'sd0;
+    rise_difference_2 <= 17'(polar_1) - 17'(rise_tap);
+    restored_2        <= restored_1;
+
+    // The first sample loads z, which is taken as an update and shifted up to z x 2^kb below.
+    // The shift A >>> kb starts here with the two low bits of kb, to shorten stage 2.
+    update              = accumulator[lane[1]] + 32'(restorer_tap_1) - baseline_shifted[lane[1]];
+    update_2            <= first[1] ? 32'(polar_1) : update;
+    update_low_2        <= first[1] ? 32'(polar_1) : update >>> baseline_shift_odd[1:0];
+    update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
+
+    fast_partial <= first[1] ? 21'sd0 : fast_sum + fast_rest;
+    below_2      <= above_sum[22];
+    below_half_2 <= half_sum[22];
+  end
+
+  // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs
+  logic signed [16:0] gap_line [2048];
   logic signed [16:0] gap_read;
   logic [9:0]         gap_address;
 
-  assign gap_address = position_1 - gap;
+  assign gap_address = position_1 - gap_odd;
 
   always_ff @(posedge clk) begin
-    if (stage[2]) gap_line[position_2] <= rise_difference_2;
-    gap_read <= gap_line[gap_address];
+    if (stage[2]) gap_line[{lane[2], position_2}] <= rise_difference_2;
+    gap_read <= gap_line[{lane[1], gap_address}];
   end
 
-  // Fast filter delay line, 32 samples, one read port shared by the two taps: the 2kf tap of
-  // the next sample is read in stage 1 and the kf tap in stage 2, each from an address formed a
-  // stage earlier. The far tap is also taken less T and less T >>> 1 for the compares.
-  logic signed [15:0] fast_line [32];
-  logic [4:0]         far_address, near_address;
-  logic signed [15:0] fast_read, fast_far;
+  // Fast filter delay lines, 32 samples, one per channel. A channel's line is read for the 2kf
+  // tap of its sample in stage 1 and for the kf tap in stage 2, and the two stages hold the two
+  // channels in every cycle, so each line serves one tap per cycle through its one read port.
+  // The far tap is also taken less T and less T >>> 1 for the compares.
+  logic [1:0][4:0]    fast_address;
+  logic [4:0]         far_next, near_next;
+  logic signed [15:0] fast_read [2];
+  logic signed [15:0] fast_far;
   logic signed [21:0] far_above, far_half;
 
+  assign far_next  = 5'(position_0 + 10'd1 - 10'(fast_twice_even));
+  assign near_next = 5'(position_1 + 10'd1 - 10'(fast_odd));
+
   always_ff @(posedge clk) begin
-    far_address  <= 5'(position_0 + 10'd1 - 10'(fast_twice));
-    near_address <= 5'(position_1 + 10'd1 - 10'(fast));
+    fast_address[0] <= lane[0] ? near_next : far_next;
+    fast_address[1] <= lane[0] ? far_next : near_next;
   end
 
-  assign fast_read = fast_line[stage[1] ? far_address : near_address];
+  for (genvar c = 0; c < 2; c++) begin : g_fast_line
+    logic signed [15:0] fast_line [32];
+
+    always_ff @(posedge clk) begin
+      if (stage[2] && lane[2] == 1'(c)) fast_line[position_2[4:0]] <= restored_2;
+    end
+
+    assign fast_read[c] = fast_line[fast_address[c]];
+  end
 
   always_ff @(posedge clk) begin
     logic signed [15:0] far;
 
-    if (stage[2]) fast_line[position_2[4:0]] <= restored_2;
-    if (stage[1]) begin
-      far       = age_1[11:5] != '0 || age_1[4:0] >= {fast_less, 1'b1} ? fast_read : 16'sd0;
-      fast_far  <= far;
-      far_above <= 22'(far) - 22'($signed({1'b0, cfg.threshold}));
-      far_half  <= 22'(far) - 22'($signed({1'b0, cfg.threshold[19:1]}));
-    end
+    far       = age_1[11:5] != '0 || age_1[4:0] >= {fast_less_odd, 1'b1} ? fast_read[lane[1]] : 16'sd0;
+    fast_far  <= far;
+    far_above <= 22'(far) - 22'($signed({1'b0, threshold_odd}));
+    far_half  <= 22'(far) - 22'($signed({1'b0, threshold_odd[19:1]}));
   end
 
   // Stage 2: fast filter, discriminator, hold and the baseline choice
-  logic               armed, arm_3, armed_3;
-  logic [11:0]        hold_count;
+  logic               armed, armed_held, arm_3, armed_3;
+  logic [11:0]        hold_count, hold_count_held;
   logic signed [20:0] fast_value_2;
   logic signed [31:0] update_shift_2;
   logic signed [15:0] update_baseline_2;
   logic               hold_2, take_update_2;
   logic               armed_now, arm_now;
-
-  logic signed [22:0] above_sum, half_sum;
+  logic [11:0]        count_before;
 
   assign fast_value_2      = fast_partial + 21'(restored_2);
-  assign above_sum         = partial_above + 23'(restored_2);
-  assign half_sum          = partial_half + 23'(restored_2);
-
-  // Only the signs of the two compare sums are used
-  logic unused_sums;
-  assign unused_sums = ^{above_sum[21:0], half_sum[21:0]};
-  assign update_shift_2    = update_2 >>> (first[2] ? 4'd0 : cfg.baseline_shift);
+  assign update_shift_2    = update_low_2 >>> {update_high_shift_2, 2'd0};
   assign update_baseline_2 = saturate16(33'(update_shift_2));
 
   always_comb begin
     logic armed_before;
-    logic above, below_half;
 
-    armed_before = first[2] ? 1'b1 : armed;
-    above        = !above_sum[22];
-    below_half   = half_sum[22];
-    arm_now      = armed_before && cfg.threshold != '0 && above && !fault[2];
-    if (arm_now)                        armed_now = 1'b0;
-    else if (!armed_before && below_half) armed_now = 1'b1;
-    else                                armed_now = armed_before;
+    armed_before = armed_held;
+    arm_now      = armed_before && threshold_set && !below_2 && !fault[2];
+    if (arm_now)                            armed_now = 1'b0;
+    else if (!armed_before && below_half_2) armed_now = 1'b1;
+    else                                    armed_now = armed_before;
+  end
+
+  // Parts of the hold decision that do not wait for the discriminator, a stage early
+  logic count_zero_2, old_enough_2;
+
+  always_ff @(posedge clk) begin
+    count_zero_2 <= first[1] || hold_count == '0;
+    old_enough_2 <= age_1 >= 12'd16;
   end
 
   always_comb begin
-    logic [11:0] count_before;
-
-    count_before = first[2] ? 12'd0 : hold_count;
-    hold_2       = !armed_now || count_before != '0;
-    take_update_2 = first[2] || (!hold_2 && age_2 >= 12'd16);
+    count_before  = hold_count_held;
+    hold_2        = !armed_now || !count_zero_2;
+    take_update_2 = first[2] || (!hold_2 && old_enough_2);
   end
 
   // The first sample loads A = z and then shifts it left one place per cycle, kb times. A is next
-  // used by the update of sample 16, over 30 cycles later, and this saves a second barrel shifter.
-  logic [3:0] load_shift;
+  // used by the update of sample 16, over 30 cycles later, and this saves a second barrel
+  // shifter. Each channel has its own count and its own A, so the shifts go on in the other
+  // channel's cycles too.
+  for (genvar c = 0; c < 2; c++) begin : g_baseline
+    logic       own;
+    logic [3:0] load_shift;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)                        load_shift <= '0;
-    else if (stage[2] && first[2])  load_shift <= cfg.baseline_shift;
-    else if (load_shift != '0)      load_shift <= load_shift - 4'd1;
-  end
+    assign own = stage[2] && lane[2] == 1'(c);
 
-  always_ff @(posedge clk) begin
-    if (stage[2] && !cfg.restorer)       accumulator <= '0;
-    else if (stage[2] && take_update_2)  accumulator <= update_2;
-    else if (load_shift != '0)           accumulator <= accumulator <<< 1;
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)                   load_shift <= '0;
+      else if (own && first[2])  load_shift <= cfg.baseline_shift;
+      else if (load_shift != '0) load_shift <= load_shift - 4'd1;
+    end
+
+    // The shifts end long before the update of sample 16, so the late take_update_2 only
+    // enables the register and never selects its data
+    always_ff @(posedge clk) begin
+      if (own && !cfg.restorer)                        accumulator[c] <= '0;
+      else if (load_shift != '0 && !(own && first[2])) accumulator[c] <= accumulator[c] <<< 1;
+      else if (own && take_update_2)                   accumulator[c] <= update_2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (own && !cfg.restorer) begin
+        baseline_shifted[c] <= '0;
+        baseline[c]         <= '0;
+      end else if (own && take_update_2) begin
+        baseline_shifted[c] <= update_shift_2;
+        baseline[c]         <= update_baseline_2;
+      end
+    end
   end
 
   logic signed [15:0] fast_near;
 
-  assign fast_near = age_2[11:4] == '0 && age_2[3:0] < fast_less ? 16'sd0
-                   : fast == 5'd1                               ? restored_2
-                   :                                              fast_read;
+  assign fast_near = age_2[11:4] == '0 && age_2[3:0] < fast_less_even ? 16'sd0
+                   : fast_one_even                                   ? restored_2
+                   :                                                   fast_read[lane[2]];
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      logic [11:0] count_before;
+    armed_held      <= first[1] || armed;
+    hold_count_held <= first[1] ? 12'd0 : hold_count;
+    armed           <= armed_now;
+    if (!armed_now)              hold_count <= cfg.baseline_hold;
+    else if (count_before != '0) hold_count <= count_before - 12'd1;
+    else                         hold_count <= '0;
 
-      count_before = first[2] ? 12'd0 : hold_count;
-      armed        <= armed_now;
-      if (!armed_now)              hold_count <= cfg.baseline_hold;
-      else if (count_before != '0) hold_count <= count_before - 12'd1;
-      else                         hold_count <= '0;
+    fast_sum <= fast_value_2;
 
-      fast_sum <= fast_value_2;
+    // Taps of the next sample; kf = 1 takes the sample just restored
+    fast_rest  <= 21'(fast_far) - 21'(fast_near) * 21'sd2;
+    rest_above <= far_above - 22'(fast_near) * 22'sd2;
+    rest_half  <= far_half - 22'(fast_near) * 22'sd2;
 
-      if (!cfg.restorer) begin
-        baseline_shifted <= '0;
-        baseline         <= '0;
-      end else if (take_update_2) begin
-        baseline_shifted <= update_shift_2;
-        baseline         <= update_baseline_2;
-      end
-
-      // Taps of the next sample; kf = 1 takes the sample just restored
-      fast_rest  <= 21'(fast_far) - 21'(fast_near) * 21'sd2;
-      rest_above <= far_above - 22'(fast_near) * 22'sd2;
-      rest_half  <= far_half - 22'(fast_near) * 22'sd2;
-    end
     arm_3   <= arm_now;
     armed_3 <= armed_now;
   end
@@ -350,66 +459,64 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [16:0] gap_tap;
 
-    gap_tap      = age_2[11:10] != '0 || age_2[9:0] >= gap ? gap_read : 17'sd0;
+    gap_tap      = age_2[11:10] != '0 || age_2[9:0] >= gap_even ? gap_read : 17'sd0;
     difference_3 <= 18'(rise_difference_2) - 18'(gap_tap);
   end
 
   // Stage 3: accumulator p, pole-zero product M x d, CFD delay, arming history
-  logic signed [26:0] shaper_sum;
+  logic signed [26:0] shaper_sum, shaper_sum_held;
   logic signed [34:0] pz_product_4;
 
   always_ff @(posedge clk) begin
-    if (stage[3]) shaper_sum <= (first[3] ? 27'sd0 : shaper_sum) + 27'(difference_3);
-    pz_product_4 <= 35'($signed({1'b0, cfg.pz_multiplier}) * difference_3);
+    shaper_sum_held <= first[2] ? 27'sd0 : shaper_sum;
+    shaper_sum      <= shaper_sum_held + 27'(difference_3);
+    pz_product_4    <= 35'($signed({1'b0, multiplier_odd}) * difference_3);
   end
 
-  // CFD delay line, f by D
-  logic signed [20:0] cfd_line [16];
+  // CFD delay line, f by D, 16 samples per channel
+  logic signed [20:0] cfd_line [32];
   logic signed [20:0] fast_delayed_4;
 
   always_ff @(posedge clk) begin
-    if (stage[3]) cfd_line[position_3] <= fast_sum;
-    fast_delayed_4 <= age_3[11:4] != '0 || age_3[3:0] >= cfd_delay ? cfd_line[position_3 - cfd_delay] : 21'sd0;
+    if (stage[3]) cfd_line[{lane[3], position_3}] <= fast_sum;
+    fast_delayed_4 <= age_3[11:4] != '0 || age_3[3:0] >= cfd_delay_odd
+                    ? cfd_line[{lane[3], position_3 - cfd_delay_odd}] : 21'sd0;
   end
 
-  // alpha x f on one multiplier: low 12 bits of f in stage 3, high 9 bits in stage 4
-  logic signed [21:0] alpha_product;
+  // alpha x f on two multipliers, the low 12 bits of f and the high 9 bits, since the stage
+  // after this one already holds the other channel
+  logic signed [21:0] alpha_low_4, alpha_high_4, alpha_high_5;
 
   always_ff @(posedge clk) begin
-    logic signed [12:0] operand;
-
-    operand       = stage[3] ? $signed({1'b0, fast_sum[11:0]}) : 13'($signed(fast_sum[20:12]));
-    alpha_product <= 22'($signed({1'b0, cfg.cfd_fraction}) * operand);
+    alpha_low_4  <= 22'($signed({1'b0, fraction_odd}) * $signed({1'b0, fast_sum[11:0]}));
+    alpha_high_4 <= 22'($signed({1'b0, fraction_odd}) * 13'($signed(fast_sum[20:12])));
   end
 
   // Samples since the last arming, the pile-up mark of a new hit and the quiet test
-  logic [11:0] since_arm;
-  logic        have_arm;
+  logic [11:0] since_arm, since_arm_held, distance_3;
+  logic        have_arm, have_arm_held, have_3;
   logic        pileup_self_4, quiet_4;
+
+  assign have_3     = have_arm_held;
+  assign distance_3 = since_arm_held == 12'hFFF ? since_arm_held : since_arm_held + 12'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      since_arm <= '0;
-      have_arm  <= 1'b0;
-    end else if (stage[3]) begin
-      logic [11:0] distance;
-      logic        have;
-
-      have     = first[3] ? 1'b0 : have_arm;
-      distance = since_arm == 12'hFFF ? since_arm : since_arm + 12'd1;
-      have_arm  <= have || arm_3;
-      since_arm <= arm_3 ? 12'd0 : distance;
+      since_arm      <= '0;
+      since_arm_held <= '0;
+      have_arm       <= 1'b0;
+      have_arm_held  <= 1'b0;
+    end else begin
+      since_arm_held <= since_arm;
+      have_arm_held  <= have_arm && !first[2];
+      have_arm       <= have_3 || arm_3;
+      since_arm      <= arm_3 ? 12'd0 : distance_3;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [11:0] distance;
-    logic        have;
-
-    have          = first[3] ? 1'b0 : have_arm;
-    distance      = since_arm == 12'hFFF ? since_arm : since_arm + 12'd1;
-    pileup_self_4 <= have && $signed({1'b0, distance}) <= pile_limit;
-    quiet_4       <= armed_3 && !arm_3 && age_3 >= quiet_span && (!have || distance >= quiet_span);
+    pileup_self_4 <= have_3 && $signed({1'b0, distance_3}) <= pile_limit;
+    quiet_4       <= armed_3 && !arm_3 && age_3 >= quiet_span && (!have_3 || distance_3 >= quiet_span);
   end
 
   // Stage 4: p x 2^F on two multipliers
@@ -430,11 +537,26 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [29:0] cfd;
 
-    cfd_partial_5  <= (30'(fast_delayed_4) <<< 8) - 30'(alpha_product);
-    cfd            = cfd_partial_5 - (30'(alpha_product) <<< 12);
+    cfd_partial_5  <= (30'(fast_delayed_4) <<< 8) - 30'(alpha_low_4);
+    alpha_high_5   <= alpha_high_4;
+    cfd            = cfd_partial_5 - (30'(alpha_high_5) <<< 12);
     cfd_6          <= cfd;
     cfd_positive_6 <= !cfd[29] && cfd != '0;
   end
+
+  // Stage 6: c of the sample before and of this one, as -lower and upper - lower for the divider
+  // of a crossing found here. The sample before of the same channel left stage 6 two cycles ago,
+  // and a first sample has none, which reads zero.
+  logic signed [29:0] cfd_7, cfd_lower;
+  logic [30:0]        cfd_below, cfd_rise;
+
+  always_ff @(posedge clk) begin
+    cfd_7     <= cfd_6;
+    cfd_lower <= first[5] ? 30'sd0 : cfd_7;
+  end
+
+  assign cfd_below = 31'(-cfd_lower);
+  assign cfd_rise  = 31'(cfd_6 - cfd_lower);
 
   // Stages 5 and 6: r = p x 2^F + M x d
   logic signed [42:0] pz_sum_6, pz_term_7;
@@ -447,10 +569,11 @@ module pulse_channel
   end
 
   // Stage 7: trapezoid s
-  logic signed [51:0] trapezoid;
+  logic signed [51:0] trapezoid, trapezoid_held;
 
   always_ff @(posedge clk) begin
-    if (stage[7]) trapezoid <= (first[7] ? 52'sd0 : trapezoid) + 52'(pz_term_7);
+    trapezoid_held <= first[6] ? 52'sd0 : trapezoid;
+    trapezoid      <= trapezoid_held + 52'(pz_term_7);
   end
 
   // Stages 8 to 10: energy scale e = sat18(s >>> shift), in three shifts. Each stage keeps only
@@ -484,13 +607,13 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic upper_fits;
 
-    case (cfg.energy_shift[3:2])
+    case (energy_shift_odd)
       2'd0:    upper_fits = all_sign(19'(scale_9[32:21]), 5'd12, sign_9);
       2'd1:    upper_fits = all_sign(19'(scale_9[32:25]), 5'd8, sign_9);
       2'd2:    upper_fits = all_sign(19'(scale_9[32:29]), 5'd4, sign_9);
       default: upper_fits = 1'b1;
     endcase
-    scale_10 <= 21'($signed({sign_9, scale_9}) >>> {cfg.energy_shift[3:2], 2'd0});
+    scale_10 <= 21'($signed({sign_9, scale_9}) >>> {energy_shift_odd, 2'd0});
     sign_10  <= sign_9;
     fits_10  <= fits_9 && upper_fits;
   end
@@ -503,19 +626,14 @@ module pulse_channel
     else                                                       scaled_11 <= sign_10 ? 18'sh20000 : 18'sh1FFFF;
   end
 
-  // Stage 11: e delayed by 16 for the energy baseline
-  logic signed [17:0] energy_line [16];
+  // Stage 11: e delayed by 16 for the energy baseline, in a shift register like the input
+  // baseline's
+  logic [31:0][17:0]  energy_line;
   logic signed [17:0] scaled_delayed_12, scaled_12;
-  logic [11:4][3:0]   position_line;
-  logic [3:0]         position_11;
-
-  always_ff @(posedge clk) position_line <= {position_line[10:4], position_3};
-
-  assign position_11 = position_line[11];
 
   always_ff @(posedge clk) begin
-    if (stage[11]) energy_line[position_11] <= scaled_11;
-    scaled_delayed_12 <= energy_line[position_11];
+    energy_line       <= {energy_line[30:0], scaled_11};
+    scaled_delayed_12 <= energy_line[31];
     scaled_12         <= scaled_11;
   end
 
@@ -524,35 +642,43 @@ module pulse_channel
 
   always_ff @(posedge clk) quiet <= {quiet[11:4], quiet_4};
 
-  // Stages 12 and 13: energy baseline B, 34 bits, shift and add, then the choice
-  logic signed [33:0] energy_sum, energy_shift_13, energy_add_13, energy_load_13;
-  logic               energy_loaded;
+  // Stages 12 and 13: energy baseline B, 34 bits, shift and add, then the choice. A sample that
+  // loads B needs e x 2^kb2 and no B >>> kb2, so one right shifter serves both, and the load is
+  // formed as (e x 2^15) >>> (15 - kb2), which only drops zeros.
+  logic signed [33:0] energy_sum, energy_sum_held, energy_scaled_13, energy_add_13;
+  logic               energy_loaded, energy_loaded_held;
   logic signed [31:0] energy_baseline_13;
   logic               ready_13;
   logic signed [17:0] scaled_13;
 
   always_ff @(posedge clk) begin
-    logic signed [33:0] shifted;
+    logic               load;
+    logic signed [33:0] operand, shifted;
+    logic [3:0]         distance;
 
-    shifted            = energy_sum >>> cfg.energy_baseline_shift;
-    energy_shift_13    <= shifted;
+    load     = first[12] || !energy_loaded;
+    operand  = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
+    distance = load ? 4'd15 - cfg.energy_baseline_shift : cfg.energy_baseline_shift;
+    shifted  = operand >>> distance;
+
+    energy_scaled_13   <= shifted;
     energy_add_13      <= energy_sum + 34'(scaled_delayed_12);
-    energy_load_13     <= 34'(scaled_delayed_12) <<< cfg.energy_baseline_shift;
-    energy_baseline_13 <= (first[12] || !energy_loaded) ? 32'sd0 : shifted[31:0];
-    ready_13           <= !first[12] && energy_loaded;
+    energy_baseline_13 <= load ? 32'sd0 : shifted[31:0];
+    ready_13           <= !load;
     scaled_13          <= scaled_12;
   end
 
   always_ff @(posedge clk) begin
-    if (stage[13]) begin
-      if (first[13]) energy_loaded <= 1'b0;
-      if (quiet[12]) begin
-        if (first[13] || !energy_loaded) begin
-          energy_sum    <= energy_load_13;
-          energy_loaded <= 1'b1;
-        end else begin
-          energy_sum <= energy_add_13 - energy_shift_13;
-        end
+    energy_sum_held    <= energy_sum;
+    energy_loaded_held <= energy_loaded;
+    energy_sum         <= energy_sum_held;
+    energy_loaded      <= energy_loaded_held && !first[13];
+    if (quiet[12]) begin
+      if (first[13] || !energy_loaded_held) begin
+        energy_sum    <= energy_scaled_13;
+        energy_loaded <= 1'b1;
+      end else begin
+        energy_sum <= energy_add_13 - energy_scaled_13;
       end
     end
   end
@@ -595,45 +721,62 @@ module pulse_channel
     pileup_self_5 <= pileup_self_4;
   end
 
-  // Enable and polarity are taken from the live settings at the strobe itself
+  // Bits of each pipeline past its last reader
   logic unused;
-  assign unused = ^{cfg.enable, cfg.negative, first[16], off[16], fault[16]};
+  assign unused = ^{first[16], off[16], fault[16], stage[16], lane[16]};
 
-  // Hits
-  pulse_hits u_hits (
-    .clk               (clk),
-    .rst               (rst),
-    .push_stage        (stage[5]),
-    .push_first        (first[5]),
-    .push_off          (off[5]),
-    .arm               (arm_5),
-    .pileup_self       (pileup_self_5),
-    .sample_time       (sample_time),
-    .sample_epoch      (sample_epoch),
-    .sample_unsynced   (sample_unsynced),
-    .restart_distance  (restart_distance),
-    .energy_delay      (cfg.energy_delay),
-    .span_back         (span_back),
-    .search_length     (search_length),
-    .check_stage       (stage[6]),
-    .check_first       (first[6]),
-    .check_fault       (fault[6]),
-    .cfd               (cfd_6),
-    .cfd_positive      (cfd_positive_6),
-    .previous_time     (previous_time),
-    .previous_epoch    (previous_epoch),
-    .previous_unsynced (previous_unsynced),
-    .energy_stage      (stage[16]),
-    .energy            (energy_16),
-    .energy_ready      (ready_16),
-    .hit_valid         (hit_valid),
-    .hit               (hit),
-    .hit_take          (hit_take),
-    .hit_refused       (hit_refused),
-    .count_hit         (count_hit),
-    .count_pileup      (count_pileup),
-    .count_refused     (count_refused),
-    .idle              (idle)
-  );
+  // Hits, one pulse_hits per channel. Its stage valids are decoded a cycle early, because the
+  // opening decision behind them is the longest path of pulse_hits.
+  for (genvar c = 0; c < 2; c++) begin : g_hits
+    logic push_stage, push_off, check_stage, energy_stage;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        push_stage   <= 1'b0;
+        push_off     <= 1'b0;
+        check_stage  <= 1'b0;
+        energy_stage <= 1'b0;
+      end else begin
+        push_stage   <= stage[4] && lane[4] == 1'(c);
+        push_off     <= off[4] && lane[4] == 1'(c);
+        check_stage  <= stage[5] && lane[5] == 1'(c);
+        energy_stage <= stage[15] && lane[15] == 1'(c);
+      end
+    end
+
+    pulse_hits u_hits (
+      .clk               (clk),
+      .rst               (rst),
+      .push_stage        (push_stage),
+      .push_first        (first[5]),
+      .push_off          (push_off),
+      .arm               (arm_5),
+      .pileup_self       (pileup_self_5),
+      .restart_distance  (restart_distance[c]),
+      .energy_delay      (settings[c].energy_delay),
+      .span_back         (span_back),
+      .search_length     (search_length),
+      .check_stage       (check_stage),
+      .check_first       (first[6]),
+      .check_fault       (fault[6]),
+      .cfd_positive      (cfd_positive_6),
+      .cfd_below         (cfd_below),
+      .cfd_rise          (cfd_rise),
+      .entry_time        (entry_time[c]),
+      .entry_epoch       (entry_epoch[c]),
+      .entry_unsynced    (entry_unsynced[c]),
+      .energy_stage      (energy_stage),
+      .energy            (energy_16),
+      .energy_ready      (ready_16),
+      .hit_valid         (hit_valid[c]),
+      .hit               (hit[c]),
+      .hit_take          (hit_take[c]),
+      .hit_refused       (hit_refused[c]),
+      .count_hit         (count_hit[c]),
+      .count_pileup      (count_pileup[c]),
+      .count_refused     (count_refused[c]),
+      .idle              (idle[c])
+    );
+  end
 
 endmodule

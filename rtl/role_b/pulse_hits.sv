@@ -20,9 +20,6 @@ module pulse_hits
   input  logic                 push_off,
   input  logic                 arm,
   input  logic                 pileup_self,
-  input  logic [47:0]          sample_time,
-  input  logic [1:0]           sample_epoch,
-  input  logic                 sample_unsynced,
   input  logic signed [12:0]   restart_distance,
   input  logic [10:0]          energy_delay,
   input  logic signed [12:0]   span_back,
@@ -32,11 +29,15 @@ module pulse_hits
   input  logic                 check_stage,
   input  logic                 check_first,
   input  logic                 check_fault,
-  input  logic signed [29:0]   cfd,
   input  logic                 cfd_positive,
-  input  logic [47:0]          previous_time,
-  input  logic [1:0]           previous_epoch,
-  input  logic                 previous_unsynced,
+  input  logic [30:0]          cfd_below,
+  input  logic [30:0]          cfd_rise,
+
+  // Time, epoch and sync state of the opening sample in the opening stage, and of the sample
+  // before the crossing stage's sample in the crossing stage
+  input  logic [47:0]          entry_time,
+  input  logic [1:0]           entry_epoch,
+  input  logic                 entry_unsynced,
 
   // Energy of the completing sample, ten stages later
   input  logic                 energy_stage,
@@ -65,8 +66,9 @@ module pulse_hits
 
   typedef struct packed {
     logic               found;
-    logic signed [29:0] lower;
-    logic signed [29:0] upper;
+    logic               first;
+    logic [30:0]        below;
+    logic [30:0]        rise;
   } crossing_t;
 
   // Ring pointers, one bit wider than the slot number: mover, divider, completed, opened
@@ -80,7 +82,7 @@ module pulse_hits
   // Slot memories
   entry_t     entry_memory    [PENDING_DEPTH];
   crossing_t  crossing_memory [PENDING_DEPTH];
-  logic [9:0] fraction_memory [PENDING_DEPTH];
+  logic [10:0] fraction_memory [PENDING_DEPTH];
 
   // Runs of entries that complete at one sample
   logic [17:0] run_memory [PENDING_DEPTH];
@@ -93,7 +95,6 @@ module pulse_hits
   logic [10:0]        search_left;
   logic               newest_pileup, newest_early;
   logic [10:0]        newest_tag;
-  logic signed [29:0] cfd_previous;
   logic               previous_positive;
   logic [12:0]        now;
   logic [10:0]        arm_count;
@@ -111,16 +112,21 @@ module pulse_hits
   // now only moves in the crossing stage, so its sum with E is formed a cycle ahead
   always_ff @(posedge clk) energy_sample <= (check_stage ? now + 13'd1 : now) + 13'(energy_delay);
 
+  // Every term here but drop comes from registers, so drop, which arrives last, only selects. A
+  // dropping sample leaves no entry pending.
   always_comb begin
-    logic [4:0] pending_open;
-    logic       later;
+    logic [12:0] ahead;
+    logic        waiting, later, room, free_slot;
 
-    pending_open = tail_open - done;
-    later        = $signed(last_completion - energy_sample) > 13'sd0;
-    completion   = (pending_open != '0 && later) ? last_completion : energy_sample;
-    join_run     = pending_open != '0 && completion == last_completion;
-    open         = push_stage && arm && pending_open < 5'(PENDING_DEPTH) && (tail_open - head) < 5'(PENDING_DEPTH);
-    open_refused = push_stage && arm && pending_open < 5'(PENDING_DEPTH) && !open;
+    waiting      = !drop && pending != '0;
+    ahead        = last_completion - energy_sample;
+    later        = !ahead[12] && ahead != '0;
+    completion   = (waiting && later) ? last_completion : energy_sample;
+    join_run     = waiting && !ahead[12];
+    room         = drop || pending < 5'(PENDING_DEPTH);
+    free_slot    = drop ? (done - head) < 5'(PENDING_DEPTH) : (tail - head) < 5'(PENDING_DEPTH);
+    open         = push_stage && arm && room && free_slot;
+    open_refused = push_stage && arm && room && !open;
   end
 
   // Slot of the newest entry, which the crossing stage rewrites, registered from the next tail
@@ -135,9 +141,6 @@ module pulse_hits
   logic               complete, fault_complete;
   logic [4:0]         complete_length;
   logic [17:0]        run_front;
-  logic signed [29:0] cfd_before;
-
-  assign cfd_before = check_first ? 30'sd0 : cfd_previous;
   assign crossing   = check_stage && searching && !(previous_positive && !check_first) && cfd_positive;
   assign run_front  = run_memory[run_head[3:0]];
 
@@ -159,15 +162,17 @@ module pulse_hits
 
   always_comb begin
     if (check_stage)
-      entry_write = {check_first ? 48'd0 : previous_time, check_first ? 2'd0 : previous_epoch,
-                     check_first ? 1'b0 : previous_unsynced, newest_pileup, newest_early, newest_tag};
+      entry_write = {entry_time, entry_epoch, entry_unsynced, newest_pileup, newest_early, newest_tag};
     else
-      entry_write = {sample_time, sample_epoch, sample_unsynced, pileup_self,
+      entry_write = {entry_time, entry_epoch, entry_unsynced, pileup_self,
                      restart_distance < span_back, arm_count + 11'd1};
   end
 
-  // An opening entry has no crossing yet, and the divider ignores the two values while found is low
-  assign crossing_write = {check_stage, cfd_before, cfd};
+  // An opening entry has no crossing yet, and the divider ignores the other values while found is
+  // low. A crossing at the first sample after a start has no sample before it, whose time fields
+  // then read zero. The mark travels with the fraction and clears them at the hand-over, so the
+  // time fields need no multiplexer of their own.
+  assign crossing_write = {check_stage, check_stage && check_first, cfd_below, cfd_rise};
 
   always_ff @(posedge clk) begin
     if (open || crossing) begin
@@ -194,7 +199,8 @@ module pulse_hits
     if (energy_stage && event_delay[9]) energy_memory[event_ready_tail[3:0]] <= {energy, energy_ready};
   end
 
-  // Divider: fraction = floor(1024 x -lower / (upper - lower)), one bit per cycle
+  // Divider: fraction = floor(1024 x -lower / (upper - lower)), one bit per cycle. The datapath
+  // forms -lower and upper - lower once for both channels of a pair, so they are stored as such.
   logic        divide_busy, divide_ready;
   logic [3:0]  divide_step;
   logic [30:0] remainder, divisor;
@@ -231,13 +237,13 @@ module pulse_hits
 
   always_ff @(posedge clk) begin
     if (divide_ready) begin
-      remainder <= 31'(-divide_input.lower);
-      divisor   <= 31'(divide_input.upper - divide_input.lower);
+      remainder <= divide_input.below;
+      divisor   <= divide_input.rise;
     end else if (divide_busy) begin
       remainder <= trial_fits ? trial[30:0] : {remainder[29:0], 1'b0};
       quotient  <= {quotient[7:0], trial_fits};
     end
-    if (divide_write && !divide_abort) fraction_memory[divide[3:0]] <= divide_result;
+    if (divide_write && !divide_abort) fraction_memory[divide[3:0]] <= {divide_input.first, divide_result};
   end
 
   // Mover
@@ -249,20 +255,23 @@ module pulse_hits
   logic        move_ready;
   logic        emit;
   entry_t      emit_entry;
+  logic        emit_first;
+  logic [9:0]  emit_fraction;
   logic        emit_pileup;
 
   assign emit        = moving && !hit_valid && head != divide;
   assign emit_entry  = entry_memory[head[3:0]];
+  assign {emit_first, emit_fraction} = fraction_memory[head[3:0]];
   assign emit_pileup = emit_entry.pileup || move_arms != emit_entry.tag;
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      hit.time_value <= emit_entry.time_value;
-      hit.epoch      <= emit_entry.epoch;
-      hit.fraction   <= fraction_memory[head[3:0]];
+      hit.time_value <= emit_first ? 48'd0 : emit_entry.time_value;
+      hit.epoch      <= emit_first ? 2'd0 : emit_entry.epoch;
+      hit.fraction   <= emit_fraction;
       hit.energy     <= move_fault ? 16'd0 : move_energy;
       hit.flags      <= 8'(emit_pileup) << FLAG_PILEUP
-                      | 8'(emit_entry.unsynced) << FLAG_UNSYNCED
+                      | 8'(emit_entry.unsynced && !emit_first) << FLAG_UNSYNCED
                       | 8'(move_fault) << FLAG_TRUNCATED
                       | 8'(move_fault || emit_entry.early || !move_ready) << FLAG_CLOCK_LOSS;
     end
@@ -290,7 +299,6 @@ module pulse_hits
       newest_pileup    <= 1'b0;
       newest_early     <= 1'b0;
       newest_tag       <= '0;
-      cfd_previous     <= '0;
       previous_positive <= 1'b0;
       now              <= '0;
       arm_count        <= '0;
@@ -336,7 +344,6 @@ module pulse_hits
       // Crossing stage
       if (check_stage) begin
         now          <= now + 13'd1;
-        cfd_previous      <= cfd;
         previous_positive <= cfd_positive;
         if (crossing)                searching <= 1'b0;
         else if (search_left == '0)  searching <= 1'b0;
