@@ -392,7 +392,7 @@ Measured resources
 """"""""""""""""""
 
 The first table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys
-0.69, commit "this change") against the specification's estimates. A CCU2C holds two bits of a
+0.69, commit d477a50) against the specification's estimates. A CCU2C holds two bits of a
 carry chain in two LUTs. A TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which nextpnr packs
 into six LUT sites, four for the data and two for the write port. The last column of the second
 table is what counts against the device and the regions: the LUT sites (TRELLIS_COMB) that
@@ -608,7 +608,7 @@ The pair of channels was timed the same way, on seeds 1 to 3. We synthesized it 
 ``pulse_hits.sv``, then ``synth_ecp5 -nowidelut -top pulse_channel``, and placed and routed it with
 ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router
 router2 --seed N --sdc clocks.sdc``, where ``clocks.sdc`` holds ``create_clock -period 9.346
-[get_ports clk]`` (commit "this change"). The table shows the seed 1 figure after each of the
+[get_ports clk]`` (commit d477a50). The table shows the seed 1 figure after each of the
 main steps and names the worst path after it.
 
 .. list-table::
@@ -666,7 +666,7 @@ the role's one register of the distance from ``restart_index``, which feeds all 
 spends 7.5 ns on that one net before the early-span test of channel 13. That register is now copied
 per pair, with a second copy a cycle later for the pair's second channel.
 
-The run with the channels in pairs (commit "this change", seed 1) needed 43,659 logic cells, routed
+The run with the channels in pairs (commit d477a50, seed 1) needed 43,659 logic cells, routed
 in 34 iterations and about 10 minutes, and reached 91.8 MHz. Its worst path is stage 1 of the pair
 of channels 2 and 3: the register of *z*, which also feeds the rise line, the updates of *A* and
 both subtractions of *b*, spends 3.6 ns on one net before *u* and the threshold compare. The same
