@@ -474,3 +474,36 @@ the readout's `read_pair` and `info` buses within each strip, before the next la
   `make placement` is run again.
 - Image B was not placed in the new regions, neither in full nor shrunk by the reserve's share.
 - The `follow` rule and the horizontal split were tried on image A only.
+
+## Constant drivers and the legalisation stall
+
+After image A's role moved each channel's settings and boundary registers into the channel
+(commit 24c1e42), no layout placed any more. Three static runs of the committed layout with the
+channel answers gathered per group (commit 8777ee2), one of V3 itself and one with only ADC L's
+capture box sat in `Strict legalising 58081 cells...` for 15 to 45 minutes until we stopped
+them, and a heap run failed at once:
+
+    ERROR: Unable to find legal placement for cell '$PACKER_GND' of type 'TRELLIS_COMB' after 10001 attempts
+
+The packer puts each of its two constant drivers (`$PACKER_GND`, `$PACKER_VCC`) in the slice of
+one flip-flop whose data input it drives, and ties every other constant input inside its own
+slice. Only that one flop is left on the driver's net. The floorplan had given the drivers the
+shell's default region, but the new role loads a constant into each channel's reset copy
+(`channel_rst <= 1'b0`), and the packer paired the ground driver with channel 2's copy in the
+left strip. That cluster has no legal site in either region, and the static legaliser looks for
+one without end. Binding the drivers to a site in the shell middle let the placement finish, but
+left the two paired flops without a site:
+
+    RuntimeError: SITES: 2 cells were left unplaced: u_role.g_channel[2].channel_rst_TRELLIS_FF_Q, u_proc.synced_in_TRELLIS_FF_Q
+
+The pre-place script now gives each constant driver the region of the flop on its data net, and
+stops the build when that flop is a role cell, because the driver would then sit in a role tile
+and could move between the images. On the netlist of commit 8777ee2 the check stops the build:
+
+    constant driver $PACKER_GND follows u_role.g_channel[2].channel_rst_TRELLIS_FF_Q to role_left
+    RuntimeError: FLOORPLAN: 1 role flip-flops take a constant data input, first u_role.g_channel[2].channel_rst_TRELLIS_FF_Q
+
+The reset copies now load `rst`, which is low whenever that branch runs, and both drivers follow
+shell flops (`u_proc.role_latency_seen`, `u_proc.synced_in`) into the shell middle. The
+control unit's new registers also needed two more rows for the system region (8,047 LUTs,
+74.8% of 10,752 sites), taken from the role middle (4,297 LUTs, 56.0% of 7,680).
