@@ -141,10 +141,6 @@ module proc_regs
   // Settings keep their values through a processing reset, so acquisition resumes with
   // them after a clock-loss recovery. They take the listed values at configuration.
   /* verilator lint_off PROCASSINIT */
-  logic [NUM_CHANNELS-1:0][15:0] gain_setting      = {NUM_CHANNELS{16'h4000}};
-  logic [NUM_CHANNELS-1:0][15:0] offset_setting    = '0;
-  logic [NUM_CHANNELS-1:0][15:0] threshold_setting = {NUM_CHANNELS{16'h0100}};
-  logic [NUM_CHANNELS-1:0][4:0]  disc_setting      = '0;
   logic [7:0]                    control_setting   = '0;
   logic [NUM_CHANNELS-1:0]       disc_mask_setting = '1;
   logic [4:0]                    multiplicity_setting = 5'd1;
@@ -154,14 +150,30 @@ module proc_regs
   logic [7:0]                    out_width_setting = 8'd4;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      if (write_channel[c] && write_register == PROC_CH_GAIN)      gain_setting[c]      <= write_data;
-      if (write_channel[c] && write_register == PROC_CH_OFFSET)    offset_setting[c]    <= write_data;
-      if (write_channel[c] && write_register == PROC_CH_THRESHOLD) threshold_setting[c] <= write_data;
-      if (write_channel[c] && write_register == PROC_CH_DISC)      disc_setting[c]      <= write_data[4:0];
+  // Channel settings, each channel's in a block of its own, so that the floorplan can put them
+  // beside the front end they drive and only the write strobes cross to the capture band
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_setting
+    /* verilator lint_off PROCASSINIT */
+    logic [15:0] gain_value      = 16'h4000;
+    logic [15:0] offset_value    = '0;
+    logic [15:0] threshold_value = 16'h0100;
+    logic [4:0]  disc_value      = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+      if (write_channel[c] && write_register == PROC_CH_GAIN)      gain_value      <= write_data;
+      if (write_channel[c] && write_register == PROC_CH_OFFSET)    offset_value    <= write_data;
+      if (write_channel[c] && write_register == PROC_CH_THRESHOLD) threshold_value <= write_data;
+      if (write_channel[c] && write_register == PROC_CH_DISC)      disc_value      <= write_data[4:0];
     end
 
+    assign gain[c]      = gain_value;
+    assign offset[c]    = offset_value;
+    assign threshold[c] = threshold_value;
+    assign disc[c]      = disc_value;
+  end
+
+  always_ff @(posedge clk) begin
     if (write_trigger) begin
       case (write_trigger_register)
         PROC_TRG_CONTROL:  control_setting   <= {1'b0, write_data[6:4], 1'b0, write_data[2:0]};
@@ -178,10 +190,6 @@ module proc_regs
     end
   end
 
-  assign gain            = gain_setting;
-  assign offset          = offset_setting;
-  assign threshold       = threshold_setting;
-  assign disc            = disc_setting;
   assign trigger_control = control_setting;
   assign disc_mask       = disc_mask_setting;
   assign multiplicity    = multiplicity_setting;
@@ -269,10 +277,15 @@ module proc_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++)
-      group_read[group] <= channel_read[4 * group] | channel_read[4 * group + 1]
-                         | channel_read[4 * group + 2] | channel_read[4 * group + 3];
+  // Groups of four, named apart so that each is placed beside its channels
+  for (genvar group = 0; group < 4; group++) begin : g_read_group
+    logic [31:0] value;
+
+    always_ff @(posedge clk)
+      value <= channel_read[4 * group] | channel_read[4 * group + 1]
+             | channel_read[4 * group + 2] | channel_read[4 * group + 3];
+
+    assign group_read[group] = value;
   end
 
   always_ff @(posedge clk) begin
