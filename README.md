@@ -76,7 +76,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.6% in `rate-a` |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
-| Units timed alone with a third of margin | met except two | `runs/ooc_units`: event buffer 157.1, 175.3 and 161.4 MHz of 167 (commit 0d897b0); image A's role 106.9, 104.4 and 101.8 of 107 (commit 24c1e42) |
+| Units timed alone with a third of margin | met except one | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A's placement | region and membership checks in CI; locked builds of `runs/floorplan` (RTL of 5523fc9): 94,180 constrained cells, 0 outside, 0 tiles with both sides |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | four locked builds of image A on the V6 layout, 45,478 shell cells, 0 differences (RTL of 5523fc9, `runs/floorplan`); none routed |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | open | see known issue 1 |
@@ -124,8 +124,9 @@ Every missed target, failing test and part not yet built, with its reason.
    build stops until a layout routes and `make reference` and `make placement` are run again.
    Locked builds of the current shell on the V6 layout applied 45,469 shell sites with 0
    differences over 45,478 shell cells and every cell inside its region, but did not route.
-5. Out of context the event buffer reaches 157.1, 175.3 and 161.4 MHz (seeds 1 to 3) against
-   167 MHz, and image A's role 106.9, 104.4 and 101.8 MHz against 107 MHz.
+5. Out of context the event buffer reaches 182.0, 159.7 and 177.2 MHz on seeds 1 to 3 against
+   167 MHz (commit 8138374). Seed 2's path is five LUTs deep with 5.0 ns of its 6.3 ns in
+   routing, and its names do not survive synthesis, so it has not been traced to its source.
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
    A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
    garble samples without a fault until the next training.
