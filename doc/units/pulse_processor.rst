@@ -291,15 +291,32 @@ channel has its own *A* and its own shift count, so the shifts go on in the othe
 cycles as well. The *kb* used for these shifts is the one in force at the first sample's
 stage 2.
 
-Delay lines take the channel as their top address bit. The rise and gap lines hold 1,024 samples
-per channel in two EBRs each, as the two channels did before, and the CFD delay line becomes 32
-deep. The two plain delays of 16 samples (*z*\[*n* - 16] for the input baseline and
-*e*\[*n* - 16] for the energy baseline) are shift registers of 32 cycles, because their flops cost
-no LUTs where a distributed RAM costs six LUT sites per 16 x 4 bits. The fast filter's line is read twice per sample through one port: the 2 *kf* tap in
-stage 1 and the *kf* tap in stage 2. Stages 1 and 2 hold different channels in every cycle, so
-each channel keeps its own line of 32 samples, and each line serves one tap per cycle through
-its one read port. Its two read addresses are formed and multiplexed a stage earlier. With
-*kf* = 1 the *kf* tap is the sample just restored, which is taken from its register.
+Delay lines take the channel as their top address bit, and all but the two plain delays are block
+RAM. The rise and gap lines hold 1,024 samples per channel in two EBRs each. The CFD delay line
+holds 16 samples of *f* per channel in one EBR. It is written in stage 3 and read in stage 2, and
+those two stages never hold the same channel, so a read never meets the write on the same word. The
+two plain delays of 16 samples (*z*\[*n* - 16] for the input baseline and *e*\[*n* - 16] for the
+energy baseline) are shift registers of 32 cycles, because their flops cost no LUTs where a
+distributed RAM costs six LUT sites per 16 x 4 bits.
+
+The fast filter reads *u* twice per sample: the 2 *kf* tap in stage 1 and the *kf* tap in stage 2.
+Each tap has its own EBR, which holds 32 samples of both channels, so each is read once per cycle
+for the channel in its stage and needs no channel select at its output. Both are written in stage
+1, straight from the saturation of *u*, rather than from the register of *u* in stage 2. We do this
+because an EBR does not define the data of a read that meets a write on the same word in the same
+cycle. With *kf* = 1 the 2 *kf* tap of the next sample is the sample just restored, and a write in
+stage 2 would land on exactly the edge that reads it. Written in stage 1, it is in the RAM a cycle
+earlier. The *kf* tap with *kf* = 1 still meets its write, and is taken from the register of *u*,
+as before. Every other tap reads a word written at least a cycle earlier. Each read address is
+formed in the stage before its tap, so the EBR's read register takes the place of the address
+register that the distributed RAM needed.
+
+For a RAM whose read may meet a write on one word, Yosys adds a compare of the two addresses and a
+bypass of the written word, which costs LUTs and lies on the read path. None of the lines needs it.
+The rise, gap, far and CFD lines are written and read by different channels in every cycle, and the
+near line's one collision (*kf* = 1) is never used, so every line carries the ``no_rw_check``
+attribute, which tells Yosys to leave the collision undefined. The merge's hit memory and the
+register block's read RAM carry it too, for the reasons given with them.
 
 A stage uses the settings of the channel it holds. The settings of the channel in the even
 stages are registered once per pair, chosen by the strobe, and the odd stages use a copy of
@@ -331,13 +348,14 @@ Hits and hand-over
 """"""""""""""""""
 
 A sample that arms opens an entry in a ring of 16 slots in stage 5, and the crossing search and
-completion run in stage 6. Entries complete in the order they opened, at sample
-max(*a* + *E*, completion of the entry before), so several entries can complete at one sample
-only as a run of equal completion samples (after *E* was lowered) or at a capture fault. A run
-queue holds the completion sample and length of each run, so each sample completes its whole
-run at once. Each completion is queued as an event with the arming count of that sample, and
-the event takes its energy in stage 16. An entry is marked as piled up by a later arming when
-that count differs from its own.
+completion run in stage 6. Entries complete in the order they opened, at sample max(*a* + *E*,
+completion of the entry before), so several entries can complete at one sample only as a run of
+equal completion samples (after *E* was lowered) or at a capture fault. A run queue holds the
+completion sample and length of each run, so each sample completes its whole run at once. Each
+completion is queued as an event with the arming count of that sample, and the event takes its
+energy in stage 16. An event holds the length of its run less one, so that it fits in 16 bits of
+distributed RAM. An entry is marked as piled up by a later arming when that count differs from its
+own.
 
 A serial divider works out the fraction of each entry in entry order as soon as its search has
 ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one without). A mover
@@ -345,8 +363,14 @@ joins completed entries with their event and offers them to the merge one at a t
 its time fields from one bus per channel, which carries those of the opening sample in the opening
 stage and those of the sample before in the crossing stage. A crossing at the first sample after a
 start has no sample before it, and its time fields must read zero, so a mark stored with the
-fraction clears them at the hand-over. The merge takes one hit per cycle from the offering channels
-in turn and answers each with a take, after which the channel offers its next hit.
+fraction clears them at the hand-over.
+
+The hand-over to the merge takes four cycles. A channel with a completed entry raises
+``hit_valid``. The merge grants one offering channel per cycle in turn, and the granted channel
+reads the entry out in the grant cycle, so its ``hit`` register carries the hit in the next cycle
+only. At every other time ``hit`` reads zero, so the merge gathers the 16 channels with an OR
+rather than a multiplexer. The merge writes the hit into its queue a cycle later and answers with a
+take, after which the channel offers its next hit.
 
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
 
@@ -371,33 +395,37 @@ testbench has not checked this bound.
 Register block
 """"""""""""""
 
-The settings of each channel live in flops beside their decoder, and reads never touch them.
-Every write to a settings register also goes, in its read format, into one block RAM of 256 x 32
-bits that holds the 16 offsets of every channel block, so a read is a single RAM access. The
-same RAM holds the three counters of each channel. A channel only sends an increment for each
-hit, pile-up and refusal, and the register block adds these into one 8-bit counter per
-counter register. A sweep visits the 48 counters in turn, one in every cycle without a register
+The settings of each channel live in flops beside their decoder, and reads never touch them. Every
+write to a settings register also goes, in its read format, into one block RAM of 256 x 32 bits
+that holds the 16 offsets of every channel block, so a read is a single RAM access. The same RAM
+holds the three counters of each channel. Increments gather in one 8-bit counter per counter
+register. Hits and pile-ups are counted from the merge, which grants at most one hit per cycle and
+knows its channel, so their 32 small counters sit in two distributed RAMs, incremented by a read,
+an add and a write in one cycle. The merge counts a hit in its grant cycle and its pile-up mark in
+the next, which are the cycles in which the channel counted them before, so a counter read lags no
+more than the interface specification states. A distributed RAM cannot be reset, so the two are
+cleared in the 16 cycles after a reset, which end long before the first hit can leave a channel.
+Refusals can come from several channels in one cycle, so each channel still sends its own and keeps
+a counter of flops. A sweep visits the 48 counters in turn, one in every cycle without a register
 request. It reads the counter's RAM word, adds what the 8-bit counter has gained since the last
-visit (the difference of the two low bytes, modulo 256) and writes the word back four cycles
-after the read. A request uses the read port in its own cycle and the write port four cycles
-later, so the sweep skips its read whenever a request arrives and the ports never collide, and a
-request that reads a word in the cycle the sweep writes it takes the written value. A visit
-comes at least once every 96 cycles even with a request in every other cycle, and no counter
-gains more than one per cycle on average, so the 8-bit counters never gain 256 between visits.
-One valid bit per counter, cleared by the processing reset, makes a counter read 0 until the
-sweep has written it again. The delay this gives a counter read is stated in the interface
-specification, section Role window, image B.
+visit (the difference of the two low bytes, modulo 256) and writes the word back four cycles after
+the read. A request uses the read port in its own cycle and the write port four cycles later, so
+the sweep skips its read whenever a request arrives and the ports never collide, and a request that
+reads a word in the cycle the sweep writes it takes the written value, so the RAM's own data for
+that collision is never used. A visit comes at least once every 96 cycles even with a request in
+every other cycle, and no counter gains more than one per cycle on average, so the 8-bit counters
+never gain 256 between visits. One valid bit per counter, cleared by the processing reset, makes a
+counter read 0 until the sweep has written it again. The delay this gives a counter read is stated
+in the interface specification, section Role window, image B.
 
 Measured resources
 """"""""""""""""""
 
 The first table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys
-0.69, commit d477a50) against the specification's estimates. A CCU2C holds two bits of a
+0.69, commit "this change") against the specification's estimates. A CCU2C holds two bits of a
 carry chain in two LUTs. A TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which nextpnr packs
-into six LUT sites, four for the data and two for the write port. The last column of the second
-table is what counts against the device and the regions: the LUT sites (TRELLIS_COMB) that
-``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only`` gives for the
-unit's netlist, which also counts the LUTs that the packer adds.
+into six LUT sites, four for the data and two for the write port. The whole role's row comes from
+``make synth-b``.
 
 .. list-table::
    :header-rows: 1
@@ -411,114 +439,147 @@ unit's netlist, which also counts the LUTs that the packer adds.
      - MULT18X18D
      - Estimate (LUTs, EBR, MULT18)
    * - pair of channels (``pulse_channel``)
-     - 2,240
-     - 709
-     - 128
-     - 3,792
-     - 4
+     - 2,133
+     - 703
+     - 98
+     - 3,732
+     - 7
      - 6
      - 3,000, 4, 10
    * - of which hits, divider and mover of both channels (2 x ``pulse_hits``)
-     - 604
-     - 206
-     - 100
-     - 666
+     - 594
+     - 200
+     - 98
+     - 660
      - 0
      - 0
      -
    * - merge (``pulse_merge``)
-     - 2,174
-     - 379
-     - 30
-     - 1,455
+     - 1,395
+     - 337
+     - 34
+     - 1,190
      - 5
      - 0
      - 1,500, 4, 0
    * - registers and counters of all channels (``pulse_regs``)
-     - 900
-     - 208
-     - 0
-     - 3,552
+     - 683
+     - 91
+     - 8
+     - 3,291
      - 1
      - 0
      -
-   * - whole role (``dgtz_role``, ``make synth-b``)
-     - 21,069
-     - 6,289
-     - 1,054
-     - 36,489
-     - 38
+   * - whole role (``dgtz_role``)
+     - 19,297
+     - 6,086
+     - 826
+     - 35,491
+     - 62
      - 48
      - 25,500, 36, 80
 
-The pair replaced two copies of the single-channel processor of commit c5b5ca3, which the
-following table compares with it. The figures before come from the same commands on that commit.
+What counts against the device and the regions is the number of LUT sites (TRELLIS_COMB) that
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only`` gives for a
+unit's netlist, which also counts the LUTs that the packer adds. The second table compares these
+with the version before this change (commit cac7c1e), measured with the same commands. The whole
+role's figures are those of its out-of-context run, and ``pulse_hits`` is packed alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUT4
-     - CCU2C
-     - DPR16X4
-     - FF
-     - MULT18X18D
-     - Packed LUT sites
-   * - two channels before
-     - 3,560
-     - 1,200
-     - 146
-     - 3,896
-     - 10
-     - 7,448
+     - LUT sites before
+     - LUT sites after
+     - FF before, after
+     - EBR before, after
    * - pair of channels
-     - 2,240
-     - 709
-     - 128
-     - 3,792
-     - 6
      - 4,828
-   * - whole role before
-     - 31,346
-     - 10,218
-     - 1,198
-     - 37,294
-     - 80
-     - 64,322
+     - 4,521
+     - 3,792, 3,732
+     - 4, 7
+   * - one ``pulse_hits``
+     - 906
+     - 885
+     - 333, 330
+     - 0, 0
+   * - merge
+     - 3,396
+     - 2,501
+     - 1,455, 1,190
+     - 5, 5
+   * - register block
+     - 1,518
+     - 999
+     - 3,552, 3,291
+     - 1, 1
    * - whole role
-     - 21,069
-     - 6,289
-     - 1,054
-     - 36,489
-     - 48
      - 43,659
+     - 39,877
+     - 36,489, 35,491
+     - 38, 62
 
-Sharing the datapath halves the shared pipeline, its carry chains, its barrel shifters and the
-derived spans. The two plain delays that became shift registers hold 1,088 of the pair's
-flip-flops. The price of the pair is one copy of each loop register per channel, the settings
-multiplexer (one LUT per settings bit and pair) and two more multipliers than one channel, for the
-alpha product. Each ``pulse_hits`` also became cheaper. Its entry memory takes the time fields from
-one bus per channel instead of multiplexing two, and its divider loads -lower and upper - lower as
-the datapath formed them. Each change was run against the unit testbench on its own, which passed
-every time.
+Each change was measured on its own and run against the unit testbench, which passed every
+time. In the order they were made:
 
-Packed with the shell (``make pack-b``), image B needs 69,172 LUT sites (83% of the device's
-83,640), 55,991 flip-flops, 118 EBRs and 66 MULT18X18D. The same run on commit c5b5ca3 gave
-89,835 LUT sites (107%), 56,796 flip-flops and 98 MULT18X18D. Image B therefore fits the device
-now, but not yet its regions. The shell takes 25,513 LUT sites of the joined netlist in both runs
-(the packed total less the role packed alone). Filled to 80%, its regions need 31,900 sites,
-which leaves 51,700 for the role regions. These hold 41,400 at 80%, and the reserve of 250 LUTs
-per channel takes 4,000 of that, so the role may take about 37,400 at most. It packs into
-43,659, about 6,300 above that bound. Counted as LUT4 + 2 x CCU2C + 2 x DPR16X4, the way the
-earlier versions of this section did, the role comes to 35,755 against 54,178 before, but that
-count leaves out four of the six sites of each DPR16X4 and the 3,688 further LUTs that the packer
-adds.
+.. list-table::
+   :header-rows: 1
 
-What is left is spread out. The 16 ``pulse_hits`` take about 13,000 of the role's sites, of which
-4,800 are the distributed RAM of their entries, crossings, runs and events, and the merge and the
-register block together about 4,400. The shared datapath has no single large part left: its
-carry chains and barrel shifters are needed once per pair, and its remaining distributed RAM (the
-fast filter's and the CFD delay lines) serves taps that move with the settings.
+   * - Change
+     - LUT sites
+   * - merge gathers the offered hits with an OR, each channel reading its hit out only when granted
+     - merge -505, pair +9
+   * - CFD line and the fast filter's lines in EBRs, one per tap, written in stage 1
+     - pair -229, 3 more EBRs per pair
+   * - an event holds its length less one, 16 bits
+     - pair -32
+   * - hit and pile-up counts taken from the merge into distributed RAM
+     - register block -487, pair -13
+   * - head slots of the merge's queues in distributed RAM
+     - merge -293
+   * - hits and pile-ups counted in the cycles the channels counted them before
+     - register block +11
+   * - no collision logic on any block RAM (``no_rw_check``)
+     - pair -74, merge -97, register block -43
+
+The counters were the largest single item. The register block kept 48 counters of 8 bits and a
+48-way multiplexer in front of the sweep, about 900 LUT sites of its 1,518. The merge's gather
+of 16 hits of 84 bits was an AND-OR of the grant with every channel's hit register. With the
+AND moved into the channels, the read-out register of ``pulse_hits`` takes it as its synchronous
+reset, which cost nine LUT sites per pair, and the OR alone is 505 sites smaller. The collision
+logic that Yosys had added to the rise and gap lines, the hit memory and the read RAM also held
+300 flip-flops, 180 of them in the merge.
+
+Three further changes were measured and dropped. The first version of the fast lines kept one EBR
+per channel and chose between the two at the output. On seed 1 its worst path ran from the EBR's
+4.3 ns clock-to-output through the channel select and the age test into the compare terms (106.8
+MHz), and seed 3 reached 104.0 MHz on the path of *z* through *u* into the threshold compare. With
+one EBR per tap the select is gone, which is why the lines are organized that way. Putting the
+event and energy queues of both channels of a pair in the pair's fourth spare EBR, with a shared
+line of flops carrying each event from stage 7 to stage 16, saved 54 LUT sites per pair for one EBR
+and 224 flip-flops. Putting the two plain delays in that EBR instead, as a ring of 32 words, saved
+988 flip-flops per pair but cost 68 LUT sites. A version that merely registered the two inputs in
+place of the delays cost 28 of them, so part of that is the LUT mapping of unchanged logic moving.
+We kept neither, so each pair still has one spare EBR. The entry and crossing memories of
+``pulse_hits`` stay in distributed RAM, because each writes a word of 64 bits in one cycle, which
+needs two EBRs per memory and channel at a write port of 36 bits, more than a strip has free. We
+did not build that version.
+
+Packed with the shell (``make pack-b``), image B needs 65,522 LUT sites (78% of the device's
+83,640), 55,028 flip-flops, 142 EBRs and 66 MULT18X18D. The same run on commit cac7c1e gave 69,304
+LUT sites, 56,026 flip-flops, 118 EBRs and 66 MULT18X18D. The 142 EBRs are 18 above the
+specification's estimate for image B, because the 24 new ones replace distributed RAM. Each strip
+of eight channels uses 12 of its 16 spare EBR sites for them.
+
+Image B still does not fit its regions. A strip of eight channels holds 18,648 LUT sites, which at
+80% and less the reserve of 2,000 leaves about 12,900 for four pairs and their share of the
+register block, about 3,200 per pair. Four pairs take 18,084 now. The strip's flip-flops are at
+their limit as well. It has as many flip-flop sites as LUT sites, so its limit is 14,918
+flip-flops, and four pairs take 14,928 before the settings flops of their eight channels. The
+middle of the role holds 7,680 sites, or 6,100 at 80%, and the merge with the register block take
+3,500 of them. The two ``pulse_hits`` are still about 1,770 of a pair's 4,521 sites, 590 of them
+distributed RAM. The rest of the pair has no single large part, and its carry chains and barrel
+shifters are needed once per pair.
 
 Out-of-context timing
 """""""""""""""""""""
@@ -653,6 +714,13 @@ the threshold compare of stage 1. Packed and placed alone, the pair takes 4,828 
 EBRs never finished placement: after 17,000 iterations of the static placer two of its EBRs still
 shared a site, and we stopped it after 30 minutes. That change was dropped.
 
+The version of this change (commit "this change") was timed with the same commands. The pair
+reaches 110.6, 109.9 and 110.6 MHz on seeds 1, 2 and 3. On seed 1 its worst path runs from the
+crossing test of stage 6 into the divider's slot pointer in ``pulse_hits``, and on seeds 2 and 3
+from *z* and *b* through *u* into the threshold compares. The merge and the register block,
+each synthesized alone from the two packages and its own file, reach 129.4, 114.3 and 132.2 MHz
+and 175.8, 156.8 and 154.0 MHz on the same seeds.
+
 The whole role alone (``python3 flow/ooc.py dgtz_role --role rtl/role_b``, seed 1) now routes. A
 run on an earlier full version (69,383 LUT sites, 82% of the device) still had 6,257 overused
 wires, and rising, after 28 router iterations when we stopped it after about 50 minutes. The run on
@@ -674,6 +742,13 @@ path takes 8.2 ns in all on seed 1 of the pair alone. The whole role therefore s
 MHz, and the figures of the units alone do not carry over to it. A copy of *z* of its own for the
 subtractions of *b* did not help the pair alone (106.8 MHz on seed 1, on the opening decision of
 ``pulse_hits``), so we have not kept it and have not timed the whole role with it.
+
+The run of this change (seed 1) needed 39,877 logic cells, routed in 23 iterations, and reached
+93.9 MHz. Its worst path is again stage 1 of a pair, of channels 10 and 11, where the register of
+*z* spends 2.9 ns on one net before *u* and the threshold compares. A run of the same version
+without the ``no_rw_check`` attributes reached 92.5 MHz. Its worst path ran from a pair's copy of
+the strobe through the start of the position into the rise line's read address and the compare
+that Yosys had added against its write address. The whole role therefore still misses 107 MHz.
 
 The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
 84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
@@ -722,6 +797,18 @@ sends at most one hit per 12 cycles (6.7 million hits/s against the 4 million of
 is needed. A head that reaches its queue just after the scan has read that channel is seen up to
 20 cycles later, which is well inside the 32 samples between the hold and the longest path to
 the merge.
+
+A read of the hit memory that is used never meets a write on the same word. The write goes to a
+queue's write slot and the reads to head slots, and the two differ while the queue holds a hit and
+is not full. A fetch only reads a queue that was counted non-empty before the cycle, and the write
+into a full queue that a pop has just made room in goes to the popped slot, which no read in flight
+still needs.
+
+The write and head slots of the queues are six bits each. The write slots are flops, but the head
+slots sit in a distributed RAM, read by the fetch and by the pop. A pop writes its head slot plus
+one without reading it again, because the slot of the chosen head is already registered and no pop
+follows another within the settling cycles. The RAM is cleared in the 16 cycles after a reset, as
+in the register block.
 
 A hit of an older epoch leaves at once, so its place on the stream depends on when it reaches
 the merge and not on its key alone. The RTL hands a hit over up to 96 samples after the model

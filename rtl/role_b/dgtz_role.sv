@@ -185,28 +185,31 @@ module dgtz_role
 
   // Registers
   pulse_settings_t [NUM_CHANNELS-1:0] settings;
-  logic [NUM_CHANNELS-1:0]            count_hit, count_pileup;
+  logic                               count_hit, count_pileup;
+  logic [3:0]                         count_hit_channel, count_pileup_channel;
   logic [NUM_CHANNELS-1:0][1:0]       count_refused;
   logic [31:0]                        sent_count;
 
   pulse_regs u_regs (
-    .clk           (clk),
-    .rst           (rst),
-    .req           (reg_req_q),
-    .write         (reg_write_q),
-    .addr          (reg_addr_q),
-    .wdata         (reg_wdata_q),
-    .ack           (reg_ack),
-    .rdata         (reg_rdata),
-    .sent_count    (sent_count),
-    .count_hit     (count_hit),
-    .count_pileup  (count_pileup),
-    .count_refused (count_refused),
-    .settings      (settings)
+    .clk                  (clk),
+    .rst                  (rst),
+    .req                  (reg_req_q),
+    .write                (reg_write_q),
+    .addr                 (reg_addr_q),
+    .wdata                (reg_wdata_q),
+    .ack                  (reg_ack),
+    .rdata                (reg_rdata),
+    .sent_count           (sent_count),
+    .count_hit            (count_hit),
+    .count_hit_channel    (count_hit_channel),
+    .count_pileup         (count_pileup),
+    .count_pileup_channel (count_pileup_channel),
+    .count_refused        (count_refused),
+    .settings             (settings)
   );
 
   // Channels, in pairs on one datapath each
-  logic [NUM_CHANNELS-1:0] hit_valid, hit_take, hit_refused, channel_idle;
+  logic [NUM_CHANNELS-1:0] hit_valid, hit_grant, hit_take, hit_refused, channel_idle;
   pulse_hit_t [NUM_CHANNELS-1:0] hit;
 
   for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_channel
@@ -233,10 +236,9 @@ module dgtz_role
       .restart_distance  (distance_copy),
       .hit_valid         (hit_valid[c+1:c]),
       .hit               (hit[c+1:c]),
+      .hit_grant         (hit_grant[c+1:c]),
       .hit_take          (hit_take[c+1:c]),
       .hit_refused       (hit_refused[c+1:c]),
-      .count_hit         (count_hit[c+1:c]),
-      .count_pileup      (count_pileup[c+1:c]),
       .count_refused     (count_refused[c+1:c]),
       .idle              (channel_idle[c+1:c])
     );
@@ -246,22 +248,27 @@ module dgtz_role
   logic merge_idle, merge_full;
 
   pulse_merge u_merge (
-    .clk             (clk),
-    .rst             (rst),
-    .hit_valid       (hit_valid),
-    .hit             (hit),
-    .hit_take        (hit_take),
-    .hit_refused     (hit_refused),
-    .timestamp       (timestamp_q),
-    .timestamp_epoch (epoch_q),
-    .capture_fault   (fault_q),
-    .event_data      (event_data),
-    .event_valid     (event_valid),
-    .event_last      (event_last),
-    .event_ready     (event_ready),
-    .sent_count      (sent_count),
-    .idle            (merge_idle),
-    .full            (merge_full)
+    .clk                  (clk),
+    .rst                  (rst),
+    .hit_valid            (hit_valid),
+    .hit                  (hit),
+    .hit_grant            (hit_grant),
+    .hit_take             (hit_take),
+    .hit_refused          (hit_refused),
+    .timestamp            (timestamp_q),
+    .timestamp_epoch      (epoch_q),
+    .capture_fault        (fault_q),
+    .event_data           (event_data),
+    .event_valid          (event_valid),
+    .event_last           (event_last),
+    .event_ready          (event_ready),
+    .sent_count           (sent_count),
+    .count_hit            (count_hit),
+    .count_hit_channel    (count_hit_channel),
+    .count_pileup         (count_pileup),
+    .count_pileup_channel (count_pileup_channel),
+    .idle                 (merge_idle),
+    .full                 (merge_full)
   );
 
   always_ff @(posedge clk or posedge rst) begin

@@ -29,11 +29,10 @@ module pulse_channel
   // Hand-over to the merge
   output logic [1:0]                  hit_valid,
   output pulse_hit_t [1:0]            hit,
+  input  logic [1:0]                  hit_grant,
   input  logic [1:0]                  hit_take,
   input  logic [1:0]                  hit_refused,
 
-  output logic [1:0]                  count_hit,
-  output logic [1:0]                  count_pileup,
   output logic [1:0][1:0]             count_refused,
   output logic [1:0]                  idle
 );
@@ -218,6 +217,7 @@ module pulse_channel
   end
 
   // Rise delay line, z by k, 1,024 samples per channel in two EBRs
+  (* no_rw_check *)
   logic signed [15:0] rise_line [2048];
   logic signed [15:0] rise_read;
   logic [9:0]         rise_address;
@@ -307,6 +307,7 @@ module pulse_channel
   end
 
   // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs
+  (* no_rw_check *)
   logic signed [16:0] gap_line [2048];
   logic signed [16:0] gap_read;
   logic [9:0]         gap_address;
@@ -318,38 +319,40 @@ module pulse_channel
     gap_read <= gap_line[{lane[1], gap_address}];
   end
 
-  // Fast filter delay lines, 32 samples, one per channel. A channel's line is read for the 2kf
-  // tap of its sample in stage 1 and for the kf tap in stage 2, and the two stages hold the two
-  // channels in every cycle, so each line serves one tap per cycle through its one read port.
-  // The far tap is also taken less T and less T >>> 1 for the compares.
-  logic [1:0][4:0]    fast_address;
+  // Fast filter delay lines, 32 samples per channel, one EBR per tap. The 2kf tap of a sample
+  // is read in stage 1 and the kf tap in stage 2, so each line serves one tap per cycle and
+  // needs no channel select at its output. The far tap is also taken less T and less T >>> 1 for
+  // the compares.
   logic [4:0]         far_next, near_next;
-  logic signed [15:0] fast_read [2];
+  logic signed [15:0] far_read, near_read;
   logic signed [15:0] fast_far;
   logic signed [21:0] far_above, far_half;
 
   assign far_next  = 5'(position_0 + 10'd1 - 10'(fast_twice_even));
   assign near_next = 5'(position_1 + 10'd1 - 10'(fast_odd));
 
+  // u is written in stage 1, straight from its saturation. With kf = 1 the far tap is the
+  // sample before, and a write in stage 2 would land on the edge that reads it, where the EBR
+  // leaves the read data undefined. The near tap of kf = 1 still meets its write, so it is
+  // taken from the register of u instead.
+  (* syn_ramstyle = "block_ram", no_rw_check *)
+  logic signed [15:0] far_line [64];
+  (* syn_ramstyle = "block_ram", no_rw_check *)
+  logic signed [15:0] near_line [64];
+
   always_ff @(posedge clk) begin
-    fast_address[0] <= lane[0] ? near_next : far_next;
-    fast_address[1] <= lane[0] ? far_next : near_next;
-  end
-
-  for (genvar c = 0; c < 2; c++) begin : g_fast_line
-    logic signed [15:0] fast_line [32];
-
-    always_ff @(posedge clk) begin
-      if (stage[2] && lane[2] == 1'(c)) fast_line[position_2[4:0]] <= restored_2;
+    if (stage[1]) begin
+      far_line[{lane[1], position_1[4:0]}]  <= restored_1;
+      near_line[{lane[1], position_1[4:0]}] <= restored_1;
     end
-
-    assign fast_read[c] = fast_line[fast_address[c]];
+    far_read  <= far_line[{lane[0], far_next}];
+    near_read <= near_line[{lane[1], near_next}];
   end
 
   always_ff @(posedge clk) begin
     logic signed [15:0] far;
 
-    far       = age_1[11:5] != '0 || age_1[4:0] >= {fast_less_odd, 1'b1} ? fast_read[lane[1]] : 16'sd0;
+    far       = age_1[11:5] != '0 || age_1[4:0] >= {fast_less_odd, 1'b1} ? far_read : 16'sd0;
     fast_far  <= far;
     far_above <= 22'(far) - 22'($signed({1'b0, threshold_odd}));
     far_half  <= 22'(far) - 22'($signed({1'b0, threshold_odd[19:1]}));
@@ -432,7 +435,7 @@ module pulse_channel
 
   assign fast_near = age_2[11:4] == '0 && age_2[3:0] < fast_less_even ? 16'sd0
                    : fast_one_even                                   ? restored_2
-                   :                                                   fast_read[lane[2]];
+                   :                                                   near_read;
 
   always_ff @(posedge clk) begin
     armed_held      <= first[1] || armed;
@@ -473,14 +476,16 @@ module pulse_channel
     pz_product_4    <= 35'($signed({1'b0, multiplier_odd}) * difference_3);
   end
 
-  // CFD delay line, f by D, 16 samples per channel
+  // CFD delay line, f by D, 16 samples per channel in one EBR. Its read is addressed in stage 2,
+  // which never holds the channel that stage 3 writes.
+  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic signed [20:0] cfd_line [32];
-  logic signed [20:0] fast_delayed_4;
+  logic signed [20:0] cfd_read, fast_delayed_4;
 
   always_ff @(posedge clk) begin
     if (stage[3]) cfd_line[{lane[3], position_3}] <= fast_sum;
-    fast_delayed_4 <= age_3[11:4] != '0 || age_3[3:0] >= cfd_delay_odd
-                    ? cfd_line[{lane[3], position_3 - cfd_delay_odd}] : 21'sd0;
+    cfd_read       <= cfd_line[{lane[2], position_2[3:0] - cfd_delay_even}];
+    fast_delayed_4 <= age_3[11:4] != '0 || age_3[3:0] >= cfd_delay_odd ? cfd_read : 21'sd0;
   end
 
   // alpha x f on two multipliers, the low 12 bits of f and the high 9 bits, since the stage
@@ -770,10 +775,9 @@ module pulse_channel
       .energy_ready      (ready_16),
       .hit_valid         (hit_valid[c]),
       .hit               (hit[c]),
+      .hit_grant         (hit_grant[c]),
       .hit_take          (hit_take[c]),
       .hit_refused       (hit_refused[c]),
-      .count_hit         (count_hit[c]),
-      .count_pileup      (count_pileup[c]),
       .count_refused     (count_refused[c]),
       .idle              (idle[c])
     );

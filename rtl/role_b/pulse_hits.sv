@@ -6,7 +6,9 @@
 // completes all of them. Each completion is queued as an event and joined with its energy when
 // that reaches the end of the shaper pipeline. A serial divider works out CFD fractions in
 // entry order as soon as each search has ended, and a mover pairs completed entries with their
-// event and hands them over to the merge one at a time.
+// event and hands them over to the merge one at a time. The hit is read out only in the cycle
+// the merge grants it, and the hit register reads zero in every other cycle, so the merge can
+// gather all channels with an OR.
 module pulse_hits
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -46,11 +48,10 @@ module pulse_hits
 
   output logic                 hit_valid,
   output pulse_hit_t           hit,
+  input  logic                 hit_grant,
   input  logic                 hit_take,
   input  logic                 hit_refused,
 
-  output logic                 count_hit,
-  output logic                 count_pileup,
   output logic [1:0]           count_refused,
   output logic                 idle
 );
@@ -188,14 +189,15 @@ module pulse_hits
     end
   end
 
-  // Completion events, queued now and given their energy when it arrives
-  logic [16:0] event_memory  [PENDING_DEPTH];
+  // Completion events, queued now and given their energy when it arrives. An event holds its
+  // length less one, so that it fits 16 bits.
+  logic [15:0] event_memory  [PENDING_DEPTH];
   logic [16:0] energy_memory [PENDING_DEPTH];
   logic [4:0]  event_head, event_tail, event_ready_tail;
   logic [9:0]  event_delay;
 
   always_ff @(posedge clk) begin
-    if (complete) event_memory[event_tail[3:0]] <= {complete_length, fault_complete, arm_count};
+    if (complete) event_memory[event_tail[3:0]] <= {4'(complete_length - 5'd1), fault_complete, arm_count};
     if (energy_stage && event_delay[9]) energy_memory[event_ready_tail[3:0]] <= {energy, energy_ready};
   end
 
@@ -248,18 +250,21 @@ module pulse_hits
 
   // Mover
   logic        moving;
-  logic [4:0]  move_left;
+  logic [3:0]  move_left;
   logic        move_fault;
   logic [10:0] move_arms;
   logic [15:0] move_energy;
   logic        move_ready;
-  logic        emit;
+  logic        offer, emit;
   entry_t      emit_entry;
   logic        emit_first;
   logic [9:0]  emit_fraction;
   logic        emit_pileup;
 
-  assign emit        = moving && !hit_valid && head != divide;
+  // The offer stands until the take, and nothing moves head or divide meanwhile, so the entry
+  // at head is still ready when the grant arrives
+  assign offer       = moving && !hit_valid && head != divide;
+  assign emit        = hit_grant;
   assign emit_entry  = entry_memory[head[3:0]];
   assign {emit_first, emit_fraction} = fraction_memory[head[3:0]];
   assign emit_pileup = emit_entry.pileup || move_arms != emit_entry.tag;
@@ -274,12 +279,14 @@ module pulse_hits
                       | 8'(emit_entry.unsynced && !emit_first) << FLAG_UNSYNCED
                       | 8'(move_fault) << FLAG_TRUNCATED
                       | 8'(move_fault || emit_entry.early || !move_ready) << FLAG_CLOCK_LOSS;
+    end else begin
+      hit <= '0;
     end
     if (!moving && event_head != event_ready_tail) begin
       {move_left, move_fault, move_arms} <= event_memory[event_head[3:0]];
       {move_energy, move_ready}          <= energy_memory[event_head[3:0]];
     end else if (emit) begin
-      move_left <= move_left - 5'd1;
+      move_left <= move_left - 4'd1;
     end
   end
 
@@ -310,8 +317,6 @@ module pulse_hits
       divide_step      <= '0;
       moving           <= 1'b0;
       hit_valid        <= 1'b0;
-      count_hit        <= 1'b0;
-      count_pileup     <= 1'b0;
       count_refused    <= '0;
     end else begin
       // Opening stage
@@ -382,19 +387,14 @@ module pulse_hits
       if (!moving && event_head != event_ready_tail) begin
         moving     <= 1'b1;
         event_head <= event_head + 5'd1;
-      end else if (emit && move_left == 5'd1) begin
+      end else if (emit && move_left == '0) begin
         moving <= 1'b0;
       end
-      if (emit) begin
-        head      <= head + 5'd1;
-        hit_valid <= 1'b1;
-      end else if (hit_take) begin
-        hit_valid <= 1'b0;
-      end
+      if (emit)          head      <= head + 5'd1;
+      if (offer)         hit_valid <= 1'b1;
+      else if (hit_take) hit_valid <= 1'b0;
 
       // Counter increments, added up in the register block
-      count_hit     <= emit;
-      count_pileup  <= emit && emit_pileup;
       count_refused <= 2'(open_refused) + 2'(hit_take && hit_refused);
     end
   end

@@ -15,6 +15,7 @@ module pulse_merge
 
   input  logic [NUM_CHANNELS-1:0]             hit_valid,
   input  pulse_hit_t [NUM_CHANNELS-1:0]       hit,
+  output logic [NUM_CHANNELS-1:0]             hit_grant,
   output logic [NUM_CHANNELS-1:0]             hit_take,
   output logic [NUM_CHANNELS-1:0]             hit_refused,
 
@@ -28,26 +29,32 @@ module pulse_merge
   input  logic                                event_ready,
 
   output logic [31:0]                         sent_count,
+  output logic                                count_hit,
+  output logic [3:0]                          count_hit_channel,
+  output logic                                count_pileup,
+  output logic [3:0]                          count_pileup_channel,
   output logic                                idle,
   output logic                                full
 );
 
   localparam int HOLD = MERGE_HOLD;
 
-  // Hand-over: round-robin grant, gather, then the queue write. A channel is not asked again
-  // until its take has reached it.
-  logic [NUM_CHANNELS-1:0]      grant_b, grant_c, request;
-  logic [3:0]                   pick, grant_index_b, grant_index_c, round;
-  logic                         pick_any, grant_valid_b, grant_valid_c;
+  // Hand-over: round-robin grant, the granted channel's offer, gather, then the queue write. A
+  // channel is not asked again until its take has reached it. Every channel reads out its hit
+  // only in the cycle after its grant, and drives zero otherwise, so the gather is an OR.
+  logic [NUM_CHANNELS-1:0]      grant_b, offer_grant, request;
+  logic [3:0]                   pick, grant_index_b, offer_index, grant_index_c, round;
+  logic                         pick_any, grant_valid_b, offer_valid, grant_valid_c, offer_full;
   pulse_hit_t                   gathered_c;
-  logic [NUM_CHANNELS-1:0][5:0] write_slot, head_slot;
+  logic [NUM_CHANNELS-1:0][5:0] write_slot;
   logic [NUM_CHANNELS-1:0][6:0] queue_count;
   logic                         write, write_full;
   logic [NUM_CHANNELS-1:0]      queue_full;
   logic                         pop;
   logic [3:0]                   pop_index;
 
-  assign request  = hit_valid & ~grant_b & ~grant_c & ~hit_take;
+  assign request   = hit_valid & ~grant_b & ~offer_grant & ~hit_take;
+  assign hit_grant = grant_b;
 
   // Lowest of four, or 3 when none of the lower three is set
   function automatic logic [1:0] first_of_four(input logic [2:0] lower);
@@ -78,29 +85,34 @@ module pulse_merge
   assign pick          = pick_upper[4] ? pick_upper[3:0] : pick_lower[3:0];
   assign pick_any      = pick_lower[4];
 
-  // The full flag of the granted queue is looked up a cycle early. Only a pop can change it in
-  // between, because a channel is never granted while its last grant is still being written.
+  // The full flag of the granted queue is looked up in the grant cycle. Only a pop can change it
+  // before the write, because a channel is never granted while its last grant is still being
+  // written, and a pop only makes room.
   assign write = grant_valid_c && !write_full;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       grant_b       <= '0;
-      grant_c       <= '0;
+      offer_grant   <= '0;
       grant_valid_b <= 1'b0;
+      offer_valid   <= 1'b0;
       grant_valid_c <= 1'b0;
       round         <= '0;
       hit_take      <= '0;
       hit_refused   <= '0;
+      offer_full    <= 1'b0;
       write_full    <= 1'b0;
     end else begin
       grant_b       <= pick_any ? NUM_CHANNELS'(1) << pick : '0;
       grant_valid_b <= pick_any;
-      grant_c       <= grant_b;
-      grant_valid_c <= grant_valid_b;
+      offer_grant   <= grant_b;
+      offer_valid   <= grant_valid_b;
+      grant_valid_c <= offer_valid;
       if (pick_any) round <= pick + 4'd1;
-      hit_take      <= grant_c;
-      hit_refused   <= write_full ? grant_c : '0;
-      write_full    <= queue_full[grant_index_b] && !(pop && pop_index == grant_index_b);
+      hit_take      <= offer_grant;
+      hit_refused   <= offer_full ? offer_grant : '0;
+      offer_full    <= queue_full[grant_index_b] && !(pop && pop_index == grant_index_b);
+      write_full    <= offer_full;
     end
   end
 
@@ -108,10 +120,11 @@ module pulse_merge
     pulse_hit_t gathered;
 
     gathered = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) gathered |= grant_b[c] ? hit[c] : '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) gathered |= hit[c];
     gathered_c    <= gathered;
     grant_index_b <= pick;
-    grant_index_c <= grant_index_b;
+    offer_index   <= grant_index_b;
+    grant_index_c <= offer_index;
   end
 
 
@@ -124,6 +137,27 @@ module pulse_merge
   // Pop of the smallest head
   logic       pop_q, pop_data;
   logic [5:0] chosen_slot;
+
+  // Head slot of each queue in distributed RAM, read by the fetch and by the pop. A pop writes
+  // chosen_slot + 1 without reading the RAM again. chosen_slot already holds the popped queue's
+  // head slot, because no pop follows another within the settling cycles. The RAM cannot be
+  // reset, so it is cleared in the 16 cycles after a reset, long before the first hit can leave
+  // a channel.
+  logic [5:0] head_slot [NUM_CHANNELS];
+  logic [4:0] clear_slot;
+  logic       clearing;
+
+  assign clearing = !clear_slot[4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           clear_slot <= '0;
+    else if (clearing) clear_slot <= clear_slot + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing) head_slot[clear_slot[3:0]] <= '0;
+    else if (pop) head_slot[pop_index]       <= chosen_slot + 6'd1;
+  end
 
   // One fetch at a time: pick a channel, look up its slot, then read in a cycle without a pop
   typedef enum logic [1:0] {FETCH_IDLE, FETCH_SLOT, FETCH_READ} fetch_t;
@@ -157,7 +191,10 @@ module pulse_merge
     if (fetch_state == FETCH_SLOT) fetch_slot <= head_slot[fetch_index];
   end
 
-  // Hit memory: time, epoch, fraction, energy, flags
+  // Hit memory: time, epoch, fraction, energy, flags. A read that is used never meets a write on
+  // the same word, because a queue's head and write slots differ while it holds a hit and is not
+  // full, so synthesis adds no collision logic.
+  (* no_rw_check *)
   logic [83:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
   logic [83:0] memory_read, memory_data;
   logic [9:0]  read_address;
@@ -175,7 +212,6 @@ module pulse_merge
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_slot  <= '0;
-      head_slot   <= '0;
       queue_count <= '0;
       queue_filled <= '0;
       queue_full   <= '0;
@@ -196,10 +232,7 @@ module pulse_merge
         written = write && grant_index_c == 4'(c);
         popped  = pop && pop_index == 4'(c);
         if (written) write_slot[c] <= write_slot[c] + 6'd1;
-        if (popped) begin
-          head_slot[c]  <= head_slot[c] + 6'd1;
-          head_valid[c] <= 1'b0;
-        end
+        if (popped) head_valid[c] <= 1'b0;
         // Every outcome comes from the registered count, and the late write and pop only choose
         if (written && !popped) begin
           queue_count[c]  <= queue_count[c] + 7'd1;
@@ -377,14 +410,29 @@ module pulse_merge
     if (pop_data) second_word <= read_word;
   end
 
+  // Every granted hit is counted for its channel in its grant cycle, and its pile-up mark in the
+  // offer cycle, whether its queue takes it or not. These are the cycles in which the channel
+  // itself would have counted them, so counter reads lag as before.
+  logic offer_pileup;
+
+  always_comb begin
+    offer_pileup = 1'b0;
+    for (int c = 0; c < NUM_CHANNELS; c++) offer_pileup |= hit[c].flags[FLAG_PILEUP];
+  end
+
+  assign count_hit            = grant_valid_b;
+  assign count_hit_channel    = grant_index_b;
+  assign count_pileup         = offer_valid && offer_pileup;
+  assign count_pileup_channel = offer_index;
+
   // Idle once nothing is queued, in flight or on the stream
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       idle <= 1'b0;
       full <= 1'b0;
     end else begin
-      idle <= hit_valid == '0 && grant_b == '0 && grant_c == '0 && queue_count == '0
-           && out_state == OUT_IDLE;
+      idle <= hit_valid == '0 && grant_b == '0 && offer_grant == '0 && !grant_valid_c
+           && queue_count == '0 && out_state == OUT_IDLE;
       full <= |queue_full;
     end
   end

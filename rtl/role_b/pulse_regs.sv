@@ -4,9 +4,11 @@
 // later. Each channel keeps its settings in flops and decodes its writes from a private copy of
 // the address and write data. Reads never touch those flops: every write also lands, in read
 // format, in one block RAM of 16 words per channel, which holds the three counters of each
-// channel as well. The channels send counter increments to small counters here, and a sweep
-// folds each of them into its RAM word once every 48 free cycles, so a counter reads up to that
-// many cycles late.
+// channel as well. Increments gather in small counters here, and a sweep folds each of them
+// into its RAM word once every 48 free cycles, so a counter reads up to that many cycles late.
+// Hits and pile-ups arrive from the merge, one at most per cycle with its channel, so their
+// small counters sit in distributed RAM. Refusals can come from several channels in one cycle
+// and keep a counter per channel.
 module pulse_regs
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -22,8 +24,10 @@ module pulse_regs
   output logic [REG_DATA_BITS-1:0]             rdata,
 
   input  logic [31:0]                          sent_count,
-  input  logic [NUM_CHANNELS-1:0]              count_hit,
-  input  logic [NUM_CHANNELS-1:0]              count_pileup,
+  input  logic                                 count_hit,
+  input  logic [3:0]                           count_hit_channel,
+  input  logic                                 count_pileup,
+  input  logic [3:0]                           count_pileup_channel,
   input  logic [NUM_CHANNELS-1:0][1:0]         count_refused,
 
   output pulse_settings_t [NUM_CHANNELS-1:0]   settings
@@ -141,7 +145,9 @@ module pulse_regs
     end
   end
 
-  // Read RAM, 16 words per channel at the register offsets: settings, counters, zero elsewhere
+  // Read RAM, 16 words per channel at the register offsets: settings, counters, zero elsewhere.
+  // A collision of a read with a write is resolved below, so synthesis adds no logic for it.
+  (* no_rw_check *)
   logic [31:0] read_memory [NUM_CHANNELS * 16];
 
   initial begin
@@ -153,7 +159,7 @@ module pulse_regs
   // mod 256. The sweep comes back to each counter within 96 cycles, even with a request in
   // every other cycle, and no counter gains more than one a cycle on average, so the gain never
   // reaches 256.
-  logic [NUM_CHANNELS*4-1:0][7:0] recent;
+  logic [NUM_CHANNELS-1:0][7:0]   refused_recent;
   logic [NUM_CHANNELS*4-1:0]      counter_valid;
   logic [3:0]                     sweep_channel, take_channel, add_channel, store_channel;
   logic [1:0]                     sweep_kind, take_kind, add_kind, store_kind;
@@ -161,14 +167,32 @@ module pulse_regs
   logic [7:0]                     taken;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) recent <= '0;
+    if (rst) refused_recent <= '0;
     else begin
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        recent[4 * c]     <= recent[4 * c] + 8'(count_hit[c]);
-        recent[4 * c + 1] <= recent[4 * c + 1] + 8'(count_pileup[c]);
-        recent[4 * c + 2] <= recent[4 * c + 2] + 8'(count_refused[c]);
-      end
+      for (int c = 0; c < NUM_CHANNELS; c++) refused_recent[c] <= refused_recent[c] + 8'(count_refused[c]);
     end
+  end
+
+  // Hit and pile-up counts of each channel in distributed RAM, read for the increment and for
+  // the sweep. The RAMs cannot be reset, so they are cleared in the 16 cycles after a reset,
+  // long before the first hit can leave a channel.
+  logic [7:0] hit_recent [NUM_CHANNELS];
+  logic [7:0] pileup_recent [NUM_CHANNELS];
+  logic [4:0] clear_slot;
+  logic       clearing;
+
+  assign clearing = !clear_slot[4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           clear_slot <= '0;
+    else if (clearing) clear_slot <= clear_slot + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing)          hit_recent[clear_slot[3:0]]          <= '0;
+    else if (count_hit)    hit_recent[count_hit_channel]        <= hit_recent[count_hit_channel] + 8'd1;
+    if (clearing)          pileup_recent[clear_slot[3:0]]       <= '0;
+    else if (count_pileup) pileup_recent[count_pileup_channel]  <= pileup_recent[count_pileup_channel] + 8'd1;
   end
 
   // Sweep: read a counter, take its recent count, add, write back four cycles after the read.
@@ -212,7 +236,11 @@ module pulse_regs
     take_kind     <= sweep_kind;
     add_channel   <= take_channel;
     add_kind      <= take_kind;
-    taken         <= recent[{take_channel, take_kind}];
+    case (take_kind)
+      2'd0:    taken <= hit_recent[take_channel];
+      2'd1:    taken <= pileup_recent[take_channel];
+      default: taken <= refused_recent[take_channel];
+    endcase
     store_channel <= add_channel;
     store_kind    <= add_kind;
     if (!counter_valid[{add_channel, add_kind}]) sweep_sum <= 32'(taken);
