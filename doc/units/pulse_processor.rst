@@ -422,7 +422,7 @@ Measured resources
 """"""""""""""""""
 
 The first table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys
-0.69, commit "this change") against the specification's estimates. A CCU2C holds two bits of a
+0.69, commit e5af16f) against the specification's estimates. A CCU2C holds two bits of a
 carry chain in two LUTs. A TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which nextpnr packs
 into six LUT sites, four for the data and two for the write port. The whole role's row comes from
 ``make synth-b``.
@@ -482,7 +482,7 @@ into six LUT sites, four for the data and two for the write port. The whole role
 What counts against the device and the regions is the number of LUT sites (TRELLIS_COMB) that
 ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only`` gives for a
 unit's netlist, which also counts the LUTs that the packer adds. The second table compares these
-with the version before this change (commit cac7c1e), measured with the same commands. The whole
+with the version before commit e5af16f (commit cac7c1e), measured with the same commands. The whole
 role's figures are those of its out-of-context run, and ``pulse_hits`` is packed alone.
 
 .. list-table::
@@ -714,7 +714,7 @@ the threshold compare of stage 1. Packed and placed alone, the pair takes 4,828 
 EBRs never finished placement: after 17,000 iterations of the static placer two of its EBRs still
 shared a site, and we stopped it after 30 minutes. That change was dropped.
 
-The version of this change (commit "this change") was timed with the same commands. The pair
+The version of commit e5af16f (commit e5af16f) was timed with the same commands. The pair
 reaches 110.6, 109.9 and 110.6 MHz on seeds 1, 2 and 3. On seed 1 its worst path runs from the
 crossing test of stage 6 into the divider's slot pointer in ``pulse_hits``, and on seeds 2 and 3
 from *z* and *b* through *u* into the threshold compares. The merge and the register block,
@@ -743,7 +743,7 @@ MHz, and the figures of the units alone do not carry over to it. A copy of *z* o
 subtractions of *b* did not help the pair alone (106.8 MHz on seed 1, on the opening decision of
 ``pulse_hits``), so we have not kept it and have not timed the whole role with it.
 
-The run of this change (seed 1) needed 39,877 logic cells, routed in 23 iterations, and reached
+The run of commit e5af16f (seed 1) needed 39,877 logic cells, routed in 23 iterations, and reached
 93.9 MHz. Its worst path is again stage 1 of a pair, of channels 10 and 11, where the register of
 *z* spends 2.9 ns on one net before *u* and the threshold compares. A run of the same version
 without the ``no_rw_check`` attributes reached 92.5 MHz. Its worst path ran from a pair's copy of
