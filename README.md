@@ -101,21 +101,19 @@ Every missed target, failing test and part not yet built, with its reason.
    block and a per-strip reduction of the readout's buses. The last routed build with the
    older, mixed regions (`reference`, commit d2bcb71) reached 63.1, 77.0, 110.6 and 105.8 MHz.
    No crossing bound has been checked on routed delays of the current tree.
-2. Image B does not fit the device. Joined with the shell it needs 89,905 LUT sites of 83,640
-   (`pack-b`, a listed miss, commit 76e60de; 98,916 before that commit's register file in
-   block RAM and scanned merge). Each channel takes 1,780 LUT4, 600 carry cells and 73 LUT RAM
-   cells (3,126 LUT sites) against the specification's 1,500 LUTs; the shell takes about 35,700
-   sites, so the role must come down by about 20,000 more. The next step, not built, is to let
-   each pair of channels share one datapath on alternate processing cycles, since every stage
-   is busy only every other cycle. Image B has therefore not been placed or routed, the
-   shrunk-region placement of review row E2 has not been made, and the shell placement has not
-   been compared between the images. Out of context the whole role routes at 79.4 MHz against
-   107 MHz (seed 1, commit 76e60de), limited by one role-wide register of the distance from
-   `restart_index` that fans out to all 16 channels. That register is copied per channel since
-   commit b040309; the rerun of `flow/ooc.py dgtz_role --role rtl/role_b` on it passed its
-   30-minute limit while routing on a loaded machine, so the whole role has no figure after the
-   change. One channel reaches 112.8, 102.5 and 113.8 MHz and the merge 125.4, 108.9 and
-   132.5 MHz on seeds 1 to 3.
+2. Image B fits the device but not its role regions. Each pair of channels shares one
+   datapath (commit d477a50) and the delay lines and counters moved out of logic (commit
+   e5af16f), so image B packs in 65,522 of 83,640 logic sites (`pack-b`, 142 EBRs, 66 MULT18).
+   Its role takes 39,877 packed LUT sites: 4,521 per pair of channels with their hit handling,
+   2,501 for the merge and 999 for the register block. A role strip holds four pairs within 80%
+   of its 18,648 LUT sites only after the later change's reserve of 2,000, which leaves about
+   12,900 sites against the 18,084 that four pairs need, and the pairs' flip-flops (14,928) reach
+   the strip's 80% limit before the settings are counted. Image B has therefore not been placed
+   or routed on the locked shell, the shrunk-region placement of review row E2 has not been made,
+   and the shell placement has not been compared between the images. Out of context one pair
+   reaches 110.6, 109.9 and 110.6 MHz on seeds 1 to 3 and the merge 129.4, 114.3 and 132.2 MHz,
+   but the whole role reaches 93.9 MHz on seed 1 against 107 MHz, its worst path a pair's input
+   register through the threshold compare.
 3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
    as review row E2 allows until image B is measured. Image B's measured size (known issue 2)
    does not fit those regions, so they are not yet sized from it.
