@@ -77,30 +77,24 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
 | Units timed alone with a third of margin | met except one | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A's placement | region and membership checks in CI; locked builds of `runs/floorplan` (RTL of 5523fc9): 94,180 constrained cells, 0 outside, 0 tiles with both sides |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | four locked builds of image A on the V6 layout, 45,478 shell cells, 0 differences (RTL of 5523fc9, `runs/floorplan`); none routed |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | see known issue 1 |
-| Crossings within their bounds in the routed design | open | see known issue 1 |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A | region and membership checks in CI; references and locked builds of image A (RTL of commit 5283a95, `runs/image_a_locked`): 99,144 constrained cells, 0 outside, 0 tiles with both sides |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | four locked builds of image A, 45,678 shell cells, 0 differences, 53,168 to 53,522 of 53,683 role cells placed anew (`runs/image_a_locked`); none routed, see known issue 4 |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (seed 3): processing 85.7, system 125.1, receive 130.3 MHz met, capture L 116.9 and R 108.6 MHz missed, hold none (RTL of commit 5283a95, `runs/image_a_locked`); see known issue 1 |
+| Crossings within their bounds in the routed design | met for image A's references | 57 listed crossings, largest Gray skew 0.99 ns (`runs/image_a_locked`); image B not routed |
 | Image B placed and routed; shell placement identical in both images | open | see known issue 2 |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A has no routed build of the current tree, and does not meet its clocks in the full
-   device. With the disjoint regions, six layout variants were placed and routed side by side on
-   the RTL of commit 5523fc9 (`runs/floorplan`, section "Routing the disjoint layout"); router2
-   brought the overuse down from about 20,000 wires to a low of 194 on the committed layout (V3)
-   but converged on none of them in the flow. A diagnostic reroute of V3's placement (fixed
-   sites, `--timing-allow-fail`, never sign-off) routed after 291 iterations at 64.6, 122.3,
-   108.8 and 126.9 MHz (processing, system, capture L and R) and 136.7 MHz receive, with no hold
-   violation. Its worst processing path is image A's register block read across the border
-   between the role middle and a strip, 14.55 ns of routing. The cause is the traffic between
-   the role's shared units and the sixteen channels, which must cross a border of 24 rows on
-   each side; the next step is a register stage or narrower read bus in the role's register
-   block and a per-strip reduction of the readout's buses. The last routed build with the
-   older, mixed regions (`reference`, commit d2bcb71) reached 63.1, 77.0, 110.6 and 105.8 MHz.
-   No crossing bound has been checked on routed delays of the current tree.
+1. Image A does not meet its capture clocks in the full device. The committed reference
+   (`make reference`, seed 3, RTL of commit 5283a95) routed with no allow-fail option and met
+   the processing (85.7 MHz), system (125.1 MHz) and receive (130.3 MHz) clocks and hold, but
+   reached 116.9 and 108.6 MHz against 140 MHz on the capture clocks. Both paths run through the
+   capture half of the capture's register bridge, whose cells the floorplan gives to the system
+   region, 40 to 50 rows from the capture. The next layout gives each bridge's capture half to
+   its capture box; it changes the shell placement, so the placement must be taken again
+   (`runs/image_a_locked`, "References").
 2. Image B fits the device but not its role regions. Each pair of channels shares one
    datapath (commit d477a50) and the delay lines and counters moved out of logic (commit
    e5af16f), so image B packs in 65,522 of 83,640 logic sites (`pack-b`, 142 EBRs, 66 MULT18).
@@ -115,13 +109,15 @@ Every missed target, failing test and part not yet built, with its reason.
    but the whole role reaches 93.9 MHz on seed 1 against 107 MHz, its worst path a pair's input
    register through the threshold compare.
 3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
-   as review row E2 allows until image B is measured. Image B's measured size (known issue 2)
-   does not fit those regions, so they are not yet sized from it.
-4. The committed shell placement comes from a reference build of the RTL of commit 945a88e
-   (shell netlist `a03c863a`). Its digest does not match the current shell, so every locked
-   build stops until a layout routes and `make reference` and `make placement` are run again.
-   Locked builds of the current shell on the V6 layout applied 45,469 shell sites with 0
-   differences over 45,478 shell cells and every cell inside its region, but did not route.
+   as review row E2 allows until image B is measured. Image B is now measured (known issue 2)
+   and does not fit them, so the regions, and with them the shell placement, will have to be
+   drawn again once image B's role is smaller or the shell's regions are packed tighter.
+4. No locked build of image A is routed, so the four-seed record of image A has no timing yet.
+   Four locked builds (`make pnr-a SEED=1` to `4`) placed the role around the first routed
+   reference's shell with 0 shell-site differences, but ended with 12 to 17% more wire than
+   that reference, and router2 had reached 4,361 to 12,465 overused wires after 8 to 19 slow
+   iterations when the committed placement replaced that one. Four locked builds on the
+   committed placement were started before this tree was landed.
 5. Out of context the event buffer reaches 182.0, 159.7 and 177.2 MHz on seeds 1 to 3 against
    167 MHz (commit 8138374). Seed 2's path is five LUTs deep with 5.0 ns of its 6.3 ns in
    routing, and its names do not survive synthesis, so it has not been traced to its source.

@@ -1,0 +1,96 @@
+# Image A: reference and locked builds on the disjoint layout
+
+Every run here is image A on one netlist (RTL of commit 5283a95, shell netlist `8ce4b078`),
+placed with the static placer and routed with router2 through `flow/pnr.py`, with no allow-fail
+or allow-unconstrained option. The machine carried four to seven such runs and two other
+engineers' builds at once, so the minutes are wall-clock figures.
+
+## References
+
+The first layout of the session that routed split ADC R's front ends over two boxes (commit
+ceac7bb, run `refC`). Of three seeds, seed 3 routed in 36 minutes, seed 2 came down to one
+overused wire and seed 1 to 30 before we stopped them. Its critical paths showed that three
+units had cells far outside their own box, so the committed layout takes every cell named after
+a wire of the captures, control, Ethernet, SDRAM controller and event buffer into their own
+regions (not only the cells that drive such a wire), and moves the alignment's ADC R write side
+into ADC R's box through its clock. Seed 3 of that layout (`next`) is the committed reference:
+`make reference` runs seed 3, and `constraints/shell_placement.json` is its site dump.
+
+    MEMBERSHIP: 99144 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    Info: SA placement time 553.97s
+    Info: Router2 time 587.81s
+    Info: Routing complete.
+
+| Clock | Target (MHz) | `refC`, seed 3 (MHz) | Committed reference, seed 3 (MHz) | Reference's critical path |
+|---|---|---|---|---|
+| `proc_clk` | 80 | 67.7 | 85.7 | a discriminator setting (`u_proc.window`) through channel 14's hit logic, 1.29 ns logic and 10.37 ns routing |
+| `sys_clk` | 125 | 123.6 | 125.1 | the register server's response memory to its cache word, 0.57 ns logic and 7.42 ns routing |
+| `capl_clk` | 140 | 112.0 | 116.9 | ADC L's register bridge: its request synchronizer's decode sits in the system region (column 39, row 31) |
+| `capr_clk` | 140 | 111.5 | 108.6 | the same in ADC R's bridge (column 86, row 31) |
+| `rgmii_rxc` | 125 | 166.1 | 130.3 | met |
+
+`refC`'s worst paths were the processing register read (13.1 ns of routing), ADC L's word
+search and the Ethernet builder reaching cells in the shell middle, and ADC R's frame valid
+reaching the alignment's slot memory. The committed layout meets the processing, system and
+receive clocks and misses only the two capture clocks, both on the capture half of their
+register bridge, which `u_control\.` now takes into the system region with its input-named
+cells. The next layout gives each bridge's capture half to its capture box (the bridge's system
+clock flops return to the system region through the clock rule); it is running as this record
+is written. NEXT2_RESULT
+
+Hold: none in either reference (`flow/check_timing.py`). Router2 brought the committed
+reference from 3,827 overused wires at its seventh iteration to 55 at the 30th, 1 at the 100th
+and 0 at the 126th. Utilization: 50,414 of 83,640 logic cells, 48,326 flip-flops, 112 of 208
+EBRs and 82 of 156 multipliers, against the specification's estimate of 46,400 LUTs, 120 EBRs
+and 80 multipliers for image A.
+
+`flow/check_crossings.py` passed all 57 listed crossings on both references, once the processing
+register bridge's held-reset copy was added to its entry: synthesis names that flop after its
+top-level net (`proc_trigger_hold`), not after the bridge. The Gray pointers show at most 0.99 ns
+of skew against bounds of 5.1 and 6.0 ns, and ADC R's frame count, which had missed its bound on
+the old regions (7.36 against 7.1 ns), arrives in 1.04 to 1.67 ns in `refC`.
+
+![placement of the reference](placement_reference.png)
+
+Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
+processing units light blue, system units green.
+
+## Locked builds
+
+`make placement` took the reference's sites and `make pnr-a SEED=1` to `4` ran side by side,
+first on `refC`'s placement and then on the committed one. Each applied the placement and placed
+the whole role again. On `refC`'s placement:
+
+    PLACEMENT: applied 45669 shell sites, 9 bound in packing, 0 committed sites without a cell
+    MEMBERSHIP: 99144 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    compare: 45678 and 45678 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+| Seed | Role cells on other sites than in `refC` | Wirelength after placement | Router2, last reading |
+|---|---|---|---|
+| 1 | 53,522 of 53,683 | 515,148 | 9,160 overused at iteration 12 |
+| 2 | 53,205 of 53,683 | 526,121 | 12,465 at iteration 8 |
+| 3 | 53,185 of 53,683 | 502,328 | 4,361 at iteration 19 |
+| 4 | 53,168 of 53,683 | 506,176 | 10,836 at iteration 8 |
+
+`refC` itself ended its placement at 448,189. With the shell fixed the placer left the role 12 to
+17% more wire, and router2 started from far more overuse (4,000 to 14,000 wires at its sixth to
+nineteenth iteration, against about 500 in the reference) and took about a minute per iteration.
+We stopped them when the committed placement replaced `refC`'s. The four locked builds on the committed placement were still placing when this record was written.
+
+## What failed, and the fixes
+
+- Placement stalled after image A's channel reset copies began to load a constant; see the
+  floorplan runs, section "Constant drivers and the legalisation stall".
+- The layout before `refC` (ADC R's front ends in one box of 27, then 35 columns) routed down to
+  47 to 62 overused wires and then diverged on every seed, also after the processing register
+  block's settings moved beside the front ends (commit 5283a95). router2's congestion maps put
+  80% of the last overuse in the corner of that box next to the shell middle, where the placer
+  had packed the front ends of channels 8 to 15 and their register logic at 13 of 16 cells per
+  tile. Splitting the box in two fixed it.
+- The locked builds leave more wire than the reference and route far more slowly. We have not
+  found why the placer does worse around a fixed shell.
+
+## Not run
+
+Bitstreams, the netlist smoke test, coverage, image B and the comparison of shell sites between
+the two images.
