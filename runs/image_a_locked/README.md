@@ -35,8 +35,8 @@ reaching the alignment's slot memory. The committed layout meets the processing,
 receive clocks and misses only the two capture clocks, both on the capture half of their
 register bridge, which `u_control\.` now takes into the system region with its input-named
 cells. The next layout gives each bridge's capture half to its capture box (the bridge's system
-clock flops return to the system region through the clock rule); it is running as this record
-is written. NEXT2_RESULT
+clock flops return to the system region through the clock rule); it was still placing when this
+record was written.
 
 Hold: none in either reference (`flow/check_timing.py`). Router2 brought the committed
 reference from 3,827 overused wires at its seventh iteration to 55 at the 30th, 1 at the 100th
