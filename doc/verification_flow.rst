@@ -19,7 +19,11 @@ from a running count (carry cells, ``$nextpnr_CCU2C_<n>``) take the side of thei
 or of most of their neighbours when the whole group was renamed, and the same split decides which
 cells the shell placement file holds. The packer's constant drivers (``$PACKER_GND`` and
 ``$PACKER_VCC``) join no slice group, because they feed flip-flops of both sides without sharing
-their slices. Cells whose names do not tell their channel, such as the role's packed boundary
+their slices. Each of them does share the slice of exactly one flip-flop, the one left on its net
+that loads the constant as data, so the driver takes that flop's region. When that flop is a
+role cell the script stops with ``FLOORPLAN: ... role flip-flops take a constant data input``,
+because the driver would then sit in a role tile and could move between the images, so role
+flops never load a constant (``flow-constant-flop`` shows the check on a small design). Cells whose names do not tell their channel, such as the role's packed boundary
 registers, are listed under ``follow`` and take the region most of their local neighbours are in.
 
 The site-count check then compares each region's demand with its LUT, flip-flop, EBR and MULT18
