@@ -176,8 +176,8 @@ free-running ``sample_index``).
        or below 80% of its sites, and image B is placed once in regions shrunk by the reserve's
        share before the shell placement is frozen.
      - ``flow-region-check`` in CI (fails on a short region and on a region above 80%). The
-       shrunk-region placement of image B is not done, because image B does not fit the
-       device yet (README known issues)
+       shrunk-region placement of image B is not done, because image B fits the device but not
+       its role regions yet (README known issues)
    * - E3
      - minor
      - The system PLL drives ``sys_clk``, ``TXC`` at 90 degrees, the SDRAM clock and its read
