@@ -78,7 +78,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
 | Units timed alone with a third of margin | met except one | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A | region and membership checks in CI; references and locked builds of image A (RTL of commit 5283a95, `runs/image_a_locked`): 99,144 constrained cells, 0 outside, 0 tiles with both sides |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for placement | four locked builds of image A, 45,678 shell cells, 0 differences, 53,168 to 53,522 of 53,683 role cells placed anew (`runs/image_a_locked`); none routed, see known issue 4 |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | locked build of image A, seed 1, routed: 45,678 shell cells, 0 differences, hold none, 57 crossings within bounds (RTL of commit 5283a95, `runs/image_a_locked`); seeds 2 to 4 not routed, see known issue 4 |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (seed 3): processing 85.7, system 125.1, receive 130.3 MHz met, capture L 116.9 and R 108.6 MHz missed, hold none (RTL of commit 5283a95, `runs/image_a_locked`); see known issue 1 |
 | Crossings within their bounds in the routed design | met for image A's references | 57 listed crossings, largest Gray skew 0.99 ns (`runs/image_a_locked`); image B not routed |
 | Image B placed and routed; shell placement identical in both images | open | see known issue 2 |
@@ -112,12 +112,14 @@ Every missed target, failing test and part not yet built, with its reason.
    as review row E2 allows until image B is measured. Image B is now measured (known issue 2)
    and does not fit them, so the regions, and with them the shell placement, will have to be
    drawn again once image B's role is smaller or the shell's regions are packed tighter.
-4. No locked build of image A is routed, so the four-seed record of image A has no timing yet.
-   Four locked builds (`make pnr-a SEED=1` to `4`) placed the role around the first routed
-   reference's shell with 0 shell-site differences, but ended with 12 to 17% more wire than
-   that reference, and router2 had reached 4,361 to 12,465 overused wires after 8 to 19 slow
-   iterations when the committed placement replaced that one. Four locked builds on the
-   committed placement were started before this tree was landed.
+4. Image A's four-seed record is not complete. On the committed placement the locked build of
+   seed 1 (`make pnr-a SEED=1`) routed with 0 shell-site differences over 45,678 shell cells,
+   hold none and every crossing within its bound, at 68.5, 117.5, 113.1 and 112.1 MHz
+   (processing, system, capture L and R) and 131.8 MHz receive. Its processing and system paths
+   are shell paths (the processing register read and the Ethernet receive parser) that the
+   reference meets only through its routing, which the locked placement does not fix, so they
+   need registers. Seeds 2 to 4 had 8,000 to 10,000 overused wires after 8 to 14 iterations and
+   were stopped when this tree was landed (`runs/image_a_locked`).
 5. Out of context the event buffer reaches 182.0, 159.7 and 177.2 MHz on seeds 1 to 3 against
    167 MHz (commit 8138374). Seed 2's path is five LUTs deep with 5.0 ns of its 6.3 ns in
    routing, and its names do not survive synthesis, so it has not been traced to its source.

@@ -34,9 +34,11 @@ search and the Ethernet builder reaching cells in the shell middle, and ADC R's 
 reaching the alignment's slot memory. The committed layout meets the processing, system and
 receive clocks and misses only the two capture clocks, both on the capture half of their
 register bridge, which `u_control\.` now takes into the system region with its input-named
-cells. The next layout gives each bridge's capture half to its capture box (the bridge's system
-clock flops return to the system region through the clock rule); it was still placing when this
-record was written.
+cells. The next layout (`next2`, seed 3, not committed) gave each bridge's capture half to its
+capture box. It routed at 155.8 MHz on ADC R's clock (met) and 132.5 MHz on ADC L's, but the
+bridges' system-clock flops went back through the clock rule to the shell middle, which also
+lists the system clock, and the system clock fell to 62.5 MHz and the processing clock to 75.2.
+The layout after it must send those flops to the system region itself.
 
 Hold: none in either reference (`flow/check_timing.py`). Router2 brought the committed
 reference from 3,827 overused wires at its seventh iteration to 55 at the 30th, 1 at the 100th
@@ -75,7 +77,29 @@ the whole role again. On `refC`'s placement:
 `refC` itself ended its placement at 448,189. With the shell fixed the placer left the role 12 to
 17% more wire, and router2 started from far more overuse (4,000 to 14,000 wires at its sixth to
 nineteenth iteration, against about 500 in the reference) and took about a minute per iteration.
-We stopped them when the committed placement replaced `refC`'s. The four locked builds on the committed placement were still placing when this record was written.
+We stopped them when the committed placement replaced `refC`'s.
+
+On the committed placement, seed 1 routed in 31.5 minutes (placement wirelength 449,433, 0
+overused wires at router2's 257th iteration), with no allow-fail option:
+
+    compare: 45678 and 45678 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+| Clock | Target (MHz) | Committed reference (MHz) | Locked build, seed 1 (MHz) |
+|---|---|---|---|
+| `proc_clk` | 80 | 85.7 | 68.5 |
+| `sys_clk` | 125 | 125.1 | 117.5 |
+| `capl_clk` | 140 | 116.9 | 113.1 |
+| `capr_clk` | 140 | 108.6 | 112.1 |
+| `rgmii_rxc` | 125 | 130.3 | 131.8 |
+
+Hold: none. All 57 listed crossings are within their bounds. Its processing path is the shell's
+processing register read again (`g_read[9].read_register` through the channel read multiplexer
+into `g_read[8]`'s group cone, 14.6 ns), and its system path the Ethernet receive parser, both
+shell paths whose cells sit where the reference put them but whose routes differ. Locking the
+shell's cells does not lock its routing, so a shell path that the reference meets only by its
+route is not met in every image; these paths need a register, not a floorplan. Seeds 2 to 4 of
+the committed placement had 8,000 to 10,000 overused wires after 8 to 14 iterations when this
+tree was landed and were stopped there.
 
 ## What failed, and the fixes
 
