@@ -38,7 +38,8 @@ for region in regions:
         if isinstance(rule, str):
             rule = {"pattern": rule}
         rules.append((re.compile(rule["pattern"]), set(rule["types"]) if "types" in rule else None,
-                      bool(rule.get("inputs") or "types" in rule)))
+                      bool(rule.get("inputs") or "types" in rule),
+                      re.compile(rule["clock"]) if "clock" in rule else None))
     region["rules"] = rules
     region["clock_patterns"] = [re.compile(pattern) for pattern in region.get("clocks", [".*"])]
 
@@ -88,6 +89,54 @@ OUTPUT_PORT = re.compile(r"(Z|Q|S0|S1|COUT|DO[0-9]*|P[0-9]*)$")
 # Cells of a unit that serves every channel, but whose name does not say which channel
 # (registers synthesized from one packed array), follow their neighbours instead of the unit
 follow = [re.compile(pattern) for pattern in floorplan.get("follow", [])]
+
+
+def clock_of(cell):
+    for port, info in cell.ports:
+        if str(port) == "CLK" and info.net is not None:
+            return info.net.name
+    return None
+
+
+# Clocks of the flip-flops a cell loads, through at most a few LUT levels
+LOAD_DEPTH = 4
+load_clock_cache = {}
+
+
+def load_clocks(name, depth=LOAD_DEPTH):
+    if name in load_clock_cache:
+        return load_clock_cache[name]
+    clocks = set()
+    cell = ctx.cells[name]
+    for port, info in cell.ports:
+        if info.net is None or info.net.driver.cell is None or info.net.driver.cell.name != name:
+            continue
+        for user in info.net.users:
+            if user.cell.type == "TRELLIS_FF":
+                clocks.add(clock_of(user.cell))
+            elif user.cell.type == "TRELLIS_COMB" and depth > 1:
+                clocks |= load_clocks(user.cell.name, depth - 1)
+            else:
+                clocks.add(None)
+    if depth == LOAD_DEPTH:
+        load_clock_cache[name] = clocks
+    return clocks
+
+
+# A rule with a clock takes the unit's flip-flops on that clock and the LUTs whose every load is
+# one of them, so the two halves of a crossing unit can go to two regions
+def on_clock(name, cell, pattern):
+    if pattern is None:
+        return True
+    if cell.type == "TRELLIS_FF":
+        clock = clock_of(cell)
+        return clock is not None and bool(pattern.search(clock))
+    if cell.type == "TRELLIS_COMB":
+        clocks = load_clocks(name)
+        return bool(clocks) and None not in clocks and all(pattern.search(clock) for clock in clocks)
+    return False
+
+
 named = {}
 fabric = []
 for name, cell in ctx.cells:
@@ -103,7 +152,7 @@ for name, cell in ctx.cells:
         # multiplier is named after its operands and sits in the unit that names it. Other rules
         # take them only when they say so.
         if any(pattern.match(name) and (types is None or cell.type in types) and (inputs or not from_input)
-               for pattern, types, inputs in region["rules"]):
+               and on_clock(name, cell, clock) for pattern, types, inputs, clock in region["rules"]):
             if region["kind"] != kind_of(name):
                 raise RuntimeError(f"FLOORPLAN: {kind_of(name)} cell {name} matches {region['kind']} region {region['name']}")
             named[name] = region["name"]
@@ -283,10 +332,7 @@ for name in fabric:
     cell = ctx.cells[name]
     if region_name is None or cell.type != "TRELLIS_FF":
         continue
-    clock = None
-    for port, info in cell.ports:
-        if str(port) == "CLK" and info.net is not None:
-            clock = info.net.name
+    clock = clock_of(cell)
     region = by_name[region_name]
     if clock is None or any(pattern.search(clock) for pattern in region["clock_patterns"]):
         continue

@@ -108,7 +108,9 @@ module dgtz_role
   // Resets, strobes and faults, one register each per pair of channels, so that no net fans out
   // from the boundary to all pairs. rst is already released in step with clk, so every copy
   // releases on the same edge and each pair still sees reset values at that edge. The copies
-  // are named after the pair's first channel.
+  // are named after the pair's first channel. A copy loads rst rather than a constant, because
+  // the packer puts its shared constant driver in the slice of such a flop, which would then
+  // sit in a role tile and move between images.
   logic [NUM_CHANNELS/2-1:0] pair_rst, pair_strobe, pair_fault;
 
   for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_reset
@@ -121,7 +123,7 @@ module dgtz_role
         strobe_copy <= 1'b0;
         fault_copy  <= 1'b0;
       end else begin
-        reset_copy  <= 1'b0;
+        reset_copy  <= rst;
         strobe_copy <= sample_strobe;
         fault_copy  <= capture_fault;
       end
