@@ -130,7 +130,9 @@ The parser takes one FIFO word per cycle. Nothing in a frame has any effect unti
    * - acknowledge
      - UDP to ``net_data_port``, UDP payload exactly 8 bytes, offset a multiple of 8
 
-The UDP checksum of a received datagram is checked unless it is 0 (none sent). It is cheap: the parser keeps a ones' complement sum of the datagram's words as they stream past (add and carry fold in alternate cycles) and sums the pseudo-header while the UDP header arrives. The total is 0xFFFF exactly when the datagram sum equals the complement of the pseudo-header sum (or both are 0xFFFF), so the check at the marker is a comparison. It added about 300 logic cells and 170 flip-flops, and it makes every marker wait one cycle after the last byte. Only datagrams of even length can be accepted, so the sum has no odd-byte pad. TTL and type of service are ignored.
+The UDP checksum of a received datagram is checked unless it is 0 (none sent). It is cheap: the parser keeps a ones' complement sum of the datagram's words as they stream past (add and carry fold in alternate cycles) and sums the pseudo-header while the UDP header arrives. The total is 0xFFFF exactly when the datagram sum equals the complement of the pseudo-header sum (or both are 0xFFFF), so the check at the marker is a comparison. It added about 300 logic cells and 170 flip-flops, and it makes every marker wait two cycles after the last byte, one for the last carry fold and one for the registered comparison. Only datagrams of even length can be accepted, so the sum has no odd-byte pad. TTL and type of service are ignored.
+
+The parser has two stages. When it takes a word from the FIFO it registers the word together with everything that depends only on the byte count: one flag for each byte position of the headers (0 to 46), the field ranges, the two length tests of the marker (at least 60 bytes, at least the IP total length plus 14) and the expected byte of each address field (the byte of ``net_mac``, ``net_ip`` or the fixed ARP fields due at that position). In the next cycle each check compares the registered byte with a constant or a registered expected byte and updates one registered bit for its field. Two-byte fields (ethertype, destination port, UDP length and a zero UDP checksum) are checked a byte at a time, and arithmetic that a check needs (the IP total length less 20, the UDP length less 12, the fold of the header sum) is registered a byte or more ahead. Every cycle the field bits are gathered into one registered bit per kind of frame (ARP, register request, acknowledge), all of them final by byte 49. The verdict at the marker is then an AND of at most six registered bits, and no check reads the byte count in the cycle in which it decides.
 
 Register request entries are written into the server's 64-entry staging memory as the frame streams past, and the request itself reaches the server at the marker. The parser does not start a new frame while the server is busy with a request (from the request to the end of its response on the wire), so later frames, acknowledges included, wait in the receive FIFO in arrival order. The FIFO holds seven of the largest requests (559 words each, frame without FCS plus the end marker). This is the queueing the host link protocol section relies on.
 
@@ -344,6 +346,8 @@ Resources and timing
 
 Out-of-context synthesis (``synth_ecp5 -nowidelut``) and placement (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static``) with the flow script ``tb/unit/eth/timing``. The I/O-cell registers cannot be placed without pins, so that run replaces them by fabric registers and times only the fabric paths to and from them. The first runs reached 150 MHz. Three kinds of path were too long: block RAM outputs (4.1 ns clock-to-output) feeding logic, the receive parser's stall logic feeding its field decode, and the register server's comparisons feeding wide enables. Every block RAM output now goes straight into a register, the parser decodes fields from a registered copy of the taken word with field ranges decoded a cycle ahead, the server registers its comparisons before it classifies, and the builder latches a frame's fields in the cycle after its choice.
 
+Out of context the parser was never the worst path, but in the full device with the shell placement locked its checks became one. Image A's system clock reached 117.5 MHz there, on a path from the parser's byte position through eight LUTs (named after ``in_udp``, ``arp_target_ok`` and ``unicast_ok``) into ``unicast_ok``, 1.84 ns of logic and 6.68 ns of routing. Each check then decoded its position from the position register, picked its expected byte by position and compared in one cycle. The parser now has the two stages described under the receive path, and no check reads the byte count in the cycle in which it decides. Synthesized alone (``synth_ecp5 -nowidelut``, then ``nextpnr-ecp5`` as above with ``--router router2 --freq 167``), the parser went from 153.0 and 149.8 MHz on seeds 1 and 2 to 210.2 and 184.8 MHz. Its worst paths are now adders (the count against the UDP end, the header sum), where they were the position compares into ``udp_sum`` and into the pseudo-header enables.
+
 .. list-table::
    :header-rows: 1
 
@@ -351,23 +355,25 @@ Out-of-context synthesis (``synth_ecp5 -nowidelut``) and placement (``nextpnr-ec
      - Result
      - Specification
    * - logic cells (``TRELLIS_COMB``)
-     - 3,400 (2,268 LUT4 and 383 CCU2C after synthesis)
+     - 3,400 (2,282 LUT4 and 380 CCU2C after synthesis)
      - 5,000 LUTs
    * - LUT RAM (``TRELLIS_RAMW``)
      - 18
      -
    * - flip-flops
-     - 2,994
+     - 3,087
      -
    * - block RAMs (``DP16KD``)
      - 8 (receive FIFO 2, packet memory 2, staging 2, response cache 2)
      - 12
    * - ``clk``, target 167 MHz, seeds 1, 2, 3
-     - 178.9, 178.3, 168.8 MHz
+     - 176.8, 181.3, 176.2 MHz
      - 125 MHz
    * - ``rx_clk``, target 167 MHz, seeds 1, 2, 3
-     - 221.1, 222.1, 229.9 MHz
+     - 216.4, 208.5, 202.1 MHz
      - 125 MHz
+
+On seeds 1 and 2 the receive clock gave the same figures with ``FREQ=187``, so it meets its 187 MHz aim. Seed 3 ran at 167 MHz only.
 
 Verification
 ^^^^^^^^^^^^

@@ -234,10 +234,20 @@ Register block
 
 The shell answers every address of the 0x3000 region and forwards 0x8000 to 0xFFFF
 to the role. A request is captured in the cycle after ``reg_req``, decoded, read out
-over two more cycles and acknowledged four cycles after ``reg_req``, with ``reg_err``
+over three more cycles and acknowledged five cycles after ``reg_req``, with ``reg_err``
 set for an address that has no register. A write takes effect three cycles after
 ``reg_req``. Writes to read-only registers are acknowledged and have no effect, except
 on the counters, which a write of any value clears.
+
+The read-out takes three cycles because the 16 channels' registers sit beside their
+front ends, spread over both sides of the die. Each channel picks its own word and
+registers it, each group of four channels ORs its registered words into a register of
+its own, and the answer stage ORs the four groups. The trigger and top words are
+registered from a one-hot select in the same cycle as the group words. A read of
+``PROC_TRG_TIME_LO`` latches the high timestamp word at the edge at which the low word
+is taken, so the two always belong to one count. Because the register bus is
+acknowledge-based, the third read-out cycle adds latency and nothing else: the bridge
+and the host wait for the acknowledge as before.
 
 A request to the role window is passed on with ``role_reg_req`` two cycles after
 ``reg_req``. The role's acknowledge and read data are registered before they are
@@ -478,8 +488,9 @@ in both halves of every cycle.
      - 600 event words under random and stalled ``event_ready``, ``proc_idle``
 
 Every phase starts with a processing reset and a register read in the first cycle after
-it, and a monitor checks exactly one acknowledge per request and none in reset. The
-first fault of the capture-fault phase is outside the contract of sample alignment,
+it, and a monitor checks exactly one acknowledge per request and none in reset. Every
+access to the shell's own registers must be acknowledged five cycles after ``reg_req``.
+The first fault of the capture-fault phase is outside the contract of sample alignment,
 whose fault stays until a reset. It is there to fix what the discriminators do when
 samples turn good again.
 
@@ -516,7 +527,7 @@ rows come from synthesizing each module alone, counting a CCU2C as two LUTs.
      - 0
      - 0
    * - register block (``proc_regs``)
-     - 4,176
+     - 4,022
      - none given
      - 0
      -
@@ -543,3 +554,22 @@ sample (7.7 and 8.4 ns, a little more than half of it routing).
 router1, gave 116.5 MHz on seed 1 before the trigger hold and ``image_b`` were added and
 114.5 MHz after, with 10,472 logic cells. Its critical path then ran from the registered role
 latency into the trigger decision (8.7 ns, 5.9 ns of it routing).
+
+A full-device build of image A with the shell placement locked reached 68.5 MHz on
+``proc_clk``. Its worst path ran from ``g_read[9].read_register`` through six LUTs into
+the group register ``g_read_group[2].value`` (1.48 ns of logic, 13.13 ns of routing).
+Synthesis had merged the read selects of a group's four channels with the group's OR
+into one tree, and those channels sit apart on the die. Out of context the register
+block also held the worst paths of commit 4573508: the held address through the region
+decode into a channel's write strobe (seed 1, 112.5 MHz) and through the trigger read
+multiplexer (seed 2, 117.8 MHz).
+
+Each channel now registers its own word, the trigger and top words come from one-hot
+selects registered with the decode, the region decode is registered with the address,
+and the role time-out compare is registered a cycle ahead. The same command then gave
+124.4 and 114.5 MHz on seeds 1 and 2 with 10,237 logic cells (10,483 before). Both worst
+paths lie in the front ends (the product register into the rounding on seed 1, a
+discriminator setting into the discriminator on seed 2), and the register block is on
+neither. Synthesized alone, the block takes 2,978 LUT4 and 522 CCU2C cells (4,022 LUTs
+in the table's count) and 3,024 flip-flops, against 3,336, 522 and 2,489 before. Most
+of the extra flip-flops are the 16 channel words.

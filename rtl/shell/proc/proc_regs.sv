@@ -1,7 +1,7 @@
 // Processing register block and the role's register window
 //
-// A request is captured, decoded in the next cycle, read out in two more and answered,
-// so a local access is acknowledged four cycles after reg_req. A write takes effect in
+// A request is captured, decoded in the next cycle, read out in three more and answered,
+// so a local access is acknowledged five cycles after reg_req. A write takes effect in
 // the cycle after decode. Requests at 0x8000 and above
 // are passed to the role through registers both ways and answered when the role
 // acknowledges, or with reg_err if it has not done so within 24 cycles.
@@ -70,11 +70,26 @@ module proc_regs
 );
 
 
+  // Region decode of the incoming address, registered with it so that the write strobes
+  // and the answer stages start from flops
+  logic address_top, address_channel, address_trigger, address_known;
+
+  always_comb begin
+    address_top     = reg_addr[15:12] == REG_PROC_BASE[15:12] && reg_addr[11:8] == PROC_ROLE_ID[11:8];
+    address_channel = reg_addr[15:12] == REG_PROC_BASE[15:12] && reg_addr[11:8] == PROC_CHANNEL[11:8];
+    address_trigger = reg_addr[15:12] == REG_PROC_BASE[15:12] && reg_addr[11:8] == PROC_TRIGGER[11:8];
+    address_known   = 1'b0;
+    if (address_top)     address_known = reg_addr[7:0] <= PROC_ALIGN[7:0];
+    if (address_channel) address_known = reg_addr[3:0] <= PROC_CH_OVERRANGE;
+    if (address_trigger) address_known = reg_addr[7:0] <= PROC_TRG_CREDIT;
+  end
+
   // Request capture
   logic                       request;
   logic                       request_write;
   logic [REG_ADDR_BITS-1:0]   request_addr;
   logic [REG_DATA_BITS-1:0]   request_data;
+  logic                       in_channel, in_trigger, known;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) request <= 1'b0;
@@ -86,31 +101,22 @@ module proc_regs
       request_write <= reg_write;
       request_addr  <= reg_addr;
       request_data  <= reg_wdata;
+      in_channel    <= address_channel;
+      in_trigger    <= address_trigger;
+      known         <= address_known;
     end
   end
 
   // Decode
-  logic       in_role, in_shell, in_channel, in_trigger, in_top;
+  logic       in_role;
   logic [3:0] channel;
   logic [3:0] channel_register;
   logic [7:0] trigger_register;
-  logic       known;
 
   assign in_role          = request_addr[15];
-  assign in_shell         = request_addr[15:12] == REG_PROC_BASE[15:12];
-  assign in_top           = in_shell && request_addr[11:8] == PROC_ROLE_ID[11:8];
-  assign in_channel       = in_shell && request_addr[11:8] == PROC_CHANNEL[11:8];
-  assign in_trigger       = in_shell && request_addr[11:8] == PROC_TRIGGER[11:8];
   assign channel          = request_addr[7:4];
   assign channel_register = request_addr[3:0];
   assign trigger_register = request_addr[7:0];
-
-  always_comb begin
-    known = 1'b0;
-    if (in_top)     known = request_addr[7:0] <= PROC_ALIGN[7:0];
-    if (in_channel) known = channel_register <= PROC_CH_OVERRANGE;
-    if (in_trigger) known = trigger_register <= PROC_TRG_CREDIT;
-  end
 
   // Write strobes, registered so the decode does not reach the enables of every counter
   logic [NUM_CHANNELS-1:0] write_channel;
@@ -241,17 +247,18 @@ module proc_regs
     end
   end
 
-  // Read data, first the addressed channel's registers and the trigger block. Each channel
-  // keeps its own copy of the request's channel and register fields and gives zero unless it
-  // is addressed, so the channel read path is an OR with no shared select.
+  // Read data. Each channel keeps its own copy of the request's channel and register
+  // fields and registers its selected word in its own block, so a group is one OR of
+  // registered words and synthesis has no select to share between channels.
   logic [NUM_CHANNELS-1:0][31:0] channel_read;
   logic [3:0][31:0]              group_read;
   logic [31:0] trigger_read, top_read;
   logic [31:0] time_high;
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_read
-    logic       read_here;
-    logic [3:0] read_register;
+    logic        read_here;
+    logic [3:0]  read_register;
+    logic [31:0] word;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -262,19 +269,21 @@ module proc_regs
       end
     end
 
-    always_comb begin
-      channel_read[c] = '0;
+    always_ff @(posedge clk) begin
+      word <= '0;
       if (read_here) begin
         case (read_register)
-          PROC_CH_GAIN:      channel_read[c] = {16'd0, gain[c]};
-          PROC_CH_OFFSET:    channel_read[c] = {16'd0, offset[c]};
-          PROC_CH_THRESHOLD: channel_read[c] = {16'd0, threshold[c]};
-          PROC_CH_DISC:      channel_read[c] = {27'd0, disc[c]};
-          PROC_CH_HITS:      channel_read[c] = hits[c];
-          default:           channel_read[c] = overranges[c];
+          PROC_CH_GAIN:      word <= {16'd0, gain[c]};
+          PROC_CH_OFFSET:    word <= {16'd0, offset[c]};
+          PROC_CH_THRESHOLD: word <= {16'd0, threshold[c]};
+          PROC_CH_DISC:      word <= {27'd0, disc[c]};
+          PROC_CH_HITS:      word <= hits[c];
+          default:           word <= overranges[c];
         endcase
       end
     end
+
+    assign channel_read[c] = word;
   end
 
   // Groups of four, named apart so that each is placed beside its channels
@@ -288,79 +297,101 @@ module proc_regs
     assign group_read[group] = value;
   end
 
+  // Trigger and top selects, registered with the decode
+  logic [12:0] trigger_select;
+  logic [1:0]  top_register;
+  logic        select_time_low;
+
   always_ff @(posedge clk) begin
-    trigger_read <= '0;
-    case (trigger_register)
-      PROC_TRG_CONTROL: begin
-        trigger_read[7:0]          <= trigger_control;
-        trigger_read[TRG_SOFTWARE] <= software_pending;
-      end
-      PROC_TRG_MASK:     trigger_read <= {16'd0, disc_mask};
-      PROC_TRG_COINC:    trigger_read <= {20'd0, window, 3'd0, multiplicity};
-      PROC_TRG_ROLEMASK: trigger_read <= {16'd0, role_mask};
-      PROC_TRG_OUTMASK:  trigger_read <= {16'd0, out_mask};
-      PROC_TRG_OUTWIDTH: trigger_read <= {24'd0, out_width};
-      PROC_TRG_ACCEPTED: trigger_read <= accepted;
-      PROC_TRG_REFUSED:  trigger_read <= refused;
-      PROC_TRG_DEAD:     trigger_read <= dead;
-      PROC_TRG_TIME_LO:  trigger_read <= timestamp[31:0];
-      PROC_TRG_TIME_HI:  trigger_read <= time_high;
-      PROC_TRG_NUMBER:   trigger_read <= next_number;
-      PROC_TRG_CREDIT:   trigger_read <= {27'd0, credit};
-      default: ;
-    endcase
+    for (int r = 0; r <= 12; r++)
+      trigger_select[r] <= trigger_register == 8'(r);
+    top_register    <= request_addr[1:0];
+    select_time_low <= request && !request_write && in_trigger && trigger_register == PROC_TRG_TIME_LO;
+  end
+
+  // Trigger and top words
+  logic [31:0] control_read;
+
+  always_comb begin
+    control_read               = {24'd0, trigger_control};
+    control_read[TRG_SOFTWARE] = software_pending;
   end
 
   always_ff @(posedge clk) begin
-    case (request_addr[1:0])
+    trigger_read <= ({32{trigger_select[PROC_TRG_CONTROL[3:0]]}}  & control_read)
+                  | ({32{trigger_select[PROC_TRG_MASK[3:0]]}}     & {16'd0, disc_mask})
+                  | ({32{trigger_select[PROC_TRG_COINC[3:0]]}}    & {20'd0, window, 3'd0, multiplicity})
+                  | ({32{trigger_select[PROC_TRG_ROLEMASK[3:0]]}} & {16'd0, role_mask})
+                  | ({32{trigger_select[PROC_TRG_OUTMASK[3:0]]}}  & {16'd0, out_mask})
+                  | ({32{trigger_select[PROC_TRG_OUTWIDTH[3:0]]}} & {24'd0, out_width})
+                  | ({32{trigger_select[PROC_TRG_ACCEPTED[3:0]]}} & accepted)
+                  | ({32{trigger_select[PROC_TRG_REFUSED[3:0]]}}  & refused)
+                  | ({32{trigger_select[PROC_TRG_DEAD[3:0]]}}     & dead)
+                  | ({32{trigger_select[PROC_TRG_TIME_LO[3:0]]}}  & timestamp[31:0])
+                  | ({32{trigger_select[PROC_TRG_TIME_HI[3:0]]}}  & time_high)
+                  | ({32{trigger_select[PROC_TRG_NUMBER[3:0]]}}   & next_number)
+                  | ({32{trigger_select[PROC_TRG_CREDIT[3:0]]}}   & {27'd0, credit});
+  end
+
+  always_ff @(posedge clk) begin
+    case (top_register)
       2'd0:    top_read <= {8'd0, trigger_latency, role_id};
       2'd1:    top_read <= status;
       default: top_read <= align_status;
     endcase
   end
 
-  // Reading the low timestamp word latches the high word
+  // Reading the low timestamp word latches the high word at the same edge
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       time_high <= '0;
-    else if (request && !request_write && in_trigger && trigger_register == PROC_TRG_TIME_LO)
+    else if (select_time_low)
       time_high <= {synced, 13'd0, epoch, timestamp[47:32]};
   end
 
-  // Local answer two cycles after decode
-  logic                       select, answer;
+  // Local answer three cycles after decode, once the channel, trigger and top words
+  // have each passed a register of their own
+  logic                       select, gather, answer;
   logic                       select_error, select_channel, select_trigger, select_write;
+  logic                       gather_error, gather_channel, gather_trigger, gather_write;
   logic                       answer_error;
   logic [REG_DATA_BITS-1:0]   answer_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       select       <= 1'b0;
+      gather       <= 1'b0;
       answer       <= 1'b0;
       answer_error <= 1'b0;
     end else begin
       select       <= request && !in_role;
-      answer       <= select;
-      answer_error <= select_error;
+      gather       <= select;
+      answer       <= gather;
+      answer_error <= gather_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    select_error    <= !known;
-    select_channel  <= in_channel;
-    select_trigger  <= in_trigger;
-    select_write    <= request_write;
+    select_error   <= !known;
+    select_channel <= in_channel;
+    select_trigger <= in_trigger;
+    select_write   <= request_write;
+    gather_error   <= select_error;
+    gather_channel <= select_channel;
+    gather_trigger <= select_trigger;
+    gather_write   <= select_write;
   end
 
   always_ff @(posedge clk) begin
-    if (select_write || select_error) answer_data <= '0;
-    else if (select_trigger)          answer_data <= trigger_read;
-    else if (!select_channel)         answer_data <= top_read;
+    if (gather_write || gather_error) answer_data <= '0;
+    else if (gather_trigger)          answer_data <= trigger_read;
+    else if (!gather_channel)         answer_data <= top_read;
     else                              answer_data <= group_read[0] | group_read[1] | group_read[2] | group_read[3];
   end
 
-  // Role window
-  logic       role_pending, role_answer;
+  // Role window. The time-out flag rises with the count's step to 21, so the answer
+  // logic sees one registered bit instead of the count compare.
+  logic       role_pending, role_answer, role_expired;
   logic [6:0] role_wait;
   logic       role_ack_seen;
   logic [REG_DATA_BITS-1:0] role_data_seen;
@@ -379,15 +410,18 @@ module proc_regs
       role_reg_req <= 1'b0;
       role_pending <= 1'b0;
       role_wait    <= '0;
+      role_expired <= 1'b0;
     end else begin
       role_reg_req <= request && in_role;
       if (request && in_role) begin
         role_pending <= 1'b1;
         role_wait    <= '0;
-      end else if (role_pending && (role_ack_seen || role_wait == 7'd21)) begin
+        role_expired <= 1'b0;
+      end else if (role_answer) begin
         role_pending <= 1'b0;
       end else if (role_pending) begin
-        role_wait <= role_wait + 7'd1;
+        role_wait    <= role_wait + 7'd1;
+        role_expired <= role_wait == 7'd20;
       end
     end
   end
@@ -400,7 +434,7 @@ module proc_regs
     end
   end
 
-  assign role_answer = role_pending && (role_ack_seen || role_wait == 7'd21);
+  assign role_answer = role_pending && (role_ack_seen || role_expired);
 
   // Answer
   always_ff @(posedge clk or posedge rst) begin

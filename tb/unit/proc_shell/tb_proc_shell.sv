@@ -590,6 +590,8 @@ module tb_proc_shell;
     end
     rdata = reg_rdata;
     error = reg_err;
+    if (address[15:12] == REG_PROC_BASE[15:12] && cycles != 5)
+      fail($sformatf("local access to %h answered after %0d cycles", address, cycles));
   endtask
 
   task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
@@ -674,7 +676,7 @@ module tb_proc_shell;
     rst = 1'b0;
     access(1'b0, channel_reg(5, PROC_CH_GAIN), 32'd0, rdata, error, cycles);
     if (error || rdata !== 32'(gain[5])) fail($sformatf("first access after reset read %h error %b", rdata, error));
-    if (cycles != 4) fail($sformatf("first access after reset took %0d cycles", cycles));
+    if (cycles != 5) fail($sformatf("first access after reset took %0d cycles", cycles));
     expect_reg(trigger_reg(PROC_TRG_CREDIT), 32'(buffers));
   endtask
 

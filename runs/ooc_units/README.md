@@ -20,12 +20,12 @@ and they still use router1.
 | `adc_capture`, ADC L without a frame lane (fabric behind the I/O cells) | capture | 187 | 204.3 (seed 2: 189.6) | 2,165 | yes |
 | `adc_capture`, ADC R with its frame lane (fabric behind the I/O cells) | capture | 187 | 196.0 (seed 2: 192.9) | 2,806 | yes |
 | `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 117.9 / 207.2 / 204.5 (seed 2: 115.8 / 213.2 / 192.2) | 2,070 | yes |
-| `proc_shell` | processing | 107 | 114.5 (seed 1) | 10,472 | yes |
+| `proc_shell` | processing | 107 | 124.4 (seed 2: 114.5) | 10,237 | yes |
 | `control` | system | 167 | 178.8, 175.3, 174.7 (seeds 1 to 3) | 1,686 | yes |
 | `event_fifo` | write / read | 107 / 167 | 233.0 / 233.4 (seed 1) | 126 | yes |
 | `event_buffer` | system | 167 | 182.0, 159.7, 177.2 (seeds 1 to 3) | 2,721 | no, meets 125 (seeds 1 and 3 meet 167) |
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
-| `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 178.9 / 221.1 (seed 1) | 3,400 | yes |
+| `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 176.8 / 216.4 (seed 2: 181.3 / 208.5, seed 3: 176.2 / 202.1) | 3,400 | yes |
 | `dgtz_role`, image A | processing | 107 | 124.7, 112.0, 117.7 (seeds 1 to 3) | 24,736 | yes |
 
 One unit misses the one-third margin: the event buffer on seed 2 (seeds 1 and 3 meet it, and
@@ -154,7 +154,8 @@ and the per-lane deskew and frame select. A shift written as `window >> index` i
 
 ## Other units
 
-The rows of `proc_shell`, `sdram_ctrl` and `eth_subsystem` come from commit b0ce7e5, those of
+The rows of `proc_shell` and `eth_subsystem` come from this change (see the register block and
+receive parser below), that of `sdram_ctrl` from commit b0ce7e5, those of
 `control`, `event_fifo` and `event_buffer` from commit 8138374 and that of `dgtz_role` from
 commit 94f507e, as the sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
 `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
@@ -472,10 +473,89 @@ channels 0 to 7 constrained to the left region of `constraints/floorplan.json`, 
 and 116.9 MHz on seeds 1 and 2. It used a pre-place script outside the flow, so `flow/ooc.py`
 cannot repeat it yet, and it was not run on commit 94f507e.
 
+## Register block and receive parser
+
+A full-device build of image A with the shell placement locked missed two clocks on shell
+paths that an earlier build had met only through luckier routing. Both paths were mostly
+routing, so they got registers rather than placement constraints.
+
+| Clock | Reached (MHz) | Path | Logic (ns) | Routing (ns) |
+|---|---|---|---|---|
+| `proc_clk`, 80 MHz | 68.5 | `u_proc.u_regs.g_read[9].read_register`, six LUTs, `u_proc.u_regs.g_read_group[2].value` | 1.48 | 13.13 |
+| `sys_clk`, 125 MHz | 117.5 | `u_eth.u_parser.position`, eight LUTs named after `in_udp`, `arp_target_ok` and `unicast_ok`, `u_eth.u_parser.unicast_ok` | 1.84 | 6.68 |
+
+In `proc_regs` each channel chose its word combinationally and the group register ORed four
+channels, so synthesis merged the four selects and the OR into one tree over channels that
+sit apart on the die. Each channel now registers its own word in its own `g_read` block,
+the group OR is one LUT of registered words, and the answer moves one cycle later (five
+cycles after `reg_req`, from four), with the trigger and top words registered in the same
+cycle as the group words. The same shape was in the trigger read multiplexer, decoded from
+the held address in the cycle it was used, in the region decode in front of the channel
+write strobes, and in the role time-out compare in front of the answer. The trigger and top
+words now come from one-hot selects registered with the decode, the region decode is
+registered with the address, and the time-out is a flag that rises with the count. The role
+window's timing is unchanged. The register block section of the processing shell document
+gives the new answer latency.
+
+In `eth_rx_parser` every check decoded its byte position from `position`, picked its expected
+byte by position and compared in the same cycle, and the verdict ANDed a dozen field bits with
+two position compares and the UDP checksum compare. The parser now registers, with the taken
+word, one flag per header position, the field ranges, both length tests of the marker and the
+expected byte of each address field, all from the byte count. Each check compares the
+registered byte with a constant or a registered byte, two-byte fields are checked a byte at a
+time, the sums that checks need are formed a byte or more ahead, and the field bits are
+gathered every cycle into one registered bit per kind of frame. The checksum compare is
+registered, so a marker now waits two cycles after the last byte instead of one. The
+receive path section of the network document describes the stages.
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Logic cells | Worst path afterwards |
+|---|---|---|---|---|
+| `python3 flow/ooc.py proc_shell`, commit 4573508 | 112.5 | 117.8 | 10,483 | seed 1: held address through the region decode into a write strobe, 8.9 ns; seed 2: held address through the trigger read multiplexer, 8.5 ns |
+| the same, this change | 124.4 | 114.5 | 10,237 | seed 1: a front end's product into the rounding (8.0 ns); seed 2: a front end's discriminator setting into its history compare (8.7 ns, 6.2 ns of it routing) |
+| `tb/unit/eth/timing`, system clock, commit 4573508 | 178.9 | 178.3 | 3,400 | block RAM outputs (4.1 to 4.3 ns clock-to-output) on both seeds |
+| the same, this change | 176.8 | 181.3 | 3,400 | seed 1: six LUTs into the transmit MAC's enable (5.7 ns, 4.2 ns of it routing); seed 2: a block RAM output |
+| `tb/unit/eth/timing`, receive clock, commit 4573508 | 221.1 | 222.1 | | |
+| the same, this change | 216.4 | 208.5 | | |
+| parser alone, commit 4573508 | 153.0 | 149.8 | | `position` into `udp_sum` (seed 1) and into the pseudo-header enables (seed 2) |
+| parser alone, this change | 210.2 | 184.8 | | the count against the UDP end (seed 1), the header sum's adder (seed 2) |
+
+```
+proc_shell seed 1:  Info: Max frequency for clock 'clk': 124.44 MHz (PASS at 107.00 MHz)
+proc_shell seed 2:  Info: Max frequency for clock 'clk': 114.51 MHz (PASS at 107.00 MHz)
+eth seed 1:         Info: Max frequency for clock 'rx_clk': 216.36 MHz (PASS at 187.00 MHz)
+eth seed 1:         Info: Max frequency for clock    'clk': 176.77 MHz (PASS at 167.00 MHz)
+eth seed 2:         Info: Max frequency for clock 'rx_clk': 208.46 MHz (PASS at 187.00 MHz)
+eth seed 2:         Info: Max frequency for clock    'clk': 181.29 MHz (PASS at 167.00 MHz)
+```
+
+The eth rows ran with `FREQ=167` and again with `FREQ=187`, which placed alike and gave the
+same figures on each seed, so the receive clock lines above come from the second run. Seed 3
+ran with `FREQ=167` only and gave 176.2 and 202.1 MHz, its worst system path a block RAM
+output. The network document gave 168.8 and 229.9 MHz for it before, and seed 3 was not run
+on commit 4573508. The parser-alone rows ran `yosys` with `synth_ecp5 -nowidelut -top
+eth_rx_parser` and then
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --router
+router2 --freq 167`. Out of context the network unit was not limited by its parser before,
+so its figures move with the seed. The parser alone and the logic depth show the change: in
+`synth_ecp5 -nowidelut` netlists of the two modules, counted from flip-flop to flip-flop, the
+deepest parser path went from six LUTs to four, no check in the parser reads the byte count
+in its deciding cycle, and the group registers of `proc_regs` went from five LUT levels to
+one. `flow/check_timing.py` reads no hold violation in the proc_shell and eth runs of this
+change. In synthesis `proc_regs` gained 535 flip-flops and lost 358 LUT4 cells, and
+`eth_subsystem` gained 93 flip-flops and 14 LUT4 cells.
+
+Both changes keep every answer. `tb/unit/proc_shell/run` now checks that every access to the
+shell's registers is answered five cycles after `reg_req`, and fails on commit 4573508 with
+four. The parser was also run against the parser of commit 4573508 on 24,000 random frames
+(ARP, requests and acknowledges, a tenth with one bit flipped and a tenth cut short, with
+random FIFO gaps and server busy times), with a testbench kept outside the tree: both gave the
+same pulses, fields and staging writes. A copy of the new parser whose marker waited only
+one cycle gave 159 differences in 3,000 frames. No full-device build was run on this change.
+
 ## Not run
 
 Hold timing, except in the commit 8138374 runs of `control`, `event_fifo` and `event_buffer`, whose
 logs report no hold violation (nextpnr-ecp5 0.11 prints hold violations only when it finds some,
-and the other runs were not read for them), more than one seed for `proc_shell`, `event_fifo`,
-`sdram_ctrl` and `eth_subsystem`, `eth_subsystem` with router2, because its timing script
+and the other runs were not read for them), more than one seed for `event_fifo` and
+`sdram_ctrl`, `eth_subsystem` with router2, because its timing script
 belongs to the network unit's tests, and a full-device run after commit 8138374.
