@@ -154,7 +154,7 @@ and the per-lane deskew and frame select. A shift written as `window >> index` i
 
 ## Other units
 
-The rows of `proc_shell` and `eth_subsystem` come from this change (see the register block and
+The rows of `proc_shell` and `eth_subsystem` come from commit e365580 (see the register block and
 receive parser below), that of `sdram_ctrl` from commit b0ce7e5, those of
 `control`, `event_fifo` and `event_buffer` from commit 8138374 and that of `dgtz_role` from
 commit 94f507e, as the sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
@@ -511,13 +511,13 @@ receive path section of the network document describes the stages.
 | Run | Seed 1 (MHz) | Seed 2 (MHz) | Logic cells | Worst path afterwards |
 |---|---|---|---|---|
 | `python3 flow/ooc.py proc_shell`, commit 4573508 | 112.5 | 117.8 | 10,483 | seed 1: held address through the region decode into a write strobe, 8.9 ns; seed 2: held address through the trigger read multiplexer, 8.5 ns |
-| the same, this change | 124.4 | 114.5 | 10,237 | seed 1: a front end's product into the rounding (8.0 ns); seed 2: a front end's discriminator setting into its history compare (8.7 ns, 6.2 ns of it routing) |
+| the same, commit e365580 | 124.4 | 114.5 | 10,237 | seed 1: a front end's product into the rounding (8.0 ns); seed 2: a front end's discriminator setting into its history compare (8.7 ns, 6.2 ns of it routing) |
 | `tb/unit/eth/timing`, system clock, commit 4573508 | 178.9 | 178.3 | 3,400 | block RAM outputs (4.1 to 4.3 ns clock-to-output) on both seeds |
-| the same, this change | 176.8 | 181.3 | 3,400 | seed 1: six LUTs into the transmit MAC's enable (5.7 ns, 4.2 ns of it routing); seed 2: a block RAM output |
+| the same, commit e365580 | 176.8 | 181.3 | 3,400 | seed 1: six LUTs into the transmit MAC's enable (5.7 ns, 4.2 ns of it routing); seed 2: a block RAM output |
 | `tb/unit/eth/timing`, receive clock, commit 4573508 | 221.1 | 222.1 | | |
-| the same, this change | 216.4 | 208.5 | | |
+| the same, commit e365580 | 216.4 | 208.5 | | |
 | parser alone, commit 4573508 | 153.0 | 149.8 | | `position` into `udp_sum` (seed 1) and into the pseudo-header enables (seed 2) |
-| parser alone, this change | 210.2 | 184.8 | | the count against the UDP end (seed 1), the header sum's adder (seed 2) |
+| parser alone, commit e365580 | 210.2 | 184.8 | | the count against the UDP end (seed 1), the header sum's adder (seed 2) |
 
 ```
 proc_shell seed 1:  Info: Max frequency for clock 'clk': 124.44 MHz (PASS at 107.00 MHz)
@@ -550,7 +550,7 @@ four. The parser was also run against the parser of commit 4573508 on 24,000 ran
 (ARP, requests and acknowledges, a tenth with one bit flipped and a tenth cut short, with
 random FIFO gaps and server busy times), with a testbench kept outside the tree: both gave the
 same pulses, fields and staging writes. A copy of the new parser whose marker waited only
-one cycle gave 159 differences in 3,000 frames. No full-device build was run on this change.
+one cycle gave 159 differences in 3,000 frames. No full-device build was run on commit e365580.
 
 ## Not run
 
