@@ -562,7 +562,7 @@ from the bus request, depends on the region.
    * - capture region
      - bridge time (about 3 capture and 3 system cycles) plus 1 capture cycle
    * - processing shell registers
-     - bridge time plus 4 processing cycles
+     - bridge time plus 5 processing cycles
    * - role window
      - bridge time plus 4 processing cycles plus the role's own answer time (6 cycles in
        image A), or status 1 after 24 processing cycles if the role does not answer
@@ -951,7 +951,7 @@ on ADC L and a write to ``CAP_LANE_STATUS``, ``CAP_STATUS`` or ``CAP_ERRORS``. A
 Processing registers
 ~~~~~~~~~~~~~~~~~~~~
 
-The shell's block is at 0x3000 in ``proc_clk``. Every request is answered four cycles after it
+The shell's block is at 0x3000 in ``proc_clk``. Every request is answered five cycles after it
 reaches the block, and a write takes effect three cycles after it. The settings keep their values
 through a processing reset, so acquisition resumes with them after a recovery. Counters and
 status are cleared by it. *c* is the channel, 0 to 15.

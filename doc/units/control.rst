@@ -108,7 +108,7 @@ before it reports itself ready, and it takes an answer only while a request of i
 A late answer to an abandoned request is therefore dropped if it comes within those 32 cycles,
 which holds for every target that answers within 32 of its own cycles.
 
-The capture unit answers in one cycle and the processing shell's own registers in four. An
+The capture unit answers in one cycle and the processing shell's own registers in five. An
 access to the role window takes the role's answer time plus four cycles, and a role that has not
 answered within 20 cycles is answered with an error 24 cycles after the request, so every answer
 of the processing domain, late ones included, falls inside the 32-cycle quiet time. The unit test
