@@ -98,6 +98,17 @@ def clock_of(cell):
     return None
 
 
+# A LUT RAM's write port counts as a flip-flop on its write clock
+RAM_WRITE_PORTS = ("WAD", "WD", "WRE")
+
+
+def write_clock_of(cell):
+    for port, info in cell.ports:
+        if str(port) == "WCK" and info.net is not None:
+            return info.net.name
+    return None
+
+
 # Clocks of the flip-flops a cell loads, through at most a few LUT levels
 LOAD_DEPTH = 4
 load_clock_cache = {}
@@ -114,6 +125,10 @@ def load_clocks(name, depth=LOAD_DEPTH):
         for user in info.net.users:
             if user.cell.type == "TRELLIS_FF":
                 clocks.add(clock_of(user.cell))
+            elif user.cell.type == "TRELLIS_COMB" and str(user.port).startswith(RAM_WRITE_PORTS):
+                clocks.add(write_clock_of(user.cell))
+            elif user.cell.type == "TRELLIS_RAMW" and depth > 1:
+                clocks |= load_clocks(user.cell.name, depth - 1)
             elif user.cell.type == "TRELLIS_COMB" and depth > 1:
                 clocks |= load_clocks(user.cell.name, depth - 1)
             else:

@@ -80,6 +80,24 @@ module dgtz_top
     .proc_on_fallback (proc_on_fallback)
   );
 
+  // System reset copies, one per unit. The single synchronizer output loads every system
+  // flop's LSR from one corner, and the router left its far branches 10 ns long, so each
+  // unit takes its own registered copy. Every copy releases on the same edge.
+  localparam int SYS_UNITS = 5;
+  logic [SYS_UNITS-1:0] sys_unit_rst;
+
+  for (genvar unit = 0; unit < SYS_UNITS; unit++) begin : g_sys_reset
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge sys_clk or posedge sys_rst) begin
+      if (sys_rst) copy <= 1'b1;
+      else         copy <= sys_rst;
+    end
+
+    assign sys_unit_rst[unit] = copy;
+  end
+
   // Domain resets, from the control unit
   logic capl_clk, capr_clk, rx_clk;
   logic capl_rst, capr_rst, proc_rst;
@@ -327,7 +345,7 @@ module dgtz_top
     .wr_valid (shell_event_valid),
     .wr_ready (shell_event_ready),
     .rd_clk   (sys_clk),
-    .rd_rst   (sys_rst),
+    .rd_rst   (sys_unit_rst[0]),
     .rd_data  (fifo_event_data),
     .rd_last  (fifo_event_last),
     .rd_valid (fifo_event_valid),
@@ -356,7 +374,7 @@ module dgtz_top
 
   event_buffer u_event_buffer (
     .clk              (sys_clk),
-    .rst              (sys_rst),
+    .rst              (sys_unit_rst[1]),
     .event_data       (fifo_event_data),
     .event_last       (fifo_event_last),
     .event_valid      (fifo_event_valid),
@@ -393,7 +411,7 @@ module dgtz_top
 
   sdram_ctrl u_sdram (
     .clk           (sys_clk),
-    .rst           (sys_rst),
+    .rst           (sys_unit_rst[2]),
     .sdram_clock   (sdram_clock),
     .cmd_valid     (mem_cmd_valid),
     .cmd_ready     (mem_cmd_ready),
@@ -429,7 +447,7 @@ module dgtz_top
   eth_subsystem u_eth (
     .clk              (sys_clk),
     .clk_shift        (sys_clk_shift),
-    .rst              (sys_rst),
+    .rst              (sys_unit_rst[3]),
     .rx_clk           (rx_clk),
     .rgmii_txc        (rgmii_txc),
     .rgmii_tx_ctl     (rgmii_tx_ctl),
@@ -469,7 +487,7 @@ module dgtz_top
     .CLOCK_STEADY_CYCLES (CLOCK_STEADY_CYCLES)
   ) u_control (
     .clk                (sys_clk),
-    .rst                (sys_rst),
+    .rst                (sys_unit_rst[4]),
     .reg_req            (host_reg_req),
     .reg_write          (host_reg_write),
     .reg_addr           (host_reg_addr),
