@@ -28,6 +28,29 @@ def inside(box, x, y):
 # Regions
 regions = floorplan["regions"]
 by_name = {region["name"]: region for region in regions}
+
+# Two trial settings for image B, never for a sign-off build. DGTZ_ROLE_FILL raises the role
+# regions' fill limit. DGTZ_SHRINK_ROLE cuts from each role box the columns its reserve would
+# take at the fill limit, on the side away from the die's centre, and then asks only that the
+# build fits the smaller box.
+role_fill = float(os.environ.get("DGTZ_ROLE_FILL") or 0)
+shrink_role = bool(os.environ.get("DGTZ_SHRINK_ROLE"))
+DIE_CENTRE = 63
+SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
+for region in regions:
+    if region["kind"] != "role":
+        continue
+    if role_fill:
+        print(f"TRIAL: role region {region['name']} filled to {100 * role_fill:.0f}% against the floorplan's "
+              f"{100 * region.get('fill', 1.0):.0f}%")
+        region["fill"] = role_fill
+    if shrink_role and region.get("reserve", {}).get("lut"):
+        x0, y0, x1, y1 = region["box"]
+        per_column = 8 * sum(1 for row in range(y0, y1 + 1) if row not in SPECIAL_ROWS)
+        columns = -(-int(region["reserve"]["lut"] / region.get("fill", 1.0)) // per_column)
+        region["box"] = [x0 + columns, y0, x1, y1] if x1 < DIE_CENTRE else [x0, y0, x1 - columns, y1]
+        print(f"TRIAL: role region {region['name']} shrunk by {columns} columns to {region['box']}, reserve dropped")
+        region["reserve"] = {}
 for region in regions:
     if region.get("kind") not in ("shell", "role"):
         raise RuntimeError(f"FLOORPLAN: region {region['name']} has no kind (shell or role)")

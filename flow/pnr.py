@@ -27,6 +27,10 @@ def main():
     parser.add_argument("--router", default="router2")
     parser.add_argument("--density", type=float, default=0.0,
                         help="heap placer's maximum placement density; 0 keeps nextpnr's default")
+    parser.add_argument("--role-fill", type=float, default=0.0,
+                        help="trial only: role regions' fill limit instead of the floorplan's")
+    parser.add_argument("--shrink-role", action="store_true",
+                        help="trial only: role regions less their reserve's columns, reserve dropped")
     parser.add_argument("--no-route", action="store_true")
     parser.add_argument("--diagnostic", action="store_true",
                         help="let a timing failure finish the run, for its reports; never a sign-off run")
@@ -40,6 +44,8 @@ def main():
     env["DGTZ_CROSSINGS_OUT"] = os.path.join(os.path.abspath(args.out), "crossings.json")
     env["DGTZ_REGIONS_OUT"] = os.path.join(os.path.abspath(args.out), "regions.json")
     env["DGTZ_FLOW_DIR"] = os.path.abspath("flow")
+    env["DGTZ_ROLE_FILL"] = str(args.role_fill) if args.role_fill else ""
+    env["DGTZ_SHRINK_ROLE"] = "1" if args.shrink_role else ""
     digest_path = args.json + ".shell_sha256"
     env["DGTZ_SHELL_SHA"] = open(digest_path).read().strip() if os.path.exists(digest_path) else ""
     log = os.path.join(args.out, "nextpnr.log")
@@ -70,7 +76,7 @@ def main():
     result = subprocess.run(command, env=env)
     minutes = (time.time() - start) / 60
     summary = {"image": args.image, "seed": args.seed, "exit": result.returncode,
-               "diagnostic": args.diagnostic,
+               "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,
                "minutes": round(minutes, 1)}
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
