@@ -214,8 +214,8 @@ with channel 2 *m* + 1. The first channel's sample enters stage 0 with the strob
 channel's sample, held for one cycle, enters in the next cycle. A sample then walks a fixed
 pipeline of one stage per cycle, so stage *k* of a sample runs *k* cycles after it entered. In
 every cycle the even stages hold one channel of the pair and the odd stages the other, and a
-channel bit travels down the pipeline with the valid bits. Both channels keep their own
-``pulse_hits``, which take their stage valids from that bit.
+channel bit travels down the pipeline with the valid bits. One ``pulse_hits`` serves both
+channels and takes its stage valids, and the channel in each stage, from that bit.
 
 Registers that only carry a sample forward are shared. What a loop needs depends on how long
 its value waits between the write and the read. A loop register written in stage *k* and read by
@@ -296,27 +296,38 @@ RAM. The rise and gap lines hold 1,024 samples per channel in two EBRs each. The
 holds 16 samples of *f* per channel in one EBR. It is written in stage 3 and read in stage 2, and
 those two stages never hold the same channel, so a read never meets the write on the same word. The
 two plain delays of 16 samples (*z*\[*n* - 16] for the input baseline and *e*\[*n* - 16] for the
-energy baseline) are shift registers of 32 cycles, because their flops cost no LUTs where a
-distributed RAM costs six LUT sites per 16 x 4 bits.
+energy baseline) share one more EBR, 64 words of {*z*, *e*} in 34 bits. A word is written in every
+cycle and read 30 words ahead of the write, which with the EBR's read register and one register in
+fabric after it gives a delay of exactly 32 cycles, whatever the stages hold. The write address is
+the read address of two cycles before with its top bit inverted, so the offset needs no adder. As
+shift registers of 32 cycles the two delays took 1,088 flip-flops per pair and no LUTs, and a
+distributed RAM would cost six LUT sites per 16 x 4 bits.
+
+*z* has two registers in stage 1. The first feeds only the restored sample, which runs straight
+into the threshold compares, and the second feeds the rise line, the plain delay and every other
+reader of *z*. When the first one also fed the EBRs, its net spent up to 2.9 ns in routing on that
+path. The second register has a reset only so that synthesis does not merge the two.
 
 The fast filter reads *u* twice per sample: the 2 *kf* tap in stage 1 and the *kf* tap in stage 2.
 Each tap has its own EBR, which holds 32 samples of both channels, so each is read once per cycle
 for the channel in its stage and needs no channel select at its output. Both are written in stage
-1, straight from the saturation of *u*, rather than from the register of *u* in stage 2. We do this
-because an EBR does not define the data of a read that meets a write on the same word in the same
-cycle. With *kf* = 1 the 2 *kf* tap of the next sample is the sample just restored, and a write in
-stage 2 would land on exactly the edge that reads it. Written in stage 1, it is in the RAM a cycle
-earlier. The *kf* tap with *kf* = 1 still meets its write, and is taken from the register of *u*,
-as before. Every other tap reads a word written at least a cycle earlier. Each read address is
-formed in the stage before its tap, so the EBR's read register takes the place of the address
-register that the distributed RAM needed.
+2 from the register of *u*, so that no EBR input loads the restored sample on its way into the
+threshold compares. An EBR does not define the data of a read that meets a write on the same word
+in the same cycle, and with *kf* = 1 both taps meet their write. The 2 *kf* tap that is read while
+sample *n* is in stage 0 is then *u*\[*n* - 1], whose write in stage 2 falls on that same edge.
+With *kf* = 1 that tap is therefore taken from the register of *u* in stage 3, which holds the same
+channel's sample before, and the *kf* tap from the register of *u* in stage 2. Every other tap
+reads a word written at least a cycle earlier. Each read address is formed in the stage before its
+tap, so the EBR's read register takes the place of the address register that the distributed RAM
+needed.
 
 For a RAM whose read may meet a write on one word, Yosys adds a compare of the two addresses and a
 bypass of the written word, which costs LUTs and lies on the read path. None of the lines needs it.
-The rise, gap, far and CFD lines are written and read by different channels in every cycle, and the
-near line's one collision (*kf* = 1) is never used, so every line carries the ``no_rw_check``
-attribute, which tells Yosys to leave the collision undefined. The merge's hit memory and the
-register block's read RAM carry it too, for the reasons given with them.
+The rise, gap, near and CFD lines are written and read by different channels in every cycle, the
+plain delays are read 30 words from their write, and the far line meets its write only with
+*kf* = 1, where its data is not used. So every line carries the ``no_rw_check`` attribute, which
+tells Yosys to leave the collision undefined. The merge's hit memory and the register block's read
+RAM carry it too, for the reasons given with them.
 
 A stage uses the settings of the channel it holds. The settings of the channel in the even
 stages are registered once per pair, chosen by the strobe, and the odd stages use a copy of
@@ -343,34 +354,62 @@ it. Each of these three rewrites was checked against the expression it replaces 
 miter over all inputs (the rounding over the products that 18-bit heights and 16-bit gains can
 give), and each miter reported a difference once one of its terms was changed by a bit. The miters
 are not part of the test suite, where the unit testbench covers the same logic against the model.
+The saturation of *b* in stage 2 is tested the same way: it checks the bits that the shift will
+drop on the unshifted value, in four groups of four, so that the test runs beside the shift
+rather than after it. Its miter against sat16 of the shifted value passed, and failed once one
+group's bound was changed.
 
 Hits and hand-over
 """"""""""""""""""
 
-A sample that arms opens an entry in a ring of 16 slots in stage 5, and the crossing search and
-completion run in stage 6. Entries complete in the order they opened, at sample max(*a* + *E*,
-completion of the entry before), so several entries can complete at one sample only as a run of
-equal completion samples (after *E* was lowered) or at a capture fault. A run queue holds the
+A sample that arms opens an entry in its channel's ring of 16 slots in stage 5, and the crossing
+search and completion run in stage 6. Entries complete in the order they opened, at sample max(*a*
++ *E*, completion of the entry before), so several entries can complete at one sample only as a run
+of equal completion samples (after *E* was lowered) or at a capture fault. A run queue holds the
 completion sample and length of each run, so each sample completes its whole run at once. Each
 completion is queued as an event with the arming count of that sample, and the event takes its
 energy in stage 16. An event holds the length of its run less one, so that it fits in 16 bits of
 distributed RAM. An entry is marked as piled up by a later arming when that count differs from its
 own.
 
-A serial divider works out the fraction of each entry in entry order as soon as its search has
-ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one without). A mover
-joins completed entries with their event and offers them to the merge one at a time. An entry takes
-its time fields from one bus per channel, which carries those of the opening sample in the opening
-stage and those of the sample before in the crossing stage. A crossing at the first sample after a
-start has no sample before it, and its time fields must read zero, so a mark stored with the
-fraction clears them at the hand-over.
+In every cycle the opening stage holds one channel of the pair and the crossing stage the other,
+so one copy of each serves the pair. Their state (the ring and run pointers, the search of the
+newest entry, the sample count and the arming count) passes between two registers in every cycle,
+like the datapath's loop registers. The opening stage writes what the same channel's crossing
+stage reads in the next cycle, and the crossing stage writes what the opening stage reads in the
+cycle after that, so neither stage selects by channel. Each channel keeps its own slot memories,
+because the opening of one channel and the crossing of the other write in the same cycle. The time
+fields of an entry, which the crossing rewrites, and the marks of its opening (pile-up, early span
+and arming count) sit in separate memories, so the crossing writes only the first. The run
+queues of both channels share one memory with the channel as an address bit. The opening stage
+looks up the front run a cycle before the crossing stage needs it, because that read was the
+longest path of the pair. The opening stage never changes a run that is due at the next crossing
+stage, since every run it writes completes after the current sample. The lookup is ignored when
+the run queue was empty or is dropped, where the memory's word is stale. The testbench does not
+reach a stale word that happens to match the sample count.
+
+A serial divider per channel works out the fraction of each entry in entry order as soon as its
+search has ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one
+without). A mover per channel joins completed entries with their event and offers them to the
+merge one at a time. The mover's slot is part of the rotating state, and each divider and mover
+reads its channel's pointers from whichever register holds them in that cycle. The divider keeps
+the slot after its own in a register, so that its start decision only compares. We kept a divider
+per channel, because one shared by the pair, or one at half rate per channel, would take 22 cycles
+per crossing and miss the hand-over limit below.
+
+An entry takes its time fields from one bus per channel, which carries those of the opening sample
+in the opening stage and those of the sample before in the crossing stage. It keeps only the low
+13 bits of the time, and the merge rebuilds the rest. A crossing at the first sample after a start
+has no sample before it, and its time fields must read zero, so a mark stored with the fraction
+travels with the hit and makes the merge clear them.
 
 The hand-over to the merge takes four cycles. A channel with a completed entry raises
 ``hit_valid``. The merge grants one offering channel per cycle in turn, and the granted channel
 reads the entry out in the grant cycle, so its ``hit`` register carries the hit in the next cycle
 only. At every other time ``hit`` reads zero, so the merge gathers the 16 channels with an OR
-rather than a multiplexer. The merge writes the hit into its queue a cycle later and answers with a
-take, after which the channel offers its next hit.
+rather than a multiplexer. The merge counts the hit in its queue a cycle later, rebuilds its time
+and writes it into the queue in the cycle after that, and answers with a take, after which the
+channel offers its next hit.
 
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
 
@@ -422,7 +461,7 @@ Measured resources
 """"""""""""""""""
 
 The first table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys
-0.69, commit e5af16f) against the specification's estimates. A CCU2C holds two bits of a
+0.69, commit "this change") against the specification's estimates. A CCU2C holds two bits of a
 carry chain in two LUTs. A TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which nextpnr packs
 into six LUT sites, four for the data and two for the write port. The whole role's row comes from
 ``make synth-b``.
@@ -439,26 +478,26 @@ into six LUT sites, four for the data and two for the write port. The whole role
      - MULT18X18D
      - Estimate (LUTs, EBR, MULT18)
    * - pair of channels (``pulse_channel``)
-     - 2,133
-     - 703
-     - 98
-     - 3,732
-     - 7
+     - 2,023
+     - 645
+     - 82
+     - 2,642
+     - 8
      - 6
      - 3,000, 4, 10
-   * - of which hits, divider and mover of both channels (2 x ``pulse_hits``)
-     - 594
-     - 200
-     - 98
-     - 660
+   * - of which hits, dividers and movers of both channels (``pulse_hits``)
+     - 563
+     - 141
+     - 82
+     - 559
      - 0
      - 0
      -
    * - merge (``pulse_merge``)
-     - 1,395
-     - 337
-     - 34
-     - 1,190
+     - 983
+     - 252
+     - 36
+     - 1,219
      - 5
      - 0
      - 1,500, 4, 0
@@ -471,19 +510,19 @@ into six LUT sites, four for the data and two for the write port. The whole role
      - 0
      -
    * - whole role (``dgtz_role``)
-     - 19,297
-     - 6,086
-     - 826
-     - 35,491
-     - 62
+     - 17,730
+     - 5,531
+     - 700
+     - 26,516
+     - 70
      - 48
      - 25,500, 36, 80
 
 What counts against the device and the regions is the number of LUT sites (TRELLIS_COMB) that
 ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --pack-only`` gives for a
 unit's netlist, which also counts the LUTs that the packer adds. The second table compares these
-with the version before commit e5af16f (commit cac7c1e), measured with the same commands. The whole
-role's figures are those of its out-of-context run, and ``pulse_hits`` is packed alone.
+with commit e5af16f, measured with the same commands. The whole role's figures are those of its
+netlist from ``make synth-b`` packed the same way, and ``pulse_hits`` is packed alone.
 
 .. list-table::
    :header-rows: 1
@@ -494,92 +533,114 @@ role's figures are those of its out-of-context run, and ``pulse_hits`` is packed
      - FF before, after
      - EBR before, after
    * - pair of channels
-     - 4,828
      - 4,521
-     - 3,792, 3,732
-     - 4, 7
-   * - one ``pulse_hits``
-     - 906
-     - 885
-     - 333, 330
+     - 4,147
+     - 3,732, 2,642
+     - 7, 8
+   * - hits of a pair (two ``pulse_hits`` before, one after)
+     - 1,770
+     - 1,467
+     - 660, 559
      - 0, 0
    * - merge
-     - 3,396
      - 2,501
-     - 1,455, 1,190
+     - 1,813
+     - 1,190, 1,219
      - 5, 5
    * - register block
-     - 1,518
      - 999
-     - 3,552, 3,291
+     - 999
+     - 3,291, 3,291
      - 1, 1
    * - whole role
-     - 43,659
      - 39,877
-     - 36,489, 35,491
-     - 38, 62
+     - 35,910
+     - 35,491, 26,516
+     - 62, 70
 
-Each change was measured on its own and run against the unit testbench, which passed every
-time. In the order they were made:
+The role is 3,967 LUT sites (9.9%) and 8,975 flip-flops smaller. Each change was measured on its
+own and run against the unit testbench, which passed every time. In the order they were made:
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - LUT sites
-   * - merge gathers the offered hits with an OR, each channel reading its hit out only when granted
-     - merge -505, pair +9
-   * - CFD line and the fast filter's lines in EBRs, one per tap, written in stage 1
-     - pair -229, 3 more EBRs per pair
-   * - an event holds its length less one, 16 bits
-     - pair -32
-   * - hit and pile-up counts taken from the merge into distributed RAM
-     - register block -487, pair -13
-   * - head slots of the merge's queues in distributed RAM
+     - FF
+   * - both plain delays of a pair in one EBR
+     - pair +24
+     - pair -1,018
+   * - one ``pulse_hits`` per pair, its opening and crossing state rotating
+     - pair -193
+     - pair -31
+   * - write slots of the merge's queues in distributed RAM
+     - merge -223
+     - merge -90
+   * - one adder for each queue count of the merge
      - merge -293
-   * - hits and pile-ups counted in the cycles the channels counted them before
-     - register block +11
-   * - no collision logic on any block RAM (``no_rw_check``)
-     - pair -74, merge -97, register block -43
+     - 0
+   * - a second register of *z*, the mover's slot rotating, the divider's next slot registered
+     - pair -15
+     - pair +26
+   * - 13 bits of time in the entries and on the way to the merge, the merge rebuilding the rest
+     - pair -78, merge -54
+     - pair -68, merge +159
+   * - front run looked up a stage early
+     - pair -20
+     - pair +10
+   * - fast lines written in stage 2
+     - pair +27
+     - pair +17
+   * - first load of *A* through the update's shift
+     - pair -39
+     - 0
+   * - *k* + *l* formed once for both spans, the crossing stage as the carry of the energy sample
+     - pair -23
+     - 0
+   * - marks of an entry in a memory of their own, written at the opening only
+     - pair -34
+     - pair -26
+   * - age of a first sample by synchronous reset, time fields of a crossing at a first sample
+       cleared in the merge, word 1 sent from its register only
+     - pair -33, merge -92
+     - merge -40
+   * - saturation of *b* tested beside the shift of stage 2
+     - pair +10
+     - 0
+   * - hold of the merge tested by the borrow of its subtraction, idle from the queues' flags
+     - merge -26
+     - 0
 
-The counters were the largest single item. The register block kept 48 counters of 8 bits and a
-48-way multiplexer in front of the sweep, about 900 LUT sites of its 1,518. The merge's gather
-of 16 hits of 84 bits was an AND-OR of the grant with every channel's hit register. With the
-AND moved into the channels, the read-out register of ``pulse_hits`` takes it as its synchronous
-reset, which cost nine LUT sites per pair, and the OR alone is 505 sites smaller. The collision
-logic that Yosys had added to the rise and gap lines, the hit memory and the read RAM also held
-300 flip-flops, 180 of them in the merge.
+The shared ``pulse_hits`` saves only 303 sites, about a third of one channel's 885, because its slot
+memories, dividers and movers stay per channel. The memories are 492 of its 1,467 sites, and an
+entry shrank from 64 bits to 29 (16 of time fields and 13 of marks) only because the time now
+travels in 13 bits. Four of the steps were made for timing (the second register of *z* with the
+mover's slot and the divider's next slot, the early front run, the fast lines written in stage 2
+and the saturation test of stage 2) and are described with the timing below. The delay EBR costs
+LUT sites, because its address counter takes a few and the LUT mapping of the unchanged logic
+moves, but it takes 1,018 flip-flops off every pair.
 
-Three further changes were measured and dropped. The first version of the fast lines kept one EBR
-per channel and chose between the two at the output. On seed 1 its worst path ran from the EBR's
-4.3 ns clock-to-output through the channel select and the age test into the compare terms (106.8
-MHz), and seed 3 reached 104.0 MHz on the path of *z* through *u* into the threshold compare. With
-one EBR per tap the select is gone, which is why the lines are organized that way. Putting the
-event and energy queues of both channels of a pair in the pair's fourth spare EBR, with a shared
-line of flops carrying each event from stage 7 to stage 16, saved 54 LUT sites per pair for one EBR
-and 224 flip-flops. Putting the two plain delays in that EBR instead, as a ring of 32 words, saved
-988 flip-flops per pair but cost 68 LUT sites. A version that merely registered the two inputs in
-place of the delays cost 28 of them, so part of that is the LUT mapping of unchanged logic moving.
-We kept neither, so each pair still has one spare EBR. The entry and crossing memories of
-``pulse_hits`` stay in distributed RAM, because each writes a word of 64 bits in one cycle, which
-needs two EBRs per memory and channel at a write port of 36 bits, more than a strip has free. We
-did not build that version.
+Two directions were worked through on paper and not built. A divider shared by the pair or run at
+half rate per channel would take 22 cycles per crossing and break the hand-over limit, as described
+with the hits. A merge that compares fewer bits of time would lose the order over a long stall of
+the event stream, and one that scans its 16 heads through one comparator would send at most one
+hit per 20 cycles, the 4 million hits/s that 16 channels need, and fewer when a second scan is
+needed. Earlier dropped versions moved the event and energy queues of a pair into its spare EBR
+(54 LUT sites saved for one EBR), and the pair now has no spare EBR left.
 
-Packed with the shell (``make pack-b``), image B needs 65,522 LUT sites (78% of the device's
-83,640), 55,028 flip-flops, 142 EBRs and 66 MULT18X18D. The same run on commit cac7c1e gave 69,304
-LUT sites, 56,026 flip-flops, 118 EBRs and 66 MULT18X18D. The 142 EBRs are 18 above the
-specification's estimate for image B, because the 24 new ones replace distributed RAM. Each strip
-of eight channels uses 12 of its 16 spare EBR sites for them.
+Packed with the shell (``make pack-b``), image B needs 61,588 LUT sites (74% of the device's
+83,640), 46,053 flip-flops, 150 EBRs and 66 MULT18X18D. The same run on commit e5af16f gave
+65,522 LUT sites, 55,028 flip-flops, 142 EBRs and 66 MULT18X18D. The 150 EBRs are 26 above the
+specification's estimate for image B, and each strip of eight channels now uses all 16 of its
+spare EBR sites.
 
 Image B still does not fit its regions. A strip of eight channels holds 18,648 LUT sites, which at
 80% and less the reserve of 2,000 leaves about 12,900 for four pairs and their share of the
-register block, about 3,200 per pair. Four pairs take 18,084 now. The strip's flip-flops are at
-their limit as well. It has as many flip-flop sites as LUT sites, so its limit is 14,918
-flip-flops, and four pairs take 14,928 before the settings flops of their eight channels. The
-middle of the role holds 7,680 sites, or 6,100 at 80%, and the merge with the register block take
-3,500 of them. The two ``pulse_hits`` are still about 1,770 of a pair's 4,521 sites, 590 of them
-distributed RAM. The rest of the pair has no single large part, and its carry chains and barrel
-shifters are needed once per pair.
+register block, about 3,200 per pair. Four pairs take 16,588 now. The strip's flip-flops are no
+longer the limit: four pairs take 10,568 against 14,918 at 80%, before the settings flops of their
+eight channels (about 1,070). The middle of the role holds 7,680 sites, or 6,100 at 80%,
+and the merge with the register block take 2,812 of them. The carry chains and barrel shifters of
+a pair, and the slot memories of its hits, are needed once per pair.
 
 Out-of-context timing
 """""""""""""""""""""
@@ -750,6 +811,69 @@ without the ``no_rw_check`` attributes reached 92.5 MHz. Its worst path ran from
 the strobe through the start of the position into the rise line's read address and the compare
 that Yosys had added against its write address. The whole role therefore still misses 107 MHz.
 
+This change was timed with the same commands, the pair on seeds 1 to 3 after each step. The table
+gives the worst path of the slowest seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair of channels, change
+     - Fmax on seeds 1, 2, 3 (MHz)
+     - Worst path of the slowest seed
+   * - plain delays in one EBR, one ``pulse_hits`` per pair
+     - 103.9, 97.9, 103.6
+     - *z* through *u* into the threshold compares, 2.9 ns on the net of *z*, which also fed the
+       delay EBR
+   * - a register of *z* of its own for the delay EBR
+     - 91.4, 112.0, 107.0
+     - the same path
+   * - a second register of *z* for every reader but *u*, the mover's slot rotating
+     - 111.9, 100.1, 111.4
+     - channel select of the tail into the divider's start and the load enables of its
+       registers
+   * - the divider's next slot in a register
+     - 104.2, 97.3, 98.7
+     - front-run read of the run memory through the completion into the event pointers
+   * - 13 bits of time
+     - 106.6, 96.8, 116.5
+     - the same path
+   * - front run looked up in the opening stage
+     - 96.7, 120.6, 116.0
+     - *b* through *u* into the threshold compares, 2.3 ns on the net of *u* towards the fast
+       lines' EBRs
+   * - fast lines written in stage 2
+     - 116.1, 119.2, 114.7
+     - a compare sign through arming and hold into the enables of *A*
+   * - first load of *A* through the update's shift
+     - 115.0, 119.7, 113.0
+     - *z* through *u* into the threshold compares
+   * - *k* + *l* once, marks of an entry in a memory of their own
+     - 109.1, 115.2, 106.7
+     - shift and saturation of the candidate *A* into *b* in stage 2
+   * - age by synchronous reset, first-crossing fields and word 1 in the merge
+     - 110.3, 106.4, 102.0
+     - the same path (seed 3), and *z* through *u* into the threshold compares (seed 2)
+   * - saturation of *b* tested beside the shift
+     - 112.6, 124.4, 111.8
+     - threshold test through arming and hold into the enables of *A*
+
+The two steps before the last touch neither loop of the input baseline, but with their placement
+its stage 2 path ran up to 0.5 ns over, and the saturation test took a level of logic out of that
+path. So the pair of this change keeps at least 0.4 ns of slack at 107
+MHz on all three seeds, and its worst paths are the input baseline's loop. The merge reaches
+126.2, 116.8 and 114.7 MHz on seeds 1 to 3, on the rebuild of a gathered hit's time into the
+write register. Before the rebuild, with the write slots in distributed RAM and one adder per
+count, it reached 133.4, 136.9 and 139.5 MHz. The register block has not changed.
+
+The whole role of this change (``python3 flow/ooc.py dgtz_role --role rtl/role_b --seed 1``)
+needed 35,910 logic cells, routed in 43 iterations and about 12 minutes, and reached 101.7 MHz
+against 107, where commit e5af16f reached 93.9. Its worst path is in the pair of channels 8 and
+9: the age test of the 2 *kf* tap chooses between the far line's read and the register of *u* of
+stage 3, and the chosen tap enters the threshold terms, with more than 7 ns of its 9.8 ns in
+routing. Runs of two earlier steps reached 97.3 MHz with 36,658 cells, on the stage 1 loop, and
+99.1 MHz with 36,002 cells, on the merge's rebuild of a hit's time. The whole role therefore still
+misses 107 MHz.
+
 The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
 84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
 specified rate, because at 250,000 counts/s a channel holds 13.6 hits on average.
@@ -777,9 +901,23 @@ makes 2,144. At 250,000 counts/s on all 16 channels, about 220 hits are held, or
 Epoch age is unambiguous while sync-in events are more than 2,176 samples apart, because then
 the buffer never holds more than two epochs.
 
+A hit reaches the merge with only the low 13 bits of its time. In the cycle after the gather the
+merge rebuilds the full time as the latest time with those low bits in the hit's epoch. The
+reference is the timestamp when the hit is of the current epoch, and otherwise the last timestamp
+of the epoch before, which the merge keeps. Both are taken a cycle late, so that a new epoch and
+its predecessor's last time are seen together and every hit's sample is older than the reference.
+For example, a hit with low bits 8,000 that arrives in the current epoch at timestamp 1,000,100
+(low bits 676) gets the time 999,232, 868 samples earlier. The rebuilt time is right while a hit
+reaches the merge within 8,192 samples of its time sample with at most one sync-in in between.
+The longest path to the merge is 2,144 samples, and sync-in events more than 2,176 samples apart,
+which the epoch order needs anyway, allow only one. A hit whose crossing came at the first sample
+after a start carries a mark instead, and the merge gives it time, epoch and ``FLAG_UNSYNCED``
+zero.
+
 Several hits can reach the merge in one sample. Their order on the stream follows from the
 sort key alone, and the order in which they arrive does not matter. Each hit is sent as word 0
-and then word 1, with ``event_last`` on word 1. While ``capture_fault`` is high the merge sends
+and then word 1, with ``event_last`` on word 1. Word 0 is offered once word 1 is in its own
+register, so word 1 always comes from there. While ``capture_fault`` is high the merge sends
 every held hit without waiting, so the hits closed by the fault reach the event buffer before the
 processing domain is reset.
 
@@ -800,15 +938,18 @@ the merge.
 
 A read of the hit memory that is used never meets a write on the same word. The write goes to a
 queue's write slot and the reads to head slots, and the two differ while the queue holds a hit and
-is not full. A fetch only reads a queue that was counted non-empty before the cycle, and the write
-into a full queue that a pop has just made room in goes to the popped slot, which no read in flight
-still needs.
+is not full. A fetch reads a queue two cycles after the write of the hit that made it non-empty at
+the earliest, and the write into a full queue that a pop has just made room in goes to the popped
+slot, which no read in flight still needs.
 
-The write and head slots of the queues are six bits each. The write slots are flops, but the head
-slots sit in a distributed RAM, read by the fetch and by the pop. A pop writes its head slot plus
-one without reading it again, because the slot of the chosen head is already registered and no pop
-follows another within the settling cycles. The RAM is cleared in the 16 cycles after a reset, as
-in the register block.
+The write and head slots of the queues are six bits each, and both sit in distributed RAMs. The
+head slots are read by the fetch and by the pop. A pop writes its head slot plus one without
+reading it again, because the slot of the chosen head is already registered and no pop follows
+another within the settling cycles. The write slot of a granted queue is read in the offer cycle,
+because that queue has not been written since its last grant, and written back plus one with the
+hit. Both RAMs are cleared in the 16 cycles after a reset, as in the register block. Each queue
+count moves up or down through one adder, whose direction comes from the write, which is known
+early, while the late pop only enables the count.
 
 A hit of an older epoch leaves at once, so its place on the stream depends on when it reaches
 the merge and not on its key alone. The RTL hands a hit over up to 96 samples after the model

@@ -132,24 +132,24 @@ module dgtz_role
     assign pair_fault[c/2]  = fault_copy;
   end
 
-  // Sample fields for the hit stages: time, epoch and sync state of each sample in stage 5,
-  // those of the sample before in stage 6, and the distance from restart_index in stage 5. The
-  // second channel of a pair reaches each stage a cycle later and takes every field a cycle
-  // later. Stages 5 and 6 of one channel fall in alternate cycles, so each channel of a pair
-  // takes the two kinds of time fields on one bus.
-  logic [6:1][47:0]   time_line;
+  // Sample fields for the hit stages: the low bits of the time, the epoch and the sync state of
+  // each sample in stage 5, those of the sample before in stage 6, and the distance from
+  // restart_index in stage 5. The second channel of a pair reaches each stage a cycle later and
+  // takes every field a cycle later. Stages 5 and 6 of one channel fall in alternate cycles, so
+  // each channel of a pair takes the two kinds of time fields on one bus.
+  logic [6:1][TIME_LOW_BITS-1:0] time_line;
   logic [6:1][1:0]    epoch_line;
   logic [6:1]         unsynced_line;
   logic [6:1]         strobe_line;
   logic [4:1][12:0]   distance_line;
-  logic [1:0][47:0]   previous_time;
+  logic [1:0][TIME_LOW_BITS-1:0] previous_time;
   logic [1:0][1:0]    previous_epoch;
   logic [1:0]         previous_unsynced;
 
   always_ff @(posedge clk) begin
     logic signed [48:0] distance;
 
-    time_line     <= {time_line[5:1], timestamp_q};
+    time_line     <= {time_line[5:1], timestamp_q[TIME_LOW_BITS-1:0]};
     epoch_line    <= {epoch_line[5:1], epoch_q};
     unsynced_line <= {unsynced_line[5:1], !synced_q};
     distance      = $signed({1'b0, index_q}) - $signed({1'b0, restart_q});
@@ -173,7 +173,7 @@ module dgtz_role
     previous_unsynced[1] <= previous_unsynced[0];
   end
 
-  logic [1:0][47:0] entry_time;
+  logic [1:0][TIME_LOW_BITS-1:0] entry_time;
   logic [1:0][1:0]  entry_epoch;
   logic [1:0]       entry_unsynced;
 

@@ -7,8 +7,8 @@
 // again, and the delay lines take the channel as an address bit. The input baseline is the loop
 // worth knowing: the discriminator decides in stage 2 whether the baseline holds, and the next
 // sample needs the result in its stage 1, so the updated values are formed ahead and the hold
-// only enables their registers, which are kept per channel. Each channel hands its hits to its
-// own pulse_hits.
+// only enables their registers, which are kept per channel. One pulse_hits takes the hits of
+// both channels.
 module pulse_channel
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -21,7 +21,7 @@ module pulse_channel
   input  pulse_settings_t [1:0]       settings,
 
   // Shared sample fields, aligned with each channel's hit stages
-  input  logic [1:0][47:0]            entry_time,
+  input  logic [1:0][TIME_LOW_BITS-1:0] entry_time,
   input  logic [1:0][1:0]             entry_epoch,
   input  logic [1:0]                  entry_unsynced,
   input  logic [1:0][12:0]            restart_distance,
@@ -94,7 +94,7 @@ module pulse_channel
   logic [4:0]         fast_odd;
   logic [5:0]         fast_twice_odd, fast_twice_even;
   logic [3:0]         fast_less_odd, fast_less_even;  // kf - 1, so the tap tests look at the low bits of the age only
-  logic               fast_one_even;
+  logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
   logic [15:0]        pz_power;
   logic [11:0]        quiet_span;
@@ -105,6 +105,7 @@ module pulse_channel
     logic [9:0]  rise_value;
     logic [10:0] gap_sum;
     logic [4:0]  fast_value;
+    logic [12:0] rise_gap;
 
     rise_value = cfg.rise == '0 ? 10'd1 : cfg.rise;
     gap_sum    = 11'(rise_value) + 11'(cfg.flat);
@@ -113,6 +114,7 @@ module pulse_channel
     rise_odd       <= rise_value;
     gap_odd        <= gap_sum > 11'd1023 ? 10'd1023 : gap_sum[9:0];
     fast_odd       <= fast_value;
+    fast_one_odd   <= fast_value == 5'd1;
     fast_twice_odd <= {fast_value, 1'b0};
     fast_less_odd  <= 4'(fast_value - 5'd1);
     cfd_delay_odd  <= cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
@@ -125,8 +127,10 @@ module pulse_channel
     cfd_delay_even  <= cfd_delay_odd;
     pz_power        <= 16'(1) << pz_shift_odd;
 
-    quiet_span    <= 12'(rise_even) + 12'(gap_even) + 12'd16;
-    pile_limit    <= 13'(rise_even) + 13'(gap_even) - 13'd1 - 13'(cfg.energy_delay);
+    // k + l serves both spans, and -1 - E is the inverse of E
+    rise_gap      = 13'(rise_even) + 13'(gap_even);
+    quiet_span    <= 12'(rise_gap + 13'd16);
+    pile_limit    <= rise_gap + ~13'(cfg.energy_delay);
     span_fast_odd <= 13'(fast_twice_even) + 13'(cfd_delay_even);
 
     span_energy_even <= pile_limit;
@@ -174,14 +178,13 @@ module pulse_channel
 
   // Stage 0: position, polarity, delay-line reads
   logic [9:0]  position, position_held, position_0;
-  logic [11:0] age, age_held, age_0;
+  logic [11:0] age, age_held;
 
   assign position_0 = first_now ? '0 : position_held;
-  assign age_0      = first_now ? '0 : age_held;
 
   always_ff @(posedge clk) begin
     position      <= position_0 + 10'd1;
-    age           <= age_0 == 12'hFFF ? age_0 : age_0 + 12'd1;
+    age           <= first_now ? 12'd1 : age_held == 12'hFFF ? age_held : age_held + 12'd1;
     position_held <= position;
     age_held      <= age;
   end
@@ -191,29 +194,57 @@ module pulse_channel
   assign polar_0 = !cfg.negative ? entering_sample
                  : entering_sample == 16'sh8000 ? 16'sh7FFF : -entering_sample;
 
-  logic signed [15:0] polar_1;
+  // z has two registers in stage 1. The first feeds only the restored sample, which leads the
+  // threshold compares, and the second the delay lines and everything else. The second has a
+  // reset so that synthesis keeps the two apart.
+  logic signed [15:0] polar_1, polar_copy_1;
   logic [9:0]         position_1, position_2;
   logic [3:0]         position_3;
   logic [11:0]        age_1, age_2, age_3;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) polar_copy_1 <= '0;
+    else     polar_copy_1 <= polar_0;
+  end
 
   always_ff @(posedge clk) begin
     polar_1    <= polar_0;
     position_1 <= position_0;
     position_2 <= position_1;
     position_3 <= position_2[3:0];
-    age_1      <= age_0;
+    age_1      <= first_now ? 12'd0 : age_held;
     age_2      <= age_1;
     age_3      <= age_2;
   end
 
-  // Input baseline delay, 16 samples of each channel in one shift register of 32 cycles. Flops
-  // cost no logic here, where a distributed RAM needs its read multiplexer and write port.
-  logic [31:0][15:0]  restorer_line;
+  // Plain delays of 16 samples per channel, z for the input baseline and e for the energy
+  // baseline, in one EBR of 64 words. A word is written in every cycle, so the delay is 32 cycles
+  // whatever the stages hold. The write address is the read address of two cycles before less 32,
+  // which puts the read 30 words ahead of the write with no adder. The word read is registered
+  // once more in fabric, because both taps start a long add.
   logic signed [15:0] restorer_tap_1;
+  logic signed [17:0] scaled_12, scaled_delayed_12;
+  logic [5:0]         delay_slot, delay_slot_1, delay_slot_2;
+  (* syn_ramstyle = "block_ram", no_rw_check *)
+  logic [33:0]        delay_line [64];
+  logic [33:0]        delay_read;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      delay_slot   <= '0;
+      delay_slot_1 <= '0;
+      delay_slot_2 <= '0;
+    end else begin
+      delay_slot   <= delay_slot + 6'd1;
+      delay_slot_1 <= delay_slot;
+      delay_slot_2 <= delay_slot_1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    restorer_line  <= {restorer_line[30:0], polar_0};
-    restorer_tap_1 <= restorer_line[31];
+    delay_line[delay_slot_2 ^ 6'd32]    <= {polar_copy_1, scaled_12};
+    delay_read                          <= delay_line[delay_slot];
+    {restorer_tap_1, scaled_delayed_12} <= delay_read;
   end
 
   // Rise delay line, z by k, 1,024 samples per channel in two EBRs
@@ -225,7 +256,7 @@ module pulse_channel
   assign rise_address = position_0 - rise_even;
 
   always_ff @(posedge clk) begin
-    if (stage[1]) rise_line[{lane[1], position_1}] <= polar_1;
+    if (stage[1]) rise_line[{lane[1], position_1}] <= polar_copy_1;
     rise_read <= rise_line[{lane[0], rise_address}];
   end
 
@@ -253,7 +284,7 @@ module pulse_channel
   logic               below_2, below_half_2;
 
   // Stage 1: restored sample, threshold compares, candidate accumulator, first difference
-  logic signed [15:0] restored_2;
+  logic signed [15:0] restored_2, restored_3;
   logic signed [31:0] update_2, update_low_2;
   logic [1:0]         update_high_shift_2;
   logic signed [16:0] rise_difference_2;
@@ -291,14 +322,17 @@ module pulse_channel
     logic signed [31:0] update;
 
     rise_tap          = age_1[11:10] != '0 || age_1[9:0] >= rise_odd ? rise_read : 16'sd0;
-    rise_difference_2 <= 17'(polar_1) - 17'(rise_tap);
+    rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_tap);
     restored_2        <= restored_1;
+    restored_3        <= restored_2;
 
-    // The first sample loads z, which is taken as an update and shifted up to z x 2^kb below.
-    // The shift A >>> kb starts here with the two low bits of kb, to shorten stage 2.
-    update              = accumulator[lane[1]] + 32'(restorer_tap_1) - baseline_shifted[lane[1]];
-    update_2            <= first[1] ? 32'(polar_1) : update;
-    update_low_2        <= first[1] ? 32'(polar_1) : update >>> baseline_shift_odd[1:0];
+    // The first sample loads z, which is taken as an update, shifted by zero, and shifted up to
+    // z x 2^kb below. The shift A >>> kb starts here with the two low bits of kb, to shorten
+    // stage 2.
+    update              = first[1] ? 32'(polar_copy_1)
+                                   : accumulator[lane[1]] + 32'(restorer_tap_1) - baseline_shifted[lane[1]];
+    update_2            <= update;
+    update_low_2        <= update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]);
     update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
 
     fast_partial <= first[1] ? 21'sd0 : fast_sum + fast_rest;
@@ -331,19 +365,19 @@ module pulse_channel
   assign far_next  = 5'(position_0 + 10'd1 - 10'(fast_twice_even));
   assign near_next = 5'(position_1 + 10'd1 - 10'(fast_odd));
 
-  // u is written in stage 1, straight from its saturation. With kf = 1 the far tap is the
-  // sample before, and a write in stage 2 would land on the edge that reads it, where the EBR
-  // leaves the read data undefined. The near tap of kf = 1 still meets its write, so it is
-  // taken from the register of u instead.
+  // u is written from its register in stage 2, so that the EBRs do not load the restored sample
+  // on its way into the compares. With kf = 1 both taps meet their write, where the EBR leaves
+  // the read data undefined, so they are taken from the registers of u instead: the far tap from
+  // stage 3 and the near tap from stage 2.
   (* syn_ramstyle = "block_ram", no_rw_check *)
   logic signed [15:0] far_line [64];
   (* syn_ramstyle = "block_ram", no_rw_check *)
   logic signed [15:0] near_line [64];
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      far_line[{lane[1], position_1[4:0]}]  <= restored_1;
-      near_line[{lane[1], position_1[4:0]}] <= restored_1;
+    if (stage[2]) begin
+      far_line[{lane[2], position_2[4:0]}]  <= restored_2;
+      near_line[{lane[2], position_2[4:0]}] <= restored_2;
     end
     far_read  <= far_line[{lane[0], far_next}];
     near_read <= near_line[{lane[1], near_next}];
@@ -352,7 +386,9 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [15:0] far;
 
-    far       = age_1[11:5] != '0 || age_1[4:0] >= {fast_less_odd, 1'b1} ? far_read : 16'sd0;
+    if (age_1[11:5] == '0 && age_1[4:0] < {fast_less_odd, 1'b1}) far = 16'sd0;
+    else if (fast_one_odd)                                         far = restored_3;
+    else                                                           far = far_read;
     fast_far  <= far;
     far_above <= 22'(far) - 22'($signed({1'b0, threshold_odd}));
     far_half  <= 22'(far) - 22'($signed({1'b0, threshold_odd[19:1]}));
@@ -369,8 +405,22 @@ module pulse_channel
   logic [11:0]        count_before;
 
   assign fast_value_2      = fast_partial + 21'(restored_2);
-  assign update_shift_2    = update_low_2 >>> {update_high_shift_2, 2'd0};
-  assign update_baseline_2 = saturate16(33'(update_shift_2));
+  assign update_shift_2 = update_low_2 >>> {update_high_shift_2, 2'd0};
+
+  // sat16 of the shifted value, with the test of the dropped bits formed on the unshifted one in
+  // four groups, so that it runs beside the shift rather than after it
+  always_comb begin
+    logic [3:0] group_fits;
+    logic       fits;
+
+    for (int g = 0; g < 4; g++)
+      group_fits[g] = update_low_2[15 + 4 * g +: 4] == {4{update_low_2[31]}};
+    fits = group_fits[3] && (update_high_shift_2 >= 2'd3 || group_fits[2])
+                         && (update_high_shift_2 >= 2'd2 || group_fits[1])
+                         && (update_high_shift_2 >= 2'd1 || group_fits[0]);
+    if (fits) update_baseline_2 = update_shift_2[15:0];
+    else      update_baseline_2 = update_low_2[31] ? 16'sh8000 : 16'sh7FFF;
+  end
 
   always_comb begin
     logic armed_before;
@@ -631,16 +681,8 @@ module pulse_channel
     else                                                       scaled_11 <= sign_10 ? 18'sh20000 : 18'sh1FFFF;
   end
 
-  // Stage 11: e delayed by 16 for the energy baseline, in a shift register like the input
-  // baseline's
-  logic [31:0][17:0]  energy_line;
-  logic signed [17:0] scaled_delayed_12, scaled_12;
-
-  always_ff @(posedge clk) begin
-    energy_line       <= {energy_line[30:0], scaled_11};
-    scaled_delayed_12 <= energy_line[31];
-    scaled_12         <= scaled_11;
-  end
+  // Stage 11: e, which also goes into the delay EBR
+  always_ff @(posedge clk) scaled_12 <= scaled_11;
 
   // Quiet flag of each sample, carried to stage 13
   logic [12:4] quiet;
@@ -730,57 +772,60 @@ module pulse_channel
   logic unused;
   assign unused = ^{first[16], off[16], fault[16], stage[16], lane[16]};
 
-  // Hits, one pulse_hits per channel. Its stage valids are decoded a cycle early, because the
-  // opening decision behind them is the longest path of pulse_hits.
-  for (genvar c = 0; c < 2; c++) begin : g_hits
-    logic push_stage, push_off, check_stage, energy_stage;
+  // Hits of both channels. The opening stage holds one channel and the crossing stage the other,
+  // so one pulse_hits serves the pair. Its stage valids are registered from the stage before,
+  // because the opening decision behind them is the longest path of pulse_hits.
+  logic       push_stage, push_off, push_channel, check_stage;
+  logic [1:0] energy_stage;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        push_stage   <= 1'b0;
-        push_off     <= 1'b0;
-        check_stage  <= 1'b0;
-        energy_stage <= 1'b0;
-      end else begin
-        push_stage   <= stage[4] && lane[4] == 1'(c);
-        push_off     <= off[4] && lane[4] == 1'(c);
-        check_stage  <= stage[5] && lane[5] == 1'(c);
-        energy_stage <= stage[15] && lane[15] == 1'(c);
-      end
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      push_stage   <= 1'b0;
+      push_off     <= 1'b0;
+      push_channel <= 1'b0;
+      check_stage  <= 1'b0;
+      energy_stage <= '0;
+    end else begin
+      push_stage   <= stage[4];
+      push_off     <= off[4];
+      push_channel <= lane[4];
+      check_stage  <= stage[5];
+      energy_stage <= {stage[15] && lane[15], stage[15] && !lane[15]};
     end
-
-    pulse_hits u_hits (
-      .clk               (clk),
-      .rst               (rst),
-      .push_stage        (push_stage),
-      .push_first        (first[5]),
-      .push_off          (push_off),
-      .arm               (arm_5),
-      .pileup_self       (pileup_self_5),
-      .restart_distance  (restart_distance[c]),
-      .energy_delay      (settings[c].energy_delay),
-      .span_back         (span_back),
-      .search_length     (search_length),
-      .check_stage       (check_stage),
-      .check_first       (first[6]),
-      .check_fault       (fault[6]),
-      .cfd_positive      (cfd_positive_6),
-      .cfd_below         (cfd_below),
-      .cfd_rise          (cfd_rise),
-      .entry_time        (entry_time[c]),
-      .entry_epoch       (entry_epoch[c]),
-      .entry_unsynced    (entry_unsynced[c]),
-      .energy_stage      (energy_stage),
-      .energy            (energy_16),
-      .energy_ready      (ready_16),
-      .hit_valid         (hit_valid[c]),
-      .hit               (hit[c]),
-      .hit_grant         (hit_grant[c]),
-      .hit_take          (hit_take[c]),
-      .hit_refused       (hit_refused[c]),
-      .count_refused     (count_refused[c]),
-      .idle              (idle[c])
-    );
   end
+
+  pulse_hits u_hits (
+    .clk               (clk),
+    .rst               (rst),
+    .push_stage        (push_stage),
+    .push_channel      (push_channel),
+    .push_first        (first[5]),
+    .push_off          (push_off),
+    .arm               (arm_5),
+    .pileup_self       (pileup_self_5),
+    .restart_distance  (restart_distance),
+    .span_back         (span_back),
+    .search_length     (search_length),
+    .check_stage       (check_stage),
+    .check_first       (first[6]),
+    .check_fault       (fault[6]),
+    .energy_delay      (cfg.energy_delay),
+    .cfd_positive      (cfd_positive_6),
+    .cfd_below         (cfd_below),
+    .cfd_rise          (cfd_rise),
+    .entry_time        (entry_time),
+    .entry_epoch       (entry_epoch),
+    .entry_unsynced    (entry_unsynced),
+    .energy_stage      (energy_stage),
+    .energy            (energy_16),
+    .energy_ready      (ready_16),
+    .hit_valid         (hit_valid),
+    .hit               (hit),
+    .hit_grant         (hit_grant),
+    .hit_take          (hit_take),
+    .hit_refused       (hit_refused),
+    .count_refused     (count_refused),
+    .idle              (idle)
+  );
 
 endmodule

@@ -46,7 +46,7 @@ module pulse_merge
   logic [3:0]                   pick, grant_index_b, offer_index, grant_index_c, round;
   logic                         pick_any, grant_valid_b, offer_valid, grant_valid_c, offer_full;
   pulse_hit_t                   gathered_c;
-  logic [NUM_CHANNELS-1:0][5:0] write_slot;
+  logic [5:0]                   write_slot_c;
   logic [NUM_CHANNELS-1:0][6:0] queue_count;
   logic                         write, write_full;
   logic [NUM_CHANNELS-1:0]      queue_full;
@@ -159,6 +159,16 @@ module pulse_merge
     else if (pop) head_slot[pop_index]       <= chosen_slot + 6'd1;
   end
 
+  // Write slot of each queue in distributed RAM as well, cleared with the head slots. It is read
+  // in the offer cycle, because the channel granted then was not written since its last grant.
+  logic [5:0] write_slot [NUM_CHANNELS];
+
+  always_ff @(posedge clk) begin
+    write_slot_c <= write_slot[offer_index];
+    if (clearing)   write_slot[clear_slot[3:0]] <= '0;
+    else if (write) write_slot[grant_index_c]   <= write_slot_c + 6'd1;
+  end
+
   // One fetch at a time: pick a channel, look up its slot, then read in a cycle without a pop
   typedef enum logic [1:0] {FETCH_IDLE, FETCH_SLOT, FETCH_READ} fetch_t;
   fetch_t                  fetch_state;
@@ -191,6 +201,52 @@ module pulse_merge
     if (fetch_state == FETCH_SLOT) fetch_slot <= head_slot[fetch_index];
   end
 
+  // Time of a granted hit, rebuilt from its low bits in the cycle after the gather: the latest
+  // time with those low bits in the hit's epoch. That epoch is the current one or the one
+  // before, whose last time is kept. The time and epoch are taken a cycle late, so that a new
+  // epoch and its predecessor's last time are seen together, and every hit's sample is older. A
+  // hit marked as having no sample before it gets zero time, epoch and sync flag instead.
+  logic [47:0] time_before, epoch_end;
+  logic [1:0]  epoch_before;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      time_before  <= '0;
+      epoch_before <= '0;
+      epoch_end    <= '0;
+    end else begin
+      time_before  <= timestamp;
+      epoch_before <= timestamp_epoch;
+      if (timestamp_epoch != epoch_before) epoch_end <= time_before;
+    end
+  end
+
+  // The rebuilt hit is written into the hit memory a cycle after its queue counts it, which is
+  // still two cycles before a fetch can read it
+  logic        write_d;
+  logic [3:0]  write_channel_d;
+  logic [5:0]  write_slot_d;
+  logic [83:0] write_word_d;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_d <= 1'b0;
+    else     write_d <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [47:0] base;
+    logic        borrow;
+
+    base   = gathered_c.epoch == epoch_before ? time_before : epoch_end;
+    borrow = gathered_c.time_low > base[TIME_LOW_BITS-1:0];
+    write_word_d    <= {gathered_c.time_zero ? 48'd0 : {base[47:TIME_LOW_BITS] - (48-TIME_LOW_BITS)'(borrow),
+                                                        gathered_c.time_low},
+                        gathered_c.time_zero ? 2'd0 : gathered_c.epoch, gathered_c.fraction, gathered_c.energy,
+                        gathered_c.flags & ~(8'(gathered_c.time_zero) << FLAG_UNSYNCED)};
+    write_channel_d <= grant_index_c;
+    write_slot_d    <= write_slot_c;
+  end
+
   // Hit memory: time, epoch, fraction, energy, flags. A read that is used never meets a write on
   // the same word, because a queue's head and write slots differ while it holds a hit and is not
   // full, so synthesis adds no collision logic.
@@ -202,7 +258,7 @@ module pulse_merge
   assign read_address = pop ? {pop_index, chosen_slot} : {fetch_index, fetch_slot};
 
   always_ff @(posedge clk) begin
-    if (write) hit_memory[{grant_index_c, write_slot[grant_index_c]}] <= gathered_c;
+    if (write_d) hit_memory[{write_channel_d, write_slot_d}] <= write_word_d;
     memory_read <= hit_memory[read_address];
   end
 
@@ -211,7 +267,6 @@ module pulse_merge
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_slot  <= '0;
       queue_count <= '0;
       queue_filled <= '0;
       queue_full   <= '0;
@@ -231,15 +286,14 @@ module pulse_merge
 
         written = write && grant_index_c == 4'(c);
         popped  = pop && pop_index == 4'(c);
-        if (written) write_slot[c] <= write_slot[c] + 6'd1;
         if (popped) head_valid[c] <= 1'b0;
-        // Every outcome comes from the registered count, and the late write and pop only choose
+        // One adder counts up or down. The write, which comes from registers, chooses the
+        // direction, and the late pop only enables.
+        if (written != popped) queue_count[c] <= queue_count[c] + (written ? 7'd1 : 7'h7F);
         if (written && !popped) begin
-          queue_count[c]  <= queue_count[c] + 7'd1;
           queue_filled[c] <= 1'b1;
           queue_full[c]   <= queue_count[c] == 7'(MERGE_DEPTH - 1);
         end else if (popped && !written) begin
-          queue_count[c]  <= queue_count[c] - 7'd1;
           queue_filled[c] <= queue_count[c] != 7'd1;
           queue_full[c]   <= 1'b0;
         end
@@ -337,19 +391,19 @@ module pulse_merge
   // Release, decided a cycle after the root so that the decision, the slot select and the
   // memory address do not share one cycle
   logic [47:0] hold_limit;
-  logic        hold_reached, fault_q;
+  logic        hold_early, fault_q;
   logic [3:0]  settle;
   node_t       chosen;
   logic        releasable;
 
   always_ff @(posedge clk) begin
-    hold_reached <= timestamp >= 48'(HOLD);
-    hold_limit   <= timestamp - 48'(HOLD);
+    // The borrow of the subtraction tells whether the hold has been reached at all
+    {hold_early, hold_limit} <= {1'b0, timestamp} - 49'(HOLD);
     fault_q      <= capture_fault;
     chosen       <= root;
     chosen_slot  <= head_slot[root.channel];
     releasable   <= root.valid && !root.unknown
-                 && (root.newness != 2'b11 || fault_q || (hold_reached && root.time_value <= hold_limit));
+                 && (root.newness != 2'b11 || fault_q || (!hold_early && root.time_value <= hold_limit));
   end
 
   typedef enum logic [1:0] {OUT_IDLE, OUT_WAIT, OUT_FIRST, OUT_SECOND} out_t;
@@ -375,14 +429,15 @@ module pulse_merge
       if (pop)                settle <= 4'd11;
       else if (settle != '0)  settle <= settle - 4'd1;
       case (out_state)
-        // Word 0 waits a cycle so that word 1 is read by the time it is needed
+        // Word 0 waits until word 1 has been read into its register
         OUT_IDLE:
           if (pop) out_state <= OUT_WAIT;
-        OUT_WAIT: begin
-          out_state   <= OUT_FIRST;
-          event_valid <= 1'b1;
-          event_last  <= 1'b0;
-        end
+        OUT_WAIT:
+          if (pop_data) begin
+            out_state   <= OUT_FIRST;
+            event_valid <= 1'b1;
+            event_last  <= 1'b0;
+          end
         OUT_FIRST:
           if (event_ready) begin
             out_state  <= OUT_SECOND;
@@ -406,7 +461,7 @@ module pulse_merge
 
   always_ff @(posedge clk) begin
     if (pop) event_data <= hit_word0(chosen.time_value, chosen.epoch, chosen.fraction, chosen.channel);
-    else if (out_state == OUT_FIRST && event_ready) event_data <= pop_data ? read_word : second_word;
+    else if (out_state == OUT_FIRST && event_ready) event_data <= second_word;
     if (pop_data) second_word <= read_word;
   end
 
@@ -432,7 +487,7 @@ module pulse_merge
       full <= 1'b0;
     end else begin
       idle <= hit_valid == '0 && grant_b == '0 && offer_grant == '0 && !grant_valid_c
-           && queue_count == '0 && out_state == OUT_IDLE;
+           && queue_filled == '0 && out_state == OUT_IDLE;
       full <= |queue_full;
     end
   end
