@@ -461,7 +461,7 @@ Measured resources
 """"""""""""""""""
 
 The first table lists the synthesized cells of each unit alone (``synth_ecp5 -nowidelut``, Yosys
-0.69, commit "this change") against the specification's estimates. A CCU2C holds two bits of a
+0.69, commit 40b7981) against the specification's estimates. A CCU2C holds two bits of a
 carry chain in two LUTs. A TRELLIS_DPR16X4 is 16 x 4 bits of distributed RAM, which nextpnr packs
 into six LUT sites, four for the data and two for the write port. The whole role's row comes from
 ``make synth-b``.
@@ -859,13 +859,13 @@ gives the worst path of the slowest seed.
 
 The two steps before the last touch neither loop of the input baseline, but with their placement
 its stage 2 path ran up to 0.5 ns over, and the saturation test took a level of logic out of that
-path. So the pair of this change keeps at least 0.4 ns of slack at 107
+path. So the pair of commit 40b7981 keeps at least 0.4 ns of slack at 107
 MHz on all three seeds, and its worst paths are the input baseline's loop. The merge reaches
 126.2, 116.8 and 114.7 MHz on seeds 1 to 3, on the rebuild of a gathered hit's time into the
 write register. Before the rebuild, with the write slots in distributed RAM and one adder per
 count, it reached 133.4, 136.9 and 139.5 MHz. The register block has not changed.
 
-The whole role of this change (``python3 flow/ooc.py dgtz_role --role rtl/role_b --seed 1``)
+The whole role of commit 40b7981 (``python3 flow/ooc.py dgtz_role --role rtl/role_b --seed 1``)
 needed 35,910 logic cells, routed in 43 iterations and about 12 minutes, and reached 101.7 MHz
 against 107, where commit e5af16f reached 93.9. Its worst path is in the pair of channels 8 and
 9: the age test of the 2 *kf* tap chooses between the far line's read and the register of *u* of
