@@ -103,9 +103,15 @@ module frame_slots
     else     at_state_0 <= marked && johnson == 7'b1000000;
   end
 
-  assign loading     = frame_valid && at_state_0 && request_sync != load_ack;
-  assign write_count = loading ? held_count : count;
-  assign next_count  = loading ? held_count + 8'd1 : count + 8'd1;
+  // The slot address and the next count are used only with frame_valid, so they are formed
+  // without it. frame_valid then drives only the enables, and the write address of the slot
+  // RAM is a LUT level from flops.
+  logic load_due;
+
+  assign load_due    = at_state_0 && request_sync != load_ack;
+  assign loading     = frame_valid && load_due;
+  assign write_count = load_due ? held_count : count;
+  assign next_count  = load_due ? held_count + 8'd1 : count + 8'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
