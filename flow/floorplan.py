@@ -34,6 +34,15 @@ by_name = {region["name"]: region for region in regions}
 # take at the fill limit, on the side away from the die's centre, and then asks only that the
 # build fits the smaller box.
 role_fill = float(os.environ.get("DGTZ_ROLE_FILL") or 0)
+
+# A written waiver of the role regions' fill limit, printed on every build that uses it
+waiver = floorplan.get("waiver", {})
+if waiver.get("role_fill") and not role_fill and not os.environ.get("DGTZ_NO_WAIVER"):
+    if not waiver.get("reason"):
+        raise RuntimeError("FLOORPLAN: the role fill waiver gives no reason")
+    print(f"WAIVED: role regions filled to {100 * waiver['role_fill']:.0f}% against the floorplan's limit, "
+          f"because {waiver['reason']}")
+    role_fill = waiver["role_fill"]
 shrink_role = bool(os.environ.get("DGTZ_SHRINK_ROLE"))
 DIE_CENTRE = 63
 SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
@@ -41,7 +50,7 @@ for region in regions:
     if region["kind"] != "role":
         continue
     if role_fill:
-        print(f"TRIAL: role region {region['name']} filled to {100 * role_fill:.0f}% against the floorplan's "
+        print(f"role region {region['name']} filled to {100 * role_fill:.0f}% against the floorplan's "
               f"{100 * region.get('fill', 1.0):.0f}%")
         region["fill"] = role_fill
     if shrink_role and region.get("reserve", {}).get("lut"):

@@ -41,6 +41,7 @@ fi
 
 if grep -q "REGION CHECK PASSED" "$build/committed.out" && grep -q "REGION CHECK ONLY" "$build/committed.out"; then
   echo "PASS region-check: committed floorplan fits"
+  grep -h "^WAIVED" "$build/committed.out" || true
 else
   echo "FAIL region-check: committed floorplan does not fit, see $build/committed.out"
   status=1
