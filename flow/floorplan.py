@@ -30,9 +30,9 @@ regions = floorplan["regions"]
 by_name = {region["name"]: region for region in regions}
 
 # Two trial settings for image B, never for a sign-off build. DGTZ_ROLE_FILL raises the role
-# regions' fill limit. DGTZ_SHRINK_ROLE cuts from each role box the columns its reserve would
-# take at the fill limit, on the side away from the die's centre, and then asks only that the
-# build fits the smaller box.
+# regions' fill limit. DGTZ_SHRINK_ROLE cuts from the top of each role box the logic rows its
+# reserve would take at the fill limit, keeping every EBR and multiplier row, and then asks only
+# that the build fits the smaller box.
 role_fill = float(os.environ.get("DGTZ_ROLE_FILL") or 0)
 
 # A written waiver of the role regions' fill limit, printed on every build that uses it
@@ -44,7 +44,6 @@ if waiver.get("role_fill") and not role_fill and not os.environ.get("DGTZ_NO_WAI
           f"because {waiver['reason']}")
     role_fill = waiver["role_fill"]
 shrink_role = bool(os.environ.get("DGTZ_SHRINK_ROLE"))
-DIE_CENTRE = 63
 SPECIAL_ROWS = (10, 22, 34, 46, 58, 70, 82)
 for region in regions:
     if region["kind"] != "role":
@@ -55,10 +54,15 @@ for region in regions:
         region["fill"] = role_fill
     if shrink_role and region.get("reserve", {}).get("lut"):
         x0, y0, x1, y1 = region["box"]
-        per_column = 8 * sum(1 for row in range(y0, y1 + 1) if row not in SPECIAL_ROWS)
-        columns = -(-int(region["reserve"]["lut"] / region.get("fill", 1.0)) // per_column)
-        region["box"] = [x0 + columns, y0, x1, y1] if x1 < DIE_CENTRE else [x0, y0, x1 - columns, y1]
-        print(f"TRIAL: role region {region['name']} shrunk by {columns} columns to {region['box']}, reserve dropped")
+        rows = -(-int(region["reserve"]["lut"] / region.get("fill", 1.0)) // (8 * (x1 - x0 + 1)))
+        for _ in range(rows):
+            y1 -= 1
+            while y1 in SPECIAL_ROWS:
+                y1 -= 1
+        if any(y1 < row <= region["box"][3] for row in SPECIAL_ROWS):
+            raise RuntimeError(f"FLOORPLAN: shrinking {region['name']} would cut an EBR or multiplier row")
+        region["box"] = [x0, y0, x1, y1]
+        print(f"TRIAL: role region {region['name']} shrunk by {rows} logic rows to {region['box']}, reserve dropped")
         region["reserve"] = {}
 for region in regions:
     if region.get("kind") not in ("shell", "role"):
