@@ -8,6 +8,9 @@ sites_path = os.environ["DGTZ_SITES_OUT"]
 regions_path = os.environ.get("DGTZ_REGIONS_OUT", "")
 regions = json.load(open(regions_path)) if regions_path else {}
 
+sys.path.insert(0, os.environ["DGTZ_FLOW_DIR"])
+import cell_keys
+
 # The floorplan script tells renamed carry cells of the role from those of the shell
 role_cells = set(regions.get("role_cells", []))
 shell, every = {}, {}
@@ -15,7 +18,7 @@ for name, cell in ctx.cells:
     site = str(cell.bel.name) if hasattr(cell.bel, "name") else str(cell.bel)
     every[name] = site
     if name not in role_cells and not name.startswith("u_role."):
-        shell[name] = site
+        shell[cell_keys.shell_key(name, cell)] = site
 with open(sites_path, "w") as handle:
     json.dump({"cells": shell}, handle, indent=0, sort_keys=True)
 with open(sites_path.replace(".json", "_all.json"), "w") as handle:
@@ -27,7 +30,6 @@ if unplaced:
     raise RuntimeError(f"SITES: {len(unplaced)} cells were left unplaced: {', '.join(unplaced[:10])}")
 
 if regions.get("cells"):
-    sys.path.insert(0, os.environ["DGTZ_FLOW_DIR"])
     import check_membership
     if not check_membership.check(every, regions):
         raise RuntimeError("MEMBERSHIP FAILED: a cell sits outside its region or a tile holds both sides")

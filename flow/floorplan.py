@@ -2,6 +2,10 @@
 import json
 import os
 import re
+import sys
+
+sys.path.insert(0, os.environ.get("DGTZ_FLOW_DIR", "flow"))
+import cell_keys  # noqa: E402
 
 ROLE_PREFIX = "u_role."
 SITE_TYPES = {"TRELLIS_COMB": "lut", "TRELLIS_FF": "ff", "DP16KD": "ebr", "MULT18X18D": "mult"}
@@ -522,7 +526,7 @@ if placement_path:
     for name, cell in ctx.cells:
         if kind_of(name) == "role":
             continue
-        bel = placement.get(name)
+        bel = placement.get(cell_keys.shell_key(name, cell))
         if bel is None:
             raise RuntimeError(f"PLACEMENT: shell cell {name} has no committed site")
         # Global buffers are bound while packing; their site must already be the committed one
