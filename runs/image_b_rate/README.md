@@ -38,6 +38,19 @@ figures.
     rate: SDRAM 31500 bursts in 701375 clocks, event buffer peak 512 bytes unacknowledged, merge peak 250 hits
     hits: model 21269, received 21269 (0 clock loss, 0 truncated, 7883 pile-up, 21269 unsynced), 0 lost in resets, 0 refused
 
+The role has since been rebuilt around one datapath and one hits block per pair of channels
+(commits d477a50, e5af16f and 40b7981). `rate-b` was run again on commit ec176c0, seed 8, and
+passes with the same hit list: 21,270 hits bit-exact and in merge order, none refused, 3.854
+million hits/s (61.7 MB/s), 31,449 SDRAM bursts in 699,279 clocks, a peak of 544 bytes
+unacknowledged in the event buffer and 250 hits in the merge. The model produced one hit more
+than in the table on this commit, and the role sent the same 21,270. `r2-long` on the same commit gave a trigger-out
+step of 693.68 to 693.81 ns from ADC L's sampling instant over 112 relocks (8 seeds of 14),
+the range image A gives.
+
+    rate: 21270 hits received in 5519.3 us of pulses, 3.854 Mhits/s, 61.7 MB/s of hits
+    rate: role completed 21270 and sent 21270, refused 0, model 21270
+    rate: SDRAM 31449 bursts in 699279 clocks, event buffer peak 544 bytes unacknowledged, merge peak 250 hits
+
 Before the role was complete, the same case failed on an unfinished copy of the role (192 hits
 completed against the model's 21,270, the first difference a CFD fraction), and passed on a
 stand-in role that calls the reference model through DPI (21,270 hits, the same rate figures).
