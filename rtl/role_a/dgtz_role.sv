@@ -57,9 +57,10 @@ module dgtz_role
   output logic [REG_DATA_BITS-1:0]                   reg_rdata
 );
 
-  assign buffer_count    = 4'd2;
-  assign trigger_latency = 8'(WAVE_FIR_LATENCY);
-  assign role_id         = ROLE_ID_WAVEFORM;
+  // Constant outputs, from flops so that no shell flop registers a constant
+  role_constant #(.WIDTH(4), .VALUE(4'd2))                  u_buffer_count    (.clk(clk), .rst(rst), .value(buffer_count));
+  role_constant #(.WIDTH(8), .VALUE(8'(WAVE_FIR_LATENCY)))  u_trigger_latency (.clk(clk), .rst(rst), .value(trigger_latency));
+  role_constant #(.WIDTH(16), .VALUE(ROLE_ID_WAVEFORM))     u_role_id         (.clk(clk), .rst(rst), .value(role_id));
 
   // Boundary registers
   logic                                     strobe_q, synced_q, fault_q, trigger_q, reg_req_q;

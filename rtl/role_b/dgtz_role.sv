@@ -54,11 +54,13 @@ module dgtz_role
   output logic [REG_DATA_BITS-1:0]                   reg_rdata
 );
 
-  assign ring_addr       = '0;
-  assign role_trigger    = '0;
-  assign buffer_count    = 4'd15;
-  assign trigger_latency = 8'd1;
-  assign role_id         = ROLE_ID_PULSE;
+  assign ring_addr = '0;
+
+  // Constant outputs, from flops so that no shell flop registers a constant
+  role_constant #(.WIDTH(NUM_CHANNELS), .VALUE('0))  u_role_trigger    (.clk(clk), .rst(rst), .value(role_trigger));
+  role_constant #(.WIDTH(4), .VALUE(4'd15))           u_buffer_count    (.clk(clk), .rst(rst), .value(buffer_count));
+  role_constant #(.WIDTH(8), .VALUE(8'd1))            u_trigger_latency (.clk(clk), .rst(rst), .value(trigger_latency));
+  role_constant #(.WIDTH(16), .VALUE(ROLE_ID_PULSE))  u_role_id         (.clk(clk), .rst(rst), .value(role_id));
 
   // The pulse processor reads neither the rings nor the front-end flags, and ignores the
   // contents of global triggers
