@@ -31,6 +31,7 @@ def main():
                         help="trial only: role regions' fill limit instead of the floorplan's")
     parser.add_argument("--shrink-role", action="store_true",
                         help="trial only: role regions less their reserve's columns, reserve dropped")
+    parser.add_argument("--alt-weights", action="store_true", help="router2's alternate weights")
     parser.add_argument("--no-route", action="store_true")
     parser.add_argument("--diagnostic", action="store_true",
                         help="let a timing failure finish the run, for its reports; never a sign-off run")
@@ -63,6 +64,8 @@ def main():
         command += ["--placer-heap-cell-placement-timeout", "1000000000"]
     if args.density:
         command += ["--placer-heap-beta", str(args.density)]
+    if args.alt_weights:
+        command.append("--router2-alt-weights")
     if args.diagnostic:
         command.append("--timing-allow-fail")
     if args.no_route:
@@ -77,6 +80,7 @@ def main():
     minutes = (time.time() - start) / 60
     summary = {"image": args.image, "seed": args.seed, "exit": result.returncode,
                "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,
+               "alt_weights": args.alt_weights,
                "minutes": round(minutes, 1)}
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
