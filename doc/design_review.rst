@@ -69,8 +69,9 @@ free-running ``sample_index``).
        that span all three multiplier rows, and the flow checks each region's sites against
        demand plus the reserve for the later change.
      - ``flow-region-check`` (fails on a short region); region report of every place-and-route
-       run. Image B's place and route on four seeds with its shaper loop slack is not done,
-       because image B does not fit the device yet (README known issues)
+       run. Image B's unlocked build (`b_free` seed 3, README) met 80 MHz at 86.2 MHz with a shell
+       path as its worst, so every shaper loop path in it has at least 0.90 ns of slack. The
+       locked builds of image B on four seeds are not done
    * - R7
      - major
      - Full image A events at 250 MB/s left in channel order, and the ring keeps a sample for only
@@ -175,9 +176,11 @@ free-running ``sample_index``).
        image B's LUT and flip-flop counts times the worst measured overrun, plus the reserve, at
        or below 80% of its sites, and image B is placed once in regions shrunk by the reserve's
        share before the shell placement is frozen.
-     - ``flow-region-check`` in CI (fails on a short region and on a region above 80%). The
-       shrunk-region placement of image B is not done, because image B fits the device but not
-       its role regions yet (README known issues)
+     - ``flow-region-check`` in CI (fails on a short region and on a region above 80%), and
+       ``region-e2``, which checks image B's measured role and the reserve at 80% and fails, a
+       listed miss: image B needs up to 89.3% of a role region (README known issues). The
+       shrunk-region placement of image B was started on seed 3 and stopped after
+       about two and a half hours still spreading, so it is not known whether it places
    * - E3
      - minor
      - The system PLL drives ``sys_clk``, ``TXC`` at 90 degrees, the SDRAM clock and its read

@@ -38,6 +38,29 @@ flip-flops fill 75% of its sites but come in many reset groups can need far more
 A shortfall stops the run with ``REGION CHECK FAILED`` and one entry per short resource.
 ``DGTZ_REGION_CHECK_ONLY=1`` stops after the check, which takes about a minute on image A.
 
+A rule in the floorplan can name a clock. It then takes the unit's flip-flops on that clock and
+the LUTs whose every load, through up to four LUT levels, is such a flop, a write port of a LUT
+RAM counting as a flop on its write clock. The capture boxes take the capture half of their
+register bridge this way and leave the system half to the system box.
+
+Image B's role and the reserve need more than 80% of the role regions (README known issues), so
+the floorplan carries a ``waiver`` with a fill limit of 0.9 and its reason, which every build
+prints as a ``WAIVED:`` line. ``flow/tests/region_e2.sh`` runs the check on image B's netlist
+with ``DGTZ_NO_WAIVER=1`` and fails, listed in ``tests/known_misses.list``. Two trial settings of
+``flow/pnr.py`` serve image B's studies and never a sign-off build: ``--role-fill`` sets the role
+regions' limit, and ``--shrink-role`` cuts from the top of each role strip the logic rows its
+reserve would take at that limit and drops the reserve.
+
+The packer puts each constant driver in the slice of one flop that loads the constant, and which
+flop it picks depends on all such flops of the netlist. Roles therefore drive their constant
+outputs from flops (``rtl/common/role_constant.sv``), so that no shell flop loads a constant in
+one image only. ``flow/tests/shell_constants.sh`` compares the shell flops that load a constant
+in the two joined netlists, and fails on a copy of image B with one more.
+
+The committed shell placement names most cells as synthesis does. A carry cell that the packer
+creates takes a number from one count over the whole netlist, so it has another name in each
+image, and ``flow/cell_keys.py`` keeps it under its type and the nets on its ports instead.
+
 After placement the pre-route script ``flow/dump_sites.py`` writes the site of every cell and runs
 ``flow/check_membership.py`` on it with the region of every cell (``regions.json`` in the run's
 folder). The run stops before routing when a cell sits outside its own region, a tile holds shell

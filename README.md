@@ -65,61 +65,62 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 |---|---|---|
 | Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` check, commit 642332f |
 | Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1`, commit 55f6cfd; `r1-long` (16 seeds, three locks each), commit a734dcd |
-| Trigger-out latency one value, the same in both images | met in simulation | 693.69 to 693.81 ns from ADC L's sampling instant in both images: image A over 104 locks, image B over 112 (`r2-long` of each, commit a734dcd) |
+| Trigger-out latency one value, the same in both images | met in simulation | 693.69 to 693.81 ns from ADC L's sampling instant in both images: image A over 104 locks, image B over 112 (`r2-long` of each, commit a734dcd); image B again 693.68 to 693.81 ns over 112 locks on its paired datapath (commit ec176c0) |
 | Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*` and `dropout-7ns` (commit 55f6cfd) and `drift-r` (commit a734dcd) |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 55f6cfd |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 and top-level CI set 7 of 7, commit 817d502 |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 50ba6ba |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 and top-level CI set 7 of 7, commit 50ba6ba |
 | Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4` |
 | Host-requested processing reset drains or flags what it cuts | met in simulation | top-level `host-reset`, commit 1ceef8d; event buffer unit test for the truncated close |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.6%, peak 1,999,336 bytes, commit 52e500a (`runs/image_a_rate`) |
-| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,269 hits bit-exact, none refused, 61.7 MB/s, commits 52e500a and 817d502 (`runs/image_b_rate`) |
+| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.7 MB/s, commit ec176c0 (`runs/image_b_rate`) |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.6% in `rate-a` |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
-| Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught, commit 52e500a |
-| Units timed alone with a third of margin | met except one | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met for image A | region and membership checks in CI; references and locked builds of image A (RTL of commit 5283a95, `runs/image_a_locked`): 99,144 constrained cells, 0 outside, 0 tiles with both sides |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | locked build of image A, seed 1, routed: 45,678 shell cells, 0 differences, hold none, 57 crossings within bounds (RTL of commit 5283a95, `runs/image_a_locked`); seeds 2 to 4 not routed, see known issue 4 |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (seed 3): processing 85.7, system 125.1, receive 130.3 MHz met, capture L 116.9 and R 108.6 MHz missed, hold none (RTL of commit 5283a95, `runs/image_a_locked`); see known issue 1 |
-| Crossings within their bounds in the routed design | met for image A's references | 57 listed crossings, largest Gray skew 0.99 ns (`runs/image_a_locked`); image B not routed |
-| Image B placed and routed; shell placement identical in both images | open | see known issue 2 |
+| Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines) |
+| Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107, its whole role 101.7 of 107 on seed 1 (commit 40b7981, missed) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference (`ref5`, seed 4, RTL of commit dc9075c): 99,456 constrained cells, 0 outside, 0 tiles with both sides; image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss) |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | open | an earlier placement's locked build of image A routed with 0 differences over 45,678 shell cells (RTL of commit 5283a95, `runs/image_a_locked`); no locked build has routed on the committed placement (known issues 3 and 4) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (`ref5`, seed 4, RTL of commit dc9075c): processing 81.8, capture R 152.2, receive 177.4 MHz met, capture L 130.2 and system 92.5 MHz missed, hold none (`runs/image_a_locked`); see known issue 1 |
+| Crossings within their bounds in the routed design | met for image A's reference | 57 listed crossings pass in `ref5` seed 4 (`flow/check_crossings.py`, table of commit 041855f); all 56 crossings of image B's table pass in its unlocked build (`b_free` seed 3, RTL of commit 50ba6ba, `runs/image_b_pnr`) |
+| Image B placed and routed; shell placement identical in both images | open | image B routed only without the shell placement: `b_free` seed 3 (RTL of commit 50ba6ba, role regions with the 90% waiver) met processing 86.2, system 133.6 and receive 154.0 MHz and missed capture L 128.1 and capture R 117.7 MHz, hold none (`runs/image_b_pnr`); no locked build of image B has routed, so the shell sites of the two images have not been compared (known issue 4) |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A does not meet its capture clocks in the full device. The committed reference
-   (`make reference`, seed 3, RTL of commit 5283a95) routed with no allow-fail option and met
-   the processing (85.7 MHz), system (125.1 MHz) and receive (130.3 MHz) clocks and hold, but
-   reached 116.9 and 108.6 MHz against 140 MHz on the capture clocks. Both paths run through the
-   capture half of the capture's register bridge, whose cells the floorplan gives to the system
-   region, 40 to 50 rows from the capture. The next layout gives each bridge's capture half to
-   its capture box; it changes the shell placement, so the placement must be taken again
-   (`runs/image_a_locked`, "References").
-2. Image B fits the device but not its role regions. Each pair of channels shares one
-   datapath (commit d477a50) and the delay lines and counters moved out of logic (commit
-   e5af16f), so image B packs in 65,522 of 83,640 logic sites (`pack-b`, 142 EBRs, 66 MULT18).
-   Its role takes 39,877 packed LUT sites: 4,521 per pair of channels with their hit handling,
-   2,501 for the merge and 999 for the register block. A role strip holds four pairs within 80%
-   of its 18,648 LUT sites only after the later change's reserve of 2,000, which leaves about
-   12,900 sites against the 18,084 that four pairs need, and the pairs' flip-flops (14,928) reach
-   the strip's 80% limit before the settings are counted. Image B has therefore not been placed
-   or routed on the locked shell, the shrunk-region placement of review row E2 has not been made,
-   and the shell placement has not been compared between the images. Out of context one pair
-   reaches 110.6, 109.9 and 110.6 MHz on seeds 1 to 3 and the merge 129.4, 114.3 and 132.2 MHz,
-   but the whole role reaches 93.9 MHz on seed 1 against 107 MHz, its worst path a pair's input
-   register through the threshold compare.
-3. The role regions are sized from image B's estimate times image A's measured overrun (1.07),
-   as review row E2 allows until image B is measured. Image B is now measured (known issue 2)
-   and does not fit them, so the regions, and with them the shell placement, will have to be
-   drawn again once image B's role is smaller or the shell's regions are packed tighter.
-4. Image A's four-seed record is not complete. On the committed placement the locked build of
-   seed 1 (`make pnr-a SEED=1`) routed with 0 shell-site differences over 45,678 shell cells,
-   hold none and every crossing within its bound, at 68.5, 117.5, 113.1 and 112.1 MHz
-   (processing, system, capture L and R) and 131.8 MHz receive. Its processing and system paths
-   are shell paths (the processing register read and the Ethernet receive parser) that the
-   reference meets only through its routing, which the locked placement does not fix, so they
-   need registers. Seeds 2 to 4 had 8,000 to 10,000 overused wires after 8 to 14 iterations and
-   were stopped when this tree was landed (`runs/image_a_locked`).
+1. Image A does not meet its capture L and system clocks in the full device. The committed
+   shell placement comes from the reference of seed 4 (`ref5`, RTL of commit dc9075c,
+   `runs/image_a_locked`), which routed with no allow-fail option at 81.8 MHz processing, 152.2
+   MHz capture R and 177.4 MHz receive (met), and 130.2 MHz capture L and 92.5 MHz system
+   (missed), hold none, all 57 listed crossings within bounds. ADC L's worst path is its frame
+   slot's write address into the slot RAM, which sits 40 columns from the write logic; the
+   system path is the control unit's sequencer, with one 4.5 ns hop between two neighbouring
+   tiles on the system box's top row. Both are routing detours in crowded parts of the die.
+   Moving the slot logic into the capture boxes fixed the capture paths in the placer's
+   estimate but made router2 diverge (`runs/floorplan`).
+2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
+   E2). The role takes 35,910 packed LUT sites (commit 40b7981; one datapath and one hits block
+   per pair of channels), and with the reserve it needs 84.4%, 89.3% and 76.8% of the left,
+   right and middle role regions. The shell's regions are already filled to about 50 to 80%, and the
+   EBR rows that the captures' pre-trigger rings need keep the capture band from giving up rows.
+   The floorplan carries a written waiver to 90%, which every build prints, and the
+   `region-e2` check runs without it and fails, listed in `tests/known_misses.list`. The
+   placement in role regions shrunk by the reserve's share (`--shrink-role`, 7 logic rows off
+   each strip) was started on seed 3 (RTL of commit 40b7981) and stopped after about two and a half hours with the static placer still spreading at about 28% overlap, so whether image B places there is not known.
+3. The committed shell placement does not route today's netlists. It was taken before the
+   roles' constant outputs moved into flops (commit 50ba6ba), which was needed because each
+   image left other shell flops with a constant input, so the packer put its ground driver in
+   different slices and image B's locked build could not route its ground net on image A's
+   placement (`runs/floorplan`, "Constant drivers in the second image"). Since that commit both
+   images pair the driver with the same shell flop, but a slice the committed placement has
+   already filled, so the placement must be taken again. Six reference seeds of today's netlist
+   diverged in router2 (`ref6`, seeds 1 to 6) and three with router2's alternate weights (`ref7`, seeds 3, 4 and 6) were stopped with 4, 1,211 and 159 overused wires after 844 and more iterations when the build machine was replaced.
+4. No locked build has routed on the committed placement. Image A's locked builds on it (seeds
+   1 to 4, RTL before commit 50ba6ba) placed the role with 586,053 to 619,542 of wire against the
+   reference's 493,105 and still had 23,000 to 35,000 overused wires after 4 to 9 router
+   iterations when they were stopped; the cause of the longer wire is not known. Image B's locked
+   builds (seeds 1 and 4) stopped on the ground net as in known issue 3. So image A's four-seed
+   record, image B's locked build and the shell-site comparison of the two images are not done.
+   Image B routed once without the shell placement (`b_free`, seed 3, RTL of commit 50ba6ba, role regions with the 90% waiver): processing 86.2, system 133.6 and receive 154.0 MHz met, capture L 128.1 and capture R 117.7 MHz missed, hold none, every cell in its region (`runs/image_b_pnr`).
 5. Out of context the event buffer reaches 182.0, 159.7 and 177.2 MHz on seeds 1 to 3 against
    167 MHz (commit 8138374). Seed 2's path is five LUTs deep with 5.0 ns of its 6.3 ns in
    routing, and its names do not survive synthesis, so it has not been traced to its source.
@@ -136,8 +137,9 @@ Every missed target, failing test and part not yet built, with its reason.
    fault that closes 16 hits on every channel at once needs about 128 samples to hand them all
    over. The merge uses 5 EBRs against the estimate of 4.
 10. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
-    estimate of 1,200, image A's role about 1,400 per channel against 1,300, and image B's role
-    the figures of known issue 2. The estimates are not targets.
+    estimate of 1,200 and image A's role about 1,400 per channel against 1,300. Image B packs in
+    61,588 LUT sites, 150 EBRs and 66 MULT18 (`make pack-b`, commit 40b7981) against the estimate
+    of about 51,000 LUTs, 124 EBRs and 96 MULT18. The estimates are not targets.
 11. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
     refused as dead time with two event buffers per channel; no window is lost or corrupted.
 12. `LEFT_ARRIVAL`, the arrival slot of ADC L's frames, depends on the board's PLL phase and is a
@@ -149,3 +151,11 @@ Every missed target, failing test and part not yet built, with its reason.
     edges away from the crate clock edge.
 15. The release items other than place and route (line coverage, the netlist smoke test and
     bitstreams of both images) have not been run on this tree.
+16. Image B's whole role reaches 101.7 MHz out of context on seed 1 against 107 MHz (commit
+    40b7981); its worst path is a pair's far-tap age test into the threshold terms, over 7 ns of
+    its 9.8 ns in routing. One pair alone meets 107 MHz on seeds 1 to 3.
+17. Image B's hits carry the low 13 bits of their time from the channel to the merge, which
+    restores the rest. This holds while a hit reaches the merge within 8,192 samples of its time
+    sample with at most one sync-in between, which the sync-in spacing of more than 2,176 samples
+    and the hand-over limit give. The clearing of a hit's time fields for a crossing at the first
+    sample after a start, now done in the merge, is not reached by any testbench.

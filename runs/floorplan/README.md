@@ -507,3 +507,70 @@ The reset copies now load `rst`, which is low whenever that branch runs, and bot
 shell flops (`u_proc.role_latency_seen`, `u_proc.synced_in`) into the shell middle. The
 control unit's new registers also needed two more rows for the system region (8,047 LUTs,
 74.8% of 10,752 sites), taken from the role middle (4,297 LUTs, 56.0% of 7,680).
+
+## Capture halves, reset copies and image B's measured role
+
+The committed reference of the disjoint layout missed both capture clocks on the capture half
+of the capture's register bridge, which the system box held. A floorplan rule can now name a
+clock: it takes the unit's flip-flops on that clock and the LUTs whose loads are all such flops,
+a write port of a LUT RAM counting as a flop on its write clock. Each capture box takes its
+bridge's capture half this way, and its reset synchronizer by name. The shell middle gave its
+bottom four rows to the role middle (3,301 LUTs then 78% of 4,224 sites; 2,622 after the
+register block was pipelined).
+
+Runs of image A, static placer and router2, no allow-fail option, MHz after routing:
+
+| Run | Layout and RTL | Seed | Processing | System | Capture L | Capture R | Router2 |
+|---|---|---|---|---|---|---|---|
+| `v3` | bridge halves, commit f57dc47 | 3 | 82.0 | 92.7 | 113.2 | 143.4 | routed |
+| `v3` | the same | 1 | 79.7 | 105.0 | 126.6 | 136.8 | routed |
+| `ref4` | and each aligner's slot logic and slot RAM in the capture boxes, ADC R's box widened, commit 8944c83 | 1, 2, 3 | | | | | diverged, stopped |
+| `vb` | as `ref4`, slot RAMs left beside the front ends | 2, 3 | | | | | diverged, stopped |
+| `vc` | as `ref4` on ADC L's side only | 2, 3 | | | | | diverged, stopped |
+| `va` | `v3` boxes on the RTL of commit 8944c83 | 2 | 72.5 | 110.5 | 119.4 | 153.6 | routed |
+| `ref5` | `va` with the reset synchronizers beside their loads, commit dc9075c | 4 | 81.8 | 92.5 | 130.2 | 152.2 | routed |
+| `ref5` | the same | 1, 2, 3 | | | | | diverged, stopped |
+
+In `v3` both capture clocks missed on the aligners' frame slots: frame_valid went through the
+count load test and the next count into the slot RAM's write address, spread over 20 to 45
+columns of the box beside the capture. The system clock missed in seed 3 on the reset
+synchronizer's single output, whose branch to the event buffer was routed 10.1 ns long, and in
+seed 1 on the receive parser. We gave each system unit its own registered reset copy and formed
+the slot address without frame_valid (commits 8944c83 and dc9075c), which the top-level sets of
+both images pass. Moving the slot logic into the capture boxes cut the capture paths in the
+placer's estimate (162 to 184 MHz) but made router2 diverge on every seed we ran: overused wires
+came down to a few hundred and then rose again past 3,000. That move was taken back. In `va`
+the processing clock missed on the processing reset's recovery path, 6.2 ns of routing from the
+control unit in the system box to a negative-edge flop of the slip check, so the reset
+synchronizers of the processing and capture clocks are now placed beside their loads.
+
+`ref5` seed 4 is the committed reference (`make reference`). Its misses are ADC L's slot path
+(1.40 ns logic, 6.28 ns routing; the slot RAM still sits 40 columns from the write logic) and
+the control unit's sequencer (1.29 ns logic, 9.52 ns routing, one hop of 4.5 ns between two
+neighbouring tiles on the system box's top row), so both are routing detours in crowded parts of
+the die, and three of four seeds did not route. We have not found what makes router2 diverge.
+
+Image B's role was measured on this layout: 13,732, 15,095 and 7,081 LUT sites in the left,
+right and middle role boxes with the hits blocks of pairs 4, 6 and 8 in the middle. With the
+reserve that is 84.4%, 89.3% and 76.8% of the sites, so the 80% rule of review row E2 is not met.
+The floorplan carries these figures and a written waiver to 90%, which every build prints, and
+the `region-e2` check runs without the waiver and fails as a listed miss.
+
+### Constant drivers in the second image
+
+The first locked build of image B on this placement stopped in the router on seed 1 and seed 4
+alike:
+
+    ERROR: Failed to route arc 642.0 of net '$PACKER_GND_NET', from X65/Y59/F0_SLICE to X60/Y59/DI2_SLICE.
+
+The packer had paired its ground driver with a different shell flop in each image
+(`u_proc.role_latency_seen` bit 6 in image A, a `role_trigger` register of the trigger unit in
+image B), because each role drove its identifier, trigger latency, buffer count and, in image B,
+its trigger outputs from constants, so 83 shell flops loaded a constant in image A and 99 in
+image B, 26 of them different. A flop's data input can only come from its own slice's LUT, and
+image A's placement had filled both LUTs of image B's chosen slice. The roles now drive these
+outputs from flops that load `rst` (`rtl/common/role_constant.sv`), the same 55 shell flops load a
+constant in both images, and both packers pair the ground driver with
+`u_proc.g_reset[9].reset_copy` and the supply driver with `u_proc.synced_in`. The
+`shell-constants` check compares the two joined netlists in CI. The shell placement was then
+taken again.

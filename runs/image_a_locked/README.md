@@ -1,11 +1,66 @@
 # Image A: reference and locked builds on the disjoint layout
 
-Every run here is image A on one netlist (RTL of commit 5283a95, shell netlist `8ce4b078`),
-placed with the static placer and routed with router2 through `flow/pnr.py`, with no allow-fail
-or allow-unconstrained option. The machine carried four to seven such runs and two other
-engineers' builds at once, so the minutes are wall-clock figures.
+Every run here is image A, placed with the static placer and routed with router2 through
+`flow/pnr.py`, with no allow-fail or allow-unconstrained option. The second layout's runs use
+the RTL of commit dc9075c (shell netlist `11ad6116`), the first layout's the RTL of commit
+5283a95 (shell netlist `8ce4b078`). The machine carried four to ten such runs and other builds
+at once, so the minutes are wall-clock figures.
 
-## References
+## Second layout: the committed reference
+
+The layout of `runs/floorplan` ("Capture halves, reset copies and image B's measured role") was
+run on the RTL of commit dc9075c (shell netlist `11ad6116`) on four seeds. Seed 4 routed in 30.1
+minutes and is the committed reference (`make reference`, `REFERENCE_SEED` 4); router2 diverged
+on seeds 1 to 3, which were stopped.
+
+    MEMBERSHIP: 99456 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    Info: SA placement time 472.11s
+    Info: Router2 time 604.45s
+    build/pnr/ref5_s4: hold: none
+
+| Clock | Target (MHz) | `ref5`, seed 4 (MHz) | Critical path |
+|---|---|---|---|
+| `proc_clk` | 80 | 81.8 | met |
+| `sys_clk` | 125 | 92.5 | the control unit's sequencer, 1.29 ns logic and 9.52 ns routing, one hop of 4.52 ns between tiles (61,30) and (60,30) |
+| `capl_clk` | 140 | 130.2 | ADC L's frame slot count into the slot RAM's write address, 1.40 ns logic and 6.28 ns routing, the RAM 40 columns from the logic |
+| `capr_clk` | 140 | 152.2 | met |
+| `rgmii_rxc` | 125 | 177.4 | met |
+
+`flow/check_crossings.py` found the receive reset synchronizer's input unlisted, because with a
+reset copy per system unit synthesis names that flop after its output net (`u_eth.rx_rst`); with
+the name added to its entry (commit 041855f) all 57 listed crossings pass. Utilization:
+50,091 of 83,640 logic cells, 48,961 flip-flops, 112 EBRs and 82 multipliers, against the
+specification's estimate of 46,400 LUTs, 120 EBRs and 80 multipliers for image A.
+
+![placement of the reference](placement_reference.png)
+
+Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
+processing units light blue, system units green.
+
+Four locked builds on this placement (`make pnr-a SEED=1` to `4`, the same netlist) applied every
+shell site and placed the role again, but with far more wire than the reference, and router2
+made little progress. We stopped them when the roles' constant outputs changed the netlist
+(commit 50ba6ba):
+
+| Seed | Wirelength after placement | Router2, last reading |
+|---|---|---|
+| reference, seed 4 | 493,105 | routed |
+| 1 | 586,053 | 23,498 overused at iteration 9 |
+| 2 | 601,499 | 27,267 at iteration 6 |
+| 3 | 619,542 | 35,004 at iteration 4 |
+| 4 | 605,264 | 27,032 at iteration 6 |
+
+Two locked builds with the heap placer stopped at once on a role flop of the left strip
+(`Unable to find legal placement for cell 'u_role.g_channel[1].u_settings.baseline_TRELLIS_FF_Q_9'`).
+After commit 50ba6ba the committed placement no longer fits today's netlist (README known issue
+3), and six reference seeds of that netlist (`ref6`, seeds 1 to 6) diverged in router2.
+Three more seeds with router2's alternate weights (`ref7`, seeds 3, 4 and 6) were still routing
+when the build machine was replaced: seed 3 had 4 overused wires at its 844th iteration, seed 6
+159 and seed 4 1,211. They were stopped there and their logs were lost.
+
+## First layout
+
+### References
 
 The first layout of the session that routed split ADC R's front ends over two boxes (commit
 ceac7bb, run `refC`). Of three seeds, seed 3 routed in 36 minutes, seed 2 came down to one
@@ -52,12 +107,9 @@ top-level net (`proc_trigger_hold`), not after the bridge. The Gray pointers sho
 of skew against bounds of 5.1 and 6.0 ns, and ADC R's frame count, which had missed its bound on
 the old regions (7.36 against 7.1 ns), arrives in 1.04 to 1.67 ns in `refC`.
 
-![placement of the reference](placement_reference.png)
+The picture of that reference is not kept; the one above is the second layout's.
 
-Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
-processing units light blue, system units green.
-
-## Locked builds
+### Locked builds
 
 `make placement` took the reference's sites and `make pnr-a SEED=1` to `4` ran side by side,
 first on `refC`'s placement and then on the committed one. Each applied the placement and placed
@@ -101,7 +153,7 @@ route is not met in every image; these paths need a register, not a floorplan. S
 the committed placement had 8,000 to 10,000 overused wires after 8 to 14 iterations when this
 tree was landed and were stopped there.
 
-## What failed, and the fixes
+### What failed, and the fixes
 
 - Placement stalled after image A's channel reset copies began to load a constant; see the
   floorplan runs, section "Constant drivers and the legalisation stall".
@@ -114,7 +166,7 @@ tree was landed and were stopped there.
 - The locked builds leave more wire than the reference and route far more slowly. We have not
   found why the placer does worse around a fixed shell.
 
-## Not run
+### Not run
 
 Bitstreams, the netlist smoke test, coverage, image B and the comparison of shell sites between
 the two images.
