@@ -57,9 +57,24 @@ outputs from flops (``rtl/common/role_constant.sv``), so that no shell flop load
 one image only. ``flow/tests/shell_constants.sh`` compares the shell flops that load a constant
 in the two joined netlists, and fails on a copy of image B with one more.
 
+A flop takes its data on ``DI`` from the LUT of its own slice or on ``M`` from any wire. Where one
+LUT output is the data of several flops, the packer chooses which of them shares the LUT's slice,
+and its choice follows the order of the whole netlist. The processing register block's role
+request and pending flag once loaded the same decode, image A paired the pending flag with it and
+image B the request, and image B's locked build could not route that flop's data. The pending
+flag now starts from the request flop. ``flow/tests/shell_packing.sh`` packs both images, writes
+the port of every shell flop with ``flow/dump_packing.py`` and compares them with
+``flow/check_shell_packing.py``. It fails on a dump of image B with one flop moved from ``DI``
+to ``M``, and on the dumps of the earlier netlists it reports the two flops above.
+
 The committed shell placement names most cells as synthesis does. A carry cell that the packer
 creates takes a number from one count over the whole netlist, so it has another name in each
 image, and ``flow/cell_keys.py`` keeps it under its type and the nets on its ports instead.
+When a build applies the placement, every shell cell takes the region that holds its committed
+site. The rules above weigh role neighbours too, so a shell cell whose vote is close can land in
+another region in image B than in the reference, and the first locked build of image B stopped
+on exactly one such flop (``u_proc.u_regs.in_role``, committed to the shell middle and voted into
+the system box).
 
 After placement the pre-route script ``flow/dump_sites.py`` writes the site of every cell and runs
 ``flow/check_membership.py`` on it with the region of every cell (``regions.json`` in the run's

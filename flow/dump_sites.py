@@ -34,3 +34,7 @@ if regions.get("cells"):
     if not check_membership.check(every, regions):
         raise RuntimeError("MEMBERSHIP FAILED: a cell sits outside its region or a tile holds both sides")
     print("MEMBERSHIP PASSED")
+
+if os.environ.get("DGTZ_PLACE_ONLY"):
+    open(os.path.join(os.path.dirname(sites_path), "placed.done"), "w").write("placed\n")
+    raise RuntimeError("PLACE ONLY: stopped after the site dump")

@@ -445,6 +445,28 @@ if constant_flops:
     raise RuntimeError(f"FLOORPLAN: {len(constant_flops)} role flip-flops take a constant data input, "
                        f"first {sorted(constant_flops)[0]}")
 
+# With a committed shell placement, a shell cell's region is the one that holds its committed
+# site. The rules above also weigh role neighbours, so without this a shell cell whose vote is
+# close could be given another region in the second image than in the reference.
+committed = {}
+if placement_path:
+    committed = json.load(open(placement_path))["cells"]
+    regrouped = 0
+    for name in fabric:
+        if kind_of(name) == "role":
+            continue
+        bel = committed.get(cell_keys.shell_key(name, ctx.cells[name]))
+        if bel is None:
+            continue
+        site = re.match(r"X(\d+)/Y(\d+)/", bel)
+        home = region_at(int(site.group(1)), int(site.group(2))) if site else None
+        if home is None or by_name[home]["kind"] != "shell":
+            raise RuntimeError(f"PLACEMENT: shell cell {name} is committed to {bel}, outside every shell region")
+        if assigned.get(name) != home:
+            regrouped += 1
+            assigned[name] = home
+    print(f"PLACEMENT: {regrouped} shell cells take the region of their committed site")
+
 # Constraints, and demand per region
 demand = {region["name"]: dict.fromkeys(RESOURCES, 0) for region in regions}
 control_sets = {region["name"]: {} for region in regions}
@@ -543,3 +565,31 @@ if placement_path:
           f"{missing} committed sites without a cell")
     if missing:
         raise RuntimeError(f"PLACEMENT: {missing} committed sites have no cell")
+
+# Starting sites of the role from a placement of the whole image in the same regions. Regions
+# are disjoint, so these sites never meet the committed shell sites. The static placer takes
+# every bound cell as placed, and the annealer that follows it moves weakly bound cells, so it
+# refines the role around the committed shell instead of spreading it afresh.
+role_start_path = os.environ.get("DGTZ_ROLE_START", "")
+if role_start_path:
+    start = json.load(open(role_start_path))["cells"]
+    # The bel iterator works only in a plain loop
+    bels = {}
+    for bel in ctx.getBels():
+        bels[str(bel.name) if hasattr(bel, "name") else str(bel)] = bel
+    started = missing = 0
+    for name, cell in ctx.cells:
+        if kind_of(name) != "role" or cell.type not in REGION_TYPES:
+            continue
+        site = start.get(name)
+        if site is None or site not in bels:
+            missing += 1
+            continue
+        bel = bels[site]
+        if region_at(ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).y) != assigned.get(name):
+            raise RuntimeError(f"ROLE START: {name} starts at {site}, outside its region {assigned.get(name)}")
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        started += 1
+    print(f"ROLE START: {started} role cells start from {os.path.basename(role_start_path)}, {missing} without a site")
+    if missing:
+        raise RuntimeError(f"ROLE START: {missing} role cells have no starting site")

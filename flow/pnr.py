@@ -31,13 +31,41 @@ def main():
                         help="trial only: role regions' fill limit instead of the floorplan's")
     parser.add_argument("--shrink-role", action="store_true",
                         help="trial only: role regions less their reserve's columns, reserve dropped")
-    parser.add_argument("--alt-weights", action="store_true", help="router2's alternate weights")
+    # router2's default weights raise the cost of a shared wire so fast that most of our full
+    # builds turned back up after a few dozen iterations. The alternate ones lean on the history
+    # cost and kept bringing the overuse down, more slowly.
+    parser.add_argument("--default-weights", action="store_true", help="router2's default weights")
+    parser.add_argument("--heap-timeout", type=int, default=10000,
+                        help="heap placer's N in its max(10000, cells^2 / N) attempts per cell")
+    parser.add_argument("--heatmap", action="store_true", help="router2's congestion maps under heatmap/")
+    parser.add_argument("--role-start", default="",
+                        help="site dump of a placement of the whole image; the role starts from its sites "
+                             "(with --placement and without this, a first stage makes it)")
+    parser.add_argument("--place-only", action="store_true",
+                        help="stop after placement, once the site dump and membership check are written")
     parser.add_argument("--no-route", action="store_true")
     parser.add_argument("--diagnostic", action="store_true",
                         help="let a timing failure finish the run, for its reports; never a sign-off run")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+
+    # A locked build places in two stages. The static placer spreads cells without regard to their
+    # regions, so around a fixed shell it left the role 20 to 27% more wire than a whole-image
+    # placement. The first stage places the whole image in the same regions and seed, and the
+    # second keeps its role sites, moves the shell to its committed sites and refines the role.
+    if args.placement and not args.role_start and not args.no_route:
+        first = os.path.join(args.out, "first_stage")
+        stage = subprocess.run([sys.executable, os.path.abspath(__file__), "--image", args.image,
+                                "--seed", str(args.seed), "--json", args.json, "--lpf", args.lpf,
+                                "--floorplan", args.floorplan, "--placer", args.placer,
+                                "--heap-timeout", str(args.heap_timeout), "--place-only", "--out", first]
+                               + (["--role-fill", str(args.role_fill)] if args.role_fill else []))
+        if stage.returncode:
+            print(f"FIRST STAGE FAILED: {first}")
+            return 1
+        args.role_start = os.path.join(first, "shell_sites_all.json")
+
     env = dict(os.environ)
     env["DGTZ_FLOORPLAN"] = os.path.abspath(args.floorplan)
     env["DGTZ_PLACEMENT"] = os.path.abspath(args.placement) if args.placement else ""
@@ -47,6 +75,8 @@ def main():
     env["DGTZ_FLOW_DIR"] = os.path.abspath("flow")
     env["DGTZ_ROLE_FILL"] = str(args.role_fill) if args.role_fill else ""
     env["DGTZ_SHRINK_ROLE"] = "1" if args.shrink_role else ""
+    env["DGTZ_ROLE_START"] = os.path.abspath(args.role_start) if args.role_start else ""
+    env["DGTZ_PLACE_ONLY"] = "1" if args.place_only else ""
     digest_path = args.json + ".shell_sha256"
     env["DGTZ_SHELL_SHA"] = open(digest_path).read().strip() if os.path.exists(digest_path) else ""
     log = os.path.join(args.out, "nextpnr.log")
@@ -58,14 +88,17 @@ def main():
                "--placed-svg", os.path.join(args.out, "placed.svg"),
                "--log", log, "-q"]
     if args.placer == "heap":
-        # nextpnr 0.11 allows max(10000, cells^2 / N) attempts per cell, about 80 million here,
-        # so a cell without a legal site in its region keeps the run searching. A huge N leaves
-        # the floor of 10,000, and such a cell stops the run with its name.
-        command += ["--placer-heap-cell-placement-timeout", "1000000000"]
+        # nextpnr 0.11 allows max(10000, cells^2 / N) attempts per cell, with cells^2 in a 32-bit
+        # integer that overflows at our size, so the budget follows N only loosely. Zero leaves it
+        # unlimited, and a cell without a legal site then keeps the run searching.
+        command += ["--placer-heap-cell-placement-timeout", str(args.heap_timeout)]
     if args.density:
         command += ["--placer-heap-beta", str(args.density)]
-    if args.alt_weights:
+    if not args.default_weights:
         command.append("--router2-alt-weights")
+    if args.heatmap:
+        os.makedirs(os.path.join(args.out, "heatmap"), exist_ok=True)
+        command += ["--router2-heatmap", os.path.join(args.out, "heatmap", "congestion")]
     if args.diagnostic:
         command.append("--timing-allow-fail")
     if args.no_route:
@@ -75,19 +108,27 @@ def main():
                     "--post-route", os.path.abspath("flow/dump_crossings.py"),
                     "--textcfg", os.path.join(args.out, "image.config"),
                     "--write", os.path.join(args.out, "routed.json")]
+    marker = os.path.join(args.out, "placed.done")
+    if os.path.exists(marker):
+        os.remove(marker)
     start = time.time()
     result = subprocess.run(command, env=env)
     minutes = (time.time() - start) / 60
     summary = {"image": args.image, "seed": args.seed, "exit": result.returncode,
                "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,
-               "alt_weights": args.alt_weights,
+               "alt_weights": not args.default_weights, "role_start": args.role_start,
+               "place_only": args.place_only,
                "minutes": round(minutes, 1)}
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
 
     # Timing after routing, hold included; a missing or unreadable section fails the run
     summary["clocks"], summary["hold"], timing_error = {}, None, ""
-    if not args.no_route:
+    placed = os.path.exists(marker)
+    if args.place_only:
+        summary["placed"] = placed
+        print(f"{args.out}: {'placed' if placed else 'NOT PLACED'}")
+    elif not args.no_route:
         try:
             timing = check_timing.read(text.splitlines())
             summary["clocks"], summary["hold"] = timing["clocks"], timing["hold"]
@@ -101,6 +142,8 @@ def main():
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
     print(json.dumps(summary, indent=1))
+    if args.place_only:
+        return 0 if placed else 1
     return result.returncode or (1 if timing_error else 0)
 
 

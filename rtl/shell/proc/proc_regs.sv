@@ -389,8 +389,11 @@ module proc_regs
     else                              answer_data <= group_read[0] | group_read[1] | group_read[2] | group_read[3];
   end
 
-  // Role window. The time-out flag rises with the count's step to 21, so the answer
-  // logic sees one registered bit instead of the count compare.
+  // Role window. The time-out flag rises 21 cycles after role_reg_req, so the answer
+  // logic sees one registered bit instead of the count compare. The pending flag starts
+  // from role_reg_req a cycle later, not from the same decode, because two flops loading one
+  // LUT output let the packer pair either of them with that LUT, and it picked another one in
+  // each image, which the shared shell placement cannot hold.
   logic       role_pending, role_answer, role_expired;
   logic [6:0] role_wait;
   logic       role_ack_seen;
@@ -413,7 +416,7 @@ module proc_regs
       role_expired <= 1'b0;
     end else begin
       role_reg_req <= request && in_role;
-      if (request && in_role) begin
+      if (role_reg_req) begin
         role_pending <= 1'b1;
         role_wait    <= '0;
         role_expired <= 1'b0;
@@ -421,7 +424,7 @@ module proc_regs
         role_pending <= 1'b0;
       end else if (role_pending) begin
         role_wait    <= role_wait + 7'd1;
-        role_expired <= role_wait == 7'd20;
+        role_expired <= role_wait == 7'd19;
       end
     end
   end
