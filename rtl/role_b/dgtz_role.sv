@@ -112,27 +112,31 @@ module dgtz_role
   // releases on the same edge and each pair still sees reset values at that edge. The copies
   // are named after the pair's first channel. A copy loads rst rather than a constant, because
   // the packer puts its shared constant driver in the slice of such a flop, which would then
-  // sit in a role tile and move between images.
-  logic [NUM_CHANNELS/2-1:0] pair_rst, pair_strobe, pair_fault;
+  // sit in a role tile and move between images. Each pair has a second strobe copy for its
+  // settings select, which loads about 150 multiplexers.
+  logic [NUM_CHANNELS/2-1:0] pair_rst, pair_strobe, pair_select, pair_fault;
 
   for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_reset
-    logic reset_copy, strobe_copy, fault_copy;
+    logic reset_copy, strobe_copy, select_copy, fault_copy;
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         reset_copy  <= 1'b1;
         strobe_copy <= 1'b0;
+        select_copy <= 1'b0;
         fault_copy  <= 1'b0;
       end else begin
         reset_copy  <= rst;
         strobe_copy <= sample_strobe;
+        select_copy <= sample_strobe;
         fault_copy  <= capture_fault;
       end
     end
 
     assign pair_rst[c/2]    = reset_copy;
     assign pair_strobe[c/2] = strobe_copy;
+    assign pair_select[c/2] = select_copy;
     assign pair_fault[c/2]  = fault_copy;
   end
 
@@ -231,6 +235,7 @@ module dgtz_role
       .clk               (clk),
       .rst               (pair_rst[c/2]),
       .strobe            (pair_strobe[c/2]),
+      .settings_strobe   (pair_select[c/2]),
       .sample            (sample_q[c+1:c]),
       .capture_fault     (pair_fault[c/2]),
       .settings          (settings[c+1:c]),

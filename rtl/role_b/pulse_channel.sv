@@ -16,6 +16,7 @@ module pulse_channel
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        strobe,
+  input  logic                        settings_strobe,
   input  logic [1:0][15:0]            sample,
   input  logic                        capture_fault,
   input  pulse_settings_t [1:0]       settings,
@@ -62,10 +63,11 @@ module pulse_channel
 
   // Settings of the channel in the even stages, registered from the strobe, so they take a
   // cycle longer to land than a direct read would. The odd stages hold the other channel, whose
-  // settings are the even ones of a cycle before.
+  // settings are the even ones of a cycle before. The select has its own copy of the strobe,
+  // because its 150 loads pulled the datapath's strobe away from stage 0.
   pulse_settings_t cfg;
 
-  always_ff @(posedge clk) cfg <= strobe ? settings[1] : settings[0];
+  always_ff @(posedge clk) cfg <= settings_strobe ? settings[1] : settings[0];
 
   logic               restorer_odd;
   logic [3:0]         baseline_shift_odd;
@@ -93,7 +95,9 @@ module pulse_channel
   logic [9:0]         rise_odd, rise_even, gap_odd, gap_even;
   logic [4:0]         fast_odd;
   logic [5:0]         fast_twice_odd, fast_twice_even;
-  logic [3:0]         fast_less_odd, fast_less_even;  // kf - 1, so the tap tests look at the low bits of the age only
+  logic [3:0]         fast_less_odd;  // kf - 1, so the tap tests look at the low bits of the age only
+  logic [4:0]         far_start_odd, far_start_even;  // 1 - 2kf, the far tap's address at position 0
+  logic [9:0]         rise_start_even;
   logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
   logic [15:0]        pz_power;
@@ -101,28 +105,35 @@ module pulse_channel
   logic signed [12:0] pile_limit, span_fast_odd, span_energy_even, span_fast_even, span_back;
   logic [10:0]        search_length;
 
+  // Clipped k and kf of the even stages, also read by the tap tests of stage 0
+  logic [9:0] rise_value;
+  logic [4:0] fast_value;
+  logic [3:0] fast_less_value;
+
+  assign rise_value      = cfg.rise == '0 ? 10'd1 : cfg.rise;
+  assign fast_value      = cfg.fast_length == '0 ? 5'd1 : cfg.fast_length > 5'd16 ? 5'd16 : cfg.fast_length;
+  assign fast_less_value = 4'(fast_value - 5'd1);
+
   always_ff @(posedge clk) begin
-    logic [9:0]  rise_value;
     logic [10:0] gap_sum;
-    logic [4:0]  fast_value;
     logic [12:0] rise_gap;
 
-    rise_value = cfg.rise == '0 ? 10'd1 : cfg.rise;
-    gap_sum    = 11'(rise_value) + 11'(cfg.flat);
-    fast_value = cfg.fast_length == '0 ? 5'd1 : cfg.fast_length > 5'd16 ? 5'd16 : cfg.fast_length;
+    gap_sum = 11'(rise_value) + 11'(cfg.flat);
 
     rise_odd       <= rise_value;
     gap_odd        <= gap_sum > 11'd1023 ? 10'd1023 : gap_sum[9:0];
     fast_odd       <= fast_value;
     fast_one_odd   <= fast_value == 5'd1;
     fast_twice_odd <= {fast_value, 1'b0};
-    fast_less_odd  <= 4'(fast_value - 5'd1);
+    fast_less_odd  <= fast_less_value;
+    far_start_odd  <= 5'(6'd1 - {fast_value, 1'b0});
     cfd_delay_odd  <= cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
     rise_even       <= rise_odd;
     gap_even        <= gap_odd;
     fast_twice_even <= fast_twice_odd;
-    fast_less_even  <= fast_less_odd;
+    far_start_even  <= far_start_odd;
+    rise_start_even <= 10'd0 - rise_odd;
     fast_one_even   <= fast_odd == 5'd1;
     cfd_delay_even  <= cfd_delay_odd;
     pz_power        <= 16'(1) << pz_shift_odd;
@@ -189,6 +200,29 @@ module pulse_channel
     age_held      <= age;
   end
 
+  // Read addresses of the rise and far lines. They are formed a cycle ahead from the rotating
+  // position, so that only a select follows first_now, which waits for the strobe, on the way to
+  // the EBR address ports.
+  logic [9:0] rise_held, rise_address;
+  logic [4:0] far_held, far_next;
+
+  always_ff @(posedge clk) begin
+    rise_held <= position - rise_odd;
+    far_held  <= position[4:0] + far_start_odd;
+  end
+
+  assign rise_address = first_now ? rise_start_even : rise_held;
+  assign far_next     = first_now ? far_start_even : far_held;
+
+  // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
+  // before the start.
+  logic rise_old_1, far_young_1;
+
+  always_ff @(posedge clk) begin
+    rise_old_1  <= !first_now && (age_held[11:10] != '0 || age_held[9:0] >= rise_value);
+    far_young_1 <= first_now || (age_held[11:5] == '0 && age_held[4:0] < {fast_less_value, 1'b1});
+  end
+
   logic signed [15:0] polar_0;
 
   assign polar_0 = !cfg.negative ? entering_sample
@@ -251,9 +285,6 @@ module pulse_channel
   (* no_rw_check *)
   logic signed [15:0] rise_line [2048];
   logic signed [15:0] rise_read;
-  logic [9:0]         rise_address;
-
-  assign rise_address = position_0 - rise_even;
 
   always_ff @(posedge clk) begin
     if (stage[1]) rise_line[{lane[1], position_1}] <= polar_copy_1;
@@ -321,7 +352,7 @@ module pulse_channel
     logic signed [15:0] rise_tap;
     logic signed [31:0] update;
 
-    rise_tap          = age_1[11:10] != '0 || age_1[9:0] >= rise_odd ? rise_read : 16'sd0;
+    rise_tap          = rise_old_1 ? rise_read : 16'sd0;
     rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_tap);
     restored_2        <= restored_1;
     restored_3        <= restored_2;
@@ -357,12 +388,11 @@ module pulse_channel
   // is read in stage 1 and the kf tap in stage 2, so each line serves one tap per cycle and
   // needs no channel select at its output. The far tap is also taken less T and less T >>> 1 for
   // the compares.
-  logic [4:0]         far_next, near_next;
+  logic [4:0]         near_next;
   logic signed [15:0] far_read, near_read;
   logic signed [15:0] fast_far;
   logic signed [21:0] far_above, far_half;
 
-  assign far_next  = 5'(position_0 + 10'd1 - 10'(fast_twice_even));
   assign near_next = 5'(position_1 + 10'd1 - 10'(fast_odd));
 
   // u is written from its register in stage 2, so that the EBRs do not load the restored sample
@@ -386,9 +416,9 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [15:0] far;
 
-    if (age_1[11:5] == '0 && age_1[4:0] < {fast_less_odd, 1'b1}) far = 16'sd0;
-    else if (fast_one_odd)                                         far = restored_3;
-    else                                                           far = far_read;
+    if (far_young_1)       far = 16'sd0;
+    else if (fast_one_odd) far = restored_3;
+    else                   far = far_read;
     fast_far  <= far;
     far_above <= 22'(far) - 22'($signed({1'b0, threshold_odd}));
     far_half  <= 22'(far) - 22'($signed({1'b0, threshold_odd[19:1]}));
@@ -481,11 +511,19 @@ module pulse_channel
     end
   end
 
+  // Tap age tests of stage 2, a stage early
+  logic near_young_2, gap_old_2;
+
+  always_ff @(posedge clk) begin
+    near_young_2 <= age_1[11:4] == '0 && age_1[3:0] < fast_less_odd;
+    gap_old_2    <= age_1[11:10] != '0 || age_1[9:0] >= gap_odd;
+  end
+
   logic signed [15:0] fast_near;
 
-  assign fast_near = age_2[11:4] == '0 && age_2[3:0] < fast_less_even ? 16'sd0
-                   : fast_one_even                                   ? restored_2
-                   :                                                   near_read;
+  assign fast_near = near_young_2  ? 16'sd0
+                   : fast_one_even ? restored_2
+                   :                 near_read;
 
   always_ff @(posedge clk) begin
     armed_held      <= first[1] || armed;
@@ -512,7 +550,7 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic signed [16:0] gap_tap;
 
-    gap_tap      = age_2[11:10] != '0 || age_2[9:0] >= gap_even ? gap_read : 17'sd0;
+    gap_tap      = gap_old_2 ? gap_read : 17'sd0;
     difference_3 <= 18'(rise_difference_2) - 18'(gap_tap);
   end
 
