@@ -125,19 +125,26 @@ module pulse_hits
   assign run_tail_open = drop ? opening.run_head : opening.run_tail;
 
   // now only moves in the crossing stage, so its sum with E is formed there, a cycle before the
-  // same channel's opening stage
-  always_ff @(posedge clk) energy_sample <= checking.now + 13'(energy_delay) + 13'(check_stage);
+  // same channel's opening stage. The crossing stage leaves last_completion alone, so the distance
+  // from the energy sample to it is formed there as well.
+  logic [12:0] ahead;
+
+  always_ff @(posedge clk) begin
+    logic [12:0] sample_sum;
+
+    sample_sum    = checking.now + 13'(energy_delay) + 13'(check_stage);
+    energy_sample <= sample_sum;
+    ahead         <= checking.last_completion - sample_sum;
+  end
 
   // Every term here but drop comes from registers, so drop, which arrives last, only selects. A
   // dropping sample leaves no entry pending.
   always_comb begin
-    logic [12:0] ahead;
     logic [4:0]  pending;
     logic        waiting, later, room, free_slot;
 
     pending      = opening.tail - opening.done;
     waiting      = !drop && pending != '0;
-    ahead        = opening.last_completion - energy_sample;
     later        = !ahead[12] && ahead != '0;
     completion   = (waiting && later) ? opening.last_completion : energy_sample;
     join_run     = waiting && !ahead[12];
@@ -256,10 +263,22 @@ module pulse_hits
     logic [1:0] own_refused;
     pulse_hit_t own_hit;
 
-    assign own_opening   = push_channel == 1'(c);
-    assign own_tail      = own_opening ? opening.tail : checking.tail;
-    assign own_head      = own_opening ? opening.head : checking.head;
-    assign own_searching = own_opening ? opening.searching : checking.searching;
+    assign own_opening = push_channel == 1'(c);
+
+    // Copies of the channel's tail, head and search flag for its divider and mover, which would
+    // otherwise select them from the rotating state by push_channel. The copies follow that
+    // state's next value on the channel's side, and the head moves with the grants alone.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        own_tail      <= '0;
+        own_head      <= '0;
+        own_searching <= 1'b0;
+      end else begin
+        if (own_opening) own_tail <= opened.tail;
+        own_head      <= own_head + 5'(hit_grant[c]);
+        own_searching <= own_opening ? opened.searching : checked.searching;
+      end
+    end
 
     // Slot memories
     entry_t      entry_memory    [PENDING_DEPTH];
