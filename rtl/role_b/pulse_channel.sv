@@ -304,17 +304,18 @@ module pulse_channel
   logic [1:0][31:0] accumulator, baseline_shifted;
   logic [1:0][15:0] baseline;
 
-  // Fast filter registers, each read in the cycle after its write. The threshold compares are
-  // taken in stage 1 as the signs of f[n] - T and f[n] - T >>> 1 formed from the older taps and
-  // u[n], so that stage 2 starts the arming from two registered bits. Each sign goes straight
-  // from its carry chain into its flop. They equal compares of f itself while f does not wrap,
-  // which holds for settings constant since the start.
+  // Fast filter registers, each read in the cycle after its write. An armed discriminator
+  // compares f[n] with T and a disarmed one with T >>> 1, so only one compare is needed per
+  // sample. Stage 1 picks the limit and registers the older taps' part of f[n] less the limit,
+  // and stage 2 adds u[n] and takes the sign. The compare equals one of f itself while f does
+  // not wrap, which holds for settings constant since the start.
   logic signed [20:0] fast_sum, fast_partial, fast_rest;
   logic signed [21:0] rest_above, rest_half;
-  logic signed [22:0] above_sum, half_sum;
-  logic               below_2, below_half_2;
+  logic signed [22:0] limit_part_2, limit_sum;
+  logic signed [15:0] compared_2;
+  logic               below_2, armed;
 
-  // Stage 1: restored sample, threshold compares, candidate accumulator, first difference
+  // Stage 1: restored sample, threshold compare parts, candidate accumulator, first difference
   logic signed [15:0] restored_2, restored_3;
   logic signed [31:0] update_2, update_low_2;
   logic [1:0]         update_high_shift_2;
@@ -339,14 +340,28 @@ module pulse_channel
     else                restored_1 = saturate16(33'(lifted[lane[1]]));
   end
 
-  assign above_sum = (first[1] ? -23'($signed({1'b0, threshold_odd}))
-                               : 23'(fast_sum) + 23'(rest_above)) + 23'(restored_1);
-  assign half_sum  = (first[1] ? -23'($signed({1'b0, threshold_odd[19:1]}))
-                               : 23'(fast_sum) + 23'(rest_half)) + 23'(restored_1);
+  // Only the sign of the compare sum is used
+  logic unused_sum;
 
-  // Only the signs of the two compare sums are used
-  logic unused_sums;
-  assign unused_sums = ^{above_sum[21:0], half_sum[21:0]};
+  assign limit_sum  = limit_part_2 + 23'(compared_2);
+  assign below_2    = limit_sum[22];
+  assign unused_sum = ^limit_sum[21:0];
+
+  // u[n] has a register of its own for the compare, with a reset only so that synthesis keeps it
+  // apart from restored_2, whose many loads would otherwise place it far from the compare
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) compared_2 <= '0;
+    else     compared_2 <= restored_1;
+  end
+
+  // The channel bit of stage 1 has a copy of its own for the 64 operand selects of the update.
+  // The copy has a reset only so that synthesis does not merge it with lane.
+  logic update_lane_1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) update_lane_1 <= 1'b0;
+    else     update_lane_1 <= lane[0];
+  end
 
   always_ff @(posedge clk) begin
     logic signed [15:0] rise_tap;
@@ -361,14 +376,15 @@ module pulse_channel
     // z x 2^kb below. The shift A >>> kb starts here with the two low bits of kb, to shorten
     // stage 2.
     update              = first[1] ? 32'(polar_copy_1)
-                                   : accumulator[lane[1]] + 32'(restorer_tap_1) - baseline_shifted[lane[1]];
+                                   : accumulator[update_lane_1] + 32'(restorer_tap_1) - baseline_shifted[update_lane_1];
     update_2            <= update;
     update_low_2        <= update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]);
     update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
 
     fast_partial <= first[1] ? 21'sd0 : fast_sum + fast_rest;
-    below_2      <= above_sum[22];
-    below_half_2 <= half_sum[22];
+    if (first[1])   limit_part_2 <= -23'($signed({1'b0, threshold_odd}));
+    else if (armed) limit_part_2 <= 23'(fast_sum) + 23'(rest_above);
+    else            limit_part_2 <= 23'(fast_sum) + 23'(rest_half);
   end
 
   // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs
@@ -425,12 +441,12 @@ module pulse_channel
   end
 
   // Stage 2: fast filter, discriminator, hold and the baseline choice
-  logic               armed, armed_held, arm_3, armed_3;
+  logic               armed_held, arm_3, armed_3;
   logic [11:0]        hold_count, hold_count_held;
   logic signed [20:0] fast_value_2;
   logic signed [31:0] update_shift_2;
   logic signed [15:0] update_baseline_2;
-  logic               hold_2, take_update_2;
+  logic               take_update_2;
   logic               armed_now, arm_now;
   logic [11:0]        count_before;
 
@@ -457,24 +473,27 @@ module pulse_channel
 
     armed_before = armed_held;
     arm_now      = armed_before && threshold_set && !below_2 && !fault[2];
-    if (arm_now)                            armed_now = 1'b0;
-    else if (!armed_before && below_half_2) armed_now = 1'b1;
-    else                                    armed_now = armed_before;
+    if (arm_now)                       armed_now = 1'b0;
+    else if (!armed_before && below_2) armed_now = 1'b1;
+    else                               armed_now = armed_before;
   end
 
-  // Parts of the hold decision that do not wait for the discriminator, a stage early
-  logic count_zero_2, old_enough_2;
+  // The update is taken when the discriminator is armed after this sample, the hold count is
+  // zero and the sample is 16 or more. Everything but the compare sign is known in stage 1, so
+  // the choice is registered there as two cases, and the sign only gates the second on the way
+  // to the enables of the baseline registers.
+  logic take_always_2, take_if_below_2;
 
   always_ff @(posedge clk) begin
-    count_zero_2 <= first[1] || hold_count == '0;
-    old_enough_2 <= age_1 >= 12'd16;
+    logic ready;
+
+    ready           = (first[1] || hold_count == '0) && age_1 >= 12'd16;
+    take_always_2   <= first[1] || (armed && ready && (threshold_odd == '0 || fault[1]));
+    take_if_below_2 <= ready;
   end
 
-  always_comb begin
-    count_before  = hold_count_held;
-    hold_2        = !armed_now || !count_zero_2;
-    take_update_2 = first[2] || (!hold_2 && old_enough_2);
-  end
+  assign count_before  = hold_count_held;
+  assign take_update_2 = take_always_2 || (take_if_below_2 && below_2);
 
   // The first sample loads A = z and then shifts it left one place per cycle, kb times. A is next
   // used by the update of sample 16, over 30 cycles later, and this saves a second barrel

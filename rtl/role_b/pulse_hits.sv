@@ -220,10 +220,14 @@ module pulse_hits
   assign crossing      = check_stage && checking.searching && !(checking.previous_positive && !check_first)
                       && cfd_positive;
 
+  // Whether entries are pending is an equality test, so no carry chain sits in front of the
+  // completion. A fault completes them all, which leaves done at tail.
   always_comb begin
-    fault_complete  = check_stage && check_fault && check_pending != '0;
-    complete        = fault_complete
-                   || (check_stage && !check_fault && check_pending != '0 && front_due);
+    logic pending;
+
+    pending         = checking.tail != checking.done;
+    fault_complete  = check_stage && check_fault && pending;
+    complete        = fault_complete || (check_stage && !check_fault && pending && front_due);
     complete_length = fault_complete ? check_pending : front_length;
   end
 
@@ -241,7 +245,7 @@ module pulse_hits
         checked.run_head  = checking.run_tail;
         checked.searching = 1'b0;
       end else if (complete) begin
-        checked.done     = checking.done + complete_length;
+        checked.done     = checking.done + front_length;
         checked.run_head = checking.run_head + 5'd1;
       end
     end
