@@ -198,12 +198,23 @@ module dgtz_role
   logic [NUM_CHANNELS-1:0][1:0]       count_refused;
   logic [31:0]                        sent_count;
 
+  // The counter valid lookup takes a copy of the low address bits, because the one register of
+  // the address feeds the whole register block and was placed far from the valid bits. The copy
+  // has a reset only so that synthesis keeps it apart.
+  logic [7:0] reg_valid_addr_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reg_valid_addr_q <= '0;
+    else     reg_valid_addr_q <= reg_addr[7:0];
+  end
+
   pulse_regs u_regs (
     .clk                  (clk),
     .rst                  (rst),
     .req                  (reg_req_q),
     .write                (reg_write_q),
     .addr                 (reg_addr_q),
+    .valid_addr           (reg_valid_addr_q),
     .wdata                (reg_wdata_q),
     .ack                  (reg_ack),
     .rdata                (reg_rdata),

@@ -19,6 +19,7 @@ module pulse_regs
   input  logic                                 req,
   input  logic                                 write,
   input  logic [REG_ADDR_BITS-1:0]             addr,
+  input  logic [7:0]                           valid_addr,
   input  logic [REG_DATA_BITS-1:0]             wdata,
   output logic                                 ack,
   output logic [REG_DATA_BITS-1:0]             rdata,
@@ -292,10 +293,10 @@ module pulse_regs
   always_ff @(posedge clk) begin
     logic [2:0] kind;
 
-    kind = counter_kind(offset);
+    kind = counter_kind(valid_addr[3:0]);
     if (req) begin
       read_is_channel <= is_channel;
-      read_valid      <= !kind[2] || counter_valid[{channel, kind[1:0]}];
+      read_valid      <= !kind[2] || counter_valid[{valid_addr[7:4], kind[1:0]}];
       global_value    <= addr == PULSE_HITS ? sent_count : 32'd0;
     end
     read_collision  <= {read_collision[1], memory_write && write_address == read_address};
