@@ -247,9 +247,9 @@ in stage 2 and should drive only the enables, as it did in the single channel.
    * - fast filter *f* and discriminator with hold
      - 21, 1, 12
      - 1 and 2
-     - *f*\[*n* - 1] plus the two older taps and *u*\[*n*], and the same less *T* and less
-       *T* >>> 1, in stage 1, whose signs are the compares, then arming and the hold count in
-       stage 2
+     - *f*\[*n* - 1] plus the two older taps and *u*\[*n*], and the older part less *T* or
+       *T* >>> 1 in stage 1, then *u*\[*n*] added to that part, its sign, arming and the hold
+       count in stage 2
      - *f* and the taps shared, armed state and hold count rotating
    * - shaper *p*
      - 27
@@ -276,12 +276,21 @@ The input baseline and the discriminator form one loop, which the loop list does
 its own: the hold of sample *n* depends on *f*\[*n*], which depends on *u*\[*n*] and so on
 *A*. We therefore form the updated *A*, *S* and *b* before the hold is known, and the hold only
 enables their registers at the end of stage 2, in time for stage 1 of the next sample. The
-restored sample *u*\[*n*] = sat16(*z*\[*n*] - *b*) is formed in stage 1, and so are the two
-threshold compares, whose signs reach stage 2 in two flops. *z* - *b* is formed with the *b* of
-both channels and chosen after the subtraction, because the channel bit has many loads and would
-otherwise arrive last. The compares take the sign of a sum formed without the 21-bit wrap of *f*,
-so they equal the equations' compares whenever *f* does not wrap, which holds for settings
-constant since the start.
+restored sample *u*\[*n*] = sat16(*z*\[*n*] - *b*) is formed in stage 1. *z* - *b* is formed with
+the *b* of both channels and chosen after the subtraction, because the channel bit has many loads
+and would otherwise arrive last.
+
+Only one threshold compare is needed per sample: an armed discriminator compares *f*\[*n*] with *T*
+and a disarmed one with *T* >>> 1. Stage 1 knows the armed state, so it registers the part of
+*f*\[*n*] that comes from the older taps less the limit that applies (less *T* for a first
+sample). Stage 2 adds *u*\[*n*] from a register of its own and takes the sign. Everything else the
+hold needs (the armed state, the hold count, *n* >= 16, a zero threshold and the fault) is also
+known in stage 1, so the enables of *A*, *S* and *b* come from two registered cases, one taken
+whatever the sign and one taken when the sign says below. For example, with *T* = 500 an armed
+channel with older taps summing to 900 registers 400, and a *u*\[*n*] of -450 gives -50, so the
+sample is below *T*, does not arm, and updates the baseline if the hold count is zero. The compare
+takes the sign of a sum formed without the 21-bit wrap of *f*, so it equals the equations' compare
+whenever *f* does not wrap, which holds for settings constant since the start.
 
 The first sample does not need a second barrel shifter for its load *A* = *z*\[0] x
 2\ :sup:`kb`. It loads *A* = *z*\[0], takes *S* and *b* from it with a shift of zero, and then
@@ -303,23 +312,24 @@ the read address of two cycles before with its top bit inverted, so the offset n
 shift registers of 32 cycles the two delays took 1,088 flip-flops per pair and no LUTs, and a
 distributed RAM would cost six LUT sites per 16 x 4 bits.
 
-*z* has two registers in stage 1. The first feeds only the restored sample, which runs straight
-into the threshold compares, and the second feeds the rise line, the plain delay and every other
+*z* has two registers in stage 1. The first feeds only the restored sample, and the second feeds the rise line, the plain delay and every other
 reader of *z*. When the first one also fed the EBRs, its net spent up to 2.9 ns in routing on that
 path. The second register has a reset only so that synthesis does not merge the two.
 
 The fast filter reads *u* twice per sample: the 2 *kf* tap in stage 1 and the *kf* tap in stage 2.
 Each tap has its own EBR, which holds 32 samples of both channels, so each is read once per cycle
 for the channel in its stage and needs no channel select at its output. Both are written in stage
-2 from the register of *u*, so that no EBR input loads the restored sample on its way into the
-threshold compares. An EBR does not define the data of a read that meets a write on the same word
+2 from the register of *u*, so that no EBR input loads the restored sample in stage 1. An EBR does not define the data of a read that meets a write on the same word
 in the same cycle, and with *kf* = 1 both taps meet their write. The 2 *kf* tap that is read while
 sample *n* is in stage 0 is then *u*\[*n* - 1], whose write in stage 2 falls on that same edge.
 With *kf* = 1 that tap is therefore taken from the register of *u* in stage 3, which holds the same
 channel's sample before, and the *kf* tap from the register of *u* in stage 2. Every other tap
 reads a word written at least a cycle earlier. Each read address is formed in the stage before its
 tap, so the EBR's read register takes the place of the address register that the distributed RAM
-needed.
+needed. The rise and far lines are addressed in stage 0, where a first sample restarts the
+position, and the start decision waits for the strobe. Their addresses are therefore formed a
+cycle earlier from the rotating position (position less *k*, position plus 1 - 2 *kf*), and stage 0
+only chooses between that and the address of position 0.
 
 For a RAM whose read may meet a write on one word, Yosys adds a compare of the two addresses and a
 bypass of the written word, which costs LUTs and lies on the read path. None of the lines needs it.
@@ -347,8 +357,8 @@ shift takes stages 8 to 10, and the energy of every sample, with its *eb* and wh
 loaded, is ready in stage 16. Each shift stage keeps only the bits that can still reach *e* (33,
 then 21, then 18 of the 52) and checks the bits it drops against the sign of *s*, so sat18 is
 decided from three small checks rather than a 35-bit test after a full-width shift. The tests of a
-tap against the age of the channel compare only the low bits of the age where the other side is
-small, for example *age* >= 2 *kf* - 1 rather than *age* + 1 >= 2 *kf*, and the energy rounding
+tap against the age of the channel are made a stage before the tap is used and kept as flags, and
+they compare only the low bits of the age where the other side is small, for example *age* >= 2 *kf* - 1 rather than *age* + 1 >= 2 *kf*, and the energy rounding
 adds 2\ :sup:`15` to bits 34 to 15 of the product only, because the bits below are not changed by
 it. Each of these three rewrites was checked against the expression it replaces with a Yosys SAT
 miter over all inputs (the rounding over the products that 18-bit heights and 16-bit gains can
@@ -383,7 +393,9 @@ fields of an entry, which the crossing rewrites, and the marks of its opening (p
 and arming count) sit in separate memories, so the crossing writes only the first. The run
 queues of both channels share one memory with the channel as an address bit. The opening stage
 looks up the front run a cycle before the crossing stage needs it, because that read was the
-longest path of the pair. The opening stage never changes a run that is due at the next crossing
+longest path of the pair. For the same reason the crossing stage forms the distance from the
+energy sample to the last completion, which it does not change, a cycle before the opening stage
+decides whether a new entry joins the last run. The opening stage never changes a run that is due at the next crossing
 stage, since every run it writes completes after the current sample. The lookup is ignored when
 the run queue was empty or is dropped, where the memory's word is stale. The testbench does not
 reach a stale word that happens to match the sample count.
@@ -391,9 +403,10 @@ reach a stale word that happens to match the sample count.
 A serial divider per channel works out the fraction of each entry in entry order as soon as its
 search has ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one
 without). A mover per channel joins completed entries with their event and offers them to the
-merge one at a time. The mover's slot is part of the rotating state, and each divider and mover
-reads its channel's pointers from whichever register holds them in that cycle. The divider keeps
-the slot after its own in a register, so that its start decision only compares. We kept a divider
+merge one at a time. The mover's slot is part of the rotating state. Each divider and mover keeps
+its own copy of its channel's tail, mover slot and search flag, which follows the rotating state
+on the channel's side, so neither selects between the two state registers by channel. The divider
+keeps the slot after its own in a register, so that its start decision only compares. We kept a divider
 per channel, because one shared by the pair, or one at half rate per channel, would take 22 cycles
 per crossing and miss the hand-over limit below.
 
@@ -873,6 +886,14 @@ stage 3, and the chosen tap enters the threshold terms, with more than 7 ns of i
 routing. Runs of two earlier steps reached 97.3 MHz with 36,658 cells, on the stage 1 loop, and
 99.1 MHz with 36,002 cells, on the merge's rebuild of a hit's time. The whole role therefore still
 misses 107 MHz.
+
+Commit c27900a gave 85.1, 93.4 and 98.7 MHz on seeds 1 to 3 with the same command, every seed on
+the start decision into the far line's address. With the addresses formed a cycle ahead, the tap
+tests registered, the divider's own copies of its pointers, the single threshold compare and the
+copies of the strobe, channel bit and register address described above, commit d6dbab9 reaches
+107.7, 101.1 and 101.5 MHz with 35,890 logic cells. Seeds 2 and 3 still miss, on the completion
+and opening decisions of ``pulse_hits`` with over 75% of their delay in routing. The steps and
+their paths are recorded in ``runs/ooc_units``, section Image B role.
 
 The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
 84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the

@@ -76,7 +76,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.6% in `rate-a` |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines) |
-| Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107, its whole role 101.7 of 107 on seed 1 (commit 40b7981, missed) |
+| Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107 (commit 40b7981), its whole role 107.7, 101.1 and 101.5 of 107 (commit d6dbab9, seeds 2 and 3 missed) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference (`ref5`, seed 4, RTL of commit dc9075c): 99,456 constrained cells, 0 outside, 0 tiles with both sides; image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | open | an earlier placement's locked build of image A routed with 0 differences over 45,678 shell cells (RTL of commit 5283a95, `runs/image_a_locked`); no locked build has routed on the committed placement (known issues 3 and 4) |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (`ref5`, seed 4, RTL of commit dc9075c): processing 81.8, capture R 152.2, receive 177.4 MHz met, capture L 130.2 and system 92.5 MHz missed, hold none (`runs/image_a_locked`); see known issue 1 |
@@ -138,8 +138,9 @@ Every missed target, failing test and part not yet built, with its reason.
    over. The merge uses 5 EBRs against the estimate of 4.
 10. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
     estimate of 1,200 and image A's role about 1,400 per channel against 1,300. Image B packs in
-    61,588 LUT sites, 150 EBRs and 66 MULT18 (`make pack-b`, commit 40b7981) against the estimate
-    of about 51,000 LUTs, 124 EBRs and 96 MULT18. The estimates are not targets.
+    61,245 LUT sites, 47,552 flip-flops, 150 EBRs and 66 MULT18 (`make pack-b`, commit d6dbab9)
+    against the estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18. The estimates are not
+    targets.
 11. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
     refused as dead time with two event buffers per channel; no window is lost or corrupted.
 12. `LEFT_ARRIVAL`, the arrival slot of ADC L's frames, depends on the board's PLL phase and is a
@@ -151,9 +152,12 @@ Every missed target, failing test and part not yet built, with its reason.
     edges away from the crate clock edge.
 15. The release items other than place and route (line coverage, the netlist smoke test and
     bitstreams of both images) have not been run on this tree.
-16. Image B's whole role reaches 101.7 MHz out of context on seed 1 against 107 MHz (commit
-    40b7981); its worst path is a pair's far-tap age test into the threshold terms, over 7 ns of
-    its 9.8 ns in routing. One pair alone meets 107 MHz on seeds 1 to 3.
+16. Image B's whole role reaches 107.7, 101.1 and 101.5 MHz out of context on seeds 1 to 3
+    against 107 MHz (commit d6dbab9, `runs/ooc_units`, section Image B role). The worst paths of
+    seeds 2 and 3 are a pair's completion and opening decisions in `pulse_hits`, with over 75% of
+    their delay in routing, because the whole role spreads its pairs over much of the die. One
+    pair alone met 107 MHz on seeds 1 to 3 on commit 40b7981 and was not timed again. Six rounds
+    of changes took the role from 85.1, 93.4 and 98.7 MHz (commit c27900a) to these figures.
 17. Image B's hits carry the low 13 bits of their time from the channel to the merge, which
     restores the rest. This holds while a hit reaches the merge within 8,192 samples of its time
     sample with at most one sync-in between, which the sync-in spacing of more than 2,176 samples

@@ -27,9 +27,10 @@ and they still use router1.
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
 | `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 176.8 / 216.4 (seed 2: 181.3 / 208.5, seed 3: 176.2 / 202.1) | 3,400 | yes |
 | `dgtz_role`, image A | processing | 107 | 124.7, 112.0, 117.7 (seeds 1 to 3) | 24,736 | yes |
+| `dgtz_role`, image B | processing | 107 | 107.7, 101.1, 101.5 (seeds 1 to 3) | 35,890 | no, seed 1 meets 107 |
 
-One unit misses the one-third margin: the event buffer on seed 2 (seeds 1 and 3 meet it, and
-seed 2 meets 125 MHz). Its cause is below.
+Two units miss the one-third margin: the event buffer on seed 2 (seeds 1 and 3 meet it, and
+seed 2 meets 125 MHz) and image B's role on seeds 2 and 3. Their causes are below.
 
 ## Capture and alignment
 
@@ -551,6 +552,88 @@ four. The parser was also run against the parser of commit 4573508 on 24,000 ran
 random FIFO gaps and server busy times), with a testbench kept outside the tree: both gave the
 same pulses, fields and staging writes. A copy of the new parser whose marker waited only
 one cycle gave 159 differences in 3,000 frames. No full-device build was run on commit e365580.
+
+## Image B role
+
+Not met on seeds 2 and 3. The pair of channels alone met 107 MHz on seeds 1 to 3 on commit
+40b7981, but the whole role spreads its eight pairs over much of the die, so paths that are short in the pair alone
+pick up one or two long routes. On commit c27900a the role reached 85.1, 93.4 and 98.7 MHz, below
+the 101.7 MHz that the pulse processor document gives for seed 1 of commit 40b7981. All three seeds
+failed on the same path, with 2.33 ns of logic and 7.8 to 9.4 ns of routing:
+
+```
+seed 1:  pair_strobe[3] (71,29) -> (61,21) 3.71 ns, enabled_now, first_now, position_0, carry, far_next -> far_line ADB8
+seed 1:  Info: 2.33 ns logic, 9.41 ns routing
+```
+
+The pair's strobe copy also drove the settings select, about 150 multiplexers, so the placer put
+it far from stage 0. From it the path ran through the start decision (`first_now`), the position's
+restart, its increment and the subtraction of 2 *kf* into the far line's read address. The rise
+line's address had the same shape.
+
+We made six changes, each aimed at the worst paths of the run before it:
+
+1. The rise and far line addresses are formed a cycle ahead from the rotating position, so only a
+   select follows `first_now`. The settings select has its own strobe copy, and the age tests of
+   the rise, far, near and gap taps are registered flags, one stage before their tap.
+2. Each channel's divider and mover keep their own copies of the channel's tail, mover slot and
+   search flag, instead of selecting them from the rotating state by `push_channel`, and the
+   energy sample's distance to the last completion is formed in the crossing stage.
+3. The hold decision is registered in stage 1 as cases that the compare signs only gate on the
+   way to the enables of the input baseline registers.
+4. The two threshold sums were split over stages 1 and 2. This run is not kept (see below).
+5. An armed discriminator only needs the compare with *T* and a disarmed one only that with
+   *T* >>> 1, so stage 1 registers the older taps' part less the limit that applies, and stage 2
+   adds *u* from its own register and takes one sign. The update's operand selects got their own
+   copy of the channel bit, and the crossing stage tests for pending entries by equality.
+6. The register block's counter valid lookup takes its own copy of the low address bits.
+
+Every run is `python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b> --seed n`, on seeds 1 to 3
+side by side. The logic and routing figures are those of the slowest path.
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Logic cells | Worst paths (logic / routing, ns) |
+|---|---|---|---|---|---|
+| before, commit c27900a | 85.1 | 93.4 | 98.7 | 35,951 | strobe copy into the far line's address on every seed (2.33 / 9.41, 8.38, 7.80) |
+| 1, commit de9ba85 | 106.1 | 93.4 | 97.5 | 36,216 | seed 1: opening decision into the run memory's write address (1.85 / 7.57); seeds 2 and 3: `push_channel` through the divider's tail select into its start (1.92 / 8.79, 2.02 / 8.24) |
+| 2, commit cd7ceb2 | 102.9 | 96.9 | 99.0 | 36,261 | seed 1: stage 1 channel bit into the update of *A* (2.62 / 7.11); seed 2: a compare sign through arming and hold into the enables of *A* (1.29 / 9.03); seed 3: *z* through *u* into the half threshold sum (3.15 / 6.95) |
+| 3, working tree on commit cd7ceb2 | 100.4 | 98.2 | 103.5 | 36,332 | seeds 1 and 3: *z* through *u* into the threshold sums (2.93 / 7.03, 3.27 / 6.40); seed 2: the crossing stage's pending count into the completion (2.74 / 7.44) |
+| 4, working tree (dropped) | 74.9 | 90.8 | 93.5 | 36,277 | seed 1: one settings select for all pairs, a 12.7 ns route (0.57 / 12.78); seeds 2 and 3: the register of *u* through both sums into the enables of *A* (2.36 / 8.66, 2.36 / 8.34) |
+| 5, commit 4212e35 | 109.3 | 100.9 | 100.3 | 35,856 | seed 2: the update's channel bit into the update of *A* (2.20 / 7.71); seed 3: the address register into the counter valid lookup (1.48 / 8.49) |
+| 6, commit d6dbab9 | 107.7 | 101.1 | 101.5 | 35,890 | seeds 1 and 2: the crossing stage's completion into the event memory and the event tail's enable (1.84 / 7.45, 1.48 / 8.41); seed 3: opening decision into the run memory's write address (2.03 / 7.82) |
+
+```
+seed 1:  Info: Max frequency for clock 'clk': 107.70 MHz (PASS at 107.00 MHz)
+seed 2:  ERROR: Max frequency for clock 'clk': 101.14 MHz (FAIL at 107.00 MHz)
+seed 3:  ERROR: Max frequency for clock 'clk': 101.46 MHz (FAIL at 107.00 MHz)
+```
+
+Two runs taught us about synthesis rather than timing. In run 3 the update's copy of the channel
+bit carried `(* keep *)` on its always block, and Yosys merged the unkept `lane_q` bit into it, so
+the copy did not exist. In run 4 the settings strobe copy had lost its reset to keep it apart from
+the datapath's copy, and Yosys then merged the eight pairs' copies into one flop, which became the
+worst path of seed 1. Run 5 restored the kept copy with its reset and gave the channel bit copy a
+reset, and the netlist of run 6 holds both (eight select copies, one channel bit copy per pair).
+Run 4 also showed that the register of *u* with all its loads in front of two sums made stage 2
+the limit, which run 5 avoided with one sum and a register of *u* for it alone.
+
+None of the changes moves a latency at the role's ports, and every copy follows the value it
+replaces in every cycle in which a sample enters, so the hand-over limit and the merge order are
+unchanged. The role unit bench passed (9 of 9) on the sources of every run, and the top-level CI
+set of image B (7 of 7) on those of runs 2 to 6. `make synth-b` prints the shell netlist digest 11ad61168d7a6fc7 on commit c27900a and
+on commit d6dbab9. The logs of the runs of commit d6dbab9 report no hold violation.
+
+| `make pack-b` | LUT sites | Flip-flops | EBR | MULT18X18D |
+|---|---|---|---|---|
+| commit c27900a | 61,306 | 46,704 | 150 | 66 |
+| commit d6dbab9 | 61,245 | 47,552 | 150 | 66 |
+
+The single compare saves more LUTs than the address and flag registers cost, and the role gained
+848 flip-flops, about 100 per pair. Seeds 2 and 3 still miss by about 5.5%, on paths inside
+`pulse_hits` that are the pair's opening and completion decisions, each with over 75% of the
+delay in routing. We have not tried to pipeline those decisions, because the completion of one
+sample must be known by the next opening of the same channel two cycles later, and the run queue
+and event memory are written in the same cycle. The pair alone was not timed again on these
+commits.
 
 ## Not run
 
