@@ -112,27 +112,31 @@ module dgtz_role
   // releases on the same edge and each pair still sees reset values at that edge. The copies
   // are named after the pair's first channel. A copy loads rst rather than a constant, because
   // the packer puts its shared constant driver in the slice of such a flop, which would then
-  // sit in a role tile and move between images.
-  logic [NUM_CHANNELS/2-1:0] pair_rst, pair_strobe, pair_fault;
+  // sit in a role tile and move between images. Each pair has a second strobe copy for its
+  // settings select, which loads about 150 multiplexers.
+  logic [NUM_CHANNELS/2-1:0] pair_rst, pair_strobe, pair_select, pair_fault;
 
   for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_reset
-    logic reset_copy, strobe_copy, fault_copy;
+    logic reset_copy, strobe_copy, select_copy, fault_copy;
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         reset_copy  <= 1'b1;
         strobe_copy <= 1'b0;
+        select_copy <= 1'b0;
         fault_copy  <= 1'b0;
       end else begin
         reset_copy  <= rst;
         strobe_copy <= sample_strobe;
+        select_copy <= sample_strobe;
         fault_copy  <= capture_fault;
       end
     end
 
     assign pair_rst[c/2]    = reset_copy;
     assign pair_strobe[c/2] = strobe_copy;
+    assign pair_select[c/2] = select_copy;
     assign pair_fault[c/2]  = fault_copy;
   end
 
@@ -194,12 +198,23 @@ module dgtz_role
   logic [NUM_CHANNELS-1:0][1:0]       count_refused;
   logic [31:0]                        sent_count;
 
+  // The counter valid lookup takes a copy of the low address bits, because the one register of
+  // the address feeds the whole register block and was placed far from the valid bits. The copy
+  // has a reset only so that synthesis keeps it apart.
+  logic [7:0] reg_valid_addr_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reg_valid_addr_q <= '0;
+    else     reg_valid_addr_q <= reg_addr[7:0];
+  end
+
   pulse_regs u_regs (
     .clk                  (clk),
     .rst                  (rst),
     .req                  (reg_req_q),
     .write                (reg_write_q),
     .addr                 (reg_addr_q),
+    .valid_addr           (reg_valid_addr_q),
     .wdata                (reg_wdata_q),
     .ack                  (reg_ack),
     .rdata                (reg_rdata),
@@ -231,6 +246,7 @@ module dgtz_role
       .clk               (clk),
       .rst               (pair_rst[c/2]),
       .strobe            (pair_strobe[c/2]),
+      .settings_strobe   (pair_select[c/2]),
       .sample            (sample_q[c+1:c]),
       .capture_fault     (pair_fault[c/2]),
       .settings          (settings[c+1:c]),
