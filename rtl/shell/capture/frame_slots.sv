@@ -1,7 +1,9 @@
 // Capture-side half of one sample FIFO: frame count, slot writes and phase marker
 //
 // Every frame is written into slot count[3:0] together with its 8-bit count and the
-// processing cycle count seen when it was written, which dates its arrival. A 14-state
+// processing cycle count seen when it arrived, which dates its arrival. The write goes
+// through a register stage a capture cycle after frame_valid, and the Gray count of
+// written frames moves with it. A 14-state
 // Johnson counter marks the capture cycles so the processing domain can find, by
 // sampling it, where a frame falls in its own time; its state 0 is the cycle of every
 // fourth frame. The processing domain loads the count through a level handshake: while
@@ -115,12 +117,10 @@ module frame_slots
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      count      <= '0;
-      count_gray <= '0;
-      load_ack   <= 1'b0;
+      count    <= '0;
+      load_ack <= 1'b0;
     end else if (frame_valid) begin
-      count      <= next_count;
-      count_gray <= next_count ^ (next_count >> 1);
+      count <= next_count;
       if (loading) load_ack <= request_sync;
     end
   end
@@ -139,11 +139,36 @@ module frame_slots
 
   assign stamp = gray_to_binary(stamp_seen);
 
+  // Write stage. The slot RAM sits with its processing-side readers, far from the count
+  // logic and the capture, so the slot, the word and the enable are registered on their way
+  // and the RAM is written a capture cycle after frame_valid. The Gray count moves in the
+  // same cycle as the write, so the processing side never sees a frame before its slot holds it.
+  logic                               write_enable;
+  logic [3:0]                         write_slot;
+  logic [LANES_PER_ADC*ADC_BITS+12:0] write_word;
+  logic [7:0]                         written_gray;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_enable <= 1'b0;
+    else     write_enable <= frame_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot   <= write_count[3:0];
+    write_word   <= {stamp, write_count, frame_data};
+    written_gray <= next_count ^ (next_count >> 1);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)               count_gray <= '0;
+    else if (write_enable) count_gray <= written_gray;
+  end
+
   // Slots in LUT RAM, read asynchronously by the processing domain
   logic [LANES_PER_ADC*ADC_BITS+12:0] slot_memory [16];
 
   always_ff @(posedge clk) begin
-    if (frame_valid) slot_memory[write_count[3:0]] <= {stamp, write_count, frame_data};
+    if (write_enable) slot_memory[write_slot] <= write_word;
   end
 
   assign {read_stamp, read_count, read_data} = slot_memory[read_slot];
