@@ -775,16 +775,25 @@ module adc_capture
     endcase
   endfunction
 
-  // Gearbox output, with the frame select worked out for the cycle ahead
+  // Gearbox output, with the frame select worked out two cycles ahead. Each lane takes its
+  // own copy of the select, kept apart in synthesis, because one pair of select flops fed
+  // every frame bit (126 on ADC R) across the capture box, and those routes set the clock.
   logic       extract_now;
-  logic [2:0] gear_next;
-  logic [1:0] select_now;
+  logic [2:0] gear_next, gear_after;
+  logic [1:0] select_ahead;
+  logic [1:0] select_now [LANES];
 
-  assign gear_next = gear == 3'd6 ? 3'd0 : gear + 3'd1;
+  assign gear_next  = gear == 3'd6 ? 3'd0 : gear + 3'd1;
+  assign gear_after = gear == 3'd6 ? 3'd1 : gear == 3'd5 ? 3'd0 : gear + 3'd2;
 
   always_ff @(posedge clk) begin
-    extract_now <= gear_next == extract_gear[0] || gear_next == extract_gear[1];
-    select_now  <= 2'd3 - extract_low[gear_next == extract_gear[1]];
+    extract_now  <= gear_next == extract_gear[0] || gear_next == extract_gear[1];
+    select_ahead <= 2'd3 - extract_low[gear_after == extract_gear[1]];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) select_now[lane] <= select_ahead;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -799,8 +808,8 @@ module adc_capture
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES_PER_ADC; lane++)
-      frame_data[lane] <= frame_bits(deskewed[lane], select_now);
-    frame_ok <= frame_bits(deskewed[FRAME_LANE], select_now) == FRAME_WORD;
+      frame_data[lane] <= frame_bits(deskewed[lane], select_now[lane]);
+    frame_ok <= frame_bits(deskewed[FRAME_LANE], select_now[FRAME_LANE]) == FRAME_WORD;
   end
 
   assign bit_offset = {1'b0, frame_start};
