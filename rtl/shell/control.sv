@@ -192,6 +192,7 @@ module control
   logic       spi_busy, spi_done, spi_go;
   logic       fault_counted, loss_counted, align_failed, sequencer_running;
   logic [3:0] sequencer_step;
+  logic       sequencer_in_reset, sequencer_loss;
 
   reset_sequencer #(
     .CLOCK_STEADY_CYCLES (CLOCK_STEADY_CYCLES),
@@ -222,8 +223,8 @@ module control
     .hold_capr          (hold_capr),
     .hold_proc          (hold_proc),
     .drain_proc         (drain_proc),
-    .proc_in_reset      (proc_in_reset),
-    .clock_loss         (clock_loss),
+    .proc_in_reset      (sequencer_in_reset),
+    .clock_loss         (sequencer_loss),
     .proc_fallback      (proc_fallback),
     .capl_align_request (capl_align_request),
     .capr_align_request (capr_align_request),
@@ -239,6 +240,19 @@ module control
     .running            (sequencer_running),
     .step               (sequencer_step)
   );
+
+  // Flags for the event buffer, registered on their way out. They reach its port's wide fan-out
+  // through one LUT, and the route from the sequencer took most of a system cycle in the full
+  // device. They now rise in the cycle in which the held domain's reset is asserted.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      proc_in_reset <= 1'b1;
+      clock_loss    <= 1'b0;
+    end else begin
+      proc_in_reset <= sequencer_in_reset;
+      clock_loss    <= sequencer_loss;
+    end
+  end
 
   // Domain resets: asserted from a copy of each hold, released on the domain's own clock
   logic [2:0] hold_reset;
