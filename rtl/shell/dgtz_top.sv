@@ -82,8 +82,10 @@ module dgtz_top
 
   // System reset copies, one per unit. The single synchronizer output loads every system
   // flop's LSR from one corner, and the router left its far branches 10 ns long, so each
-  // unit takes its own registered copy. Every copy releases on the same edge.
-  localparam int SYS_UNITS = 5;
+  // unit takes its own registered copy. Every copy releases on the same edge. The last copy
+  // gates the event buffer's event_ready alone, because its unit copy reached the port's
+  // wide fan-out through that LUT after a route shared with every LSR of the unit.
+  localparam int SYS_UNITS = 6;
   logic [SYS_UNITS-1:0] sys_unit_rst;
 
   for (genvar unit = 0; unit < SYS_UNITS; unit++) begin : g_sys_reset
@@ -375,6 +377,7 @@ module dgtz_top
   event_buffer u_event_buffer (
     .clk              (sys_clk),
     .rst              (sys_unit_rst[1]),
+    .port_rst         (sys_unit_rst[5]),
     .event_data       (fifo_event_data),
     .event_last       (fifo_event_last),
     .event_valid      (fifo_event_valid),

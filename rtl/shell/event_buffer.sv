@@ -16,6 +16,7 @@ module event_buffer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,        // copy of rst for event_ready alone
 
   // Event FIFO
   input  logic [63:0] event_data,
@@ -164,6 +165,17 @@ module event_buffer
     end
   end
 
+  // The read limit's distance takes send from a copy of its own. send_ptr loads much of the
+  // unit, and its route into this carry chain was the unit's longest path.
+  pointer_t send_copy;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)              send_copy <= '0;
+    else if (queue_flush) send_copy <= send_target;
+    else if (word_read)   send_copy <= send_copy + 1'b1;
+  end
+
   assign send_next = queue_flush ? send_target : send_ptr;
 
   // Settle and evaluate: the arbitration table on the pointers left by apply. The read limit
@@ -186,7 +198,7 @@ module event_buffer
 
   always_ff @(posedge clk) begin
     read_limit <= below(commit_ptr, sdram_ptr) ? commit_ptr : sdram_ptr;
-    limit_distance <= distance(read_limit, send_next);
+    limit_distance <= distance(read_limit, queue_flush ? send_target : send_copy);
     limit_room     <= page_clamp(limit_distance);
     read_room  <= 9'(PAGE) - {1'b0, send_ptr[7:0]};
     write_room <= 9'(PAGE) - {1'b0, sdram_ptr[7:0]};
@@ -264,7 +276,7 @@ module event_buffer
   // reset inputs alone. Space freed in a cycle is offered from the next one.
   logic port_open, accept;
 
-  assign event_ready = !rst && !proc_in_reset && !clock_loss && port_open;
+  assign event_ready = !port_rst && !proc_in_reset && !clock_loss && port_open;
   assign accept      = event_valid && event_ready;
 
   // Input store, a cycle after the port
@@ -485,6 +497,7 @@ module event_buffer
   pointer_t    ack_value, ack_candidate, ack_value_latch, ack_value_sent;
   logic [6:0]  tick_count;
   logic [31:0] idle_us;
+  logic        tick_end, idle_full;
 
   // Every comparison is registered in a high and a low half and the halves are joined after
   // the registers, so no carry chain is longer than 31 bits
@@ -550,6 +563,8 @@ module event_buffer
       timer_restart <= 1'b0;
       tick_count   <= '0;
       idle_us      <= '0;
+      tick_end     <= 1'b0;
+      idle_full    <= 1'b0;
       resends      <= '0;
     end else begin
       ack_seen        <= ack_valid;
@@ -579,13 +594,19 @@ module event_buffer
       if (timer_restart || !outstanding) begin
         tick_count <= '0;
         idle_us    <= '0;
-      end else if (tick_count == 7'(TICK - 1)) begin
+      end else if (tick_end) begin
         tick_count <= '0;
-        if (idle_us != '1)
+        if (!idle_full)
           idle_us <= idle_us + 1'b1;
       end else begin
         tick_count <= tick_count + 1'b1;
       end
+
+      // The tick end and the 32-bit saturation test are registered a cycle ahead, because the
+      // saturation test was a chain of four LUTs in front of the timer's enables. The count moves
+      // at most once per tick, so the registered test is always current when it is used.
+      tick_end  <= !(timer_restart || !outstanding) && tick_count == 7'(TICK - 2);
+      idle_full <= idle_us == '1;
     end
   end
 

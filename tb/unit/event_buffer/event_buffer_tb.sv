@@ -46,6 +46,7 @@ module event_buffer_tb;
   event_buffer #(.RING_BITS(RING_BITS)) dut (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (rst),
     .event_data        (event_data),
     .event_last        (event_last),
     .event_valid       (event_valid),
