@@ -43,7 +43,9 @@ a 17-bit deskewed history, taking every new 4-bit group from a point that its of
 fixes, so all lanes' frames sit at the same place there. The new bits come straight from
 the gearing, so the deskewed history is not a cycle behind. A single 2-bit select, which
 follows from ``bit_offset`` and which of the two frames is due, then picks one of four
-positions for every lane. A lane whose word starts 2 bits after lane 0's, for example,
+positions for every lane. It is worked out two cycles ahead and copied into a register of
+each lane, because one register driving every lane's frame bits was ADC R's longest route
+in the full device. A lane whose word starts 2 bits after lane 0's, for example,
 takes its groups 2 bits nearer to the newest bit than lane 0 does.
 
 Training
@@ -253,7 +255,11 @@ is launched on the strobe from which that state-0 frame is 16 to 29 bit periods 
 so it can neither be missed nor caught a frame early. The loaded count is the index of
 the strobe that will read the frame, ``READ_DELAY`` strobes after its paired strobe.
 Each frame is written into slot ``count[3:0]`` of a 16-slot LUT RAM with its count and
-its arrival stamp (below), and the count goes on by one per frame.
+its arrival stamp (below), and the count goes on by one per frame. The slot, the word and
+the write enable pass through one register stage, so the RAM is written a capture cycle
+(7.14 ns) after ``frame_valid``, and the Gray count of written frames moves in that same
+cycle. The RAM sits with its processing-side readers, and without the stage the count
+logic's route to its write address set ADC L's capture clock in the full device.
 
 Read point
 """"""""""
@@ -262,8 +268,12 @@ At every strobe both FIFOs are read at slot ``sample_index[3:0]``. A read is goo
 both stored counts equal ``sample_index[7:0]`` and both synchronized Gray write
 pointers show the frame written and not yet overwritten. ``READ_DELAY`` is 5 strobes.
 In the power-up sweep (12 power-ups, skew up to 5 ns) a read delay of 2 strobes failed
-and 3 passed, so 5 leaves 2 strobes (50 ns) for drift after lock and for routing of the
-asynchronous read. The slot read is about 13 frames clear of the slot being written. All
+and 3 passed. That sweep ran before the write stage, which now writes every slot and
+moves its pointer 7.14 ns later, so a read delay of 3 strobes would keep 25 - 7.14 =
+17.9 ns of the strobe by which it passed, and 5 strobes leave 50 - 7.14 = 42.9 ns (2
+strobes before) over the read that is known to pass, for drift after lock and for routing of the
+asynchronous read. The slot read is about 13 frames clear of the slot being written,
+and the stage brings the next write into it 7.14 ns nearer, less than a third of a frame. All
 decisions are in whole strobes from a strobe phase fixed by ``phase_clk``, so a retry
 lands on the same read point and never half a sample away.
 
@@ -387,7 +397,9 @@ later. ADC L may arrive up to 4 bits behind ``LEFT_ARRIVAL`` and ADC R up to
    *X* >= 148.5 + 1.79 - 4 x 1.79 - 5 x 1.79 = 134.2 ns
 
 against a detection latency of at most 107 ns. The bound holds with 27 ns to spare, so
-``READ_DELAY`` stays at 5 and ``restart_index`` keeps its meaning. The slip case checks
+``READ_DELAY`` stays at 5 and ``restart_index`` keeps its meaning. The slot write stage
+leaves *X* and the detection latency as they are, because the read point is counted in
+strobes and the cycle count does not pass through the slots. The slip case checks
 it directly: the ADC models send test pattern 3 (a ramp), and every strobe taken with
 ``capture_fault`` low must continue the ramp on all 16 channels. A read delay of 3 strobes
 (50 ns less) would leave about 84 ns, below the bound.
@@ -450,7 +462,11 @@ Total, one side                                       9.48 ns
 ==================================================== ===================
 
 The uncertain window is 2 x 9.48 = 18.96 ns of the 25 ns sample period, which leaves
-6.04 ns, above the 5 ns required. The vernier term covers the case where a sample lands
+6.04 ns, above the 5 ns required. The slot write stage does not enter this budget. It
+delays the slot write and the Gray count by one capture cycle on both ADCs alike, while
+the vernier reads the Johnson marker, whose state 0 is still the ``frame_valid`` cycle,
+and the loaded count is taken at the same frame. No term above moves, and the read
+margin of the previous section carries the 7.14 ns. The vernier term covers the case where a sample lands
 on a capture edge. The changed interval then moves by one sample, the read sample moves
 to the other end of its 2 to 3 bit window, and the estimate still errs by at most one
 bit. ADC L's own decision against ``LEFT_ARRIVAL`` carries the same per-ADC terms, 3.8
