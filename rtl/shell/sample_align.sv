@@ -305,15 +305,17 @@ module sample_align
   // Arrival of each ADC's state-0 frame end, and the pairing reference for ADC R. These
   // are static once measured and are registered in a chain that the EVALUATE state waits out.
   logic signed [4:0] left_error, right_error;
-  logic signed [7:0] right_reference;
+  logic signed [7:0] right_reference, right_offset;
   logic              arrival_bad;
 
+  // Six register steps, inside the eight cycles that EVALUATE waits
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++)
       arrival[side] <= mod56(8'(first_edge[side]) - 8'(parity_seen[side]));
     left_error      <= wrap14(8'(arrival[LEFT]) - 8'(LEFT_ARRIVAL));
     right_reference <= 8'(LEFT_ARRIVAL) + 8'(left_error);
-    right_error     <= wrap14(8'(arrival[RIGHT]) - right_reference);
+    right_offset    <= 8'(arrival[RIGHT]) - right_reference;
+    right_error     <= wrap14(right_offset);
     arrival_bad     <= left_error > 5'(ARRIVAL_TOLERANCE) || left_error < -5'(ARRIVAL_TOLERANCE) ||
                        right_error > 5'(SKEW_LIMIT) || right_error < -5'(SKEW_LIMIT);
   end
