@@ -269,7 +269,10 @@ clear, writes the sync test pattern to both ADCs, raises ``align_request`` to bo
 and waits for ``aligned`` from each. It writes the normal pattern back and releases the
 processing domain. ``proc_in_reset`` and ``clock_loss`` fall when the processing reset has been
 released, and the sequencer arms its capture fault latch once ``samples_aligned`` is seen with
-``capture_fault`` low.
+``capture_fault`` low. Both flags leave the unit through one more register, so they change a
+cycle after the sequencer's own copies, in the same cycle as the held domain's reset. They feed
+the event buffer's ``event_ready`` through one LUT into a wide fan-out, and the extra register
+keeps the long route from the sequencer apart from that logic.
 
 .. list-table:: ADC writes during training, ADC L first
    :header-rows: 1
