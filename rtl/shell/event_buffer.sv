@@ -104,6 +104,7 @@ module event_buffer
   step_t       step;
   pointer_t    write_ptr, commit_ptr, sdram_ptr, send_ptr, sent_ptr, ack_ptr, ack_latch, ack_target;
   pointer_t    event_start, queue_offset;
+  logic [31:0] event_start_low;
   logic        event_open, close_pending, rewind_latch, ack_ahead, send_behind;
   logic        prepare_step, apply_step, patch_done;
   logic [RING_LOG2:0] ring_used, ack_gap;
@@ -274,10 +275,10 @@ module event_buffer
   // and staging full conditions are gathered into one register, so event_ready depends on no
   // logic of this cycle and accept, which has a wide fan-out, comes from that register and the
   // reset inputs alone. Space freed in a cycle is offered from the next one.
-  logic port_open, accept;
+  logic port_open, port_open_copy, accept;
 
   assign event_ready = !port_rst && !proc_in_reset && !clock_loss && port_open;
-  assign accept      = event_valid && event_ready;
+  assign accept      = event_valid && !port_rst && !proc_in_reset && !clock_loss && port_open_copy;
 
   // Input store, a cycle after the port
   logic        stored;
@@ -297,6 +298,14 @@ module event_buffer
     full_next   = staged[9] ? !word_written : accept && !word_written && staged == 10'd511;
   end
 
+  // accept takes a copy of port_open, kept apart in synthesis, so that its LUT can sit by the
+  // unit's occupancy logic while event_ready's sits by the event FIFO's read side
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) port_open_copy <= 1'b1;
+    else     port_open_copy <= !close_next && !limit_next && !full_next;
+  end
+
   always_ff @(posedge clk) begin
     stored_data <= event_data;
     stored_last <= event_last;
@@ -309,7 +318,7 @@ module event_buffer
   logic        close_loss;
 
   assign close_flags    = header[23:16] | (8'(close_loss) << FLAG_CLOCK_LOSS) | 8'(1 << FLAG_TRUNCATED);
-  assign header_patched = {header[31:24], close_flags, header[15:0], 32'(write_ptr - event_start)};
+  assign header_patched = {header[31:24], close_flags, header[15:0], write_ptr[31:0] - event_start_low};
 
   // Staging buffer
   logic [63:0] staging_out, write_word;
@@ -478,7 +487,13 @@ module event_buffer
   end
 
   // Start and header follow the store while no event is open, so they hold the first word's
-  // once it is stored, and their enable does not wait for the store
+  // once it is stored, and their enable does not wait for the store. The patched length takes
+  // the start's low half from a copy of its own, because event_start's spread-out loads made
+  // its route into that subtraction the unit's longest path on one seed.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!event_open) event_start_low <= write_ptr[31:0];
+
   always_ff @(posedge clk) begin
     if (!event_open) begin
       event_start <= write_ptr;
@@ -643,10 +658,13 @@ module event_buffer
   logic [W-1:OFFSET_LOW]  offset_high_next;
   logic [OFFSET_LOW:0]    offset_low_sum;
 
-  always_ff @(posedge clk)
+  // The low sum is registered too, from the length that the offer loads into packet_left. No
+  // drop or flush can come in the offer's cycle, so the offset it adds to is still there when
+  // the sum is used. Its carry was the last step into the enables of the 52 upper bits.
+  always_ff @(posedge clk) begin
     offset_high_next <= queue_offset[W-1:OFFSET_LOW] + 1'b1;
-
-  assign offset_low_sum = {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_left);
+    offset_low_sum   <= {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_length);
+  end
 
   assign pop             = streaming && send_data_ready;
   assign drop            = packet_idle && !apply_step && !queue_moved && drop_due;
