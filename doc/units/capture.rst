@@ -625,29 +625,41 @@ lane found an eye and a word.
 Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Out-of-context runs of ``tb/unit/capture/timing`` (Yosys ``synth_ecp5 -nowidelut``,
-nextpnr ``--placer static``, seed 1). The ``adc_capture`` runs replace the I/O and clock
-primitives by fabric stand-ins and time the logic behind them on the DCO port. The capture
-rows are from commit 305138b and the ``sample_align`` rows from its parent 642332f, which has
-the same ``sample_align``.
+Out-of-context runs (Yosys ``synth_ecp5 -nowidelut``, nextpnr ``--placer static``) on seeds
+1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 1a787d7, which
+replaces the I/O and clock primitives by fabric stand-ins, times the logic behind them on the
+DCO port and routes with router1. The ``sample_align`` row comes from ``python3 flow/ooc.py
+sample_align`` (router2) on commit b45e52a.
 
-=========================== ============= ======== ======= ================ ==================
-Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Result
-=========================== ============= ======== ======= ================ ==================
-``adc_capture``, ADC L      2,165         1,198    0       capture, 187 MHz 204.3 MHz
-``adc_capture``, ADC R      2,806         1,444    0       capture, 187 MHz 196.0 MHz
-``sample_align``            2,070         1,129    64      capture, 187 MHz 207 and 204 MHz
-                                                           proc, 107 MHz    117.9 MHz
-=========================== ============= ======== ======= ================ ==================
+=========================== ============= ======== ======= ================ =====================
+Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Seeds 1, 2 and 3
+=========================== ============= ======== ======= ================ =====================
+``adc_capture``, ADC L      2,138         1,200    0       capture, 187 MHz 199.5, 209.0, 203.5 MHz
+``adc_capture``, ADC R      2,807         1,446    0       capture, 187 MHz 205.0, 195.9, 196.2 MHz
+``sample_align``            2,089         1,407    64      capture L,       215.5, 233.4, 225.4 MHz
+                                                           187 MHz
+                                                           capture R,       208.8, 234.3, 217.4 MHz
+                                                           187 MHz
+                                                           proc, 107 MHz    115.9, 115.7, 111.2 MHz
+=========================== ============= ======== ======= ================ =====================
 
-On seed 2 ADC L reached 189.6 MHz and ADC R 192.9 MHz. On the parent commit they reached
+On commit c27900a, before the slot write stage, ``sample_align`` reached only 174.2 and 178.5
+MHz on the two capture clocks on seed 3, its worst path the held count through the next count
+into a slot RAM's write port, the same path that set ADC L's clock in the full device. The
+write stage alone then left the processing clock at 100.3 MHz on seed 3, on the arrival chain
+into ``right_error``, which is static once measured and now has one register more. The unit has
+278 flip-flops more than on commit c27900a, nearly all of them in the two write stages. The capture's worst paths are
+now the training's bookkeeping (the eye runs on ADC L, the tap mover's settled flag and the
+word search on ADC R), four to six LUTs, and not the frame select.
+
+Commit 305138b reached 204.3 and 189.6 MHz (ADC L) and 196.0 and 192.9 MHz (ADC R) on seeds 1
+and 2. On its parent commit they reached
 189.7 and 193.3 MHz (ADC L) and 182.4 and 173.7 MHz (ADC R), with 2,699 and 3,565 LUT4. ADC R's
 worst paths then ran from the binary-coded sequencer state through its decodes into the
 next-state and register enable logic, with the nine-wide AND of the word-found flags and
 18-bit timer compares in the same cycle. The sequencer is now one-hot, those compares are
 registered a cycle ahead, the word search is shared (see Training), and the register block
-selects a lane's values in its decode stage. The worst paths are now the word search's lane
-select, the one-hot next state and the sweep bookkeeping, each five or six LUTs.
+selects a lane's values in its decode stage.
 
 The stand-in gearing of these runs is a chain of fabric flops, which Yosys can merge with
 part of each lane's history, so their LUT4 counts are not those of the image. In the image netlist
