@@ -91,7 +91,8 @@ module reset_sequencer #(
   // One-hot, because the binary next-state logic was the unit's longest path
   (* fsm_encoding = "one-hot" *)
   step_t                 state;
-  logic [TIMER_BITS-1:0] timer;
+  logic [TIMER_BITS-1:0] timer, timer_value;
+  logic                  timer_load;
   logic [3:0]            ticks;
   logic                  timer_done, ticks_done;
   logic                  target_capl, target_capr, target_proc;
@@ -105,7 +106,7 @@ module reset_sequencer #(
 
   assign step       = state;
   assign running    = (state == RUN);
-  assign timer_done = timer[TIMER_BITS-1];
+  assign timer_done = timer[TIMER_BITS-1] && !timer_load;
   assign ticks_done = (ticks == '0);
 
   // ADC command for the pattern steps, ADC L first. spi_request is high exactly in the
@@ -148,7 +149,7 @@ module reset_sequencer #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state              <= HOLD;
-      timer              <= HOLD_LOAD;
+      timer_load         <= 1'b0;
       ticks              <= '0;
       target_capl        <= 1'b1;
       target_capr        <= 1'b1;
@@ -174,7 +175,7 @@ module reset_sequencer #(
       loss_counted       <= 1'b0;
       align_failed       <= 1'b0;
     end else begin
-      if (!timer_done)         timer <= timer - 1'b1;
+      timer_load    <= 1'b0;
       if (tick && !ticks_done) ticks <= ticks - 1'b1;
       spi_start     <= 1'b0;
       fault_counted <= 1'b0;
@@ -215,7 +216,7 @@ module reset_sequencer #(
           target_capr        <= 1'b1;
           target_proc        <= 1'b1;
           if (timer_done) begin
-            timer <= STEADY_LOAD;
+            timer_load <= 1'b1;
             state <= WAIT_CLOCKS;
           end
         end
@@ -223,9 +224,9 @@ module reset_sequencer #(
         WAIT_CLOCKS: begin
           host_pending <= '0;
           if (!capl_present || !capr_present || !proc_locked) begin
-            timer <= STEADY_LOAD;
+            timer_load <= 1'b1;
           end else if (timer_done) begin
-            timer <= SWITCH_LOAD;
+            timer_load <= 1'b1;
             state <= SWITCH_BACK;
           end
         end
@@ -235,7 +236,7 @@ module reset_sequencer #(
           if (!proc_fallback && !proc_on_fallback) begin
             state <= RELEASE_CAPTURE;
           end else if (timer_done) begin
-            timer <= HOLD_LOAD;
+            timer_load <= 1'b1;
             state <= HOLD;
           end
         end
@@ -264,7 +265,7 @@ module reset_sequencer #(
           if (target_capr) capr_align_request <= 1'b1;
           if (align_error_seen || ticks_done) begin
             align_failed <= 1'b1;
-            timer        <= HOLD_LOAD;
+            timer_load   <= 1'b1;
             state        <= HOLD;
           end else if (align_done) begin
             align_failed  <= 1'b0;
@@ -309,11 +310,11 @@ module reset_sequencer #(
           target_capl <= 1'b0;
           target_capr <= 1'b0;
           target_proc <= 1'b0;
-          timer       <= HOLD_LOAD;
+          timer_load  <= 1'b1;
           if (loss || fault_pending) begin
             loss_counted <= loss;
             if ((!proc_locked || !proc_present) && !proc_on_fallback) proc_fallback <= 1'b1;
-            timer <= SWITCH_LOAD;
+            timer_load <= 1'b1;
             state <= TO_FALLBACK;
           end else if (host_serve[1:0] != '0) begin
             target_capl <= host_serve[0];
@@ -340,7 +341,7 @@ module reset_sequencer #(
         DRAIN: begin
           if (drain_done || ticks_done) begin
             clock_loss <= 1'b1;
-            timer      <= HOLD_LOAD;
+            timer_load <= 1'b1;
             state      <= HOLD;
           end
         end
@@ -360,11 +361,11 @@ module reset_sequencer #(
         // Host reset of the processing domain: the recovery's drain, then the hold. A loss or
         // fault meanwhile takes the recovery instead, which holds every domain anyway.
         HOST_DRAIN: begin
-          timer <= HOLD_LOAD;
+          timer_load <= 1'b1;
           if (loss || fault_pending) begin
             loss_counted <= loss;
             if ((!proc_locked || !proc_present) && !proc_on_fallback) proc_fallback <= 1'b1;
-            timer <= SWITCH_LOAD;
+            timer_load <= 1'b1;
             state <= TO_FALLBACK;
           end else if (drain_done || ticks_done) begin
             state <= HOST_PROC;
@@ -390,10 +391,26 @@ module reset_sequencer #(
         clock_loss    <= 1'b1;
         spi_request   <= 1'b0;
         loss_counted  <= 1'b1;
-        timer         <= HOLD_LOAD;
+        timer_load    <= 1'b1;
         state         <= HOLD;
       end
     end
+  end
+
+  // Timer. The state logic only asks for a load, and the load lands a cycle later with the
+  // value of the step it led to, one less to make up for the cycle. The step's decisions and
+  // the 18-bit load multiplexer then no longer share a cycle, and every interval is as long as
+  // before, because timer_done stays low while a load is pending.
+  always_comb begin
+    if (state == WAIT_CLOCKS)                              timer_value = STEADY_LOAD - 1'b1;
+    else if (state == SWITCH_BACK || state == TO_FALLBACK) timer_value = SWITCH_LOAD - 1'b1;
+    else                                                   timer_value = HOLD_LOAD - 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                          timer <= HOLD_LOAD;
+    else if (timer_load)              timer <= timer_value;
+    else if (!timer[TIMER_BITS-1])    timer <= timer - 1'b1;
   end
 
   // Confirmed clock loss, registered to keep it off the state logic's critical path
