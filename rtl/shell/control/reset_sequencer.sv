@@ -139,9 +139,19 @@ module reset_sequencer #(
   end
 
   // Host resets are served from RUN, capture L first
-  logic host_turn;
+  logic host_turn, calm, recovering;
 
-  assign host_turn     = (state == RUN) && !loss && !fault_pending;
+  // The turn takes the loss and the fault latch a cycle late, to keep the confirmed loss off the
+  // long step logic. The run step still gives the recovery priority in the cycle they rise, and
+  // a request is only taken off the pending set when the recovery does not claim that cycle.
+  assign recovering = loss || fault_pending;
+  assign host_turn  = (state == RUN) && calm;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) calm <= 1'b0;
+    else     calm <= !recovering;
+  end
+
   assign host_serve[0] = host_turn && host_pending[0];
   assign host_serve[1] = host_turn && host_pending[1] && !host_pending[0];
   assign host_serve[2] = host_turn && host_pending[2] && !host_pending[1] && !host_pending[0];
@@ -180,7 +190,7 @@ module reset_sequencer #(
       spi_start     <= 1'b0;
       fault_counted <= 1'b0;
       loss_counted  <= 1'b0;
-      host_pending  <= (host_pending | host_reset) & ~host_serve;
+      host_pending  <= (host_pending | host_reset) & ~(host_serve & {3{!recovering}});
 
       // Capture fault latch, counted once per fault
       if (armed && capture_fault) begin
