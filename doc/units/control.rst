@@ -315,7 +315,17 @@ cycle later than before, which is small against the run of 16. A clock loss duri
 (from the capture release to the aligned samples) holds every domain at once, raises
 ``clock_loss``, is counted, and starts the sequence again from the hold.
 
-Host resets run in the same sequencer from its run state, one at a time, capture L first. A
+The sequencer's timer is loaded with one less than its cycle count and runs down to -1, so its
+top bit is the done flag. The step logic only requests a load. The load lands a cycle later with
+the value that belongs to the step the sequencer has moved to, one less again, and the done flag
+is held low while the load is pending, so every interval keeps its length. This keeps the 18-bit
+load multiplexer out of the cycle in which the step decides, which set the system clock in image
+A's full-device build.
+
+Host resets run in the same sequencer from its run state, one at a time, capture L first. The
+turn for a host reset looks at the confirmed loss and the fault latch of the cycle before. The
+run step still takes the recovery first in the cycle they rise, and a pending request is kept
+when the recovery claims that cycle, so the order of service does not change. A
 capture reset holds that domain for 64 cycles, releases it and retrains that ADC alone. Its
 frames stop meanwhile, so the processing domain raises ``capture_fault``, which is counted and
 then recovered as above.
@@ -449,11 +459,11 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - EBR
      - ``clk``, seeds 1, 2, 3
    * - ``control``
-     - 1,350
+     - 1,298
      - 121
-     - 1,629
+     - 1,633
      - 0
-     - 178.8, 175.3, 174.7 MHz
+     - 189.0, 177.7, 186.2 MHz
    * - ``event_fifo``
      - 68
      - 20
@@ -461,7 +471,9 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - 2
      - ``wr_clk`` 233.0 MHz, ``rd_clk`` 233.4 MHz (seed 1)
 
-The other clocks of ``control`` stay above 210 MHz on every seed. The same flow on the unit as
+The ``control`` row is commit 739ae7a and the ``event_fifo`` row commit 8138374. The other
+clocks of ``control`` stay above 187 MHz on every seed (ADC L's capture clock reaches 189.8 MHz
+on seed 2). The same flow on the unit as
 it stood before the read pipeline reached 117.8 MHz on seed 1, with the register decode and the
 read multiplexer as the longest path, which matches the 13.0 ns path of the routed image A.
 Four changes brought it over 167 MHz, each found as the next longest path:
