@@ -268,14 +268,14 @@ At every strobe both FIFOs are read at slot ``sample_index[3:0]``. A read is goo
 both stored counts equal ``sample_index[7:0]`` and both synchronized Gray write
 pointers show the frame written and not yet overwritten. ``READ_DELAY`` is 5 strobes.
 In the power-up sweep (12 power-ups, skew up to 5 ns) a read delay of 2 strobes failed
-and 3 passed. That sweep ran before the write stage, which now writes every slot and
-moves its pointer 7.14 ns later, so a read delay of 3 strobes would keep 25 - 7.14 =
-17.9 ns of the strobe by which it passed, and 5 strobes leave 50 - 7.14 = 42.9 ns (2
-strobes before) over the read that is known to pass, for drift after lock and for routing of the
-asynchronous read. The slot read is about 13 frames clear of the slot being written,
-and the stage brings the next write into it 7.14 ns nearer, less than a third of a frame. All
-decisions are in whole strobes from a strobe phase fixed by ``phase_clk``, so a retry
-lands on the same read point and never half a sample away.
+and 3 passed. That sweep ran before the write stage. The stage writes every slot and moves
+its pointer 7.14 ns later, so the shortest read delay that works now lies below 3 strobes
+plus 7.14 ns (82.1 ns), and 5 strobes (125 ns) leave at least 42.9 ns, against 50 ns
+before, for drift after lock and for routing of the asynchronous read. The slot read is
+about 13 frames clear of the slot being written, and the stage brings the next write into
+it 7.14 ns nearer, less than a third of a frame. All decisions are in whole strobes from a
+strobe phase fixed by ``phase_clk``, so a retry lands on the same read point and never
+half a sample away.
 
 ``capture_fault`` is high from reset until the first good read, whose index is
 ``restart_index``. It rises again, and stays until the processing domain is reset, at
@@ -466,8 +466,8 @@ The uncertain window is 2 x 9.48 = 18.96 ns of the 25 ns sample period, which le
 delays the slot write and the Gray count by one capture cycle on both ADCs alike, while
 the vernier reads the Johnson marker, whose state 0 is still the ``frame_valid`` cycle,
 and the loaded count is taken at the same frame. No term above moves, and the read
-margin of the previous section carries the 7.14 ns. The vernier term covers the case where a sample lands
-on a capture edge. The changed interval then moves by one sample, the read sample moves
+margin under Read point carries the 7.14 ns. The vernier term covers the case where a
+sample lands on a capture edge. The changed interval then moves by one sample, the read sample moves
 to the other end of its 2 to 3 bit window, and the estimate still errs by at most one
 bit. ADC L's own decision against ``LEFT_ARRIVAL`` carries the same per-ADC terms, 3.8
 ns at most, inside the 7.1 ns tolerance.
