@@ -65,29 +65,40 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 |---|---|---|
 | Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` check, commit 642332f |
 | Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1`, commit 55f6cfd; `r1-long` (16 seeds, three locks each), commit a734dcd |
-| Trigger-out latency one value, the same in both images | met in simulation | 693.69 to 693.81 ns from ADC L's sampling instant in both images: image A over 104 locks, image B over 112 (`r2-long` of each, commit a734dcd); image B again 693.68 to 693.81 ns over 112 locks on its paired datapath (commit ec176c0) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*` and `dropout-7ns` (commit 55f6cfd) and `drift-r` (commit a734dcd) |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 50ba6ba |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 and top-level CI set 7 of 7, commit 50ba6ba |
+| Trigger-out latency one value, the same in both images | met in simulation | 693.69 to 693.81 ns from ADC L's sampling instant in both images: image A over 104 locks, image B over 112 (`r2-long` of each, commit a734dcd); image B again 693.68 to 693.81 ns over 112 locks on its paired datapath (commit ec176c0); 693.76 to 693.77 ns (image A) and 693.75 to 693.77 ns (image B) in `r2`, 8 locks each, with the slot write stage (commits 3c26eb8 and 739ae7a) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep (40 losses, 0 disturbed samples taken as good); top-level `slip-*` and `dropout-7ns` (commit 55f6cfd) and `drift-r` (commit a734dcd); unit-capture and top-level `slip-l2`, `slip-r2`, `dropout-7ns` and `drift-r` again with the slot write stage (commit 739ae7a) |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set, 24 cases pass, commit 739ae7a |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in merge order on all 16 channels | met in simulation | role unit bench 9 of 9 (commit 50ba6ba) and top-level CI set 7 of 7 (commit 739ae7a) |
 | Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4` |
 | Host-requested processing reset drains or flags what it cuts | met in simulation | top-level `host-reset`, commit 1ceef8d; event buffer unit test for the truncated close |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.6%, peak 1,999,336 bytes, commit 52e500a (`runs/image_a_rate`) |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.7 MB/s, commit ec176c0 (`runs/image_b_rate`) |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.6% in `rate-a` |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
-| Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines) |
-| Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 178.8, 175.3 and 174.7 of 167, event buffer 182.0, 159.7 and 177.2 of 167 (commit 8138374, seed 2 misses); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107, its whole role 101.7 of 107 on seed 1 (commit 40b7981, missed) |
+| Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines), and again by `tests/mutants/run` on commit 739ae7a |
+| Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 189.0, 177.7 and 186.2 of 167 (commit 739ae7a), event buffer 169.6, 158.9 and 169.5 of 167 (commit 09db3dd, seed 2 misses), the captures 199.5 to 209.0 of 187 and `sample_align` 111.2 to 115.9 of 107 and 208.8 to 234.3 of 187 (commits 1a787d7 and b45e52a); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107, its whole role 101.7 of 107 on seed 1 (commit 40b7981, missed) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference (`ref5`, seed 4, RTL of commit dc9075c): 99,456 constrained cells, 0 outside, 0 tiles with both sides; image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | open | an earlier placement's locked build of image A routed with 0 differences over 45,678 shell cells (RTL of commit 5283a95, `runs/image_a_locked`); no locked build has routed on the committed placement (known issues 3 and 4) |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (`ref5`, seed 4, RTL of commit dc9075c): processing 81.8, capture R 152.2, receive 177.4 MHz met, capture L 130.2 and system 92.5 MHz missed, hold none (`runs/image_a_locked`); see known issue 1 |
-| Crossings within their bounds in the routed design | met for image A's reference | 57 listed crossings pass in `ref5` seed 4 (`flow/check_crossings.py`, table of commit 041855f); all 56 crossings of image B's table pass in its unlocked build (`b_free` seed 3, RTL of commit 50ba6ba, `runs/image_b_pnr`) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (`ref5`, seed 4, RTL of commit dc9075c): processing 81.8, capture R 152.2, receive 177.4 MHz met, capture L 130.2 and system 92.5 MHz missed, hold none (`runs/image_a_locked`); see known issue 1; with the floorplan but not the committed placement (`runs/ooc_units`, seed 2): commit 3c26eb8 met processing 84.2, capture L 159.9, capture R 151.5 and receive 166.3 MHz and missed system 117.3 MHz, commit 739ae7a met 85.1, 146.3, 162.2 and 197.6 MHz and missed system 87.5 MHz, hold none in both |
+| Crossings within their bounds in the routed design | met for image A's reference | 57 listed crossings pass in `ref5` seed 4 (`flow/check_crossings.py`, table of commit 041855f); all 56 crossings of image B's table pass in its unlocked build (`b_free` seed 3, RTL of commit 50ba6ba, `runs/image_b_pnr`); all 56 rows of today's table pass in image A's `trial_s1` and `seq_s2`, and `calm_s2` (commit 739ae7a) misses two reset paths to ADC R's clock monitor at 7.51 ns against 7.14 ns (`runs/ooc_units`) |
 | Image B placed and routed; shell placement identical in both images | open | image B routed only without the shell placement: `b_free` seed 3 (RTL of commit 50ba6ba, role regions with the 90% waiver) met processing 86.2, system 133.6 and receive 154.0 MHz and missed capture L 128.1 and capture R 117.7 MHz, hold none (`runs/image_b_pnr`); no locked build of image B has routed, so the shell sites of the two images have not been compared (known issue 4) |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A does not meet its capture L and system clocks in the full device. The committed
+1. Image A does not meet its system clock in the full device. The shell's capture and system
+   paths got register stages (commits 8bb8e6b to 3c26eb8, `runs/ooc_units`, "Shell paths in the
+   full device"), and a build of commit 3c26eb8 with the floorplan but without the committed
+   placement (`seq_s2`, seed 2) met processing 84.2, capture L 159.9, capture R 151.5 and
+   receive 166.3 MHz and missed the system clock at 117.3 MHz, hold none. Its path ran from the
+   sequencer's confirmed loss through seven LUTs of step logic placed 25 columns from both ends,
+   which commit 739ae7a took off. That commit's build on seed 2 met the other clocks again but
+   reached only 87.5 MHz on the system clock, on one LUT of the control unit's address decode
+   with 10.5 ns of router detours between neighbouring tiles, and two reset paths of the crossing
+   table missed their bound by 0.37 ns. Of the other seeds of these runs only one routed
+   (`trial_s1`, commit dcaa1df, system 98.2 and capture L 133.6 MHz); the rest diverged in
+   router2. The committed
    shell placement comes from the reference of seed 4 (`ref5`, RTL of commit dc9075c,
    `runs/image_a_locked`), which routed with no allow-fail option at 81.8 MHz processing, 152.2
    MHz capture R and 177.4 MHz receive (met), and 130.2 MHz capture L and 92.5 MHz system
@@ -121,9 +132,12 @@ Every missed target, failing test and part not yet built, with its reason.
    builds (seeds 1 and 4) stopped on the ground net as in known issue 3. So image A's four-seed
    record, image B's locked build and the shell-site comparison of the two images are not done.
    Image B routed once without the shell placement (`b_free`, seed 3, RTL of commit 50ba6ba, role regions with the 90% waiver): processing 86.2, system 133.6 and receive 154.0 MHz met, capture L 128.1 and capture R 117.7 MHz missed, hold none, every cell in its region (`runs/image_b_pnr`).
-5. Out of context the event buffer reaches 182.0, 159.7 and 177.2 MHz on seeds 1 to 3 against
-   167 MHz (commit 8138374). Seed 2's path is five LUTs deep with 5.0 ns of its 6.3 ns in
-   routing, and its names do not survive synthesis, so it has not been traced to its source.
+5. Out of context the event buffer reaches 169.6, 158.9 and 169.5 MHz on seeds 1 to 3 against
+   167 MHz (commit 09db3dd). The earlier seed-2 path (159.7 MHz on commit 8138374) was traced
+   through the netlist's source attributes to the resend timer's 32-bit saturation test and is
+   registered now, but every later run showed another path of the unit, and seed 2 now misses
+   on a pointer register through five LUTs of the port's close, ring full and staging full terms
+   (`runs/ooc_units`, "Shell paths in the full device").
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
    A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
    garble samples without a fault until the next training.

@@ -17,25 +17,28 @@ and they still use router1.
 
 | Unit | Clock | Target (MHz) | Fmax (MHz) | Logic cells | Met |
 |---|---|---|---|---|---|
-| `adc_capture`, ADC L without a frame lane (fabric behind the I/O cells) | capture | 187 | 204.3 (seed 2: 189.6) | 2,165 | yes |
-| `adc_capture`, ADC R with its frame lane (fabric behind the I/O cells) | capture | 187 | 196.0 (seed 2: 192.9) | 2,806 | yes |
-| `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 117.9 / 207.2 / 204.5 (seed 2: 115.8 / 213.2 / 192.2) | 2,070 | yes |
+| `adc_capture`, ADC L without a frame lane (fabric behind the I/O cells) | capture | 187 | 199.5, 209.0, 203.5 (seeds 1 to 3) | 2,138 | yes |
+| `adc_capture`, ADC R with its frame lane (fabric behind the I/O cells) | capture | 187 | 205.0, 195.9, 196.2 (seeds 1 to 3) | 2,807 | yes |
+| `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 115.9 / 215.5 / 208.8, 115.7 / 233.4 / 234.3, 111.2 / 225.4 / 217.4 (seeds 1 to 3) | 2,089 | yes |
 | `proc_shell` | processing | 107 | 124.4 (seed 2: 114.5) | 10,237 | yes |
-| `control` | system | 167 | 178.8, 175.3, 174.7 (seeds 1 to 3) | 1,686 | yes |
+| `control` | system | 167 | 189.0, 177.7, 186.2 (seeds 1 to 3) | 1,634 | yes |
 | `event_fifo` | write / read | 107 / 167 | 233.0 / 233.4 (seed 1) | 126 | yes |
-| `event_buffer` | system | 167 | 182.0, 159.7, 177.2 (seeds 1 to 3) | 2,721 | no, meets 125 (seeds 1 and 3 meet 167) |
+| `event_buffer` | system | 167 | 169.6, 158.9, 169.5 (seeds 1 to 3) | 2,862 | no, seed 2 misses (seeds 1 and 3 meet 167) |
 | `sdram_ctrl` (with the board's SDRAM pins) | system | 167 | 175.4 (seed 1) | 212 | yes |
 | `eth_subsystem` (fabric behind the I/O cells) | system / receive | 167 / 187 | 176.8 / 216.4 (seed 2: 181.3 / 208.5, seed 3: 176.2 / 202.1) | 3,400 | yes |
 | `dgtz_role`, image A | processing | 107 | 124.7, 112.0, 117.7 (seeds 1 to 3) | 24,736 | yes |
 
 One unit misses the one-third margin: the event buffer on seed 2 (seeds 1 and 3 meet it, and
-seed 2 meets 125 MHz). Its cause is below.
+seed 2 meets 125 MHz). Its cause is below. The capture, alignment, control and event buffer rows
+come from the work on the full device's shell paths at the end of this record.
 
 ## Capture and alignment
 
-The capture rows come from `tb/unit/capture/timing` on commit 305138b, seeds 1 and 2,
-with ADC L's capture built without a frame lane and ADC R's with one. The `sample_align` row
-is from commit 642332f and was not run again, because commit 305138b does not touch it.
+The capture rows of the table above now come from `tb/unit/capture/timing` on commit 1a787d7
+and the `sample_align` row from commit b45e52a (see "Shell paths in the full device" below). The
+passes described in this section gave the earlier figures: the capture on commit 305138b, seeds
+1 and 2, with ADC L's capture built without a frame lane and ADC R's with one, and `sample_align`
+on commit 642332f.
 
 ### Capture and sample alignment, first pass
 
@@ -155,9 +158,10 @@ and the per-lane deskew and frame select. A shift written as `window >> index` i
 ## Other units
 
 The rows of `proc_shell` and `eth_subsystem` come from commit e365580 (see the register block and
-receive parser below), that of `sdram_ctrl` from commit b0ce7e5, those of
-`control`, `event_fifo` and `event_buffer` from commit 8138374 and that of `dgtz_role` from
-commit 94f507e, as the sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
+receive parser below), that of `sdram_ctrl` from commit b0ce7e5, that of
+`event_fifo` from commit 8138374, those of `control` and `event_buffer` from commits 739ae7a
+and 09db3dd (see "Shell paths in the full device") and that of `dgtz_role` from commit 94f507e,
+as the sections on them describe. The capture and alignment rows are described above. `sdram_ctrl` was run by hand: `yosys` with the same
 `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 --router router2 --seed 1` with the SDRAM lines of `constraints/dgtz.lpf`, a `FREQUENCY PORT
 "clk" 167 MHz` line and `--lpf-allow-unconstrained` for its client port. `eth_subsystem` ran
@@ -552,10 +556,183 @@ random FIFO gaps and server busy times), with a testbench kept outside the tree:
 same pulses, fields and staging writes. A copy of the new parser whose marker waited only
 one cycle gave 159 differences in 3,000 frames. No full-device build was run on commit e365580.
 
+## Shell paths in the full device
+
+Out of context the shell met its clocks with a third of margin, but image A's committed
+reference (`ref5`, seed 4, RTL of commit dc9075c, `runs/image_a_locked`) and image B's unlocked
+build (`b_free`, seed 3, RTL of commit 50ba6ba, `runs/image_b_pnr`) missed both capture clocks
+and, in image A, the system clock, each on a shell path that was mostly routing. Locked builds
+keep the shell's cells but not its routes, so these paths got registers.
+
+| Build | Clock | MHz | Path | Logic (ns) | Routing (ns) |
+|---|---|---|---|---|---|
+| `ref5`, seed 4 | capture L | 130.2 | ADC L's frame slot count into the slot RAM's write address, 40 columns away | 1.40 | 6.28 |
+| `b_free`, seed 3 | capture L | 128.1 | the same path (`next_count`) | 1.40 | 6.41 |
+| `b_free`, seed 3 | capture R | 117.7 | `u_capture_r.select_now` into the frame bits | 0.94 | 7.56 |
+| `ref5`, seed 4 | system | 92.5 | the control unit's sequencer, one 4.5 ns hop between neighbouring tiles | 1.29 | 9.52 |
+| `b_free`, seed 3 | system | 133.6 (met) | `g_sys_reset[1]`, the event buffer's reset copy | 1.12 | 6.37 |
+
+### Fixes
+
+The slot RAM of `frame_slots` sits with its processing-side readers. The slot, the word and the
+write enable now pass through a register stage, so the RAM is written one capture cycle (7.14 ns)
+after `frame_valid`, and the Gray count of written frames moves with the write (commit 8bb8e6b).
+The read point stays where it was, counted in strobes from the sampling instant. The capture
+document derives the effect: the pairing decision's budget has no term that the stage moves and
+keeps 6.04 ns of the 25 ns sample period, the margin over the shortest read delay known to pass
+(3 strobes) falls from 50 to 42.9 ns, and the bound that every sample disturbed by a slip is
+flagged (at least 134.2 ns from the frame's last bit to its read against at most 107 ns of
+detection) does not change. The trigger-out latency stays one value: 693.76 to 693.77 ns in
+image A's `r2` (two seeds of four locks) and 693.75 to 693.77 ns in image B's, the same on
+commits 3c26eb8 and 739ae7a, inside the 693.68 to 693.81 ns of the earlier long runs.
+
+ADC R's frame select was one pair of flops that drove all 126 frame bits. It is now worked out
+two cycles ahead and copied into one register per lane, kept apart in synthesis (commit 1a787d7).
+
+The `ref5` log is no longer at hand, and for the system clock we first read its sequencer path
+as the processing reset and clock loss flags reaching the event buffer's port through
+`event_ready`, and registered both flags on their way out of the control unit (commit 1589a03).
+The event buffer's `!rst` term in `event_ready` takes its own reset copy, `g_sys_reset[5]`
+(commit dcaa1df), because a register cannot hold the port low in reset and still accept in the
+first cycle after it. The first full-device build of these changes (below, `trial_s1`) showed
+the sequencer's own path instead:
+
+    clk-to-q 0.40  u_control.u_sequencer state flop (reset_sequencer.sv, main block)
+    routing  1.29  (41,30) -> (55,30), then 1.84 to (84,29), 2.70 back to (67,29), 1.37 to (50,30)
+    six LUTs of step decisions into a bit of the 18-bit timer
+    Info: 1.48 ns logic, 8.70 ns routing
+
+The sequencer now only requests a timer load, and the load lands a cycle later with the value of
+the step it led to, less one, while `timer_done` stays low (commit 3c26eb8). Every interval keeps
+its length, and the control testbench and both top-level sets pass unchanged.
+
+The event buffer's seed-2 path (README known issue 5) was traced through the `src` attributes of
+the out-of-context netlist, since its names do not survive synthesis. Source and sink are both
+in the resend time-out's block, and the four LUTs between them (three with `INIT` 0x8000, one
+0x4000) are a chain that ANDs the 32 bits of `idle_us`, followed by a NOR into the timer's
+enables: the saturation test `idle_us != '1`. The test and the tick end are now registered a
+cycle ahead, which the count allows because it moves at most once per 125 cycles (commit dcaa1df).
+Each later run showed another path of the unit, and each got a copy or a register where that was
+safe without touching the pointer pipeline, so the event buffer protocol model was not changed:
+
+| `python3 flow/ooc.py event_buffer`, working tree of | Seed 1 | Seed 2 | Seed 3 | Worst path afterwards |
+|---|---|---|---|---|
+| commit 8138374 (README) | 182.0 | 159.7 | 177.2 | seed 2: the saturation test above (159.7 again on commit c27900a) |
+| saturation test and tick end registered, `send_ptr` copy for the read limit's distance | 165.1 | 162.8 | 168.4 | the queue's drop into its read address, the offset's low carry into the upper enables |
+| queue offset's low sum registered at the offer, `event_ready` reset copy | 179.3 | 152.6 | 165.7 | `port_open` through the shared `event_ready` LUT into the occupancy logic |
+| `accept` with its own `port_open` copy | 159.2 | 167.2 | 183.4 | seed 1: `event_start` into the patched length |
+| `event_start` copy for the patched length (commit 09db3dd) | 169.6 | 158.9 | 169.5 | seed 2: a register of the pointer block through five LUTs of the close, ring full and staging full terms into the `port_open` copy |
+
+```
+seed 1:  Info: Max frequency for clock 'clk': 169.63 MHz (PASS at 167.00 MHz)
+seed 2:  ERROR: Max frequency for clock 'clk': 158.91 MHz (FAIL at 167.00 MHz)
+seed 3:  Info: Max frequency for clock 'clk': 169.54 MHz (PASS at 167.00 MHz)
+```
+
+The traced path is gone, but seed 2 still misses by 5% and the spread over seeds is as wide as
+before. The unit has 2,862 logic cells against 2,721.
+
+### Units out of context
+
+| Unit (script) | Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Before (MHz) |
+|---|---|---|---|---|---|
+| `adc_capture`, ADC L (`tb/unit/capture/timing`) | 1a787d7 | 199.5 | 209.0 | 203.5 | 204.3, 189.6 (seeds 1, 2, commit 305138b) |
+| `adc_capture`, ADC R (the same) | 1a787d7 | 205.0 | 195.9 | 196.2 | 196.0, 192.9 |
+| `sample_align`, capture L / capture R / processing (`flow/ooc.py`) | b45e52a | 215.5 / 208.8 / 115.9 | 233.4 / 234.3 / 115.7 | 225.4 / 217.4 / 111.2 | seed 3 on commit c27900a: 174.2 / 178.5 / 114.9 |
+| `control`, system (`flow/ooc.py`) | 739ae7a | 189.0 | 177.7 | 186.2 | 178.8, 175.3, 174.7 (commit 8138374) |
+| `event_buffer` (`flow/ooc.py`) | 09db3dd | 169.6 | 158.9 | 169.5 | 182.0, 159.7, 177.2 |
+
+`sample_align` on seed 3 of commit c27900a missed both capture clocks on the held count through
+the next count into a slot RAM's write port, the full device's path in small. With the write
+stage alone its processing clock fell to 100.3 MHz on seed 3, on the static arrival chain into
+`right_error`, which got one more register inside the eight cycles the evaluate state waits
+(commit b45e52a). The capture's worst paths are now the training's bookkeeping, four to six LUTs,
+and the control unit's other clocks stay above 187 MHz (ADC L's capture clock 189.8 MHz on seed
+2). Control gave 185.8, 173.2 and 176.4 MHz on commit 1589a03 and 178.7, 175.4 and 179.7 MHz on
+commit 3c26eb8.
+
+### Full device
+
+Image A was built with `make synth-a` and `python3 flow/pnr.py --image a --seed n --json
+build/synth/image_a.json --lpf constraints/dgtz.lpf --floorplan constraints/floorplan.json`
+(static placer, router2, no allow-fail option), first on commit dcaa1df (shell netlist
+`5fb7db45`, runs `trial`, seeds 2 and 3, then 1 and 4 when both began to diverge) and then on
+commit 3c26eb8 with the timer change (shell netlist `019552ae`, runs `seq`, seeds 1 to 3). The
+runs of these two commits that routed placed every cell in its region with 0 tiles shared by
+shell and role, had no hold violation and passed all 56 rows of the crossing table.
+
+| Clock | Target (MHz) | `ref5`, seed 4, commit dc9075c | `trial`, seed 1, commit dcaa1df | `seq`, seed 2, commit 3c26eb8 |
+|---|---|---|---|---|
+| `proc_clk` | 80 | 81.8 | 89.8 | 84.2 |
+| `sys_clk` | 125 | 92.5 | 98.2 | 117.3 |
+| `capl_clk` | 140 | 130.2 | 133.6 | 159.9 |
+| `capr_clk` | 140 | 152.2 | 152.1 | 151.5 |
+| `rgmii_rxc` | 125 | 177.4 | 170.7 | 166.3 |
+
+```
+build/pnr/trial_s1: hold: none      Router2 time 473.92s, 0 overused wires at iteration 282
+build/pnr/seq_s2: hold: none        Router2 time 248.39s, 0 overused wires at iteration 94
+MEMBERSHIP: 99954 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+```
+
+On `trial_s1` the slot write path was gone from ADC L's clock, whose worst path became a
+route detour inside the capture box, the training's lane pick into `pick_stored` (0.94 ns of
+logic, 6.55 ns of routing, one hop of 4.53 ns from (10,78) to (11,74)). The system clock missed
+on the sequencer's timer path quoted above. On `seq_s2` both capture clocks and the processing
+and receive clocks are met. Their worst paths are the eye bookkeeping from `pick_stored` into
+`run_distance` (ADC L, 1.80 and 4.46 ns), the word search into `word_position` (ADC R, 1.48 and
+5.13 ns) and `launch_quarter` through the vernier's multiplier (processing, 4.97 and 6.91 ns).
+The system clock still misses:
+
+    clk-to-q 0.40  u_control.u_sequencer.loss (79,30)
+    routing  1.82  to (56,29), seven LUTs of the step logic between columns 54 and 56,
+    routing  2.98  back to (81,30), a register of the sequencer's main block
+    Info: 1.65 ns logic, 6.87 ns routing
+
+The confirmed loss feeds the host turn, the recovery choice in the run and host drain steps and
+the training abort, and the step logic that gathers them sat 25 columns from both ends. Commit
+739ae7a takes the host turn from the loss and the fault latch of the cycle before, and the build
+of that commit (`calm`, shell netlist `ea41f983`, seed 2, 16.2 minutes) met capture L,
+capture R, processing and receive (146.3, 162.2, 85.1 and 197.6 MHz) but reached only 87.5 MHz on
+the system clock, on a path with one LUT:
+
+    clk-to-q 0.40  u_control.request_addr[3] (66,23)
+    routing  1.47  to (61,26), then 4.31 within (61,26) and 4.59 to (61,28)
+    one LUT of the address decode into u_control.selected
+    Info: 0.94 ns logic, 10.49 ns routing
+
+These are the same detours as the 4.5 ns hop of `ref5`, two of them between neighbouring tiles,
+and no register splits them. The same run also failed two paths of the crossing table, from the
+system reset copy of the control unit to ADC R's clock monitor divider reset (7.51 ns against a
+bound of 7.14 ns), which the other routed builds met. The loss path of `seq_s2` did not appear, so
+whether commit 739ae7a shortened it is not known from this one seed.
+
+Router2 did not converge on most seeds. Every stopped run had fallen to its lowest count and then
+risen for tens of iterations. `calm_s1` was stopped after its 200th iteration as it climbed from
+14 to 570 overused wires. The others had not reached iteration 200, at about two minutes per
+iteration, and were stopped so that the work could finish. All of them count as not converged.
+
+| Run | Commit | Seed | Router2 | Lowest overused wires (iteration) | Last reading |
+|---|---|---|---|---|---|
+| `trial_s1` | dcaa1df | 1 | routed, 20.7 minutes in all | 0 (282) | |
+| `trial_s2` | dcaa1df | 2 | stopped | 219 (48) | 17,654 at 126 |
+| `trial_s3` | dcaa1df | 3 | stopped | 3,182 (21) | 29,967 at 53 |
+| `trial_s4` | dcaa1df | 4 | stopped | 1,340 (22) | 13,224 at 66 |
+| `seq_s1` | 3c26eb8 | 1 | stopped | 15,574 (10) | 20,641 at 17 |
+| `seq_s2` | 3c26eb8 | 2 | routed, 17.7 minutes in all | 0 (94) | |
+| `seq_s3` | 3c26eb8 | 3 | stopped | 428 (30) | 6,601 at 83 |
+| `calm_s2` | 739ae7a | 2 | routed, 16.2 minutes in all | 0 (101) | |
+| `calm_s1` | 739ae7a | 1 | stopped after iteration 200 | 14 (145) | 570 at 236 |
+
+Not run: image B in the full device after these changes, a locked build on a retaken placement,
+and a second routed seed of commit 739ae7a. The trigger-out latency, the E1 cases and both CI sets were run
+on commits 3c26eb8 and 739ae7a only in simulation.
+
 ## Not run
 
 Hold timing, except in the commit 8138374 runs of `control`, `event_fifo` and `event_buffer`, whose
 logs report no hold violation (nextpnr-ecp5 0.11 prints hold violations only when it finds some,
 and the other runs were not read for them), more than one seed for `event_fifo` and
-`sdram_ctrl`, `eth_subsystem` with router2, because its timing script
-belongs to the network unit's tests, and a full-device run after commit 8138374.
+`sdram_ctrl`, and `eth_subsystem` with router2, because its timing script
+belongs to the network unit's tests. The full-device runs after commit 8138374 are those of
+"Shell paths in the full device".
