@@ -43,7 +43,9 @@ a 17-bit deskewed history, taking every new 4-bit group from a point that its of
 fixes, so all lanes' frames sit at the same place there. The new bits come straight from
 the gearing, so the deskewed history is not a cycle behind. A single 2-bit select, which
 follows from ``bit_offset`` and which of the two frames is due, then picks one of four
-positions for every lane. A lane whose word starts 2 bits after lane 0's, for example,
+positions for every lane. It is worked out two cycles ahead and copied into a register of
+each lane, because one register driving every lane's frame bits was ADC R's longest route
+in the full device. A lane whose word starts 2 bits after lane 0's, for example,
 takes its groups 2 bits nearer to the newest bit than lane 0 does.
 
 Training
@@ -253,7 +255,11 @@ is launched on the strobe from which that state-0 frame is 16 to 29 bit periods 
 so it can neither be missed nor caught a frame early. The loaded count is the index of
 the strobe that will read the frame, ``READ_DELAY`` strobes after its paired strobe.
 Each frame is written into slot ``count[3:0]`` of a 16-slot LUT RAM with its count and
-its arrival stamp (below), and the count goes on by one per frame.
+its arrival stamp (below), and the count goes on by one per frame. The slot, the word and
+the write enable pass through one register stage, so the RAM is written a capture cycle
+(7.14 ns) after ``frame_valid``, and the Gray count of written frames moves in that same
+cycle. The RAM sits with its processing-side readers, and without the stage the count
+logic's route to its write address set ADC L's capture clock in the full device.
 
 Read point
 """"""""""
@@ -262,10 +268,14 @@ At every strobe both FIFOs are read at slot ``sample_index[3:0]``. A read is goo
 both stored counts equal ``sample_index[7:0]`` and both synchronized Gray write
 pointers show the frame written and not yet overwritten. ``READ_DELAY`` is 5 strobes.
 In the power-up sweep (12 power-ups, skew up to 5 ns) a read delay of 2 strobes failed
-and 3 passed, so 5 leaves 2 strobes (50 ns) for drift after lock and for routing of the
-asynchronous read. The slot read is about 13 frames clear of the slot being written. All
-decisions are in whole strobes from a strobe phase fixed by ``phase_clk``, so a retry
-lands on the same read point and never half a sample away.
+and 3 passed. That sweep ran before the write stage. The stage writes every slot and moves
+its pointer 7.14 ns later, so the shortest read delay that works now lies below 3 strobes
+plus 7.14 ns (82.1 ns), and 5 strobes (125 ns) leave at least 42.9 ns, against 50 ns
+before, for drift after lock and for routing of the asynchronous read. The slot read is
+about 13 frames clear of the slot being written, and the stage brings the next write into
+it 7.14 ns nearer, less than a third of a frame. All decisions are in whole strobes from a
+strobe phase fixed by ``phase_clk``, so a retry lands on the same read point and never
+half a sample away.
 
 ``capture_fault`` is high from reset until the first good read, whose index is
 ``restart_index``. It rises again, and stays until the processing domain is reset, at
@@ -387,7 +397,9 @@ later. ADC L may arrive up to 4 bits behind ``LEFT_ARRIVAL`` and ADC R up to
    *X* >= 148.5 + 1.79 - 4 x 1.79 - 5 x 1.79 = 134.2 ns
 
 against a detection latency of at most 107 ns. The bound holds with 27 ns to spare, so
-``READ_DELAY`` stays at 5 and ``restart_index`` keeps its meaning. The slip case checks
+``READ_DELAY`` stays at 5 and ``restart_index`` keeps its meaning. The slot write stage
+leaves *X* and the detection latency as they are, because the read point is counted in
+strobes and the cycle count does not pass through the slots. The slip case checks
 it directly: the ADC models send test pattern 3 (a ramp), and every strobe taken with
 ``capture_fault`` low must continue the ramp on all 16 channels. A read delay of 3 strobes
 (50 ns less) would leave about 84 ns, below the bound.
@@ -450,8 +462,12 @@ Total, one side                                       9.48 ns
 ==================================================== ===================
 
 The uncertain window is 2 x 9.48 = 18.96 ns of the 25 ns sample period, which leaves
-6.04 ns, above the 5 ns required. The vernier term covers the case where a sample lands
-on a capture edge. The changed interval then moves by one sample, the read sample moves
+6.04 ns, above the 5 ns required. The slot write stage does not enter this budget. It
+delays the slot write and the Gray count by one capture cycle on both ADCs alike, while
+the vernier reads the Johnson marker, whose state 0 is still the ``frame_valid`` cycle,
+and the loaded count is taken at the same frame. No term above moves, and the read
+margin under Read point carries the 7.14 ns. The vernier term covers the case where a
+sample lands on a capture edge. The changed interval then moves by one sample, the read sample moves
 to the other end of its 2 to 3 bit window, and the estimate still errs by at most one
 bit. ADC L's own decision against ``LEFT_ARRIVAL`` carries the same per-ADC terms, 3.8
 ns at most, inside the 7.1 ns tolerance.
@@ -609,29 +625,41 @@ lane found an eye and a word.
 Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Out-of-context runs of ``tb/unit/capture/timing`` (Yosys ``synth_ecp5 -nowidelut``,
-nextpnr ``--placer static``, seed 1). The ``adc_capture`` runs replace the I/O and clock
-primitives by fabric stand-ins and time the logic behind them on the DCO port. The capture
-rows are from commit 305138b and the ``sample_align`` rows from its parent 642332f, which has
-the same ``sample_align``.
+Out-of-context runs (Yosys ``synth_ecp5 -nowidelut``, nextpnr ``--placer static``) on seeds
+1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 1a787d7, which
+replaces the I/O and clock primitives by fabric stand-ins, times the logic behind them on the
+DCO port and routes with router1. The ``sample_align`` row comes from ``python3 flow/ooc.py
+sample_align`` (router2) on commit b45e52a.
 
-=========================== ============= ======== ======= ================ ==================
-Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Result
-=========================== ============= ======== ======= ================ ==================
-``adc_capture``, ADC L      2,165         1,198    0       capture, 187 MHz 204.3 MHz
-``adc_capture``, ADC R      2,806         1,444    0       capture, 187 MHz 196.0 MHz
-``sample_align``            2,070         1,129    64      capture, 187 MHz 207 and 204 MHz
-                                                           proc, 107 MHz    117.9 MHz
-=========================== ============= ======== ======= ================ ==================
+=========================== ============= ======== ======= ================ =====================
+Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Seeds 1, 2 and 3
+=========================== ============= ======== ======= ================ =====================
+``adc_capture``, ADC L      2,138         1,200    0       capture, 187 MHz 199.5, 209.0, 203.5 MHz
+``adc_capture``, ADC R      2,807         1,446    0       capture, 187 MHz 205.0, 195.9, 196.2 MHz
+``sample_align``            2,089         1,407    64      capture L,       215.5, 233.4, 225.4 MHz
+                                                           187 MHz
+                                                           capture R,       208.8, 234.3, 217.4 MHz
+                                                           187 MHz
+                                                           proc, 107 MHz    115.9, 115.7, 111.2 MHz
+=========================== ============= ======== ======= ================ =====================
 
-On seed 2 ADC L reached 189.6 MHz and ADC R 192.9 MHz. On the parent commit they reached
+On commit c27900a, before the slot write stage, ``sample_align`` reached only 174.2 and 178.5
+MHz on the two capture clocks on seed 3, its worst path the held count through the next count
+into a slot RAM's write port, the same path that set ADC L's clock in the full device. The
+write stage alone then left the processing clock at 100.3 MHz on seed 3, on the arrival chain
+into ``right_error``, which is static once measured and now has one register more. The unit has
+278 flip-flops more than on commit c27900a, nearly all of them in the two write stages. The capture's worst paths are
+now the training's bookkeeping (the eye runs on ADC L, the tap mover's settled flag and the
+word search on ADC R), four to six LUTs, and not the frame select.
+
+Commit 305138b reached 204.3 and 189.6 MHz (ADC L) and 196.0 and 192.9 MHz (ADC R) on seeds 1
+and 2. On its parent commit they reached
 189.7 and 193.3 MHz (ADC L) and 182.4 and 173.7 MHz (ADC R), with 2,699 and 3,565 LUT4. ADC R's
 worst paths then ran from the binary-coded sequencer state through its decodes into the
 next-state and register enable logic, with the nine-wide AND of the word-found flags and
 18-bit timer compares in the same cycle. The sequencer is now one-hot, those compares are
 registered a cycle ahead, the word search is shared (see Training), and the register block
-selects a lane's values in its decode stage. The worst paths are now the word search's lane
-select, the one-hot next state and the sweep bookkeeping, each five or six LUTs.
+selects a lane's values in its decode stage.
 
 The stand-in gearing of these runs is a chain of fabric flops, which Yosys can merge with
 part of each lane's history, so their LUT4 counts are not those of the image. In the image netlist

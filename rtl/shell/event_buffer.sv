@@ -16,6 +16,7 @@ module event_buffer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,        // copy of rst for event_ready alone
 
   // Event FIFO
   input  logic [63:0] event_data,
@@ -103,6 +104,7 @@ module event_buffer
   step_t       step;
   pointer_t    write_ptr, commit_ptr, sdram_ptr, send_ptr, sent_ptr, ack_ptr, ack_latch, ack_target;
   pointer_t    event_start, queue_offset;
+  logic [31:0] event_start_low;
   logic        event_open, close_pending, rewind_latch, ack_ahead, send_behind;
   logic        prepare_step, apply_step, patch_done;
   logic [RING_LOG2:0] ring_used, ack_gap;
@@ -164,6 +166,17 @@ module event_buffer
     end
   end
 
+  // The read limit's distance takes send from a copy of its own. send_ptr loads much of the
+  // unit, and its route into this carry chain was the unit's longest path.
+  pointer_t send_copy;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)              send_copy <= '0;
+    else if (queue_flush) send_copy <= send_target;
+    else if (word_read)   send_copy <= send_copy + 1'b1;
+  end
+
   assign send_next = queue_flush ? send_target : send_ptr;
 
   // Settle and evaluate: the arbitration table on the pointers left by apply. The read limit
@@ -186,7 +199,7 @@ module event_buffer
 
   always_ff @(posedge clk) begin
     read_limit <= below(commit_ptr, sdram_ptr) ? commit_ptr : sdram_ptr;
-    limit_distance <= distance(read_limit, send_next);
+    limit_distance <= distance(read_limit, queue_flush ? send_target : send_copy);
     limit_room     <= page_clamp(limit_distance);
     read_room  <= 9'(PAGE) - {1'b0, send_ptr[7:0]};
     write_room <= 9'(PAGE) - {1'b0, sdram_ptr[7:0]};
@@ -262,10 +275,10 @@ module event_buffer
   // and staging full conditions are gathered into one register, so event_ready depends on no
   // logic of this cycle and accept, which has a wide fan-out, comes from that register and the
   // reset inputs alone. Space freed in a cycle is offered from the next one.
-  logic port_open, accept;
+  logic port_open, port_open_copy, accept;
 
-  assign event_ready = !rst && !proc_in_reset && !clock_loss && port_open;
-  assign accept      = event_valid && event_ready;
+  assign event_ready = !port_rst && !proc_in_reset && !clock_loss && port_open;
+  assign accept      = event_valid && !port_rst && !proc_in_reset && !clock_loss && port_open_copy;
 
   // Input store, a cycle after the port
   logic        stored;
@@ -285,6 +298,14 @@ module event_buffer
     full_next   = staged[9] ? !word_written : accept && !word_written && staged == 10'd511;
   end
 
+  // accept takes a copy of port_open, kept apart in synthesis, so that its LUT can sit by the
+  // unit's occupancy logic while event_ready's sits by the event FIFO's read side
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) port_open_copy <= 1'b1;
+    else     port_open_copy <= !close_next && !limit_next && !full_next;
+  end
+
   always_ff @(posedge clk) begin
     stored_data <= event_data;
     stored_last <= event_last;
@@ -297,7 +318,7 @@ module event_buffer
   logic        close_loss;
 
   assign close_flags    = header[23:16] | (8'(close_loss) << FLAG_CLOCK_LOSS) | 8'(1 << FLAG_TRUNCATED);
-  assign header_patched = {header[31:24], close_flags, header[15:0], 32'(write_ptr - event_start)};
+  assign header_patched = {header[31:24], close_flags, header[15:0], write_ptr[31:0] - event_start_low};
 
   // Staging buffer
   logic [63:0] staging_out, write_word;
@@ -466,7 +487,13 @@ module event_buffer
   end
 
   // Start and header follow the store while no event is open, so they hold the first word's
-  // once it is stored, and their enable does not wait for the store
+  // once it is stored, and their enable does not wait for the store. The patched length takes
+  // the start's low half from a copy of its own, because event_start's spread-out loads made
+  // its route into that subtraction the unit's longest path on one seed.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!event_open) event_start_low <= write_ptr[31:0];
+
   always_ff @(posedge clk) begin
     if (!event_open) begin
       event_start <= write_ptr;
@@ -485,6 +512,7 @@ module event_buffer
   pointer_t    ack_value, ack_candidate, ack_value_latch, ack_value_sent;
   logic [6:0]  tick_count;
   logic [31:0] idle_us;
+  logic        tick_end, idle_full;
 
   // Every comparison is registered in a high and a low half and the halves are joined after
   // the registers, so no carry chain is longer than 31 bits
@@ -550,6 +578,8 @@ module event_buffer
       timer_restart <= 1'b0;
       tick_count   <= '0;
       idle_us      <= '0;
+      tick_end     <= 1'b0;
+      idle_full    <= 1'b0;
       resends      <= '0;
     end else begin
       ack_seen        <= ack_valid;
@@ -579,13 +609,19 @@ module event_buffer
       if (timer_restart || !outstanding) begin
         tick_count <= '0;
         idle_us    <= '0;
-      end else if (tick_count == 7'(TICK - 1)) begin
+      end else if (tick_end) begin
         tick_count <= '0;
-        if (idle_us != '1)
+        if (!idle_full)
           idle_us <= idle_us + 1'b1;
       end else begin
         tick_count <= tick_count + 1'b1;
       end
+
+      // The tick end and the 32-bit saturation test are registered a cycle ahead, because the
+      // saturation test was a chain of four LUTs in front of the timer's enables. The count moves
+      // at most once per tick, so the registered test is always current when it is used.
+      tick_end  <= !(timer_restart || !outstanding) && tick_count == 7'(TICK - 2);
+      idle_full <= idle_us == '1;
     end
   end
 
@@ -622,10 +658,13 @@ module event_buffer
   logic [W-1:OFFSET_LOW]  offset_high_next;
   logic [OFFSET_LOW:0]    offset_low_sum;
 
-  always_ff @(posedge clk)
+  // The low sum is registered too, from the length that the offer loads into packet_left. No
+  // drop or flush can come in the offer's cycle, so the offset it adds to is still there when
+  // the sum is used. Its carry was the last step into the enables of the 52 upper bits.
+  always_ff @(posedge clk) begin
     offset_high_next <= queue_offset[W-1:OFFSET_LOW] + 1'b1;
-
-  assign offset_low_sum = {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_left);
+    offset_low_sum   <= {1'b0, queue_offset[OFFSET_LOW-1:0]} + (OFFSET_LOW + 1)'(packet_length);
+  end
 
   assign pop             = streaming && send_data_ready;
   assign drop            = packet_idle && !apply_step && !queue_moved && drop_due;
