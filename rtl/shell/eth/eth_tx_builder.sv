@@ -159,6 +159,9 @@ module eth_tx_builder
   logic [5:0]  header_left;
   logic [7:0]  words_left;
   logic [2:0]  word_byte;
+
+  // Count flags, kept beside the counts so the last-byte decision starts from flops
+  logic        header_busy, header_final, words_none, words_final, byte_final;
   logic [63:0] word;
   logic [63:0] next_word;
   logic [7:0]  fetch_index;
@@ -173,17 +176,16 @@ module eth_tx_builder
 
   assign next_word = (source == SOURCE_DATA) ? data_word_q : response_word;
   assign out_valid = (state == SEND);
-  assign out_data  = (header_left != 6'd0) ? header[399:392] : word[7:0];
-  assign out_last  = (header_left == 6'd1 && words_left == 8'd0) ||
-                     (header_left == 6'd0 && words_left == 8'd1 && word_byte == 3'd7);
+  assign out_data  = header_busy ? header[399:392] : word[7:0];
+  assign out_last  = (header_final && words_none) || (!header_busy && words_final && byte_final);
 
   always_ff @(posedge clk) begin
     if (state == LOAD) header <= (source == SOURCE_ARP) ? arp_header : udp_header;
-    else if (state == SEND && out_ready && header_left != 6'd0) header <= header << 8;
+    else if (state == SEND && out_ready && header_busy) header <= header << 8;
 
     if (state == PRIME) word <= next_word;
-    else if (state == SEND && out_ready && header_left == 6'd0) begin
-      if (word_byte == 3'd7) word <= next_word;
+    else if (state == SEND && out_ready && !header_busy) begin
+      if (byte_final) word <= next_word;
       else                   word <= word >> 8;
     end
   end
@@ -211,6 +213,11 @@ module eth_tx_builder
       words_left     <= '0;
       word_byte      <= '0;
       fetch_index    <= '0;
+      header_busy    <= 1'b0;
+      header_final   <= 1'b0;
+      words_none     <= 1'b1;
+      words_final    <= 1'b0;
+      byte_final     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -232,9 +239,14 @@ module eth_tx_builder
         INVERT: state <= LOAD;
 
         LOAD: begin
-          header_left <= header_bytes;
-          words_left  <= word_count;
-          word_byte   <= '0;
+          header_left  <= header_bytes;
+          words_left   <= word_count;
+          word_byte    <= '0;
+          header_busy  <= header_bytes != 6'd0;
+          header_final <= header_bytes == 6'd1;
+          words_none   <= word_count == 8'd0;
+          words_final  <= word_count == 8'd1;
+          byte_final   <= 1'b0;
           state       <= PRIME;
         end
 
@@ -245,13 +257,18 @@ module eth_tx_builder
 
         SEND: begin
           if (out_ready) begin
-            if (header_left != 6'd0) begin
-              header_left <= header_left - 1'b1;
+            if (header_busy) begin
+              header_left  <= header_left - 1'b1;
+              header_busy  <= !header_final;
+              header_final <= header_left == 6'd2;
             end else begin
-              word_byte <= word_byte + 1'b1;
-              if (word_byte == 3'd7) begin
+              word_byte  <= word_byte + 1'b1;
+              byte_final <= word_byte == 3'd6;
+              if (byte_final) begin
                 words_left  <= words_left - 1'b1;
                 fetch_index <= fetch_index + 1'b1;
+                words_none  <= words_final;
+                words_final <= words_left == 8'd2;
               end
             end
 
