@@ -69,9 +69,10 @@ free-running ``sample_index``).
        that span all three multiplier rows, and the flow checks each region's sites against
        demand plus the reserve for the later change.
      - ``flow-region-check`` (fails on a short region); region report of every place-and-route
-       run. Image B's unlocked build (`b_free` seed 3, README) met 80 MHz at 86.2 MHz with a shell
-       path as its worst, so every shaper loop path in it has at least 0.90 ns of slack. The
-       locked builds of image B on four seeds are not done
+       run. Image B's locked builds on seeds 1 and 2 routed (``runs/image_b_pnr``); on seed 1 the
+       processing clock met 80 MHz at 82.7 MHz with the role's register write data as its worst
+       path, so every shaper loop has at least 0.41 ns of slack there. Seeds 3 and 4 of image B
+       and the slack of each loop are not done
    * - R7
      - major
      - Full image A events at 250 MB/s left in channel order, and the ring keeps a sample for only
@@ -178,9 +179,9 @@ free-running ``sample_index``).
        share before the shell placement is frozen.
      - ``flow-region-check`` in CI (fails on a short region and on a region above 80%), and
        ``region-e2``, which checks image B's measured role and the reserve at 80% and fails, a
-       listed miss: image B needs up to 89.3% of a role region (README known issues). The
-       shrunk-region placement of image B was started on seed 3 and stopped after
-       about two and a half hours still spreading, so it is not known whether it places
+       listed miss: image B needs up to 89.3% of a role region (README known issues). Image B
+       placed in role regions shrunk by the reserve's share (seed 3, heap placer, every cell in
+       its region, not routed; ``runs/image_b_pnr``)
    * - E3
      - minor
      - The system PLL drives ``sys_clk``, ``TXC`` at 90 degrees, the SDRAM clock and its read

@@ -77,61 +77,46 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines), and again by `tests/mutants/run` on commit 739ae7a |
 | Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 189.0, 177.7 and 186.2 of 167 (commit 739ae7a), event buffer 169.6, 158.9 and 169.5 of 167 (commit 09db3dd, seed 2 misses), the captures 199.5 to 209.0 of 187 and `sample_align` 111.2 to 115.9 of 107 and 208.8 to 234.3 of 187 (commits 1a787d7 and b45e52a); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107 (commit 40b7981), its whole role 107.7, 101.1 and 101.5 of 107 (commit d6dbab9, seeds 2 and 3 missed) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference (`ref5`, seed 4, RTL of commit dc9075c): 99,456 constrained cells, 0 outside, 0 tiles with both sides; image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss) |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | open | an earlier placement's locked build of image A routed with 0 differences over 45,678 shell cells (RTL of commit 5283a95, `runs/image_a_locked`); no locked build has routed on the committed placement (known issues 3 and 4) |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | open | committed reference (`ref5`, seed 4, RTL of commit dc9075c): processing 81.8, capture R 152.2, receive 177.4 MHz met, capture L 130.2 and system 92.5 MHz missed, hold none (`runs/image_a_locked`); see known issue 1; with the floorplan but not the committed placement (`runs/ooc_units`, seed 2): commit 3c26eb8 met processing 84.2, capture L 159.9, capture R 151.5 and receive 166.3 MHz and missed system 117.3 MHz, commit 739ae7a met 85.1, 146.3, 162.2 and 197.6 MHz and missed system 87.5 MHz, hold none in both |
-| Crossings within their bounds in the routed design | met for image A's reference | 57 listed crossings pass in `ref5` seed 4 (`flow/check_crossings.py`, table of commit 041855f); all 56 crossings of image B's table pass in its unlocked build (`b_free` seed 3, RTL of commit 50ba6ba, `runs/image_b_pnr`); all 56 rows of today's table pass in image A's `trial_s1` and `seq_s2`, and `calm_s2` (commit 739ae7a) misses two reset paths to ADC R's clock monitor at 7.51 ns against 7.14 ns (`runs/ooc_units`) |
-| Image B placed and routed; shell placement identical in both images | open | image B routed only without the shell placement: `b_free` seed 3 (RTL of commit 50ba6ba, role regions with the 90% waiver) met processing 86.2, system 133.6 and receive 154.0 MHz and missed capture L 128.1 and capture R 117.7 MHz, hold none (`runs/image_b_pnr`); no locked build of image B has routed, so the shell sites of the two images have not been compared (known issue 4) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference and all six locked builds (`r9` seed 1 and `Lx` runs, RTL of commit 709b45a): 99,478 constrained cells in image A and 109,877 in image B, 0 outside, 0 tiles with both sides (`runs/image_a_locked`, `runs/image_b_pnr`); image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss); image B placed in role regions shrunk by the reserve's share (heap placer, seed 3) |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | image A's locked builds on seeds 1 to 4 and image B's on seeds 1 and 2 applied the committed placement, placed the role and routed with no allow-fail option; each of image A's four compares with the reference and with image B's seed 1 at 0 differences over 46,008 shell cells (RTL of commit 709b45a, `runs/image_a_locked`, `runs/image_b_pnr`) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on one of four seeds | locked builds on the committed placement (RTL of commit 709b45a): seed 3 met processing 87.5, system 130.8, capture L 145.0, capture R 155.8 and receive 180.3 MHz, hold none; seeds 1, 2 and 4 missed the system clock (113.3 to 122.3 MHz) and seeds 1 and 4 capture L (126.1 and 127.0 MHz), and the committed seed 1 is among them (known issue 1, `runs/image_a_locked`) |
+| Crossings within their bounds in the routed design | met | all 56 rows of the crossing table pass in the reference and in every locked build of both images (RTL of commit 709b45a, `flow/check_crossings.py`); commit 739ae7a's trial build `calm_s2` missed two reset paths to ADC R's clock monitor at 7.51 ns against 7.14 ns (`runs/ooc_units`) |
+| Image B placed and routed on the locked shell; shell placement identical in both images | met for placement, clocks open | image B's locked builds (RTL of commit 709b45a) routed on seeds 1 and 2: seed 1 met processing 82.7, capture R 141.0 and receive 182.6 MHz and missed system 123.5 and capture L 136.3 MHz, seed 2 met 90.0, 128.3, 154.6 and 185.4 MHz and missed capture L at 129.7 MHz, hold none on both; their shell sites equal those of image A's locked builds, 46,008 cells and 0 differences in each of five comparisons (`runs/image_b_pnr`) |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A does not meet its system clock in the full device. The shell's capture and system
-   paths got register stages (commits 8bb8e6b to 3c26eb8, `runs/ooc_units`, "Shell paths in the
-   full device"), and a build of commit 3c26eb8 with the floorplan but without the committed
-   placement (`seq_s2`, seed 2) met processing 84.2, capture L 159.9, capture R 151.5 and
-   receive 166.3 MHz and missed the system clock at 117.3 MHz, hold none. Its path ran from the
-   sequencer's confirmed loss through seven LUTs of step logic placed 25 columns from both ends,
-   which commit 739ae7a took off. That commit's build on seed 2 met the other clocks again but
-   reached only 87.5 MHz on the system clock, on one LUT of the control unit's address decode
-   with 10.5 ns of router detours between neighbouring tiles, and two reset paths of the crossing
-   table missed their bound by 0.37 ns. Of the other seeds of these runs only one routed
-   (`trial_s1`, commit dcaa1df, system 98.2 and capture L 133.6 MHz); the rest diverged in
-   router2. The committed
-   shell placement comes from the reference of seed 4 (`ref5`, RTL of commit dc9075c,
-   `runs/image_a_locked`), which routed with no allow-fail option at 81.8 MHz processing, 152.2
-   MHz capture R and 177.4 MHz receive (met), and 130.2 MHz capture L and 92.5 MHz system
-   (missed), hold none, all 57 listed crossings within bounds. ADC L's worst path is its frame
-   slot's write address into the slot RAM, which sits 40 columns from the write logic; the
-   system path is the control unit's sequencer, with one 4.5 ns hop between two neighbouring
-   tiles on the system box's top row. Both are routing detours in crowded parts of the die.
-   Moving the slot logic into the capture boxes fixed the capture paths in the placer's
-   estimate but made router2 diverge (`runs/floorplan`).
+1. Image A meets every clock on one of four locked seeds, not on the committed seed. On the
+   committed placement (reference `r9` seed 1, RTL of commit 709b45a) the locked builds routed
+   on seeds 1 to 4; seed 3 met every clock, hold too, and the others missed the system clock at
+   113.3, 119.1 and 122.3 MHz and, on seeds 1 and 4, capture L at 126.1 and 127.0 MHz
+   (`runs/image_a_locked`). The paths are the transmit builder's last-byte decision, a system
+   reset copy into the event buffer and ADC L's frame slot write address. Commits 8bb8e6b,
+   dcaa1df and 5f701c2 register them, but they change the shell, so the placement must be taken
+   again and every locked build rerun on it. Image B's locked build misses the same two clocks
+   (123.5 and 136.3 MHz) on the same paths.
 2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
-   E2). The role takes 35,910 packed LUT sites (commit 40b7981; one datapath and one hits block
-   per pair of channels), and with the reserve it needs 84.4%, 89.3% and 76.8% of the left,
-   right and middle role regions. The shell's regions are already filled to about 50 to 80%, and the
-   EBR rows that the captures' pre-trigger rings need keep the capture band from giving up rows.
+   E2). The role takes 35,889 packed LUT sites (commit 709b45a; one datapath and one hits block
+   per pair of channels), and with the reserve it needs 84.4%, 89.3% and 84.4% of the left,
+   right and middle role regions. The shell's regions are filled to 55 to 70%, the system box
+   took two rows of the role middle so that the design routes (`runs/floorplan`), and the EBR
+   rows that the captures' pre-trigger rings need keep the capture band from giving up rows.
    The floorplan carries a written waiver to 90%, which every build prints, and the
-   `region-e2` check runs without it and fails, listed in `tests/known_misses.list`. The
-   placement in role regions shrunk by the reserve's share (`--shrink-role`, 7 logic rows off
-   each strip) was started on seed 3 (RTL of commit 40b7981) and stopped after about two and a half hours with the static placer still spreading at about 28% overlap, so whether image B places there is not known.
-3. The committed shell placement does not route today's netlists. It was taken before the
-   roles' constant outputs moved into flops (commit 50ba6ba), which was needed because each
-   image left other shell flops with a constant input, so the packer put its ground driver in
-   different slices and image B's locked build could not route its ground net on image A's
-   placement (`runs/floorplan`, "Constant drivers in the second image"). Since that commit both
-   images pair the driver with the same shell flop, but a slice the committed placement has
-   already filled, so the placement must be taken again. Six reference seeds of today's netlist
-   diverged in router2 (`ref6`, seeds 1 to 6) and three with router2's alternate weights (`ref7`, seeds 3, 4 and 6) were stopped with 4, 1,211 and 159 overused wires after 844 and more iterations when the build machine was replaced.
-4. No locked build has routed on the committed placement. Image A's locked builds on it (seeds
-   1 to 4, RTL before commit 50ba6ba) placed the role with 586,053 to 619,542 of wire against the
-   reference's 493,105 and still had 23,000 to 35,000 overused wires after 4 to 9 router
-   iterations when they were stopped; the cause of the longer wire is not known. Image B's locked
-   builds (seeds 1 and 4) stopped on the ground net as in known issue 3. So image A's four-seed
-   record, image B's locked build and the shell-site comparison of the two images are not done.
-   Image B routed once without the shell placement (`b_free`, seed 3, RTL of commit 50ba6ba, role regions with the 90% waiver): processing 86.2, system 133.6 and receive 154.0 MHz met, capture L 128.1 and capture R 117.7 MHz missed, hold none, every cell in its region (`runs/image_b_pnr`).
+   `region-e2` check runs without it and fails, listed in `tests/known_misses.list`. Image B
+   did place in role regions shrunk by the reserve's share (`--shrink-role`, 7 logic rows off
+   each strip, heap placer, seed 3, 82.8%, 88.7% and 84.4% of the LUT sites) with every cell in
+   its region; that placement was not routed (`runs/image_b_pnr`).
+3. Router2 with its default weights diverged on most full builds of this design: eleven image A
+   references of commit 50ba6ba and, after the system box grew, most runs still turned back up
+   after a few dozen iterations (`runs/floorplan`). The flow now uses the alternate weights,
+   with which every run since has come down steadily; the last dozens of overused wires can take
+   several hundred iterations (390 to 872 in the locked builds).
+4. A locked build places in two stages: the whole image in its regions, then the role refined
+   from those sites around the committed shell (`flow/pnr.py`). Without it nextpnr's static
+   placer left the role 20 to 27% more wire and the builds did not converge. The first stage
+   of image A's seeds 1 to 3 came from the reference runs of the same seed, which ran the same
+   placement command; seed 4 and both image B seeds ran both stages through the flow.
 5. Out of context the event buffer reaches 169.6, 158.9 and 169.5 MHz on seeds 1 to 3 against
    167 MHz (commit 09db3dd). The earlier seed-2 path (159.7 MHz on commit 8138374) was traced
    through the netlist's source attributes to the resend timer's 32-bit saturation test and is

@@ -574,3 +574,55 @@ constant in both images, and both packers pair the ground driver with
 `u_proc.g_reset[9].reset_copy` and the supply driver with `u_proc.synced_in`. The
 `shell-constants` check compares the two joined netlists in CI. The shell placement was then
 taken again.
+
+## The system box and the locked placement
+
+On the RTL of commit 50ba6ba none of eleven image A references routed with router2's default
+weights: `ref6` seeds 1 to 6 and, in this round, two static seeds (`refS`) and two heap seeds
+(`refH`). Each brought its overuse down to 3,000 to 4,000 wires by the 20th iteration and then
+climbed again, while the total of used wires kept growing.
+
+We ran locked builds on `refS` seed 1's shell placement with `--router2-heatmap`. In a heap
+placement of the role, whose wire stayed near the reference's, 69% of the overuse at the 28th and
+40th iterations lay in the system box, in tiles X47 to X68, Y19 to Y32, which held the register
+server, the transmit builder and packetizer and the control sequencer. That box was at 75% of its
+LUT sites, the densest shell box, with half its used tiles holding all eight LUTs.
+
+The system box now runs to row 33 and the role middle starts at row 34:
+
+| Region | Box | LUT sites | Image A | Image B |
+|---|---|---|---|---|
+| `system` | 39-86, 2-33 (was 2-31) | 11,520 (was 10,752) | 70.0% (was 75.0%) | 70.3% |
+| `role_middle` | 39-86, 34-57 (was 32-57) | 8,448 (was 9,216) | 50.9% | 84.4% (was 76.8%) |
+
+With it, and with router2's alternate weights (which let the history cost do the work instead of
+doubling the present cost every iteration), static seed 2 placed at 443,347 against 598,134 for
+the same seed before and routed (`r8`, 581 iterations, system clock 124.7 MHz). On the next
+netlist (commit 709b45a) two of three seeds routed (`r9`, `runs/image_a_locked`).
+
+Locked builds were the other half. On `r8` seed 2's placement four static locked builds ended
+their placement at 537,536 to 565,876 against the reference's 443,347 and router2 had 4,500 to
+13,500 overused wires after 60 iterations; a heap locked build reached 531,342 and stalled near
+1,200 after 267 iterations. nextpnr's static placer solves all cells without regard to their
+regions and legalises each one into its region afterwards, so with the shell fixed it spreads
+role cells into the shell's free sites and then pushes them to the nearest role border. A locked
+build therefore places in two stages now (`flow/pnr.py`). The first places the whole image in
+the floorplan with nothing fixed, the second binds each role cell weakly to its first-stage site,
+applies the committed shell sites and lets the annealer refine the role. Regions are disjoint,
+so the two never claim one site. On `r9` seed 1's placement this gave 441,134 to 454,558 of wire
+and every one of four image A seeds and two image B seeds routed.
+
+The same placements showed one more difference between the images. The role request flop and
+the pending flag of the processing register block loaded one decode, and the packer paired image
+A's pending flag and image B's request flop with that LUT. Image B's locked build on image A's
+placement could not route the request's data:
+
+    ERROR: Failed to route arc 26.0 of net 'u_proc.u_regs.in_role_LUT4_D_Z[3]', from X65/Y61/F6_SLICE to X64/Y59/DI5_SLICE.
+
+The pending flag now starts from the request flop (commit b765557), and the `shell-packing`
+check compares the data port of all 20,172 shell flops in the two packed images. Before the fix
+it named these two flops and nothing else.
+
+The first locked build of image B also stopped in its membership check on one shell flop that the
+neighbour rule had given the system box in image B and the shell middle in image A. With a
+committed placement every shell cell now takes the region of its committed site.

@@ -1,16 +1,76 @@
 # Image A: reference and locked builds on the disjoint layout
 
 Every run here is image A, placed with the static placer and routed with router2 through
-`flow/pnr.py`, with no allow-fail or allow-unconstrained option. The second layout's runs use
-the RTL of commit dc9075c (shell netlist `11ad6116`), the first layout's the RTL of commit
-5283a95 (shell netlist `8ce4b078`). The machine carried four to ten such runs and other builds
-at once, so the minutes are wall-clock figures.
+`flow/pnr.py`, with no allow-fail or allow-unconstrained option. The third layout's runs use the
+RTL of commit 709b45a (shell netlist `9d12b514`) and router2's alternate weights, the second
+layout's the RTL of commit dc9075c (shell netlist `11ad6116`), the first layout's the RTL of
+commit 5283a95 (shell netlist `8ce4b078`). The machine carried four to sixteen such runs and
+other builds at once, so the minutes are wall-clock figures.
 
-## Second layout: the committed reference
+## Third layout: the committed reference and four locked seeds
+
+The system box took two rows from the role middle (`runs/floorplan`, "The system box and the
+locked placement"). Of three reference seeds (`r9`), seeds 1 and 3 routed and seed 2 was
+stopped at 52 overused wires after its 313th iteration when both others had routed. Seed 1 is
+the committed reference (`make reference`, `REFERENCE_SEED` 1), and
+`constraints/shell_placement.json` is its site dump (commit 709b45a).
+
+    MEMBERSHIP: 99478 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    Info: SA placement time 345.95s
+    Info: Router2 time 729.72s
+    PASS crossings: 1 dump(s), 56 table rows
+
+The locked builds place in two stages (`flow/pnr.py` with `--placement`). The first places the
+whole image in the floorplan on the build's seed, and the second applies the committed shell
+sites, starts every role cell from its first-stage site and lets the annealer refine the role.
+Seeds 1 to 3 took their first stage from the reference runs of the same seed, which ran the
+same placement and then routed; seed 4 ran both stages through `flow/pnr.py`. Every locked build
+applied 45,999 shell sites (nine more bound in packing) and compared with the reference:
+
+    compare: 46008 and 46008 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+| Run | Processing (80) | System (125) | Capture L (140) | Capture R (140) | Receive (125) | Hold | Crossings | Wirelength | Router2 iterations |
+|---|---|---|---|---|---|---|---|---|---|
+| reference `r9`, seed 1 | 88.5 | 131.3 | **137.4** | 154.6 | 178.6 | none | 56 pass | 443,473 | 390 |
+| locked, seed 1 | 94.2 | **113.3** | **126.1** | 154.9 | 173.8 | none | 56 pass | 441,134 | 736 |
+| locked, seed 2 | 93.8 | **119.1** | 145.7 | 142.8 | 185.5 | none | 56 pass | 454,558 | 546 |
+| locked, seed 3 | 87.5 | 130.8 | 145.0 | 155.8 | 180.3 | none | 56 pass | 446,477 | 872 |
+| locked, seed 4 | 91.5 | **122.3** | **127.0** | 153.8 | 184.4 | none | 56 pass | 447,719 | 418 |
+
+Frequencies in MHz, targets in the header, misses in bold. Seed 3 meets every clock, hold too.
+Every cell of every run sat in its region. Utilization: 50,097 of 83,640 logic cells, 48,977
+flip-flops, 112 EBRs and 82 multipliers, against the specification's estimate of 46,400 LUTs,
+120 EBRs and 80 multipliers.
+
+The misses are three shell paths:
+
+| Clock | Runs | Path | Logic, routing (ns) |
+|---|---|---|---|
+| capture L | reference, seeds 1 and 4 | ADC L's frame slot count into the write address of the slot RAM, which sits 40 columns away | 0.94 to 1.40, 5.87 to 6.94 |
+| system | seeds 1 and 2, and image B's locked build | the transmit builder's header count through eight LUTs into its state | 1.84, 6.26 to 6.99 |
+| system | seed 4 | a system reset copy into the event buffer's close logic | 1.65, 6.52 |
+
+Commit 8bb8e6b writes the frame slot through a register stage, commit 5f701c2 keeps the
+builder's count flags in flops, and the event buffer's ready port got a reset copy of its own
+(commit dcaa1df). These change the shell, so the placement must be taken again for them.
+
+![placement of the reference](placement_reference.png)
+
+Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
+processing units light blue, system units green.
+
+Before the two stages, four static locked builds (seeds 1 to 4) on the shell placement of the
+layout's first reference (`r8`, seed 2, RTL of commit c27900a) ended their placement at
+537,536 to 565,876 of wire against that reference's 443,347, and router2 had 4,500 to 13,500
+overused wires after 20 to 60 iterations; a heap locked build reached 531,342. nextpnr's static placer spreads cells without regard to their regions and
+legalises each into its region afterwards, so around a fixed shell the role cells it spread
+into the shell's free sites were pushed to the region borders (`runs/floorplan`).
+
+## Second layout: the earlier reference
 
 The layout of `runs/floorplan` ("Capture halves, reset copies and image B's measured role") was
 run on the RTL of commit dc9075c (shell netlist `11ad6116`) on four seeds. Seed 4 routed in 30.1
-minutes and is the committed reference (`make reference`, `REFERENCE_SEED` 4); router2 diverged
+minutes and was the committed reference until commit 709b45a; router2 diverged
 on seeds 1 to 3, which were stopped.
 
     MEMBERSHIP: 99456 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
@@ -32,12 +92,7 @@ the name added to its entry (commit 041855f) all 57 listed crossings pass. Utili
 50,091 of 83,640 logic cells, 48,961 flip-flops, 112 EBRs and 82 multipliers, against the
 specification's estimate of 46,400 LUTs, 120 EBRs and 80 multipliers for image A.
 
-![placement of the reference](placement_reference.png)
-
-Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
-processing units light blue, system units green.
-
-Four locked builds on this placement (`make pnr-a SEED=1` to `4`, the same netlist) applied every
+Its picture is not kept. Four locked builds on this placement (`make pnr-a SEED=1` to `4`, the same netlist) applied every
 shell site and placed the role again, but with far more wire than the reference, and router2
 made little progress. We stopped them when the roles' constant outputs changed the netlist
 (commit 50ba6ba):

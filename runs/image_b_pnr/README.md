@@ -1,43 +1,95 @@
 # Image B: placement in the role regions, locked and unlocked builds
 
-Image B here is the RTL of commit 40b7981 for the role (one datapath and one hits block per pair
-of channels) joined to the shell netlist `11ad6116`, except where a run names commit 50ba6ba
-(the roles' constant outputs in flops). Every run used the static placer and router2 through
-`flow/pnr.py`, with no allow-fail or allow-unconstrained option.
+The locked build and the shrunk-region placement here are the RTL of commit 709b45a (shell
+netlist `9d12b514`, image B's role after its out-of-context timing work). The earlier runs are
+the RTL of commit 40b7981 for the role (one datapath and one hits block per pair of channels)
+joined to the shell netlist `11ad6116`, except where a run names commit 50ba6ba (the roles'
+constant outputs in flops). Every run went through `flow/pnr.py`, with no allow-fail or
+allow-unconstrained option.
+
+## Locked build and the shell sites of both images
+
+`make pnr-b SEED=1` on the committed shell placement (the image A reference of seed 1, runs
+`image_a_locked`) placed in two stages, the whole image first and then the role refined around
+the committed shell sites, and routed with router2's alternate weights (first stage 427,074 of
+wire, second 429,687 after 263 router iterations, 16.0 minutes for the second stage):
+
+    PLACEMENT: applied 45999 shell sites, 9 bound in packing, 0 committed sites without a cell
+    MEMBERSHIP: 109877 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    PASS crossings: 1 dump(s), 56 table rows
+
+`make compare` of its shell sites against each of image A's four routed locked builds (seeds 1 to
+4 of the same placement and commit) gave the same line four times:
+
+    compare: 46008 and 46008 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+| Clock | Target (MHz) | Seed 1 (MHz) | Seed 2 (MHz) | Critical path of the miss |
+|---|---|---|---|---|
+| `proc_clk` | 80 | 82.7 | 90.0 | met |
+| `sys_clk` | 125 | **123.5** | 128.3 | the transmit builder's header count into its state, 1.84 ns logic and 6.26 ns routing |
+| `capl_clk` | 140 | **136.3** | **129.7** | ADC L's frame slot write address, 0.94 to 1.40 ns logic and 6.31 to 6.40 ns routing |
+| `capr_clk` | 140 | 141.0 | 154.6 | met |
+| `rgmii_rxc` | 125 | 182.6 | 185.4 | met |
+
+Seed 2 routed after 433 router iterations (20.6 minutes for the second stage), passed the same
+membership and crossing checks, and compared with image A's seed 3 at 0 differences over 46,008
+shell cells. Hold: none on either seed. The processing clock's worst path on seed 1 is the role's
+register write data to channel 5 (one net of 11.69 ns), and on seed 2 a pair's hit offer into
+its crossing memory (1.65 ns logic, 9.45 ns routing), neither of them a shaper, so every baseline
+and pole-zero loop has at least 0.41 ns of slack at 80 MHz on seed 1 and 1.39 ns on seed 2
+(review row R6); the slack of each loop was not extracted. Both missed paths are shell paths
+that image A's locked builds miss too, and commits 8bb8e6b and 5f701c2 register them
+(`runs/image_a_locked`). Utilization: 61,263 of 83,640 logic cells, 47,552 flip-flops, 150 EBRs
+and 66 MULT18, against the specification's estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18.
+
+![placement of image B](placement_image_b.png)
+
+Colours as in `runs/image_a_locked`; the picture is seed 1.
 
 ## Role regions
 
-The role packs in 35,910 LUT sites and 26,516 flip-flops (`make pack-b`: 61,588 of 83,640 LUT
-sites, 150 EBRs, 66 MULT18 for the whole image). The floorplan's region check measured it in the
-committed role boxes, with the hits blocks of pairs 4, 6 and 8 in the middle box to balance the
-strips:
+On the RTL of commit 709b45a the role packs in 35,889 LUT sites and 27,380 flip-flops
+(61,263 logic cells, 150 EBRs and 66 MULT18 for the whole image). The region check of the locked
+build measured it in the committed role boxes, with the hits blocks of pairs 4, 6 and 8 in the
+middle box to balance the strips. The LUT demand is the larger of the build's count and the
+floorplan's `image_b` figure (commit 40b7981), plus the reserve:
 
 | Region | LUT sites | Image B | With reserve | Fill | Flip-flops | EBR | MULT18 with reserve |
 |---|---|---|---|---|---|---|---|
-| `role_left` | 18,648 | 13,732 | 15,732 | 84.4% | 11,018 (59%) | 32 of 32 | 32 of 48 |
-| `role_right` | 19,152 | 15,095 | 17,095 | 89.3% | 11,582 (60%) | 32 of 32 | 32 of 48 |
-| `role_middle` | 9,216 | 7,081 | 7,081 | 76.8% | 3,916 (42%) | 6 of 20 | 0 of 20 |
+| `role_left` | 18,648 | 13,702 | 15,732 | 84.4% | 11,368 (61%) | 32 of 32 | 32 of 48 |
+| `role_right` | 19,152 | 15,054 | 17,095 | 89.3% | 11,935 (62%) | 32 of 32 | 32 of 48 |
+| `role_middle` | 8,448 | 7,132 | 7,132 | 84.4% | 4,077 (48%) | 6 of 20 | 0 of 20 |
 
 The 80% rule of review row E2 is not met. The floorplan waives it to 90% in writing, and the
 `region-e2` check, which runs without the waiver, fails as a listed miss:
 
-    REGION CHECK FAILED: role_left lut 15732 > 14918 (80% of 18648); role_right lut 17095 > 15321 (80% of 19152)
+    REGION CHECK FAILED: role_left lut 15732 > 14918 (80% of 18648); role_right lut 17095 > 15321 (80% of 19152); role_middle lut 7132 > 6758 (80% of 8448)
 
-Against the specification's estimates image B uses 61,588 LUT sites (about 51,000), 150 EBRs
-(124) and 66 MULT18 (96).
+The role middle gave two rows to the system box (`runs/floorplan`) and went from 76.8% to 84.4%.
+Against the specification's estimates image B uses 61,263 logic cells (about 51,000 LUTs), 150
+EBRs (124) and 66 MULT18 (96).
 
 ## Shrunk-region placement
 
-`flow/pnr.py --image b --seed 3 --shrink-role --role-fill 1.0 --no-route` cut seven logic rows
-(2,072 and 2,128 LUT sites) from the top of each strip for the reserve and asked the placer to
-place image B in what was left, at 82.8%, 88.7% and 76.8% of the three boxes. A first version
-that cut columns took an EBR column that the pairs use and failed the check
-(`role_left ebr 32 > 30`). The
-placer was still spreading after about two and a half hours, with its logic overlap near 28%
-(it legalises below 10%), and was stopped, so whether image B places in the shrunk regions is
-not known.
+`--shrink-role --role-fill 1.0` cuts seven logic rows (2,072 and 2,128 LUT sites) from the top
+of each strip for the reserve and asks the placer to place image B in what is left. A first
+version that cut columns took an EBR column that the pairs use and failed the check
+(`role_left ebr 32 > 30`).
 
-## Locked builds
+On the RTL of commit 709b45a, `flow/pnr.py --image b --seed 3 --placer heap --heap-timeout 0
+--shrink-role --role-fill 1.0 --place-only` placed image B at 82.8%, 88.7% and 84.4% of the
+three role boxes' LUT sites in 17.3 minutes (wirelength 533,139), and every cell sat in its
+region:
+
+    TRIAL: role region role_left shrunk by 7 logic rows to [2, 2, 38, 62], reserve dropped
+    TRIAL: role region role_right shrunk by 7 logic rows to [87, 2, 124, 62], reserve dropped
+    MEMBERSHIP: 109877 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+
+So image B places in the shrunk regions. It was not routed. The first attempt, on the static
+placer and the RTL of commit 40b7981 with the earlier system box, was still spreading after about
+two and a half hours, its logic overlap near 28% (it legalises below 10%), and was stopped.
+
+## First locked builds
 
 The first locked builds (`make pnr-b SEED=1` and `SEED=4`) applied all 45,990 shell sites, the
 2,146 renamed carry cells through their net keys (commit c6c6b37), placed the role, and stopped
@@ -49,8 +101,9 @@ The packer had put its ground driver beside a different shell flop than in image
 roles' constant outputs left 26 shell flops loading a constant in one image only, and image A's
 placement had filled both LUTs of the slice that image B needed. Commit 50ba6ba moved those
 outputs into flops; both images then pair the drivers with the same flops, but the committed
-placement must be taken again for it (README known issue 3), so no locked build of image B has
-routed and the shell sites of the two images have not been compared.
+placement had to be taken again for it. The placement taken after it stopped image B's locked
+build on one more flop that the packer fed otherwise in each image, which commit b765557 removed
+(`doc/verification_flow.rst`, the shell-packing check).
 
 ## Unlocked build
 
@@ -75,8 +128,6 @@ extracted. All 56 crossings of image B's table pass `flow/check_crossings.py`. U
 61,306 of 83,640 LUT sites, 46,704 flip-flops, 150 EBRs and 66 MULT18, against the
 specification's estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18.
 
-![placement of image B](placement_image_b.png)
-
-Colours as in `runs/image_a_locked`. Seed 4 of the same run finished too, but its figures were
+Its picture is not kept. Seed 4 of the same run finished too, but its figures were
 lost with the build folder before they were read. This build does not apply the shell placement,
 so it says nothing about the shell's sites in both images.
