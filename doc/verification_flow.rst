@@ -84,6 +84,17 @@ and role cells, or a constrained cell has no site. The check also runs alone::
     python3 flow/check_membership.py --sites build/pnr/reference/shell_sites_all.json \
         --regions build/pnr/reference/regions.json
 
+A build that applies the shell placement places in two stages. ``flow/pnr.py`` first places the
+whole image in the floorplan on the build's seed with nothing fixed (``--place-only``, which
+stops after the site dump and the membership check). The second stage binds every role cell
+weakly to its first-stage site, applies the committed shell sites and runs the placer again.
+nextpnr's static placer takes every bound cell as placed, so only its annealer moves the role,
+around the committed shell. The regions are disjoint, so a role site of the first stage is never
+a committed shell site, and the script stops if one lies outside the cell's region. Without the
+first stage the static placer, which solves all cells without regard to their regions and then
+legalises each into its region, left the role 20 to 27% more wire around a fixed shell, and the
+builds did not route (``runs/floorplan``). Every build routes with router2's alternate weights.
+
 ``flow/tests/region_check_fails.sh`` runs the site-count check on image A's netlist with three
 floorplans side by side, about 90 s. ``flow/tests/membership_fails.sh`` runs the membership check
 on small site dumps in ``tests/cases/membership/``.
