@@ -69,10 +69,10 @@ free-running ``sample_index``).
        that span all three multiplier rows, and the flow checks each region's sites against
        demand plus the reserve for the later change.
      - ``flow-region-check`` (fails on a short region); region report of every place-and-route
-       run. Image B's locked builds on seeds 1 and 2 routed (``runs/image_b_pnr``); on seed 1 the
-       processing clock met 80 MHz at 82.7 MHz with the role's register write data as its worst
-       path, so every shaper loop has at least 0.41 ns of slack there. Seeds 3 and 4 of image B
-       and the slack of each loop are not done
+       run. Image B's locked builds on seeds 1 to 4 routed and met 80 MHz at 82.0 to 86.0 MHz
+       with a shell path or the role's register write data as the worst path, so every shaper
+       loop has at least 0.30 ns of slack (``runs/image_b_pnr``). The slack of each loop was not
+       extracted
    * - R7
      - major
      - Full image A events at 250 MB/s left in channel order, and the ring keeps a sample for only

@@ -77,25 +77,25 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines), and again by `tests/mutants/run` on commit 739ae7a |
 | Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 189.0, 177.7 and 186.2 of 167 (commit 739ae7a), event buffer 169.6, 158.9 and 169.5 of 167 (commit 09db3dd, seed 2 misses), the captures 199.5 to 209.0 of 187 and `sample_align` 111.2 to 115.9 of 107 and 208.8 to 234.3 of 187 (commits 1a787d7 and b45e52a); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107 (commit 40b7981), its whole role 107.7, 101.1 and 101.5 of 107 (commit d6dbab9, seeds 2 and 3 missed) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference and all six locked builds (`r9` seed 1 and `Lx` runs, RTL of commit 709b45a): 99,478 constrained cells in image A and 109,877 in image B, 0 outside, 0 tiles with both sides (`runs/image_a_locked`, `runs/image_b_pnr`); image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss); image B placed in role regions shrunk by the reserve's share (heap placer, seed 3) |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | image A's locked builds on seeds 1 to 4 and image B's on seeds 1 and 2 applied the committed placement, placed the role and routed with no allow-fail option; each of image A's four compares with the reference and with image B's seed 1 at 0 differences over 46,008 shell cells (RTL of commit 709b45a, `runs/image_a_locked`, `runs/image_b_pnr`) |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on one of four seeds | locked builds on the committed placement (RTL of commit 709b45a): seed 3 met processing 87.5, system 130.8, capture L 145.0, capture R 155.8 and receive 180.3 MHz, hold none; seeds 1, 2 and 4 missed the system clock (113.3 to 122.3 MHz) and seeds 1 and 4 capture L (126.1 and 127.0 MHz), and the committed seed 1 is among them (known issue 1, `runs/image_a_locked`) |
-| Crossings within their bounds in the routed design | met | all 56 rows of the crossing table pass in the reference and in every locked build of both images (RTL of commit 709b45a, `flow/check_crossings.py`); commit 739ae7a's trial build `calm_s2` missed two reset paths to ADC R's clock monitor at 7.51 ns against 7.14 ns (`runs/ooc_units`) |
-| Image B placed and routed on the locked shell; shell placement identical in both images | met for placement, clocks open | image B's locked builds (RTL of commit 709b45a) routed on seeds 1 and 2: seed 1 met processing 82.7, capture R 141.0 and receive 182.6 MHz and missed system 123.5 and capture L 136.3 MHz, seed 2 met 90.0, 128.3, 154.6 and 185.4 MHz and missed capture L at 129.7 MHz, hold none on both; their shell sites equal those of image A's locked builds, 46,008 cells and 0 differences in each of five comparisons (`runs/image_b_pnr`) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference and all eight locked builds (`r10` seed 3 and the `Ly` runs, RTL of commit 57833c9): 99,915 constrained cells in image A and 110,314 in image B, 0 outside, 0 tiles with both sides (`runs/image_a_locked`, `runs/image_b_pnr`); image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss); image B placed in role regions shrunk by the reserve's share (heap placer, seed 3, RTL of commit 709b45a) |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | on the committed placement (RTL of commit 57833c9) image A's and image B's locked builds routed on seeds 1 to 4 with no allow-fail option, and each compares with the reference and with the other image's build of the same seed at 0 differences over 46,445 shell cells (`runs/image_a_locked`, `runs/image_b_pnr`) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on the committed seed and one other | locked builds on the committed placement (RTL of commit 57833c9): seed 1 met processing 83.6, system 136.1, capture L 142.7, capture R 162.9 and receive 169.5 MHz, seed 2 met 84.8, 125.1, 149.5, 157.9 and 176.1 MHz, hold none; seeds 3 and 4 missed the system clock at 109.8 and 123.1 MHz (known issue 1, `runs/image_a_locked`) |
+| Crossings within their bounds in the routed design | met in every locked build | all 56 rows of the crossing table pass in the eight locked builds of both images (RTL of commit 57833c9, `flow/check_crossings.py`); the reference build misses two reset paths into ADC R's clock monitor at 7.35 ns against 7.14 ns (known issue 1) |
+| Image B placed and routed on the locked shell, every clock met; shell placement identical in both images | met | image B's locked builds (RTL of commit 57833c9) met every clock on seeds 1 to 4 (processing 82.0 to 86.0, system 126.7 to 143.4, capture L 144.0 to 166.9, capture R 142.4 to 166.7, receive 166.0 to 172.4 MHz), hold none; their shell sites equal image A's, 46,445 cells and 0 differences on each seed (`runs/image_b_pnr`) |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Image A meets every clock on one of four locked seeds, not on the committed seed. On the
-   committed placement (reference `r9` seed 1, RTL of commit 709b45a) the locked builds routed
-   on seeds 1 to 4; seed 3 met every clock, hold too, and the others missed the system clock at
-   113.3, 119.1 and 122.3 MHz and, on seeds 1 and 4, capture L at 126.1 and 127.0 MHz
-   (`runs/image_a_locked`). The paths are the transmit builder's last-byte decision, a system
-   reset copy into the event buffer and ADC L's frame slot write address. Commits 8bb8e6b,
-   dcaa1df and 5f701c2 register them, but they change the shell, so the placement must be taken
-   again and every locked build rerun on it. Image B's locked build misses the same two clocks
-   (123.5 and 136.3 MHz) on the same paths.
+1. Image A misses its system clock on two of four locked seeds. On the committed placement
+   (reference `r10` seed 3, RTL of commit 57833c9) seeds 1 and 2 meet every clock, and seeds 3
+   and 4 reach 109.8 and 123.1 MHz on the transmit builder's state into the set and reset of
+   its 400-bit header register, one net of 7 to 8 ns of routing (`runs/image_a_locked`). A
+   registered load strobe per group of header bytes would take that fan-out apart; it was not
+   tried. The reference build itself meets every clock but misses the crossing bound on two
+   reset paths into ADC R's clock monitor (7.35 ns against 7.14 ns); every locked build of both
+   images passes them. A floorplan rule that keeps the monitor's capture half in the system box
+   was started and stopped before it routed, and is not committed.
 2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
    E2). The role takes 35,889 packed LUT sites (commit 709b45a; one datapath and one hits block
    per pair of channels), and with the reserve it needs 84.4%, 89.3% and 84.4% of the left,
@@ -109,14 +109,15 @@ Every missed target, failing test and part not yet built, with its reason.
    its region; that placement was not routed (`runs/image_b_pnr`).
 3. Router2 with its default weights diverged on most full builds of this design: eleven image A
    references of commit 50ba6ba and, after the system box grew, most runs still turned back up
-   after a few dozen iterations (`runs/floorplan`). The flow now uses the alternate weights,
-   with which every run since has come down steadily; the last dozens of overused wires can take
-   several hundred iterations (390 to 872 in the locked builds).
+   after a few dozen iterations (`runs/floorplan`). The flow uses the alternate weights, with
+   which every run since has come down steadily, but the last few hundred overused wires take
+   390 to 872 iterations and about 12 to 20 minutes of routing per build.
 4. A locked build places in two stages: the whole image in its regions, then the role refined
    from those sites around the committed shell (`flow/pnr.py`). Without it nextpnr's static
-   placer left the role 20 to 27% more wire and the builds did not converge. The first stage
-   of image A's seeds 1 to 3 came from the reference runs of the same seed, which ran the same
-   placement command; seed 4 and both image B seeds ran both stages through the flow.
+   placer left the role 20 to 27% more wire and the builds did not converge. On the committed
+   placement the first stage of image A's seeds 1 to 3 came from the reference runs of the same
+   seed, which ran the same placement command; image A's seed 4 and all four image B seeds ran
+   both stages through the flow.
 5. Out of context the event buffer reaches 169.6, 158.9 and 169.5 MHz on seeds 1 to 3 against
    167 MHz (commit 09db3dd). The earlier seed-2 path (159.7 MHz on commit 8138374) was traced
    through the netlist's source attributes to the resend timer's 32-bit saturation test and is
@@ -149,8 +150,9 @@ Every missed target, failing test and part not yet built, with its reason.
 14. A crate-synchronous trigger-in edge that falls on the processing clock's sampling edge can be
     taken by either of two samples (top-level `r10`); the interface budget must keep trigger-in
     edges away from the crate clock edge.
-15. The release items other than place and route (line coverage, the netlist smoke test and
-    bitstreams of both images) have not been run on this tree.
+15. `make release` has not been run on this tree. Its place-and-route runs were made one by one
+    (`runs/image_a_locked`, `runs/image_b_pnr`), and `ecppack` packed seed 1 of each image, but
+    line coverage, the netlist smoke test and the four-state run have not been run.
 16. Image B's whole role reaches 107.7, 101.1 and 101.5 MHz out of context on seeds 1 to 3
     against 107 MHz (commit d6dbab9, `runs/ooc_units`, section Image B role). The worst paths of
     seeds 2 and 3 are a pair's completion and opening decisions in `pulse_hits`, with over 75% of

@@ -1,19 +1,75 @@
 # Image A: reference and locked builds on the disjoint layout
 
 Every run here is image A, placed with the static placer and routed with router2 through
-`flow/pnr.py`, with no allow-fail or allow-unconstrained option. The third layout's runs use the
-RTL of commit 709b45a (shell netlist `9d12b514`) and router2's alternate weights, the second
-layout's the RTL of commit dc9075c (shell netlist `11ad6116`), the first layout's the RTL of
-commit 5283a95 (shell netlist `8ce4b078`). The machine carried four to sixteen such runs and
-other builds at once, so the minutes are wall-clock figures.
+`flow/pnr.py`, with no allow-fail or allow-unconstrained option. The committed placement's runs
+use the RTL of commit 57833c9 (shell netlist `0c11e073`), the third layout's first placement the
+RTL of commit 709b45a (shell netlist `9d12b514`), both with router2's alternate weights; the
+second layout's runs use the RTL of commit dc9075c (shell netlist `11ad6116`), the first
+layout's the RTL of commit 5283a95 (shell netlist `8ce4b078`). The machine carried four to
+sixteen such runs and other builds at once, so the minutes are wall-clock figures.
 
-## Third layout: the committed reference and four locked seeds
+## Committed placement: the shell with its registered paths
+
+The shell work on the full device's paths (commits 8bb8e6b to 739ae7a, `runs/ooc_units`) and the
+transmit builder's count flags (commit 5f701c2) changed the shell, so the placement was taken
+again. Of three reference seeds (`r10`), seed 3 routed first and is the committed reference
+(`make reference`, `REFERENCE_SEED` 3); seeds 1 and 2 were stopped with 135 and 5 overused
+wires once it had. `constraints/shell_placement.json` is its site dump (commit 57833c9).
+
+    MEMBERSHIP: 99915 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    Info: SA placement time 353.58s
+    Info: Router2 time 694.26s
+
+The locked builds (`make pnr-a SEED=n`) placed in two stages. Seeds 1 to 3 took their first
+stage from the reference runs of the same seed, which ran the same placement and then routed or
+were stopped; seed 4 ran both stages through `flow/pnr.py` (10.3 minutes for the first). Each
+applied 46,436 shell sites (nine more bound in packing) and compared with the reference:
+
+    compare: 46445 and 46445 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+| Run | Processing (80) | System (125) | Capture L (140) | Capture R (140) | Receive (125) | Hold | Crossings | Wirelength | Router2 iterations | Minutes |
+|---|---|---|---|---|---|---|---|---|---|---|
+| reference `r10`, seed 3 | 83.2 | 136.2 | 163.7 | 165.6 | 152.9 | none | **54 of 56 rows** | 442,906 | 391 | 23.6 |
+| locked, seed 1 | 83.6 | 136.1 | 142.7 | 162.9 | 169.5 | none | 56 pass | 451,313 | 454 | 19.1 |
+| locked, seed 2 | 84.8 | 125.1 | 149.5 | 157.9 | 176.1 | none | 56 pass | 449,962 | 849 | 24.1 |
+| locked, seed 3 | 85.0 | **109.8** | 148.8 | 156.6 | 168.6 | none | 56 pass | 440,692 | 518 | 18.1 |
+| locked, seed 4 | 85.0 | **123.1** | 160.4 | 156.2 | 158.6 | none | 56 pass | 449,238 | 518 | 18.7 |
+
+Frequencies in MHz, targets in the header, misses in bold; minutes are the second stage's.
+The committed seed 1 and seed 2 meet every clock, hold too. Every cell of every run sat in its
+region. Utilization: 50,169 of 83,640 logic cells, 49,342 flip-flops, 112 EBRs and 82
+multipliers, against the specification's estimate of 46,400 LUTs, 120 EBRs and 80 multipliers.
+`ecppack --compress` packed seed 1's routed configuration into a 1,431,219-byte bitstream.
+
+The misses:
+
+| Run | Miss | Path | Logic, routing (ns) |
+|---|---|---|---|
+| seeds 3 and 4 | system clock | the transmit builder's state into the set and reset of its 400-bit header register, one net to several hundred flops | 1.04, 7.08 to 8.06 |
+| reference | crossing bound | the system reset copy `g_sys_reset[4]` into ADC R's clock monitor divider reset and its synchronizer, 7.35 ns against 7.14 ns | |
+
+The monitor's capture-clock half sits in ADC R's capture box, 50 rows and 20 columns from the
+system box. A floorplan rule that kept both monitors' capture halves in the system box was
+started as `r11` and stopped before it routed, because every locked build of this placement, in
+both images, passes the bound; the rule is not committed. The header load wants a registered
+strobe per group of header bytes.
+
+The worst paths that met: processing is `u_align`'s launch quarter into the launch position
+(about 5.0 ns logic, 6.6 to 7.0 ns routing, 83.2 to 85.0 MHz), the system clock the MDC
+divider's carry chain into its enable (1.46 ns logic, 5.89 ns routing) on the reference and seed 1.
+
+![placement of the reference](placement_reference.png)
+
+Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
+processing units light blue, system units green.
+
+## Third layout, first placement (commit 709b45a)
 
 The system box took two rows from the role middle (`runs/floorplan`, "The system box and the
 locked placement"). Of three reference seeds (`r9`), seeds 1 and 3 routed and seed 2 was
-stopped at 52 overused wires after its 313th iteration when both others had routed. Seed 1 is
-the committed reference (`make reference`, `REFERENCE_SEED` 1), and
-`constraints/shell_placement.json` is its site dump (commit 709b45a).
+stopped at 52 overused wires after its 313th iteration when both others had routed. Seed 1 was
+the committed reference and `constraints/shell_placement.json` its site dump from commit 709b45a
+to commit 57833c9.
 
     MEMBERSHIP: 99478 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
     Info: SA placement time 345.95s
@@ -54,12 +110,7 @@ Commit 8bb8e6b writes the frame slot through a register stage, commit 5f701c2 ke
 builder's count flags in flops, and the event buffer's ready port got a reset copy of its own
 (commit dcaa1df). These change the shell, so the placement must be taken again for them.
 
-![placement of the reference](placement_reference.png)
-
-Colours: role orange, ADC captures red, sample alignment yellow, front ends dark blue, other
-processing units light blue, system units green.
-
-Before the two stages, four static locked builds (seeds 1 to 4) on the shell placement of the
+Its picture is not kept. Before the two stages, four static locked builds (seeds 1 to 4) on the shell placement of the
 layout's first reference (`r8`, seed 2, RTL of commit c27900a) ended their placement at
 537,536 to 565,876 of wire against that reference's 443,347, and router2 had 4,500 to 13,500
 overused wires after 20 to 60 iterations; a heap locked build reached 531,342. nextpnr's static placer spreads cells without regard to their regions and

@@ -1,13 +1,53 @@
 # Image B: placement in the role regions, locked and unlocked builds
 
-The locked build and the shrunk-region placement here are the RTL of commit 709b45a (shell
-netlist `9d12b514`, image B's role after its out-of-context timing work). The earlier runs are
-the RTL of commit 40b7981 for the role (one datapath and one hits block per pair of channels)
-joined to the shell netlist `11ad6116`, except where a run names commit 50ba6ba (the roles'
-constant outputs in flops). Every run went through `flow/pnr.py`, with no allow-fail or
+The committed placement's runs are the RTL of commit 57833c9 (shell netlist `0c11e073`); the
+first placement's locked builds and the shrunk-region placement are the RTL of commit 709b45a
+(shell netlist `9d12b514`, image B's role after its out-of-context timing work). The earlier
+runs are the RTL of commit 40b7981 for the role (one datapath and one hits block per pair of
+channels) joined to the shell netlist `11ad6116`, except where a run names commit 50ba6ba (the
+roles' constant outputs in flops). Every run went through `flow/pnr.py`, with no allow-fail or
 allow-unconstrained option.
 
-## Locked build and the shell sites of both images
+## Locked builds on the committed placement
+
+`make pnr-b SEED=1` to `4` on the committed shell placement (image A's reference of seed 3,
+`runs/image_a_locked`) placed in two stages, the whole image first (10.8 to 12.7 minutes) and
+then the role refined around the committed shell sites, and routed with router2's alternate
+weights. Every seed applied 46,436 shell sites, kept every cell in its region and passed every
+row of the crossing table:
+
+    PLACEMENT: applied 46436 shell sites, 9 bound in packing, 0 committed sites without a cell
+    MEMBERSHIP: 110314 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    PASS crossings: 1 dump(s), 56 table rows
+
+| Seed | Processing (80) | System (125) | Capture L (140) | Capture R (140) | Receive (125) | Hold | Wirelength | Router2 iterations | Minutes |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 85.3 | 132.6 | 144.0 | 163.7 | 168.6 | none | 437,009 | 509 | 20.5 |
+| 2 | 82.0 | 130.1 | 161.4 | 142.4 | 166.0 | none | 431,446 | 446 | 18.5 |
+| 3 | 85.3 | 143.4 | 166.9 | 166.7 | 172.4 | none | 433,473 | 436 | 19.4 |
+| 4 | 86.0 | 126.7 | 149.9 | 145.4 | 171.8 | none | 428,644 | 500 | 19.5 |
+
+Frequencies in MHz, targets in the header; minutes are the second stage's. Every clock is met on
+all four seeds, hold too. `ecppack --compress` packed seed 1's routed configuration into a
+1,610,755-byte bitstream. Utilization: 61,335 of 83,640 logic cells, 47,917 flip-flops, 150 EBRs
+and 66 MULT18, against the specification's estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18.
+
+The shell sites of each seed compared with the reference and with image A's locked build of the
+same seed (`make compare`), eight comparisons with the same result:
+
+    compare: 46445 and 46445 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+
+The processing clock's worst path on seeds 1, 3 and 4 is the shell's `u_align` launch quarter
+into the launch position (about 5.1 ns logic, 6.6 ns routing), and on seed 2 the role's
+registered write data to channel 4's settings (one net of 11.79 ns). No shaper is the worst
+path, so every baseline and pole-zero loop has at least 0.30 ns of slack at 80 MHz on seed 2 and
+0.78 to 0.87 ns on the others (review row R6); the slack of each loop was not extracted.
+
+![placement of image B](placement_image_b.png)
+
+Colours as in `runs/image_a_locked`; the picture is seed 1.
+
+## Locked builds on the first placement (commit 709b45a)
 
 `make pnr-b SEED=1` on the committed shell placement (the image A reference of seed 1, runs
 `image_a_locked`) placed in two stages, the whole image first and then the role refined around
@@ -42,9 +82,7 @@ that image A's locked builds miss too, and commits 8bb8e6b and 5f701c2 register 
 (`runs/image_a_locked`). Utilization: 61,263 of 83,640 logic cells, 47,552 flip-flops, 150 EBRs
 and 66 MULT18, against the specification's estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18.
 
-![placement of image B](placement_image_b.png)
-
-Colours as in `runs/image_a_locked`; the picture is seed 1.
+Their picture is not kept.
 
 ## Role regions
 
