@@ -108,7 +108,7 @@ The misses are three shell paths:
 
 Commit 8bb8e6b writes the frame slot through a register stage, commit 5f701c2 keeps the
 builder's count flags in flops, and the event buffer's ready port got a reset copy of its own
-(commit dcaa1df). These change the shell, so the placement must be taken again for them.
+(commit dcaa1df). These change the shell, so the placement was taken again for them (commit 57833c9, above).
 
 Its picture is not kept. Before the two stages, four static locked builds (seeds 1 to 4) on the shell placement of the
 layout's first reference (`r8`, seed 2, RTL of commit c27900a) ended their placement at

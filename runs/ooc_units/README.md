@@ -810,7 +810,9 @@ iteration, and were stopped so that the work could finish. All of them count as 
 
 Not run: image B in the full device after these changes, a locked build on a retaken placement,
 and a second routed seed of commit 739ae7a. The trigger-out latency, the E1 cases and both CI sets were run
-on commits 3c26eb8 and 739ae7a only in simulation.
+on commits 3c26eb8 and 739ae7a only in simulation. The locked builds of both images on the
+placement taken from this shell (commit 57833c9) are recorded in `runs/image_a_locked` and
+`runs/image_b_pnr`.
 
 ## Not run
 
