@@ -88,9 +88,10 @@ def main():
                "--placed-svg", os.path.join(args.out, "placed.svg"),
                "--log", log, "-q"]
     if args.placer == "heap":
-        # nextpnr 0.11 allows max(10000, cells^2 / N) attempts per cell, with cells^2 in a 32-bit
-        # integer that overflows at our size, so the budget follows N only loosely. Zero leaves it
-        # unlimited, and a cell without a legal site then keeps the run searching.
+        # nextpnr 0.11 states max(10000, cells^2 / N) attempts per cell, but at N = 10,000 it
+        # printed 134,556 for image A and 10,000 for image B, which do not follow from their cell
+        # counts, so N sets the budget only loosely. Zero leaves it unlimited, and a cell without
+        # a legal site then keeps the run searching.
         command += ["--placer-heap-cell-placement-timeout", str(args.heap_timeout)]
     if args.density:
         command += ["--placer-heap-beta", str(args.density)]
