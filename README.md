@@ -151,8 +151,9 @@ Every missed target, failing test and part not yet built, with its reason.
     taken by either of two samples (top-level `r10`); the interface budget must keep trigger-in
     edges away from the crate clock edge.
 15. `make release` has not been run on this tree. Its place-and-route runs were made one by one
-    (`runs/image_a_locked`, `runs/image_b_pnr`), and `ecppack` packed seed 1 of each image, but
-    line coverage, the netlist smoke test and the four-state run have not been run.
+    (`runs/image_a_locked`, `runs/image_b_pnr`), and `ecppack` packed seed 1 of each image. The
+    four-state run of image A (`x-check`, Icarus) is part of the CI set; image B has none. Line
+    coverage and the netlist smoke test have not been run.
 16. Image B's whole role reaches 107.7, 101.1 and 101.5 MHz out of context on seeds 1 to 3
     against 107 MHz (commit d6dbab9, `runs/ooc_units`, section Image B role). The worst paths of
     seeds 2 and 3 are a pair's completion and opening decisions in `pulse_hits`, with over 75% of
