@@ -19,7 +19,7 @@ YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 export BUILD
 
 .PHONY: all lint test unit tb synth synth-a synth-b pack pack-a pack-b pnr-a pnr-b reference placement compare docs \
-        model release clean
+        model coverage release clean
 
 all: test
 
@@ -92,6 +92,10 @@ compare:
 # Protocol models
 model:
 	models/run
+
+# Line coverage of the RTL by both top-level CI sets, at least 90%
+coverage:
+	tb/coverage/run
 
 # Full-size release runs from a clean checkout
 release:

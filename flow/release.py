@@ -87,6 +87,7 @@ def main():
 
     # Long simulations: rates, coverage, netlist smoke test, four-state run
     run("tb-long", ["tb/top/run", "long"], results)
+    run("coverage", ["tb/coverage/run"], results)
 
     passed = sum(1 for _, ok in results if ok)
     print(f"{passed} passed, {len(results) - passed} failed")
