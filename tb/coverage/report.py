@@ -57,8 +57,9 @@ def main():
     if not points:
         fail(f"{args.data} holds no coverage points")
 
-    # Every point's lines, per source file
-    hits = collections.defaultdict(lambda: collections.defaultdict(list))
+    # One count per point of the source, summed over instances, parameter sets and both images
+    counts = collections.Counter()
+    spans = {}
     for fields, count in points:
         name = os.path.normpath(fields["f"])
         offset = 0
@@ -66,8 +67,15 @@ def main():
             name, offset = COPIES[os.path.basename(name)]
         if os.path.isabs(name):
             name = os.path.relpath(name, os.path.abspath(args.root))
-        for line in parse_span(fields.get("S", ""), int(fields["l"])):
-            hits[name][line - offset].append(count)
+        key = (name, int(fields["l"]) - offset, fields.get("n"), fields.get("t"), fields.get("o"))
+        counts[key] += count
+        spans[key] = {line - offset for line in parse_span(fields.get("S", ""), int(fields["l"]))}
+
+    # Every point's lines, per source file
+    hits = collections.defaultdict(lambda: collections.defaultdict(list))
+    for key, count in counts.items():
+        for line in spans[key]:
+            hits[key[0]][line].append(count)
 
     # A line counts as covered only when every point on it was reached
     files = {}
