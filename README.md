@@ -51,6 +51,7 @@ a miss with its reason; it fails the run if it passes.
 | `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied, in two stages (the whole image, then the role around the committed shell) |
 | `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
 | `make model` | Murphi models with their planted bugs |
+| `make coverage` | line coverage of the RTL by the CI sets of both top-level testbenches, failing below 90% |
 | `make release` | every full-size run: both images on four seeds, placement comparison, crossing bounds, coverage and bitstreams |
 
 Every flow stage is keyed on the digest of its inputs, so a stage runs again only when a source,
@@ -74,6 +75,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.6%, peak 1,999,336 bytes, commit 52e500a (`runs/image_a_rate`) |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.7 MB/s, commit ec176c0 (`runs/image_b_rate`) |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.6% in `rate-a` |
+| Testbench covers 90% of the RTL's lines | met by the top-level CI sets | 4,354 of 4,755 measured lines (91.6%) of `rtl/common`, `rtl/shell`, `rtl/role_a` and `rtl/role_b`, `rtl/shell` alone 89.3%, `make coverage` on commit 9ae4aad (`runs/coverage`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines), and again by `tests/mutants/run` on commit 739ae7a |
 | Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 189.0, 177.7 and 186.2 of 167 (commit 739ae7a), event buffer 169.6, 158.9 and 169.5 of 167 (commit 09db3dd, seed 2 misses), the captures 199.5 to 209.0 of 187 and `sample_align` 111.2 to 115.9 of 107 and 208.8 to 234.3 of 187 (commits 1a787d7 and b45e52a); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107 (commit 40b7981), its whole role 107.7, 101.1 and 101.5 of 107 (commit d6dbab9, seeds 2 and 3 missed) |
@@ -151,8 +153,9 @@ Every missed target, failing test and part not yet built, with its reason.
     taken by either of two samples (top-level `r10`); the interface budget must keep trigger-in
     edges away from the crate clock edge.
 15. `make release` has not been run on this tree. Its place-and-route runs were made one by one
-    (`runs/image_a_locked`, `runs/image_b_pnr`), and `ecppack` packed seed 1 of each image, but
-    line coverage, the netlist smoke test and the four-state run have not been run.
+    (`runs/image_a_locked`, `runs/image_b_pnr`), `ecppack` packed seed 1 of each image and line
+    coverage ran on its own (`runs/coverage`), but the netlist smoke test and the four-state run
+    have not been run.
 16. Image B's whole role reaches 107.7, 101.1 and 101.5 MHz out of context on seeds 1 to 3
     against 107 MHz (commit d6dbab9, `runs/ooc_units`, section Image B role). The worst paths of
     seeds 2 and 3 are a pair's completion and opening decisions in `pulse_hits`, with over 75% of
