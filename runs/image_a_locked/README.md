@@ -40,6 +40,10 @@ The committed seed 1 and seed 2 meet every clock, hold too. Every cell of every 
 region. Utilization: 50,169 of 83,640 logic cells, 49,342 flip-flops, 112 EBRs and 82
 multipliers, against the specification's estimate of 46,400 LUTs, 120 EBRs and 80 multipliers.
 `ecppack --compress` packed seed 1's routed configuration into a 1,431,219-byte bitstream.
+`make pnr-a SEED=1`, run again on commit 778cf42 with both stages through the flow, gave the same
+first-stage placement as the reference run of seed 1 and the same figures as the table's seed 1
+(451,313 of wire, 454 router iterations, every clock as above), and `make compare` against the
+reference and against image B's seed 1 found 0 differences.
 
 The misses:
 

@@ -29,7 +29,8 @@ row of the crossing table:
 
 Frequencies in MHz, targets in the header; minutes are the second stage's. Every clock is met on
 all four seeds, hold too. `ecppack --compress` packed seed 1's routed configuration into a
-1,610,755-byte bitstream. Utilization: 61,335 of 83,640 logic cells, 47,917 flip-flops, 150 EBRs
+1,610,755-byte bitstream. `make pnr-b SEED=1`, run again on commit 778cf42, gave the same figures as the table's seed 1
+(437,009 of wire, 509 router iterations). Utilization: 61,335 of 83,640 logic cells, 47,917 flip-flops, 150 EBRs
 and 66 MULT18, against the specification's estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18.
 
 The shell sites of each seed compared with the reference and with image A's locked build of the
