@@ -81,6 +81,7 @@ reference: $(BUILD)/synth/image_a.json
 
 placement:
 	python3 flow/placement.py extract --routed $(BUILD)/pnr/reference/shell_sites.json \
+	  --summary $(BUILD)/pnr/reference/summary.json \
 	  --shell-digest $(BUILD)/synth/image_a.json.shell_sha256 --output constraints/shell_placement.json
 
 # Shell sites of two builds, each given as a folder under build/pnr

@@ -9,11 +9,19 @@ def load(path):
     return json.load(open(path))["cells"]
 
 
+def reference(path):
+    summary = json.load(open(path))
+    clocks = ", ".join(f"{name} {clock['fmax']:.1f}" for name, clock in summary.get("clocks", {}).items())
+    return {"image": summary["image"], "seed": summary["seed"], "commit": summary.get("commit", ""),
+            "clocks_mhz": clocks}
+
+
 def extract(args):
     cells = load(args.routed)
     record = {
         "generator": "flow/placement.py extract, from the site dump of the reference build (make placement)",
         "shell_netlist_sha256": open(args.shell_digest).read().strip() if args.shell_digest else "",
+        "reference": reference(args.summary),
         "cells": cells,
     }
     with open(args.output, "w") as handle:
@@ -42,6 +50,7 @@ def main():
     take.add_argument("--routed", required=True)
     take.add_argument("--output", required=True)
     take.add_argument("--shell-digest")
+    take.add_argument("--summary", required=True, help="summary.json of the reference build")
     check = commands.add_parser("compare")
     check.add_argument("first")
     check.add_argument("second")

@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--floorplan", default="constraints/floorplan.json")
     parser.add_argument("--placement", default="")
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--first-placer", default="",
+                        help="placer of a locked build's first stage; the second stage's by default")
     parser.add_argument("--router", default="router2")
     parser.add_argument("--density", type=float, default=0.0,
                         help="heap placer's maximum placement density; 0 keeps nextpnr's default")
@@ -58,9 +60,10 @@ def main():
         first = os.path.join(args.out, "first_stage")
         stage = subprocess.run([sys.executable, os.path.abspath(__file__), "--image", args.image,
                                 "--seed", str(args.seed), "--json", args.json, "--lpf", args.lpf,
-                                "--floorplan", args.floorplan, "--placer", args.placer,
+                                "--floorplan", args.floorplan, "--placer", args.first_placer or args.placer,
                                 "--heap-timeout", str(args.heap_timeout), "--place-only", "--out", first]
-                               + (["--role-fill", str(args.role_fill)] if args.role_fill else []))
+                               + (["--role-fill", str(args.role_fill)] if args.role_fill else [])
+                               + (["--shrink-role"] if args.shrink_role else []))
         if stage.returncode:
             print(f"FIRST STAGE FAILED: {first}")
             return 1
@@ -115,7 +118,11 @@ def main():
     start = time.time()
     result = subprocess.run(command, env=env)
     minutes = (time.time() - start) / 60
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                           text=True).stdout.strip()
     summary = {"image": args.image, "seed": args.seed, "exit": result.returncode,
+               "commit": commit + ("+changes" if dirty else ""),
                "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,
                "alt_weights": not args.default_weights, "role_start": args.role_start,
                "place_only": args.place_only,
