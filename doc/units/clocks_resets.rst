@@ -55,11 +55,16 @@ Clock plan
      - 80 MHz (62.5 MHz on the fallback)
      - rising edges 6.25 ns and 18.75 ns after ``phase_clk`` rises
      - sample alignment, processing shell, role
-   * - ``adc_l_clk``, ``adc_r_clk``
-     - each ADC's bit clock through ``ECLKSYNCB`` and ``CLKDIVF`` (capture section)
-     - 140 MHz
+   * - ADC edge clocks
+     - each ADC's bit clock (DCO) through ``ECLKSYNCB``
+     - 280 MHz
      - free against every other clock
-     - lane capture, sample FIFO write
+     - ``DELAYF`` and ``IDDRX2F`` of that ADC's lanes only
+   * - ``adc_l_clk``, ``adc_r_clk``
+     - that edge clock through ``CLKDIVF``, divide by 2 (capture section)
+     - 140 MHz
+     - either edge-clock edge at start-up
+     - lane capture, capture half of the frame slots and of the register bridge
    * - ``rx_clk``
      - PHY ``RXC``
      - 125 MHz at 1 Gb/s
@@ -96,6 +101,13 @@ Clock plan
    * - ``CLKOS3``
      - divide 8, ``CPHASE`` 7
      - unused
+
+In the RTL and the LPF the capture clocks are the nets ``capl_clk`` and ``capr_clk`` and the
+receive clock is ``rx_clk``. The LPF gives nextpnr the frequency of every clock pin (``clk25``
+at 25 MHz, both DCOs at 280 MHz, both FCOs at 40 MHz, ``rgmii_rxc`` at 125 MHz) and of the nets
+where it derives none (``proc_clk`` at 80 MHz, ``capl_clk`` and ``capr_clk`` at 140 MHz,
+``rx_clk`` and ``sys_clk`` at 125 MHz), so every clock is timed at its own frequency. Logic on
+``proc_clk`` is timed at 80 MHz, which covers the 62.5 MHz fallback.
 
 An output with ``CPHASE`` equal to its divider minus one and ``FPHASE`` 0 is at zero phase, and
 every further ``CPHASE`` step delays it by one VCO period and every ``FPHASE`` step by an eighth
@@ -180,10 +192,99 @@ keeps the sequence going.
 Reset plan
 ^^^^^^^^^^
 
-Every reset is active high, asserted asynchronously and released on two edges of its own clock
-by ``reset_sync``. ``sys_rst`` comes from the system PLL's lock. The capture and processing resets
-are driven from holds in the control unit's sequencer, so a domain is released only by that
-sequencer.
+Every reset is active high, asserted asynchronously and released synchronously on its own clock
+by a ``reset_sync``, whose two flops start set and release two edges after their input falls.
+``sys_rst`` comes from the system PLL's lock. The capture and processing resets are driven from
+holds in the control unit's sequencer (``reset_sequencer``), so a domain is released only by that
+sequencer. Each hold is registered once on ``sys_clk`` (``hold_reset``) before its synchronizer.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - Reset
+     - Input
+     - Synchronizer, clock
+     - Resets
+   * - ``sys_rst``
+     - system PLL ``LOCK`` low
+     - ``u_clock_reset.u_sys_reset``, ``sys_clk``
+     - the clock switch, and through six registered copies (``g_sys_reset``, released one edge
+       later) the event FIFO's read side, the event buffer manager, its port, the SDRAM
+       controller, the network unit and the control unit
+   * - ``capl_rst``, ``capr_rst``
+     - ``hold_capl``, ``hold_capr``
+     - ``u_control.u_capl_reset``, ``u_control.u_capr_reset``, ``capl_clk``, ``capr_clk``
+     - that ADC's capture and the capture half of its frame slots
+   * - ``proc_rst``
+     - ``hold_proc``
+     - ``u_control.u_proc_reset``, ``proc_clk``
+     - sample alignment, the processing shell with its channel reset copies, the role, and the
+       event FIFO's write side
+   * - ``phase_rst``
+     - ``proc_rst``
+     - ``u_align.u_phase_reset``, ``phase_clk``
+     - the reference toggle
+   * - bridge target halves
+     - the hold of the domain, or the bridge's own time-out clearing
+     - ``u_target_reset`` and ``u_target_held`` of each ``reg_bridge``, the target clock
+     - the target half of that domain's register bridge. The processing bridge's ``target_held``
+       copy also tells the trigger logic to refuse triggers.
+   * - event FIFO halves
+     - ``proc_rst`` or the read side's system reset copy
+     - ``u_wr_reset`` and ``u_rd_reset`` of ``async_fifo``, ``proc_clk`` and ``sys_clk``
+     - both halves of the event FIFO together
+   * - ``rx_rst``
+     - the network unit's system reset copy
+     - ``u_eth.u_rx_reset``, ``rx_clk``
+     - the MAC receive front end, and with the read side both halves of the receive FIFO
+   * - monitor dividers
+     - the control unit's system reset copy
+     - ``u_divider_reset`` in each ``g_clock`` of ``clock_monitor``, on the monitored clock
+     - the small divider that the clock monitor counts, for ``capl_clk``, ``capr_clk``,
+       ``proc_clk`` and ``rx_clk``
+   * - clock switch gates
+     - ``sys_rst``, and for the PLL gate also the sequencer's ``pll_gate_reset``
+     - none, cleared asynchronously
+     - the gate enables and their select synchronizers. The enables are set only from a
+       synchronized select, so their release needs no synchronizer of its own.
+
+The ADCs and the PHY have reset pins of their own (``adc_*_reset``, ``phy_resetn``). They are
+outputs of control registers and are described in the interface specification. No domain reset
+drives them.
+
+Release order
+^^^^^^^^^^^^^
+
+At power-up, and again after every recovery, the sequencer releases the domains in this order.
+The figures are the defaults of ``dgtz_top`` and ``reset_sequencer``.
+
+1. The system PLL locks, and ``sys_rst`` falls two ``sys_clk`` edges later. The unit copies, the
+   receive reset and the monitor dividers follow within a few edges of their own clocks. The
+   sequencer starts with every other domain held.
+2. After 64 system cycles the sequencer waits until both capture clocks are present and the
+   processing PLL is locked, without a break, for ``CLOCK_STEADY_CYCLES`` (125,000 cycles,
+   1 ms). Any break starts the count again.
+3. ``proc_clk`` is switched back to the PLL if it runs on the fallback. A switch that does not
+   finish within 4,096 cycles sends the sequencer back to its hold.
+4. Both capture holds fall. The sequencer waits until each capture reset is seen low and the
+   system half of each capture bridge has finished clearing.
+5. The test pattern is written to each ADC (ADC L first), both captures are asked to align, and
+   the normal pattern is written back. An alignment error, or no alignment within 10 ms, sends
+   the sequencer back to its hold.
+6. The processing hold falls. The sequencer waits until the processing reset is seen low and the
+   processing bridge has finished clearing, then lowers ``proc_in_reset`` and ``clock_loss``.
+   The event FIFO, the bridge's target half, ``phase_rst`` and the role's reset copies release
+   within a few edges of their clocks.
+7. Within 2 ms the samples must be aligned without a capture fault. The sequencer then enters its
+   run state and arms the capture fault latch. Without alignment it enters the run state with a
+   fault pending, which starts a recovery at once.
+
+A clock loss during steps 4 to 7 holds every domain and starts again from step 1's hold. Because
+the capture domains are released before the processing domain, and the processing domain only
+after training, no processing logic ever sees a frame from an untrained capture.
+
+A reset of one domain alone
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +294,15 @@ sequencer.
      - A reset of this domain alone
    * - ``sys_rst``
      - system PLL not locked
-     - resets everything. Every other domain is held by the sequencer's reset state, and the
-       receive domain through its own synchronizer.
+     - resets everything. The sequencer's reset state holds every other domain, and the receive
+       domain and the monitor dividers follow through their own synchronizers.
    * - ``capl_rst``, ``capr_rst``
      - sequencer hold (power-up, recovery, host reset bit 0 or 1)
-     - clears that ADC's lane alignment and its register bridge. The ADC is retrained. Its frames
-       stop meanwhile, so the processing domain raises ``capture_fault`` and the full recovery
-       sequence follows.
+     - clears that ADC's lane alignment, its frame slots and its register bridge. The sequencer
+       holds it for 64 system cycles, then releases and trains that ADC alone (steps 4 and 5) and
+       returns to its run state. Its frames stopped meanwhile, so the processing domain has
+       raised ``capture_fault``, and the full recovery follows from the run state. The stored
+       lane calibration has no reset and is kept.
    * - ``proc_rst``
      - sequencer hold (power-up, recovery, host reset bit 2)
      - clears the processing shell, the role, sample alignment and both halves of the event FIFO.
@@ -207,12 +310,11 @@ sequencer.
        happens only when the drain timed out. ``proc_in_reset`` is high meanwhile. Sample
        alignment runs again with the capture domains untouched.
    * - ``rx_rst``
-     - ``sys_rst``, through the network unit's synchronizer
+     - the network unit's system reset copy
      - not reset alone.
 
-At power-up the order is: system domain, then both capture domains once their clocks have been
-steady for ``CLOCK_STEADY_CYCLES`` and the processing PLL is locked, then the processing domain
-after lane training. After a capture fault or a clock loss the same order is used again.
+Host resets are served one at a time from the run state, capture L first, then capture R, then
+the processing domain. A loss or a pending capture fault takes priority over a host reset.
 
 A host reset of the processing domain takes the recovery's drain before its hold. New triggers
 are refused, and the sequencer waits until the role is idle and the event FIFO is empty for 16
@@ -233,11 +335,16 @@ also rises for a few cycles after a register time-out, which only happens when `
 stopped.
 
 Every crossing into a capture or processing domain is reset as a pair. The register bridge's two
-halves are reset by the same hold, and the event FIFO and ``pulse_sync`` combine both resets
-inside. A domain is released only when the system half of its bridge has finished any clearing.
-No port accepts a transfer while the logic behind it is in reset, because the bridge answers at
-once with an error, the FIFO keeps ``wr_ready`` and ``rd_valid`` low and the pulse synchronizer
-drops the pulse.
+halves are reset by the same hold, and the event FIFO combines both resets inside and releases
+each half on its own clock. A domain is released only when the system half of its bridge has
+finished any clearing. No port accepts a transfer while the logic behind it is in reset, because
+the bridge answers at once with an error and the FIFO keeps ``wr_ready`` and ``rd_valid`` low.
+The frame slots between a capture and the processing domain are the one crossing that is not
+reset as a pair, because the capture domains keep running through a processing reset. A capture
+reset stops the frames, and the processing side treats the missing frames as a capture fault.
+After a processing reset the capture half sees the count-load request fall and may take one
+load of the processing half's reset count. Sample alignment waits until the acknowledge equals
+its request before it measures, so its own load always follows.
 
 Clock crossings
 ^^^^^^^^^^^^^^^
