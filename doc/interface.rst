@@ -18,8 +18,9 @@ Pins
 ----
 
 Every port of ``dgtz_top`` has its pin and I/O standard in the pin plan, which the flow generates
-from the Trellis database of the LFE5U-85F in the CABGA756 package. The banks are powered as
-follows.
+from the Trellis database of the LFE5U-85F in the CABGA756 package. The pin and bank plan
+document lists every port with its pin, pair pin, bank, standard and termination. The banks are
+powered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1249,7 +1250,13 @@ The tables list every place we found in the RTL where two requests can meet on o
 resource, with the outcome. Each outcome was derived from the code of the modules named. Where a
 testbench case exercises exactly that meeting, and its unit test passed when it was run for this
 document, the case is named too. An outcome with no testbench named is derived from the code
-alone.
+alone. The tables were checked against the RTL of commit f3f2f2e.
+
+No register clears on read. Every counter is either read-only or cleared by a write, so two
+reads of a counter never disturb each other, and a read never loses a count. Every register is
+read in one cycle of its own clock, so no 32-bit word can tear. Two registers read by two
+entries of one request come from different cycles, so ``CTRL_BUF_WRITE`` and ``CTRL_BUF_SEND``,
+for example, can differ by what moved between the entries.
 
 Registers and the register bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1268,8 +1275,13 @@ Registers and the register bus
      - ``control``
      - none
    * - a host read of a counter and its increment in the same cycle
-     - the read returns the value before the increment
-     - ``control``, ``proc_regs``
+     - the read returns the value before the increment. This holds for every counter of the
+       control, capture, processing and image A role registers.
+     - ``control``, ``adc_capture``, ``proc_regs``, ``proc_trigger``, ``wave_regs``
+     - none
+   * - a read of ``CTRL_FREQ_*`` and the end of a measurement window
+     - the read returns the count of the last complete window, which is replaced in one cycle
+     - ``clock_monitor``
      - none
    * - a host write of ``PROC_CH_HITS``, ``PROC_CH_OVERRANGE``, ``PROC_TRG_ACCEPTED``,
        ``PROC_TRG_REFUSED`` or ``PROC_TRG_DEAD`` and a count in the same cycle
@@ -1303,6 +1315,14 @@ Registers and the register bus
        old offset and the new gain. The order of setting writes is otherwise free.
      - ``proc_front_end``
      - none
+   * - a write of ``PROC_TRG_CONTROL``, ``_MASK``, ``_COINC``, ``_ROLEMASK``, ``_OUTMASK`` or
+       ``_OUTWIDTH`` while triggers are decided
+     - the write takes effect three cycles after the request reaches the block, and each
+       decision uses the values of its own cycle. A write that clears ``TRG_RUN`` refuses every
+       decision from then on. A new trigger-out width applies from the next firing, and a pulse
+       already high keeps its old length. The order of these writes is free.
+     - ``proc_regs``, ``proc_trigger``
+     - none
    * - an access to a domain that is held, or whose bridge is not ready
      - status 2 two cycles later, and the target sees nothing
      - ``reg_bridge``
@@ -1311,6 +1331,12 @@ Registers and the register bus
      - status 2 at once. A late answer is dropped. The target may have done the access.
      - ``reg_bridge``
      - ``reg_bridge_tb``
+   * - a processing reset that starts while a write to a processing setting is in the block
+     - the write strobe is cleared with the reset, so the setting is written whole or not at all,
+       and the settings themselves keep their values. The host sees status 2 and must read the
+       setting back.
+     - ``proc_regs``, ``reg_bridge``
+     - none
    * - the hold and the target's answer in the same cycle
      - status 2 wins, although the access was done
      - ``reg_bridge``
@@ -1329,12 +1355,13 @@ Registers and the register bus
        normal
      - ``reg_bridge``
      - ``control_tb``
-   * - a role answer later than 64 processing cycles
-     - status 1 was already returned and the late answer is ignored, unless a new role request
-       is open by then, which takes it as its own answer. A role that keeps to its 16-cycle
-       contract never causes this.
+   * - a role answer more than 20 processing cycles after the shell passed the request on
+     - status 1 was already returned (24 cycles after the request reached the block) and the
+       late answer is ignored, unless a new role request is open by then, which takes it as its
+       own answer with the late answer's data. A role that keeps to its 16-cycle contract never
+       causes this.
      - ``proc_regs``
-     - ``tb_proc_shell``, answers at 64 and 65 cycles
+     - ``tb_proc_shell``, answers 20, 21 and 37 cycles after the request
    * - two register requests on the bus
      - cannot meet, because the register server waits for each answer before the next request
      - ``eth_reg_server``
@@ -1342,6 +1369,34 @@ Registers and the register bus
    * - a host SPI start while the sequencer or another transfer uses the master
      - the host transfer waits for its turn. A start while a host transfer is busy is ignored.
      - ``control``
+     - none
+   * - a write of ``CTRL_SPI_CONTROL`` or ``CTRL_SPI_DATA`` in the cycle in which a host transfer
+       ends
+     - the write is ignored, because busy falls only after that cycle. A read transfer's byte
+       lands in ``CTRL_SPI_DATA`` [7:0] in the same cycle.
+     - ``control``
+     - none
+   * - a write of ``CTRL_CONTROL`` bit 8 while the PHY is held in reset
+     - the 10 ms hold starts again from the write
+     - ``mdio_master``
+     - none
+   * - the response to a request that writes ``CTRL_CONTROL`` bit 8
+     - it is sent while the PHY is in reset and is lost. The host's repeat of the request, once
+       the link is up again, is answered from the cache and does not reset the PHY again.
+     - ``control``, ``eth_reg_server``
+     - none
+   * - a write of ``CTRL_NET_TIMEOUT`` while data is outstanding
+     - the running idle time is compared with the new value from the next cycle, so a value
+       below the time already waited gives a resend within a few cycles. 0 stops further
+       resends at once.
+     - ``event_buffer``
+     - none
+   * - a write of ``CTRL_ADC_CONTROL`` during lane training
+     - the pins follow the write at once, and the sequencer does not wait for them. An ADC
+       in power-down stops its clocks, and one in reset drops its test pattern (both *assumed*
+       of the ADC), so the training fails or the clock is lost and the sequencer starts again
+       from its hold. Set these pins only while acquisition is stopped.
+     - ``control``, ``reset_sequencer``
      - none
    * - a host reset write during a recovery or before the run state
      - dropped if the sequencer passes its hold state, otherwise served from the run state
@@ -1441,6 +1496,9 @@ Triggers and samples
      - ``dgtz_role``
      - ``tb_role_a``, case ``capture_fault``
 
+In image B, a write to the settings of a running channel takes effect at the sample that the
+pulse processor's section states.
+
 Event path and memory
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1510,6 +1568,19 @@ Event path and memory
      - it waits
      - ``eth_packetizer``
      - none
+   * - two sources of event words
+     - cannot meet. The event FIFO has one writer, the role's event stream through the processing
+       shell's skid register, and the manager's header patch never shares a cycle with an input
+       word (row above).
+     - ``proc_event_skid``, ``event_fifo``, ``event_buffer``
+     - none
+   * - image A windows of two triggers complete together
+     - the events leave in trigger order, each with its channel blocks in ascending channel order
+     - ``wave_readout``
+     - none
+
+Image B's merge sends the hits of all channels as one stream, in the order that the pulse
+processor's section states for hits that reach it together.
 
 Network
 ~~~~~~~
@@ -1569,9 +1640,8 @@ reset of one domain alone has the following effect at the interface.
        is kept.
    * - processing (power-up, recovery, ``CTRL_RESET`` bit 2)
      - samples, timestamp, epoch, counters, triggers, the role and the event FIFO are cleared.
-       An open event is closed by the event buffer manager. The shell's settings are kept and
-       image A's role settings are not. The register bus, host link and event readout keep
-       running.
+       An open event is closed by the event buffer manager. The shell's settings and the role's
+       settings are kept. The register bus, host link and event readout keep running.
 
 A host reset of the processing domain (``CTRL_RESET`` bit 2) drains before it resets, as the
 recovery after a clock loss does. From the run state of the sequencer it goes through these
