@@ -1333,8 +1333,8 @@ Registers and the register bus
      - ``reg_bridge_tb``
    * - a processing reset that starts while a write to a processing setting is in the block
      - the write strobe is cleared with the reset, so the setting is written whole or not at all,
-       and the settings themselves keep their values. The host sees status 2 and must read the
-       setting back.
+       and the settings themselves keep their values. When the hold cuts the access, the host
+       sees status 2 and must read the setting back once the domain runs again.
      - ``proc_regs``, ``reg_bridge``
      - none
    * - the hold and the target's answer in the same cycle
@@ -1409,8 +1409,13 @@ Registers and the register bus
        to show the domain running again and access it in a later request.
      - ``reset_sequencer``, ``reg_bridge``, ``eth_reg_server``
      - none
-   * - a host reset of capture L and capture R in one write
-     - capture L first, then capture R, then the recovery that their capture faults start
+   * - host resets of two or three domains in one write
+     - the lowest bit is served first. A capture reset (bit 0 or 1) stops that ADC's frames, so
+       the capture fault that follows starts the recovery as soon as the sequencer is back in
+       its run state. The recovery takes priority over the requests still pending and clears
+       them in its hold, and it resets every domain anyway. For bits 0 and 1, capture L is reset
+       and trained alone, then every domain is reset and trained, and capture R is never reset
+       alone.
      - ``reset_sequencer``
      - none
    * - a capture fault and a clock loss together
@@ -1429,10 +1434,20 @@ Registers and the register bus
      - training restarts from the stored taps
      - ``adc_capture``
      - none
-   * - a write of ``CTRL_NET_*`` while frames arrive or leave
-     - each frame is checked byte by byte against the values current at that byte, and each
-       frame sent uses the values current when it was built
-     - ``eth_rx_parser``, ``eth_tx_builder``
+   * - a write of ``CTRL_NET_*`` while frames arrive
+     - each frame is checked byte by byte against the values current at that byte
+     - ``eth_rx_parser``
+     - none
+   * - a write of ``CTRL_NET_*`` while a frame is built
+     - a frame takes its source port when its source is chosen, its IPv4 header checksum from
+       ``CTRL_NET_IP`` one cycle later, and its MAC and IP addresses when its header is loaded,
+       four cycles after that. A write of ``CTRL_NET_IP`` that lands in those four cycles sends
+       one frame whose header checksum does not match its source address, which the host
+       drops. A data
+       packet lost so is sent again after the resend time-out, and an ARP reply or register
+       response when the host repeats its request. Change the network settings only while the
+       data stream is idle.
+     - ``eth_tx_builder``
      - none
    * - a write of ``WAVE_WINDOW``, ``WAVE_PRETRIGGER`` or ``WAVE_MASK`` while windows are open
      - applies from the next trigger that the role registers

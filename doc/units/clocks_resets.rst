@@ -314,7 +314,9 @@ A reset of one domain alone
      - not reset alone.
 
 Host resets are served one at a time from the run state, capture L first, then capture R, then
-the processing domain. A loss or a pending capture fault takes priority over a host reset.
+the processing domain. A loss or a pending capture fault takes priority over a host reset, and
+the recovery's hold clears the host resets still pending. A capture reset always ends in a
+recovery, so of two capture resets requested together only capture L's is served alone.
 
 A host reset of the processing domain takes the recovery's drain before its hold. New triggers
 are refused, and the sequencer waits until the role is idle and the event FIFO is empty for 16
