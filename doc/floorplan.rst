@@ -12,7 +12,7 @@ The boxes and the rules that give units their region are in ``constraints/floorp
 pre-place script ``flow/floorplan.py`` applies them, counts each region's sites and stops the
 build when a region is short, and ``flow/check_membership.py`` checks after placement that every
 cell sits in its region and that no tile holds shell and role cells. The verification flow
-document describes these checks. Here we describe the layout, its sizes and how full it is.
+document describes both checks.
 
 Device rows
 -----------

@@ -63,7 +63,7 @@ Clock plan
    * - ``adc_l_clk``, ``adc_r_clk``
      - that edge clock through ``CLKDIVF``, divide by 2 (capture section)
      - 140 MHz
-     - either edge-clock edge at start-up
+     - free against every other clock, on either edge-clock edge from start-up
      - lane capture, capture half of the frame slots and of the register bridge
    * - ``rx_clk``
      - PHY ``RXC``
