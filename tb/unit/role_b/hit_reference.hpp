@@ -29,6 +29,7 @@ constexpr unsigned PULSE_ENERGY = 0x6;
 constexpr unsigned PULSE_GAIN = 0x7;
 constexpr unsigned PULSE_CH_HITS = 0x8;
 constexpr unsigned PULSE_CH_PILEUPS = 0x9;
+constexpr unsigned PULSE_CH_REFUSED = 0xA;
 
 inline uint16_t channel_register(unsigned channel, unsigned offset) {
   return uint16_t(PULSE_CHANNEL + 16 * channel + offset);
@@ -151,15 +152,9 @@ struct Strobe {
   uint64_t restart_index = 0;
 };
 
-// The model's merged list, cut into entries that must arrive in order. Hits that the merge sends
-// at once (an older epoch after a sync-in, or every held hit while capture_fault is high) may
-// reach the merge in any order within the hand-over limit, so such a run of hits forms one
-// entry whose members may arrive in any order.
-struct Expected {
-  dgtz::Hit hit;
-  unsigned group = 0;  // 0 for an ordered hit, else the run it belongs to
-};
-
+// The model's hits as one ordered list per processing run. The host must receive them in
+// exactly this order. A hit the role refused (PULSE_CH_REFUSED) leaves a gap when gaps are
+// allowed, and every gap is counted for its channel so that the bench can compare the counts.
 class HitReference {
  public:
   std::array<dgtz::PulseRegisters, CHANNELS> registers;
@@ -169,7 +164,6 @@ class HitReference {
   uint64_t received = 0;
   uint64_t lost_in_reset = 0;
   uint64_t skipped = 0;
-  uint64_t unordered = 0;
   uint64_t misplaced = 0;
   uint64_t flagged_clock_loss = 0;
   uint64_t flagged_truncated = 0;
@@ -184,7 +178,7 @@ class HitReference {
   std::vector<dgtz::Hit> log;  // received hits, kept while keep_log is set
   bool keep_log = false;
 
-  // Refused hits may leave gaps in the received list; each skipped hit is counted
+  // Refused hits may leave gaps in the received list; each one is counted for its channel
   bool allow_gaps = false;
 
   HitReference() {
@@ -195,10 +189,14 @@ class HitReference {
     segments_.emplace_back();
   }
 
+  // A register write as the role takes it. It applies from the next strobe on.
   void write(uint16_t address, uint32_t value) {
     if (address < PULSE_CHANNEL || address >= PULSE_CHANNEL + 16 * CHANNELS) return;
     apply_register(registers[(address >> 4) & 15], address & 15, value);
   }
+
+  // Gaps counted for a channel since the last processing reset
+  uint32_t refused(unsigned channel) const { return segments_.back().refused[channel & 15]; }
 
   // Expected read value, or -1 when the address has no fixed answer
   int64_t read_value(uint16_t address) const {
@@ -208,6 +206,7 @@ class HitReference {
     unsigned offset = address & 15;
     if (offset == PULSE_CH_HITS) return completed[channel];
     if (offset == PULSE_CH_PILEUPS) return pileups[channel];
+    if (offset == PULSE_CH_REFUSED) return refused(channel);
     if (offset <= PULSE_GAIN) return register_word(registers[channel], offset);
     return 0;
   }
@@ -252,25 +251,15 @@ class HitReference {
     }
     held_peak = std::max(held_peak, merge_.held());
 
+    // The model's merge decides the order, a capture fault and a sync-in included
     std::vector<dgtz::Hit> out;
-    bool at_once_run = false;
-    if (in.capture_fault) {
+    if (in.capture_fault)
       merge_.flush(in.epoch & 3, out);
-      at_once_run = true;
-    } else {
+    else
       merge_.release(in.timestamp, in.epoch & 3, out);
-    }
     Segment& segment = segments_.back();
     for (const dgtz::Hit& hit : out) {
-      bool older = ((in.epoch - hit.epoch) & 3) != 0;
-      Expected entry{hit, 0};
-      if (at_once_run || older) {
-        if (segment.open_group == 0) segment.open_group = ++group_count_;
-        entry.group = segment.open_group;
-      } else {
-        segment.open_group = 0;
-      }
-      segment.list.push_back(entry);
+      segment.list.push_back(hit);
       ++produced;
       ++sent;
       if (hit.flags & dgtz::FLAG_CLOCK_LOSS) ++flagged_clock_loss;
@@ -282,13 +271,30 @@ class HitReference {
 
   size_t held() const { return merge_.held(); }
 
-  // One hit as the host received it
+  // One hit as the host received it, which must be the model's next
   bool receive(const uint64_t words[2], std::string* message = nullptr) {
     dgtz::Hit got = dgtz::decode_hit(words);
     ++received;
     while (true) {
       Segment& segment = segments_[current_];
-      if (match(segment, got)) {
+      segment.used.resize(segment.list.size(), false);
+      while (segment.next < segment.list.size() && segment.used[segment.next]) ++segment.next;
+      if (segment.next < segment.list.size() && same_words(segment.list[segment.next], got)) {
+        segment.used[segment.next++] = true;
+        if (keep_log) log.push_back(got);
+        return true;
+      }
+      size_t later = segment.find(got);
+
+      // A refused hit leaves a gap, and the received one must still come later in the list
+      if (allow_gaps && later < segment.list.size()) {
+        for (size_t j = segment.next; j < later; ++j)
+          if (!segment.used[j]) {
+            segment.used[j] = true;
+            ++segment.refused[segment.list[j].channel & 15];
+            ++skipped;
+          }
+        segment.used[later] = true;
         if (keep_log) log.push_back(got);
         return true;
       }
@@ -299,24 +305,23 @@ class HitReference {
         ++current_;
         continue;
       }
-      std::string text = "hit " + std::to_string(received) + " received: " + describe(got);
+
+      std::string text = "first difference at position " + std::to_string(segment.next) +
+                         " of the hit list since the last processing reset (hit " + std::to_string(received) +
+                         " received): got " + describe(got);
       if (segment.next < segment.list.size())
-        text += "; model's next: " + describe(segment.list[segment.next].hit);
+        text += "; the model has " + describe(segment.list[segment.next]);
       else
         text += "; the model has released no further hit";
-
+      if (later < segment.list.size()) {
+        text += "; the received hit is at position " + std::to_string(later) + " in the model's list";
+        segment.used[later] = true;
+        ++misplaced;
+      } else {
+        text += "; it is nowhere later in the model's list";
+      }
       text += "; the model's latest on channel " + std::to_string(got.channel) + ":";
       for (const dgtz::Hit& hit : recent_[got.channel & 15]) text += " " + describe(hit) + ";";
-
-      // Later in the list, the hit is taken out of order so that the comparison goes on
-      segment.used.resize(segment.list.size(), false);
-      for (size_t k = segment.next; k < segment.list.size(); ++k)
-        if (!segment.used[k] && same_words(segment.list[k].hit, got)) {
-          segment.used[k] = true;
-          ++misplaced;
-          text += "; it is " + std::to_string(k - segment.next) + " places further on in the model's list";
-          break;
-        }
       errors.push_back(text);
       if (message) *message = text;
       return false;
@@ -342,10 +347,10 @@ class HitReference {
 
  private:
   struct Segment {
-    std::vector<Expected> list;
+    std::vector<dgtz::Hit> list;
     std::vector<bool> used;
+    std::array<uint32_t, CHANNELS> refused{};
     size_t next = 0;
-    unsigned open_group = 0;
     bool closed = false;
 
     bool taken(size_t k) const { return k < used.size() && used[k]; }
@@ -355,50 +360,18 @@ class HitReference {
         if (!taken(k)) ++count;
       return count;
     }
+    size_t find(const dgtz::Hit& got) const {
+      for (size_t k = next; k < list.size(); ++k)
+        if (!taken(k) && same_words(list[k], got)) return k;
+      return list.size();
+    }
   };
-
-  bool match(Segment& segment, const dgtz::Hit& got) {
-    segment.used.resize(segment.list.size(), false);
-    while (segment.next < segment.list.size() && segment.used[segment.next]) ++segment.next;
-    if (segment.next >= segment.list.size()) return false;
-
-    const Expected& head = segment.list[segment.next];
-    if (head.group == 0) {
-      if (same_words(head.hit, got)) {
-        segment.used[segment.next++] = true;
-        return true;
-      }
-    } else {
-      for (size_t k = segment.next; k < segment.list.size() && segment.list[k].group == head.group; ++k) {
-        if (segment.used[k] || !same_words(segment.list[k].hit, got)) continue;
-        if (k != segment.next) ++unordered;
-        segment.used[k] = true;
-        return true;
-      }
-    }
-
-    // A refused hit leaves a gap: the received one must still come later in the model's order
-    if (allow_gaps) {
-      for (size_t k = segment.next + 1; k < segment.list.size(); ++k) {
-        if (segment.used[k] || !same_words(segment.list[k].hit, got)) continue;
-        for (size_t j = segment.next; j < k; ++j)
-          if (!segment.used[j] && (segment.list[j].group == 0 || segment.list[j].group != segment.list[k].group)) {
-            segment.used[j] = true;
-            ++skipped;
-          }
-        segment.used[k] = true;
-        return true;
-      }
-    }
-    return false;
-  }
 
   std::vector<dgtz::PulseProcessor> processors_;
   std::array<std::vector<dgtz::Hit>, CHANNELS> recent_;
   dgtz::HitMerge merge_;
   std::vector<Segment> segments_;
   size_t current_ = 0;
-  unsigned group_count_ = 0;
 };
 
 }  // namespace role_b

@@ -1,4 +1,5 @@
 // Unit testbench of the image B role, a behavioural shell against the reference model
+#include <algorithm>
 #include <array>
 #include <cinttypes>
 #include <cmath>
@@ -89,6 +90,7 @@ class Bench {
   uint64_t fault_at = UINT64_MAX;  // sample index from which capture_fault is high
 
   uint64_t hits = 0;
+  int64_t swap_at = -1;  // planted fault: hits swap_at and swap_at + 1 reach the checker swapped
   uint64_t stall_cycles = 0;
   uint64_t valid_cycles = 0;
 
@@ -150,7 +152,6 @@ class Bench {
     reg_req_ = false;
     for (unsigned wait = 0; wait < ACK_LIMIT && acks_expected_ > 0; ++wait) step();
     if (acks_expected_ > 0) fail("no reg_ack within 16 cycles for " + hex(address));
-    if (write) reference.write(address, data);
     for (unsigned wait = 0; wait < 3; ++wait) step();
     return last_rdata_;
   }
@@ -165,7 +166,7 @@ class Bench {
   // Every register that has a fixed answer now, against the model
   void check_registers() {
     for (unsigned c = 0; c < CHANNELS; ++c)
-      for (unsigned offset = 0; offset <= role_b::PULSE_CH_PILEUPS; ++offset) {
+      for (unsigned offset = 0; offset <= role_b::PULSE_CH_REFUSED; ++offset) {
         uint16_t address = channel_register(c, offset);
         uint32_t got = read(address);
         int64_t want = reference.read_value(address);
@@ -174,6 +175,19 @@ class Bench {
       }
     uint32_t sent = read(role_b::PULSE_HITS);
     if (sent != reference.sent) fail("PULSE_HITS reads " + std::to_string(sent) + ", model " + std::to_string(reference.sent));
+  }
+
+  // PULSE_CH_REFUSED of every channel against the gaps counted in the received list
+  uint64_t check_refused() {
+    uint64_t total = 0;
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+      uint32_t got = read(channel_register(c, role_b::PULSE_CH_REFUSED));
+      if (got != reference.refused(c))
+        fail("PULSE_CH_REFUSED of channel " + std::to_string(c) + " reads " + std::to_string(got) + ", " +
+             std::to_string(reference.refused(c)) + " hits missing from the received list");
+      total += got;
+    }
+    return total;
   }
 
   // Runs until the merge has had time to release every hit and all have been received
@@ -189,10 +203,10 @@ class Bench {
   }
 
   void report(const char* label) {
-    std::printf("  %s: %" PRIu64 " hits compared (%" PRIu64 " pile-up, %" PRIu64 " clock loss, %" PRIu64
-                " truncated, %" PRIu64 " unsynced), %" PRIu64 " taken out of order within a run, merge held %zu at most\n",
+    std::printf("  %s: %" PRIu64 " hits compared in order (%" PRIu64 " pile-up, %" PRIu64 " clock loss, %" PRIu64
+                " truncated, %" PRIu64 " unsynced), %" PRIu64 " refused, merge held %zu at most\n",
                 label, reference.received, reference.flagged_pileup, reference.flagged_clock_loss,
-                reference.flagged_truncated, reference.flagged_unsynced, reference.unordered, reference.held_peak);
+                reference.flagged_truncated, reference.flagged_unsynced, reference.skipped, reference.held_peak);
   }
 
  private:
@@ -218,6 +232,7 @@ class Bench {
   bool half_word_ = false;
   uint64_t first_word_ = 0;
   bool ready_now_ = false;
+  uint64_t swapped_[2] = {0, 0};
 
   void apply_inputs() {
     top->rst = rst_;
@@ -244,6 +259,9 @@ class Bench {
     top->reg_write = reg_write_;
     top->reg_addr = reg_addr_;
     top->reg_wdata = reg_wdata_;
+
+    // A write applies from the strobe after the one the request meets
+    if (!rst_ && reg_req_ && reg_write_) reference.write(reg_addr_, reg_wdata_);
   }
 
   void observe() {
@@ -283,9 +301,14 @@ class Bench {
         if (!top->event_last) fail("word 1 of a hit without event_last: " + hex(top->event_data));
         uint64_t words[2] = {first_word_, top->event_data};
         half_word_ = false;
-        ++hits;
+        if (int64_t(hits++) == swap_at) {
+          swapped_[0] = words[0];
+          swapped_[1] = words[1];
+          return;
+        }
         std::string message;
         if (!reference.receive(words, &message)) fail(message);
+        if (swap_at >= 0 && int64_t(hits) == swap_at + 2 && !reference.receive(swapped_, &message)) fail(message);
       }
     }
   }
@@ -610,6 +633,7 @@ void case_overload(Bench& bench) {
   if (sent != bench.reference.received) fail("PULSE_HITS differs from the hits received");
   if (completed != bench.reference.produced) fail("hits completed differ from the model's");
   if (completed - sent != bench.reference.skipped) fail("refused hits and gaps in the received list differ");
+  bench.check_refused();
 }
 
 void case_reset_in_traffic(Bench& bench) {
@@ -631,12 +655,96 @@ void case_reset_in_traffic(Bench& bench) {
   bench.report("reset in traffic");
 }
 
+void case_queue_fill(Bench& bench) {
+  // The event stream held back until channel 5's queue holds 64 hits and role_busy rises, then
+  // 1,000 samples longer so that channel refuses hits, then released
+  std::mt19937_64 random(71);
+  uint64_t t0 = setup_all(bench);
+  bench.reference.allow_gaps = true;
+  add_poisson(bench, t0, t0 + 30000, 20000.0 * 25e-9, random);
+  for (uint64_t at = t0 + 200; at < t0 + 30000; at += 70 + mix(at) % 60)
+    bench.channels[5].pulses.emplace(at, Pulse{2500.0, 1.5, shaping_of(5).decay});
+  bench.run_to_index(t0 + 2000);
+  bool hold = true;
+  bench.ready = [&hold](uint64_t) { return !hold; };
+  uint64_t busy_at = 0;
+  while (!bench.top->role_busy) {
+    bench.step();
+    if (bench.index() > t0 + 25000) fail("role_busy never rose with the event stream held back");
+  }
+  busy_at = bench.index();
+  bench.run_to_index(busy_at + 1000);
+  hold = false;
+  bench.run_to_index(t0 + 30000);
+  bench.ready = [](uint64_t) { return true; };
+  bench.drain();
+  uint64_t refused = bench.check_refused();
+  if (bench.reference.refused(5) == 0) fail("channel 5 refused no hit while its queue was full");
+  std::printf("  queue full at sample %" PRIu64 ", %" PRIu64 " hits refused, %u on channel 5\n", busy_at - t0, refused,
+              bench.reference.refused(5));
+  bench.report("queue fill");
+}
+
+// Crossings as close to a start as the equations allow, with the first sample arming on a
+// flat input above the threshold. The merge's clearing of the time fields is counted by the
+// bound cover point, and the case fails unless it fired.
+uint64_t time_zero_clears = 0;
+
+void case_first_crossing(Bench& bench) {
+  time_zero_clears = 0;
+  bench.reset();
+  bench.reference.keep_log = true;
+  for (unsigned round = 0; round < 6; ++round) {
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+      unsigned fast = 1 + (c + round) % 4;
+      unsigned delay = 1 + (c + 2 * round) % 5;
+      unsigned fraction = (c * 37 + round * 91) % 256;
+      bench.write_channel(c, role_b::PULSE_CONTROL, (c & 1) ? 2u : 0u);
+      bench.write_channel(c, role_b::PULSE_SHAPER, 8 | 4 << 16);
+      bench.write_channel(c, role_b::PULSE_FAST, fast | delay << 8 | fraction << 16);
+      bench.write_channel(c, role_b::PULSE_THRESHOLD, 40 + 10 * c);
+      bench.write_channel(c, role_b::PULSE_ENERGY, 40 | 3 << 16 | 8 << 24);
+      bench.channels[c].negative = c & 1;
+      bench.channels[c].baseline = (c & 1) ? -(500 + 100 * int(round)) : 500 + 100 * int(round);
+    }
+
+    // Starts by the enable bit, then by a processing reset with the channels enabled
+    for (unsigned c = 0; c < CHANNELS; ++c)
+      bench.write_channel(c, role_b::PULSE_CONTROL, 1u | ((c & 1) ? 2u : 0u));
+    bench.run_to_index(bench.index() + 300);
+    bench.reset();
+    bench.run_to_index(bench.index() + 300);
+    bench.drain();
+  }
+  bench.check_registers();
+  bench.report("first-sample crossings");
+  std::printf("  time fields cleared by the merge: %" PRIu64 "\n", time_zero_clears);
+  if (time_zero_clears == 0) fail("the merge never cleared a hit's time fields");
+}
+
+// Planted swap of hits 30 and 31 on their way to the checker, which must report it
+void case_planted_swap(Bench& bench) {
+  bench.swap_at = 30;
+  try {
+    case_pulses(bench);
+  } catch (const Failure& f) {
+    if (f.message.find("first difference at position 30 ") == std::string::npos)
+      fail("swap reported at the wrong place: " + f.message);
+    std::printf("  reported: %.200s\n", f.message.c_str());
+    return;
+  }
+  fail("hits 30 and 31 swapped were not reported");
+}
+
 }  // namespace
+
+extern "C" void tb_cover_time_zero() { ++time_zero_clears; }
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
-  const char* only = argc > 1 ? argv[argc - 1] : nullptr;
-  if (only && only[0] == '+') only = nullptr;
+  std::vector<std::string> only;
+  for (int k = 1; k < argc; ++k)
+    if (argv[k][0] != '+') only.push_back(argv[k]);
 
   struct Case {
     const char* name;
@@ -652,11 +760,14 @@ int main(int argc, char** argv) {
       {"stalls", case_stalls},
       {"overload", case_overload},
       {"reset_in_traffic", case_reset_in_traffic},
+      {"queue_fill", case_queue_fill},
+      {"first_crossing", case_first_crossing},
+      {"planted_swap", case_planted_swap},
   };
 
   unsigned passed = 0, failed = 0;
   for (const Case& c : cases) {
-    if (only && std::string(only) != c.name) continue;
+    if (!only.empty() && std::find(only.begin(), only.end(), c.name) == only.end()) continue;
     Bench bench;
     try {
       c.run(bench);
@@ -667,6 +778,11 @@ int main(int argc, char** argv) {
       ++failed;
     }
   }
+  for (const std::string& name : only)
+    if (std::none_of(cases.begin(), cases.end(), [&name](const Case& c) { return name == c.name; })) {
+      std::printf("FAIL %s: unknown case\n", name.c_str());
+      ++failed;
+    }
   std::printf("%u passed, %u failed\n", passed, failed);
   return failed == 0 && passed > 0 ? 0 : 1;
 }
