@@ -79,6 +79,8 @@ std::array<FrontEnd, NUM_CHANNELS> front_ends;
 uint64_t samples_compared = 0;
 uint64_t hits_parsed = 0;
 int64_t corrupt_hit = -1;
+int64_t swap_hit = -1;
+uint64_t held_words[2] = {0, 0};
 bool planted_caught = false;
 double now_ns = 0.0;
 
@@ -101,8 +103,32 @@ void parse_stream() {
     parsed_bytes += 16;
     bool planted = int64_t(hits_parsed) == corrupt_hit;
     if (planted) words[1] ^= uint64_t(1) << 48;
+
+    // Planted swap: hit swap_hit is held back and checked after the one behind it
+    if (int64_t(hits_parsed) == swap_hit) {
+      held_words[0] = words[0];
+      held_words[1] = words[1];
+      ++hits_parsed;
+      continue;
+    }
+    bool swapped = swap_hit >= 0 && int64_t(hits_parsed) == swap_hit + 1;
     ++hits_parsed;
     std::string message;
+    if (swapped) {
+      bool first = reference.receive(words, &message);
+      if (!first && message.find("first difference at position") != std::string::npos) {
+        planted_caught = true;
+        std::printf("[%.1f us] planted swap of hits %lld and %lld reported: %s\n", now_ns / 1000.0,
+                    (long long)swap_hit, (long long)swap_hit + 1, message.c_str());
+      } else {
+        error("planted swap of hits " + std::to_string(swap_hit) + " and " + std::to_string(swap_hit + 1) +
+              " was taken as good");
+      }
+      // The rest of the stream is checked as usual
+      reference.receive(held_words, &message);
+      reference.errors.clear();
+      continue;
+    }
     if (!reference.receive(words, &message)) {
       if (planted) {
         planted_caught = true;
@@ -169,6 +195,8 @@ void tb_verbose(int on) { verbose = on != 0; }
 
 void tb_corrupt_hit(long long number) { corrupt_hit = number; }
 
+void tb_swap_hits(long long number) { swap_hit = number; }
+
 // Time base and the role's boundary
 
 void tb_processing_reset(double time_ns) {
@@ -215,7 +243,8 @@ void tb_role_strobe(long long index, long long timestamp, int epoch, int synced,
   reference.strobe(in);
 }
 
-void tb_register_written(int address, int data) { reference.write(uint16_t(address), uint32_t(data)); }
+// A register write as it crosses the role boundary, after the strobe of the same cycle
+void tb_role_write(int address, int data) { reference.write(uint16_t(address), uint32_t(data)); }
 
 long long tb_expected_register(int address) { return reference.read_value(uint16_t(address)); }
 
@@ -259,7 +288,6 @@ long long tb_hits_held() { return (long long)reference.held(); }
 long long tb_hits_held_peak() { return (long long)reference.held_peak; }
 long long tb_hits_lost_in_reset() { return (long long)reference.lost(); }
 long long tb_hits_skipped() { return (long long)reference.skipped; }
-long long tb_hits_unordered() { return (long long)reference.unordered; }
 long long tb_hits_misplaced() { return (long long)reference.misplaced; }
 long long tb_hits_mismatched() { return (long long)reference.errors.size(); }
 // Hits the model produced with one flag, named by its bit number
@@ -273,6 +301,10 @@ long long tb_hits_flagged(int bit) {
   }
 }
 void tb_allow_gaps(int on) { reference.allow_gaps = on != 0; }
+int tb_gaps_allowed() { return reference.allow_gaps ? 1 : 0; }
+long long tb_settle_gaps() { return (long long)reference.settle(); }
+long long tb_expected_hits(int channel) { return (long long)reference.completed[unsigned(channel) & 15]; }
+long long tb_hits_refused(int channel) { return (long long)reference.refused(unsigned(channel)); }
 long long tb_pulses_added() { return (long long)pulses_added; }
 long long tb_samples_compared() { return (long long)samples_compared; }
 long long tb_stream_bytes() { return (long long)stream.size(); }

@@ -22,12 +22,13 @@ module tb_top_b;
                                                 input real decay, input int seed);
   import "DPI-C" function void tb_verbose(input int on);
   import "DPI-C" function void tb_corrupt_hit(input longint number);
+  import "DPI-C" function void tb_swap_hits(input longint number);
   import "DPI-C" function void tb_processing_reset(input real time_ns);
   import "DPI-C" function void tb_aligned(input longint restart, input longint offset, input real time_ns);
   import "DPI-C" function void tb_role_strobe(input longint index, input longint timestamp, input int epoch,
                                              input int synced, input int fault, input longint restart,
                                              input bit [255:0] samples);
-  import "DPI-C" function void tb_register_written(input int address, input int data);
+  import "DPI-C" function void tb_role_write(input int address, input int data);
   import "DPI-C" function longint tb_expected_register(input int address);
   import "DPI-C" function void tb_packet_begin(input longint offset, input real time_ns);
   import "DPI-C" function void tb_packet_word(input longint word);
@@ -41,11 +42,14 @@ module tb_top_b;
   import "DPI-C" function longint tb_hits_held_peak();
   import "DPI-C" function longint tb_hits_lost_in_reset();
   import "DPI-C" function longint tb_hits_skipped();
-  import "DPI-C" function longint tb_hits_unordered();
   import "DPI-C" function longint tb_hits_misplaced();
   import "DPI-C" function longint tb_hits_mismatched();
   import "DPI-C" function longint tb_hits_flagged(input int flag);
   import "DPI-C" function void tb_allow_gaps(input int on);
+  import "DPI-C" function longint tb_hits_refused(input int channel);
+  import "DPI-C" function int tb_gaps_allowed();
+  import "DPI-C" function longint tb_expected_hits(input int channel);
+  import "DPI-C" function longint tb_settle_gaps();
   import "DPI-C" function longint tb_pulses_added();
   import "DPI-C" function longint tb_samples_compared();
   import "DPI-C" function longint tb_stream_bytes();
@@ -118,6 +122,8 @@ module tb_top_b;
       tb_role_strobe(longint'(dut.role_sample_index), longint'(dut.role_timestamp), int'(dut.role_timestamp_epoch),
                      int'(dut.role_timestamp_synced), int'(dut.role_capture_fault),
                      longint'(dut.role_restart_index), dut.role_sample);
+    if (!dut.proc_rst && dut.role_reg_req && dut.role_reg_write)
+      tb_role_write(int'(dut.role_reg_addr), int'(dut.role_reg_wdata));
   end
 
   // ------------------------------------------------------------------
@@ -277,7 +283,6 @@ module tb_top_b;
     logic [31:0] value;
     register_access(1'b1, address, data, status, value);
     check(status == 16'(REG_OK), $sformatf("write %04x = %08x: status %0d", address, data, status));
-    if (status == 16'(REG_OK)) tb_register_written(int'(address), int'(data));
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
@@ -378,7 +383,8 @@ module tb_top_b;
   endtask
 
   // Waits until every hit the model released has reached the host, the role and the event
-  // FIFO are idle and every byte committed to the event buffer has been parsed
+  // FIFO are idle and every byte committed to the event buffer has been parsed. Where refused
+  // hits may leave gaps, the hits still missing then are the refused ones at the end.
   task automatic drain(input realtime limit);
     logic [31:0] committed;
     realtime     give_up;
@@ -386,8 +392,10 @@ module tb_top_b;
     forever begin
       read_register(REG_CTRL_BASE + CTRL_BUF_WRITE, committed);
       if (longint'(committed) == tb_parsed_bytes() && dut.proc_idle && dut.event_fifo_empty &&
-          tb_hits_missing() == 0 && tb_hits_held() == 0)
+          (tb_hits_missing() == 0 || tb_gaps_allowed() != 0) && tb_hits_held() == 0) begin
+        void'(tb_settle_gaps());
         break;
+      end
       if ($realtime > give_up) begin
         fail($sformatf("stream not drained: committed %0d, host has %0d, %0d hits released by the model missing, %0d held",
                        committed, tb_parsed_bytes(), tb_hits_missing(), tb_hits_held()));
@@ -397,10 +405,10 @@ module tb_top_b;
     end
   endtask
 
-  // Role registers against the model: settings, hit counters and PULSE_HITS
+  // Role registers against the model: settings, hit, pile-up and refusal counters
   task automatic check_role_registers();
     for (int channel = 0; channel < NUM_CHANNELS; channel++)
-      for (int field = 0; field <= 9; field++) begin
+      for (int field = 0; field <= 10; field++) begin
         logic [31:0] value;
         longint      expected;
         read_register(pulse_register(channel, field), value);
@@ -420,7 +428,7 @@ module tb_top_b;
   // Run
 
   initial begin
-    longint corrupt;
+    longint corrupt, swap;
     if (!$value$plusargs("case=%s", case_name)) case_name = "smoke";
     verbose = $test$plusargs("verbose");
     tb_verbose(verbose);
@@ -428,7 +436,11 @@ module tb_top_b;
     for (int channel = 0; channel < NUM_CHANNELS; channel++) tb_set_baseline(channel, 8192 + 25 * (channel - 8));
     planting = $value$plusargs("plant=%d", corrupt);
     if (planting) tb_corrupt_hit(corrupt);
-    $display("case %s, seed %0d%s", case_name, seed, planting ? ", planted hit corruption" : "");
+    if ($value$plusargs("swap=%d", swap)) begin
+      planting = 1'b1;
+      tb_swap_hits(swap);
+    end
+    $display("case %s, seed %0d%s", case_name, seed, planting ? ", planted fault in the hit stream" : "");
     run_case(case_name);
     $display("hits: model %0d, received %0d (%0d clock loss, %0d truncated, %0d pile-up, %0d unsynced), %0d lost in resets, %0d refused",
              tb_hits_produced(), tb_hits_received(), tb_hits_flagged(FLAG_CLOCK_LOSS), tb_hits_flagged(FLAG_TRUNCATED),
@@ -438,8 +450,7 @@ module tb_top_b;
     if (tb_hits_mismatched() > 0)
       $display("%0d hits differ from the model's next hit, %0d of them found later in its list",
                tb_hits_mismatched(), tb_hits_misplaced());
-    $display("merge held %0d hits at most, %0d taken out of order within a run sent at once, %0d register requests repeated",
-             tb_hits_held_peak(), tb_hits_unordered(), register_retries);
+    $display("merge held %0d hits at most, %0d register requests repeated", tb_hits_held_peak(), register_retries);
     $display("%0d acknowledges sent, %0d dropped on purpose", acks_sent, acks_dropped);
     if (g_sdram[0].u_part.violations + g_sdram[1].u_part.violations > 0) fail("SDRAM timing violations");
     if (host.rx_crc_errors + host.rx_format_errors + host.rx_gap_errors > 0)
@@ -448,7 +459,7 @@ module tb_top_b;
     failures += tb_errors();
     if (planting) begin
       if (tb_planted_caught() && failures == 0) $display("PASS %s", case_name);
-      else $display("FAIL %s: the corrupted hit was not reported, or other errors (%0d)", case_name, failures);
+      else $display("FAIL %s: the planted fault was not reported, or other errors (%0d)", case_name, failures);
     end else if (failures == 0) begin
       $display("PASS %s", case_name);
     end else begin

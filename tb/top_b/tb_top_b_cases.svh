@@ -64,26 +64,32 @@ endfunction
 // Settings are written while the channels are off, and every channel is enabled on a flat
 // input: a write lands at a strobe the host cannot name, and on a flat input that strobe does
 // not matter. Noise starts once the longest shaper span has passed.
-task automatic configure_channels(input bit rate_settings);
-  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
-    shaping_t    s;
-    logic [31:0] polezero;
-    s = channel_shaping(channel);
-    if (rate_settings) s = '{40, 10, 4, 2, 128, 800, 48, 40};
-    polezero = polezero_word(s.decay);
-    write_register(pulse_register(channel, 0), 32'h4);
-    write_register(pulse_register(channel, 1), 32'h0080_0008);
-    write_register(pulse_register(channel, 2), 32'(s.rise) | (32'(s.flat) << 16));
-    write_register(pulse_register(channel, 3), polezero);
-    write_register(pulse_register(channel, 4), 32'(s.fast) | (32'(s.cfd_delay) << 8) | (32'(s.fraction) << 16));
-    write_register(pulse_register(channel, 5), 32'(s.threshold));
-    write_register(pulse_register(channel, 6), energy_word(s, polezero));
-    write_register(pulse_register(channel, 7), gain_word(s, polezero));
-  end
+task automatic write_shaping(input int channel, input shaping_t s);
+  logic [31:0] polezero;
+  polezero = polezero_word(s.decay);
+  write_register(pulse_register(channel, 0), 32'h4);
+  write_register(pulse_register(channel, 1), 32'h0080_0008);
+  write_register(pulse_register(channel, 2), 32'(s.rise) | (32'(s.flat) << 16));
+  write_register(pulse_register(channel, 3), polezero);
+  write_register(pulse_register(channel, 4), 32'(s.fast) | (32'(s.cfd_delay) << 8) | (32'(s.fraction) << 16));
+  write_register(pulse_register(channel, 5), 32'(s.threshold));
+  write_register(pulse_register(channel, 6), energy_word(s, polezero));
+  write_register(pulse_register(channel, 7), gain_word(s, polezero));
+endtask
+
+task automatic enable_channels();
   for (int channel = 0; channel < NUM_CHANNELS; channel++)
     write_register(pulse_register(channel, 0), 32'h5);
   tb_noise_from(crate_sample_now() + 1500);
   #40us;
+endtask
+
+task automatic configure_channels(input bit rate_settings);
+  shaping_t rate;
+  rate = '{40, 10, 4, 2, 128, 800, 48, 40};
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    write_shaping(channel, rate_settings ? rate : channel_shaping(channel));
+  enable_channels();
 endtask
 
 // One pulse on the channels of a mask, lead samples from now; returns the crate sample
@@ -393,6 +399,7 @@ task automatic case_backpressure();
   check(longint'(completed) == tb_hits_produced(), "hits completed differ from the model's");
   check(longint'(completed - sent) == tb_hits_skipped(), "refused hits and gaps in the hit list differ");
   check(tb_hits_skipped() > 0, "the event path never backed up");
+  check_role_registers();
   check(tb_hits_missing() == 0, "hits missing at the end");
 endtask
 
@@ -444,6 +451,200 @@ task automatic case_rate(input realtime span);
 endtask
 
 // ------------------------------------------------------------------
+// Capture fault closing 16 hits on every channel at once: 256 hits reach the merge together,
+// beyond what the hand-over limit of 96 samples was sized for, and must still leave in order
+
+task automatic case_fault16();
+  longint  first, last;
+  int      earlier;
+  real     phase, skew;
+  realtime give_up;
+  shaping_t s;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    s = '{40, 10, 2, 2, 128, 300, 1500 + 16 * channel, 40};
+    write_shaping(channel, s);
+  end
+  enable_channels();
+
+  // Sixteen pulses 24 samples apart on every channel, all armed and none completed when the
+  // clocks stop
+  first = crate_sample_now() + 100;
+  for (int k = 0; k < 16; k++)
+    tb_add_pulse(first + 24 * k, 32'hFFFF, 1200.0 + 50.0 * k, 40.0);
+  last = first + 24 * 15;
+  while (crate_sample_now() < last + 120) #25ns;
+  earlier = alignments;
+  phase   = random_phase();
+  skew    = random_skew();
+  fork
+    adc_l.lose_clock(30.0e6, phase);
+    adc_r.lose_clock(30.0e6, phase + skew);
+  join
+  give_up = $realtime + 3ms;
+  wait (alignments > earlier || $realtime > give_up);
+  check(alignments > earlier, "samples not aligned again after the clock loss");
+  #100us;
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(256);
+  check(tb_hits_flagged(FLAG_TRUNCATED) == 256, $sformatf("%0d hits closed by the fault, 256 expected",
+                                                         tb_hits_flagged(FLAG_TRUNCATED)));
+endtask
+
+// ------------------------------------------------------------------
+// Four channels arming once every 4 samples for 8,000 samples, faster than a divider serves
+// them (one crossing per 5.5 samples). Hits the role cannot hand over are refused and counted.
+
+task automatic case_fast_arming();
+  localparam int FAST_CHANNELS = 16'h4444;
+  longint      first, refused;
+  logic [31:0] value;
+  shaping_t    fast;
+  fast = '{4, 2, 1, 1, 128, 200, 10, 8};
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    write_shaping(channel, FAST_CHANNELS[channel] ? fast : channel_shaping(channel));
+  enable_channels();
+  tb_allow_gaps(1);
+  first = crate_sample_now() + 100;
+  for (longint k = 0; k < 2000; k++)
+    tb_add_pulse(first + 4 * k, FAST_CHANNELS, 600.0, 8.0);
+  void'(tb_add_poisson(first, first + 8000, 32'hFFFF & ~FAST_CHANNELS, 30000.0 * 25.0e-9, 500.0, 4000.0, 600.0, seed));
+  while (crate_sample_now() < first + 8100) #10us;
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(500);
+  refused = 0;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    // Hits refused at their opening do not complete in the role, those refused by the merge do
+    read_register(pulse_register(channel, 8), value);
+    check(longint'(value) <= tb_expected_hits(channel) &&
+          longint'(value) + tb_hits_refused(channel) >= tb_expected_hits(channel),
+          $sformatf("channel %0d completed %0d hits, model %0d with %0d refused", channel, value,
+                    tb_expected_hits(channel), tb_hits_refused(channel)));
+    if (FAST_CHANNELS[channel])
+      check(tb_expected_hits(channel) >= 1900, $sformatf("channel %0d armed %0d times for 2,000 pulses", channel,
+                                                         tb_expected_hits(channel)));
+    refused += tb_hits_refused(channel);
+    if (!FAST_CHANNELS[channel])
+      check(tb_hits_refused(channel) == 0, $sformatf("channel %0d at a low rate refused %0d hits", channel,
+                                                     tb_hits_refused(channel)));
+  end
+  $display("fast arming: %0d hits received in order, %0d refused", tb_hits_received(), refused);
+endtask
+
+// ------------------------------------------------------------------
+// Every kind of channel setting written to running channels while pulses are in their shapers
+
+task automatic case_settings();
+  logic [31:0] value;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_channels(1'b0);
+  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 20000, 32'hFFFF, 60000.0 * 25.0e-9, 800.0,
+                       4000.0, 600.0, seed));
+  #30us;
+  for (int round = 0; round < 3; round++)
+    for (int field = 0; field <= 7; field++) begin
+      int       channel;
+      shaping_t s;
+      channel = random_range(0, 15);
+      s = channel_shaping(random_range(0, 15));
+      case (field)
+        0: value = 32'h1 | (32'(random_range(0, 1)) << 1) | (32'(random_range(0, 1)) << 2);
+        1: value = 32'(random_range(4, 10)) | (32'(random_range(16, 1000)) << 16);
+        2: value = 32'(s.rise) | (32'(s.flat) << 16);
+        3: value = polezero_word(s.decay);
+        4: value = 32'(s.fast) | (32'(s.cfd_delay) << 8) | (32'(s.fraction) << 16);
+        5: value = 32'(s.threshold);
+        6: value = energy_word(s, polezero_word(s.decay));
+        default: value = gain_word(s, polezero_word(s.decay));
+      endcase
+      // Whatever the field, the channel stays enabled
+      write_register(pulse_register(channel, field), value);
+      if (verbose) $display("[%0.1f us] channel %0d offset %0d = %08x", $realtime / 1000.0, channel, field, value);
+      #(real'(random_range(3, 12)) * 1us);
+    end
+  #100us;
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(200);
+endtask
+
+// ------------------------------------------------------------------
+// Sync-in pairs at the smallest spacing the epoch order allows, 2,178 samples (more than the
+// merge hold of 2,176), with hits in flight on channels of unequal shaping time
+
+task automatic case_sync_close();
+  longint sample;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_SYNC_ENABLE));
+  configure_channels(1'b0);
+  void'(tb_add_poisson(crate_sample_now() + 200, crate_sample_now() + 24000, 32'hFFFF, 40000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed));
+  #60us;
+  for (int i = 0; i < 3; i++) begin
+    pulse_channels(32'hFFFF, 2500.0, 40, sample);
+    #(real'(random_range(1850, 3600)) * 1ns);
+    for (int pass = 0; pass < 2; pass++) begin
+      sync_in = 1'b1;
+      #200ns;
+      sync_in = 1'b0;
+      if (pass == 0) begin
+        #(2178 * 25ns - 200ns - 2 * 25ns);
+        pulse_channels(32'hFFFF, 2000.0, 2, sample);
+        #50ns;
+      end
+    end
+    #(real'(random_range(70, 90)) * 1us);
+  end
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(300);
+endtask
+
+// ------------------------------------------------------------------
+// Host processing reset (CTRL_RESET bit 2) while the merge holds hits. With the pulses over,
+// the drain must send every held hit before the reset; with pulses still arriving, hits may be
+// lost only at the end of the list.
+
+task automatic case_reset_merge();
+  logic [31:0] value;
+  int          earlier;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_channels(1'b0);
+
+  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 3000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed));
+  #(3000 * 25ns + 20us);
+  check(tb_hits_held() > 0, "no hit held in the merge at the reset");
+  $display("[%0.1f us] processing reset with %0d hits held by the model's merge", $realtime / 1000.0, tb_hits_held());
+  earlier = alignments;
+  write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
+  wait_for_alignment(earlier + 1, 3ms);
+  read_register(pulse_register(9, 2), value);
+  check(tb_hits_lost_in_reset() == 0, $sformatf("%0d held hits lost although the pulses had ended",
+                                                tb_hits_lost_in_reset()));
+
+  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 16000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed + 1));
+  #150us;
+  earlier = alignments;
+  write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
+  wait_for_alignment(earlier + 1, 3ms);
+  #300us;
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(100);
+  $display("%0d hits held at the second reset were lost", tb_hits_lost_in_reset());
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -455,6 +656,11 @@ task automatic run_case(input string name);
     "r3":           case_r3();
     "backpressure": case_backpressure();
     "rate":         case_rate(5.5ms);
+    "fault16":      case_fault16();
+    "fastarming":   case_fast_arming();
+    "settings":     case_settings();
+    "syncclose":    case_sync_close();
+    "resetmerge":   case_reset_merge();
     default:        fail({"unknown case ", name});
   endcase
 endtask

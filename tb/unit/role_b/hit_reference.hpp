@@ -204,8 +204,10 @@ class HitReference {
     if (address < PULSE_CHANNEL || address >= PULSE_CHANNEL + 16 * CHANNELS) return -1;
     unsigned channel = (address >> 4) & 15;
     unsigned offset = address & 15;
-    if (offset == PULSE_CH_HITS) return completed[channel];
-    if (offset == PULSE_CH_PILEUPS) return pileups[channel];
+    // A hit refused at its opening never completes in the role, so with gaps the counts have
+    // no fixed answer
+    if (offset == PULSE_CH_HITS) return allow_gaps ? -1 : int64_t(completed[channel]);
+    if (offset == PULSE_CH_PILEUPS) return allow_gaps ? -1 : int64_t(pileups[channel]);
     if (offset == PULSE_CH_REFUSED) return refused(channel);
     if (offset <= PULSE_GAIN) return register_word(registers[channel], offset);
     return 0;
@@ -326,6 +328,26 @@ class HitReference {
       if (message) *message = text;
       return false;
     }
+  }
+
+  // With gaps allowed, the hits still missing once the role has sent everything were refused
+  uint64_t settle() {
+    uint64_t count = 0;
+    if (!allow_gaps) return count;
+    for (size_t s = current_; s < segments_.size(); ++s) {
+      Segment& segment = segments_[s];
+      if (segment.closed) continue;
+      segment.used.resize(segment.list.size(), false);
+      for (size_t k = segment.next; k < segment.list.size(); ++k)
+        if (!segment.used[k]) {
+          segment.used[k] = true;
+          ++segment.refused[segment.list[k].channel & 15];
+          ++count;
+        }
+      segment.next = segment.list.size();
+    }
+    skipped += count;
+    return count;
   }
 
   // Hits released by the model since the last processing reset and not yet received

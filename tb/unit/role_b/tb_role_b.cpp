@@ -194,11 +194,16 @@ class Bench {
   void drain(uint64_t limit = 40000) {
     uint64_t start = next_index_;
     uint64_t settle = dgtz::MERGE_HOLD + 2048 + 2 * dgtz::HANDOVER_LIMIT;
-    while (next_index_ < start + settle || reference.missing() > 0 || reference.held() > 0 || top->event_valid) {
+    auto waiting = [this]() {
+      if (reference.allow_gaps) return !top->role_idle;
+      return reference.missing() > 0;
+    };
+    while (next_index_ < start + settle || waiting() || reference.held() > 0 || top->event_valid) {
       step();
       if (next_index_ > start + limit)
         fail("hits not drained: " + std::to_string(reference.missing()) + " released by the model still missing");
     }
+    reference.settle();
     if (half_word_) fail("hit stream ends after word 0");
   }
 
