@@ -747,9 +747,11 @@ extern "C" void tb_cover_time_zero() { ++time_zero_clears; }
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
-  std::vector<std::string> only;
-  for (int k = 1; k < argc; ++k)
-    if (argv[k][0] != '+') only.push_back(argv[k]);
+  std::vector<std::string> only, skip;
+  for (int k = 1; k < argc; ++k) {
+    if (argv[k][0] == '-') skip.push_back(argv[k] + 1);
+    else if (argv[k][0] != '+') only.push_back(argv[k]);
+  }
 
   struct Case {
     const char* name;
@@ -773,6 +775,7 @@ int main(int argc, char** argv) {
   unsigned passed = 0, failed = 0;
   for (const Case& c : cases) {
     if (!only.empty() && std::find(only.begin(), only.end(), c.name) == only.end()) continue;
+    if (std::find(skip.begin(), skip.end(), c.name) != skip.end()) continue;
     Bench bench;
     try {
       c.run(bench);
@@ -783,6 +786,11 @@ int main(int argc, char** argv) {
       ++failed;
     }
   }
+  for (const std::string& name : skip)
+    if (std::none_of(cases.begin(), cases.end(), [&name](const Case& c) { return name == c.name; })) {
+      std::printf("FAIL %s: unknown case\n", name.c_str());
+      ++failed;
+    }
   for (const std::string& name : only)
     if (std::none_of(cases.begin(), cases.end(), [&name](const Case& c) { return name == c.name; })) {
       std::printf("FAIL %s: unknown case\n", name.c_str());
