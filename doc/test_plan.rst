@@ -528,6 +528,9 @@ signal is forced.
    * - small event buffer
      - ``tb/top_b/small_event_buffer.py``
      - a copy of ``dgtz_top`` with a 64 KiB event buffer, for ``back-pressure`` only
+   * - four-state run
+     - ``tb/top/tb_xcheck_b.sv``
+     - Icarus power-up of image B with the capture unit's own ADC model
 
 Waveforms
 ~~~~~~~~~
@@ -551,20 +554,32 @@ front end for those codes. The model's merge releases hits at the same strobes a
 and the host's byte stream is cut into 16-byte hits, each compared bit for bit with the next hit
 of the model's list.
 
-Three exceptions follow from the pulse processor section. Hits that the merge sends at once
-(those of an older epoch after a sync-in, and every held hit while ``capture_fault`` is high)
-reach the merge up to 96 samples after completion, each channel at its own time, so within such
-a run the order is free and the run is compared as a set. Hits the model released before a
-processing reset that never left the board are counted as lost in that reset, which the section
-allows for held hits. In ``back-pressure`` a hit missing from the stream counts as refused, and
-the count must equal the role's own (the sum of ``PULSE_CH_HITS`` less ``PULSE_HITS``).
+The model's list is one ordered list in every case. The merge must send hits in order of epoch,
+time, fraction and channel around a sync-in and a capture fault as well, so the hits of a
+sync-in or of a fault are compared in order like any others, and no comparison anywhere treats
+a run of hits as a set. A mismatch is reported with the first differing position in the list since the
+last processing reset, both hits in full, and where the received hit sits in the model's list
+if it is there at all. Two departures from the list are allowed, and each is counted:
 
-A register write lands at a strobe that the host cannot name to the sample. The scenarios
-therefore write every setting while the channel is off and enable it on a flat input (noise
-starts 1,500 samples later, past the longest shaper span), so that the start sample does not
-matter. A write of a value a register already holds, as in ``r3``, changes nothing. The
-checker decodes the writes into the model's settings and compares every role register and
-counter with it (``check_role_registers``).
+* A hit the role refused (dead time) is missing from the stream. This is allowed only in cases
+  that drive the role into refusals (``back-pressure``, ``fast-arming``), and each gap is
+  counted for its channel. The counts must equal every channel's ``PULSE_CH_REFUSED``. The hits
+  after a gap must still arrive in the model's order, so a swapped pair is still an error.
+* Hits the model released before a processing reset that never left the board are counted as
+  lost in that reset, which the pulse processor section allows for held hits. They can only be
+  the last ones of the list before the reset.
+
+A hit refused when it opens never completes in the role, so in the refusal cases
+``PULSE_CH_HITS`` must lie between the model's count less the channel's refusals and the
+model's count. ``PULSE_CH_REFUSED`` must read 0 in every other case.
+
+Register writes reach the model as they cross the role boundary (``role_reg_req`` with
+``role_reg_write``), and the model applies each from the next strobe after that cycle, as the
+role window section states. So a write to a running channel is compared to the sample, and
+``settings`` does this for every kind of setting. The other scenarios still write the settings
+while the channel is off and enable it on a flat input (noise starts 1,500 samples later, past
+the longest shaper span). The checker compares every role register and counter with the model
+(``check_role_registers``).
 
 Running
 ~~~~~~~
@@ -576,8 +591,13 @@ small event buffer, made side by side with the main one.
 .. code-block:: sh
 
    tb/top_b/run              # CI set
-   tb/top_b/run long         # r2-long and rate-b
+   tb/top_b/run ci -settings # CI set without one case
+   tb/top_b/run long         # r2-long, rate-b, fault-16-long and sync-close-long
    build/tb_b/obj_main/tb_top_b +case=r5 +seed=2 +verbose   # one run by hand
+
+The check list runs the CI set as ``top-b-short`` without the cases listed as known misses, and
+each of those as a row of its own (``top-b-r5`` and so on), so that a listed case still runs
+and a fix shows as a pass. Rows that share a build take it in turn.
 
 Cases
 ~~~~~
@@ -601,12 +621,18 @@ Cases
        if the checker reports that hit.
      -
      - pass (the planted hit is reported)
+   * - ``planted-swap``
+     - ``smoke`` with hits 20 and 21 handed to the checker in swapped order (``+swap=20``);
+       passes only if the checker reports the first difference at hit 20.
+     -
+     - pass (reported at position 20)
    * - ``r5``
      - Five sync-in edges, the epoch wrapping from 3 to 0, each 0.2 to 2 us after pulses armed
        on all 16 channels, so every channel's hit is timed, completed and merged across the
-       sync. Poisson pulses at 30,000 counts/s on every channel throughout.
+       sync. Poisson pulses at 30,000 counts/s on every channel throughout. Every hit in the
+       model's order.
      - R5
-     - pass
+     - known miss: 21 of 343 hits out of order on seed 2, the first at position 2
    * - ``r4``
      - Both ADCs stop for 30 us about 10 samples after pulses armed on every channel. The
        hits closed by the fault carry ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and every
@@ -632,9 +658,53 @@ Cases
    * - ``back-pressure``
      - The small event buffer, 250,000 counts/s on every channel, and no acknowledge for
        1.5 ms, so the buffer fills and the event path backs up into the merge. Hits received
-       plus hits refused equal the model's hits, and the role's counters agree.
+       plus hits refused equal the model's hits, and the role's counters agree, each
+       channel's ``PULSE_CH_REFUSED`` with the gaps in its hits.
      -
      - pass
+   * - ``fault-16``
+     - Every channel with an energy delay of 1,500 to 1,740 samples and sixteen pulses 24
+       samples apart, then both ADC clocks stop 120 samples after the last, so the fault
+       closes 16 hits on every channel at once (256 hits, more than the hand-over limit of
+       96 samples was sized for). All 256 truncated hits in the model's order, then the
+       recovery.
+     -
+     - pass, 256 hits in order
+   * - ``fast-arming``
+     - Channels 2, 6, 10 and 14 with *kf* = 1, *E* = 10 and a pulse every 4 samples for 8,000
+       samples, so each arms about 2,000 times, faster than its divider serves crossings (one
+       per 5.5 samples) and faster than the merge queue can hold. The other channels run at
+       30,000 counts/s. Every hit in order or counted as refused, each channel's refusals
+       equal to its ``PULSE_CH_REFUSED``, ``PULSE_CH_HITS`` within the bounds above, and no
+       refusal on a slow channel.
+     -
+     - pass, 1,094 of 8,070 hits received, 6,910 refused
+   * - ``settings``
+     - Poisson pulses at 60,000 counts/s on every channel while 24 writes go to random
+       running channels, three of each kind (control with the enable kept, input baseline,
+       shaper, pole-zero, fast filter, threshold, energy, gain), 3 to 12 us apart. Every hit
+       in order and bit for bit, with each write applied by the model from the strobe after
+       it crossed the role boundary.
+     -
+     - known miss: first difference at position 19, the energy of a hit on channel 5 in
+       flight during a write
+   * - ``sync-close``
+     - Three pairs of sync-in edges 2,178 samples apart, the smallest spacing for which the
+       pulse processor section keeps epoch age and time rebuild unambiguous (more than the
+       merge hold of 2,176), with pulses armed on all channels just before each edge and
+       Poisson pulses at 40,000 counts/s. The interface specification states no minimum
+       spacing of its own.
+     - R5
+     - known miss: first difference at position 36, two hits of one time sample in the wrong
+       fraction order
+   * - ``reset-merge``
+     - A processing reset requested by the host (``CTRL_RESET`` bit 2) 20 us after a burst
+       of pulses, with hits held in the merge: the drain must send every one (none lost).
+       Then a second reset in the middle of Poisson traffic at 60,000 counts/s, where the
+       drain times out and only the last hits of the list may be lost, and a register read
+       once the domain answers again.
+     - R3
+     - pass, 450 hits, none lost
    * - ``r2-long``
      - ``r2`` with 8 seeds and 14 locks each (104 relocks).
      - R2
@@ -645,14 +715,32 @@ Cases
        ``runs/image_b_rate``.
      - rate
      - pass: 21,269 hits bit-exact, none refused, 61.7 MB/s (``runs/image_b_rate``)
+   * - ``fault-16-long``
+     - ``fault-16`` on six more seeds (ADC phases and skew).
+     -
+     - pass, 256 hits in order on every seed
+   * - ``sync-close-long``
+     - ``sync-close`` on six more seeds.
+     - R5
+     - fails as ``sync-close``, 14 to 31 of about 460 hits out of order per seed
 
-The CI set is the cases from ``smoke`` to ``back-pressure``. The results above are those of
-the role of commit 4a05c7f joined to the shell of commit 7dc048b: the CI set on commit 5523fc9
-(7 passed, about 6 minutes on 15 cores shared with other work, builds included), and
-``rate-b`` on commit 52e500a. ``r2-long`` ran on the shell before the capture changes of
-commit 642332f, with a stand-in role. Before the role was complete, every hit-carrying case
-failed on an unfinished copy of it, and every case passed on a stand-in role that calls the
-reference model through DPI.
+The CI set is the cases from ``smoke`` to ``reset-merge`` and the long set the cases after
+it. Before the comparison was made strictly ordered, the results were those of the role of
+commit 4a05c7f joined to the shell of commit 7dc048b: the CI set of that time (``smoke`` to
+``back-pressure``) passed on commit 5523fc9 in about 6 minutes on 15 cores shared with other
+work, builds included, and ``rate-b`` on commit 52e500a. ``r2-long`` ran on the shell before
+the capture changes of commit 642332f, with a stand-in role. Before the role was complete,
+every hit-carrying case failed on an unfinished copy of it, and every case passed on a
+stand-in role that calls the reference model through DPI.
+
+The results given for the ordered comparison (``planted-swap`` to ``reset-merge`` and ``r5``)
+come from the bench of commit c73d9ac on the RTL of commit f3f2f2e. That merge still sends
+an older epoch's hits as they arrive, and that role applies a write to a running channel in
+different stages at different samples, so ``r5``, ``settings`` and ``sync-close`` are listed in
+``tests/known_misses.list`` until the fixes land. ``fault-16-long`` and ``sync-close-long``
+ran on the same commits, and the CI rows of image B (``unit-role-b`` to ``x-check-b-unreset``
+in ``tests/checks.list``) took 4 minutes 10 seconds with two rows of two simulations each at a
+time, the Verilator builds already made.
 
 Unit test of the role
 ~~~~~~~~~~~~~~~~~~~~~
@@ -663,7 +751,13 @@ then runs ``tb_role_b.cpp``, a behavioural shell around the role in Verilator wi
 reference linked in. The shell presents strobes every second cycle, any waveform on any
 channel, sync-in epochs, capture faults and ``restart_index``, and an ``event_ready`` pattern.
 It checks the stream rules (a word offered stays until taken, ``event_last`` on word 1 only),
-``role_trigger`` low, ``role_id`` 0x00B1 and no acknowledge or hit word during reset.
+``role_trigger`` low, ``role_id`` 0x00B1 and no acknowledge or hit word during reset. Hits are
+compared with the same ordered list as at the top level, register writes reach the model in
+the cycle the request is presented, and ``PULSE_CH_REFUSED`` is read with the other counters.
+``cover_points.sv`` binds a cover point into ``pulse_merge`` that calls the bench whenever a hit
+is written into its queue with the mark of a crossing at the first sample after a start, which
+is the only case in which the merge clears a hit's time, epoch and ``FLAG_UNSYNCED``. The run
+script takes case names, and ``-name`` leaves a case out.
 
 .. list-table::
    :header-rows: 1
@@ -684,10 +778,10 @@ It checks the stream rules (a word offered stays until taken, ``event_last`` on 
    * - ``pileup``
      - pairs closer than each channel's span and bursts of 20 that fill the hit queue
    * - ``sync``
-     - five sync-ins with hits in flight, the epoch wrapping from 3 to 0
+     - five sync-ins with hits in flight, the epoch wrapping from 3 to 0, every hit in order
    * - ``capture_fault``
-     - a fault with hits waiting on every channel, then a restart whose ``restart_index``
-       lies 9 samples inside the spans of one pulse per channel
+     - a fault with hits waiting on every channel, every hit in order, then a restart whose
+       ``restart_index`` lies 9 samples inside the spans of one pulse per channel
    * - ``stalls``
      - ``event_ready`` in short random gaps and 3,000-cycle stretches, short of a refusal
    * - ``overload``
@@ -695,12 +789,31 @@ It checks the stream rules (a word offered stays until taken, ``event_last`` on 
        the hits sent equal those received, and the difference equals the gaps in the list
    * - ``reset_in_traffic``
      - a reset with hits held and the stream stalled, an access in the first cycle after it
+   * - ``queue_fill``
+     - ``event_ready`` held low until channel 5 (a pulse every 70 to 130 samples) fills its
+       queue of 64 hits and ``role_busy`` rises, then for 1,000 samples more, then released.
+       Every hit in order or refused, and every channel's ``PULSE_CH_REFUSED`` equal to its
+       gaps (9, all on channel 5).
+   * - ``first_crossing``
+     - six rounds of starts, by the enable bit and by a reset, with the first sample arming on
+       a flat input above the threshold on all 16 channels (both polarities, *kf* 1 to 4, *D*
+       1 to 5, 16 values of *alpha*). Every hit in order, and the merge's clearing cover point
+       must fire at least once.
+   * - ``planted_swap``
+     - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
+       checker reports the first difference at position 30
 
 The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
-nine cases pass (commit f437cdd). An unfinished copy of the role had failed every hit
-comparison and left ``role_busy`` and ``role_idle`` unknown after reset in the four-state run;
-the first failure, in ``worked_examples``, was a fraction of 0 where the model found the
-crossing (fraction 292).
+nine cases of that time passed (commit f437cdd), with the hits of a sync-in or fault run
+compared as a set. With the ordered comparison (bench of commit c73d9ac, RTL of commit
+f3f2f2e) ten of the twelve cases pass. ``sync`` fails at position 39, where a hit of time
+4,481 arrives before one of time 4,494 in the same epoch, and is a known miss until the merge
+orders by ``sample_index``. ``first_crossing`` fails because the cover point never fires (0 of
+96 hits), and is a known miss for the reason given under Limits.
+
+An unfinished copy of the role had failed every hit comparison and left ``role_busy`` and
+``role_idle`` unknown after reset in the four-state run; the first failure, in
+``worked_examples``, was a fraction of 0 where the model found the crossing (fraction 292).
 
 Charge fields
 ~~~~~~~~~~~~~
@@ -712,10 +825,55 @@ samples, as ``dgtz_model charge`` does. The sum is 280,767, 19 bits, and passes 
 the section gives (a full 14-bit step needs shift 1, a full 16-bit sample shift 2). This covers
 review row R8.
 
+Four-state run
+~~~~~~~~~~~~~~
+
+``tb/top/xcheck_b`` builds image B in Icarus with the project's primitive models and runs
+``tb_xcheck_b.sv``, which is image A's four-state bench with the role changed. It checks every
+output pin of ``dgtz_top`` on every system clock edge from 16 cycles after ``sys_rst`` falls
+(trigger-out once the processing domain has left reset), as image A's does, and the MDIO and
+monitor bus lines behind their pull-ups. In the processing domain it checks the role boundary
+on every edge from 16 cycles after ``proc_rst`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+   * - event stream
+     - ``role_event_valid``, ``role_event_last``, ``role_event_ready``
+   * - register bus
+     - ``role_reg_req``, ``role_reg_ack``, ``role_reg_write`` while ``role_reg_req`` is high,
+       ``role_reg_rdata`` while ``role_reg_ack`` is high
+   * - time base and fault
+     - ``role_sample_strobe``, ``role_capture_fault``, ``role_timestamp_synced``,
+       ``role_sample_flags``
+   * - triggers
+     - ``role_trigger_valid``, ``role_trigger_flags`` while ``role_trigger_valid`` is high,
+       ``role_trigger``
+   * - role state
+     - ``role_busy``, ``role_idle``, ``role_buffer_free``, ``role_buffer_count``,
+       ``role_trigger_latency``, ``role_id``, ``proc_idle``
+
+``role_reg_write`` and ``role_trigger_flags`` load only with a request or an accepted trigger
+and are unknown until the first one, which is harmless because nothing reads them without their
+valid. The bench then enables channel 0 with short shaping, puts one full-scale sample on
+every lane and passes once a hit has reached the host. It runs in about 80 s and is the check
+``x-check-b``.
+
+``tb/top/xcheck_b_unreset`` (check ``x-check-b-unreset``) copies the role, deletes the reset of
+``event_valid`` in the merge's output register and runs the four-state bench on the copy. It
+passes only if the bench fails and reports an unknown role boundary signal, which it did on
+the RTL of commit f3f2f2e, the first report 114.1 us into the run, where the processing domain
+leaves reset.
+
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
-* ``planted-error`` runs in every CI set.
+* ``planted-error`` and ``planted-swap`` run in every CI set, and ``planted_swap`` in the unit
+  test. The swap is reported at its first position (20 at the top level, 30 in the unit test).
+* ``x-check-b-unreset`` runs in every CI set.
+* The case lists of the known misses fail on the RTL of commit f3f2f2e as described above.
 * Before the role's RTL was complete, both benches were run against a stand-in role that
   calls the reference model through DPI (kept out of the tree). All cases passed on it, and
   the unit test reported each of three faults planted in it by hand: one hit's flag bit
@@ -734,5 +892,19 @@ Limits
 * The system reset case checks that the board comes back and answers, and prints the role's
   settings afterwards. The specification does not say whether they survive a system reset,
   so they are not compared.
-* Register writes are made while channels are off or with unchanged values. A setting changed
-  under a running channel is not checked, because its first strobe cannot be named.
+* The model applies a register write from the strobe after the request crosses the role
+  boundary, which is how the role window section words it today. If the specification comes
+  to state another sample for a write to a running channel, ``HitReference::write`` is called
+  from ``tb_role_write`` in ``harness_b.cpp`` and from ``apply_inputs`` in ``tb_role_b.cpp``,
+  and both must follow it.
+* The merge's clearing of a first-sample crossing cannot be reached. When the first sample after
+  a start arms, *f*\[0] >= *T* > 0 and the CFD tap before the start reads zero, so *c*\[0] =
+  -*alpha* *f*\[0] <= 0 and the crossing can never fall on that sample. ``first_crossing``
+  drives the closest case and stays listed as a miss. A search run outside the tree, 200,000
+  random settings and sample sequences through the model's pulse processor (431,620 hits),
+  found no such crossing either.
+* The bench sees the hand-over to the merge only through the order of the stream. ``fault-16``
+  and ``fast-arming`` show that 256 hits closed at once and a channel arming every 4 samples
+  keep the model's order, but the delay from completion to hand-over is not measured.
+* The interface specification gives no minimum spacing of sync-in edges. The pulse processor
+  section needs more than 2,176 samples, so ``sync-close`` uses 2,178 and nothing closer.
