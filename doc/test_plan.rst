@@ -756,7 +756,11 @@ compared with the same ordered list as at the top level, register writes reach t
 the cycle the request is presented, and ``PULSE_CH_REFUSED`` is read with the other counters.
 ``cover_points.sv`` binds a cover point into ``pulse_merge`` that calls the bench whenever a hit
 is written into its queue with the mark of a crossing at the first sample after a start, which
-is the only case in which the merge clears a hit's time, epoch and ``FLAG_UNSYNCED``. The run
+is the only case in which the merge clears a hit's time, epoch and ``FLAG_UNSYNCED``. A second
+bound point reports every hit the merge takes into a queue with its channel. In every case
+without refusals the bench pairs it with the model's completion of that channel's next hit and
+checks the pulse processor section's hand-over limit: at most 96 samples from the completion
+sample to the latest sample the role has been given when the merge takes the hit. The run
 script takes case names, and ``-name`` leaves a case out.
 
 .. list-table::
@@ -789,6 +793,10 @@ script takes case names, and ``-name`` leaves a case out.
        the hits sent equal those received, and the difference equals the gaps in the list
    * - ``reset_in_traffic``
      - a reset with hits held and the stream stalled, an access in the first cycle after it
+   * - ``fault16``
+     - every channel with an energy delay of 1,500 to 1,740 samples and sixteen pulses 24
+       samples apart, and a capture fault 120 samples after the last, so 256 hits are closed
+       at once. Every hit in order, all 256 truncated, and every hand-over within 96 samples
    * - ``queue_fill``
      - ``event_ready`` held low until channel 5 (a pulse every 70 to 130 samples) fills its
        queue of 64 hits and ``role_busy`` rises, then for 1,000 samples more, then released.
@@ -806,10 +814,13 @@ script takes case names, and ``-name`` leaves a case out.
 The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
 nine cases of that time passed (commit f437cdd), with the hits of a sync-in or fault run
 compared as a set. With the ordered comparison (bench of commit c73d9ac, RTL of commit
-f3f2f2e) ten of the twelve cases pass. ``sync`` fails at position 39, where a hit of time
+f3f2f2e) ten of the thirteen cases pass. ``sync`` fails at position 39, where a hit of time
 4,481 arrives before one of time 4,494 in the same epoch, and is a known miss until the merge
-orders by ``sample_index``. ``first_crossing`` fails because the cover point never fires (0 of
-96 hits), and is a known miss for the reason given under Limits.
+orders by ``sample_index``. ``fault16`` keeps the model's order, but 85 of its 256 hits reach
+the merge more than 96 samples after completion, the worst 139 samples, which the pulse
+processor section foresees for this load. ``first_crossing`` fails because the cover point never
+fires (0 of 96 hits), and is a known miss for the reason given under Limits. In the other
+cases the longest hand-over was 21 samples (``capture_fault``).
 
 An unfinished copy of the role had failed every hit comparison and left ``role_busy`` and
 ``role_idle`` unknown after reset in the four-state run; the first failure, in
@@ -903,8 +914,8 @@ Limits
   drives the closest case and stays listed as a miss. A search run outside the tree, 200,000
   random settings and sample sequences through the model's pulse processor (431,620 hits),
   found no such crossing either.
-* The bench sees the hand-over to the merge only through the order of the stream. ``fault-16``
-  and ``fast-arming`` show that 256 hits closed at once and a channel arming every 4 samples
-  keep the model's order, but the delay from completion to hand-over is not measured.
+* The top-level bench sees the hand-over to the merge only through the order of the stream, and
+  the unit test measures it only in cases without refusals, so the delay under ``fast-arming``
+  is not measured.
 * The interface specification gives no minimum spacing of sync-in edges. The pulse processor
   section needs more than 2,176 samples, so ``sync-close`` uses 2,178 and nothing closer.

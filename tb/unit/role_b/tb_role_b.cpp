@@ -5,6 +5,7 @@
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
+#include <deque>
 #include <functional>
 #include <map>
 #include <memory>
@@ -76,6 +77,11 @@ struct Channel {
   }
 };
 
+// Hand-over delay: the sample of each hit's completion in the model, per channel, against the
+// sample at which the merge takes it into its queue
+class Bench;
+Bench* current_bench = nullptr;
+
 // Behavioural shell around the role: strobes and boundary signals, sync-in epochs, capture
 // faults, a register master and an event sink that checks every hit against the model
 class Bench {
@@ -94,7 +100,14 @@ class Bench {
   uint64_t stall_cycles = 0;
   uint64_t valid_cycles = 0;
 
+  // Samples from completion to the merge's queue, checked only where no hit is refused
+  uint64_t handover_worst = 0;
+  uint64_t handovers = 0;
+  uint64_t late_handovers = 0;
+  std::string late_handover;
+
   Bench() : top(new Vdgtz_role) {
+    current_bench = this;
     top->clk = 0;
     top->rst = 1;
     top->eval();
@@ -121,6 +134,20 @@ class Bench {
 
   uint64_t index() const { return next_index_; }
 
+  void handover(unsigned channel) {
+    auto& waiting = completions_[channel & 15];
+    if (reference.allow_gaps) return;
+    if (waiting.empty()) fail("the merge took a hit of channel " + std::to_string(channel) + " that the model has not completed");
+    uint64_t delay = presented_index_ - waiting.front();
+    waiting.pop_front();
+    ++handovers;
+    handover_worst = std::max(handover_worst, delay);
+    if (delay > dgtz::HANDOVER_LIMIT && late_handovers++ == 0)
+      late_handover = "channel " + std::to_string(channel) + " handed a hit to the merge " + std::to_string(delay) +
+                      " samples after its completion at sample " + std::to_string(presented_index_ - delay) +
+                      ", the limit is " + std::to_string(dgtz::HANDOVER_LIMIT);
+  }
+
   // The processing domain's reset. Settings stay, the sample index runs on.
   void reset(unsigned cycles = 6) {
     rst_ = true;
@@ -131,6 +158,7 @@ class Bench {
     }
     rst_ = false;
     reference.reset();
+    for (auto& waiting : completions_) waiting.clear();
     half_word_ = false;
     time_base_ = next_index_;
     epoch_ = 0;
@@ -209,9 +237,11 @@ class Bench {
 
   void report(const char* label) {
     std::printf("  %s: %" PRIu64 " hits compared in order (%" PRIu64 " pile-up, %" PRIu64 " clock loss, %" PRIu64
-                " truncated, %" PRIu64 " unsynced), %" PRIu64 " refused, merge held %zu at most\n",
+                " truncated, %" PRIu64 " unsynced), %" PRIu64 " refused, merge held %zu at most, hand-over %" PRIu64
+                " samples at most\n",
                 label, reference.received, reference.flagged_pileup, reference.flagged_clock_loss,
-                reference.flagged_truncated, reference.flagged_unsynced, reference.skipped, reference.held_peak);
+                reference.flagged_truncated, reference.flagged_unsynced, reference.skipped, reference.held_peak,
+                handover_worst);
   }
 
  private:
@@ -238,10 +268,13 @@ class Bench {
   uint64_t first_word_ = 0;
   bool ready_now_ = false;
   uint64_t swapped_[2] = {0, 0};
+  std::array<std::deque<uint64_t>, CHANNELS> completions_;
+  uint64_t presented_index_ = 0;  // latest sample the role has been given
 
   void apply_inputs() {
     top->rst = rst_;
     top->sample_strobe = strobe_;
+    if (strobe_) presented_index_ = out_.index;
     for (unsigned w = 0; w < CHANNELS / 2; ++w)
       top->sample[w] = uint32_t(uint16_t(out_.sample[2 * w])) | uint32_t(uint16_t(out_.sample[2 * w + 1])) << 16;
     top->sample_flags = mix(out_.index) & 0x55555555u;
@@ -343,7 +376,10 @@ class Bench {
       out_.restart_index = restart_index;
       out_.capture_fault = n >= fault_at;
       for (unsigned c = 0; c < CHANNELS; ++c) out_.sample[c] = channels[c].value(n, c);
+      std::array<uint32_t, CHANNELS> before = reference.completed;
       reference.strobe(out_);
+      for (unsigned c = 0; c < CHANNELS; ++c)
+        for (uint32_t k = before[c]; k < reference.completed[c]; ++k) completions_[c].push_back(n);
     }
     strobe_ = strobe_next;
   }
@@ -660,6 +696,29 @@ void case_reset_in_traffic(Bench& bench) {
   bench.report("reset in traffic");
 }
 
+void case_fault16(Bench& bench) {
+  // Sixteen hits waiting on every channel when a capture fault closes them all at once
+  bench.reset();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = shaping_of(1);
+    s.energy_delay = 1500 + 16 * c;
+    s.decay = 40;
+    bench.channels[c].baseline = 0;
+    configure(bench, c, s);
+  }
+  uint64_t first = bench.index() + 1300;
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned k = 0; k < 16; ++k)
+      bench.channels[c].pulses.emplace(first + 24 * k + c, Pulse{1500.0 + 50.0 * k, 0.5, 40.0});
+  bench.fault_at = first + 24 * 15 + 120;
+  bench.run_to_index(bench.fault_at + 400);
+  bench.drain();
+  bench.check_registers();
+  bench.report("16 hits per channel closed by a fault");
+  if (bench.reference.flagged_truncated != 256)
+    fail(std::to_string(bench.reference.flagged_truncated) + " hits closed by the fault, 256 expected");
+}
+
 void case_queue_fill(Bench& bench) {
   // The event stream held back until channel 5's queue holds 64 hits and role_busy rises, then
   // 1,000 samples longer so that channel refuses hits, then released
@@ -745,6 +804,8 @@ void case_planted_swap(Bench& bench) {
 
 extern "C" void tb_cover_time_zero() { ++time_zero_clears; }
 
+extern "C" void tb_handover(int channel) { current_bench->handover(unsigned(channel)); }
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::vector<std::string> only, skip;
@@ -767,6 +828,7 @@ int main(int argc, char** argv) {
       {"stalls", case_stalls},
       {"overload", case_overload},
       {"reset_in_traffic", case_reset_in_traffic},
+      {"fault16", case_fault16},
       {"queue_fill", case_queue_fill},
       {"first_crossing", case_first_crossing},
       {"planted_swap", case_planted_swap},
@@ -779,6 +841,9 @@ int main(int argc, char** argv) {
     Bench bench;
     try {
       c.run(bench);
+      if (bench.late_handovers > 0)
+        fail(std::to_string(bench.late_handovers) + " of " + std::to_string(bench.handovers) +
+             " hits handed over late, the first: " + bench.late_handover);
       std::printf("pass %s (%" PRIu64 " hits, %" PRIu64 " cycles)\n", c.name, bench.hits, bench.cycle);
       ++passed;
     } catch (const Failure& f) {
