@@ -739,7 +739,7 @@ an older epoch's hits as they arrive, and that role applies a write to a running
 different stages at different samples, so ``r5``, ``settings`` and ``sync-close`` are listed in
 ``tests/known_misses.list`` until the fixes land. ``fault-16-long`` and ``sync-close-long``
 ran on the same commits, and the CI rows of image B (``unit-role-b`` to ``x-check-b-unreset``
-in ``tests/checks.list``) took 4 minutes 10 seconds with two rows of two simulations each at a
+in ``tests/checks.list``) took 3 minutes 50 seconds with two rows of two simulations each at a
 time, the Verilator builds already made.
 
 Unit test of the role
@@ -813,7 +813,7 @@ script takes case names, and ``-name`` leaves a case out.
 
 The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
 nine cases of that time passed (commit f437cdd), with the hits of a sync-in or fault run
-compared as a set. With the ordered comparison (bench of commit c73d9ac, RTL of commit
+compared as a set. With the ordered comparison (bench of commit d36bb7d, RTL of commit
 f3f2f2e) ten of the thirteen cases pass. ``sync`` fails at position 39, where a hit of time
 4,481 arrives before one of time 4,494 in the same epoch, and is a known miss until the merge
 orders by ``sample_index``. ``fault16`` keeps the model's order, but 85 of its 256 hits reach
