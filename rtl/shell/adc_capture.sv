@@ -149,12 +149,22 @@ module adc_capture
   logic [LANES-1:0][6:0] tap, target;
   logic                  move_phase;
   logic                  taps_settled;
+  logic [LANES-1:0]      lane_differs;
+  logic                  target_moved;
 
-  always_comb begin
-    taps_settled = 1'b1;
-    for (int lane = 0; lane < LANES; lane++)
-      if (tap[lane] != target[lane]) taps_settled = 1'b0;
+  // Each lane compares its own tap and target into a flop beside it, and only these flops
+  // reach the mover, because the compare of every lane in one cycle set ADC R's clock. The
+  // flags are a cycle old. A tap moved at the last edge was still different when they were
+  // taken, and a target written at the last edge raises target_moved, so stale flags can
+  // only ask for an extra move cycle, in which no lane moves. A lane raises MOVE only in a
+  // cycle that also starts a move phase, so the DELAYF and its tap count never part.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) lane_differs <= '0;
+    else
+      for (int lane = 0; lane < LANES; lane++) lane_differs[lane] <= tap[lane] != target[lane];
   end
+
+  assign taps_settled = !(|lane_differs) && !target_moved;
 
   // Sequencer, one-hot in in_state, with the encoded state kept for the status register
   typedef enum logic [3:0] {
@@ -258,33 +268,60 @@ module adc_capture
     words_done       <= in_state[WORD] && search_lane == 4'(LANES) && search_wait == '0;
   end
 
-  // Run bookkeeping at the end of one tap's evaluation, one lane at a time in four
-  // steps: pick the lane's state, measure the run, decide, write back
+  // Run bookkeeping at the end of one tap's evaluation, one lane at a time in five
+  // steps: pick the lane's state from its group of four, pick the group, measure the run,
+  // decide, write back
+  localparam int GROUPS = (LANES + 3) / 4;
+
   logic [3:0]       cursor;
-  logic [LANE_BITS-1:0] pick_lane;
-  logic [1:0]       step;
+  logic [2:0]       step;
   logic             pick_good, pick_in_run, pick_have, pick_complete;
   logic [6:0]       pick_start, pick_stored, pick_distance, pick_width, pick_last;
   logic             run_closes, run_complete, run_better, run_good;
   logic [6:0]       run_width, run_centre, run_distance;
   logic             open_run, close_run, keep_run, last_lane, sweep_advance, sweep_finish;
+  logic             sweep_load;
   logic [LANES-1:0] lane_select;
 
-  assign pick_lane = cursor[LANE_BITS-1:0];
+  logic [GROUPS-1:0]      group_bad, group_in_run, group_have, group_complete;
+  logic [GROUPS-1:0][6:0] group_start, group_stored, group_distance, group_width;
 
+  // The lane state sits with each lane across the capture box, so the pick is split in
+  // two registered steps. One step from the cursor to every lane's state set ADC L's
+  // clock in the full device.
   always_ff @(posedge clk) begin
-    if (step == 2'd0) begin
-      pick_good     <= !eye_bad[pick_lane];
-      pick_last     <= eye_bad[pick_lane] ? sweep_tap - 7'd1 : sweep_tap;
-      pick_in_run   <= in_run[pick_lane];
-      pick_start    <= run_start[pick_lane];
-      pick_stored   <= stored_tap[pick_lane];
-      pick_have     <= have_eye[pick_lane];
-      pick_complete <= best_complete[pick_lane];
-      pick_distance <= best_distance[pick_lane];
-      pick_width    <= best_width[pick_lane];
+    if (step == 3'd0) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int member = 0; member < 4; member++) begin
+          if (cursor[1:0] == 2'(member) && 4 * group + member < LANES) begin
+            group_bad[group]      <= eye_bad[4 * group + member];
+            group_in_run[group]   <= in_run[4 * group + member];
+            group_start[group]    <= run_start[4 * group + member];
+            group_stored[group]   <= stored_tap[4 * group + member];
+            group_have[group]     <= have_eye[4 * group + member];
+            group_complete[group] <= best_complete[4 * group + member];
+            group_distance[group] <= best_distance[4 * group + member];
+            group_width[group]    <= best_width[4 * group + member];
+          end
+        end
+      end
     end
-    if (step == 2'd1) begin
+    if (step == 3'd1) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        if (cursor[3:2] == 2'(group)) begin
+          pick_good     <= !group_bad[group];
+          pick_last     <= group_bad[group] ? sweep_tap - 7'd1 : sweep_tap;
+          pick_in_run   <= group_in_run[group];
+          pick_start    <= group_start[group];
+          pick_stored   <= group_stored[group];
+          pick_have     <= group_have[group];
+          pick_complete <= group_complete[group];
+          pick_distance <= group_distance[group];
+          pick_width    <= group_width[group];
+        end
+      end
+    end
+    if (step == 3'd2) begin
       run_good     <= pick_good;
       run_closes   <= pick_in_run && (!pick_good || sweep_tap == 7'd127);
       run_width    <= pick_last - pick_start + 7'd1;
@@ -294,7 +331,7 @@ module adc_capture
       else if (pick_stored > pick_last) run_distance <= pick_stored - pick_last;
       else                              run_distance <= '0;
     end
-    if (step == 2'd2) begin
+    if (step == 3'd3) begin
       open_run  <= run_good && !pick_in_run;
       close_run <= run_closes;
       keep_run  <= run_width >= 7'(MIN_EYE) && run_better;
@@ -303,6 +340,13 @@ module adc_capture
       sweep_finish  <= cursor == 4'(LANES - 1) && sweep_tap == 7'd127;
       for (int lane = 0; lane < LANES; lane++) lane_select[lane] <= cursor == 4'(lane);
     end
+  end
+
+  // Copy of sweep_advance for the target load, which reaches every lane's target, so the
+  // sequencer's own copy drives only its state
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (step == 3'd3) sweep_load <= cursor == 4'(LANES - 1) && sweep_tap != 7'd127;
   end
 
   // A complete eye beats a cut one, then the nearer, then the wider
@@ -354,7 +398,7 @@ module adc_capture
   // Cycles since the taps last stopped moving. The settled flag is registered, so every
   // target change also restarts the count to keep a stale flag from passing for steady.
   logic [4:0] quiet;
-  logic       settled, target_moved;
+  logic       settled;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -475,7 +519,7 @@ module adc_capture
       if (!move_phase) begin
         for (int lane = 0; lane < LANES; lane++) begin
           delay_direction[lane] <= target[lane] < tap[lane];
-          delay_move[lane]      <= tap[lane] != target[lane];
+          delay_move[lane]      <= tap[lane] != target[lane] && !taps_settled;
         end
         move_phase <= !taps_settled;
       end else begin
@@ -521,9 +565,9 @@ module adc_capture
         end
 
         in_state[SWEEP_NEXT]: begin
-          step  <= step + 2'd1;
+          step  <= step == 3'd4 ? 3'd0 : step + 3'd1;
           timer <= '0;
-          if (step == 2'd3) begin
+          if (step == 3'd4) begin
             for (int lane = 0; lane < LANES; lane++) begin
               if (lane_select[lane] && open_run) begin
                 in_run[lane]    <= sweep_tap != 7'd127;
@@ -544,10 +588,10 @@ module adc_capture
             if (sweep_finish) in_state <= enter(CENTRE);
             if (sweep_advance) begin
               sweep_tap    <= sweep_next;
-              target       <= {LANES{sweep_next}};
               target_moved <= 1'b1;
               in_state     <= enter(SWEEP_SETTLE);
             end
+            if (sweep_load) target <= {LANES{sweep_next}};
           end
         end
 
@@ -815,8 +859,11 @@ module adc_capture
   assign bit_offset = {1'b0, frame_start};
 
   // Register block in two stages: the decode of the held address, then the read. The
-  // lane registers are selected in the decode stage already, so a lane value read is one
-  // cycle old. Writes use the low bits only.
+  // address arrives from the register bridge with the request, so the decode stage keeps
+  // to a few LUTs per flag and one select flag per lane, and the lane values are picked by
+  // those flags in the read. Picking them by the address itself spread the bridge's address
+  // over every lane register and set ADC R's clock in the full device. The decoded cases
+  // exclude each other, so the read is an OR of them. Writes use the low bits only.
   logic [3:0] lane_index;
   logic       lane_valid;
   logic       unused_wdata;
@@ -826,23 +873,18 @@ module adc_capture
   assign lane_index = reg_addr[3:0];
   assign lane_valid = lane_index < 4'(LANES) && reg_addr[15:5] == '0;
 
-  logic       decode_req, decode_write;
-  logic       decode_stored, decode_lane, decode_control, decode_status, decode_errors;
+  logic                 decode_req, decode_write;
+  logic                 decode_stored, decode_lane, decode_control, decode_status, decode_errors;
   logic [LANE_BITS-1:0] decode_index;
-  logic [6:0]           decode_stored_tap;
-  logic [26:0]          decode_lane_word;
+  logic [LANES-1:0]     stored_pick, lane_pick;
 
   always_ff @(posedge clk) begin
-    decode_write      <= reg_write;
-    decode_index      <= lane_index[LANE_BITS-1:0];
-    decode_stored_tap <= stored_tap[lane_index[LANE_BITS-1:0]];
-    decode_lane_word  <= '0;
-    decode_lane_word[6:0]   <= tap[lane_index[LANE_BITS-1:0]];
-    decode_lane_word[14:8]  <= best_width[lane_index[LANE_BITS-1:0]];
-    decode_lane_word[19:16] <= lane_position[lane_index[LANE_BITS-1:0]];
-    decode_lane_word[24]    <= delay_limit[lane_index[LANE_BITS-1:0]];
-    decode_lane_word[25]    <= have_eye[lane_index[LANE_BITS-1:0]];
-    decode_lane_word[26]    <= word_found[lane_index[LANE_BITS-1:0]];
+    decode_write <= reg_write;
+    decode_index <= lane_index[LANE_BITS-1:0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      stored_pick[lane] <= lane_index == 4'(lane) && reg_addr[15:4] == '0;
+      lane_pick[lane]   <= lane_index == 4'(lane) && reg_addr[15:4] == 12'd1 && !reg_write;
+    end
     decode_stored  <= lane_valid && !reg_addr[4];
     decode_lane    <= lane_valid && reg_addr[4] && !reg_write;
     decode_control <= reg_addr == CAP_CONTROL;
@@ -860,6 +902,41 @@ module adc_capture
       stored_tap[decode_index] <= reg_wdata[6:0];
   end
 
+  // Read data of each case
+  logic [REG_DATA_BITS-1:0] stored_read, lane_read, control_read, errors_read, status_read;
+
+  always_comb begin
+    stored_read = '0;
+    lane_read   = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stored_pick[lane]) stored_read[6:0] = stored_tap[lane];
+      if (lane_pick[lane]) begin
+        lane_read[6:0]   = tap[lane];
+        lane_read[14:8]  = best_width[lane];
+        lane_read[19:16] = lane_position[lane];
+        lane_read[24]    = delay_limit[lane];
+        lane_read[25]    = have_eye[lane];
+        lane_read[26]    = word_found[lane];
+      end
+    end
+
+    control_read = {31'd0, track_enable};
+    errors_read  = {correction_count, lock_error_count};
+
+    status_read        = '0;
+    status_read[0]     = aligned;
+    status_read[1]     = align_error;
+    status_read[7:4]   = state;
+    status_read[12:8]  = bit_offset;
+    status_read[16]    = track_limit;
+    status_read[17]    = error_no_eye;
+    status_read[18]    = error_timeout;
+    status_read[19]    = error_skew;
+    status_read[20]    = error_lock;
+    status_read[30]    = 1'(FRAME_LANES);
+    status_read[31]    = 1'(SIDE);
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack      <= 1'b0;
@@ -868,34 +945,12 @@ module adc_capture
       track_enable <= 1'b1;
     end else begin
       reg_ack   <= decode_req;
-      reg_err   <= 1'b0;
+      reg_err   <= decode_req && !(decode_stored || decode_lane || decode_control || decode_errors || decode_status);
       reg_rdata <= '0;
-      if (decode_req) begin
-        if (decode_stored) begin
-          reg_rdata[6:0] <= decode_stored_tap;
-        end else if (decode_lane) begin
-          reg_rdata[26:0] <= decode_lane_word;
-        end else if (decode_control) begin
-          if (decode_write) track_enable <= reg_wdata[0];
-          reg_rdata <= {31'd0, track_enable};
-        end else if (decode_errors) begin
-          reg_rdata <= {correction_count, lock_error_count};
-        end else if (decode_status) begin
-          reg_rdata[0]     <= aligned;
-          reg_rdata[1]     <= align_error;
-          reg_rdata[7:4]   <= state;
-          reg_rdata[12:8]  <= bit_offset;
-          reg_rdata[16]    <= track_limit;
-          reg_rdata[17]    <= error_no_eye;
-          reg_rdata[18]    <= error_timeout;
-          reg_rdata[19]    <= error_skew;
-          reg_rdata[20]    <= error_lock;
-          reg_rdata[30]    <= 1'(FRAME_LANES);
-          reg_rdata[31]    <= 1'(SIDE);
-        end else begin
-          reg_err <= 1'b1;
-        end
-      end
+      if (decode_req)
+        reg_rdata <= stored_read | lane_read | (decode_control ? control_read : '0) |
+                     (decode_errors ? errors_read : '0) | (decode_status ? status_read : '0);
+      if (decode_req && decode_control && decode_write) track_enable <= reg_wdata[0];
     end
   end
 

@@ -328,17 +328,34 @@ module sample_align
 
   logic [1:0][5:0] launch_rest;
   logic [1:0][1:0] launch_quarter;
+  logic [1:0][3:0] launch_remainder;
+  logic signed [7:0] launch_offset [2];
   logic signed [7:0] launch_position [2];
 
+  // The quarter and the remainder modulo 14 are picked side by side from launch_rest, so
+  // no product of the quarter feeds the sum. The offset is settled a cycle before the sum
+  // and the strobe choice, all of them inside the eight cycles that EVALUATE waits.
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
-      launch_rest[side]    <= mod56(8'(first_edge[side]) + 8'sd40);
-      launch_quarter[side] <= launch_rest[side] >= 6'd42 ? 2'd3 : launch_rest[side] >= 6'd28 ? 2'd2 :
-                              launch_rest[side] >= 6'd14 ? 2'd1 : 2'd0;
-      launch_cycle[side]   <= {launch_quarter[side], 1'b0};
+      launch_rest[side] <= mod56(8'(first_edge[side]) + 8'sd40);
+      if (launch_rest[side] >= 6'd42) begin
+        launch_quarter[side]   <= 2'd3;
+        launch_remainder[side] <= 4'(launch_rest[side] - 6'd42);
+      end else if (launch_rest[side] >= 6'd28) begin
+        launch_quarter[side]   <= 2'd2;
+        launch_remainder[side] <= 4'(launch_rest[side] - 6'd28);
+      end else if (launch_rest[side] >= 6'd14) begin
+        launch_quarter[side]   <= 2'd1;
+        launch_remainder[side] <= 4'(launch_rest[side] - 6'd14);
+      end else begin
+        launch_quarter[side]   <= 2'd0;
+        launch_remainder[side] <= 4'(launch_rest[side]);
+      end
+      launch_cycle[side] <= {launch_quarter[side], 1'b0};
+
       // 16 + rest % 14 is the distance to the state-0 frame; 7 rounds to the nearest strobe
-      launch_position[side] <= 8'(launch_rest[side]) - 8'(14 * int'(launch_quarter[side])) + 8'sd23
-                               - 8'(parity_seen[side]) - (side == LEFT ? 8'(LEFT_ARRIVAL) : right_reference);
+      launch_offset[side]   <= 8'sd23 - 8'(parity_seen[side]) - (side == LEFT ? 8'(LEFT_ARRIVAL) : right_reference);
+      launch_position[side] <= 8'(launch_remainder[side]) + launch_offset[side];
       launch_strobes[side]  <= launch_position[side] < 8'sd14 ? 2'd0 : launch_position[side] < 8'sd28 ? 2'd1 :
                                launch_position[side] < 8'sd42 ? 2'd2 : 2'd3;
     end

@@ -39,12 +39,22 @@ module frame_slots
   localparam logic [6:0] STATE_1 = 7'b0000001;
   localparam logic [6:0] STATE_7 = 7'b1111111;
 
+  // Local reset copy. The capture reset reaches every flop of the capture and of this
+  // half, and its release to the slot write logic missed the capture clock in the full
+  // device, so this half takes one flop of its own, set at once and released an edge later.
+  logic slots_rst;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) slots_rst <= 1'b1;
+    else     slots_rst <= 1'b0;
+  end
+
   // Frame spacing, 3 and 4 cycles in turn
   logic [2:0] gap;
   logic       after_short_gap;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)              gap <= '0;
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst)        gap <= '0;
     else if (frame_valid) gap <= 3'd1;
     else if (gap != 3'd7) gap <= gap + 3'd1;
   end
@@ -52,8 +62,8 @@ module frame_slots
   assign after_short_gap = frame_valid && gap == 3'd3;
 
   // Johnson marker, state 0 on a frame that follows a 3-cycle gap
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst) begin
       johnson       <= STATE_0;
       marked        <= 1'b0;
       marker_parity <= 1'b0;
@@ -74,8 +84,8 @@ module frame_slots
   // Capture cycle count
   logic [4:0] cycle_count;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst) begin
       cycle_count <= '0;
       cycle_gray  <= '0;
     end else begin
@@ -92,7 +102,7 @@ module frame_slots
   logic request_sync, loading;
   logic [7:0] count, write_count, held_count;
 
-  sync_bit u_request_sync (.clk(clk), .rst(rst), .d(load_request), .q(request_sync));
+  sync_bit u_request_sync (.clk(clk), .rst(slots_rst), .d(load_request), .q(request_sync));
 
   always_ff @(posedge clk) held_count <= load_count;
 
@@ -100,8 +110,8 @@ module frame_slots
   logic       at_state_0;
   logic [7:0] next_count;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) at_state_0 <= 1'b0;
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst) at_state_0 <= 1'b0;
     else     at_state_0 <= marked && johnson == 7'b1000000;
   end
 
@@ -115,8 +125,8 @@ module frame_slots
   assign write_count = load_due ? held_count : count;
   assign next_count  = load_due ? held_count + 8'd1 : count + 8'd1;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst) begin
       count    <= '0;
       load_ack <= 1'b0;
     end else if (frame_valid) begin
@@ -128,7 +138,7 @@ module frame_slots
   // Arrival stamp from the processing domain
   logic [4:0] stamp_seen, stamp;
 
-  sync_bit #(.WIDTH(5)) u_stamp_sync (.clk(clk), .rst(rst), .d(stamp_gray), .q(stamp_seen));
+  sync_bit #(.WIDTH(5)) u_stamp_sync (.clk(clk), .rst(slots_rst), .d(stamp_gray), .q(stamp_seen));
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] value;
@@ -148,8 +158,8 @@ module frame_slots
   logic [LANES_PER_ADC*ADC_BITS+12:0] write_word;
   logic [7:0]                         written_gray;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_enable <= 1'b0;
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst) write_enable <= 1'b0;
     else     write_enable <= frame_valid;
   end
 
@@ -159,8 +169,8 @@ module frame_slots
     written_gray <= next_count ^ (next_count >> 1);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)               count_gray <= '0;
+  always_ff @(posedge clk or posedge slots_rst) begin
+    if (slots_rst)         count_gray <= '0;
     else if (write_enable) count_gray <= written_gray;
   end
 
