@@ -65,8 +65,10 @@ stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
    complete one. Of two complete runs the one nearer to the stored tap wins (distance 0
    when the stored tap lies inside the run), and of two cut runs the wider one wins. On a
    tie the run found first, at the lower taps, is kept. The lane is set to the centre of
-   its best run. The bookkeeping takes one lane at a time in four cycles (pick, measure,
-   decide, write back), so no comparison feeds a register enable in the same cycle.
+   its best run. The bookkeeping takes one lane at a time in five cycles (pick the lane
+   within its group of four, pick the group, measure, decide, write back), so no
+   comparison feeds a register enable in the same cycle and no cursor reaches every
+   lane's state in one cycle.
 3. Lane 0 is kept within one bit period in the middle of the delay line, taps 28 to 98
    (71 taps of the assumed 25 ps make a bit). A centre above 98 is moved down by 71 taps
    to the same point of the previous bit, and one below 28 up by 71. Its tap therefore
@@ -81,8 +83,15 @@ stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
    the next lane once the word is found. Each lane's offset is taken and checked as its
    word is found.
 
-The whole sweep takes 128 x about 80 capture cycles, about 75 us with the default
-parameters. The word search then takes about 42 cycles per lane (seven to fill, and nine
+A tap mover steps every delay line one tap per two cycles towards its target, raising
+``MOVE`` in one cycle and counting the tap in the next. Each lane compares its tap with
+its target into a flop of its own, and the mover reads these flags a cycle late, with a
+target written in the last cycle counting as a difference. A stale flag can therefore
+only add one idle move cycle at the end of a move, and ``MOVE`` rises only in a cycle that
+starts a move, so a delay line and its tap count always agree.
+
+The whole sweep takes 128 x about 95 capture cycles, about 87 us with the default
+parameters on ADC R and a little less on ADC L. The word search then takes about 42 cycles per lane (seven to fill, and nine
 sightings of a word that comes every 3.5 cycles), about 2.7 us for ADC R's nine lanes.
 A new rising ``align_request`` restarts training at once, from tap 0 again.
 
@@ -112,7 +121,7 @@ complete eye, so the lane comes back near the middle of the line. In the unit te
 This follows drift of the bit clock against the lanes (the ADC's output delays over
 temperature) by at most one tap per round. A round is the interval plus two probes. The
 first probe moves the tap for 2\ *d* cycles and the second for 4\ *d*, and each then
-needs about 15 cycles of settling and 56 cycles for its 16 frames, so a round takes
+needs about 17 cycles of settling and 56 cycles for its 16 frames, so a round takes
 about 4,240 + 6\ *d* capture cycles. With the default interval of 4,096 and *d* from 4
 to 17 taps that is 30.5 to 31.0 us, so tracking follows at most one 25 ps tap per
 30.5 us, or 0.82 ps/us. The interface specification assumes at most 0.8 ps/us of eye
@@ -175,9 +184,9 @@ Capture registers
 Offsets from ``REG_CAPL_BASE`` or ``REG_CAPR_BASE``. An unmapped address, or a write
 to a read-only register, is acknowledged with ``reg_err``. Every request gets exactly
 one ``reg_ack``, two cycles after ``reg_req``. The first cycle registers the decode of
-the address, which the register bridge holds until the answer, together with the
-addressed lane's values, and the second reads. A lane register therefore shows its value
-from one cycle before the read.
+the address, which the register bridge holds until the answer, as one flag per case and
+one select flag per lane. The second cycle picks the addressed lane's values by its flag
+and reads, so a lane register shows its value at the read.
 
 =================== ====== ===========================================================
 Offset              Access Contents
@@ -487,7 +496,10 @@ Resets
 
 A capture-domain reset stops the sequencer, clears ``aligned``, ``align_error``, the
 error counters and the capture half of ``sample_align`` (frame count, marker, load
-acknowledge), and holds ``frame_valid`` and ``reg_ack`` low. It keeps
+acknowledge), and holds ``frame_valid`` and ``reg_ack`` low. The capture half of
+``sample_align`` takes the reset through a flop of its own, which is set at once and
+released one capture cycle after the reset, to keep the reset's wide net off its
+timing. It keeps
 ``CAP_LANE_DELAY``, and the delay lines keep their taps until the next training loads
 them. The processing side sees ``aligned`` fall and latches ``capture_fault``.
 
@@ -626,22 +638,30 @@ Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context runs (Yosys ``synth_ecp5 -nowidelut``, nextpnr ``--placer static``) on seeds
-1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 1a787d7, which
+1 to 3 of commit 67e98e1. The ``adc_capture`` rows come from ``tb/unit/capture/timing``, which
 replaces the I/O and clock primitives by fabric stand-ins, times the logic behind them on the
 DCO port and routes with router1. The ``sample_align`` row comes from ``python3 flow/ooc.py
-sample_align`` (router2) on commit b45e52a.
+sample_align`` (router2).
 
 =========================== ============= ======== ======= ================ =====================
 Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Seeds 1, 2 and 3
 =========================== ============= ======== ======= ================ =====================
-``adc_capture``, ADC L      2,138         1,200    0       capture, 187 MHz 199.5, 209.0, 203.5 MHz
-``adc_capture``, ADC R      2,807         1,446    0       capture, 187 MHz 205.0, 195.9, 196.2 MHz
-``sample_align``            2,089         1,407    64      capture L,       215.5, 233.4, 225.4 MHz
+``adc_capture``, ADC L      2,269         1,262    0       capture, 187 MHz 203.5, 210.3, 210.9 MHz
+``adc_capture``, ADC R      2,979         1,543    0       capture, 187 MHz 200.8, 195.1, 198.4 MHz
+``sample_align``            2,068         1,427    64      capture L,       235.0, 217.1, 219.3 MHz
                                                            187 MHz
-                                                           capture R,       208.8, 234.3, 217.4 MHz
+                                                           capture R,       217.8, 240.6, 198.9 MHz
                                                            187 MHz
-                                                           proc, 107 MHz    115.9, 115.7, 111.2 MHz
+                                                           proc, 107 MHz    126.6, 120.5, 128.5 MHz
 =========================== ============= ======== ======= ================ =====================
+
+Commit 67e98e1 registers the last shell paths of the routed images in these units: the launch
+position of the frame count load, the eye bookkeeping's pick, the tap mover's settle compare,
+the register block's lane select and the slot logic's reset. The ``runs/ooc_units`` record has
+the paths and the figures of the commit before. The processing clock's worst path is now the
+static arrival chain into ``left_error`` (3.0 ns of logic). The captures' worst paths are the
+run measure into ``run_distance`` and the sweep tap into the targets (ADC L), and the word
+search into ``word_position`` and the drift tracker's next taps (ADC R).
 
 On commit c27900a, before the slot write stage, ``sample_align`` reached only 174.2 and 178.5
 MHz on the two capture clocks on seed 3, its worst path the held count through the next count
@@ -659,7 +679,8 @@ worst paths then ran from the binary-coded sequencer state through its decodes i
 next-state and register enable logic, with the nine-wide AND of the word-found flags and
 18-bit timer compares in the same cycle. The sequencer is now one-hot, those compares are
 registered a cycle ahead, the word search is shared (see Training), and the register block
-selects a lane's values in its decode stage.
+selected a lane's values in its decode stage until commit 67e98e1 moved that select into the
+read behind one flag per lane (see Capture registers).
 
 The stand-in gearing of these runs is a chain of fabric flops, which Yosys can merge with
 part of each lane's history, so their LUT4 counts are not those of the image. In the image netlist

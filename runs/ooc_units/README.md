@@ -17,9 +17,9 @@ and they still use router1.
 
 | Unit | Clock | Target (MHz) | Fmax (MHz) | Logic cells | Met |
 |---|---|---|---|---|---|
-| `adc_capture`, ADC L without a frame lane (fabric behind the I/O cells) | capture | 187 | 199.5, 209.0, 203.5 (seeds 1 to 3) | 2,138 | yes |
-| `adc_capture`, ADC R with its frame lane (fabric behind the I/O cells) | capture | 187 | 205.0, 195.9, 196.2 (seeds 1 to 3) | 2,807 | yes |
-| `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 115.9 / 215.5 / 208.8, 115.7 / 233.4 / 234.3, 111.2 / 225.4 / 217.4 (seeds 1 to 3) | 2,089 | yes |
+| `adc_capture`, ADC L without a frame lane (fabric behind the I/O cells) | capture | 187 | 203.5, 210.3, 210.9 (seeds 1 to 3) | 2,269 | yes |
+| `adc_capture`, ADC R with its frame lane (fabric behind the I/O cells) | capture | 187 | 200.8, 195.1, 198.4 (seeds 1 to 3) | 2,979 | yes |
+| `sample_align` | processing / capture L / capture R | 107 / 187 / 187 | 126.6 / 235.0 / 217.8, 120.5 / 217.1 / 240.6, 128.5 / 219.3 / 198.9 (seeds 1 to 3) | 2,068 | yes |
 | `proc_shell` | processing | 107 | 124.4 (seed 2: 114.5) | 10,237 | yes |
 | `control` | system | 167 | 189.0, 177.7, 186.2 (seeds 1 to 3) | 1,634 | yes |
 | `event_fifo` | write / read | 107 / 167 | 233.0 / 233.4 (seed 1) | 126 | yes |
@@ -30,14 +30,15 @@ and they still use router1.
 | `dgtz_role`, image B | processing | 107 | 107.7, 101.1, 101.5 (seeds 1 to 3) | 35,890 | no, seed 1 meets 107 |
 
 Two units miss the one-third margin: the event buffer on seed 2 (seeds 1 and 3 meet it, and
-seed 2 meets 125 MHz) and image B's role on seeds 2 and 3. Their causes are below. The capture,
-alignment, control and event buffer rows come from the work on the full device's shell paths at
-the end of this record.
+seed 2 meets 125 MHz) and image B's role on seeds 2 and 3. Their causes are below. The capture
+and alignment rows come from commit 67e98e1 ("The last shell paths before the freeze"), the
+control and event buffer rows from the work on the full device's shell paths.
 
 ## Capture and alignment
 
-The capture rows of the table above now come from `tb/unit/capture/timing` on commit 1a787d7
-and the `sample_align` row from commit b45e52a (see "Shell paths in the full device" below). The
+The capture rows of the table above now come from `tb/unit/capture/timing` and the
+`sample_align` row from `flow/ooc.py`, both on commit 67e98e1 (see "The last shell paths before
+the freeze" below). The
 passes described in this section gave the earlier figures: the capture on commit 305138b, seeds
 1 and 2, with ADC L's capture built without a frame lane and ADC R's with one, and `sample_align`
 on commit 642332f.
@@ -813,6 +814,76 @@ and a second routed seed of commit 739ae7a. The trigger-out latency, the E1 case
 on commits 3c26eb8 and 739ae7a only in simulation. The locked builds of both images on the
 placement taken from this shell (commit 57833c9) are recorded in `runs/image_a_locked` and
 `runs/image_b_pnr`.
+
+## The last shell paths before the freeze
+
+The locked builds of both images on the committed placement (`runs/image_a_locked`,
+`runs/image_b_pnr`) met every clock on their passing seeds, but five shell paths stood at or near
+the 5% line of their clock (capture 6.79 of 7.14 ns, processing 11.88 of 12.5 ns). Commit 67e98e1
+registers all of them before the shell netlist is frozen.
+
+| Clock | Path in the routed images | Delay (ns) | Logic (ns) | Cause |
+|---|---|---|---|---|
+| processing | `u_align.launch_quarter` into `launch_position[0]` | 11.6 to 12.0 | about 5.05 | the sum took 14 times the quarter and three more adders in one cycle |
+| capture L | the eye bookkeeping's cursor into `pick_distance`, `pick_stored`, `pick_width` | 7.01, 6.94, 6.69 | 1.30 | one cursor selected every lane's state across the capture box in one cycle |
+| capture R | a tap or target flop into `move_phase` | 7.02 | 1.66 | all nine lanes' tap compares gathered into the mover in one cycle |
+| capture R | `sweep_advance` into `in_state` | 6.39 | | the same flop also loaded every lane's target |
+| capture R | `u_control.u_capr_bridge.target_addr` into `decode_lane_word` | 6.88 | 1.12 | the bridge's address selected every lane's register values in the decode stage |
+| capture L | `capl_rst` into `u_align.g_side[0].u_slots` count flops | 6.72 | 0.68 | the capture reset's wide net reached the slot logic |
+
+The fixes, all in the capture and alignment units:
+
+- `sample_align` picks the launch quarter and the remainder modulo 14 side by side, and the
+  offset (23, less the parity and the arrival reference) a cycle before the sum. The chain now
+  ends five cycles after the measurement, inside the eight that the evaluate state waits, so
+  the loaded counts, the read point and the trigger-out latency do not move.
+- The eye bookkeeping picks a lane within its group of four in one cycle and the group in the
+  next, five cycles per lane instead of four. The sweep gets about 9 cycles longer per tap.
+- Each lane registers its own tap compare, and the mover reads the flags a cycle late, counting
+  a target written in the last cycle as a difference. A stale flag only adds an idle move cycle
+  after each move, and `MOVE` rises only in a cycle that starts a move, so no delay line can
+  step without its tap count.
+- A kept copy of `sweep_advance` loads the targets, and the sequencer's copy drives its state.
+- The register block's decode stage registers one select flag per lane, and the read stage picks
+  the lane values by them. `reg_ack` still comes two cycles after `reg_req`, and a lane register
+  now shows its value at the read instead of a cycle before it.
+- `frame_slots` takes the capture reset through a flop of its own, set at once and released one
+  capture cycle later.
+
+We kept `interval_reached` (a timer flop) into `lock_settled` (6.04 to 6.40 ns, below the line)
+as it was. A register in the timer compare leaves the flag stale for two cycles after the timer
+restarts on entry to tracking, where the extraction points of the frame check are still settling,
+so it would let a false frame lock miss through.
+
+| Unit, clock (target) | Before, seeds 1 / 2 / 3 (commit) | Commit 67e98e1, seeds 1 / 2 / 3 |
+|---|---|---|
+| `adc_capture` ADC L, capture (187) | 199.5 / 209.0 / 203.5 (1a787d7) | 203.5 / 210.3 / 210.9 |
+| `adc_capture` ADC R, capture (187) | 205.0 / 195.9 / 196.2 (1a787d7) | 200.8 / 195.1 / 198.4 |
+| `sample_align`, processing (107) | 115.9 / 115.7 / 111.2 (b45e52a) | 126.6 / 120.5 / 128.5 |
+| `sample_align`, capture L (187) | 215.5 / 233.4 / 225.4 (b45e52a) | 235.0 / 217.1 / 219.3 |
+| `sample_align`, capture R (187) | 208.8 / 234.3 / 217.4 (b45e52a) | 217.8 / 240.6 / 198.9 |
+
+```
+adc_capture_l:  Info: Max frequency for clock 'dco': 203.54 MHz (PASS at 187.02 MHz)
+adc_capture_r:  Info: Max frequency for clock 'dco': 195.05 MHz (PASS at 187.02 MHz)
+PASS ooc sample_align seed 1: clk 126.6 of 107, capl_clk 235.0 of 187, capr_clk 217.8 of 187 MHz, 2068 logic cells
+```
+
+The captures are from `tb/unit/capture/timing` (router1) and `sample_align` from
+`python3 flow/ooc.py sample_align` (router2). None of the old paths is among the worst any more.
+The processing clock's worst path is the static arrival chain into `left_error` (3.0 ns of logic,
+4.7 to 5.2 ns of routing), ADC L's the run measure into `run_distance` and the sweep tap into the
+targets, and ADC R's the word search into `word_position` and the drift tracker's next taps. The
+captures gained 131 (ADC L) and 172 (ADC R) logic cells and 62 and 97 flip-flops, mostly the
+group registers of the pick, and `sample_align` 20 flip-flops.
+
+The capture unit test (seed 1) gave the same 573.5 ns from the sampling instant to the strobe and
+239 us to the delay line end as before, and the top-level `r2` case measured 693.76 to 693.78 ns
+(image A) and 693.75 to 693.77 ns (image B) from the step to trigger-out over four locks.
+
+Not run: a full-device build of either image on this commit. The placement has to be taken again
+for the changed shell netlist before the freeze, and the five paths above are confirmed gone only
+out of context.
 
 ## Not run
 
