@@ -876,15 +876,10 @@ module adc_capture
   logic                 decode_req, decode_write;
   logic                 decode_stored, decode_lane, decode_control, decode_status, decode_errors;
   logic [LANE_BITS-1:0] decode_index;
-  logic [LANES-1:0]     stored_pick, lane_pick;
 
   always_ff @(posedge clk) begin
     decode_write <= reg_write;
     decode_index <= lane_index[LANE_BITS-1:0];
-    for (int lane = 0; lane < LANES; lane++) begin
-      stored_pick[lane] <= lane_index == 4'(lane) && reg_addr[15:4] == '0;
-      lane_pick[lane]   <= lane_index == 4'(lane) && reg_addr[15:4] == 12'd1 && !reg_write;
-    end
     decode_stored  <= lane_valid && !reg_addr[4];
     decode_lane    <= lane_valid && reg_addr[4] && !reg_write;
     decode_control <= reg_addr == CAP_CONTROL;
@@ -908,16 +903,14 @@ module adc_capture
   always_comb begin
     stored_read = '0;
     lane_read   = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (stored_pick[lane]) stored_read[6:0] = stored_tap[lane];
-      if (lane_pick[lane]) begin
-        lane_read[6:0]   = tap[lane];
-        lane_read[14:8]  = best_width[lane];
-        lane_read[19:16] = lane_position[lane];
-        lane_read[24]    = delay_limit[lane];
-        lane_read[25]    = have_eye[lane];
-        lane_read[26]    = word_found[lane];
-      end
+    if (decode_stored) stored_read[6:0] = stored_tap[decode_index];
+    if (decode_lane) begin
+      lane_read[6:0]   = tap[decode_index];
+      lane_read[14:8]  = best_width[decode_index];
+      lane_read[19:16] = lane_position[decode_index];
+      lane_read[24]    = delay_limit[decode_index];
+      lane_read[25]    = have_eye[decode_index];
+      lane_read[26]    = word_found[decode_index];
     end
 
     control_read = {31'd0, track_enable};
