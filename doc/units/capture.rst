@@ -185,7 +185,7 @@ Offsets from ``REG_CAPL_BASE`` or ``REG_CAPR_BASE``. An unmapped address, or a w
 to a read-only register, is acknowledged with ``reg_err``. Every request gets exactly
 one ``reg_ack``, two cycles after ``reg_req``. The first cycle registers the decode of
 the address, which the register bridge holds until the answer, as one flag per case and
-one select flag per lane. The second cycle picks the addressed lane's values by its flag
+a copy of the lane index. The second cycle picks the addressed lane's values by that copy
 and reads, so a lane register shows its value at the read.
 
 =================== ====== ===========================================================
@@ -638,16 +638,16 @@ Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context runs (Yosys ``synth_ecp5 -nowidelut``, nextpnr ``--placer static``) on seeds
-1 to 3 of commit 67e98e1. The ``adc_capture`` rows come from ``tb/unit/capture/timing``, which
+1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 50ec51d, which
 replaces the I/O and clock primitives by fabric stand-ins, times the logic behind them on the
 DCO port and routes with router1. The ``sample_align`` row comes from ``python3 flow/ooc.py
-sample_align`` (router2).
+sample_align`` (router2) on commit 67e98e1, and the unit has not changed since.
 
 =========================== ============= ======== ======= ================ =====================
 Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Seeds 1, 2 and 3
 =========================== ============= ======== ======= ================ =====================
-``adc_capture``, ADC L      2,269         1,262    0       capture, 187 MHz 203.5, 210.3, 210.9 MHz
-``adc_capture``, ADC R      2,979         1,543    0       capture, 187 MHz 200.8, 195.1, 198.4 MHz
+``adc_capture``, ADC L      2,153         1,246    0       capture, 187 MHz 192.4, 189.5, 197.3 MHz
+``adc_capture``, ADC R      2,868         1,525    0       capture, 187 MHz 208.5, 203.7, 207.2 MHz
 ``sample_align``            2,068         1,427    64      capture L,       235.0, 217.1, 219.3 MHz
                                                            187 MHz
                                                            capture R,       217.8, 240.6, 198.9 MHz
@@ -660,8 +660,13 @@ position of the frame count load, the eye bookkeeping's pick, the tap mover's se
 the register block's lane select and the slot logic's reset. The ``runs/ooc_units`` record has
 the paths and the figures of the commit before. The processing clock's worst path is now the
 static arrival chain into ``left_error`` (3.0 ns of logic). The captures' worst paths are the
-run measure into ``run_distance`` and the sweep tap into the targets (ADC L), and the word
-search into ``word_position`` and the drift tracker's next taps (ADC R).
+run measure from ``pick_stored`` and ``pick_start`` and the word search (ADC L), and the run
+measure, the eye window's end and the one-hot state (ADC R), four to six LUTs each.
+
+Commit 67e98e1 first selected the lane values in the read by one flag per lane. That cost
+151 LUT4 more than a select by the lane index, and ADC R's capture box then needed 3,013 LUTs
+against its limit of 2,956 (80% of 3,696), so the full-device flow stopped at the region check.
+Commit 50ec51d selects by the index and needs 2,946 (79.7%).
 
 On commit c27900a, before the slot write stage, ``sample_align`` reached only 174.2 and 178.5
 MHz on the two capture clocks on seed 3, its worst path the held count through the next count
@@ -680,7 +685,7 @@ next-state and register enable logic, with the nine-wide AND of the word-found f
 18-bit timer compares in the same cycle. The sequencer is now one-hot, those compares are
 registered a cycle ahead, the word search is shared (see Training), and the register block
 selected a lane's values in its decode stage until commit 67e98e1 moved that select into the
-read behind one flag per lane (see Capture registers).
+read (see Capture registers).
 
 The stand-in gearing of these runs is a chain of fabric flops, which Yosys can merge with
 part of each lane's history, so their LUT4 counts are not those of the image. In the image netlist

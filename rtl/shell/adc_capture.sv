@@ -860,8 +860,8 @@ module adc_capture
 
   // Register block in two stages: the decode of the held address, then the read. The
   // address arrives from the register bridge with the request, so the decode stage keeps
-  // to a few LUTs per flag and one select flag per lane, and the lane values are picked by
-  // those flags in the read. Picking them by the address itself spread the bridge's address
+  // to a few LUTs per flag and a copy of the lane index, and the lane values are picked by
+  // that copy in the read. Picking them by the address itself spread the bridge's address
   // over every lane register and set ADC R's clock in the full device. The decoded cases
   // exclude each other, so the read is an OR of them. Writes use the low bits only.
   logic [3:0] lane_index;

@@ -819,8 +819,8 @@ placement taken from this shell (commit 57833c9) are recorded in `runs/image_a_l
 
 The locked builds of both images on the committed placement (`runs/image_a_locked`,
 `runs/image_b_pnr`) met every clock on their passing seeds, but five shell paths stood at or near
-the 5% line of their clock (capture 6.79 of 7.14 ns, processing 11.88 of 12.5 ns). Commit 67e98e1
-registers all of them before the shell netlist is frozen.
+the 5% line of their clock (capture 6.79 of 7.14 ns, processing 11.88 of 12.5 ns). Commits
+67e98e1 and 50ec51d register all of them but one before the shell netlist is frozen.
 
 | Clock | Path in the routed images | Delay (ns) | Logic (ns) | Cause |
 |---|---|---|---|---|
@@ -844,8 +844,8 @@ The fixes, all in the capture and alignment units:
   after each move, and `MOVE` rises only in a cycle that starts a move, so no delay line can
   step without its tap count.
 - A kept copy of `sweep_advance` loads the targets, and the sequencer's copy drives its state.
-- The register block's decode stage registers one select flag per lane, and the read stage picks
-  the lane values by them. `reg_ack` still comes two cycles after `reg_req`, and a lane register
+- The register block's decode stage registers its case flags and a copy of the lane index, and
+  the read stage picks the lane values by that copy. `reg_ack` still comes two cycles after `reg_req`, and a lane register
   now shows its value at the read instead of a cycle before it.
 - `frame_slots` takes the capture reset through a flop of its own, set at once and released one
   capture cycle later.
@@ -855,27 +855,44 @@ as it was. A register in the timer compare leaves the flag stale for two cycles 
 restarts on entry to tracking, where the extraction points of the frame check are still settling,
 so it would let a false frame lock miss through.
 
-| Unit, clock (target) | Before, seeds 1 / 2 / 3 (commit) | Commit 67e98e1, seeds 1 / 2 / 3 |
+| Unit, clock (target) | Before, seeds 1 / 2 / 3 (commit) | After, seeds 1 / 2 / 3 (commit) |
 |---|---|---|
-| `adc_capture` ADC L, capture (187) | 199.5 / 209.0 / 203.5 (1a787d7) | 203.5 / 210.3 / 210.9 |
-| `adc_capture` ADC R, capture (187) | 205.0 / 195.9 / 196.2 (1a787d7) | 200.8 / 195.1 / 198.4 |
-| `sample_align`, processing (107) | 115.9 / 115.7 / 111.2 (b45e52a) | 126.6 / 120.5 / 128.5 |
-| `sample_align`, capture L (187) | 215.5 / 233.4 / 225.4 (b45e52a) | 235.0 / 217.1 / 219.3 |
-| `sample_align`, capture R (187) | 208.8 / 234.3 / 217.4 (b45e52a) | 217.8 / 240.6 / 198.9 |
+| `adc_capture` ADC L, capture (187) | 199.5 / 209.0 / 203.5 (1a787d7) | 192.4 / 189.5 / 197.3 (50ec51d) |
+| `adc_capture` ADC R, capture (187) | 205.0 / 195.9 / 196.2 (1a787d7) | 208.5 / 203.7 / 207.2 (50ec51d) |
+| `sample_align`, processing (107) | 115.9 / 115.7 / 111.2 (b45e52a) | 126.6 / 120.5 / 128.5 (67e98e1) |
+| `sample_align`, capture L (187) | 215.5 / 233.4 / 225.4 (b45e52a) | 235.0 / 217.1 / 219.3 (67e98e1) |
+| `sample_align`, capture R (187) | 208.8 / 234.3 / 217.4 (b45e52a) | 217.8 / 240.6 / 198.9 (67e98e1) |
 
 ```
-adc_capture_l:  Info: Max frequency for clock 'dco': 203.54 MHz (PASS at 187.02 MHz)
-adc_capture_r:  Info: Max frequency for clock 'dco': 195.05 MHz (PASS at 187.02 MHz)
+adc_capture_l:  Info: Max frequency for clock 'dco': 189.54 MHz (PASS at 187.02 MHz)
+adc_capture_r:  Info: Max frequency for clock 'dco': 203.67 MHz (PASS at 187.02 MHz)
 PASS ooc sample_align seed 1: clk 126.6 of 107, capl_clk 235.0 of 187, capr_clk 217.8 of 187 MHz, 2068 logic cells
 ```
 
 The captures are from `tb/unit/capture/timing` (router1) and `sample_align` from
 `python3 flow/ooc.py sample_align` (router2). None of the old paths is among the worst any more.
 The processing clock's worst path is the static arrival chain into `left_error` (3.0 ns of logic,
-4.7 to 5.2 ns of routing), ADC L's the run measure into `run_distance` and the sweep tap into the
-targets, and ADC R's the word search into `word_position` and the drift tracker's next taps. The
-captures gained 131 (ADC L) and 172 (ADC R) logic cells and 62 and 97 flip-flops, mostly the
-group registers of the pick, and `sample_align` 20 flip-flops.
+4.7 to 5.2 ns of routing). The captures' are the run measure from `pick_stored` and `pick_start`
+and the word search (ADC L, 1.3 to 1.9 ns of logic), and the run measure, the eye window's end
+and the one-hot state (ADC R). ADC L's margin over 187 MHz fell from 6.7 to 1.3% on its worst
+seed, on the same measure step that the pick feeds, which is not changed. `sample_align` lost
+its two MULT18X18D: image A's packed netlist has 80 multipliers, against 82 before, so the
+"vernier's multiplier" of the full-device path was the product of the quarter.
+
+Commit 67e98e1 first picked the lane register values in the read by one flag per lane. It cost
+151 LUT4 more than a select by the index (Yosys, ADC R alone: 2,255 against 2,104 with the old
+decode and 2,131 with the index), and the first full-device run of that commit stopped at the
+region check:
+
+    RuntimeError: REGION CHECK FAILED: capture_right_core lut 3013 > 2956 (80% of 3696)
+
+Commit 50ec51d selects by the index, and the region check passes in both images:
+
+    region capture_right_core shell lut  need   2946 (build   2946, image B      0, reserve    0) sites   3696 fill  79.7% limit 80%
+
+That leaves ten LUTs in ADC R's capture box. Its capture takes 1,525 flip-flops and 2,868 logic
+cells out of context, against 1,446 and 2,807 before, mostly the group registers of the pick.
+`sample_align` has 20 flip-flops more and 21 logic cells fewer.
 
 The capture unit test (seed 1) gave the same 573.5 ns from the sampling instant to the strobe and
 239 us to the delay line end as before, and the top-level `r2` case measured 693.76 to 693.78 ns
