@@ -898,9 +898,30 @@ The capture unit test (seed 1) gave the same 573.5 ns from the sampling instant 
 239 us to the delay line end as before, and the top-level `r2` case measured 693.76 to 693.78 ns
 (image A) and 693.75 to 693.77 ns (image B) from the step to trigger-out over four locks.
 
-Not run: a full-device build of either image on this commit. The placement has to be taken again
-for the changed shell netlist before the freeze, and the five paths above are confirmed gone only
-out of context.
+Image A was then placed and routed unlocked on commit 50ec51d (`python3 flow/pnr.py --image a
+--seed n --json build/synth/image_a.json --lpf constraints/dgtz.lpf --floorplan
+constraints/floorplan.json`, static placer, router2, shell netlist `a071af14`). Seed 3 was
+stopped at the start to keep the machine's load down. Both other seeds routed with every cell in
+its region, no hold violation and all 56 crossing rows within their bounds:
+
+| Clock (target, MHz) | Locked builds, commit 57833c9 | Seed 1 | Seed 2 |
+|---|---|---|---|
+| processing (80) | 83.6 to 85.0 | 108.9 | 105.2 |
+| capture L (140) | 142.7 to 160.4 | 146.7 | 156.6 |
+| capture R (140) | 156.2 to 162.9 | 170.5 | 151.5 |
+| system (125) | 109.8 to 136.1 | **123.5** | 138.6 |
+
+    MEMBERSHIP: 100195 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+    Info: Router2 time 888.29s (seed 1), 908.76s (seed 2)
+
+None of the six paths appears. The processing clock's worst paths are now a front end's gain
+product (seed 1) and a role copy (seed 2). Capture L on seed 1 still sits inside the 5% line
+(6.82 ns) on the word search, `search_lane` into the `word_position` enables (1.65 ns of logic),
+a path that was not in the list and that we have not changed. The lane register read, from
+`decode_index` into `reg_rdata`, is the worst path of capture R on seed 1 (5.86 ns) and of
+capture L on seed 2 (6.39 ns). The system clock misses on seed 1 on the MDC divider's carry chain,
+a control path outside these units. Image B was not built on this commit, and the shell placement
+has not been taken again.
 
 ## Not run
 
