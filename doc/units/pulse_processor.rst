@@ -204,9 +204,10 @@ The latency of a hit counts from the first sample of its pulse.
    * - completion
      - arming sample + *E*
    * - hand-over to the merge
-     - at most 96 samples after completion
+     - at most 96 samples after completion, while ``capture_fault`` is low
    * - sent by the merge
-     - when ``timestamp`` reaches the time sample + 2,176, then as ``event_ready`` allows
+     - when ``sample_index`` reaches the index of the time sample + 2,176, then as
+       ``event_ready`` allows. Hits held during a capture fault are described with the merge.
 
 Each sample has two 80 MHz cycles, and a pipeline stage that served one channel would be busy
 in only one of them. Two channels therefore share one datapath (``pulse_channel``), channel 2 *m*
@@ -412,7 +413,8 @@ per crossing and miss the hand-over limit below.
 
 An entry takes its time fields from one bus per channel, which carries those of the opening sample
 in the opening stage and those of the sample before in the crossing stage. It keeps only the low
-13 bits of the time, and the merge rebuilds the rest. A crossing at the first sample after a start
+13 bits of the sample's ``sample_index`` and its epoch, and the merge rebuilds the full index and
+the time from them. A crossing at the first sample after a start
 has no sample before it, and its time fields must read zero, so a mark stored with the fraction
 travels with the hit and makes the merge clear them.
 
@@ -420,8 +422,8 @@ The hand-over to the merge takes four cycles. A channel with a completed entry r
 ``hit_valid``. The merge grants one offering channel per cycle in turn, and the granted channel
 reads the entry out in the grant cycle, so its ``hit`` register carries the hit in the next cycle
 only. At every other time ``hit`` reads zero, so the merge gathers the 16 channels with an OR
-rather than a multiplexer. The merge counts the hit in its queue a cycle later, rebuilds its time
-and writes it into the queue in the cycle after that, and answers with a take, after which the
+rather than a multiplexer. The merge counts the hit in its queue a cycle later, rebuilds its index
+and time and writes it into the queue in the cycle after that, and answers with a take, after which the
 channel offers its next hit.
 
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
@@ -435,14 +437,16 @@ counted. Refused hits are the only ones the role drops. A channel's queue fills 
 event stream is held back long enough for 64 of its hits to gather, or when the channel's own
 rate exceeds what the hold can keep (64 hits in 2,176 samples, about 1.2 million counts/s).
 
-The hand-over limit of 96 samples holds when a channel's divider keeps up. Each divider serves
-one crossing per 11 cycles (5.5 samples), and a run of 16 entries closed together by a fault,
-whose searches ended at most 30 samples earlier (arming needs at least two samples between
-hits), is handed over within about 16 x 11 + 16 cycles, 96 samples, so the limit is met only
-just. A channel that arms more often
-than once per 5.5 samples for long, or a capture fault that closes 16 hits in every channel at
-once (256 hits at one merge write per cycle, 128 samples), can exceed the limit. The
-testbench has not checked this bound.
+The hand-over limit is 96 samples from the completion sample while ``capture_fault`` is low (the
+reference model exports it as ``HANDOVER_LIMIT``), and the merge's hold is derived from it. It
+holds when a channel's divider keeps up. Each divider serves one crossing per 11 cycles (5.5
+samples). Several entries complete at one sample only as a run after *E* was lowered, and a run
+of 16 entries, whose searches ended at most 30 samples earlier (arming needs at least two samples
+between hits), is handed over within about 16 x 11 + 16 cycles, 96 samples, so the limit is met
+only just. A channel that arms more often than once per 5.5 samples for long can exceed it. The
+testbench has not checked this bound. A capture fault that closes 16 hits in every channel at
+once needs 256 merge writes, at least 128 samples, so it exceeds the limit, and the merge does
+not rely on it while the fault is high.
 
 Register block
 """"""""""""""
@@ -909,53 +913,157 @@ full-scale 16-bit sample at the front end's largest gain (2,621,360) needs shift
 Event-list merge
 ^^^^^^^^^^^^^^^^
 
-The merge collects the hits of all 16 channels and sends them in order of epoch, time, fraction
-and channel. It compares epochs by their age, (current epoch - hit epoch) mod 4, so an older
-epoch always goes first, even across the wrap from 3 to 0. A held hit of an older epoch leaves at
-once, and one of the current epoch leaves when ``timestamp`` reaches its time plus 2,176 samples
-(54.4 us). The smallest held hit always leaves first, so a hit waits while an earlier one is
-still held.
+The merge collects the hits of all 16 channels and sends them in the order of a sort key: the
+``sample_index`` of the hit's time sample (the hit's *index*), then its fraction, then its
+channel. A sync-in sets the timestamp to zero and steps the epoch, but it never changes
+``sample_index``, so the key order is the order of epoch, then time, across any number of
+sync-ins. A tie of index and fraction goes to the lower channel. On the stream the epoch
+therefore only ever steps up by one (modulo 4), at the first hit after each sync-in that has one.
 
-The hold covers the longest path to the merge: the crossing lies at most one sample before the
-arming sample, the energy delay is at most 2,047 samples and the hand-over at most 96, which
-makes 2,144. At 250,000 counts/s on all 16 channels, about 220 hits are held, or 3.5 KiB.
-Epoch age is unambiguous while sync-in events are more than 2,176 samples apart, because then
-the buffer never holds more than two epochs.
+Release
+"""""""
 
-A hit reaches the merge with only the low 13 bits of its time. In the cycle after the gather the
-merge rebuilds the full time as the latest time with those low bits in the hit's epoch. The
-reference is the timestamp when the hit is of the current epoch, and otherwise the last timestamp
-of the epoch before, which the merge keeps. Both are taken a cycle late, so that a new epoch and
-its predecessor's last time are seen together and every hit's sample is older than the reference.
-For example, a hit with low bits 8,000 that arrives in the current epoch at timestamp 1,000,100
-(low bits 676) gets the time 999,232, 868 samples earlier. The rebuilt time is right while a hit
-reaches the merge within 8,192 samples of its time sample with at most one sync-in in between.
-The longest path to the merge is 2,144 samples, and sync-in events more than 2,176 samples apart,
-which the epoch order needs anyway, allow only one. A hit whose crossing came at the first sample
-after a start carries a mark instead, and the merge gives it time, epoch and ``FLAG_UNSYNCED``
-zero.
+The smallest held hit leaves once the merge's ``sample_index`` has reached its index plus the
+hold of 2,176 samples (54.4 us), and then as soon as ``event_ready`` allows. Nothing else sends a
+hit early, with the one exception of the capture fault below. A hit thus leaves only when no
+channel can still hand over a hit with a smaller key, because the longest path from a time sample
+to the merge is shorter than the hold:
 
-Several hits can reach the merge in one sample. Their order on the stream follows from the
-sort key alone, and the order in which they arrive does not matter. Each hit is sent as word 0
-and then word 1, with ``event_last`` on word 1. Word 0 is offered once word 1 is in its own
-register, so word 1 always comes from there. While ``capture_fault`` is high the merge sends
-every held hit without waiting, so the hits closed by the fault reach the event buffer before the
-processing domain is reset.
+.. list-table::
+   :header-rows: 1
 
-Each channel hands over its hits in time order, because entries complete in the order they
-opened and each search ends before the next entry opens. The merge therefore keeps one queue per
-channel, 64 hits deep in a shared memory of five EBRs, and only compares the 16 queue heads.
-The head keys (time, epoch and fraction) sit in two distributed RAMs, one for channels 0 to 7
-and one for 8 to 15. A scan reads one head from each RAM per cycle and keeps the smaller of it
-and the best so far, so after eight cycles a last comparator gives the smallest head of all. The
-key is age, time, fraction and channel, so a tie of the first three goes to the lower channel.
-After a head leaves, the next scan starts one channel past it, so that channel is read last, by
-when its next head has been fetched, and no hit leaves until that scan has ended. So the merge
-sends at most one hit per 12 cycles (6.7 million hits/s against the 4 million of 16 channels at
-250,000 counts/s), and one per 20 when the popped channel's next head is late and a second scan
-is needed. A head that reaches its queue just after the scan has read that channel is seen up to
-20 cycles later, which is well inside the 32 samples between the hold and the longest path to
-the merge.
+   * - Step
+     - Samples at most
+     - Reason
+   * - time sample to arming sample
+     - 1
+     - the crossing lies at most one sample before the arming sample
+   * - arming sample to completion
+     - 2,047
+     - *E* has 11 bits, and an entry completes at max(*a* + *E*, completion of the entry
+       before), where the entry before armed earlier with its own *E* <= 2,047
+   * - completion to hand-over
+     - 96
+     - the hand-over limit, derived under Hits and hand-over from the 16-slot entry ring and
+       the divider's 11 cycles per crossing
+   * - hand-over to the scan that sees the hit
+     - 12
+     - four cycles into the queue and at most 20 until a scan reads the new head
+   * - total
+     - 2,156
+     -
+
+The hold exceeds this by 20 samples. For example, a hit with index 1,000,000 leaves at
+``sample_index`` 1,002,176 at the earliest. A hit of another channel with index 999,999 and
+*E* = 2,047 completes at 1,002,047, is handed over by 1,002,143 and is seen by 1,002,155, so it
+leaves first. The margin must stay positive for any new hand-over path, so a change of *E*'s
+width or of the hand-over limit changes the hold with it.
+
+At 250,000 counts/s on all 16 channels about 220 hits are held. Each channel hands over its hits
+in index order, because its entries complete in the order they opened and each search ends
+before the next entry opens, so the merge keeps one queue per channel and compares only the 16
+queue heads.
+
+Index and time rebuild
+""""""""""""""""""""""
+
+A hit reaches the merge with the low 13 bits of its index and with its epoch. In the cycle after
+the gather the merge rebuilds the full index as the latest index with those low bits that is not
+after the current ``sample_index``. This is right while a hit arrives within 8,192 samples of its
+time sample, which the 2,156 samples above, and the capture fault's hand-over below, keep well
+inside.
+
+The merge keeps, for each of the four epoch values, the difference of ``sample_index`` and
+``timestamp``, taken in every sample while that epoch is the current one. A hit's time is its
+index less the difference of its epoch. For example, a sync-in taken by the sample with index
+5,000,000 starts epoch 2 at timestamp 0, so epoch 2's difference is 5,000,000, and a hit of epoch
+2 with index 5,000,120 gets time 120. Both the index and the time are written into the queue with
+the hit, so a hit may wait any length of time after its hand-over.
+
+A difference is overwritten when its epoch value comes round again, four sync-ins later. The
+time is therefore right while fewer than four sync-ins are taken between a hit's time sample and
+its hand-over, which holds while the first and the fourth of any four successive sync-ins lie
+more than 2,176 samples apart. Sync-ins closer than that keep the order, which never depends on
+the epoch, but may give wrong times. Two or three sync-ins within one hold are fine.
+
+A hit whose crossing came at the first sample after a start carries a mark instead of time
+fields, and the merge gives it time, epoch and ``FLAG_UNSYNCED`` zero. Its index is that of the
+sample before the crossing all the same, because ``sample_index`` counts every strobe of the
+processing domain whether the channel ran or not, so the hit is sorted like any other.
+
+Capture fault
+"""""""""""""
+
+``sample_index`` keeps counting while capture is lost. The strobes run from the alignment of the
+processing domain until its next reset, on the fallback clock as well, and a capture fault only
+stops samples from being good. A capture fault closes every waiting hit at its first sample *F*,
+and no sample arms while it is high, so every hit that the merge will still get has been closed
+by *F* and has an index of at least *F* - 2,048. The hand-over of these hits is not bound by the
+hand-over limit. Sixteen hits closed on every channel at once need 256 merge writes, at least
+128 samples.
+
+While ``capture_fault`` is high the merge therefore measures the hold against the
+``sample_index`` at which it saw the fault rise, so only hits that were due at *F* leave by the
+hold. Once the fault has been high for 16 samples, no channel holds an entry or offers a hit,
+and no granted hit is still on its way into a queue, every hit closed by the fault is in the
+merge. From the first scan that starts after that, every held hit leaves in key order without
+waiting for its hold. The 16 samples cover the fault's way through a channel's pipeline up to
+its completion stage, where an arming sample from before *F* may still be about to open an
+entry.
+
+The fault stays high until the recovery resets the processing domain. By then the merge has sent
+every held hit, so ``role_idle`` rises and the recovery's drain ends without loss. A queue that
+already held more than 48 hits when the fault rose can fill with the hits that it closes, and
+those are refused as described under Hits and hand-over.
+
+Held-back stream
+""""""""""""""""
+
+While ``event_ready`` stays low, held hits wait past their hold, and a channel's queue fills
+after 64 hits. Later hits of that channel are refused at the hand-over and counted in
+``PULSE_CH_REFUSED``, and ``role_busy`` is high meanwhile. When the stream resumes the hits that
+were taken leave in key order, because the release compares full 48-bit indices and never the
+time a hit has waited. A refused hit leaves a gap in the list and moves no other hit.
+
+Processing reset
+""""""""""""""""
+
+A processing reset clears the queues, the heads and the words on their way to the stream, so
+held hits are lost. A hit cut between its two words is dropped by the event buffer manager, which
+closes image B's partial hit when ``proc_in_reset`` rises. Both the recovery and a host reset
+drain the role first. After a capture fault the merge empties as above. Without a fault the
+drain waits for ``role_idle``, which comes 2,176 samples after the last hand-over at the latest.
+While pulses keep arriving it may not come, and then the hits held at the drain's time-out are
+lost. After the reset ``sample_index``, the timestamp and the epoch start again from zero, and so
+do the keys.
+
+Queues and scan
+"""""""""""""""
+
+Several hits can reach the merge in one sample. Their order on the stream follows from the sort
+key alone, and the order in which they arrive does not matter. Each hit is sent as word 0 and
+then word 1, with ``event_last`` on word 1. Word 0 is offered once word 1 is in its own
+register, so word 1 always comes from there.
+
+The queues are 64 hits deep in a shared memory of eight EBRs, 1,024 words of 132 bits: the index,
+the time, the epoch, the fraction, the energy and the flags. The head keys (index and fraction)
+sit in two distributed RAMs, one for channels 0 to 7 and one for 8 to 15. A scan reads one head
+from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
+last comparator gives the smallest head of all. After a head leaves, the next scan starts one
+channel past it, so that channel is read last, by when its next head has been fetched, and no hit
+leaves until that scan has ended. So the merge sends at most one hit per 12 cycles (6.7 million
+hits/s against the 4 million of 16 channels at 250,000 counts/s), and one per 20 when the popped
+channel's next head is late and a second scan is needed. A head that reaches its queue just after
+the scan has read that channel is seen up to 20 cycles later, which the release table above
+allows for.
+
+A queue that holds hits but whose head has not been fetched yet makes the scan's result unknown,
+and no hit leaves on an unknown result. That keeps the order when a queue that was empty gets a
+hit with a smaller key than the other heads.
+
+Storing the time with the hit costs three EBRs over a memory of index and epoch alone. A time
+formed from the index when the hit leaves would need the difference of its epoch at that moment,
+and a stalled stream can hold a hit across any number of sync-ins, so we store both.
 
 A read of the hit memory that is used never meets a write on the same word. The write goes to a
 queue's write slot and the reads to head slots, and the two differ while the queue holds a hit and
@@ -972,11 +1080,11 @@ hit. Both RAMs are cleared in the 16 cycles after a reset, as in the register bl
 count moves up or down through one adder, whose direction comes from the write, which is known
 early, while the late pop only enables the count.
 
-A hit of an older epoch leaves at once, so its place on the stream depends on when it reaches
-the merge and not on its key alone. The RTL hands a hit over up to 96 samples after the model
-does, so hits completed shortly before a sync-in can leave in a different order than the model
-gives them, although the same hits leave. Our smoke run with one sync-in in a pulse train on
-16 channels at 250,000 counts/s showed 6 of 1,031 hits out of the model's order.
+An earlier rule compared epochs by their age, sent hits of an older epoch at once after a
+sync-in, and sent every held hit at once while ``capture_fault`` was high. Those hits left in the
+order in which they reached the merge, which the RTL's hand-over timing decides, and a smoke run
+with one sync-in in a pulse train on 16 channels at 250,000 counts/s showed 6 of 1,031 hits out of
+the model's order. The rule above sends no hit by its arrival.
 
 Boundary signals
 ^^^^^^^^^^^^^^^^
@@ -1009,8 +1117,8 @@ Reset and enable
 ^^^^^^^^^^^^^^^^
 
 A processing-domain reset clears every channel and the merge. Held hits that have not been sent
-are lost, but ``capture_fault`` precedes every reset caused by a clock loss and empties the merge
-first. ``event_valid`` is low and register requests are not acknowledged while the domain is in
+are lost, but ``capture_fault`` precedes every reset caused by a clock loss, and the merge sends
+every held hit once the channels have handed over the hits that the fault closed. ``event_valid`` is low and register requests are not acknowledged while the domain is in
 reset. A channel with its enable bit low is held in the same state as after a reset, and starts
 again at the first sample with the bit set. Register writes take effect from the next strobe.
 The outputs are defined by the equations above even when a shaping register changes under a
