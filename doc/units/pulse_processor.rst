@@ -917,8 +917,9 @@ The merge collects the hits of all 16 channels and sends them in the order of a 
 ``sample_index`` of the hit's time sample (the hit's *index*), then its fraction, then its
 channel. A sync-in sets the timestamp to zero and steps the epoch, but it never changes
 ``sample_index``, so the key order is the order of epoch, then time, across any number of
-sync-ins. A tie of index and fraction goes to the lower channel. On the stream the epoch
-therefore only ever steps up by one (modulo 4), at the first hit after each sync-in that has one.
+sync-ins. A tie of index and fraction goes to the lower channel. On the stream the epoch of
+successive hits therefore only moves forward (modulo 4), and within an epoch the time never
+falls.
 
 Release
 """""""
@@ -989,7 +990,10 @@ the epoch, but may give wrong times. Two or three sync-ins within one hold are f
 A hit whose crossing came at the first sample after a start carries a mark instead of time
 fields, and the merge gives it time, epoch and ``FLAG_UNSYNCED`` zero. Its index is that of the
 sample before the crossing all the same, because ``sample_index`` counts every strobe of the
-processing domain whether the channel ran or not, so the hit is sorted like any other.
+processing domain whether the channel ran or not, so the hit is sorted like any other. Such a
+hit needs an arming at the first sample and *c* > 0 there, but arming needs *f* >= *T* > 0, and
+at the first sample *c* = -*alpha* x *f* <= 0, because every tap of *f* before it reads zero. So
+the mark is never set, and no hit on the stream breaks the order of epoch and time.
 
 Capture fault
 """""""""""""
@@ -1011,8 +1015,11 @@ waiting for its hold. The 16 samples cover the fault's way through a channel's p
 its completion stage, where an arming sample from before *F* may still be about to open an
 entry.
 
-The fault stays high until the recovery resets the processing domain. By then the merge has sent
-every held hit, so ``role_idle`` rises and the recovery's drain ends without loss. A queue that
+``capture_fault`` is also high from every reset until the first good sample (``restart_index``).
+No hit exists then, and when it falls the hold counts against the current ``sample_index``
+again. A fault after that stays high until the recovery resets the processing domain. By then
+the merge has sent every held hit, so ``role_idle`` rises and the recovery's drain ends without
+loss. A queue that
 already held more than 48 hits when the fault rose can fill with the hits that it closes, and
 those are refused as described under Hits and hand-over.
 
@@ -1032,7 +1039,8 @@ A processing reset clears the queues, the heads and the words on their way to th
 held hits are lost. A hit cut between its two words is dropped by the event buffer manager, which
 closes image B's partial hit when ``proc_in_reset`` rises. Both the recovery and a host reset
 drain the role first. After a capture fault the merge empties as above. Without a fault the
-drain waits for ``role_idle``, which comes 2,176 samples after the last hand-over at the latest.
+drain waits for ``role_idle``, which comes 2,176 samples after the last hand-over at the latest
+while the stream runs.
 While pulses keep arriving it may not come, and then the hits held at the drain's time-out are
 lost. After the reset ``sample_index``, the timestamp and the epoch start again from zero, and so
 do the keys.
