@@ -270,8 +270,9 @@ TEST_CASE(hit_packing) {
 }
 
 TEST_CASE(merge_order_across_epochs) {
-  auto make = [](uint8_t epoch, uint64_t time, uint16_t fraction, uint8_t channel) {
+  auto make = [](uint64_t index, uint8_t epoch, uint64_t time, uint16_t fraction, uint8_t channel) {
     Hit hit;
+    hit.crossing_index = index;
     hit.epoch = epoch;
     hit.time = time;
     hit.fraction = fraction;
@@ -279,34 +280,53 @@ TEST_CASE(merge_order_across_epochs) {
     return hit;
   };
 
-  // Hits on both sides of a sync that moved the epoch from 3 to 0
+  // A sync at index 10,000,000 moved the epoch from 3 to 0, and a second one at 10,001,000
+  // to 1, closer than the hold. Hits of the older epochs wait for their hold like any other.
   HitMerge merge;
-  merge.push(make(0, 20, 100, 2));
-  merge.push(make(3, 9999950, 5, 0));
-  merge.push(make(0, 20, 0, 0));
-  merge.push(make(0, 20, 100, 1));
-  merge.push(make(3, 9999950, 0, 1));
+  merge.push(make(10000020, 0, 20, 100, 2));
+  merge.push(make(9999950, 3, 9999950, 5, 0));
+  merge.push(make(10001005, 1, 5, 0, 3));
+  merge.push(make(10000020, 0, 20, 0, 0));
+  merge.push(make(10000020, 0, 20, 100, 1));
+  merge.push(make(9999950, 3, 9999950, 0, 1));
 
   std::vector<Hit> out;
-  merge.release(100, 0, out);
+  merge.release(10001100, out);
+  CHECK_EQ(out.size(), 0u);
+  merge.release(9999950 + MERGE_HOLD - 1, out);
+  CHECK_EQ(out.size(), 0u);
+  merge.release(9999950 + MERGE_HOLD, out);
   CHECK_EQ(out.size(), 2u);
-  merge.release(2195, 0, out);
-  CHECK_EQ(out.size(), 2u);
-  merge.release(2196, 0, out);
+  merge.release(10000020 + MERGE_HOLD, out);
   CHECK_EQ(out.size(), 5u);
-  const uint8_t epochs[] = {3, 3, 0, 0, 0};
-  const uint16_t fractions[] = {0, 5, 0, 100, 100};
-  const uint8_t channels[] = {1, 0, 0, 1, 2};
-  for (size_t i = 0; i < out.size() && i < 5; ++i) {
+  merge.release(10001005 + MERGE_HOLD, out);
+  CHECK_EQ(out.size(), 6u);
+  const uint8_t epochs[] = {3, 3, 0, 0, 0, 1};
+  const uint16_t fractions[] = {0, 5, 0, 100, 100, 0};
+  const uint8_t channels[] = {1, 0, 0, 1, 2, 3};
+  for (size_t i = 0; i < out.size() && i < 6; ++i) {
     CHECK_EQ(out[i].epoch, epochs[i]);
     CHECK_EQ(out[i].fraction, fractions[i]);
     CHECK_EQ(out[i].channel, channels[i]);
   }
 
-  // Age decides between epochs 1 and 2 when 2 is current
-  CHECK(hit_before(make(1, 50, 0, 0), make(2, 10, 0, 0), 2));
-  CHECK(!hit_before(make(2, 10, 0, 0), make(1, 50, 0, 0), 2));
-  CHECK(hit_before(make(2, 10, 0, 0), make(2, 10, 0, 3), 2));
+  // The index decides, whatever the epoch values and times
+  CHECK(hit_before(make(5000, 2, 50, 0, 0), make(5001, 1, 10, 0, 0)));
+  CHECK(!hit_before(make(5001, 1, 10, 0, 0), make(5000, 2, 50, 0, 0)));
+  CHECK(hit_before(make(5000, 2, 10, 0, 0), make(5000, 2, 10, 0, 3)));
+
+  // A capture fault sends every held hit in key order, not in the order of arrival
+  merge.push(make(700, 0, 700, 0, 4));
+  merge.push(make(650, 0, 650, 9, 5));
+  merge.push(make(650, 0, 650, 3, 6));
+  out.clear();
+  merge.release(800, out);
+  CHECK_EQ(out.size(), 0u);
+  merge.flush(out);
+  CHECK_EQ(out.size(), 3u);
+  const uint8_t fault_channels[] = {6, 5, 4};
+  for (size_t i = 0; i < out.size() && i < 3; ++i) CHECK_EQ(out[i].channel, fault_channels[i]);
+  CHECK_EQ(merge.held(), 0u);
 }
 
 TEST_CASE(sync_between_arm_and_crossing) {

@@ -281,9 +281,9 @@ int write(const Options& options, int argc, char** argv) {
     }
     out << "\n";
     for (const Hit& hit : completed) merge.push(hit);
-    merge.release(n, 0, merged);
+    merge.release(n, merged);
   }
-  merge.flush(0, merged);
+  merge.flush(merged);
   if (!out) {
     std::cerr << "cannot write " << out_name << "\n";
     return 1;

@@ -1,4 +1,4 @@
-// Image B event-list merge by epoch, time, fraction and channel
+// Image B event-list merge by sample_index, fraction and channel
 #pragma once
 
 #include <cstdint>
@@ -10,12 +10,12 @@ namespace dgtz {
 
 constexpr uint32_t MERGE_HOLD = 2176;
 
-// Order of two hits seen while current_epoch is the newest epoch. Epochs are
-// compared by their distance back from current_epoch, so a wrap from 3 to 0
-// still orders correctly.
-bool hit_before(const Hit& first, const Hit& second, uint8_t current_epoch);
+// Sort key: the sample_index of the hit's time sample (crossing_index), then the
+// fraction, then the channel. sample_index does not restart at a sync-in, so this is
+// the order of epoch, then time.
+bool hit_before(const Hit& first, const Hit& second);
 
-void sort_hits(std::vector<Hit>& hits, uint8_t current_epoch);
+void sort_hits(std::vector<Hit>& hits);
 
 class HitMerge {
  public:
@@ -23,11 +23,13 @@ class HitMerge {
 
   void push(const Hit& hit) { buffer_.push_back(hit); }
 
-  // Hits released at the strobe with this timestamp and epoch, in merge order
-  void release(uint64_t timestamp, uint8_t epoch, std::vector<Hit>& out);
+  // Hits released at the strobe with this sample_index, in key order
+  void release(uint64_t index, std::vector<Hit>& out);
 
-  // Every hit still held, in merge order
-  void flush(uint8_t epoch, std::vector<Hit>& out);
+  // Every hit still held, in key order. The merge does this once the channels have
+  // handed over the hits closed by a capture fault, which the model has at the fault's
+  // first sample.
+  void flush(std::vector<Hit>& out);
 
   size_t held() const { return buffer_.size(); }
 

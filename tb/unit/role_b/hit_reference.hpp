@@ -255,10 +255,10 @@ class HitReference {
     std::vector<dgtz::Hit> out;
     bool at_once_run = false;
     if (in.capture_fault) {
-      merge_.flush(in.epoch & 3, out);
+      merge_.flush(out);
       at_once_run = true;
     } else {
-      merge_.release(in.timestamp, in.epoch & 3, out);
+      merge_.release(in.index, out);
     }
     Segment& segment = segments_.back();
     for (const dgtz::Hit& hit : out) {
