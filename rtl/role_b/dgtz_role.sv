@@ -1,8 +1,8 @@
 // Image B role: the pulse processor
 //
 // Eight processors, each shared by a pair of channels, turn the corrected samples into hits, and
-// the merge sends the hits of all channels in order of epoch, time, fraction and channel as two
-// words each. Every boundary input passes a flop on this side except event_ready, which drives
+// the merge sends the hits of all channels in order of the sample_index of their time sample,
+// fraction and channel as two words each. Every boundary input passes a flop on this side except event_ready, which drives
 // the merge's output register enables directly. The role takes no global triggers: it returns a
 // trigger buffer at once for every trigger_valid, and it raises role_busy while a channel's merge
 // queue is full.
@@ -140,7 +140,7 @@ module dgtz_role
     assign pair_fault[c/2]  = fault_copy;
   end
 
-  // Sample fields for the hit stages: the low bits of the time, the epoch and the sync state of
+  // Sample fields for the hit stages: the low bits of sample_index, the epoch and the sync state of
   // each sample in stage 5, those of the sample before in stage 6, and the distance from
   // restart_index in stage 5. The second channel of a pair reaches each stage a cycle later and
   // takes every field a cycle later. Stages 5 and 6 of one channel fall in alternate cycles, so
@@ -157,7 +157,7 @@ module dgtz_role
   always_ff @(posedge clk) begin
     logic signed [48:0] distance;
 
-    time_line     <= {time_line[5:1], timestamp_q[TIME_LOW_BITS-1:0]};
+    time_line     <= {time_line[5:1], index_q[TIME_LOW_BITS-1:0]};
     epoch_line    <= {epoch_line[5:1], epoch_q};
     unsynced_line <= {unsynced_line[5:1], !synced_q};
     distance      = $signed({1'b0, index_q}) - $signed({1'b0, restart_q});
@@ -275,9 +275,11 @@ module dgtz_role
     .hit_grant            (hit_grant),
     .hit_take             (hit_take),
     .hit_refused          (hit_refused),
+    .sample_index         (index_q),
     .timestamp            (timestamp_q),
     .timestamp_epoch      (epoch_q),
     .capture_fault        (fault_q),
+    .channel_idle         (channel_idle),
     .event_data           (event_data),
     .event_valid          (event_valid),
     .event_last           (event_last),

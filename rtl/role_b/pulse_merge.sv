@@ -1,10 +1,11 @@
 // Event-list merge of the 16 channels
 //
-// Each channel hands over its hits in time order, so the merge keeps one queue per channel (64
-// hits each, in five EBRs) and only has to compare the queue heads. An eight-cycle scan over two
-// small RAMs of head keys finds the smallest head by epoch age, time, fraction and channel. The
-// smallest head leaves as two words once it is old enough or while capture_fault is high. After
-// a head leaves, no other is sent until a scan that reads its channel's next head has ended,
+// Each channel hands over its hits in index order, so the merge keeps one queue per channel (64
+// hits each, in eight EBRs) and only has to compare the queue heads. An eight-cycle scan over two
+// small RAMs of head keys finds the smallest head by the sample_index of its time sample,
+// fraction and channel. The smallest head leaves as two words once sample_index has passed its
+// index by the hold, or once every hit closed by a capture fault has been handed over. After a
+// head leaves, no other is sent until a scan that reads its channel's next head has ended,
 // because that one may be the new smallest.
 module pulse_merge
   import dgtz_pkg::*;
@@ -19,9 +20,11 @@ module pulse_merge
   output logic [NUM_CHANNELS-1:0]             hit_take,
   output logic [NUM_CHANNELS-1:0]             hit_refused,
 
+  input  logic [47:0]                         sample_index,
   input  logic [47:0]                         timestamp,
   input  logic [1:0]                          timestamp_epoch,
   input  logic                                capture_fault,
+  input  logic [NUM_CHANNELS-1:0]             channel_idle,
 
   output logic [EVENT_BITS-1:0]               event_data,
   output logic                                event_valid,
@@ -201,64 +204,80 @@ module pulse_merge
     if (fetch_state == FETCH_SLOT) fetch_slot <= head_slot[fetch_index];
   end
 
-  // Time of a granted hit, rebuilt from its low bits in the cycle after the gather: the latest
-  // time with those low bits in the hit's epoch. That epoch is the current one or the one
-  // before, whose last time is kept. The time and epoch are taken a cycle late, so that a new
-  // epoch and its predecessor's last time are seen together, and every hit's sample is older. A
-  // hit marked as having no sample before it gets zero time, epoch and sync flag instead.
-  logic [47:0] time_before, epoch_end;
-  logic [1:0]  epoch_before;
+  // Index and time of a granted hit. The index is the latest one with the hit's low bits, taken
+  // against sample_index a cycle late, which every hit's time sample precedes. The time is the
+  // index less the difference of sample_index and timestamp in the hit's epoch, which is kept
+  // for each epoch value and taken in every cycle while that epoch is current. A hit marked as
+  // having no sample before it gets zero time, epoch and sync flag, and keeps its index.
+  logic [47:0]      index_before, time_before;
+  logic [1:0]       epoch_before;
+  logic [3:0][47:0] epoch_difference;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      time_before  <= '0;
-      epoch_before <= '0;
-      epoch_end    <= '0;
+      index_before     <= '0;
+      time_before      <= '0;
+      epoch_before     <= '0;
+      epoch_difference <= '0;
     end else begin
+      index_before <= sample_index;
       time_before  <= timestamp;
       epoch_before <= timestamp_epoch;
-      if (timestamp_epoch != epoch_before) epoch_end <= time_before;
+      epoch_difference[epoch_before] <= index_before - time_before;
     end
   end
 
-  // The rebuilt hit is written into the hit memory a cycle after its queue counts it, which is
-  // still two cycles before a fetch can read it
-  logic        write_d;
-  logic [3:0]  write_channel_d;
-  logic [5:0]  write_slot_d;
-  logic [83:0] write_word_d;
+  // The index is rebuilt in the cycle after the gather and the time in the next, and the hit is
+  // written into the hit memory then, which is still a cycle before a fetch can read it
+  logic        write_d, write_e;
+  logic [3:0]  write_channel_d, write_channel_e;
+  logic [5:0]  write_slot_d, write_slot_e;
+  logic [47:0] index_d;
+  logic        zero_d;
+  logic [1:0]  epoch_d;
+  logic [33:0] rest_d;
+  logic [131:0] write_word_e;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_d <= 1'b0;
-    else     write_d <= write;
+    if (rst) begin
+      write_d <= 1'b0;
+      write_e <= 1'b0;
+    end else begin
+      write_d <= write;
+      write_e <= write_d;
+    end
   end
 
   always_ff @(posedge clk) begin
-    logic [47:0] base;
-    logic        borrow;
+    logic borrow;
 
-    base   = gathered_c.epoch == epoch_before ? time_before : epoch_end;
-    borrow = gathered_c.time_low > base[TIME_LOW_BITS-1:0];
-    write_word_d    <= {gathered_c.time_zero ? 48'd0 : {base[47:TIME_LOW_BITS] - (48-TIME_LOW_BITS)'(borrow),
-                                                        gathered_c.time_low},
-                        gathered_c.time_zero ? 2'd0 : gathered_c.epoch, gathered_c.fraction, gathered_c.energy,
+    borrow          = gathered_c.index_low > index_before[TIME_LOW_BITS-1:0];
+    index_d         <= {index_before[47:TIME_LOW_BITS] - (48-TIME_LOW_BITS)'(borrow), gathered_c.index_low};
+    zero_d          <= gathered_c.time_zero;
+    epoch_d         <= gathered_c.epoch;
+    rest_d          <= {gathered_c.fraction, gathered_c.energy,
                         gathered_c.flags & ~(8'(gathered_c.time_zero) << FLAG_UNSYNCED)};
     write_channel_d <= grant_index_c;
     write_slot_d    <= write_slot_c;
+
+    write_word_e    <= {index_d, zero_d ? 48'd0 : index_d - epoch_difference[epoch_d],
+                        zero_d ? 2'd0 : epoch_d, rest_d};
+    write_channel_e <= write_channel_d;
+    write_slot_e    <= write_slot_d;
   end
 
-  // Hit memory: time, epoch, fraction, energy, flags. A read that is used never meets a write on
-  // the same word, because a queue's head and write slots differ while it holds a hit and is not
-  // full, so synthesis adds no collision logic.
+  // Hit memory: index, time, epoch, fraction, energy, flags. A read that is used never meets a
+  // write on the same word, because a queue's head and write slots differ while it holds a hit
+  // and is not full, so synthesis adds no collision logic.
   (* no_rw_check *)
-  logic [83:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
-  logic [83:0] memory_read, memory_data;
+  logic [131:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
+  logic [131:0] memory_read, memory_data;
   logic [9:0]  read_address;
 
   assign read_address = pop ? {pop_index, chosen_slot} : {fetch_index, fetch_slot};
 
   always_ff @(posedge clk) begin
-    if (write_d) hit_memory[{write_channel_d, write_slot_d}] <= write_word_d;
+    if (write_e) hit_memory[{write_channel_e, write_slot_e}] <= write_word_e;
     memory_read <= hit_memory[read_address];
   end
 
@@ -311,13 +330,16 @@ module pulse_merge
     fetch_index_data <= fetch_index_q;
   end
 
-  // Head keys in two distributed RAMs, channels 0 to 7 and 8 to 15: time, epoch, fraction
-  logic [59:0] head_lower [8];
-  logic [59:0] head_upper [8];
+  // Head keys in two distributed RAMs, channels 0 to 7 and 8 to 15: index and fraction
+  logic [57:0] head_key;
+  logic [57:0] head_lower [8];
+  logic [57:0] head_upper [8];
+
+  assign head_key = {memory_data[131:84], memory_data[33:24]};
 
   always_ff @(posedge clk) begin
-    if (fetch_data && !fetch_index_data[3]) head_lower[fetch_index_data[2:0]] <= memory_data[83:24];
-    if (fetch_data && fetch_index_data[3])  head_upper[fetch_index_data[2:0]] <= memory_data[83:24];
+    if (fetch_data && !fetch_index_data[3]) head_lower[fetch_index_data[2:0]] <= head_key;
+    if (fetch_data && fetch_index_data[3])  head_upper[fetch_index_data[2:0]] <= head_key;
   end
 
   // Scan of the heads: each cycle one head from each RAM, kept if smaller than the best so far.
@@ -326,19 +348,17 @@ module pulse_merge
   typedef struct packed {
     logic        valid;
     logic        unknown;
-    logic [1:0]  newness;
-    logic [47:0] time_value;
+    logic [47:0] index;
     logic [9:0]  fraction;
     logic [3:0]  channel;
-    logic [1:0]  epoch;
   } node_t;
 
   // Ties cannot occur, because the channel is part of the key
   function automatic node_t smaller(input node_t first, input node_t second);
     node_t chosen;
 
-    if (!second.valid || (first.valid && {first.newness, first.time_value, first.fraction, first.channel}
-                                      < {second.newness, second.time_value, second.fraction, second.channel}))
+    if (!second.valid || (first.valid && {first.index, first.fraction, first.channel}
+                                      < {second.index, second.fraction, second.channel}))
       chosen = first;
     else
       chosen = second;
@@ -346,10 +366,10 @@ module pulse_merge
     return chosen;
   endfunction
 
-  // Newness is the inverse of the epoch age, so an older epoch compares smaller
-  function automatic node_t candidate(input logic [59:0] key, input logic [3:0] channel, input logic valid,
-                                      input logic filled, input logic [1:0] epoch_now);
-    return {valid, !valid && filled, ~(epoch_now - key[11:10]), key[59:12], key[9:0], channel, key[11:10]};
+  // A queue with hits but no fetched head makes the scan's result unknown
+  function automatic node_t candidate(input logic [57:0] key, input logic [3:0] channel, input logic valid,
+                                      input logic filled);
+    return {valid, !valid && filled, key, channel};
   endfunction
 
   logic [2:0] scan_position, scan_step;
@@ -374,11 +394,9 @@ module pulse_merge
 
   always_ff @(posedge clk) begin
     lower_candidate <= candidate(head_lower[scan_position], {1'b0, scan_position},
-                                 head_valid[{1'b0, scan_position}], queue_filled[{1'b0, scan_position}],
-                                 timestamp_epoch);
+                                 head_valid[{1'b0, scan_position}], queue_filled[{1'b0, scan_position}]);
     upper_candidate <= candidate(head_upper[scan_position], {1'b1, scan_position},
-                                 head_valid[{1'b1, scan_position}], queue_filled[{1'b1, scan_position}],
-                                 timestamp_epoch);
+                                 head_valid[{1'b1, scan_position}], queue_filled[{1'b1, scan_position}]);
     lower_best <= candidate_first ? lower_candidate : smaller(lower_best, lower_candidate);
     upper_best <= candidate_first ? upper_candidate : smaller(upper_best, upper_candidate);
   end
@@ -388,31 +406,56 @@ module pulse_merge
     else if (scan_done) root <= smaller(lower_best, upper_best);
   end
 
+  // Capture fault. The hold stops counting at the fault, because the hits that it closes may take
+  // longer than the hand-over limit to arrive. Once the fault has lasted 16 samples, no channel
+  // holds or offers a hit and nothing is on its way into a queue, every hit is here, and after
+  // 32 more cycles every scan has read the queues as they stay, so every held hit may leave.
+  logic [47:0] hold_index;
+  logic [5:0]  fault_wait, drain_wait;
+  logic        drained, flush;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      hold_index <= '0;
+      fault_wait <= '0;
+      drain_wait <= '0;
+      drained    <= 1'b0;
+      flush      <= 1'b0;
+    end else begin
+      if (!capture_fault) hold_index <= index_before;
+      if (!capture_fault)      fault_wait <= '0;
+      else if (!fault_wait[5]) fault_wait <= fault_wait + 6'd1;
+      drained <= fault_wait[5] && &channel_idle && hit_valid == '0 && grant_b == '0 && offer_grant == '0
+              && !grant_valid_c && !write_d && !write_e;
+      if (!drained)            drain_wait <= '0;
+      else if (!drain_wait[5]) drain_wait <= drain_wait + 6'd1;
+      flush <= drain_wait[5];
+    end
+  end
+
   // Release, decided a cycle after the root so that the decision, the slot select and the
   // memory address do not share one cycle
   logic [47:0] hold_limit;
-  logic        hold_early, fault_q;
+  logic        hold_early;
   logic [3:0]  settle;
   node_t       chosen;
   logic        releasable;
 
   always_ff @(posedge clk) begin
     // The borrow of the subtraction tells whether the hold has been reached at all
-    {hold_early, hold_limit} <= {1'b0, timestamp} - 49'(HOLD);
-    fault_q      <= capture_fault;
-    chosen       <= root;
-    chosen_slot  <= head_slot[root.channel];
-    releasable   <= root.valid && !root.unknown
-                 && (root.newness != 2'b11 || fault_q || (!hold_early && root.time_value <= hold_limit));
+    {hold_early, hold_limit} <= {1'b0, hold_index} - 49'(HOLD);
+    chosen      <= root;
+    chosen_slot <= head_slot[root.channel];
+    releasable  <= root.valid && !root.unknown && (flush || (!hold_early && root.index <= hold_limit));
   end
 
   typedef enum logic [1:0] {OUT_IDLE, OUT_WAIT, OUT_FIRST, OUT_SECOND} out_t;
   out_t        out_state;
   logic [63:0] second_word;
 
-  // The flags of the chosen head are already folded into releasable
+  // The flags and key of the chosen head are already folded into releasable
   logic unused;
-  assign unused = ^{chosen.valid, chosen.unknown, chosen.newness};
+  assign unused = ^{chosen.valid, chosen.unknown, chosen.index, chosen.fraction};
 
   assign pop_index = chosen.channel;
   assign pop       = out_state == OUT_IDLE && settle == '0 && releasable;
@@ -454,15 +497,16 @@ module pulse_merge
     end
   end
 
-  // Word 1 comes from the hit memory two cycles after the pop
-  logic [63:0] read_word;
-
-  assign read_word = hit_word1(memory_data[23:8], memory_data[7:0], 20'd0, 20'd0);
+  // Both words come from the hit memory two cycles after the pop
+  logic [3:0] pop_channel;
 
   always_ff @(posedge clk) begin
-    if (pop) event_data <= hit_word0(chosen.time_value, chosen.epoch, chosen.fraction, chosen.channel);
-    else if (out_state == OUT_FIRST && event_ready) event_data <= second_word;
-    if (pop_data) second_word <= read_word;
+    if (pop) pop_channel <= pop_index;
+    if (pop_data)
+      event_data <= hit_word0(memory_data[83:36], memory_data[35:34], memory_data[33:24], pop_channel);
+    else if (out_state == OUT_FIRST && event_ready)
+      event_data <= second_word;
+    if (pop_data) second_word <= hit_word1(memory_data[23:8], memory_data[7:0], 20'd0, 20'd0);
   end
 
   // Every granted hit is counted for its channel in its grant cycle, and its pile-up mark in the

@@ -53,12 +53,13 @@ package pulse_pkg;
 
 
   // A completed hit as it travels from a channel to the merge. It carries the low bits of its
-  // time, from which the merge rebuilds the rest, and a mark for time fields that read zero.
+  // time sample's sample_index, from which the merge rebuilds the index and the time, and a
+  // mark for time fields that read zero.
   localparam int TIME_LOW_BITS = 13;
 
   typedef struct packed {
     logic                     time_zero;
-    logic [TIME_LOW_BITS-1:0] time_low;
+    logic [TIME_LOW_BITS-1:0] index_low;
     logic [1:0]  epoch;
     logic [9:0]  fraction;
     logic [15:0] energy;
