@@ -204,9 +204,9 @@ The latency of a hit counts from the first sample of its pulse.
    * - completion
      - arming sample + *E*
    * - hand-over to the merge
-     - at most 96 samples after completion, while ``capture_fault`` is low
+     - at most 144 samples after completion, while ``capture_fault`` is low
    * - sent by the merge
-     - when ``sample_index`` reaches the index of the time sample + 2,176, then as
+     - when ``sample_index`` reaches the index of the time sample + 2,240, then as
        ``event_ready`` allows. Hits held during a capture fault are described with the merge.
 
 Each sample has two 80 MHz cycles, and a pipeline stage that served one channel would be busy
@@ -413,8 +413,8 @@ per crossing and miss the hand-over limit below.
 
 An entry takes its time fields from one bus per channel, which carries those of the opening sample
 in the opening stage and those of the sample before in the crossing stage. It keeps only the low
-13 bits of the sample's ``sample_index`` and its epoch, and the merge rebuilds the full index and
-the time from them. A crossing at the first sample after a start
+13 bits of the sample's ``sample_index`` and of its timestamp, and its epoch, and the merge
+rebuilds the full index and the time from them. A crossing at the first sample after a start
 has no sample before it, and its time fields must read zero, so a mark stored with the fraction
 travels with the hit and makes the merge clear them.
 
@@ -435,18 +435,23 @@ A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two case
 A sample that arms while 16 entries are pending opens no hit, as in the equations, and is not
 counted. Refused hits are the only ones the role drops. A channel's queue fills only when the
 event stream is held back long enough for 64 of its hits to gather, or when the channel's own
-rate exceeds what the hold can keep (64 hits in 2,176 samples, about 1.2 million counts/s).
+rate exceeds what the hold can keep (64 hits in 2,240 samples, about 1.1 million counts/s).
 
-The hand-over limit is 96 samples from the completion sample while ``capture_fault`` is low (the
-reference model exports it as ``HANDOVER_LIMIT``), and the merge's hold is derived from it. It
-holds when a channel's divider keeps up. Each divider serves one crossing per 11 cycles (5.5
-samples). Several entries complete at one sample only as a run after *E* was lowered, and a run
-of 16 entries, whose searches ended at most 30 samples earlier (arming needs at least two samples
-between hits), is handed over within about 16 x 11 + 16 cycles, 96 samples, so the limit is met
-only just. A channel that arms more often than once per 5.5 samples for long can exceed it. The
-testbench has not checked this bound. A capture fault that closes 16 hits in every channel at
-once needs 256 merge writes, at least 128 samples, so it exceeds the limit, and the merge does
-not rely on it while the fault is high.
+The hand-over limit is 144 samples from the completion sample while ``capture_fault`` is low
+(the reference model exports it as ``HANDOVER_LIMIT``), and the merge's hold is derived from it.
+A completed entry waits for its fraction and for a grant. Each divider serves one crossing per 11
+cycles (5.5 samples), and the merge grants one channel per cycle in turn, so when all 16 channels
+offer, each gets one grant per 16 cycles (8 samples). A channel holds at most 16 entries, so an
+entry has at most 15 ahead of it, and each of those leaves within 8 samples of the one before
+once the first is granted. The first offer comes about 10 samples after the completion sample
+(the energy in stage 16 and the mover), so the last of 16 entries completed together is handed
+over within 10 + 16 x 8 = 138 samples, which we round up to 144. Several entries complete at
+one sample only as a run after *E* was lowered, or as a run of entries that armed two samples
+apart with equal *E*, as in a burst on all channels. The divider keeps up with this as long as it
+has finished a channel's earlier entries, which holds when a channel arms no more often than once
+per 5.5 samples on average over 16 hits. The testbench has not checked this bound. A capture
+fault that closes 16 hits in every channel at once needs 256 merge writes on top of the
+divisions, so it exceeds the limit, and the merge does not rely on it while the fault is high.
 
 Register block
 """"""""""""""
@@ -917,18 +922,25 @@ The merge collects the hits of all 16 channels and sends them in the order of a 
 ``sample_index`` of the hit's time sample (the hit's *index*), then its fraction, then its
 channel. A sync-in sets the timestamp to zero and steps the epoch, but it never changes
 ``sample_index``, so the key order is the order of epoch, then time, across any number of
-sync-ins. A tie of index and fraction goes to the lower channel. On the stream the epoch of
-successive hits therefore only moves forward (modulo 4), and within an epoch the time never
-falls.
+sync-ins. A tie of index and fraction goes to the lower channel. Within one channel the indices
+of successive hits always differ, because each search ends before the next entry opens.
+
+``sample_index`` has 48 bits and wraps after 2\ :sup:`48` samples (81 days). Indices are
+therefore compared modulo 2\ :sup:`48`: index *x* is before index *y* when (*x* - *y*) mod
+2\ :sup:`48` has its top bit set. This is right while every held hit lies within 2\ :sup:`47`
+samples (40 days) of the current ``sample_index``, which only a stream held back for that long
+could break. The timestamp wraps at 2\ :sup:`48` as well, and that is the one place where the
+time falls within an epoch. The epoch on the stream moves forward modulo 4, so when four or more
+sync-ins pass between two successive hits, the host sees the epoch move by that count modulo 4.
 
 Release
 """""""
 
-The smallest held hit leaves once the merge's ``sample_index`` has reached its index plus the
-hold of 2,176 samples (54.4 us), and then as soon as ``event_ready`` allows. Nothing else sends a
-hit early, with the one exception of the capture fault below. A hit thus leaves only when no
-channel can still hand over a hit with a smaller key, because the longest path from a time sample
-to the merge is shorter than the hold:
+The smallest held hit leaves once the merge's ``sample_index`` has passed its index by the hold
+of 2,240 samples (56 us), and then as soon as ``event_ready`` allows. Nothing else sends a hit
+early, with the one exception of the capture fault below. A hit thus leaves only when no channel
+can still hand over a hit with a smaller key, because the longest path from a time sample to
+the merge is shorter than the hold:
 
 .. list-table::
    :header-rows: 1
@@ -944,48 +956,58 @@ to the merge is shorter than the hold:
      - *E* has 11 bits, and an entry completes at max(*a* + *E*, completion of the entry
        before), where the entry before armed earlier with its own *E* <= 2,047
    * - completion to hand-over
-     - 96
+     - 144
      - the hand-over limit, derived under Hits and hand-over from the 16-slot entry ring and
-       the divider's 11 cycles per crossing
+       the merge's one grant per channel in 16 cycles
    * - hand-over to the scan that sees the hit
-     - 12
-     - four cycles into the queue and at most 20 until a scan reads the new head
+     - 8
+     - four cycles into the queue and up to 11 more until a scan that read the channel before
+       the write has ended
    * - total
-     - 2,156
+     - 2,200
      -
 
-The hold exceeds this by 20 samples. For example, a hit with index 1,000,000 leaves at
-``sample_index`` 1,002,176 at the earliest. A hit of another channel with index 999,999 and
-*E* = 2,047 completes at 1,002,047, is handed over by 1,002,143 and is seen by 1,002,155, so it
-leaves first. The margin must stay positive for any new hand-over path, so a change of *E*'s
-width or of the hand-over limit changes the hold with it.
+The hold exceeds this by 40 samples. For example, a hit with index 1,000,000 leaves at
+``sample_index`` 1,002,240 at the earliest. A hit of another channel with index 999,999 and
+*E* = 2,047 completes at 1,002,047, is handed over by 1,002,191 and is seen by 1,002,199, so it
+leaves first. A change of *E*'s width or of the hand-over limit changes the hold with it.
 
-At 250,000 counts/s on all 16 channels about 220 hits are held. Each channel hands over its hits
-in index order, because its entries complete in the order they opened and each search ends
-before the next entry opens, so the merge keeps one queue per channel and compares only the 16
-queue heads.
+At 250,000 counts/s on all 16 channels about 225 hits are held. Each channel hands over its hits
+in index order, because its entries complete in the order they opened, so the merge keeps one
+queue per channel and compares only the 16 queue heads.
 
 Index and time rebuild
 """"""""""""""""""""""
 
-A hit reaches the merge with the low 13 bits of its index and with its epoch. In the cycle after
-the gather the merge rebuilds the full index as the latest index with those low bits that is not
-after the current ``sample_index``. This is right while a hit arrives within 8,192 samples of its
-time sample, which the 2,156 samples above, and the capture fault's hand-over below, keep well
-inside.
+A hit reaches the merge with its epoch and with the low 13 bits of both its index and its
+timestamp. In the cycle after the gather the merge rebuilds the full index as the latest index
+with those low bits that is not after the current ``sample_index``. This is right while a hit
+arrives within 8,192 samples of its time sample, which the 2,200 samples above, and the capture
+fault's hand-over below, keep well inside.
 
-The merge keeps, for each of the four epoch values, the difference of ``sample_index`` and
-``timestamp``, taken in every sample while that epoch is the current one. A hit's time is its
-index less the difference of its epoch. For example, a sync-in taken by the sample with index
-5,000,000 starts epoch 2 at timestamp 0, so epoch 2's difference is 5,000,000, and a hit of epoch
-2 with index 5,000,120 gets time 120. Both the index and the time are written into the queue with
-the hit, so a hit may wait any length of time after its hand-over.
+The time needs the start of the hit's epoch, and a burst of sync-ins can start several epochs
+between a hit's time sample and its hand-over. The merge therefore keeps two indices:
 
-A difference is overwritten when its epoch value comes round again, four sync-ins later. The
-time is therefore right while fewer than four sync-ins are taken between a hit's time sample and
-its hand-over, which holds while the first and the fourth of any four successive sync-ins lie
-more than 2,176 samples apart. Sync-ins closer than that keep the order, which never depends on
-the epoch, but may give wrong times. Two or three sync-ins within one hold are fine.
+- the *long start*, the start of the latest epoch that has run for 8,192 samples, taken when the
+  timestamp reaches 8,192;
+- the *next start*, the index of the first sync-in after the long start, cleared when the long
+  start is taken.
+
+When a long start exists and no next start lies at or before the hit's index, the hit belongs to
+the epoch of the long start, and its time is its index less the long start. Otherwise its epoch
+began at or after the next start and has not run for 8,192 samples at the hit, so the time is
+below 8,192 and equals the low 13 bits. No epoch after the hit's own can reach 8,192 samples
+before the hand-over, so the long start is never taken from a later epoch. The time is therefore
+exact whatever the spacing of sync-ins, down to one per sample.
+
+For example, epoch 0 runs from reset, and its long start 0 is taken at timestamp 8,192.
+Sync-ins are then taken by the samples with index 1,000,000 to 1,000,003, so the next start is
+1,000,000. A hit with index 999,990 is handed over at about 1,002,190 and gets time 999,990,
+because no next start lies at or before it. A hit with index 1,000,500 of the epoch that began
+at 1,000,003 gets the low bits, 497.
+
+Both the index and the time are written into the queue with the hit, so a hit may wait any
+length of time after its hand-over, across any number of sync-ins.
 
 A hit whose crossing came at the first sample after a start carries a mark instead of time
 fields, and the merge gives it time, epoch and ``FLAG_UNSYNCED`` zero. Its index is that of the
@@ -993,7 +1015,7 @@ sample before the crossing all the same, because ``sample_index`` counts every s
 processing domain whether the channel ran or not, so the hit is sorted like any other. Such a
 hit needs an arming at the first sample and *c* > 0 there, but arming needs *f* >= *T* > 0, and
 at the first sample *c* = -*alpha* x *f* <= 0, because every tap of *f* before it reads zero. So
-the mark is never set, and no hit on the stream breaks the order of epoch and time.
+the mark is never set.
 
 Capture fault
 """""""""""""
@@ -1001,27 +1023,27 @@ Capture fault
 ``sample_index`` keeps counting while capture is lost. The strobes run from the alignment of the
 processing domain until its next reset, on the fallback clock as well, and a capture fault only
 stops samples from being good. A capture fault closes every waiting hit at its first sample *F*,
-and no sample arms while it is high, so every hit that the merge will still get has been closed
-by *F* and has an index of at least *F* - 2,048. The hand-over of these hits is not bound by the
-hand-over limit. Sixteen hits closed on every channel at once need 256 merge writes, at least
-128 samples.
+and no sample arms while it is high. Every hit that the merge will still get has therefore been
+closed by *F*, or completed before *F* within the hand-over limit, and its index lies above
+*F* - 2,200, which is above *F* less the hold. The hand-over of the hits closed by the fault is
+not bound by the hand-over limit, because 16 hits closed on every channel at once need 256
+merge writes, at least 128 samples, on top of their divisions.
 
 While ``capture_fault`` is high the merge therefore measures the hold against the
 ``sample_index`` at which it saw the fault rise, so only hits that were due at *F* leave by the
 hold. Once the fault has been high for 16 samples, no channel holds an entry or offers a hit,
-and no granted hit is still on its way into a queue, every hit closed by the fault is in the
-merge. From the first scan that starts after that, every held hit leaves in key order without
-waiting for its hold. The 16 samples cover the fault's way through a channel's pipeline up to
-its completion stage, where an arming sample from before *F* may still be about to open an
-entry.
+and no granted hit is still on its way into a queue, every hit is in the merge. From 32 cycles
+later, when every scan has read the queues as they stay, every held hit leaves in key order
+without waiting for its hold. The 16 samples count afresh from every rise of the fault, and they
+cover the fault's way through a channel's pipeline up to its completion stage, where an arming
+sample from before *F* may still be about to open an entry.
 
 ``capture_fault`` is also high from every reset until the first good sample (``restart_index``).
 No hit exists then, and when it falls the hold counts against the current ``sample_index``
 again. A fault after that stays high until the recovery resets the processing domain. By then
-the merge has sent every held hit, so ``role_idle`` rises and the recovery's drain ends without
-loss. A queue that
-already held more than 48 hits when the fault rose can fill with the hits that it closes, and
-those are refused as described under Hits and hand-over.
+the merge has sent every held hit if the stream runs, so ``role_idle`` rises and the recovery's
+drain ends without loss. A queue that already held more than 48 hits when the fault rose can
+fill with the hits that it closes, and those are refused as described under Hits and hand-over.
 
 Held-back stream
 """"""""""""""""
@@ -1029,55 +1051,59 @@ Held-back stream
 While ``event_ready`` stays low, held hits wait past their hold, and a channel's queue fills
 after 64 hits. Later hits of that channel are refused at the hand-over and counted in
 ``PULSE_CH_REFUSED``, and ``role_busy`` is high meanwhile. When the stream resumes the hits that
-were taken leave in key order, because the release compares full 48-bit indices and never the
-time a hit has waited. A refused hit leaves a gap in the list and moves no other hit.
+were taken leave in key order, because the release compares keys only and never the time a hit
+has waited. A refused hit leaves a gap in the list and moves no other hit. The hand-over itself
+never waits for the stream, so the index and time rebuild are not affected.
 
-Processing reset
-""""""""""""""""
+Processing reset and disabled channels
+""""""""""""""""""""""""""""""""""""""
 
-A processing reset clears the queues, the heads and the words on their way to the stream, so
-held hits are lost. A hit cut between its two words is dropped by the event buffer manager, which
-closes image B's partial hit when ``proc_in_reset`` rises. Both the recovery and a host reset
-drain the role first. After a capture fault the merge empties as above. Without a fault the
-drain waits for ``role_idle``, which comes 2,176 samples after the last hand-over at the latest
-while the stream runs.
-While pulses keep arriving it may not come, and then the hits held at the drain's time-out are
-lost. After the reset ``sample_index``, the timestamp and the epoch start again from zero, and so
-do the keys.
+A processing reset clears the queues, the heads and the words on their way to the stream. Held
+hits are discarded and not counted, because the counters are cleared by the same reset. A hit
+cut between its two words is dropped by the event buffer manager, which closes image B's partial
+hit when ``proc_in_reset`` rises. The recovery and a host reset both drain the role first, and
+the drain ends when ``role_idle`` rises or at its time-out. After a capture fault the merge
+empties as above. Without a fault ``role_idle`` needs 2,240 samples without a hand-over on any
+channel, which under a steady beam (4 million hits/s on 16 channels) practically never comes, so
+a host reset then discards about 225 held hits and the entries waiting in the channels. To reset
+image B without that loss, the host first clears the enable bit of every channel. A disabled
+channel drops its pending entries, as the equations' reset state does, and still hands over its
+completed ones, so the merge empties within the hold plus the time to send, and the drain ends
+on ``role_idle``. After the reset ``sample_index``, the timestamp and the epoch start again from
+zero, and so do the keys. Hits already in the merge when a channel is disabled leave as usual.
 
 Queues and scan
 """""""""""""""
 
 Several hits can reach the merge in one sample. Their order on the stream follows from the sort
 key alone, and the order in which they arrive does not matter. Each hit is sent as word 0 and
-then word 1, with ``event_last`` on word 1. Word 0 is offered once word 1 is in its own
-register, so word 1 always comes from there.
+then word 1, with ``event_last`` on word 1. Both words are read from the hit memory after the
+pop, and word 0 is offered once word 1 is in its own register, so word 1 always comes from there.
 
 The queues are 64 hits deep in a shared memory of eight EBRs, 1,024 words of 132 bits: the index,
 the time, the epoch, the fraction, the energy and the flags. The head keys (index and fraction)
 sit in two distributed RAMs, one for channels 0 to 7 and one for 8 to 15. A scan reads one head
 from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
-last comparator gives the smallest head of all. After a head leaves, the next scan starts one
-channel past it, so that channel is read last, by when its next head has been fetched, and no hit
-leaves until that scan has ended. So the merge sends at most one hit per 12 cycles (6.7 million
-hits/s against the 4 million of 16 channels at 250,000 counts/s), and one per 20 when the popped
-channel's next head is late and a second scan is needed. A head that reaches its queue just after
-the scan has read that channel is seen up to 20 cycles later, which the release table above
-allows for.
+last comparator gives the smallest head of all. Each compare is one subtraction of the two keys
+(index, fraction and channel) whose top bit gives the order modulo 2\ :sup:`48`. After a head
+leaves, the next scan starts one channel past it, so that channel is read last, by when its next
+head has been fetched, and no hit leaves until that scan has ended. So the merge sends at most one
+hit per 12 cycles (6.7 million hits/s against the 4 million of 16 channels at 250,000 counts/s),
+and one per 20 when the popped channel's next head is late and a second scan is needed.
 
 A queue that holds hits but whose head has not been fetched yet makes the scan's result unknown,
 and no hit leaves on an unknown result. That keeps the order when a queue that was empty gets a
 hit with a smaller key than the other heads.
 
-Storing the time with the hit costs three EBRs over a memory of index and epoch alone. A time
-formed from the index when the hit leaves would need the difference of its epoch at that moment,
-and a stalled stream can hold a hit across any number of sync-ins, so we store both.
+Storing the time with the hit costs three EBRs over a memory of the index alone. A time formed
+when the hit leaves would need the epoch starts of that moment, and a stalled stream can hold a
+hit across any number of sync-ins, so we store both.
 
 A read of the hit memory that is used never meets a write on the same word. The write goes to a
 queue's write slot and the reads to head slots, and the two differ while the queue holds a hit and
-is not full. A fetch reads a queue two cycles after the write of the hit that made it non-empty at
-the earliest, and the write into a full queue that a pop has just made room in goes to the popped
-slot, which no read in flight still needs.
+is not full. A fetch reads a queue three cycles after the count of the hit that made it non-empty
+at the earliest, a cycle after that hit's write, and the write into a full queue that a pop has
+just made room in goes to the popped slot, which no read in flight still needs.
 
 The write and head slots of the queues are six bits each, and both sit in distributed RAMs. The
 head slots are read by the fetch and by the pop. A pop writes its head slot plus one without
