@@ -327,6 +327,23 @@ TEST_CASE(merge_order_across_epochs) {
   const uint8_t fault_channels[] = {6, 5, 4};
   for (size_t i = 0; i < out.size() && i < 3; ++i) CHECK_EQ(out[i].channel, fault_channels[i]);
   CHECK_EQ(merge.held(), 0u);
+
+  // Across the 48-bit wrap of sample_index a hit from before the wrap still goes first
+  const uint64_t wrap = uint64_t(1) << 48;
+  merge.push(make(50, 1, 50, 0, 7));
+  merge.push(make(wrap - 100, 1, wrap - 100, 0, 2));
+  CHECK(hit_before(make(wrap - 100, 1, 0, 0, 2), make(50, 1, 0, 0, 7)));
+  out.clear();
+  merge.release(wrap - 100 + MERGE_HOLD - 1 - wrap, out);
+  CHECK_EQ(out.size(), 0u);
+  merge.release(wrap - 100 + MERGE_HOLD - wrap, out);
+  CHECK_EQ(out.size(), 1u);
+  merge.release(50 + MERGE_HOLD, out);
+  CHECK_EQ(out.size(), 2u);
+  if (out.size() == 2) {
+    CHECK_EQ(out[0].channel, 2);
+    CHECK_EQ(out[1].channel, 7);
+  }
 }
 
 TEST_CASE(sync_between_arm_and_crossing) {

@@ -8,11 +8,15 @@
 
 namespace dgtz {
 
-constexpr uint32_t MERGE_HOLD = 2176;
+constexpr uint32_t MERGE_HOLD = 2240;
+
+// sample_index has 48 bits, and keys are compared modulo 2^48
+constexpr uint64_t INDEX_MASK = (uint64_t(1) << 48) - 1;
 
 // Sort key: the sample_index of the hit's time sample (crossing_index), then the
 // fraction, then the channel. sample_index does not restart at a sync-in, so this is
-// the order of epoch, then time.
+// the order of epoch, then time. Indices within 2^47 of each other compare across the
+// 48-bit wrap.
 bool hit_before(const Hit& first, const Hit& second);
 
 void sort_hits(std::vector<Hit>& hits);

@@ -15,7 +15,7 @@ constexpr unsigned FAST_DEPTH = 32;
 constexpr unsigned CFD_DEPTH = 16;
 constexpr unsigned BASELINE_DELAY = 16;
 constexpr unsigned PENDING_DEPTH = 16;
-constexpr unsigned HANDOVER_LIMIT = 96;
+constexpr unsigned HANDOVER_LIMIT = 144;
 
 struct PulseRegisters {
   // PP_CONTROL
