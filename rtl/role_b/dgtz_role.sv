@@ -140,9 +140,9 @@ module dgtz_role
     assign pair_fault[c/2]  = fault_copy;
   end
 
-  // Sample fields for the hit stages: the low bits of sample_index, the epoch and the sync state of
-  // each sample in stage 5, those of the sample before in stage 6, and the distance from
-  // restart_index in stage 5. The second channel of a pair reaches each stage a cycle later and
+  // Sample fields for the hit stages: the low bits of sample_index and timestamp, the epoch and
+  // the sync state of each sample in stage 5, those of the sample before in stage 6, and the
+  // distance from restart_index in stage 5. The second channel of a pair reaches each stage a cycle later and
   // takes every field a cycle later. Stages 5 and 6 of one channel fall in alternate cycles, so
   // each channel of a pair takes the two kinds of time fields on one bus.
   logic [6:1][TIME_LOW_BITS-1:0] time_line;
@@ -154,14 +154,15 @@ module dgtz_role
   logic [1:0][1:0]    previous_epoch;
   logic [1:0]         previous_unsynced;
 
+  // The distance is taken modulo 2^48, so that it stays right across the wrap of sample_index
   always_ff @(posedge clk) begin
-    logic signed [48:0] distance;
+    logic signed [47:0] distance;
 
-    time_line     <= {time_line[5:1], index_q[TIME_LOW_BITS-1:0]};
+    time_line     <= {time_line[5:1], index_q[LOW_BITS-1:0], timestamp_q[LOW_BITS-1:0]};
     epoch_line    <= {epoch_line[5:1], epoch_q};
     unsynced_line <= {unsynced_line[5:1], !synced_q};
-    distance      = $signed({1'b0, index_q}) - $signed({1'b0, restart_q});
-    distance_line[1] <= distance < 0 ? -13'sd1 : distance > 49'sd4095 ? 13'sd4095 : distance[12:0];
+    distance      = $signed(index_q - restart_q);
+    distance_line[1] <= distance < 0 ? -13'sd1 : distance > 48'sd4095 ? 13'sd4095 : distance[12:0];
     distance_line[4:2] <= distance_line[3:1];
   end
 

@@ -60,7 +60,7 @@ module pulse_hits
 
   // Time fields of an entry, which the crossing rewrites, and the marks of its opening
   typedef struct packed {
-    logic [TIME_LOW_BITS-1:0] index_low;
+    logic [TIME_LOW_BITS-1:0] low;
     logic [1:0]  epoch;
     logic        unsynced;
   } entry_t;
@@ -408,7 +408,7 @@ module pulse_hits
     always_ff @(posedge clk) begin
       if (emit) begin
         own_hit.time_zero  <= emit_first;
-        own_hit.index_low  <= emit_entry.index_low;
+        {own_hit.index_low, own_hit.time_low} <= emit_entry.low;
         own_hit.epoch      <= emit_entry.epoch;
         own_hit.fraction   <= emit_fraction;
         own_hit.energy     <= move_fault ? 16'd0 : move_energy;

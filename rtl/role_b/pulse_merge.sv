@@ -206,24 +206,38 @@ module pulse_merge
 
   // Index and time of a granted hit. The index is the latest one with the hit's low bits, taken
   // against sample_index a cycle late, which every hit's time sample precedes. The time is the
-  // index less the difference of sample_index and timestamp in the hit's epoch, which is kept
-  // for each epoch value and taken in every cycle while that epoch is current. A hit marked as
-  // having no sample before it gets zero time, epoch and sync flag, and keeps its index.
-  logic [47:0]      index_before, time_before;
-  logic [1:0]       epoch_before;
-  logic [3:0][47:0] epoch_difference;
+  // index less the long start, the start of the latest epoch that ran for 8,192 samples, unless
+  // a sync-in came between that start and the hit; the hit's epoch is then younger than 8,192
+  // samples and its time is its low bits. A hit marked as having no sample before it gets zero
+  // time, epoch and sync flag, and keeps its index.
+  logic [47:0] index_before, time_before, long_start, next_start;
+  logic [1:0]  epoch_before;
+  logic        long_valid, next_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      index_before     <= '0;
-      time_before      <= '0;
-      epoch_before     <= '0;
-      epoch_difference <= '0;
+      index_before <= '0;
+      time_before  <= '0;
+      epoch_before <= '0;
+      long_start   <= '0;
+      next_start   <= '0;
+      long_valid   <= 1'b0;
+      next_valid   <= 1'b0;
     end else begin
+      logic long_now, sync_now;
+
+      long_now = time_before == 48'd8192;
+      sync_now = timestamp_epoch != epoch_before;
       index_before <= sample_index;
       time_before  <= timestamp;
       epoch_before <= timestamp_epoch;
-      epoch_difference[epoch_before] <= index_before - time_before;
+      if (long_now) begin
+        long_start <= index_before - 48'd8192;
+        long_valid <= 1'b1;
+      end
+      if (sync_now && (long_now || !next_valid)) next_start <= sample_index;
+      if (long_now)      next_valid <= sync_now;
+      else if (sync_now) next_valid <= 1'b1;
     end
   end
 
@@ -233,6 +247,7 @@ module pulse_merge
   logic [3:0]  write_channel_d, write_channel_e;
   logic [5:0]  write_slot_d, write_slot_e;
   logic [47:0] index_d;
+  logic [LOW_BITS-1:0] time_low_d;
   logic        zero_d;
   logic [1:0]  epoch_d;
   logic [33:0] rest_d;
@@ -249,10 +264,11 @@ module pulse_merge
   end
 
   always_ff @(posedge clk) begin
-    logic borrow;
+    logic borrow, long_epoch;
 
-    borrow          = gathered_c.index_low > index_before[TIME_LOW_BITS-1:0];
-    index_d         <= {index_before[47:TIME_LOW_BITS] - (48-TIME_LOW_BITS)'(borrow), gathered_c.index_low};
+    borrow          = gathered_c.index_low > index_before[LOW_BITS-1:0];
+    index_d         <= {index_before[47:LOW_BITS] - (48-LOW_BITS)'(borrow), gathered_c.index_low};
+    time_low_d      <= gathered_c.time_low;
     zero_d          <= gathered_c.time_zero;
     epoch_d         <= gathered_c.epoch;
     rest_d          <= {gathered_c.fraction, gathered_c.energy,
@@ -260,7 +276,10 @@ module pulse_merge
     write_channel_d <= grant_index_c;
     write_slot_d    <= write_slot_c;
 
-    write_word_e    <= {index_d, zero_d ? 48'd0 : index_d - epoch_difference[epoch_d],
+    // A next start at or before the index, modulo 2^48, ends the long start's epoch before it
+    long_epoch      = long_valid && !(next_valid && !1'((index_d - next_start) >> 47));
+    write_word_e    <= {index_d,
+                        zero_d ? 48'd0 : long_epoch ? index_d - long_start : 48'(time_low_d),
                         zero_d ? 2'd0 : epoch_d, rest_d};
     write_channel_e <= write_channel_d;
     write_slot_e    <= write_slot_d;
@@ -353,12 +372,14 @@ module pulse_merge
     logic [3:0]  channel;
   } node_t;
 
-  // Ties cannot occur, because the channel is part of the key
+  // Ties cannot occur, because the channel is part of the key. The top bit of the difference
+  // of two keys orders them modulo 2^48 in the index, for indices within 2^47 of each other.
   function automatic node_t smaller(input node_t first, input node_t second);
     node_t chosen;
 
-    if (!second.valid || (first.valid && {first.index, first.fraction, first.channel}
-                                      < {second.index, second.fraction, second.channel}))
+    if (!second.valid
+        || (first.valid && 1'(({first.index, first.fraction, first.channel}
+                               - {second.index, second.fraction, second.channel}) >> 61)))
       chosen = first;
     else
       chosen = second;
@@ -436,17 +457,16 @@ module pulse_merge
   // Release, decided a cycle after the root so that the decision, the slot select and the
   // memory address do not share one cycle
   logic [47:0] hold_limit;
-  logic        hold_early;
   logic [3:0]  settle;
   node_t       chosen;
   logic        releasable;
 
+  // A hit is due when it lies at or before the hold limit modulo 2^48
   always_ff @(posedge clk) begin
-    // The borrow of the subtraction tells whether the hold has been reached at all
-    {hold_early, hold_limit} <= {1'b0, hold_index} - 49'(HOLD);
+    hold_limit  <= hold_index - 48'(HOLD);
     chosen      <= root;
     chosen_slot <= head_slot[root.channel];
-    releasable  <= root.valid && !root.unknown && (flush || (!hold_early && root.index <= hold_limit));
+    releasable  <= root.valid && !root.unknown && (flush || !1'((hold_limit - root.index) >> 47));
   end
 
   typedef enum logic [1:0] {OUT_IDLE, OUT_WAIT, OUT_FIRST, OUT_SECOND} out_t;

@@ -53,13 +53,15 @@ package pulse_pkg;
 
 
   // A completed hit as it travels from a channel to the merge. It carries the low bits of its
-  // time sample's sample_index, from which the merge rebuilds the index and the time, and a
-  // mark for time fields that read zero.
-  localparam int TIME_LOW_BITS = 13;
+  // time sample's sample_index and timestamp, from which the merge rebuilds the index and the
+  // time, and a mark for time fields that read zero. The entry bus carries both sets of low bits.
+  localparam int LOW_BITS      = 13;
+  localparam int TIME_LOW_BITS = 2 * LOW_BITS;
 
   typedef struct packed {
-    logic                     time_zero;
-    logic [TIME_LOW_BITS-1:0] index_low;
+    logic                time_zero;
+    logic [LOW_BITS-1:0] index_low;
+    logic [LOW_BITS-1:0] time_low;
     logic [1:0]  epoch;
     logic [9:0]  fraction;
     logic [15:0] energy;
@@ -69,6 +71,6 @@ package pulse_pkg;
   // Hits waiting in one channel, pending or completed, and hits held per channel in the merge
   localparam int PENDING_DEPTH  = 16;
   localparam int MERGE_DEPTH    = 64;
-  localparam int MERGE_HOLD     = 2176;
+  localparam int MERGE_HOLD     = 2240;
 
 endpackage
