@@ -6,7 +6,8 @@ concrete cases through it. Every fault below was shown with a failing case. The 
 fix and the test or run that covers it. Rows D1 to D5 come from a second reading of the plan
 against the requirements, and rows E1 to E3 from a review of the plan as changed after the first
 full-size build (frame clock on the PLL only, disjoint regions, drain before a clock-loss reset,
-free-running ``sample_index``).
+free-running ``sample_index``). Rows M1 to M6 come from a review of image B's merge rule after it
+was changed to hold and order hits on ``sample_index``.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +190,67 @@ free-running ``sample_index``).
      - None needed: the fallback comes from ``CLKOS3`` and there is no separate read-capture
        phase.
      - ``pack-a`` in CI
+   * - M1
+     - major
+     - Sync-ins taken by four successive samples, or 700 samples apart, made the 2-bit epoch value
+       come round before a hit of the first epoch was handed over. The merge rebuilt the time
+       from the overwritten start of that epoch value, so a hit with true time 999,990 left with
+       a time near 2\ :sup:`48` and no flag.
+     - Each hit also carries the low 13 bits of its timestamp. The merge keeps the start of the
+       latest epoch that ran for 8,192 samples and the first sync-in after it, and takes the
+       time from that start, or from the low bits when a sync-in came between. The time is exact
+       for any sync-in spacing.
+     - ordered comparison in ``unit-role-b`` and the image B top-level set, case of a sync-in
+       with hits in flight. Sync-ins on four successive samples, 700 apart and three within one
+       hold, with a channel at *E* = 2,047, were run against the model on a development copy of
+       the unit bench and are not yet a committed case
+   * - M2
+     - minor
+     - Sixteen channels each armed 16 times, two samples apart, with *E* = 2,047. The merge grants
+       each offering channel once per 16 cycles, so the last hit was handed over 107 samples after
+       its completion, beyond the stated limit of 96, and 2,162 samples after its time sample
+       against a hold of 2,176.
+     - The hand-over limit is derived with the merge's grant sharing as 144 samples
+       (``HANDOVER_LIMIT``), and the hold is raised to 2,240 samples, 40 above the longest path.
+     - ordered comparison in ``unit-role-b``, cases of fast arming and of a capture fault
+       closing 16 hits on every channel. The burst above passed on the development copy of the
+       unit bench. No bench asserts the bound itself
+   * - M3
+     - major
+     - After 2\ :sup:`48` samples (81 days) without a processing reset, a hit with index
+       2\ :sup:`48` - 100 handed over after the wrap was never due, hits from after the wrap left
+       before it, and its queue filled and refused every later hit of that channel.
+     - Keys are compared and the hold is tested modulo 2\ :sup:`48`, by the top bit of one
+       subtraction, which holds while every held hit lies within 2\ :sup:`47` samples of
+       ``sample_index``. The distance from ``restart_index`` is taken the same way, and the model
+       compares modulo 2\ :sup:`48` too.
+     - reference model case ``merge_order_across_epochs`` (a hit before the wrap leaves first). A
+       unit bench run starting ``sample_index`` 6,000 samples before the wrap passed on the
+       development copy and is not yet a committed case
+   * - M4
+     - major
+     - A host reset under a steady beam of 4 million hits/s never saw ``role_idle``, because that
+       needs a gap of a whole hold on every channel, so the drain timed out and about 225 held
+       hits were discarded without a count.
+     - The pulse processor section states the loss and the way to reset without it: the host
+       clears every channel's enable bit first, the merge then empties and the drain ends on
+       ``role_idle``. A count of drains that ended on their time-out needs a status in the system
+       domain, which is not made.
+     - ordered comparison in ``unit-role-b``, case of a processing reset in mid-merge; the
+       procedure with the enables cleared is not yet a bench case
+   * - M5
+     - minor
+     - The capture fault paragraph bounded the hits still to come by *F* - 2,048, but a hit that
+       completed 50 samples before the fault and was not yet handed over has index
+       *F* - 2,098.
+     - The bound covers hits completed before the fault within the hand-over limit, *F* - 2,200,
+       which is still above *F* less the hold. The rule itself was right.
+     - ordered comparison in ``unit-role-b``, case of a capture fault closing 16 hits on every
+       channel
+   * - M6
+     - minor
+     - The merge's queue word grew from 84 to 132 bits, eight EBRs instead of five, but the
+       resource figures and the middle role region's image B demand still said five and six.
+     - The pulse processor section and the region entry (nine EBRs in the middle) are updated.
+     - ``make synth-b`` (73 role EBRs) and ``make pack-b`` (153 EBRs); the region check of an
+       image B build was not run
