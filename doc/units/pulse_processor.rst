@@ -5,7 +5,7 @@ The pulse processor role turns the corrected sample stream of every channel into
 the 16 channels has its own processor: a baseline restorer, a trapezoidal shaper with pole-zero
 correction, a fast filter with an arming discriminator and a constant-fraction (CFD) zero
 crossing, pile-up marking and an energy measurement. Completed hits go to one event-list merge,
-which sends them in time order as two 64-bit words each on the event stream.
+which sends them in order of epoch and time as two 64-bit words each on the event stream.
 
 Everything below is in fixed point and is normative. The C++ reference model (``model/``)
 implements these equations, and the RTL must agree with it bit for bit. The processor sees
@@ -168,9 +168,10 @@ using the values of that sample. Its flags are set as follows.
 At any sample with ``capture_fault`` high, every waiting hit completes at once with energy zero
 and ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and no sample arms. The charge fields are zero.
 
-The RTL hands a completed hit to the merge within 96 samples of its completion sample (the
-reference model exports this as ``HANDOVER_LIMIT``). That leaves room for a serial divider,
-which produces one fraction bit per cycle, to serve up to 16 waiting hits in order.
+The RTL hands a completed hit to the merge within 144 samples of its completion sample while
+``capture_fault`` is low (the reference model exports this as ``HANDOVER_LIMIT``). That leaves
+room for a serial divider, which produces one fraction bit per cycle, to serve up to 16 waiting
+hits in order, and for the merge to take one hit per cycle from 16 channels in turn.
 
 Setting the energy scale
 """"""""""""""""""""""""
@@ -650,11 +651,13 @@ hit per 20 cycles, the 4 million hits/s that 16 channels need, and fewer when a 
 needed. Earlier dropped versions moved the event and energy queues of a pair into its spare EBR
 (54 LUT sites saved for one EBR), and the pair now has no spare EBR left.
 
-Packed with the shell (``make pack-b``), image B needs 61,588 LUT sites (74% of the device's
-83,640), 46,053 flip-flops, 150 EBRs and 66 MULT18X18D. The same run on commit e5af16f gave
-65,522 LUT sites, 55,028 flip-flops, 142 EBRs and 66 MULT18X18D. The 150 EBRs are 26 above the
-specification's estimate for image B, and each strip of eight channels now uses all 16 of its
-spare EBR sites.
+Packed with the shell (``make pack-b``), image B of commit 77dad73 needs 61,843 LUT sites (74% of
+the device's 83,640), 48,522 flip-flops, 153 EBRs and 66 MULT18X18D, against 61,335, 47,917, 150
+and 66 on commit 6034d80 with the same shell. The three EBRs and most of the 605 flip-flops are
+the merge's. On commit 40b7981 image B needed 61,588 LUT sites, 46,053 flip-flops, 150 EBRs and
+66 MULT18X18D, and on commit e5af16f 65,522 LUT sites, 55,028 flip-flops, 142 EBRs and 66
+MULT18X18D. The 153 EBRs are 29 above the specification's estimate for image B. Each strip of
+eight channels uses all 16 of its spare EBR sites, and the middle role region now needs nine.
 
 Image B still does not fit its regions. A strip of eight channels holds 18,648 LUT sites, which at
 80% and less the reserve of 2,000 leaves about 12,900 for four pairs and their share of the
@@ -904,9 +907,26 @@ copies of the strobe, channel bit and register address described above, commit d
 and opening decisions of ``pulse_hits`` with over 75% of their delay in routing. The steps and
 their paths are recorded in ``runs/ooc_units``, section Image B role.
 
-The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
-84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
-specified rate, because at 250,000 counts/s a channel holds 13.6 hits on average.
+The merge keeps 64 hits per channel, and 32 hits per channel would refuse hits at the specified
+rate, because at 250,000 counts/s a channel holds 14 hits on average. Its words hold the index as
+well as the time since the merge orders on ``sample_index`` (132 bits), so it uses eight 1K x 18
+blocks against the specification's estimate of four.
+
+The change to the order on ``sample_index`` was timed with the same commands. Synthesized alone
+(``synth_ecp5 -nowidelut``), the merge went from 983 LUT4, 252 CCU2C, 36 DPR16X4, 1,219
+flip-flops and five EBRs on commit 6034d80 to 1,008 LUT4, 321 CCU2C, 36 DPR16X4, 1,509 flip-flops
+and eight EBRs on commit 77dad73, and ``pulse_hits`` from 82 to 90 DPR16X4 and 594 to 620
+flip-flops for the 13 bits of timestamp in each entry. Placed and routed alone, the merge reaches
+130.2, 127.4 and 128.3 MHz on seeds 1 to 3, where commit 6034d80 reached 126.2, 116.8 and 114.7
+MHz, on the round robin and the fetch pick in both. The whole role of commit 77dad73 reaches
+105.1, 97.5 and 100.4 MHz with 36,398 logic cells, against 107.7, 101.1 and 101.5 MHz with 35,890
+on the unchanged role of commit d6dbab9. No merge path is the worst on any seed. Seed 1 ends on
+the input baseline through the threshold compare of the pair of channels 4 and 5, seed 2 on the
+opening decision of ``pulse_hits`` into the run memory's write address (channels 8 and 9, 8.46 ns
+of 10.26 ns in routing), and seed 3 on the strobe copy into the update of *A* (channels 2 and 3).
+A run of an earlier state of the change, with 36,118 cells, gave 108.2, 101.7 and 95.2 MHz on
+the same kinds of paths, so the channel paths move by several MHz with the placement alone. None
+of the logs reports a hold violation.
 
 The later charge integration adds two gate accumulators on *u* with a programmable shift. The
 architecture's reserve of 250 LUTs and one multiplier per channel covers the multiplier, since

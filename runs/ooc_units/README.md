@@ -640,6 +640,34 @@ sample must be known by the next opening of the same channel two cycles later, a
 and event memory are written in the same cycle. The pair alone was not timed again on these
 commits.
 
+### Merge ordered on `sample_index`
+
+The merge now holds and orders hits on `sample_index`, stores the index and the time with each
+hit (132-bit words, eight EBRs) and rebuilds the time from the timestamp's low bits, which each
+entry of `pulse_hits` now keeps as well. The role and the merge alone were timed with the
+commands above. Neither the merge nor anything it drives is the worst path on any seed.
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Logic cells | Worst paths (logic / routing, ns) |
+|---|---|---|---|---|---|
+| role, commit d6dbab9 (unchanged role RTL up to 6034d80) | 107.7 | 101.1 | 101.5 | 35,890 | as above |
+| role, earlier state of the change (commit a793b2d) | 108.2 | 101.7 | 95.2 | 36,118 | seeds 1 and 2: opening decision of `pulse_hits` into the run memory's write address (2.03 / 7.21, 1.98 / 7.86); seed 3: the same decision through the crossing memory's compare (1.85 / 8.65) |
+| role, commit 77dad73 | 105.1 | 97.5 | 100.4 | 36,398 | seed 1: input baseline through the arming compare, channels 4 and 5 (2.26 / 7.26); seed 2: opening decision into the run memory's write address, channels 8 and 9 (1.80 / 8.46); seed 3: strobe copy into the update of *A*, channels 2 and 3 (2.89 / 7.08) |
+| merge alone, commit 6034d80 | 126.2 | 116.8 | 114.7 | | round robin and fetch pick |
+| merge alone, commit 77dad73 | 130.2 | 127.4 | 128.3 | | round robin and fetch pick (1.84 / 5.85 to 6.01) |
+
+```
+seed 1:  ERROR: Max frequency for clock 'clk': 105.11 MHz (FAIL at 107.00 MHz)
+seed 2:  ERROR: Max frequency for clock 'clk': 97.50 MHz (FAIL at 107.00 MHz)
+seed 3:  ERROR: Max frequency for clock 'clk': 100.38 MHz (FAIL at 107.00 MHz)
+```
+
+The role still misses 107 MHz, now on all three seeds, on the channel paths that the pair's
+placement decides. The two runs of the change differ only in the merge's time rebuild and in 13
+bits per `pulse_hits` entry, and their seeds moved by -4.2 to +5.2 MHz, so we read the loss
+against commit d6dbab9 as placement spread rather than a new path. It was not shown by a run
+that changes nothing but the seed. The logs report no hold violation. `make pack-b` on commit
+77dad73 gives 61,843 LUT sites, 48,522 flip-flops, 153 EBRs and 66 MULT18X18D.
+
 ## Shell paths in the full device
 
 Out of context the shell met its clocks with a third of margin, but image A's committed
