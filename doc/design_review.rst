@@ -252,5 +252,6 @@ was changed to hold and order hits on ``sample_index``.
      - The merge's queue word grew from 84 to 132 bits, eight EBRs instead of five, but the
        resource figures and the middle role region's image B demand still said five and six.
      - The pulse processor section and the region entry (nine EBRs in the middle) are updated.
-     - ``make synth-b`` (73 role EBRs) and ``make pack-b`` (153 EBRs); the region check of an
-       image B build was not run
+     - ``make synth-b`` (73 role EBRs), ``make pack-b`` (153 EBRs) and the region check of an
+       image B build on commit 77dad73 (nine of 20 EBR sites in the middle, the right strip at
+       89.8% of its LUT sites against the 90% written waiver)
