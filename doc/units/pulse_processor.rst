@@ -5,7 +5,7 @@ The pulse processor role turns the corrected sample stream of every channel into
 the 16 channels has its own processor: a baseline restorer, a trapezoidal shaper with pole-zero
 correction, a fast filter with an arming discriminator and a constant-fraction (CFD) zero
 crossing, pile-up marking and an energy measurement. Completed hits go to one event-list merge,
-which sends them in time order as two 64-bit words each on the event stream.
+which sends them in order of epoch and time as two 64-bit words each on the event stream.
 
 Everything below is in fixed point and is normative. The C++ reference model (``model/``)
 implements these equations, and the RTL must agree with it bit for bit. The processor sees
@@ -168,9 +168,10 @@ using the values of that sample. Its flags are set as follows.
 At any sample with ``capture_fault`` high, every waiting hit completes at once with energy zero
 and ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and no sample arms. The charge fields are zero.
 
-The RTL hands a completed hit to the merge within 96 samples of its completion sample (the
-reference model exports this as ``HANDOVER_LIMIT``). That leaves room for a serial divider,
-which produces one fraction bit per cycle, to serve up to 16 waiting hits in order.
+The RTL hands a completed hit to the merge within 144 samples of its completion sample while
+``capture_fault`` is low (the reference model exports this as ``HANDOVER_LIMIT``). That leaves
+room for a serial divider, which produces one fraction bit per cycle, to serve up to 16 waiting
+hits in order, and for the merge to take one hit per cycle from 16 channels in turn.
 
 Setting the energy scale
 """"""""""""""""""""""""
@@ -204,9 +205,10 @@ The latency of a hit counts from the first sample of its pulse.
    * - completion
      - arming sample + *E*
    * - hand-over to the merge
-     - at most 96 samples after completion
+     - at most 144 samples after completion, while ``capture_fault`` is low
    * - sent by the merge
-     - when ``timestamp`` reaches the time sample + 2,176, then as ``event_ready`` allows
+     - when ``sample_index`` reaches the index of the time sample + 2,240, then as
+       ``event_ready`` allows. Hits held during a capture fault are described with the merge.
 
 Each sample has two 80 MHz cycles, and a pipeline stage that served one channel would be busy
 in only one of them. Two channels therefore share one datapath (``pulse_channel``), channel 2 *m*
@@ -412,7 +414,8 @@ per crossing and miss the hand-over limit below.
 
 An entry takes its time fields from one bus per channel, which carries those of the opening sample
 in the opening stage and those of the sample before in the crossing stage. It keeps only the low
-13 bits of the time, and the merge rebuilds the rest. A crossing at the first sample after a start
+13 bits of the sample's ``sample_index`` and of its timestamp, and its epoch, and the merge
+rebuilds the full index and the time from them. A crossing at the first sample after a start
 has no sample before it, and its time fields must read zero, so a mark stored with the fraction
 travels with the hit and makes the merge clear them.
 
@@ -420,8 +423,8 @@ The hand-over to the merge takes four cycles. A channel with a completed entry r
 ``hit_valid``. The merge grants one offering channel per cycle in turn, and the granted channel
 reads the entry out in the grant cycle, so its ``hit`` register carries the hit in the next cycle
 only. At every other time ``hit`` reads zero, so the merge gathers the 16 channels with an OR
-rather than a multiplexer. The merge counts the hit in its queue a cycle later, rebuilds its time
-and writes it into the queue in the cycle after that, and answers with a take, after which the
+rather than a multiplexer. The merge counts the hit in its queue a cycle later, rebuilds its index
+and time and writes it into the queue in the cycle after that, and answers with a take, after which the
 channel offers its next hit.
 
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
@@ -433,16 +436,23 @@ A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two case
 A sample that arms while 16 entries are pending opens no hit, as in the equations, and is not
 counted. Refused hits are the only ones the role drops. A channel's queue fills only when the
 event stream is held back long enough for 64 of its hits to gather, or when the channel's own
-rate exceeds what the hold can keep (64 hits in 2,176 samples, about 1.2 million counts/s).
+rate exceeds what the hold can keep (64 hits in 2,240 samples, about 1.1 million counts/s).
 
-The hand-over limit of 96 samples holds when a channel's divider keeps up. Each divider serves
-one crossing per 11 cycles (5.5 samples), and a run of 16 entries closed together by a fault,
-whose searches ended at most 30 samples earlier (arming needs at least two samples between
-hits), is handed over within about 16 x 11 + 16 cycles, 96 samples, so the limit is met only
-just. A channel that arms more often
-than once per 5.5 samples for long, or a capture fault that closes 16 hits in every channel at
-once (256 hits at one merge write per cycle, 128 samples), can exceed the limit. The
-testbench has not checked this bound.
+The hand-over limit is 144 samples from the completion sample while ``capture_fault`` is low
+(the reference model exports it as ``HANDOVER_LIMIT``), and the merge's hold is derived from it.
+A completed entry waits for its fraction and for a grant. Each divider serves one crossing per 11
+cycles (5.5 samples), and the merge grants one channel per cycle in turn, so when all 16 channels
+offer, each gets one grant per 16 cycles (8 samples). A channel holds at most 16 entries, so an
+entry has at most 15 ahead of it, and each of those leaves within 8 samples of the one before
+once the first is granted. The first offer comes about 10 samples after the completion sample
+(the energy in stage 16 and the mover), so the last of 16 entries completed together is handed
+over within 10 + 16 x 8 = 138 samples, which we round up to 144. Several entries complete at
+one sample only as a run after *E* was lowered, or as a run of entries that armed two samples
+apart with equal *E*, as in a burst on all channels. The divider keeps up with this as long as it
+has finished a channel's earlier entries, which holds when a channel arms no more often than once
+per 5.5 samples on average over 16 hits. The testbench has not checked this bound. A capture
+fault that closes 16 hits in every channel at once needs 256 merge writes on top of the
+divisions, so it exceeds the limit, and the merge does not rely on it while the fault is high.
 
 Register block
 """"""""""""""
@@ -641,11 +651,13 @@ hit per 20 cycles, the 4 million hits/s that 16 channels need, and fewer when a 
 needed. Earlier dropped versions moved the event and energy queues of a pair into its spare EBR
 (54 LUT sites saved for one EBR), and the pair now has no spare EBR left.
 
-Packed with the shell (``make pack-b``), image B needs 61,588 LUT sites (74% of the device's
-83,640), 46,053 flip-flops, 150 EBRs and 66 MULT18X18D. The same run on commit e5af16f gave
-65,522 LUT sites, 55,028 flip-flops, 142 EBRs and 66 MULT18X18D. The 150 EBRs are 26 above the
-specification's estimate for image B, and each strip of eight channels now uses all 16 of its
-spare EBR sites.
+Packed with the shell (``make pack-b``), image B of commit 77dad73 needs 61,843 LUT sites (74% of
+the device's 83,640), 48,522 flip-flops, 153 EBRs and 66 MULT18X18D, against 61,335, 47,917, 150
+and 66 on commit 6034d80 with the same shell. The three EBRs and most of the 605 flip-flops are
+the merge's. On commit 40b7981 image B needed 61,588 LUT sites, 46,053 flip-flops, 150 EBRs and
+66 MULT18X18D, and on commit e5af16f 65,522 LUT sites, 55,028 flip-flops, 142 EBRs and 66
+MULT18X18D. The 153 EBRs are 29 above the specification's estimate for image B. Each strip of
+eight channels uses all 16 of its spare EBR sites, and the middle role region now needs nine.
 
 Image B still does not fit its regions. A strip of eight channels holds 18,648 LUT sites, which at
 80% and less the reserve of 2,000 leaves about 12,900 for four pairs and their share of the
@@ -895,9 +907,26 @@ copies of the strobe, channel bit and register address described above, commit d
 and opening decisions of ``pulse_hits`` with over 75% of their delay in routing. The steps and
 their paths are recorded in ``runs/ooc_units``, section Image B role.
 
-The merge keeps 64 hits per channel, so it uses five EBRs (1,024 x 84 bits) instead of four. Its
-84-bit words need five 1K x 18 blocks, and 32 hits per channel in four would refuse hits at the
-specified rate, because at 250,000 counts/s a channel holds 13.6 hits on average.
+The merge keeps 64 hits per channel, and 32 hits per channel would refuse hits at the specified
+rate, because at 250,000 counts/s a channel holds 14 hits on average. Its words hold the index as
+well as the time since the merge orders on ``sample_index`` (132 bits), so it uses eight 1K x 18
+blocks against the specification's estimate of four.
+
+The change to the order on ``sample_index`` was timed with the same commands. Synthesized alone
+(``synth_ecp5 -nowidelut``), the merge went from 983 LUT4, 252 CCU2C, 36 DPR16X4, 1,219
+flip-flops and five EBRs on commit 6034d80 to 1,008 LUT4, 321 CCU2C, 36 DPR16X4, 1,509 flip-flops
+and eight EBRs on commit 77dad73, and ``pulse_hits`` from 82 to 90 DPR16X4 and 594 to 620
+flip-flops for the 13 bits of timestamp in each entry. Placed and routed alone, the merge reaches
+130.2, 127.4 and 128.3 MHz on seeds 1 to 3, where commit 6034d80 reached 126.2, 116.8 and 114.7
+MHz, on the round robin and the fetch pick in both. The whole role of commit 77dad73 reaches
+105.1, 97.5 and 100.4 MHz with 36,398 logic cells, against 107.7, 101.1 and 101.5 MHz with 35,890
+on the unchanged role of commit d6dbab9. No merge path is the worst on any seed. Seed 1 ends on
+the input baseline through the threshold compare of the pair of channels 4 and 5, seed 2 on the
+opening decision of ``pulse_hits`` into the run memory's write address (channels 8 and 9, 8.46 ns
+of 10.26 ns in routing), and seed 3 on the strobe copy into the update of *A* (channels 2 and 3).
+A run of an earlier state of the change, with 36,118 cells, gave 108.2, 101.7 and 95.2 MHz on
+the same kinds of paths, so the channel paths move by several MHz with the placement alone. None
+of the logs reports a hold violation.
 
 The later charge integration adds two gate accumulators on *u* with a programmable shift. The
 architecture's reserve of 250 LUTs and one multiplier per channel covers the multiplier, since
@@ -909,59 +938,192 @@ full-scale 16-bit sample at the front end's largest gain (2,621,360) needs shift
 Event-list merge
 ^^^^^^^^^^^^^^^^
 
-The merge collects the hits of all 16 channels and sends them in order of epoch, time, fraction
-and channel. It compares epochs by their age, (current epoch - hit epoch) mod 4, so an older
-epoch always goes first, even across the wrap from 3 to 0. A held hit of an older epoch leaves at
-once, and one of the current epoch leaves when ``timestamp`` reaches its time plus 2,176 samples
-(54.4 us). The smallest held hit always leaves first, so a hit waits while an earlier one is
-still held.
+The merge collects the hits of all 16 channels and sends them in the order of a sort key: the
+``sample_index`` of the hit's time sample (the hit's *index*), then its fraction, then its
+channel. A sync-in sets the timestamp to zero and steps the epoch, but it never changes
+``sample_index``, so the key order is the order of epoch, then time, across any number of
+sync-ins. A tie of index and fraction goes to the lower channel. Within one channel the indices
+of successive hits always differ, because each search ends before the next entry opens.
 
-The hold covers the longest path to the merge: the crossing lies at most one sample before the
-arming sample, the energy delay is at most 2,047 samples and the hand-over at most 96, which
-makes 2,144. At 250,000 counts/s on all 16 channels, about 220 hits are held, or 3.5 KiB.
-Epoch age is unambiguous while sync-in events are more than 2,176 samples apart, because then
-the buffer never holds more than two epochs.
+``sample_index`` has 48 bits and wraps after 2\ :sup:`48` samples (81 days). Indices are
+therefore compared modulo 2\ :sup:`48`: index *x* is before index *y* when (*x* - *y*) mod
+2\ :sup:`48` has its top bit set. This is right while every held hit lies within 2\ :sup:`47`
+samples (40 days) of the current ``sample_index``, which only a stream held back for that long
+could break. The timestamp wraps at 2\ :sup:`48` as well, and that is the one place where the
+time falls within an epoch. The epoch on the stream moves forward modulo 4, so when four or more
+sync-ins pass between two successive hits, the host sees the epoch move by that count modulo 4.
 
-A hit reaches the merge with only the low 13 bits of its time. In the cycle after the gather the
-merge rebuilds the full time as the latest time with those low bits in the hit's epoch. The
-reference is the timestamp when the hit is of the current epoch, and otherwise the last timestamp
-of the epoch before, which the merge keeps. Both are taken a cycle late, so that a new epoch and
-its predecessor's last time are seen together and every hit's sample is older than the reference.
-For example, a hit with low bits 8,000 that arrives in the current epoch at timestamp 1,000,100
-(low bits 676) gets the time 999,232, 868 samples earlier. The rebuilt time is right while a hit
-reaches the merge within 8,192 samples of its time sample with at most one sync-in in between.
-The longest path to the merge is 2,144 samples, and sync-in events more than 2,176 samples apart,
-which the epoch order needs anyway, allow only one. A hit whose crossing came at the first sample
-after a start carries a mark instead, and the merge gives it time, epoch and ``FLAG_UNSYNCED``
-zero.
+Release
+"""""""
 
-Several hits can reach the merge in one sample. Their order on the stream follows from the
-sort key alone, and the order in which they arrive does not matter. Each hit is sent as word 0
-and then word 1, with ``event_last`` on word 1. Word 0 is offered once word 1 is in its own
-register, so word 1 always comes from there. While ``capture_fault`` is high the merge sends
-every held hit without waiting, so the hits closed by the fault reach the event buffer before the
-processing domain is reset.
+The smallest held hit leaves once the merge's ``sample_index`` has passed its index by the hold
+of 2,240 samples (56 us), and then as soon as ``event_ready`` allows. Nothing else sends a hit
+early, with the one exception of the capture fault below. A hit thus leaves only when no channel
+can still hand over a hit with a smaller key, because the longest path from a time sample to
+the merge is shorter than the hold:
 
-Each channel hands over its hits in time order, because entries complete in the order they
-opened and each search ends before the next entry opens. The merge therefore keeps one queue per
-channel, 64 hits deep in a shared memory of five EBRs, and only compares the 16 queue heads.
-The head keys (time, epoch and fraction) sit in two distributed RAMs, one for channels 0 to 7
-and one for 8 to 15. A scan reads one head from each RAM per cycle and keeps the smaller of it
-and the best so far, so after eight cycles a last comparator gives the smallest head of all. The
-key is age, time, fraction and channel, so a tie of the first three goes to the lower channel.
-After a head leaves, the next scan starts one channel past it, so that channel is read last, by
-when its next head has been fetched, and no hit leaves until that scan has ended. So the merge
-sends at most one hit per 12 cycles (6.7 million hits/s against the 4 million of 16 channels at
-250,000 counts/s), and one per 20 when the popped channel's next head is late and a second scan
-is needed. A head that reaches its queue just after the scan has read that channel is seen up to
-20 cycles later, which is well inside the 32 samples between the hold and the longest path to
-the merge.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Samples at most
+     - Reason
+   * - time sample to arming sample
+     - 1
+     - the crossing lies at most one sample before the arming sample
+   * - arming sample to completion
+     - 2,047
+     - *E* has 11 bits, and an entry completes at max(*a* + *E*, completion of the entry
+       before), where the entry before armed earlier with its own *E* <= 2,047
+   * - completion to hand-over
+     - 144
+     - the hand-over limit, derived under Hits and hand-over from the 16-slot entry ring and
+       the merge's one grant per channel in 16 cycles
+   * - hand-over to the scan that sees the hit
+     - 8
+     - four cycles into the queue and up to 11 more until a scan that read the channel before
+       the write has ended
+   * - total
+     - 2,200
+     -
+
+The hold exceeds this by 40 samples. For example, a hit with index 1,000,000 leaves at
+``sample_index`` 1,002,240 at the earliest. A hit of another channel with index 999,999 and
+*E* = 2,047 completes at 1,002,047, is handed over by 1,002,191 and is seen by 1,002,199, so it
+leaves first. A change of *E*'s width or of the hand-over limit changes the hold with it.
+
+At 250,000 counts/s on all 16 channels about 225 hits are held. Each channel hands over its hits
+in index order, because its entries complete in the order they opened, so the merge keeps one
+queue per channel and compares only the 16 queue heads.
+
+Index and time rebuild
+""""""""""""""""""""""
+
+A hit reaches the merge with its epoch and with the low 13 bits of both its index and its
+timestamp. In the cycle after the gather the merge rebuilds the full index as the latest index
+with those low bits that is not after the current ``sample_index``. This is right while a hit
+arrives within 8,192 samples of its time sample, which the 2,200 samples above, and the capture
+fault's hand-over below, keep well inside.
+
+The time needs the start of the hit's epoch, and a burst of sync-ins can start several epochs
+between a hit's time sample and its hand-over. The merge therefore keeps two indices:
+
+- the *long start*, the start of the latest epoch that has run for 8,192 samples, taken when the
+  timestamp reaches 8,192;
+- the *next start*, the index of the first sync-in after the long start, cleared when the long
+  start is taken.
+
+When a long start exists and no next start lies at or before the hit's index, the hit belongs to
+the epoch of the long start, and its time is its index less the long start. Otherwise its epoch
+began at or after the next start and has not run for 8,192 samples at the hit, so the time is
+below 8,192 and equals the low 13 bits. No epoch after the hit's own can reach 8,192 samples
+before the hand-over, so the long start is never taken from a later epoch. The time is therefore
+exact whatever the spacing of sync-ins, down to one per sample.
+
+For example, epoch 0 runs from reset, and its long start 0 is taken at timestamp 8,192.
+Sync-ins are then taken by the samples with index 1,000,000 to 1,000,003, so the next start is
+1,000,000. A hit with index 999,990 is handed over at about 1,002,190 and gets time 999,990,
+because no next start lies at or before it. A hit with index 1,000,500 of the epoch that began
+at 1,000,003 gets the low bits, 497.
+
+Both the index and the time are written into the queue with the hit, so a hit may wait any
+length of time after its hand-over, across any number of sync-ins.
+
+A hit whose crossing came at the first sample after a start carries a mark instead of time
+fields, and the merge gives it time, epoch and ``FLAG_UNSYNCED`` zero. Its index is that of the
+sample before the crossing all the same, because ``sample_index`` counts every strobe of the
+processing domain whether the channel ran or not, so the hit is sorted like any other. Such a
+hit needs an arming at the first sample and *c* > 0 there, but arming needs *f* >= *T* > 0, and
+at the first sample *c* = -*alpha* x *f* <= 0, because every tap of *f* before it reads zero. So
+the mark is never set.
+
+Capture fault
+"""""""""""""
+
+``sample_index`` keeps counting while capture is lost. The strobes run from the alignment of the
+processing domain until its next reset, on the fallback clock as well, and a capture fault only
+stops samples from being good. A capture fault closes every waiting hit at its first sample *F*,
+and no sample arms while it is high. Every hit that the merge will still get has therefore been
+closed by *F*, or completed before *F* within the hand-over limit, and its index lies above
+*F* - 2,200, which is above *F* less the hold. The hand-over of the hits closed by the fault is
+not bound by the hand-over limit, because 16 hits closed on every channel at once need 256
+merge writes, at least 128 samples, on top of their divisions.
+
+While ``capture_fault`` is high the merge therefore measures the hold against the
+``sample_index`` at which it saw the fault rise, so only hits that were due at *F* leave by the
+hold. Once the fault has been high for 16 samples, no channel holds an entry or offers a hit,
+and no granted hit is still on its way into a queue, every hit is in the merge. From 32 cycles
+later, when every scan has read the queues as they stay, every held hit leaves in key order
+without waiting for its hold. The 16 samples count afresh from every rise of the fault, and they
+cover the fault's way through a channel's pipeline up to its completion stage, where an arming
+sample from before *F* may still be about to open an entry.
+
+``capture_fault`` is also high from every reset until the first good sample (``restart_index``).
+No hit exists then, and when it falls the hold counts against the current ``sample_index``
+again. A fault after that stays high until the recovery resets the processing domain. By then
+the merge has sent every held hit if the stream runs, so ``role_idle`` rises and the recovery's
+drain ends without loss. A queue that already held more than 48 hits when the fault rose can
+fill with the hits that it closes, and those are refused as described under Hits and hand-over.
+
+Held-back stream
+""""""""""""""""
+
+While ``event_ready`` stays low, held hits wait past their hold, and a channel's queue fills
+after 64 hits. Later hits of that channel are refused at the hand-over and counted in
+``PULSE_CH_REFUSED``, and ``role_busy`` is high meanwhile. When the stream resumes the hits that
+were taken leave in key order, because the release compares keys only and never the time a hit
+has waited. A refused hit leaves a gap in the list and moves no other hit. The hand-over itself
+never waits for the stream, so the index and time rebuild are not affected.
+
+Processing reset and disabled channels
+""""""""""""""""""""""""""""""""""""""
+
+A processing reset clears the queues, the heads and the words on their way to the stream. Held
+hits are discarded and not counted, because the counters are cleared by the same reset. A hit
+cut between its two words is dropped by the event buffer manager, which closes image B's partial
+hit when ``proc_in_reset`` rises. The recovery and a host reset both drain the role first, and
+the drain ends when ``role_idle`` rises or at its time-out. After a capture fault the merge
+empties as above. Without a fault ``role_idle`` needs 2,240 samples without a hand-over on any
+channel, which under a steady beam (4 million hits/s on 16 channels) practically never comes, so
+a host reset then discards about 225 held hits and the entries waiting in the channels. To reset
+image B without that loss, the host first clears the enable bit of every channel. A disabled
+channel drops its pending entries, as the equations' reset state does, and still hands over its
+completed ones, so the merge empties within the hold plus the time to send, and the drain ends
+on ``role_idle``. After the reset ``sample_index``, the timestamp and the epoch start again from
+zero, and so do the keys. Hits already in the merge when a channel is disabled leave as usual.
+
+Queues and scan
+"""""""""""""""
+
+Several hits can reach the merge in one sample. Their order on the stream follows from the sort
+key alone, and the order in which they arrive does not matter. Each hit is sent as word 0 and
+then word 1, with ``event_last`` on word 1. Both words are read from the hit memory after the
+pop, and word 0 is offered once word 1 is in its own register, so word 1 always comes from there.
+
+The queues are 64 hits deep in a shared memory of eight EBRs, 1,024 words of 132 bits: the index,
+the time, the epoch, the fraction, the energy and the flags. The head keys (index and fraction)
+sit in two distributed RAMs, one for channels 0 to 7 and one for 8 to 15. A scan reads one head
+from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
+last comparator gives the smallest head of all. Each compare is one subtraction of the two keys
+(index, fraction and channel) whose top bit gives the order modulo 2\ :sup:`48`. After a head
+leaves, the next scan starts one channel past it, so that channel is read last, by when its next
+head has been fetched, and no hit leaves until that scan has ended. So the merge sends at most one
+hit per 12 cycles (6.7 million hits/s against the 4 million of 16 channels at 250,000 counts/s),
+and one per 20 when the popped channel's next head is late and a second scan is needed.
+
+A queue that holds hits but whose head has not been fetched yet makes the scan's result unknown,
+and no hit leaves on an unknown result. That keeps the order when a queue that was empty gets a
+hit with a smaller key than the other heads.
+
+Storing the time with the hit costs three EBRs over a memory of the index alone. A time formed
+when the hit leaves would need the epoch starts of that moment, and a stalled stream can hold a
+hit across any number of sync-ins, so we store both.
 
 A read of the hit memory that is used never meets a write on the same word. The write goes to a
 queue's write slot and the reads to head slots, and the two differ while the queue holds a hit and
-is not full. A fetch reads a queue two cycles after the write of the hit that made it non-empty at
-the earliest, and the write into a full queue that a pop has just made room in goes to the popped
-slot, which no read in flight still needs.
+is not full. A fetch reads a queue three cycles after the count of the hit that made it non-empty
+at the earliest, a cycle after that hit's write, and the write into a full queue that a pop has
+just made room in goes to the popped slot, which no read in flight still needs.
 
 The write and head slots of the queues are six bits each, and both sit in distributed RAMs. The
 head slots are read by the fetch and by the pop. A pop writes its head slot plus one without
@@ -972,11 +1134,11 @@ hit. Both RAMs are cleared in the 16 cycles after a reset, as in the register bl
 count moves up or down through one adder, whose direction comes from the write, which is known
 early, while the late pop only enables the count.
 
-A hit of an older epoch leaves at once, so its place on the stream depends on when it reaches
-the merge and not on its key alone. The RTL hands a hit over up to 96 samples after the model
-does, so hits completed shortly before a sync-in can leave in a different order than the model
-gives them, although the same hits leave. Our smoke run with one sync-in in a pulse train on
-16 channels at 250,000 counts/s showed 6 of 1,031 hits out of the model's order.
+An earlier rule compared epochs by their age, sent hits of an older epoch at once after a
+sync-in, and sent every held hit at once while ``capture_fault`` was high. Those hits left in the
+order in which they reached the merge, which the RTL's hand-over timing decides, and a smoke run
+with one sync-in in a pulse train on 16 channels at 250,000 counts/s showed 6 of 1,031 hits out of
+the model's order. The rule above sends no hit by its arrival.
 
 Boundary signals
 ^^^^^^^^^^^^^^^^
@@ -1009,8 +1171,8 @@ Reset and enable
 ^^^^^^^^^^^^^^^^
 
 A processing-domain reset clears every channel and the merge. Held hits that have not been sent
-are lost, but ``capture_fault`` precedes every reset caused by a clock loss and empties the merge
-first. ``event_valid`` is low and register requests are not acknowledged while the domain is in
+are lost, but ``capture_fault`` precedes every reset caused by a clock loss, and the merge sends
+every held hit once the channels have handed over the hits that the fault closed. ``event_valid`` is low and register requests are not acknowledged while the domain is in
 reset. A channel with its enable bit low is held in the same state as after a reset, and starts
 again at the first sample with the bit set. Register writes take effect from the next strobe.
 The outputs are defined by the equations above even when a shaping register changes under a

@@ -256,9 +256,9 @@ class HitReference {
     // The model's merge decides the order, a capture fault and a sync-in included
     std::vector<dgtz::Hit> out;
     if (in.capture_fault)
-      merge_.flush(in.epoch & 3, out);
+      merge_.flush(out);
     else
-      merge_.release(in.timestamp, in.epoch & 3, out);
+      merge_.release(in.index, out);
     Segment& segment = segments_.back();
     for (const dgtz::Hit& hit : out) {
       segment.list.push_back(hit);
