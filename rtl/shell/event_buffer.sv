@@ -285,13 +285,35 @@ module event_buffer
   logic        stored_last;
   logic [63:0] stored_data;
 
-  // Next close, ring full and staging full. The word in the store decides whether an event is
-  // open after this cycle, and accept only selects, as everywhere at the port.
+  // The close works from registered copies of the processing reset and the clock loss,
+  // because both come from the control unit on the far side of the system box, and so it
+  // starts a cycle after the request. The port stalls on the inputs themselves. In the cycle
+  // between, no word can have been accepted, so the store is empty and event_open already
+  // counts the last stored word. Only a request that lasts one cycle could let a word in
+  // before the close sees it, so the port is also shut for the cycle after a rising request
+  // when an event is open after this cycle's store.
+  logic proc_in_reset_q, clock_loss_q, close_request, open_after_store, shut_on_request;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      proc_in_reset_q  <= 1'b1;
+      clock_loss_q     <= 1'b0;
+    end else begin
+      proc_in_reset_q  <= proc_in_reset;
+      clock_loss_q     <= clock_loss;
+    end
+  end
+
+  assign close_request    = proc_in_reset_q || clock_loss_q;
+  assign open_after_store = !close_request && !close_pending &&
+                            (event_open ? !(stored && stored_last) : stored && !stored_last);
+  assign shut_on_request  = (proc_in_reset || clock_loss) && open_after_store;
+
+  // Next close, ring full and staging full. accept only selects, as everywhere at the port.
   logic close_start, close_next, limit_next, full_next;
 
   always_comb begin
-    close_start = (proc_in_reset || clock_loss) && !close_pending &&
-                  (event_open ? !(stored && stored_last) : stored && !stored_last);
+    close_start = close_request && !close_pending && event_open;
     close_next  = close_start || (close_pending && !(patch_done || start_drop || close_in_staging));
     limit_next  = ack_apply ? accept && ring_used == apply_full
                             : ring_used == RING_LIMIT || (accept && ring_used == RING_LIMIT - 1'b1);
@@ -303,7 +325,7 @@ module event_buffer
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) port_open_copy <= 1'b1;
-    else     port_open_copy <= !close_next && !limit_next && !full_next;
+    else     port_open_copy <= !close_next && !limit_next && !full_next && !shut_on_request;
   end
 
   always_ff @(posedge clk) begin
@@ -476,8 +498,8 @@ module event_buffer
       if (accept != word_written)
         staged <= accept ? staged + 1'b1 : staged - 1'b1;
       close_pending <= close_next;
-      port_open     <= !close_next && !limit_next && !full_next;
-      close_loss    <= close_pending ? close_loss || clock_loss : clock_loss;
+      port_open     <= !close_next && !limit_next && !full_next && !shut_on_request;
+      close_loss    <= close_pending ? close_loss || clock_loss : clock_loss || clock_loss_q;
 
       // Counted a cycle late to keep accept off the counter's enable
       event_counted <= (stored && stored_last) || patch_done || close_in_staging;

@@ -46,16 +46,15 @@ module clock_monitor #(
   end
 
   for (genvar i = 0; i < CLOCKS; i++) begin : g_clock
-    // Divider in the monitored domain, cleared only with the system reset
-    logic                   divider_reset;
-    logic [DIVIDE_LOG2-1:0] divider;
+    // Divider in the monitored domain. It has no reset and starts from its configuration
+    // value, because only the changes of its top bit are counted, and a reset from the system
+    // domain would have to cross to a capture box far from the system box.
+    /* verilator lint_off PROCASSINIT */
+    logic [DIVIDE_LOG2-1:0] divider = '0;
+    /* verilator lint_on PROCASSINIT */
 
-    reset_sync u_divider_reset (.clk(monitored_clk[i]), .rst_in(rst), .rst_out(divider_reset));
-
-    always_ff @(posedge monitored_clk[i] or posedge divider_reset) begin
-      if (divider_reset) divider <= '0;
-      else               divider <= divider + 1'b1;
-    end
+    always_ff @(posedge monitored_clk[i])
+      divider <= divider + 1'b1;
 
     // Changes of the divided level
     logic level_sync, level_last, change;

@@ -59,9 +59,11 @@ module mdio_master #(
   assign poll_due = (poll_count == POLL_BITS'(POLL_TICKS));
 
   // Frame engine: 64 MDC periods, data changes after the falling edge and is
-  // sampled from the PHY just before the rising edge
+  // sampled from the PHY just before the rising edge. The half-period end is a flag
+  // registered a cycle ahead, so the divider's carry chain never reaches an enable.
   logic                 active;
   logic [HALF_BITS-1:0] half_count;
+  logic                 half_end;
   logic [5:0]           bit_index;
   logic [45:0]          header;
   logic [15:0]          data;
@@ -69,13 +71,30 @@ module mdio_master #(
 
   sync_bit u_mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sync));
 
+  // Shift registers and counts, loaded at every frame start
+  always_ff @(posedge clk) begin
+    if (!active) begin
+      half_count <= '0;
+      half_end   <= 1'b0;
+      bit_index  <= '0;
+      header     <= READ_HEADER;
+    end else begin
+      half_count <= half_end ? '0 : half_count + 1'b1;
+      half_end   <= !half_end && half_count == HALF_BITS'(HALF_PERIOD - 2);
+      if (half_end && mdc) begin
+        bit_index <= bit_index + 1'b1;
+        header    <= {header[44:0], 1'b1};
+      end
+    end
+
+    if (active && half_end && !mdc && bit_index >= 6'd48)
+      data <= {data[14:0], mdio_sync};
+  end
+
+  // Pin and status registers
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       active      <= 1'b0;
-      half_count  <= '0;
-      bit_index   <= '0;
-      header      <= '0;
-      data        <= '0;
       mdc         <= 1'b0;
       mdio_oe     <= 1'b0;
       link_up     <= 1'b0;
@@ -84,28 +103,17 @@ module mdio_master #(
       mdc     <= 1'b0;
       mdio_oe <= 1'b0;
       if (poll_due) begin
-        active     <= 1'b1;
-        half_count <= '0;
-        bit_index  <= '0;
-        header     <= READ_HEADER;
-        mdio_oe    <= 1'b1;
+        active  <= 1'b1;
+        mdio_oe <= 1'b1;
       end
-    end else begin
-      half_count <= half_count + 1'b1;
-      if (half_count == HALF_BITS'(HALF_PERIOD - 1)) begin
-        half_count <= '0;
-        mdc        <= ~mdc;
-        if (!mdc) begin
-          if (bit_index >= 6'd48) data <= {data[14:0], mdio_sync};
-        end else begin
-          bit_index <= bit_index + 1'b1;
-          header    <= {header[44:0], 1'b1};
-          if (bit_index == 6'd45) mdio_oe <= 1'b0;
-          if (bit_index == 6'd63) begin
-            active      <= 1'b0;
-            status_word <= data;
-            link_up     <= data[2];
-          end
+    end else if (half_end) begin
+      mdc <= ~mdc;
+      if (mdc) begin
+        if (bit_index == 6'd45) mdio_oe <= 1'b0;
+        if (bit_index == 6'd63) begin
+          active      <= 1'b0;
+          status_word <= data;
+          link_up     <= data[2];
         end
       end
     end

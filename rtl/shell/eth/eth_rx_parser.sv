@@ -45,20 +45,43 @@ module eth_rx_parser
   output logic        frame_overflow
 );
 
-  // Input register, because the FIFO word comes straight from a block RAM output
+  // Input buffer of two words. The FIFO word comes straight from a block RAM output, and
+  // in_ready is a register that says a slot is free, so the parser's decision to take a word
+  // never reaches the FIFO's read pointer. The head slot gives the word as the old input
+  // register did, and the second slot keeps the FIFO streaming one word per cycle.
   logic        held_valid, take, take_byte, take_marker, frame_start;
   logic [8:0]  held_data;
   logic [10:0] count;
   logic [7:0]  data;
   logic        marker, byte_valid, settling;
+  logic [8:0]  slot [2];
+  logic        slot_write, slot_read, buffer_full, buffer_accept;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)           held_valid <= 1'b0;
-    else if (in_ready) held_valid <= in_valid;
-  end
+  assign buffer_accept = in_valid && !buffer_full;
+  assign in_ready      = !buffer_full;
+  assign held_data     = slot[slot_read];
 
   always_ff @(posedge clk) begin
-    if (in_ready) held_data <= in_data;
+    if (buffer_accept) slot[slot_write] <= in_data;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_write  <= 1'b0;
+      slot_read   <= 1'b0;
+      held_valid  <= 1'b0;
+      buffer_full <= 1'b0;
+    end else begin
+      if (buffer_accept) slot_write <= !slot_write;
+      if (take)          slot_read  <= !slot_read;
+      if (buffer_accept && !take) begin
+        held_valid  <= 1'b1;
+        buffer_full <= held_valid;
+      end else if (take && !buffer_accept) begin
+        held_valid  <= buffer_full;
+        buffer_full <= 1'b0;
+      end
+    end
   end
 
   // Hold at a frame boundary from the request's marker until the server is free again.
@@ -66,7 +89,6 @@ module eth_rx_parser
   // one for its registered compare.
   assign take        = held_valid && (!frame_start || (stage_free && !request_valid && !marker)) &&
                        !(held_data[8] && (byte_valid || settling));
-  assign in_ready    = !held_valid || take;
   assign take_marker = take && held_data[8];
   assign take_byte   = take && !held_data[8];
 

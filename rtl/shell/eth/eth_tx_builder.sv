@@ -165,6 +165,7 @@ module eth_tx_builder
   logic [63:0] word;
   logic [63:0] next_word;
   logic [7:0]  fetch_index;
+  logic        frame_end;
 
   // The packet memory output is registered before the source choice, because the block
   // RAM clock-to-output alone takes most of a cycle. The server registers its own word.
@@ -179,10 +180,42 @@ module eth_tx_builder
   assign out_data  = header_busy ? header[399:392] : word[7:0];
   assign out_last  = (header_final && words_none) || (!header_busy && words_final && byte_final);
 
-  always_ff @(posedge clk) begin
-    if (state == LOAD) header <= (source == SOURCE_ARP) ? arp_header : udp_header;
-    else if (state == SEND && out_ready && header_busy) header <= header << 8;
+  // The header is loaded and shifted in groups of eight bytes, each with its own registered
+  // controls, so no single net reaches all 400 flops. A group follows the fields while the
+  // builder is not sending and shifts on out_ready while it is. The fields are final from the
+  // load step on, and shifting past the header's end is harmless because out_data then takes
+  // the payload word. Each copy of sending holds itself, so synthesis cannot merge them.
+  localparam int HEADER_GROUPS = 7;
 
+  logic [HEADER_GROUPS-1:0] group_sending, group_arp;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_sending <= '0;
+      group_arp     <= '0;
+    end else begin
+      for (int g = 0; g < HEADER_GROUPS; g++) begin
+        if (state == PRIME)  group_sending[g] <= 1'b1;
+        else if (frame_end)  group_sending[g] <= 1'b0;
+        if (!group_sending[g]) group_arp[g] <= source == SOURCE_ARP;
+      end
+    end
+  end
+
+  logic [399:0] header_shifted;
+
+  assign header_shifted = {header[391:0], 8'h00};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 50; i++) begin
+      if (!group_sending[i / 8])
+        header[399 - 8*i -: 8] <= group_arp[i / 8] ? arp_header[399 - 8*i -: 8] : udp_header[399 - 8*i -: 8];
+      else if (out_ready)
+        header[399 - 8*i -: 8] <= header_shifted[399 - 8*i -: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == PRIME) word <= next_word;
     else if (state == SEND && out_ready && !header_busy) begin
       if (byte_final) word <= next_word;
@@ -193,7 +226,6 @@ module eth_tx_builder
   // The memories are read in every cycle at fetch_index, the next word to load. It is
   // set to 0 in FOLD, so word 0 reaches next_word in PRIME, and each later word has
   // the eight cycles of the word before it to arrive.
-  logic frame_end;
 
   assign read_index = fetch_index;
 
