@@ -292,19 +292,24 @@ module event_buffer
   // counts the last stored word. Only a request that lasts one cycle could let a word in
   // before the close sees it, so the port is also shut for the cycle after a rising request
   // when an event is open after this cycle's store.
-  logic proc_in_reset_q, clock_loss_q, close_request, open_after_store, shut_on_request;
+  logic clock_loss_q, close_request, close_done, open_after_store, shut_on_request;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      proc_in_reset_q  <= 1'b1;
-      clock_loss_q     <= 1'b0;
+      close_request <= 1'b1;
+      clock_loss_q  <= 1'b0;
     end else begin
-      proc_in_reset_q  <= proc_in_reset;
-      clock_loss_q     <= clock_loss;
+      close_request <= proc_in_reset || clock_loss;
+      clock_loss_q  <= clock_loss;
     end
   end
 
-  assign close_request    = proc_in_reset_q || clock_loss_q;
+  // The end of a close (patch done, drop or patch in the staging buffer) as one register
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) close_done <= 1'b0;
+    else     close_done <= (engine == PATCH && burst_done) || (evaluate_step && close_pending && (hits || header_staged));
+  end
+
   assign open_after_store = !close_request && !close_pending &&
                             (event_open ? !(stored && stored_last) : stored && !stored_last);
   assign shut_on_request  = (proc_in_reset || clock_loss) && open_after_store;
@@ -314,7 +319,7 @@ module event_buffer
 
   always_comb begin
     close_start = close_request && !close_pending && event_open;
-    close_next  = close_start || (close_pending && !(patch_done || start_drop || close_in_staging));
+    close_next  = close_start || (close_pending && !close_done);
     limit_next  = ack_apply ? accept && ring_used == apply_full
                             : ring_used == RING_LIMIT || (accept && ring_used == RING_LIMIT - 1'b1);
     full_next   = staged[9] ? !word_written : accept && !word_written && staged == 10'd511;
