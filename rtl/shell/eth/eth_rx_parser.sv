@@ -54,15 +54,18 @@ module eth_rx_parser
   logic [10:0] count;
   logic [7:0]  data;
   logic        marker, byte_valid, settling;
-  logic [8:0]  slot [2];
+  logic [8:0]  slot_0, slot_1;
   logic        slot_write, slot_read, buffer_full, buffer_accept;
 
   assign buffer_accept = in_valid && !buffer_full;
   assign in_ready      = !buffer_full;
-  assign held_data     = slot[slot_read];
+  assign held_data     = slot_read ? slot_1 : slot_0;
 
+  // Two registers rather than an array, which synthesis would map to a LUT RAM with its
+  // write setup behind the block RAM output
   always_ff @(posedge clk) begin
-    if (buffer_accept) slot[slot_write] <= in_data;
+    if (buffer_accept && !slot_write) slot_0 <= in_data;
+    if (buffer_accept && slot_write)  slot_1 <= in_data;
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -181,13 +181,28 @@ module eth_tx_builder
   assign out_last  = (header_final && words_none) || (!header_busy && words_final && byte_final);
 
   // The header is loaded and shifted in groups of eight bytes, each with its own registered
-  // controls, so no single net reaches all 400 flops. A group follows the fields while the
-  // builder is not sending and shifts on out_ready while it is. The fields are final from the
-  // load step on, and shifting past the header's end is harmless because out_data then takes
-  // the payload word. Each copy of sending holds itself, so synthesis cannot merge them.
+  // controls, so no single net reaches all 400 flops. A group follows the fields while it is
+  // not sending and shifts on out_ready while it is. Shifting past the header's end is
+  // harmless, because out_data then takes the payload word.
+  //
+  // Synthesis merges flops with equal inputs, so the copies of sending differ in the steps at
+  // which they start and stop. Each starts in LOAD or PRIME, after the fields are final and
+  // before the MAC can be ready, and stops in SEND, IDLE, SELECT or SUM, before the next load.
   localparam int HEADER_GROUPS = 7;
 
-  logic [HEADER_GROUPS-1:0] group_sending, group_arp;
+  logic [HEADER_GROUPS-1:0] group_sending, group_arp, group_start, group_stop;
+
+  always_comb begin
+    for (int g = 0; g < HEADER_GROUPS; g++) begin
+      group_start[g] = (g % 2 == 0) ? state == PRIME : state == LOAD;
+      case (g / 2)
+        0:       group_stop[g] = frame_end;
+        1:       group_stop[g] = state == IDLE;
+        2:       group_stop[g] = state == SELECT;
+        default: group_stop[g] = state == SUM;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -195,9 +210,9 @@ module eth_tx_builder
       group_arp     <= '0;
     end else begin
       for (int g = 0; g < HEADER_GROUPS; g++) begin
-        if (state == PRIME)  group_sending[g] <= 1'b1;
-        else if (frame_end)  group_sending[g] <= 1'b0;
-        if (!group_sending[g]) group_arp[g] <= source == SOURCE_ARP;
+        if (group_start[g])     group_sending[g] <= 1'b1;
+        else if (group_stop[g]) group_sending[g] <= 1'b0;
+        if (!group_sending[g])  group_arp[g]     <= source == SOURCE_ARP;
       end
     end
   end
