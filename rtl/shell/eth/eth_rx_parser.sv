@@ -45,44 +45,43 @@ module eth_rx_parser
   output logic        frame_overflow
 );
 
-  // Input buffer of two words. The FIFO word comes straight from a block RAM output, and
-  // in_ready is a register that says a slot is free, so the parser's decision to take a word
-  // never reaches the FIFO's read pointer. The head slot gives the word as the old input
-  // register did, and the second slot keeps the FIFO streaming one word per cycle.
+  // Input buffer of two words. The FIFO word comes straight from a block RAM output, so it
+  // lands in one register with no logic in front, as before. in_ready is a register that says
+  // the buffer has room, so the parser's decision to take a word never reaches the FIFO's read
+  // pointer. A landed word that is not taken moves to the spare register, which is older and
+  // goes first.
   logic        held_valid, take, take_byte, take_marker, frame_start;
   logic [8:0]  held_data;
   logic [10:0] count;
   logic [7:0]  data;
   logic        marker, byte_valid, settling;
-  logic [8:0]  slot_0, slot_1;
-  logic        slot_write, slot_read, buffer_full, buffer_accept;
+  logic [8:0]  landed_data, spare_data;
+  logic        landed_valid, spare_valid, buffer_full, buffer_accept;
 
   assign buffer_accept = in_valid && !buffer_full;
   assign in_ready      = !buffer_full;
-  assign held_data     = slot_read ? slot_1 : slot_0;
+  assign held_valid    = landed_valid || spare_valid;
+  assign held_data     = spare_valid ? spare_data : landed_data;
 
-  // Two registers rather than an array, which synthesis would map to a LUT RAM with its
-  // write setup behind the block RAM output
   always_ff @(posedge clk) begin
-    if (buffer_accept && !slot_write) slot_0 <= in_data;
-    if (buffer_accept && slot_write)  slot_1 <= in_data;
+    if (buffer_accept) landed_data <= in_data;
+    if (!spare_valid)  spare_data  <= landed_data;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      slot_write  <= 1'b0;
-      slot_read   <= 1'b0;
-      held_valid  <= 1'b0;
-      buffer_full <= 1'b0;
+      landed_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+      buffer_full  <= 1'b0;
     end else begin
-      if (buffer_accept) slot_write <= !slot_write;
-      if (take)          slot_read  <= !slot_read;
-      if (buffer_accept && !take) begin
-        held_valid  <= 1'b1;
-        buffer_full <= held_valid;
-      end else if (take && !buffer_accept) begin
-        held_valid  <= buffer_full;
-        buffer_full <= 1'b0;
+      if (spare_valid) begin
+        spare_valid  <= !take;
+        landed_valid <= landed_valid || buffer_accept;
+        buffer_full  <= !take && (landed_valid || buffer_accept);
+      end else begin
+        spare_valid  <= landed_valid && !take && buffer_accept;
+        landed_valid <= buffer_accept || (landed_valid && !take);
+        buffer_full  <= landed_valid && !take && buffer_accept;
       end
     end
   end
