@@ -210,6 +210,12 @@ sequencer.
      - ``sys_rst``, through the network unit's synchronizer
      - not reset alone.
 
+The clock monitor's dividers are the only logic in a monitored domain that no reset reaches.
+Each starts from its configuration value and runs free, because the monitor counts only the
+changes of its top bit. This keeps the system reset out of ADC R's capture box, which is
+placed far from the system box, where the reset into the divider's synchronizer once took
+7.35 ns against the crossing table's bound of 7.14 ns.
+
 At power-up the order is: system domain, then both capture domains once their clocks have been
 steady for ``CLOCK_STEADY_CYCLES`` and the processing PLL is locked, then the processing domain
 after lane training. After a capture fault or a clock loss the same order is used again.
@@ -331,7 +337,7 @@ clock that samples it, because that clock samples it at least two edges after th
      - ``sync_bit``
      - delay below 8 ns
    * - ``sys_clk``
-     - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``, ``phase_clk``, ``rx_clk``, monitored clocks
+     - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``, ``phase_clk``, ``rx_clk``
      - domain holds and ``sys_rst``
      - ``reset_sync``
      - delay below one receiving period

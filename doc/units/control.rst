@@ -369,7 +369,10 @@ PHY management and board monitor
 After the system reset, or after a write of 1 to ``CTRL_CONTROL`` bit 8, ``phy_resetn`` is held low for
 10 ms (assumed PHY requirement). From then on a clause 22 read of register 1 at PHY address 0
 (assumed) is made every 8 ms with MDC at 1.95 MHz and a full preamble, and its link bit is shown
-in ``CTRL_STATUS``. The host has no MDIO register in the current register map.
+in ``CTRL_STATUS``. The host has no MDIO register in the current register map. The MDC divider
+registers its half-period end a cycle ahead, and the frame's shift registers and counts are
+loaded before every frame instead of being reset, so only the pin and status registers take
+the unit's reset.
 
 Every 100 ms the I2C master (100 kHz) reads two bytes from the board temperature sensor at 7-bit
 address 0x48, acknowledging the first byte and not the second. The sensor is assumed to return
@@ -380,7 +383,8 @@ periodic read of one assumed sensor is all the monitor does. A missing acknowled
 Clock monitor
 ^^^^^^^^^^^^^
 
-Each monitored clock runs a 3-bit counter in its own domain, cleared only by ``sys_rst``. The top
+Each monitored clock runs a 3-bit counter in its own domain. It has no reset and starts from its
+configuration value, so no reset crosses into the monitored domains. The top
 bit changes every four cycles, crosses through ``sync_bit`` and is counted in the system domain.
 Over each 125,000-cycle window (1 ms) the count times four is the frequency in kHz. A clock is
 present when its level changed in each of the last two 64-cycle windows, so a stopped clock is

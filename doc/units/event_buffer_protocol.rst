@@ -119,6 +119,8 @@ Clock loss close
 
 When the processing domain is held in reset, whether after a clock loss, a capture fault or a host reset, ``proc_in_reset`` rises and the event FIFO's processing half is reset with the domain. If an event is open after the input store of a cycle in which ``proc_in_reset`` or ``clock_loss`` is asserted, the manager raises close pending and, at the next burst boundary, closes it. The word in the store counts here: a header still in the store opens an event, and a ``last`` word in the store closes one, so a reset that arrives while a word is between port and store is treated exactly like one that arrives a cycle later.
 
+In the RTL the port stalls in the cycle in which either input rises, but close pending rises a cycle later, because the close logic takes both inputs from registers of its own (they come from the control unit, far across the system box). The stall guarantees that no word is accepted in between, so the event is open after that cycle's store exactly when it was open after the store of the cycle of the request, and the close is the one described above. A request of a single cycle would otherwise let the port take a word in the cycle after it, so the port stays shut for that cycle when the request finds an event open. After a longer request the port takes a word in the first cycle after it ends, as before.
+
 * The header word 0 of every open event is kept in a register when it is stored. The patched header is that copy with length [31:0] set to write - start (in 64-bit words, header included, with start the offset of the header) and flags [55:48] OR'd with ``FLAG_TRUNCATED``, and with ``FLAG_CLOCK_LOSS`` when ``clock_loss`` was asserted by the time of the close. A host reset of the processing domain raises ``proc_in_reset`` alone, so its cut event carries ``FLAG_TRUNCATED`` only.
 * If the header is still in the staging buffer (start >= sdram), it is overwritten there in one cycle.
 * Otherwise a one-word write burst (the patch burst) writes it to SDRAM at start.

@@ -132,6 +132,8 @@ The parser takes one FIFO word per cycle. Nothing in a frame has any effect unti
 
 The UDP checksum of a received datagram is checked unless it is 0 (none sent). It is cheap: the parser keeps a ones' complement sum of the datagram's words as they stream past (add and carry fold in alternate cycles) and sums the pseudo-header while the UDP header arrives. The total is 0xFFFF exactly when the datagram sum equals the complement of the pseudo-header sum (or both are 0xFFFF), so the check at the marker is a comparison. It added about 300 logic cells and 170 flip-flops, and it makes every marker wait two cycles after the last byte, one for the last carry fold and one for the registered comparison. Only datagrams of even length can be accepted, so the sum has no odd-byte pad. TTL and type of service are ignored.
 
+The parser reads the receive FIFO through a buffer of two words. The FIFO's word lands in one register with no logic in front of it, because it comes straight from a block RAM output, and a word that the parser does not take moves to a spare register behind it, which goes first. ``in_ready`` is a register that says the buffer has room, so the parser's decision to take a word does not reach the FIFO's read pointer. That decision once ran from the parser's field verdicts into the FIFO's Gray read pointer in 7.99 ns in the full device. A word reaches the parser in the cycle after the FIFO gives it, as before.
+
 The parser has two stages. When it takes a word from the FIFO it registers the word together with everything that depends only on the byte count: one flag for each byte position of the headers (0 to 46), the field ranges, the two length tests of the marker (at least 60 bytes, at least the IP total length plus 14) and the expected byte of each address field (the byte of ``net_mac``, ``net_ip`` or the fixed ARP fields due at that position). In the next cycle each check compares the registered byte with a constant or a registered expected byte and updates one registered bit for its field. Two-byte fields (ethertype, destination port, UDP length and a zero UDP checksum) are checked a byte at a time, and arithmetic that a check needs (the IP total length less 20, the UDP length less 12, the fold of the header sum) is registered a byte or more ahead. Every cycle the field bits are gathered into one registered bit per kind of frame (ARP, register request, acknowledge), all of them final by byte 49. The verdict at the marker is then an AND of at most six registered bits, and no check reads the byte count in the cycle in which it decides.
 
 Register request entries are written into the server's 64-entry staging memory as the frame streams past, and the request itself reaches the server at the marker. The parser does not start a new frame while the server is busy with a request (from the request to the end of its response on the wire), so later frames, acknowledges included, wait in the receive FIFO in arrival order. The FIFO holds seven of the largest requests (559 words each, frame without FCS plus the end marker). This is the queueing the host link protocol section relies on.
@@ -141,7 +143,11 @@ Transmit path
 
 The builder chooses among the three sources in rotating order, in which the source that sent the last frame goes to the back. When all three are pending the order is ARP reply, register response, data packet, and a source never waits for more than two frames of the others, so none starves. A data frame is the longest at 12.3 us, so an ARP reply or register response waits at most about 25 us for the MAC.
 
-For the chosen frame the builder latches the source's fields, sums the IPv4 header in a four-cycle pipeline and loads a 50-byte header register: the 42 bytes of Ethernet, IPv4 and UDP headers (or a whole ARP reply) followed by up to 8 bytes of payload prefix (the 4-byte register response header, or the 8-byte stream offset). The payload follows as 64-bit words from the response cache or the packet memory, least significant byte first, with one word prefetched. The transmit MAC sends the preamble and SFD, pulls the frame one byte per cycle, pads to 60 bytes, appends the FCS and waits exactly 12 byte times before the next preamble.
+For the chosen frame the builder latches the source's fields, sums the IPv4 header in a four-cycle pipeline and loads a 50-byte header register: the 42 bytes of Ethernet, IPv4 and UDP headers (or a whole ARP reply) followed by up to 8 bytes of payload prefix (the 4-byte register response header, or the 8-byte stream offset). The payload follows as 64-bit words from the response cache or the packet memory, least significant byte first, with one word prefetched.
+
+The header register is split into seven groups of eight bytes (the last has two), and each group has its own registered sending flag and ARP select. While its flag is low a group follows the frame fields, and while it is high the group shifts one byte on every ``out_ready``. This keeps every control net at 64 flops or fewer, where one decode of the builder's state once reached the set and reset of all 400 flops and cost 7 to 8 ns of routing in the full device. Yosys merges flops whose inputs are equal, so each group's flag rises in LOAD or PRIME and falls at the end of the frame or in IDLE, SELECT or SUM, a different pair of steps for each group. Any of these works, because the fields are final from LOAD on, the MAC is not ready before SEND, and the next load begins after SUM.
+
+The transmit MAC sends the preamble and SFD, pulls the frame one byte per cycle, pads to 60 bytes, appends the FCS and waits exactly 12 byte times before the next preamble.
 
 Transmitted IPv4 headers carry TTL 64, DF set, an identification that counts UDP frames, and the UDP checksum 0, which IPv4 permits.
 

@@ -268,6 +268,26 @@ task automatic run_cases;
   drain(5000);
   if (received != 4 || reference[1][31:0] != 32'd1)
     fail($sformatf("buffer_close_word_in_store: %0d words delivered, header %h", received, reference[1]));
+
+  // A one-cycle processing reset with an event open: the word offered in the next cycle is not
+  // taken, because the close has started
+  system_reset();
+  put_event(5, 3, 0);
+  proc_in_reset <= 1'b1;
+  @(posedge clk);
+  expect_close(1'b0);
+  proc_in_reset <= 1'b0;
+  event_data    <= body_word(event_number, 3);
+  event_last    <= 1'b0;
+  event_valid   <= 1'b1;
+  @(posedge clk);
+  #1;
+  if (accepted != 3)
+    fail("word offered in the cycle after a one-cycle processing reset taken into the closing event");
+  event_valid <= 1'b0;
+  drain(5000);
+  if (received != 3 || reference[0][31:0] != 32'd3)
+    fail($sformatf("one-cycle reset with an event open: %0d words delivered, header %h", received, reference[0]));
 endtask
 
 // Random events, stalls and acknowledge faults, processing resets and one sys reset

@@ -78,7 +78,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Testbench covers 90% of the RTL's lines | met by the top-level CI sets | 4,354 of 4,755 measured lines (91.6%) of `rtl/common`, `rtl/shell`, `rtl/role_a` and `rtl/role_b`, `rtl/shell` alone 89.3%, `make coverage` on commit 9ae4aad (`runs/coverage`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 (event buffer pipeline model redone) |
 | Planted bugs caught by CI | met | 12 rows of `tests/mutants/table.csv`, all caught in the clean-clone CI run of commit c6c6b37 (rows 4, 9, 11 and 12 follow rewritten lines), and again by `tests/mutants/run` on commit 739ae7a |
-| Units timed alone with a third of margin | met except two | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 189.0, 177.7 and 186.2 of 167 (commit 739ae7a), event buffer 169.6, 158.9 and 169.5 of 167 (commit 09db3dd, seed 2 misses), the captures 199.5 to 209.0 of 187 and `sample_align` 111.2 to 115.9 of 107 and 208.8 to 234.3 of 187 (commits 1a787d7 and b45e52a); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107 (commit 40b7981), its whole role 107.7, 101.1 and 101.5 of 107 (commit d6dbab9, seeds 2 and 3 missed) |
+| Units timed alone with a third of margin | met except one | `runs/ooc_units`: image A's role 124.7, 112.0 and 117.7 MHz of 107 (commit 94f507e); control 169.4, 176.7 and 178.3 of 167 (commit fecd9dc), event buffer 177.2, 178.9 and 170.3 of 167 (commit ab7b467), network unit 176.4, 180.8 and 172.2 of 167 (commit bcce6d8, its own script), the captures 199.5 to 209.0 of 187 and `sample_align` 111.2 to 115.9 of 107 and 208.8 to 234.3 of 187 (commits 1a787d7 and b45e52a); processing shell 124.4 and 114.5 of 107 (commit e365580); image B's pair 112.6, 124.4 and 111.8 of 107 (commit 40b7981), its whole role 107.7, 101.1 and 101.5 of 107 (commit d6dbab9, seeds 2 and 3 missed) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in the committed reference and all eight locked builds (`r10` seed 3 and the `Ly` runs, RTL of commit 57833c9): 99,915 constrained cells in image A and 110,314 in image B, 0 outside, 0 tiles with both sides (`runs/image_a_locked`, `runs/image_b_pnr`); image B and the reserve need up to 89.3% of a role region (known issue 2, `region-e2` listed miss); image B placed in role regions shrunk by the reserve's share (heap placer, seed 3, RTL of commit 709b45a) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met | on the committed placement (RTL of commit 57833c9) image A's and image B's locked builds routed on seeds 1 to 4 with no allow-fail option, and each compares with the reference and with the other image's build of the same seed at 0 differences over 46,445 shell cells (`runs/image_a_locked`, `runs/image_b_pnr`) |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | met on the committed seed and one other | locked builds on the committed placement (RTL of commit 57833c9): seed 1 met processing 83.6, system 136.1, capture L 142.7, capture R 162.9 and receive 169.5 MHz, seed 2 met 84.8, 125.1, 149.5, 157.9 and 176.1 MHz, hold none; seeds 3 and 4 missed the system clock at 109.8 and 123.1 MHz (known issue 1, `runs/image_a_locked`) |
@@ -92,12 +92,15 @@ Every missed target, failing test and part not yet built, with its reason.
 1. Image A misses its system clock on two of four locked seeds. On the committed placement
    (reference `r10` seed 3, RTL of commit 57833c9) seeds 1 and 2 meet every clock, and seeds 3
    and 4 reach 109.8 and 123.1 MHz on the transmit builder's state into the set and reset of
-   its 400-bit header register, one net of 7 to 8 ns of routing (`runs/image_a_locked`). A
-   registered load strobe per group of header bytes would take that fan-out apart; it was not
-   tried. The reference build itself meets every clock but misses the crossing bound on two
-   reset paths into ADC R's clock monitor (7.35 ns against 7.14 ns); every locked build of both
-   images passes them. A floorplan rule that keeps the monitor's capture half in the system box
-   was started and stopped before it routed, and is not committed.
+   its 400-bit header register, one net of 7 to 8 ns of routing (`runs/image_a_locked`). The
+   reference build itself meets every clock but misses the crossing bound on two reset paths
+   into ADC R's clock monitor (7.35 ns against 7.14 ns). Commits fecd9dc to bcce6d8 split the
+   header's controls by byte group, buffer the parser's input, register the MDC divider's
+   half-period end and the event buffer's close inputs, and take the reset off the clock
+   monitor's dividers, so that crossing is gone (`runs/ooc_units`, "System-clock shell paths
+   before the freeze"). These change the shell netlist, and the committed placement still
+   names cells of the old one, so it must be taken again and both images rebuilt. No
+   full-device build of these commits has run, and their full-device figures are not known.
 2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
    E2). The role takes 35,889 packed LUT sites (commit 709b45a; one datapath and one hits block
    per pair of channels), and with the reserve it needs 84.4%, 89.3% and 84.4% of the left,
@@ -120,12 +123,10 @@ Every missed target, failing test and part not yet built, with its reason.
    placement the first stage of image A's seeds 1 to 3 came from the reference runs of the same
    seed, which ran the same placement command; image A's seed 4 and all four image B seeds ran
    both stages through the flow.
-5. Out of context the event buffer reaches 169.6, 158.9 and 169.5 MHz on seeds 1 to 3 against
-   167 MHz (commit 09db3dd). The earlier seed-2 path (159.7 MHz on commit 8138374) was traced
-   through the netlist's source attributes to the resend timer's 32-bit saturation test and is
-   registered now, but every later run showed another path of the unit, and seed 2 now misses
-   on a pointer register through five LUTs of the port's close, ring full and staging full terms
-   (`runs/ooc_units`, "Shell paths in the full device").
+5. Resolved. Out of context the event buffer reached 169.6, 158.9 and 169.5 MHz on seeds 1 to 3
+   against 167 MHz (commit 09db3dd), seed 2 missing on the port's close terms. With the close
+   taken from registers it reaches 177.2, 178.9 and 170.3 MHz (commit ab7b467, `runs/ooc_units`,
+   "System-clock shell paths before the freeze").
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
    A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
    garble samples without a fault until the next training.

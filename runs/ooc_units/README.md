@@ -822,3 +822,96 @@ and the other runs were not read for them), more than one seed for `event_fifo` 
 `sdram_ctrl`, and `eth_subsystem` with router2, because its timing script
 belongs to the network unit's tests. The full-device runs after commit 8138374 are those of
 "Shell paths in the full device".
+
+## System-clock shell paths before the freeze
+
+The locked builds on the committed placement (`runs/image_a_locked`) and the reference build
+left five system-clock paths and one crossing bound within 5% of their limits:
+
+| Path | Delay (ns) | Logic (ns) |
+|---|---|---|
+| transmit builder state into the set and reset of the 400-bit header register | 7.90 to 9.11 | 1.04 |
+| `u_eth.u_parser.request_fields_ok` into `u_eth.u_rx_fifo.rd_gray` | 7.99 | 1.30 |
+| `g_sys_reset[4].copy` into the MDC divider, and the divider's carry chain into its enable | 7.69, 7.35 | 1.46 (second) |
+| `u_control.u_sequencer.clock_loss` into `u_event_buffer.close_next` | 7.54 | 1.66 |
+| `g_sys_reset[4]` into ADC R's clock monitor divider reset (crossing bound 7.14 ns) | 7.35 | |
+
+The causes and fixes:
+
+* The builder's header register was loaded in one step, so one decode of the state drove the
+  set and reset (or the load select) of every header flop, and `out_ready` with the shift
+  condition drove every enable. The header is now seven groups of eight bytes, each with its
+  own registered sending flag and ARP select. A group follows the fields while it is not
+  sending and shifts on `out_ready` while it is. The first version gave every flag the same
+  start and stop steps, and Yosys merged all seven into one flop although each held itself
+  (the hold became an enable). Each flag now starts and stops on a different pair of steps, and
+  the synthesized network unit holds seven sending flops and six ARP selects (group 0's bytes
+  are the same in both frames). The header's largest enable net now has 64 flops and its
+  largest set or reset net 26, against 400 before.
+* The parser's input register took a word when the parser took the last one, so its verdict
+  logic reached the FIFO's read pointer. The parser now reads through a two-word buffer whose
+  `in_ready` is a register. A first version kept the two words in an array, which Yosys mapped
+  to a LUT RAM behind the FIFO's block RAM output (160.3 MHz on seed 1), and a version with two
+  flop slots still gave the block RAM output two loads per bit (158.7, 165.3 and 168.5 MHz).
+  The FIFO's word now lands in one register with nothing in front of it, and a word not taken
+  moves to a spare behind it.
+* The MDC divider's half-period end is a flag registered a cycle ahead, and the frame's shift
+  registers and counts are loaded before each frame instead of being reset, so 73 flops left
+  the control unit's reset net.
+* The clock monitor's dividers have no reset. Only the changes of their top bit are counted,
+  and each starts from its configuration value. The system reset no longer reaches ADC R's
+  capture box, the crossing row "clock monitor and receive resets" became "receive reset", and
+  the bound no longer depends on where the capture half is placed. The divider's synchronizer
+  was already a `reset_sync` (asynchronous assertion, release on the monitored clock), so a
+  synchronizer alone would not have changed the bound.
+* The event buffer's close took `proc_in_reset` and `clock_loss` from the control unit in the
+  cycle it decided. The close now works from a register of their OR, and a second register
+  holds the end of a close (patch done, drop or patch in the staging buffer), so `close_next`
+  is one LUT of registers. The port still stalls on the inputs themselves. Because no word can
+  be accepted in the cycle of a request, the event is open after the next cycle's store exactly
+  when it was open after the request cycle's store, so the close is the same. For a request of
+  one cycle the port is also shut for the cycle after it when an event is open, as before. The
+  event buffer protocol document describes the cycle. Its model was not changed, because the
+  order of stall, close and boundary is unchanged.
+
+The seed-2 miss of the event buffer (README known issue 5) went with the close change. The
+first version kept the two input registers apart and the close end unregistered, and moved
+the miss to seeds 2 and 3 (a carry chain of `below(commit_ptr, sdram_ptr)` into `read_limit`,
+and `event_open` through four LUTs of the close into `port_open`).
+
+| Unit (script) | Commit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Before (MHz) |
+|---|---|---|---|---|---|
+| `event_buffer` (`flow/ooc.py`), first version | fecd9dc | 183.5 | 161.3 | 164.4 | 169.6, 158.9, 169.5 (commit 09db3dd) |
+| `event_buffer` (`flow/ooc.py`) | ab7b467 | 177.2 | 178.9 | 170.3 | |
+| `control`, system clock (`flow/ooc.py`) | fecd9dc | 169.4 | 176.7 | 178.3 | 189.0, 177.7, 186.2 (commit 739ae7a) |
+| `eth_subsystem`, system / receive (`tb/unit/eth/timing`, router1) | bcce6d8 | 176.4 / 214.3 | 180.8 / 222.6 | 172.2 / 233.3 | 176.8 / 216.4, 181.3 / 208.5, 176.2 / 202.1 (commit e365580) |
+
+```
+event_buffer seed 1:  PASS ooc event_buffer seed 1: clk 177.2 of 167 MHz, 2843 logic cells
+event_buffer seed 2:  PASS ooc event_buffer seed 2: clk 178.9 of 167 MHz, 2843 logic cells
+event_buffer seed 3:  PASS ooc event_buffer seed 3: clk 170.3 of 167 MHz, 2843 logic cells
+control seed 1:       PASS ooc control seed 1: clk 169.4 of 167, proc_clk 272.7 of 107, capl_clk 246.4 of 187, capr_clk 271.8 of 187, rx_clk 711.2 of 167 MHz, 1566 logic cells
+eth seed 3:           Info: Max frequency for clock    'clk': 172.18 MHz (PASS at 167.00 MHz)
+```
+
+Every run meets its target. The event buffer's worst paths are now the acknowledge latch into
+its order compare (seeds 1 and 2, 1.82 ns logic) and the `read_limit` carry chain (seed 3). The
+control unit fell from 189.0 to 169.4 MHz on seed 1 on a path that this change does not touch,
+ADC R's bridge answer into the read data (0.94 ns logic, 4.97 ns routing), the path that the
+record above names for seed 1 of commit 8138374. It has 1,566 logic cells against 1,634. The
+network unit's worst paths are block RAM outputs (4.1 to 4.3 ns clock-to-output) into the
+staging word and the parser's landing register. The network unit's own timing script still
+uses router1, as noted at the top of this record.
+
+The event buffer, control and network unit benches pass on these commits. The event buffer's
+planted bug `close_ignores_store` follows the rewritten close: it now lets the close decide in
+the cycle of the request from `event_open` alone, and it is caught. No case reached the port's
+guard for a one-cycle request at first: a plant that removed it (`open_after_short_request`)
+passed the bench. A new case in `cases` opens an event, asserts `proc_in_reset` for one cycle
+and offers the next word in the cycle after. It checks that the word is not taken and that the
+event arrives closed at three words. It passes on the RTL of commit f3f2f2e and on this change,
+and it catches the plant, which stays in the bench's list. Not run: a full-device build
+of these changes. The committed shell placement (`constraints/shell_placement.json`, commit
+57833c9) names cells of the old netlist (the header, the parser's input register, the monitor's
+divider synchronizers), so it must be taken again from a reference build of this shell before
+the locked builds can be repeated, and the full-device figures of the paths above are not known.
