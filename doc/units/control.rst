@@ -463,11 +463,11 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - EBR
      - ``clk``, seeds 1, 2, 3
    * - ``control``
-     - 1,298
+     - 1,230
      - 121
-     - 1,633
+     - 1,625
      - 0
-     - 189.0, 177.7, 186.2 MHz
+     - 169.4, 176.7, 178.3 MHz
    * - ``event_fifo``
      - 68
      - 20
@@ -475,7 +475,10 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - 2
      - ``wr_clk`` 233.0 MHz, ``rd_clk`` 233.4 MHz (seed 1)
 
-The ``control`` row is commit 739ae7a and the ``event_fifo`` row commit 8138374. The other
+The ``control`` row is commit fecd9dc and the ``event_fifo`` row commit 8138374. On commit
+739ae7a the unit had 1,298 LUT4 and 1,633 flip-flops and reached 189.0, 177.7 and 186.2 MHz. The
+MDC divider and clock monitor changes of commit fecd9dc do not touch seed 1's worst path, ADC R's
+bridge answer into the read data (0.94 ns of logic and 4.97 ns of routing). The other
 clocks of ``control`` stay above 187 MHz on every seed (ADC L's capture clock reaches 189.8 MHz
 on seed 2). The same flow on the unit as
 it stood before the read pipeline reached 117.8 MHz on seed 1, with the register decode and the

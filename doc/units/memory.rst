@@ -561,7 +561,7 @@ nextpnr-ecp5 (static placer, router2) for the LFE5U-85F-8BG756 at a 167 MHz targ
 ``sys_clk``. The event buffer ran out of context with ``flow/ooc.py``. The controller cannot,
 because its I/O-cell registers must drive top level pins, so it ran with the SDRAM pins of the
 board's constraint file and its client port left on unconstrained pins. Both runs are recorded in
-the run record of the units timed alone. The event buffer figures are from commit 09db3dd and the
+the run record of the units timed alone. The event buffer figures are from commit ab7b467 and the
 controller's from commit b0ce7e5.
 
 .. list-table::
@@ -578,18 +578,19 @@ controller's from commit b0ce7e5.
      - 0
      - 175.4 on seed 1
    * - ``event_buffer``
-     - 2,640
-     - 1,834
+     - 2,621
+     - 1,837
      - 4
-     - 169.6, 158.9 and 169.5 on seeds 1 to 3
+     - 177.2, 178.9 and 170.3 on seeds 1 to 3
    * - total against the specification's budget
-     - 2,852 of 3,000
+     - 2,833 of 3,000
      - 
      - 4 of 8
      - 
 
-Both meet 125 MHz. The event buffer meets the 167 MHz aim on seeds 1 and 3 and misses it by 5%
-on seed 2, on a path of five LUTs from a pointer register into the port's open flag. The resend
+Both meet 125 MHz and the 167 MHz aim. The close takes ``proc_in_reset`` and ``clock_loss``
+from a register of its own and the end of a close from one register, so the port's open flag is
+no longer five LUTs from a pointer register, which had missed the aim by 5% on seed 2. The resend
 timer's 32-bit saturation test and its tick end are registered a cycle ahead, the queue offset's
 low sum is registered at the offer, and the read limit's distance, the patched length and the
 port's accept each take their own copy of the register they read. The boundary's first

@@ -361,25 +361,25 @@ Out of context the parser was never the worst path, but in the full device with 
      - Result
      - Specification
    * - logic cells (``TRELLIS_COMB``)
-     - 3,400 (2,282 LUT4 and 380 CCU2C after synthesis)
+     - 3,456 (2,330 LUT4 and 382 CCU2C after synthesis)
      - 5,000 LUTs
    * - LUT RAM (``TRELLIS_RAMW``)
      - 18
      -
    * - flip-flops
-     - 3,087
+     - 3,116
      -
    * - block RAMs (``DP16KD``)
      - 8 (receive FIFO 2, packet memory 2, staging 2, response cache 2)
      - 12
    * - ``clk``, target 167 MHz, seeds 1, 2, 3
-     - 176.8, 181.3, 176.2 MHz
+     - 176.4, 180.8, 172.2 MHz
      - 125 MHz
    * - ``rx_clk``, target 167 MHz, seeds 1, 2, 3
-     - 216.4, 208.5, 202.1 MHz
+     - 214.3, 222.6, 233.3 MHz
      - 125 MHz
 
-On seeds 1 and 2 the receive clock gave the same figures with ``FREQ=187``, so it meets its 187 MHz aim. Seed 3 ran at 167 MHz only.
+The figures are from commit bcce6d8. The receive clock was not run again with ``FREQ=187``, but every seed is above 187 MHz at the 167 MHz target. The worst system paths are block RAM outputs into the register server's staging word and into the parser's landing register.
 
 Verification
 ^^^^^^^^^^^^
