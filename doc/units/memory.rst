@@ -346,7 +346,9 @@ cycle, which costs nothing in rate because a staging slot is freed at most every
 
 A processing reset that arrives while a word is in the store is judged on the event as the store
 leaves it: a header in the store opens an event that is then closed, and a ``last`` word in the
-store completes its event, which is not closed again.
+store completes its event, which is not closed again. The close itself starts a cycle after the
+request, from a register of ``proc_in_reset`` or ``clock_loss``, while the port stalls at once,
+as the event buffer protocol document explains.
 
 ``event_ready`` is low while the sys domain is in reset, during a close, on a full ring or a
 full staging buffer, and also while ``proc_in_reset`` or ``clock_loss`` is asserted, because the
@@ -524,7 +526,9 @@ with the project's models. The power-up wait is cut to 4 us in both testbenches.
        ``stream_resend_from_acknowledge`` and ``buffer_ack_at_burst_boundary``, partial image B
        hits with and without image A's marker in the time field, an image A host reset with
        a word in the first cycle after it, ``buffer_close_word_in_store``, a one-cycle
-       processing reset while a header is between port and store, and a queue drop, in which a
+       processing reset while a header is between port and store, a one-cycle processing
+       reset with an event open and the next word offered at once (not taken), and a queue
+       drop, in which a
        late acknowledge after a rewind passes 317 queued words
      - pass
    * - random
