@@ -915,3 +915,9 @@ of these changes. The committed shell placement (`constraints/shell_placement.js
 57833c9) names cells of the old netlist (the header, the parser's input register, the monitor's
 divider synchronizers), so it must be taken again from a reference build of this shell before
 the locked builds can be repeated, and the full-device figures of the paths above are not known.
+
+One unlocked image A reference build of commit a00717f ran afterwards (`make reference`, seed 3,
+no placement applied, 17.6 minutes of routing): processing 92.3, system 138.0, capture L 172.2,
+capture R 174.3 and receive 159.2 MHz, hold none, every cell in its region. Its crossing check
+(`flow/check_crossings.py`) PASS crossings: 1 dump(s), 56 table rows. This is one seed of an
+unlocked build, so it says nothing yet about the locked builds on a retaken placement.
