@@ -910,14 +910,15 @@ guard for a one-cycle request at first: a plant that removed it (`open_after_sho
 passed the bench. A new case in `cases` opens an event, asserts `proc_in_reset` for one cycle
 and offers the next word in the cycle after. It checks that the word is not taken and that the
 event arrives closed at three words. It passes on the RTL of commit f3f2f2e and on this change,
-and it catches the plant, which stays in the bench's list. Not run: a full-device build
-of these changes. The committed shell placement (`constraints/shell_placement.json`, commit
+and it catches the plant, which stays in the bench's list. Not run at first: a full-device
+build of these changes (one reference build follows below). The committed shell placement (`constraints/shell_placement.json`, commit
 57833c9) names cells of the old netlist (the header, the parser's input register, the monitor's
 divider synchronizers), so it must be taken again from a reference build of this shell before
 the locked builds can be repeated, and the full-device figures of the paths above are not known.
 
 One unlocked image A reference build of commit a00717f ran afterwards (`make reference`, seed 3,
 no placement applied, 17.6 minutes of routing): processing 92.3, system 138.0, capture L 172.2,
-capture R 174.3 and receive 159.2 MHz, hold none, every cell in its region. Its crossing check
-(`flow/check_crossings.py`) PASS crossings: 1 dump(s), 56 table rows. This is one seed of an
+capture R 174.3 and receive 159.2 MHz, hold none, every cell in its region. All 56 rows of the
+crossing table pass (`flow/check_crossings.py`), and the receive reset row now holds only its
+two paths (3.97 ns against 8.00 ns). This is one seed of an
 unlocked build, so it says nothing yet about the locked builds on a retaken placement.
