@@ -237,11 +237,6 @@ sequencer. Each hold is registered once on ``sys_clk`` (``hold_reset``) before i
      - the network unit's system reset copy
      - ``u_eth.u_rx_reset``, ``rx_clk``
      - the MAC receive front end, and with the read side both halves of the receive FIFO
-   * - monitor dividers
-     - the control unit's system reset copy
-     - ``u_divider_reset`` in each ``g_clock`` of ``clock_monitor``, on the monitored clock
-     - the small divider that the clock monitor counts, for ``capl_clk``, ``capr_clk``,
-       ``proc_clk`` and ``rx_clk``
    * - clock switch gates
      - ``sys_rst``, and for the PLL gate also the sequencer's ``pll_gate_reset``
      - none, cleared asynchronously
@@ -259,7 +254,7 @@ At power-up, and again after every recovery, the sequencer releases the domains 
 The figures are the defaults of ``dgtz_top`` and ``reset_sequencer``.
 
 1. The system PLL locks, and ``sys_rst`` falls two ``sys_clk`` edges later. The unit copies, the
-   receive reset and the monitor dividers follow within a few edges of their own clocks. The
+   receive reset follows within a few edges of their own clocks. The
    sequencer starts with every other domain held.
 2. After 64 system cycles the sequencer waits until both capture clocks are present and the
    processing PLL is locked, without a break, for ``CLOCK_STEADY_CYCLES`` (125,000 cycles,
@@ -295,7 +290,7 @@ A reset of one domain alone
    * - ``sys_rst``
      - system PLL not locked
      - resets everything. The sequencer's reset state holds every other domain, and the receive
-       domain and the monitor dividers follow through their own synchronizers.
+       domain follows through its own synchronizer.
    * - ``capl_rst``, ``capr_rst``
      - sequencer hold (power-up, recovery, host reset bit 0 or 1)
      - clears that ADC's lane alignment, its frame slots and its register bridge. The sequencer
@@ -317,6 +312,12 @@ Host resets are served one at a time from the run state, capture L first, then c
 the processing domain. A loss or a pending capture fault takes priority over a host reset, and
 the recovery's hold clears the host resets still pending. A capture reset always ends in a
 recovery, so of two capture resets requested together only capture L's is served alone.
+
+The clock monitor's dividers are the only logic in a monitored domain that no reset reaches.
+Each starts from its configuration value and runs free, because the monitor counts only the
+changes of its top bit. This keeps the system reset out of ADC R's capture box, which is
+placed far from the system box, where the reset into the divider's synchronizer once took
+7.35 ns against the crossing table's bound of 7.14 ns.
 
 A host reset of the processing domain takes the recovery's drain before its hold. New triggers
 are refused, and the sequencer waits until the role is idle and the event FIFO is empty for 16
@@ -440,7 +441,7 @@ clock that samples it, because that clock samples it at least two edges after th
      - ``sync_bit``
      - delay below 8 ns
    * - ``sys_clk``
-     - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``, ``phase_clk``, ``rx_clk``, monitored clocks
+     - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``, ``phase_clk``, ``rx_clk``
      - domain holds and ``sys_rst``
      - ``reset_sync``
      - delay below one receiving period

@@ -369,7 +369,10 @@ PHY management and board monitor
 After the system reset, or after a write of 1 to ``CTRL_CONTROL`` bit 8, ``phy_resetn`` is held low for
 10 ms (assumed PHY requirement). From then on a clause 22 read of register 1 at PHY address 0
 (assumed) is made every 8 ms with MDC at 1.95 MHz and a full preamble, and its link bit is shown
-in ``CTRL_STATUS``. The host has no MDIO register in the current register map.
+in ``CTRL_STATUS``. The host has no MDIO register in the current register map. The MDC divider
+registers its half-period end a cycle ahead, and the frame's shift registers and counts are
+loaded before every frame instead of being reset, so only the pin and status registers take
+the unit's reset.
 
 Every 100 ms the I2C master (100 kHz) reads two bytes from the board temperature sensor at 7-bit
 address 0x48, acknowledging the first byte and not the second. The sensor is assumed to return
@@ -380,7 +383,8 @@ periodic read of one assumed sensor is all the monitor does. A missing acknowled
 Clock monitor
 ^^^^^^^^^^^^^
 
-Each monitored clock runs a 3-bit counter in its own domain, cleared only by ``sys_rst``. The top
+Each monitored clock runs a 3-bit counter in its own domain. It has no reset and starts from its
+configuration value, so no reset crosses into the monitored domains. The top
 bit changes every four cycles, crosses through ``sync_bit`` and is counted in the system domain.
 Over each 125,000-cycle window (1 ms) the count times four is the frequency in kHz. A clock is
 present when its level changed in each of the last two 64-cycle windows, so a stopped clock is
@@ -459,11 +463,11 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - EBR
      - ``clk``, seeds 1, 2, 3
    * - ``control``
-     - 1,298
+     - 1,230
      - 121
-     - 1,633
+     - 1,625
      - 0
-     - 189.0, 177.7, 186.2 MHz
+     - 169.4, 176.7, 178.3 MHz
    * - ``event_fifo``
      - 68
      - 20
@@ -471,7 +475,10 @@ We time the unit out of context with ``python3 flow/ooc.py control --seed n``, w
      - 2
      - ``wr_clk`` 233.0 MHz, ``rd_clk`` 233.4 MHz (seed 1)
 
-The ``control`` row is commit 739ae7a and the ``event_fifo`` row commit 8138374. The other
+The ``control`` row is commit fecd9dc and the ``event_fifo`` row commit 8138374. On commit
+739ae7a the unit had 1,298 LUT4 and 1,633 flip-flops and reached 189.0, 177.7 and 186.2 MHz. The
+MDC divider and clock monitor changes of commit fecd9dc do not touch seed 1's worst path, ADC R's
+bridge answer into the read data (0.94 ns of logic and 4.97 ns of routing). The other
 clocks of ``control`` stay above 187 MHz on every seed (ADC L's capture clock reaches 189.8 MHz
 on seed 2). The same flow on the unit as
 it stood before the read pipeline reached 117.8 MHz on seed 1, with the register decode and the

@@ -45,20 +45,45 @@ module eth_rx_parser
   output logic        frame_overflow
 );
 
-  // Input register, because the FIFO word comes straight from a block RAM output
+  // Input buffer of two words. The FIFO word comes straight from a block RAM output, so it
+  // lands in one register with no logic in front, as before. in_ready is a register that says
+  // the buffer has room, so the parser's decision to take a word never reaches the FIFO's read
+  // pointer. A landed word that is not taken moves to the spare register, which is older and
+  // goes first.
   logic        held_valid, take, take_byte, take_marker, frame_start;
   logic [8:0]  held_data;
   logic [10:0] count;
   logic [7:0]  data;
   logic        marker, byte_valid, settling;
+  logic [8:0]  landed_data, spare_data;
+  logic        landed_valid, spare_valid, buffer_full, buffer_accept;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)           held_valid <= 1'b0;
-    else if (in_ready) held_valid <= in_valid;
-  end
+  assign buffer_accept = in_valid && !buffer_full;
+  assign in_ready      = !buffer_full;
+  assign held_valid    = landed_valid || spare_valid;
+  assign held_data     = spare_valid ? spare_data : landed_data;
 
   always_ff @(posedge clk) begin
-    if (in_ready) held_data <= in_data;
+    if (buffer_accept) landed_data <= in_data;
+    if (!spare_valid)  spare_data  <= landed_data;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      landed_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+      buffer_full  <= 1'b0;
+    end else begin
+      if (spare_valid) begin
+        spare_valid  <= !take;
+        landed_valid <= landed_valid || buffer_accept;
+        buffer_full  <= !take && (landed_valid || buffer_accept);
+      end else begin
+        spare_valid  <= landed_valid && !take && buffer_accept;
+        landed_valid <= buffer_accept || (landed_valid && !take);
+        buffer_full  <= landed_valid && !take && buffer_accept;
+      end
+    end
   end
 
   // Hold at a frame boundary from the request's marker until the server is free again.
@@ -66,7 +91,6 @@ module eth_rx_parser
   // one for its registered compare.
   assign take        = held_valid && (!frame_start || (stage_free && !request_valid && !marker)) &&
                        !(held_data[8] && (byte_valid || settling));
-  assign in_ready    = !held_valid || take;
   assign take_marker = take && held_data[8];
   assign take_byte   = take && !held_data[8];
 

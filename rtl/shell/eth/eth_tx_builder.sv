@@ -165,6 +165,7 @@ module eth_tx_builder
   logic [63:0] word;
   logic [63:0] next_word;
   logic [7:0]  fetch_index;
+  logic        frame_end;
 
   // The packet memory output is registered before the source choice, because the block
   // RAM clock-to-output alone takes most of a cycle. The server registers its own word.
@@ -179,10 +180,57 @@ module eth_tx_builder
   assign out_data  = header_busy ? header[399:392] : word[7:0];
   assign out_last  = (header_final && words_none) || (!header_busy && words_final && byte_final);
 
-  always_ff @(posedge clk) begin
-    if (state == LOAD) header <= (source == SOURCE_ARP) ? arp_header : udp_header;
-    else if (state == SEND && out_ready && header_busy) header <= header << 8;
+  // The header is loaded and shifted in groups of eight bytes, each with its own registered
+  // controls, so no single net reaches all 400 flops. A group follows the fields while it is
+  // not sending and shifts on out_ready while it is. Shifting past the header's end is
+  // harmless, because out_data then takes the payload word.
+  //
+  // Synthesis merges flops with equal inputs, so the copies of sending differ in the steps at
+  // which they start and stop. Each starts in LOAD or PRIME, after the fields are final and
+  // before the MAC can be ready, and stops in SEND, IDLE, SELECT or SUM, before the next load.
+  localparam int HEADER_GROUPS = 7;
 
+  logic [HEADER_GROUPS-1:0] group_sending, group_arp, group_start, group_stop;
+
+  always_comb begin
+    for (int g = 0; g < HEADER_GROUPS; g++) begin
+      group_start[g] = (g % 2 == 0) ? state == PRIME : state == LOAD;
+      case (g / 2)
+        0:       group_stop[g] = frame_end;
+        1:       group_stop[g] = state == IDLE;
+        2:       group_stop[g] = state == SELECT;
+        default: group_stop[g] = state == SUM;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_sending <= '0;
+      group_arp     <= '0;
+    end else begin
+      for (int g = 0; g < HEADER_GROUPS; g++) begin
+        if (group_start[g])     group_sending[g] <= 1'b1;
+        else if (group_stop[g]) group_sending[g] <= 1'b0;
+        if (!group_sending[g])  group_arp[g]     <= source == SOURCE_ARP;
+      end
+    end
+  end
+
+  logic [399:0] header_shifted;
+
+  assign header_shifted = {header[391:0], 8'h00};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 50; i++) begin
+      if (!group_sending[i / 8])
+        header[399 - 8*i -: 8] <= group_arp[i / 8] ? arp_header[399 - 8*i -: 8] : udp_header[399 - 8*i -: 8];
+      else if (out_ready)
+        header[399 - 8*i -: 8] <= header_shifted[399 - 8*i -: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == PRIME) word <= next_word;
     else if (state == SEND && out_ready && !header_busy) begin
       if (byte_final) word <= next_word;
@@ -193,7 +241,6 @@ module eth_tx_builder
   // The memories are read in every cycle at fetch_index, the next word to load. It is
   // set to 0 in FOLD, so word 0 reaches next_word in PRIME, and each later word has
   // the eight cycles of the word before it to arrive.
-  logic frame_end;
 
   assign read_index = fetch_index;
 
