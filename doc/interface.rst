@@ -1439,14 +1439,9 @@ Registers and the register bus
      - ``eth_rx_parser``
      - none
    * - a write of ``CTRL_NET_*`` while a frame is built
-     - a frame takes its source port when its source is chosen, its IPv4 header checksum from
-       ``CTRL_NET_IP`` one cycle later, and its MAC and IP addresses when its header is loaded,
-       four cycles after that. A write of ``CTRL_NET_IP`` that lands in those four cycles sends
-       one frame whose header checksum does not match its source address, which the host
-       drops. A data
-       packet lost so is sent again after the resend time-out, and an ARP reply or register
-       response when the host repeats its request. Change the network settings only while the
-       data stream is idle.
+     - a frame takes its source port, its own MAC and IP addresses and so its IPv4 header
+       checksum in one cycle, when its source is chosen. A write that lands later reaches the
+       next frame.
      - ``eth_tx_builder``
      - none
    * - a write of ``WAVE_WINDOW``, ``WAVE_PRETRIGGER`` or ``WAVE_MASK`` while windows are open

@@ -96,8 +96,15 @@ module eth_tx_builder
   logic [16:0] sum_folded;
   logic [15:0] checksum;
 
+  // Our own addresses are taken once per frame, so a register write while a frame is built
+  // cannot give it a checksum of other addresses than its header
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
+      source_mac <= net_mac;
+      source_ip  <= net_ip;
       if (source == SOURCE_ARP) begin
         destination_mac <= arp_mac;
         destination_ip  <= arp_ip;
@@ -130,7 +137,7 @@ module eth_tx_builder
     // TTL/protocol 0x4011, so their sum 0xC511 enters as one term
     if (state == SUM) begin
       sum_upper <= 18'h0C511 + 18'(total_length) + 18'(identification);
-      sum_lower <= 18'(net_ip[31:16]) + 18'(net_ip[15:0]) +
+      sum_lower <= 18'(source_ip[31:16]) + 18'(source_ip[15:0]) +
                    18'(destination_ip[31:16]) + 18'(destination_ip[15:0]);
     end
     if (state == ADD)    sum_total  <= 19'(sum_upper) + 19'(sum_lower);
@@ -146,14 +153,14 @@ module eth_tx_builder
     for (int i = 0; i < 8; i++) prefix_wire[63-8*i -: 8] = prefix[8*i +: 8];
   end
 
-  assign udp_header = {destination_mac, net_mac, ETHERTYPE_IPV4,
+  assign udp_header = {destination_mac, source_mac, ETHERTYPE_IPV4,
                        8'h45, 8'h00, total_length, identification, 16'h4000,
-                       IP_TTL, IP_PROTO_UDP, checksum, net_ip, destination_ip,
+                       IP_TTL, IP_PROTO_UDP, checksum, source_ip, destination_ip,
                        source_port, destination_port, udp_length, 16'h0000, prefix_wire};
 
-  assign arp_header = {destination_mac, net_mac, ETHERTYPE_ARP,
+  assign arp_header = {destination_mac, source_mac, ETHERTYPE_ARP,
                        16'h0001, ETHERTYPE_IPV4, 8'h06, 8'h04, 16'h0002,
-                       net_mac, net_ip, destination_mac, destination_ip, 64'd0};
+                       source_mac, source_ip, destination_mac, destination_ip, 64'd0};
 
   // Byte stream
   logic [5:0]  header_left;
