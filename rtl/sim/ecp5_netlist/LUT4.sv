@@ -1,0 +1,14 @@
+// ECP5 LUT4 simulation model
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  logic A,
+  input  logic B,
+  input  logic C,
+  input  logic D,
+  output logic Z
+);
+
+  assign Z = INIT[{D, C, B, A}];
+
+endmodule

@@ -1,0 +1,20 @@
+// ECP5 I/O buffer simulation model, T high releases the pad
+module TRELLIS_IO #(
+  parameter DIR = "INPUT"
+) (
+  inout  wire  B,
+  input  logic I,
+  input  logic T,
+  output logic O
+);
+
+  if (DIR == "INPUT") begin : g_input
+    assign O = B;
+  end else if (DIR == "OUTPUT") begin : g_output
+    assign B = T ? 1'bz : I;
+  end else begin : g_bidir
+    assign B = T ? 1'bz : I;
+    assign O = B;
+  end
+
+endmodule
