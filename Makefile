@@ -19,7 +19,7 @@ YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 export BUILD
 
 .PHONY: all lint test unit tb synth synth-a synth-b pack pack-a pack-b pnr-a pnr-b reference placement compare docs \
-        model coverage release clean
+        model coverage netlist-smoke netlist-images netlist-planted release clean
 
 all: test
 
@@ -96,6 +96,16 @@ model:
 # Line coverage of the RTL by both top-level CI sets, at least 90%
 coverage:
 	tb/coverage/run
+
+# Smoke case on both joined netlists, and on a copy of image A's with a planted fault that it
+# must report; run with -j2 to build the three simulations side by side
+netlist-smoke: netlist-images netlist-planted
+
+netlist-images:
+	tb/netlist/run a b
+
+netlist-planted:
+	tb/netlist/planted_fail.sh
 
 # Full-size release runs from a clean checkout
 release:
