@@ -736,3 +736,52 @@ Limits
   so they are not compared.
 * Register writes are made while channels are off or with unchanged values. A setting changed
   under a running channel is not checked, because its first strobe cannot be named.
+
+Netlist smoke test
+------------------
+
+The ``smoke`` case of each image also runs on the joined netlist that is placed, in place of
+the RTL, with the same testbench, harness and reference model. ``make -j2 netlist-smoke`` runs
+both images and a copy of image A's netlist with one planted LUT fault, which the case must
+report. The verification flow document describes how the netlist becomes a simulation and which
+cell models it uses. The netlist keeps the synthesized ``CLOCK_STEADY_CYCLES`` of 125,000, so
+each power-up waits 1 ms for steady capture clocks, and the simulated time limit is 7 ms.
+
+Both images passed on commit f3f2f2e's RTL with the runner of commit 7993b8b. The samples
+aligned at 1,098.6 us with a capture latency of 581.241 ns, inside the RTL runs' spread.
+
+.. list-table:: Netlist smoke runs, seed 1
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Netlist
+     - Checked
+     - Smoke case
+     - Result
+   * - Image A
+     - 5 events, 57,344 samples, 56,559 strobes of 16 codes
+     - 129 s
+     - pass
+   * - Image B
+     - 120 hits (15 pile-up), 45,846 strobes against the front-end model
+     - 109 s
+     - pass
+   * - Image A, planted
+     - minterm 1 of the LUT in front of bit 5 of ``u_role.event_data`` flipped
+     - 222 s
+     - fails as required, 11 errors, the first ``channel block length disagrees with its
+       segments`` at stream offset 0
+
+Most of the time goes to the Verilator builds, each about 320 MB of Verilog in and 150 MB of C++
+out. With the three builds side by side on 15 cores, the images and the planted copy took
+9 min 55 s and 11 min 39 s in a first run, synthesis already done: 5 s to write each netlist, 435
+to 461 s per build (190 s of it Verilator's single-threaded conversion) and 118 to 251 s per
+case. From a clean build folder, with two place-and-route runs of other work on the machine,
+``synth`` took 156 s and the ``netlist-smoke`` check 1,086 s (builds 850 to 888 s), 20 min 42 s
+in all. The check runs in CI after synthesis, beside packing and the region checks.
+
+The netlist runs cover only ``smoke``. Three nets that the full-rate case reads for its SDRAM
+statistics lost their names in synthesis and are tied low, so that case would report wrong
+figures on the netlist. The simulation is two-state and without delays, so it shows the netlist
+computes what the RTL does and says nothing about timing or unknown values, which the routed
+timing checks and the four-state run cover. nextpnr's packing is not simulated.

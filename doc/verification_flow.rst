@@ -398,3 +398,116 @@ because bank 7 allows that standard.
    * - 6
      - ``sync_bit`` line given with a wrong anchor on purpose
      - FAIL, line found 0 times
+
+Netlist simulation
+------------------
+
+The smoke case of each top-level testbench also runs on the joined netlist that is placed
+(``build/synth/image_a.json`` or ``image_b.json``), so that a fault introduced by synthesis or by
+the join shows up before place and route. ``tb/netlist/run a b`` takes the netlists from
+``make synth-a`` and ``make synth-b``, which keep them when no input has changed, and runs four
+steps per image, the two images side by side:
+
+#. ``tb/netlist/write_netlist.tcl`` reads the JSON netlist into yosys, deletes the ``$scopeinfo``
+   cells, removes the ``GSR`` parameter from the ``IDDRX1F``, ``IDDRX2F`` and ``ODDRX1F`` cells
+   (the RTL-level models of those cells take no parameters, and simulation has no global
+   set/reset), renames the top level to ``dgtz_netlist`` and writes it with ``write_verilog
+   -noattr``. Nothing else in the netlist is changed.
+#. ``tb/netlist/wrapper.py`` writes a ``dgtz_top`` that has the netlist's ports and
+   ``CLOCK_STEADY_CYCLES`` parameter and instantiates ``dgtz_netlist``. The testbenches read some
+   top-level nets by hierarchical name (``dut.sample_index`` and so on). The script collects those
+   names from the testbench files, declares each with its type from ``rtl/shell/dgtz_top.sv`` and
+   drives it from the netlist net of the same name, with a width check at time zero.
+#. Verilator builds the unchanged testbench, harness and reference model around it, with
+   ``rtl/sim/ecp5/`` for the primitives that the RTL instantiates and ``rtl/sim/ecp5_netlist/`` for
+   the cells that synthesis maps. The build is skipped when no input has changed.
+#. The smoke case runs on seed 1 and must print ``PASS smoke``.
+
+Synthesis drops the names of four nets that the testbenches read. ``event_fifo_empty`` is a flop
+output, and the wrapper finds its flop through the source attribute that points at the
+``always_ff`` block assigning ``rd_empty`` in ``rtl/shell/event_fifo.sv``, and stops unless
+exactly one flop matches. ``mem_cmd_valid``, ``mem_cmd_ready`` and ``mem_rd_valid`` feed only the
+SDRAM statistics of the full-rate case and are tied low. Any other missing name stops the
+script, so a net that a later testbench reads cannot go unbound silently.
+
+The netlist was synthesized with the default ``CLOCK_STEADY_CYCLES`` of 125,000, where the RTL
+runs use 2,000 to save simulated time. The netlist build therefore sets the testbench's
+``CLOCK_STEADY`` to 125,000 from the RTL default, the wrapper stops at time zero on any other
+value, and each power-up waits the full 1 ms of steady capture clocks. The simulated time limit
+is 7 ms.
+
+Cell models
+~~~~~~~~~~~
+
+We wrote the models from the cells' documented behaviour, with the pin conventions of yosys's
+ECP5 block RAM mapping. Each covers the configurations that occur in the two netlists and stops
+the simulation at time zero on any other. The counts are those of commit f3f2f2e's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Cell
+     - Image A
+     - Image B
+     - Model
+   * - ``LUT4``
+     - 31,034
+     - 33,026
+     - ``INIT`` indexed by D, C, B, A
+   * - ``TRELLIS_FF``
+     - 49,342
+     - 47,917
+     - starts at its ``REGSET`` value, ``LSR`` synchronous ahead of the clock enable or
+       asynchronous (``SRMODE``), inverted clock, enable and ``LSR`` selectable
+   * - ``CCU2C``
+     - 7,035
+     - 9,064
+     - propagate from the LUT4, generate from the LUT2 in ``INIT[3:0]``, ``INJECT1`` "NO" only
+   * - ``DP16KD``
+     - 112
+     - 150
+     - equal port widths of 1 to 36, byte enables on the low address bits at widths 18 and 36,
+       width 36 as write port A and read port B, all three write modes, chip select decode,
+       synchronous or asynchronous output reset, optional output register, initial contents
+       at widths 9 to 36
+   * - ``TRELLIS_DPR16X4``
+     - 210
+     - 846
+     - write on ``WCK``, asynchronous read
+   * - ``MULT18X18D``
+     - 82
+     - 66
+     - combinational product with ``SIGNEDA`` and ``SIGNEDB``, no registers or cascade
+   * - ``TRELLIS_IO``
+     - 32
+     - 32
+     - ``T`` high releases the pad
+   * - ``$_TBUF_``
+     - 5
+     - 5
+     - the five tristate pins that nextpnr merges into their I/O cells
+
+Both netlists also hold 39 ``IDDRX1F``, 17 ``IDDRX2F``, 64 ``ODDRX1F``, 17 ``DELAYF``, two each of
+``CLKDIVF``, ``ECLKSYNCB``, ``DCCA`` and ``EHXPLLL``, which run on the RTL-level models. There is
+no ``ALU54B``, ``PDPW16KD``, ``L6MUX21`` or ``PFUMX``: synthesis runs with ``-nowidelut`` and
+writes its 36-bit RAMs as ``DP16KD`` at width 36.
+
+Simulation has zero delay. Every flop model updates with a nonblocking assignment, so a clock that
+reaches a flop through LUTs or clock cells (``proc_clk`` is the OR of two ``DCCA`` outputs) still
+samples the data from before the edge. The capture gearing keeps the RTL's ``IDDRX2F`` and
+``CLKDIVF`` models, so the divided clock and the words it takes arrive in the same order as in the
+RTL runs. A read of a block RAM word that the other port writes on the same edge returns the old
+word, which the RTL never relies on. Verilator simulates in two states, so unknown values are
+not seen here.
+
+Planted fault
+~~~~~~~~~~~~~
+
+``tb/netlist/planted_fail.sh`` copies image A's netlist with ``tb/netlist/plant_fault.py``, which
+flips one ``INIT`` bit of the LUT4 that feeds the flop behind a given bit of a named net. The check
+takes bit 5 of the role's ``u_role.event_data``, whose LUT is the readout queue's multiplexer, and
+flips minterm 1 (a word taken from the queue with both sources low), which most event words pass
+through. The smoke case must end with ``FAIL smoke: N errors``. A build failure or a time-out does
+not count. ``make -j2 netlist-smoke`` runs both images and this check, and is the
+``netlist-smoke`` row of ``tests/checks.list``.

@@ -51,6 +51,7 @@ a miss with its reason; it fails the run if it passes.
 | `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied, in two stages (the whole image, then the role around the committed shell) |
 | `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
 | `make model` | Murphi models with their planted bugs |
+| `make -j2 netlist-smoke` | smoke case of both top-level testbenches on the joined netlists, and on a copy of image A's with a planted LUT fault that it must report |
 | `make coverage` | line coverage of the RTL by the CI sets of both top-level testbenches, failing below 90% |
 | `make release` | every full-size run: both images on four seeds, placement comparison, crossing bounds, coverage and bitstreams |
 
@@ -156,7 +157,7 @@ Every missed target, failing test and part not yet built, with its reason.
     (`runs/image_a_locked`, `runs/image_b_pnr`), `ecppack` packed seed 1 of each image and line
     coverage ran on its own (`runs/coverage`, 91.6%, with the shell's own lines at 89.3%). The
     four-state run of image A (`x-check`, Icarus) is part of the CI set; image B has none. The
-    netlist smoke test has not been written.
+    netlist smoke test of both images runs in CI (`netlist-smoke`).
 16. Image B's whole role reaches 107.7, 101.1 and 101.5 MHz out of context on seeds 1 to 3
     against 107 MHz (commit d6dbab9, `runs/ooc_units`, section Image B role). The worst paths of
     seeds 2 and 3 are a pair's completion and opening decisions in `pulse_hits`, with over 75% of
