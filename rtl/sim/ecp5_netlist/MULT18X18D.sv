@@ -1,5 +1,5 @@
-// ECP5 18 x 18 multiplier simulation model without input, pipeline or output registers,
-// the only form synth_ecp5 writes
+// ECP5 18 x 18 multiplier simulation model without input, pipeline or output registers, as
+// synth_ecp5 writes it
 module MULT18X18D (
   input  logic
     A0, A1, A2, A3, A4, A5, A6, A7, A8,
