@@ -101,10 +101,11 @@ coverage:
 # must report; run with -j2 to build the three simulations side by side
 netlist-smoke: netlist-images netlist-planted
 
-netlist-images:
+# Both scripts synthesize when a netlist is out of date, so make does it first, once
+netlist-images: $(BUILD)/synth/image_a.json $(BUILD)/synth/image_b.json
 	tb/netlist/run a b
 
-netlist-planted:
+netlist-planted: $(BUILD)/synth/image_a.json
 	tb/netlist/planted_fail.sh
 
 # Full-size release runs from a clean checkout
