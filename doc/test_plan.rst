@@ -750,7 +750,9 @@ each power-up waits 1 ms for steady capture clocks, and the simulated time limit
 Both images passed on commit f3f2f2e's RTL with the runner of commit 7993b8b. The samples
 aligned at 1,098.6 us with a capture latency of 581.241 ns and ``PROC_ALIGN`` 0x053E1307, which
 the RTL runs of the same seed also reported, 984 us earlier because of their shorter wait. Image A
-sent the same 116,088 stream bytes as its RTL run and image B the same 120 hits.
+sent the same 116,088 stream bytes as its RTL run and image B the same 120 hits. A scratch merge
+of this work with commit a14ffe9, whose image B testbench reads four more top-level nets, passed
+on both images without a change, in 10 min 19 s with synthesis from an empty build folder.
 
 .. list-table:: Netlist smoke runs, seed 1
    :header-rows: 1
