@@ -731,6 +731,13 @@ three system cycles.
      - RO
      - 0
      - [15:0] confirmed clock losses, wraps
+   * - 0x0007
+     - ``CTRL_DRAIN_CUTS``
+     - RO
+     - 0
+     - [15:0] drains of a recovery or a host processing reset that ended on their time-out
+       rather than with the role idle and the event FIFO empty, wraps. Each such drain may have
+       cut events or held hits (see Resets).
    * - 0x0008, 0x0009, 0x000A, 0x000B
      - ``CTRL_FREQ_ADC_L``, ``_ADC_R``, ``_PROC``, ``_RX``
      - RO
@@ -1269,7 +1276,7 @@ Registers and the register bus
      - Outcome
      - Code
      - Testbench
-   * - a host write of ``CTRL_FAULT_COUNT`` or ``CTRL_LOSS_COUNT`` and an increment in the same
+   * - a host write of ``CTRL_FAULT_COUNT``, ``CTRL_LOSS_COUNT`` or ``CTRL_DRAIN_CUTS`` and an increment in the same
        cycle
      - the write is ignored (read-only) and the increment is kept
      - ``control``
@@ -1670,7 +1677,10 @@ Every event committed before the hold is kept and read out. An event still open 
 ``proc_in_reset`` rises (only after the drain time-out, with a role that did not finish its
 event) is closed by the event buffer manager with ``FLAG_TRUNCATED`` and its truncated length,
 without ``FLAG_CLOCK_LOSS``, and image B's partial hit is dropped, so no partial event reaches
-the host without the flag. A clock loss or capture fault during the drain ends the host reset
+the host without the flag. A drain that ends on its time-out steps ``CTRL_DRAIN_CUTS``. In image B
+the merge holds every hit for its hold time, so under a steady pulse rate the role is never idle
+and the drain always times out, and the hits still held are lost. The count tells the host so.
+To reset image B without loss, clear every channel's enable first and wait for the hold time. A clock loss or capture fault during the drain ends the host reset
 and starts the recovery instead, which drains again and holds every domain. Capture resets
 (bits 0 and 1) do not drain.
 

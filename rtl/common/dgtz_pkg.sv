@@ -40,6 +40,7 @@ package dgtz_pkg;
   localparam logic [15:0] CTRL_RESET       = 16'h0004;  // W1P per-domain reset
   localparam logic [15:0] CTRL_FAULT_COUNT = 16'h0005;  // RO capture faults seen
   localparam logic [15:0] CTRL_LOSS_COUNT  = 16'h0006;  // RO confirmed clock losses
+  localparam logic [15:0] CTRL_DRAIN_CUTS  = 16'h0007;  // RO drains ended by their time-out
   localparam logic [15:0] CTRL_FREQ_ADC_L  = 16'h0008;  // RO kHz
   localparam logic [15:0] CTRL_FREQ_ADC_R  = 16'h0009;  // RO kHz
   localparam logic [15:0] CTRL_FREQ_PROC   = 16'h000A;  // RO kHz

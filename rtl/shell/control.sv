@@ -190,7 +190,7 @@ module control
   logic       seq_spi_request, seq_spi_start, seq_spi_side;
   logic [23:0] seq_spi_command;
   logic       spi_busy, spi_done, spi_go;
-  logic       fault_counted, loss_counted, align_failed, sequencer_running;
+  logic       fault_counted, loss_counted, drain_cut, align_failed, sequencer_running;
   logic [3:0] sequencer_step;
   logic       sequencer_in_reset, sequencer_loss;
 
@@ -236,6 +236,7 @@ module control
     .spi_done           (spi_done),
     .fault_counted      (fault_counted),
     .loss_counted       (loss_counted),
+    .drain_cut          (drain_cut),
     .align_failed       (align_failed),
     .running            (sequencer_running),
     .step               (sequencer_step)
@@ -435,7 +436,7 @@ module control
   );
 
   // Local registers
-  logic [15:0] fault_count, loss_count;
+  logic [15:0] fault_count, loss_count, cut_count;
   logic [2:0]  adc_control;
   logic [31:0] status_word;
 
@@ -464,6 +465,7 @@ module control
   localparam int R_RESET       = 4;
   localparam int R_FAULT_COUNT = 5;
   localparam int R_LOSS_COUNT  = 6;
+  localparam int R_DRAIN_CUTS  = 7;
   localparam int R_FREQ_ADC_L  = 8;
   localparam int R_FREQ_ADC_R  = 9;
   localparam int R_FREQ_PROC   = 10;
@@ -499,6 +501,7 @@ module control
     read_value[R_CONTROL]     = control_word;
     read_value[R_FAULT_COUNT] = {16'd0, fault_count};
     read_value[R_LOSS_COUNT]  = {16'd0, loss_count};
+    read_value[R_DRAIN_CUTS]  = {16'd0, cut_count};
     read_value[R_FREQ_ADC_L]  = freq_capl;
     read_value[R_FREQ_ADC_R]  = freq_capr;
     read_value[R_FREQ_PROC]   = freq_proc;
@@ -543,6 +546,7 @@ module control
           CTRL_RESET:       selected[R_RESET]       <= 1'b1;
           CTRL_FAULT_COUNT: selected[R_FAULT_COUNT] <= 1'b1;
           CTRL_LOSS_COUNT:  selected[R_LOSS_COUNT]  <= 1'b1;
+          CTRL_DRAIN_CUTS:  selected[R_DRAIN_CUTS]  <= 1'b1;
           CTRL_FREQ_ADC_L:  selected[R_FREQ_ADC_L]  <= 1'b1;
           CTRL_FREQ_ADC_R:  selected[R_FREQ_ADC_R]  <= 1'b1;
           CTRL_FREQ_PROC:   selected[R_FREQ_PROC]   <= 1'b1;
@@ -613,6 +617,7 @@ module control
       resend_timeout_us <= DEFAULT_RESEND_US;
       fault_count       <= '0;
       loss_count        <= '0;
+      cut_count         <= '0;
     end else begin
       host_reset <= '0;
 
@@ -623,6 +628,7 @@ module control
       // Counters are read-only, so a host write never meets an increment
       if (fault_counted) fault_count <= fault_count + 1'b1;
       if (loss_counted)  loss_count  <= loss_count + 1'b1;
+      if (drain_cut)     cut_count   <= cut_count + 1'b1;
 
       // Host SPI transfer: queued by the start bit, read data lands in SPI_DATA[7:0]
       if (host_spi_go) host_spi_running <= 1'b1;

@@ -66,6 +66,7 @@ module reset_sequencer #(
   // Status
   output logic        fault_counted,
   output logic        loss_counted,
+  output logic        drain_cut,
   output logic        align_failed,
   output logic        running,
   output logic [3:0]  step
@@ -183,6 +184,7 @@ module reset_sequencer #(
       pattern_align      <= 1'b0;
       fault_counted      <= 1'b0;
       loss_counted       <= 1'b0;
+      drain_cut          <= 1'b0;
       align_failed       <= 1'b0;
     end else begin
       timer_load    <= 1'b0;
@@ -190,6 +192,7 @@ module reset_sequencer #(
       spi_start     <= 1'b0;
       fault_counted <= 1'b0;
       loss_counted  <= 1'b0;
+      drain_cut     <= 1'b0;
       host_pending  <= (host_pending | host_reset) & ~(host_serve & {3{!recovering}});
 
       // Capture fault latch, counted once per fault
@@ -350,6 +353,7 @@ module reset_sequencer #(
 
         DRAIN: begin
           if (drain_done || ticks_done) begin
+            drain_cut  <= !drain_done;
             clock_loss <= 1'b1;
             timer_load <= 1'b1;
             state      <= HOLD;
@@ -378,7 +382,8 @@ module reset_sequencer #(
             timer_load <= 1'b1;
             state <= TO_FALLBACK;
           end else if (drain_done || ticks_done) begin
-            state <= HOST_PROC;
+            drain_cut <= !drain_done;
+            state     <= HOST_PROC;
           end
         end
 
