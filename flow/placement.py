@@ -9,10 +9,10 @@ def load(path):
     return json.load(open(path))["cells"]
 
 
-def reference(path):
+def reference(path, commit):
     summary = json.load(open(path))
     clocks = ", ".join(f"{name} {clock['fmax']:.1f}" for name, clock in summary.get("clocks", {}).items())
-    return {"image": summary["image"], "seed": summary["seed"], "commit": summary.get("commit", ""),
+    return {"image": summary["image"], "seed": summary["seed"], "commit": commit or summary.get("commit", ""),
             "clocks_mhz": clocks}
 
 
@@ -21,7 +21,7 @@ def extract(args):
     record = {
         "generator": "flow/placement.py extract, from the site dump of the reference build (make placement)",
         "shell_netlist_sha256": open(args.shell_digest).read().strip() if args.shell_digest else "",
-        "reference": reference(args.summary),
+        "reference": reference(args.summary, args.commit),
         "cells": cells,
     }
     with open(args.output, "w") as handle:
@@ -51,6 +51,7 @@ def main():
     take.add_argument("--output", required=True)
     take.add_argument("--shell-digest")
     take.add_argument("--summary", required=True, help="summary.json of the reference build")
+    take.add_argument("--commit", default="", help="commit of the reference build's netlist, when the summary's is later")
     check = commands.add_parser("compare")
     check.add_argument("first")
     check.add_argument("second")

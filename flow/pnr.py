@@ -51,6 +51,9 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                           text=True).stdout.strip()
 
     # A locked build places in two stages. The static placer spreads cells without regard to their
     # regions, so around a fixed shell it left the role 20 to 27% more wire than a whole-image
@@ -118,9 +121,6 @@ def main():
     start = time.time()
     result = subprocess.run(command, env=env)
     minutes = (time.time() - start) / 60
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                           text=True).stdout.strip()
     summary = {"image": args.image, "seed": args.seed, "exit": result.returncode,
                "commit": commit + ("+changes" if dirty else ""),
                "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,

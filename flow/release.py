@@ -1,97 +1,174 @@
 #!/usr/bin/env python3
-"""Full-size release runs: both images on four seeds, placement comparison, crossings, bitstreams."""
+"""Release sign-off: every full-size run of both images, one summary, N passed and N failed."""
 import argparse
 import concurrent.futures
 import json
 import os
 import subprocess
 import sys
+import threading
+import time
 
 IMAGES = ["a", "b"]
+PLACEMENT = "constraints/shell_placement.json"
+
+# Simulation sets of the sign-off, each in a build folder of its own so that they run side by side
+SIMULATIONS = [
+    ("long-a", ["tb/top/run", "r1-long", "r2-long", "rate-a"], "tb_a"),
+    ("long-b", ["tb/top_b/run", "r1-long", "r2-long", "rate-b"], "tb_b"),
+    ("coverage", ["make", "-s", "coverage"], None),
+    ("netlist-smoke", ["make", "-s", "netlist-smoke"], None),
+    ("x-check-a", ["tb/top/xcheck"], "xcheck_a"),
+    ("x-check-b", ["tb/top/xcheck_b"], "xcheck_b"),
+]
 
 
-def run(name, command, results):
-    print(f"{name}: {' '.join(command)}", flush=True)
-    result = subprocess.run(command)
-    results.append((name, result.returncode == 0))
-    print(f"{'PASS' if result.returncode == 0 else 'FAIL'} {name}", flush=True)
-    return result.returncode == 0
+class Release:
+    def __init__(self, build, log_dir):
+        self.build = build
+        self.log_dir = log_dir
+        self.results = []
+        self.lock = threading.Lock()
+
+    def record(self, name, passed, detail=""):
+        with self.lock:
+            self.results.append((name, bool(passed), detail))
+            print(f"{'PASS' if passed else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
+
+    def run(self, name, command, env=None):
+        """Run one command with its output in a log of its own; a crash or missing tool fails."""
+        log = os.path.join(self.log_dir, f"{name}.log")
+        start = time.time()
+        print(f"start {name}: {' '.join(command)}", flush=True)
+        try:
+            with open(log, "w") as handle:
+                code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                      env={**os.environ, **(env or {})}).returncode
+        except OSError as error:
+            self.record(name, False, str(error))
+            return False
+        tail = open(log, errors="replace").read().strip().splitlines()
+        detail = f"{(time.time() - start) / 60:.1f} min, {tail[-1] if tail else 'no output'}"
+        self.record(name, code == 0, detail)
+        return code == 0
+
+
+def git(*args):
+    return subprocess.run(["git", *args], capture_output=True, text=True).stdout.strip()
+
+
+def place_and_route(release, image, seed, out):
+    command = ["python3", "flow/pnr.py", "--image", image, "--seed", str(seed),
+               "--json", os.path.join(release.build, "synth", f"image_{image}.json"),
+               "--lpf", "constraints/dgtz.lpf", "--floorplan", "constraints/floorplan.json",
+               "--placement", PLACEMENT, "--out", out]
+    return release.run(f"pnr-{image}-seed{seed}", command)
+
+
+def check_build(release, image, seed, out):
+    """Timing with hold, membership, crossings and bitstream of one routed build."""
+    name = f"{image}-seed{seed}"
+    summary_path = os.path.join(out, "summary.json")
+    if not os.path.exists(summary_path):
+        for check in ("timing", "membership", "crossings", "bitstream"):
+            release.record(f"{check}-{name}", False, "no summary of the build")
+        return None
+    summary = json.load(open(summary_path))
+    hold = summary.get("hold")
+    clocks = summary.get("clocks") or {}
+    met = (summary["exit"] == 0 and clocks and hold is not None and not hold["violations"]
+           and all(clock["pass"] for clock in clocks.values()) and not summary.get("timing_error"))
+    hold_text = ("hold unread" if hold is None else "hold none" if not hold["violations"] else
+                 f"hold {hold['violations']} violations, worst {hold['worst_ns']:.2f} ns")
+    release.record(f"timing-{name}", met, ", ".join(
+        f"{clock} {value['fmax']:.1f}/{value['target']:.0f}" for clock, value in clocks.items()) + f", {hold_text}")
+    release.run(f"membership-{name}", ["python3", "flow/check_membership.py",
+                                       "--sites", os.path.join(out, "shell_sites_all.json"),
+                                       "--regions", os.path.join(out, "regions.json")])
+    release.run(f"crossings-{name}", ["python3", "flow/check_crossings.py", os.path.join(out, "crossings.json")])
+    release.run(f"bitstream-{name}", ["ecppack", "--compress", os.path.join(out, "image.config"),
+                                      os.path.join(out, "image.bit")])
+    return summary
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
+    parser.add_argument("--sim-jobs", type=int, default=4, help="cases run side by side in each set")
     args = parser.parse_args()
-    results = []
 
-    images = [image for image in IMAGES if os.path.isdir(f"rtl/role_{image}") and
-              any(name.endswith(".sv") for name in os.listdir(f"rtl/role_{image}"))]
+    out_root = os.path.join(args.build, "release")
+    log_dir = os.path.join(out_root, "logs")
+    os.makedirs(log_dir, exist_ok=True)
+    release = Release(args.build, log_dir)
+    started = time.time()
+
+    # The tree and its committed placement
+    commit = git("rev-parse", "HEAD")
+    changes = git("status", "--porcelain", "--untracked-files=no")
+    release.record("clean-tree", not changes, f"commit {commit[:12]}" + (", local changes" if changes else ""))
+    placement = json.load(open(PLACEMENT)) if os.path.exists(PLACEMENT) else None
+    reference = (placement or {}).get("reference")
+    release.record("placement-named", bool(reference),
+                   f"reference image {reference['image']} seed {reference['seed']}, commit {reference['commit']}, "
+                   f"{len(placement['cells'])} shell cells" if reference else "no committed placement or reference")
+
+    # Synthesis, then the shell netlist against the one the placement was taken from
     for image in IMAGES:
-        if image not in images:
-            results.append((f"image-{image}", False))
-            print(f"FAIL image-{image}: its role is not in the tree")
+        release.run(f"synth-{image}", ["make", "-s", f"synth-{image}"])
+    digests = {}
+    for image in IMAGES:
+        path = os.path.join(args.build, "synth", f"image_{image}.json.shell_sha256")
+        digests[image] = open(path).read().strip() if os.path.exists(path) else ""
+    committed = (placement or {}).get("shell_netlist_sha256", "")
+    release.record("shell-netlist", bool(committed) and digests["a"] == digests["b"] == committed,
+                   f"image A {digests['a'][:8] or 'none'}, image B {digests['b'][:8] or 'none'}, "
+                   f"placement {committed[:8] or 'none'}")
 
-    # Synthesis of the shell, each role and the joined netlists
-    for image in images:
-        run(f"synth-{image}", ["make", "-s", f"synth-{image}"], results)
+    # Place and route beside the simulations; each nextpnr takes one core
+    builds = [(image, seed, os.path.join(out_root, f"{image}_seed{seed}")) for image in IMAGES for seed in args.seeds]
+    workers = len(builds) + len(SIMULATIONS)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        jobs = [pool.submit(place_and_route, release, image, seed, out) for image, seed, out in builds]
+        for name, command, folder in SIMULATIONS:
+            env = {"JOBS": str(args.sim_jobs)}
+            if folder:
+                env["BUILD_DIR"] = os.path.join(out_root, folder)
+            jobs.append(pool.submit(release.run, name, command, env))
+        concurrent.futures.wait(jobs)
 
-    # Place and route, every image on every seed, side by side
-    placement = "constraints/shell_placement.json"
-    jobs = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(images) * len(args.seeds)) as pool:
-        for image in images:
-            for seed in args.seeds:
-                out = os.path.join(args.build, "release", f"{image}_seed{seed}")
-                command = ["python3", "flow/pnr.py", "--image", image, "--seed", str(seed),
-                           "--json", os.path.join(args.build, "synth", f"image_{image}.json"),
-                           "--lpf", "constraints/dgtz.lpf", "--out", out]
-                if os.path.exists(placement):
-                    command += ["--placement", placement]
-                else:
-                    results.append((f"placement-file", False))
-                jobs.append((image, seed, out, pool.submit(run, f"pnr-{image}-seed{seed}", command, results)))
-        concurrent.futures.wait([job[3] for job in jobs])
+    summaries = {}
+    for image, seed, out in builds:
+        summaries[(image, seed)] = check_build(release, image, seed, out)
 
-    # Timing of every clock, hold included, on every run
-    for image, seed, out, _ in jobs:
-        summary_path = os.path.join(out, "summary.json")
-        if not os.path.exists(summary_path):
-            results.append((f"timing-{image}-seed{seed}", False))
-            continue
-        summary = json.load(open(summary_path))
-        hold = summary.get("hold")
-        met = (summary["exit"] == 0 and summary["clocks"] and hold is not None and not hold["violations"] and
-               all(c["pass"] for c in summary["clocks"].values()))
-        results.append((f"timing-{image}-seed{seed}", bool(met)))
-        hold_text = ("hold unread" if hold is None else "hold none" if not hold["violations"] else
-                     f"hold {hold['violations']} violations, worst {hold['worst_ns']:.2f} ns")
-        print(f"{'PASS' if met else 'FAIL'} timing-{image}-seed{seed}: " +
-              ", ".join(f"{name} {c['fmax']:.1f}/{c['target']:.0f}" for name, c in summary["clocks"].items()) +
-              f", {hold_text}")
+    # Shell sites: each build against the committed placement, and the two images seed by seed
+    for image, seed, out in builds:
+        release.run(f"sites-{image}-seed{seed}-reference", ["python3", "flow/placement.py", "compare",
+                                                            PLACEMENT, os.path.join(out, "shell_sites.json")])
+    for seed in args.seeds:
+        release.run(f"sites-seed{seed}-a-b", ["python3", "flow/placement.py", "compare",
+                                              os.path.join(out_root, f"a_seed{seed}", "shell_sites.json"),
+                                              os.path.join(out_root, f"b_seed{seed}", "shell_sites.json")])
 
-    # Crossing bounds and bitstreams on every routed run
-    for image, seed, out, _ in jobs:
-        crossings = os.path.join(out, "crossings.json")
-        run(f"crossings-{image}-seed{seed}", ["python3", "flow/check_crossings.py", crossings], results)
-        run(f"bitstream-{image}-seed{seed}",
-            ["ecppack", "--compress", os.path.join(out, "image.config"), os.path.join(out, "image.bit")], results)
-
-    # Shell sites of the two images, seed by seed
-    if len(images) == 2:
-        for seed in args.seeds:
-            run(f"compare-seed{seed}", ["python3", "flow/placement.py", "compare",
-                                        os.path.join(args.build, "release", f"a_seed{seed}", "shell_sites.json"),
-                                        os.path.join(args.build, "release", f"b_seed{seed}", "shell_sites.json")],
-                results)
-
-    # Long simulations: rates, coverage, netlist smoke test, four-state run
-    run("tb-long", ["tb/top/run", "long"], results)
-    run("coverage", ["tb/coverage/run"], results)
-
-    passed = sum(1 for _, ok in results if ok)
-    print(f"{passed} passed, {len(results) - passed} failed")
-    return 0 if passed == len(results) else 1
+    # One summary with the commit
+    passed = sum(1 for _, ok, _ in release.results if ok)
+    failed = len(release.results) - passed
+    record = {"commit": commit, "local_changes": bool(changes), "reference": reference,
+              "hours": round((time.time() - started) / 3600, 2),
+              "builds": {f"{image}_seed{seed}": summaries[(image, seed)] for image, seed, _ in builds},
+              "results": [{"name": name, "pass": ok, "detail": detail} for name, ok, detail in release.results],
+              "passed": passed, "failed": failed}
+    with open(os.path.join(out_root, "summary.json"), "w") as handle:
+        json.dump(record, handle, indent=1)
+    with open(os.path.join(out_root, "summary.txt"), "w") as handle:
+        handle.write(f"release sign-off of commit {commit}{' with local changes' if changes else ''}\n")
+        for name, ok, detail in release.results:
+            handle.write(f"{'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}\n")
+        handle.write(f"{passed} passed, {failed} failed\n")
+    print(f"summary: {os.path.join(out_root, 'summary.txt')}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
 
 
 if __name__ == "__main__":
