@@ -1,18 +1,5 @@
 // Cover points bound into the role for the unit testbench
 
-module cover_time_zero (
-  input logic clk,
-  input logic rst,
-  input logic cleared
-);
-  import "DPI-C" function void tb_cover_time_zero();
-
-  always @(posedge clk) if (!rst && cleared) tb_cover_time_zero();
-endmodule
-
-// A hit written into its queue with the mark of a crossing at the first sample after a start
-bind pulse_merge cover_time_zero u_cover_time_zero (.clk(clk), .rst(rst), .cleared(write && gathered_c.time_zero));
-
 module cover_handover (
   input logic       clk,
   input logic       rst,
