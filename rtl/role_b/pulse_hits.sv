@@ -73,7 +73,6 @@ module pulse_hits
 
   typedef struct packed {
     logic               found;
-    logic               first;
     logic [30:0]        below;
     logic [30:0]        rise;
   } crossing_t;
@@ -288,7 +287,7 @@ module pulse_hits
     entry_t      entry_memory    [PENDING_DEPTH];
     mark_t       mark_memory     [PENDING_DEPTH];
     crossing_t   crossing_memory [PENDING_DEPTH];
-    logic [10:0] fraction_memory [PENDING_DEPTH];
+    logic [9:0]  fraction_memory [PENDING_DEPTH];
 
     // Slot writes: the opening and crossing stages of one channel never fall in one cycle, so the
     // stage alone selects the slot and the late open and crossing only enable the write
@@ -301,10 +300,8 @@ module pulse_hits
     assign entry_write = {entry_time[c], entry_epoch[c], entry_unsynced[c]};
 
     // An opening entry has no crossing yet, and the divider ignores the other values while found
-    // is low. A crossing at the first sample after a start has no sample before it, whose time
-    // fields then read zero. The mark travels with the fraction and on to the merge, which clears
-    // them, so the time fields need no multiplexer here.
-    assign crossing_write = {!own_opening, !own_opening && check_first, cfd_below, cfd_rise};
+    // is low
+    assign crossing_write = {!own_opening, cfd_below, cfd_rise};
 
     always_ff @(posedge clk) begin
       if (own_opening ? open : crossing) begin
@@ -379,7 +376,7 @@ module pulse_hits
         remainder <= trial_fits ? trial[30:0] : {remainder[29:0], 1'b0};
         quotient  <= {quotient[7:0], trial_fits};
       end
-      if (divide_write && !divide_abort) fraction_memory[divide[3:0]] <= {divide_input.first, divide_result};
+      if (divide_write && !divide_abort) fraction_memory[divide[3:0]] <= divide_result;
     end
 
     // Mover
@@ -392,7 +389,6 @@ module pulse_hits
     logic        offer, emit;
     entry_t      emit_entry;
     mark_t       emit_mark;
-    logic        emit_first;
     logic [9:0]  emit_fraction;
     logic        emit_pileup;
 
@@ -402,12 +398,11 @@ module pulse_hits
     assign emit        = hit_grant[c];
     assign emit_entry  = entry_memory[own_head[3:0]];
     assign emit_mark   = mark_memory[own_head[3:0]];
-    assign {emit_first, emit_fraction} = fraction_memory[own_head[3:0]];
+    assign emit_fraction = fraction_memory[own_head[3:0]];
     assign emit_pileup = emit_mark.pileup || move_arms != emit_mark.tag;
 
     always_ff @(posedge clk) begin
       if (emit) begin
-        own_hit.time_zero  <= emit_first;
         {own_hit.index_low, own_hit.time_low} <= emit_entry.low;
         own_hit.epoch      <= emit_entry.epoch;
         own_hit.fraction   <= emit_fraction;

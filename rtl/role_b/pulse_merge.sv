@@ -208,8 +208,7 @@ module pulse_merge
   // against sample_index a cycle late, which every hit's time sample precedes. The time is the
   // index less the long start, the start of the latest epoch that ran for 8,192 samples, unless
   // a sync-in came between that start and the hit; the hit's epoch is then younger than 8,192
-  // samples and its time is its low bits. A hit marked as having no sample before it gets zero
-  // time, epoch and sync flag, and keeps its index.
+  // samples and its time is its low bits.
   logic [47:0] index_before, time_before, long_start, next_start;
   logic [1:0]  epoch_before;
   logic        long_valid, next_valid;
@@ -248,7 +247,6 @@ module pulse_merge
   logic [5:0]  write_slot_d, write_slot_e;
   logic [47:0] index_d;
   logic [LOW_BITS-1:0] time_low_d;
-  logic        zero_d;
   logic [1:0]  epoch_d;
   logic [33:0] rest_d;
   logic [131:0] write_word_e;
@@ -269,18 +267,14 @@ module pulse_merge
     borrow          = gathered_c.index_low > index_before[LOW_BITS-1:0];
     index_d         <= {index_before[47:LOW_BITS] - (48-LOW_BITS)'(borrow), gathered_c.index_low};
     time_low_d      <= gathered_c.time_low;
-    zero_d          <= gathered_c.time_zero;
     epoch_d         <= gathered_c.epoch;
-    rest_d          <= {gathered_c.fraction, gathered_c.energy,
-                        gathered_c.flags & ~(8'(gathered_c.time_zero) << FLAG_UNSYNCED)};
+    rest_d          <= {gathered_c.fraction, gathered_c.energy, gathered_c.flags};
     write_channel_d <= grant_index_c;
     write_slot_d    <= write_slot_c;
 
     // A next start at or before the index, modulo 2^48, ends the long start's epoch before it
     long_epoch      = long_valid && !(next_valid && !1'((index_d - next_start) >> 47));
-    write_word_e    <= {index_d,
-                        zero_d ? 48'd0 : long_epoch ? index_d - long_start : 48'(time_low_d),
-                        zero_d ? 2'd0 : epoch_d, rest_d};
+    write_word_e    <= {index_d, long_epoch ? index_d - long_start : 48'(time_low_d), epoch_d, rest_d};
     write_channel_e <= write_channel_d;
     write_slot_e    <= write_slot_d;
   end

@@ -54,12 +54,11 @@ package pulse_pkg;
 
   // A completed hit as it travels from a channel to the merge. It carries the low bits of its
   // time sample's sample_index and timestamp, from which the merge rebuilds the index and the
-  // time, and a mark for time fields that read zero. The entry bus carries both sets of low bits.
+  // time. The entry bus carries both sets of low bits.
   localparam int LOW_BITS      = 13;
   localparam int TIME_LOW_BITS = 2 * LOW_BITS;
 
   typedef struct packed {
-    logic                time_zero;
     logic [LOW_BITS-1:0] index_low;
     logic [LOW_BITS-1:0] time_low;
     logic [1:0]  epoch;
