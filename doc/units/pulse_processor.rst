@@ -415,9 +415,13 @@ per crossing and miss the hand-over limit below.
 An entry takes its time fields from one bus per channel, which carries those of the opening sample
 in the opening stage and those of the sample before in the crossing stage. It keeps only the low
 13 bits of the sample's ``sample_index`` and of its timestamp, and its epoch, and the merge
-rebuilds the full index and the time from them. A crossing at the first sample after a start
-has no sample before it, and its time fields must read zero, so a mark stored with the fraction
-travels with the hit and makes the merge clear them.
+rebuilds the full index and the time from them. A crossing never falls at the first sample
+after a start, so the crossing stage always has a sample before it. The search starts at the
+arming sample, and a sample arms only when *f* >= *T*, where *T* >= 1 because a threshold of zero
+never arms. At the first sample the delayed tap *f*\[-*D*] reads zero (*D* is at least 1), so
+*c*\[0] = -*alpha* x *f*\[0] <= 0, and no crossing *c*\[*n* - 1] <= 0 < *c*\[*n*] can have
+*n* = 0. This holds at both kinds of start, the end of a processing reset and an enable in
+mid-run, because each reads every tap before it as zero.
 
 The hand-over to the merge takes four cycles. A channel with a completed entry raises
 ``hit_valid``. The merge grants one offering channel per cycle in turn, and the granted channel
@@ -1028,14 +1032,6 @@ at 1,000,003 gets the low bits, 497.
 
 Both the index and the time are written into the queue with the hit, so a hit may wait any
 length of time after its hand-over, across any number of sync-ins.
-
-A hit whose crossing came at the first sample after a start carries a mark instead of time
-fields, and the merge gives it time, epoch and ``FLAG_UNSYNCED`` zero. Its index is that of the
-sample before the crossing all the same, because ``sample_index`` counts every strobe of the
-processing domain whether the channel ran or not, so the hit is sorted like any other. Such a
-hit needs an arming at the first sample and *c* > 0 there, but arming needs *f* >= *T* > 0, and
-at the first sample *c* = -*alpha* x *f* <= 0, because every tap of *f* before it reads zero. So
-the mark is never set.
 
 Capture fault
 """""""""""""
