@@ -754,10 +754,7 @@ It checks the stream rules (a word offered stays until taken, ``event_last`` on 
 ``role_trigger`` low, ``role_id`` 0x00B1 and no acknowledge or hit word during reset. Hits are
 compared with the same ordered list as at the top level, register writes reach the model in
 the cycle the request is presented, and ``PULSE_CH_REFUSED`` is read with the other counters.
-``cover_points.sv`` binds a cover point into ``pulse_merge`` that calls the bench whenever a hit
-is written into its queue with the mark of a crossing at the first sample after a start, which
-is the only case in which the merge clears a hit's time, epoch and ``FLAG_UNSYNCED``. A second
-bound point reports every hit the merge takes into a queue with its channel. In every case
+``cover_points.sv`` binds a point into ``pulse_merge`` that reports every hit the merge takes into a queue with its channel. In every case
 without refusals the bench pairs it with the model's completion of that channel's next hit and
 checks the pulse processor section's hand-over limit: at most 96 samples from the completion
 sample to the latest sample the role has been given when the merge takes the hit. The run
@@ -805,8 +802,7 @@ script takes case names, and ``-name`` leaves a case out.
    * - ``first_crossing``
      - six rounds of starts, by the enable bit and by a reset, with the first sample arming on
        a flat input above the threshold on all 16 channels (both polarities, *kf* 1 to 4, *D*
-       1 to 5, 16 values of *alpha*). Every hit in order, and the merge's clearing cover point
-       must fire at least once.
+       1 to 5, 16 values of *alpha*). Every hit in order.
    * - ``planted_swap``
      - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
        checker reports the first difference at position 30
@@ -818,9 +814,12 @@ f3f2f2e) ten of the thirteen cases pass. ``sync`` fails at position 39, where a 
 4,481 arrives before one of time 4,494 in the same epoch, and is a known miss until the merge
 orders by ``sample_index``. ``fault16`` keeps the model's order, but 85 of its 256 hits reach
 the merge more than 96 samples after completion, the worst 139 samples, which the pulse
-processor section foresees for this load. ``first_crossing`` fails because the cover point never
-fires (0 of 96 hits), and is a known miss for the reason given under Limits. In the other
-cases the longest hand-over was 21 samples (``capture_fault``).
+processor section foresees for this load. ``first_crossing`` failed because its cover point
+never fired (0 of 96 hits), for the reason given under Limits. With the merge ordering on
+``sample_index`` (commit 506b458) ``sync`` passes, and ``fault16`` passes against the derived
+hand-over limit of 144 samples. The mark and the clearing were then taken out of the RTL (commit
+1093996) with the cover point, and ``first_crossing`` compares its 96 hits like any other case.
+In the other cases the longest hand-over was 21 samples (``capture_fault``).
 
 An unfinished copy of the role had failed every hit comparison and left ``role_busy`` and
 ``role_idle`` unknown after reset in the four-state run; the first failure, in
@@ -908,10 +907,10 @@ Limits
   to state another sample for a write to a running channel, ``HitReference::write`` is called
   from ``tb_role_write`` in ``harness_b.cpp`` and from ``apply_inputs`` in ``tb_role_b.cpp``,
   and both must follow it.
-* The merge's clearing of a first-sample crossing cannot be reached. When the first sample after
-  a start arms, *f*\[0] >= *T* > 0 and the CFD tap before the start reads zero, so *c*\[0] =
-  -*alpha* *f*\[0] <= 0 and the crossing can never fall on that sample. ``first_crossing``
-  drives the closest case and stays listed as a miss. A search run outside the tree, 200,000
+* A crossing cannot fall on the first sample after a start. When that sample arms, *f*\[0] >=
+  *T* > 0 and the CFD tap before the start reads zero, so *c*\[0] = -*alpha* *f*\[0] <= 0.
+  ``first_crossing`` drives the closest case, whose cover point never fired, and the mark and
+  the merge's clearing of the time fields were removed from the RTL for this reason. A search run outside the tree, 200,000
   random settings and sample sequences through the model's pulse processor (431,620 hits),
   found no such crossing either.
 * The top-level bench sees the hand-over to the merge only through the order of the stream, and

@@ -750,12 +750,9 @@ void case_queue_fill(Bench& bench) {
 }
 
 // Crossings as close to a start as the equations allow, with the first sample arming on a
-// flat input above the threshold. The merge's clearing of the time fields is counted by the
-// bound cover point, and the case fails unless it fired.
-uint64_t time_zero_clears = 0;
-
+// flat input above the threshold. No crossing can fall on the first sample (the pulse
+// processor's hits section gives the reason), so every hit is compared like any other.
 void case_first_crossing(Bench& bench) {
-  time_zero_clears = 0;
   bench.reset();
   bench.reference.keep_log = true;
   for (unsigned round = 0; round < 6; ++round) {
@@ -782,8 +779,6 @@ void case_first_crossing(Bench& bench) {
   }
   bench.check_registers();
   bench.report("first-sample crossings");
-  std::printf("  time fields cleared by the merge: %" PRIu64 "\n", time_zero_clears);
-  if (time_zero_clears == 0) fail("the merge never cleared a hit's time fields");
 }
 
 // Planted swap of hits 30 and 31 on their way to the checker, which must report it
@@ -802,7 +797,6 @@ void case_planted_swap(Bench& bench) {
 
 }  // namespace
 
-extern "C" void tb_cover_time_zero() { ++time_zero_clears; }
 
 extern "C" void tb_handover(int channel) { current_bench->handover(unsigned(channel)); }
 
