@@ -93,9 +93,10 @@ uint16_t cfd_fraction(int64_t before, int64_t after) {
 }
 
 PulseProcessor::PulseProcessor(unsigned channel, const PulseRegisters& initial)
-    : registers(initial), channel_(channel & 0xF) {}
+    : registers(initial), channel_(channel & 0xF), active_(initial) {}
 
 void PulseProcessor::reset() {
+  running_ = false;
   probe_ = PulseProbe{};
   position_ = 0;
   baseline_sum_ = 0;
@@ -126,7 +127,7 @@ void PulseProcessor::reset() {
 Hit PulseProcessor::finish(Pending& entry, int32_t scaled, int32_t baseline, bool baseline_ready,
                           const PulseInput& input, bool truncated) {
   Hit hit = entry.hit;
-  hit.energy = truncated ? 0 : energy_from_scaled(scaled, baseline, registers);
+  hit.energy = truncated ? 0 : energy_from_scaled(scaled, baseline, active_);
   if (truncated) hit.flags |= FLAG_CLOCK_LOSS | FLAG_TRUNCATED;
   if (entry.span_start < int64_t(input.restart_index) || !baseline_ready) hit.flags |= FLAG_CLOCK_LOSS;
   if (entry.unsynced) hit.flags |= FLAG_UNSYNCED;
@@ -140,45 +141,52 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
     reset();
     return;
   }
+
+  // Start: every setting takes effect here and holds until the next stop
+  if (!running_) {
+    active_ = registers;
+    running_ = true;
+  }
+  const PulseRegisters& settings = active_;
   uint64_t n = position_;
 
   // Polarity
-  int32_t corrected = registers.negative ? sat16(-int64_t(input.sample)) : input.sample;
+  int32_t corrected = settings.negative ? sat16(-int64_t(input.sample)) : input.sample;
 
   // Baseline restorer
-  unsigned baseline_bits = registers.baseline_bits();
-  if (n == 0) baseline_sum_ = registers.baseline_enable ? int64_t(corrected) * (int64_t(1) << baseline_bits) : 0;
+  unsigned baseline_bits = settings.baseline_bits();
+  if (n == 0) baseline_sum_ = settings.baseline_enable ? int64_t(corrected) * (int64_t(1) << baseline_bits) : 0;
   int32_t baseline = 0;
-  if (registers.baseline_enable) baseline = sat16(baseline_sum_ >> baseline_bits);
+  if (settings.baseline_enable) baseline = sat16(baseline_sum_ >> baseline_bits);
   int32_t restored = sat16(int64_t(corrected) - baseline);
   int32_t baseline_input = tap(baseline_line_, n, BASELINE_DELAY);
   baseline_line_[n % BASELINE_DELAY] = corrected;
 
   // Trapezoid with pole-zero correction
-  unsigned rise = registers.rise_samples();
-  unsigned gap = registers.gap_samples();
+  unsigned rise = settings.rise_samples();
+  unsigned gap = settings.gap_samples();
   int32_t rise_difference = corrected - tap(rise_line_, n, rise);
   rise_line_[n % SHAPER_DEPTH] = corrected;
   int32_t difference = rise_difference - tap(gap_line_, n, gap);
   gap_line_[n % SHAPER_DEPTH] = rise_difference;
   accumulator_ = wrap(accumulator_ + difference, 27);
-  int64_t pole_zero = accumulator_ * (int64_t(1) << (registers.pz_shift & 0xF)) +
-                      int64_t(registers.pz_multiplier & 0x1FFFF) * difference;
+  int64_t pole_zero = accumulator_ * (int64_t(1) << (settings.pz_shift & 0xF)) +
+                      int64_t(settings.pz_multiplier & 0x1FFFF) * difference;
   trapezoid_ = wrap(trapezoid_ + pole_zero, 52);
-  int32_t scaled = scale_trapezoid(trapezoid_, registers);
+  int32_t scaled = scale_trapezoid(trapezoid_, settings);
   int32_t scaled_delayed = tap(scaled_line_, n, BASELINE_DELAY);
   scaled_line_[n % BASELINE_DELAY] = scaled;
 
   // Fast filter and constant fraction
-  unsigned fast_samples = registers.fast_samples();
+  unsigned fast_samples = settings.fast_samples();
   int32_t fast_step = restored - 2 * tap(fast_line_, n, fast_samples) + tap(fast_line_, n, 2 * fast_samples);
   fast_line_[n % FAST_DEPTH] = restored;
   fast_ = int32_t(wrap(int64_t(fast_) + fast_step, 21));
-  int64_t cfd = 256 * int64_t(tap(cfd_line_, n, registers.cfd_samples())) - int64_t(registers.cfd_fraction) * fast_;
+  int64_t cfd = 256 * int64_t(tap(cfd_line_, n, settings.cfd_samples())) - int64_t(settings.cfd_fraction) * fast_;
   cfd_line_[n % CFD_DEPTH] = fast_;
 
   // Arming discriminator on the fast filter
-  int64_t threshold = registers.fast_threshold & 0xFFFFF;
+  int64_t threshold = settings.fast_threshold & 0xFFFFF;
   bool arm = false;
   if (armed_ && threshold != 0 && fast_ >= threshold && !input.capture_fault) {
     arm = true;
@@ -190,19 +198,19 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
   // Baseline hold and update
   bool hold;
   if (!armed_) {
-    hold_count_ = registers.baseline_hold & 0xFFF;
+    hold_count_ = settings.baseline_hold & 0xFFF;
     hold = true;
   } else {
     hold = hold_count_ != 0;
     if (hold_count_ != 0) --hold_count_;
   }
-  if (!registers.baseline_enable)
+  if (!settings.baseline_enable)
     baseline_sum_ = 0;
   else if (!hold && n >= BASELINE_DELAY)
     baseline_sum_ = wrap(baseline_sum_ + baseline_input - (baseline_sum_ >> baseline_bits), 32);
 
   // Energy baseline from trapezoid samples whose span holds no pulse
-  unsigned energy_bits = registers.energy_baseline_bits();
+  unsigned energy_bits = settings.energy_baseline_bits();
   bool baseline_ready = energy_loaded_;
   int32_t energy_baseline = baseline_ready ? int32_t(energy_sum_ >> energy_bits) : 0;
   uint64_t quiet_span = rise + gap + BASELINE_DELAY;
@@ -217,7 +225,7 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
   // New hit
   if (arm) {
     searching_ = false;
-    unsigned energy_delay = registers.energy_samples();
+    unsigned energy_delay = settings.energy_samples();
     int64_t energy_index = int64_t(input.index + energy_delay);
 
     Pending entry;
@@ -229,7 +237,7 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
     entry.unsynced = input.unsynced;
     entry.energy_index = uint64_t(energy_index);
     entry.span_start = std::min<int64_t>(energy_index - rise - gap + 1,
-                                         int64_t(input.index) - 2 * fast_samples - registers.cfd_samples());
+                                         int64_t(input.index) - 2 * fast_samples - settings.cfd_samples());
     if (have_last_arm_ && int64_t(last_arm_) >= energy_index - rise - gap + 1) entry.hit.flags |= FLAG_PILEUP;
     for (Pending& earlier : pending_) earlier.hit.flags |= FLAG_PILEUP;
 
@@ -237,7 +245,7 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
     if (pending_.size() < PENDING_DEPTH) {
       pending_.push_back(entry);
       searching_ = true;
-      search_end_ = std::min<uint64_t>(input.index + 2 * fast_samples + registers.cfd_samples(), entry.energy_index);
+      search_end_ = std::min<uint64_t>(input.index + 2 * fast_samples + settings.cfd_samples(), entry.energy_index);
     }
     have_last_arm_ = true;
     last_arm_ = input.index;

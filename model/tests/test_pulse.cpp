@@ -70,6 +70,45 @@ TEST_CASE(pole_zero_exact_exponential) {
   }
 }
 
+// Writes to a running processor wait for the next start, where all of them act at one sample
+TEST_CASE(settings_take_effect_at_start) {
+  PulseRegisters before = halving_registers();
+  PulseRegisters after = before;
+  after.rise = 6;
+  after.energy_gain = 16384;
+  after.fast_threshold = 4000;
+
+  Run changed(before);
+  Run fixed(before);
+  for (int n = 0; n < 60; ++n) {
+    if (n == 20) changed.processor.registers = after;
+    int32_t sample = n >= 40 && n < 55 ? 16384 >> (n - 40) : 0;
+    changed.step(sample);
+    fixed.step(sample);
+    CHECK_EQ(changed.processor.probe().trapezoid, fixed.processor.probe().trapezoid);
+  }
+  CHECK_EQ(changed.hits.size(), 1u);
+  CHECK_EQ(fixed.hits.size(), 1u);
+  if (!changed.hits.empty() && !fixed.hits.empty()) CHECK_EQ(changed.hits[0].energy, fixed.hits[0].energy);
+  CHECK_EQ(changed.processor.active().rise, 4);
+
+  // One disabled sample stops it, and the next sample starts it with every written setting
+  Run started(after);
+  changed.processor.registers.enable = false;
+  changed.step(0);
+  changed.processor.registers.enable = true;
+  for (int n = 0; n < 60; ++n) {
+    int32_t sample = n >= 40 && n < 55 ? 16384 >> (n - 40) : 0;
+    changed.step(sample);
+    started.step(sample);
+    CHECK_EQ(changed.processor.probe().trapezoid, started.processor.probe().trapezoid);
+  }
+  CHECK_EQ(changed.processor.active().rise, 6);
+  CHECK_EQ(changed.hits.size(), 2u);
+  CHECK_EQ(started.hits.size(), 1u);
+  if (changed.hits.size() == 2 && !started.hits.empty()) CHECK_EQ(changed.hits[1].energy, started.hits[0].energy);
+}
+
 TEST_CASE(pole_zero_long_decay) {
   PulseRegisters registers;
   registers.enable = true;

@@ -8,7 +8,9 @@
 // worth knowing: the discriminator decides in stage 2 whether the baseline holds, and the next
 // sample needs the result in its stage 1, so the updated values are formed ahead and the hold
 // only enables their registers, which are kept per channel. One pulse_hits takes the hits of
-// both channels.
+// both channels. The register block keeps a channel's settings fixed from four cycles before its
+// first sample until its last sample has left the pipeline, so every stage of a sample, and every
+// span formed ahead of stage 0, works with one set.
 module pulse_channel
   import dgtz_pkg::*;
   import pulse_pkg::*;

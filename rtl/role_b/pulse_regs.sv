@@ -1,14 +1,16 @@
 // Role register block of the pulse processor
 //
 // Requests arrive registered from the boundary and every request is acknowledged four cycles
-// later. Each channel keeps its settings in flops and decodes its writes from a private copy of
-// the address and write data. Reads never touch those flops: every write also lands, in read
-// format, in one block RAM of 16 words per channel, which holds the three counters of each
-// channel as well. Increments gather in small counters here, and a sweep folds each of them
-// into its RAM word once every 48 free cycles, so a counter reads up to that many cycles late.
-// Hits and pile-ups arrive from the merge, one at most per cycle with its channel, so their
-// small counters sit in distributed RAM. Refusals can come from several channels in one cycle
-// and keep a counter per channel.
+// later. A write reaches a channel through a copy of the write data for its half of the channels
+// and one for its pair, and lands in the channel's written settings. The datapath sees a second
+// set, which follows the written one only while the channel is stopped and its last samples have
+// left the pipeline, so a running channel keeps one set from its first sample to its last. Reads
+// never touch those flops: every write also lands, in read format, in one block RAM of 16 words
+// per channel, which holds the three counters of each channel as well. Increments gather in small
+// counters here, and a sweep folds each of them into its RAM word once every 48 free cycles, so a
+// counter reads up to that many cycles late. Hits and pile-ups arrive from the merge, one at most
+// per cycle with its channel, so their small counters sit in distributed RAM. Refusals can come
+// from several channels in one cycle and keep a counter per channel.
 module pulse_regs
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -80,69 +82,154 @@ module pulse_regs
     endcase
   endfunction
 
-  logic [NUM_CHANNELS-1:0] write_channel;
+  // Write fan-out. Each half of the channels and each pair has its own copy of the write, which
+  // only a write to its own channels loads. The distinct enables keep synthesis from merging the
+  // copies back into one flop with a load in every pair.
+  localparam int PAIRS = NUM_CHANNELS / 2;
+
+  logic             settings_write;
+  logic [1:0]       half_write;
+  logic [1:0][5:0]  half_address;
+  logic [1:0][27:0] half_data;
+
+  assign settings_write = req && write && is_channel && !offset[3];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_channel <= '0;
-    else     write_channel <= (req && write && is_channel) ? NUM_CHANNELS'(1) << channel : '0;
+    if (rst) half_write <= '0;
+    else     half_write <= {settings_write && channel[3], settings_write && !channel[3]};
   end
 
-  // Channel blocks. Settings keep their values through a processing reset and take the reset
-  // values of the register map only at configuration.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    always_ff @(posedge clk) begin
+      if (settings_write && channel[3] == 1'(h)) begin
+        half_address[h] <= {channel[2:0], offset[2:0]};
+        half_data[h]    <= wdata[27:0];
+      end
+    end
+  end
+
+  logic [PAIRS-1:0]       pair_write;
+  logic [PAIRS-1:0][3:0]  pair_address;
+  logic [PAIRS-1:0][27:0] pair_data;
+
+  logic unused_data;
+  assign unused_data = ^wdata[31:28];
+
+  // Channel blocks, with the pair's copy in the block of its first channel. Written settings keep
+  // their values through a processing reset and take the reset values of the register map only
+  // at configuration.
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    localparam int PAIR = c / 2;
+    localparam int HALF = c / 8;
+
+    if (c % 2 == 0) begin : g_pair
+      logic        copy_write;
+      logic [3:0]  copy_address;
+      logic [27:0] copy_data;
+      logic        take;
+
+      assign take = half_write[HALF] && half_address[HALF][5:4] == 2'(PAIR % 4);
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) copy_write <= 1'b0;
+        else     copy_write <= take;
+      end
+
+      always_ff @(posedge clk) begin
+        if (take) begin
+          copy_address <= {half_address[HALF][3], half_address[HALF][2:0]};
+          copy_data    <= half_data[HALF];
+        end
+      end
+
+      assign pair_write[PAIR]   = copy_write;
+      assign pair_address[PAIR] = copy_address;
+      assign pair_data[PAIR]    = copy_data;
+    end
+
     /* verilator lint_off PROCASSINIT */
-    pulse_settings_t stored = PULSE_SETTINGS_RESET;
+    pulse_settings_t written = PULSE_SETTINGS_RESET;
+    pulse_settings_t active  = PULSE_SETTINGS_RESET;
     /* verilator lint_on PROCASSINIT */
 
-    logic [3:0]  write_offset;
-    logic [31:0] write_data;
+    logic        write_here;
+    logic [2:0]  write_offset;
+    logic [27:0] write_data;
 
-    assign settings[c] = stored;
+    assign write_here   = pair_write[PAIR] && pair_address[PAIR][3] == 1'(c % 2);
+    assign write_offset = pair_address[PAIR][2:0];
+    assign write_data   = pair_data[PAIR];
 
-    logic unused;
-    assign unused = ^write_data[31:28];
-
-    (* keep *)
     always_ff @(posedge clk) begin
-      write_offset <= offset;
-      write_data   <= wdata;
+      if (write_here) begin
+        case (write_offset)
+          PULSE_CONTROL[2:0]: begin
+            written.enable   <= write_data[0];
+            written.negative <= write_data[1];
+            written.restorer <= write_data[2];
+          end
+          PULSE_BASELINE[2:0]: begin
+            written.baseline_shift <= write_data[3:0];
+            written.baseline_hold  <= write_data[27:16];
+          end
+          PULSE_SHAPER[2:0]: begin
+            written.rise <= write_data[9:0];
+            written.flat <= write_data[25:16];
+          end
+          PULSE_POLEZERO[2:0]: begin
+            written.pz_multiplier <= write_data[16:0];
+            written.pz_shift      <= write_data[27:24];
+          end
+          PULSE_FAST[2:0]: begin
+            written.fast_length  <= write_data[4:0];
+            written.cfd_delay    <= write_data[11:8];
+            written.cfd_fraction <= write_data[23:16];
+          end
+          PULSE_THRESHOLD[2:0]: written.threshold <= write_data[19:0];
+          PULSE_ENERGY[2:0]: begin
+            written.energy_delay          <= write_data[10:0];
+            written.energy_shift          <= write_data[21:16];
+            written.energy_baseline_shift <= write_data[27:24];
+          end
+          default: written.energy_gain <= write_data[15:0];
+        endcase
+      end
+    end
+
+    // Start and stop. The channel stops in the cycle after its enable bit is cleared. It starts
+    // only when it has been stopped for 16 cycles, which is longer than its last sample needs to
+    // leave stage 16, and no write has reached it for 4 cycles. By then the settings in effect
+    // have been equal to the written ones long enough for the spans formed from them ahead of
+    // stage 0, and they stay frozen from the start to the next stop.
+    logic       running, drained, settled;
+    logic [4:0] stopped;
+    logic [2:0] quiet;
+
+    assign drained = stopped[4];
+    assign settled = quiet[2];
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        running <= 1'b0;
+        stopped <= 5'd16;
+        quiet   <= 3'd4;
+      end else begin
+        if (running) running <= written.enable;
+        else         running <= written.enable && drained && settled;
+        if (running)      stopped <= '0;
+        else if (!drained) stopped <= stopped + 5'd1;
+        if (write_here)    quiet <= '0;
+        else if (!settled) quiet <= quiet + 3'd1;
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (write_channel[c]) begin
-        case (write_offset)
-          PULSE_CONTROL: begin
-            stored.enable   <= write_data[0];
-            stored.negative <= write_data[1];
-            stored.restorer <= write_data[2];
-          end
-          PULSE_BASELINE: begin
-            stored.baseline_shift <= write_data[3:0];
-            stored.baseline_hold  <= write_data[27:16];
-          end
-          PULSE_SHAPER: begin
-            stored.rise <= write_data[9:0];
-            stored.flat <= write_data[25:16];
-          end
-          PULSE_POLEZERO: begin
-            stored.pz_multiplier <= write_data[16:0];
-            stored.pz_shift      <= write_data[27:24];
-          end
-          PULSE_FAST: begin
-            stored.fast_length  <= write_data[4:0];
-            stored.cfd_delay    <= write_data[11:8];
-            stored.cfd_fraction <= write_data[23:16];
-          end
-          PULSE_THRESHOLD: stored.threshold <= write_data[19:0];
-          PULSE_ENERGY: begin
-            stored.energy_delay          <= write_data[10:0];
-            stored.energy_shift          <= write_data[21:16];
-            stored.energy_baseline_shift <= write_data[27:24];
-          end
-          PULSE_GAIN: stored.energy_gain <= write_data[15:0];
-          default: ;
-        endcase
-      end
+      if (!running && drained) active <= written;
+    end
+
+    always_comb begin
+      settings[c]        = active;
+      settings[c].enable = running;
     end
   end
 

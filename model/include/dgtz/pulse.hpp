@@ -91,6 +91,8 @@ struct PulseProbe {
 
 class PulseProcessor {
  public:
+  // Settings as written. A running processor acts on the set it took at its start, so a write
+  // takes effect at the first sample after the next stop; only enable acts at once.
   PulseRegisters registers;
 
   explicit PulseProcessor(unsigned channel, const PulseRegisters& initial = {});
@@ -100,10 +102,12 @@ class PulseProcessor {
   void step(const PulseInput& input, std::vector<Hit>& completed);
 
   const PulseProbe& probe() const { return probe_; }
+  const PulseRegisters& active() const { return active_; }
   uint32_t hit_count() const { return hit_count_; }
   uint32_t pileup_count() const { return pileup_count_; }
 
-  // Processing-domain reset, also what enable low does every sample
+  // Processing-domain reset, also what enable low does every sample. The next enabled sample
+  // starts the processor with the written settings.
   void reset();
 
  private:
@@ -119,6 +123,10 @@ class PulseProcessor {
 
   unsigned channel_;
   PulseProbe probe_;
+
+  // Settings in effect since the start
+  PulseRegisters active_;
+  bool running_ = false;
 
   // Stream position since the last reset, for delay-line taps
   uint64_t position_ = 0;
