@@ -356,13 +356,20 @@ module pulse_channel
     else     compared_2 <= restored_1;
   end
 
-  // The channel bit of stage 1 has a copy of its own for the 64 operand selects of the update.
-  // The copy has a reset only so that synthesis does not merge it with lane.
-  logic update_lane_1;
+  // The channel bit of stage 1 has two copies of its own for the operand selects of the update,
+  // one for A and one for S. The copies have resets only so that synthesis does not merge them
+  // with lane, and unequal reset values so that it does not merge them with each other. No
+  // sample is in stage 1 in the cycle after a reset, so the value there does not matter.
+  logic update_lane_1, shifted_lane_1;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) update_lane_1 <= 1'b0;
-    else     update_lane_1 <= lane[0];
+    if (rst) begin
+      update_lane_1  <= 1'b0;
+      shifted_lane_1 <= 1'b1;
+    end else begin
+      update_lane_1  <= lane[0];
+      shifted_lane_1 <= lane[0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -378,7 +385,7 @@ module pulse_channel
     // z x 2^kb below. The shift A >>> kb starts here with the two low bits of kb, to shorten
     // stage 2.
     update              = first[1] ? 32'(polar_copy_1)
-                                   : accumulator[update_lane_1] + 32'(restorer_tap_1) - baseline_shifted[update_lane_1];
+                                   : accumulator[update_lane_1] + 32'(restorer_tap_1) - baseline_shifted[shifted_lane_1];
     update_2            <= update;
     update_low_2        <= update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]);
     update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
