@@ -1223,8 +1223,35 @@ every address from 0x8000 to 0xFFFF four processing cycles after the shell passe
 on, with status 0. Unmapped addresses and offsets 0xB to 0xF of a channel block read 0 and
 ignore writes, and writes to the read-only registers have no effect. Register requests are not
 answered while the processing domain is in reset, which the bridge turns into status 2 for the
-host, and a write takes effect from the next strobe. Settings keep their values through a
-processing reset, and the counters read 0 after it.
+host. Settings keep their values through a processing reset, and the counters read 0 after it.
+
+A channel's settings (offsets 0x0 to 0x7) read back as written at once, but a running channel
+keeps the settings it started with. Everything written while it runs takes effect together at
+its next start, at the first sample the channel processes, and only the enable bit acts on a
+running channel. To change the settings of a running channel, the host writes them, clears the
+enable bit and sets it again. The first sample to see a stop or a start is the first whose
+strobe reaches the role's boundary in the cycle given below or later, counted from the cycle
+*Q* in which the write request is at the boundary. Odd channels see each change one cycle
+sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Even channel
+     - Odd channel
+   * - enable cleared on a running channel (stop)
+     - *Q* + 5
+     - *Q* + 4
+   * - enable set on a stopped channel (start)
+     - *Q* + 9, and *Q*\ :sub:`stop` + 22 or later
+     - *Q* + 8, and *Q*\ :sub:`stop` + 21 or later
+
+*Q*\ :sub:`stop` is the request cycle of the write that stopped the channel. A start also waits
+until no write has reached the channel for four cycles, which never delays it while requests
+reach the role one at a time, as the shell sends them. After a processing reset, every channel
+with its enable bit set starts at the first strobe that reaches the boundary one cycle or more
+after the reset is released.
 
 ``PULSE_HITS`` reads the count of the hits sent up to the request. The three counters of a
 channel (``PULSE_CH_HITS``, ``PULSE_CH_PILEUPS`` and ``PULSE_CH_REFUSED``) are gathered by a

@@ -94,9 +94,8 @@ baseline measures and removes exactly that.
      - 30
      - exact
 
-*T* is the sum of *p* since the start, so *p* and *s* only wrap in their registers when a
-register changes under a running channel. The model keeps the same widths, so the two still
-agree when that happens.
+*T* is the sum of *p* since the start, and a running channel's settings do not change (see
+Reset and enable), so *p* and *s* stay within these bounds. The model keeps the same widths.
 
 Pole-zero correction
 """"""""""""""""""""
@@ -1012,18 +1011,38 @@ A processing-domain reset clears every channel and the merge. Held hits that hav
 are lost, but ``capture_fault`` precedes every reset caused by a clock loss and empties the merge
 first. ``event_valid`` is low and register requests are not acknowledged while the domain is in
 reset. A channel with its enable bit low is held in the same state as after a reset, and starts
-again at the first sample with the bit set. Register writes take effect from the next strobe.
-The outputs are defined by the equations above even when a shaping register changes under a
-running channel, but the hits of the next 2 *k* + *l* samples are then of no use.
+again at the first sample with the bit set. Registers keep their values through a processing
+reset and take the reset values in the tables only at configuration, so acquisition resumes
+after a clock-loss recovery. The counters are cleared by the reset.
 
-As built, the settings reach every stage of a pair one cycle after the register block takes a
-write, and the spans derived from them within six cycles, so a write reaches all stages at
-about the same time. The up to eight samples then in the channel's pipeline see the new value in
-their later stages and the old one in their earlier stages, so the RTL agrees with the equations
-for a write made while the channel is disabled, and only from the next restart for a write under
-a running channel. Registers keep their values through a processing reset and take the reset
-values in the tables only at configuration, so acquisition resumes after a clock-loss recovery.
-The counters are cleared by the reset.
+A running channel keeps the settings it started with. Everything written to it while it runs
+reads back at once but takes effect only at its next start, where all its settings change
+together at the channel's first sample (*n* = 0 in the equations). Only the enable bit acts on a
+running channel, and clearing it stops the channel at once. To raise the threshold of a running
+channel, for example, the host writes ``PULSE_THRESHOLD``, then ``PULSE_CONTROL`` with the
+enable bit clear and again with it set. The samples at which a stop and a start take effect are
+given in the interface specification (Role window, image B). The model does the same: a
+``PulseProcessor`` copies its written settings at its first enabled sample and works only with
+that copy until the next sample with the enable bit low.
+
+The register block keeps two sets per channel. Writes go to the written set, and the datapath
+reads the set in effect, which the block copies from the written set in every cycle in which the
+channel is stopped and drained. A channel counts as drained 16 cycles after it stopped, by which
+time its last sample has left stage 16, so the last samples of a run finish with the settings
+they started with. A start waits until the channel is drained and no write has reached it for
+four cycles, and the copy stops when the channel starts. The set in effect is therefore constant
+from four cycles before a channel's first sample until its last sample has left the pipeline,
+so every stage uses the value that the sample entered stage 0 with. That includes the spans
+that the datapath forms from the settings ahead of stage 0 (the rise line's start address, for
+one, is registered from a value of the channel's previous sample slot, three cycles before its
+first sample enters).
+
+Writes reach the channels through a copy of the write data, address and strobe for each half of
+the channels, in the middle of the role, and one for each pair, beside the pair's datapath. A
+copy only loads on a write to its own channels, so the copies have distinct enables and
+synthesis keeps every one of them, where equal copies would be merged into a single flop. The
+write data leaves its boundary register on three loads (two half copies and the read RAM's
+write path) and each half copy on four.
 
 Registers
 ^^^^^^^^^
