@@ -196,30 +196,27 @@ module pulse_regs
       end
     end
 
-    // Start and stop. The channel stops in the cycle after its enable bit is cleared. It starts
-    // only when it has been stopped for 16 cycles, which is longer than its last sample needs to
-    // leave stage 16, and no write has reached it for 4 cycles. By then the settings in effect
-    // have been equal to the written ones long enough for the spans formed from them ahead of
-    // stage 0, and they stay frozen from the start to the next stop.
-    logic       running, drained, settled;
-    logic [4:0] stopped;
-    logic [2:0] quiet;
+    // Start and stop. The channel stops in the cycle after its enable bit is cleared. The set in
+    // effect follows the written one once the channel has been stopped for 16 cycles, by which
+    // time its last sample has left stage 16, and the channel starts 4 cycles later, so the set
+    // is settled for the spans formed ahead of stage 0. One count serves both waits and a write
+    // restarts it, so the set stays fixed from 4 cycles before the first sample until the last
+    // sample is through.
+    logic       running, drained, ready;
+    logic [4:0] idle;
 
-    assign drained = stopped[4];
-    assign settled = quiet[2];
+    assign drained = idle[4];
+    assign ready   = idle[4] && idle[2];
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         running <= 1'b0;
-        stopped <= 5'd16;
-        quiet   <= 3'd4;
+        idle    <= 5'd20;
       end else begin
         if (running) running <= written.enable;
-        else         running <= written.enable && drained && settled;
-        if (running)      stopped <= '0;
-        else if (!drained) stopped <= stopped + 5'd1;
-        if (write_here)    quiet <= '0;
-        else if (!settled) quiet <= quiet + 3'd1;
+        else         running <= written.enable && ready && !write_here;
+        if (running || write_here) idle <= '0;
+        else if (!ready)           idle <= idle + 5'd1;
       end
     end
 

@@ -21,11 +21,10 @@ using role_b::CHANNELS;
 using role_b::channel_register;
 
 // Cycles from a write request at the role's boundary to the strobe of the first sample that
-// sees the channel stopped or started, for an even channel (an odd one takes a cycle less), and
-// from the request that stopped a channel to the earliest strobe of its next start
+// sees the channel stopped, and from the channel's latest write to the earliest strobe of its
+// next start, for an even channel (an odd one takes a cycle less)
 constexpr uint64_t STOP_CYCLES = 5;
-constexpr uint64_t START_CYCLES = 9;
-constexpr uint64_t RESTART_CYCLES = 22;
+constexpr uint64_t START_CYCLES = 25;
 
 // Cycles from one request to the next, well clear of the four-cycle answer
 constexpr uint64_t REQUEST_SPACING = 12;
@@ -68,7 +67,6 @@ class Check {
   std::deque<Request> requests;
 
   std::array<bool, CHANNELS> enable_written{};
-  std::array<uint64_t, CHANNELS> stopped_at{};
   std::array<std::deque<EnableChange>, CHANNELS> changes;
   std::array<double, CHANNELS> level{};
   std::array<double, CHANNELS> decay{};
@@ -77,7 +75,6 @@ class Check {
 
   explicit Check(uint64_t seed) : random_(seed) {
     for (auto& model : reference.registers) model.enable = false;
-    stopped_at.fill(0);
     decay.fill(300.0);
     random_pulses.fill(true);
     pulse_at.fill(UINT64_MAX);
@@ -146,22 +143,25 @@ class Check {
 
     unsigned c = (r.address >> 4) & 15;
     unsigned offset = r.address & 15;
+    uint64_t odd = c % 2;
+
+    // Any write moves a start that has not happened yet
+    for (EnableChange& change : changes[c])
+      if (change.enable) change.from = std::max(change.from, cycle + START_CYCLES - odd);
+
     bool enable = reference.registers[c].enable;
     for (const EnableChange& change : changes[c]) enable = change.enable;
     role_b::apply_register(reference.registers[c], offset, r.data);
     reference.registers[c].enable = enable;
     if (offset != role_b::PULSE_CONTROL) return;
 
-    uint64_t odd = c % 2;
     bool now = r.data & 1;
     if (now == enable_written[c]) return;
     enable_written[c] = now;
     if (!now) {
       changes[c].push_back({cycle + STOP_CYCLES - odd, false});
-      stopped_at[c] = cycle;
     } else {
-      uint64_t from = std::max(cycle + START_CYCLES, stopped_at[c] + RESTART_CYCLES) - odd;
-      changes[c].push_back({from, true});
+      changes[c].push_back({cycle + START_CYCLES - odd, true});
     }
   }
 
