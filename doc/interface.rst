@@ -1230,28 +1230,27 @@ keeps the settings it started with. Everything written while it runs takes effec
 its next start, at the first sample the channel processes, and only the enable bit acts on a
 running channel. To change the settings of a running channel, the host writes them, clears the
 enable bit and sets it again. The first sample to see a stop or a start is the first whose
-strobe reaches the role's boundary in the cycle given below or later, counted from the cycle
-*Q* in which the write request is at the boundary. Odd channels see each change one cycle
-sooner.
+strobe reaches the role's boundary in the cycle given below or later, counted from the cycle in
+which a write request is at the boundary. Odd channels see each change one cycle sooner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Write
+   * - Change
      - Even channel
      - Odd channel
-   * - enable cleared on a running channel (stop)
-     - *Q* + 5
-     - *Q* + 4
-   * - enable set on a stopped channel (start)
-     - *Q* + 9, and *Q*\ :sub:`stop` + 22 or later
-     - *Q* + 8, and *Q*\ :sub:`stop` + 21 or later
+   * - stop, counted from the write that clears the enable bit
+     - 5 cycles
+     - 4 cycles
+   * - start, counted from the latest write to the channel's settings, which includes the write
+       that sets the enable bit
+     - 25 cycles
+     - 24 cycles
 
-*Q*\ :sub:`stop` is the request cycle of the write that stopped the channel. A start also waits
-until no write has reached the channel for four cycles, which never delays it while requests
-reach the role one at a time, as the shell sends them. After a processing reset, every channel
-with its enable bit set starts at the first strobe that reaches the boundary one cycle or more
-after the reset is released.
+A write that reaches a channel while its start is pending moves the start in the same way, and
+its value takes effect with the start. After a processing reset, every channel with its enable
+bit set starts at the first strobe that reaches the boundary one cycle or more after the reset
+is released.
 
 ``PULSE_HITS`` reads the count of the hits sent up to the request. The three counters of a
 channel (``PULSE_CH_HITS``, ``PULSE_CH_PILEUPS`` and ``PULSE_CH_REFUSED``) are gathered by a

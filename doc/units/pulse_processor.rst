@@ -1027,15 +1027,16 @@ that copy until the next sample with the enable bit low.
 
 The register block keeps two sets per channel. Writes go to the written set, and the datapath
 reads the set in effect, which the block copies from the written set in every cycle in which the
-channel is stopped and drained. A channel counts as drained 16 cycles after it stopped, by which
-time its last sample has left stage 16, so the last samples of a run finish with the settings
-they started with. A start waits until the channel is drained and no write has reached it for
-four cycles, and the copy stops when the channel starts. The set in effect is therefore constant
-from four cycles before a channel's first sample until its last sample has left the pipeline,
-so every stage uses the value that the sample entered stage 0 with. That includes the spans
-that the datapath forms from the settings ahead of stage 0 (the rise line's start address, for
-one, is registered from a value of the channel's previous sample slot, three cycles before its
-first sample enters).
+channel is stopped and idle for 16 cycles. A running channel, or a write to it, restarts that
+count. Sixteen cycles after a stop the channel's last sample has left stage 16, so the last
+samples of a run finish with the settings they started with. The channel starts four cycles
+after the copy has begun, at an idle count of 20, so the set in effect is constant from four
+cycles before a channel's first sample until its last sample has left the pipeline. Every stage
+therefore uses the value that the sample entered stage 0 with. That includes the spans that the
+datapath forms from the settings ahead of stage 0 (the rise line's start address, for one, is
+registered from a value of the channel's previous sample slot, three cycles before its first
+sample enters). One 5-bit count per channel serves both waits, because the role regions have
+little LUT room left.
 
 Writes reach the channels through a copy of the write data, address and strobe for each half of
 the channels, in the middle of the role, and one for each pair, beside the pair's datapath. A
