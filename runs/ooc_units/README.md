@@ -640,6 +640,56 @@ sample must be known by the next opening of the same channel two cycles later, a
 and event memory are written in the same cycle. The pair alone was not timed again on these
 commits.
 
+## Image B settings and the register write path
+
+Image B read its settings live, so a write to a running channel reached the pipeline stages at
+different samples and the hits of about eight samples differed from the model. The register
+block now keeps a written set and a set in effect per channel, and the set in effect follows the
+written one only while the channel is stopped and idle (doc/units/pulse_processor.rst, Reset and
+enable). The same change split the write path. Before, each channel loaded its own copy of the
+registered write data, so `reg_wdata_q` drove 448 flip-flops in both strips, which was the
+11.79 ns net of image B's seed 2 in `runs/image_b_pnr`. Now it drives two half copies and the
+read RAM's write path (84 loads, three per bit), and each half copy drives four pair copies. Each
+copy loads only on a write to its own channels, and the synthesized netlist holds all of them.
+
+Every run is `python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b at the commit> --seed n`,
+seeds 1 to 3 side by side.
+
+| Run | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Logic cells | Worst paths (logic / routing, ns) |
+|---|---|---|---|---|---|
+| before, commit d6dbab9 | 107.7 | 101.1 | 101.5 | 35,890 | see "Image B role" above |
+| A, commit 1a4be5e | 100.5 | 105.2 | 107.3 | 36,231 | seed 1: the stage 1 channel bit into the update of *A* (2.66 / 7.35); seeds 2 and 3: opening decisions of `pulse_hits` |
+| B, commit c3b71e4 | 109.8 | 102.2 | 103.7 | 36,199 | all seeds: opening and completion decisions of `pulse_hits` (2.59 / 6.52, 1.48 / 8.32, 1.98 / 7.66) |
+| C, commit 0c330d0 | 107.8 | 98.4 | 108.5 | 36,152 | seed 1: a divider into the fraction memory's write enable (2.57 / 6.70); seed 2: the opening decision into the run memory (1.95 / 8.22); seed 3: the second stage 1 channel bit into the update of *A* (1.98 / 7.24) |
+
+```
+seed 1:  Info: Max frequency for clock 'clk': 107.82 MHz (PASS at 107.00 MHz)
+seed 2:  ERROR: Max frequency for clock 'clk': 98.44 MHz (FAIL at 107.00 MHz)
+seed 3:  Info: Max frequency for clock 'clk': 108.47 MHz (PASS at 107.00 MHz)
+```
+
+Run B gave the update of *A* a second copy of the channel bit, one for each operand, kept apart
+by unequal reset values. Run C replaced the separate drain and settle counters of each channel by
+one count, because the counters of run B had pushed the right role strip over the floorplan's
+written limit:
+
+    REGION CHECK FAILED: role_right lut 17259 > 17236 (90% of 19152)
+
+On commit 0c330d0 the strip needs 17,213 LUT sites with the reserve (89.9%) and the check passes
+with the waiver. `region-e2` still fails as listed. The seed 2 miss of run C and the remaining
+misses of runs A and B are paths inside `pulse_hits`, as before this work. No log reports a hold
+violation.
+
+| `make pack-b` | LUT sites | Flip-flops | EBR | MULT18X18D |
+|---|---|---|---|---|
+| commit d6dbab9 | 61,245 | 47,552 | 150 | 66 |
+| commit 0c330d0 | 61,597 | 49,959 | 150 | 66 |
+
+The second set costs about 2,100 flip-flops. `make synth-b` prints the shell netlist digest
+0c11e073d13f3601, that of the committed placement. The role unit bench (9 of 9), the settings
+check `tb/unit/role_b/settings` and the top-level CI set of image B (7 of 7) passed on the RTL of
+runs B and C, and the model's unit tests on all three.
+
 ## Shell paths in the full device
 
 Out of context the shell met its clocks with a third of margin, but image A's committed
