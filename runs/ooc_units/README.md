@@ -685,7 +685,14 @@ violation.
 | commit d6dbab9 | 61,245 | 47,552 | 150 | 66 |
 | commit 0c330d0 | 61,597 | 49,959 | 150 | 66 |
 
-The second set costs about 2,100 flip-flops. `make synth-b` prints the shell netlist digest
+The second set costs about 2,100 flip-flops. `make pnr-b SEED=2` on commit 0c330d0, the seed whose
+worst path had been the write data net, passed the region and membership checks, met every clock
+with no hold violation and reached 85.3 MHz on the processing clock (82.0 before), 136.0 on the
+system clock, 163.9 and 153.1 on the capture clocks and 170.9 on the receive clock, in 19.0
+minutes for the second stage. Its processing worst path is now the shell's `u_align` launch
+quarter into the arrival (0.40 ns clock-to-out, 2.54 and 2.47 ns of routing around the
+multiplier), as on the other seeds of `runs/image_b_pnr`. The other seeds and `make compare`
+were not run on this commit. `make synth-b` prints the shell netlist digest
 0c11e073d13f3601, that of the committed placement. The role unit bench (9 of 9), the settings
 check `tb/unit/role_b/settings` and the top-level CI set of image B (7 of 7) passed on the RTL of
 runs B and C, and the model's unit tests on all three.
