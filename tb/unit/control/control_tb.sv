@@ -359,6 +359,7 @@ module control_tb;
     if (clock_loss || proc_in_reset) fail("recovery flags left set");
     read_reg(CTRL_LOSS_COUNT, value);
     if (value != 0) fail("capture fault counted as a clock loss");
+    expect_read(CTRL_DRAIN_CUTS, 0, REG_OK);
     expect_read(REG_PROC_BASE + 16'h4, 32'hC000_0004, REG_OK);
 
     // Capture clock loss: held until the clock has been steady again
@@ -423,6 +424,7 @@ module control_tb;
     read_reg(CTRL_FAULT_COUNT, cycles);
     if (cycles != value) fail("processing reset counted as a fault");
     expect_training(0, 0);
+    expect_read(CTRL_DRAIN_CUTS, 0, REG_OK);
 
     // A role that never goes idle is cut at the drain time-out, one to two ticks
     clear_seen();
@@ -436,6 +438,7 @@ module control_tb;
     wait_running(100);
     if (clock_loss || loss_seen) fail("drain time-out raised clock_loss");
     expect_training(0, 0);
+    expect_read(CTRL_DRAIN_CUTS, 1, REG_OK);
 
     // Host reset of capture R: R alone is retrained, and the fault it causes is recovered
     clear_seen();
@@ -447,6 +450,26 @@ module control_tb;
     expect_spi(1, {3'b000, 13'h00D, 8'h02});
     expect_spi(1, {3'b000, 13'h00D, 8'h00});
     expect_training(1, 1);
+
+    // Recovery from a capture fault with a role that never goes idle: cut at the time-out
+    clear_seen();
+    proc_idle    = 0;
+    inject_fault = 1;
+    #2000;
+    inject_fault = 0;
+    drained_at   = $realtime;
+    wait (proc_rst);
+    if ($realtime - drained_at < WINDOW * 8 - 2000 || $realtime - drained_at > 2 * WINDOW * 8 + 2000)
+      fail($sformatf("recovery drain time-out after %0t ns", $realtime - drained_at));
+    if (!clock_loss) fail("recovery drain time-out without clock_loss");
+    proc_idle = 1;
+    wait_running(200);
+    expect_training(1, 1);
+    expect_read(CTRL_DRAIN_CUTS, 2, REG_OK);
+
+    // Read-only: a host write leaves the count
+    write_reg(CTRL_DRAIN_CUTS, 32'h0);
+    expect_read(CTRL_DRAIN_CUTS, 2, REG_OK);
 
     // A clock lost during training restarts the whole sequence
     read_reg(CTRL_LOSS_COUNT, value);
