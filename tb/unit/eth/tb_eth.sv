@@ -31,6 +31,10 @@ module tb_eth;
   logic [63:0]              ack_offset;
   logic [31:0]              status;
 
+  // Own addresses, changed while frames are built by the address case at the end
+  logic [47:0]              net_mac = BOARD_MAC;
+  logic [31:0]              net_ip  = BOARD_IP;
+
   // Owner lease shortened to 40 us so that the second-host cases run quickly
   localparam int LEASE_CYCLES = 5000;
 
@@ -45,8 +49,8 @@ module tb_eth;
     .rgmii_rxc       (rgmii_rxc),
     .rgmii_rx_ctl    (rgmii_rx_ctl),
     .rgmii_rxd       (rgmii_rxd),
-    .net_mac         (BOARD_MAC),
-    .net_ip          (BOARD_IP),
+    .net_mac         (net_mac),
+    .net_ip          (net_ip),
     .net_reg_port    (16'd5000),
     .net_data_port   (16'd5001),
     .reg_req         (reg_req),
@@ -217,6 +221,91 @@ module tb_eth;
                    $sformatf("port active in reset %b%b%b%b", send_ready, send_data_ready, reg_req, ack_valid));
   end
 
+  // Every frame leaving the builder: a valid IPv4 header checksum, and source MAC and IP
+  // addresses that were current together in one cycle, the cycle in which its source was chosen
+  bit          pair_current [logic [79:0]];
+  logic [79:0] chosen_pair;
+  logic [7:0]  sent [$];
+  int          sent_frames [3] = '{0, 0, 0};
+  int          address_errors = 0;
+
+  initial pair_current[{BOARD_MAC, BOARD_IP}] = 1'b1;
+
+  always @(posedge clk) begin
+    if (dut.u_builder.state == dut.u_builder.SELECT) chosen_pair = {net_mac, net_ip};
+  end
+
+  function automatic logic [47:0] sent_bytes(input int position, input int count);
+    logic [47:0] value = '0;
+    for (int i = 0; i < count; i++) value = {value[39:0], sent[position + i]};
+    return value;
+  endfunction
+
+  task automatic check_sent_frame();
+    logic [47:0] mac;
+    logic [31:0] ip, sum;
+    int          kind;
+    string       what;
+    if (sent.size() < 42) begin
+      check(1'b0, $sformatf("builder: frame of %0d bytes", sent.size()));
+      return;
+    end
+    mac = sent_bytes(6, 6);
+    if (sent_bytes(12, 2) == 48'h0806) begin
+      kind = 0;
+      ip   = 32'(sent_bytes(28, 4));
+      what = "ARP reply";
+      check(sent_bytes(22, 6) == mac, "ARP reply: sender MAC differs from the frame's source MAC");
+    end else begin
+      kind = (sent_bytes(34, 2) == 48'd5000) ? 1 : 2;
+      ip   = 32'(sent_bytes(26, 4));
+      what = (kind == 1) ? "register response" : "data packet";
+      sum  = 0;
+      for (int i = 14; i < 34; i += 2) sum += 32'(sent_bytes(i, 2));
+      sum = 32'(sum[15:0]) + 32'(sum[31:16]);
+      sum = 32'(sum[15:0]) + 32'(sum[31:16]);
+      if (sum[15:0] != 16'hFFFF) address_errors++;
+      check(sum[15:0] == 16'hFFFF, $sformatf("%s from %h: IPv4 header checksum", what, ip));
+    end
+    if (!pair_current.exists({mac, ip})) address_errors++;
+    check(pair_current.exists({mac, ip}),
+          $sformatf("%s: source %h, %h never current together", what, mac, ip));
+    check({mac, ip} == chosen_pair,
+          $sformatf("%s: source %h, %h, but %h, %h when chosen", what, mac, ip, chosen_pair[79:32], chosen_pair[31:0]));
+    sent_frames[kind]++;
+  endtask
+
+  always @(negedge clk) begin
+    if (rst) begin
+      sent.delete();
+    end else if (dut.u_builder.out_valid && dut.u_builder.out_ready) begin
+      sent.push_back(dut.u_builder.out_data);
+      if (dut.u_builder.out_last) begin
+        check_sent_frame();
+        sent.delete();
+      end
+    end
+  end
+
+  // The IP address changes offset cycles after the builder's choice of source (-1 is the
+  // choice itself) and the MAC address split cycles after that
+  task automatic change_addresses(input int offset, input int split, input int step);
+    int mac_at, last;
+    mac_at = (offset + split < -1) ? -1 : offset + split;
+    last   = (mac_at > offset) ? mac_at : offset;
+    do @(negedge clk);
+    while (!(dut.u_builder.state == dut.u_builder.IDLE &&
+             (dut.u_builder.choose_arp || dut.u_builder.choose_response || dut.u_builder.choose_data)));
+    for (int cycle = -1; cycle <= last; cycle++) begin
+      if (cycle == offset) net_ip  = 32'hC0A8_0200 + 32'(step);
+      if (cycle == mac_at) net_mac = 48'h02_00_00_00_10_00 + 48'(step);
+      if (cycle == offset || cycle == mac_at) pair_current[{net_mac, net_ip}] = 1'b1;
+      if (cycle < last) @(negedge clk);
+    end
+    host.board_mac = net_mac;
+    host.board_ip  = net_ip;
+  endtask
+
   // Register response checks
   task automatic expect_response(input logic [15:0] sequence_number, input logic [7:0] opcode,
                                  input int count, input string what);
@@ -303,6 +392,7 @@ module tb_eth;
   int          reads_before, writes_before, crc_before, frames_before, triggers_before, resends_before;
   logic [31:0] saved;
   realtime     spacing;
+  int          step;
   real         rate;
 
   initial begin
@@ -621,6 +711,43 @@ module tb_eth;
     join_any
     disable fork;
     check(ack_pointer == 64'd384 && host.data_pattern_errors == 0, "after reset: stream");
+
+    // Own addresses written at every cycle offset around the start of each kind of frame
+    reset_sys();
+    host.send_ack(64'd0);
+    host.auto_ack = 1'b1;
+    step = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int split = -2; split <= 2; split += 2)
+        for (int offset = -1; offset <= 10; offset++) begin
+          step++;
+          frames_before = sent_frames[kind];
+          fork
+            change_addresses(offset, split, step);
+            case (kind)
+              0: host.send_arp_request(net_ip);
+              1: request_one(16'(100 + step), 8'd1, 16'h0003, 32'd0);
+              default: commit = commit + 64'd64;
+            endcase
+          join
+          if (kind < 2) begin
+            host.next_frame(60us);
+            check(host.frame_length > 0, $sformatf("addresses: no frame of kind %0d at offset %0d", kind, offset));
+          end else begin
+            fork
+              wait (ack_pointer == commit);
+              #100us;
+            join_any
+            disable fork;
+            check(ack_pointer == commit, $sformatf("addresses: data packet at offset %0d not acknowledged", offset));
+          end
+          check(sent_frames[kind] == frames_before + 1,
+                $sformatf("addresses: %0d frames of kind %0d at offset %0d", sent_frames[kind] - frames_before,
+                          kind, offset));
+        end
+    $display("addresses: %0d ARP replies, %0d responses, %0d data packets checked, %0d with a wrong source or checksum",
+             sent_frames[0], sent_frames[1], sent_frames[2], address_errors);
+    case_done("own_addresses_while_building");
 
     if (errors == 0) $display("PASS eth");
     else             $display("FAIL eth: %0d errors", errors);
