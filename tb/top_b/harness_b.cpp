@@ -82,6 +82,7 @@ int64_t corrupt_hit = -1;
 int64_t swap_hit = -1;
 uint64_t held_words[2] = {0, 0};
 bool planted_caught = false;
+uint64_t held_at_resets = 0;
 double now_ns = 0.0;
 
 void error(const std::string& message) {
@@ -199,7 +200,9 @@ void tb_swap_hits(long long number) { swap_hit = number; }
 
 // Time base and the role's boundary
 
+// The model's merge drops what it holds, which the interface states is lost
 void tb_processing_reset(double time_ns) {
+  held_at_resets += reference.held();
   reference.reset();
   aligned = false;
   if (verbose) std::printf("[%.1f us] processing reset\n", time_ns / 1000.0);
@@ -287,6 +290,33 @@ long long tb_hits_missing() { return (long long)reference.missing(); }
 long long tb_hits_held() { return (long long)reference.held(); }
 long long tb_hits_held_peak() { return (long long)reference.held_peak; }
 long long tb_hits_lost_in_reset() { return (long long)reference.lost(); }
+long long tb_hits_held_at_resets() { return (long long)held_at_resets; }
+
+// Received hits kept from now on, for checks across channels
+void tb_hit_log(int on) {
+  reference.keep_log = on != 0;
+  reference.log.clear();
+}
+
+long long tb_logged_hits() { return (long long)reference.log.size(); }
+
+int tb_logged_channels() {
+  int mask = 0;
+  for (const dgtz::Hit& hit : reference.log) mask |= 1 << (hit.channel & 15);
+  return mask;
+}
+
+// Spread of the logged hits' crossing times in 1/1,024 of a sample, time and fraction together
+long long tb_logged_time_spread() {
+  if (reference.log.empty()) return -1;
+  int64_t low = INT64_MAX, high = INT64_MIN;
+  for (const dgtz::Hit& hit : reference.log) {
+    int64_t position = int64_t(hit.time) * 1024 + int64_t(hit.fraction);
+    low = std::min(low, position);
+    high = std::max(high, position);
+  }
+  return (long long)(high - low);
+}
 long long tb_hits_skipped() { return (long long)reference.skipped; }
 long long tb_hits_misplaced() { return (long long)reference.misplaced; }
 long long tb_hits_mismatched() { return (long long)reference.errors.size(); }

@@ -41,6 +41,11 @@ module tb_top_b;
   import "DPI-C" function longint tb_hits_held();
   import "DPI-C" function longint tb_hits_held_peak();
   import "DPI-C" function longint tb_hits_lost_in_reset();
+  import "DPI-C" function longint tb_hits_held_at_resets();
+  import "DPI-C" function void tb_hit_log(input int on);
+  import "DPI-C" function longint tb_logged_hits();
+  import "DPI-C" function int tb_logged_channels();
+  import "DPI-C" function longint tb_logged_time_spread();
   import "DPI-C" function longint tb_hits_skipped();
   import "DPI-C" function longint tb_hits_misplaced();
   import "DPI-C" function longint tb_hits_mismatched();
@@ -440,6 +445,10 @@ module tb_top_b;
       planting = 1'b1;
       tb_swap_hits(swap);
     end
+    if ($test$plusargs("plant_one_sample")) begin
+      planting         = 1'b1;
+      plant_one_sample = 1'b1;
+    end
     $display("case %s, seed %0d%s", case_name, seed, planting ? ", planted fault in the hit stream" : "");
     run_case(case_name);
     $display("hits: model %0d, received %0d (%0d clock loss, %0d truncated, %0d pile-up, %0d unsynced), %0d lost in resets, %0d refused",
@@ -458,7 +467,7 @@ module tb_top_b;
                      host.rx_gap_errors));
     failures += tb_errors();
     if (planting) begin
-      if (tb_planted_caught() && failures == 0) $display("PASS %s", case_name);
+      if ((tb_planted_caught() || planted_spreads == 3) && failures == 0) $display("PASS %s", case_name);
       else $display("FAIL %s: the planted fault was not reported, or other errors (%0d)", case_name, failures);
     end else if (failures == 0) begin
       $display("PASS %s", case_name);

@@ -613,35 +613,127 @@ endtask
 // lost only at the end of the list.
 
 task automatic case_reset_merge();
-  logic [31:0] value;
+  logic [31:0] value, cuts;
   int          earlier;
+  longint      lost, held;
   place_adcs(random_skew(), 0.0);
   power_up();
   configure_channels(1'b0);
 
+  // Pulses ended, hits still held: the drain completes and nothing is lost
   void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 3000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
                        4000.0, 600.0, seed));
   #(3000 * 25ns + 20us);
   check(tb_hits_held() > 0, "no hit held in the merge at the reset");
   $display("[%0.1f us] processing reset with %0d hits held by the model's merge", $realtime / 1000.0, tb_hits_held());
+  read_register(REG_CTRL_BASE + CTRL_DRAIN_CUTS, cuts);
+  check(cuts == 0, $sformatf("CTRL_DRAIN_CUTS %0d after power-up", cuts));
   earlier = alignments;
   write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
   wait_for_alignment(earlier + 1, 3ms);
   read_register(pulse_register(9, 2), value);
-  check(tb_hits_lost_in_reset() == 0, $sformatf("%0d held hits lost although the pulses had ended",
-                                                tb_hits_lost_in_reset()));
+  check(tb_hits_lost_in_reset() == 0 && tb_hits_held_at_resets() == 0,
+        $sformatf("%0d hits lost and %0d held at the reset although the pulses had ended", tb_hits_lost_in_reset(),
+                  tb_hits_held_at_resets()));
+  read_register(REG_CTRL_BASE + CTRL_DRAIN_CUTS, value);
+  check(value == cuts, $sformatf("CTRL_DRAIN_CUTS %0d after a drain that completed, %0d before", value, cuts));
 
-  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 16000, 32'hFFFF, 60000.0 * 25.0e-9, 500.0,
+  // Steady pulses past the drain time-out: the role is never idle, so the drain is cut, the
+  // held hits are lost and counted by the model, and every hit released reaches the host
+  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 120000, 32'hFFFF, 20000.0 * 25.0e-9, 500.0,
                        4000.0, 600.0, seed + 1));
   #150us;
   earlier = alignments;
+  lost    = tb_hits_lost_in_reset();
+  held    = tb_hits_held_at_resets();
   write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
   wait_for_alignment(earlier + 1, 3ms);
-  #300us;
+  read_register(REG_CTRL_BASE + CTRL_DRAIN_CUTS, value);
+  check(value == cuts + 1, $sformatf("CTRL_DRAIN_CUTS %0d after a drain cut by its time-out, %0d before", value, cuts));
+  check(tb_hits_held_at_resets() > held, "no hit held by the merge when a drain was cut by its time-out");
+  check(tb_hits_lost_in_reset() == lost, $sformatf("%0d hits released before the cut drain never left the board",
+                                                   tb_hits_lost_in_reset() - lost));
+  $display("%0d hits held at the cut drain were lost", tb_hits_held_at_resets() - held);
+  cuts = value;
+  #(3ms - 150us);
   drain(3ms);
   check_role_registers();
   expect_all_hits(100);
-  $display("%0d hits held at the second reset were lost", tb_hits_lost_in_reset());
+  lost = tb_hits_lost_in_reset();
+  held = tb_hits_held_at_resets();
+
+  // Steady pulses again, but every channel's enable cleared and the hold waited out first: the
+  // drain completes and nothing is lost
+  void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 120000, 32'hFFFF, 20000.0 * 25.0e-9, 500.0,
+                       4000.0, 600.0, seed + 2));
+  #200us;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    write_register(pulse_register(channel, 0), 32'h4);
+  #100us;
+  earlier = alignments;
+  write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
+  wait_for_alignment(earlier + 1, 3ms);
+  read_register(REG_CTRL_BASE + CTRL_DRAIN_CUTS, value);
+  check(value == cuts, $sformatf("CTRL_DRAIN_CUTS %0d after a reset with the channels off, %0d before", value, cuts));
+  check(tb_hits_lost_in_reset() == lost && tb_hits_held_at_resets() == held,
+        $sformatf("%0d hits lost and %0d held at a reset with the channels off", tb_hits_lost_in_reset() - lost,
+                  tb_hits_held_at_resets() - held));
+  drain(3ms);
+  expect_all_hits(100);
+endtask
+
+// ------------------------------------------------------------------
+// R1: ADC phases, bit clock start edges, skew up to 5 ns and drift; every sample of both
+// ADCs on its index, and one pulse in all 16 channels gives 16 hits of one crossing time
+
+// With +plant_one_sample, ADC R's channels get the pulse one sample late, and the spread
+// must be reported at every lock
+bit plant_one_sample = 1'b0;
+int planted_spreads = 0;
+
+task automatic pulse_one_time(input int lock);
+  longint  sample;
+  realtime give_up;
+  bit      one_time;
+  tb_hit_log(1);
+  sample = crate_sample_now() + 200;
+  if (plant_one_sample) begin
+    tb_add_pulse(sample, 32'h00FF, 3000.0, 40.0);
+    tb_add_pulse(sample + 1, 32'hFF00, 3000.0, 40.0);
+  end else begin
+    tb_add_pulse(sample, 32'hFFFF, 3000.0, 40.0);
+  end
+  give_up = $realtime + 1ms;
+  while (tb_logged_hits() < 16 && $realtime < give_up) #20us;
+  check(tb_logged_hits() == 16 && tb_logged_channels() == 32'hFFFF,
+        $sformatf("lock %0d: %0d hits on channels %04x for one pulse on all 16", lock, tb_logged_hits(),
+                  tb_logged_channels()));
+  one_time = tb_logged_time_spread() >= 0 && tb_logged_time_spread() < 512;
+  if (plant_one_sample && !one_time) planted_spreads++;
+  check(one_time || plant_one_sample, $sformatf("lock %0d: crossing times of one pulse spread over %0d/1024 samples",
+                                                lock, tb_logged_time_spread()));
+  check(!one_time || !plant_one_sample, $sformatf("lock %0d: planted one-sample offset not reported", lock));
+  $display("lock %0d: 16 hits within %0d/1024 samples", lock, tb_logged_time_spread());
+  tb_hit_log(0);
+endtask
+
+task automatic case_r1(input int relocks);
+  real drift;
+  drift = real'(random_range(-40, 40));
+  place_adcs(random_skew(), drift);
+  power_up();
+  configure_channels(1'b1);
+  pulse_one_time(0);
+  for (int i = 0; i < relocks; i++) begin
+    real skew;
+    skew = random_skew();
+    $display("relock %0d: skew %0.0f ps, drift %0.0f ps/us", i + 1, skew, drift);
+    lose_both_clocks(20us, random_phase(), skew, 2ms);
+    pulse_one_time(i + 1);
+  end
+  drain(2ms);
+  check(samples_seen > 5000, "too few aligned samples checked");
+  expect_all_hits(16 * (relocks + 1));
 endtask
 
 // ------------------------------------------------------------------
@@ -649,6 +741,7 @@ endtask
 task automatic run_case(input string name);
   case (name)
     "smoke":        case_smoke();
+    "r1":           case_r1(2);
     "r5":           case_r5();
     "r4":           case_r4();
     "r2":           case_r2(3);
