@@ -592,12 +592,14 @@ small event buffer, made side by side with the main one.
 
    tb/top_b/run              # CI set
    tb/top_b/run ci -settings # CI set without one case
-   tb/top_b/run long         # r2-long, rate-b, fault-16-long and sync-close-long
+   tb/top_b/run long         # r1-long, r2-long, rate-b, fault-16-long and sync-close-long
    build/tb_b/obj_main/tb_top_b +case=r5 +seed=2 +verbose   # one run by hand
 
 The check list runs the CI set as ``top-b-short`` without the cases listed as known misses, and
 each of those as a row of its own (``top-b-r5`` and so on), so that a listed case still runs
-and a fix shows as a pass. Rows that share a build take it in turn.
+and a fix shows as a pass. ``reset-merge`` also has a row of its own (``top-b-reset-merge``),
+so that a planted fault in the drain-cut count can be run against it alone. Rows that share a
+build take it in turn.
 
 Cases
 ~~~~~
@@ -626,6 +628,21 @@ Cases
        passes only if the checker reports the first difference at hit 20.
      -
      - pass (reported at position 20)
+   * - ``r1``
+     - Seeds 14 and 15: random phase, skew, drift and bit clock start edges, then two relocks
+       through a 20 us clock loss with new phase and skew, as image A's ``r1``. All channels
+       take one setting (the ``rate-b`` shaping), and after each lock one pulse goes into all
+       16 at one crate sample. Every sample of both ADCs on its index, the pulse's 16 hits
+       received with crossing times (time and fraction) within half a sample of each other,
+       and every hit bit for bit.
+     - R1
+     - pass, 16 hits within 5 to 32/1024 of a sample at every lock, about 24,000 strobes of
+       16 codes per seed
+   * - ``planted-r1``
+     - ``r1`` on seed 14 with ADC R's channels given the pulse one sample late
+       (``+plant_one_sample``). Passes only if the spread is reported at all three locks.
+     -
+     - pass (spread of 1,002 to 1,028/1024 reported at every lock)
    * - ``r5``
      - Five sync-in edges, the epoch wrapping from 3 to 0, each 0.2 to 2 us after pulses armed
        on all 16 channels, so every channel's hit is timed, completed and merged across the
@@ -698,13 +715,23 @@ Cases
      - known miss: first difference at position 36, two hits of one time sample in the wrong
        fraction order
    * - ``reset-merge``
-     - A processing reset requested by the host (``CTRL_RESET`` bit 2) 20 us after a burst
-       of pulses, with hits held in the merge: the drain must send every one (none lost).
-       Then a second reset in the middle of Poisson traffic at 60,000 counts/s, where the
-       drain times out and only the last hits of the list may be lost, and a register read
-       once the domain answers again.
+     - Three host processing resets (``CTRL_RESET`` bit 2). The first comes 20 us after a
+       burst of pulses, with hits held in the merge. The drain must complete, so nothing is
+       lost and ``CTRL_DRAIN_CUTS`` keeps its value. The second comes 150 us into Poisson
+       traffic at 20,000 counts/s per channel that lasts 3 ms, past the drain time-out. The
+       role is never idle, so the drain is cut, ``CTRL_DRAIN_CUTS`` must step by one, the
+       model's merge must hold hits when the domain is reset (those are lost), and every hit
+       the model released before must still reach the host. The third comes in the same
+       traffic after every channel's enable was cleared and 100 us (more than the hold of
+       2,240 samples) have passed. The drain must complete, the count keep its value, and no
+       hit be held or lost.
      - R3
-     - pass, 450 hits, none lost
+     - pass on seed 13: 1,104 hits, 15 held hits lost at the cut drain, none at the other two
+   * - ``r1-long``
+     - ``r1`` with 16 seeds (61 to 76), three locks each.
+     - R1
+     - pass on all 16 seeds (48 locks, skews of -4,465 to 3,899 ps), the 16 hits within
+       3 to 34/1024 of a sample, 1 min 41 s with two seeds at a time
    * - ``r2-long``
      - ``r2`` with 8 seeds and 14 locks each (104 relocks).
      - R2
@@ -725,7 +752,9 @@ Cases
      - fails as ``sync-close``, 14 to 31 of about 460 hits out of order per seed
 
 The CI set is the cases from ``smoke`` to ``reset-merge`` and the long set the cases after
-it. Before the comparison was made strictly ordered, the results were those of the role of
+it. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
+``r1`` and ``planted-r1`` took 59 s together with a changed build, and ``reset-merge`` about
+90 s of simulation (5 ms simulated at 64 us/s). Before the comparison was made strictly ordered, the results were those of the role of
 commit 4a05c7f joined to the shell of commit 7dc048b: the CI set of that time (``smoke`` to
 ``back-pressure``) passed on commit 5523fc9 in about 6 minutes on 15 cores shared with other
 work, builds included, and ``rate-b`` on commit 52e500a. ``r2-long`` ran on the shell before
@@ -884,6 +913,11 @@ Checks seen failing
 * ``planted-error`` and ``planted-swap`` run in every CI set, and ``planted_swap`` in the unit
   test. The swap is reported at its first position (20 at the top level, 30 in the unit test).
 * ``x-check-b-unreset`` runs in every CI set.
+* ``planted-r1`` runs in every CI set.
+* ``reset-merge`` with the count's increment removed (row 13 of the mutation table, as
+  ``cut_count + 1'b0``) failed as required in a scratch copy, with ``CTRL_DRAIN_CUTS 0 after a
+  drain cut by its time-out, 0 before``. It passed on the unmutated copy in 138 s, build
+  included.
 * The case lists of the known misses fail on the RTL of commit f3f2f2e as described above.
 * Before the role's RTL was complete, both benches were run against a stand-in role that
   calls the reference model through DPI (kept out of the tree). All cases passed on it, and
@@ -919,6 +953,74 @@ Limits
   is not measured.
 * The interface specification gives no minimum spacing of sync-in edges. The pulse processor
   section needs more than 2,176 samples, so ``sync-close`` uses 2,178 and nothing closer.
+
+Shell unit cases
+----------------
+
+Two shell changes are covered in the unit benches, because their timing cannot be placed from
+the host link.
+
+Transmit addresses
+~~~~~~~~~~~~~~~~~~
+
+The transmit builder takes its own MAC and IP addresses, and the IPv4 header checksum from
+them, when it chooses a frame's source. The Ethernet unit test (``tb/unit/eth/run``) checks
+every frame that leaves the builder, in every case of the bench. The IPv4 header checksum must
+hold, an ARP reply's sender MAC must equal its source MAC, and the source MAC and IP must be a
+pair that was current in one cycle, namely the cycle in which the builder was in ``SELECT``.
+The case ``own_addresses_while_building`` then changes ``net_ip`` and ``net_mac`` at every
+offset from the cycle of the choice (-1) to 10 cycles after ``SELECT`` (the header starts at
+7). The MAC changes in the same cycle as the IP, two cycles before it, or two cycles after it.
+This gives 36 ARP replies, 36 register responses and 36 data packets of 8 words. The host
+model follows each change, so the next request reaches the board.
+
+``tb/unit/eth/run old-builder`` builds the same bench on the builder of commit 695e968's
+parent, taken from the history with ``git show``, and passes only if the address case reports
+a frame and no other check fails. It runs in CI as ``unit-eth-old-builder``.
+
+.. list-table:: Address case, commit 40bb96a
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Builder
+     - Frames checked (ARP, response, data)
+     - Result
+   * - Commit 695e968 and later
+     - 38, 65, 60
+     - pass, no frame with a wrong source or checksum
+   * - Parent of 695e968
+     - 38, 65, 60
+     - fails as required, 24 frames with a wrong checksum or a pair never current together,
+       81 errors in all (every one from the address checks)
+
+Drain cuts
+~~~~~~~~~~
+
+``CTRL_DRAIN_CUTS`` counts the drains of a recovery or a host processing reset that end on
+their time-out. The control unit test (``tb/unit/control/run``, ``control_tb.sv``) reads it
+after each drain. The recovery from a capture fault and the host processing reset whose drain
+completes (role idle, event FIFO empty) must leave it at 0. The host reset with a role that
+never goes idle must step it to 1, and a new case, a capture fault recovered with a role that
+never goes idle, must step it to 2 with the cut one to two ticks after the fault. A host write
+to it must leave it unchanged.
+
+Four planted faults were run against the unit test with ``tests/mutants/run`` and a scratch
+table. Rows 13 and 14 are in the committed table.
+
+.. list-table:: Planted faults in the drain-cut count, commit 40bb96a
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Caught
+   * - Count's increment removed (row 13)
+     - ``read 0007: 00000000, expected 00000001`` after the cut host drain
+   * - Count stepped in every cycle (row 14)
+     - by lint first (``drain_cut`` no longer read), before the bench runs
+   * - Recovery's mark removed (``drain_cut <= 1'b0`` in ``DRAIN``)
+     - ``read 0007: 00000001, expected 00000002`` after the cut recovery
+   * - Host drain always marked (``drain_cut <= 1'b1`` after the host drain)
+     - ``read 0007: 00000001, expected 00000000`` after the host drain that completed
 
 Netlist smoke test
 ------------------
