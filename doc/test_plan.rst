@@ -754,7 +754,9 @@ Cases
 The CI set is the cases from ``smoke`` to ``reset-merge`` and the long set the cases after
 it. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
 ``r1`` and ``planted-r1`` took 59 s together with a changed build, and ``reset-merge`` about
-90 s of simulation (5 ms simulated at 64 us/s). Before the comparison was made strictly ordered, the results were those of the role of
+90 s of simulation (5 ms simulated at 64 us/s). The ``top-b-short`` row with these cases
+(the CI set without the known misses and ``reset-merge``) then took 2 min 1 s with four
+simulations at a time and the main build already made. The whole check list was not run. Before the comparison was made strictly ordered, the results were those of the role of
 commit 4a05c7f joined to the shell of commit 7dc048b: the CI set of that time (``smoke`` to
 ``back-pressure``) passed on commit 5523fc9 in about 6 minutes on 15 cores shared with other
 work, builds included, and ``rate-b`` on commit 52e500a. ``r2-long`` ran on the shell before

@@ -467,7 +467,7 @@ module tb_top_b;
                      host.rx_gap_errors));
     failures += tb_errors();
     if (planting) begin
-      if ((tb_planted_caught() || planted_spreads == 3) && failures == 0) $display("PASS %s", case_name);
+      if ((tb_planted_caught() || (planted_spreads > 0 && planted_spreads == pulsed_locks)) && failures == 0) $display("PASS %s", case_name);
       else $display("FAIL %s: the planted fault was not reported, or other errors (%0d)", case_name, failures);
     end else if (failures == 0) begin
       $display("PASS %s", case_name);

@@ -689,7 +689,7 @@ endtask
 // With +plant_one_sample, ADC R's channels get the pulse one sample late, and the spread
 // must be reported at every lock
 bit plant_one_sample = 1'b0;
-int planted_spreads = 0;
+int planted_spreads = 0, pulsed_locks = 0;
 
 task automatic pulse_one_time(input int lock);
   longint  sample;
@@ -709,6 +709,7 @@ task automatic pulse_one_time(input int lock);
         $sformatf("lock %0d: %0d hits on channels %04x for one pulse on all 16", lock, tb_logged_hits(),
                   tb_logged_channels()));
   one_time = tb_logged_time_spread() >= 0 && tb_logged_time_spread() < 512;
+  pulsed_locks++;
   if (plant_one_sample && !one_time) planted_spreads++;
   check(one_time || plant_one_sample, $sformatf("lock %0d: crossing times of one pulse spread over %0d/1024 samples",
                                                 lock, tb_logged_time_spread()));
