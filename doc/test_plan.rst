@@ -976,7 +976,8 @@ This gives 36 ARP replies, 36 register responses and 36 data packets of 8 words.
 model follows each change, so the next request reaches the board.
 
 ``tb/unit/eth/run old-builder`` builds the same bench on the builder of commit 695e968's
-parent, taken from the history with ``git show``, and passes only if the address case reports
+parent, made by applying ``tests/cases/eth_builder_late_addresses.patch`` (the reverse of that
+commit's change to the builder) to today's builder, and passes only if the address case reports
 a frame and no other check fails. It runs in CI as ``unit-eth-old-builder``.
 
 .. list-table:: Address case, commit 40bb96a
@@ -1068,7 +1069,10 @@ out. With the three builds side by side on 15 cores, the images and the planted 
 to 461 s per build (190 s of it Verilator's single-threaded conversion) and 118 to 251 s per
 case. From a clean build folder, with two place-and-route runs of other work on the machine,
 ``synth`` took 156 s and the ``netlist-smoke`` check 1,086 s (builds 850 to 888 s), 20 min 42 s
-in all. The check runs in CI after synthesis, beside packing and the region checks.
+in all. With the other checks of the list on the same machine the row took 1,108 s of a 24-minute
+CI run (commit 60e7fdf), so CI now runs the two images alone (``make -j2 netlist-images``, the
+``netlist-smoke`` row), and the planted copy runs in ``make release``, which runs
+``make netlist-smoke``.
 
 The netlist runs cover only ``smoke``. Three nets that the full-rate case reads for its SDRAM
 statistics lost their names in synthesis and are tied low, so that case would report wrong

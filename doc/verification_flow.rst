@@ -509,5 +509,6 @@ flips one ``INIT`` bit of the LUT4 that feeds the flop behind a given bit of a n
 takes bit 5 of the role's ``u_role.event_data``, whose LUT is the readout queue's multiplexer, and
 flips minterm 1 (a word taken from the queue with both sources low), which most event words pass
 through. The smoke case must end with ``FAIL smoke: N errors``. A build failure or a time-out does
-not count. ``make -j2 netlist-smoke`` runs both images and this check, and is the
-``netlist-smoke`` row of ``tests/checks.list``.
+not count. ``make -j2 netlist-smoke`` runs both images and this check, and ``make release``
+runs it. The ``netlist-smoke`` row of ``tests/checks.list`` runs the two images alone
+(``make -j2 netlist-images``), to keep CI near twenty minutes.

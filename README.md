@@ -158,7 +158,7 @@ Every missed target, failing test and part not yet built, with its reason.
     (`runs/image_a_locked`, `runs/image_b_pnr`), `ecppack` packed seed 1 of each image and line
     coverage ran on its own (`runs/coverage`, 91.6%, with the shell's own lines at 89.3%). The
     four-state run of image A (`x-check`, Icarus) is part of the CI set; image B has none. The
-    netlist smoke test of both images runs in CI (`netlist-smoke`).
+    netlist smoke test of both images runs in CI (`netlist-smoke`), and its planted-fault check in `make release`.
 16. Image B's whole role reaches 107.7, 101.1 and 101.5 MHz out of context on seeds 1 to 3
     against 107 MHz (commit d6dbab9, `runs/ooc_units`, section Image B role). The worst paths of
     seeds 2 and 3 are a pair's completion and opening decisions in `pulse_hits`, with over 75% of
