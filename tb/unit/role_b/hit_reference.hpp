@@ -177,6 +177,7 @@ class HitReference {
   std::vector<std::string> errors;
   std::vector<dgtz::Hit> log;  // received hits, kept while keep_log is set
   bool keep_log = false;
+  std::vector<dgtz::Hit> completed_now;  // hits completed at the latest strobe, in channel order
 
   // Refused hits may leave gaps in the received list; each one is counted for its channel
   bool allow_gaps = false;
@@ -245,6 +246,7 @@ class HitReference {
         if (done[k].flags & dgtz::FLAG_PILEUP) ++pileups[c];
       }
     }
+    completed_now = done;
     for (const dgtz::Hit& hit : done) {
       merge_.push(hit);
       auto& recent = recent_[hit.channel & 15];

@@ -95,6 +95,10 @@ class Bench {
   uint64_t restart_index = 0;
   uint64_t fault_at = UINT64_MAX;  // sample index from which capture_fault is high
 
+  // sample_index of bench sample 0. The role sees every index modulo 2^48 and the model sees it
+  // unwrapped, which the model's pulse processors need and its merge compares modulo 2^48.
+  uint64_t index_origin = 0;
+
   uint64_t hits = 0;
   int64_t swap_at = -1;  // planted fault: hits swap_at and swap_at + 1 reach the checker swapped
   uint64_t stall_cycles = 0;
@@ -105,6 +109,13 @@ class Bench {
   uint64_t handovers = 0;
   uint64_t late_handovers = 0;
   std::string late_handover;
+
+  // Hits by the sync-ins taken between their time sample and their hand-over (4 counts four or
+  // more), the most for each channel, and hits whose time reached 8,192 in their epoch
+  std::array<uint64_t, 5> hits_by_syncs{};
+  std::array<uint64_t, CHANNELS> syncs_worst{};
+  uint64_t long_time_across_sync = 0;
+  uint64_t one_sample_epoch_hits = 0;
 
   Bench() : top(new Vdgtz_role) {
     current_bench = this;
@@ -134,13 +145,28 @@ class Bench {
 
   uint64_t index() const { return next_index_; }
 
+  // Bench sample at which the current epoch's timestamp is zero
+  uint64_t epoch_start() const { return time_base_; }
+
   void handover(unsigned channel) {
     auto& waiting = completions_[channel & 15];
     if (reference.allow_gaps) return;
     if (waiting.empty()) fail("the merge took a hit of channel " + std::to_string(channel) + " that the model has not completed");
-    uint64_t delay = presented_index_ - waiting.front();
+    uint64_t delay = presented_index_ - waiting.front().index;
+    uint64_t time_sample = waiting.front().time_sample;
     waiting.pop_front();
     ++handovers;
+
+    // Sync-ins from the time sample to the hand-over, and the epoch the time sample lies in
+    auto after = std::upper_bound(epoch_starts_.begin(), epoch_starts_.end(), time_sample);
+    uint64_t syncs = uint64_t(std::upper_bound(after, epoch_starts_.end(), presented_index_) - after);
+    ++hits_by_syncs[std::min<uint64_t>(syncs, 4)];
+    syncs_worst[channel & 15] = std::max(syncs_worst[channel & 15], syncs);
+    if (after != epoch_starts_.begin()) {
+      uint64_t start = *(after - 1);
+      if (syncs > 0 && time_sample - start >= 8192) ++long_time_across_sync;
+      if (after != epoch_starts_.end() && *after - start == 1) ++one_sample_epoch_hits;
+    }
     handover_worst = std::max(handover_worst, delay);
     if (delay > dgtz::HANDOVER_LIMIT && late_handovers++ == 0)
       late_handover = "channel " + std::to_string(channel) + " handed a hit to the merge " + std::to_string(delay) +
@@ -161,6 +187,7 @@ class Bench {
     for (auto& waiting : completions_) waiting.clear();
     half_word_ = false;
     time_base_ = next_index_;
+    epoch_starts_.assign(1, index_origin + next_index_);
     epoch_ = 0;
     synced_ = false;
   }
@@ -268,8 +295,15 @@ class Bench {
   uint64_t first_word_ = 0;
   bool ready_now_ = false;
   uint64_t swapped_[2] = {0, 0};
-  std::array<std::deque<uint64_t>, CHANNELS> completions_;
-  uint64_t presented_index_ = 0;  // latest sample the role has been given
+
+  // Each hit's completion in the model and its time sample, as unwrapped sample_index
+  struct Completion {
+    uint64_t index;
+    uint64_t time_sample;
+  };
+  std::array<std::deque<Completion>, CHANNELS> completions_;
+  std::vector<uint64_t> epoch_starts_;  // the reset and every sync-in since, as unwrapped sample_index
+  uint64_t presented_index_ = 0;        // latest sample the role has been given
 
   void apply_inputs() {
     top->rst = rst_;
@@ -278,11 +312,11 @@ class Bench {
     for (unsigned w = 0; w < CHANNELS / 2; ++w)
       top->sample[w] = uint32_t(uint16_t(out_.sample[2 * w])) | uint32_t(uint16_t(out_.sample[2 * w + 1])) << 16;
     top->sample_flags = mix(out_.index) & 0x55555555u;
-    top->sample_index = out_.index;
+    top->sample_index = out_.index & dgtz::INDEX_MASK;
     top->timestamp = out_.timestamp;
     top->timestamp_epoch = out_.epoch;
     top->timestamp_synced = out_.synced;
-    top->restart_index = out_.restart_index;
+    top->restart_index = out_.restart_index & dgtz::INDEX_MASK;
     top->capture_fault = out_.capture_fault;
     top->trigger_valid = 0;
     top->trigger_index = 0;
@@ -368,18 +402,18 @@ class Bench {
         time_base_ = n;
         epoch_ = uint8_t((epoch_ + 1) & 3);
         synced_ = true;
+        epoch_starts_.push_back(index_origin + n);
       }
-      out_.index = n;
+      out_.index = index_origin + n;
       out_.timestamp = n - time_base_;
       out_.epoch = epoch_;
       out_.synced = synced_;
-      out_.restart_index = restart_index;
+      out_.restart_index = index_origin + restart_index;
       out_.capture_fault = n >= fault_at;
       for (unsigned c = 0; c < CHANNELS; ++c) out_.sample[c] = channels[c].value(n, c);
-      std::array<uint32_t, CHANNELS> before = reference.completed;
       reference.strobe(out_);
-      for (unsigned c = 0; c < CHANNELS; ++c)
-        for (uint32_t k = before[c]; k < reference.completed[c]; ++k) completions_[c].push_back(n);
+      for (const dgtz::Hit& hit : reference.completed_now)
+        completions_[hit.channel & 15].push_back({out_.index, hit.crossing_index});
     }
     strobe_ = strobe_next;
   }
@@ -436,10 +470,11 @@ Shaping shaping_of(unsigned c) {
 // Every channel is enabled on a constant input, which it must keep until the longest shaper
 // span has passed. A write takes effect at a strobe the bench cannot name to the sample, and
 // on a constant input that sample does not matter. Returns the first index for pulses.
-uint64_t setup_all(Bench& bench) {
+uint64_t setup_all(Bench& bench, const std::function<void(unsigned, Shaping&)>& adjust = {}) {
   bench.reset();
   for (unsigned c = 0; c < CHANNELS; ++c) {
     Shaping s = shaping_of(c);
+    if (adjust) adjust(c, s);
     bench.channels[c].baseline = s.restorer ? int(c * 977 % 1000) - 500 : 0;
     bench.channels[c].noise = 2 + int(c % 3);
     configure(bench, c, s);
@@ -781,6 +816,142 @@ void case_first_crossing(Bench& bench) {
   bench.report("first-sample crossings");
 }
 
+// Sync-ins in three patterns, each taken once the running epoch has passed 8,192 samples so that
+// the merge holds a long start: four on successive samples, four 700 samples apart, and three
+// within one hold, the first on the sample after the long start is taken. Channel 15 runs at the
+// largest energy offset, so its hits reach the merge up to 2,047 samples after their time sample.
+void case_sync_burst(Bench& bench) {
+  constexpr unsigned SLOW = 15;
+  std::mt19937_64 random(81);
+  auto offset = [](unsigned c) { return c == SLOW ? 2047u : shaping_of(c).energy_delay; };
+  uint64_t t0 = setup_all(bench, [&offset](unsigned c, Shaping& s) { s.energy_delay = offset(c); });
+  add_poisson(bench, t0, 34000, 20000.0 * 25e-9, random);
+
+  // Hits in flight at the first sync-in of a group: pending, just completed and, on the slow
+  // channel, armed up to 2,000 samples before it. More pulses fall between the sync-ins.
+  auto place = [&](uint64_t first, const std::vector<uint64_t>& spacing) {
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+      double decay = shaping_of(c).decay;
+      auto& pulses = bench.channels[c].pulses;
+      pulses.emplace(first - offset(c) / 2 - 5, Pulse{2500.0, 1.0, decay});
+      pulses.emplace(first - offset(c) - 20, Pulse{3000.0, 1.0, decay});
+      pulses.emplace(first - 3 + c % 6, Pulse{2000.0, 1.0, decay});
+      for (uint64_t gap : spacing) pulses.emplace(first + gap / 2 + 7 * c, Pulse{1800.0, 1.0, decay});
+    }
+    for (uint64_t before : {2000u, 1500u, 1100u, 700u, 300u, 60u})
+      bench.channels[SLOW].pulses.emplace(first - before, Pulse{2200.0, 1.0, shaping_of(SLOW).decay});
+  };
+
+  // Each group runs until its last hit in flight has been handed over, and reports how many
+  // sync-ins its hits crossed between their time sample and their hand-over
+  auto group = [&](const char* label, uint64_t first, const std::vector<uint64_t>& spacing) {
+    place(first, spacing);
+    bench.hits_by_syncs.fill(0);
+    bench.syncs_worst.fill(0);
+    bench.long_time_across_sync = 0;
+    bench.one_sample_epoch_hits = 0;
+    for (uint64_t gap : spacing) {
+      bench.run_to_index(first + gap - 1);
+      bench.sync();
+    }
+    bench.run_to_index(first + spacing.back() + dgtz::MERGE_HOLD);
+    std::printf("  %s: hits by sync-ins crossed %" PRIu64 ", %" PRIu64 ", %" PRIu64 ", %" PRIu64 ", %" PRIu64
+                " (none to four or more), channel %u at most %" PRIu64 ", %" PRIu64 " of a long epoch, %" PRIu64
+                " from one-sample epochs\n",
+                label, bench.hits_by_syncs[0], bench.hits_by_syncs[1], bench.hits_by_syncs[2], bench.hits_by_syncs[3],
+                bench.hits_by_syncs[4], SLOW, bench.syncs_worst[SLOW], bench.long_time_across_sync,
+                bench.one_sample_epoch_hits);
+  };
+
+  // Four on successive samples, so the epoch value comes round under the hits in flight
+  uint64_t first = bench.epoch_start() + 9200;
+  group("successive", first, {0, 1, 2, 3});
+  if (bench.long_time_across_sync == 0) fail("no hit of the long epoch crossed the successive sync-ins");
+  if (bench.hits_by_syncs[4] == 0) fail("no hit was handed over four sync-ins after its time sample");
+  if (bench.one_sample_epoch_hits == 0) fail("no hit has its time sample in a one-sample epoch");
+
+  // Four 700 samples apart
+  first = bench.epoch_start() + 9200;
+  group("700 apart", first, {0, 700, 1400, 2100});
+  if (bench.long_time_across_sync == 0) fail("no hit of the long epoch crossed the sync-ins 700 samples apart");
+  if (bench.syncs_worst[SLOW] < 3) fail("no hit of channel 15 crossed three sync-ins 700 samples apart");
+
+  // Three within one hold, the first taken by the sample whose timestamp would be 8,193, in the
+  // cycle in which the merge takes the long start. Only the sample before has a time of 8,192.
+  first = bench.epoch_start() + 8193;
+  group("within one hold", first, {0, 1000, 2000});
+  if (bench.syncs_worst[SLOW] < 2) fail("no hit of channel 15 crossed two sync-ins within one hold");
+
+  bench.run_to_index(first + 6000);
+  bench.drain();
+  bench.check_registers();
+  bench.report("sync-in bursts");
+}
+
+// sample_index starts 6,000 samples before it wraps at 2^48, restart_index with it. Pulses on
+// every channel straddle the wrap, and the stream is held back from 1,500 to 3,000 samples after
+// it, so hits from before the wrap are still held when the hold limit has wrapped as well.
+void case_index_wrap(Bench& bench) {
+  constexpr uint64_t WRAP = 6000;
+  bench.index_origin = (uint64_t(1) << 48) - WRAP;
+  bench.reference.keep_log = true;
+  std::mt19937_64 random(91);
+  uint64_t t0 = setup_all(bench);
+  add_poisson(bench, t0, WRAP + 10000, 40000.0 * 25e-9, random);
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = shaping_of(c);
+    auto& pulses = bench.channels[c].pulses;
+    pulses.emplace(WRAP - 30 + 4 * c, Pulse{2500.0, 1.0, s.decay});
+    pulses.emplace(WRAP - s.energy_delay / 2, Pulse{3000.0, 1.0, s.decay});
+    pulses.emplace(WRAP + 200 + 11 * c, Pulse{2000.0, 1.0, s.decay});
+  }
+  bench.ready = [&bench](uint64_t) { return bench.index() < WRAP + 1500 || bench.index() > WRAP + 3000; };
+  bench.run_to_index(WRAP + 10000);
+  bench.ready = [](uint64_t) { return true; };
+  bench.drain();
+  bench.check_registers();
+
+  // No queue left holding a hit
+  uint64_t idle_by = bench.index() + dgtz::MERGE_HOLD + 200;
+  while (!bench.top->role_idle) {
+    bench.step();
+    if (bench.index() > idle_by)
+      fail("role_idle still low " + std::to_string(dgtz::MERGE_HOLD + 200) + " samples after the drain");
+  }
+  bench.report("across the sample_index wrap");
+
+  // Timestamps count from the reset at bench sample 0, so a time below WRAP lies before the wrap
+  std::array<unsigned, CHANNELS> before{}, after{};
+  for (const dgtz::Hit& hit : bench.reference.log) ++(hit.time < WRAP ? before : after)[hit.channel & 15];
+  unsigned straddling = 0;
+  for (unsigned c = 0; c < CHANNELS; ++c) straddling += before[c] > 0 && after[c] > 0;
+  std::printf("  %u channels with hits on both sides of the wrap\n", straddling);
+  if (straddling < CHANNELS) fail("only " + std::to_string(straddling) + " channels have hits on both sides of the wrap");
+}
+
+// The merge's worst hand-over: every channel arms 16 times, two samples apart, with E = 2,047, so
+// 256 hits complete within 32 samples and all 16 channels offer at once. The input is a
+// one-sample pulse on every second sample, and a fast filter of length one arms on each.
+void case_burst_256(Bench& bench) {
+  bench.reset();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {16, 4, 1, 1, 96 + 8 * c, 400, 2047, 4, 64, 4, 100.0, 8.0, false, false};
+    bench.channels[c].baseline = 0;
+    configure(bench, c, s);
+  }
+  uint64_t first = bench.index() + 200;
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned k = 0; k < 16; ++k) bench.channels[c].exact[first + 2 * k] = 1000 + 40 * int(c) + 25 * int(k);
+  bench.run_to_index(first + 32 + 2047 + 400);
+  bench.drain();
+  bench.check_registers();
+  bench.report("256 hits armed in 32 samples");
+  if (bench.reference.received != 256) fail(std::to_string(bench.reference.received) + " hits received, 256 expected");
+  if (bench.handovers != 256) fail(std::to_string(bench.handovers) + " hand-overs measured, 256 expected");
+  std::printf("  worst hand-over of the 256: %" PRIu64 " samples after completion, limit %u\n", bench.handover_worst,
+              dgtz::HANDOVER_LIMIT);
+}
+
 // Planted swap of hits 30 and 31 on their way to the checker, which must report it
 void case_planted_swap(Bench& bench) {
   bench.swap_at = 30;
@@ -825,6 +996,9 @@ int main(int argc, char** argv) {
       {"fault16", case_fault16},
       {"queue_fill", case_queue_fill},
       {"first_crossing", case_first_crossing},
+      {"sync_burst", case_sync_burst},
+      {"index_wrap", case_index_wrap},
+      {"burst_256", case_burst_256},
       {"planted_swap", case_planted_swap},
   };
 
