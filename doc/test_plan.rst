@@ -787,9 +787,14 @@ compared with the same ordered list as at the top level, register writes reach t
 the cycle the request is presented, and ``PULSE_CH_REFUSED`` is read with the other counters.
 ``cover_points.sv`` binds a point into ``pulse_merge`` that reports every hit the merge takes into a queue with its channel. In every case
 without refusals the bench pairs it with the model's completion of that channel's next hit and
-checks the pulse processor section's hand-over limit: at most 96 samples from the completion
-sample to the latest sample the role has been given when the merge takes the hit. The run
-script takes case names, and ``-name`` leaves a case out.
+checks the pulse processor section's hand-over limit (``HANDOVER_LIMIT``, 144 samples) from the
+completion sample to the latest sample the role has been given when the merge takes the hit. At
+the same point it counts the sync-ins taken between the hit's time sample and its hand-over,
+which tells whether a sync-in case really had hits in flight. The bench can start
+``sample_index`` at any value. The role sees it modulo 2\ :sup:`48` and the model sees it
+unwrapped, because the model's pulse processors compare indices plainly while its merge compares
+them modulo 2\ :sup:`48`, and ``restart_index`` follows the same origin. The run script takes
+case names, and ``-name`` leaves a case out.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +829,8 @@ script takes case names, and ``-name`` leaves a case out.
    * - ``fault16``
      - every channel with an energy delay of 1,500 to 1,740 samples and sixteen pulses 24
        samples apart, and a capture fault 120 samples after the last, so 256 hits are closed
-       at once. Every hit in order, all 256 truncated, and every hand-over within 96 samples
+       at once. Every hit in order, all 256 truncated, and every hand-over within
+       ``HANDOVER_LIMIT``, which the section does not require while the fault is high
    * - ``queue_fill``
      - ``event_ready`` held low until channel 5 (a pulse every 70 to 130 samples) fills its
        queue of 64 hits and ``role_busy`` rises, then for 1,000 samples more, then released.
@@ -834,6 +840,28 @@ script takes case names, and ``-name`` leaves a case out.
      - six rounds of starts, by the enable bit and by a reset, with the first sample arming on
        a flat input above the threshold on all 16 channels (both polarities, *kf* 1 to 4, *D*
        1 to 5, 16 values of *alpha*). Every hit in order.
+   * - ``sync_burst``
+     - the 16 unequal settings with channel 15 at *E* = 2,047, Poisson pulses at 20,000
+       counts/s and pulses placed around three groups of sync-ins: four on successive samples,
+       four 700 samples apart, and three within one hold (1,000 apart). Each group starts once
+       the running epoch has passed 8,192 samples, so the merge holds a long start, and the
+       third starts on the sample whose timestamp would be 8,193, in the cycle in which the
+       long start is taken. Every hit in order with its time and epoch. The case fails unless
+       the first group hands a hit over four sync-ins after its time sample and has a hit from
+       a one-sample epoch, channel 15 crosses three sync-ins in the second group and two in
+       the third, and hits of a long epoch cross the first two groups.
+   * - ``index_wrap``
+     - ``sample_index`` and ``restart_index`` start 6,000 samples before 2\ :sup:`48`, Poisson
+       pulses at 40,000 counts/s and three placed pulses per channel straddle the wrap, and
+       ``event_ready`` is low from 1,500 to 3,000 samples after it, so hits from before the
+       wrap are still held once the hold limit has wrapped too. Every hit in order, none
+       refused, ``role_idle`` within 2,440 samples of the drain, and all 16 channels with hits
+       on both sides of the wrap.
+   * - ``burst_256``
+     - every channel arms 16 times, two samples apart, on one-sample pulses with a fast filter
+       of length one and *E* = 2,047, so 256 hits complete within 32 samples. Every hit in
+       order, none refused, all 256 hand-overs measured against ``HANDOVER_LIMIT`` and the
+       worst printed.
    * - ``planted_swap``
      - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
        checker reports the first difference at position 30
@@ -851,6 +879,56 @@ never fired (0 of 96 hits), for the reason given under Limits. With the merge or
 hand-over limit of 144 samples. The mark and the clearing were then taken out of the RTL (commit
 1093996) with the cover point, and ``first_crossing`` compares its 96 hits like any other case.
 In the other cases the longest hand-over was 21 samples (``capture_fault``).
+
+The cases for review rows M1 to M3 (``sync_burst``, ``index_wrap`` and ``burst_256``) pass on
+commit 797d5a9, and all 16 cases took 25.6 s with the builds from an empty build folder on a
+shared machine. The unit test's CI rows run them in ``unit-role-b``. Their figures:
+
+.. list-table:: Merge review cases, commit 797d5a9
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Case
+     - Hits
+     - Result
+   * - ``sync_burst``
+     - 508
+     - hits crossing 0, 1, 2, 3 and 4 or more sync-ins before their hand-over: 109, 2, 1, 2
+       and 22 in the successive group, 161, 18, 6, 4 and 0 at 700 apart, 140, 21, 6, 1 and 0
+       within one hold. Channel 15 crossed 4, 3 and 3, and 4 hits came from one-sample epochs.
+   * - ``index_wrap``
+     - 271
+     - all 16 channels with hits on both sides of the wrap, 85 hits held at most, none refused
+   * - ``burst_256``
+     - 256
+     - worst hand-over 109 samples against 144, 256 held at most, none refused
+
+Each of these cases was seen to fail on a planted fault. The three faults are rows 15 to 17 of
+the mutation table, and ``tests/mutants/run`` on those rows alone credited each to
+``unit-role-b``, in which the case named below is the only one that failed (the other twelve
+cases of that row passed).
+
+.. list-table:: Planted faults for review rows M1 to M3
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Fault
+     - Case
+     - Report
+   * - row 15, the next start taken at every sync-in rather than the first after the long
+       start
+     - ``sync_burst``
+     - position 92, a hit of epoch 1 with time 9,200 where the model has time 0 (its time
+       sample was the first of the four successive sync-ins)
+   * - row 16, ``HANDOVER_LIMIT`` of 96 as before the fix
+     - ``burst_256``
+     - 30 of 256 hits handed over late, the first 97 samples after its completion.
+       ``fault16`` fails on it too (85 late)
+   * - row 17, the release test as before the fix (nothing due while the hold limit borrows,
+       plain compare)
+     - ``index_wrap``
+     - hits not drained, 241 released by the model still missing, as the hits from before the
+       wrap were never due
 
 An unfinished copy of the role had failed every hit comparison and left ``role_busy`` and
 ``role_idle`` unknown after reset in the four-state run; the first failure, in
