@@ -200,10 +200,11 @@ was changed to hold and order hits on ``sample_index``.
        latest epoch that ran for 8,192 samples and the first sync-in after it, and takes the
        time from that start, or from the low bits when a sync-in came between. The time is exact
        for any sync-in spacing.
-     - ordered comparison in ``unit-role-b`` and the image B top-level set, case of a sync-in
-       with hits in flight. Sync-ins on four successive samples, 700 apart and three within one
-       hold, with a channel at *E* = 2,047, were run against the model on a development copy of
-       the unit bench and are not yet a committed case
+     - ``unit-role-b`` case ``sync_burst``. Sync-ins on four successive samples, four 700
+       samples apart and three within one hold are each taken with a long start held, hits in
+       flight on channels of unequal shaping and channel 15 at *E* = 2,047. Every hit is
+       compared in order with its time and epoch, and mutation row 15 (next start at every
+       sync-in) fails it
    * - M2
      - minor
      - Sixteen channels each armed 16 times, two samples apart, with *E* = 2,047. The merge grants
@@ -212,9 +213,10 @@ was changed to hold and order hits on ``sample_index``.
        against a hold of 2,176.
      - The hand-over limit is derived with the merge's grant sharing as 144 samples
        (``HANDOVER_LIMIT``), and the hold is raised to 2,240 samples, 40 above the longest path.
-     - ordered comparison in ``unit-role-b``, cases of fast arming and of a capture fault
-       closing 16 hits on every channel. The burst above passed on the development copy of the
-       unit bench. No bench asserts the bound itself
+     - ``unit-role-b`` case ``burst_256``. It runs the burst above with every hit in order and
+       none refused, and the bench checks the hand-over of all 256 against ``HANDOVER_LIMIT``
+       (worst 109 samples on commit 797d5a9). Mutation row 16 (limit of 96) fails it.
+       ``fault16`` is measured the same way
    * - M3
      - major
      - After 2\ :sup:`48` samples (81 days) without a processing reset, a hit with index
@@ -224,9 +226,12 @@ was changed to hold and order hits on ``sample_index``.
        subtraction, which holds while every held hit lies within 2\ :sup:`47` samples of
        ``sample_index``. The distance from ``restart_index`` is taken the same way, and the model
        compares modulo 2\ :sup:`48` too.
-     - reference model case ``merge_order_across_epochs`` (a hit before the wrap leaves first). A
-       unit bench run starting ``sample_index`` 6,000 samples before the wrap passed on the
-       development copy and is not yet a committed case
+     - reference model case ``merge_order_across_epochs`` (a hit before the wrap leaves first),
+       and ``unit-role-b`` case ``index_wrap``, in which ``sample_index`` and ``restart_index``
+       start 6,000 samples before the wrap, pulses on all 16 channels straddle it and the stream
+       is held back over the hold after it. Every hit arrives in order, none is refused and
+       ``role_idle`` rises after the drain. Mutation row 17 (release test as before the fix)
+       fails it
    * - M4
      - major
      - A host reset under a steady beam of 4 million hits/s never saw ``role_idle``, because that
@@ -236,8 +241,10 @@ was changed to hold and order hits on ``sample_index``.
        clears every channel's enable bit first, the merge then empties and the drain ends on
        ``role_idle``. A count of drains that ended on their time-out needs a status in the system
        domain, which is not made.
-     - ordered comparison in ``unit-role-b``, case of a processing reset in mid-merge; the
-       procedure with the enables cleared is not yet a bench case
+     - ``CTRL_DRAIN_CUTS`` (0x0007), which counts drains that end on their time-out, read after
+       every drain in the ``unit-control`` cases; image B top-level case ``reset-merge``, whose
+       three host resets include one cut under steady pulses and one with every enable cleared
+       first; ``unit-role-b`` case ``reset_in_traffic``
    * - M5
      - minor
      - The capture fault paragraph bounded the hits still to come by *F* - 2,048, but a hit that
