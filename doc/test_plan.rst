@@ -882,7 +882,7 @@ In the other cases the longest hand-over was 21 samples (``capture_fault``).
 
 The cases for review rows M1 to M3 (``sync_burst``, ``index_wrap`` and ``burst_256``) pass on
 commit 797d5a9, and all 16 cases took 25.6 s with the builds from an empty build folder on a
-shared machine. The unit test's CI rows run them in ``unit-role-b``. Their figures:
+busy machine. The unit test's CI rows run them in ``unit-role-b``. Their figures:
 
 .. list-table:: Merge review cases, commit 797d5a9
    :header-rows: 1
