@@ -239,8 +239,8 @@ was changed to hold and order hits on ``sample_index``.
        hits were discarded without a count.
      - The pulse processor section states the loss and the way to reset without it: the host
        clears every channel's enable bit first, the merge then empties and the drain ends on
-       ``role_idle``. A count of drains that ended on their time-out needs a status in the system
-       domain, which is not made.
+       ``role_idle``. The control unit counts drains that end on their time-out in
+       ``CTRL_DRAIN_CUTS``, so the host can tell that held hits may have been lost.
      - ``CTRL_DRAIN_CUTS`` (0x0007), which counts drains that end on their time-out, read after
        every drain in the ``unit-control`` cases; image B top-level case ``reset-merge``, whose
        three host resets include one cut under steady pulses and one with every enable cleared

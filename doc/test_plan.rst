@@ -1030,8 +1030,9 @@ Limits
 * The top-level bench sees the hand-over to the merge only through the order of the stream, and
   the unit test measures it only in cases without refusals, so the delay under ``fast-arming``
   is not measured.
-* The interface specification gives no minimum spacing of sync-in edges. The pulse processor
-  section needs more than 2,176 samples, so ``sync-close`` uses 2,178 and nothing closer.
+* The interface specification gives no minimum spacing of sync-in edges. ``sync-close`` spaces
+  them 2,178 samples apart, and the unit case ``sync_burst`` takes sync-ins on successive
+  samples, 700 apart and three within one hold.
 
 Shell unit cases
 ----------------
