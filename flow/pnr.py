@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import signal
 import re
 import subprocess
 import sys
@@ -24,6 +25,8 @@ def main():
     parser.add_argument("--floorplan", default="constraints/floorplan.json")
     parser.add_argument("--placement", default="")
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--first-stage-minutes", type=int, default=35,
+                        help="time limit of a static first stage, after which the heap placer places it")
     parser.add_argument("--first-placer", default="",
                         help="placer of a locked build's first stage; the second stage's by default")
     parser.add_argument("--router", default="router2")
@@ -61,13 +64,32 @@ def main():
     # second keeps its role sites, moves the shell to its committed sites and refines the role.
     if args.placement and not args.role_start and not args.no_route:
         first = os.path.join(args.out, "first_stage")
-        stage = subprocess.run([sys.executable, os.path.abspath(__file__), "--image", args.image,
-                                "--seed", str(args.seed), "--json", args.json, "--lpf", args.lpf,
-                                "--floorplan", args.floorplan, "--placer", args.first_placer or args.placer,
-                                "--heap-timeout", str(args.heap_timeout), "--place-only", "--out", first]
-                               + (["--role-fill", str(args.role_fill)] if args.role_fill else [])
-                               + (["--shrink-role"] if args.shrink_role else []))
-        if stage.returncode:
+        placers = [args.first_placer or args.placer]
+        # The static placer's strict legaliser loops without limit when a cluster finds no free
+        # site in its region, which two of image B's seeds hit at 88% role fill. After the time
+        # limit the first stage is placed again with the heap placer, which fails or finishes.
+        if placers[0] == "static":
+            placers.append("heap")
+        for placer in placers:
+            command = [sys.executable, os.path.abspath(__file__), "--image", args.image,
+                       "--seed", str(args.seed), "--json", args.json, "--lpf", args.lpf,
+                       "--floorplan", args.floorplan, "--placer", placer,
+                       "--heap-timeout", str(args.heap_timeout if placer == args.placer else 0),
+                       "--place-only", "--out", first]
+            command += (["--role-fill", str(args.role_fill)] if args.role_fill else [])
+            command += (["--shrink-role"] if args.shrink_role else [])
+            stage = subprocess.Popen(command, start_new_session=True)
+            try:
+                code = stage.wait(timeout=args.first_stage_minutes * 60 if placer == "static" else None)
+            except subprocess.TimeoutExpired:
+                os.killpg(stage.pid, signal.SIGKILL)
+                stage.wait()
+                print(f"FIRST STAGE: the {placer} placer did not finish in {args.first_stage_minutes} minutes")
+                continue
+            break
+        else:
+            code = 1
+        if code:
             print(f"FIRST STAGE FAILED: {first}")
             return 1
         args.role_start = os.path.join(first, "shell_sites_all.json")
