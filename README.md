@@ -46,14 +46,15 @@ a miss with its reason; it fails the run if it passes.
 | `make lint` | Verilator lint and Icarus parse of both images |
 | `make synth-a`, `make synth-b` | shell alone, role alone, joined netlist in `build/synth/image_a.json` or `image_b.json` |
 | `make pack-a`, `make pack-b` | nextpnr packing with the real pin plan, failing when a resource is over capacity |
-| `make reference` | region-constrained build of image A (seed `REFERENCE_SEED`, 3 by default) whose shell placement the others apply |
+| `make reference` | region-constrained build of image A (seed `REFERENCE_SEED`, 4 by default) whose shell placement the others apply |
 | `make placement` | writes `constraints/shell_placement.json` from the reference build |
 | `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied, in two stages (the whole image, then the role around the committed shell) |
 | `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
 | `make model` | Murphi models with their planted bugs |
-| `make -j2 netlist-smoke` | smoke case of both top-level testbenches on the joined netlists, and on a copy of image A's with a planted LUT fault that it must report |
+| `make -j2 netlist-images` | smoke case of both top-level testbenches on the joined netlists (CI) |
+| `make -j2 netlist-smoke` | the same, and a copy of image A's netlist with a planted LUT fault that the case must report |
 | `make coverage` | line coverage of the RTL by the CI sets of both top-level testbenches, failing below 90% |
-| `make release` | every full-size run: both images on four seeds, placement comparison, crossing bounds, coverage and bitstreams |
+| `make release` | the whole sign-off from a clean checkout: synthesis, both images locked on seeds 1 to 4 on the committed placement, timing with hold, region membership, every crossing row, shell sites against the placement and between the images, bitstreams, both images' long sets, coverage, the netlist smoke tests and both four-state runs; one summary in `build/release/summary.txt` ending in `N passed, N failed` |
 
 Every flow stage is keyed on the digest of its inputs, so a stage runs again only when a source,
 script or setting it reads has changed.

@@ -1116,3 +1116,25 @@ capture R 174.3 and receive 159.2 MHz, hold none, every cell in its region. All 
 crossing table pass (`flow/check_crossings.py`), and the receive reset row now holds only its
 two paths (3.97 ns against 8.00 ns). This is one seed of an
 unlocked build, so it says nothing yet about the locked builds on a retaken placement.
+
+## Image B's role with the ordered merge and the settings rule together
+
+The merge ordered on `sample_index` and the settings taken at a channel's start were timed on
+their own branches (sections above). Their union, the role of commit a057be4, ran as
+`python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b> --seed n` on seeds 1 to 3 side by
+side, while the release builds ran on the same machine:
+
+    FAIL ooc dgtz_role_role_b seed 1: clk 102.4 of 107 MHz, 36655 logic cells, nextpnr exit 1
+    FAIL ooc dgtz_role_role_b seed 2: clk 105.4 of 107 MHz, 36655 logic cells, nextpnr exit 1
+    FAIL ooc dgtz_role_role_b seed 3: clk 101.4 of 107 MHz, 36655 logic cells, nextpnr exit 1
+
+| Seed | MHz (target 107) | Worst path |
+|---|---|---|
+| 1 | 102.4 | the pair at channel 8: a copy of the late strobe through a carry chain |
+| 2 | 105.4 | the pair at channel 10: the first-sample flag into the energy load |
+| 3 | 101.4 | the pair at channel 0: `pulse_hits` opening register into the entry ring's tail |
+
+All three are inside a pair, as on commit d6dbab9 (107.7, 101.1 and 101.5 MHz), and mostly
+routing. The role misses its margin on every seed; in the full device the processing clock's
+80 MHz leaves these paths about 2.5 ns of slack (`runs/release_1_0`).
+
