@@ -173,18 +173,17 @@ Fill of both images
 -------------------
 
 The figures below are the cells that the pre-place script constrained to each region in the
-joined netlists of commit f3f2f2e, whose RTL equals that of commit 57833c9 (shell netlist
-``0c11e073``). Both were taken with the committed shell placement applied and the check stopped
-before placement::
+joined netlists of the release run (commit 18d4ac8, shell netlist ``1795136f``), taken with the
+committed shell placement applied and the check stopped before placement::
 
     DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT=constraints/shell_placement.json \
     DGTZ_REGION_CHECK_ONLY=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json build/synth/image_a.json --lpf constraints/dgtz.lpf --pre-place flow/floorplan.py --no-route
 
-Their totals equal the utilization of the routed locked builds of the same RTL, image A's
-50,169 LUT cells, 49,342 flip-flops, 112 EBRs and 82 MULT18 (``runs/image_a_locked``) and image
-B's 61,335 LUT cells, 47,917 flip-flops, 150 EBRs and 66 MULT18 (``runs/image_b_pnr``). LUT
-figures are packed LUT sites, so a carry cell counts as two.
+Their totals equal the utilization of the routed release builds, image A's 50,155 LUT cells,
+49,602 flip-flops, 112 EBRs and 80 MULT18 and image B's 62,086 LUT cells, 50,806 flip-flops,
+153 EBRs and 64 MULT18 (``runs/release_1_0``). LUT figures are packed LUT sites, so a carry cell
+counts as two.
 
 .. list-table::
    :header-rows: 1
@@ -197,74 +196,74 @@ figures are packed LUT sites, so a carry cell counts as two.
      - EBR, A / B
      - MULT18, A / B
    * - ``system``
-     - 8,180 (71.0%)
-     - 8,180 (71.0%)
-     - 6,666 (57.9%)
-     - 6,666 (57.9%)
+     - 8,239 (71.5%)
+     - 8,239 (71.5%)
+     - 6,835 (59.3%)
+     - 6,835 (59.3%)
      - 16 / 16
      - 0 / 0
    * - ``shell_middle``
-     - 2,547 (60.3%)
-     - 2,547 (60.3%)
-     - 2,554 (60.5%)
-     - 2,554 (60.5%)
+     - 2,532 (59.9%)
+     - 2,532 (59.9%)
+     - 2,515 (59.5%)
+     - 2,515 (59.5%)
      - 0 / 0
-     - 18 / 18
+     - 16 / 16
    * - ``capture_left_core``
-     - 2,164 (64.7%)
-     - 2,164 (64.7%)
-     - 1,339 (40.0%)
-     - 1,339 (40.0%)
+     - 2,199 (65.8%)
+     - 2,199 (65.8%)
+     - 1,382 (41.3%)
+     - 1,382 (41.3%)
      - 0 / 0
      - 0 / 0
    * - ``capture_left``
-     - 6,216 (73.6%)
-     - 6,216 (73.6%)
-     - 4,917 (58.2%)
-     - 4,917 (58.2%)
+     - 6,086 (72.0%)
+     - 6,086 (72.0%)
+     - 4,899 (58.0%)
+     - 4,899 (58.0%)
      - 32 / 32
      - 0 / 0
    * - ``capture_right``
-     - 1,618 (51.1%)
-     - 1,618 (51.1%)
-     - 1,576 (49.7%)
-     - 1,576 (49.7%)
+     - 1,627 (51.4%)
+     - 1,627 (51.4%)
+     - 1,604 (50.6%)
+     - 1,604 (50.6%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_outer``
-     - 1,818 (60.8%)
-     - 1,818 (60.8%)
+     - 1,832 (61.2%)
+     - 1,832 (61.2%)
      - 1,688 (56.4%)
      - 1,688 (56.4%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_core``
-     - 2,904 (78.6%)
-     - 2,904 (78.6%)
-     - 1,797 (48.6%)
-     - 1,797 (48.6%)
+     - 2,918 (79.0%)
+     - 2,918 (79.0%)
+     - 1,874 (50.7%)
+     - 1,874 (50.7%)
      - 0 / 0
      - 0 / 0
    * - ``role_left``
      - 10,209 (54.7%)
-     - 13,702 (73.5%)
+     - 14,554 (78.0%)
      - 13,020 (69.8%)
-     - 11,369 (61.0%)
+     - 12,638 (67.8%)
      - 16 / 32
      - 32 / 24
    * - ``role_right``
      - 10,215 (53.3%)
-     - 15,054 (78.6%)
+     - 14,802 (77.3%)
      - 13,020 (68.0%)
-     - 11,935 (62.3%)
+     - 12,239 (63.9%)
      - 16 / 32
      - 32 / 24
    * - ``role_middle``
      - 4,298 (50.9%)
-     - 7,132 (84.4%)
+     - 7,297 (86.4%)
      - 2,765 (32.7%)
-     - 4,076 (48.2%)
-     - 0 / 6
+     - 5,132 (60.7%)
+     - 0 / 9
      - 0 / 0
 
 The seven shell regions carry the same counts in both images, as they must, because the shell
@@ -278,8 +277,8 @@ so each strip keeps 2,000 LUTs and 8 MULT18 for it (the ``reserve`` of each stri
 ``constraints/floorplan.json``). A role region is sized from image B's demand plus this reserve,
 which must stay at or below 80% of its LUT and flip-flop sites, because carry chains and the
 shared clock, reset and clock-enable nets of a slice keep a region from filling. Image B's demand
-is the larger of the build's count and the floorplan's ``image_b`` figure, which the region check
-recorded on commit 40b7981 (13,732, 15,095 and 7,081 LUT sites).
+is the larger of the build's count and the floorplan's ``image_b`` figure, which is the count of
+commit 18d4ac8 (14,554, 14,802 and 7,297 LUT sites).
 
 .. list-table::
    :header-rows: 1
@@ -292,45 +291,48 @@ recorded on commit 40b7981 (13,732, 15,095 and 7,081 LUT sites).
      - Fill
      - Free LUTs at 80%
      - Free LUTs at 90%
-     - Free MULT18
+     - MULT18 free beyond the reserve
    * - ``role_left``
      - 18,648
-     - 13,732
+     - 14,554
      - 2,000
-     - 15,732
-     - 84.4%
-     - 1,186
-     - 3,051
-     - 24
+     - 16,554
+     - 88.8%
+     - none (1,636 over)
+     - 229
+     - 16
    * - ``role_right``
      - 19,152
-     - 15,095
+     - 14,802
      - 2,000
-     - 17,095
-     - 89.3%
-     - 226
-     - 2,141
-     - 24
+     - 16,802
+     - 87.7%
+     - none (1,481 over)
+     - 434
+     - 16
    * - ``role_middle``
      - 8,448
-     - 7,132
+     - 7,297
      - 0
-     - 7,132
-     - 84.4%
-     - none (374 over)
-     - 471
+     - 7,297
+     - 86.4%
+     - none (539 over)
+     - 306
      - 20
 
-The 80% rule is not met: image B alone already takes more than 80% of the role middle, and with
-the reserve the strips need 84.4% and 89.3%. The floorplan carries a written waiver to 90%, which
-every build prints as a ``WAIVED:`` line, and the ``region-e2`` check runs without it and fails,
-listed in ``tests/known_misses.list`` (README known issue 2). Image B did place with every cell
-in its region in role strips shrunk by seven logic rows each (2,072 and 2,128 LUT sites, the
-reserve's share), with the heap placer on seed 3 and the RTL of commit 709b45a, at 82.8%, 88.7%
-and 84.4% of the remaining LUT sites (``runs/image_b_pnr``). That placement was not routed.
+The 80% rule is not met: image B alone already takes 86.4% of the role middle, and with the
+reserve the strips need 88.8% and 87.7%. To stay within the waiver, the divider and mover of
+channel 1 of the pair at channel 10 sit in the role middle, next to the right strip, and those
+of the pair at channel 4 in the left strip, beside that pair's datapath (commit 18d4ac8).
+
+The floorplan carries a written waiver to 90%, which every build prints as a ``WAIVED:`` line,
+and the ``region-e2`` check runs without it and fails, listed in ``tests/known_misses.list``
+(README known issue 2). Image B was also placed and routed on the committed shell placement in
+role strips shrunk by seven logic rows each (2,072 and 2,128 LUT sites, the reserve's share)
+with ``--shrink-role`` (``runs/release_1_0``, section on the reserve).
 
 The strips' EBRs are all used by image B, so the later change must not need block RAM in the
-strips. The role middle has 14 free EBRs and 20 free MULT18 sites.
+strips. The role middle has 11 free EBRs and 20 free MULT18 sites.
 
 Why the layout is drawn this way
 --------------------------------
@@ -370,22 +372,22 @@ The pictures are drawn by ``flow/placement_picture.py`` from a build's site dump
 block per tile, in these colours: role orange, ADC captures red, sample alignment yellow, front
 ends dark blue, other processing units light blue, system units green.
 
-.. figure:: ../runs/image_a_locked/placement_reference.png
-   :alt: placed image A, reference build
+.. figure:: ../runs/release_1_0/placement_image_a.png
+   :alt: placed image A, locked build
 
-   Image A, the reference build whose shell sites are the committed placement (``r10``, seed 3,
-   RTL of commit 57833c9, ``runs/image_a_locked``).
+   Image A, locked build on the committed placement (seed 1, release run of commit 18d4ac8,
+   ``runs/release_1_0``).
 
-.. figure:: ../runs/image_b_pnr/placement_image_b.png
+.. figure:: ../runs/release_1_0/placement_image_b.png
    :alt: placed image B, locked build
 
-   Image B, locked build on the committed placement (seed 1, RTL of commit 57833c9,
-   ``runs/image_b_pnr``). Its shell pixels are the same as image A's, because every shell cell
+   Image B, locked build on the committed placement (seed 4, release run of commit 18d4ac8,
+   ``runs/release_1_0``). Its shell pixels are the same as image A's, because every shell cell
    sits at the same site.
 
-The release compares the placed site of every shell cell in the two routed images. On the
-committed placement each of image B's seeds 1 to 4 compared with image A's build of the same seed
-and with the reference at 0 differences over 46,445 shell cells.
+The release compares the placed site of every shell cell in the two routed images. In the
+release run each routed build compared with the committed placement, and image A's and image
+B's builds of seeds 1 and 4 with each other, at 0 differences over 46,689 shell cells.
 
 What was not checked
 --------------------

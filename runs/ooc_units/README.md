@@ -1135,6 +1135,6 @@ side, while the release builds ran on the same machine:
 | 3 | 101.4 | the pair at channel 0: `pulse_hits` opening register into the entry ring's tail |
 
 All three are inside a pair, as on commit d6dbab9 (107.7, 101.1 and 101.5 MHz), and mostly
-routing. The role misses its margin on every seed; in the full device the processing clock's
-80 MHz leaves these paths about 2.5 ns of slack (`runs/release_1_0`).
+routing. The role misses its margin on every seed. In the full device image B's locked builds
+met the processing clock at 92.4 and 88.4 MHz on seeds 1 and 4 (`runs/release_1_0`).
 
