@@ -1539,8 +1539,9 @@ Triggers and samples
      - ``dgtz_role``
      - ``tb_role_a``, case ``capture_fault``
 
-In image B, a write to the settings of a running channel takes effect at the sample that the
-pulse processor's section states.
+In image B, a write to the settings of a running channel reads back at once but takes effect,
+for all of that channel's settings together, at the channel's next start (image B's register
+section gives the latencies).
 
 Event path and memory
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1622,8 +1623,9 @@ Event path and memory
      - ``wave_readout``
      - none
 
-Image B's merge sends the hits of all channels as one stream, in the order that the pulse
-processor's section states for hits that reach it together.
+Image B's merge sends the hits of all channels as one stream in order of the ``sample_index``
+of their time sample, then fraction, then channel, which is the order of sync epoch and time,
+whenever and in whatever order they reach it.
 
 Network
 ~~~~~~~
