@@ -512,3 +512,18 @@ through. The smoke case must end with ``FAIL smoke: N errors``. A build failure 
 not count. ``make -j2 netlist-smoke`` runs both images and this check, and ``make release``
 runs it. The ``netlist-smoke`` row of ``tests/checks.list`` runs the two images alone
 (``make -j2 netlist-images``), to keep CI near twenty minutes.
+
+Release sign-off
+----------------
+
+``make release`` runs ``flow/release.py`` from a clean checkout. It first checks that the tree has
+no local changes, that ``constraints/shell_placement.json`` names its reference build, and that
+both images synthesize to the shell netlist the placement was taken from. It then runs both
+images locked on seeds 1 to 4 beside the long simulation sets (``r1-long``, ``r2-long`` and
+``rate-a`` or ``rate-b`` of each image), line coverage, the netlist smoke tests with their
+planted fault and both four-state runs. For each routed build it reads timing with hold, runs
+the membership and crossing checks and packs the bitstream, and it compares each build's shell
+sites with the committed placement and with the other image of the same seed. A build that
+does not finish or a report that is missing fails its rows. The run writes
+``build/release/summary.txt`` with the commit and ends with ``N passed, N failed``.
+``flow/release_tables.py`` prints the tables of the run record from the build folders.
