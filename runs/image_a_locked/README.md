@@ -1,5 +1,8 @@
 # Image A: reference and locked builds on the disjoint layout
 
+The builds here are on earlier shell netlists and placements. The frozen shell's reference
+and its locked builds of both images are recorded in `runs/release_1_0`.
+
 Every run here is image A, placed with the static placer and routed with router2 through
 `flow/pnr.py`, with no allow-fail or allow-unconstrained option. The committed placement's runs
 use the RTL of commit 57833c9 (shell netlist `0c11e073`), the third layout's first placement the

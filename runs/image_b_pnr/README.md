@@ -1,5 +1,8 @@
 # Image B: placement in the role regions, locked and unlocked builds
 
+The builds here are on earlier shell netlists and placements. The frozen shell's reference
+and its locked builds of both images are recorded in `runs/release_1_0`.
+
 The committed placement's runs are the RTL of commit 57833c9 (shell netlist `0c11e073`); the
 first placement's locked builds and the shrunk-region placement are the RTL of commit 709b45a
 (shell netlist `9d12b514`, image B's role after its out-of-context timing work). The earlier
