@@ -66,7 +66,9 @@ script or setting it reads has changed.
 
 `make release` ran once from a clean clone of commit 18d4ac8 with an empty build folder
 (`runs/release_1_0`) and ended with `45 passed, 18 failed`. The 18 failures are four of the
-eight locked builds, each counted in several rows.
+eight locked builds, each counted in several rows. The clean-clone CI run of commit b6580c4
+(`.ci/run` with an empty HOME) ended with `44 passed, 0 failed` in 19.8 minutes, with
+`region-e2` as its listed miss, while three place-and-route runs shared the machine.
 
 | Item | State | Figure |
 |---|---|---|
@@ -88,21 +90,21 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 | Target | State | Figure and source |
 |---|---|---|
-| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks, CI_RUN |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in CI_RUN; `r1-long` of both images (16 seeds, three locks each) in the release run of commit 18d4ac8 |
+| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit b6580c4 |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit b6580c4; `r1-long` of both images (16 seeds, three locks each) in the release run of commit 18d4ac8 |
 | Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant over 112 locks of image A and 120 of image B (`r2-long` of each, release run of commit 18d4ac8) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in CI_RUN; `drift-r` on commit 739ae7a |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in CI_RUN |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in CI_RUN |
-| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in CI_RUN |
-| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in CI_RUN |
-| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in CI_RUN (the channel's next start, `doc/interface.rst`) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit b6580c4; `drift-r` on commit 739ae7a |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit b6580c4 |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit b6580c4 |
+| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit b6580c4 |
+| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit b6580c4 |
+| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit b6580c4 (the channel's next start, `doc/interface.rst`) |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit 18d4ac8 |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.8 MB/s, release run of commit 18d4ac8 |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.42% in `rate-a` |
 | Testbench covers 90% of the RTL's lines | met | 4,497 of 4,895 lines (91.9%), release run of commit 18d4ac8 |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
-| Planted bugs caught by CI | met | 17 rows of `tests/mutants/table.csv` in CI_RUN |
+| Planted bugs caught by CI | met | 17 rows of `tests/mutants/table.csv` in the clean-clone CI run of commit b6580c4 |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 189.5 to 208.5 of 187 (commits 67e98e1 and 50ec51d), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 102.4, 105.4 and 101.4 of 107 (commit a057be4, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all routed builds of the release run; image B and the reserve need 88.8%, 87.7% and 86.4% of the role regions (known issue 2, `region-e2` listed miss) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,689 shell cells in the six routed release builds, against the placement and between the images (release run of commit 18d4ac8) |
@@ -122,7 +124,10 @@ Every missed target, failing test and part not yet built, with its reason.
    12.4 ns across the die, which a two-level copy tree would take apart). Image B's seeds 2 and 3
    sat in the static placer's strict legaliser for 20 minutes in the first placement stage and
    were stopped; `flow/pnr.py` now places such a stage again with the heap placer (commit
-   d312816), which the release run did not have. BH_ITEM
+   d312816), which the release run did not have. Run again outside the release with the heap
+   placer's first stage, both seeds placed with 15 to 18% more wire than seeds 1 and 4 and
+   were still routing with about 2,125 to 2,255 overused wires at iteration 387 to 402 when this
+   tree was landed, so their timing is not known.
 2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
    E2). With the reserve, image B needs 88.8%, 87.7% and 86.4% of the left, right and middle
    role regions' LUT sites (region check of commit 18d4ac8). The shell's regions are filled to
@@ -132,7 +137,10 @@ Every missed target, failing test and part not yet built, with its reason.
    build prints, and the `region-e2` check runs without it and fails, listed in
    `tests/known_misses.list`. To stay inside the waiver, the divider and mover of channel 1 of
    the pair at channel 10 sit in the role middle and those of the pair at channel 4 in the left
-   strip, apart from the rest of their hits blocks (commit 18d4ac8). E2_ITEM
+   strip, apart from the rest of their hits blocks (commit 18d4ac8). Image B did place on the committed shell placement in
+   strips shrunk by the reserve's rows, every cell in its region, but router2 still had 15,654
+   overused wires at its 72nd iteration when it was stopped (`runs/release_1_0`), so routing
+   with the reserve taken out is not shown.
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
