@@ -15,6 +15,31 @@ CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_cl
                  "rx_clk": 125.0}
 
 
+LEGALISE_STALL_MINUTES = 8
+
+
+def wait_first_stage(stage, log, limit_minutes):
+    """Wait for a first stage; a reason string if it must be stopped, empty once it has ended."""
+    start = time.time()
+    last_size, last_change = -1, time.time()
+    while stage.poll() is None:
+        time.sleep(20)
+        if not limit_minutes:
+            continue
+        if time.time() - start > limit_minutes * 60:
+            return f"did not finish in {limit_minutes} minutes"
+        size = os.path.getsize(log) if os.path.exists(log) else 0
+        if size != last_size:
+            last_size, last_change = size, time.time()
+            continue
+        with open(log, errors="replace") as handle:
+            lines = handle.read().strip().splitlines()
+        if lines and "Strict legalising" in lines[-1] and \
+                time.time() - last_change > LEGALISE_STALL_MINUTES * 60:
+            return f"sat in the strict legaliser for {LEGALISE_STALL_MINUTES} minutes"
+    return ""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--image", required=True)
@@ -54,6 +79,8 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    if os.path.exists(os.path.join(args.out, "first_stage.json")):
+        os.remove(os.path.join(args.out, "first_stage.json"))
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
                            text=True).stdout.strip()
@@ -64,34 +91,40 @@ def main():
     # second keeps its role sites, moves the shell to its committed sites and refines the role.
     if args.placement and not args.role_start and not args.no_route:
         first = os.path.join(args.out, "first_stage")
-        placers = [args.first_placer or args.placer]
-        # The static placer's strict legaliser loops without limit when a cluster finds no free
-        # site in its region, which two of image B's seeds hit at 88% role fill. After the time
-        # limit the first stage is placed again with the heap placer, which fails or finishes.
-        if placers[0] == "static":
-            placers.append("heap")
-        for placer in placers:
+        # The static placer's strict legaliser searches without limit when a cluster finds no
+        # free site in its region, which two of image B's seeds hit at 88% role fill, while the
+        # seeds that legalise do so in seconds. A first stage whose log has ended in that step for
+        # LEGALISE_STALL_MINUTES is stopped and placed again from another seed (the build's seed
+        # plus 100, then 200), and after that with the heap placer, which fails or finishes.
+        first_placer = args.first_placer or args.placer
+        attempts = [(first_placer, args.seed)]
+        if first_placer == "static":
+            attempts += [("static", args.seed + 100), ("static", args.seed + 200), ("heap", args.seed)]
+        code = 1
+        for placer, first_seed in attempts:
             command = [sys.executable, os.path.abspath(__file__), "--image", args.image,
-                       "--seed", str(args.seed), "--json", args.json, "--lpf", args.lpf,
+                       "--seed", str(first_seed), "--json", args.json, "--lpf", args.lpf,
                        "--floorplan", args.floorplan, "--placer", placer,
                        "--heap-timeout", str(args.heap_timeout if placer == args.placer else 0),
                        "--place-only", "--out", first]
             command += (["--role-fill", str(args.role_fill)] if args.role_fill else [])
             command += (["--shrink-role"] if args.shrink_role else [])
             stage = subprocess.Popen(command, start_new_session=True)
-            try:
-                code = stage.wait(timeout=args.first_stage_minutes * 60 if placer == "static" else None)
-            except subprocess.TimeoutExpired:
+            stalled = wait_first_stage(stage, os.path.join(first, "nextpnr.log"),
+                                       args.first_stage_minutes if placer == "static" else 0)
+            if stalled:
                 os.killpg(stage.pid, signal.SIGKILL)
                 stage.wait()
-                print(f"FIRST STAGE: the {placer} placer did not finish in {args.first_stage_minutes} minutes")
+                print(f"FIRST STAGE: the {placer} placer on seed {first_seed} {stalled}")
                 continue
+            code = stage.returncode
+            summary_first = {"placer": placer, "seed": first_seed}
             break
-        else:
-            code = 1
         if code:
             print(f"FIRST STAGE FAILED: {first}")
             return 1
+        with open(os.path.join(args.out, "first_stage.json"), "w") as handle:
+            json.dump(summary_first, handle)
         args.role_start = os.path.join(first, "shell_sites_all.json")
 
     env = dict(os.environ)
@@ -148,6 +181,8 @@ def main():
                "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,
                "alt_weights": not args.default_weights, "role_start": args.role_start,
                "place_only": args.place_only,
+               "first_stage": (json.load(open(os.path.join(args.out, "first_stage.json")))
+                               if os.path.exists(os.path.join(args.out, "first_stage.json")) else None),
                "minutes": round(minutes, 1)}
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""

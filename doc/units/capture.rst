@@ -183,10 +183,11 @@ Capture registers
 
 Offsets from ``REG_CAPL_BASE`` or ``REG_CAPR_BASE``. An unmapped address, or a write
 to a read-only register, is acknowledged with ``reg_err``. Every request gets exactly
-one ``reg_ack``, two cycles after ``reg_req``. The first cycle registers the decode of
+one ``reg_ack``, three cycles after ``reg_req``. The first cycle registers the decode of
 the address, which the register bridge holds until the answer, as one flag per case and
-a copy of the lane index. The second cycle picks the addressed lane's values by that copy
-and reads, so a lane register shows its value at the read.
+a copy of the lane index. The second cycle picks the addressed lane's values in each group
+of four lanes by that copy, next to those lanes, and the third picks the group and reads.
+A lane register therefore shows its value one cycle before the acknowledge.
 
 =================== ====== ===========================================================
 Offset              Access Contents
@@ -572,8 +573,8 @@ Case                     Checks
 ======================== ===============================================================
 training                 training from stored tap 0; every lane with an eye and a word;
                          lane 0 between taps 28 and 98; no lane 8 on ADC L; decode error
-                         on an unmapped register; acknowledge two cycles after the
-                         request; stored tap kept through a capture-domain reset
+                         on an unmapped register; acknowledge three cycles after
+                         the request; stored tap kept through a capture-domain reset
 powerup (R1)             full power-ups with new phases, divider start edges, skew and
                          drift, stored taps 0 and 127 in turn; one pulse on all 16
                          channels at one crate edge lands on one ``sample_index``

@@ -858,12 +858,13 @@ module adc_capture
 
   assign bit_offset = {1'b0, frame_start};
 
-  // Register block in two stages: the decode of the held address, then the read. The
-  // address arrives from the register bridge with the request, so the decode stage keeps
-  // to a few LUTs per flag and a copy of the lane index, and the lane values are picked by
-  // that copy in the read. Picking them by the address itself spread the bridge's address
-  // over every lane register and set ADC R's clock in the full device. The decoded cases
-  // exclude each other, so the read is an OR of them. Writes use the low bits only.
+  // Register block in three stages: the decode of the held address, the pick of the
+  // addressed lane within each group of four, then the read. The address arrives from the
+  // register bridge with the request, so the decode stage keeps to a few LUTs per flag and a
+  // copy of the lane index. The lane values sit with their lanes across the capture box, and
+  // one step from that copy to the read data set ADC R's clock in the full device, so each
+  // group is picked next to its lanes first. The decoded cases exclude each other, so the
+  // read is an OR of them. Writes use the low bits only.
   logic [3:0] lane_index;
   logic       lane_valid;
   logic       unused_wdata;
@@ -897,22 +898,10 @@ module adc_capture
       stored_tap[decode_index] <= reg_wdata[6:0];
   end
 
-  // Read data of each case
-  logic [REG_DATA_BITS-1:0] stored_read, lane_read, control_read, errors_read, status_read;
+  // Unit registers
+  logic [REG_DATA_BITS-1:0] control_read, errors_read, status_read;
 
   always_comb begin
-    stored_read = '0;
-    lane_read   = '0;
-    if (decode_stored) stored_read[6:0] = stored_tap[decode_index];
-    if (decode_lane) begin
-      lane_read[6:0]   = tap[decode_index];
-      lane_read[14:8]  = best_width[decode_index];
-      lane_read[19:16] = lane_position[decode_index];
-      lane_read[24]    = delay_limit[decode_index];
-      lane_read[25]    = have_eye[decode_index];
-      lane_read[26]    = word_found[decode_index];
-    end
-
     control_read = {31'd0, track_enable};
     errors_read  = {correction_count, lock_error_count};
 
@@ -930,6 +919,54 @@ module adc_capture
     status_read[31]    = 1'(SIDE);
   end
 
+  // Pick within each group
+  logic                                 read_req, read_error;
+  logic [1:0]                           read_group;
+  logic [GROUPS-1:0][REG_DATA_BITS-1:0] read_lanes;
+  logic [REG_DATA_BITS-1:0]             read_unit;
+
+  function automatic logic [REG_DATA_BITS-1:0] lane_word(input int lane);
+    logic [REG_DATA_BITS-1:0] word;
+    word = '0;
+    if (decode_stored) word[6:0] = stored_tap[lane];
+    if (decode_lane) begin
+      word[6:0]   = tap[lane];
+      word[14:8]  = best_width[lane];
+      word[19:16] = lane_position[lane];
+      word[24]    = delay_limit[lane];
+      word[25]    = have_eye[lane];
+      word[26]    = word_found[lane];
+    end
+    return word;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      read_lanes[group] <= '0;
+      for (int member = 0; member < 4; member++)
+        if (decode_index[1:0] == 2'(member) && 4 * group + member < LANES)
+          read_lanes[group] <= lane_word(4 * group + member);
+    end
+    read_group <= 2'(decode_index >> 2);
+    read_unit  <= (decode_control ? control_read : '0) | (decode_errors ? errors_read : '0) |
+                  (decode_status ? status_read : '0);
+    read_error <= !(decode_stored || decode_lane || decode_control || decode_errors || decode_status);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_req <= 1'b0;
+    else     read_req <= decode_req;
+  end
+
+  // Read
+  logic [REG_DATA_BITS-1:0] lane_read;
+
+  always_comb begin
+    lane_read = '0;
+    for (int group = 0; group < GROUPS; group++)
+      if (read_group == 2'(group)) lane_read = read_lanes[group];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ack      <= 1'b0;
@@ -937,12 +974,10 @@ module adc_capture
       reg_rdata    <= '0;
       track_enable <= 1'b1;
     end else begin
-      reg_ack   <= decode_req;
-      reg_err   <= decode_req && !(decode_stored || decode_lane || decode_control || decode_errors || decode_status);
+      reg_ack   <= read_req;
+      reg_err   <= read_req && read_error;
       reg_rdata <= '0;
-      if (decode_req)
-        reg_rdata <= stored_read | lane_read | (decode_control ? control_read : '0) |
-                     (decode_errors ? errors_read : '0) | (decode_status ? status_read : '0);
+      if (read_req) reg_rdata <= lane_read | read_unit;
       if (decode_req && decode_control && decode_write) track_enable <= reg_wdata[0];
     end
   end

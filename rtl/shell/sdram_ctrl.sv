@@ -79,11 +79,21 @@ module sdram_ctrl #(
 
   state_t      state;
   logic [2:0]  init_step;
-  logic [13:0] powerup_count;
-  logic [4:0]  wait_count;
-  logic [3:0]  ras_count;
-  logic [3:0]  rc_count;
-  logic [8:0]  beat_count;
+  // Each timer holds its remaining cycles less one and stops at -1, so its top bit is the
+  // done flag. Compares against zero were four LUT levels of the path into the first
+  // register stage, which set the system clock in the full device.
+  logic [14:0] powerup_count;
+  logic [5:0]  wait_count;
+  logic [4:0]  ras_count;
+  logic [4:0]  rc_count;
+  logic [9:0]  beat_count;
+  logic        powerup_done, wait_done, ras_done, rc_done, beat_last;
+
+  assign powerup_done = powerup_count[14];
+  assign wait_done    = wait_count[5];
+  assign ras_done     = ras_count[4];
+  assign rc_done      = rc_count[4];
+  assign beat_last    = beat_count[9];
   logic [9:0]  refresh_count;
   logic        refresh_pending;
 
@@ -112,7 +122,7 @@ module sdram_ctrl #(
       hold_valid <= 1'b0;
     end else if (cmd_valid && cmd_ready) begin
       hold_valid <= 1'b1;
-    end else if (state == S_IDLE && hold_valid && !refresh_pending && wait_count == 0 && rc_count == 0) begin
+    end else if (state == S_IDLE && hold_valid && !refresh_pending && wait_done && rc_done) begin
       hold_valid <= 1'b0;
     end
   end
@@ -134,7 +144,7 @@ module sdram_ctrl #(
       refresh_count   <= '0;
       refresh_pending <= 1'b0;
     end else begin
-      if (state == S_IDLE && refresh_pending && wait_count == 0)
+      if (state == S_IDLE && refresh_pending && wait_done)
         refresh_pending <= 1'b0;
       if (refresh_count == 10'(REFRESH_INTERVAL - 1)) begin
         refresh_count   <= '0;
@@ -150,11 +160,11 @@ module sdram_ctrl #(
     if (rst) begin
       state           <= S_INIT;
       init_step       <= 3'(INIT_WAIT);
-      powerup_count   <= 14'(POWERUP_CYCLES);
-      wait_count      <= '0;
-      ras_count       <= '0;
-      rc_count        <= '0;
-      beat_count      <= '0;
+      powerup_count   <= 15'(POWERUP_CYCLES - 1);
+      wait_count      <= '1;
+      ras_count       <= '1;
+      rc_count        <= '1;
+      beat_count      <= '1;
       burst_write     <= 1'b0;
       burst_bank      <= '0;
       burst_column    <= '0;
@@ -169,61 +179,61 @@ module sdram_ctrl #(
       stage_mask      <= 1'b1;
       stage_read_beat <= 1'b0;
       wr_ready        <= 1'b0;
-      if (wait_count != 0) wait_count <= wait_count - 1'b1;
-      if (ras_count != 0)  ras_count  <= ras_count - 1'b1;
-      if (rc_count != 0)   rc_count   <= rc_count - 1'b1;
+      if (!wait_done) wait_count <= wait_count - 1'b1;
+      if (!ras_done)  ras_count  <= ras_count - 1'b1;
+      if (!rc_done)   rc_count   <= rc_count - 1'b1;
 
       case (state)
         // Power-up delay, PRECHARGE ALL, two refreshes, mode register
         S_INIT: begin
           if (init_step == 3'(INIT_WAIT)) begin
             stage_command <= CMD_INHIBIT;
-            if (powerup_count != 0) begin
+            if (!powerup_done) begin
               powerup_count <= powerup_count - 1'b1;
             end else begin
               stage_command <= CMD_PRECHARGE;
               stage_a       <= 13'h0400;
-              wait_count    <= 5'(T_RP - 1);
+              wait_count    <= 6'(T_RP - 2);
               init_step     <= 3'(INIT_REFRESH);
             end
-          end else if (wait_count == 0) begin
+          end else if (wait_done) begin
             if (init_step == 3'(INIT_MODE)) begin
               stage_command <= CMD_MODE;
               stage_ba      <= 2'b00;
               stage_a       <= MODE_WORD;
-              wait_count    <= 5'(T_MRD - 1);
+              wait_count    <= 6'(T_MRD - 2);
               init_step     <= 3'(INIT_DONE);
             end else if (init_step == 3'(INIT_DONE)) begin
               state <= S_IDLE;
             end else begin
               stage_command <= CMD_REFRESH;
-              wait_count    <= 5'(T_RFC - 1);
+              wait_count    <= 6'(T_RFC - 2);
               init_step     <= init_step + 1'b1;
             end
           end
         end
 
         S_IDLE: begin
-          if (wait_count == 0 && refresh_pending) begin
+          if (wait_done && refresh_pending) begin
             stage_command <= CMD_REFRESH;
-            wait_count    <= 5'(T_RFC - 1);
-          end else if (wait_count == 0 && rc_count == 0 && hold_valid) begin
+            wait_count    <= 6'(T_RFC - 2);
+          end else if (wait_done && rc_done && hold_valid) begin
             stage_command <= CMD_ACTIVE;
             stage_ba      <= hold_addr[10:9];
             stage_a       <= hold_addr[23:11];
             burst_write   <= hold_write;
             burst_bank    <= hold_addr[10:9];
             burst_column  <= hold_addr[8:0];
-            beat_count    <= 9'(hold_words - 1'b1);
-            wait_count    <= 5'(T_RCD - 1);
-            ras_count     <= 4'(T_RAS - 1);
-            rc_count      <= 4'(T_RC - 1);
+            beat_count    <= 10'(hold_words) - 10'd2;
+            wait_count    <= 6'(T_RCD - 2);
+            ras_count     <= 5'(T_RAS - 2);
+            rc_count      <= 5'(T_RC - 2);
             state         <= S_ACTIVATE;
           end
         end
 
         S_ACTIVATE: begin
-          if (wait_count == 0) begin
+          if (wait_done) begin
             stage_command   <= burst_write ? CMD_WRITE : CMD_READ;
             stage_ba        <= burst_bank;
             stage_a         <= {4'b0000, burst_column};
@@ -235,11 +245,11 @@ module sdram_ctrl #(
         end
 
         S_BURST: begin
-          if (beat_count == 0) begin
+          if (beat_last) begin
             // DQM stays low on a read so that the last word, masked two edges later, comes out
             stage_command <= CMD_TERMINATE;
             stage_mask    <= burst_write;
-            wait_count    <= burst_write ? 5'(WRITE_RECOVERY) : 5'd0;
+            wait_count    <= burst_write ? 6'(WRITE_RECOVERY - 1) : '1;
             state         <= S_TERMINATE;
           end else begin
             beat_count      <= beat_count - 1'b1;
@@ -250,11 +260,11 @@ module sdram_ctrl #(
         end
 
         S_TERMINATE: begin
-          if (wait_count == 0 && ras_count == 0) begin
+          if (wait_done && ras_done) begin
             stage_command <= CMD_PRECHARGE;
             stage_ba      <= burst_bank;
             stage_a       <= 13'h0000;
-            wait_count    <= 5'(T_RP - 1);
+            wait_count    <= 6'(T_RP - 2);
             state         <= S_IDLE;
           end
         end

@@ -191,6 +191,9 @@ module capture_tb #(
     #1;
     capl_reg_req = 1'b0;
     capr_reg_req = 1'b0;
+    if (right ? capr_reg_ack : capl_reg_ack) fail("capture register acknowledged two cycles early");
+    if (right) @(posedge capr_clk); else @(posedge capl_clk);
+    #1;
     if (right ? capr_reg_ack : capl_reg_ack) fail("capture register acknowledged a cycle early");
     if (right) @(posedge capr_clk); else @(posedge capl_clk);
     #1;
