@@ -575,6 +575,22 @@ training                 training from stored tap 0; every lane with an eye and 
                          lane 0 between taps 28 and 98; no lane 8 on ADC L; decode error
                          on an unmapped register; acknowledge three cycles after
                          the request; stored tap kept through a capture-domain reset
+registers                both ADCs against the register map: stored taps 0 at
+                         configuration; distinct taps on every lane, then their
+                         complements, read back exactly in other orders and in the
+                         access right after each write; CONTROL takes 0 and 1;
+                         ``reg_err`` on 14 unmapped offsets, on lane 8 of ADC L and on
+                         writes to every read-only register, with nothing changed;
+                         after training, every lane's eye found, at least 8 taps wide
+                         and centred on its tap (lane 0 within taps 28 to 98), its word
+                         found within three bits of lane 0's, which equals
+                         ``bit_offset``; each capture
+                         reset alone with a read in flight, then an access in the first
+                         cycle with the reset low, stored taps kept, ERRORS cleared and
+                         ADC R's CONTROL back at 1. A monitor on each capture clock
+                         requires ``reg_ack`` exactly three cycles after every
+                         ``reg_req`` and never in reset, with at least 50 back-to-back
+                         requests per ADC
 powerup (R1)             full power-ups with new phases, divider start edges, skew and
                          drift, stored taps 0 and 127 in turn; one pulse on all 16
                          channels at one crate edge lands on one ``sample_index``
@@ -612,8 +628,12 @@ primitive checks in Verilator and the training case in Icarus. Each check was se
 on a mutated copy of the RTL or its models: swapped ``IDDRX2F`` bit order, R frames paired
 one strobe off, the rounding of the strobe choice removed, the stall detector removed,
 drift tracking disabled, the decode error removed, and in ``primitives_tb`` a reversed
-word and a delay line that runs past tap 127. The dropout case was run against
-``sample_align`` and ``frame_slots`` without the arrival check, where it fails on every
+word and a delay line that runs past tap 127. The registers case passes in Verilator on
+seeds 1, 2 and 3 and once in Icarus, and it failed on each of five mutated copies of
+``adc_capture``: the acknowledge a cycle early, lane 8's read taken from group 0, a decode
+that ignores address bits 7 to 5, CONTROL left out of the reset, and a request dropped in
+the first cycle after a reset. The dropout case was run against ``sample_align`` and
+``frame_slots`` without the arrival check, where it fails on every
 seed tried. With seeds 1, 2, 3 and 5 it let disturbed samples through at 3, 7, 2 and 6 of
 the 16 start points. At 10 of those the stall detector never fired, so no fault came and
 the time base went on two samples off. At the others the fault came one strobe late. With

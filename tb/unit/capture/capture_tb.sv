@@ -178,11 +178,9 @@ module capture_tb #(
     spi_write(1'b1, 13'h00D, pattern);
   endtask
 
-  // Capture register access
-  task automatic cap_access(input bit right, input bit write, input logic [15:0] address,
-                            input logic [31:0] value, output logic [31:0] data, output logic error);
-    if (right) @(posedge capr_clk); else @(posedge capl_clk);
-    #1;
+  // Capture register access, the request raised at once
+  task automatic cap_request(input bit right, input bit write, input logic [15:0] address,
+                             input logic [31:0] value, output logic [31:0] data, output logic error);
     reg_write = write;
     reg_addr  = address;
     reg_wdata = value;
@@ -200,6 +198,14 @@ module capture_tb #(
     if (!(right ? capr_reg_ack : capl_reg_ack)) fail("capture register access not acknowledged");
     data  = right ? capr_reg_rdata : capl_reg_rdata;
     error = right ? capr_reg_err : capl_reg_err;
+  endtask
+
+  // Capture register access from the next capture edge
+  task automatic cap_access(input bit right, input bit write, input logic [15:0] address,
+                            input logic [31:0] value, output logic [31:0] data, output logic error);
+    if (right) @(posedge capr_clk); else @(posedge capl_clk);
+    #1;
+    cap_request(right, write, address, value, data, error);
   endtask
 
   // Randomized board and power-up conditions
@@ -371,6 +377,333 @@ module capture_tb #(
     if (!ok) fail("training after a capture-domain reset failed");
     relock(ok);
     if (!ok) fail($sformatf("sample alignment failed, status 0x%08x", align_status));
+  endtask
+
+  // Acknowledge monitor of the registers case. It samples on the falling capture edge, clear
+  // of the design's and the testbench's changes, and keeps the last four request cycles.
+  bit       watch_acks = 1'b0;
+  bit [3:0] request_history [2];
+  bit       last_ack [2];
+  bit       last_reset [2];
+  int       acks_counted [2];
+  int       back_to_back [2];
+  int       first_cycle [2];
+
+  task automatic watch_ack(input bit right, input logic reset, input logic request, input logic ack);
+    request_history[right] = {request_history[right][2:0], request === 1'b1};
+    if (watch_acks) begin
+      if (reset !== 1'b0) begin
+        if (ack !== 1'b0) fail($sformatf("ADC %s reg_ack %b while its capture domain is in reset",
+                                         right ? "R" : "L", ack));
+        request_history[right] = '0;
+      end else begin
+        if (ack !== request_history[right][3])
+          fail($sformatf("ADC %s reg_ack %b, requests 3, 2 and 1 cycles before %b %b %b",
+                         right ? "R" : "L", ack, request_history[right][3], request_history[right][2],
+                         request_history[right][1]));
+        if (ack === 1'b1) acks_counted[right]++;
+        if (request === 1'b1 && last_ack[right]) back_to_back[right]++;
+        if (request === 1'b1 && last_reset[right]) first_cycle[right]++;
+      end
+    end
+    last_ack[right]   = ack === 1'b1;
+    last_reset[right] = reset !== 1'b0;
+  endtask
+
+  always @(negedge capl_clk) watch_ack(1'b0, capl_rst, capl_reg_req, capl_reg_ack);
+  always @(negedge capr_clk) watch_ack(1'b1, capr_rst, capr_reg_req, capr_reg_ack);
+
+  // Expected register contents
+  logic [6:0] stored_tap [2][9];
+  logic [6:0] new_tap [2][9];
+  bit         control [2];
+  bit         control_known [2];
+
+  task automatic expect_read(input bit right, input logic [15:0] address, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+    logic        error;
+    cap_access(right, 1'b0, address, '0, data, error);
+    if (error !== 1'b0 || data !== expected)
+      fail($sformatf("ADC %s %s (0x%03x) read 0x%08x with reg_err %b, expected 0x%08x",
+                     right ? "R" : "L", what, address, data, error, expected));
+  endtask
+
+  task automatic expect_error(input bit right, input bit write, input logic [15:0] address,
+                              input logic [31:0] value);
+    logic [31:0] data;
+    logic        error;
+    string       access;
+    access = write ? "write" : "read";
+    cap_access(right, write, address, value, data, error);
+    if (error !== 1'b1)
+      fail($sformatf("ADC %s %s of 0x%03x answered without reg_err", right ? "R" : "L", access, address));
+  endtask
+
+  task automatic write_tap(input bit right, input int lane, input logic [6:0] tap);
+    logic [31:0] data;
+    logic        error;
+    cap_access(right, 1'b1, CAP_LANE_DELAY + 16'(lane), 32'(tap), data, error);
+    if (error !== 1'b0) fail($sformatf("ADC %s write of lane %0d stored tap answered with reg_err",
+                                       right ? "R" : "L", lane));
+    stored_tap[right][lane] = tap;
+  endtask
+
+  task automatic write_control(input bit right, input bit value);
+    logic [31:0] data;
+    logic        error;
+    cap_access(right, 1'b1, CAP_CONTROL, 32'(value), data, error);
+    if (error !== 1'b0) fail($sformatf("ADC %s write of CONTROL answered with reg_err", right ? "R" : "L"));
+    control[right]       = value;
+    control_known[right] = 1'b1;
+  endtask
+
+  // Every stored tap, lanes in a stride order that differs from the write order, then CONTROL
+  task automatic check_taps(input bit right, input int stride, input string when);
+    int lanes;
+    lanes = right ? 9 : 8;
+    for (int step = 0; step < lanes; step++) begin
+      int lane;
+      lane = (lanes - 1 + stride * step) % lanes;
+      expect_read(right, CAP_LANE_DELAY + 16'(lane), 32'(stored_tap[right][lane]),
+                  $sformatf("lane %0d stored tap %s", lane, when));
+    end
+    if (control_known[right]) expect_read(right, CAP_CONTROL, 32'(control[right]), $sformatf("CONTROL %s", when));
+  endtask
+
+  // Distinct taps over both ADCs, even ones when failed writes carry odd ones
+  task automatic choose_taps(input bit even);
+    bit used [128];
+    foreach (used[tap]) used[tap] = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      for (int lane = 0; lane < 9; lane++) begin
+        logic [6:0] tap;
+        do begin
+          tap = 7'($urandom_range(127));
+          if (even) tap[0] = 1'b0;
+        end while (used[tap]);
+        used[tap] = 1'b1;
+        new_tap[side][lane] = tap;
+      end
+    end
+  endtask
+
+  // Reset one capture domain with a read in flight, and return in the first cycle after the
+  // reset ends
+  task automatic reset_capture(input bit right);
+    if (right) @(posedge capr_clk); else @(posedge capl_clk);
+    #1;
+    reg_write = 1'b0;
+    reg_addr  = CAP_STATUS;
+    if (right) capr_reg_req = 1'b1; else capl_reg_req = 1'b1;
+    if (right) @(posedge capr_clk); else @(posedge capl_clk);
+    #1;
+    capl_reg_req = 1'b0;
+    capr_reg_req = 1'b0;
+    if (right) capr_rst_raw = 1'b1; else capl_rst_raw = 1'b1;
+    #50000;
+    if (right) capr_rst_raw = 1'b0; else capl_rst_raw = 1'b0;
+    if (right) @(negedge capr_rst); else @(negedge capl_rst);
+    #1;
+  endtask
+
+  task automatic case_registers();
+    bit               ok;
+    logic [31:0]      data;
+    logic             error;
+    logic [31:0]      status [2];
+    logic [31:0]      lane_status [2][9];
+    logic [15:0]      unmapped [$];
+    int               tag;
+    randomize_adcs();
+    watch_acks = 1'b1;
+
+    // Configuration: every stored tap 0, drift tracking on in ADC R
+    for (int side = 0; side < 2; side++) begin
+      for (int lane = 0; lane < 9; lane++) stored_tap[side][lane] = '0;
+      control[side]       = 1'b1;
+      control_known[side] = side == 1;
+      check_taps(side, 5, "at configuration");
+    end
+
+    // Distinct taps on every lane, then their complements, each read back in the next access
+    choose_taps(1'b0);
+    for (int lane = 0; lane < 9; lane++) begin
+      if (lane < 8) write_tap(1'b0, lane, new_tap[0][lane]);
+      write_tap(1'b1, lane, new_tap[1][lane]);
+    end
+    check_taps(1'b0, 5, "after the first writes");
+    check_taps(1'b1, 5, "after the first writes");
+    for (int lane = 8; lane >= 0; lane--) begin
+      for (int side = 0; side < 2; side++) begin
+        if (side == 0 && lane == 8) continue;
+        write_tap(side, lane, ~stored_tap[side][lane]);
+        expect_read(side, CAP_LANE_DELAY + 16'(lane), 32'(stored_tap[side][lane]),
+                    $sformatf("lane %0d stored tap right after its write", lane));
+      end
+    end
+    check_taps(1'b0, 3, "after the complements");
+    check_taps(1'b1, 7, "after the complements");
+
+    // CONTROL takes both values
+    for (int side = 0; side < 2; side++) begin
+      write_control(side, 1'b0);
+      expect_read(side, CAP_CONTROL, 32'd0, "CONTROL after writing 0");
+      write_control(side, 1'b1);
+      expect_read(side, CAP_CONTROL, 32'd1, "CONTROL after writing 1");
+    end
+
+    // Decode errors and writes to read-only registers. Stored taps are even and CONTROL is 0,
+    // and every failed write carries its own odd tap with bit 0 set, so any write that lands
+    // shows up and names itself.
+    choose_taps(1'b1);
+    for (int lane = 0; lane < 9; lane++) begin
+      if (lane < 8) write_tap(1'b0, lane, new_tap[0][lane]);
+      write_tap(1'b1, lane, new_tap[1][lane]);
+    end
+    for (int side = 0; side < 2; side++) begin
+      write_control(side, 1'b0);
+      unmapped = '{16'h009, 16'h00F, 16'h019, 16'h01F, 16'h023, 16'h02F, 16'h030, 16'h040,
+                   16'h080, 16'h103, 16'h113, 16'h120, 16'h800, 16'hFFF};
+      if (side == 0) begin
+        unmapped.push_back(16'h008);
+        unmapped.push_back(16'h018);
+      end
+      tag = 0;
+      foreach (unmapped[index]) begin
+        expect_error(side, 1'b0, unmapped[index], '0);
+        expect_error(side, 1'b1, unmapped[index], {8'hA5, 8'(tag), 9'd0, 7'(2 * tag + 1)});
+        tag++;
+      end
+      for (int lane = 0; lane < (side == 1 ? 9 : 8); lane++) begin
+        expect_error(side, 1'b1, CAP_LANE_STATUS + 16'(lane), {8'hA5, 8'(tag), 9'd0, 7'(2 * tag + 1)});
+        tag++;
+      end
+      expect_error(side, 1'b1, CAP_STATUS, {8'hA5, 8'(tag), 9'd0, 7'(2 * tag + 1)});
+      tag++;
+      expect_error(side, 1'b1, CAP_ERRORS, {8'hA5, 8'(tag), 9'd0, 7'(2 * tag + 1)});
+      check_taps(side, 3, "after failed writes");
+    end
+
+    // Training, with drift tracking off so that ADC R's lanes stay where training put them
+    train(ok);
+    if (!ok) begin
+      fail("training failed");
+      watch_acks = 1'b0;
+      return;
+    end
+
+    // Lane status after training
+    for (int side = 0; side < 2; side++) begin
+      int lanes;
+      lanes = side == 1 ? 9 : 8;
+      cap_access(side, 1'b0, CAP_STATUS, '0, data, error);
+      status[side] = data;
+      if (error !== 1'b0 || !data[0] || data[1] || data[20:16] != 0 || (data & 32'h3FE0_E00C) != 0
+          || data[30] != side || data[31] != side || data[12:8] > 13
+          || data[12:8] != (side == 1 ? capr_bit_offset : capl_bit_offset))
+        fail($sformatf("ADC %s STATUS 0x%08x after training, reg_err %b", side ? "R" : "L", data, error));
+      for (int step = 0; step < lanes; step++) begin
+        int lane, width, tap;
+        lane = (lanes - 1 + 5 * step) % lanes;
+        cap_access(side, 1'b0, CAP_LANE_STATUS + 16'(lane), '0, data, error);
+        lane_status[side][lane] = data;
+        tap   = data[6:0];
+        width = data[14:8];
+        if (error !== 1'b0 || !data[25] || !data[26] || data[24] || (data & 32'hF8F0_8080) != 0
+            || width < 8 || data[19:16] > 13)
+          fail($sformatf("ADC %s lane %0d status 0x%08x after training, reg_err %b", side ? "R" : "L",
+                         lane, data, error));
+        if (lane != 0 && (tap < (width - 1) / 2 || tap + (width - 1) / 2 > 127))
+          fail($sformatf("ADC %s lane %0d tap %0d is not the centre of an eye %0d taps wide",
+                         side ? "R" : "L", lane, tap, width));
+      end
+      begin
+        string taps;
+        taps = "";
+        for (int lane = 0; lane < lanes; lane++)
+          taps = {taps, $sformatf(" %0d/%0d", lane_status[side][lane][6:0], lane_status[side][lane][14:8])};
+        $display("capture_tb: ADC %s trained, STATUS 0x%08x, tap/eye width per lane%s", side ? "R" : "L",
+                 status[side], taps);
+      end
+      data = lane_status[side][0];
+      if (data[6:0] < 28 || data[6:0] > 98)
+        fail($sformatf("ADC %s lane 0 tap %0d outside taps 28 to 98", side ? "R" : "L", data[6:0]));
+      if (data[19:16] != status[side][12:8])
+        fail($sformatf("ADC %s lane 0 word position %0d, bit_offset %0d", side ? "R" : "L", data[19:16],
+                       status[side][12:8]));
+      for (int lane = 1; lane < lanes; lane++) begin
+        int distance;
+        distance = (int'(lane_status[side][lane][19:16]) - int'(data[19:16]) + 14) % 14;
+        if (distance > 3 && distance < 11)
+          fail($sformatf("ADC %s lane %0d word position %0d, lane 0 at %0d", side ? "R" : "L", lane,
+                         lane_status[side][lane][19:16], data[19:16]));
+      end
+      cap_access(side, 1'b0, CAP_ERRORS, '0, data, error);
+      if (error !== 1'b0 || data[31:16] != 0 || (side == 0 && data[15:0] != 0))
+        fail($sformatf("ADC %s ERRORS 0x%08x without drift tracking", side ? "R" : "L", data));
+      check_taps(side, 7, "after training");
+
+      // Failed writes leave the status registers as they were
+      for (int lane = 0; lane < lanes; lane++)
+        expect_error(side, 1'b1, CAP_LANE_STATUS + 16'(lane), ~lane_status[side][lane]);
+      expect_error(side, 1'b1, CAP_STATUS, ~status[side]);
+      for (int step = 0; step < lanes; step++) begin
+        int lane;
+        lane = (lanes - 1 + 3 * step) % lanes;
+        expect_read(side, CAP_LANE_STATUS + 16'(lane), lane_status[side][lane],
+                    $sformatf("lane %0d status after a failed write", lane));
+      end
+      expect_read(side, CAP_STATUS, status[side], "STATUS after a failed write");
+    end
+
+    // Each capture domain reset alone with a read in flight. The first access after every
+    // reset comes in the first cycle with the reset low: a stored tap read, a stored tap
+    // write, a CONTROL write and an unmapped read in turn.
+    for (int side = 0; side < 2; side++) begin
+      int lanes;
+      lanes = side == 1 ? 9 : 8;
+      for (int first = 0; first < 4; first++) begin
+        int         lane;
+        logic [6:0] tap;
+        lane = $urandom_range(lanes - 1);
+        tap  = ~stored_tap[side][lane];
+        reset_capture(side);
+        if ((side == 1 ? capr_rst : capl_rst) !== 1'b0) fail("first access after a reset made with the reset high");
+        case (first)
+          0: cap_request(side, 1'b0, CAP_LANE_DELAY + 16'(lane), '0, data, error);
+          1: cap_request(side, 1'b1, CAP_LANE_DELAY + 16'(lane), 32'(tap), data, error);
+          2: cap_request(side, 1'b1, CAP_CONTROL, 32'(side == 0), data, error);
+          default: cap_request(side, 1'b0, 16'h023, '0, data, error);
+        endcase
+        if (error !== (first == 3) || (first == 0 && data !== 32'(stored_tap[side][lane])))
+          fail($sformatf("ADC %s first access after a capture reset (kind %0d, lane %0d) answered 0x%08x reg_err %b",
+                         side ? "R" : "L", first, lane, data, error));
+        if (first == 1) stored_tap[side][lane] = tap;
+        if (side == 1) control[side] = first == 2 ? 1'b0 : 1'b1;
+        else if (first == 2) control[side] = 1'b1;
+        control_known[side] = side == 1 || first == 2;
+
+        check_taps(side, first % 2 == 0 ? 5 : 7, "after a capture reset");
+        expect_read(side, CAP_ERRORS, 32'd0, "ERRORS after a capture reset");
+        cap_access(side, 1'b0, CAP_STATUS, '0, data, error);
+        if (error !== 1'b0 || data[1:0] != 0 || data[30] != side || data[31] != side)
+          fail($sformatf("ADC %s STATUS 0x%08x after a capture reset", side ? "R" : "L", data));
+
+        // The other capture keeps its registers and, before its own resets, its alignment
+        check_taps(!side, 3, "after the other capture's reset");
+        if (side == 0) begin
+          cap_access(1'b1, 1'b0, CAP_STATUS, '0, data, error);
+          if (error !== 1'b0 || !data[0]) fail($sformatf("ADC R STATUS 0x%08x after ADC L's reset", data));
+        end
+      end
+    end
+
+    watch_acks = 1'b0;
+    $display("capture_tb: register accesses L %0d R %0d, back-to-back %0d and %0d, in the first cycle after a reset %0d and %0d",
+             acks_counted[0], acks_counted[1], back_to_back[0], back_to_back[1], first_cycle[0], first_cycle[1]);
+    if (first_cycle[0] != 4 || first_cycle[1] != 4) fail("not every reset was followed by a first-cycle access");
+    if (back_to_back[0] < 50 || back_to_back[1] < 50) fail("too few back-to-back register accesses");
   endtask
 
   // Delay from ADC L's sampling instant to the pulse's strobe must take one value
@@ -764,6 +1097,7 @@ module capture_tb #(
     capl_rst_raw = 1'b0;
     capr_rst_raw = 1'b0;
     #100000;
+    if (test_case == "registers" || test_case == "all") case_registers();
     if (test_case == "training" || test_case == "all") case_training();
     if (test_case == "powerup"  || test_case == "all") case_powerup();
     if (test_case == "relock"   || test_case == "all") case_relock();
