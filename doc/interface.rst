@@ -889,8 +889,9 @@ Capture registers
 ~~~~~~~~~~~~~~~~~
 
 Each ADC has one block, at 0x1000 for ADC L in ``adc_l_clk`` and at 0x2000 for ADC R in
-``adc_r_clk``. Offsets are given. Every request is answered two capture cycles after it
-arrives, as the address is decoded in the first and the data read in the second.
+``adc_r_clk``. Offsets are given. Every request is answered three capture cycles after it
+arrives, as the address is decoded in the first, each group of four lanes picked in the
+second and the data read in the third.
 
 .. list-table::
    :header-rows: 1

@@ -198,7 +198,8 @@ Offset              Access Contents
 ``0x10`` + lane     RO     [6:0] current tap, [14:8] width of the chosen eye in taps,
                            [19:16] word position, [24] delay line at its end (CFLAG),
                            [25] eye found, [26] word found.
-``0x20`` CONTROL    RW     [0] drift tracking enable, 1 after reset (ADC R).
+``0x20`` CONTROL    RW     [0] drift tracking enable, 1 after reset on both ADCs.
+                           Only ADC R, which has a frame lane, tracks.
 ``0x21`` STATUS     RO     [0] aligned, [1] align_error, [7:4] sequencer state,
                            [12:8] ``bit_offset``, [16] tracking reached a delay line
                            end, [17] no eye, [18] sync word time-out, [19] lane skew
