@@ -49,7 +49,7 @@ a miss with its reason; it fails the run if it passes.
 | `make lint` | Verilator lint and Icarus parse of both images |
 | `make synth-a`, `make synth-b` | shell alone, role alone, joined netlist in `build/synth/image_a.json` or `image_b.json` |
 | `make pack-a`, `make pack-b` | nextpnr packing with the real pin plan, failing when a resource is over capacity |
-| `make reference` | region-constrained build of image A (seed `REFERENCE_SEED`, 4 by default) whose shell placement the others apply |
+| `make reference` | region-constrained build of image A (seed `REFERENCE_SEED`, 3 by default) whose shell placement the others apply |
 | `make placement` | writes `constraints/shell_placement.json` from the reference build |
 | `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied, in two stages (the whole image, then the role around the committed shell) |
 | `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
