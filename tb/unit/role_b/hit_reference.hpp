@@ -5,6 +5,7 @@
 #include <array>
 #include <cstdint>
 #include <cstdio>
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -182,6 +183,9 @@ class HitReference {
   // Refused hits may leave gaps in the received list; each one is counted for its channel
   bool allow_gaps = false;
 
+  // Told once about each hit of the list when the host receives it or a gap passes over it
+  std::function<void(const dgtz::Hit&, bool received)> on_fate;
+
   HitReference() {
     for (unsigned c = 0; c < CHANNELS; ++c) {
       processors_.emplace_back(c);
@@ -286,6 +290,7 @@ class HitReference {
       if (segment.next < segment.list.size() && same_words(segment.list[segment.next], got)) {
         segment.used[segment.next++] = true;
         if (keep_log) log.push_back(got);
+        tell(segment.list[segment.next - 1], true);
         return true;
       }
       size_t later = segment.find(got);
@@ -297,9 +302,11 @@ class HitReference {
             segment.used[j] = true;
             ++segment.refused[segment.list[j].channel & 15];
             ++skipped;
+            tell(segment.list[j], false);
           }
         segment.used[later] = true;
         if (keep_log) log.push_back(got);
+        tell(segment.list[later], true);
         return true;
       }
 
@@ -345,6 +352,7 @@ class HitReference {
           segment.used[k] = true;
           ++segment.refused[segment.list[k].channel & 15];
           ++count;
+          tell(segment.list[k], false);
         }
       segment.next = segment.list.size();
     }
@@ -390,6 +398,10 @@ class HitReference {
       return list.size();
     }
   };
+
+  void tell(const dgtz::Hit& hit, bool received) {
+    if (on_fate) on_fate(hit, received);
+  }
 
   std::vector<dgtz::PulseProcessor> processors_;
   std::array<std::vector<dgtz::Hit>, CHANNELS> recent_;

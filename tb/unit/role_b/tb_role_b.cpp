@@ -77,8 +77,6 @@ struct Channel {
   }
 };
 
-// Hand-over delay: the sample of each hit's completion in the model, per channel, against the
-// sample at which the merge takes it into its queue
 class Bench;
 Bench* current_bench = nullptr;
 
@@ -104,10 +102,11 @@ class Bench {
   uint64_t stall_cycles = 0;
   uint64_t valid_cycles = 0;
 
-  // Samples from completion to the merge's queue, checked only where no hit is refused
+  // Samples from completion to the merge's queue for every hit taken, refused hits skipped
   uint64_t handover_worst = 0;
   uint64_t handovers = 0;
   uint64_t late_handovers = 0;
+  uint64_t refused_completions = 0;
   std::string late_handover;
 
   // Hits by the sync-ins taken between their time sample and their hand-over (4 counts four or
@@ -119,6 +118,7 @@ class Bench {
 
   Bench() : top(new Vdgtz_role) {
     current_bench = this;
+    reference.on_fate = [this](const dgtz::Hit& hit, bool received) { hit_fate(hit, received); };
     top->clk = 0;
     top->rst = 1;
     top->eval();
@@ -148,30 +148,41 @@ class Bench {
   // Bench sample at which the current epoch's timestamp is zero
   uint64_t epoch_start() const { return time_base_; }
 
+  // A hit taken into a merge queue. Each channel hands its hits over in completion order. Where
+  // hits can be refused, the take waits until the host list has shown which of the channel's
+  // completions were refused.
   void handover(unsigned channel) {
-    auto& waiting = completions_[channel & 15];
-    if (reference.allow_gaps) return;
-    if (waiting.empty()) fail("the merge took a hit of channel " + std::to_string(channel) + " that the model has not completed");
-    uint64_t delay = presented_index_ - waiting.front().index;
-    uint64_t time_sample = waiting.front().time_sample;
-    waiting.pop_front();
-    ++handovers;
-
-    // Sync-ins from the time sample to the hand-over, and the epoch the time sample lies in
-    auto after = std::upper_bound(epoch_starts_.begin(), epoch_starts_.end(), time_sample);
-    uint64_t syncs = uint64_t(std::upper_bound(after, epoch_starts_.end(), presented_index_) - after);
-    ++hits_by_syncs[std::min<uint64_t>(syncs, 4)];
-    syncs_worst[channel & 15] = std::max(syncs_worst[channel & 15], syncs);
-    if (after != epoch_starts_.begin()) {
-      uint64_t start = *(after - 1);
-      if (syncs > 0 && time_sample - start >= 8192) ++long_time_across_sync;
-      if (after != epoch_starts_.end() && *after - start == 1) ++one_sample_epoch_hits;
+    unsigned c = channel & 15;
+    if (completions_[c].size() <= takes_[c].size())
+      fail("the merge took a hit of channel " + std::to_string(c) + " that the model has not completed");
+    if (reference.allow_gaps) {
+      takes_[c].push_back(presented_index_);
+      pair_takes(c);
+      return;
     }
-    handover_worst = std::max(handover_worst, delay);
-    if (delay > dgtz::HANDOVER_LIMIT && late_handovers++ == 0)
-      late_handover = "channel " + std::to_string(channel) + " handed a hit to the merge " + std::to_string(delay) +
-                      " samples after its completion at sample " + std::to_string(presented_index_ - delay) +
-                      ", the limit is " + std::to_string(dgtz::HANDOVER_LIMIT);
+    Completion done = completions_[c].front();
+    completions_[c].pop_front();
+    measure(c, done, presented_index_);
+  }
+
+  // The host list's verdict on one of the model's hits, received or refused (a gap)
+  void hit_fate(const dgtz::Hit& hit, bool received) {
+    if (!reference.allow_gaps) return;
+    unsigned c = hit.channel & 15;
+    fates_[c][hit.arm_index] = received;
+    pair_takes(c);
+  }
+
+  // Every take paired with a completion and, where hits can be refused, every completion judged
+  void check_takes() {
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+      if (!takes_[c].empty())
+        fail(std::to_string(takes_[c].size()) + " hits that the merge took on channel " + std::to_string(c) +
+             " match no received hit");
+      if (reference.allow_gaps && !completions_[c].empty())
+        fail(std::to_string(completions_[c].size()) + " completions on channel " + std::to_string(c) +
+             " neither received nor refused, their hand-over unchecked");
+    }
   }
 
   // The processing domain's reset. Settings stay, the sample index runs on.
@@ -183,8 +194,17 @@ class Bench {
         fail("event_valid, reg_ack or role_trigger active while rst is asserted");
     }
     rst_ = false;
+
+    // Hits lost in a reset are neither received nor refused, so with gaps allowed the takes
+    // before it cannot be paired
+    if (reference.allow_gaps)
+      for (unsigned c = 0; c < CHANNELS; ++c)
+        if (!completions_[c].empty() || !takes_[c].empty())
+          fail("a reset with hand-overs of channel " + std::to_string(c) + " unpaired while hits can be refused");
     reference.reset();
     for (auto& waiting : completions_) waiting.clear();
+    for (auto& waiting : takes_) waiting.clear();
+    for (auto& known : fates_) known.clear();
     half_word_ = false;
     time_base_ = next_index_;
     epoch_starts_.assign(1, index_origin + next_index_);
@@ -265,10 +285,10 @@ class Bench {
   void report(const char* label) {
     std::printf("  %s: %" PRIu64 " hits compared in order (%" PRIu64 " pile-up, %" PRIu64 " clock loss, %" PRIu64
                 " truncated, %" PRIu64 " unsynced), %" PRIu64 " refused, merge held %zu at most, hand-over %" PRIu64
-                " samples at most\n",
+                " samples at most over %" PRIu64 " hits\n",
                 label, reference.received, reference.flagged_pileup, reference.flagged_clock_loss,
                 reference.flagged_truncated, reference.flagged_unsynced, reference.skipped, reference.held_peak,
-                handover_worst);
+                handover_worst, handovers);
   }
 
  private:
@@ -296,14 +316,65 @@ class Bench {
   bool ready_now_ = false;
   uint64_t swapped_[2] = {0, 0};
 
-  // Each hit's completion in the model and its time sample, as unwrapped sample_index
+  // Each hit's completion in the model, its time sample and its arming sample, as unwrapped
+  // sample_index. The arming sample names the hit within its channel.
   struct Completion {
     uint64_t index;
     uint64_t time_sample;
+    uint64_t arm_index;
   };
   std::array<std::deque<Completion>, CHANNELS> completions_;
+
+  // With gaps allowed: samples of the takes not yet paired, and the verdicts on hits not yet
+  // reached in completion order, by arming sample
+  std::array<std::deque<uint64_t>, CHANNELS> takes_;
+  std::array<std::map<uint64_t, bool>, CHANNELS> fates_;
+
   std::vector<uint64_t> epoch_starts_;  // the reset and every sync-in since, as unwrapped sample_index
   uint64_t presented_index_ = 0;        // latest sample the role has been given
+
+  // Pairs a channel's completions, oldest first, with its takes as far as the verdicts reach
+  void pair_takes(unsigned c) {
+    auto& waiting = completions_[c];
+    while (!waiting.empty()) {
+      auto verdict = fates_[c].find(waiting.front().arm_index);
+      if (verdict == fates_[c].end()) return;
+      if (verdict->second) {
+        if (takes_[c].empty())
+          fail("channel " + std::to_string(c) + " sent the hit armed at sample " +
+               std::to_string(waiting.front().arm_index) + " without handing it to the merge");
+        measure(c, waiting.front(), takes_[c].front());
+        takes_[c].pop_front();
+      } else {
+        ++refused_completions;
+      }
+      fates_[c].erase(verdict);
+      waiting.pop_front();
+    }
+  }
+
+  // Hand-over delay and the sync-ins between the time sample and the take
+  void measure(unsigned channel, const Completion& done, uint64_t taken) {
+    uint64_t delay = taken - done.index;
+    uint64_t time_sample = done.time_sample;
+    ++handovers;
+
+    // Sync-ins from the time sample to the take, and the epoch the time sample lies in
+    auto after = std::upper_bound(epoch_starts_.begin(), epoch_starts_.end(), time_sample);
+    uint64_t syncs = uint64_t(std::upper_bound(after, epoch_starts_.end(), taken) - after);
+    ++hits_by_syncs[std::min<uint64_t>(syncs, 4)];
+    syncs_worst[channel] = std::max(syncs_worst[channel], syncs);
+    if (after != epoch_starts_.begin()) {
+      uint64_t start = *(after - 1);
+      if (syncs > 0 && time_sample - start >= 8192) ++long_time_across_sync;
+      if (after != epoch_starts_.end() && *after - start == 1) ++one_sample_epoch_hits;
+    }
+    handover_worst = std::max(handover_worst, delay);
+    if (delay > dgtz::HANDOVER_LIMIT && late_handovers++ == 0)
+      late_handover = "channel " + std::to_string(channel) + " handed a hit to the merge " + std::to_string(delay) +
+                      " samples after its completion at sample " + std::to_string(done.index) + ", the limit is " +
+                      std::to_string(dgtz::HANDOVER_LIMIT);
+  }
 
   void apply_inputs() {
     top->rst = rst_;
@@ -413,7 +484,7 @@ class Bench {
       for (unsigned c = 0; c < CHANNELS; ++c) out_.sample[c] = channels[c].value(n, c);
       reference.strobe(out_);
       for (const dgtz::Hit& hit : reference.completed_now)
-        completions_[hit.channel & 15].push_back({out_.index, hit.crossing_index});
+        completions_[hit.channel & 15].push_back({out_.index, hit.crossing_index, hit.arm_index});
     }
     strobe_ = strobe_next;
   }
@@ -484,9 +555,11 @@ uint64_t setup_all(Bench& bench, const std::function<void(unsigned, Shaping&)>& 
   return quiet_until;
 }
 
-// Poisson pulses on every channel between two indices
-void add_poisson(Bench& bench, uint64_t first, uint64_t last, double per_sample, std::mt19937_64& random) {
+// Poisson pulses on every channel of the mask between two indices
+void add_poisson(Bench& bench, uint64_t first, uint64_t last, double per_sample, std::mt19937_64& random,
+                 unsigned mask = 0xFFFF) {
   for (unsigned c = 0; c < CHANNELS; ++c) {
+    if (!(mask >> c & 1)) continue;
     Shaping s = shaping_of(c);
     double at = double(first);
     std::exponential_distribution<double> gap(per_sample);
@@ -710,6 +783,7 @@ void case_overload(Bench& bench) {
   if (completed != bench.reference.produced) fail("hits completed differ from the model's");
   if (completed - sent != bench.reference.skipped) fail("refused hits and gaps in the received list differ");
   bench.check_refused();
+  bench.report("overload");
 }
 
 void case_reset_in_traffic(Bench& bench) {
@@ -952,6 +1026,71 @@ void case_burst_256(Bench& bench) {
               dgtz::HANDOVER_LIMIT);
 }
 
+// Fast arming: a pulse every 4 samples for 8,000 samples on the channels of a mask, with kf = 1
+// and E = 10, so each arms about 2,000 times, faster than its divider serves crossings (one per
+// 5.5 samples) and than its merge queue can hold. Every hit arrives in order or is refused, and
+// every hit the merge takes is held to the hand-over limit. Returns the hits refused.
+uint64_t run_fast_arming(Bench& bench, unsigned fast_mask, uint64_t seed) {
+  constexpr uint64_t PULSES = 2000;
+  const Shaping fast = {4, 2, 1, 1, 128, 200, 10, 8, 128, 8, 8.0, 4.0, false, true};
+  std::mt19937_64 random(seed);
+  uint64_t t0 = setup_all(bench, [&](unsigned c, Shaping& s) {
+    if (fast_mask >> c & 1) s = fast;
+  });
+  bench.reference.allow_gaps = true;
+  uint64_t first = t0 + 100;
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    if (fast_mask >> c & 1)
+      for (uint64_t k = 0; k < PULSES; ++k) bench.channels[c].pulses.emplace(first + 4 * k, Pulse{600.0, 0.0, 8.0});
+  add_poisson(bench, first, first + 4 * PULSES, 30000.0 * 25e-9, random, ~fast_mask & 0xFFFF);
+  bench.run_to_index(first + 4 * PULSES + 100);
+  bench.drain(60000);
+
+  // Counters against the list: refusals equal the gaps, and a hit refused at its opening never
+  // completes in the role
+  uint64_t refused = bench.check_refused();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    uint32_t completed = bench.read(channel_register(c, role_b::PULSE_CH_HITS));
+    uint32_t model = bench.reference.completed[c];
+    uint32_t gaps = bench.reference.refused(c);
+    if (completed > model || completed + gaps < model)
+      fail("channel " + std::to_string(c) + " completed " + std::to_string(completed) + " hits, model " +
+           std::to_string(model) + " with " + std::to_string(gaps) + " refused");
+    if (fast_mask >> c & 1) {
+      if (model < PULSES - 100)
+        fail("channel " + std::to_string(c) + " armed " + std::to_string(model) + " times for 2,000 pulses");
+      if (gaps == 0) fail("channel " + std::to_string(c) + " armed every 4 samples and refused no hit");
+    } else if (gaps > 0) {
+      fail("channel " + std::to_string(c) + " at 30,000 counts/s refused " + std::to_string(gaps) + " hits");
+    }
+  }
+  uint32_t sent = bench.read(role_b::PULSE_HITS);
+  if (sent != bench.reference.received) fail("PULSE_HITS differs from the hits received");
+  if (bench.reference.received + bench.reference.skipped != bench.reference.produced)
+    fail("hits received and refused do not add up to the model's");
+  if (bench.handovers != bench.reference.received || bench.refused_completions != bench.reference.skipped)
+    fail(std::to_string(bench.handovers) + " hand-overs measured for " + std::to_string(bench.reference.received) +
+         " hits received, " + std::to_string(bench.refused_completions) + " completions skipped for " +
+         std::to_string(bench.reference.skipped) + " refused");
+  std::printf("  %" PRIu64 " of %" PRIu64 " hits received, %" PRIu64 " refused, %" PRIu64
+              " hand-overs measured, worst %" PRIu64 " samples against %u\n",
+              bench.reference.received, bench.reference.produced, refused, bench.handovers, bench.handover_worst,
+              dgtz::HANDOVER_LIMIT);
+  return refused;
+}
+
+// Channels 2, 6, 10 and 14 fast, as in the top-level case, the others at 30,000 counts/s
+void case_fast_arming(Bench& bench) {
+  run_fast_arming(bench, 0x4444, 101);
+  bench.report("four channels arming every 4 samples");
+}
+
+// All 16 channels fast on the same samples, so that every channel offers to the merge at once
+void case_fast_arming_all(Bench& bench) {
+  run_fast_arming(bench, 0xFFFF, 103);
+  bench.report("16 channels arming every 4 samples");
+}
+
 // Planted swap of hits 30 and 31 on their way to the checker, which must report it
 void case_planted_swap(Bench& bench) {
   bench.swap_at = 30;
@@ -999,6 +1138,8 @@ int main(int argc, char** argv) {
       {"sync_burst", case_sync_burst},
       {"index_wrap", case_index_wrap},
       {"burst_256", case_burst_256},
+      {"fast_arming", case_fast_arming},
+      {"fast_arming_all", case_fast_arming_all},
       {"planted_swap", case_planted_swap},
   };
 
@@ -1009,10 +1150,14 @@ int main(int argc, char** argv) {
     Bench bench;
     try {
       c.run(bench);
+      bench.check_takes();
       if (bench.late_handovers > 0)
         fail(std::to_string(bench.late_handovers) + " of " + std::to_string(bench.handovers) +
-             " hits handed over late, the first: " + bench.late_handover);
-      std::printf("pass %s (%" PRIu64 " hits, %" PRIu64 " cycles)\n", c.name, bench.hits, bench.cycle);
+             " hits handed over late, the worst " + std::to_string(bench.handover_worst) +
+             " samples, the first: " + bench.late_handover);
+      std::printf("pass %s (%" PRIu64 " hits, %" PRIu64 " cycles, hand-over %" PRIu64 " samples at most over %" PRIu64
+                  " hits)\n",
+                  c.name, bench.hits, bench.cycle, bench.handover_worst, bench.handovers);
       ++passed;
     } catch (const Failure& f) {
       std::printf("FAIL %s at cycle %" PRIu64 ": %s\n", c.name, bench.cycle, f.message.c_str());
