@@ -216,7 +216,8 @@ was changed to hold and order hits on ``sample_index``.
      - ``unit-role-b`` case ``burst_256``. It runs the burst above with every hit in order and
        none refused, and the bench checks the hand-over of all 256 against ``HANDOVER_LIMIT``
        (worst 109 samples on commit 797d5a9). Mutation row 16 (limit of 96) fails it.
-       ``fault16`` is measured the same way
+       ``fault16`` is measured the same way, and since commit 8778a14 the cases with refusals
+       too, ``fast_arming_all`` the highest of them at 122 samples
    * - M3
      - major
      - After 2\ :sup:`48` samples (81 days) without a processing reset, a hit with index

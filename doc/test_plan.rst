@@ -682,9 +682,8 @@ Cases
    * - ``fault-16``
      - Every channel with an energy delay of 1,500 to 1,740 samples and sixteen pulses 24
        samples apart, then both ADC clocks stop 120 samples after the last, so the fault
-       closes 16 hits on every channel at once (256 hits, more than the hand-over limit of
-       96 samples was sized for). All 256 truncated hits in the model's order, then the
-       recovery.
+       closes 16 hits on every channel at once (256 hits, more than the hand-over limit was
+       derived for). All 256 truncated hits in the model's order, then the recovery.
      -
      - pass, 256 hits in order
    * - ``fast-arming``
@@ -785,12 +784,24 @@ It checks the stream rules (a word offered stays until taken, ``event_last`` on 
 ``role_trigger`` low, ``role_id`` 0x00B1 and no acknowledge or hit word during reset. Hits are
 compared with the same ordered list as at the top level, register writes reach the model in
 the cycle the request is presented, and ``PULSE_CH_REFUSED`` is read with the other counters.
-``cover_points.sv`` binds a point into ``pulse_merge`` that reports every hit the merge takes into a queue with its channel. In every case
-without refusals the bench pairs it with the model's completion of that channel's next hit and
-checks the pulse processor section's hand-over limit (``HANDOVER_LIMIT``, 144 samples) from the
-completion sample to the latest sample the role has been given when the merge takes the hit. At
-the same point it counts the sync-ins taken between the hit's time sample and its hand-over,
-which tells whether a sync-in case really had hits in flight. The bench can start
+``cover_points.sv`` binds a point into ``pulse_merge`` that reports every hit the merge takes
+into a queue with its channel. The bench pairs each take with the model's completion of that
+channel's next hit and checks the pulse processor section's hand-over limit
+(``HANDOVER_LIMIT``, 144 samples) from the completion sample to the latest sample the role has
+been given when the merge takes the hit.
+
+A channel hands its hits over in completion order, and a refused hit is never taken: one
+refused at its opening never completes in the role, and one refused at a full queue is granted
+but not written. In the cases with refusals the bench therefore holds each take until the host
+list shows which of the channel's completions were received and which left a gap. A gap skips
+its completion, and a received hit takes the channel's oldest waiting take. The model names
+every completion by its arming sample (``arm_index``), which no two hits of a channel share, so
+the list's hits are matched to completions without reading anything inside the role. Such a
+case fails if a completion is left neither received nor refused or a take is left unpaired, and
+a reset while takes are waiting fails too, because the hits lost in it are neither.
+
+When it pairs a take, the bench also counts the sync-ins taken between the hit's time sample and
+its hand-over, which tells whether a sync-in case really had hits in flight. The bench can start
 ``sample_index`` at any value. The role sees it modulo 2\ :sup:`48` and the model sees it
 unwrapped, because the model's pulse processors compare indices plainly while its merge compares
 them modulo 2\ :sup:`48`, and ``restart_index`` follows the same origin. The run script takes
@@ -862,6 +873,16 @@ case names, and ``-name`` leaves a case out.
        of length one and *E* = 2,047, so 256 hits complete within 32 samples. Every hit in
        order, none refused, all 256 hand-overs measured against ``HANDOVER_LIMIT`` and the
        worst printed.
+   * - ``fast_arming``
+     - channels 2, 6, 10 and 14 with *kf* = 1, *D* = 1 and *E* = 10 and a pulse every 4 samples
+       for 8,000 samples, faster than a divider serves crossings (one per 5.5 samples) and than
+       a merge queue can hold, as in the top-level ``fast-arming``. The other channels run at
+       30,000 counts/s. Every hit in order or refused, each channel's ``PULSE_CH_REFUSED`` equal
+       to its gaps, ``PULSE_CH_HITS`` within the bounds above, refusals on every fast channel and
+       none on a slow one, and one hand-over measured for every hit received.
+   * - ``fast_arming_all``
+     - the same pulses on all 16 channels on the same samples, so that every channel offers
+       to the merge at once and each is granted once per 8 samples
    * - ``planted_swap``
      - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
        checker reports the first difference at position 30
@@ -929,6 +950,99 @@ cases of that row passed).
      - ``index_wrap``
      - hits not drained, 241 released by the model still missing, as the hits from before the
        wrap were never due
+
+The hand-over has been checked in the cases with refusals as well since commit 8778a14, which
+also added ``fast_arming`` and ``fast_arming_all``. On that commit the four ``unit-role-b`` rows
+of the check list passed (15 cases in ``unit-role-b``, then ``sync``, ``fault16`` and
+``first_crossing`` alone), and so did ``unit-role-b-settings``. The two new cases add about
+10 s to ``unit-role-b``. The worst hand-over of each case:
+
+.. list-table:: Hand-over from completion to the merge's queue, commit 8778a14
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Case
+     - Hits taken
+     - Worst (samples)
+     - Note
+   * - ``worked_examples``
+     - 4
+     - 12
+     -
+   * - ``pulses``
+     - 380
+     - 12
+     -
+   * - ``pileup``
+     - 495
+     - 12
+     -
+   * - ``sync``
+     - 531
+     - 12
+     -
+   * - ``capture_fault``
+     - 213
+     - 21
+     - the fault and the restart
+   * - ``stalls``
+     - 435
+     - 12
+     -
+   * - ``overload``
+     - 1,959
+     - 13
+     - 1,870 refused, at full queues
+   * - ``reset_in_traffic``
+     - 434
+     - 12
+     - 42 of them taken before the reset and lost in it
+   * - ``fault16``
+     - 256
+     - 139
+     - closed by the fault, where the section does not require the limit
+   * - ``queue_fill``
+     - 519
+     - 12
+     - 9 refused
+   * - ``first_crossing``
+     - 192
+     - 24
+     - 96 taken before a reset and lost in it
+   * - ``sync_burst``
+     - 508
+     - 19
+     -
+   * - ``index_wrap``
+     - 271
+     - 12
+     -
+   * - ``burst_256``
+     - 256
+     - 109
+     -
+   * - ``fast_arming``
+     - 1,078
+     - 83
+     - 6,993 of 8,071 refused
+   * - ``fast_arming_all``
+     - 2,005
+     - 122
+     - 29,995 of 32,000 refused
+
+With four fast channels the dividers set the pace, and with all 16 the merge's grants do, so
+``fast_arming_all`` comes closest to the limit. A sweep run outside the tree on a copy of
+``fast_arming_all``, with arming every 3 to 8 samples, the channels' pulses 0, 1 or 3 samples
+apart and *E* of 10 or 40, found no hand-over above 122 samples. At one arming per 8 samples
+the rings no longer back up and the worst was 19.
+
+The check was seen to fail on two copies of the bench made in the build folder and not
+committed. With the comparison's limit lowered to 80 samples, ``burst_256``, ``fast_arming``
+and ``fast_arming_all`` failed (``FAIL fast_arming_all at cycle 32796: 1735 of 2005 hits
+handed over late, the worst 122 samples``). With every gap reported to the pairing as a
+received hit, ``overload``, ``queue_fill``, ``fast_arming`` and ``fast_arming_all`` failed
+(``FAIL fast_arming at cycle 11564: channel 6 sent the hit armed at sample 2487 without
+handing it to the merge``).
 
 An unfinished copy of the role had failed every hit comparison and left ``role_busy`` and
 ``role_idle`` unknown after reset in the four-state run; the first failure, in
@@ -1027,9 +1141,10 @@ Limits
   the merge's clearing of the time fields were removed from the RTL for this reason. A search run outside the tree, 200,000
   random settings and sample sequences through the model's pulse processor (431,620 hits),
   found no such crossing either.
-* The top-level bench sees the hand-over to the merge only through the order of the stream, and
-  the unit test measures it only in cases without refusals, so the delay under ``fast-arming``
-  is not measured.
+* The top-level bench sees the hand-over to the merge only through the order of the stream, so
+  its ``fast-arming`` case does not measure the delay. The unit cases ``fast_arming`` and
+  ``fast_arming_all`` measure it under that load and with all 16 channels fast. The limit is
+  checked in simulation only, and no proof bounds it for every input.
 * The interface specification gives no minimum spacing of sync-in edges. ``sync-close`` spaces
   them 2,178 samples apart, and the unit case ``sync_burst`` takes sync-ins on successive
   samples, 700 apart and three within one hold.

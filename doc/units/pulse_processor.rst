@@ -453,11 +453,14 @@ over within 10 + 16 x 8 = 138 samples, which we round up to 144. Several entries
 one sample only as a run after *E* was lowered, or as a run of entries that armed two samples
 apart with equal *E*, as in a burst on all channels. The divider keeps up with this as long as it
 has finished a channel's earlier entries, which holds when a channel arms no more often than once
-per 5.5 samples on average over 16 hits. The unit bench checks the bound in every case without
-refusals, and its burst of 16 entries on all 16 channels (``burst_256``) took 109 samples at
-most. A capture fault that closes 16 hits in every channel at once needs 256 merge writes on
-top of the divisions. The merge does not rely on the limit while the fault is high, although
-the unit case ``fault16`` stayed within it (139 samples).
+per 5.5 samples on average over 16 hits. A channel that arms faster fills its ring with
+completed entries, and its later armings are refused, so a taken entry still has at most 15
+ahead of it. The unit bench checks the bound for every hit the merge takes, in the cases with
+refusals as well. Its burst of 16 entries on all 16 channels (``burst_256``) took 109 samples at
+most, and all 16 channels arming every 4 samples for 8,000 samples (``fast_arming_all``) took
+122 (commit 8778a14). A capture fault that closes 16 hits in every channel at once needs 256
+merge writes on top of the divisions. The merge does not rely on the limit while the fault is
+high, although the unit case ``fault16`` stayed within it (139 samples).
 
 Register block
 """"""""""""""

@@ -161,9 +161,12 @@ Every missed target, failing test and part not yet built, with its reason.
    `reset-merge`: 15 held hits lost at the cut drain and the count stepped by one), but the lost
    hits themselves are not counted. Clearing every channel's enable first and waiting for the
    hold loses nothing (`doc/interface.rst`, Resets).
-8. Image B's hand-over limit of 144 samples is derived, not proven. The unit bench checks it in
-   every case without refusals (`burst_256` 109 samples at most, `fault16` 139), but not under
-   `fast-arming`, where refusals occur.
+8. Image B's hand-over limit of 144 samples is derived and checked in simulation, not proven.
+   The unit bench checks it for every hit the merge takes, in the cases with refusals as well
+   (commit 8778a14): `burst_256` 109 samples at most, `fast_arming_all` (all 16 channels arming
+   every 4 samples, 29,995 of 32,000 hits refused) 122, and `fault16` 139 for hits closed by a
+   capture fault, which the limit does not cover. The top-level `fast-arming` case does not
+   measure it.
 9. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
    estimate of 1,200, and image A's role about 1,400 per channel against 1,300. Image B packs in
    62,086 LUT sites, 50,806 flip-flops, 153 EBRs and 64 MULT18 (release run of commit 18d4ac8)
