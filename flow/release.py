@@ -132,7 +132,9 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         jobs = [pool.submit(place_and_route, release, image, seed, out) for image, seed, out in builds]
         for name, command, folder in SIMULATIONS:
-            env = {"JOBS": str(args.sim_jobs)}
+            # The four-state runs' 7-minute wall time limit is sized for CI. Beside eight
+            # place-and-route runs image B's took longer than that in one release run.
+            env = {"JOBS": str(args.sim_jobs), "XCHECK_TIMEOUT": "2400"}
             if folder:
                 env["BUILD_DIR"] = os.path.join(out_root, folder)
             jobs.append(pool.submit(release.run, name, command, env))
