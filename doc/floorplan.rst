@@ -173,16 +173,16 @@ Fill of both images
 -------------------
 
 The figures below are the cells that the pre-place script constrained to each region in the
-joined netlists of the release run (commit 18d4ac8, shell netlist ``1795136f``), taken with the
+joined netlists of the release 1.1 run (commit ac854cb, shell netlist ``ad4387de``), taken with the
 committed shell placement applied and the check stopped before placement::
 
     DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT=constraints/shell_placement.json \
     DGTZ_REGION_CHECK_ONLY=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json build/synth/image_a.json --lpf constraints/dgtz.lpf --pre-place flow/floorplan.py --no-route
 
-Their totals equal the utilization of the routed release builds, image A's 50,155 LUT cells,
-49,602 flip-flops, 112 EBRs and 80 MULT18 and image B's 62,086 LUT cells, 50,806 flip-flops,
-153 EBRs and 64 MULT18 (``runs/release_1_0``). LUT figures are packed LUT sites, so a carry cell
+Their totals equal the utilization of the routed release builds, image A's 50,229 LUT cells,
+49,766 flip-flops, 112 EBRs and 80 MULT18 and image B's 62,160 LUT cells, 50,970 flip-flops,
+153 EBRs and 64 MULT18 (``runs/release_1_1``). LUT figures are packed LUT sites, so a carry cell
 counts as two.
 
 .. list-table::
@@ -196,52 +196,52 @@ counts as two.
      - EBR, A / B
      - MULT18, A / B
    * - ``system``
-     - 8,239 (71.5%)
-     - 8,239 (71.5%)
-     - 6,835 (59.3%)
-     - 6,835 (59.3%)
+     - 8,255 (71.7%)
+     - 8,255 (71.7%)
+     - 6,833 (59.3%)
+     - 6,833 (59.3%)
      - 16 / 16
      - 0 / 0
    * - ``shell_middle``
-     - 2,532 (59.9%)
-     - 2,532 (59.9%)
-     - 2,515 (59.5%)
-     - 2,515 (59.5%)
+     - 2,565 (60.7%)
+     - 2,565 (60.7%)
+     - 2,513 (59.5%)
+     - 2,513 (59.5%)
      - 0 / 0
      - 16 / 16
    * - ``capture_left_core``
-     - 2,199 (65.8%)
-     - 2,199 (65.8%)
-     - 1,382 (41.3%)
-     - 1,382 (41.3%)
+     - 2,216 (66.3%)
+     - 2,216 (66.3%)
+     - 1,440 (43.1%)
+     - 1,440 (43.1%)
      - 0 / 0
      - 0 / 0
    * - ``capture_left``
-     - 6,086 (72.0%)
-     - 6,086 (72.0%)
-     - 4,899 (58.0%)
-     - 4,899 (58.0%)
+     - 6,138 (72.7%)
+     - 6,138 (72.7%)
+     - 4,937 (58.4%)
+     - 4,937 (58.4%)
      - 32 / 32
      - 0 / 0
    * - ``capture_right``
-     - 1,627 (51.4%)
-     - 1,627 (51.4%)
-     - 1,604 (50.6%)
-     - 1,604 (50.6%)
+     - 1,586 (50.1%)
+     - 1,586 (50.1%)
+     - 1,576 (49.7%)
+     - 1,576 (49.7%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_outer``
-     - 1,832 (61.2%)
-     - 1,832 (61.2%)
-     - 1,688 (56.4%)
-     - 1,688 (56.4%)
+     - 1,800 (60.2%)
+     - 1,800 (60.2%)
+     - 1,689 (56.5%)
+     - 1,689 (56.5%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_core``
-     - 2,918 (79.0%)
-     - 2,918 (79.0%)
-     - 1,874 (50.7%)
-     - 1,874 (50.7%)
+     - 2,947 (79.7%)
+     - 2,947 (79.7%)
+     - 1,973 (53.4%)
+     - 1,973 (53.4%)
      - 0 / 0
      - 0 / 0
    * - ``role_left``
@@ -329,7 +329,7 @@ The floorplan carries a written waiver to 90%, which every build prints as a ``W
 and the ``region-e2`` check runs without it and fails, listed in ``tests/known_misses.list``
 (README known issue 2). Image B was also placed and routed on the committed shell placement in
 role strips shrunk by seven logic rows each (2,072 and 2,128 LUT sites, the reserve's share)
-with ``--shrink-role`` (``runs/release_1_0``, section on the reserve).
+with ``--shrink-role`` (``runs/release_1_0`` and ``runs/release_1_1``, sections on the reserve).
 
 The strips' EBRs are all used by image B, so the later change must not need block RAM in the
 strips. The role middle has 11 free EBRs and 20 free MULT18 sites.
@@ -372,22 +372,23 @@ The pictures are drawn by ``flow/placement_picture.py`` from a build's site dump
 block per tile, in these colours: role orange, ADC captures red, sample alignment yellow, front
 ends dark blue, other processing units light blue, system units green.
 
-.. figure:: ../runs/release_1_0/placement_image_a.png
+.. figure:: ../runs/release_1_1/placement_image_a.png
    :alt: placed image A, locked build
 
-   Image A, locked build on the committed placement (seed 1, release run of commit 18d4ac8,
-   ``runs/release_1_0``).
+   Image A, locked build on the committed placement (seed 1, release run of commit ac854cb,
+   ``runs/release_1_1``).
 
-.. figure:: ../runs/release_1_0/placement_image_b.png
+.. figure:: ../runs/release_1_1/placement_image_b.png
    :alt: placed image B, locked build
 
-   Image B, locked build on the committed placement (seed 4, release run of commit 18d4ac8,
-   ``runs/release_1_0``). Its shell pixels are the same as image A's, because every shell cell
+   Image B, locked build on the committed placement (seed 1, release run of commit ac854cb,
+   ``runs/release_1_1``). Its shell pixels are the same as image A's, because every shell cell
    sits at the same site.
 
 The release compares the placed site of every shell cell in the two routed images. In the
-release run each routed build compared with the committed placement, and image A's and image
-B's builds of seeds 1 and 4 with each other, at 0 differences over 46,689 shell cells.
+release run of commit ac854cb all eight routed builds compared with the committed placement,
+and image A's and image B's builds of each seed with each other, at 0 differences over 46,927
+shell cells.
 
 What was not checked
 --------------------

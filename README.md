@@ -62,26 +62,30 @@ a miss with its reason; it fails the run if it passes.
 Every flow stage is keyed on the digest of its inputs, so a stage runs again only when a source,
 script or setting it reads has changed.
 
-## Release 1.0
+## Release 1.1
 
-`make release` ran once from a clean clone of commit 18d4ac8 with an empty build folder
-(`runs/release_1_0`) and ended with `45 passed, 18 failed`. The 18 failures are four of the
-eight locked builds, each counted in several rows. The clean-clone CI run of commit b6580c4
-(`.ci/run` with an empty HOME) ended with `44 passed, 0 failed` in 19.8 minutes, with
-`region-e2` as its listed miss, while three place-and-route runs shared the machine.
+The shell took its last two fixes after release 1.0 (commit d1028d7): ADC register reads picked
+by lane group in a cycle of their own, and SDRAM timers whose done flag is a register bit. The
+placement was then taken again from four references of the final shell (`r13` seed 3). `make
+release` ran once from a clean clone of commit ac854cb with an empty build folder
+(`runs/release_1_1`) and ended with `62 passed, 1 failed`. All eight locked builds met every
+clock. The one failure is image B's four-state run, which reached its 7-minute wall time limit
+beside the eight place-and-route runs and passed alone on the same RTL in 3.0 minutes; the
+sign-off now gives it 40 minutes (commit 0972437). Release 1.0, on the shell before these fixes,
+is recorded in `runs/release_1_0`.
 
 | Item | State | Figure |
 |---|---|---|
-| Synthesis of both images, one shell netlist | pass | shell digest `1795136f` in both images and in the committed placement |
-| Committed placement and its reference | pass | `r12` seed 4, RTL of commit 60e7fdf, 46,689 shell cells |
-| Image A locked, seeds 1 to 4 | 2 of 4 meet every clock | seeds 1 and 3 meet every clock, hold none; seed 2 misses capture R at 130.4 MHz, seed 4 the processing clock at 78.0 MHz (known issue 1) |
-| Image B locked, seeds 1 to 4 | 2 of 4 meet every clock | seeds 1 and 4 meet every clock, hold none; seeds 2 and 3 stalled in the static placer's legaliser and were stopped (known issue 1) |
-| Crossings, membership, bitstreams | pass on the six routed builds | all 56 crossing rows, 0 cells outside their region, 0 shared tiles |
-| Shell sites | pass on the six routed builds | 0 differences against the committed placement, 0 between image A and image B on seeds 1 and 4 |
+| Synthesis of both images, one shell netlist | pass | shell digest `ad4387de` in both images and in the committed placement |
+| Committed placement and its reference | pass | `r13` seed 3, RTL of commit d1028d7, 46,927 shell cells |
+| Image A locked, seeds 1 to 4 | 4 of 4 meet every clock | processing 100.6 to 106.2, system 129.9 to 145.6, capture L 152.2 to 164.8, capture R 149.4 to 166.4, receive 162.6 to 187.8 MHz; hold none |
+| Image B locked, seeds 1 to 4 | 4 of 4 meet every clock | processing 87.5 to 101.6, system 134.4 to 151.9, capture L 155.6 to 172.3, capture R 155.6 to 162.4, receive 170.6 to 183.1 MHz; hold none |
+| Crossings, membership, bitstreams | pass on all eight builds | all 56 crossing rows, 0 cells outside their region, 0 shared tiles |
+| Shell sites | pass on all eight builds | 0 differences against the committed placement, 0 between image A and image B on every seed |
 | Long sets of both images | pass | `r1-long`, `r2-long`, `rate-a`; `r1-long`, `r2-long`, `rate-b` |
-| Coverage | pass | 4,497 of 4,895 lines, 91.9% |
+| Coverage | pass | 4,513 of 4,911 lines, 91.9% |
 | Netlist smoke tests, planted fault | pass | both joined netlists pass the smoke case, the planted LUT fault is reported |
-| Four-state runs | pass | image A and image B |
+| Four-state runs | image A pass, image B wall time limit | image B passed alone on the same RTL in 3.0 minutes |
 
 ## Status
 
@@ -91,56 +95,55 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Target | State | Figure and source |
 |---|---|---|
 | Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit b6580c4 |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit b6580c4; `r1-long` of both images (16 seeds, three locks each) in the release run of commit 18d4ac8 |
-| Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant over 112 locks of image A and 120 of image B (`r2-long` of each, release run of commit 18d4ac8) |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit b6580c4; `r1-long` of both images (16 seeds, three locks each) in the release run of commit ac854cb |
+| Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant over 112 locks of image A and 120 of image B (`r2-long` of each, release run of commit ac854cb) |
 | Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit b6580c4; `drift-r` on commit 739ae7a |
 | Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit b6580c4 |
 | Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit b6580c4 |
 | Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit b6580c4 |
 | Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit b6580c4 |
 | Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit b6580c4 (the channel's next start, `doc/interface.rst`) |
-| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit 18d4ac8 |
-| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.8 MB/s, release run of commit 18d4ac8 |
-| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.0% in `tb/unit/sdram`; 94.42% in `rate-a` |
-| Testbench covers 90% of the RTL's lines | met | 4,497 of 4,895 lines (91.9%), release run of commit 18d4ac8 |
+| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit ac854cb |
+| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.8 MB/s, release run of commit ac854cb |
+| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
+| Testbench covers 90% of the RTL's lines | met | 4,513 of 4,911 lines (91.9%), release run of commit ac854cb |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
 | Planted bugs caught by CI | met | 17 rows of `tests/mutants/table.csv` in the clean-clone CI run of commit b6580c4 |
-| Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 189.5 to 208.5 of 187 (commits 67e98e1 and 50ec51d), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 102.4, 105.4 and 101.4 of 107 (commit a057be4, known issue 5) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all routed builds of the release run; image B and the reserve need 88.8%, 87.7% and 86.4% of the role regions (known issue 2, `region-e2` listed miss) |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,689 shell cells in the six routed release builds, against the placement and between the images (release run of commit 18d4ac8) |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on the committed seed and one other | seed 1: processing 99.9, system 133.3, capture L 168.5, capture R 155.7, receive 188.0 MHz; seed 3: 109.4, 135.2, 159.3, 146.3, 185.5 MHz; hold none; seeds 2 and 4 missed (known issue 1), release run of commit 18d4ac8 |
-| Image B meets every clock on the locked shell; shell placement identical in both images | met on the committed seed and one other | seed 1: processing 92.4, system 137.1, capture L 160.0, capture R 143.6, receive 190.2 MHz; seed 4: 88.4, 140.6, 153.4, 158.8, 187.3 MHz; hold none; seeds 2 and 3 did not place in the release run (known issue 1) |
-| Crossings within their bounds in the routed design | met | all 56 rows in the six routed release builds and in the reference |
+| Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 102.4, 105.4 and 101.4 of 107 (commit a057be4, known issue 5) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B and the reserve need 88.8%, 87.7% and 86.4% of the role regions (known issue 2, `region-e2` listed miss) |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release run of commit ac854cb) |
+| Image B meets every clock on the locked shell; shell placement identical in both images | met on all four seeds | seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
+| Crossings within their bounds in the routed design | met | all 56 rows in the eight release builds of commit ac854cb and in the four `r13` references |
 
 ## Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
-1. Two of the four locked seeds of each image miss (release run of commit 18d4ac8,
-   `runs/release_1_0`). Image A's seed 2 reaches 130.4 MHz on capture R, on ADC R's register
-   read from the registered lane index into the read data (7.67 ns, a shell path that one more
-   register stage would take apart), and seed 4 reaches 78.0 MHz on the processing clock, on the
-   role boundary's sample strobe into channel 14's strobe copy in image A's role (one net of
-   12.4 ns across the die, which a two-level copy tree would take apart). Image B's seeds 2 and 3
-   sat in the static placer's strict legaliser for 20 minutes in the first placement stage and
-   were stopped; `flow/pnr.py` now places such a stage again with the heap placer (commit
-   d312816), which the release run did not have. Run again outside the release with the heap
-   placer's first stage, both seeds placed with 15 to 18% more wire than seeds 1 and 4 and
-   were still routing with about 2,125 to 2,255 overused wires at iteration 387 to 402 when this
-   tree was landed, so their timing is not known.
+1. Image B's first placement stage sits in the static placer's strict legaliser on some seeds
+   (seeds 2 and 4 in the release run of commit ac854cb, seeds 2 and 3 in release 1.0). Every
+   global placement of image B ends at about 19% overlap of its logic cells, against 11% for
+   image A, and we have not found which cluster the legaliser cannot place in its region.
+   `flow/pnr.py` stops such a stage after 8 minutes in that step and places it again from the
+   seed plus 100, then plus 200 (commit d1028d7), and the second stage keeps the build's seed.
+   In the release run seed 4 placed from seed 104 and seed 2 from seed 202, and both met every
+   clock, but the restarts cost them 20 and 40 minutes (`runs/release_1_1`). Image A's role
+   still feeds its 16 channels' strobe copies from the boundary's one shell flop; one of those
+   nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock since.
 2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
    E2). With the reserve, image B needs 88.8%, 87.7% and 86.4% of the left, right and middle
-   role regions' LUT sites (region check of commit 18d4ac8). The shell's regions are filled to
-   51 to 79% of their LUT sites, the system box took two rows of the role middle so that the design routes
+   role regions' LUT sites (region check of commit ac854cb). The shell's regions are filled to
+   50 to 80% of their LUT sites, the system box took two rows of the role middle so that the design routes
    (`runs/floorplan`), and the EBR rows that the captures' pre-trigger rings need keep the
    capture band from giving up rows. The floorplan carries a written waiver to 90%, which every
    build prints, and the `region-e2` check runs without it and fails, listed in
    `tests/known_misses.list`. To stay inside the waiver, the divider and mover of channel 1 of
    the pair at channel 10 sit in the role middle and those of the pair at channel 4 in the left
-   strip, apart from the rest of their hits blocks (commit 18d4ac8). Image B did place on the committed shell placement in
-   strips shrunk by the reserve's rows, every cell in its region, but router2 still had 15,654
-   overused wires at its 72nd iteration when it was stopped (`runs/release_1_0`), so routing
-   with the reserve taken out is not shown.
+   strip, apart from the rest of their hits blocks (commit 18d4ac8). Image B did place on the
+   committed shell placement of release 1.1 in strips shrunk by the reserve's rows, every cell
+   in its region, but router2 came down by about one iteration a minute and still had 15,268
+   overused wires at its 51st iteration (`runs/release_1_1`), as it had 15,654 at its 72nd on
+   release 1.0's placement, so routing with the reserve taken out is not shown.
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
@@ -150,8 +153,8 @@ Every missed target, failing test and part not yet built, with its reason.
    placer left the role 20 to 27% more wire and the builds did not converge.
 5. Image B's whole role reaches 102.4, 105.4 and 101.4 MHz out of context on seeds 1 to 3
    against 107 MHz (commit a057be4, `runs/ooc_units`), on paths inside the pairs that are
-   mostly routing. In the full device the processing clock met 92.4 and 88.4 MHz on the routed
-   seeds.
+   mostly routing. In the full device the processing clock met 87.5 to 101.6 MHz on the four
+   seeds of the release run of commit ac854cb.
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
    A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
    garble samples without a fault until the next training.
@@ -169,8 +172,8 @@ Every missed target, failing test and part not yet built, with its reason.
    measure it.
 9. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
    estimate of 1,200, and image A's role about 1,400 per channel against 1,300. Image B packs in
-   62,086 LUT sites, 50,806 flip-flops, 153 EBRs and 64 MULT18 (release run of commit 18d4ac8)
-   against the estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18, image A in 50,155 LUT
+   62,160 LUT sites, 50,970 flip-flops, 153 EBRs and 64 MULT18 (release run of commit ac854cb)
+   against the estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18, image A in 50,229 LUT
    sites, 112 EBRs and 80 MULT18 against 46,400, 120 and 80. The estimates are not targets.
 10. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
     refused as dead time with two event buffers per channel; no window is lost or corrupted.
@@ -185,14 +188,19 @@ Every missed target, failing test and part not yet built, with its reason.
     delays, and three SDRAM statistics nets that lost their names in synthesis are tied low in
     its wrapper. Its planted fault is chosen by net name and LUT minterm, so a later synthesis
     that reorders that LUT's inputs makes the check fail loudly until a new pick is made.
-15. ADC R's capture box holds 2,946 of the 2,956 LUT sites its 80% limit allows (commit
-    50ec51d), so the captures have almost no room to grow. The transmit builder keeps its seven
+15. ADC R's capture box holds 2,947 of the 2,956 LUT sites its 80% limit allows (commit
+    d1028d7), so the captures have almost no room to grow. The transmit builder keeps its seven
     header group flags apart only because each starts and stops on a different builder step; a
-    change that makes two of them equal lets synthesis merge them again.
+    change that makes two of them equal lets synthesis merge them again. The same merging undid
+    a copy of the event buffer's `ack_apply` that carried `keep`, so a register copy in the shell
+    must differ in its logic to survive synthesis.
 16. In the processing register bridge, a role answer that arrives after the bridge's time-out
     while a new role request is open is taken as the new request's answer. Only the role's
     16-cycle answer limit prevents it (`doc/interface.rst`).
-17. The shell's closest paths in the routed release builds are ADC R's register read (6.3 to
-    7.7 ns of 7.14), ADC L's register read and bridge request (up to 6.9 ns in the reference
-    `r12` seed 2) and the SDRAM controller's bank stage (up to 7.5 ns of 8.0). They were not
-    registered before the shell was frozen.
+17. The shell's closest paths in the eight builds of the release run of commit ac854cb are on
+    the system clock: the network parser's `landed_data` into `at_position` (7.70 ns of 8.0 on
+    image A seed 2, 3.8% margin), a system reset copy into the monitor's I2C enable (7.54 ns,
+    mostly routing) and the transmit builder's `source` into `total_length` (7.44 ns). They came
+    up with the new placement, after the shell's last change, so the frozen shell keeps them.
+    The capture clocks' closest paths are the training sequencers, at most 6.69 ns of 7.14
+    (`runs/release_1_1`).
