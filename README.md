@@ -72,7 +72,9 @@ release` ran once from a clean clone of commit ac854cb with an empty build folde
 clock. The one failure is image B's four-state run, which reached its 7-minute wall time limit
 beside the eight place-and-route runs and passed alone on the same RTL in 3.0 minutes; the
 sign-off now gives it 40 minutes (commit 0972437). Release 1.0, on the shell before these fixes,
-is recorded in `runs/release_1_0`.
+is recorded in `runs/release_1_0`. The clean-clone CI run of commit 0972437 (`.ci/run` with an
+empty HOME) ended with `44 passed, 0 failed` in 21.2 minutes, with `region-e2` as its listed
+miss, while a place-and-route run shared the machine.
 
 | Item | State | Figure |
 |---|---|---|
@@ -94,21 +96,21 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 | Target | State | Figure and source |
 |---|---|---|
-| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit b6580c4 |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit b6580c4; `r1-long` of both images (16 seeds, three locks each) in the release run of commit ac854cb |
+| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit 0972437 |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit 0972437; `r1-long` of both images (16 seeds, three locks each) in the release run of commit ac854cb |
 | Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant over 112 locks of image A and 120 of image B (`r2-long` of each, release run of commit ac854cb) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit b6580c4; `drift-r` on commit 739ae7a |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit b6580c4 |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit b6580c4 |
-| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit b6580c4 |
-| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit b6580c4 |
-| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit b6580c4 (the channel's next start, `doc/interface.rst`) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit 0972437; `drift-r` on commit 739ae7a |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit 0972437 |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit 0972437 |
+| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit 0972437 |
+| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 0972437 |
+| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 0972437 (the channel's next start, `doc/interface.rst`) |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit ac854cb |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.8 MB/s, release run of commit ac854cb |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
 | Testbench covers 90% of the RTL's lines | met | 4,513 of 4,911 lines (91.9%), release run of commit ac854cb |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
-| Planted bugs caught by CI | met | 17 rows of `tests/mutants/table.csv` in the clean-clone CI run of commit b6580c4 |
+| Planted bugs caught by CI | met | 17 rows of `tests/mutants/table.csv` in the clean-clone CI run of commit 0972437 |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 102.4, 105.4 and 101.4 of 107 (commit a057be4, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B and the reserve need 88.8%, 87.7% and 86.4% of the role regions (known issue 2, `region-e2` listed miss) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb) |
