@@ -182,7 +182,9 @@ was changed to hold and order hits on ``sample_index``.
        ``region-e2``, which checks image B's measured role and the reserve at 80% and fails, a
        listed miss: image B needs up to 89.3% of a role region (README known issues). Image B
        placed in role regions shrunk by the reserve's share (seed 3, heap placer, every cell in
-       its region, not routed; ``runs/image_b_pnr``)
+       its region, not routed; ``runs/image_b_pnr``), and placed again on the committed shell
+       placements of release 1.0 and 1.1, every cell in its region, with router2 far from
+       converging when stopped (``runs/release_1_0``, ``runs/release_1_1``)
    * - E3
      - minor
      - The system PLL drives ``sys_clk``, ``TXC`` at 90 degrees, the SDRAM clock and its read
