@@ -471,8 +471,8 @@ module capture_tb #(
     if (control_known[right]) expect_read(right, CAP_CONTROL, 32'(control[right]), $sformatf("CONTROL %s", when));
   endtask
 
-  // Distinct taps over both ADCs, even ones when failed writes carry odd ones
-  task automatic choose_taps(input bit even);
+  // Distinct taps written to every lane of both ADCs, even ones when failed writes carry odd ones
+  task automatic write_new_taps(input bit even);
     bit used [128];
     foreach (used[tap]) used[tap] = 1'b0;
     for (int side = 0; side < 2; side++) begin
@@ -485,6 +485,10 @@ module capture_tb #(
         used[tap] = 1'b1;
         new_tap[side][lane] = tap;
       end
+    end
+    for (int lane = 0; lane < 9; lane++) begin
+      if (lane < 8) write_tap(1'b0, lane, new_tap[0][lane]);
+      write_tap(1'b1, lane, new_tap[1][lane]);
     end
   endtask
 
@@ -527,11 +531,7 @@ module capture_tb #(
     end
 
     // Distinct taps on every lane, then their complements, each read back in the next access
-    choose_taps(1'b0);
-    for (int lane = 0; lane < 9; lane++) begin
-      if (lane < 8) write_tap(1'b0, lane, new_tap[0][lane]);
-      write_tap(1'b1, lane, new_tap[1][lane]);
-    end
+    write_new_taps(1'b0);
     check_taps(1'b0, 5, "after the first writes");
     check_taps(1'b1, 5, "after the first writes");
     for (int lane = 8; lane >= 0; lane--) begin
@@ -556,11 +556,7 @@ module capture_tb #(
     // Decode errors and writes to read-only registers. Stored taps are even and CONTROL is 0,
     // and every failed write carries its own odd tap with bit 0 set, so any write that lands
     // shows up and names itself.
-    choose_taps(1'b1);
-    for (int lane = 0; lane < 9; lane++) begin
-      if (lane < 8) write_tap(1'b0, lane, new_tap[0][lane]);
-      write_tap(1'b1, lane, new_tap[1][lane]);
-    end
+    write_new_taps(1'b1);
     for (int side = 0; side < 2; side++) begin
       write_control(side, 1'b0);
       unmapped = '{16'h009, 16'h00F, 16'h019, 16'h01F, 16'h023, 16'h02F, 16'h030, 16'h040,
