@@ -143,9 +143,10 @@ Every missed target, failing test and part not yet built, with its reason.
    the pair at channel 10 sit in the role middle and those of the pair at channel 4 in the left
    strip, apart from the rest of their hits blocks (commit 18d4ac8). Image B did place on the
    committed shell placement of release 1.1 in strips shrunk by the reserve's rows, every cell
-   in its region, but router2 came down by about one iteration a minute and still had 15,268
-   overused wires at its 51st iteration (`runs/release_1_1`), as it had 15,654 at its 72nd on
-   release 1.0's placement, so routing with the reserve taken out is not shown.
+   in its region, but router2 ran about one iteration a minute and its overuse stayed level near
+   15,000 wires from its 51st iteration to its 66th, where we stopped it (`runs/release_1_1`), as
+   it had 15,654 at its 72nd on release 1.0's placement. Routing with the reserve taken out is
+   therefore not shown.
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a

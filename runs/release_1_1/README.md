@@ -156,9 +156,10 @@ The heap first stage and the static second stage placed every cell in its region
 
 The placement ended at a wirelength of 587,922, against 454,981 for image B seed 1 in its full
 regions. Router2 then came down slowly, about one iteration a minute: 19,241 overused wires at
-its 16th iteration, 15,268 at its 51st, where the builds of the full regions had a few thousand
-after a handful of iterations. It was still routing when this record was written. So, as on the release 1.0 placement, whether
-every clock meets with the reserve's rows taken out is not known, and the `region-e2` listed
+its 16th iteration, 15,268 at its 51st and 15,074 at its 66th. The release builds of image B in
+the full regions had 5,034 at their 15th iteration (seed 3) and 1,598 at their 42nd (seed 1). The
+overuse had stayed level for 15 iterations, and we stopped the run after about an hour of
+routing. As on the release 1.0 placement, whether every clock meets with the reserve's rows taken out is not known, and the `region-e2` listed
 miss stays. The placement shows that the later change's logic has room by region count only.
 
 ## Not run
