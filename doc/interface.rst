@@ -1225,16 +1225,17 @@ their reset values only at configuration, so acquisition resumes with them after
 Role window, image B
 ~~~~~~~~~~~~~~~~~~~~
 
-The image B registers (``PULSE_HITS`` at 0x8000 and a block of eleven per channel at 0x8100 +
-16 *c*, offsets 0x0 to 0xA) are listed with their fields and reset values in the pulse
-processor's section, and the role's decoder (``pulse_regs``) follows that list. The role answers
-every address from 0x8000 to 0xFFFF four processing cycles after the shell passes the request
-on, with status 0. Unmapped addresses and offsets 0xB to 0xF of a channel block read 0 and
-ignore writes, and writes to the read-only registers have no effect. Register requests are not
+The image B registers (``PULSE_HITS`` at 0x8000, ``PULSE_RESET_LOST`` at 0x8001 and a block
+of twelve per channel at 0x8100 + 16 *c*, offsets 0x0 to 0xB) are listed with their fields and
+reset values in the pulse processor's section, and the role's decoder (``pulse_regs``) follows
+that list. The role answers every address from 0x8000 to 0xFFFF four processing cycles after the
+shell passes the request on, with status 0. Unmapped addresses and offsets 0xC to 0xF of a
+channel block read 0 and ignore writes, and writes to the read-only registers have no effect. Register requests are not
 answered while the processing domain is in reset, which the bridge turns into status 2 for the
-host. Settings keep their values through a processing reset, and the counters read 0 after it.
+host. Settings keep their values through a processing reset, and the counters read 0 after it, except
+``PULSE_RESET_LOST``, which counts what the resets discarded.
 
-A channel's settings (offsets 0x0 to 0x7) read back as written at once, but a running channel
+A channel's settings (offsets 0x0 to 0x7 and ``PULSE_GATE`` at 0xB) read back as written at once, but a running channel
 keeps the settings it started with. Everything written while it runs takes effect together at
 its next start, at the first sample the channel processes, and only the enable bit acts on a
 running channel. To change the settings of a running channel, the host writes them, clears the

@@ -211,8 +211,10 @@ Image B writes one 16-byte hit per pulse.
      - 63:48, 47:40, 39:20, 19:0
      - energy, flags, long-gate charge, short-gate charge
 
-The two charge fields are reserved for the later short- and long-gate integration and are zero
-until it is added, so the hit size and the 64 MB/s rate do not change. The merge orders hits by
+The two charges are signed 20-bit numbers, the sums of the restored sample over the short and
+the long gate shifted right by the channel's charge shift and saturated (pulse processor
+section, Charges). They fill what the first hit format kept reserved, so the hit size and the
+64 MB/s rate did not change. The merge orders hits by
 epoch, then time, then fraction, then channel.
 
 .. list-table:: Flags (event flags, channel flags and hit flags)

@@ -195,6 +195,27 @@ The event buffer holds one byte stream whose offsets count bytes from the start 
      - ``offset``
      - every stream byte below this offset has been received, u64
 
+The stream is a sequence of 64-bit words, each sent least significant byte first. Image A writes events and image B writes hits of two words each, in the formats of the specification's section Event formats. An image B hit reads as follows.
+
+.. list-table:: Image B hit
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:16
+     - timestamp of the sample before the CFD zero crossing, u48
+   * - 0
+     - 15:14, 13:4, 3:0
+     - sync epoch, CFD fraction in 1,024ths of a sample, channel
+   * - 1
+     - 63:48, 47:40
+     - energy (u16), flags
+   * - 1
+     - 39:20, 19:0
+     - long-gate charge and short-gate charge, each a signed 20-bit number
+
 A datagram of any other length on the data port, or an acknowledge whose offset is not a multiple of 8, is dropped. The first acknowledge after sys reset (normally offset 0) names the host: its source address and UDP port become the destination of every data packet, and acknowledges from other sources are dropped until the next sys reset. The board sends no data before that first acknowledge.
 
 Sender state

@@ -41,8 +41,9 @@ sat\ *w* saturates to a *w*-bit signed range, and every width is in bits includi
 7. Arming: the discriminator is armed after a start. Sample *n* arms when the discriminator is
    armed, the threshold *T* is not zero, *f*\[*n*] >= *T* and ``capture_fault`` is low. Arming
    disarms it, and it re-arms at the first sample with *f*\[*n*] < *T* >>> 1, which cannot arm
-   itself. The input baseline holds while disarmed and for *H* samples from the re-arming
-   sample on.
+   itself. The input baseline holds while disarmed and for *H'* samples from the re-arming
+   sample on, where *H'* = max(*H*, *Ll* + 2 *kf* + *D*) is formed once at the start from the
+   hold and the long gate (see Charges).
 8. Energy baseline: a sample is quiet when the discriminator is armed after step 7, the sample
    did not arm, *n* >= *k* + *l* + 16, and no sample in the last *k* + *l* + 16 armed. The first
    quiet sample loads *B* = *e*\[*n* - 16] x 2\ :sup:`kb2`, and each later one sets
@@ -113,7 +114,8 @@ Hits
 ^^^^
 
 A sample *a* that arms opens a hit. Its energy sample is *a* + *E*, and its span starts at
-min(*a* + *E* - *k* - *l* + 1, *a* - 2 *kf* - *D*).
+min(*a* + *E* - *k* - *l* + 1, *a* - 2 *kf* - *D*, *g*), where *g* is the first sample of its
+gates (see Charges). A pre-gate that reaches before ``restart_index`` therefore flags the hit.
 
 Timing
 """"""
@@ -132,22 +134,90 @@ Sample 10 arms, and the hit reports the time of sample 11 with fraction 682.
 The threshold must lie below *alpha* / 256 times the fast-filter peak of the smallest pulse of
 interest, so that the crossing follows the arming sample.
 
+Charges
+"""""""
+
+Every hit carries two charges for pulse-shape discrimination, the sums of the restored sample *u*
+over a short and a long gate. Both gates open *P* samples before the hit's time sample *t* (the
+sample whose time the hit reports, which is the arming sample when the search found no
+crossing), because the arming sample walks with amplitude and the time sample does not. The
+settings come from ``PULSE_GATE`` in the set that the channel started with:
+
+- pre-gate *P* of 0 to 31 samples;
+- short gate *Ls* of 1 to 63 samples (a field of 0 acts as 1);
+- long gate *Ll* of *Ls* to 255 samples (a field below *Ls* acts as *Ls*);
+- charge shift *q* of 0 to 7.
+
+With the gate's first sample *g* = *t* - *P* and the running sum *R*\[*n*] = *u*\[0] + ... +
+*u*\[*n*], which reads zero for *n* < 0 like every tap before the start, the gate sums are
+
+- *Ss* = *R*\[*g* + *Ls* - 1] - *R*\[*g* - 1]
+- *Sl* = *R*\[*g* + *Ll* - 1] - *R*\[*g* - 1]
+
+and the charges are
+
+- short charge = sat20(*Ss* >>> *q*)
+- long charge = sat20(*Sl* >>> *q*)
+
+Both are signed, so an undershoot or a baseline error gives a negative charge, and a sum beyond
+the field gives -524,288 or 524,287. *R* is carried in 24 bits and wraps. A gate of 255 samples
+of 16 bits sums to less than 255 x 2\ :sup:`15` < 2\ :sup:`23` in magnitude, so the difference
+of two wrapped sums read as a signed 24-bit number is the exact gate sum. For *q* >= 4 the
+shifted sum always fits the field. The reset value of ``PULSE_GATE`` (*P* = 4, *Ls* = 8,
+*Ll* = 40, *q* = 2) cannot saturate, because 40 x 32,767 >>> 2 = 327,670. A half-scale pulse of
+8,000 counts with a 1 us decay sums to about 280,000 over 80 samples and fits at *q* = 0.
+
+For example, a channel that starts at sample 0 and sees *u* = 0 up to sample 99, then 1,000 for
+ten samples and 0 after that, arms at sample 100 with *T* = 500. With *kf* = 2, *D* = 2 and
+*alpha* = 128 its time sample is 101 (see Timing). With *P* = 4, *Ls* = 3, *Ll* = 12 and *q* = 1
+the gates cover samples 97 to 99 and 97 to 108, so *Ss* = 0 and *Sl* = 9,000, and the charges
+are 0 and 4,500.
+
+The gate samples reach the sums through a delay of *P* + 1 samples, so that a gate can open
+before its hit has been found. A long gate therefore closes at sample *t* + *Ll*, *P* + 1 samples
+after its last sample *g* + *Ll* - 1, and the hit completes at the later of that sample and its
+energy sample:
+
+- completion sample *c* = max(*a* + *E*, *t* + *Ll*).
+
+The energy is still taken at *a* + *E* (see Energy and completion), whatever the gates. Until it
+completes, a hit counts as waiting, for the pile-up marks and for the limit of 16 waiting hits
+below. The time sample is known by *a* + *E* at the latest, because the search ends there, so
+*c* is always known before it falls.
+
+The input baseline must not move while a gate integrates the pulse. The hold in use is
+therefore *H'* = max(*H*, *Ll* + 2 *kf* + *D*). The baseline is constant from the arming sample
+*a* to *r* + *H'*, where *r* >= *a* + 1 is the re-arming sample, and a gate's last sample is at
+most *a* + 2 *kf* + *D* - 1 - *P* + *Ll* - 1, so *H'* covers every gate. The pre-gate samples
+before the arming sample see the restorer's ordinary updates. Those come from samples 16 older
+than the sample they update, so they contain no part of a pulse whose rise began less than 16
+samples before its arming sample.
+
 Pile-up
 """""""
 
-A pulse that starts inside another hit's span disturbs its energy. So when sample *a* arms, every
-hit that has not yet completed is marked pile-up, and the new hit is marked too if the previous
-arming sample is at or after *a* + *E* - *k* - *l* + 1. Up to 16 hits wait for their energy
-sample. A sample that arms while 16 are waiting marks them all but opens no hit of its own.
+A pulse that starts inside another hit's span disturbs its energy, and one that starts inside its
+gates disturbs its charges. So when sample *a* arms, every hit that is still waiting is marked
+pile-up. The new hit is marked too when the previous arming sample since the start is
+
+- at or after *a* + *E* - *k* - *l* + 1 (the earlier pulse lies in its energy span), or
+- at or after *t* - *Ll* + 1, where *t* is the new hit's time sample (its gates open over the
+  tail of the earlier pulse, whose own long gate, timed from its arming sample, would still be
+  open at *g*).
+
+Up to 16 hits wait. A sample that arms while 16 are waiting marks them all but opens no hit of
+its own.
 
 Energy and completion
 """""""""""""""""""""
 
-The hit completes at sample *a* + *E* with
+The hit's energy is taken at its energy sample *a* + *E* as
 
 energy = min(65,535, max(0, (sat18(*e* - *eb*) x *G* + 32,768) >>> 16))
 
-using the values of that sample. Its flags are set as follows.
+using the values of that sample, and the hit completes at its completion sample *c* (see
+Charges), which is *a* + *E* unless the long gate closes later. Its flags are set as follows, and
+the energy baseline's state is the one at *a* + *E*.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +234,11 @@ using the values of that sample. Its flags are set as follows.
    * - ``FLAG_UNSYNCED``
      - ``timestamp_synced`` was low at the hit's time sample
 
-At any sample with ``capture_fault`` high, every waiting hit completes at once with energy zero
-and ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and no sample arms. The charge fields are zero.
+At any sample with ``capture_fault`` high, every waiting hit completes at once with energy zero,
+both charges zero and ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and no sample arms. That
+includes a hit whose energy sample has passed but whose long gate has not closed. A hit that
+completed before the fault keeps its charges, because every sample of its gates came before
+the fault.
 
 The RTL hands a completed hit to the merge within 144 samples of its completion sample while
 ``capture_fault`` is low (the reference model exports this as ``HANDOVER_LIMIT``). That leaves
@@ -981,8 +1054,9 @@ the merge is shorter than the hold:
      - the crossing lies at most one sample before the arming sample
    * - arming sample to completion
      - 2,047
-     - *E* has 11 bits, and an entry completes at max(*a* + *E*, completion of the entry
-       before), where the entry before armed earlier with its own *E* <= 2,047
+     - *E* has 11 bits, and an entry completes at max(*a* + *E*, *t* + *Ll*, completion of
+       the entry before), where *t* + *Ll* <= *a* + 2 *kf* + *D* - 1 + 255 <= *a* + 301 and
+       the entry before armed earlier with the same settings
    * - completion to hand-over
      - 144
      - the hand-over limit, derived under Hits and hand-over from the 16-slot entry ring and
@@ -1231,6 +1305,13 @@ the field is used.
      - RO
      - [31:0] hits sent by the merge
      - 0
+   * - 0x8001
+     - ``PULSE_RESET_LOST``
+     - RO
+     - [31:0] hits discarded by processing resets: at every processing reset, the hits that the
+       merge had taken into its queues and not yet sent in full are added. It keeps its value
+       through a processing reset and wraps at 2\ :sup:`32`.
+     - 0
 
 .. list-table:: Channel registers, offset in the channel block
    :header-rows: 1
@@ -1295,6 +1376,15 @@ the field is used.
      - RO
      - [31:0] hits refused (dead time), see Hits and hand-over
      - 0
+   * - 0xB
+     - ``PULSE_GATE``
+     - RW
+     - [4:0] pre-gate *P*, [13:8] short gate *Ls* (0 acts as 1), [23:16] long gate *Ll*
+       (values below *Ls* act as *Ls*), [26:24] charge shift *q*
+     - 0x0228_0804
 
 The reset values describe a 50 us preamplifier decay, a 4 us rise, a 1 us flat top, and 4 energy
-units per code, with every channel disabled.
+units per code, and gates of 8 and 40 samples opening 4 samples before the time sample, with
+every channel disabled. ``PULSE_RESET_LOST`` does not count the entries still in the channels
+when a reset begins (at most 16 per channel, about one per channel at 250,000 counts/s with the
+reset settings), and it takes its reset value only at configuration.
