@@ -18,8 +18,8 @@ YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
 export BUILD
 
-.PHONY: all lint test unit tb synth synth-a synth-b pack pack-a pack-b pnr-a pnr-b reference placement compare docs \
-        model coverage netlist-smoke netlist-images netlist-planted release clean
+.PHONY: all lint test unit tb synth synth-a synth-b shell-digest pack pack-a pack-b pnr-a pnr-b reference placement \
+        compare docs model coverage netlist-smoke netlist-images netlist-planted release clean
 
 all: test
 
@@ -57,6 +57,12 @@ $(BUILD)/synth/image_%.json: $(BUILD)/synth/shell.json $(BUILD)/synth/role_%.jso
 synth: synth-a
 synth-a: $(BUILD)/synth/image_a.json
 synth-b: $(BUILD)/synth/image_b.json
+
+# Shell netlist of the last synthesis against the committed placement's; it synthesizes nothing,
+# so a missing netlist fails
+shell-digest:
+	python3 flow/check_shell_digest.py --placement constraints/shell_placement.json \
+	  --shell $(BUILD)/synth/shell.json --joined $(BUILD)/synth/image_a.json $(BUILD)/synth/image_b.json
 
 # Packing only, for CI
 pack: pack-a

@@ -137,6 +137,62 @@ on small site dumps in ``tests/cases/membership/``.
      - region file without cells
      - refused
 
+Shell netlist digest
+--------------------
+
+The committed shell placement names the cells of one shell netlist, and it records that
+netlist's SHA-256 as ``shell_netlist_sha256``. ``flow/join.py`` writes the digest of the shell
+netlist it joins beside each image (``build/synth/image_a.json.shell_sha256``) and into the
+image's top-level attributes. ``make shell-digest`` runs ``flow/check_shell_digest.py`` on the
+last synthesis. It hashes ``build/synth/shell.json`` again and reads the digest beside each joined
+image, which must be one SHA-256 value and equal to the attribute inside the image. Every digest
+must equal the placement's. A missing file, a value that does not parse or any difference fails
+the check. It synthesizes nothing, so CI runs it after ``synth`` (``shell-digest``), and the
+release runs it as its ``shell-netlist`` row.
+
+The source attributes of the netlist hold each file's path relative to the repository, so a
+moved file changes the digest as well as changed logic does. ``flow/tests/shell_digest_fails.sh``
+(``shell-digest-fails``) therefore copies ``rtl/common``, ``rtl/shell``, the Makefile and the
+scripts of the shell's synthesis into ``build/shell_digest_fails/tree`` under the same relative
+paths. It changes one term of the trigger pin's edge detector in ``proc_pin_edge.sv``
+(``level[1] && !level[0]`` becomes ``level[1] && level[0]``) and synthesizes the copy with the
+Makefile's own rule. The check must fail on that netlist and pass on the netlists of the synth
+check. Small stand-ins of a joined image and of the placement cover the damaged inputs. The
+synthesis takes 70 to 100 s, and the other cases take under a second. Run with the argument
+``control``, the script leaves the copy unchanged, and the copy then gave the committed digest
+``ad4387de``, so the changed case fails on the logic alone.
+
+.. list-table:: Cases of the shell digest test
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected result
+   * - unchanged
+     - shell and both joined netlists of the synth check
+     - passes
+   * - stand-in
+     - a small joined netlist whose digests equal the placement's
+     - passes
+   * - side-file-missing, side-file-short
+     - no digest beside the netlist, or only its first 8 digits
+     - refused
+   * - side-file-differs
+     - another digest beside the netlist and in its attribute
+     - differs from the placement's
+   * - attribute-differs
+     - the attribute disagrees with the file beside the netlist
+     - refused
+   * - netlist-missing
+     - a shell netlist that does not exist
+     - refused
+   * - placement-without-digest, placement-cut
+     - a placement without ``shell_netlist_sha256``, or cut before its closing brace
+     - refused
+   * - changed-shell
+     - copied shell with one changed term, synthesized
+     - differs from the placement's
+
 Timing and hold check
 ---------------------
 

@@ -117,14 +117,9 @@ def main():
     # Synthesis, then the shell netlist against the one the placement was taken from
     for image in IMAGES:
         release.run(f"synth-{image}", ["make", "-s", f"synth-{image}"])
-    digests = {}
-    for image in IMAGES:
-        path = os.path.join(args.build, "synth", f"image_{image}.json.shell_sha256")
-        digests[image] = open(path).read().strip() if os.path.exists(path) else ""
-    committed = (placement or {}).get("shell_netlist_sha256", "")
-    release.record("shell-netlist", bool(committed) and digests["a"] == digests["b"] == committed,
-                   f"image A {digests['a'][:8] or 'none'}, image B {digests['b'][:8] or 'none'}, "
-                   f"placement {committed[:8] or 'none'}")
+    release.run("shell-netlist", ["python3", "flow/check_shell_digest.py", "--placement", PLACEMENT,
+                                  "--shell", os.path.join(args.build, "synth", "shell.json"), "--joined",
+                                  *[os.path.join(args.build, "synth", f"image_{image}.json") for image in IMAGES]])
 
     # Place and route beside the simulations; each nextpnr takes one core
     builds = [(image, seed, os.path.join(out_root, f"{image}_seed{seed}")) for image in IMAGES for seed in args.seeds]
