@@ -589,4 +589,87 @@ the membership and crossing checks and packs the bitstream, and it compares each
 sites with the committed placement and with the other image of the same seed. A build that
 does not finish or a report that is missing fails its rows. The run writes
 ``build/release/summary.txt`` with the commit and ends with ``N passed, N failed``.
-``flow/release_tables.py`` prints the tables of the run record from the build folders.
+
+Each row of the summary ends with what it measured. For most rows that is the last line of the
+command's output, such as the verdict of the membership or crossing check. ``flow/pnr.py`` ends
+its output with its summary in JSON and ``ecppack`` prints nothing, so the place-and-route and
+bitstream rows read the build's own files instead, with the readers of
+``flow/release_tables.py``. An item that is missing or cannot be read fails the row, even when
+its command passed.
+
+.. list-table:: Details of the build rows
+   :header-rows: 1
+
+   * - Row
+     - Item
+     - Read from
+   * - ``pnr-<image>-seed<n>``
+     - wall minutes of both placement stages and routing
+     - the release's own clock
+   * -
+     - placer and seed of the first stage that placed, after any restart
+     - ``first_stage.json``, which must equal the ``first_stage`` entry of ``summary.json``
+   * -
+     - router2 iterations
+     - the last router2 run in ``nextpnr.log``, whose iterations must be numbered from 1 and end
+       with no overused wire before ``Router2 time``
+   * -
+     - Fmax of every clock in MHz
+     - the timing section of ``nextpnr.log``, read by ``flow/check_timing.py``
+   * - ``bitstream-<image>-seed<n>``
+     - size in bytes
+     - ``image.bit``, whose header must name ``LFE5U-85F-8CABGA756`` before the preamble and whose
+       stream must end with the program-done command (``0x5E``) and four bytes of ``0xFF``
+
+``python3 flow/release_tables.py --rows`` prints the same details for any build folders. On copies
+of the eight builds of the release 1.1 run it printed, for example::
+
+    ROW pnr-b_seed2: first stage static seed 202, 1,175 router2 iterations, Fmax proc_clk 90.6,
+        sys_clk 134.4, capl_clk 172.3, capr_clk 159.9, rgmii_rxc 183.1, phase_clk 750.8,
+        fallback_clk 1406.5, pll_clk 1416.4 MHz
+    ROW bitstream-b_seed2: 1,646,413 bytes
+
+The figures agree with the run record, and the bitstream of image A seed 1, packed again by the
+row's own command from a copy of its configuration, was identical to the release's.
+
+``flow/tests/release_rows.sh`` (``release-rows``) routes the hold test's shift register, packs it
+and writes a first stage record of seed 201, as a build restarted twice would have. It then damages
+one file at a time in copies of that folder and runs the readers and the release's own row on
+them, in about 10 s.
+
+.. list-table:: Cases of the release row test
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected result
+   * - good
+     - the routed shift register
+     - first stage, router2 iterations, Fmax and size read
+   * - no-first-stage, first-stage-cut
+     - ``first_stage.json`` removed, or cut inside its JSON
+     - refused
+   * - first-stage-disagrees
+     - ``first_stage.json`` and ``summary.json`` name different seeds
+     - refused
+   * - no-router2, router-unfinished
+     - ``Running router2...`` or ``Router2 time`` removed
+     - refused
+   * - iteration-lost, iteration-unreadable
+     - one iteration line removed, or its overuse count garbled
+     - refused
+   * - fmax-unreadable
+     - an Fmax line with ``OK`` for ``PASS``
+     - refused
+   * - no-bitstream, bitstream-cut, bitstream-other-part
+     - ``image.bit`` removed, cut to 100,000 bytes, or naming the LFE5U-45F
+     - refused
+   * - release rows
+     - good folder with a passing and a failing command, router-unfinished, bitstream-cut
+     - the good row passes with its figures, the others fail
+
+With the readers' tests of the stream end, of a router2 run that never finished and of the last
+overuse taken out, the test failed on four cases.
+
+``flow/release_tables.py`` prints the tables of the run record from the build folders. An item
+that it cannot read is printed as unread, and the script then exits with 1.

@@ -9,6 +9,8 @@ import sys
 import threading
 import time
 
+import release_tables
+
 IMAGES = ["a", "b"]
 PLACEMENT = "constraints/shell_placement.json"
 
@@ -35,7 +37,7 @@ class Release:
             self.results.append((name, bool(passed), detail))
             print(f"{'PASS' if passed else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
 
-    def run(self, name, command, env=None):
+    def run(self, name, command, env=None, describe=None):
         """Run one command with its output in a log of its own; a crash or missing tool fails."""
         log = os.path.join(self.log_dir, f"{name}.log")
         start = time.time()
@@ -48,9 +50,24 @@ class Release:
             self.record(name, False, str(error))
             return False
         tail = open(log, errors="replace").read().strip().splitlines()
-        detail = f"{(time.time() - start) / 60:.1f} min, {tail[-1] if tail else 'no output'}"
-        self.record(name, code == 0, detail)
-        return code == 0
+        last = tail[-1] if tail else "no output"
+        passed = code == 0
+        detail = f"{(time.time() - start) / 60:.1f} min"
+
+        # A row with a reader takes its detail from the files the command wrote, and fails when
+        # one of them cannot be read
+        if describe:
+            try:
+                detail += ", " + describe()
+            except release_tables.Unreadable as error:
+                detail += f", {error}"
+                passed = False
+            if code:
+                detail += f", exit {code}: {last}"
+        else:
+            detail += ", " + last
+        self.record(name, passed, detail)
+        return passed
 
 
 def git(*args):
@@ -62,7 +79,7 @@ def place_and_route(release, image, seed, out):
                "--json", os.path.join(release.build, "synth", f"image_{image}.json"),
                "--lpf", "constraints/dgtz.lpf", "--floorplan", "constraints/floorplan.json",
                "--placement", PLACEMENT, "--out", out]
-    return release.run(f"pnr-{image}-seed{seed}", command)
+    return release.run(f"pnr-{image}-seed{seed}", command, describe=lambda: release_tables.pnr_row(out))
 
 
 def check_build(release, image, seed, out):
@@ -87,7 +104,8 @@ def check_build(release, image, seed, out):
                                        "--regions", os.path.join(out, "regions.json")])
     release.run(f"crossings-{name}", ["python3", "flow/check_crossings.py", os.path.join(out, "crossings.json")])
     release.run(f"bitstream-{name}", ["ecppack", "--compress", os.path.join(out, "image.config"),
-                                      os.path.join(out, "image.bit")])
+                                      os.path.join(out, "image.bit")],
+                describe=lambda: release_tables.bitstream_row(out))
     return summary
 
 

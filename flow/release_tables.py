@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Markdown tables of routed builds for the run records: clocks, hold, crossings, membership, fill, paths."""
+"""Markdown tables of routed builds for the run records, and the release summary's detail of each build."""
 import argparse
 import json
 import os
@@ -7,8 +7,12 @@ import re
 import subprocess
 import sys
 
+import check_timing
+
 CLOCKS = [("proc_clk", "Processing", 80), ("sys_clk", "System", 125), ("capl_clk", "Capture L", 140),
           ("capr_clk", "Capture R", 140), ("rgmii_rxc", "Receive", 125)]
+PART = "LFE5U-85F-8CABGA756"
+ROUTER2_ITERATION = re.compile(r"^Info: +iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+ archfail=\S+$")
 ESTIMATES = {"a": "46,400 LUTs, 120 EBRs, 80 MULT18", "b": "51,000 LUTs, 124 EBRs, 96 MULT18"}
 
 
@@ -17,6 +21,96 @@ def clock_of(name):
         if key in name:
             return key, label, target
     return None
+
+
+class Unreadable(Exception):
+    pass
+
+
+def short_clock(name):
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "").split(".")[-1]
+
+
+def clock_order(name):
+    found = clock_of(name)
+    return ([key for key, _, _ in CLOCKS].index(found[0]) if found else len(CLOCKS), name)
+
+
+def first_stage(folder):
+    """Placer and seed of the first stage that placed, as flow/pnr.py keeps them after any restart."""
+    path = os.path.join(folder, "first_stage.json")
+    try:
+        record = json.load(open(path))
+        summary = json.load(open(os.path.join(folder, "summary.json")))
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"first stage unread: {error}")
+    if not isinstance(record, dict) or record.get("placer") not in ("static", "heap") or \
+            type(record.get("seed")) is not int:
+        raise Unreadable(f"first stage unread: {path} holds {record!r}")
+    if summary.get("first_stage") != record:
+        raise Unreadable(f"first stage unread: summary.json has {summary.get('first_stage')!r}, "
+                         f"first_stage.json {record!r}")
+    return record["placer"], record["seed"]
+
+
+def router_iterations(lines):
+    """Iterations of the router2 run that ended in the routed design."""
+    starts = [index for index, line in enumerate(lines) if line == "Info: Running router2..."]
+    if not starts:
+        raise Unreadable("router iterations unread: no router2 run")
+    iterations = []
+    for line in lines[starts[-1] + 1:]:
+        if line.startswith("Info: Router2 time"):
+            break
+        if "iter=" in line:
+            match = ROUTER2_ITERATION.match(line)
+            if not match:
+                raise Unreadable(f"router iterations unread: {line.strip()}")
+            iterations.append((int(match.group(1)), int(match.group(2))))
+    else:
+        raise Unreadable("router iterations unread: router2 did not finish")
+    if not iterations or [number for number, _ in iterations] != list(range(1, len(iterations) + 1)):
+        raise Unreadable(f"router iterations unread: {len(iterations)} lines, not numbered from 1")
+    if iterations[-1][1]:
+        raise Unreadable(f"router2 ended with {iterations[-1][1]} overused wires")
+    return len(iterations)
+
+
+def routed_log(folder):
+    try:
+        return open(os.path.join(folder, "nextpnr.log"), errors="replace").read().splitlines()
+    except OSError as error:
+        raise Unreadable(str(error))
+
+
+def pnr_row(folder):
+    """First stage, router iterations and Fmax per clock of one routed build, read from its own files."""
+    placer, seed = first_stage(folder)
+    lines = routed_log(folder)
+    iterations = router_iterations(lines)
+    try:
+        clocks = check_timing.read(lines)["clocks"]
+    except check_timing.Unparsed as error:
+        raise Unreadable(f"Fmax unread: {error}")
+    fmax = ", ".join(f"{short_clock(name)} {clocks[name]['fmax']:.1f}" for name in sorted(clocks, key=clock_order))
+    return f"first stage {placer} seed {seed}, {iterations:,} router2 iterations, Fmax {fmax} MHz"
+
+
+def bitstream_row(folder):
+    """Size of the packed bitstream, once its header names the part and its end the program-done command."""
+    path = os.path.join(folder, "image.bit")
+    try:
+        data = open(path, "rb").read()
+    except OSError as error:
+        raise Unreadable(str(error))
+    # ecppack opens with a comment block naming the part before the preamble, and closes the
+    # stream with ISC_PROGRAM_DONE (0x5E) and four bytes of 0xFF; a file cut short misses them
+    preamble = data.find(b"\xff\xff\xbd\xb3")
+    if preamble < 0 or f"Part: {PART}\0".encode() not in data[:preamble]:
+        raise Unreadable(f"{path}: no {PART} header before the preamble")
+    if not data.endswith(b"\x5e\x00\x00\x00\xff\xff\xff\xff"):
+        raise Unreadable(f"{path}: {len(data):,} bytes without the closing program-done command")
+    return f"{len(data):,} bytes"
 
 
 def load(folder):
@@ -67,11 +161,28 @@ def worst_paths(report):
     return paths
 
 
+def release_rows(folders):
+    """The release summary's detail of the place-and-route and bitstream rows of each build."""
+    unread = 0
+    for folder in folders:
+        name = os.path.basename(folder.rstrip("/"))
+        for kind, describe in (("pnr", pnr_row), ("bitstream", bitstream_row)):
+            try:
+                print(f"ROW {kind}-{name}: {describe(folder)}")
+            except Unreadable as error:
+                print(f"UNREAD {kind}-{name}: {error}")
+                unread += 1
+    return 1 if unread else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="routed build folders")
     parser.add_argument("--placement", default="constraints/shell_placement.json")
+    parser.add_argument("--rows", action="store_true", help="only the release rows of each build")
     args = parser.parse_args()
+    if args.rows:
+        return release_rows(args.folders)
 
     print("| Build | " + " | ".join(f"{label} ({target})" for _, label, target in CLOCKS) +
           " | Hold | Crossings | Membership | Shell sites vs placement | vs other image |")
@@ -102,21 +213,46 @@ def main():
         print(f"| {name} | " + " | ".join(cells) + f" | {hold_text} | {verdict} ({rows} rows"
               f"{', ' + str(failed) + ' failed' if failed else ''}) | {'pass' if member_ok else '**fail**'} | "
               f"{sites} | {versus} |")
-        used = summary["utilization"]
-        details.append((name, image, member_line, used, worst_paths(report), summary.get("minutes")))
+        details.append((folder, name, summary, member_line, worst_paths(report)))
+
+    # Run figures; an item that cannot be read is marked and fails the script
+    unread = []
+
+    def read(folder, figure):
+        try:
+            return figure()
+        except Unreadable as error:
+            unread.append(f"{folder}: {error}")
+            return "**unread**"
 
     print()
-    print("| Build | Logic cells | Flip-flops | EBR | MULT18 | Estimate | Minutes |")
-    print("|---|---|---|---|---|---|---|")
-    for name, image, _, used, _, minutes in details:
-        print(f"| {name} | {used['TRELLIS_COMB'][0]:,} | {used['TRELLIS_FF'][0]:,} | {used['DP16KD'][0]} | "
-              f"{used['MULT18X18D'][0]} | {ESTIMATES.get(image, '')} | {minutes} |")
+    print("| Build | First stage | Second stage minutes | Router2 iterations | Bitstream |")
+    print("|---|---|---|---|---|")
+    for folder, name, summary, _, _ in details:
+        stage = read(folder, lambda: "{} seed {}".format(*first_stage(folder)))
+        iterations = read(folder, lambda: f"{router_iterations(routed_log(folder)):,}")
+        minutes = summary.get("minutes")
+        if not isinstance(minutes, (int, float)):
+            unread.append(f"{folder}: minutes unread: {minutes!r}")
+            minutes = "**unread**"
+        print(f"| {name} | {stage} | {minutes} | {iterations} | {read(folder, lambda: bitstream_row(folder))} |")
+
     print()
-    for name, _, member_line, _, paths, _ in details:
+    print("| Build | Logic cells | Flip-flops | EBR | MULT18 | Estimate |")
+    print("|---|---|---|---|---|---|")
+    for _, name, summary, _, _ in details:
+        used = summary["utilization"]
+        print(f"| {name} | {used['TRELLIS_COMB'][0]:,} | {used['TRELLIS_FF'][0]:,} | {used['DP16KD'][0]} | "
+              f"{used['MULT18X18D'][0]} | {ESTIMATES.get(summary['image'], '')} |")
+
+    print()
+    for _, name, _, member_line, paths in details:
         print(f"{name}: {member_line}")
         for label, total, logic, source, sink in paths:
             print(f"    {label}: {total:.2f} ns ({logic:.2f} logic) {source} -> {sink}")
-    return 0
+    for line in unread:
+        print(f"UNREAD {line}", file=sys.stderr)
+    return 1 if unread else 0
 
 
 if __name__ == "__main__":
