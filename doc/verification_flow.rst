@@ -667,9 +667,51 @@ them, in about 10 s.
    * - release rows
      - good folder with a passing and a failing command, router-unfinished, bitstream-cut
      - the good row passes with its figures, the others fail
+   * - utilization, utilization without EBR
+     - image B's summary at the release 1.1 counts, then without ``DP16KD``
+     - 62,160 logic cells, +21.6% on the estimate and equal to release 1.1, then refused
 
 With the readers' tests of the stream end, of a router2 run that never finished and of the last
 overuse taken out, the test failed on four cases.
 
-``flow/release_tables.py`` prints the tables of the run record from the build folders. An item
-that it cannot read is printed as unread, and the script then exits with 1.
+``flow/release_tables.py`` prints the tables of the run record from the build folders: clocks,
+hold, crossings, membership and shell sites, then the first stage, second-stage minutes, router2
+iterations and bitstream size, then the utilization. Each resource (logic cells, flip-flops, EBR
+and MULT18) is given with its sites and set against the specification's estimate (46,400 LUTs,
+120 EBR and 80 MULT18 for image A, 51,100, 124 and 96 for image B, no flip-flop figure) and
+against release 1.1 (image A 50,229 logic cells, 49,766 flip-flops, 112 EBR and 80 MULT18,
+image B 62,160, 50,970, 153 and 64). Builds of one image with equal counts share their rows. On
+the release 1.1 builds image B reads:
+
+.. list-table:: Utilization of image B, release 1.1 builds
+   :header-rows: 1
+
+   * - Resource
+     - Used of sites
+     - Estimate
+     - Against the estimate
+     - Release 1.1
+   * - Logic cells
+     - 62,160 of 83,640
+     - 51,100
+     - +11,060 (+21.6%)
+     - equal
+   * - Flip-flops
+     - 50,970 of 83,640
+     - not given
+     - not given
+     - equal
+   * - EBR
+     - 153 of 208
+     - 124
+     - +29 (+23.4%)
+     - equal
+   * - MULT18
+     - 64 of 156
+     - 96
+     - -32 (-33.3%)
+     - equal
+
+An item that the script cannot read, such as a missing resource count in ``summary.json``, is
+printed as unread, and the script then exits with 1. The release row test checks the
+utilization reader on image B's counts.

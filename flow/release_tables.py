@@ -13,7 +13,15 @@ CLOCKS = [("proc_clk", "Processing", 80), ("sys_clk", "System", 125), ("capl_clk
           ("capr_clk", "Capture R", 140), ("rgmii_rxc", "Receive", 125)]
 PART = "LFE5U-85F-8CABGA756"
 ROUTER2_ITERATION = re.compile(r"^Info: +iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+ archfail=\S+$")
-ESTIMATES = {"a": "46,400 LUTs, 120 EBRs, 80 MULT18", "b": "51,000 LUTs, 124 EBRs, 96 MULT18"}
+RESOURCES = [("TRELLIS_COMB", "Logic cells"), ("TRELLIS_FF", "Flip-flops"), ("DP16KD", "EBR"),
+             ("MULT18X18D", "MULT18")]
+
+# Figures of the specification's resource budget, which gives no flip-flop estimate, and of the
+# release 1.1 run record
+ESTIMATES = {"a": {"TRELLIS_COMB": 46400, "DP16KD": 120, "MULT18X18D": 80},
+             "b": {"TRELLIS_COMB": 51100, "DP16KD": 124, "MULT18X18D": 96}}
+RELEASE_1_1 = {"a": {"TRELLIS_COMB": 50229, "TRELLIS_FF": 49766, "DP16KD": 112, "MULT18X18D": 80},
+               "b": {"TRELLIS_COMB": 62160, "TRELLIS_FF": 50970, "DP16KD": 153, "MULT18X18D": 64}}
 
 
 def clock_of(name):
@@ -111,6 +119,28 @@ def bitstream_row(folder):
     if not data.endswith(b"\x5e\x00\x00\x00\xff\xff\xff\xff"):
         raise Unreadable(f"{path}: {len(data):,} bytes without the closing program-done command")
     return f"{len(data):,} bytes"
+
+
+def utilization(summary):
+    """Used count of each resource against the estimate and release 1.1, as table cells."""
+    image = summary.get("image")
+    used = summary.get("utilization") or {}
+    if image not in RELEASE_1_1:
+        raise Unreadable(f"summary names image {image!r}")
+    rows = []
+    for key, label in RESOURCES:
+        count = used.get(key)
+        if not (isinstance(count, list) and len(count) == 2 and all(type(value) is int for value in count)):
+            raise Unreadable(f"utilization of {key} unread: {count!r}")
+        cells = [label, f"{count[0]:,} of {count[1]:,}"]
+        for reference in (ESTIMATES[image].get(key), RELEASE_1_1[image][key]):
+            if reference is None:
+                cells += ["not given", "not given"]
+            else:
+                change = count[0] - reference
+                cells += [f"{reference:,}", f"{change:+,} ({change / reference:+.1%})" if change else "equal"]
+        rows.append(cells)
+    return rows
 
 
 def load(folder):
@@ -215,7 +245,7 @@ def main():
               f"{sites} | {versus} |")
         details.append((folder, name, summary, member_line, worst_paths(report)))
 
-    # Run figures; an item that cannot be read is marked and fails the script
+    # Run figures and utilization; an item that cannot be read is marked and fails the script
     unread = []
 
     def read(folder, figure):
@@ -237,13 +267,22 @@ def main():
             minutes = "**unread**"
         print(f"| {name} | {stage} | {minutes} | {iterations} | {read(folder, lambda: bitstream_row(folder))} |")
 
+    # Builds of one image with equal counts share their rows
+    groups = {}
+    for folder, name, summary, _, _ in details:
+        resources = read(folder, lambda: utilization(summary))
+        key = resources if isinstance(resources, str) else tuple(tuple(cells) for cells in resources)
+        groups.setdefault((summary.get("image"), key), []).append(name)
     print()
-    print("| Build | Logic cells | Flip-flops | EBR | MULT18 | Estimate |")
-    print("|---|---|---|---|---|---|")
-    for _, name, summary, _, _ in details:
-        used = summary["utilization"]
-        print(f"| {name} | {used['TRELLIS_COMB'][0]:,} | {used['TRELLIS_FF'][0]:,} | {used['DP16KD'][0]} | "
-              f"{used['MULT18X18D'][0]} | {ESTIMATES.get(summary['image'], '')} |")
+    print("| Builds | Resource | Used of sites | Specification's estimate | Against the estimate | "
+          "Release 1.1 | Against release 1.1 |")
+    print("|---|---|---|---|---|---|---|")
+    for (_, resources), names in groups.items():
+        if isinstance(resources, str):
+            print(f"| {', '.join(names)} | {resources} | | | | | |")
+            continue
+        for cells in resources:
+            print(f"| {', '.join(names)} | " + " | ".join(cells) + " |")
 
     print()
     for _, name, _, member_line, paths in details:

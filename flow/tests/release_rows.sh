@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The release's place-and-route and bitstream rows must read their figures from a routed build
-# and fail on every file that is missing or cannot be read
+# and fail on every file that is missing or cannot be read; so must the utilization table
 set -uo pipefail
 build=${BUILD:-build}/release_rows
 rm -rf "$build"
@@ -114,6 +114,20 @@ for folder, kind, command, want in cases:
     print(f"{'PASS' if right else 'FAIL'} release-rows: release row {kind}-{folder}-{command} "
           f"{'passed' if got else 'failed'} ({detail})")
 
+# Utilization of image B at the release 1.1 counts, then with its EBR count lost
+summary = {"image": "b", "utilization": {"TRELLIS_COMB": [62160, 83640], "TRELLIS_FF": [50970, 83640],
+                                         "DP16KD": [153, 208], "MULT18X18D": [64, 156]}}
+rows = release_tables.utilization(summary)
+right = rows[0] == ["Logic cells", "62,160 of 83,640", "51,100", "+11,060 (+21.6%)", "62,160", "equal"]
+failed += not right
+print(f"{'PASS' if right else 'FAIL'} release-rows: utilization ({rows[0]})")
+del summary["utilization"]["DP16KD"]
+try:
+    rows = release_tables.utilization(summary)
+    print(f"FAIL release-rows: utilization without EBR gave {rows}")
+    failed += 1
+except release_tables.Unreadable as error:
+    print(f"PASS release-rows: utilization without EBR ({error})")
 sys.exit(1 if failed else 0)
 EOF
 exit $status
