@@ -37,7 +37,7 @@ def recorded(joined):
         raise Unreadable(str(error))
     value = text.strip()
     if not DIGEST.fullmatch(value):
-        raise Unreadable(f"{side}: {text.strip()[:80]!r} is not one SHA-256 digest")
+        raise Unreadable(f"{side}: {value[:80]!r} is not one SHA-256 digest")
     inside = ATTRIBUTE.findall(netlist)
     if len(inside) != 1:
         raise Unreadable(f"{joined}: {len(inside)} shell_netlist_sha256 attributes, one expected")
