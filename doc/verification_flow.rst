@@ -137,6 +137,62 @@ on small site dumps in ``tests/cases/membership/``.
      - region file without cells
      - refused
 
+Shell netlist digest
+--------------------
+
+The committed shell placement names the cells of one shell netlist, and it records that
+netlist's SHA-256 as ``shell_netlist_sha256``. ``flow/join.py`` writes the digest of the shell
+netlist it joins beside each image (``build/synth/image_a.json.shell_sha256``) and into the
+image's top-level attributes. ``make shell-digest`` runs ``flow/check_shell_digest.py`` on the
+last synthesis. It hashes ``build/synth/shell.json`` again and reads the digest beside each joined
+image, which must be one SHA-256 value and equal to the attribute inside the image. Every digest
+must equal the placement's. A missing file, a value that does not parse or any difference fails
+the check. It synthesizes nothing, so CI runs it after ``synth`` (``shell-digest``), and the
+release runs it as its ``shell-netlist`` row.
+
+The source attributes of the netlist hold each file's path relative to the repository, so a
+moved file changes the digest as well as changed logic does. ``flow/tests/shell_digest_fails.sh``
+(``shell-digest-fails``) therefore copies ``rtl/common``, ``rtl/shell``, the Makefile and the
+scripts of the shell's synthesis into ``build/shell_digest_fails/tree`` under the same relative
+paths. It changes one term of the trigger pin's edge detector in ``proc_pin_edge.sv``
+(``level[1] && !level[0]`` becomes ``level[1] && level[0]``) and synthesizes the copy with the
+Makefile's own rule. The check must fail on that netlist and pass on the netlists of the synth
+check. Small stand-ins of a joined image and of the placement cover the damaged inputs. The
+synthesis takes 70 to 100 s, and the other cases take under a second. Run with the argument
+``control``, the script leaves the copy unchanged, and the copy then gave the committed digest
+``ad4387de``, so the changed case fails on the logic alone.
+
+.. list-table:: Cases of the shell digest test
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected result
+   * - unchanged
+     - shell and both joined netlists of the synth check
+     - passes
+   * - stand-in
+     - a small joined netlist whose digests equal the placement's
+     - passes
+   * - side-file-missing, side-file-short
+     - no digest beside the netlist, or only its first 8 digits
+     - refused
+   * - side-file-differs
+     - another digest beside the netlist and in its attribute
+     - differs from the placement's
+   * - attribute-differs
+     - the attribute disagrees with the file beside the netlist
+     - refused
+   * - netlist-missing
+     - a shell netlist that does not exist
+     - refused
+   * - placement-without-digest, placement-cut
+     - a placement without ``shell_netlist_sha256``, or cut before its closing brace
+     - refused
+   * - changed-shell
+     - copied shell with one changed term, synthesized
+     - differs from the placement's
+
 Timing and hold check
 ---------------------
 
@@ -533,4 +589,129 @@ the membership and crossing checks and packs the bitstream, and it compares each
 sites with the committed placement and with the other image of the same seed. A build that
 does not finish or a report that is missing fails its rows. The run writes
 ``build/release/summary.txt`` with the commit and ends with ``N passed, N failed``.
-``flow/release_tables.py`` prints the tables of the run record from the build folders.
+
+Each row of the summary ends with what it measured. For most rows that is the last line of the
+command's output, such as the verdict of the membership or crossing check. ``flow/pnr.py`` ends
+its output with its summary in JSON and ``ecppack`` prints nothing, so the place-and-route and
+bitstream rows read the build's own files instead, with the readers of
+``flow/release_tables.py``. An item that is missing or cannot be read fails the row, even when
+its command passed.
+
+.. list-table:: Details of the build rows
+   :header-rows: 1
+
+   * - Row
+     - Item
+     - Read from
+   * - ``pnr-<image>-seed<n>``
+     - wall minutes of both placement stages and routing
+     - the release's own clock
+   * -
+     - placer and seed of the first stage that placed, after any restart
+     - ``first_stage.json``, which must equal the ``first_stage`` entry of ``summary.json``
+   * -
+     - router2 iterations
+     - the last router2 run in ``nextpnr.log``, whose iterations must be numbered from 1 and end
+       with no overused wire before ``Router2 time``
+   * -
+     - Fmax of every clock in MHz
+     - the timing section of ``nextpnr.log``, read by ``flow/check_timing.py``
+   * - ``bitstream-<image>-seed<n>``
+     - size in bytes
+     - ``image.bit``, whose header must name ``LFE5U-85F-8CABGA756`` before the preamble and whose
+       stream must end with the program-done command (``0x5E``) and four bytes of ``0xFF``
+
+``python3 flow/release_tables.py --rows`` prints the same details for any build folders. On copies
+of the eight builds of the release 1.1 run it printed, for example::
+
+    ROW pnr-b_seed2: first stage static seed 202, 1,175 router2 iterations, Fmax proc_clk 90.6,
+        sys_clk 134.4, capl_clk 172.3, capr_clk 159.9, rgmii_rxc 183.1, phase_clk 750.8,
+        fallback_clk 1406.5, pll_clk 1416.4 MHz
+    ROW bitstream-b_seed2: 1,646,413 bytes
+
+The figures agree with the run record, and the bitstream of image A seed 1, packed again by the
+row's own command from a copy of its configuration, was identical to the release's.
+
+``flow/tests/release_rows.sh`` (``release-rows``) routes the hold test's shift register, packs it
+and writes a first stage record of seed 201, as a build restarted twice would have. It then damages
+one file at a time in copies of that folder and runs the readers and the release's own row on
+them, in about 10 s.
+
+.. list-table:: Cases of the release row test
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected result
+   * - good
+     - the routed shift register
+     - first stage, router2 iterations, Fmax and size read
+   * - no-first-stage, first-stage-cut
+     - ``first_stage.json`` removed, or cut inside its JSON
+     - refused
+   * - first-stage-disagrees
+     - ``first_stage.json`` and ``summary.json`` name different seeds
+     - refused
+   * - no-router2, router-unfinished
+     - ``Running router2...`` or ``Router2 time`` removed
+     - refused
+   * - iteration-lost, iteration-unreadable
+     - one iteration line removed, or its overuse count garbled
+     - refused
+   * - fmax-unreadable
+     - an Fmax line with ``OK`` for ``PASS``
+     - refused
+   * - no-bitstream, bitstream-cut, bitstream-other-part
+     - ``image.bit`` removed, cut to 100,000 bytes, or naming the LFE5U-45F
+     - refused
+   * - release rows
+     - good folder with a passing and a failing command, router-unfinished, bitstream-cut
+     - the good row passes with its figures, the others fail
+   * - utilization, utilization without EBR
+     - image B's summary at the release 1.1 counts, then without ``DP16KD``
+     - 62,160 logic cells, +21.6% on the estimate and equal to release 1.1, then refused
+
+With the readers' tests of the stream end, of a router2 run that never finished and of the last
+overuse taken out, the test failed on four cases.
+
+``flow/release_tables.py`` prints the tables of the run record from the build folders: clocks,
+hold, crossings, membership and shell sites, then the first stage, second-stage minutes, router2
+iterations and bitstream size, then the utilization. Each resource (logic cells, flip-flops, EBR
+and MULT18) is given with its sites and set against the specification's estimate (46,400 LUTs,
+120 EBR and 80 MULT18 for image A, 51,100, 124 and 96 for image B, no flip-flop figure) and
+against release 1.1 (image A 50,229 logic cells, 49,766 flip-flops, 112 EBR and 80 MULT18,
+image B 62,160, 50,970, 153 and 64). Builds of one image with equal counts share their rows. On
+the release 1.1 builds image B reads:
+
+.. list-table:: Utilization of image B, release 1.1 builds
+   :header-rows: 1
+
+   * - Resource
+     - Used of sites
+     - Estimate
+     - Against the estimate
+     - Release 1.1
+   * - Logic cells
+     - 62,160 of 83,640
+     - 51,100
+     - +11,060 (+21.6%)
+     - equal
+   * - Flip-flops
+     - 50,970 of 83,640
+     - not given
+     - not given
+     - equal
+   * - EBR
+     - 153 of 208
+     - 124
+     - +29 (+23.4%)
+     - equal
+   * - MULT18
+     - 64 of 156
+     - 96
+     - -32 (-33.3%)
+     - equal
+
+An item that the script cannot read, such as a missing resource count in ``summary.json``, is
+printed as unread, and the script then exits with 1. The release row test checks the
+utilization reader on image B's counts.
