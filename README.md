@@ -53,6 +53,7 @@ a miss with its reason; it fails the run if it passes.
 | `make placement` | writes `constraints/shell_placement.json` from the reference build |
 | `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied, in two stages (the whole image, then the role around the committed shell) |
 | `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
+| `make shell-digest` | shell netlist digest of both joined images and of the shell netlist against the committed placement's (CI check `shell-digest`, seen to fail on a changed shell source by `shell-digest-fails`) |
 | `make model` | Murphi models with their planted bugs |
 | `make -j2 netlist-images` | smoke case of both top-level testbenches on the joined netlists (CI) |
 | `make -j2 netlist-smoke` | the same, and a copy of image A's netlist with a planted LUT fault that the case must report |
