@@ -38,6 +38,9 @@ POOLS = {
     "merge": [
         ("rtl/role_b/pulse_merge.sv", ["unit-role-b"]),
     ],
+    "charge": [
+        ("rtl/role_b/pulse_charge.sv", ["unit-role-b"]),
+    ],
     "settings": [
         ("constraints/dgtz.lpf", ["constraints"]),
         ("flow/lint.vlt", ["lint-verilator"]),
@@ -297,6 +300,7 @@ def main():
     parser.add_argument("--rtl", type=int, default=0, help="rows to draw from the RTL")
     parser.add_argument("--role-b", type=int, default=0, help="rows to draw from image B's role and merge")
     parser.add_argument("--merge", type=int, default=0, help="rows to draw from image B's event-list merge")
+    parser.add_argument("--charge", type=int, default=0, help="rows to draw from image B's gate charges")
     parser.add_argument("--settings", type=int, default=0, help="rows to draw from constraints and flow settings")
     parser.add_argument("--checks", default="tests/checks.list")
     args = parser.parse_args()
@@ -320,7 +324,7 @@ def main():
 
     # Each new row has its own generator, so a later draw never changes an earlier one
     for category, count in (("rtl", args.rtl), ("role_b", args.role_b), ("merge", args.merge),
-                            ("settings", args.settings)):
+                            ("charge", args.charge), ("settings", args.settings)):
         files = pool_files(category, tracked)
         pool = []
         for path, checks in files:
