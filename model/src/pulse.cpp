@@ -55,6 +55,27 @@ unsigned PulseRegisters::energy_baseline_bits() const {
   return energy_baseline_shift & 0xF;
 }
 
+unsigned PulseRegisters::pre_gate_samples() const {
+  return pre_gate & 0x1F;
+}
+
+unsigned PulseRegisters::short_gate_samples() const {
+  unsigned value = short_gate & 0x3F;
+  return value == 0 ? 1 : value;
+}
+
+unsigned PulseRegisters::long_gate_samples() const {
+  return std::max(unsigned(long_gate & 0xFF), short_gate_samples());
+}
+
+unsigned PulseRegisters::charge_shift_bits() const {
+  return charge_shift & 0x7;
+}
+
+unsigned PulseRegisters::baseline_hold_samples() const {
+  return std::max(unsigned(baseline_hold & 0xFFF), long_gate_samples() + 2 * fast_samples() + cfd_samples());
+}
+
 void PulseRegisters::set_decay(double decay_samples) {
   double alpha = std::exp(-1.0 / decay_samples);
   double ratio = alpha / (1.0 - alpha);
@@ -88,6 +109,14 @@ uint16_t energy_from_scaled(int32_t scaled, int32_t baseline, const PulseRegiste
   return uint16_t(std::clamp<int64_t>(energy, 0, 65535));
 }
 
+int32_t charge_from_sum(int64_t sum, const PulseRegisters& registers) {
+  return int32_t(std::clamp<int64_t>(sum >> registers.charge_shift_bits(), -524288, 524287));
+}
+
+int32_t charge_value(uint32_t field) {
+  return int32_t(wrap(field, 20));
+}
+
 uint16_t cfd_fraction(int64_t before, int64_t after) {
   return uint16_t((-before * 1024) / (after - before));
 }
@@ -116,6 +145,8 @@ void PulseProcessor::reset() {
   armed_ = true;
   searching_ = false;
   search_end_ = 0;
+  running_sum_ = 0;
+  sum_line_.fill(0);
   previous_timestamp_ = 0;
   previous_epoch_ = 0;
   previous_unsynced_ = false;
@@ -124,12 +155,39 @@ void PulseProcessor::reset() {
   last_arm_ = 0;
 }
 
-Hit PulseProcessor::finish(Pending& entry, int32_t scaled, int32_t baseline, bool baseline_ready,
-                          const PulseInput& input, bool truncated) {
+int32_t PulseProcessor::running_sum_at(int64_t position) const {
+  return position < 0 ? 0 : sum_line_[position % SUM_DEPTH];
+}
+
+// Time sample known: gate start, completion, span and the gate's pile-up rule
+void PulseProcessor::set_time(Pending& entry) {
+  entry.timed = true;
+  int64_t time = int64_t(entry.hit.crossing_index);
+  int64_t gate = time - active_.pre_gate_samples();
+  unsigned long_gate = active_.long_gate_samples();
+  entry.completion_index = std::max<uint64_t>(entry.energy_index, uint64_t(time + long_gate));
+  entry.span_start = std::min(entry.span_start, gate);
+  if (entry.have_previous_arm && int64_t(entry.previous_arm) >= time - long_gate + 1) entry.hit.flags |= FLAG_PILEUP;
+}
+
+// Gate sums are differences of the wrapped running sum, read as signed 24-bit values
+int64_t PulseProcessor::gate_sum(const Pending& entry, unsigned length) const {
+  int64_t time = int64_t(entry.arm_position) + int64_t(entry.hit.crossing_index - entry.hit.arm_index);
+  int64_t gate = time - active_.pre_gate_samples();
+  return wrap(int64_t(running_sum_at(gate + length - 1)) - running_sum_at(gate - 1), 24);
+}
+
+Hit PulseProcessor::finish(Pending& entry, const PulseInput& input, bool truncated) {
+  if (!entry.timed) set_time(entry);
   Hit hit = entry.hit;
-  hit.energy = truncated ? 0 : energy_from_scaled(scaled, baseline, active_);
-  if (truncated) hit.flags |= FLAG_CLOCK_LOSS | FLAG_TRUNCATED;
-  if (entry.span_start < int64_t(input.restart_index) || !baseline_ready) hit.flags |= FLAG_CLOCK_LOSS;
+  if (truncated) {
+    hit.energy = 0;
+    hit.flags |= FLAG_CLOCK_LOSS | FLAG_TRUNCATED;
+  } else {
+    hit.short_gate = uint32_t(charge_from_sum(gate_sum(entry, active_.short_gate_samples()), active_)) & 0xFFFFF;
+    hit.long_gate = uint32_t(charge_from_sum(gate_sum(entry, active_.long_gate_samples()), active_)) & 0xFFFFF;
+  }
+  if (entry.span_start < int64_t(input.restart_index) || !entry.baseline_ready) hit.flags |= FLAG_CLOCK_LOSS;
   if (entry.unsynced) hit.flags |= FLAG_UNSYNCED;
   ++hit_count_;
   if (hit.flags & FLAG_PILEUP) ++pileup_count_;
@@ -159,6 +217,8 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
   int32_t baseline = 0;
   if (settings.baseline_enable) baseline = sat16(baseline_sum_ >> baseline_bits);
   int32_t restored = sat16(int64_t(corrected) - baseline);
+  running_sum_ = int32_t(wrap(int64_t(running_sum_) + restored, 24));
+  sum_line_[n % SUM_DEPTH] = running_sum_;
   int32_t baseline_input = tap(baseline_line_, n, BASELINE_DELAY);
   baseline_line_[n % BASELINE_DELAY] = corrected;
 
@@ -198,7 +258,7 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
   // Baseline hold and update
   bool hold;
   if (!armed_) {
-    hold_count_ = settings.baseline_hold & 0xFFF;
+    hold_count_ = settings.baseline_hold_samples();
     hold = true;
   } else {
     hold = hold_count_ != 0;
@@ -224,6 +284,7 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
 
   // New hit
   if (arm) {
+    if (searching_) set_time(pending_.back());
     searching_ = false;
     unsigned energy_delay = settings.energy_samples();
     int64_t energy_index = int64_t(input.index + energy_delay);
@@ -236,6 +297,10 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
     entry.hit.crossing_index = input.index;
     entry.unsynced = input.unsynced;
     entry.energy_index = uint64_t(energy_index);
+    entry.completion_index = uint64_t(energy_index);
+    entry.arm_position = n;
+    entry.have_previous_arm = have_last_arm_;
+    entry.previous_arm = last_arm_;
     entry.span_start = std::min<int64_t>(energy_index - rise - gap + 1,
                                          int64_t(input.index) - 2 * fast_samples - settings.cfd_samples());
     if (have_last_arm_ && int64_t(last_arm_) >= energy_index - rise - gap + 1) entry.hit.flags |= FLAG_PILEUP;
@@ -260,20 +325,28 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
       hit.fraction = cfd_fraction(cfd_previous_, cfd);
       hit.crossing_index = input.index - 1;
       pending_.back().unsynced = previous_unsynced_;
+      set_time(pending_.back());
       searching_ = false;
     } else if (input.index >= search_end_) {
+      set_time(pending_.back());
       searching_ = false;
     }
   }
 
-  // Completed hits
+  // Energy at the energy sample, completion once the long gate has closed
   if (input.capture_fault) {
-    for (Pending& entry : pending_) completed.push_back(finish(entry, scaled, energy_baseline, baseline_ready, input, true));
+    for (Pending& entry : pending_) completed.push_back(finish(entry, input, true));
     pending_.clear();
     searching_ = false;
   } else {
-    while (!pending_.empty() && pending_.front().energy_index <= input.index) {
-      completed.push_back(finish(pending_.front(), scaled, energy_baseline, baseline_ready, input, false));
+    for (Pending& entry : pending_) {
+      if (entry.measured || entry.energy_index > input.index) continue;
+      entry.hit.energy = energy_from_scaled(scaled, energy_baseline, settings);
+      entry.baseline_ready = baseline_ready;
+      entry.measured = true;
+    }
+    while (!pending_.empty() && pending_.front().timed && pending_.front().completion_index <= input.index) {
+      completed.push_back(finish(pending_.front(), input, false));
       pending_.pop_front();
     }
   }
@@ -294,6 +367,7 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
   probe_.energy_baseline = energy_baseline;
   probe_.fast = fast_;
   probe_.cfd = cfd;
+  probe_.running_sum = running_sum_;
   probe_.armed = armed_;
   probe_.arm = arm;
   probe_.hold = hold;

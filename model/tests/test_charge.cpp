@@ -1,4 +1,4 @@
-// Image B charge fields: the later gate integration must fit the hit's 20-bit fields
+// Image B charge fields: gate sums must fit the hit's signed 20-bit fields
 #include <algorithm>
 #include <cstdlib>
 
@@ -12,8 +12,7 @@ using namespace dgtz;
 
 namespace {
 
-constexpr unsigned CHARGE_BITS = 20;
-constexpr int64_t CHARGE_LIMIT = (int64_t(1) << CHARGE_BITS) - 1;
+constexpr int64_t CHARGE_LIMIT = 524287;
 constexpr unsigned GATE = 80;
 constexpr uint64_t ARRIVAL = 5000;
 
@@ -60,7 +59,11 @@ unsigned bits_needed(int64_t value) {
   return count;
 }
 
-int64_t field_value(int64_t sum, unsigned shift) { return std::min(sum >> shift, CHARGE_LIMIT); }
+int64_t field_value(int64_t sum, unsigned shift) {
+  PulseRegisters registers;
+  registers.charge_shift = uint8_t(shift);
+  return charge_from_sum(sum, registers);
+}
 
 }  // namespace
 
@@ -81,25 +84,26 @@ TEST_CASE(charge_half_scale_pulse_fits) {
   uint64_t words[2];
   encode_hit(hit, words);
   Hit back = decode_hit(words);
-  CHECK_EQ(back.long_gate, uint32_t(gate.sum));
-  CHECK_EQ(back.short_gate, uint32_t(gate.sum));
+  CHECK_EQ(charge_value(back.long_gate), gate.sum);
+  CHECK_EQ(charge_value(back.short_gate), gate.sum);
   CHECK_EQ(back.energy, 0xFFFF);
   CHECK_EQ(back.flags, 0xFF);
 }
 
 TEST_CASE(charge_shift_for_full_scale) {
-  // A full 14-bit step held over the gate needs shift 1, a full 16-bit sample shift 2
+  // The field is signed, so a full 14-bit step held over the gate needs shift 2, a full 16-bit sample shift 3
   int64_t full_code = 16383LL * GATE;
   int64_t full_sample = 32767LL * GATE;
   CHECK_EQ(full_code, 1310640);
-  CHECK(field_value(full_code, 0) == CHARGE_LIMIT);
-  CHECK(field_value(full_code, 1) < CHARGE_LIMIT);
+  CHECK(field_value(full_code, 1) == CHARGE_LIMIT);
+  CHECK(field_value(full_code, 2) < CHARGE_LIMIT);
   CHECK_EQ(full_sample, 2621360);
-  CHECK(field_value(full_sample, 1) == CHARGE_LIMIT);
-  CHECK(field_value(full_sample, 2) < CHARGE_LIMIT);
+  CHECK(field_value(full_sample, 2) == CHARGE_LIMIT);
+  CHECK(field_value(full_sample, 3) < CHARGE_LIMIT);
 
-  // The largest noise-free 1 us pulse the 14-bit input carries stays within shift 0
+  // The largest noise-free 1 us pulse the 14-bit input carries needs shift 1
   GateSum largest = integrate(16283.0, 1000.0);
   CHECK(largest.sum > 280767);
-  CHECK(field_value(largest.sum, 0) < CHARGE_LIMIT);
+  CHECK(field_value(largest.sum, 0) == CHARGE_LIMIT);
+  CHECK(field_value(largest.sum, 1) < CHARGE_LIMIT);
 }

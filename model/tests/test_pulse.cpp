@@ -60,8 +60,9 @@ TEST_CASE(pole_zero_exact_exponential) {
     run.step(16384 >> j);
     CHECK_EQ(run.processor.probe().trapezoid, expected[j]);
   }
+  for (int n = 0; n < 40; ++n) run.step(0);
 
-  // Energy at arm plus 4: (131072 >> 3) * 32768 / 65536
+  // Energy at arm plus 4: (131072 >> 3) * 32768 / 65536, hit complete when its long gate closes
   CHECK_EQ(run.hits.size(), 1u);
   if (!run.hits.empty()) {
     CHECK_EQ(run.hits[0].energy, 8192);
@@ -80,7 +81,7 @@ TEST_CASE(settings_take_effect_at_start) {
 
   Run changed(before);
   Run fixed(before);
-  for (int n = 0; n < 60; ++n) {
+  for (int n = 0; n < 100; ++n) {
     if (n == 20) changed.processor.registers = after;
     int32_t sample = n >= 40 && n < 55 ? 16384 >> (n - 40) : 0;
     changed.step(sample);
@@ -97,7 +98,7 @@ TEST_CASE(settings_take_effect_at_start) {
   changed.processor.registers.enable = false;
   changed.step(0);
   changed.processor.registers.enable = true;
-  for (int n = 0; n < 60; ++n) {
+  for (int n = 0; n < 100; ++n) {
     int32_t sample = n >= 40 && n < 55 ? 16384 >> (n - 40) : 0;
     changed.step(sample);
     started.step(sample);
@@ -149,7 +150,7 @@ TEST_CASE(cfd_fraction_known_pulse) {
   registers.fast_threshold = 500;
   registers.energy_delay = 20;
   Run run(registers);
-  for (int n = 0; n < 40; ++n) {
+  for (int n = 0; n < 60; ++n) {
     run.step(n >= 10 ? 1000 : 0);
     if (n == 10) CHECK(run.processor.probe().arm);
     if (n == 11) CHECK_EQ(run.processor.probe().cfd, -256000);
@@ -168,7 +169,7 @@ TEST_CASE(cfd_fraction_known_pulse) {
 TEST_CASE(pileup_and_clock_loss_flags) {
   // Pulses armed at 50, 54 and 100, span of each hit k + l = 10 samples
   Run run(halving_registers());
-  for (int n = 0; n < 120; ++n) {
+  for (int n = 0; n < 160; ++n) {
     int32_t sample = 0;
     for (int start : {50, 54, 100})
       if (n >= start && n - start < 15) sample += 16384 >> (n - start);
@@ -188,14 +189,14 @@ TEST_CASE(pileup_and_clock_loss_flags) {
   for (uint64_t restart : {45u, 46u}) {
     Run again(halving_registers());
     again.restart_index = restart;
-    for (int n = 0; n < 60; ++n) again.step(n >= 50 ? 16384 >> (n - 50) : 0);
+    for (int n = 0; n < 100; ++n) again.step(n >= 50 && n < 65 ? 16384 >> (n - 50) : 0);
     CHECK_EQ(again.hits.size(), 1u);
     if (!again.hits.empty()) CHECK_EQ(again.hits[0].flags, restart == 45 ? 0 : FLAG_CLOCK_LOSS);
   }
 
   // No energy baseline yet: quiet from sample 26 at the earliest
   Run early(halving_registers());
-  for (int n = 0; n < 30; ++n) early.step(n >= 10 ? 16384 >> (n - 10) : 0);
+  for (int n = 0; n < 60; ++n) early.step(n >= 10 && n < 25 ? 16384 >> (n - 10) : 0);
   CHECK_EQ(early.hits.size(), 1u);
   if (!early.hits.empty()) CHECK_EQ(early.hits[0].flags, FLAG_CLOCK_LOSS);
 }
@@ -396,7 +397,7 @@ TEST_CASE(sync_between_arm_and_crossing) {
   registers.energy_delay = 20;
   PulseProcessor processor(3, registers);
   std::vector<Hit> hits;
-  for (uint64_t n = 0; n < 40; ++n) {
+  for (uint64_t n = 0; n < 60; ++n) {
     PulseInput input;
     input.sample = n >= 10 ? 1000 : 0;
     input.index = n;

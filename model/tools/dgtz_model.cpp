@@ -19,6 +19,8 @@ using namespace dgtz;
 
 namespace {
 
+constexpr int32_t CHARGE_LIMIT = 524287;
+
 const char* usage =
     "usage: dgtz_model resolution|write|charge [--option value ...]\n"
     "  pulses:  --rate 10000 --amplitude 2000 --rise-ns 50 --decay-ns 50000 --noise 2\n"
@@ -26,6 +28,7 @@ const char* usage =
     "  shaping: --rise 160 --flat 40 --fast-length 8 --fast-threshold 1024 --cfd-delay 4\n"
     "           --cfd-fraction 128 --energy-delay (rise + flat / 2) --energy-scale 4\n"
     "           --baseline-shift 8 --baseline-hold 512 --energy-baseline-shift 8\n"
+    "  gates:   --pre-gate 4 --short-gate 8 --long-gate 40 --charge-shift 2\n"
     "  write:   --samples 2048 --out FILE [--hits FILE]\n";
 
 struct Options {
@@ -46,7 +49,8 @@ const char* known[] = {"rate",          "amplitude",    "rise-ns",        "decay
                        "baseline",      "seed",         "channels",       "duration-ms",   "rise",
                        "flat",          "fast-length",  "fast-threshold", "cfd-delay",     "cfd-fraction",
                        "energy-delay",  "energy-scale", "baseline-shift", "baseline-hold", "energy-baseline-shift", "samples",
-                       "out",           "hits"};
+                       "out",           "hits",         "pre-gate",       "short-gate",    "long-gate",
+                       "charge-shift"};
 
 bool parse(int argc, char** argv, Options& options) {
   if (argc < 2) return false;
@@ -87,6 +91,10 @@ PulseRegisters pulse_registers(const Options& options, const PulseTrainSettings&
   registers.baseline_shift = uint8_t(options.number("baseline-shift", 8));
   registers.baseline_hold = uint16_t(options.number("baseline-hold", 512));
   registers.energy_baseline_shift = uint8_t(options.number("energy-baseline-shift", 8));
+  registers.pre_gate = uint8_t(options.number("pre-gate", 4));
+  registers.short_gate = uint8_t(options.number("short-gate", 8));
+  registers.long_gate = uint8_t(options.number("long-gate", 40));
+  registers.charge_shift = uint8_t(options.number("charge-shift", 2));
   registers.energy_delay = uint16_t(options.number("energy-delay", registers.rise_samples() + (registers.flat & 0x3FF) / 2));
   registers.set_decay(train.decay / train.sample_period);
   registers.set_energy_scale(options.number("energy-scale", 4));
@@ -100,7 +108,9 @@ void print_registers(std::ostream& out, const PulseRegisters& r, const char* pre
       << prefix << "energy_delay " << r.energy_delay << ", energy_shift " << +r.energy_shift << ", energy_gain "
       << r.energy_gain << ", energy_baseline_shift " << +r.energy_baseline_shift << "\n"
       << prefix << "baseline_shift " << +r.baseline_shift << ", baseline_hold " << r.baseline_hold
-      << ", negative " << r.negative << "\n";
+      << ", negative " << r.negative << "\n"
+      << prefix << "pre_gate " << +r.pre_gate << ", short_gate " << +r.short_gate << ", long_gate " << +r.long_gate
+      << ", charge_shift " << +r.charge_shift << "\n";
 }
 
 // Noise gain of the energy filter: the trapezoid at the energy sample is an
@@ -345,26 +355,34 @@ int charge(const Options& options) {
     }
   }
 
-  auto field = [](int64_t value, unsigned shift) { return std::min<int64_t>(value >> shift, (1 << 20) - 1); };
+  auto field = [](int64_t value, unsigned shift) {
+    PulseRegisters settings;
+    settings.charge_shift = uint8_t(shift);
+    return charge_from_sum(value, settings);
+  };
+  auto shift_needed = [&field](int64_t value) {
+    unsigned shift = 0;
+    while (shift < 7 && std::abs(field(value, shift)) >= CHARGE_LIMIT) ++shift;
+    return shift;
+  };
   auto bits = [](int64_t value) {
-    unsigned count = 0;
-    while (count < 63 && (uint64_t(value < 0 ? -value : value) >> count) != 0) ++count;
+    unsigned count = 1;
+    while (count < 63 && (uint64_t(value < 0 ? -value : value) >> (count - 1)) != 0) ++count;
     return count;
   };
   std::printf("pulse %.0f codes, decay %.0f ns, rise %.0f ns, baseline code %.0f, no noise\n", train.amplitude,
               train.decay, train.rise, train.baseline);
-  std::printf("restored peak %d, %u-sample gate sum %lld (%u bits unsigned)\n", peak, gate, (long long)sum,
-              bits(sum));
+  std::printf("restored peak %d, %u-sample gate sum %lld (%u bits signed)\n", peak, gate, (long long)sum, bits(sum));
   for (unsigned shift = 0; shift < 3; ++shift)
-    std::printf("  shift %u: field %lld%s\n", shift, (long long)field(sum, shift),
-                field(sum, shift) == (1 << 20) - 1 ? " (saturated)" : "");
+    std::printf("  shift %u: charge %d%s\n", shift, field(sum, shift),
+                std::abs(field(sum, shift)) >= CHARGE_LIMIT ? " (saturated)" : "");
   int64_t full_code = 16383LL * gate;
   int64_t full_sample = 32767LL * gate;
-  std::printf("bound, 16383 codes for %u samples: %lld (%u bits), shift %u needed\n", gate, (long long)full_code,
-              bits(full_code), bits(full_code) > 20 ? bits(full_code) - 20 : 0);
-  std::printf("bound, 32767 for %u samples: %lld (%u bits), shift %u needed\n", gate, (long long)full_sample,
-              bits(full_sample), bits(full_sample) > 20 ? bits(full_sample) - 20 : 0);
-  return field(sum, 0) < (1 << 20) - 1 ? 0 : 1;
+  std::printf("bound, 16383 codes for %u samples: %lld (%u bits signed), shift %u needed\n", gate,
+              (long long)full_code, bits(full_code), shift_needed(full_code));
+  std::printf("bound, 32767 for %u samples: %lld (%u bits signed), shift %u needed\n", gate, (long long)full_sample,
+              bits(full_sample), shift_needed(full_sample));
+  return std::abs(field(sum, 0)) < CHARGE_LIMIT ? 0 : 1;
 }
 
 }  // namespace

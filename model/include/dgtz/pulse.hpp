@@ -15,6 +15,7 @@ constexpr unsigned FAST_DEPTH = 32;
 constexpr unsigned CFD_DEPTH = 16;
 constexpr unsigned BASELINE_DELAY = 16;
 constexpr unsigned PENDING_DEPTH = 16;
+constexpr unsigned SUM_DEPTH = 4096;
 constexpr unsigned HANDOVER_LIMIT = 144;
 
 struct PulseRegisters {
@@ -47,6 +48,12 @@ struct PulseRegisters {
   uint8_t energy_baseline_shift = 8;
   uint16_t energy_gain = 53674;
 
+  // PULSE_GATE
+  uint8_t pre_gate = 4;
+  uint8_t short_gate = 8;
+  uint8_t long_gate = 40;
+  uint8_t charge_shift = 2;
+
   // Values the datapath acts on after clipping to the legal ranges
   unsigned rise_samples() const;
   unsigned gap_samples() const;  // rise plus flat top, the second delay
@@ -55,6 +62,13 @@ struct PulseRegisters {
   unsigned energy_samples() const;
   unsigned baseline_bits() const;
   unsigned energy_baseline_bits() const;
+  unsigned pre_gate_samples() const;
+  unsigned short_gate_samples() const;
+  unsigned long_gate_samples() const;
+  unsigned charge_shift_bits() const;
+
+  // Hold in use, long enough to keep the input baseline frozen over every gate
+  unsigned baseline_hold_samples() const;
 
   // Register values as the host computes them: pole-zero from a decay time
   // constant in samples, and energy shift and gain for energy units per code
@@ -84,6 +98,7 @@ struct PulseProbe {
   int32_t energy_baseline = 0;
   int32_t fast = 0;
   int64_t cfd = 0;
+  int32_t running_sum = 0;
   bool armed = true;
   bool arm = false;
   bool hold = false;
@@ -114,12 +129,21 @@ class PulseProcessor {
   struct Pending {
     Hit hit;
     uint64_t energy_index = 0;
+    uint64_t completion_index = 0;
+    uint64_t arm_position = 0;
     int64_t span_start = 0;
     bool unsynced = false;
+    bool timed = false;
+    bool measured = false;
+    bool baseline_ready = false;
+    bool have_previous_arm = false;
+    uint64_t previous_arm = 0;
   };
 
-  Hit finish(Pending& entry, int32_t scaled, int32_t baseline, bool baseline_ready, const PulseInput& input,
-             bool truncated);
+  void set_time(Pending& entry);
+  int32_t running_sum_at(int64_t position) const;
+  int64_t gate_sum(const Pending& entry, unsigned length) const;
+  Hit finish(Pending& entry, const PulseInput& input, bool truncated);
 
   unsigned channel_;
   PulseProbe probe_;
@@ -156,12 +180,16 @@ class PulseProcessor {
   bool searching_ = false;
   uint64_t search_end_ = 0;
 
+  // Running sum of the restored sample for the charge gates
+  int32_t running_sum_ = 0;
+  std::array<int32_t, SUM_DEPTH> sum_line_{};
+
   // Previous sample's time, for a crossing found one sample late
   uint64_t previous_timestamp_ = 0;
   uint8_t previous_epoch_ = 0;
   bool previous_unsynced_ = false;
 
-  // Hits waiting for their energy sample
+  // Hits waiting for their energy sample and the end of their long gate
   std::deque<Pending> pending_;
   bool have_last_arm_ = false;
   uint64_t last_arm_ = 0;
@@ -174,6 +202,10 @@ class PulseProcessor {
 // energy baseline
 int32_t scale_trapezoid(int64_t trapezoid, const PulseRegisters& registers);
 uint16_t energy_from_scaled(int32_t scaled, int32_t baseline, const PulseRegisters& registers);
+
+// Gate sum to its 20-bit charge, and a hit's charge field back to its value
+int32_t charge_from_sum(int64_t sum, const PulseRegisters& registers);
+int32_t charge_value(uint32_t field);
 
 // CFD fraction of a crossing between samples with values before <= 0 < after
 uint16_t cfd_fraction(int64_t before, int64_t after);
