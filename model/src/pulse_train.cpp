@@ -12,6 +12,11 @@ PulseTrain::PulseTrain(const PulseTrainSettings& settings, uint64_t seed) : sett
   decay_factor_ = std::exp(-1.0 / decay);
   rise_factor_ = rise > 0.0 ? std::exp(-1.0 / rise) : 0.0;
   scale_ = rise > 0.0 ? decay / (decay - rise) : 1.0;
+  if (settings_.slow_fraction > 0.0) {
+    double slow = settings_.slow_decay / settings_.sample_period;
+    slow_factor_ = std::exp(-1.0 / slow);
+    slow_scale_ = settings_.slow_fraction * decay / (slow - std::max(rise, 0.0));
+  }
   if (settings_.single_arrival >= 0.0)
     next_arrival_ = settings_.single_arrival;
   else if (settings_.rate > 0.0)
@@ -44,19 +49,26 @@ double PulseTrain::gaussian() {
 uint16_t PulseTrain::next() {
   double now = double(sample_);
 
-  // Decay and rise components, carried as two exponential sums
+  // Decay, slow decay and rise components, carried as exponential sums
   decay_sum_ *= decay_factor_;
   rise_sum_ *= rise_factor_;
+  slow_sum_ *= slow_factor_;
   while (next_arrival_ <= now) {
     double age = now - next_arrival_;
     double height = settings_.amplitude * scale_;
+    if (settings_.slow_fraction > 0.0) {
+      double slow_height = settings_.amplitude * slow_scale_;
+      height *= 1.0 - settings_.slow_fraction;
+      slow_sum_ += slow_height * std::pow(slow_factor_, age);
+      if (rise_factor_ > 0.0) rise_sum_ += slow_height * std::pow(rise_factor_, age);
+    }
     decay_sum_ += height * std::pow(decay_factor_, age);
     if (rise_factor_ > 0.0) rise_sum_ += height * std::pow(rise_factor_, age);
     arrivals_.push_back(next_arrival_);
     next_arrival_ = settings_.single_arrival >= 0.0 || settings_.rate <= 0.0 ? INFINITY : next_arrival_ + interval();
   }
 
-  double signal = decay_sum_ - rise_sum_;
+  double signal = decay_sum_ + slow_sum_ - rise_sum_;
   if (settings_.negative) signal = -signal;
   double value = settings_.baseline + signal + settings_.noise * gaussian();
   ++sample_;
