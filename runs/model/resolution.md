@@ -91,6 +91,22 @@ step held for the whole gate needs shift 1, and full-scale 16-bit samples at the
 largest gain need shift 2. The gate integration itself is not defined yet, so this covers the
 field sizes only.
 
+The specification has since made both charges signed 20-bit fields (-524,288 to 524,287), and
+the command of commit 8ad3922 counts the sign bit:
+
+```
+restored peak 7815, 80-sample gate sum 280767 (20 bits signed)
+  shift 0: charge 280767
+  shift 1: charge 140383
+  shift 2: charge 70191
+bound, 16383 codes for 80 samples: 1310640 (22 bits signed), shift 2 needed
+bound, 32767 for 80 samples: 2621360 (23 bits signed), shift 3 needed
+```
+
+The half-scale pulse still fits at shift 0, with 1.9 times to spare. The full 14-bit step now
+needs shift 2 and the full 16-bit sample shift 3, and the largest 1 us pulse the input carries
+(16,283 codes, a sum of 558,085) saturates at shift 0 and fits at shift 1.
+
 ## Not checked
 
 The figures are from the model alone. No RTL of image B exists yet, so nothing here says that
