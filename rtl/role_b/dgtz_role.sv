@@ -198,6 +198,7 @@ module dgtz_role
   logic [3:0]                         count_hit_channel, count_pileup_channel;
   logic [NUM_CHANNELS-1:0][1:0]       count_refused;
   logic [31:0]                        sent_count;
+  logic [10:0]                        held_count;
 
   // The counter valid lookup takes a copy of the low address bits, because the one register of
   // the address feeds the whole register block and was placed far from the valid bits. The copy
@@ -225,12 +226,14 @@ module dgtz_role
     .count_pileup         (count_pileup),
     .count_pileup_channel (count_pileup_channel),
     .count_refused        (count_refused),
+    .held_count           (held_count),
     .settings             (settings)
   );
 
   // Channels, in pairs on one datapath each
   logic [NUM_CHANNELS-1:0] hit_valid, hit_grant, hit_take, hit_refused, channel_idle;
   pulse_hit_t [NUM_CHANNELS-1:0] hit;
+  pulse_charges_t [NUM_CHANNELS-1:0] charges;
 
   for (genvar c = 0; c < NUM_CHANNELS; c += 2) begin : g_channel
     // Stage 5 of the distance from restart_index is copied per pair, because one register
@@ -257,12 +260,21 @@ module dgtz_role
       .restart_distance  (distance_copy),
       .hit_valid         (hit_valid[c+1:c]),
       .hit               (hit[c+1:c]),
+      .charges           (charges[c+1:c]),
       .hit_grant         (hit_grant[c+1:c]),
       .hit_take          (hit_take[c+1:c]),
       .hit_refused       (hit_refused[c+1:c]),
       .count_refused     (count_refused[c+1:c]),
       .idle              (channel_idle[c+1:c])
     );
+  end
+
+  // Charges of four channels ORed beside them in their strip, so that the merge's gather takes
+  // four buses of them rather than sixteen
+  pulse_charges_t [3:0] group_charges;
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign group_charges[g] = charges[4*g] | charges[4*g+1] | charges[4*g+2] | charges[4*g+3];
   end
 
   // Merge
@@ -273,6 +285,7 @@ module dgtz_role
     .rst                  (rst),
     .hit_valid            (hit_valid),
     .hit                  (hit),
+    .group_charges        (group_charges),
     .hit_grant            (hit_grant),
     .hit_take             (hit_take),
     .hit_refused          (hit_refused),
@@ -286,6 +299,7 @@ module dgtz_role
     .event_last           (event_last),
     .event_ready          (event_ready),
     .sent_count           (sent_count),
+    .held_count           (held_count),
     .count_hit            (count_hit),
     .count_hit_channel    (count_hit_channel),
     .count_pileup         (count_pileup),

@@ -32,6 +32,7 @@ module pulse_channel
   // Hand-over to the merge
   output logic [1:0]                  hit_valid,
   output pulse_hit_t [1:0]            hit,
+  output pulse_charges_t [1:0]        charges,
   input  logic [1:0]                  hit_grant,
   input  logic [1:0]                  hit_take,
   input  logic [1:0]                  hit_refused,
@@ -98,7 +99,6 @@ module pulse_channel
   logic [4:0]         fast_odd;
   logic [5:0]         fast_twice_odd, fast_twice_even;
   logic [3:0]         fast_less_odd;  // kf - 1, so the tap tests look at the low bits of the age only
-  logic [4:0]         far_start_odd, far_start_even;  // 1 - 2kf, the far tap's address at position 0
   logic [9:0]         rise_start_even;
   logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
@@ -128,13 +128,11 @@ module pulse_channel
     fast_one_odd   <= fast_value == 5'd1;
     fast_twice_odd <= {fast_value, 1'b0};
     fast_less_odd  <= fast_less_value;
-    far_start_odd  <= 5'(6'd1 - {fast_value, 1'b0});
     cfd_delay_odd  <= cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
     rise_even       <= rise_odd;
     gap_even        <= gap_odd;
     fast_twice_even <= fast_twice_odd;
-    far_start_even  <= far_start_odd;
     rise_start_even <= 10'd0 - rise_odd;
     fast_one_even   <= fast_odd == 5'd1;
     cfd_delay_even  <= cfd_delay_odd;
@@ -150,6 +148,38 @@ module pulse_channel
     span_fast_even   <= span_fast_odd;
     span_back        <= span_energy_even > span_fast_even ? span_energy_even : span_fast_even;
     search_length    <= 11'(span_fast_even) < cfg.energy_delay ? 11'(span_fast_even) : cfg.energy_delay;
+  end
+
+  // Gate settings, clipped: a short gate of 0 acts as 1 and a long gate below the short one as
+  // the short one. The hold in use covers the long gate from the latest time sample on.
+  logic [5:0]  short_value;
+  logic [7:0]  long_value;
+  logic [3:0]  cfd_delay_value;
+  logic [5:0]  short_odd, short_even;
+  logic [7:0]  long_odd, long_even;
+  logic        short_one_even, long_one_even;
+  logic [4:0]  pre_odd, sum_delay_odd;
+  logic [5:0]  sum_delay_even;
+  logic [8:0]  gate_span_odd;
+  logic [11:0] hold_odd, hold_even;
+
+  assign short_value     = cfg.short_gate == '0 ? 6'd1 : cfg.short_gate;
+  assign long_value      = cfg.long_gate < 8'(short_value) ? 8'(short_value) : cfg.long_gate;
+  assign cfd_delay_value = cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
+
+  always_ff @(posedge clk) begin
+    short_odd      <= short_value;
+    long_odd       <= long_value;
+    short_even     <= short_odd;
+    long_even      <= long_odd;
+    short_one_even <= short_odd == 6'd1;
+    long_one_even  <= long_odd == 8'd1;
+    pre_odd        <= cfg.pre_gate;
+    sum_delay_odd  <= cfg.pre_gate + 5'd1;
+    sum_delay_even <= 6'(pre_odd) + 6'd1;
+    gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
+    hold_odd       <= cfg.baseline_hold;
+    hold_even      <= hold_odd > 12'(gate_span_odd) ? hold_odd : 12'(gate_span_odd);
   end
 
   // Stage valids and the channel of each stage, bit k high in the k-th cycle after the sample
@@ -202,19 +232,14 @@ module pulse_channel
     age_held      <= age;
   end
 
-  // Read addresses of the rise and far lines. They are formed a cycle ahead from the rotating
-  // position, so that only a select follows first_now, which waits for the strobe, on the way to
-  // the EBR address ports.
+  // Read address of the rise line. It is formed a cycle ahead from the rotating position, so that
+  // only a select follows first_now, which waits for the strobe, on the way to the EBR address
+  // port.
   logic [9:0] rise_held, rise_address;
-  logic [4:0] far_held, far_next;
 
-  always_ff @(posedge clk) begin
-    rise_held <= position - rise_odd;
-    far_held  <= position[4:0] + far_start_odd;
-  end
+  always_ff @(posedge clk) rise_held <= position - rise_odd;
 
   assign rise_address = first_now ? rise_start_even : rise_held;
-  assign far_next     = first_now ? far_start_even : far_held;
 
   // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
   // before the start.
@@ -409,33 +434,43 @@ module pulse_channel
     gap_read <= gap_line[{lane[1], gap_address}];
   end
 
-  // Fast filter delay lines, 32 samples per channel, one EBR per tap. The 2kf tap of a sample
-  // is read in stage 1 and the kf tap in stage 2, so each line serves one tap per cycle and
-  // needs no channel select at its output. The far tap is also taken less T and less T >>> 1 for
-  // the compares.
+  // Fast filter delay line, 32 samples per channel in one EBR, read in stage 1. A word holds a
+  // sample's u and its kf tap, which is the 2kf tap of the sample kf later, so the read of the kf
+  // tap u[n + 1 - kf] for the next sample's terms also gives the 2kf tap u[n + 2 - 2kf] of the
+  // sample after, a cycle before its stage 1 needs it. The far tap is also taken less T and less
+  // T >>> 1 for the compares.
   logic [4:0]         near_next;
-  logic signed [15:0] far_read, near_read;
+  logic signed [15:0] far_read, near_read, fast_near;
   logic signed [15:0] fast_far;
   logic signed [21:0] far_above, far_half;
+  logic [31:0]        fast_read;
 
   assign near_next = 5'(position_1 + 10'd1 - 10'(fast_odd));
 
-  // u is written from its register in stage 2, so that the EBRs do not load the restored sample
+  // u is written from its register in stage 2, so that the EBR does not load the restored sample
   // on its way into the compares. With kf = 1 both taps meet their write, where the EBR leaves
   // the read data undefined, so they are taken from the registers of u instead: the far tap from
   // stage 3 and the near tap from stage 2.
   (* syn_ramstyle = "block_ram", no_rw_check *)
-  logic signed [15:0] far_line [64];
-  (* syn_ramstyle = "block_ram", no_rw_check *)
-  logic signed [15:0] near_line [64];
+  logic [31:0] fast_line [64];
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      far_line[{lane[2], position_2[4:0]}]  <= restored_2;
-      near_line[{lane[2], position_2[4:0]}] <= restored_2;
-    end
-    far_read  <= far_line[{lane[0], far_next}];
-    near_read <= near_line[{lane[1], near_next}];
+    if (stage[2]) fast_line[{lane[2], position_2[4:0]}] <= {fast_near, restored_2};
+    fast_read <= fast_line[{lane[1], near_next}];
+    far_read  <= fast_read[31:16];
+  end
+
+  assign near_read = fast_read[15:0];
+
+  // Delay of u by P + 1 samples for the gate sums, in the EBR the far tap had. Its read in stage
+  // 1 comes before the write of stage 2 on the same word, so P = 31 reads the sample 32 back.
+  (* syn_ramstyle = "block_ram", no_rw_check *)
+  logic signed [15:0] sum_line [64];
+  logic signed [15:0] sum_read;
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) sum_line[{lane[2], position_2[4:0]}] <= restored_2;
+    sum_read <= sum_line[{lane[1], 5'(position_1[4:0] - sum_delay_odd)}];
   end
 
   always_ff @(posedge clk) begin
@@ -547,8 +582,6 @@ module pulse_channel
     gap_old_2    <= age_1[11:10] != '0 || age_1[9:0] >= gap_odd;
   end
 
-  logic signed [15:0] fast_near;
-
   assign fast_near = near_young_2  ? 16'sd0
                    : fast_one_even ? restored_2
                    :                 near_read;
@@ -557,7 +590,7 @@ module pulse_channel
     armed_held      <= first[1] || armed;
     hold_count_held <= first[1] ? 12'd0 : hold_count;
     armed           <= armed_now;
-    if (!armed_now)              hold_count <= cfg.baseline_hold;
+    if (!armed_now)              hold_count <= hold_even;
     else if (count_before != '0) hold_count <= count_before - 12'd1;
     else                         hold_count <= '0;
 
@@ -580,6 +613,23 @@ module pulse_channel
 
     gap_tap      = gap_old_2 ? gap_read : 17'sd0;
     difference_3 <= 18'(rise_difference_2) - 18'(gap_tap);
+  end
+
+  // Running sum of u delayed by P + 1 samples, in stage 4, which a tap before the start leaves
+  // alone. Stage 5 holds its value for the sample there, and stage 6 that of the sample and of
+  // the one before.
+  logic signed [15:0]         sum_tap_3, sum_tap_4;
+  logic                       sum_old_3;
+  logic signed [SUM_BITS-1:0] running_sum, running_sum_held, sum_before_5, sum_before_6;
+
+  always_ff @(posedge clk) begin
+    sum_tap_3        <= sum_read;
+    sum_old_3        <= age_2[11:6] != '0 || age_2[5:0] >= sum_delay_even;
+    sum_tap_4        <= sum_old_3 ? sum_tap_3 : 16'sd0;
+    running_sum_held <= first[3] ? '0 : running_sum;
+    running_sum      <= running_sum_held + SUM_BITS'(sum_tap_4);
+    sum_before_5     <= running_sum_held;
+    sum_before_6     <= sum_before_5;
   end
 
   // Stage 3: accumulator p, pole-zero product M x d, CFD delay, arming history
@@ -613,31 +663,52 @@ module pulse_channel
     alpha_high_4 <= 22'($signed({1'b0, fraction_odd}) * 13'($signed(fast_sum[20:12])));
   end
 
-  // Samples since the last arming, the pile-up mark of a new hit and the quiet test
+  // Samples since the last arming, the pile-up mark of a new hit and the quiet test. The samples
+  // since the arming before the last one, saturating, give the gate rule's marks: at an arming
+  // sample for a time sample there, and at a crossing for the sample before.
   logic [11:0] since_arm, since_arm_held, distance_3;
   logic        have_arm, have_arm_held, have_3;
-  logic        pileup_self_4, quiet_4;
+  logic [8:0]  prior, prior_held, prior_3;
+  logic        have_prior, have_prior_held, have_prior_3;
+  logic        pileup_self_4, quiet_4, gate_open_4, gate_cross_4;
 
-  assign have_3     = have_arm_held;
-  assign distance_3 = since_arm_held == 12'hFFF ? since_arm_held : since_arm_held + 12'd1;
+  assign have_3       = have_arm_held;
+  assign distance_3   = since_arm_held == 12'hFFF ? since_arm_held : since_arm_held + 12'd1;
+  assign have_prior_3 = arm_3 ? have_3 : have_prior_held;
+
+  always_comb begin
+    if (arm_3)                    prior_3 = distance_3[11:9] != '0 ? 9'h1FF : distance_3[8:0];
+    else if (prior_held == 9'h1FF) prior_3 = prior_held;
+    else                          prior_3 = prior_held + 9'd1;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      since_arm      <= '0;
-      since_arm_held <= '0;
-      have_arm       <= 1'b0;
-      have_arm_held  <= 1'b0;
+      since_arm       <= '0;
+      since_arm_held  <= '0;
+      have_arm        <= 1'b0;
+      have_arm_held   <= 1'b0;
+      prior           <= '0;
+      prior_held      <= '0;
+      have_prior      <= 1'b0;
+      have_prior_held <= 1'b0;
     end else begin
-      since_arm_held <= since_arm;
-      have_arm_held  <= have_arm && !first[2];
-      have_arm       <= have_3 || arm_3;
-      since_arm      <= arm_3 ? 12'd0 : distance_3;
+      since_arm_held  <= since_arm;
+      have_arm_held   <= have_arm && !first[2];
+      have_arm        <= have_3 || arm_3;
+      since_arm       <= arm_3 ? 12'd0 : distance_3;
+      prior_held      <= prior;
+      have_prior_held <= have_prior && !first[2];
+      have_prior      <= have_prior_3;
+      prior           <= prior_3;
     end
   end
 
   always_ff @(posedge clk) begin
     pileup_self_4 <= have_3 && $signed({1'b0, distance_3}) <= pile_limit;
     quiet_4       <= armed_3 && !arm_3 && age_3 >= quiet_span && (!have_3 || distance_3 >= quiet_span);
+    gate_open_4   <= have_3 && distance_3[11:8] == '0 && distance_3[7:0] < long_odd;
+    gate_cross_4  <= have_prior_3 && !prior_3[8] && prior_3[7:0] <= long_odd;
   end
 
   // Stage 4: p x 2^F on two multipliers
@@ -825,18 +896,21 @@ module pulse_channel
     ready_16 <= ready_15;
   end
 
-  // Arming and pile-up marks carried to the first hit stage
-  logic arm_4, arm_5, pileup_self_5;
+  // Arming and pile-up marks carried to the hit stages
+  logic arm_4, arm_5, pileup_self_5, gate_open_5, gate_cross_5, gate_cross_6;
 
   always_ff @(posedge clk) begin
     arm_4         <= arm_3;
     arm_5         <= arm_4;
     pileup_self_5 <= pileup_self_4;
+    gate_open_5   <= gate_open_4;
+    gate_cross_5  <= gate_cross_4;
+    gate_cross_6  <= gate_cross_5;
   end
 
   // Bits of each pipeline past its last reader
   logic unused;
-  assign unused = ^{first[16], off[16], fault[16], stage[16], lane[16]};
+  assign unused = ^{first[16], off[16], fault[16], stage[16], lane[16], cfg.charge_shift};
 
   // Hits of both channels. The opening stage holds one channel and the crossing stage the other,
   // so one pulse_hits serves the pair. Its stage valids are registered from the stage before,
@@ -860,38 +934,97 @@ module pulse_channel
     end
   end
 
+  logic                 gate_write, gate_write_crossing, long_fire, short_fire;
+  logic [3:0]           gate_write_slot, long_read_slot, short_read_slot, long_fire_slot, short_fire_slot;
+  logic [GATE_TIME-1:0] gate_write_time, long_target;
+  logic [SHORT_TIME-1:0] short_target;
+  logic [1:0]           long_due, short_due, move_fault;
+  logic [1:0][3:0]      move_slot;
+
   pulse_hits u_hits (
-    .clk               (clk),
-    .rst               (rst),
-    .push_stage        (push_stage),
-    .push_channel      (push_channel),
-    .push_first        (first[5]),
-    .push_off          (push_off),
-    .arm               (arm_5),
-    .pileup_self       (pileup_self_5),
-    .restart_distance  (restart_distance),
-    .span_back         (span_back),
-    .search_length     (search_length),
-    .check_stage       (check_stage),
-    .check_first       (first[6]),
-    .check_fault       (fault[6]),
-    .energy_delay      (cfg.energy_delay),
-    .cfd_positive      (cfd_positive_6),
-    .cfd_below         (cfd_below),
-    .cfd_rise          (cfd_rise),
-    .entry_time        (entry_time),
-    .entry_epoch       (entry_epoch),
-    .entry_unsynced    (entry_unsynced),
-    .energy_stage      (energy_stage),
-    .energy            (energy_16),
-    .energy_ready      (ready_16),
-    .hit_valid         (hit_valid),
-    .hit               (hit),
-    .hit_grant         (hit_grant),
-    .hit_take          (hit_take),
-    .hit_refused       (hit_refused),
-    .count_refused     (count_refused),
-    .idle              (idle)
+    .clk                 (clk),
+    .rst                 (rst),
+    .push_stage          (push_stage),
+    .push_channel        (push_channel),
+    .push_first          (first[5]),
+    .push_off            (push_off),
+    .arm                 (arm_5),
+    .pileup_self         (pileup_self_5),
+    .gate_pileup_open    (gate_open_5),
+    .restart_distance    (restart_distance),
+    .span_back           (span_back),
+    .search_length       (search_length),
+    .pre_gate_open       (pre_odd),
+    .check_stage         (check_stage),
+    .check_first         (first[6]),
+    .check_fault         (fault[6]),
+    .energy_delay        (cfg.energy_delay),
+    .cfd_positive        (cfd_positive_6),
+    .cfd_below           (cfd_below),
+    .cfd_rise            (cfd_rise),
+    .gate_pileup_cross   (gate_cross_6),
+    .pre_gate_cross      (cfg.pre_gate),
+    .short_gate          (short_even),
+    .long_gate           (long_even),
+    .short_one           (short_one_even),
+    .long_one            (long_one_even),
+    .entry_time          (entry_time),
+    .entry_epoch         (entry_epoch),
+    .entry_unsynced      (entry_unsynced),
+    .energy_stage        (energy_stage),
+    .energy              (energy_16),
+    .energy_ready        (ready_16),
+    .gate_write          (gate_write),
+    .gate_write_slot     (gate_write_slot),
+    .gate_write_time     (gate_write_time),
+    .gate_write_crossing (gate_write_crossing),
+    .long_read_slot      (long_read_slot),
+    .short_read_slot     (short_read_slot),
+    .long_target         (long_target),
+    .short_target        (short_target),
+    .long_due            (long_due),
+    .short_due           (short_due),
+    .long_fire           (long_fire),
+    .long_fire_slot      (long_fire_slot),
+    .short_fire          (short_fire),
+    .short_fire_slot     (short_fire_slot),
+    .move_slot           (move_slot),
+    .move_fault_out      (move_fault),
+    .hit_valid           (hit_valid),
+    .hit                 (hit),
+    .hit_grant           (hit_grant),
+    .hit_take            (hit_take),
+    .hit_refused         (hit_refused),
+    .count_refused       (count_refused),
+    .idle                (idle)
+  );
+
+  // Gate sums beside the datapath, outside pulse_hits, so that they stay in the pair's strip
+  pulse_charge u_charge (
+    .clk                 (clk),
+    .push_channel        (push_channel),
+    .check_stage         (check_stage),
+    .check_sum           (running_sum_held),
+    .sum_before          (sum_before_6),
+    .gate_write          (gate_write),
+    .gate_write_slot     (gate_write_slot),
+    .gate_write_time     (gate_write_time),
+    .gate_write_crossing (gate_write_crossing),
+    .long_read_slot      (long_read_slot),
+    .short_read_slot     (short_read_slot),
+    .long_target         (long_target),
+    .short_target        (short_target),
+    .long_due            (long_due),
+    .short_due           (short_due),
+    .long_fire           (long_fire),
+    .long_fire_slot      (long_fire_slot),
+    .short_fire          (short_fire),
+    .short_fire_slot     (short_fire_slot),
+    .charge_shift        ({settings[1].charge_shift, settings[0].charge_shift}),
+    .move_slot           (move_slot),
+    .move_fault          (move_fault),
+    .hit_grant           (hit_grant),
+    .charges             (charges)
   );
 
 endmodule

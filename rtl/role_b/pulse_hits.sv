@@ -1,15 +1,17 @@
 // Hits of a pair of channels, from arming to the hand-over to the merge
 //
-// An arming sample opens an entry in its channel's 16-slot ring. Entries complete in the order
-// they opened, at sample max(a + E, completion of the entry before), so they form runs that
-// complete together; a small run queue tells each sample how many entries it completes, and a
-// fault completes all of them. Each completion is queued as an event and joined with its energy
-// when that reaches the end of the shaper pipeline. Per channel, a serial divider works out CFD
-// fractions in entry order as soon as each search has ended, and a mover pairs completed entries
-// with their event and hands them over to the merge one at a time, reading a hit out only in the
-// cycle the merge grants it, so the merge can gather all channels with an OR. The opening stage
-// holds one channel of the pair in every cycle and the crossing stage the other, so one copy of
-// each serves both, and their state passes from one to the other in every cycle.
+// An arming sample opens an entry in its channel's 16-slot ring. Each entry takes its energy at
+// its energy sample a + E and ends its short and long gates at t + Ls and t + Ll, where t is its
+// time sample, and all three come in entry order, so each is a pointer over the ring. An entry
+// completes once its energy is taken and its long gate has ended, which is also in entry order
+// and at one sample at most per channel, except that a fault completes all of them. Each
+// completion is queued as an event with the arming count of its sample. Per channel, a serial
+// divider works out CFD fractions in entry order as soon as each search has ended, and a mover
+// pairs completed entries with their event and hands them over to the merge one at a time,
+// reading a hit out only in the cycle the merge grants it, so the merge can gather all channels
+// with an OR. The opening stage holds one channel of the pair in every cycle and the crossing
+// stage the other, so one copy of each serves both, and their state passes from one to the other
+// in every cycle. The gate sums themselves are formed beside the datapath (pulse_charge).
 module pulse_hits
   import dgtz_pkg::*;
   import pulse_pkg::*;
@@ -24,9 +26,11 @@ module pulse_hits
   input  logic                 push_off,
   input  logic                 arm,
   input  logic                 pileup_self,
+  input  logic                 gate_pileup_open,
   input  logic [1:0][12:0]     restart_distance,
   input  logic signed [12:0]   span_back,
   input  logic [10:0]          search_length,
+  input  logic [4:0]           pre_gate_open,
 
   // Crossing search and completion, the other channel, in stage 6
   input  logic                 check_stage,
@@ -36,6 +40,12 @@ module pulse_hits
   input  logic                 cfd_positive,
   input  logic [30:0]          cfd_below,
   input  logic [30:0]          cfd_rise,
+  input  logic                 gate_pileup_cross,
+  input  logic [4:0]           pre_gate_cross,
+  input  logic [5:0]           short_gate,
+  input  logic [7:0]           long_gate,
+  input  logic                 short_one,
+  input  logic                 long_one,
 
   // Time, epoch and sync state of each channel: of the opening sample in its opening stage, and
   // of the sample before the crossing stage's sample in its crossing stage
@@ -43,10 +53,29 @@ module pulse_hits
   input  logic [1:0][1:0]      entry_epoch,
   input  logic [1:0]           entry_unsynced,
 
-  // Energy of the completing sample, ten stages after its crossing stage
+  // Energy of the sample in stage 16, ten stages after its crossing stage
   input  logic [1:0]           energy_stage,
   input  logic [15:0]          energy,
   input  logic                 energy_ready,
+
+  // Gate ends and slot writes for the gate sums. The predictions come back a cycle after their
+  // read, in the channel's crossing stage.
+  output logic                 gate_write,
+  output logic [3:0]           gate_write_slot,
+  output logic [GATE_TIME-1:0] gate_write_time,
+  output logic                 gate_write_crossing,
+  output logic [3:0]           long_read_slot,
+  output logic [3:0]           short_read_slot,
+  output logic [GATE_TIME-1:0] long_target,
+  output logic [SHORT_TIME-1:0] short_target,
+  input  logic [1:0]           long_due,
+  input  logic [1:0]           short_due,
+  output logic                 long_fire,
+  output logic [3:0]           long_fire_slot,
+  output logic                 short_fire,
+  output logic [3:0]           short_fire_slot,
+  output logic [1:0][3:0]      move_slot,
+  output logic [1:0]           move_fault_out,
 
   output logic [1:0]           hit_valid,
   output pulse_hit_t [1:0]     hit,
@@ -58,11 +87,14 @@ module pulse_hits
   output logic [1:0]           idle
 );
 
-  // Time fields of an entry, which the crossing rewrites, and the marks of its opening
+  // Time fields and gate marks of an entry, which the crossing rewrites, and the marks of its
+  // opening
   typedef struct packed {
     logic [TIME_LOW_BITS-1:0] low;
     logic [1:0]  epoch;
     logic        unsynced;
+    logic        gate_pileup;
+    logic        gate_early;
   } entry_t;
 
   typedef struct packed {
@@ -77,21 +109,29 @@ module pulse_hits
     logic [30:0]        rise;
   } crossing_t;
 
-  // Opening and crossing state of one channel. Ring pointers (mover, completed, opened) are one
-  // bit wider than the slot number.
+  // Opening and crossing state of one channel. Ring pointers are one bit wider than the slot
+  // number: mover, completed, energy taken, short and long gates ended, opened. The fire flags
+  // carry a gate end to the sums, the long one to the next opening stage and the short one to the
+  // next crossing stage.
   typedef struct packed {
     logic [4:0]  head;
     logic [4:0]  done;
+    logic [4:0]  taken;
+    logic [4:0]  short_end;
+    logic [4:0]  long_end;
     logic [4:0]  tail;
-    logic [4:0]  run_head;
-    logic [4:0]  run_tail;
-    logic [12:0] last_completion;
-    logic [4:0]  last_length;
     logic        searching;
     logic [10:0] search_left;
     logic        previous_positive;
     logic [12:0] now;
     logic [10:0] arm_count;
+    logic        opened_now;
+    logic        short_live;
+    logic        long_live;
+    logic        long_fire;
+    logic [3:0]  long_slot;
+    logic        short_fire;
+    logic [3:0]  short_slot;
   } state_t;
 
   // The channel in the opening stage finds its state in opening, the other one in checking. Each
@@ -111,42 +151,35 @@ module pulse_hits
   end
 
   // Opening
-  logic               drop, open, open_refused, early;
-  logic [4:0]         tail_open, run_tail_open;
-  logic [12:0]        energy_sample, completion;
-  logic               join_run;
+  logic               drop, open, open_refused, early, gate_early_open;
+  logic [4:0]         tail_open;
+  logic [12:0]        energy_sample;
   logic signed [12:0] push_distance;
 
-  assign push_distance = restart_distance[push_channel];
-  assign early         = push_distance < span_back;
-  assign drop          = push_off || (push_stage && push_first);
-  assign tail_open     = drop ? opening.done : opening.tail;
-  assign run_tail_open = drop ? opening.run_head : opening.run_tail;
+  assign push_distance   = restart_distance[push_channel];
+  assign early           = push_distance < span_back;
+  assign gate_early_open = push_distance < $signed({8'd0, pre_gate_open});
+  assign drop            = push_off || (push_stage && push_first);
+  assign tail_open       = drop ? opening.done : opening.tail;
 
-  // now only moves in the crossing stage, so its sum with E is formed there, a cycle before the
-  // same channel's opening stage. The crossing stage leaves last_completion alone, so the distance
-  // from the energy sample to it is formed there as well.
-  logic [12:0] ahead;
-
+  // now only moves in the crossing stage, so its sums with E and the gate targets are formed
+  // there, a cycle before the same channel's opening stage
   always_ff @(posedge clk) begin
-    logic [12:0] sample_sum;
+    logic [12:0] now_next;
 
-    sample_sum    = checking.now + 13'(energy_delay) + 13'(check_stage);
-    energy_sample <= sample_sum;
-    ahead         <= checking.last_completion - sample_sum;
+    now_next      = checking.now + 13'(check_stage);
+    energy_sample <= now_next + 13'(energy_delay);
+    long_target   <= GATE_TIME'(now_next) - GATE_TIME'(long_gate);
+    short_target  <= SHORT_TIME'(now_next) - SHORT_TIME'(short_gate);
   end
 
   // Every term here but drop comes from registers, so drop, which arrives last, only selects. A
   // dropping sample leaves no entry pending.
   always_comb begin
     logic [4:0]  pending;
-    logic        waiting, later, room, free_slot;
+    logic        room, free_slot;
 
     pending      = opening.tail - opening.done;
-    waiting      = !drop && pending != '0;
-    later        = !ahead[12] && ahead != '0;
-    completion   = (waiting && later) ? opening.last_completion : energy_sample;
-    join_run     = waiting && !ahead[12];
     room         = drop || pending < 5'(PENDING_DEPTH);
     free_slot    = drop ? (opening.done - opening.head) < 5'(PENDING_DEPTH)
                         : (opening.tail - opening.head) < 5'(PENDING_DEPTH);
@@ -154,13 +187,20 @@ module pulse_hits
     open_refused = push_stage && arm && room && !open;
   end
 
-  // The mover's slot advances on the side where its channel is when the merge takes a hit
+  // The mover's slot advances on the side where its channel is when the merge takes a hit. The
+  // gate pointers are live when their entry existed before this sample, so that the sums
+  // memory's prediction read is not of the slot being opened.
   always_comb begin
-    opened      = opening;
-    opened.head = opening.head + 5'(hit_grant[push_channel]);
+    opened            = opening;
+    opened.head       = opening.head + 5'(hit_grant[push_channel]);
+    opened.opened_now = open;
+    opened.short_live = !drop && opening.short_end != opening.tail;
+    opened.long_live  = !drop && opening.long_end != opening.tail;
     if (drop) begin
       opened.tail      = opening.done;
-      opened.run_tail  = opening.run_head;
+      opened.taken     = opening.done;
+      opened.short_end = opening.done;
+      opened.long_end  = opening.done;
       opened.searching = 1'b0;
     end
     if (push_stage && arm) begin
@@ -168,96 +208,144 @@ module pulse_hits
       opened.searching = 1'b0;
     end
     if (open) begin
-      opened.tail            = tail_open + 5'd1;
-      opened.searching       = 1'b1;
-      opened.search_left     = search_length;
-      opened.last_completion = completion;
-      if (join_run) begin
-        opened.last_length = opening.last_length + 5'd1;
-        opened.run_tail    = run_tail_open;
-      end else begin
-        opened.last_length = 5'd1;
-        opened.run_tail    = run_tail_open + 5'd1;
-      end
+      opened.tail        = tail_open + 5'd1;
+      opened.searching   = 1'b1;
+      opened.search_left = search_length;
     end
   end
 
-  // Slot of the newest entry, which the crossing stage rewrites a cycle later
-  logic [3:0] tail_last;
+  assign long_read_slot  = opening.long_end[3:0];
+  assign short_read_slot = opening.short_end[3:0];
+  assign long_fire       = opening.long_fire;
+  assign long_fire_slot  = opening.long_slot;
 
-  always_ff @(posedge clk) tail_last <= 4'(opened.tail - 5'd1);
+  // Newest entry, which the crossing stage rewrites a cycle later
+  logic [4:0] newest;
 
-  // Runs of entries that complete at one sample, both channels in one memory
-  logic [17:0] run_memory [2 * PENDING_DEPTH];
+  always_ff @(posedge clk) newest <= opened.tail - 5'd1;
+
+  // Energy samples, one per entry, both channels in one memory
+  logic [12:0] energy_sample_memory [2 * PENDING_DEPTH];
 
   always_ff @(posedge clk) begin
-    if (open) begin
-      if (join_run) run_memory[{push_channel, 4'(run_tail_open - 5'd1)}] <= {completion, opening.last_length + 5'd1};
-      else          run_memory[{push_channel, run_tail_open[3:0]}]       <= {completion, 5'd1};
-    end
+    if (open) energy_sample_memory[{push_channel, tail_open[3:0]}] <= energy_sample;
   end
 
-  // The front run is looked up in the opening stage, a cycle before its channel's crossing
-  // stage. The opening stage never changes a run that is due then, because every run it writes
-  // completes after the current sample, and a run it starts in an empty queue is not due.
-  logic [17:0] run_front;
+  // The next energy sample is looked up in the opening stage, a cycle before its channel's
+  // crossing stage. The opening stage never writes an entry that is due then, because its
+  // energy sample lies after the current one, and a lookup of an empty queue is ignored.
+  logic [12:0] front_sample;
   logic        front_due;
-  logic [4:0]  front_length;
 
-  assign run_front = run_memory[{push_channel, opening.run_head[3:0]}];
+  assign front_sample = energy_sample_memory[{push_channel, opening.taken[3:0]}];
+
+  always_ff @(posedge clk) front_due <= !drop && opening.taken != opening.tail && front_sample == opening.now;
+
+  // Pointer compares for the crossing stage, a stage early: whether each gate pointer is at the
+  // newest entry or past it, and whether the completion pointer lags the others
+  logic short_near, long_near, taken_ahead, long_ahead, done_at_newest;
 
   always_ff @(posedge clk) begin
-    front_due    <= !drop && opening.run_tail != opening.run_head && run_front[17:5] == opening.now;
-    front_length <= run_front[4:0];
+    short_near     <= opened.short_end == opened.tail || opened.short_end == opened.tail - 5'd1;
+    long_near      <= opened.long_end == opened.tail || opened.long_end == opened.tail - 5'd1;
+    taken_ahead    <= opened.taken != opened.done;
+    long_ahead     <= opened.long_end != opened.done;
+    done_at_newest <= opened.done == opened.tail - 5'd1;
   end
 
-  // Crossing and completion
-  logic        crossing, complete, fault_complete;
-  logic [4:0]  check_pending, complete_length;
+  // Crossing, gate ends and completion
+  logic        crossing, complete, complete_normal, fault_complete, take;
+  logic        short_hit, long_hit, short_back, long_back;
+  logic [4:0]  check_pending, complete_length, short_first, long_first;
+  logic        gate_early_cross;
+  logic signed [12:0] check_distance;
 
-  assign check_pending = checking.tail - checking.done;
-  assign crossing      = check_stage && checking.searching && !(checking.previous_positive && !check_first)
-                      && cfd_positive;
+  always_ff @(posedge clk) check_distance <= push_distance;
 
-  // Whether entries are pending is an equality test, so no carry chain sits in front of the
-  // completion. A fault completes them all, which leaves done at tail.
+  assign gate_early_cross = check_distance <= $signed({8'd0, pre_gate_cross});
+  assign check_pending    = checking.tail - checking.done;
+  assign crossing         = check_stage && checking.searching && !(checking.previous_positive && !check_first)
+                         && cfd_positive;
+
+  // A crossing moves the newest entry's time to the sample before, so its gate ends move to
+  // t + L, which is this sample when L is 1 and later otherwise. A pointer that had already passed
+  // the entry with the arming sample as its time goes back to it. Otherwise the prediction holds.
   always_comb begin
-    logic pending;
+    logic long_passed, taken_passed;
 
-    pending         = checking.tail != checking.done;
-    fault_complete  = check_stage && check_fault && pending;
-    complete        = fault_complete || (check_stage && !check_fault && pending && front_due);
-    complete_length = fault_complete ? check_pending : front_length;
+    short_back = crossing && checking.short_end == checking.tail;
+    long_back  = crossing && checking.long_end == checking.tail;
+    short_first = short_back ? newest : checking.short_end;
+    long_first  = long_back ? newest : checking.long_end;
+    if (crossing && short_near) short_hit = short_one;
+    else                        short_hit = check_stage && checking.short_live && short_due[!push_channel];
+    if (crossing && long_near)  long_hit = long_one;
+    else                        long_hit = check_stage && checking.long_live && long_due[!push_channel];
+
+    take         = check_stage && !check_fault && checking.taken != checking.tail && front_due;
+    taken_passed = taken_ahead || take;
+    if (crossing && long_near) long_passed = !done_at_newest || long_one;
+    else                       long_passed = long_ahead || long_hit;
+
+    fault_complete  = check_stage && check_fault && checking.tail != checking.done;
+    complete_normal = check_stage && !check_fault && taken_passed && long_passed;
+    complete        = fault_complete || complete_normal;
+    complete_length = fault_complete ? check_pending : 5'd1;
   end
 
   always_comb begin
-    checked      = checking;
-    checked.head = checking.head + 5'(hit_grant[!push_channel]);
+    checked            = checking;
+    checked.head       = checking.head + 5'(hit_grant[!push_channel]);
+    checked.short_fire = short_hit;
+    checked.short_slot = short_first[3:0];
+    checked.long_fire  = long_hit;
+    checked.long_slot  = long_first[3:0];
     if (check_stage) begin
       checked.now               = checking.now + 13'd1;
       checked.previous_positive = cfd_positive;
       if (crossing)                        checked.searching   = 1'b0;
       else if (checking.search_left == '0) checked.searching   = 1'b0;
       else                                 checked.search_left = checking.search_left - 11'd1;
+      checked.short_end = short_first + 5'(short_hit);
+      checked.long_end  = long_first + 5'(long_hit);
+      checked.taken     = checking.taken + 5'(take);
+      checked.done      = checking.done + 5'(complete_normal);
       if (fault_complete) begin
         checked.done      = checking.tail;
-        checked.run_head  = checking.run_tail;
+        checked.taken     = checking.tail;
+        checked.short_end = checking.tail;
+        checked.long_end  = checking.tail;
         checked.searching = 1'b0;
-      end else if (complete) begin
-        checked.done     = checking.done + front_length;
-        checked.run_head = checking.run_head + 5'd1;
       end
     end
   end
 
-  // Completions wait ten stages for their energy. The delay holds both channels, whose
-  // completions come in alternate cycles.
-  logic [9:0] event_delay;
+  // The sums memory takes the newest entry's start in the crossing stage, for an opening of this
+  // sample and for a crossing, which moves it to the sample before
+  assign gate_write          = check_stage && (checking.opened_now || crossing);
+  assign gate_write_slot     = newest[3:0];
+  assign gate_write_time     = GATE_TIME'(checking.now) - GATE_TIME'(crossing);
+  assign gate_write_crossing = crossing;
+  assign short_fire          = checking.short_fire;
+  assign short_fire_slot     = checking.short_slot;
+
+  // Completions wait ten stages, so that their entry's charges have been written, and energy
+  // takes ten stages for the energy of their sample. Both delays hold both channels, which
+  // alternate in the crossing stage.
+  logic [9:0]      event_delay, take_delay;
+  logic [9:0][3:0] take_slot_delay;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) event_delay <= '0;
-    else     event_delay <= {event_delay[8:0], complete};
+    if (rst) begin
+      event_delay <= '0;
+      take_delay  <= '0;
+    end else begin
+      event_delay <= {event_delay[8:0], complete};
+      take_delay  <= {take_delay[8:0], take};
+    end
   end
+
+  always_ff @(posedge clk) take_slot_delay <= {take_slot_delay[8:0], checking.taken[3:0]};
 
   // Divider, mover and hand-over of each channel
   for (genvar c = 0; c < 2; c++) begin : g_channel
@@ -295,9 +383,10 @@ module pulse_hits
     entry_t     entry_write;
     crossing_t  crossing_write;
 
-    assign write_slot = own_opening ? tail_open[3:0] : tail_last;
+    assign write_slot = own_opening ? tail_open[3:0] : newest[3:0];
 
-    assign entry_write = {entry_time[c], entry_epoch[c], entry_unsynced[c]};
+    assign entry_write = own_opening ? {entry_time[c], entry_epoch[c], entry_unsynced[c], gate_pileup_open, gate_early_open}
+                                     : {entry_time[c], entry_epoch[c], entry_unsynced[c], gate_pileup_cross, gate_early_cross};
 
     // An opening entry has no crossing yet, and the divider ignores the other values while found
     // is low
@@ -314,19 +403,20 @@ module pulse_hits
       if (own_opening && open) mark_memory[tail_open[3:0]] <= {pileup_self, early, opening.arm_count + 11'd1};
     end
 
-    // Completion events, queued now and given their energy when it arrives. An event holds its
-    // length less one, so that it fits 16 bits.
+    // Completion events, each with its length less one, and the energy of each entry, taken at
+    // its energy sample
     logic [15:0] event_memory  [PENDING_DEPTH];
     logic [16:0] energy_memory [PENDING_DEPTH];
     logic [4:0]  event_head, event_tail, event_ready_tail;
-    logic        own_complete, own_energy;
+    logic        own_complete, own_event, own_energy;
 
     assign own_complete = complete && !own_opening;
-    assign own_energy   = energy_stage[c] && event_delay[9];
+    assign own_event    = energy_stage[c] && event_delay[9];
+    assign own_energy   = energy_stage[c] && take_delay[9];
 
     always_ff @(posedge clk) begin
       if (own_complete) event_memory[event_tail[3:0]] <= {4'(complete_length - 5'd1), fault_complete, checking.arm_count};
-      if (own_energy)   energy_memory[event_ready_tail[3:0]] <= {energy, energy_ready};
+      if (own_energy)   energy_memory[take_slot_delay[9]] <= {energy, energy_ready};
     end
 
     // Divider: fraction = floor(1024 x -lower / (upper - lower)), one bit per cycle. The datapath
@@ -384,39 +474,39 @@ module pulse_hits
     logic [3:0]  move_left;
     logic        move_fault;
     logic [10:0] move_arms;
-    logic [15:0] move_energy;
-    logic        move_ready;
     logic        offer, emit;
     entry_t      emit_entry;
     mark_t       emit_mark;
     logic [9:0]  emit_fraction;
-    logic        emit_pileup;
+    logic [15:0] emit_energy;
+    logic        emit_ready, emit_pileup;
 
     // The offer stands until the take, and nothing moves head or divide meanwhile, so the entry
     // at head is still ready when the grant arrives
-    assign offer       = moving && !own_valid && own_head != divide;
-    assign emit        = hit_grant[c];
-    assign emit_entry  = entry_memory[own_head[3:0]];
-    assign emit_mark   = mark_memory[own_head[3:0]];
+    assign offer         = moving && !own_valid && own_head != divide;
+    assign emit          = hit_grant[c];
+    assign emit_entry    = entry_memory[own_head[3:0]];
+    assign emit_mark     = mark_memory[own_head[3:0]];
     assign emit_fraction = fraction_memory[own_head[3:0]];
-    assign emit_pileup = emit_mark.pileup || move_arms != emit_mark.tag;
+    assign {emit_energy, emit_ready} = energy_memory[own_head[3:0]];
+    assign emit_pileup   = emit_mark.pileup || emit_entry.gate_pileup || move_arms != emit_mark.tag;
 
     always_ff @(posedge clk) begin
       if (emit) begin
         {own_hit.index_low, own_hit.time_low} <= emit_entry.low;
         own_hit.epoch      <= emit_entry.epoch;
         own_hit.fraction   <= emit_fraction;
-        own_hit.energy     <= move_fault ? 16'd0 : move_energy;
+        own_hit.energy     <= move_fault ? 16'd0 : emit_energy;
         own_hit.flags      <= 8'(emit_pileup) << FLAG_PILEUP
                             | 8'(emit_entry.unsynced) << FLAG_UNSYNCED
                             | 8'(move_fault) << FLAG_TRUNCATED
-                            | 8'(move_fault || emit_mark.early || !move_ready) << FLAG_CLOCK_LOSS;
+                            | 8'(move_fault || emit_mark.early || emit_entry.gate_early || !emit_ready)
+                              << FLAG_CLOCK_LOSS;
       end else begin
         own_hit <= '0;
       end
       if (!moving && event_head != event_ready_tail) begin
         {move_left, move_fault, move_arms} <= event_memory[event_head[3:0]];
-        {move_energy, move_ready}          <= energy_memory[event_head[3:0]];
       end else if (emit) begin
         move_left <= move_left - 4'd1;
       end
@@ -438,7 +528,7 @@ module pulse_hits
       end else begin
         // Events
         if (own_complete) event_tail       <= event_tail + 5'd1;
-        if (own_energy)   event_ready_tail <= event_ready_tail + 5'd1;
+        if (own_event)    event_ready_tail <= event_ready_tail + 5'd1;
 
         // Divider
         if (divide_abort) begin
@@ -474,10 +564,12 @@ module pulse_hits
       end
     end
 
-    assign hit[c]           = own_hit;
-    assign hit_valid[c]     = own_valid;
-    assign count_refused[c] = own_refused;
-    assign idle[c]          = own_head == own_tail && !own_valid;
+    assign hit[c]            = own_hit;
+    assign hit_valid[c]      = own_valid;
+    assign count_refused[c]  = own_refused;
+    assign idle[c]           = own_head == own_tail && !own_valid;
+    assign move_slot[c]      = own_head[3:0];
+    assign move_fault_out[c] = move_fault;
   end
 
 endmodule

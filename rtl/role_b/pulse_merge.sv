@@ -16,6 +16,7 @@ module pulse_merge
 
   input  logic [NUM_CHANNELS-1:0]             hit_valid,
   input  pulse_hit_t [NUM_CHANNELS-1:0]       hit,
+  input  pulse_charges_t [3:0]                group_charges,
   output logic [NUM_CHANNELS-1:0]             hit_grant,
   output logic [NUM_CHANNELS-1:0]             hit_take,
   output logic [NUM_CHANNELS-1:0]             hit_refused,
@@ -32,6 +33,7 @@ module pulse_merge
   input  logic                                event_ready,
 
   output logic [31:0]                         sent_count,
+  output logic [10:0]                         held_count,
   output logic                                count_hit,
   output logic [3:0]                          count_hit_channel,
   output logic                                count_pileup,
@@ -49,6 +51,7 @@ module pulse_merge
   logic [3:0]                   pick, grant_index_b, offer_index, grant_index_c, round;
   logic                         pick_any, grant_valid_b, offer_valid, grant_valid_c, offer_full;
   pulse_hit_t                   gathered_c;
+  pulse_charges_t               charges_c;
   logic [5:0]                   write_slot_c;
   logic [NUM_CHANNELS-1:0][6:0] queue_count;
   logic                         write, write_full;
@@ -125,6 +128,7 @@ module pulse_merge
     gathered = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) gathered |= hit[c];
     gathered_c    <= gathered;
+    charges_c     <= group_charges[0] | group_charges[1] | group_charges[2] | group_charges[3];
     grant_index_b <= pick;
     offer_index   <= grant_index_b;
     grant_index_c <= offer_index;
@@ -248,8 +252,8 @@ module pulse_merge
   logic [47:0] index_d;
   logic [LOW_BITS-1:0] time_low_d;
   logic [1:0]  epoch_d;
-  logic [33:0] rest_d;
-  logic [131:0] write_word_e;
+  logic [73:0] rest_d;
+  logic [171:0] write_word_e;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -268,7 +272,7 @@ module pulse_merge
     index_d         <= {index_before[47:LOW_BITS] - (48-LOW_BITS)'(borrow), gathered_c.index_low};
     time_low_d      <= gathered_c.time_low;
     epoch_d         <= gathered_c.epoch;
-    rest_d          <= {gathered_c.fraction, gathered_c.energy, gathered_c.flags};
+    rest_d          <= {gathered_c.fraction, gathered_c.energy, gathered_c.flags, charges_c};
     write_channel_d <= grant_index_c;
     write_slot_d    <= write_slot_c;
 
@@ -279,12 +283,12 @@ module pulse_merge
     write_slot_e    <= write_slot_d;
   end
 
-  // Hit memory: index, time, epoch, fraction, energy, flags. A read that is used never meets a
+  // Hit memory: index, time, epoch, fraction, energy, flags, long and short charges. A read that is used never meets a
   // write on the same word, because a queue's head and write slots differ while it holds a hit
   // and is not full, so synthesis adds no collision logic.
   (* no_rw_check *)
-  logic [131:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
-  logic [131:0] memory_read, memory_data;
+  logic [171:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
+  logic [171:0] memory_read, memory_data;
   logic [9:0]  read_address;
 
   assign read_address = pop ? {pop_index, chosen_slot} : {fetch_index, fetch_slot};
@@ -348,7 +352,7 @@ module pulse_merge
   logic [57:0] head_lower [8];
   logic [57:0] head_upper [8];
 
-  assign head_key = {memory_data[131:84], memory_data[33:24]};
+  assign head_key = {memory_data[171:124], memory_data[73:64]};
 
   always_ff @(posedge clk) begin
     if (fetch_data && !fetch_index_data[3]) head_lower[fetch_index_data[2:0]] <= head_key;
@@ -481,7 +485,11 @@ module pulse_merge
       event_valid <= 1'b0;
       event_last  <= 1'b0;
       sent_count  <= '0;
+      held_count  <= '0;
     end else begin
+      // Hits taken into the queues and not yet sent in full, for the count of reset losses
+      if (write != (out_state == OUT_SECOND && event_ready))
+        held_count <= held_count + (write ? 11'd1 : 11'h7FF);
       // No pop until the root comes from a scan that started after the last pop
       if (pop)                settle <= 4'd11;
       else if (settle != '0)  settle <= settle - 4'd1;
@@ -517,10 +525,10 @@ module pulse_merge
   always_ff @(posedge clk) begin
     if (pop) pop_channel <= pop_index;
     if (pop_data)
-      event_data <= hit_word0(memory_data[83:36], memory_data[35:34], memory_data[33:24], pop_channel);
+      event_data <= hit_word0(memory_data[123:76], memory_data[75:74], memory_data[73:64], pop_channel);
     else if (out_state == OUT_FIRST && event_ready)
       event_data <= second_word;
-    if (pop_data) second_word <= hit_word1(memory_data[23:8], memory_data[7:0], 20'd0, 20'd0);
+    if (pop_data) second_word <= hit_word1(memory_data[63:48], memory_data[47:40], memory_data[39:20], memory_data[19:0]);
   end
 
   // Every granted hit is counted for its channel in its grant cycle, and its pile-up mark in the

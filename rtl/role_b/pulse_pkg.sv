@@ -3,6 +3,7 @@ package pulse_pkg;
 
   // Global registers
   localparam logic [15:0] PULSE_HITS       = 16'h8000;  // RO hits sent by the merge
+  localparam logic [15:0] PULSE_RESET_LOST = 16'h8001;  // RO hits discarded by processing resets
 
   // Channel registers, PULSE_CHANNEL + 16*channel + offset
   localparam logic [15:0] PULSE_CHANNEL    = 16'h8100;
@@ -17,6 +18,7 @@ package pulse_pkg;
   localparam logic [3:0]  PULSE_CH_HITS    = 4'h8;
   localparam logic [3:0]  PULSE_CH_PILEUPS = 4'h9;
   localparam logic [3:0]  PULSE_CH_REFUSED = 4'hA;
+  localparam logic [3:0]  PULSE_GATE       = 4'hB;
 
   // Channel settings as stored, before clipping to the legal ranges
   typedef struct packed {
@@ -37,6 +39,10 @@ package pulse_pkg;
     logic [5:0]  energy_shift;
     logic [3:0]  energy_baseline_shift;
     logic [15:0] energy_gain;
+    logic [4:0]  pre_gate;
+    logic [5:0]  short_gate;
+    logic [7:0]  long_gate;
+    logic [2:0]  charge_shift;
   } pulse_settings_t;
 
   // Reset values of the register map, in field order
@@ -48,7 +54,8 @@ package pulse_pkg;
     5'd8, 4'd4, 8'd128,           // kf, D, alpha
     20'd1024,                     // threshold
     11'd180, 6'd22, 4'd8,         // E, shift, kb2
-    16'd53674                     // gain
+    16'd53674,                    // gain
+    5'd4, 6'd8, 8'd40, 3'd2       // pre-gate, short and long gates, charge shift
   };
 
 
@@ -66,6 +73,19 @@ package pulse_pkg;
     logic [15:0] energy;
     logic [7:0]  flags;
   } pulse_hit_t;
+
+  // Charges of a hit, gathered apart from the other fields so that the strips can OR most of
+  // them before the merge
+  typedef struct packed {
+    logic [19:0] long_charge;
+    logic [19:0] short_charge;
+  } pulse_charges_t;
+
+  // Running sums of the gates, wrapping, and the low bits of an entry's time for its long and
+  // short gate ends, which come at most 301 and 109 samples after it was written
+  localparam int SUM_BITS  = 24;
+  localparam int GATE_TIME  = 9;
+  localparam int SHORT_TIME = 7;
 
   // Hits waiting in one channel, pending or completed, and hits held per channel in the merge
   localparam int PENDING_DEPTH  = 16;

@@ -32,6 +32,7 @@ module pulse_regs
   input  logic                                 count_pileup,
   input  logic [3:0]                           count_pileup_channel,
   input  logic [NUM_CHANNELS-1:0][1:0]         count_refused,
+  input  logic [10:0]                          held_count,
 
   output pulse_settings_t [NUM_CHANNELS-1:0]   settings
 );
@@ -55,6 +56,8 @@ module pulse_regs
       PULSE_ENERGY:    return {4'd0, value.energy_baseline_shift, 2'd0, value.energy_shift, 5'd0,
                                value.energy_delay};
       PULSE_GAIN:      return {16'd0, value.energy_gain};
+      PULSE_GATE:      return {5'd0, value.charge_shift, value.long_gate, 2'd0, value.short_gate, 3'd0,
+                               value.pre_gate};
       default:         return '0;
     endcase
   endfunction
@@ -87,12 +90,15 @@ module pulse_regs
   // copies back into one flop with a load in every pair.
   localparam int PAIRS = NUM_CHANNELS / 2;
 
-  logic             settings_write;
+  // PULSE_GATE is the one settings register above offset 7, so a gate bit beside the low three
+  // offset bits names it on the way to the channels
+  logic             settings_offset, settings_write;
   logic [1:0]       half_write;
-  logic [1:0][5:0]  half_address;
+  logic [1:0][6:0]  half_address;
   logic [1:0][27:0] half_data;
 
-  assign settings_write = req && write && is_channel && !offset[3];
+  assign settings_offset = !offset[3] || offset == PULSE_GATE;
+  assign settings_write  = req && write && is_channel && settings_offset;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) half_write <= '0;
@@ -102,14 +108,14 @@ module pulse_regs
   for (genvar h = 0; h < 2; h++) begin : g_half
     always_ff @(posedge clk) begin
       if (settings_write && channel[3] == 1'(h)) begin
-        half_address[h] <= {channel[2:0], offset[2:0]};
+        half_address[h] <= {channel[2:0], offset[3], offset[2:0]};
         half_data[h]    <= wdata[27:0];
       end
     end
   end
 
   logic [PAIRS-1:0]       pair_write;
-  logic [PAIRS-1:0][3:0]  pair_address;
+  logic [PAIRS-1:0][4:0]  pair_address;
   logic [PAIRS-1:0][27:0] pair_data;
 
   logic unused_data;
@@ -124,11 +130,11 @@ module pulse_regs
 
     if (c % 2 == 0) begin : g_pair
       logic        copy_write;
-      logic [3:0]  copy_address;
+      logic [4:0]  copy_address;
       logic [27:0] copy_data;
       logic        take;
 
-      assign take = half_write[HALF] && half_address[HALF][5:4] == 2'(PAIR % 4);
+      assign take = half_write[HALF] && half_address[HALF][6:5] == 2'(PAIR % 4);
 
       always_ff @(posedge clk or posedge rst) begin
         if (rst) copy_write <= 1'b0;
@@ -137,7 +143,7 @@ module pulse_regs
 
       always_ff @(posedge clk) begin
         if (take) begin
-          copy_address <= {half_address[HALF][3], half_address[HALF][2:0]};
+          copy_address <= half_address[HALF][4:0];
           copy_data    <= half_data[HALF];
         end
       end
@@ -152,16 +158,22 @@ module pulse_regs
     pulse_settings_t active  = PULSE_SETTINGS_RESET;
     /* verilator lint_on PROCASSINIT */
 
-    logic        write_here;
+    logic        write_here, write_gate;
     logic [2:0]  write_offset;
     logic [27:0] write_data;
 
-    assign write_here   = pair_write[PAIR] && pair_address[PAIR][3] == 1'(c % 2);
+    assign write_here   = pair_write[PAIR] && pair_address[PAIR][4] == 1'(c % 2);
+    assign write_gate   = pair_address[PAIR][3];
     assign write_offset = pair_address[PAIR][2:0];
     assign write_data   = pair_data[PAIR];
 
     always_ff @(posedge clk) begin
-      if (write_here) begin
+      if (write_here && write_gate) begin
+        written.pre_gate     <= write_data[4:0];
+        written.short_gate   <= write_data[13:8];
+        written.long_gate    <= write_data[23:16];
+        written.charge_shift <= write_data[26:24];
+      end else if (write_here) begin
         case (write_offset)
           PULSE_CONTROL[2:0]: begin
             written.enable   <= write_data[0];
@@ -339,7 +351,7 @@ module pulse_regs
       write_counter <= 1'b0;
       counter_valid <= '0;
     end else begin
-      shadow_write  <= {shadow_write[2:1], req && write && is_channel && !offset[3]};
+      shadow_write  <= {shadow_write[2:1], settings_write};
       memory_write  <= shadow_write[3] || sweep_store;
       write_counter <= !shadow_write[3] && sweep_store;
       if (write_counter) counter_valid[write_index] <= 1'b1;
@@ -353,6 +365,35 @@ module pulse_regs
     write_index     <= {store_channel, store_kind};
     write_value     <= shadow_write[3] ? shadow_data[3] : sweep_sum;
     if (memory_write) read_memory[write_address] <= write_value;
+  end
+
+  // Hits lost to processing resets. The merge counts the hits in its queues and on their way out.
+  // The snapshot keeps that count as it stood when a reset began, and until the total has taken
+  // it in, a read adds it. Neither has a processing reset, and only configuration clears them.
+  // The flags tell the cycle after a reset without reading the reset as data: counting rises a
+  // cycle after the reset ends, and the snapshot is folded in then.
+  /* verilator lint_off PROCASSINIT */
+  logic [10:0] held_snapshot = '0;
+  logic [31:0] lost_total    = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic        counting, fold_pending;
+  logic [31:0] reset_lost;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      counting     <= 1'b0;
+      fold_pending <= 1'b1;
+    end else begin
+      counting     <= 1'b1;
+      fold_pending <= fold_pending && !counting;
+    end
+  end
+
+  assign reset_lost = lost_total + 32'(fold_pending ? held_snapshot : 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (counting)                 held_snapshot <= held_count;
+    if (counting && fold_pending) lost_total    <= reset_lost;
   end
 
   // Read: RAM word, counter validity and the global registers. A sweep write to the counter being
@@ -381,7 +422,7 @@ module pulse_regs
     if (req) begin
       read_is_channel <= is_channel;
       read_valid      <= !kind[2] || counter_valid[{valid_addr[7:4], kind[1:0]}];
-      global_value    <= addr == PULSE_HITS ? sent_count : 32'd0;
+      global_value    <= addr == PULSE_HITS ? sent_count : addr == PULSE_RESET_LOST ? reset_lost : 32'd0;
     end
     read_collision  <= {read_collision[1], memory_write && write_address == read_address};
     collision_value <= {collision_value[1], write_value};
