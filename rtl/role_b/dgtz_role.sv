@@ -274,7 +274,11 @@ module dgtz_role
   pulse_charges_t [3:0] group_charges;
 
   for (genvar g = 0; g < 4; g++) begin : g_group
-    assign group_charges[g] = charges[4*g] | charges[4*g+1] | charges[4*g+2] | charges[4*g+3];
+    // Kept, so that synthesis does not fold the ORs into the merge's register
+    (* keep *) pulse_charges_t any_charges;
+
+    assign any_charges      = charges[4*g] | charges[4*g+1] | charges[4*g+2] | charges[4*g+3];
+    assign group_charges[g] = any_charges;
   end
 
   // Merge

@@ -158,8 +158,7 @@ module pulse_channel
   logic [5:0]  short_odd, short_even;
   logic [7:0]  long_odd, long_even;
   logic        short_one_even, long_one_even;
-  logic [4:0]  pre_odd, sum_delay_odd;
-  logic [5:0]  sum_delay_even;
+  logic [4:0]  pre_odd, pre_inverse_odd;
   logic [8:0]  gate_span_odd;
   logic [11:0] hold_odd, hold_even;
 
@@ -175,8 +174,7 @@ module pulse_channel
     short_one_even <= short_odd == 6'd1;
     long_one_even  <= long_odd == 8'd1;
     pre_odd        <= cfg.pre_gate;
-    sum_delay_odd  <= cfg.pre_gate + 5'd1;
-    sum_delay_even <= 6'(pre_odd) + 6'd1;
+    pre_inverse_odd <= ~cfg.pre_gate;
     gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
     hold_odd       <= cfg.baseline_hold;
     hold_even      <= hold_odd > 12'(gate_span_odd) ? hold_odd : 12'(gate_span_odd);
@@ -463,14 +461,15 @@ module pulse_channel
   assign near_read = fast_read[15:0];
 
   // Delay of u by P + 1 samples for the gate sums, in the EBR the far tap had. Its read in stage
-  // 1 comes before the write of stage 2 on the same word, so P = 31 reads the sample 32 back.
+  // 1 comes before the write of stage 2 on the same word, so P = 31 reads the sample 32 back. The
+  // address less P + 1 is the address plus the inverse of P.
   (* syn_ramstyle = "block_ram", no_rw_check *)
   logic signed [15:0] sum_line [64];
   logic signed [15:0] sum_read;
 
   always_ff @(posedge clk) begin
     if (stage[2]) sum_line[{lane[2], position_2[4:0]}] <= restored_2;
-    sum_read <= sum_line[{lane[1], 5'(position_1[4:0] - sum_delay_odd)}];
+    sum_read <= sum_line[{lane[1], 5'(position_1[4:0] + pre_inverse_odd)}];
   end
 
   always_ff @(posedge clk) begin
@@ -624,7 +623,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     sum_tap_3        <= sum_read;
-    sum_old_3        <= age_2[11:6] != '0 || age_2[5:0] >= sum_delay_even;
+    sum_old_3        <= age_2[11:5] != '0 || age_2[4:0] > cfg.pre_gate;
     sum_tap_4        <= sum_old_3 ? sum_tap_3 : 16'sd0;
     running_sum_held <= first[3] ? '0 : running_sum;
     running_sum      <= running_sum_held + SUM_BITS'(sum_tap_4);

@@ -104,17 +104,20 @@ module pulse_charge
       difference_slot  <= read_slot;
     end
 
-    // Shift right by q as a product with 2^(7 - q) on a multiplier, for all but the six low bits,
-    // which a small shifter in fabric takes. The product of those bits lies below the upper
-    // product's lowest set bit, so the two parts are ORed.
+    // Shift right by q as products with 2^(7 - q) on two multipliers, one for the six low bits
+    // and one for the rest, since the sum is wider than a multiplier. The low product lies below
+    // the upper one's lowest set bit, so the two parts are ORed.
     logic                       product_valid, product_long;
     logic [3:0]                 product_slot;
     logic signed [24:0]         product;
     logic [5:0]                 product_low;
+    logic [7:0]                 scale;
+
+    assign scale = 8'd128 >> charge_shift[c];
 
     always_ff @(posedge clk) begin
-      product       <= 25'(($signed(difference[SUM_BITS-1:6]) * $signed({1'b0, 8'd128 >> charge_shift[c]})) >>> 1);
-      product_low   <= difference[5:0] >> charge_shift[c];
+      product       <= 25'(($signed(difference[SUM_BITS-1:6]) * $signed({1'b0, scale})) >>> 1);
+      product_low   <= 6'((14'(difference[5:0]) * 14'(scale)) >> 7);
       product_valid <= difference_valid;
       product_long  <= difference_long;
       product_slot  <= difference_slot;

@@ -123,7 +123,7 @@ module pulse_hits
     logic        searching;
     logic [10:0] search_left;
     logic        previous_positive;
-    logic [12:0] now;
+    logic [10:0] now;
     logic [10:0] arm_count;
     logic        opened_now;
     logic        short_live;
@@ -153,7 +153,7 @@ module pulse_hits
   // Opening
   logic               drop, open, open_refused, early, gate_early_open;
   logic [4:0]         tail_open;
-  logic [12:0]        energy_sample;
+  logic [10:0]        energy_sample;
   logic signed [12:0] push_distance;
 
   assign push_distance   = restart_distance[push_channel];
@@ -165,10 +165,10 @@ module pulse_hits
   // now only moves in the crossing stage, so its sums with E and the gate targets are formed
   // there, a cycle before the same channel's opening stage
   always_ff @(posedge clk) begin
-    logic [12:0] now_next;
+    logic [10:0] now_next;
 
-    now_next      = checking.now + 13'(check_stage);
-    energy_sample <= now_next + 13'(energy_delay);
+    now_next      = checking.now + 11'(check_stage);
+    energy_sample <= now_next + energy_delay;
     long_target   <= GATE_TIME'(now_next) - GATE_TIME'(long_gate);
     short_target  <= SHORT_TIME'(now_next) - SHORT_TIME'(short_gate);
   end
@@ -224,8 +224,9 @@ module pulse_hits
 
   always_ff @(posedge clk) newest <= opened.tail - 5'd1;
 
-  // Energy samples, one per entry, both channels in one memory
-  logic [12:0] energy_sample_memory [2 * PENDING_DEPTH];
+  // Energy samples, one per entry, both channels in one memory. The next one due lies at most
+  // 2,047 samples ahead, so eleven bits of it tell its sample apart.
+  logic [10:0] energy_sample_memory [2 * PENDING_DEPTH];
 
   always_ff @(posedge clk) begin
     if (open) energy_sample_memory[{push_channel, tail_open[3:0]}] <= energy_sample;
@@ -234,7 +235,7 @@ module pulse_hits
   // The next energy sample is looked up in the opening stage, a cycle before its channel's
   // crossing stage. The opening stage never writes an entry that is due then, because its
   // energy sample lies after the current one, and a lookup of an empty queue is ignored.
-  logic [12:0] front_sample;
+  logic [10:0] front_sample;
   logic        front_due;
 
   assign front_sample = energy_sample_memory[{push_channel, opening.taken[3:0]}];
@@ -301,7 +302,7 @@ module pulse_hits
     checked.long_fire  = long_hit;
     checked.long_slot  = long_first[3:0];
     if (check_stage) begin
-      checked.now               = checking.now + 13'd1;
+      checked.now               = checking.now + 11'd1;
       checked.previous_positive = cfd_positive;
       if (crossing)                        checked.searching   = 1'b0;
       else if (checking.search_left == '0) checked.searching   = 1'b0;
