@@ -155,7 +155,7 @@ module pulse_channel
   logic [5:0]  short_value;
   logic [7:0]  long_value;
   logic [3:0]  cfd_delay_value;
-  logic [5:0]  short_odd, short_even;
+  logic [5:0]  short_odd;
   logic [7:0]  long_odd, long_even;
   logic        short_one_even, long_one_even;
   logic [4:0]  pre_odd, pre_inverse_odd;
@@ -169,7 +169,6 @@ module pulse_channel
   always_ff @(posedge clk) begin
     short_odd      <= short_value;
     long_odd       <= long_value;
-    short_even     <= short_odd;
     long_even      <= long_odd;
     short_one_even <= short_odd == 6'd1;
     long_one_even  <= long_odd == 8'd1;
@@ -933,11 +932,12 @@ module pulse_channel
     end
   end
 
-  logic                 gate_write, gate_write_crossing, long_fire, short_fire;
-  logic [3:0]           gate_write_slot, long_read_slot, short_read_slot, long_fire_slot, short_fire_slot;
-  logic [GATE_TIME-1:0] gate_write_time, long_target;
-  logic [SHORT_TIME-1:0] short_target;
-  logic [1:0]           long_due, short_due, move_fault;
+  logic                 long_fire, ring_opened, ring_searching, ring_positive;
+  logic [3:0]           long_read_slot, long_fire_slot;
+  logic [GATE_TIME-1:0] long_target, ring_now_check;
+  logic [SHORT_TIME-1:0] ring_now_open;
+  logic [4:0]           ring_tail_open, ring_done_open, ring_tail_check, ring_newest;
+  logic [1:0]           long_due, move_fault;
   logic [1:0][3:0]      move_slot;
 
   pulse_hits u_hits (
@@ -963,9 +963,7 @@ module pulse_channel
     .cfd_rise            (cfd_rise),
     .gate_pileup_cross   (gate_cross_6),
     .pre_gate_cross      (cfg.pre_gate),
-    .short_gate          (short_even),
     .long_gate           (long_even),
-    .short_one           (short_one_even),
     .long_one            (long_one_even),
     .entry_time          (entry_time),
     .entry_epoch         (entry_epoch),
@@ -973,20 +971,20 @@ module pulse_channel
     .energy_stage        (energy_stage),
     .energy              (energy_16),
     .energy_ready        (ready_16),
-    .gate_write          (gate_write),
-    .gate_write_slot     (gate_write_slot),
-    .gate_write_time     (gate_write_time),
-    .gate_write_crossing (gate_write_crossing),
     .long_read_slot      (long_read_slot),
-    .short_read_slot     (short_read_slot),
     .long_target         (long_target),
-    .short_target        (short_target),
     .long_due            (long_due),
-    .short_due           (short_due),
     .long_fire           (long_fire),
     .long_fire_slot      (long_fire_slot),
-    .short_fire          (short_fire),
-    .short_fire_slot     (short_fire_slot),
+    .ring_tail_open      (ring_tail_open),
+    .ring_done_open      (ring_done_open),
+    .ring_now_open       (ring_now_open),
+    .ring_tail_check     (ring_tail_check),
+    .ring_newest         (ring_newest),
+    .ring_opened         (ring_opened),
+    .ring_searching      (ring_searching),
+    .ring_positive       (ring_positive),
+    .ring_now_check      (ring_now_check),
     .move_slot           (move_slot),
     .move_fault_out      (move_fault),
     .hit_valid           (hit_valid),
@@ -1001,24 +999,31 @@ module pulse_channel
   // Gate sums beside the datapath, outside pulse_hits, so that they stay in the pair's strip
   pulse_charge u_charge (
     .clk                 (clk),
+    .rst                 (rst),
     .push_channel        (push_channel),
+    .push_drop           (push_off || (push_stage && first[5])),
+    .ring_tail_open      (ring_tail_open),
+    .ring_done_open      (ring_done_open),
+    .ring_now_open       (ring_now_open),
+    .ring_tail_check     (ring_tail_check),
+    .ring_newest         (ring_newest),
+    .ring_opened         (ring_opened),
+    .ring_searching      (ring_searching),
+    .ring_positive       (ring_positive),
+    .ring_now_check      (ring_now_check),
     .check_stage         (check_stage),
+    .check_first         (first[6]),
+    .check_fault         (fault[6]),
+    .cfd_positive        (cfd_positive_6),
     .check_sum           (running_sum_held),
     .sum_before          (sum_before_6),
-    .gate_write          (gate_write),
-    .gate_write_slot     (gate_write_slot),
-    .gate_write_time     (gate_write_time),
-    .gate_write_crossing (gate_write_crossing),
+    .short_gate          (short_odd),
+    .short_one           (short_one_even),
     .long_read_slot      (long_read_slot),
-    .short_read_slot     (short_read_slot),
     .long_target         (long_target),
-    .short_target        (short_target),
     .long_due            (long_due),
-    .short_due           (short_due),
     .long_fire           (long_fire),
     .long_fire_slot      (long_fire_slot),
-    .short_fire          (short_fire),
-    .short_fire_slot     (short_fire_slot),
     .charge_shift        ({settings[1].charge_shift, settings[0].charge_shift}),
     .move_slot           (move_slot),
     .move_fault          (move_fault),

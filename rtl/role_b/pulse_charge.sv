@@ -2,44 +2,54 @@
 //
 // Each entry of pulse_hits keeps here the running sum of its time sample and that sample's low
 // bits, written in the channel's crossing stage when the entry opens and again when a crossing
-// moves its time. In the opening stage each gate pointer's entry is compared with the sample at
-// which that gate would end, and the result goes back to pulse_hits for the crossing stage. A
-// gate that ends has its start read, subtracted from the running sum, shifted and saturated,
-// the long one in the channel's opening stages and the short one in its crossing stages, so one
-// subtractor per channel serves both. The mover reads both charges out with the rest of its hit.
+// moves its time. The long gate's pointer lives in pulse_hits, because completion waits for it,
+// and its entry's time is read here in the opening stage and compared with the sample at which
+// the gate would end. The short gate's pointer lives here and reads its entry's time in the
+// crossing stage. A gate that ends has its start read, subtracted from the running sum, shifted
+// and saturated, the long one in the channel's opening stages and the short one in its crossing
+// stages, so one subtractor per channel serves both. The mover reads both charges out with the
+// rest of its hit.
 module pulse_charge
   import dgtz_pkg::*;
   import pulse_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          rst,
 
-  // Channel in the opening stage; the crossing stage holds the other one
+  // Channel in the opening stage, and whether it drops its pending entries; the crossing stage
+  // holds the other one
   input  logic                          push_channel,
+  input  logic                          push_drop,
 
-  // Running sums of the crossing stage's sample and of the one before
+  // Ring state of pulse_hits, from its registers
+  input  logic [4:0]                    ring_tail_open,
+  input  logic [4:0]                    ring_done_open,
+  input  logic [SHORT_TIME-1:0]         ring_now_open,
+  input  logic [4:0]                    ring_tail_check,
+  input  logic [4:0]                    ring_newest,
+  input  logic                          ring_opened,
+  input  logic                          ring_searching,
+  input  logic                          ring_positive,
+  input  logic [GATE_TIME-1:0]          ring_now_check,
+
+  // Crossing stage of the datapath, with the running sums of its sample and of the one before
   input  logic                          check_stage,
+  input  logic                          check_first,
+  input  logic                          check_fault,
+  input  logic                          cfd_positive,
   input  logic signed [SUM_BITS-1:0]    check_sum,
   input  logic signed [SUM_BITS-1:0]    sum_before,
 
-  // Start of the newest entry, from the crossing stage
-  input  logic                          gate_write,
-  input  logic [3:0]                    gate_write_slot,
-  input  logic [GATE_TIME-1:0]          gate_write_time,
-  input  logic                          gate_write_crossing,
+  // Short gate, clipped, in the opening stage, and whether it is one sample, in the crossing stage
+  input  logic [5:0]                    short_gate,
+  input  logic                          short_one,
 
-  // Gate end predictions, read in the opening stage
+  // Long gate end prediction, read in the opening stage, and the long gate ends to sum
   input  logic [3:0]                    long_read_slot,
-  input  logic [3:0]                    short_read_slot,
   input  logic [GATE_TIME-1:0]          long_target,
-  input  logic [SHORT_TIME-1:0]         short_target,
   output logic [1:0]                    long_due,
-  output logic [1:0]                    short_due,
-
-  // Gate ends to sum, the long one in the opening stage and the short one in the crossing stage
   input  logic                          long_fire,
   input  logic [3:0]                    long_fire_slot,
-  input  logic                          short_fire,
-  input  logic [3:0]                    short_fire_slot,
   input  logic [1:0][2:0]               charge_shift,
 
   // Hand-over
@@ -49,10 +59,73 @@ module pulse_charge
   output pulse_charges_t [1:0]          charges
 );
 
-  // Start of the newest entry: the sum at its arming sample, or at the sample before a crossing
-  logic signed [SUM_BITS-1:0] start_write;
+  // The crossing of pulse_hits, formed again here from the same registers
+  logic crossing;
 
-  assign start_write = gate_write_crossing ? sum_before : check_sum;
+  assign crossing = check_stage && ring_searching && !(ring_positive && !check_first) && cfd_positive;
+
+  // Start of the newest entry: the sum at its arming sample, or at the sample before a crossing
+  logic                       start_write_enable;
+  logic signed [SUM_BITS-1:0] start_write;
+  logic [GATE_TIME-1:0]       time_write;
+
+  assign start_write_enable = check_stage && (ring_opened || crossing);
+  assign start_write        = crossing ? sum_before : check_sum;
+  assign time_write         = ring_now_check - GATE_TIME'(crossing);
+
+  // Short gate pointer of each channel, passed between the opening and crossing stages like the
+  // ring state of pulse_hits. Its fire flag carries a gate end to the sum in the next crossing
+  // stage.
+  typedef struct packed {
+    logic [4:0] pointer;
+    logic       live;
+    logic       fire;
+    logic [3:0] slot;
+  } short_t;
+
+  short_t short_opening, short_checking, short_opened, short_checked;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      short_opening  <= '0;
+      short_checking <= '0;
+    end else begin
+      short_opening  <= short_checked;
+      short_checking <= short_opened;
+    end
+  end
+
+  // Sample at which the short gate of the crossing stage's entry would end
+  logic [SHORT_TIME-1:0] short_target;
+
+  always_ff @(posedge clk) short_target <= ring_now_open - SHORT_TIME'(short_gate);
+
+  // A pointer is live when its entry existed before this sample, so that the time read in the
+  // crossing stage is not of the slot being opened
+  always_comb begin
+    short_opened      = short_opening;
+    short_opened.live = !push_drop && short_opening.pointer != ring_tail_open;
+    if (push_drop) short_opened.pointer = ring_done_open;
+  end
+
+  // A crossing moves the newest entry's time to the sample before, so its short gate ends at
+  // t + Ls, which is this sample when Ls is 1 and later otherwise, and a pointer that had passed
+  // the entry goes back to it, as for the long gate
+  logic [1:0] short_match;
+
+  always_comb begin
+    logic       near, hit;
+    logic [4:0] first;
+
+    near  = short_checking.pointer == ring_tail_check || short_checking.pointer == ring_newest;
+    first = crossing && short_checking.pointer == ring_tail_check ? ring_newest : short_checking.pointer;
+    if (crossing && near) hit = short_one;
+    else                  hit = check_stage && short_checking.live && short_match[!push_channel];
+    short_checked      = short_checking;
+    short_checked.fire = hit;
+    short_checked.slot = first[3:0];
+    if (check_stage) short_checked.pointer = check_fault ? ring_tail_check : first + 5'(hit);
+  end
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic own_opening;
@@ -61,24 +134,26 @@ module pulse_charge
 
     // Slot memories: start sum and time of each entry for the gate ends, and the two charges
     logic signed [SUM_BITS-1:0] start_memory [PENDING_DEPTH];
-    logic [GATE_TIME-1:0]       long_time    [PENDING_DEPTH];
-    logic [SHORT_TIME-1:0]      short_time   [PENDING_DEPTH];
+    logic [GATE_TIME-1:0]       time_memory  [PENDING_DEPTH];
     logic [19:0]                long_memory  [PENDING_DEPTH];
     logic [19:0]                short_memory [PENDING_DEPTH];
 
     always_ff @(posedge clk) begin
-      if (gate_write && !own_opening) begin
-        start_memory[gate_write_slot] <= start_write;
-        long_time[gate_write_slot]    <= gate_write_time;
-        short_time[gate_write_slot]   <= SHORT_TIME'(gate_write_time);
+      if (start_write_enable && !own_opening) begin
+        start_memory[ring_newest[3:0]] <= start_write;
+        time_memory[ring_newest[3:0]]  <= time_write;
       end
     end
 
+    // Time of the long gate's entry in the opening stage, and of the short gate's entry in the
+    // crossing stage
+    logic [GATE_TIME-1:0] time_read;
+
+    assign time_read      = time_memory[own_opening ? long_read_slot : short_checking.pointer[3:0]];
+    assign short_match[c] = SHORT_TIME'(time_read) == short_target;
+
     always_ff @(posedge clk) begin
-      if (own_opening) begin
-        long_due[c]  <= long_time[long_read_slot] == long_target;
-        short_due[c] <= short_time[short_read_slot] == short_target;
-      end
+      if (own_opening) long_due[c] <= time_read == long_target;
     end
 
     // Running sum at the gate end, which the long end reads in the next opening stage and the
@@ -95,11 +170,11 @@ module pulse_charge
     logic signed [SUM_BITS-1:0] difference;
     logic [3:0]                 read_slot;
 
-    assign read_slot = own_opening ? long_fire_slot : short_fire_slot;
+    assign read_slot = own_opening ? long_fire_slot : short_checking.slot;
 
     always_ff @(posedge clk) begin
       difference       <= end_sum - start_memory[read_slot];
-      difference_valid <= own_opening ? long_fire : short_fire;
+      difference_valid <= own_opening ? long_fire : short_checking.fire;
       difference_long  <= own_opening;
       difference_slot  <= read_slot;
     end

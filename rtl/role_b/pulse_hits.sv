@@ -1,11 +1,11 @@
 // Hits of a pair of channels, from arming to the hand-over to the merge
 //
 // An arming sample opens an entry in its channel's 16-slot ring. Each entry takes its energy at
-// its energy sample a + E and ends its short and long gates at t + Ls and t + Ll, where t is its
-// time sample, and all three come in entry order, so each is a pointer over the ring. An entry
-// completes once its energy is taken and its long gate has ended, which is also in entry order
-// and at one sample at most per channel, except that a fault completes all of them. Each
-// completion is queued as an event with the arming count of its sample. Per channel, a serial
+// its energy sample a + E and ends its long gate at t + Ll, where t is its time sample, and both
+// come in entry order, so each is a pointer over the ring. An entry completes once its energy is
+// taken and its long gate has ended, which is also in entry order and at one sample at most per
+// channel, except that a fault completes all of them. Each completion is queued as an event with
+// the arming count of its sample. Per channel, a serial
 // divider works out CFD fractions in entry order as soon as each search has ended, and a mover
 // pairs completed entries with their event and hands them over to the merge one at a time,
 // reading a hit out only in the cycle the merge grants it, so the merge can gather all channels
@@ -42,9 +42,7 @@ module pulse_hits
   input  logic [30:0]          cfd_rise,
   input  logic                 gate_pileup_cross,
   input  logic [4:0]           pre_gate_cross,
-  input  logic [5:0]           short_gate,
   input  logic [7:0]           long_gate,
-  input  logic                 short_one,
   input  logic                 long_one,
 
   // Time, epoch and sync state of each channel: of the opening sample in its opening stage, and
@@ -58,22 +56,22 @@ module pulse_hits
   input  logic [15:0]          energy,
   input  logic                 energy_ready,
 
-  // Gate ends and slot writes for the gate sums. The predictions come back a cycle after their
-  // read, in the channel's crossing stage.
-  output logic                 gate_write,
-  output logic [3:0]           gate_write_slot,
-  output logic [GATE_TIME-1:0] gate_write_time,
-  output logic                 gate_write_crossing,
+  // Long gate ends and the ring state that the gate sums follow. The prediction comes back a
+  // cycle after its read, in the channel's crossing stage.
   output logic [3:0]           long_read_slot,
-  output logic [3:0]           short_read_slot,
   output logic [GATE_TIME-1:0] long_target,
-  output logic [SHORT_TIME-1:0] short_target,
   input  logic [1:0]           long_due,
-  input  logic [1:0]           short_due,
   output logic                 long_fire,
   output logic [3:0]           long_fire_slot,
-  output logic                 short_fire,
-  output logic [3:0]           short_fire_slot,
+  output logic [4:0]           ring_tail_open,
+  output logic [4:0]           ring_done_open,
+  output logic [SHORT_TIME-1:0] ring_now_open,
+  output logic [4:0]           ring_tail_check,
+  output logic [4:0]           ring_newest,
+  output logic                 ring_opened,
+  output logic                 ring_searching,
+  output logic                 ring_positive,
+  output logic [GATE_TIME-1:0] ring_now_check,
   output logic [1:0][3:0]      move_slot,
   output logic [1:0]           move_fault_out,
 
@@ -110,14 +108,12 @@ module pulse_hits
   } crossing_t;
 
   // Opening and crossing state of one channel. Ring pointers are one bit wider than the slot
-  // number: mover, completed, energy taken, short and long gates ended, opened. The fire flags
-  // carry a gate end to the sums, the long one to the next opening stage and the short one to the
-  // next crossing stage.
+  // number: mover, completed, energy taken, long gate ended, opened. The fire flag carries a long
+  // gate end to the sums in the next opening stage.
   typedef struct packed {
     logic [4:0]  head;
     logic [4:0]  done;
     logic [4:0]  taken;
-    logic [4:0]  short_end;
     logic [4:0]  long_end;
     logic [4:0]  tail;
     logic        searching;
@@ -126,12 +122,9 @@ module pulse_hits
     logic [10:0] now;
     logic [10:0] arm_count;
     logic        opened_now;
-    logic        short_live;
     logic        long_live;
     logic        long_fire;
     logic [3:0]  long_slot;
-    logic        short_fire;
-    logic [3:0]  short_slot;
   } state_t;
 
   // The channel in the opening stage finds its state in opening, the other one in checking. Each
@@ -162,15 +155,14 @@ module pulse_hits
   assign drop            = push_off || (push_stage && push_first);
   assign tail_open       = drop ? opening.done : opening.tail;
 
-  // now only moves in the crossing stage, so its sums with E and the gate targets are formed
-  // there, a cycle before the same channel's opening stage
+  // now only moves in the crossing stage, so its sums with E and Ll are formed there, a cycle
+  // before the same channel's opening stage
   always_ff @(posedge clk) begin
     logic [10:0] now_next;
 
     now_next      = checking.now + 11'(check_stage);
     energy_sample <= now_next + energy_delay;
     long_target   <= GATE_TIME'(now_next) - GATE_TIME'(long_gate);
-    short_target  <= SHORT_TIME'(now_next) - SHORT_TIME'(short_gate);
   end
 
   // Every term here but drop comes from registers, so drop, which arrives last, only selects. A
@@ -188,18 +180,16 @@ module pulse_hits
   end
 
   // The mover's slot advances on the side where its channel is when the merge takes a hit. The
-  // gate pointers are live when their entry existed before this sample, so that the sums
-  // memory's prediction read is not of the slot being opened.
+  // long gate pointer is live when its entry existed before this sample, so that the prediction
+  // read is not of the slot being opened.
   always_comb begin
     opened            = opening;
     opened.head       = opening.head + 5'(hit_grant[push_channel]);
     opened.opened_now = open;
-    opened.short_live = !drop && opening.short_end != opening.tail;
     opened.long_live  = !drop && opening.long_end != opening.tail;
     if (drop) begin
       opened.tail      = opening.done;
       opened.taken     = opening.done;
-      opened.short_end = opening.done;
       opened.long_end  = opening.done;
       opened.searching = 1'b0;
     end
@@ -214,10 +204,12 @@ module pulse_hits
     end
   end
 
-  assign long_read_slot  = opening.long_end[3:0];
-  assign short_read_slot = opening.short_end[3:0];
-  assign long_fire       = opening.long_fire;
-  assign long_fire_slot  = opening.long_slot;
+  assign long_read_slot = opening.long_end[3:0];
+  assign long_fire      = opening.long_fire;
+  assign long_fire_slot = opening.long_slot;
+  assign ring_tail_open = opening.tail;
+  assign ring_done_open = opening.done;
+  assign ring_now_open  = SHORT_TIME'(opening.now);
 
   // Newest entry, which the crossing stage rewrites a cycle later
   logic [4:0] newest;
@@ -242,12 +234,11 @@ module pulse_hits
 
   always_ff @(posedge clk) front_due <= !drop && opening.taken != opening.tail && front_sample == opening.now;
 
-  // Pointer compares for the crossing stage, a stage early: whether each gate pointer is at the
-  // newest entry or past it, and whether the completion pointer lags the others
-  logic short_near, long_near, taken_ahead, long_ahead, done_at_newest;
+  // Pointer compares for the crossing stage, a stage early: whether the long gate pointer is at
+  // the newest entry or past it, and whether the completion pointer lags the others
+  logic long_near, taken_ahead, long_ahead, done_at_newest;
 
   always_ff @(posedge clk) begin
-    short_near     <= opened.short_end == opened.tail || opened.short_end == opened.tail - 5'd1;
     long_near      <= opened.long_end == opened.tail || opened.long_end == opened.tail - 5'd1;
     taken_ahead    <= opened.taken != opened.done;
     long_ahead     <= opened.long_end != opened.done;
@@ -256,8 +247,8 @@ module pulse_hits
 
   // Crossing, gate ends and completion
   logic        crossing, complete, complete_normal, fault_complete, take;
-  logic        short_hit, long_hit, short_back, long_back;
-  logic [4:0]  check_pending, complete_length, short_first, long_first;
+  logic        long_hit, long_back;
+  logic [4:0]  check_pending, complete_length, long_first;
   logic        gate_early_cross;
   logic signed [12:0] check_distance;
 
@@ -274,12 +265,8 @@ module pulse_hits
   always_comb begin
     logic long_passed, taken_passed;
 
-    short_back = crossing && checking.short_end == checking.tail;
     long_back  = crossing && checking.long_end == checking.tail;
-    short_first = short_back ? newest : checking.short_end;
-    long_first  = long_back ? newest : checking.long_end;
-    if (crossing && short_near) short_hit = short_one;
-    else                        short_hit = check_stage && checking.short_live && short_due[!push_channel];
+    long_first = long_back ? newest : checking.long_end;
     if (crossing && long_near)  long_hit = long_one;
     else                        long_hit = check_stage && checking.long_live && long_due[!push_channel];
 
@@ -297,8 +284,6 @@ module pulse_hits
   always_comb begin
     checked            = checking;
     checked.head       = checking.head + 5'(hit_grant[!push_channel]);
-    checked.short_fire = short_hit;
-    checked.short_slot = short_first[3:0];
     checked.long_fire  = long_hit;
     checked.long_slot  = long_first[3:0];
     if (check_stage) begin
@@ -307,28 +292,26 @@ module pulse_hits
       if (crossing)                        checked.searching   = 1'b0;
       else if (checking.search_left == '0) checked.searching   = 1'b0;
       else                                 checked.search_left = checking.search_left - 11'd1;
-      checked.short_end = short_first + 5'(short_hit);
       checked.long_end  = long_first + 5'(long_hit);
       checked.taken     = checking.taken + 5'(take);
       checked.done      = checking.done + 5'(complete_normal);
       if (fault_complete) begin
         checked.done      = checking.tail;
         checked.taken     = checking.tail;
-        checked.short_end = checking.tail;
         checked.long_end  = checking.tail;
         checked.searching = 1'b0;
       end
     end
   end
 
-  // The sums memory takes the newest entry's start in the crossing stage, for an opening of this
-  // sample and for a crossing, which moves it to the sample before
-  assign gate_write          = check_stage && (checking.opened_now || crossing);
-  assign gate_write_slot     = newest[3:0];
-  assign gate_write_time     = GATE_TIME'(checking.now) - GATE_TIME'(crossing);
-  assign gate_write_crossing = crossing;
-  assign short_fire          = checking.short_fire;
-  assign short_fire_slot     = checking.short_slot;
+  // Ring state for the gate sums, which follow the newest entry's time and keep the short gate's
+  // pointer themselves, from registers only
+  assign ring_tail_check = checking.tail;
+  assign ring_newest     = newest;
+  assign ring_opened     = checking.opened_now;
+  assign ring_searching  = checking.searching;
+  assign ring_positive   = checking.previous_positive;
+  assign ring_now_check  = GATE_TIME'(checking.now);
 
   // Completions wait ten stages, so that their entry's charges have been written, and energy
   // takes ten stages for the energy of their sample. Both delays hold both channels, which
