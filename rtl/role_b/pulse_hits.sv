@@ -211,10 +211,12 @@ module pulse_hits
   assign ring_done_open = opening.done;
   assign ring_now_open  = SHORT_TIME'(opening.now);
 
-  // Newest entry, which the crossing stage rewrites a cycle later
+  // Newest entry, which the crossing stage rewrites a cycle later. It and the pointer compares
+  // below are formed from the registers of the opening stage, and the late open and drop only
+  // choose among them.
   logic [4:0] newest;
 
-  always_ff @(posedge clk) newest <= opened.tail - 5'd1;
+  always_ff @(posedge clk) newest <= open ? tail_open : drop ? opening.done - 5'd1 : opening.tail - 5'd1;
 
   // Energy samples, one per entry, both channels in one memory. The next one due lies at most
   // 2,047 samples ahead, so eleven bits of it tell its sample apart.
@@ -239,10 +241,10 @@ module pulse_hits
   logic long_near, taken_ahead, long_ahead, done_at_newest;
 
   always_ff @(posedge clk) begin
-    long_near      <= opened.long_end == opened.tail || opened.long_end == opened.tail - 5'd1;
-    taken_ahead    <= opened.taken != opened.done;
-    long_ahead     <= opened.long_end != opened.done;
-    done_at_newest <= opened.done == opened.tail - 5'd1;
+    long_near      <= drop || opening.long_end == opening.tail || (!open && opening.long_end == opening.tail - 5'd1);
+    taken_ahead    <= !drop && opening.taken != opening.done;
+    long_ahead     <= !drop && opening.long_end != opening.done;
+    done_at_newest <= open ? drop || opening.done == opening.tail : !drop && opening.done == opening.tail - 5'd1;
   end
 
   // Crossing, gate ends and completion
