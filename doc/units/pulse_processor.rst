@@ -275,7 +275,7 @@ The latency of a hit counts from the first sample of its pulse.
    * - time sample
      - from one sample before arming to 2 *kf* + *D* - 1 samples after it
    * - completion
-     - arming sample + *E*
+     - arming sample + *E*, or the long gate's end *t* + *Ll* when that is later
    * - hand-over to the merge
      - at most 144 samples after completion, while ``capture_fault`` is low
    * - sent by the merge
@@ -390,26 +390,31 @@ distributed RAM would cost six LUT sites per 16 x 4 bits.
 reader of *z*. When the first one also fed the EBRs, its net spent up to 2.9 ns in routing on that
 path. The second register has a reset only so that synthesis does not merge the two.
 
-The fast filter reads *u* twice per sample: the 2 *kf* tap in stage 1 and the *kf* tap in stage 2.
-Each tap has its own EBR, which holds 32 samples of both channels, so each is read once per cycle
-for the channel in its stage and needs no channel select at its output. Both are written in stage
-2 from the register of *u*, so that no EBR input loads the restored sample in stage 1. An EBR does not define the data of a read that meets a write on the same word
-in the same cycle, and with *kf* = 1 both taps meet their write. The 2 *kf* tap that is read while
-sample *n* is in stage 0 is then *u*\[*n* - 1], whose write in stage 2 falls on that same edge.
-With *kf* = 1 that tap is therefore taken from the register of *u* in stage 3, which holds the same
-channel's sample before, and the *kf* tap from the register of *u* in stage 2. Every other tap
-reads a word written at least a cycle earlier. Each read address is formed in the stage before its
-tap, so the EBR's read register takes the place of the address register that the distributed RAM
-needed. The rise and far lines are addressed in stage 0, where a first sample restarts the
-position, and the start decision waits for the strobe. Their addresses are therefore formed a
-cycle earlier from the rotating position (position less *k*, position plus 1 - 2 *kf*), and stage 0
-only chooses between that and the address of position 0.
+The fast filter reads *u* twice per sample, and both taps come from one EBR, the fast line, which
+holds 32 samples of both channels. Sample *n* reads it in stage 1 at *n* + 1 - *kf*, for the
+*kf* tap of the next sample's terms, which stage 2 uses. Each word holds a sample's *u* beside
+that sample's own *kf* tap, so the same read also gives *u*\[*n* + 2 - 2 *kf*], the 2 *kf* tap of
+sample *n* + 1. One register takes it to that sample's stage 1, a cycle later. A word that lies
+before the start is masked by the 2 *kf* tap's own age test, and a *kf* tap stored as zero
+because it was young is the 2 *kf* tap that would be young as well. The line is written in stage 2
+from the register of *u*, so that no EBR input loads the restored sample in stage 1. An EBR does
+not define the data of a read that meets a write on the same word in the same cycle, and with
+*kf* = 1 the read meets its write. With *kf* = 1 the 2 *kf* tap is therefore taken from the
+register of *u* in stage 3, which holds the same channel's sample before, and the *kf* tap from the
+register of *u* in stage 2. Every other read is of a word written at least a cycle earlier. The
+pair's second fast EBR, which held a copy of the line for the 2 *kf* tap alone, now holds the
+delay of *u* for the gate sums (see Charge sums). Each read address is formed in the stage before
+its tap, so the EBR's read register takes the place of the address register that the distributed
+RAM needed. The rise line is addressed in stage 0, where a first sample restarts the position,
+and the start decision waits for the strobe. Its address is therefore formed a cycle earlier from
+the rotating position (position less *k*), and stage 0 only chooses between that and the address
+of position 0.
 
 For a RAM whose read may meet a write on one word, Yosys adds a compare of the two addresses and a
 bypass of the written word, which costs LUTs and lies on the read path. None of the lines needs it.
-The rise, gap, near and CFD lines are written and read by different channels in every cycle, the
-plain delays are read 30 words from their write, and the far line meets its write only with
-*kf* = 1, where its data is not used. So every line carries the ``no_rw_check`` attribute, which
+The rise, gap, fast, sum and CFD lines are written and read by different channels in every cycle
+(the fast line's read meets its write only with *kf* = 1, where its data is not used), and the
+plain delays are read 30 words from their write. So every line carries the ``no_rw_check`` attribute, which
 tells Yosys to leave the collision undefined. The merge's hit memory and the register block's read
 RAM carry it too, for the reasons given with them.
 
@@ -447,32 +452,46 @@ Hits and hand-over
 """"""""""""""""""
 
 A sample that arms opens an entry in its channel's ring of 16 slots in stage 5, and the crossing
-search and completion run in stage 6. Entries complete in the order they opened, at sample max(*a*
-+ *E*, completion of the entry before), so several entries can complete at one sample only as a run
-of equal completion samples (after *E* was lowered) or at a capture fault. A run queue holds the
-completion sample and length of each run, so each sample completes its whole run at once. Each
-completion is queued as an event with the arming count of that sample, and the event takes its
-energy in stage 16. An event holds the length of its run less one, so that it fits in 16 bits of
-distributed RAM. An entry is marked as piled up by a later arming when that count differs from its
-own.
+search and completion run in stage 6. Each entry takes its energy at *a* + *E* and ends its long
+gate at *t* + *Ll*. Both come in the order the entries opened, at one sample at most per channel,
+because arming samples and time samples both increase from entry to entry and a running channel's
+settings do not change. So each is a pointer over the ring, the energy pointer and the long gate's
+pointer, and an entry completes when both have passed it. That too happens in entry order and
+at one sample at most, except at a capture fault, which completes every pending entry at once.
+Each completion is queued as an event with the arming count of its sample, and an entry is marked
+as piled up by a later arming when that count differs from its own, so armings up to the later of
+the energy sample and the long gate's end mark it. An event holds the number of entries it
+completes less one, which is zero except at a fault, so that it fits in 16 bits of distributed
+RAM. The energy of the sample at *a* + *E* reaches stage 16 ten stages after the take, and it is
+written into a memory of one word per entry with the slot that the take carried along. The
+mover reads it there, however late the long gate ends.
 
 In every cycle the opening stage holds one channel of the pair and the crossing stage the other,
-so one copy of each serves the pair. Their state (the ring and run pointers, the search of the
-newest entry, the sample count and the arming count) passes between two registers in every cycle,
-like the datapath's loop registers. The opening stage writes what the same channel's crossing
-stage reads in the next cycle, and the crossing stage writes what the opening stage reads in the
-cycle after that, so neither stage selects by channel. Each channel keeps its own slot memories,
-because the opening of one channel and the crossing of the other write in the same cycle. The time
-fields of an entry, which the crossing rewrites, and the marks of its opening (pile-up, early span
-and arming count) sit in separate memories, so the crossing writes only the first. The run
-queues of both channels share one memory with the channel as an address bit. The opening stage
-looks up the front run a cycle before the crossing stage needs it, because that read was the
-longest path of the pair. For the same reason the crossing stage forms the distance from the
-energy sample to the last completion, which it does not change, a cycle before the opening stage
-decides whether a new entry joins the last run. The opening stage never changes a run that is due at the next crossing
-stage, since every run it writes completes after the current sample. The lookup is ignored when
-the run queue was empty or is dropped, where the memory's word is stale. The testbench does not
-reach a stale word that happens to match the sample count.
+so one copy of each serves the pair. Their state (the ring pointers, the search of the newest
+entry, the sample count and the arming count) passes between two registers in every cycle, like
+the datapath's loop registers. The opening stage writes what the same channel's crossing stage
+reads in the next cycle, and the crossing stage writes what the opening stage reads in the cycle
+after that, so neither stage selects by channel. Each channel keeps its own slot memories, because
+the opening of one channel and the crossing of the other write in the same cycle. The time fields
+of an entry and its two gate marks (the gate rule's pile-up and the clock-loss span of its first
+gate sample), which the crossing rewrites, and the marks of its opening (pile-up, early span and
+arming count) sit in separate memories, so the crossing writes only the first. The energy samples
+of both channels share one memory with the channel as an address bit, 11 bits each, because the
+next one due lies at most 2,047 samples ahead. The opening stage looks up the next energy sample a
+cycle before the crossing stage needs it, because that read was the longest path of the pair. It
+never writes an entry that is due at the next crossing stage, since every energy sample it writes
+lies after the current sample. The lookup is ignored when no energy is pending or the entries
+are dropped, where the memory's word is stale.
+
+The long gate's pointer is decided in the crossing stage from a prediction that the gate sums
+return a cycle earlier (see Charge sums). A crossing moves the newest entry's time to the sample
+before, so its gate ends at *t* + *Ll*, which is this sample when *Ll* is 1 and later otherwise. A
+pointer that had passed the entry with its arming sample as time goes back to it, and the new end
+lies at or after this sample, so no end is lost. Before it completes, an entry's search has ended,
+because the search ends by *a* + *E* at the latest. The compares that the completion needs
+(whether the energy and long gate pointers have passed the oldest pending entry, and whether the
+long gate's pointer is at the newest entry) are registered in the opening stage from its own
+registers, and the late open and drop only choose among them.
 
 A serial divider per channel works out the fraction of each entry in entry order as soon as its
 search has ended, at one quotient bit per cycle (11 cycles for an entry with a crossing, one
@@ -503,6 +522,11 @@ rather than a multiplexer. The merge counts the hit in its queue a cycle later, 
 and time and writes it into the queue in the cycle after that, and answers with a take, after which the
 channel offers its next hit.
 
+The charges take no part in the hand-over logic. Each channel's gate sums (``pulse_charge``) hold a
+register of the two charges that, like ``hit``, is zero except in the cycle after a grant, and zero
+for a hit that a fault closed. The charges of four channels are ORed beside them in their strip,
+and the merge ORs the four results with the rest of the gathered hit.
+
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
 
 - a sample arms while fewer than 16 entries are pending but all 16 slots of the ring are taken
@@ -510,7 +534,14 @@ A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two case
 - the merge finds the channel's queue full (64 hits) when it takes the hit.
 
 A sample that arms while 16 entries are pending opens no hit, as in the equations, and is not
-counted. Refused hits are the only ones the role drops. A channel's queue fills only when the
+counted. Refused hits are the only ones the role drops. The ring holds the pending entries and the
+completed ones that wait for their hand-over, about 5 to 15 samples after completion. An entry now
+stays pending until its long gate ends, so a channel whose pulses come faster than 16 per long
+gate reaches 16 pending entries, and the first arming after each completion then finds the ring
+full and is refused. After a refusal the channel has one entry fewer pending than the equations,
+so a later sample that the equations turn away at 16 pending entries can open a hit of its own.
+At 250,000 counts/s a channel has fewer than two hits pending on average with the longest gates,
+and 16 within 301 samples practically never occur. A channel's queue fills only when the
 event stream is held back long enough for 64 of its hits to gather, or when the channel's own
 rate exceeds what the hold can keep (64 hits in 2,240 samples, about 1.1 million counts/s).
 
@@ -528,12 +559,64 @@ apart with equal *E*, as in a burst on all channels. The divider keeps up with t
 has finished a channel's earlier entries, which holds when a channel arms no more often than once
 per 5.5 samples on average over 16 hits. A channel that arms faster fills its ring with
 completed entries, and its later armings are refused, so a taken entry still has at most 15
-ahead of it. The unit bench checks the bound for every hit the merge takes, in the cases with
-refusals as well. Its burst of 16 entries on all 16 channels (``burst_256``) took 109 samples at
-most, and all 16 channels arming every 4 samples for 8,000 samples (``fast_arming_all``) took
-122 (commit 8778a14). A capture fault that closes 16 hits in every channel at once needs 256
+ahead of it. The long gate moves the completion sample, from which the limit counts, and not the
+hand-over after it. The unit bench checks the bound for every hit the merge takes, in the cases
+with refusals as well. Its burst of 16 entries on all 16 channels (``burst_256``) took 109 samples
+at most, and all 16 channels arming every 4 samples for 8,000 samples (``fast_arming_all``) took
+92 with the reset gates of 8 and 40 samples, against 122 before the charges (commit 8778a14). A capture fault that closes 16 hits in every channel at once needs 256
 merge writes on top of the divisions. The merge does not rely on the limit while the fault is
 high, although the unit case ``fault16`` stayed within it (139 samples).
+
+Charge sums
+"""""""""""
+
+The datapath keeps the running sum *Y*\[*n*] = *R*\[*n* - *P* - 1] of the restored sample
+delayed by *P* + 1 samples, so that *Ss* = *Y*\[*t* + *Ls*] - *Y*\[*t*] and *Sl* = *Y*\[*t* +
+*Ll*] - *Y*\[*t*]. The delay of *u* is the sum line, 32 samples per channel in the EBR that the
+fast filter no longer needs. It is written with the fast line in stage 2 and read in stage 1 at
+the position plus the inverse of *P*, which is the position less *P* + 1. The read comes before
+the write of stage 2 on the same word, so *P* = 31 reads the sample 32 back, and the other channel
+writes in the cycle of the read. A tap before *P* + 1 samples since the start reads zero by an age
+test in stage 2. *Y* wraps in 24 bits and is a rotating loop register added up in stage 4, so
+stage 5 holds *Y*\[*n*], and stage 6 holds *Y*\[*n*] and *Y*\[*n* - 1].
+
+Beside each pair, ``pulse_charge`` keeps for every entry of each channel the start sum *Y*\[*t*]
+(24 bits) and the low bits of *t* as the channel's sample count (9 bits), and the two charges (20
+bits each), all in distributed RAM. The crossing stage writes the start and time of the newest
+entry when it opens (*Y*\[*a*], *a*) and again when a crossing moves its time (*Y*\[*n* - 1],
+*n* - 1). A pointer stays at an entry from the sample its end comes into reach until it fires,
+at most 46 + 255 samples for the long gate and 46 + 63 for the short one, so 9 and 7 bits of
+time tell the end sample apart.
+
+The long gate's pointer is in ``pulse_hits``, because completion waits for it. In its channel's
+opening stage the pointer's entry has its time read and compared with the sample count less *Ll*,
+and the result returns in the crossing stage as the prediction. The short gate's pointer lives in
+``pulse_charge``, because nothing else needs it, and it reads the same time memory in the
+crossing stage, where the long gate's read is not made. Both apply the crossing rule of Hits and
+hand-over: the pointer goes back to the newest entry, and fires at once when its gate is one
+sample long. ``pulse_charge`` forms the crossing again from the registers of ``pulse_hits``, so
+that no late signal crosses between the two, which sit in different regions for some pairs.
+
+A gate that fires has its start read in the next stage of its kind, after the crossing's write,
+so no bypass is needed. The long gate's start is read in the channel's next opening stage and the
+short gate's in its next crossing stage, so one 24-bit subtractor per channel serves both. Its
+other operand is *Y* at the gate's end, which each channel keeps in a register from its crossing
+stage until the next. The difference is shifted by *q* as a product with 2\ :sup:`7 - q` on two
+multipliers (bits 23 to 6 and bits 5 to 0), saturated to 20 bits by a test of the product's top
+six bits, and written to the charge's memory four stages after the gate's end. The event that
+hands the entry over waits ten stages after the completion, so both charges are in place when the
+mover reads them. A hit closed by a fault reads both charges as zero, and a hit completed before
+the fault keeps them, because its gates ended before it completed.
+
+The datapath also forms the hold in use *H'* = max(*H*, *Ll* + 2 *kf* + *D*) from the clipped
+settings in two register steps, and the gate rule's pile-up mark from the number of samples since
+the arming before the last one, which a second saturating counter keeps beside the samples since
+the last arming. At an arming sample that count is the distance *a* - *p* to the previous arming,
+and at a crossing sample *n* it is *n* - *p*. A time sample at *a* is marked when *a* - *p* <=
+*Ll* - 1, and one at *n* - 1 when *n* - *p* <= *Ll*. The clock-loss span's gate term compares the
+distance from ``restart_index`` the same way: *a* - *P* is early when the arming sample's distance
+is below *P*, and *n* - 1 - *P* when the crossing sample's distance is at most *P*. An entry's
+memory of time fields keeps both marks, so the crossing rewrites them with its time.
 
 Register block
 """"""""""""""
@@ -560,6 +643,18 @@ every other cycle, and no counter gains more than one per cycle on average, so t
 never gain 256 between visits. One valid bit per counter, cleared by the processing reset, makes a
 counter read 0 until the sweep has written it again. The delay this gives a counter read is stated
 in the interface specification, section Role window, image B.
+
+``PULSE_GATE`` is the one settings register above offset 7. The write copies carry a bit beside
+the low three offset bits that names it, and it takes part in both register sets and the read RAM
+like the others. ``PULSE_RESET_LOST`` comes from a count in the merge of the hits taken into its
+queues and not yet sent in full, one up for each queue write and one down when word 1 leaves. The
+count is cleared by the processing reset. A snapshot register follows it in every cycle from the
+second cycle after a reset and holds it while the reset lasts, so it keeps the count at the reset.
+Until the total has taken the snapshot in, which it does in that second cycle, a read returns
+their sum, so a read from the first cycle after the reset on includes the reset's loss. The two
+flags that tell these cycles have the processing reset, and the snapshot and the total have none:
+their flops are loaded with zero by the device's configuration, which is how the register takes
+its reset value of 0.
 
 Measured resources
 """"""""""""""""""
@@ -1174,8 +1269,8 @@ key alone, and the order in which they arrive does not matter. Each hit is sent 
 then word 1, with ``event_last`` on word 1. Both words are read from the hit memory after the
 pop, and word 0 is offered once word 1 is in its own register, so word 1 always comes from there.
 
-The queues are 64 hits deep in a shared memory of eight EBRs, 1,024 words of 132 bits: the index,
-the time, the epoch, the fraction, the energy and the flags. The head keys (index and fraction)
+The queues are 64 hits deep in a shared memory of ten EBRs, 1,024 words of 172 bits: the index,
+the time, the epoch, the fraction, the energy, the flags and the two charges. The head keys (index and fraction)
 sit in two distributed RAMs, one for channels 0 to 7 and one for 8 to 15. A scan reads one head
 from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
 last comparator gives the smallest head of all. Each compare is one subtraction of the two keys

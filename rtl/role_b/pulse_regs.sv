@@ -368,32 +368,30 @@ module pulse_regs
   end
 
   // Hits lost to processing resets. The merge counts the hits in its queues and on their way out.
-  // The snapshot keeps that count as it stood when a reset began, and until the total has taken
-  // it in, a read adds it. Neither has a processing reset, and only configuration clears them.
-  // The flags tell the cycle after a reset without reading the reset as data: counting rises a
-  // cycle after the reset ends, and the snapshot is folded in then.
+  // The snapshot follows that count while the domain runs and keeps it through a reset, and the
+  // folded snapshot holds it from the reset until the total has taken it in, a cycle after the
+  // reset ends, and is zero otherwise, so a read returns the total plus the folded snapshot.
+  // counting rises a cycle after the reset ends, so that no flop reads the reset as data. The
+  // snapshots and the total have no processing reset, and only configuration clears them.
   /* verilator lint_off PROCASSINIT */
   logic [10:0] held_snapshot = '0;
+  logic [10:0] fold_snapshot = '0;
   logic [31:0] lost_total    = '0;
   /* verilator lint_on PROCASSINIT */
-  logic        counting, fold_pending;
+  logic        counting;
   logic [31:0] reset_lost;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      counting     <= 1'b0;
-      fold_pending <= 1'b1;
-    end else begin
-      counting     <= 1'b1;
-      fold_pending <= fold_pending && !counting;
-    end
+    if (rst) counting <= 1'b0;
+    else     counting <= 1'b1;
   end
 
-  assign reset_lost = lost_total + 32'(fold_pending ? held_snapshot : 11'd0);
+  assign reset_lost = lost_total + 32'(fold_snapshot);
 
   always_ff @(posedge clk) begin
-    if (counting)                 held_snapshot <= held_count;
-    if (counting && fold_pending) lost_total    <= reset_lost;
+    if (counting) held_snapshot <= held_count;
+    fold_snapshot <= counting ? 11'd0 : held_snapshot;
+    if (counting) lost_total <= reset_lost;
   end
 
   // Read: RAM word, counter validity and the global registers. A sweep write to the counter being
