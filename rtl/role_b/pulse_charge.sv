@@ -113,18 +113,21 @@ module pulse_charge
   // the entry goes back to it, as for the long gate
   logic [1:0] short_match;
 
+  // The pointer past a firing end is formed from registers, so that the late hit only chooses
   always_comb begin
-    logic       near, hit;
-    logic [4:0] first;
+    logic       near, back, hit;
+    logic [4:0] first, after;
 
     near  = short_checking.pointer == ring_tail_check || short_checking.pointer == ring_newest;
-    first = crossing && short_checking.pointer == ring_tail_check ? ring_newest : short_checking.pointer;
+    back  = crossing && short_checking.pointer == ring_tail_check;
+    first = back ? ring_newest : short_checking.pointer;
+    after = back ? ring_tail_check : short_checking.pointer + 5'd1;
     if (crossing && near) hit = short_one;
     else                  hit = check_stage && short_checking.live && short_match[!push_channel];
     short_checked      = short_checking;
     short_checked.fire = hit;
     short_checked.slot = first[3:0];
-    if (check_stage) short_checked.pointer = check_fault ? ring_tail_check : first + 5'(hit);
+    if (check_stage) short_checked.pointer = check_fault ? ring_tail_check : hit ? after : first;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_channel

@@ -250,7 +250,7 @@ module pulse_hits
   // Crossing, gate ends and completion
   logic        crossing, complete, complete_normal, fault_complete, take;
   logic        long_hit, long_back;
-  logic [4:0]  check_pending, complete_length, long_first;
+  logic [4:0]  check_pending, complete_length, long_first, long_after;
   logic        gate_early_cross;
   logic signed [12:0] check_distance;
 
@@ -269,6 +269,7 @@ module pulse_hits
 
     long_back  = crossing && checking.long_end == checking.tail;
     long_first = long_back ? newest : checking.long_end;
+    long_after = long_back ? checking.tail : checking.long_end + 5'd1;
     if (crossing && long_near)  long_hit = long_one;
     else                        long_hit = check_stage && checking.long_live && long_due[!push_channel];
 
@@ -294,7 +295,7 @@ module pulse_hits
       if (crossing)                        checked.searching   = 1'b0;
       else if (checking.search_left == '0) checked.searching   = 1'b0;
       else                                 checked.search_left = checking.search_left - 11'd1;
-      checked.long_end  = long_first + 5'(long_hit);
+      checked.long_end  = long_hit ? long_after : long_first;
       checked.taken     = checking.taken + 5'(take);
       checked.done      = checking.done + 5'(complete_normal);
       if (fault_complete) begin
@@ -444,6 +445,13 @@ module pulse_hits
       end
     end
 
+    // The fraction is written a cycle after its decision, from registers, because the divider and
+    // the memory can sit far apart. The mover reads it no sooner than two cycles after divide
+    // moves on.
+    logic       fraction_write;
+    logic [3:0] fraction_slot;
+    logic [9:0] fraction_value;
+
     always_ff @(posedge clk) begin
       if (divide_ready) begin
         remainder <= divide_input.below;
@@ -452,7 +460,14 @@ module pulse_hits
         remainder <= trial_fits ? trial[30:0] : {remainder[29:0], 1'b0};
         quotient  <= {quotient[7:0], trial_fits};
       end
-      if (divide_write && !divide_abort) fraction_memory[divide[3:0]] <= divide_result;
+      fraction_slot  <= divide[3:0];
+      fraction_value <= divide_result;
+      if (fraction_write) fraction_memory[fraction_slot] <= fraction_value;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) fraction_write <= 1'b0;
+      else     fraction_write <= divide_write && !divide_abort;
     end
 
     // Mover
