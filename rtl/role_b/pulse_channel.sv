@@ -912,27 +912,23 @@ module pulse_channel
 
   // Hits of both channels. The opening stage holds one channel and the crossing stage the other,
   // so one pulse_hits serves the pair. Its stage valids are registered from the stage before,
-  // because the opening decision behind them is the longest path of pulse_hits. The gate sums
-  // take a channel bit of their own, with an unequal reset value only so that synthesis keeps it
-  // apart; no sample is in those stages in the cycle after a reset.
-  logic       push_stage, push_off, push_channel, charge_channel, check_stage;
+  // because the opening decision behind them is the longest path of pulse_hits.
+  logic       push_stage, push_off, push_channel, check_stage;
   logic [1:0] energy_stage;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      push_stage     <= 1'b0;
-      push_off       <= 1'b0;
-      push_channel   <= 1'b0;
-      charge_channel <= 1'b1;
-      check_stage    <= 1'b0;
-      energy_stage   <= '0;
+      push_stage   <= 1'b0;
+      push_off     <= 1'b0;
+      push_channel <= 1'b0;
+      check_stage  <= 1'b0;
+      energy_stage <= '0;
     end else begin
-      push_stage     <= stage[4];
-      push_off       <= off[4];
-      push_channel   <= lane[4];
-      charge_channel <= lane[4];
-      check_stage    <= stage[5];
-      energy_stage   <= {stage[15] && lane[15], stage[15] && !lane[15]};
+      push_stage   <= stage[4];
+      push_off     <= off[4];
+      push_channel <= lane[4];
+      check_stage  <= stage[5];
+      energy_stage <= {stage[15] && lane[15], stage[15] && !lane[15]};
     end
   end
 
@@ -1004,7 +1000,7 @@ module pulse_channel
   pulse_charge u_charge (
     .clk                 (clk),
     .rst                 (rst),
-    .push_channel        (charge_channel),
+    .next_channel        (lane[4]),
     .push_drop           (push_off || (push_stage && first[5])),
     .ring_tail_open      (ring_tail_open),
     .ring_done_open      (ring_done_open),

@@ -16,9 +16,9 @@ module pulse_charge
   input  logic                          clk,
   input  logic                          rst,
 
-  // Channel in the opening stage, and whether it drops its pending entries; the crossing stage
-  // holds the other one
-  input  logic                          push_channel,
+  // Channel that enters the opening stage in the next cycle, and whether the one there now drops
+  // its pending entries; the crossing stage holds the other one
+  input  logic                          next_channel,
   input  logic                          push_drop,
 
   // Ring state of pulse_hits, from its registers
@@ -123,7 +123,7 @@ module pulse_charge
     first = back ? ring_newest : short_checking.pointer;
     after = back ? ring_tail_check : short_checking.pointer + 5'd1;
     if (crossing && near) hit = short_one;
-    else                  hit = check_stage && short_checking.live && short_match[!push_channel];
+    else                  hit = check_stage && short_checking.live && |short_match;
     short_checked      = short_checking;
     short_checked.fire = hit;
     short_checked.slot = first[3:0];
@@ -131,9 +131,14 @@ module pulse_charge
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
+    // Each channel has its own register of whether it is in the opening stage, so that the select
+    // of its time memory's address loads no net shared by the pair
     logic own_opening;
 
-    assign own_opening = push_channel == 1'(c);
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) own_opening <= 1'b0;
+      else     own_opening <= next_channel == 1'(c);
+    end
 
     // Slot memories: start sum and time of each entry for the gate ends, and the two charges
     logic signed [SUM_BITS-1:0] start_memory [PENDING_DEPTH];
@@ -153,7 +158,7 @@ module pulse_charge
     logic [GATE_TIME-1:0] time_read;
 
     assign time_read      = time_memory[own_opening ? long_read_slot : short_checking.pointer[3:0]];
-    assign short_match[c] = SHORT_TIME'(time_read) == short_target;
+    assign short_match[c] = !own_opening && SHORT_TIME'(time_read) == short_target;
 
     always_ff @(posedge clk) begin
       if (own_opening) long_due[c] <= time_read == long_target;
