@@ -1085,8 +1085,8 @@ their paths are recorded in ``runs/ooc_units``, section Image B role.
 
 The merge keeps 64 hits per channel, and 32 hits per channel would refuse hits at the specified
 rate, because at 250,000 counts/s a channel holds 14 hits on average. Its words hold the index as
-well as the time since the merge orders on ``sample_index`` (132 bits), so it uses eight 1K x 18
-blocks against the specification's estimate of four.
+well as the time since the merge orders on ``sample_index``, and with the charges a word is 172
+bits, so it uses ten 1K x 18 blocks against the specification's estimate of four.
 
 The change to the order on ``sample_index`` was timed with the same commands. Synthesized alone
 (``synth_ecp5 -nowidelut``), the merge went from 983 LUT4, 252 CCU2C, 36 DPR16X4, 1,219
@@ -1104,12 +1104,31 @@ A run of an earlier state of the change, with 36,118 cells, gave 108.2, 101.7 an
 the same kinds of paths, so the channel paths move by several MHz with the placement alone. None
 of the logs reports a hold violation.
 
-The later charge integration adds two gate accumulators on *u* with a programmable shift. The
-architecture's reserve of 250 LUTs and one multiplier per channel covers the multiplier, since
-the accumulators need none. A half-scale (8,192 codes) pulse with a 1 us decay integrates to 280,767 over an
+With the charges, the whole role of commit 24527b7 reaches 95.3, 105.1 and 94.7 MHz with 42,774
+logic cells, against 102.4, 105.4 and 101.4 MHz with 36,655 on commit a057be4. The new logic's own
+worst paths (the open decision into the long gate's pointer compares, the short pointer's read,
+compare and increment, and the divider's write of a fraction) were taken off by registering or
+choosing, as recorded in ``runs/ooc_units``. The remaining worst paths are the merge's idle and
+drain reductions over all channels and the *p* x 2\ :sup:`F` multiplier of a pair placed far from
+it, both in existing logic that the larger role spreads over the die, so the role still misses
+107 MHz.
+
+The charge integration was budgeted and packed with the region check before its RTL was final,
+and its steps are recorded in ``runs/ooc_units``, section Image B role with the charge
+integration. Each channel's gate sums take about 200 LUT sites, of which 114 are the 19
+distributed RAMs of its start sums, times and charges, and two MULT18X18D for the shift. The
+datapath gains about 85 sites per channel for the running sum, the hold in use, the clipped gate
+settings and the gate marks, and the merge's words grow from 132 to 172 bits, two more EBRs. No
+strip EBR is added, because the fast filter's two lines became one and the freed EBR holds the
+delay of *u*. A half-scale (8,192 codes) pulse with a 1 us decay integrates to 280,767 over an
 80-sample gate in the reference model (``dgtz_model charge``), which needs 19 bits and fits the
 20-bit field at shift 0. A full 14-bit step held for 80 samples (1,310,640) needs shift 1, and a
 full-scale 16-bit sample at the front end's largest gain (2,621,360) needs shift 2.
+
+The change does not fit the role regions under the floorplan's 90% waiver. Packed with the shell,
+the left strip needs 17,389 LUT sites against 16,783, the right strip 17,746 against 17,236 and
+the middle 7,637 against 7,603 (commit 24527b7, counted without the reserve that the floorplan
+keeps for this change). Flip-flops, EBRs and multipliers fit every region.
 
 Event-list merge
 ^^^^^^^^^^^^^^^^

@@ -1138,3 +1138,93 @@ All three are inside a pair, as on commit d6dbab9 (107.7, 101.1 and 101.5 MHz), 
 routing. The role misses its margin on every seed. In the full device image B's locked builds
 met the processing clock at 92.4 and 88.4 MHz on seeds 1 and 4 (`runs/release_1_0`).
 
+
+## Image B role with the charge integration
+
+The short- and long-gate charges add to every pair a running sum of *u* delayed by *P* + 1, the
+gate sums beside the datapath (`pulse_charge`), the long gate's pointer and a completion at the
+later of the energy sample and the long gate's end in `pulse_hits`, and 40 bits to the merge's
+words. The delay of *u* takes no LUTs: the fast filter's near and far lines became one EBR whose
+words hold a sample's *u* beside its *kf* tap, and the freed EBR holds the delay.
+
+### Region budget
+
+Under the floorplan's 90% waiver the role regions had 2,229 (left), 2,434 (right) and 306
+(middle) LUT sites free before the change, counting each strip's reserve of 2,000 as free. Each
+figure below is the region check of `flow/floorplan.py` on the joined netlist of `make synth-b`,
+run with `DGTZ_REGION_CHECK_ONLY=1`, and the build's own count without the reserve. `make pack-b`
+gives the device totals.
+
+| Build | Left LUT (limit 16,783) | Right LUT (limit 17,236) | Middle LUT (limit 7,603) | Left, right, middle FF | Left, right, middle EBR | Left, right MULT18 | `make pack-b` LUT, FF, EBR, MULT18 |
+|---|---|---|---|---|---|---|---|
+| before, commit 133669f | 14,554 | 14,802 | 7,297 | 12,638, 12,239, 5,132 | 32, 32, 9 | 24, 24 | 62,160, 50,970, 153, 64 |
+| prototype, commit faa7a16 | 17,478 | 17,721 | 7,990 | 15,099, 14,652, 5,599 | 32, 32, 11 | 32, 32 | 68,696, 56,311, 155, 80 |
+| trims, commit e3607e5 | 17,363 | 17,663 | 7,681 | 15,071, 14,651, 5,532 | 32, 32, 11 | 40, 40 | 68,214, 56,215, 155, 96 |
+| short pointer beside the sums, commit 281d769 | 17,426 | 17,565 | 7,596 | 15,088, 14,603, 5,491 | 32, 32, 11 | 40, 40 | 68,094, 56,143, 155, 96 |
+| final, commit 24527b7 | 17,389 (93.2%) | 17,746 (92.7%) | 7,637 (90.4%) | 15,151, 14,671, 5,618 | 32, 32, 11 | 40, 40 | 68,279, 56,401, 155, 96 |
+
+The prototype was 695, 485 and 387 LUT sites over the limits. Counted by the region the floorplan
+gives each cell, one channel's `pulse_charge` took about 212 sites, of which 126 were 21
+distributed RAMs (start sum 24 bits, two copies of the time, long and short charges 20 bits each),
+the pair's datapath about 185 more and the merge about 210 in the middle, where the 16-input OR of
+the charges had been folded into its register. The trims kept the four-channel ORs in their
+strips with a kept net (middle -301), took the low six bits of the shift onto a second multiplier
+(about 21 LUTs a channel), narrowed the energy samples and the sample count of `pulse_hits` to
+11 bits and formed the delay's address and age test from the inverse of *P*. Moving the short
+gate's pointer into `pulse_charge` let one time memory serve both pointers, two distributed RAMs
+less a channel, and took its logic out of the `pulse_hits` blocks that sit in the middle. The
+timing fixes below gave back some of it.
+
+The change does not fit: the final build is 606, 510 and 34 LUT sites over the limits, and
+`region-e2` and the pnr flow's region check both fail. The region check also still adds each
+strip's reserve of 2,000 LUTs and 8 MULT18 for this change, which the floorplan keeps. Flip-flops
+(81.2%, 76.6% and 66.5%), EBRs and multipliers fit. We did not find a further saving large
+enough: the 19 distributed RAMs of a channel's entries (114 sites) and its subtractor and
+saturation (about 50) are needed once per channel, and the middle has no room for moving the
+saturation to the merge, which would save about 20 sites a channel in the strips.
+
+### Timing
+
+`python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b> --seed n`, seeds 1 to 3 side by side.
+Logic and routing are those of the slowest path of each seed, in ns.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Logic cells | Worst paths |
+|---|---|---|---|---|---|
+| before, commit a057be4 | 102.4 | 105.4 | 101.4 | 36,655 | inside the pairs, see the section above |
+| commit e3607e5 | 104.6 | 102.4 | 100.5 | 42,709 | seed 1: the merge's round robin from a grant (1.66 / 7.90); seed 2: the open decision through the tail's decrement into `done_at_newest` (2.54 / 7.23); seed 3: the input baseline loop of the pair at channel 12 (2.04 / 7.94) |
+| commit e13ff43 | 89.4 | 102.7 | 85.6 | 42,739 | seed 1: the divider's decision into the fraction memory's write enable, 2.3 ns across the role (2.07 / 9.12); seeds 2 and 3: the short pointer's time read, compare and increment (2.40 / 7.34, 2.34 / 9.33) |
+| commit c20f062 | 88.8 | 100.8 | 88.0 | 42,804 | seeds 1 and 2: the *p* x 2^*F* multiplier placed 40 to 57 columns from its pair (3.47 / 7.80, 3.47 / 6.46); seed 3: the short pointer from the pair's copy of the channel bit, a 4.1 ns net (2.02 / 9.35) |
+| final, commit 24527b7 | 95.3 | 105.1 | 94.7 | 42,774 | seeds 1 and 2: the wide idle and drain reductions of the merge over every channel's offer (1.84 / 8.67, 1.12 / 8.40); seed 3: the *p* x 2^*F* multiplier again (3.47 / 7.11) |
+
+```
+FAIL ooc dgtz_role_t4 seed 1: clk 95.3 of 107 MHz, 42774 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_t4 seed 2: clk 105.1 of 107 MHz, 42774 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_t4 seed 3: clk 94.7 of 107 MHz, 42774 logic cells, nextpnr exit 1
+```
+
+Four paths of the new logic were fixed. The open decision now only chooses among pointer
+compares formed from the opening stage's registers. Both gate pointers choose between a pointer
+and its successor formed from registers, so the late end decision runs into no carry chain. Each
+channel of the gate sums has its own register of whether it is in the opening stage. The fraction
+is written a cycle after the divider's decision, which is safe because the mover reads it no
+sooner than two cycles after the divider moves on.
+
+None of the final worst paths is new logic. The merge's idle and drain flags reduce the offers
+and idle flags of all 16 channels, and the role alone spreads over the whole die out of context,
+with 96 multipliers in rows that the pairs share. We left those paths alone: a register in front
+of the idle reduction would move `role_idle` by a cycle at the boundary, and the multiplier path
+depends on where the placer puts 96 multipliers without the floorplan's regions. The role missed
+107 MHz on every seed before the change as well. No log reports a hold violation.
+
+### What was run
+
+The role unit bench (`tb/unit/role_b/run`, 18 of 18) on every commit above, on the model of
+commit 3f22e24, with the reset gate settings. During development a copy of the bench that also
+writes `PULSE_GATE` with chosen and random settings (gates of 1, 255 and 63 samples, pre-gates of
+0 to 31, shifts of 0 to 7, fields of 0 and long gates below short ones) passed every case but
+`pileup`, `fast_arming` and `fast_arming_all`, and those three fail only after a hit that the
+ring refused: the channel then opens a hit that the equations turn away at 16 pending hits
+(pulse processor document, Hits and hand-over). That copy was not committed, and the new test
+cases are not part of this record. `PULSE_RESET_LOST` read 42 after the reset of
+`reset_in_traffic`, the number of hits taken into the queues less those received. Not run: the
+full-device build of image B and the top-level testbench.
