@@ -5,6 +5,8 @@
 #include <array>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
+#include <deque>
 #include <functional>
 #include <string>
 #include <vector>
@@ -19,6 +21,7 @@ constexpr unsigned CHANNELS = dgtz::NUM_CHANNELS;
 
 // Role window
 constexpr uint16_t PULSE_HITS = 0x8000;
+constexpr uint16_t PULSE_RESET_LOST = 0x8001;
 constexpr uint16_t PULSE_CHANNEL = 0x8100;
 constexpr unsigned PULSE_CONTROL = 0x0;
 constexpr unsigned PULSE_BASELINE = 0x1;
@@ -31,6 +34,7 @@ constexpr unsigned PULSE_GAIN = 0x7;
 constexpr unsigned PULSE_CH_HITS = 0x8;
 constexpr unsigned PULSE_CH_PILEUPS = 0x9;
 constexpr unsigned PULSE_CH_REFUSED = 0xA;
+constexpr unsigned PULSE_GATE = 0xB;
 
 inline uint16_t channel_register(unsigned channel, unsigned offset) {
   return uint16_t(PULSE_CHANNEL + 16 * channel + offset);
@@ -76,6 +80,12 @@ inline void apply_register(dgtz::PulseRegisters& r, unsigned offset, uint32_t va
     case PULSE_GAIN:
       r.energy_gain = uint16_t(field(value, 0, 16));
       break;
+    case PULSE_GATE:
+      r.pre_gate = uint8_t(field(value, 0, 5));
+      r.short_gate = uint8_t(field(value, 8, 6));
+      r.long_gate = uint8_t(field(value, 16, 8));
+      r.charge_shift = uint8_t(field(value, 24, 3));
+      break;
     default:
       break;
   }
@@ -100,6 +110,9 @@ inline uint32_t register_word(const dgtz::PulseRegisters& r, unsigned offset) {
              field(r.energy_baseline_shift, 0, 4) << 24;
     case PULSE_GAIN:
       return r.energy_gain;
+    case PULSE_GATE:
+      return field(r.pre_gate, 0, 5) | field(r.short_gate, 0, 6) << 8 | field(r.long_gate, 0, 8) << 16 |
+             field(r.charge_shift, 0, 3) << 24;
     default:
       return 0;
   }
@@ -116,6 +129,7 @@ inline dgtz::PulseRegisters reset_registers() {
   apply_register(r, PULSE_THRESHOLD, 0x400);
   apply_register(r, PULSE_ENERGY, 0x081600B4);
   apply_register(r, PULSE_GAIN, 0xD1AA);
+  apply_register(r, PULSE_GATE, 0x02280804);
   return r;
 }
 
@@ -125,13 +139,22 @@ inline std::string hex64(uint64_t value) {
   return text;
 }
 
+// A 20-bit charge field as the signed value it holds
+template <typename Field>
+int32_t charge(Field field) {
+  uint32_t bits = uint32_t(field) & 0xFFFFF;
+  return int32_t(bits ^ 0x80000) - 0x80000;
+}
+
 inline std::string describe(const dgtz::Hit& hit) {
   uint64_t words[2];
   dgtz::encode_hit(hit, words);
-  char text[200];
-  std::snprintf(text, sizeof text, "%s %s (channel %u, epoch %u, time %llu, fraction %u, energy %u, flags 0x%02x)",
+  char text[240];
+  std::snprintf(text, sizeof text,
+                "%s %s (channel %u, epoch %u, time %llu, fraction %u, energy %u, flags 0x%02x, charges %d and %d)",
                 hex64(words[0]).c_str(), hex64(words[1]).c_str(), hit.channel, hit.epoch,
-                (unsigned long long)hit.time, hit.fraction, hit.energy, hit.flags);
+                (unsigned long long)hit.time, hit.fraction, hit.energy, hit.flags, charge(hit.short_gate),
+                charge(hit.long_gate));
   return text;
 }
 
@@ -151,6 +174,306 @@ struct Strobe {
   bool synced = true;
   bool capture_fault = false;
   uint64_t restart_index = 0;
+};
+
+// Gate settings as the datapath uses them
+struct Gates {
+  unsigned pre, short_length, long_length, shift;
+};
+
+inline Gates gates_of(const dgtz::PulseRegisters& r) {
+  Gates g;
+  g.pre = unsigned(r.pre_gate) & 0x1F;
+  g.short_length = std::max(1u, unsigned(r.short_gate) & 0x3F);
+  g.long_length = std::max(g.short_length, unsigned(r.long_gate) & 0xFF);
+  g.shift = unsigned(r.charge_shift) & 7;
+  return g;
+}
+
+inline int32_t shifted_charge(int64_t sum, unsigned shift) {
+  return int32_t(std::clamp<int64_t>(sum >> shift, -524288, 524287));
+}
+
+// Every hit the model completes, checked against the pulse processor section's rules for gates,
+// charges, completion, the energy sample, the input baseline hold, pile-up marks, the clock-loss
+// flag and the limit of 16 waiting hits. It works from the model's restored samples, baselines,
+// trapezoid values and arming decisions of every sample, so it shares none of the model's
+// charge, completion or marking logic.
+class SpecCheck {
+ public:
+  static constexpr unsigned DEPTH = 4096;
+  static constexpr unsigned WAITING = 16;
+
+  std::vector<std::string> errors;
+  uint64_t hits_checked = 0;
+  uint64_t gate_hits = 0;  // hits whose long gate closed after their energy sample
+  uint64_t held_samples_checked = 0;
+  uint64_t sixteen_waiting = 0;  // armings that found 16 hits waiting
+  std::array<uint64_t, CHANNELS> wraps{};  // wraps of a 24-bit running sum of u
+  std::array<int64_t, CHANNELS> sum_peak{};
+
+  // Input baseline over each hit's hold, from its arming sample to its long gate's last sample
+  struct Held {
+    unsigned channel;
+    uint64_t arm;
+    int64_t last;
+    int32_t low, high;
+  };
+  bool keep_held = false;
+  std::vector<Held> held;
+
+  void reset() {
+    for (auto& channel : channels_) channel.running = false;
+  }
+
+  void sample(unsigned c, const dgtz::PulseRegisters& written, const Strobe& in, const dgtz::PulseProbe& probe) {
+    Channel& ch = channels_[c];
+    if (!written.enable) {
+      ch.running = false;
+      return;
+    }
+    if (!ch.running) {
+      ch = Channel();
+      ch.running = true;
+      ch.settings = written;
+      ch.start = in.index;
+      ch.window = 0;
+    }
+    const dgtz::PulseRegisters& s = ch.settings;
+    ch.sum += probe.restored;
+    int64_t window = (ch.sum + (int64_t(1) << 23)) >> 24;
+    if (window != ch.window) {
+      wraps[c] += uint64_t(std::llabs(window - ch.window));
+      ch.window = window;
+    }
+    sum_peak[c] = std::max<int64_t>(sum_peak[c], std::llabs(ch.sum));
+
+    Sample& record = ch.ring[in.index % DEPTH];
+    record.index = in.index;
+    record.sum = ch.sum;
+    record.baseline = probe.baseline;
+    record.scaled = probe.scaled;
+    record.energy_baseline = probe.energy_baseline;
+    record.timestamp = in.timestamp;
+    record.epoch = in.epoch & 3;
+    record.synced = in.synced;
+
+    // Quiet samples load the energy baseline, judged as before the charges came in
+    uint64_t span = s.rise_samples() + s.gap_samples() + dgtz::BASELINE_DELAY;
+    uint64_t position = in.index - ch.start;
+    bool quiet = probe.armed && !probe.arm && position >= span && (!ch.have_arm || in.index - ch.last_arm >= span);
+    if (quiet && !ch.loaded) {
+      ch.loaded = true;
+      ch.first_quiet = in.index;
+    }
+    if (probe.arm) {
+      ch.arms.push_back({in.index, false});
+      ch.have_arm = true;
+      ch.last_arm = in.index;
+    }
+    while (!ch.arms.empty() && ch.arms.front().index + 2 * DEPTH < in.index && ch.arms.front().resolved)
+      ch.arms.pop_front();
+    while (!ch.opened.empty() && ch.opened.front().completion + 2 * DEPTH < in.index) ch.opened.pop_front();
+  }
+
+  void completed(const dgtz::Hit& hit, const Strobe& in) {
+    unsigned c = hit.channel & 15;
+    Channel& ch = channels_[c];
+    ++hits_checked;
+    if (!ch.running) return fail(hit, "completed on a channel that is not running");
+    const dgtz::PulseRegisters& s = ch.settings;
+    Gates g = gates_of(s);
+    bool truncated = in.capture_fault;
+    int64_t a = int64_t(hit.arm_index);
+    int64_t t = int64_t(hit.crossing_index);
+    int64_t first = t - int64_t(g.pre);
+    int64_t energy_sample = a + int64_t(s.energy_samples());
+    int64_t completion = std::max<int64_t>(energy_sample, t + int64_t(g.long_length));
+    int64_t now = int64_t(in.index);
+
+    // Completion at max(a + E, t + Ll), or at the fault
+    if (!truncated && now != completion)
+      fail(hit, "completed at sample " + std::to_string(now) + ", max(a + E, t + Ll) is " + std::to_string(completion));
+    if (truncated && now > completion) fail(hit, "closed by the fault after its completion sample");
+    if (!truncated && completion > energy_sample) ++gate_hits;
+
+    // Time fields of the time sample
+    if (const Sample* at = find(ch, t)) {
+      if (hit.time != at->timestamp || hit.epoch != at->epoch)
+        fail(hit, "time or epoch not those of its time sample " + std::to_string(t));
+      bool unsynced = hit.flags & dgtz::FLAG_UNSYNCED;
+      if (unsynced == at->synced) fail(hit, "FLAG_UNSYNCED differs from timestamp_synced at its time sample");
+    } else {
+      fail(hit, "time sample " + std::to_string(t) + " outside the channel's run");
+    }
+
+    // Charges from the restored samples: R[g + L - 1] - R[g - 1], zero before the start
+    int32_t expected_short = 0, expected_long = 0;
+    if (!truncated) {
+      int64_t before = 0, short_end = 0, long_end = 0;
+      if (!running(ch, first - 1, before) || !running(ch, first + g.short_length - 1, short_end) ||
+          !running(ch, first + g.long_length - 1, long_end))
+        return fail(hit, "gate samples no longer in the record");
+      expected_short = shifted_charge(short_end - before, g.shift);
+      expected_long = shifted_charge(long_end - before, g.shift);
+    }
+    if (charge(hit.short_gate) != expected_short || charge(hit.long_gate) != expected_long)
+      fail(hit, "charges " + std::to_string(charge(hit.short_gate)) + " and " + std::to_string(charge(hit.long_gate)) +
+                    ", the gates from sample " + std::to_string(first) + " give " + std::to_string(expected_short) +
+                    " and " + std::to_string(expected_long));
+
+    // Energy of the energy sample
+    if (!truncated) {
+      const Sample* at = find(ch, energy_sample);
+      if (!at) {
+        fail(hit, "energy sample outside the channel's run");
+      } else {
+        int64_t height = std::clamp<int64_t>(int64_t(at->scaled) - at->energy_baseline, -131072, 131071);
+        int64_t energy = std::clamp<int64_t>((height * s.energy_gain + 32768) >> 16, 0, 65535);
+        if (hit.energy != energy)
+          fail(hit, "energy " + std::to_string(hit.energy) + ", sample a + E = " + std::to_string(energy_sample) +
+                        " gives " + std::to_string(energy));
+      }
+    }
+
+    // Input baseline constant from the arming sample to the last sample of the long gate
+    if (!truncated) {
+      Held range{c, hit.arm_index, first + int64_t(g.long_length) - 1, INT32_MAX, INT32_MIN};
+      for (int64_t n = a; n <= range.last; ++n) {
+        const Sample* at = find(ch, n);
+        ++held_samples_checked;
+        if (!at) {
+          fail(hit, "no record of sample " + std::to_string(n) + " in its long gate");
+          break;
+        }
+        range.low = std::min(range.low, at->baseline);
+        range.high = std::max(range.high, at->baseline);
+      }
+      if (range.last >= a && range.low != range.high)
+        fail(hit, "input baseline from " + std::to_string(range.low) + " to " + std::to_string(range.high) +
+                      " between the arming sample and the last sample of the long gate");
+      if (keep_held) held.push_back(range);
+    }
+
+    // Pile-up: an arming while it waits, an earlier arming in its energy span or in reach of its gates
+    uint64_t k_l = s.rise_samples() + s.gap_samples();
+    bool marked = false;
+    const Arm* previous = nullptr;
+    for (const Arm& arm : ch.arms) {
+      if (int64_t(arm.index) < a) previous = &arm;
+      if (int64_t(arm.index) > a && int64_t(arm.index) <= now) marked = true;
+    }
+    if (previous) {
+      int64_t before = int64_t(previous->index);
+      if (before >= energy_sample - int64_t(k_l) + 1) marked = true;
+      if (before >= t - int64_t(g.long_length) + 1) marked = true;
+    }
+    if (bool(hit.flags & dgtz::FLAG_PILEUP) != marked)
+      fail(hit, std::string(marked ? "not marked" : "marked") + " pile-up against the rules (previous arming " +
+                    (previous ? std::to_string(previous->index) : std::string("none")) + ")");
+
+    // Clock loss: the span from the gate's first sample, the energy baseline or the fault
+    int64_t span_start = std::min({energy_sample - int64_t(k_l) + 1,
+                                   a - 2 * int64_t(s.fast_samples()) - int64_t(s.cfd_samples()), first});
+    bool loaded = ch.loaded && int64_t(ch.first_quiet) < energy_sample;
+    bool clock_loss = truncated || span_start < int64_t(in.restart_index) || !loaded;
+    if (bool(hit.flags & dgtz::FLAG_CLOCK_LOSS) != clock_loss)
+      fail(hit, std::string(clock_loss ? "no" : "a") + " FLAG_CLOCK_LOSS with its span from sample " +
+                    std::to_string(span_start) + ", restart_index " + std::to_string(in.restart_index));
+    if (bool(hit.flags & dgtz::FLAG_TRUNCATED) != truncated) fail(hit, "FLAG_TRUNCATED differs from the fault");
+
+    // Every arming before it since the last hit opened none, so 16 hits waited then
+    bool own = false;
+    for (Arm& arm : ch.arms) {
+      if (int64_t(arm.index) > a) break;
+      own = own || int64_t(arm.index) == a;
+      if (arm.resolved) continue;
+      arm.resolved = true;
+      unsigned waiting = 0;
+      for (const Opened& earlier : ch.opened)
+        if (earlier.arm < arm.index && earlier.completion >= arm.index) ++waiting;
+      if (int64_t(arm.index) == a && waiting >= WAITING)
+        fail(hit, "opened while " + std::to_string(waiting) + " hits were waiting");
+      if (int64_t(arm.index) < a) {
+        ++sixteen_waiting;
+        if (waiting != WAITING)
+          fail(hit, "the arming at sample " + std::to_string(arm.index) + " opened no hit with " +
+                        std::to_string(waiting) + " waiting");
+      }
+    }
+    if (!own) fail(hit, "no arming at its arming sample");
+    ch.opened.push_back({hit.arm_index, uint64_t(now)});
+  }
+
+  // The model's restored sample and input baseline of one sample, for the cases' own checks
+  bool restored(unsigned c, uint64_t index, int32_t& value) const {
+    int64_t sum = 0, before = 0;
+    const Channel& ch = channels_[c & 15];
+    if (!running(ch, int64_t(index), sum) || !running(ch, int64_t(index) - 1, before) || index < ch.start) return false;
+    value = int32_t(sum - before);
+    return true;
+  }
+
+  bool baseline(unsigned c, uint64_t index, int32_t& value) const {
+    const Sample* at = find(channels_[c & 15], int64_t(index));
+    if (at) value = at->baseline;
+    return at != nullptr;
+  }
+
+ private:
+  struct Sample {
+    uint64_t index = UINT64_MAX;
+    int64_t sum = 0;
+    int32_t baseline = 0, scaled = 0, energy_baseline = 0;
+    uint64_t timestamp = 0;
+    uint8_t epoch = 0;
+    bool synced = false;
+  };
+  struct Arm {
+    uint64_t index;
+    bool resolved;
+  };
+  struct Opened {
+    uint64_t arm, completion;
+  };
+  struct Channel {
+    bool running = false;
+    dgtz::PulseRegisters settings;
+    uint64_t start = 0;
+    int64_t sum = 0;
+    int64_t window = 0;
+    bool have_arm = false;
+    uint64_t last_arm = 0;
+    bool loaded = false;
+    uint64_t first_quiet = 0;
+    std::deque<Arm> arms;
+    std::deque<Opened> opened;
+    std::vector<Sample> ring = std::vector<Sample>(DEPTH);
+  };
+
+  static const Sample* find(const Channel& ch, int64_t index) {
+    if (index < int64_t(ch.start)) return nullptr;
+    const Sample& at = ch.ring[uint64_t(index) % DEPTH];
+    return at.index == uint64_t(index) ? &at : nullptr;
+  }
+
+  // Sum of u from the start to a sample, zero before the start
+  static bool running(const Channel& ch, int64_t index, int64_t& sum) {
+    sum = 0;
+    if (index < int64_t(ch.start)) return true;
+    const Sample* at = find(ch, index);
+    if (at) sum = at->sum;
+    return at != nullptr;
+  }
+
+  void fail(const dgtz::Hit& hit, const std::string& what) {
+    if (errors.size() < 50)
+      errors.push_back("model hit armed at sample " + std::to_string(hit.arm_index) + " with time sample " +
+                       std::to_string(hit.crossing_index) + " on channel " + std::to_string(hit.channel) + ": " + what +
+                       "; " + describe(hit));
+  }
+
+  std::array<Channel, CHANNELS> channels_;
 };
 
 // The model's hits as one ordered list per processing run. The host must receive them in
@@ -176,7 +499,8 @@ class HitReference {
   uint64_t strobes = 0;
   size_t held_peak = 0;
   std::vector<std::string> errors;
-  std::vector<dgtz::Hit> log;  // received hits, kept while keep_log is set
+  SpecCheck spec;
+  std::vector<dgtz::Hit> log;  // received hits as the model has them, kept while keep_log is set
   bool keep_log = false;
   std::vector<dgtz::Hit> completed_now;  // hits completed at the latest strobe, in channel order
 
@@ -214,13 +538,14 @@ class HitReference {
     if (offset == PULSE_CH_HITS) return allow_gaps ? -1 : int64_t(completed[channel]);
     if (offset == PULSE_CH_PILEUPS) return allow_gaps ? -1 : int64_t(pileups[channel]);
     if (offset == PULSE_CH_REFUSED) return refused(channel);
-    if (offset <= PULSE_GAIN) return register_word(registers[channel], offset);
+    if (offset <= PULSE_GAIN || offset == PULSE_GATE) return register_word(registers[channel], offset);
     return 0;
   }
 
   // Processing-domain reset: channels and merge start afresh, settings stay
   void reset() {
     for (auto& processor : processors_) processor.reset();
+    spec.reset();
     for (auto& recent : recent_) recent.clear();
     merge_ = dgtz::HitMerge();
     completed.fill(0);
@@ -245,9 +570,11 @@ class HitReference {
       input.restart_index = in.restart_index;
       size_t before = done.size();
       processors_[c].step(input, done);
+      spec.sample(c, registers[c], in, processors_[c].probe());
       for (size_t k = before; k < done.size(); ++k) {
         ++completed[c];
         if (done[k].flags & dgtz::FLAG_PILEUP) ++pileups[c];
+        spec.completed(done[k], in);
       }
     }
     completed_now = done;
@@ -289,7 +616,7 @@ class HitReference {
       while (segment.next < segment.list.size() && segment.used[segment.next]) ++segment.next;
       if (segment.next < segment.list.size() && same_words(segment.list[segment.next], got)) {
         segment.used[segment.next++] = true;
-        if (keep_log) log.push_back(got);
+        if (keep_log) log.push_back(segment.list[segment.next - 1]);
         tell(segment.list[segment.next - 1], true);
         return true;
       }
@@ -305,7 +632,7 @@ class HitReference {
             tell(segment.list[j], false);
           }
         segment.used[later] = true;
-        if (keep_log) log.push_back(got);
+        if (keep_log) log.push_back(segment.list[later]);
         tell(segment.list[later], true);
         return true;
       }

@@ -16,6 +16,7 @@
 #include "Vdgtz_role.h"
 #include "verilated.h"
 
+#include "dgtz/front_end.hpp"
 #include "hit_reference.hpp"
 
 namespace {
@@ -99,6 +100,12 @@ class Bench {
 
   uint64_t hits = 0;
   int64_t swap_at = -1;  // planted fault: hits swap_at and swap_at + 1 reach the checker swapped
+
+  // Hits the merge took into its queues and did not send in full before each processing reset,
+  // which PULSE_RESET_LOST must add up
+  uint32_t reset_lost = 0;
+  uint64_t taken_since_reset = 0;
+  uint64_t sent_since_reset = 0;
   uint64_t stall_cycles = 0;
   uint64_t valid_cycles = 0;
 
@@ -153,6 +160,7 @@ class Bench {
   // completions were refused.
   void handover(unsigned channel) {
     unsigned c = channel & 15;
+    ++taken_since_reset;
     if (completions_[c].size() <= takes_[c].size())
       fail("the merge took a hit of channel " + std::to_string(c) + " that the model has not completed");
     if (reference.allow_gaps) {
@@ -187,6 +195,9 @@ class Bench {
 
   // The processing domain's reset. Settings stay, the sample index runs on.
   void reset(unsigned cycles = 6) {
+    reset_lost += uint32_t(taken_since_reset - sent_since_reset);
+    taken_since_reset = 0;
+    sent_since_reset = 0;
     rst_ = true;
     for (unsigned i = 0; i < cycles; ++i) {
       step();
@@ -241,7 +252,7 @@ class Bench {
   // Every register that has a fixed answer now, against the model
   void check_registers() {
     for (unsigned c = 0; c < CHANNELS; ++c)
-      for (unsigned offset = 0; offset <= role_b::PULSE_CH_REFUSED; ++offset) {
+      for (unsigned offset = 0; offset <= role_b::PULSE_GATE; ++offset) {
         uint16_t address = channel_register(c, offset);
         uint32_t got = read(address);
         int64_t want = reference.read_value(address);
@@ -250,6 +261,10 @@ class Bench {
       }
     uint32_t sent = read(role_b::PULSE_HITS);
     if (sent != reference.sent) fail("PULSE_HITS reads " + std::to_string(sent) + ", model " + std::to_string(reference.sent));
+    uint32_t lost = read(role_b::PULSE_RESET_LOST);
+    if (lost != reset_lost)
+      fail("PULSE_RESET_LOST reads " + std::to_string(lost) + ", " + std::to_string(reset_lost) +
+           " hits were taken into the merge's queues and not sent in full before processing resets");
   }
 
   // PULSE_CH_REFUSED of every channel against the gaps counted in the received list
@@ -289,6 +304,13 @@ class Bench {
                 label, reference.received, reference.flagged_pileup, reference.flagged_clock_loss,
                 reference.flagged_truncated, reference.flagged_unsynced, reference.skipped, reference.held_peak,
                 handover_worst, handovers);
+    const role_b::SpecCheck& spec = reference.spec;
+    uint64_t wraps = 0;
+    for (uint64_t count : spec.wraps) wraps += count;
+    std::printf("  %s: %" PRIu64 " model hits checked against the equations, %" PRIu64
+                " completed at their long gate's close, %" PRIu64 " held baseline samples, %" PRIu64
+                " armings with 16 waiting, %" PRIu64 " wraps of the 24-bit sum of u\n",
+                label, spec.hits_checked, spec.gate_hits, spec.held_samples_checked, spec.sixteen_waiting, wraps);
   }
 
  private:
@@ -444,6 +466,7 @@ class Bench {
         if (!top->event_last) fail("word 1 of a hit without event_last: " + hex(top->event_data));
         uint64_t words[2] = {first_word_, top->event_data};
         half_word_ = false;
+        ++sent_since_reset;
         if (int64_t(hits++) == swap_at) {
           swapped_[0] = words[0];
           swapped_[1] = words[1];
@@ -496,7 +519,12 @@ struct Shaping {
   double decay;
   double units_per_code;
   bool negative, restorer;
+  unsigned pre_gate = 4, short_gate = 8, long_gate = 40, charge_shift = 2;
 };
+
+uint32_t gate_word(const Shaping& s) {
+  return s.pre_gate | s.short_gate << 8 | s.long_gate << 16 | s.charge_shift << 24;
+}
 
 void configure(Bench& bench, unsigned c, const Shaping& s) {
   dgtz::PulseRegisters r = role_b::reset_registers();
@@ -511,6 +539,7 @@ void configure(Bench& bench, unsigned c, const Shaping& s) {
   bench.write_channel(c, role_b::PULSE_THRESHOLD, s.threshold);
   bench.write_channel(c, role_b::PULSE_ENERGY, s.energy_delay | uint32_t(r.energy_shift) << 16 | s.energy_baseline_shift << 24);
   bench.write_channel(c, role_b::PULSE_GAIN, r.energy_gain);
+  bench.write_channel(c, role_b::PULSE_GATE, gate_word(s));
   bench.channels[c].negative = s.negative;
   bench.write_channel(c, role_b::PULSE_CONTROL, 1u | (s.negative ? 2u : 0u) | (s.restorer ? 4u : 0u));
 }
@@ -538,6 +567,20 @@ Shaping shaping_of(unsigned c) {
   return table[c];
 }
 
+// Gates from the shortest to the widest, with every charge shift, so that the cases built on
+// the 16 settings also cover long gates closing after the energy sample and saturated charges
+void gates_of_channel(unsigned c, Shaping& s) {
+  static const unsigned table[CHANNELS][4] = {
+      {4, 8, 40, 2},    {0, 1, 1, 0},      {31, 63, 255, 3}, {10, 20, 200, 4}, {2, 5, 60, 1},   {16, 12, 12, 2},
+      {8, 30, 120, 3},  {20, 40, 255, 5},  {1, 3, 25, 0},    {12, 16, 100, 2}, {6, 10, 80, 1},  {25, 50, 230, 6},
+      {3, 6, 48, 0},    {18, 24, 160, 7},  {5, 2, 9, 1},     {30, 63, 255, 2},
+  };
+  s.pre_gate = table[c][0];
+  s.short_gate = table[c][1];
+  s.long_gate = table[c][2];
+  s.charge_shift = table[c][3];
+}
+
 // Every channel is enabled on a constant input, which it must keep until the longest shaper
 // span has passed. A write takes effect at a strobe the bench cannot name to the sample, and
 // on a constant input that sample does not matter. Returns the first index for pulses.
@@ -545,6 +588,7 @@ uint64_t setup_all(Bench& bench, const std::function<void(unsigned, Shaping&)>& 
   bench.reset();
   for (unsigned c = 0; c < CHANNELS; ++c) {
     Shaping s = shaping_of(c);
+    gates_of_channel(c, s);
     if (adjust) adjust(c, s);
     bench.channels[c].baseline = s.restorer ? int(c * 977 % 1000) - 500 : 0;
     bench.channels[c].noise = 2 + int(c % 3);
@@ -583,8 +627,7 @@ void case_registers(Bench& bench) {
 
   std::mt19937 random(11);
   for (unsigned c = 0; c < CHANNELS; ++c)
-    for (unsigned offset = role_b::PULSE_BASELINE; offset <= role_b::PULSE_GAIN; ++offset)
-      bench.write_channel(c, offset, random());
+    for (unsigned offset : {1u, 2u, 3u, 4u, 5u, 6u, 7u, role_b::PULSE_GATE}) bench.write_channel(c, offset, random());
   for (unsigned c = 0; c < CHANNELS; ++c) bench.write_channel(c, role_b::PULSE_CONTROL, random() & ~1u);
   bench.check_registers();
 
@@ -801,7 +844,9 @@ void case_reset_in_traffic(Bench& bench) {
   bench.run_to_index(t0 + 18000);
   bench.drain();
   bench.check_registers();
-  std::printf("  %" PRIu64 " hits released by the model before the reset did not leave\n", bench.reference.lost());
+  std::printf("  %" PRIu64 " hits released by the model before the reset did not leave, PULSE_RESET_LOST %u\n",
+              bench.reference.lost(), bench.reset_lost);
+  if (bench.reset_lost == 0) fail("no hit was held in the merge's queues at the reset");
   bench.report("reset in traffic");
 }
 
@@ -1091,6 +1136,677 @@ void case_fast_arming_all(Bench& bench) {
   bench.report("16 channels arming every 4 samples");
 }
 
+// Gate charges
+
+role_b::Gates gates_of_shaping(const Shaping& s) {
+  dgtz::PulseRegisters r;
+  role_b::apply_register(r, role_b::PULSE_GATE, gate_word(s));
+  return role_b::gates_of(r);
+}
+
+// u of a channel whose input restorer is off: the corrected sample, inverted for negative pulses
+int32_t plain_restored(const Bench& bench, unsigned c, uint64_t n) {
+  int32_t y = bench.channels[c].value(n, c);
+  return bench.channels[c].negative ? dgtz::sat16(-int64_t(y)) : y;
+}
+
+// Sum of u over a gate from the bench's own waveform, zero before the channel's start
+int64_t plain_sum(const Bench& bench, unsigned c, uint64_t start, int64_t first, unsigned length) {
+  int64_t sum = 0;
+  for (int64_t n = first; n < first + int64_t(length); ++n)
+    if (n >= int64_t(start)) sum += plain_restored(bench, c, uint64_t(n));
+  return sum;
+}
+
+// Both charges of every received hit of the masked channels that a fault did not close, worked
+// out from the waveform with the gates the channel started with. Returns the hits checked.
+uint64_t check_plain_charges(Bench& bench, unsigned mask, uint64_t start, const std::array<Shaping, CHANNELS>& settings,
+                             uint64_t from = 0, uint64_t until = UINT64_MAX) {
+  uint64_t checked = 0;
+  for (const dgtz::Hit& hit : bench.reference.log) {
+    unsigned c = hit.channel & 15;
+    if (!(mask >> c & 1) || (hit.flags & dgtz::FLAG_TRUNCATED)) continue;
+    if (hit.crossing_index < from || hit.crossing_index >= until) continue;
+    role_b::Gates g = gates_of_shaping(settings[c]);
+    int64_t first = int64_t(hit.crossing_index) - int64_t(g.pre);
+    int32_t short_charge = role_b::shifted_charge(plain_sum(bench, c, start, first, g.short_length), g.shift);
+    int32_t long_charge = role_b::shifted_charge(plain_sum(bench, c, start, first, g.long_length), g.shift);
+    if (role_b::charge(hit.short_gate) != short_charge || role_b::charge(hit.long_gate) != long_charge)
+      fail("channel " + std::to_string(c) + " hit with time sample " + std::to_string(hit.crossing_index) +
+           ": charges " + std::to_string(role_b::charge(hit.short_gate)) + " and " +
+           std::to_string(role_b::charge(hit.long_gate)) + ", the input over the gates gives " +
+           std::to_string(short_charge) + " and " + std::to_string(long_charge));
+    ++checked;
+  }
+  return checked;
+}
+
+Shaping short_shaping() { return {16, 4, 2, 2, 128, 400, 20, 5, 64, 5, 60.0, 4.0, false, true}; }
+
+// Every received hit of one channel, in order
+std::vector<dgtz::Hit> hits_of(const Bench& bench, unsigned c) {
+  std::vector<dgtz::Hit> list;
+  for (const dgtz::Hit& hit : bench.reference.log)
+    if ((hit.channel & 15) == c) list.push_back(hit);
+  return list;
+}
+
+// Gates at their limits and fields that act as other values, on both polarities, with the input
+// restorer off on even channels (u is then the bench's own sample) and on for odd ones. After a
+// first run fills every delay line, a processing reset restarts all channels at one sample, and
+// pulses arm from that sample on, so that pre-gates reach before the start.
+void case_gate_extremes(Bench& bench) {
+  static const unsigned gates[8][4] = {{0, 1, 1, 0},    {31, 1, 1, 0},  {0, 63, 255, 3}, {31, 63, 255, 3},
+                                       {0, 0, 0, 0},    {17, 40, 10, 1}, {31, 63, 0, 7},  {5, 1, 255, 4}};
+  bench.reference.keep_log = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {24, 8, 3, 2, 128, 400, 28 + 7 * c, 5, 80, 5, 120.0, 6.0, c % 4 >= 2, c % 2 == 1};
+    s.pre_gate = gates[c % 8][0];
+    s.short_gate = gates[c % 8][1];
+    s.long_gate = gates[c % 8][2];
+    s.charge_shift = (gates[c % 8][3] + c / 8) & 7;
+    settings[c] = s;
+    bench.channels[c].baseline = s.restorer ? int(c * 37) - 300 : 0;
+    bench.channels[c].noise = 2;
+    configure(bench, c, s);
+  }
+  uint64_t quiet_until = bench.index() + 1300;
+  for (auto& channel : bench.channels) channel.noise_from = quiet_until;
+  std::mt19937_64 random(111);
+  add_poisson(bench, quiet_until, quiet_until + 6000, 40000.0 * 25e-9, random);
+  bench.run_to_index(quiet_until + 6100);
+
+  // Restart with the lines full: pulses from the first sample of the new run on
+  bench.reset();
+  uint64_t start = bench.index();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    auto& channel = bench.channels[c];
+    if (c == 0 || c == 5) channel.exact[start] = 2500;
+    for (unsigned k = 0; k < 4; ++k)
+      channel.pulses.emplace(start + 1 + (5 * c + 9 * k) % 33, Pulse{2500.0 + 300.0 * k, 1.0, 120.0});
+    channel.pulses.emplace(start + 400 + 13 * c, Pulse{3000.0, 1.0, 120.0});
+    channel.pulses.emplace(start + 430 + 13 * c, Pulse{2000.0, 1.0, 120.0});
+  }
+  add_poisson(bench, start + 1000, start + 7000, 40000.0 * 25e-9, random);
+  bench.run_to_index(start + 7000);
+  bench.drain();
+  bench.check_registers();
+  bench.report("gate extremes");
+
+  // Restorer off: every charge from the input itself; pre-gates reaching before the new start
+  unsigned before_start = 0;
+  for (const dgtz::Hit& hit : bench.reference.log)
+    if (hit.crossing_index >= start && int64_t(hit.crossing_index) - int64_t(gates_of_shaping(settings[hit.channel & 15]).pre) < int64_t(start))
+      ++before_start;
+  uint64_t first_run = check_plain_charges(bench, 0x5555, 0, settings, 0, start);
+  uint64_t second_run = check_plain_charges(bench, 0x5555, start, settings, start);
+  std::printf("  %" PRIu64 " and %" PRIu64 " hits of the first and second run checked against the input, %u with gates "
+              "opening before the start\n", first_run, second_run, before_start);
+  if (before_start < 8) fail(std::to_string(before_start) + " hits with a gate reaching before the start, 8 expected");
+  if (first_run < 20 || second_run < 60) fail("too few hits checked against the input");
+}
+
+// Review row C2: long gates ending after the energy sample, k = 40, l = 60, E = 50, Ll = 160 on
+// channels 0 to 7 and k = 160, l = 200, E = 180, Ll = 255 on channels 8 to 15, 4 units per code
+// on a 50 us decay. Isolated pulses of 1,000 to 4,000 codes must give energies within one unit
+// of four times their step, and a second pulse inside a long gate marks both hits.
+void case_long_gate_energy(Bench& bench) {
+  constexpr double DECAY = 2000.0;
+  constexpr double RISE = 1.0;
+  bench.reference.keep_log = true;
+  bench.reset();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    bool fast = c < 8;
+    Shaping s = fast ? Shaping{40, 20, 4, 2, 128, 600, 50, 8, 100, 8, DECAY, 4.0, c % 2 == 1, true}
+                     : Shaping{160, 40, 8, 4, 128, 1024, 180, 8, 100, 8, DECAY, 4.0, c % 2 == 1, true};
+    s.pre_gate = 2 + c % 5;
+    s.short_gate = 8 + c;
+    s.long_gate = fast ? 160 : 255;
+    s.charge_shift = fast ? 2 : 3;
+    bench.channels[c].baseline = int(c * 50) - 400;
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+
+  // The step reaches A once the 50 us decay is corrected: the one-sample rise leaves a fraction
+  // (1 - alpha) / (1 - beta) of its amplitude behind
+  double alpha = std::exp(-1.0 / DECAY), beta = std::exp(-1.0 / RISE);
+  double scale = 1.0 / (1.0 - (1.0 - alpha) / (1.0 - beta));
+  const double heights[3] = {1000.0, 2500.0, 4000.0};
+  uint64_t first = bench.index() + 1500;
+  std::array<std::vector<std::pair<uint64_t, double>>, CHANNELS> isolated;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    for (unsigned k = 0; k < 3; ++k) {
+      uint64_t at = first + 3000 * k + 7 * c;
+      bench.channels[c].pulses.emplace(at, Pulse{heights[k] * scale, RISE, DECAY});
+      isolated[c].push_back({at, heights[k]});
+    }
+    uint64_t pair = first + 9000 + 7 * c;
+    unsigned energy_delay = c < 8 ? 50 : 180;
+    bench.channels[c].pulses.emplace(pair, Pulse{3000.0 * scale, RISE, DECAY});
+    bench.channels[c].pulses.emplace(pair + energy_delay + 20, Pulse{1500.0 * scale, RISE, DECAY});
+  }
+  bench.run_to_index(first + 10500);
+  bench.drain();
+  bench.check_registers();
+  bench.report("long gates after the energy sample");
+
+  double worst = 0.0;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    std::vector<dgtz::Hit> list = hits_of(bench, c);
+    if (list.size() != 5) fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits, 5 expected");
+    for (unsigned k = 0; k < 3; ++k) {
+      const dgtz::Hit& hit = list[k];
+      double expected = 4.0 * isolated[c][k].second;
+      worst = std::max(worst, std::fabs(hit.energy - expected));
+      if (std::fabs(hit.energy - expected) > 1.0 || (hit.flags & dgtz::FLAG_PILEUP))
+        fail("channel " + std::to_string(c) + " pulse of " + std::to_string(int(isolated[c][k].second)) +
+             " codes: energy " + std::to_string(hit.energy) + ", flags " + std::to_string(hit.flags) + ", " +
+             std::to_string(int(expected)) + " within one unit expected");
+    }
+    if (!(list[3].flags & dgtz::FLAG_PILEUP) || !(list[4].flags & dgtz::FLAG_PILEUP))
+      fail("channel " + std::to_string(c) + ": a pulse inside the first's long gate did not mark both hits");
+  }
+  std::printf("  isolated energies within %.0f unit of four per code of step\n", worst);
+  if (bench.reference.spec.gate_hits < 5 * CHANNELS)
+    fail(std::to_string(bench.reference.spec.gate_hits) + " hits completed at their long gate's close, 80 expected");
+}
+
+// Review row C3: hold H = 32 with a long gate of 200 samples and 4,000-count pulses of 1 us
+// decay on flat baselines. The input baseline must not move from the arming sample through the
+// last gate sample, so the long charge is the pulse's own sum over the gate.
+void case_held_baseline(Bench& bench) {
+  bench.reference.keep_log = true;
+  bench.reference.spec.keep_held = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  std::array<int, CHANNELS> level{};
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {40, 10, 4, 2, 128, 800, 48, 4 + c % 4, 32, 6, 40.0, 4.0, c % 3 == 1, true};
+    s.pre_gate = c % 6;
+    s.short_gate = 10;
+    s.long_gate = 200;
+    s.charge_shift = c % 2;
+    settings[c] = s;
+    level[c] = int(c * 90) - 700;
+    bench.channels[c].baseline = level[c];
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+  uint64_t first = bench.index() + 1500;
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned k = 0; k < 3; ++k) bench.channels[c].pulses.emplace(first + 2500 * k + 11 * c, Pulse{4000.0, 1.5, 40.0});
+  bench.run_to_index(first + 7600);
+  bench.drain();
+  bench.check_registers();
+  bench.report("short hold, long gate");
+
+  unsigned checked = 0;
+  for (const dgtz::Hit& hit : bench.reference.log) {
+    unsigned c = hit.channel & 15;
+    role_b::Gates g = gates_of_shaping(settings[c]);
+    int64_t gate = int64_t(hit.crossing_index) - int64_t(g.pre);
+
+    // The model's input baseline over the hold, as recorded when the hit completed
+    const role_b::SpecCheck::Held* held = nullptr;
+    for (const auto& range : bench.reference.spec.held)
+      if (range.channel == c && range.arm == hit.arm_index) held = &range;
+    int32_t level_in = settings[c].negative ? -level[c] : level[c];
+    if (!held || held->last != gate + int64_t(g.long_length) - 1 || held->low != level_in || held->high != level_in)
+      fail("channel " + std::to_string(c) + ": input baseline from " + std::to_string(held ? held->low : 0) + " to " +
+           std::to_string(held ? held->high : 0) + " between the arming sample and the long gate's end, " +
+           std::to_string(level_in) + " expected throughout");
+
+    // The pulse alone, over the gate
+    int64_t integral = 0;
+    for (int64_t n = gate; n < gate + int64_t(g.long_length); ++n)
+      integral += (settings[c].negative ? -1 : 1) * (bench.channels[c].value(uint64_t(n), c) - level[c]);
+    if (role_b::charge(hit.long_gate) != role_b::shifted_charge(integral, g.shift))
+      fail("channel " + std::to_string(c) + ": long charge " + std::to_string(role_b::charge(hit.long_gate)) +
+           ", the pulse sums to " + std::to_string(integral) + " over the gate");
+    if (integral < 0.9 * 4000.0 * 38.5) fail("gate holds only " + std::to_string(integral) + " of the pulse");
+    ++checked;
+  }
+  if (checked != 3 * CHANNELS) fail(std::to_string(checked) + " hits, 48 expected");
+}
+
+// Review row C4: one shape at 10,000 and 1,000 counts on the two channels of each pair at the
+// same sample. The smaller arms two samples later, but both gates open from the same time
+// sample, so the short-to-long ratios agree within what one sample of gate position changes.
+void case_amplitude_ratio(Bench& bench) {
+  constexpr double RISE = 2.0, DECAY = 30.0;
+  bench.reference.keep_log = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {24, 8, 4, 1, 128, 1000, 30, 5, 64, 5, DECAY, 4.0, false, true};
+    bool wide = c >= 8;
+    s.pre_gate = wide ? 3 : 2;
+    s.short_gate = wide ? 8 : 6;
+    s.long_gate = wide ? 80 : 60;
+    s.charge_shift = wide ? 1 : 0;
+    settings[c] = s;
+    bench.channels[c].baseline = 200 - int(c * 25);
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+  uint64_t first = bench.index() + 1500;
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned k = 0; k < 3; ++k)
+      bench.channels[c].pulses.emplace(first + 1500 * k + 5 * (c / 2), Pulse{c % 2 ? 1000.0 : 10000.0, RISE, DECAY});
+  bench.run_to_index(first + 4800);
+  bench.drain();
+  bench.check_registers();
+  bench.report("two amplitudes ten times apart");
+
+  double largest = 0.0;
+  for (unsigned pair = 0; pair < CHANNELS / 2; ++pair) {
+    std::vector<dgtz::Hit> large = hits_of(bench, 2 * pair), small = hits_of(bench, 2 * pair + 1);
+    if (large.size() != 3 || small.size() != 3) fail("pair " + std::to_string(pair) + ": not three hits on each channel");
+    role_b::Gates g = gates_of_shaping(settings[2 * pair]);
+    for (unsigned k = 0; k < 3; ++k) {
+      if (large[k].time != small[k].time || small[k].arm_index < large[k].arm_index + 2)
+        fail("pair " + std::to_string(pair) + ": time samples " + std::to_string(large[k].crossing_index) + " and " +
+             std::to_string(small[k].crossing_index) + ", arming " + std::to_string(large[k].arm_index) + " and " +
+             std::to_string(small[k].arm_index));
+
+      // One sample of gate position on the ideal shape
+      uint64_t pulse = first + 1500 * k + 5 * pair;
+      auto ratio_at = [&](int64_t gate) {
+        double short_sum = 0.0, long_sum = 0.0;
+        for (int64_t n = gate; n < gate + int64_t(g.long_length); ++n) {
+          double t = double(n - int64_t(pulse));
+          double v = t < 0 ? 0.0 : std::exp(-t / DECAY) - std::exp(-t / RISE);
+          if (n < gate + int64_t(g.short_length)) short_sum += v;
+          long_sum += v;
+        }
+        return short_sum / long_sum;
+      };
+      int64_t gate = int64_t(large[k].crossing_index) - int64_t(g.pre);
+      double one_sample = std::max(std::fabs(ratio_at(gate + 1) - ratio_at(gate)), std::fabs(ratio_at(gate - 1) - ratio_at(gate)));
+      double ratio_large = double(role_b::charge(large[k].short_gate)) / role_b::charge(large[k].long_gate);
+      double ratio_small = double(role_b::charge(small[k].short_gate)) / role_b::charge(small[k].long_gate);
+      largest = std::max(largest, std::fabs(ratio_large - ratio_small));
+      if (std::fabs(ratio_large - ratio_small) > one_sample)
+        fail("pair " + std::to_string(pair) + ": ratios " + std::to_string(ratio_large) + " and " +
+             std::to_string(ratio_small) + ", one sample of gate position moves it by " + std::to_string(one_sample));
+      if (std::fabs(ratio_at(gate + 2) - ratio_at(gate)) <= one_sample)
+        fail("pair " + std::to_string(pair) + ": gates two samples apart do not tell the ratios apart");
+    }
+  }
+  std::printf("  ratios of the two amplitudes within %.5f\n", largest);
+}
+
+// Review row C5: E = 6, k = 4, l = 8, kf = 2, D = 1 and P = 20 (P = 0 on channels 12 to 15), one
+// step per channel arming at a chosen distance from restart_index. A step arms at its first
+// sample and times at the next, so the span starts at min(a - 5, a + 1 - P).
+void case_gate_clock_loss(Bench& bench) {
+  static const int after[CHANNELS] = {-2, 4, 5, 9, 10, 11, 17, 18, 19, 20, 25, 40, 4, 5, 10, 12};
+  bench.reference.keep_log = true;
+  bench.reset();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {4, 4, 2, 1, 128, 500, 6, 4, 64, 4, 100.0, 4.0, false, false};
+    s.pre_gate = c < 12 ? 20 : 0;
+    s.short_gate = 4;
+    s.long_gate = 8;
+    s.charge_shift = 0;
+    bench.channels[c].baseline = 0;
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+  bench.run(200);
+  bench.reset();
+  uint64_t start = bench.index();
+  bench.restart_index = start + 300;
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned j = 0; j < 6; ++j) bench.channels[c].exact[uint64_t(int64_t(bench.restart_index) + after[c]) + j] = 2000;
+  bench.run_to_index(start + 600);
+  bench.drain();
+  bench.check_registers();
+  bench.report("pre-gate against restart_index");
+
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    std::vector<dgtz::Hit> list = hits_of(bench, c);
+    if (list.size() != 1) fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits, 1 expected");
+    int64_t arm = int64_t(bench.restart_index) + after[c];
+    int64_t time_sample = int64_t(bench.epoch_start() + list[0].time);
+    int64_t pre = c < 12 ? 20 : 0;
+    bool flagged = std::min(arm - 5, time_sample - pre) < int64_t(bench.restart_index);
+    if (time_sample != arm + 1 || bool(list[0].flags & dgtz::FLAG_CLOCK_LOSS) != flagged)
+      fail("channel " + std::to_string(c) + ", arming " + std::to_string(after[c]) + " after restart_index: time sample " +
+           std::to_string(time_sample - int64_t(bench.restart_index)) + " after it, flags " + std::to_string(list[0].flags) +
+           (flagged ? ", FLAG_CLOCK_LOSS expected" : ", no FLAG_CLOCK_LOSS expected"));
+  }
+  if (!(hits_of(bench, 4)[0].flags & dgtz::FLAG_CLOCK_LOSS) || (hits_of(bench, 14)[0].flags & dgtz::FLAG_CLOCK_LOSS))
+    fail("the arming ten samples after restart_index is not flagged with P = 20, or flagged with P = 0");
+}
+
+// Pile-up with overlapping gates. Staircase steps of 300 then 500 with kf = 1, D = 1 and
+// alpha = 128 arm on the second sample and time on the first (t = a - 1). Each channel runs
+// groups of armings at set spacings, and the marks follow from the section's three rules:
+// a later arming while a hit waits, an earlier arming in the energy span, and an earlier
+// arming at or after t - Ll + 1 even when that hit has completed.
+void case_gate_pileup(Bench& bench) {
+  struct Plan {
+    unsigned rise, flat, energy_delay, long_gate;
+    std::vector<std::vector<unsigned>> groups;  // spacings from the first arming
+  };
+  static const Plan plans[4] = {
+      {4, 2, 10, 20, {{15}, {19}, {20}, {21}, {5, 10}}},
+      {4, 2, 10, 60, {{55}, {59}, {60}, {61}, {30, 59}}},
+      {20, 10, 25, 5, {{5}, {6}, {24}, {25}, {26}}},
+      {4, 2, 10, 100, {{30, 60}, {99}, {100}, {50, 100, 150}, {101}}},
+  };
+  bench.reference.keep_log = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    const Plan& plan = plans[c / 4];
+    Shaping s = {plan.rise, plan.flat, 1, 1, 128, 400, plan.energy_delay, 5, 64, 5, 100.0, 4.0, c % 2 == 1, false};
+    s.pre_gate = 2 + c % 4;
+    s.short_gate = 5;
+    s.long_gate = plan.long_gate;
+    s.charge_shift = c % 3;
+    settings[c] = s;
+    bench.channels[c].baseline = 0;
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+
+  // Expected marks, by arming sample
+  std::array<std::map<uint64_t, bool>, CHANNELS> expected;
+  uint64_t at = bench.index() + 1500;
+  uint64_t end = at;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    const Plan& plan = plans[c / 4];
+    uint64_t group_at = at + 3 * c;
+    for (const auto& spacings : plan.groups) {
+      std::vector<uint64_t> arms = {group_at};
+      for (unsigned spacing : spacings) arms.push_back(group_at + spacing);
+      int level = 0;
+      for (uint64_t arm : arms) {
+        for (uint64_t n = arm - 1; n < arm - 1 + 250; ++n) {
+          int step = n == arm - 1 ? 300 : 800;
+          int value = bench.channels[c].exact[n];
+          bench.channels[c].exact[n] = std::max(value, level + step);
+        }
+        level += 800;
+      }
+      uint64_t k_l = plan.rise + std::min(plan.rise + plan.flat, 1023u);
+      for (size_t i = 0; i < arms.size(); ++i) {
+        int64_t a = int64_t(arms[i]), t = a - 1;
+        int64_t completion = std::max<int64_t>(a + plan.energy_delay, t + plan.long_gate);
+        bool marked = i + 1 < arms.size() && int64_t(arms[i + 1]) <= completion;
+        if (i > 0) {
+          int64_t before = int64_t(arms[i - 1]);
+          marked = marked || before >= a + int64_t(plan.energy_delay) - int64_t(k_l) + 1 ||
+                   before >= t - int64_t(plan.long_gate) + 1;
+        }
+        expected[c][arms[i]] = marked;
+      }
+      group_at = arms.back() + 600;
+    }
+    end = std::max(end, group_at);
+  }
+  bench.run_to_index(end + 200);
+  bench.drain();
+  bench.check_registers();
+  bench.report("pile-up with overlapping gates");
+
+  unsigned marked = 0;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    std::vector<dgtz::Hit> list = hits_of(bench, c);
+    if (list.size() != expected[c].size())
+      fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits, " +
+           std::to_string(expected[c].size()) + " armings planned");
+    auto plan = expected[c].begin();
+    for (const dgtz::Hit& hit : list) {
+      uint64_t time_sample = bench.epoch_start() + hit.time;
+      if (time_sample + 1 != plan->first || bool(hit.flags & dgtz::FLAG_PILEUP) != plan->second)
+        fail("channel " + std::to_string(c) + ": hit with time sample " + std::to_string(time_sample) + ", flags " +
+             std::to_string(hit.flags) + ", planned arming " + std::to_string(plan->first) +
+             (plan->second ? " marked" : " unmarked"));
+      marked += plan->second;
+      ++plan;
+    }
+  }
+  uint64_t checked = check_plain_charges(bench, 0xFFFF, 0, settings);
+  std::printf("  %u of %" PRIu64 " hits marked as planned, charges of overlapping gates checked against the input\n",
+              marked, checked);
+  if (checked != 180) fail(std::to_string(checked) + " hits checked against the input, 180 planned");
+}
+
+// The limit of 16 waiting hits counts hits until their long gate closes: steps every few samples
+// with E = 10 and long gates of 160 to 255 samples. Armings while 16 hits wait open none.
+void case_waiting_16(Bench& bench) {
+  static const unsigned spacing[4] = {8, 12, 6, 10};
+  static const unsigned long_gate[4] = {255, 200, 160, 180};
+  bench.reference.keep_log = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {4, 2, 2, 2, 128, 500, 10, 5, 64, 5, 100.0, 4.0, false, false};
+    s.pre_gate = c % 5;
+    s.short_gate = 8;
+    s.long_gate = long_gate[c % 4];
+    s.charge_shift = 4;
+    settings[c] = s;
+    bench.channels[c].baseline = 0;
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+  uint64_t first = bench.index() + 1500;
+  std::array<unsigned, CHANNELS> opened{};
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    unsigned steps = 17 + c % 4;
+    std::vector<std::pair<uint64_t, uint64_t>> waiting;
+    for (unsigned k = 0; k < steps; ++k) {
+      uint64_t arm = first + 2 * c + spacing[c % 4] * k;
+      for (uint64_t n = arm; n < first + 2000; ++n) bench.channels[c].exact[n] += 1000;
+      unsigned count = 0;
+      for (auto& [a, completion] : waiting) count += completion >= arm;
+      if (count < 16) {
+        waiting.push_back({arm, arm + 1 + long_gate[c % 4]});
+        ++opened[c];
+      }
+    }
+    // One more arming after every gate has closed
+    for (uint64_t n = first + 1500; n < first + 2000; ++n) bench.channels[c].exact[n] += 1000;
+    ++opened[c];
+  }
+  bench.run_to_index(first + 2300);
+  bench.drain();
+  bench.check_registers();
+  bench.report("16 waiting hits");
+
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    std::vector<dgtz::Hit> list = hits_of(bench, c);
+    unsigned marked = 0;
+    for (const dgtz::Hit& hit : list) marked += (hit.flags & dgtz::FLAG_PILEUP) != 0;
+    if (list.size() != opened[c] || marked != opened[c] - 1)
+      fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits and " + std::to_string(marked) +
+           " marked, " + std::to_string(opened[c]) + " and " + std::to_string(opened[c] - 1) + " expected");
+  }
+  check_plain_charges(bench, 0xFFFF, 0, settings);
+  if (bench.reference.spec.sixteen_waiting < CHANNELS)
+    fail("only " + std::to_string(bench.reference.spec.sixteen_waiting) + " armings found 16 hits waiting");
+}
+
+// Charges at both ends of the field for shifts 0, 1, 3, 4 and 7. Each channel holds a level from
+// its start and gets a two-sample bump of 200 that arms and times at its second sample. With P = 1
+// the gates open at the bump, and one sample of the long gate takes the remainder, so that the
+// long sum is exactly the row's. The levels run the 24-bit sum of u past 2^23 before the bump.
+void case_charge_saturation(Bench& bench) {
+  struct Row {
+    int64_t target;
+    unsigned shift;
+    int32_t expected;
+  };
+  static const Row rows[CHANNELS] = {
+      {524287, 0, 524287},    {524288, 0, 524287},    {-524288, 0, -524288},   {-524289, 0, -524288},
+      {1048575, 1, 524287},   {1048576, 1, 524287},   {-1048576, 1, -524288},  {-1048577, 1, -524288},
+      {-1048575, 1, -524288}, {4194303, 3, 524287},   {4194304, 3, 524287},    {-4194304, 3, -524288},
+      {-4194305, 3, -524288}, {8305085, 4, 519067},   {-8355440, 4, -522215},  {-8355440, 7, -65277},
+  };
+  constexpr int BUMP = 200;
+  constexpr unsigned LONG = 255;
+  bench.reference.keep_log = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  std::array<uint64_t, CHANNELS> bump{};
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = {4, 2, 2, 2, 128, BUMP, 10, 5, 64, 5, 100.0, 4.0, c == 13, false};
+    s.pre_gate = 1;
+    s.short_gate = 63;
+    s.long_gate = LONG;
+    s.charge_shift = rows[c].shift;
+    settings[c] = s;
+    bench.channels[c].noise = 0;
+    bench.channels[c].baseline = 0;
+    configure(bench, c, s);
+  }
+  bench.run(200);
+  bench.reset();
+  uint64_t start = bench.index();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    int64_t rest = rows[c].target - 2 * BUMP;
+    int level = int(std::llround(double(rest) / LONG));
+    int adjust = int(rest - int64_t(level) * LONG);
+    if (std::abs(adjust) >= BUMP || level + BUMP > 32767 || level < -32768) fail("row " + std::to_string(c) + " cannot be built");
+    // The bench inverts the pulses of a negative channel but not its baseline
+    bench.channels[c].baseline = bench.channels[c].negative ? -level : level;
+    bump[c] = start + 2000 + 5 * c;
+    bench.channels[c].exact[bump[c]] = BUMP;
+    bench.channels[c].exact[bump[c] + 1] = BUMP;
+    bench.channels[c].exact[bump[c] + LONG - 1] = adjust;
+  }
+  bench.run_to_index(start + 2600);
+  bench.drain();
+  bench.check_registers();
+  bench.report("charge saturation");
+
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    const dgtz::Hit* found = nullptr;
+    for (const dgtz::Hit& hit : bench.reference.log)
+      if ((hit.channel & 15) == c && bench.epoch_start() + hit.time == bump[c] + 1) found = &hit;
+    if (!found) fail("channel " + std::to_string(c) + ": no hit from the bump");
+    if (plain_sum(bench, c, start, int64_t(bump[c]), LONG) != rows[c].target || role_b::charge(found->long_gate) != rows[c].expected)
+      fail("channel " + std::to_string(c) + ": long charge " + std::to_string(role_b::charge(found->long_gate)) +
+           " for a sum of " + std::to_string(plain_sum(bench, c, start, int64_t(bump[c]), LONG)) + " at shift " +
+           std::to_string(rows[c].shift) + ", " + std::to_string(rows[c].expected) + " expected");
+  }
+  uint64_t checked = check_plain_charges(bench, 0xFFFF, start, settings);
+  unsigned wrapped = 0;
+  for (unsigned c = 0; c < CHANNELS; ++c) wrapped += bench.reference.spec.wraps[c] > 0;
+  std::printf("  every row's charge as expected, %" PRIu64 " hits checked against the input, %u channels past 2^23\n",
+              checked, wrapped);
+  if (wrapped < 8) fail("only " + std::to_string(wrapped) + " channels ran the 24-bit sum past 2^23");
+}
+
+// Gates interrupted: a capture fault while long gates are open past their energy samples, a
+// sync-in inside gates, a gate setting written while a gate is open (it acts only at the next
+// start) and a processing reset while gates are open, followed by pulses at the new start
+void case_gate_interruptions(Bench& bench) {
+  bench.reference.keep_log = true;
+  bench.reset();
+  std::array<Shaping, CHANNELS> settings;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    Shaping s = short_shaping();
+    s.restorer = c % 2 == 1;
+    s.negative = c % 4 == 3;
+    s.pre_gate = 3 + c % 8;
+    s.short_gate = 6 + c;
+    s.long_gate = 160 + 5 * c;
+    s.charge_shift = 1 + c % 3;
+    settings[c] = s;
+    bench.channels[c].baseline = s.restorer ? 300 : 0;
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+  auto pulse = [&bench](unsigned c, uint64_t at, double height) {
+    bench.channels[c].pulses.emplace(at, Pulse{height, 1.5, 60.0});
+  };
+
+  // Fault: one hit completed before it, one past its energy sample with its long gate open, one
+  // before its energy sample
+  uint64_t fault = bench.index() + 2000;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    pulse(c, fault - 420 - c, 2500.0);
+    pulse(c, fault - 120 - c, 2000.0);
+    pulse(c, fault - 8, 1500.0);
+  }
+  bench.fault_at = fault;
+  bench.run_to_index(fault + 300);
+  bench.drain();
+  unsigned open_gates = 0;
+  for (const dgtz::Hit& hit : bench.reference.log) {
+    if (!(hit.flags & dgtz::FLAG_TRUNCATED)) continue;
+    if (hit.short_gate != 0 || hit.long_gate != 0) fail("a hit closed by the fault has nonzero charges");
+    open_gates += hit.arm_index + settings[hit.channel & 15].energy_delay < fault;
+  }
+  if (open_gates < CHANNELS) fail(std::to_string(open_gates) + " hits closed past their energy sample, 16 expected");
+  if (bench.reference.flagged_truncated != 2 * CHANNELS)
+    fail(std::to_string(bench.reference.flagged_truncated) + " hits closed by the fault, 32 expected");
+  uint64_t before_fault = check_plain_charges(bench, 0x5555, 0, settings);
+  bench.fault_at = UINT64_MAX;
+  bench.reset();
+
+  // Sync-ins inside the gates of every channel
+  uint64_t start = bench.index();
+  uint64_t sync_at = start + 1500;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    pulse(c, sync_at - 60 - 3 * c, 2500.0);
+    pulse(c, sync_at + 400 - 150 - 3 * c, 2500.0);
+  }
+  bench.run_to_index(sync_at - 1);
+  bench.sync();
+  bench.run_to_index(sync_at + 399);
+  bench.sync();
+
+  // New gates written while a gate is open on channels 0 to 7. They act from the next start only.
+  uint64_t write_at = sync_at + 1500;
+  for (unsigned c = 0; c < 8; ++c) pulse(c, write_at - 50, 3000.0);
+  bench.run_to_index(write_at);
+  std::array<Shaping, CHANNELS> changed = settings;
+  for (unsigned c = 0; c < 8; ++c) {
+    changed[c].pre_gate = 31 - c;
+    changed[c].short_gate = 63 - c;
+    changed[c].long_gate = 40 + 20 * c;
+    changed[c].charge_shift = c % 8;
+    bench.write_channel(c, role_b::PULSE_GATE, gate_word(changed[c]));
+  }
+  bench.run_to_index(write_at + 1500);
+  uint64_t restart = bench.index();
+  for (unsigned c = 0; c < 8; ++c) bench.write_channel(c, role_b::PULSE_CONTROL, settings[c].restorer ? 4u : 0u);
+  for (unsigned c = 0; c < 8; ++c)
+    bench.write_channel(c, role_b::PULSE_CONTROL, 1u | (settings[c].negative ? 2u : 0u) | (settings[c].restorer ? 4u : 0u));
+  uint64_t after = bench.index() + 600;
+  for (unsigned c = 0; c < 8; ++c) pulse(c, after + 7 * c, 2800.0);
+
+  // A processing reset while gates are open, once the merge has sent the hits before, and pulses
+  // from the first samples after it
+  uint64_t reset_at = after + 3000;
+  for (unsigned c = 0; c < CHANNELS; ++c) pulse(c, reset_at - 100 + c, 2000.0);
+  bench.run_to_index(reset_at);
+  bench.reset();
+  uint64_t second = bench.index();
+  for (unsigned c = 0; c < CHANNELS; ++c) pulse(c, second + 2 + c % 6, 2200.0);
+  bench.run_to_index(second + 1200);
+  bench.drain();
+  bench.check_registers();
+  bench.report("gates interrupted");
+
+  uint64_t old_gates = check_plain_charges(bench, 0x5555, start, settings, start, restart);
+  uint64_t new_gates = check_plain_charges(bench, 0x0055, start, changed, restart, second);
+  uint64_t after_reset = check_plain_charges(bench, 0x5555, second, changed, second);
+  std::printf("  hits checked against the input: %" PRIu64 " before the fault, %" PRIu64 " around the sync-ins and "
+              "the write, %" PRIu64 " with the new gates, %" PRIu64 " after the reset; PULSE_RESET_LOST %u\n",
+              before_fault, old_gates, new_gates, after_reset, bench.reset_lost);
+  if (old_gates != 20 || new_gates != 4 || after_reset < 8) fail("hits missing from a part of the case");
+}
+
 // Planted swap of hits 30 and 31 on their way to the checker, which must report it
 void case_planted_swap(Bench& bench) {
   bench.swap_at = 30;
@@ -1140,6 +1856,15 @@ int main(int argc, char** argv) {
       {"burst_256", case_burst_256},
       {"fast_arming", case_fast_arming},
       {"fast_arming_all", case_fast_arming_all},
+      {"gate_extremes", case_gate_extremes},
+      {"long_gate_energy", case_long_gate_energy},
+      {"held_baseline", case_held_baseline},
+      {"amplitude_ratio", case_amplitude_ratio},
+      {"gate_clock_loss", case_gate_clock_loss},
+      {"gate_pileup", case_gate_pileup},
+      {"waiting_16", case_waiting_16},
+      {"charge_saturation", case_charge_saturation},
+      {"gate_interruptions", case_gate_interruptions},
       {"planted_swap", case_planted_swap},
   };
 
@@ -1151,6 +1876,10 @@ int main(int argc, char** argv) {
     try {
       c.run(bench);
       bench.check_takes();
+      const auto& spec_errors = bench.reference.spec.errors;
+      if (!spec_errors.empty())
+        fail(std::to_string(spec_errors.size()) + " model hits disagree with the pulse processor section, the first: " +
+             spec_errors.front());
       if (bench.late_handovers > 0)
         fail(std::to_string(bench.late_handovers) + " of " + std::to_string(bench.handovers) +
              " hits handed over late, the worst " + std::to_string(bench.handover_worst) +
@@ -1161,6 +1890,8 @@ int main(int argc, char** argv) {
       ++passed;
     } catch (const Failure& f) {
       std::printf("FAIL %s at cycle %" PRIu64 ": %s\n", c.name, bench.cycle, f.message.c_str());
+      for (size_t k = 0; k < bench.reference.spec.errors.size() && k < 3; ++k)
+        std::printf("  model against the section: %s\n", bench.reference.spec.errors[k].c_str());
       ++failed;
     }
   }

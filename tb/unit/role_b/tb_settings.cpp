@@ -32,15 +32,19 @@ constexpr uint64_t REQUEST_SPACING = 12;
 struct Shaping {
   unsigned rise, flat, fast, cfd_delay, fraction, threshold, energy_delay, baseline_shift, hold, energy_baseline_shift;
   double decay;
+  uint32_t gates;  // PULSE_GATE
 };
 
 const Shaping SHAPINGS[] = {
-    {40, 16, 4, 2, 128, 512, 48, 6, 128, 6, 400.0},
-    {16, 4, 2, 2, 96, 300, 20, 4, 64, 4, 200.0},
-    {80, 20, 6, 3, 128, 700, 90, 7, 256, 7, 600.0},
-    {24, 8, 3, 1, 200, 400, 28, 5, 80, 5, 300.0},
-    {60, 30, 5, 4, 160, 600, 75, 6, 200, 6, 500.0},
+    {40, 16, 4, 2, 128, 512, 48, 6, 128, 6, 400.0, 0x02280804},
+    {16, 4, 2, 2, 96, 300, 20, 4, 64, 4, 200.0, 0x00C8100A},
+    {80, 20, 6, 3, 128, 700, 90, 7, 256, 7, 600.0, 0x03FF3F1F},
+    {24, 8, 3, 1, 200, 400, 28, 5, 80, 5, 300.0, 0x00010100},
+    {60, 30, 5, 4, 160, 600, 75, 6, 200, 6, 500.0, 0x01962003},
 };
+
+// A long gate that closes 150 samples after the time sample, well after the energy sample
+const Shaping LONG_GATE = {40, 16, 4, 2, 128, 512, 48, 6, 128, 6, 400.0, 0x01960806};
 
 struct Request {
   uint16_t address;
@@ -98,6 +102,7 @@ class Check {
     write(c, role_b::PULSE_THRESHOLD, s.threshold);
     write(c, role_b::PULSE_ENERGY, s.energy_delay | uint32_t(r.energy_shift) << 16 | s.energy_baseline_shift << 24);
     write(c, role_b::PULSE_GAIN, r.energy_gain);
+    write(c, role_b::PULSE_GATE, s.gates);
     write(c, role_b::PULSE_CONTROL, (enable ? 1u : 0u) | (negative ? 2u : 0u) | (restorer ? 4u : 0u));
   }
 
@@ -262,6 +267,7 @@ bool run_case(uint64_t seed) {
         // One register of each kind, the channel left running
         for (unsigned offset = role_b::PULSE_BASELINE; offset <= role_b::PULSE_GAIN; ++offset)
           check.write(c, offset, uint32_t(random()) & 0x0FFF0FFF);
+        check.write(c, role_b::PULSE_GATE, uint32_t(random()));
         check.write(c, role_b::PULSE_CONTROL, 1u | (random() % 2 ? 4u : 0u));
         break;
       case 1:
@@ -289,19 +295,22 @@ bool run_case(uint64_t seed) {
   check.run(4000);
 
   // Stops swept over the completion of a lone pulse, so that one of them falls on the sample at
-  // which the hit completes, on a channel of each parity
-  for (unsigned c : {2u, 5u}) {
-    const Shaping& s = SHAPINGS[0];
+  // which the hit completes, on a channel of each parity: at the energy sample, and where the
+  // long gate closes after it, at the time sample plus 150
+  for (unsigned c : {2u, 5u, 3u, 6u}) {
+    bool long_gate = c == 3 || c == 6;
+    const Shaping& s = long_gate ? LONG_GATE : SHAPINGS[0];
+    uint64_t completion = long_gate ? 151 : s.energy_delay;
     check.random_pulses[c] = false;
     check.write_shaping(c, s, true, false, true);
     check.run(3000);
     for (int offset = -10; offset < 30; ++offset) {
       uint64_t pulse = check.index + 300;
       check.pulse_at[c] = pulse;
-      uint64_t stop_strobe = check.cycle + 2 * (pulse + s.energy_delay - check.index) + offset;
+      uint64_t stop_strobe = check.cycle + 2 * (pulse + completion - check.index) + offset;
       check.write(c, role_b::PULSE_CONTROL, 4, stop_strobe - STOP_CYCLES);
       check.write(c, role_b::PULSE_CONTROL, 5);
-      check.run(2 * (300 + s.energy_delay) + 1500);
+      check.run(2 * (300 + completion) + 1500);
     }
     check.random_pulses[c] = true;
   }
@@ -313,7 +322,10 @@ bool run_case(uint64_t seed) {
     std::printf("  seed %" PRIu64 ": too few hits compared\n", seed);
     return false;
   }
-  return check.errors.empty();
+  const auto& spec_errors = check.reference.spec.errors;
+  for (size_t k = 0; k < spec_errors.size() && k < 3; ++k)
+    std::printf("  model against the pulse processor section: %s\n", spec_errors[k].c_str());
+  return check.errors.empty() && spec_errors.empty();
 }
 
 }  // namespace
