@@ -413,7 +413,7 @@ module tb_top_b;
   // Role registers against the model: settings, hit, pile-up and refusal counters
   task automatic check_role_registers();
     for (int channel = 0; channel < NUM_CHANNELS; channel++)
-      for (int field = 0; field <= 10; field++) begin
+      for (int field = 0; field <= 11; field++) begin
         logic [31:0] value;
         longint      expected;
         read_register(pulse_register(channel, field), value);

@@ -1,5 +1,25 @@
 // Scenarios of the image B top-level testbench, included into tb_top_b
 
+import "DPI-C" function void tb_add_shaped_pulse(input longint sample, input int channels, input real amplitude,
+                                               input real rise, input real decay);
+import "DPI-C" function void tb_add_exact_pulse(input longint sample, input int channels, input real step,
+                                              input real decay);
+import "DPI-C" function void tb_add_train(input longint first, input longint last, input int channels,
+                                        input longint period, input longint stagger, input longint width,
+                                        input int amplitude);
+import "DPI-C" function void tb_noise_channels(input int channels);
+import "DPI-C" function void tb_front_end_gain(input int channel, input int gain);
+import "DPI-C" function longint tb_reset_lost_expected();
+import "DPI-C" function longint tb_restart_index();
+import "DPI-C" function int tb_check_energies(input int channel, input real units_per_code, input int window);
+import "DPI-C" function int tb_check_held(input int channel);
+import "DPI-C" function int tb_check_ratio(input int larger, input int smaller);
+import "DPI-C" function int tb_flags_armed_after_restart(input int channels, input longint after);
+import "DPI-C" function int tb_long_charge_low(input int channel);
+import "DPI-C" function int tb_long_charge_high(input int channel);
+import "DPI-C" function longint tb_spec_count(input string name);
+import "DPI-C" function void tb_keep_held(input int on);
+
 // Channel settings: rise, flat top, fast filter, CFD delay, fraction, threshold, energy delay,
 // decay time constant in samples
 typedef struct {
@@ -61,13 +81,47 @@ function automatic logic [31:0] gain_word(input shaping_t s, input logic [31:0] 
   return 32'(longint'(gain + 0.5));
 endfunction
 
+// PULSE_GATE: pre-gate, short gate, long gate, charge shift
+function automatic logic [31:0] gate_word(input int pre, input int short_gate, input int long_gate, input int shift);
+  return 32'(pre) | (32'(short_gate) << 8) | (32'(long_gate) << 16) | (32'(shift) << 24);
+endfunction
+
+localparam logic [31:0] TYPICAL_GATES = 32'h0228_0804;
+
+// Gates of the 16 standard settings, from the shortest to the widest, with every charge shift
+function automatic logic [31:0] channel_gates(input int channel);
+  case (channel)
+    0:  return gate_word(4, 8, 40, 2);
+    1:  return gate_word(0, 1, 1, 0);
+    2:  return gate_word(31, 63, 255, 3);
+    3:  return gate_word(10, 20, 200, 4);
+    4:  return gate_word(2, 5, 60, 1);
+    5:  return gate_word(16, 12, 12, 2);
+    6:  return gate_word(8, 30, 120, 3);
+    7:  return gate_word(20, 40, 255, 5);
+    8:  return gate_word(1, 3, 25, 0);
+    9:  return gate_word(12, 16, 100, 2);
+    10: return gate_word(6, 10, 80, 1);
+    11: return gate_word(25, 50, 230, 6);
+    12: return gate_word(3, 6, 48, 0);
+    13: return gate_word(18, 24, 160, 7);
+    14: return gate_word(5, 2, 9, 1);
+    default: return gate_word(30, 63, 255, 2);
+  endcase
+endfunction
+
 // Settings are written while the channels are off, and every channel is enabled on a flat
 // input: a write lands at a strobe the host cannot name, and on a flat input that strobe does
 // not matter. Noise starts once the longest shaper span has passed.
 task automatic write_shaping(input int channel, input shaping_t s);
+  write_register(pulse_register(channel, 0), 32'h4);
+  write_settings(channel, s);
+endtask
+
+// The same without touching the enable bit, so that a running channel takes them at its next start
+task automatic write_settings(input int channel, input shaping_t s);
   logic [31:0] polezero;
   polezero = polezero_word(s.decay);
-  write_register(pulse_register(channel, 0), 32'h4);
   write_register(pulse_register(channel, 1), 32'h0080_0008);
   write_register(pulse_register(channel, 2), 32'(s.rise) | (32'(s.flat) << 16));
   write_register(pulse_register(channel, 3), polezero);
@@ -87,8 +141,10 @@ endtask
 task automatic configure_channels(input bit rate_settings);
   shaping_t rate;
   rate = '{40, 10, 4, 2, 128, 800, 48, 40};
-  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
     write_shaping(channel, rate_settings ? rate : channel_shaping(channel));
+    write_register(pulse_register(channel, 11), rate_settings ? TYPICAL_GATES : channel_gates(channel));
+  end
   enable_channels();
 endtask
 
@@ -447,6 +503,13 @@ task automatic case_rate(input realtime span);
            g_sdram[0].u_part.clock_count - clocks_before, occupancy_peak, tb_hits_held_peak());
   check(longint'(sent) == tb_hits_received(), "PULSE_HITS differs from the hits received");
   check(longint'(completed) == tb_hits_produced(), "hits completed differ from the model's");
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    read_register(pulse_register(channel, 10), value);
+    check(value == 0, $sformatf("channel %0d refused %0d hits", channel, value));
+  end
+  $display("rate: gates of 8 and 40 samples from 4 before the time sample, %0d hits completed at their long gate's close, the 24-bit sums of u wrapped %0d times",
+           tb_spec_count("gate_hits"), tb_spec_count("wraps"));
+  check(tb_spec_count("wraps") > 0, "no running sum of u passed 2^23");
   expect_all_hits(20000);
 endtask
 
@@ -548,7 +611,7 @@ task automatic case_settings();
                        4000.0, 600.0, seed));
   #30us;
   for (int round = 0; round < 3; round++)
-    for (int field = 0; field <= 7; field++) begin
+    for (int field = 0; field <= 8; field++) begin
       int       channel;
       shaping_t s;
       channel = random_range(0, 15);
@@ -561,10 +624,11 @@ task automatic case_settings();
         4: value = 32'(s.fast) | (32'(s.cfd_delay) << 8) | (32'(s.fraction) << 16);
         5: value = 32'(s.threshold);
         6: value = energy_word(s, polezero_word(s.decay));
-        default: value = gain_word(s, polezero_word(s.decay));
+        7: value = gain_word(s, polezero_word(s.decay));
+        default: value = channel_gates(random_range(0, 15));
       endcase
       // Whatever the field, the channel stays enabled
-      write_register(pulse_register(channel, field), value);
+      write_register(pulse_register(channel, field == 8 ? 11 : field), value);
       if (verbose) $display("[%0.1f us] channel %0d offset %0d = %08x", $realtime / 1000.0, channel, field, value);
       #(real'(random_range(3, 12)) * 1us);
     end
@@ -612,10 +676,27 @@ endtask
 // the drain must send every held hit before the reset; with pulses still arriving, hits may be
 // lost only at the end of the list.
 
+// PULSE_RESET_LOST against the hits the cover points saw taken into the merge's queues and not
+// sent in full before each processing reset, stepped by the last reset or not
+longint reset_lost_read = 0;
+
+task automatic check_reset_lost(input bit stepped);
+  logic [31:0] value;
+  longint      expected;
+  read_register(16'h8001, value);
+  expected = tb_reset_lost_expected();
+  $display("[%0.1f us] PULSE_RESET_LOST %0d, the cover points count %0d", $realtime / 1000.0, value, expected);
+  check(expected >= 0 && longint'(value) == expected,
+        $sformatf("PULSE_RESET_LOST %0d, %0d hits taken into the merge's queues and not sent in full", value, expected));
+  check(stepped == (longint'(value) > reset_lost_read),
+        $sformatf("PULSE_RESET_LOST went from %0d to %0d", reset_lost_read, value));
+  reset_lost_read = longint'(value);
+endtask
+
 task automatic case_reset_merge();
   logic [31:0] value, cuts;
   int          earlier;
-  longint      lost, held;
+  longint      lost, held, waiting;
   place_adcs(random_skew(), 0.0);
   power_up();
   configure_channels(1'b0);
@@ -637,15 +718,19 @@ task automatic case_reset_merge();
                   tb_hits_held_at_resets()));
   read_register(REG_CTRL_BASE + CTRL_DRAIN_CUTS, value);
   check(value == cuts, $sformatf("CTRL_DRAIN_CUTS %0d after a drain that completed, %0d before", value, cuts));
+  check_reset_lost(0);
 
   // Steady pulses past the drain time-out: the role is never idle, so the drain is cut, the
-  // held hits are lost and counted by the model, and every hit released reaches the host
+  // held hits are lost and counted by the model, and every hit released reaches the host.
+  // Pulses every 200 samples on channel 15 keep its long gate open when the reset comes.
   void'(tb_add_poisson(crate_sample_now() + 100, crate_sample_now() + 120000, 32'hFFFF, 20000.0 * 25.0e-9, 500.0,
                        4000.0, 600.0, seed + 1));
+  tb_add_train(crate_sample_now() + 100, crate_sample_now() + 120000, 1 << 15, 200, 0, 1, 6000);
   #150us;
   earlier = alignments;
   lost    = tb_hits_lost_in_reset();
   held    = tb_hits_held_at_resets();
+  waiting = tb_spec_count("waiting_at_reset");
   write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
   wait_for_alignment(earlier + 1, 3ms);
   read_register(REG_CTRL_BASE + CTRL_DRAIN_CUTS, value);
@@ -653,7 +738,10 @@ task automatic case_reset_merge();
   check(tb_hits_held_at_resets() > held, "no hit held by the merge when a drain was cut by its time-out");
   check(tb_hits_lost_in_reset() == lost, $sformatf("%0d hits released before the cut drain never left the board",
                                                    tb_hits_lost_in_reset() - lost));
-  $display("%0d hits held at the cut drain were lost", tb_hits_held_at_resets() - held);
+  check(tb_spec_count("waiting_at_reset") > waiting, "no hit waiting in a channel when the cut drain ended");
+  $display("%0d hits held at the cut drain were lost, %0d more were waiting in the channels",
+           tb_hits_held_at_resets() - held, tb_spec_count("waiting_at_reset") - waiting);
+  check_reset_lost(1);
   cuts = value;
   #(3ms - 150us);
   drain(3ms);
@@ -678,7 +766,9 @@ task automatic case_reset_merge();
   check(tb_hits_lost_in_reset() == lost && tb_hits_held_at_resets() == held,
         $sformatf("%0d hits lost and %0d held at a reset with the channels off", tb_hits_lost_in_reset() - lost,
                   tb_hits_held_at_resets() - held));
+  check_reset_lost(0);
   drain(3ms);
+  check_role_registers();
   expect_all_hits(100);
 endtask
 
@@ -738,6 +828,257 @@ task automatic case_r1(input int relocks);
 endtask
 
 // ------------------------------------------------------------------
+// Gate charges, each channel in a situation of its own: long gates closing after the energy
+// sample (C2), a short hold under a long gate (C3), one shape at two amplitudes (C4), the pile-up
+// rules on staircases, 16 waiting hits, the shortest and widest gates and saturated charges
+
+import "DPI-C" function int tb_loss_reasons_after_restart(input int channels, input longint after);
+import "DPI-C" function void tb_end_trains(input longint sample);
+
+// Arming steps of 300 then 500 codes, which with kf = 1, D = 1 and alpha = 128 time one sample
+// before they arm: one at the first sample and one at each nonzero spacing after it, then back
+// to the baseline
+task automatic staircase(input int channel, input longint first, input int second, input int third);
+  int spacings [3];
+  spacings = '{0, second, third};
+  for (int k = 0; k < 3; k++) begin
+    if (k > 0 && spacings[k] == 0) break;
+    tb_add_step(first + spacings[k] - 1, 1 << channel, 800 * k + 300);
+    tb_add_step(first + spacings[k], 1 << channel, 800 * k + 800);
+  end
+  tb_add_step(first + second + third + 250, 1 << channel, 0);
+endtask
+
+task automatic case_gates();
+  // Saturation channels 9 to 15: charge shift, level in codes above 8,192 and pre-gate
+  int shift [16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 3, 3, 4};
+  int level [16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 7808, -7892, 7808, -7892, 7808, -7892, -7892};
+  logic [31:0] value;
+  longint      t0;
+  int          failures;
+
+  // The larger of two amplitudes on a low baseline to stay in range, and saturation channels at
+  // the ADC's midpoint for the gain change
+  tb_set_baseline(3, 4000);
+  for (int channel = 9; channel < NUM_CHANNELS; channel++) tb_set_baseline(channel, 8192);
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  tb_noise_channels(32'h0180);
+  tb_hit_log(1);
+  tb_keep_held(1);
+
+  // C2 with a 50 us decay on channels 0 and 1, C3 on 2, C4 on 3 and 4
+  write_shaping(0, '{40, 20, 4, 2, 128, 600, 50, 2000});
+  write_register(pulse_register(0, 11), gate_word(3, 10, 160, 2));
+  write_shaping(1, '{160, 40, 8, 4, 128, 1024, 180, 2000});
+  write_register(pulse_register(1, 11), gate_word(4, 12, 255, 3));
+  write_shaping(2, '{40, 10, 4, 2, 128, 800, 48, 40});
+  write_register(pulse_register(2, 1), 32'h0020_0004);
+  write_register(pulse_register(2, 11), gate_word(2, 10, 200, 0));
+  for (int channel = 3; channel <= 4; channel++) begin
+    write_shaping(channel, '{24, 8, 4, 1, 128, 1000, 30, 30});
+    write_register(pulse_register(channel, 11), gate_word(2, 6, 60, 0));
+  end
+
+  // Staircases with a long gate of 20 on channel 5, steps every 8 samples under gates of 255 on 6
+  write_shaping(5, '{4, 2, 1, 1, 128, 400, 10, 100});
+  write_register(pulse_register(5, 11), gate_word(2, 5, 20, 0));
+  write_shaping(6, '{4, 2, 2, 2, 128, 300, 10, 100});
+  write_register(pulse_register(6, 11), gate_word(1, 8, 255, 4));
+
+  // Gates of one sample from P = 31, and fields of 0 that act as 1
+  write_shaping(7, channel_shaping(6));
+  write_register(pulse_register(7, 11), gate_word(31, 1, 1, 0));
+  write_shaping(8, channel_shaping(10));
+  write_register(pulse_register(8, 11), gate_word(0, 0, 0, 0));
+
+  // Four times the front end's gain, changed while the channel's code is 8,192 so that the
+  // sample is zero whichever gain applies, and the widest gates
+  for (int channel = 9; channel < NUM_CHANNELS; channel++) begin
+    write_register(REG_PROC_BASE + PROC_CHANNEL + 16'(16 * channel) + 16'(PROC_CH_GAIN), 32'hFFFF);
+    tb_front_end_gain(channel, 32'hFFFF);
+    write_shaping(channel, '{4, 2, 2, 2, 128, 200, 10, 100});
+    write_register(pulse_register(channel, 11), gate_word(channel % 2 ? 0 : 31, 63, 255, shift[channel]));
+  end
+
+  // Restorer off where u must be the sample itself
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    write_register(pulse_register(channel, 0), channel == 5 || channel == 6 || channel >= 9 ? 32'h1 : 32'h5);
+  tb_noise_from(crate_sample_now() + 1500);
+  #40us;
+  t0 = crate_sample_now() + 500;
+
+  for (int k = 0; k < 3; k++) begin
+    real height;
+    height = k == 0 ? 1000.0 : k == 1 ? 2500.0 : 4000.0;
+    tb_add_exact_pulse(t0 + 3000 * k, 1 << 0, height, 2000.0);
+    tb_add_exact_pulse(t0 + 3000 * k + 7, 1 << 1, height, 2000.0);
+    tb_add_pulse(t0 + 2500 * k + 100, 1 << 2, 4000.0, 40.0);
+    tb_add_shaped_pulse(t0 + 1500 * k + 50, 1 << 3, 10000.0, 2.0, 30.0);
+    tb_add_shaped_pulse(t0 + 1500 * k + 50, 1 << 4, 1000.0, 2.0, 30.0);
+  end
+  tb_add_exact_pulse(t0 + 9000, 1 << 0, 3000.0, 2000.0);
+  tb_add_exact_pulse(t0 + 9070, 1 << 0, 1500.0, 2000.0);
+  tb_add_exact_pulse(t0 + 9007, 1 << 1, 3000.0, 2000.0);
+  tb_add_exact_pulse(t0 + 9207, 1 << 1, 1500.0, 2000.0);
+
+  staircase(5, t0 + 200, 15, 0);
+  staircase(5, t0 + 800, 19, 0);
+  staircase(5, t0 + 1400, 20, 0);
+  staircase(5, t0 + 2000, 21, 0);
+  staircase(5, t0 + 2600, 5, 10);
+  for (int k = 0; k < 18; k++) tb_add_step(t0 + 200 + 8 * k, 1 << 6, 450 * (k + 1));
+  tb_add_step(t0 + 600, 1 << 6, 0);
+  tb_add_step(t0 + 1200, 1 << 6, 450);
+  tb_add_step(t0 + 1500, 1 << 6, 0);
+  void'(tb_add_poisson(t0, t0 + 10000, 32'h0180, 30000.0 * 25.0e-9, 500.0, 4000.0, 600.0, seed));
+
+  for (int channel = 9; channel < NUM_CHANNELS; channel++) begin
+    longint bump;
+    bump = t0 + 1500 + 40 * channel;
+    tb_add_step(t0, 1 << channel, level[channel]);
+    tb_add_step(bump, 1 << channel, level[channel] + 200);
+    tb_add_step(bump + 2, 1 << channel, level[channel]);
+    tb_add_step(t0 + 3000, 1 << channel, 0);
+  end
+
+  while (crate_sample_now() < t0 + 10500) #20us;
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(100);
+
+  // C2: isolated pulses within one unit of four per code of step
+  failures = tb_check_energies(0, 4.0, 6) + tb_check_energies(1, 4.0, 6);
+  check(failures == 0, $sformatf("%0d energies of long-gate hits not within one unit of their step", failures));
+  check(tb_spec_count("gate_hits") >= 10, $sformatf("%0d hits completed at their long gate's close",
+                                                    tb_spec_count("gate_hits")));
+
+  // C3 and C4
+  check(tb_check_held(2) == 0, "input baseline or long charge of the short-hold channel");
+  check(tb_check_ratio(3, 4) == 0, "short-to-long ratios of one shape at two amplitudes");
+
+  // Pile-up, including a gate opening over the tail of a completed hit, and 16 waiting hits
+  check(tb_spec_count("tail_marks") >= 1, "no hit marked for a gate over the tail of a completed hit");
+  check(tb_spec_count("sixteen_waiting") >= 2, $sformatf("%0d armings found 16 hits waiting, 2 expected",
+                                                         tb_spec_count("sixteen_waiting")));
+  check(tb_expected_hits(6) == 17, $sformatf("channel 6 completed %0d hits, 17 expected", tb_expected_hits(6)));
+
+  // Saturation at both ends for shifts 0, 1 and 3, none at shift 4, and the 24-bit sum wrapping
+  for (int channel = 9; channel < 15; channel++)
+    if (level[channel] > 0)
+      check(tb_long_charge_high(channel) == 524287, $sformatf("channel %0d: highest long charge %0d at shift %0d",
+                                                             channel, tb_long_charge_high(channel), shift[channel]));
+    else
+      check(tb_long_charge_low(channel) == -524288, $sformatf("channel %0d: lowest long charge %0d at shift %0d",
+                                                             channel, tb_long_charge_low(channel), shift[channel]));
+  check(tb_long_charge_low(15) > -524288 && tb_long_charge_low(15) < -400000,
+        $sformatf("channel 15: lowest long charge %0d at shift 4", tb_long_charge_low(15)));
+  check(tb_spec_count("wraps") > 0, "no 24-bit sum of u wrapped");
+  $display("gates: %0d model hits checked against the equations, %0d at their long gate's close, %0d marked for a gate over an earlier tail, %0d armings with 16 waiting, %0d wraps of the 24-bit sum",
+           tb_spec_count("hits"), tb_spec_count("gate_hits"), tb_spec_count("tail_marks"),
+           tb_spec_count("sixteen_waiting"), tb_spec_count("wraps"));
+endtask
+
+// ------------------------------------------------------------------
+// Gates interrupted: a sync-in inside the gates of every channel, settings written while gates
+// are open (they act only at the next start, here the recovery), both ADC clocks stopping with
+// long gates open past their energy samples, then C5 after the restart: E = 6, k = 4, l = 8,
+// kf = 2, D = 1, P = 20 and one-sample pulses every 16 samples, one channel later than the one
+// before, so that exactly one channel arms ten samples after restart_index. A second loss with
+// P = 31 lets gates reach before the channels' start.
+
+task automatic lose_clocks_at(input longint sample);
+  int      earlier;
+  real     phase, skew;
+  realtime give_up;
+  while (crate_sample_now() < sample) #25ns;
+  earlier = alignments;
+  phase   = random_phase();
+  skew    = random_skew();
+  fork
+    adc_l.lose_clock(30.0e6, phase);
+    adc_r.lose_clock(30.0e6, phase + skew);
+  join
+  give_up = $realtime + 3ms;
+  wait (alignments > earlier || $realtime > give_up);
+  check(alignments > earlier, "samples not aligned again after the clock loss");
+endtask
+
+task automatic write_c5(input int pre_gate);
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    write_settings(channel, '{4, 4, 2, 1, 128, 500, 6, 100});
+    write_register(pulse_register(channel, 11), gate_word(pre_gate, 4, 8, 0));
+    write_register(pulse_register(channel, 0), 32'h1);
+  end
+endtask
+
+task automatic case_gate_faults();
+  longint t0, stop;
+  int     reasons, flags;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_SYNC_ENABLE));
+  tb_noise_channels(0);
+  tb_hit_log(1);
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    write_shaping(channel, '{16, 4, 2, 2, 128, 400, 20, 60});
+    write_register(pulse_register(channel, 11), gate_word(5 + channel, 10 + channel, 160 + 6 * channel, 2));
+    write_register(pulse_register(channel, 0), channel % 2 ? 32'h1 : 32'h5);
+  end
+  #40us;
+
+  // Sync-in 100 samples after pulses on every channel, inside every long gate
+  t0 = crate_sample_now() + 200;
+  tb_add_pulse(t0, 32'hFFFF, 2500.0, 60.0);
+  while (crate_sample_now() < t0 + 124) #25ns;
+  sync_in = 1'b1;
+  #200ns;
+  sync_in = 1'b0;
+
+  // New settings written while pulses every 200 samples keep gates open; they act at the restart
+  t0 = crate_sample_now() + 2000;
+  for (int k = 0; k < 40; k++) tb_add_pulse(t0 + 200 * k, 32'hFFFF, 1500.0 + 20.0 * k, 60.0);
+  while (crate_sample_now() < t0 + 300) #1us;
+  write_c5(20);
+
+  // The clocks stop 150 samples after pulses on every channel, past their energy samples and
+  // inside their long gates; after the restart the trains give every channel a pulse
+  stop = crate_sample_now() + 400;
+  tb_add_pulse(stop - 150, 32'hFFFF, 3000.0, 60.0);
+  tb_add_train(stop + 1000, stop + 2000000, 32'hFFFF, 16, 1, 1, 2000);
+  lose_clocks_at(stop + 24);
+  tb_end_trains(crate_sample_now() + 40);
+  #150us;
+  check(tb_spec_count("truncated_open") >= 16, $sformatf("%0d hits closed by the fault after their energy sample",
+                                                        tb_spec_count("truncated_open")));
+
+  // C5: the arming ten samples after restart_index is flagged by its pre-gate alone
+  flags   = tb_flags_armed_after_restart(32'hFFFF, 10);
+  reasons = tb_loss_reasons_after_restart(32'hFFFF, 10);
+  $display("arming ten samples after restart_index: flags %02x, clock-loss reasons %0d", flags, reasons);
+  check(flags >= 0 && (flags & (1 << FLAG_CLOCK_LOSS)) != 0, "the arming ten samples after restart_index has no FLAG_CLOCK_LOSS");
+  check(reasons == 2, $sformatf("clock-loss reasons %0d for the arming ten samples after restart_index, the pre-gate alone (2) expected",
+                                reasons));
+
+  // Pre-gates of 31 reaching before the start at the next restart
+  write_c5(31);
+  stop = crate_sample_now() + 200;
+  tb_add_train(stop + 1000, stop + 2000000, 32'hFFFF, 16, 1, 1, 2000);
+  lose_clocks_at(stop);
+  tb_end_trains(crate_sample_now() + 40);
+  #150us;
+  check(tb_spec_count("before_start") >= 1, "no gate reached before a channel's start");
+  drain(3ms);
+  check_role_registers();
+  expect_all_hits(100);
+  check(tb_spec_count("sync_in_gate") >= 16, $sformatf("%0d hits with a sync-in inside their gates",
+                                                      tb_spec_count("sync_in_gate")));
+  $display("gate faults: %0d hits checked against the equations, %0d closed by a fault after their energy sample, %0d with a sync-in inside their gates, %0d with gates before their start",
+           tb_spec_count("hits"), tb_spec_count("truncated_open"), tb_spec_count("sync_in_gate"),
+           tb_spec_count("before_start"));
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -755,6 +1096,8 @@ task automatic run_case(input string name);
     "settings":     case_settings();
     "syncclose":    case_sync_close();
     "resetmerge":   case_reset_merge();
+    "gates":        case_gates();
+    "gatefaults":   case_gate_faults();
     default:        fail({"unknown case ", name});
   endcase
 endtask

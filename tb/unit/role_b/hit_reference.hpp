@@ -8,6 +8,7 @@
 #include <cstdlib>
 #include <deque>
 #include <functional>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -209,6 +210,16 @@ class SpecCheck {
   uint64_t gate_hits = 0;  // hits whose long gate closed after their energy sample
   uint64_t held_samples_checked = 0;
   uint64_t sixteen_waiting = 0;  // armings that found 16 hits waiting
+  uint64_t gate_marks = 0;       // marked by the gate rule and by no other
+  uint64_t tail_marks = 0;       // of those, with every earlier hit completed at its arming
+  uint64_t truncated_open = 0;   // closed by a fault after their energy sample
+  uint64_t sync_in_gate = 0;     // a sync-in between the time sample and the long gate's end
+  uint64_t before_start = 0;     // gates opening before the channel's start
+  uint64_t waiting_at_reset = 0; // armed hits a processing reset or a stop dropped
+
+  // Why a hit carries FLAG_CLOCK_LOSS, by channel and arming sample
+  enum Reason : unsigned { SPAN = 1, GATE = 2, BASELINE = 4, FAULT = 8 };
+  std::map<std::pair<unsigned, uint64_t>, unsigned> loss_reasons;
   std::array<uint64_t, CHANNELS> wraps{};  // wraps of a 24-bit running sum of u
   std::array<int64_t, CHANNELS> sum_peak{};
 
@@ -223,12 +234,18 @@ class SpecCheck {
   std::vector<Held> held;
 
   void reset() {
-    for (auto& channel : channels_) channel.running = false;
+    for (auto& channel : channels_) {
+      if (channel.running)
+        for (const Arm& arm : channel.arms) waiting_at_reset += !arm.resolved;
+      channel.running = false;
+    }
   }
 
   void sample(unsigned c, const dgtz::PulseRegisters& written, const Strobe& in, const dgtz::PulseProbe& probe) {
     Channel& ch = channels_[c];
     if (!written.enable) {
+      if (ch.running)
+        for (const Arm& arm : ch.arms) waiting_at_reset += !arm.resolved;
       ch.running = false;
       return;
     }
@@ -357,26 +374,47 @@ class SpecCheck {
 
     // Pile-up: an arming while it waits, an earlier arming in its energy span or in reach of its gates
     uint64_t k_l = s.rise_samples() + s.gap_samples();
-    bool marked = false;
+    bool later = false, span_rule = false, gate_rule = false;
     const Arm* previous = nullptr;
     for (const Arm& arm : ch.arms) {
       if (int64_t(arm.index) < a) previous = &arm;
-      if (int64_t(arm.index) > a && int64_t(arm.index) <= now) marked = true;
+      if (int64_t(arm.index) > a && int64_t(arm.index) <= now) later = true;
     }
     if (previous) {
       int64_t before = int64_t(previous->index);
-      if (before >= energy_sample - int64_t(k_l) + 1) marked = true;
-      if (before >= t - int64_t(g.long_length) + 1) marked = true;
+      span_rule = before >= energy_sample - int64_t(k_l) + 1;
+      gate_rule = before >= t - int64_t(g.long_length) + 1;
     }
+    bool marked = later || span_rule || gate_rule;
     if (bool(hit.flags & dgtz::FLAG_PILEUP) != marked)
       fail(hit, std::string(marked ? "not marked" : "marked") + " pile-up against the rules (previous arming " +
                     (previous ? std::to_string(previous->index) : std::string("none")) + ")");
+    if (gate_rule && !later && !span_rule) {
+      ++gate_marks;
+      bool waited = false;
+      for (const Opened& earlier : ch.opened) waited = waited || earlier.completion >= uint64_t(a);
+      if (!waited) ++tail_marks;
+    }
+    if (truncated && now > energy_sample) ++truncated_open;
+    if (!truncated && first < int64_t(ch.start)) ++before_start;
+    if (!truncated) {
+      const Sample* at_time = find(ch, t);
+      const Sample* at_end = find(ch, first + int64_t(g.long_length) - 1);
+      if (at_time && at_end && at_time->epoch != at_end->epoch) ++sync_in_gate;
+    }
 
     // Clock loss: the span from the gate's first sample, the energy baseline or the fault
     int64_t span_start = std::min({energy_sample - int64_t(k_l) + 1,
                                    a - 2 * int64_t(s.fast_samples()) - int64_t(s.cfd_samples()), first});
     bool loaded = ch.loaded && int64_t(ch.first_quiet) < energy_sample;
     bool clock_loss = truncated || span_start < int64_t(in.restart_index) || !loaded;
+    if (clock_loss) {
+      int64_t restart = int64_t(in.restart_index);
+      unsigned why = (truncated ? FAULT : 0) | (loaded ? 0 : BASELINE) | (first < restart ? GATE : 0) |
+                     (std::min(energy_sample - int64_t(k_l) + 1, a - 2 * int64_t(s.fast_samples()) -
+                                                                     int64_t(s.cfd_samples())) < restart ? SPAN : 0);
+      loss_reasons[{c, hit.arm_index}] = why;
+    }
     if (bool(hit.flags & dgtz::FLAG_CLOCK_LOSS) != clock_loss)
       fail(hit, std::string(clock_loss ? "no" : "a") + " FLAG_CLOCK_LOSS with its span from sample " +
                     std::to_string(span_start) + ", restart_index " + std::to_string(in.restart_index));
@@ -500,7 +538,8 @@ class HitReference {
   size_t held_peak = 0;
   std::vector<std::string> errors;
   SpecCheck spec;
-  std::vector<dgtz::Hit> log;  // received hits as the model has them, kept while keep_log is set
+  std::vector<dgtz::Hit> log;       // received hits as the model has them, kept while keep_log is set
+  std::vector<dgtz::Hit> released;  // every hit the model's merge released meanwhile
   bool keep_log = false;
   std::vector<dgtz::Hit> completed_now;  // hits completed at the latest strobe, in channel order
 
@@ -595,6 +634,7 @@ class HitReference {
     Segment& segment = segments_.back();
     for (const dgtz::Hit& hit : out) {
       segment.list.push_back(hit);
+      if (keep_log) released.push_back(hit);
       ++produced;
       ++sent;
       if (hit.flags & dgtz::FLAG_CLOCK_LOSS) ++flagged_clock_loss;
