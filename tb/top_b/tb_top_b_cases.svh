@@ -880,7 +880,8 @@ task automatic case_gates();
     write_register(pulse_register(channel, 11), gate_word(2, 6, 60, 0));
   end
 
-  // Staircases with a long gate of 20 on channel 5, steps every 8 samples under gates of 255 on 6
+  // Staircases with a long gate of 20 on channel 5, steps every 14 samples under gates of 255 on 6:
+  // the 17th to 19th arm while 16 hits wait, and the 20th opens as the first gate closes
   write_shaping(5, '{4, 2, 1, 1, 128, 400, 10, 100});
   write_register(pulse_register(5, 11), gate_word(2, 5, 20, 0));
   write_shaping(6, '{4, 2, 2, 2, 128, 300, 10, 100});
@@ -927,7 +928,7 @@ task automatic case_gates();
   staircase(5, t0 + 1400, 20, 0);
   staircase(5, t0 + 2000, 21, 0);
   staircase(5, t0 + 2600, 5, 10);
-  for (int k = 0; k < 18; k++) tb_add_step(t0 + 200 + 8 * k, 1 << 6, 450 * (k + 1));
+  for (int k = 0; k < 20; k++) tb_add_step(t0 + 200 + 14 * k, 1 << 6, 400 * (k + 1));
   tb_add_step(t0 + 600, 1 << 6, 0);
   tb_add_step(t0 + 1200, 1 << 6, 450);
   tb_add_step(t0 + 1500, 1 << 6, 0);
@@ -945,7 +946,7 @@ task automatic case_gates();
   while (crate_sample_now() < t0 + 10500) #20us;
   drain(3ms);
   check_role_registers();
-  expect_all_hits(100);
+  expect_all_hits(70);
 
   // C2: isolated pulses within one unit of four per code of step
   failures = tb_check_energies(0, 4.0, 6) + tb_check_energies(1, 4.0, 6);
@@ -959,9 +960,9 @@ task automatic case_gates();
 
   // Pile-up, including a gate opening over the tail of a completed hit, and 16 waiting hits
   check(tb_spec_count("tail_marks") >= 1, "no hit marked for a gate over the tail of a completed hit");
-  check(tb_spec_count("sixteen_waiting") >= 2, $sformatf("%0d armings found 16 hits waiting, 2 expected",
+  check(tb_spec_count("sixteen_waiting") >= 3, $sformatf("%0d armings found 16 hits waiting, 3 expected",
                                                          tb_spec_count("sixteen_waiting")));
-  check(tb_expected_hits(6) == 17, $sformatf("channel 6 completed %0d hits, 17 expected", tb_expected_hits(6)));
+  check(tb_expected_hits(6) == 18, $sformatf("channel 6 completed %0d hits, 18 expected", tb_expected_hits(6)));
 
   // Saturation at both ends for shifts 0, 1 and 3, none at shift 4, and the 24-bit sum wrapping
   for (int channel = 9; channel < 15; channel++)
