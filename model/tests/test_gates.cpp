@@ -207,9 +207,10 @@ TEST_CASE(gate_before_start_reads_zero) {
   std::vector<int32_t> samples(80, 0);
   for (unsigned n = 2; n < 12; ++n) samples[n] = 1000 + 10 * int32_t(n);
 
-  // The first run fills every line with a level, then the processor stops and starts again
+  // A first run longer than any history line fills them all, then the processor stops and
+  // starts again
   Run run(registers);
-  for (unsigned n = 0; n < 300; ++n) run.step(n % 7 == 0 ? 3000 : 0);
+  for (unsigned n = 0; n < 5000; ++n) run.step(n % 7 == 0 ? 3000 : 0);
   run.processor.registers.enable = false;
   run.step(0);
   run.processor.registers.enable = true;
