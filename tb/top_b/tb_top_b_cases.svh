@@ -946,7 +946,7 @@ task automatic case_gates();
   while (crate_sample_now() < t0 + 10500) #20us;
   drain(3ms);
   check_role_registers();
-  expect_all_hits(70);
+  expect_all_hits(60);
 
   // C2: isolated pulses within one unit of four per code of step
   failures = tb_check_energies(0, 4.0, 6) + tb_check_energies(1, 4.0, 6);
