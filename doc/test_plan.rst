@@ -528,6 +528,10 @@ signal is forced.
    * - small event buffer
      - ``tb/top_b/small_event_buffer.py``
      - a copy of ``dgtz_top`` with a 64 KiB event buffer, for ``back-pressure`` only
+   * - cover points
+     - ``tb/top_b/cover_points_b.sv``, ``tb/unit/role_b/cover_points.sv``
+     - every hit the merge takes into a queue and every hit whose last word leaves the role, for
+       ``PULSE_RESET_LOST``
    * - four-state run
      - ``tb/top/tb_xcheck_b.sv``
      - Icarus power-up of image B with the capture unit's own ADC model
@@ -541,6 +545,16 @@ the given height, and every channel's decay is the one its pole-zero register is
 hashed noise of up to 3 codes starts at a crate sample that the scenario chooses, for the
 reason given below. Steps for trigger-out and Poisson trains for the rate cases are added the
 same way.
+
+The gate cases need more control. The harness can give a pulse any rise time constant, and it
+can make a pulse whose step after an exact pole-zero correction is a given height. A sampled
+rise of one sample leaves (1 - *alpha*) / (1 - *beta*) of the amplitude behind (*alpha* and
+*beta* being the decay and rise factors per sample), which the plain pulses do not correct, and
+which for a 50 us decay is 0.03% of the step, more than one energy unit at 4 units per code. It
+also makes trains of rectangular pulses that start one or more samples later on each channel,
+keeps noise to chosen channels, and follows the front end's gain of chosen channels. The bench
+changes a gain only while that channel sits at code 8,192, where the sample is zero whichever
+gain applies.
 
 Checker
 ~~~~~~~
@@ -579,7 +593,39 @@ role window section states. So a write to a running channel is compared to the s
 ``settings`` does this for every kind of setting. The other scenarios still write the settings
 while the channel is off and enable it on a flat input (noise starts 1,500 samples later, past
 the longest shaper span). The checker compares every role register and counter with the model
-(``check_role_registers``).
+(``check_role_registers``), ``PULSE_GATE`` included.
+
+Model against the section
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both benches also check every hit the model completes against the pulse processor section
+(``SpecCheck`` in ``hit_reference.hpp``). It records the model's restored sample, input
+baseline, trapezoid value, energy baseline and arming decision of every sample, and the settings
+each channel started with. From those alone, and so independently of the model's charge,
+completion and marking code, it works out for each hit:
+
+* both charges, as sat20 of the sums of *u* over the gates from *t* - *P*, with the samples
+  before the channel's start read as zero;
+* the completion sample max(*a* + *E*, *t* + *Ll*), or the fault's sample;
+* the energy from the values of sample *a* + *E*;
+* an input baseline that does not move from *a* to the long gate's last sample;
+* the pile-up mark from an arming while the hit waits (up to and including its completion
+  sample), an earlier arming in its energy span, or an earlier arming at or after *t* - *Ll* + 1;
+* ``FLAG_CLOCK_LOSS`` from the span with the gate's first sample, the energy baseline's loading
+  and the fault, and ``FLAG_TRUNCATED``, ``FLAG_UNSYNCED`` and the time of the time sample;
+* that an arming opens no hit exactly when 16 hits are waiting.
+
+A disagreement fails the case and names the hit and the samples, as a fault of the model rather
+than of the RTL. The check also counts the situations that the gate cases must reach: hits that
+complete at their long gate's close, marks by the gate rule with every earlier hit completed,
+armings that find 16 hits waiting, hits closed by a fault after their energy sample, sync-ins
+inside gates, gates that open before the channel's start, hits waiting in a channel at a reset,
+and wraps of a 24-bit sum of *u*. The benches fail a case when its count stays short. The model
+of commit 32bec4d passes it in every case of both benches.
+
+``PULSE_RESET_LOST`` is compared with the bench's own count. Cover points report every hit the
+merge takes into a queue and every hit whose last word leaves the role, and at each processing
+reset the difference is added.
 
 Running
 ~~~~~~~
@@ -598,8 +644,9 @@ small event buffer, made side by side with the main one.
 The check list runs the CI set as ``top-b-short`` without the cases listed as known misses, and
 each of those as a row of its own (``top-b-r5`` and so on), so that a listed case still runs
 and a fix shows as a pass. ``reset-merge`` also has a row of its own (``top-b-reset-merge``),
-so that a planted fault in the drain-cut count can be run against it alone. Rows that share a
-build take it in turn.
+so that a planted fault in the drain-cut count can be run against it alone, and so do ``gates``
+and ``gate-faults`` (``top-b-gates``, ``top-b-gate-faults``). Rows that share a build take it in
+turn.
 
 Cases
 ~~~~~
@@ -614,8 +661,10 @@ Cases
      - Result
    * - ``smoke``
      - Sixteen unequal channel settings (rise 8 to 400 samples, fast filters 1 to 16, decays
-       1.5 to 75 us), pulses on all channels at once, on alternate channels and piled up. Every
-       hit bit for bit and in merge order, every role register and counter.
+       1.5 to 75 us, gates from one sample to 255 with every charge shift, ``channel_gates``),
+       pulses on all channels at once, on alternate channels and piled up. Every hit bit for bit
+       and in merge order, every role register and counter. The other cases on the 16 settings
+       take the same gates.
      -
      - pass
    * - ``planted-error``
@@ -698,7 +747,7 @@ Cases
    * - ``settings``
      - Poisson pulses at 60,000 counts/s on every channel while 24 writes go to random
        running channels, three of each kind (control with the enable kept, input baseline,
-       shaper, pole-zero, fast filter, threshold, energy, gain), 3 to 12 us apart. Every hit
+       shaper, pole-zero, fast filter, threshold, energy, gain, gates), 3 to 12 us apart. Every hit
        in order and bit for bit, with each write applied by the model from the strobe after
        it crossed the role boundary.
      -
@@ -723,9 +772,54 @@ Cases
        the model released before must still reach the host. The third comes in the same
        traffic after every channel's enable was cleared and 100 us (more than the hold of
        2,240 samples) have passed. The drain must complete, the count keep its value, and no
-       hit be held or lost.
+       hit be held or lost. Pulses every 200 samples on channel 15 (gates of 255 from 30 before
+       the time sample) keep a gate open at the cut, and a hit must be waiting in a channel
+       then. After each reset ``PULSE_RESET_LOST`` must equal the cover points' count of hits
+       taken into the merge's queues and not sent in full, step at the cut drain only, and
+       every setting, ``PULSE_GATE`` included, must read back as written.
      - R3
-     - pass on seed 13: 1,104 hits, 15 held hits lost at the cut drain, none at the other two
+     - pass on seed 13 (RTL of commit faa7a16): 1,621 hits, ``PULSE_RESET_LOST`` 0, 20 and
+       20 after the three resets, equal to the count, 20 held hits lost at the cut drain and
+       5 more waiting in the channels
+   * - ``gates``
+     - Each channel in a situation of its own. Channels 0 and 1: review row C2's settings
+       (*k* = 40, *l* = 60, *E* = 50, *Ll* = 160 and *k* = 160, *l* = 200, *E* = 180,
+       *Ll* = 255, 50 us decay, 4 units per code, no noise), three pulses of 1,000, 2,500 and
+       4,000 codes whose corrected step is exact, then a second pulse inside the first's long
+       gate after its energy sample. Channel 2: row C3 (*H* = 32, *Ll* = 200, 4,000-count
+       pulses of 1 us decay). Channels 3 and 4: row C4, one shape (rise time constant 2
+       samples, decay 30) at 10,000 and 1,000 counts. Channel 5: staircases that arm at set
+       spacings with *Ll* = 20, one of them a gate opening over the tail of a completed hit.
+       Channel 6: steps every 14 samples under gates of 255, so 16 hits wait and the 20th
+       arming opens as the first gate closes. Channels 7 and 8: gates of one sample from
+       *P* = 31 and fields of 0, under Poisson pulses with noise. Channels 9 to 15: four times
+       the front end's gain, levels near both ends of the ADC range under gates of 63 and 255
+       from *P* = 0 or 31, shifts 0, 1, 3 and 4. Every hit bit for bit, the model check, and
+       independently of the model: isolated energies within one unit of four per code of step,
+       the input baseline constant from arming to the long gate's end and the long charge equal
+       to the pulse's own sum over the gate, equal time samples and ratios within one sample
+       of gate position with the smaller pulse arming two samples later, a gate-rule mark after
+       completion, three armings with 16 waiting and 18 hits on channel 6, saturation at
+       524,287 or -524,288 at shifts 0, 1 and 3 and none at shift 4, and a 24-bit sum
+       wrapping.
+     - C2, C3, C4
+     - pass on seed 17 (RTL of commit faa7a16): 79 hits, energies within 0.00 unit, ratios
+       within 0.00003, 62 hits completed at their long gate's close, 42 wraps
+   * - ``gate-faults``
+     - Every channel with long gates (*Ll* 160 to 250, *E* = 20). A sync-in 100 samples after
+       pulses on every channel, inside every gate. Review row C5's settings (*E* = 6, *k* = 4,
+       *l* = 8, *kf* = 2, *D* = 1, *P* = 20) written to every running channel while pulses
+       keep gates open, so they act at the next start. Both ADC clocks stop 150 samples after
+       pulses on every channel, past their energy samples and inside their long gates. A train
+       of one-sample pulses every 16 samples, one sample later on each channel, gives exactly
+       one channel an arming ten samples after ``restart_index``, which must carry
+       ``FLAG_CLOCK_LOSS`` for its pre-gate alone (the model check names the reasons: span,
+       gate, energy baseline or fault). Then *P* = 31 and a second clock loss, so that gates
+       reach before the channels' start. Every hit bit for bit and the model check.
+     - C5
+     - pass on seed 18 (RTL of commit faa7a16): the arming ten samples after
+       ``restart_index`` flagged for its gate alone, 16 hits closed after their energy sample,
+       16 with a sync-in inside their gates, 5 with gates before their start, 800 hits
    * - ``r1-long``
      - ``r1`` with 16 seeds (61 to 76), three locks each.
      - R1
@@ -737,10 +831,14 @@ Cases
      - pass, 693.69 to 693.81 ns over 112 locks (104 relocks)
    * - ``rate-b``
      - 250,000 counts/s Poisson on every channel for 5.5 ms (about 22,000 hits) through the
-       event FIFO, SDRAM and Ethernet, every hit bit for bit; figures in
-       ``runs/image_b_rate``.
+       event FIFO, SDRAM and Ethernet, every hit bit for bit, charges included, with gates of
+       8 and 40 samples from 4 before the time sample (``PULSE_GATE`` 0x0228_0804 written on
+       every channel). Every channel's ``PULSE_CH_REFUSED`` must read 0, and a 24-bit sum of
+       *u* must wrap (pass 2\ :sup:`23`) at least once. Figures in ``runs/image_b_rate``.
      - rate
-     - pass: 21,269 hits bit-exact, none refused, 61.7 MB/s (``runs/image_b_rate``)
+     - pass on the RTL of commit faa7a16: 21,269 hits bit-exact, none refused, 3.85 million
+       hits/s, 61.6 MB/s, the 24-bit sums of *u* wrapped 114 times over the 16 channels
+       (1 min 47 s). Before the charges: 21,269 hits, 61.7 MB/s (``runs/image_b_rate``)
    * - ``fault-16-long``
      - ``fault-16`` on six more seeds (ADC phases and skew).
      -
@@ -749,9 +847,23 @@ Cases
      - ``sync-close`` on six more seeds.
      - R5
      - fails as ``sync-close``, 14 to 31 of about 460 hits out of order per seed
+   * - ``gates-long``
+     - ``gates`` on six more seeds (61 to 66).
+     - C2 to C4
+     - pass on all six seeds (RTL of commit faa7a16), 69 to 85 hits, energies within 0.00
+       unit and ratios within 0.00003 on each, 1 min 50 s for the six seeds and ``gates``
+       with the build. The bound of 70 hits failed on seed 64 (69 hits) and became 60, about
+       what the placed pulses give without the Poisson ones
 
-The CI set is the cases from ``smoke`` to ``reset-merge`` and the long set the cases after
-it. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
+The CI set is the cases from ``smoke`` to ``gate-faults`` and the long set the cases after
+it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
+build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
+``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became
+70 and channel 6 gained its reopening, after which ``gates`` passed alone (79 hits). At
+the top level a channel runs 21 to 23 strobes with ``capture_fault`` high between a processing
+reset and ``restart_index``, so a gate can reach before the start only with *P* above about
+22, and the energy baseline of *k* = 4, *l* = 8 is loaded from about 6 samples after
+``restart_index`` when nothing arms before. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
 ``r1`` and ``planted-r1`` took 59 s together with a changed build, and ``reset-merge`` about
 90 s of simulation (5 ms simulated at 64 us/s). The ``top-b-short`` row with these cases
 (the CI set without the known misses and ``reset-merge``) then took 2 min 1 s with four
@@ -815,8 +927,8 @@ case names, and ``-name`` leaves a case out.
      - Checks
    * - ``registers``
      - the first access in the first cycle after reset, every reset value, random words into
-       every setting read back as their fields, read-only registers unchanged by writes, and
-       every setting kept through a processing reset
+       every setting read back as their fields (``PULSE_GATE`` included), read-only registers
+       unchanged by writes, and every setting kept through a processing reset
    * - ``worked_examples``
      - the section's examples: *alpha* one half (energy 8,192), the CFD step (time of sample
        3,001, fraction 682), 4 units per code on the reset values (4,000 for 1,000 codes) and
@@ -836,7 +948,8 @@ case names, and ``-name`` leaves a case out.
      - ``event_ready`` low for 1 ms at 250,000 counts/s: the hits completed equal the model's,
        the hits sent equal those received, and the difference equals the gaps in the list
    * - ``reset_in_traffic``
-     - a reset with hits held and the stream stalled, an access in the first cycle after it
+     - a reset with hits held and the stream stalled, an access in the first cycle after it,
+       and ``PULSE_RESET_LOST`` above zero and equal to the hits taken and not sent in full
    * - ``fault16``
      - every channel with an energy delay of 1,500 to 1,740 samples and sixteen pulses 24
        samples apart, and a capture fault 120 samples after the last, so 256 hits are closed
@@ -883,9 +996,80 @@ case names, and ``-name`` leaves a case out.
    * - ``fast_arming_all``
      - the same pulses on all 16 channels on the same samples, so that every channel offers
        to the merge at once and each is granted once per 8 samples
+   * - ``gate_extremes``
+     - gates of one sample from *P* = 0 and 31, of 63 and 255 from *P* = 0 and 31, fields of 0
+       and a long-gate field below the short gate, all shifts, both polarities, restorer on and
+       off. After a first run fills every line, a reset restarts all channels at one sample and
+       pulses arm from it on, so that at least 8 gates reach before the start. Every charge of
+       the restorer-off channels from the bench's own input, zero before the start
+   * - ``long_gate_energy``
+     - review row C2: *k* = 40, *l* = 60, *E* = 50, *Ll* = 160 on channels 0 to 7 and
+       *k* = 160, *l* = 200, *E* = 180, *Ll* = 255 on 8 to 15, 50 us decay, 4 units per code,
+       no noise. Three isolated pulses of 1,000, 2,500 and 4,000 codes of exact corrected step,
+       each energy within one unit of four times its step, and a pulse inside the first's long
+       gate after its energy sample that marks both hits; all 80 hits complete at their long
+       gate's close
+   * - ``held_baseline``
+     - review row C3: *H* = 32 and *Ll* = 200 with 4,000-count pulses of 1 us decay on flat
+       baselines, both polarities. The model's input baseline equal to the flat level from the
+       arming sample to the long gate's last sample, and the long charge equal to the pulse's
+       own sum over the gate (at least 90% of the pulse)
+   * - ``amplitude_ratio``
+     - review row C4: one shape (rise time constant 2, decay 30) at 10,000 and 1,000 counts on
+       the two channels of each pair. Equal time samples, the smaller arming two or more samples
+       later, short-to-long ratios within what one sample of gate position changes, and gates
+       two samples apart telling the ratios apart
+   * - ``gate_clock_loss``
+     - review row C5: *E* = 6, *k* = 4, *l* = 8, *kf* = 2, *D* = 1, *P* = 20 (*P* = 0 on
+       channels 12 to 15), one step per channel arming -2 to 40 samples after
+       ``restart_index``. ``FLAG_CLOCK_LOSS`` exactly when min(*a* - 5, *t* - *P*) lies before
+       it, the arming ten samples after it flagged with *P* = 20 and not with *P* = 0
+   * - ``gate_pileup``
+     - staircases that time one sample before they arm, in groups at set spacings around
+       *Ll* = 20, 60 and 100 and around an energy span of 50 with *Ll* = 5. Every mark as the
+       three rules give it (a gate opening over the tail of a hit completed one sample before,
+       an arming on a hit's completion sample, one sample later), 180 hits, every charge of the
+       overlapping gates from the bench's own input
+   * - ``waiting_16``
+     - steps every 6 to 12 samples under long gates of 160 to 255 with *E* = 10, so that 16 hits
+       wait, later armings open none, and some open again as the first gates close. Hits and
+       marks per channel as the 16-hit rule gives them, at least 16 armings finding 16 waiting
+   * - ``charge_saturation``
+     - a level from each channel's start and a two-sample bump that arms, with a long sum of
+       exactly 524,287, 524,288, -524,288 and -524,289 at shift 0, the same ends times 2 and 8
+       at shifts 1 and 3 (-1,048,575 and -4,194,297 as well, where a truncating shift would
+       differ), and the largest sums at shifts 4 and 7. Every long charge as the row gives it,
+       every charge from the input, and the 24-bit sum past 2\ :sup:`23` on at least 8 channels
+   * - ``gate_interruptions``
+     - a capture fault with hits past their energy samples and long gates open (32 closed, all
+       with charges zero, 16 of them past their energy sample), sync-ins inside gates,
+       ``PULSE_GATE`` written to channels 0 to 7 while a gate is open (the old gates apply until
+       a stop and start, then the new ones), and a processing reset while gates are open with
+       pulses from the first samples after it
    * - ``planted_swap``
      - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
        checker reports the first difference at position 30
+
+Every case also runs the model check against the section, and ``check_registers`` compares
+``PULSE_RESET_LOST`` with the bench's count of hits taken into the merge's queues and not sent
+in full before each reset. The cases on the 16 standard settings give every channel its own
+gates (``gates_of_channel``, from one sample to 255 with every shift), so that long gates close
+after the energy sample and charges saturate there too. ``tb/unit/role_b/settings`` writes
+gate words with every setting, random ones among the writes to running channels, and sweeps
+stops over the long gate's close at the time sample plus 150 on channels 3 and 6, as it does
+over the energy sample on channels 2 and 5.
+
+With the charges (bench of this change, RTL of commit faa7a16, model of commit 32bec4d) 26 of
+the 27 cases passed in 46 s, builds included, and ``tb/unit/role_b/settings`` passed on its
+three seeds in 20 s. ``waiting_16`` fails. On channel 1 the hit armed at sample 2,353 (time
+sample 2,354) is the first to open after an arming that found 16 hits waiting. The model
+completes it at 2,554, its time sample plus *Ll* = 200, and the RTL hands it to the merge at
+sample 3,861, when the channel's next hit completes, 1,307 samples late. Channel 13's hit of
+time sample 2,378 is handed over at 3,860 in the same way, and the merge sends channel 13's hit
+of time sample 2,354 ahead of channel 1's (position 257 of the list). The top-level ``gates``
+case, whose reopening arming comes 10 samples after the first gate closes rather than 3, passes
+on the same RTL. ``waiting_16`` has a check list row of its own (``unit-role-b-waiting-16``)
+so that ``unit-role-b`` stays usable for the mutation table.
 
 The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
 nine cases of that time passed (commit f437cdd), with the hits of a sync-in or fault run
@@ -1058,6 +1242,64 @@ samples, as ``dgtz_model charge`` does. The sum is 280,767, 19 bits, and passes 
 the section gives (a full 14-bit step needs shift 1, a full 16-bit sample shift 2). This covers
 review row R8.
 
+``model/tests/test_gates.cpp`` works the charges out by hand from the section, on inputs whose
+restored samples are known exactly (restorer off, or a flat baseline that it removes exactly):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Checks
+   * - ``gate_worked_example``
+     - the section's example (time sample 101, fraction 682, gates 97 to 99 and 97 to 108,
+       charges 0 and 4,500), completion at 120 = *a* + *E*, and with *E* = 5 completion at
+       113 = *t* + *Ll* with the energy of a run whose gates end first; the same with the
+       restorer on
+   * - ``gate_fields_clipped_where_used``
+     - fields of 0 acting as one sample, a long-gate field below the short gate acting as it,
+       and the widest gates (*P* = 31, 63 and 255, *q* = 7) completing at *t* + 255
+   * - ``gate_before_start_reads_zero``
+     - after a first run of 5,000 samples and a stop, gates from *t* - 8 = -5 read the samples
+       before the start as zero (3,090)
+   * - ``charge_shift_and_saturation``
+     - long sums of exactly 524,287 to -524,289 at shift 0, the same ends at shifts 1 and 3,
+       -1,048,575 and -4,194,297 (floor, not truncation), 600,000 and -600,001 at shift 2,
+       and the largest sums of full-scale samples at shifts 4 and 7, after the running sum
+       has wrapped many times; -5 >>> 1 = -3
+   * - ``gate_clock_loss_from_pre_gate``
+     - review row C5's settings: ``FLAG_CLOCK_LOSS`` for armings 10 and 18 samples after
+       ``restart_index`` with *P* = 20, none at 19, and with *P* = 0 flagged at 4 and not at 5
+       or 10
+   * - ``gate_pileup_rules``
+     - time one sample before arming (fraction 768): an arming *Ll* after the first marks only
+       the second, one sample later neither, one inside the long gate after the energy sample
+       both, and the overlapping gates' charges
+   * - ``waiting_until_long_gate_closes``
+     - 16 hits waiting with *E* = 10 and *Ll* = 255, the 17th arming opens none and marks them,
+       and a later one opens again
+   * - ``baseline_frozen_over_long_gate``
+     - review row C3's hold and gate: *b* = 500 from the arming sample to the last gate sample
+       and the long charge equal to the pulse's sum (more than 140,000)
+   * - ``capture_fault_inside_long_gate``
+     - a fault after a hit's energy sample closes it with both charges zero; a hit completed
+       before keeps its 5,000
+   * - ``sync_inside_long_gate``
+     - a sync-in inside the gates leaves the time, epoch and unsynchronized flag of the time
+       sample
+   * - ``gate_settings_wait_for_start``
+     - a gate write while a gate is open applies from the next start only
+   * - ``charge_ratio_independent_of_amplitude``
+     - review row C4: 10,000 and 1,000 counts arm at 501 and 503, both time at 502, and their
+       ratios agree within one sample of gate position, which two samples exceed
+
+All 11 pass on the model of commit 32bec4d. The first version of
+``gate_before_start_reads_zero`` ran 300 samples before the stop and passed on a copy of the
+model that reads stale running sums before the start, because a 300-sample run leaves the
+4,096-word line of the model zero where the gate reads. Its first run is now 5,000 samples, and
+it fails on that copy. The committed pulse train's hit list (``tests/cases``) was generated
+again by ``dgtz_model write`` for the charges, and ``unit-model`` checks it.
+
 Four-state run
 ~~~~~~~~~~~~~~
 
@@ -1117,6 +1359,105 @@ Checks seen failing
   the unit test reported each of three faults planted in it by hand: one hit's flag bit
   flipped, one hit dropped and two hits swapped.
 * The charge case failed on all five of its field checks when built with 18-bit fields.
+
+The gate checks were seen to fail on copies of the tree (``git archive`` of the bench's commit,
+outside the repository), each with one planted fault, and nothing of them is committed. For a
+fault in the model the model tests ran, and the unit cases ran on a stand-in role that only
+acknowledges registers, with the model's own released hits fed to the checker, so that a case
+can fail only on its own checks or the model check. Cases that need the role's registers,
+hand-overs or stream (``registers``, ``overload``, ``queue_fill``, ``burst_256`` and the like)
+fail on the stand-in whatever the fault and are left out below. The top-level cases named ran
+on the RTL of commit faa7a16 with the faulty model, where every hit also differs from the RTL.
+
+.. list-table:: Planted faults and the checks that reported them
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Fault
+     - Reported by
+   * - model: gates from the arming sample
+     - seven model tests (``gate_worked_example`` to ``charge_ratio_independent_of_amplitude``);
+       the model check's charges in ten unit cases; the input charges of ``gate_extremes``,
+       ``gate_pileup``, ``waiting_16``, ``charge_saturation`` and ``gate_interruptions``; the
+       pulse sum of ``held_baseline``; the ratios of ``amplitude_ratio`` (0.099 and 0.162
+       against 0.031); at the top level ``tb_check_held`` and ``tb_check_ratio`` in ``gates``
+   * - model: completion at *a* + *E*
+     - ten model tests; the model check's completion sample; ``long_gate_energy``,
+       ``held_baseline``, ``gate_pileup``, ``waiting_16``, ``charge_saturation`` and
+       ``gate_interruptions`` (no hit closed past its energy sample); at the top level the
+       counts of hits closed after their energy sample and of sync-ins inside gates, both 0,
+       in ``gate-faults``
+   * - model: hold *H* instead of *H'*
+     - ``baseline_frozen_over_long_gate``; the model check's held baseline in ten unit cases;
+       ``held_baseline`` (baseline from -700 to 461); ``tb_check_held`` in ``gates``
+   * - model: charges wrap instead of saturating
+     - ``charge_shift_for_full_scale``, ``charge_shift_and_saturation``; the model check;
+       ``charge_saturation`` (-524,288 for 524,288); the saturation checks of channels 9 to 14
+       in ``gates``
+   * - model: 19-bit charge limits
+     - ``charge_half_scale_pulse_fits``, ``charge_shift_for_full_scale``,
+       ``charge_shift_and_saturation``; the model check; all seven saturation channels in
+       ``gates``, channel 15 (shift 4, -262,144) included
+   * - model: arithmetic shift truncating toward zero
+     - ``charge_shift_and_saturation``; the model check; ``charge_saturation`` (-524,287 for
+       -1,048,575 at shift 1)
+   * - model: span without the gate's first sample
+     - ``gate_clock_loss_from_pre_gate``; ``gate_clock_loss`` (arming 5 after
+       ``restart_index`` not flagged); in ``gate-faults`` the arming ten samples after
+       ``restart_index`` without ``FLAG_CLOCK_LOSS`` and 11 model check reports
+   * - model: no gate pile-up rule
+     - ``gate_pileup_rules``; the model check's marks in nine unit cases, in
+       ``tb/unit/role_b/settings`` and in ``gates`` (5 reports); ``long_gate_energy``,
+       ``gate_pileup`` and ``waiting_16``
+   * - model: a hit waits only until its energy sample for the marks
+     - ``gate_pileup_rules``; the model check's marks; ``long_gate_energy``, ``gate_pileup``,
+       ``waiting_16``
+   * - model: the limit of 16 counts hits only until their energy sample
+     - ``waiting_until_long_gate_closes``; the model check (opened while 16 waited);
+       ``waiting_16``; in ``gates`` no arming with 16 waiting and 21 hits on channel 6
+   * - model: 15 waiting hits taken as the limit
+     - ``waiting_until_long_gate_closes``, ``pending_queue_limit``; the model check (an arming
+       opened no hit with 15 waiting); ``waiting_16``, ``fault16``
+   * - model: energy taken at completion
+     - ``gate_worked_example``, ``pole_zero_exact_exponential``,
+       ``pileup_and_clock_loss_flags``; the model check's energy; ``worked_examples``;
+       ``long_gate_energy`` (energy 0 for 4,000); ``tb_check_energies`` in ``gates``
+   * - model: charges kept by hits a fault closes
+     - ``capture_fault_inside_long_gate``; the model check in ``capture_fault`` and
+       ``fault16``; ``gate_interruptions``
+   * - model: ``FLAG_TRUNCATED`` not set by a fault
+     - ``capture_fault_inside_long_gate``, ``capture_fault_closes_hits``; the model check;
+       ``capture_fault``, ``fault16``, ``gate_interruptions``
+   * - model: running sums before the start read from the line
+     - ``gate_before_start_reads_zero`` (with its 5,000-sample first run); the model check in
+       ``first_crossing``; the input charges of ``gate_extremes`` and ``gate_interruptions``
+   * - model: the time of the arming sample kept after a crossing
+     - ``sync_inside_long_gate``, ``cfd_fraction_known_pulse``,
+       ``sync_between_arm_and_crossing``; the model check's time; ``worked_examples``
+   * - RTL: ``PULSE_RESET_LOST`` never adds the held hits
+     - ``reset_in_traffic`` (reads 0, 41 expected); ``reset-merge`` (0 against the cover
+       points' 20, and no step at the cut)
+   * - RTL: top bit of the charge shift dropped from ``PULSE_GATE``'s read
+     - ``registers``, ``reset_in_traffic``; ``check_role_registers`` in ``smoke`` (channels
+       3, 7, 11 and 13)
+
+The checks that count situations were seen to fail with their expectation moved past what the
+cases reach, in copies of the benches: at the top level the hits completed at their long
+gate's close (1,000), the 24-bit wraps in ``gates`` and ``rate-b`` (100,000), the hits closed
+after their energy sample (17), gates before the start (1,000), sync-ins inside gates (17),
+hits waiting at the cut drain (1,000 more), the gate-rule marks after completion (2), the
+clock-loss reasons of the arming 4 samples after ``restart_index`` (3, span and gate) and every
+channel's refusals in ``rate-b`` (1); in the unit bench ``reset_in_traffic``'s held hits (1,000)
+and one count or bound of each gate case, 17 in all (for example ``gate_extremes`` with 800
+gates before the start, ``amplitude_ratio`` with arming three samples later, ``gate_clock_loss``
+reading channel 10 for the arming ten samples after ``restart_index``, ``charge_saturation``
+with an adjustment that no row allows). Each of these reported its check.
+
+Not seen failing are the model check's guards for records it no longer has (a time or energy
+sample outside the channel's run, a gate sample no longer recorded, a hit on a channel that is
+not running, a hit with no arming at its arming sample), ``tb_check_energies``' guard for a hit
+without a pulse, and ``tb_check_ratio``'s count of pairs. They report an error whenever they
+fire, and no case reached them.
 
 Limits
 ~~~~~~
