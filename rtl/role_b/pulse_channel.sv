@@ -155,11 +155,10 @@ module pulse_channel
   logic [5:0]  short_value;
   logic [7:0]  long_value;
   logic [3:0]  cfd_delay_value;
-  logic [5:0]  short_odd, short_even;
+  logic [5:0]  short_odd;
   logic [7:0]  long_odd, long_even;
   logic        short_one_even, long_one_even;
-  logic [4:0]  pre_odd, sum_delay_odd;
-  logic [5:0]  sum_delay_even;
+  logic [4:0]  pre_odd, pre_inverse_odd;
   logic [8:0]  gate_span_odd;
   logic [11:0] hold_odd, hold_even;
 
@@ -170,13 +169,11 @@ module pulse_channel
   always_ff @(posedge clk) begin
     short_odd      <= short_value;
     long_odd       <= long_value;
-    short_even     <= short_odd;
     long_even      <= long_odd;
     short_one_even <= short_odd == 6'd1;
     long_one_even  <= long_odd == 8'd1;
     pre_odd        <= cfg.pre_gate;
-    sum_delay_odd  <= cfg.pre_gate + 5'd1;
-    sum_delay_even <= 6'(pre_odd) + 6'd1;
+    pre_inverse_odd <= ~cfg.pre_gate;
     gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
     hold_odd       <= cfg.baseline_hold;
     hold_even      <= hold_odd > 12'(gate_span_odd) ? hold_odd : 12'(gate_span_odd);
@@ -463,14 +460,15 @@ module pulse_channel
   assign near_read = fast_read[15:0];
 
   // Delay of u by P + 1 samples for the gate sums, in the EBR the far tap had. Its read in stage
-  // 1 comes before the write of stage 2 on the same word, so P = 31 reads the sample 32 back.
+  // 1 comes before the write of stage 2 on the same word, so P = 31 reads the sample 32 back. The
+  // address less P + 1 is the address plus the inverse of P.
   (* syn_ramstyle = "block_ram", no_rw_check *)
   logic signed [15:0] sum_line [64];
   logic signed [15:0] sum_read;
 
   always_ff @(posedge clk) begin
     if (stage[2]) sum_line[{lane[2], position_2[4:0]}] <= restored_2;
-    sum_read <= sum_line[{lane[1], 5'(position_1[4:0] - sum_delay_odd)}];
+    sum_read <= sum_line[{lane[1], 5'(position_1[4:0] + pre_inverse_odd)}];
   end
 
   always_ff @(posedge clk) begin
@@ -624,7 +622,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     sum_tap_3        <= sum_read;
-    sum_old_3        <= age_2[11:6] != '0 || age_2[5:0] >= sum_delay_even;
+    sum_old_3        <= age_2[11:5] != '0 || age_2[4:0] > cfg.pre_gate;
     sum_tap_4        <= sum_old_3 ? sum_tap_3 : 16'sd0;
     running_sum_held <= first[3] ? '0 : running_sum;
     running_sum      <= running_sum_held + SUM_BITS'(sum_tap_4);
@@ -934,11 +932,12 @@ module pulse_channel
     end
   end
 
-  logic                 gate_write, gate_write_crossing, long_fire, short_fire;
-  logic [3:0]           gate_write_slot, long_read_slot, short_read_slot, long_fire_slot, short_fire_slot;
-  logic [GATE_TIME-1:0] gate_write_time, long_target;
-  logic [SHORT_TIME-1:0] short_target;
-  logic [1:0]           long_due, short_due, move_fault;
+  logic                 long_fire, ring_opened, ring_searching, ring_positive;
+  logic [3:0]           long_read_slot, long_fire_slot;
+  logic [GATE_TIME-1:0] long_target, ring_now_check;
+  logic [SHORT_TIME-1:0] ring_now_open;
+  logic [4:0]           ring_tail_open, ring_done_open, ring_tail_check, ring_newest;
+  logic [1:0]           long_due, move_fault;
   logic [1:0][3:0]      move_slot;
 
   pulse_hits u_hits (
@@ -964,9 +963,7 @@ module pulse_channel
     .cfd_rise            (cfd_rise),
     .gate_pileup_cross   (gate_cross_6),
     .pre_gate_cross      (cfg.pre_gate),
-    .short_gate          (short_even),
     .long_gate           (long_even),
-    .short_one           (short_one_even),
     .long_one            (long_one_even),
     .entry_time          (entry_time),
     .entry_epoch         (entry_epoch),
@@ -974,20 +971,20 @@ module pulse_channel
     .energy_stage        (energy_stage),
     .energy              (energy_16),
     .energy_ready        (ready_16),
-    .gate_write          (gate_write),
-    .gate_write_slot     (gate_write_slot),
-    .gate_write_time     (gate_write_time),
-    .gate_write_crossing (gate_write_crossing),
     .long_read_slot      (long_read_slot),
-    .short_read_slot     (short_read_slot),
     .long_target         (long_target),
-    .short_target        (short_target),
     .long_due            (long_due),
-    .short_due           (short_due),
     .long_fire           (long_fire),
     .long_fire_slot      (long_fire_slot),
-    .short_fire          (short_fire),
-    .short_fire_slot     (short_fire_slot),
+    .ring_tail_open      (ring_tail_open),
+    .ring_done_open      (ring_done_open),
+    .ring_now_open       (ring_now_open),
+    .ring_tail_check     (ring_tail_check),
+    .ring_newest         (ring_newest),
+    .ring_opened         (ring_opened),
+    .ring_searching      (ring_searching),
+    .ring_positive       (ring_positive),
+    .ring_now_check      (ring_now_check),
     .move_slot           (move_slot),
     .move_fault_out      (move_fault),
     .hit_valid           (hit_valid),
@@ -1002,24 +999,31 @@ module pulse_channel
   // Gate sums beside the datapath, outside pulse_hits, so that they stay in the pair's strip
   pulse_charge u_charge (
     .clk                 (clk),
+    .rst                 (rst),
     .push_channel        (push_channel),
+    .push_drop           (push_off || (push_stage && first[5])),
+    .ring_tail_open      (ring_tail_open),
+    .ring_done_open      (ring_done_open),
+    .ring_now_open       (ring_now_open),
+    .ring_tail_check     (ring_tail_check),
+    .ring_newest         (ring_newest),
+    .ring_opened         (ring_opened),
+    .ring_searching      (ring_searching),
+    .ring_positive       (ring_positive),
+    .ring_now_check      (ring_now_check),
     .check_stage         (check_stage),
+    .check_first         (first[6]),
+    .check_fault         (fault[6]),
+    .cfd_positive        (cfd_positive_6),
     .check_sum           (running_sum_held),
     .sum_before          (sum_before_6),
-    .gate_write          (gate_write),
-    .gate_write_slot     (gate_write_slot),
-    .gate_write_time     (gate_write_time),
-    .gate_write_crossing (gate_write_crossing),
+    .short_gate          (short_odd),
+    .short_one           (short_one_even),
     .long_read_slot      (long_read_slot),
-    .short_read_slot     (short_read_slot),
     .long_target         (long_target),
-    .short_target        (short_target),
     .long_due            (long_due),
-    .short_due           (short_due),
     .long_fire           (long_fire),
     .long_fire_slot      (long_fire_slot),
-    .short_fire          (short_fire),
-    .short_fire_slot     (short_fire_slot),
     .charge_shift        ({settings[1].charge_shift, settings[0].charge_shift}),
     .move_slot           (move_slot),
     .move_fault          (move_fault),
