@@ -1061,14 +1061,17 @@ over the energy sample on channels 2 and 5.
 
 With the charges (bench of this change, RTL of commit faa7a16, model of commit 32bec4d) 26 of
 the 27 cases passed in 46 s, builds included, and ``tb/unit/role_b/settings`` passed on its
-three seeds in 20 s. ``waiting_16`` fails. On channel 1 the hit armed at sample 2,353 (time
-sample 2,354) is the first to open after an arming that found 16 hits waiting. The model
-completes it at 2,554, its time sample plus *Ll* = 200, and the RTL hands it to the merge at
-sample 3,861, when the channel's next hit completes, 1,307 samples late. Channel 13's hit of
-time sample 2,378 is handed over at 3,860 in the same way, and the merge sends channel 13's hit
-of time sample 2,354 ahead of channel 1's (position 257 of the list). The top-level ``gates``
-case, whose reopening arming comes 10 samples after the first gate closes rather than 3, passes
-on the same RTL. ``waiting_16`` has a check list row of its own (``unit-role-b-waiting-16``)
+three seeds in 20 s. The RTL of commit 281d769 gives the same results (41 s). ``waiting_16``
+fails on both. On channels 1, 5, 9 and 13 (steps every 12 samples, *Ll* = 200) the 18th arming
+comes 3 samples after the channel's first long gate has closed and opens a hit while 15 wait.
+The model completes that hit at its time sample plus 200, and the RTL hands it to the merge
+only when the channel's next hit completes, about 1,290 samples late: on channel 1 the hit
+armed at sample 2,353 (time sample 2,354) completes at 2,554 and is handed over at 3,861, and
+channels 5, 9 and 13 hand theirs over at 3,861, 3,860 and 3,860. The merge then sends channel
+13's hit of time sample 2,354 ahead of channel 1's (position 257 of the list). The channels
+with steps every 10 samples reopen 9 samples after their first gate closes and are handed over
+in time (those with steps every 6 or 8 do not reopen), and so is channel 6 of the top-level
+``gates`` case, whose reopening comes 10 samples after it. ``waiting_16`` has a check list row of its own (``unit-role-b-waiting-16``)
 so that ``unit-role-b`` stays usable for the mutation table.
 
 The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
