@@ -215,13 +215,12 @@ class SpecCheck {
   uint64_t truncated_open = 0;   // closed by a fault after their energy sample
   uint64_t sync_in_gate = 0;     // a sync-in between the time sample and the long gate's end
   uint64_t before_start = 0;     // gates opening before the channel's start
-  uint64_t waiting_at_reset = 0; // armed hits a processing reset or a stop dropped
+  uint64_t waiting_at_reset = 0; // armings not yet completed when a reset or a stop came
 
   // Why a hit carries FLAG_CLOCK_LOSS, by channel and arming sample
   enum Reason : unsigned { SPAN = 1, GATE = 2, BASELINE = 4, FAULT = 8 };
   std::map<std::pair<unsigned, uint64_t>, unsigned> loss_reasons;
   std::array<uint64_t, CHANNELS> wraps{};  // wraps of a 24-bit running sum of u
-  std::array<int64_t, CHANNELS> sum_peak{};
 
   // Input baseline over each hit's hold, from its arming sample to its long gate's last sample
   struct Held {
@@ -263,7 +262,6 @@ class SpecCheck {
       wraps[c] += uint64_t(std::llabs(window - ch.window));
       ch.window = window;
     }
-    sum_peak[c] = std::max<int64_t>(sum_peak[c], std::llabs(ch.sum));
 
     Sample& record = ch.ring[in.index % DEPTH];
     record.index = in.index;
@@ -441,21 +439,6 @@ class SpecCheck {
     }
     if (!own) fail(hit, "no arming at its arming sample");
     ch.opened.push_back({hit.arm_index, uint64_t(now)});
-  }
-
-  // The model's restored sample and input baseline of one sample, for the cases' own checks
-  bool restored(unsigned c, uint64_t index, int32_t& value) const {
-    int64_t sum = 0, before = 0;
-    const Channel& ch = channels_[c & 15];
-    if (!running(ch, int64_t(index), sum) || !running(ch, int64_t(index) - 1, before) || index < ch.start) return false;
-    value = int32_t(sum - before);
-    return true;
-  }
-
-  bool baseline(unsigned c, uint64_t index, int32_t& value) const {
-    const Sample* at = find(channels_[c & 15], int64_t(index));
-    if (at) value = at->baseline;
-    return at != nullptr;
   }
 
  private:
