@@ -850,10 +850,9 @@ task automatic staircase(input int channel, input longint first, input int secon
 endtask
 
 task automatic case_gates();
-  // Saturation channels 9 to 15: charge shift, level in codes above 8,192 and pre-gate
+  // Saturation channels 9 to 15: charge shift and level in codes above 8,192
   int shift [16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 3, 3, 4};
   int level [16] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 7808, -7892, 7808, -7892, 7808, -7892, -7892};
-  logic [31:0] value;
   longint      t0;
   int          failures;
 
