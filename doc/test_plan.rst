@@ -859,7 +859,12 @@ The CI set is the cases from ``smoke`` to ``gate-faults`` and the long set the c
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
 build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
 ``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became
-70 and channel 6 gained its reopening, after which ``gates`` passed alone (79 hits). At
+70 and channel 6 gained its reopening, after which ``gates`` passed alone (79 hits). A
+clean-clone ``make test`` of commit 5c295d3 (RTL of commit 281d769) ended with 46 passed and 1
+failed (``unit-role-b-waiting-16``, below) in 26 min 32 s, ``region-e2`` its listed miss. Its
+image B rows took 50 s (``unit-role-b``), 65 s (``unit-role-b-waiting-16``), 214 s
+(``top-b-short``), 19 s (``top-b-gates``), 30 s (``top-b-gate-faults``) and 189 s
+(``top-b-reset-merge``), while ``netlist-smoke`` alone took 918 s of the second stage. At
 the top level a channel runs 21 to 23 strobes with ``capture_fault`` high between a processing
 reset and ``restart_index``, so a gate can reach before the start only with *P* above about
 22, and the energy baseline of *k* = 4, *l* = 8 is loaded from about 6 samples after
