@@ -864,7 +864,10 @@ clean-clone ``make test`` of commit 5c295d3 (RTL of commit 281d769) ended with 4
 failed (``unit-role-b-waiting-16``, below) in 26 min 32 s, ``region-e2`` its listed miss. Its
 image B rows took 50 s (``unit-role-b``), 65 s (``unit-role-b-waiting-16``), 214 s
 (``top-b-short``), 19 s (``top-b-gates``), 30 s (``top-b-gate-faults``) and 189 s
-(``top-b-reset-merge``), while ``netlist-smoke`` alone took 918 s of the second stage. At
+(``top-b-reset-merge``), while ``netlist-smoke`` alone took 918 s of the second stage. On the
+RTL of commit c20f062, merged last, the whole CI set passed (17 of 17 in 3 min 23 s, builds
+included), ``rate-b`` passed with the same figures, and the unit bench gave the results below;
+``gates-long`` was not run again there. At
 the top level a channel runs 21 to 23 strobes with ``capture_fault`` high between a processing
 reset and ``restart_index``, so a gate can reach before the start only with *P* above about
 22, and the energy baseline of *k* = 4, *l* = 8 is loaded from about 6 samples after
@@ -1066,8 +1069,8 @@ over the energy sample on channels 2 and 5.
 
 With the charges (bench of this change, RTL of commit faa7a16, model of commit 32bec4d) 26 of
 the 27 cases passed in 46 s, builds included, and ``tb/unit/role_b/settings`` passed on its
-three seeds in 20 s. The RTL of commit 281d769 gives the same results (41 s). ``waiting_16``
-fails on both. On channels 1, 5, 9 and 13 (steps every 12 samples, *Ll* = 200) the 18th arming
+three seeds in 20 s. The RTL of commits 281d769 and c20f062 gives the same results (41 and
+42 s). ``waiting_16`` fails on all three. On channels 1, 5, 9 and 13 (steps every 12 samples, *Ll* = 200) the 18th arming
 comes 3 samples after the channel's first long gate has closed and opens a hit while 15 wait.
 The model completes that hit at its time sample plus 200, and the RTL hands it to the merge
 only when the channel's next hit completes, about 1,290 samples late: on channel 1 the hit
