@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Review row E2: image B's role and the reserve must fit the committed role regions at 80%,
+# Review row E2: image B's role, charge integration included, must fit the committed role regions at 80%,
 # checked without the floorplan's written waiver
 set -uo pipefail
 build=${BUILD:-build}/region_e2
@@ -12,7 +12,7 @@ DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT= DGTZ_REGION_CHECK_ONLY
   --pre-place flow/floorplan.py --no-route -q --log "$build/image_b.log" >"$build/image_b.out" 2>&1
 
 if grep -q "^RuntimeError: REGION CHECK ONLY" "$build/image_b.out"; then
-  echo "PASS region-e2: image B and the reserve fit the role regions at 80%"
+  echo "PASS region-e2: image B fits the role regions at 80%"
   exit 0
 fi
 failure=$(grep -h "^RuntimeError: " "$build/image_b.out" | head -1)
