@@ -7,7 +7,9 @@ fix and the test or run that covers it. Rows D1 to D5 come from a second reading
 against the requirements, and rows E1 to E3 from a review of the plan as changed after the first
 full-size build (frame clock on the PLL only, disjoint regions, drain before a clock-loss reset,
 free-running ``sample_index``). Rows M1 to M6 come from a review of image B's merge rule after it
-was changed to hold and order hits on ``sample_index``.
+was changed to hold and order hits on ``sample_index``. Rows C1 to C5 come from a review of the
+charge integration by a reviewer who read only the requirements, the changed plan, the pulse
+processor section and the floorplan's fill tables.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +267,59 @@ was changed to hold and order hits on ``sample_index``.
      - ``make synth-b`` (73 role EBRs), ``make pack-b`` (153 EBRs) and the region check of an
        image B build on commit 77dad73 (nine of 20 EBR sites in the middle, the right strip at
        89.8% of its LUT sites against the 90% written waiver)
+   * - C1
+     - major
+     - At six LUT sites per 16 x 4 bits of distributed RAM, the delay of *u*, sixteen 32-bit start
+       sums and sixteen pairs of 20-bit charges cost about 156 sites per channel before logic,
+       about 290 with the adds and limiters, not 150. The merge's wider hit path and the pairs'
+       slot stores in the role middle would fill it to 96.4%.
+     - Sums and differences in 24 bits, since a 255-sample gate sum stays below
+       2\ :sup:`23`. The cost was counted per role region, and a prototype was packed with the
+       region check before the RTL was final. The slot stores sit beside their pair datapaths,
+       the delay of *u* in a block RAM that each pair freed by joining its two fast-filter lines,
+       and the charge shift in two MULT18 per channel.
+     - region check on the prototype and on the final RTL, with the figures per region in
+       ``runs/ooc_units`` (charge integration). Not met: the final RTL needs more than 90% of
+       every role region's LUT sites (README known issue 2)
+   * - C2
+     - major
+     - With completion moved to the later of *a* + *E* and the long gate's end and the energy
+       taken at completion, *k* = 40, *l* = 60, *E* = 50, *Ll* = 160 read every energy near zero,
+       and *k* = 160, *l* = 200, *E* = 180, *Ll* = 255 read 66% of it.
+     - The energy is still taken at *a* + *E*. The hit completes at the later of *a* + *E* and the
+       long gate's close and counts as waiting until then (pulse processor section, Charges).
+     - ``unit-role-b`` case ``long_gate_energy`` and the top-level ``gates`` case (channels 0
+       and 1), both settings, energies and charges compared bit for bit and the energy within one
+       unit of the step height
+   * - C3
+     - major
+     - The charges integrate *u* = *z* - *b*, but *b* was released *H* samples after re-arming.
+       With *H* = 32 and *Ll* = 200 the restorer followed the tail from about *a* + 47, and the
+       long charge of a 4,000-count pulse came out at a third of its value.
+     - The hold in use is *H'* = max(*H*, *Ll* + 2 *kf* + *D*), formed at the start, so *b* is
+       constant from the arming sample to the last gate sample. Pre-gate samples before the
+       arming sample see the restorer's ordinary updates, which come from samples 16 older.
+     - ``unit-role-b`` case ``held_baseline`` (*b* constant from the arming sample through the
+       last gate sample, long charge against the model and the pulse integral), top-level
+       ``gates`` (channel 2), model test ``baseline_frozen_over_long_gate``
+   * - C4
+     - major
+     - Gates opened at the arming sample. A pulse ten times smaller arms two samples later on a
+       four-sample rise, so for one shape the short-to-long ratio was 0.164 at 10,000 counts and
+       0.208 at 1,000.
+     - Gates open *P* samples before the hit's time sample. The gate samples reach the sums
+       through a delay of *P* + 1 samples, and a crossing found after the arming sample re-times
+       the newest hit's gates, so every *P* from 0 to 31 is served.
+     - ``dgtz_model psd`` (``runs/model``): one shape at 2,000 and 200 codes, ratios equal within
+       the change that one sample of the short gate makes; ``unit-role-b`` case
+       ``amplitude_ratio``, top-level ``gates`` (channels 3 and 4) and model test
+       ``charge_ratio_independent_of_amplitude``
+   * - C5
+     - minor
+     - The clock-loss span left out the pre-gate. With *E* = 6, *k* = 4, *l* = 8, *kf* = 2,
+       *D* = 1 and *P* = 20, a pulse arming ten samples after ``restart_index`` summed invalid
+       samples without a flag.
+     - The span starts at the earliest of its former start and the gate's first sample.
+     - ``unit-role-b`` case ``gate_clock_loss``, top-level ``gate-faults`` and model test
+       ``gate_clock_loss_from_pre_gate``, with these settings and an arming ten samples after
+       ``restart_index``: ``FLAG_CLOCK_LOSS`` expected and seen
