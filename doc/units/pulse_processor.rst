@@ -529,17 +529,38 @@ and the merge ORs the four results with the rest of the gathered hit.
 
 A hit is refused, and counted in the channel's ``PULSE_CH_REFUSED``, in two cases:
 
-- a sample arms while fewer than 16 entries are pending but all 16 slots of the ring are taken
-  by completed hits still waiting for the hand-over, so no entry can be opened;
+- a sample arms while fewer than 16 entries are pending but the ring has no free slot, because
+  the pending entries and the completed ones not yet granted to the merge fill all 16;
 - the merge finds the channel's queue full (64 hits) when it takes the hit.
 
 A sample that arms while 16 entries are pending opens no hit, as in the equations, and is not
-counted. Refused hits are the only ones the role drops. The ring holds the pending entries and the
-completed ones that wait for their hand-over, about 5 to 15 samples after completion. An entry now
-stays pending until its long gate ends, so a channel whose pulses come faster than 16 per long
-gate reaches 16 pending entries, and the first arming after each completion then finds the ring
-full and is refused. After a refusal the channel has one entry fewer pending than the equations,
-so a later sample that the equations turn away at 16 pending entries can open a hit of its own.
+counted. Every arming, refused or not, marks the waiting entries as the equations do.
+
+A completed entry keeps its slot until the merge grants it, usually 5 to 15 samples after its
+completion sample. An entry stays pending until its long gate ends, so with long gates and dense
+pulses a channel can reach 16 pending entries, and an arming after a completion but before that
+entry's grant then finds the ring full. A refusal at the opening of a sample *a* therefore needs
+16 earlier hits of the channel that are still pending or completed at or after *a* - 144 (the
+hand-over limit below), or that a capture fault closed and the merge has not yet taken. For
+example, a channel that arms every 12 samples with *E* = 10 and *Ll* = 200 has 16 hits waiting
+after its 16th arming and turns the 17th away. Its first hit completes 201 samples after it
+armed and is granted about 8 samples later, so an arming 3 samples after that completion is
+refused, and one 9 samples after it opens.
+
+The channel counts as pending only the entries it opened. After a refusal it has one pending entry
+fewer than the equations have waiting hits, up to the refused hit's completion sample as the
+equations give it. An arming in that time at which the equations have 16 waiting hits opens a hit
+in the RTL if a slot is free, and that hit is not in the equations' list. From then on the channel
+can also turn away, without counting it, a hit that the equations open, until a sample at which
+neither the channel nor the equations have a hit waiting. The role's hits are therefore the
+equations' hits less the refused ones, in the same order, as long as no channel arms with 16 hits
+waiting in the equations while one of its refused hits would still be waiting. In the example
+above, after the refusal 3 samples after the first completion, an arming 9 samples after it, before
+the second completion, opens a hit that the equations turn away. Keeping the count exact would
+need an entry for the refused hit in a slot that another hit still holds, with its writes
+suppressed and a skip in the mover, and we left it out for the LUTs it would add to regions that
+are already over their budget.
+
 At 250,000 counts/s a channel has fewer than two hits pending on average with the longest gates,
 and 16 within 301 samples practically never occur. A channel's queue fills only when the
 event stream is held back long enough for 64 of its hits to gather, or when the channel's own
