@@ -1070,17 +1070,16 @@ over the energy sample on channels 2 and 5.
 With the charges (bench of this change, RTL of commit faa7a16, model of commit 32bec4d) 26 of
 the 27 cases passed in 46 s, builds included, and ``tb/unit/role_b/settings`` passed on its
 three seeds in 20 s. The RTL of commits 281d769 and c20f062 gives the same results (41 and
-42 s). ``waiting_16`` fails on all three. On channels 1, 5, 9 and 13 (steps every 12 samples, *Ll* = 200) the 18th arming
-comes 3 samples after the channel's first long gate has closed and opens a hit while 15 wait.
-The model completes that hit at its time sample plus 200, and the RTL hands it to the merge
-only when the channel's next hit completes, about 1,290 samples late: on channel 1 the hit
-armed at sample 2,353 (time sample 2,354) completes at 2,554 and is handed over at 3,861, and
-channels 5, 9 and 13 hand theirs over at 3,861, 3,860 and 3,860. The merge then sends channel
-13's hit of time sample 2,354 ahead of channel 1's (position 257 of the list). The channels
-with steps every 10 samples reopen 9 samples after their first gate closes and are handed over
-in time (those with steps every 6 or 8 do not reopen), and so is channel 6 of the top-level
-``gates`` case, whose reopening comes 10 samples after it. ``waiting_16`` has a check list row of its own (``unit-role-b-waiting-16``)
-so that ``unit-role-b`` stays usable for the mutation table.
+42 s). ``waiting_16`` failed on all three as first written. On channels 1, 5, 9 and 13 (steps
+every 12 samples, *Ll* = 200) the 18th arming comes 3 samples after the channel's first long
+gate has closed, while that completed hit has not yet been granted and still holds its slot, so
+the role refuses it as Hits and hand-over allows. The case then expected no gap, and the bench
+paired the channel's later take with the refused hit's completion, which it reported as a
+hand-over 1,290 samples late. The case now allows gaps, checks ``PULSE_CH_REFUSED`` against the
+gaps, at most one refusal per channel, and the hits and marks of each channel with the refused
+one counted. It passes on the RTL of commit 24527b7 with 276 hits received and a refusal on each
+of channels 1, 5, 9 and 13. ``waiting_16`` has a check list row of its own
+(``unit-role-b-waiting-16``) so that ``unit-role-b`` stays usable for the mutation table.
 
 The whole unit test, builds included, takes about a minute. On the role of commit 4a05c7f all
 nine cases of that time passed (commit f437cdd), with the hits of a sync-in or fault run

@@ -1585,6 +1585,10 @@ void case_waiting_16(Bench& bench) {
   static const unsigned long_gate[4] = {255, 200, 160, 180};
   bench.reference.keep_log = true;
   bench.reset();
+  // The arming that reopens a channel comes 3, 9 or 10 samples after its first long gate closes,
+  // when that completed hit may still hold its slot, so the role may refuse it (Hits and
+  // hand-over). Gaps are allowed, and each refusal must be counted.
+  bench.reference.allow_gaps = true;
   std::array<Shaping, CHANNELS> settings;
   for (unsigned c = 0; c < CHANNELS; ++c) {
     Shaping s = {4, 2, 2, 2, 128, 500, 10, 5, 64, 5, 100.0, 4.0, false, false};
@@ -1618,16 +1622,25 @@ void case_waiting_16(Bench& bench) {
   }
   bench.run_to_index(first + 2300);
   bench.drain();
-  bench.check_registers();
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    if (bench.reference.refused(c) > 1)
+      fail("channel " + std::to_string(c) + ": " + std::to_string(bench.reference.refused(c)) +
+           " hits refused, only the reopening arming may be");
+  bench.check_refused();
+  uint32_t sent = bench.read(role_b::PULSE_HITS);
+  if (sent != bench.reference.received) fail("PULSE_HITS differs from the hits received");
   bench.report("16 waiting hits");
 
   for (unsigned c = 0; c < CHANNELS; ++c) {
     std::vector<dgtz::Hit> list = hits_of(bench, c);
     unsigned marked = 0;
     for (const dgtz::Hit& hit : list) marked += (hit.flags & dgtz::FLAG_PILEUP) != 0;
-    if (list.size() != opened[c] || marked != opened[c] - 1)
-      fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits and " + std::to_string(marked) +
-           " marked, " + std::to_string(opened[c]) + " and " + std::to_string(opened[c] - 1) + " expected");
+    // A refused hit is the reopening one, which arms while others wait and is marked
+    unsigned refused = unsigned(bench.reference.refused(c));
+    if (list.size() + refused != opened[c] || marked + refused != opened[c] - 1)
+      fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits received, " +
+           std::to_string(refused) + " refused and " + std::to_string(marked) + " marked, " +
+           std::to_string(opened[c]) + " opened and " + std::to_string(opened[c] - 1) + " marked expected");
   }
   check_plain_charges(bench, 0xFFFF, 0, settings);
   if (bench.reference.spec.sixteen_waiting < CHANNELS)
