@@ -173,3 +173,101 @@ specification's estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18.
 Its picture is not kept. Seed 4 of the same run finished too, but its figures were
 lost with the build folder before they were read. This build does not apply the shell placement,
 so it says nothing about the shell's sites in both images.
+
+## First placement stage: LUT RAM without a read flop
+
+Image B's first placement stage (the whole image in its regions, static placer) sat in the
+strict legaliser on seeds 2 and 4 of release 1.1 and on seeds 2 and 3 of release 1.0 (README
+known issue 1). We built image B from commit 133669f, whose role and shell netlists are those of
+release 1.1 (shell `ad4387de`), and ran the first stage alone with the command of `flow/pnr.py`
+(static placer, `--place-only`, no shell placement) on seeds 1 to 8. Seeds 2, 4 and 6 stalled.
+The others left the strict legaliser within 15 s and finished the stage in 12.4 to 14.4 minutes.
+
+To see what a stalled placer holds, we attached gdb to it and ran a short Python script in
+nextpnr's own interpreter (`PyRun_SimpleString`), which wrote every cell and its site. Repeated
+reads gave the same state, so nothing was moving:
+
+    seed 2: 69449 of 114474 cells placed, 45025 without a site
+    seed 4: 69407 of 114474 cells placed, 45067 without a site
+
+Every carry chain, every LUT and flip-flop pair and every LUT RAM (DPR16X4) that feeds a flop
+straight from its read port was placed, and no single LUT or flip-flop yet. Of the clustered
+cells only LUT RAMs of the role middle whose read data goes into logic were left, all of them in
+the hits block of pair 6 (`run_memory` first, then `mark_memory`, `event_memory` and
+`crossing_memory` of its channel 1). The role middle holds 314 LUT RAMs in its 1,056 logic tiles,
+and 116 of them have no read flop (`run_memory`, `mark_memory`, `crossing_memory`, one word of
+`event_memory`, and the registers' `hit_recent` and `pileup_recent`). A LUT RAM takes slices A and
+B of a tile for its RAM and slice C for its write port. At each stall no tile of the middle had
+those three slices free:
+
+| Seed | Middle tiles with a LUT RAM | Middle tiles with a carry chain or a LUT and flip-flop pair in slices A to C | Free middle tiles | LUT RAMs left |
+|---|---|---|---|---|
+| 2 | 306 | 750 | 0 | 8 |
+| 4 | 300 | 756 | 0 | 14 |
+| 6 | 290 | 766 | 0 | 24 |
+
+The strips still had 220 to 280 empty logic tiles each, so only the middle runs out. The overlap
+at the step was 18.7 to 19.3% of the logic cells on the seeds that stalled and on those that did
+not, so it does not tell them apart.
+
+The order is what makes this fail. As we read nextpnr's static placer, its strict legaliser takes
+clusters largest first, counting a cluster's parts by tile offset and cell group. A LUT RAM with
+a read flop counts two, like a LUT and flip-flop pair, and at every stall all 198 of those in the
+middle had been placed. One without a read flop counts one, like a single cell, and so comes
+after every pair. A cluster can only displace single cells, never another cluster, and the search
+for one cluster's site has no limit. In the middle, at 86.4% of its LUT sites, the pairs reach
+every tile before the last of the 116 LUT RAMs, and the run then searches for ever. Whether a few
+tiles stay free depends on the seed, which is why the stall repeats on the same seeds.
+
+Three changes confirmed it, each on a copy of the inputs that was not committed. Binding the
+middle's 116 LUT RAMs without a read flop to their sites of seed 1's placement before the placer
+ran let seeds 2 and 4 legalise (the annealer then stopped on an assertion, because that script
+left the two write-port LUTs of each RAM unbound). A netlist with a flop after every used read bit
+of the role's 296 LUT RAMs without one (1,088 flops, all paired by the packer, 24,949 pairs
+against 23,861) legalised on all eight seeds. That netlist has a different function and only
+shows the placement. Moving pair 8's shared hits block from the middle to the right strip also
+legalised seeds 1 to 4, but the right strip then needs 17,268 LUT sites with the reserve against
+17,236 at the waiver, so it ran with the trial fill limit of 91%.
+
+| Seed | Commit 133669f | Read flops added | Pair 8's shared hits block in the right strip | Crossing memories of five dividers in the strips | Heap placer |
+|---|---|---|---|---|---|
+| 1 | 445,885 | 473,964 | 476,182 | 478,365 | 572,324 |
+| 2 | stalled, 8 LUT RAMs left | 484,192 | 487,288 | 472,341 | 574,906 |
+| 3 | 462,741 | 472,606 | 460,800 | 478,944 | 568,610 |
+| 4 | stalled, 14 left | 473,552 | 464,707 | 462,540 | 572,495 |
+| 5 | 442,751 | 476,718 | not run | not run | not run |
+| 6 | stalled, 24 left | 456,350 | not run | not run | not run |
+| 7 | 450,132 | 451,340 | not run | not run | not run |
+| 8 | 441,608 | 453,113 | not run | not run | not run |
+
+Figures are the first stage's wirelength after the annealer, every cell in its region. Seeds 1 to
+4 of commit 133669f ran with nextpnr's default thread count, every other run with one thread, and
+the stages that finished took 12.4 to 20.6 minutes. The crossing memories are those of the
+dividers of channels 6.0 and 6.1 (to the left strip) and 8.0, 8.1 and 10.1 (to the right strip).
+That keeps both strips within the waiver (89.8% and 89.2% with the reserve) but puts each RAM on
+the far side of a region border from its divider. The heap placer never stalls, but its
+placements carry 23 to 30% more wire than the static placer's.
+
+### Fix
+
+The fix we propose is in the RTL, so it is not made here. Every LUT RAM of the role should read
+into a flop with no logic in between, so that the packer puts the flop in the RAM's slice. In
+`pulse_hits` that is `run_memory`, `mark_memory`, `crossing_memory` and `event_memory`, in
+`pulse_regs` `hit_recent` and `pileup_recent`. Each then reads its address a cycle earlier or
+gives its user a cycle more, and the reference model and the hand-over limit have to follow
+wherever that moves a hit. It costs flip-flops only, of which the role regions use 61 to 68%, and
+the study netlist removes the stall on all eight seeds. The charge integration's slot stores need
+the same rule, because they will be LUT RAM in the strips, which come near 90% once the reserve
+is used.
+
+We did not change the floorplan. Relief for the middle has to come from the strips, whose margin
+under the waiver (229 and 434 LUT sites) the charge integration needs, and the moves above either
+break the waiver or part RAMs from their logic. The heap placer's wire is too costly for the
+first stage. Until the RTL change lands, `flow/pnr.py` keeps its restart from another seed.
+
+### Not checked
+
+No variant ran its second stage or was routed, so their timing is not known. The RTL change was
+not written or simulated. The strips were not placed with the charge integration's logic. The
+restart threshold of 8 minutes in `flow/pnr.py` was left as it is, although every legalisation
+that finished here left the step within 15 s.
