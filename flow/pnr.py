@@ -15,7 +15,7 @@ CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_cl
                  "rx_clk": 125.0}
 
 
-LEGALISE_STALL_MINUTES = 8
+LEGALISE_STALL_MINUTES = 2
 
 
 def wait_first_stage(stage, log, limit_minutes):
@@ -92,8 +92,10 @@ def main():
     if args.placement and not args.role_start and not args.no_route:
         first = os.path.join(args.out, "first_stage")
         # The static placer's strict legaliser searches without limit when a cluster finds no
-        # free site in its region, which two of image B's seeds hit at 88% role fill, while the
-        # seeds that legalise do so in seconds. A first stage whose log has ended in that step for
+        # free site in its region. In image B those are role-middle LUT RAMs without a read flop,
+        # which it places after every LUT and flop pair and then finds no tile with three free
+        # slices for (runs/image_b_pnr). Every legalisation that finished left the step within
+        # 15 s. A first stage whose log has ended in that step for
         # LEGALISE_STALL_MINUTES is stopped and placed again from another seed (the build's seed
         # plus 100, then 200), and after that with the heap placer, which fails or finishes.
         first_placer = args.first_placer or args.placer
