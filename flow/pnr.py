@@ -50,8 +50,10 @@ def main():
     parser.add_argument("--floorplan", default="constraints/floorplan.json")
     parser.add_argument("--placement", default="")
     parser.add_argument("--placer", default="static")
-    parser.add_argument("--first-stage-minutes", type=int, default=35,
-                        help="time limit of a static first stage, after which the heap placer places it")
+    # Image B's static first stage took over 35 minutes, still converging, with four builds and
+    # other runs sharing the machine; a stall in the legaliser is caught on its own
+    parser.add_argument("--first-stage-minutes", type=int, default=90,
+                        help="time limit of a static first stage, after which the next attempt places it")
     parser.add_argument("--first-placer", default="",
                         help="placer of a locked build's first stage; the second stage's by default")
     parser.add_argument("--router", default="router2")
