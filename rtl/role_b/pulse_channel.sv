@@ -99,7 +99,6 @@ module pulse_channel
   logic [4:0]         fast_odd;
   logic [5:0]         fast_twice_odd, fast_twice_even;
   logic [3:0]         fast_less_odd;  // kf - 1, so the tap tests look at the low bits of the age only
-  logic [9:0]         rise_start_even;
   logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
   logic [15:0]        pz_power;
@@ -133,7 +132,6 @@ module pulse_channel
     rise_even       <= rise_odd;
     gap_even        <= gap_odd;
     fast_twice_even <= fast_twice_odd;
-    rise_start_even <= 10'd0 - rise_odd;
     fast_one_even   <= fast_odd == 5'd1;
     cfd_delay_even  <= cfd_delay_odd;
     pz_power        <= 16'(1) << pz_shift_odd;
@@ -229,14 +227,12 @@ module pulse_channel
     age_held      <= age;
   end
 
-  // Read address of the rise line. It is formed a cycle ahead from the rotating position, so that
-  // only a select follows first_now, which waits for the strobe, on the way to the EBR address
-  // port.
-  logic [9:0] rise_held, rise_address;
+  // Read address of the rise line, formed a cycle ahead from the rotating position. A first
+  // sample reads at a stale address, which does not matter, because its tap is before the start
+  // and reads zero.
+  logic [9:0] rise_address;
 
-  always_ff @(posedge clk) rise_held <= position - rise_odd;
-
-  assign rise_address = first_now ? rise_start_even : rise_held;
+  always_ff @(posedge clk) rise_address <= position - rise_odd;
 
   // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
   // before the start.
