@@ -144,8 +144,10 @@ module pulse_channel
 
     span_energy_even <= pile_limit;
     span_fast_even   <= span_fast_odd;
-    span_back        <= span_energy_even > span_fast_even ? span_energy_even : span_fast_even;
-    search_length    <= 11'(span_fast_even) < cfg.energy_delay ? 11'(span_fast_even) : cfg.energy_delay;
+    span_back        <= less_than(span_fast_even ^ 13'h1000, span_energy_even ^ 13'h1000) ? span_energy_even
+                                                                                       : span_fast_even;
+    search_length    <= less_than(13'(11'(span_fast_even)), 13'(cfg.energy_delay)) ? 11'(span_fast_even)
+                                                                                : cfg.energy_delay;
   end
 
   // Gate settings, clipped: a short gate of 0 acts as 1 and a long gate below the short one as
@@ -161,7 +163,7 @@ module pulse_channel
   logic [11:0] hold_odd, hold_even;
 
   assign short_value     = cfg.short_gate == '0 ? 6'd1 : cfg.short_gate;
-  assign long_value      = cfg.long_gate < 8'(short_value) ? 8'(short_value) : cfg.long_gate;
+  assign long_value      = less_than(13'(cfg.long_gate), 13'(short_value)) ? 8'(short_value) : cfg.long_gate;
   assign cfd_delay_value = cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
   always_ff @(posedge clk) begin
@@ -174,7 +176,7 @@ module pulse_channel
     pre_inverse_odd <= ~cfg.pre_gate;
     gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
     hold_odd       <= cfg.baseline_hold;
-    hold_even      <= hold_odd > 12'(gate_span_odd) ? hold_odd : 12'(gate_span_odd);
+    hold_even      <= less_than(13'(gate_span_odd), 13'(hold_odd)) ? hold_odd : 12'(gate_span_odd);
   end
 
   // Stage valids and the channel of each stage, bit k high in the k-th cycle after the sample
@@ -239,8 +241,8 @@ module pulse_channel
   logic rise_old_1, far_young_1;
 
   always_ff @(posedge clk) begin
-    rise_old_1  <= !first_now && (age_held[11:10] != '0 || age_held[9:0] >= rise_value);
-    far_young_1 <= first_now || (age_held[11:5] == '0 && age_held[4:0] < {fast_less_value, 1'b1});
+    rise_old_1  <= !first_now && (age_held[11:10] != '0 || !less_than(13'(age_held[9:0]), 13'(rise_value)));
+    far_young_1 <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
   end
 
   logic signed [15:0] polar_0;
@@ -525,7 +527,7 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic ready;
 
-    ready           = (first[1] || hold_count == '0) && age_1 >= 12'd16;
+    ready           = (first[1] || hold_count == '0) && age_1[11:4] != '0;
     take_always_2   <= first[1] || (armed && ready && (threshold_odd == '0 || fault[1]));
     take_if_below_2 <= ready;
   end
@@ -573,7 +575,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     near_young_2 <= age_1[11:4] == '0 && age_1[3:0] < fast_less_odd;
-    gap_old_2    <= age_1[11:10] != '0 || age_1[9:0] >= gap_odd;
+    gap_old_2    <= age_1[11:10] != '0 || !less_than(13'(age_1[9:0]), 13'(gap_odd));
   end
 
   assign fast_near = near_young_2  ? 16'sd0
@@ -618,7 +620,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     sum_tap_3        <= sum_read;
-    sum_old_3        <= age_2[11:5] != '0 || age_2[4:0] > cfg.pre_gate;
+    sum_old_3        <= age_2[11:5] != '0 || less_than(13'(cfg.pre_gate), 13'(age_2[4:0]));
     sum_tap_4        <= sum_old_3 ? sum_tap_3 : 16'sd0;
     running_sum_held <= first[3] ? '0 : running_sum;
     running_sum      <= running_sum_held + SUM_BITS'(sum_tap_4);
@@ -699,10 +701,11 @@ module pulse_channel
   end
 
   always_ff @(posedge clk) begin
-    pileup_self_4 <= have_3 && $signed({1'b0, distance_3}) <= pile_limit;
-    quiet_4       <= armed_3 && !arm_3 && age_3 >= quiet_span && (!have_3 || distance_3 >= quiet_span);
-    gate_open_4   <= have_3 && distance_3[11:8] == '0 && distance_3[7:0] < long_odd;
-    gate_cross_4  <= have_prior_3 && !prior_3[8] && prior_3[7:0] <= long_odd;
+    pileup_self_4 <= have_3 && !less_than(pile_limit ^ 13'h1000, 13'(distance_3) ^ 13'h1000);
+    quiet_4       <= armed_3 && !arm_3 && !less_than(13'(age_3), 13'(quiet_span))
+                     && (!have_3 || !less_than(13'(distance_3), 13'(quiet_span)));
+    gate_open_4   <= have_3 && distance_3[11:8] == '0 && less_than(13'(distance_3[7:0]), 13'(long_odd));
+    gate_cross_4  <= have_prior_3 && !prior_3[8] && !less_than(13'(long_odd), 13'(prior_3[7:0]));
   end
 
   // Stage 4: p x 2^F on two multipliers

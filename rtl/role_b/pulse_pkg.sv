@@ -87,6 +87,17 @@ package pulse_pkg;
   localparam int GATE_TIME  = 9;
   localparam int SHORT_TIME = 7;
 
+  // a < b for unsigned numbers of up to 13 bits, as plain logic. Yosys maps every compare to a
+  // carry chain, and the packer adds two carry cells to each chain, so a short compare of a
+  // setting or an age takes fewer LUT sites this way.
+  function automatic logic less_than(input logic [12:0] a, input logic [12:0] b);
+    logic result;
+
+    result = 1'b0;
+    for (int i = 0; i < 13; i++) result = a[i] != b[i] ? b[i] : result;
+    return result;
+  endfunction
+
   // Hits waiting in one channel, pending or completed, and hits held per channel in the merge
   localparam int PENDING_DEPTH  = 16;
   localparam int MERGE_DEPTH    = 64;
