@@ -288,7 +288,8 @@ module pulse_merge
   // and is not full, so synthesis adds no collision logic.
   (* no_rw_check *)
   logic [171:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
-  logic [171:0] memory_read, memory_data;
+  logic [171:0] memory_read;
+  logic [123:0] memory_data;
   logic [9:0]  read_address;
 
   assign read_address = pop ? {pop_index, chosen_slot} : {fetch_index, fetch_slot};
@@ -298,8 +299,9 @@ module pulse_merge
     memory_read <= hit_memory[read_address];
   end
 
-  // The memory's read data is registered once more before it crosses the merge
-  always_ff @(posedge clk) memory_data <= memory_read;
+  // The memory's read data is registered once more before it crosses the merge, all but the
+  // index, which only the head keys take
+  always_ff @(posedge clk) memory_data <= memory_read[123:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -347,16 +349,21 @@ module pulse_merge
     fetch_index_data <= fetch_index_q;
   end
 
-  // Head keys in two distributed RAMs, channels 0 to 7 and 8 to 15: index and fraction
+  // Head keys in two block RAMs, channels 0 to 7 and 8 to 15: index and fraction. A key is
+  // written from the hit memory's read port, a cycle before its head_valid rises, because the
+  // scan reads the RAMs at the edge that starts its cycle. So a head read with its valid bit set
+  // never meets its own write, and a read that does meet a write belongs to a head not yet valid.
   logic [57:0] head_key;
+  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [57:0] head_lower [8];
+  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [57:0] head_upper [8];
 
-  assign head_key = {memory_data[171:124], memory_data[73:64]};
+  assign head_key = {memory_read[171:124], memory_read[73:64]};
 
   always_ff @(posedge clk) begin
-    if (fetch_data && !fetch_index_data[3]) head_lower[fetch_index_data[2:0]] <= head_key;
-    if (fetch_data && fetch_index_data[3])  head_upper[fetch_index_data[2:0]] <= head_key;
+    if (fetch_q && !fetch_index_q[3]) head_lower[fetch_index_q[2:0]] <= head_key;
+    if (fetch_q && fetch_index_q[3])  head_upper[fetch_index_q[2:0]] <= head_key;
   end
 
   // Scan of the heads: each cycle one head from each RAM, kept if smaller than the best so far.
@@ -391,9 +398,12 @@ module pulse_merge
     return {valid, !valid && filled, key, channel};
   endfunction
 
-  logic [2:0] scan_position, scan_step;
-  node_t      lower_candidate, upper_candidate, lower_best, upper_best, root;
-  logic       candidate_first, candidate_last, scan_done;
+  logic [2:0]  scan_position, scan_next, scan_step;
+  logic [57:0] lower_read, upper_read;
+  node_t       lower_candidate, upper_candidate, lower_best, upper_best, root;
+  logic        candidate_first, candidate_last, scan_done;
+
+  assign scan_next = pop ? pop_index[2:0] + 3'd1 : scan_position + 3'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -403,7 +413,7 @@ module pulse_merge
       candidate_last  <= 1'b0;
       scan_done       <= 1'b0;
     end else begin
-      scan_position   <= pop ? pop_index[2:0] + 3'd1 : scan_position + 3'd1;
+      scan_position   <= scan_next;
       scan_step       <= pop ? 3'd0 : scan_step + 3'd1;
       candidate_first <= !pop && scan_step == 3'd0;
       candidate_last  <= !pop && scan_step == 3'd7;
@@ -411,10 +421,17 @@ module pulse_merge
     end
   end
 
+  // The RAMs read at the next position, so their data belongs to scan_position, as the valid and
+  // filled flags do. In the first cycle after a reset they do not, but no head is valid then.
   always_ff @(posedge clk) begin
-    lower_candidate <= candidate(head_lower[scan_position], {1'b0, scan_position},
+    lower_read <= head_lower[scan_next];
+    upper_read <= head_upper[scan_next];
+  end
+
+  always_ff @(posedge clk) begin
+    lower_candidate <= candidate(lower_read, {1'b0, scan_position},
                                  head_valid[{1'b0, scan_position}], queue_filled[{1'b0, scan_position}]);
-    upper_candidate <= candidate(head_upper[scan_position], {1'b1, scan_position},
+    upper_candidate <= candidate(upper_read, {1'b1, scan_position},
                                  head_valid[{1'b1, scan_position}], queue_filled[{1'b1, scan_position}]);
     lower_best <= candidate_first ? lower_candidate : smaller(lower_best, lower_candidate);
     upper_best <= candidate_first ? upper_candidate : smaller(upper_best, upper_candidate);
