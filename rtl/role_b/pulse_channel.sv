@@ -291,7 +291,7 @@ module pulse_channel
       delay_slot_1 <= '0;
       delay_slot_2 <= '0;
     end else begin
-      delay_slot   <= delay_slot + 6'd1;
+      delay_slot   <= plus_one(delay_slot);
       delay_slot_1 <= delay_slot;
       delay_slot_2 <= delay_slot_1;
     end

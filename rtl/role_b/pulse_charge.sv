@@ -121,7 +121,7 @@ module pulse_charge
     near  = short_checking.pointer == ring_tail_check || short_checking.pointer == ring_newest;
     back  = crossing && short_checking.pointer == ring_tail_check;
     first = back ? ring_newest : short_checking.pointer;
-    after = back ? ring_tail_check : short_checking.pointer + 5'd1;
+    after = back ? ring_tail_check : 5'(plus_one(6'(short_checking.pointer)));
     if (crossing && near) hit = short_one;
     else                  hit = check_stage && short_checking.live && |short_match;
     short_checked      = short_checking;

@@ -158,12 +158,12 @@ module pulse_merge
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)           clear_slot <= '0;
-    else if (clearing) clear_slot <= clear_slot + 5'd1;
+    else if (clearing) clear_slot <= 5'(plus_one(6'(clear_slot)));
   end
 
   always_ff @(posedge clk) begin
     if (clearing) head_slot[clear_slot[3:0]] <= '0;
-    else if (pop) head_slot[pop_index]       <= chosen_slot + 6'd1;
+    else if (pop) head_slot[pop_index]       <= plus_one(chosen_slot);
   end
 
   // Write slot of each queue in distributed RAM as well, cleared with the head slots. It is read
@@ -173,7 +173,7 @@ module pulse_merge
   always_ff @(posedge clk) begin
     write_slot_c <= write_slot[offer_index];
     if (clearing)   write_slot[clear_slot[3:0]] <= '0;
-    else if (write) write_slot[grant_index_c]   <= write_slot_c + 6'd1;
+    else if (write) write_slot[grant_index_c]   <= plus_one(write_slot_c);
   end
 
   // One fetch at a time: pick a channel, look up its slot, then read in a cycle without a pop
@@ -460,11 +460,11 @@ module pulse_merge
     end else begin
       if (!capture_fault) hold_index <= index_before;
       if (!capture_fault)      fault_wait <= '0;
-      else if (!fault_wait[5]) fault_wait <= fault_wait + 6'd1;
+      else if (!fault_wait[5]) fault_wait <= plus_one(fault_wait);
       drained <= fault_wait[5] && &channel_idle && hit_valid == '0 && grant_b == '0 && offer_grant == '0
               && !grant_valid_c && !write_d && !write_e;
       if (!drained)            drain_wait <= '0;
-      else if (!drain_wait[5]) drain_wait <= drain_wait + 6'd1;
+      else if (!drain_wait[5]) drain_wait <= plus_one(drain_wait);
       flush <= drain_wait[5];
     end
   end

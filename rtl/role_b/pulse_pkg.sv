@@ -98,6 +98,19 @@ package pulse_pkg;
     return result;
   endfunction
 
+  // value + 1 for counts of up to six bits, as plain logic, for the same reason
+  function automatic logic [5:0] plus_one(input logic [5:0] value);
+    logic [5:0] result;
+    logic       carry;
+
+    carry = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      result[i] = value[i] ^ carry;
+      carry     = carry && value[i];
+    end
+    return result;
+  endfunction
+
   // Hits waiting in one channel, pending or completed, and hits held per channel in the merge
   localparam int PENDING_DEPTH  = 16;
   localparam int MERGE_DEPTH    = 64;

@@ -228,7 +228,7 @@ module pulse_regs
         if (running) running <= written.enable;
         else         running <= written.enable && ready && !write_here;
         if (running || write_here) idle <= '0;
-        else if (!ready)           idle <= idle + 5'd1;
+        else if (!ready)           idle <= 5'(plus_one(6'(idle)));
       end
     end
 
