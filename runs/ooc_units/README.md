@@ -1228,3 +1228,82 @@ ring refused: the channel then opens a hit that the equations turn away at 16 pe
 cases are not part of this record. `PULSE_RESET_LOST` read 42 after the reset of
 `reset_in_traffic`, the number of hits taken into the queues less those received. Not run: the
 full-device build of image B and the top-level testbench.
+
+### Bringing the role within the waiver
+
+The final build of the charge integration was 606, 510 and 34 LUT sites over the 90% limits. Most
+of the saving came from one fact about the packer: `nextpnr-ecp5` gives every carry chain two
+more CCU2C cells than Yosys mapped, so each chain costs four LUT sites before its first bit. A
+pair had 102 chains (724 CCU2C from Yosys, 928 after packing), and many of them were compares of
+five to thirteen bits whose only output is the carry. Those compares, and the short counters,
+are now written as plain logic (`less_than` and `plus_one` in `pulse_pkg`), which the LUT mapper
+packs into fewer sites. The energy baseline's 34-bit barrel shifter became a product on the two
+MULT18 per pair that the strips still had, and the merge's head keys moved from 30 distributed
+RAMs into four of the middle's free EBRs.
+
+Each step was packed with the region check on the joined netlist (shell digest `ad4387de` every
+time). A pair packed alone went from 4,919 to 4,707 LUT sites, the merge from 2,081 to 1,865 and
+the register block from 1,348 to 1,220.
+
+| Build | Left LUT (limit 16,783) | Right LUT (limit 17,236) | Middle LUT (limit 7,603) | Middle EBR | Strip MULT18 |
+|---|---|---|---|---|---|
+| before, commit 24527b7 | 17,389 | 17,746 | 7,637 | 11 | 40 |
+| energy baseline shift on multipliers, commit 910fde2 | 17,041 | 17,348 | 7,660 | 11 | 48 |
+| rise line address without the first-sample choice, commit fbbdfb8 | 16,897 | 17,449 | 7,563 | 11 | 48 |
+| short compares as plain logic, commit f85fe87 | 16,679 | 16,867 | 7,714 | 11 | 48 |
+| head keys in block RAM, commit dc7f5fa | 16,608 | 16,976 | 7,457 | 15 | 48 |
+| short counters as plain logic, commit 9e0657e | 16,542 (88.7%) | 16,937 (88.4%) | 7,307 (86.5%) | 15 | 48 |
+
+```
+region role_left      role  lut  need  16542 (build  16542, image B  14554, reserve    0) sites  18648 fill  88.7% limit 90%
+region role_right     role  lut  need  16937 (build  16937, image B  14802, reserve    0) sites  19152 fill  88.4% limit 90%
+region role_middle    role  lut  need   7307 (build   7307, image B   7297, reserve    0) sites   8448 fill  86.5% limit 90%
+```
+
+The totals fall steadily (42,772, 42,049, 41,909, 41,260, 41,041 and 40,786 sites), but single
+regions move by up to 150 sites from a change that does not touch them. The hits blocks of the
+pairs at channels 4 and 10 are split between a strip and the middle, and the region vote gives
+their renamed cells to one side or the other from build to build. The margins of the last build
+(241, 299 and 296 sites) are about twice that movement. The strips' multipliers are now all in
+use.
+
+Tried and dropped: the merge's borrow compare of the index rebuild as plain logic saved 2 sites
+and was not kept. ORing the hit fields of channels 12 to 15 in the right strip, like the charges,
+was tried twice. With channels 0 to 3 and 12 to 15 ORed in their strips the merge alone was 122
+sites smaller, but in both versions, the second with channels 12 to 15 only and the unused flags
+masked behind the kept OR, the region check stopped on a merge flip-flop with a constant input,
+so the step was not kept.
+
+The role alone (`python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b> --seed n`, seeds 1
+to 3 side by side) got worse, and this is not fixed. The new multipliers sit in the loop of *B*,
+from the registers of stage 12 to those of stage 13, and out of context the placer puts them up
+to 56 columns from their pair, so routing takes 7 to 12 ns of the path.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Logic cells | Worst paths |
+|---|---|---|---|---|---|
+| before, commit 24527b7 | 95.3 | 105.1 | 94.7 | 42,774 | merge reductions, a far *p* x 2^*F* multiplier |
+| commit 9e0657e | 84.5 | 87.2 | 71.0 | 40,788 | every seed: *kb2* through the power decode into the energy baseline's multiplier and out to `energy_baseline_13` (4.00 / 7.84, 4.00 / 7.47, 4.00 / 10.07) |
+| the same with the load decision and both powers registered, not committed | 62.8 | 67.7 | 102.5 | 40,824 | seeds 1 and 2: the same multiplier placed far (3.64 / 12.29, 3.82 / 10.96); seed 3: the charge shift's multiplier (3.64 / 6.11) |
+
+A run of the state with the hits of channels 12 to 15 ORed in the right strip gave 89.9, 87.8 and
+81.2 MHz on the same kinds of path. Registering the multiplier's operand choice only moved the
+slack between seeds, because the distance to the multiplier dominates. Undoing the first step
+(commit 910fde2) gives the timing back but costs about 100 LUT sites per pair, which puts both
+strips over their limits again, so the two aims conflict and the choice is left open. Neither
+version was placed with the floorplan, where each strip's 48 multipliers are confined to the
+strip's own columns.
+
+The unit bench (`tb/unit/role_b/run`), its cases `sync`, `fault16` and `first_crossing`, and
+`tb/unit/role_b/settings` ran on every step, each on a copy of the role. Every case but
+`waiting_16` passes, and `waiting_16` fails at the same hit as on commit 24527b7 (the
+`pulse_hits` fault that is being fixed apart). The logs of the whole bench are identical to
+those of commit 24527b7 line for line apart from lint, including every hand-over figure.
+`flow/lint.sh verilator b` and `flow/lint.sh icarus b` are clean on every commit. The new
+multiplier shift and `less_than` were checked against the expressions they replace with a Yosys
+SAT miter over all inputs, and the shift's miter failed once a planted one-bit change was added.
+Not run: the full-device build of image B, `make pack-b`, and the top-level testbench.
+
+Left for the `pulse_hits` owner: that file still has 36 carry chains per pair, 34 of them
+pointers, counts and compares of up to twelve bits, where the plain-logic forms could save
+roughly 60 to 100 LUT sites per pair, about 200 of them in the middle, where three pairs' hits
+blocks sit. This was estimated from the chain count and not built.
