@@ -99,7 +99,6 @@ module pulse_channel
   logic [4:0]         fast_odd;
   logic [5:0]         fast_twice_odd, fast_twice_even;
   logic [3:0]         fast_less_odd;  // kf - 1, so the tap tests look at the low bits of the age only
-  logic [9:0]         rise_start_even;
   logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
   logic [15:0]        pz_power;
@@ -133,7 +132,6 @@ module pulse_channel
     rise_even       <= rise_odd;
     gap_even        <= gap_odd;
     fast_twice_even <= fast_twice_odd;
-    rise_start_even <= 10'd0 - rise_odd;
     fast_one_even   <= fast_odd == 5'd1;
     cfd_delay_even  <= cfd_delay_odd;
     pz_power        <= 16'(1) << pz_shift_odd;
@@ -146,8 +144,10 @@ module pulse_channel
 
     span_energy_even <= pile_limit;
     span_fast_even   <= span_fast_odd;
-    span_back        <= span_energy_even > span_fast_even ? span_energy_even : span_fast_even;
-    search_length    <= 11'(span_fast_even) < cfg.energy_delay ? 11'(span_fast_even) : cfg.energy_delay;
+    span_back        <= less_than(span_fast_even ^ 13'h1000, span_energy_even ^ 13'h1000) ? span_energy_even
+                                                                                       : span_fast_even;
+    search_length    <= less_than(13'(11'(span_fast_even)), 13'(cfg.energy_delay)) ? 11'(span_fast_even)
+                                                                                : cfg.energy_delay;
   end
 
   // Gate settings, clipped: a short gate of 0 acts as 1 and a long gate below the short one as
@@ -163,7 +163,7 @@ module pulse_channel
   logic [11:0] hold_odd, hold_even;
 
   assign short_value     = cfg.short_gate == '0 ? 6'd1 : cfg.short_gate;
-  assign long_value      = cfg.long_gate < 8'(short_value) ? 8'(short_value) : cfg.long_gate;
+  assign long_value      = less_than(13'(cfg.long_gate), 13'(short_value)) ? 8'(short_value) : cfg.long_gate;
   assign cfd_delay_value = cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
   always_ff @(posedge clk) begin
@@ -176,7 +176,7 @@ module pulse_channel
     pre_inverse_odd <= ~cfg.pre_gate;
     gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
     hold_odd       <= cfg.baseline_hold;
-    hold_even      <= hold_odd > 12'(gate_span_odd) ? hold_odd : 12'(gate_span_odd);
+    hold_even      <= less_than(13'(gate_span_odd), 13'(hold_odd)) ? hold_odd : 12'(gate_span_odd);
   end
 
   // Stage valids and the channel of each stage, bit k high in the k-th cycle after the sample
@@ -229,22 +229,20 @@ module pulse_channel
     age_held      <= age;
   end
 
-  // Read address of the rise line. It is formed a cycle ahead from the rotating position, so that
-  // only a select follows first_now, which waits for the strobe, on the way to the EBR address
-  // port.
-  logic [9:0] rise_held, rise_address;
+  // Read address of the rise line, formed a cycle ahead from the rotating position. A first
+  // sample reads at a stale address, which does not matter, because its tap is before the start
+  // and reads zero.
+  logic [9:0] rise_address;
 
-  always_ff @(posedge clk) rise_held <= position - rise_odd;
-
-  assign rise_address = first_now ? rise_start_even : rise_held;
+  always_ff @(posedge clk) rise_address <= position - rise_odd;
 
   // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
   // before the start.
   logic rise_old_1, far_young_1;
 
   always_ff @(posedge clk) begin
-    rise_old_1  <= !first_now && (age_held[11:10] != '0 || age_held[9:0] >= rise_value);
-    far_young_1 <= first_now || (age_held[11:5] == '0 && age_held[4:0] < {fast_less_value, 1'b1});
+    rise_old_1  <= !first_now && (age_held[11:10] != '0 || !less_than(13'(age_held[9:0]), 13'(rise_value)));
+    far_young_1 <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
   end
 
   logic signed [15:0] polar_0;
@@ -293,7 +291,7 @@ module pulse_channel
       delay_slot_1 <= '0;
       delay_slot_2 <= '0;
     end else begin
-      delay_slot   <= delay_slot + 6'd1;
+      delay_slot   <= plus_one(delay_slot);
       delay_slot_1 <= delay_slot;
       delay_slot_2 <= delay_slot_1;
     end
@@ -529,7 +527,7 @@ module pulse_channel
   always_ff @(posedge clk) begin
     logic ready;
 
-    ready           = (first[1] || hold_count == '0) && age_1 >= 12'd16;
+    ready           = (first[1] || hold_count == '0) && age_1[11:4] != '0;
     take_always_2   <= first[1] || (armed && ready && (threshold_odd == '0 || fault[1]));
     take_if_below_2 <= ready;
   end
@@ -577,7 +575,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     near_young_2 <= age_1[11:4] == '0 && age_1[3:0] < fast_less_odd;
-    gap_old_2    <= age_1[11:10] != '0 || age_1[9:0] >= gap_odd;
+    gap_old_2    <= age_1[11:10] != '0 || !less_than(13'(age_1[9:0]), 13'(gap_odd));
   end
 
   assign fast_near = near_young_2  ? 16'sd0
@@ -622,7 +620,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     sum_tap_3        <= sum_read;
-    sum_old_3        <= age_2[11:5] != '0 || age_2[4:0] > cfg.pre_gate;
+    sum_old_3        <= age_2[11:5] != '0 || less_than(13'(cfg.pre_gate), 13'(age_2[4:0]));
     sum_tap_4        <= sum_old_3 ? sum_tap_3 : 16'sd0;
     running_sum_held <= first[3] ? '0 : running_sum;
     running_sum      <= running_sum_held + SUM_BITS'(sum_tap_4);
@@ -703,10 +701,11 @@ module pulse_channel
   end
 
   always_ff @(posedge clk) begin
-    pileup_self_4 <= have_3 && $signed({1'b0, distance_3}) <= pile_limit;
-    quiet_4       <= armed_3 && !arm_3 && age_3 >= quiet_span && (!have_3 || distance_3 >= quiet_span);
-    gate_open_4   <= have_3 && distance_3[11:8] == '0 && distance_3[7:0] < long_odd;
-    gate_cross_4  <= have_prior_3 && !prior_3[8] && prior_3[7:0] <= long_odd;
+    pileup_self_4 <= have_3 && !less_than(pile_limit ^ 13'h1000, 13'(distance_3) ^ 13'h1000);
+    quiet_4       <= armed_3 && !arm_3 && !less_than(13'(age_3), 13'(quiet_span))
+                     && (!have_3 || !less_than(13'(distance_3), 13'(quiet_span)));
+    gate_open_4   <= have_3 && distance_3[11:8] == '0 && less_than(13'(distance_3[7:0]), 13'(long_odd));
+    gate_cross_4  <= have_prior_3 && !prior_3[8] && !less_than(13'(long_odd), 13'(prior_3[7:0]));
   end
 
   // Stage 4: p x 2^F on two multipliers
@@ -833,15 +832,24 @@ module pulse_channel
   logic               ready_13;
   logic signed [17:0] scaled_13;
 
+  // The right shift by d is a product with 2^(15 - d) on two multipliers, 18 signed bits above
+  // bit 16 and the 16 bits below. The low part, shifted, lies below the lowest bit that the upper
+  // part can set, so the two are ORed.
   always_ff @(posedge clk) begin
     logic               load;
     logic signed [33:0] operand, shifted;
-    logic [3:0]         distance;
+    logic [3:0]         power;
+    logic [16:0]        scale;
+    logic signed [32:0] product_high;
+    logic [15:0]        product_low;
 
-    load     = first[12] || !energy_loaded;
-    operand  = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
-    distance = load ? 4'd15 - cfg.energy_baseline_shift : cfg.energy_baseline_shift;
-    shifted  = operand >>> distance;
+    load         = first[12] || !energy_loaded;
+    operand      = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
+    power        = load ? cfg.energy_baseline_shift : 4'd15 - cfg.energy_baseline_shift;
+    scale        = 17'(1) << power;
+    product_high = 33'($signed(operand[33:16]) * $signed(scale));
+    product_low  = 16'(31'(operand[15:0] * scale[15:0]) >> 15);
+    shifted      = {product_high, 1'b0} | 34'(product_low);
 
     energy_scaled_13   <= shifted;
     energy_add_13      <= energy_sum + 34'(scaled_delayed_12);
