@@ -405,10 +405,9 @@ register of *u* in stage 2. Every other read is of a word written at least a cyc
 pair's second fast EBR, which held a copy of the line for the 2 *kf* tap alone, now holds the
 delay of *u* for the gate sums (see Charge sums). Each read address is formed in the stage before
 its tap, so the EBR's read register takes the place of the address register that the distributed
-RAM needed. The rise line is addressed in stage 0, where a first sample restarts the position,
-and the start decision waits for the strobe. Its address is therefore formed a cycle earlier from
-the rotating position (position less *k*), and stage 0 only chooses between that and the address
-of position 0.
+RAM needed. The rise line's address is formed a cycle ahead from the rotating position
+(position less *k*). A first sample reads at a stale address, which does not matter, because its
+tap lies before the start and reads zero.
 
 For a RAM whose read may meet a write on one word, Yosys adds a compare of the two addresses and a
 bypass of the written word, which costs LUTs and lies on the read path. None of the lines needs it.
@@ -1311,8 +1310,10 @@ pop, and word 0 is offered once word 1 is in its own register, so word 1 always 
 
 The queues are 64 hits deep in a shared memory of ten EBRs, 1,024 words of 172 bits: the index,
 the time, the epoch, the fraction, the energy, the flags and the two charges. The head keys (index and fraction)
-sit in two distributed RAMs, one for channels 0 to 7 and one for 8 to 15. A scan reads one head
-from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
+sit in two block RAMs, one for channels 0 to 7 and one for 8 to 15. A key is written from the hit
+memory's read port a cycle before its head's valid bit rises, and the RAMs are read at the scan's
+next position, so a head read with its valid bit set never meets its own write. A scan reads one
+head from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
 last comparator gives the smallest head of all. Each compare is one subtraction of the two keys
 (index, fraction and channel) whose top bit gives the order modulo 2\ :sup:`48`. After a head
 leaves, the next scan starts one channel past it, so that channel is read last, by when its next
