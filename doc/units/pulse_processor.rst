@@ -1310,7 +1310,7 @@ pop, and word 0 is offered once word 1 is in its own register, so word 1 always 
 
 The queues are 64 hits deep in a shared memory of ten EBRs, 1,024 words of 172 bits: the index,
 the time, the epoch, the fraction, the energy, the flags and the two charges. The head keys (index and fraction)
-sit in two block RAMs, one for channels 0 to 7 and one for 8 to 15. A key is written from the hit
+sit in block RAM (four EBRs), one memory for channels 0 to 7 and one for 8 to 15. A key is written from the hit
 memory's read port a cycle before its head's valid bit rises, and the RAMs are read at the scan's
 next position, so a head read with its valid bit set never meets its own write. A scan reads one
 head from each RAM per cycle and keeps the smaller of it and the best so far, so after eight cycles a
