@@ -354,7 +354,7 @@ def main():
 
     os.makedirs(os.path.dirname(args.table) or ".", exist_ok=True)
     with open(args.table, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
     return 0
