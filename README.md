@@ -107,6 +107,9 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 0972437 |
 | Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 0972437 (the channel's next start, `doc/interface.rst`) |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit ac854cb |
+| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the CI run of commit {CI}; `gates-long` and `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062 |
+| Energy resolution, pile-up and pulse-shape figures from the model | recorded | `runs/model` (model of commit 8ad3922): FWHM 5.23 units (0.026%, 1.31 codes) at a 5,000-code line with 4 codes rms of noise; 87.10% of hits marked pile-up at 250,000 counts/s against 86.94% expected, smallest marked separation 16.75 samples; figure of merit 6.22 at 2,000 codes and 0.84 at 200, one shape's short-to-long ratio equal within 0.0008 at amplitudes ten times apart |
+| Shell netlist and placement untouched by the charge integration | met | `shell-digest` in the CI run of commit {CI}: both joined images and the committed placement at `ad4387de`; `constraints/shell_placement.json` unchanged since commit ac854cb |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.8 MB/s, release run of commit ac854cb |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
 | Testbench covers 90% of the RTL's lines | met | 4,513 of 4,911 lines (91.9%), release run of commit ac854cb |
@@ -124,15 +127,18 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 Every missed target, failing test and part not yet built, with its reason.
 
 1. Image B's first placement stage sits in the static placer's strict legaliser on some seeds
-   (seeds 2 and 4 in the release run of commit ac854cb, seeds 2 and 3 in release 1.0). Every
-   global placement of image B ends at about 19% overlap of its logic cells, against 11% for
-   image A, and we have not found which cluster the legaliser cannot place in its region.
-   `flow/pnr.py` stops such a stage after 8 minutes in that step and places it again from the
-   seed plus 100, then plus 200 (commit d1028d7), and the second stage keeps the build's seed.
-   In the release run seed 4 placed from seed 104 and seed 2 from seed 202, and both met every
-   clock, but the restarts cost them 20 and 40 minutes (`runs/release_1_1`). Image A's role
-   still feeds its 16 channels' strobe copies from the boundary's one shell flop; one of those
-   nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock since.
+   (seeds 2, 4 and 6 of eight on the role of release 1.1, seeds 2 and 4 in its release run).
+   The cells it cannot place are LUT RAMs of the role middle whose read data goes into logic
+   rather than straight into a flop (the hits blocks' run, mark, event and crossing memories of
+   the pairs split across the middle). The legaliser places them after every LUT and flop pair,
+   and by then no middle tile has the three free slices that a LUT RAM needs. A read flop after
+   every such RAM placed seeds 1 to 8 without a stall in a study copy (`runs/image_b_pnr`), but
+   it moves each read a cycle and is not in the RTL. `flow/pnr.py` therefore still places a
+   stalled stage again from the seed plus 100, then plus 200, and now stops it after 2 minutes
+   in that step instead of 8, because every legalisation that finished left it within 15 s.
+   Image A's role still feeds its 16 channels' strobe copies from the boundary's one shell flop;
+   one of those nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock
+   since.
 2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
    E2). With the reserve, image B needs 88.8%, 87.7% and 86.4% of the left, right and middle
    role regions' LUT sites (region check of commit ac854cb). The shell's regions are filled to
@@ -164,10 +170,11 @@ Every missed target, failing test and part not yet built, with its reason.
    garble samples without a fault until the next training.
 7. A host processing reset of image B under a steady pulse rate loses the hits the merge holds,
    because the merge holds every hit for 2,240 samples and the role is never idle, so the drain
-   ends on its time-out. `CTRL_DRAIN_CUTS` counts such drains (commit 60e7fdf, top-level
-   `reset-merge`: 15 held hits lost at the cut drain and the count stepped by one), but the lost
-   hits themselves are not counted. Clearing every channel's enable first and waiting for the
-   hold loses nothing (`doc/interface.rst`, Resets).
+   ends on its time-out. `CTRL_DRAIN_CUTS` counts such drains, and `PULSE_RESET_LOST` (0x8001)
+   now counts the hits that the merge had taken and not sent in full when each reset began
+   (top-level `reset-merge`: 20 lost at the cut drain, read back as 20). Entries still in the
+   channels are not counted (5 in that case). Clearing every channel's enable first and waiting
+   for the hold loses nothing (`doc/interface.rst`, Resets).
 8. Image B's hand-over limit of 144 samples is derived and checked in simulation, not proven.
    The unit bench checks it for every hit the merge takes, in the cases with refusals as well
    (commit 8778a14): `burst_256` 109 samples at most, `fast_arming_all` (all 16 channels arming
@@ -208,3 +215,16 @@ Every missed target, failing test and part not yet built, with its reason.
     up with the new placement, after the shell's last change, so the frozen shell keeps them.
     The capture clocks' closest paths are the training sequencers, at most 6.69 ns of 7.14
     (`runs/release_1_1`).
+18. A channel's ring of 16 slots holds pending hits and completed ones not yet granted by the
+    merge. An arming that finds all 16 slots held while the equations see fewer than 16 hits
+    waiting is refused and counted in `PULSE_CH_REFUSED` (unit case `waiting_16`: one refusal
+    on each of four channels that reopen 3 samples after their first long gate closes). After
+    such a refusal the role has one hit fewer waiting than the equations, so a later arming that
+    the equations turn away with 16 waiting can open a hit, until neither side has a hit
+    waiting. The list is then no longer the model's list less the refused hits (pulse processor
+    section, Hits and hand-over). It needs more than 16 hits within one long gate or energy span
+    on a channel, far above 250,000 counts/s. An exact fix was estimated at 30 to 50 LUTs per
+    channel, which the role regions do not have, and no bench case covers the extra hit.
+19. The model's energy line is 3% wider than the width expected from its noise (FWHM 5.23
+    against 5.07 units at 5,000 codes, `runs/model`), about four times the fit's statistical
+    error, and the rest has not been traced.
