@@ -1235,6 +1235,28 @@ answered while the processing domain is in reset, which the bridge turns into st
 host. Settings keep their values through a processing reset, and the counters read 0 after it, except
 ``PULSE_RESET_LOST``, which counts what the resets discarded.
 
+The charge integration added two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Read-back
+   * - 0x8001
+     - ``PULSE_RESET_LOST`` (RO)
+     - 0 at configuration, kept through a processing reset
+     - hits that the merge had taken and not sent in full when each processing reset began,
+       summed since configuration. A read in the first cycles after a reset already includes
+       that reset's loss.
+   * - 0x810B + 16 *c*
+     - ``PULSE_GATE`` (RW)
+     - 0x0228_0804 (*P* = 4, *Ls* = 8, *Ll* = 40, *q* = 2)
+     - the fields [4:0], [13:8], [23:16] and [26:24] as written, the other bits
+       zero. Clipping (*Ls* of 0 as 1, *Ll* below *Ls* as *Ls*) is applied where the value is
+       used, and the value takes effect at the channel's next start.
+
 A channel's settings (offsets 0x0 to 0x7 and ``PULSE_GATE`` at 0xB) read back as written at once, but a running channel
 keeps the settings it started with. Everything written while it runs takes effect together at
 its next start, at the first sample the channel processes, and only the enable bit acts on a
