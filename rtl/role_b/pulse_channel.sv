@@ -832,24 +832,15 @@ module pulse_channel
   logic               ready_13;
   logic signed [17:0] scaled_13;
 
-  // The right shift by d is a product with 2^(15 - d) on two multipliers, 18 signed bits above
-  // bit 16 and the 16 bits below. The low part, shifted, lies below the lowest bit that the upper
-  // part can set, so the two are ORed.
   always_ff @(posedge clk) begin
     logic               load;
     logic signed [33:0] operand, shifted;
-    logic [3:0]         power;
-    logic [16:0]        scale;
-    logic signed [32:0] product_high;
-    logic [15:0]        product_low;
+    logic [3:0]         distance;
 
-    load         = first[12] || !energy_loaded;
-    operand      = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
-    power        = load ? cfg.energy_baseline_shift : 4'd15 - cfg.energy_baseline_shift;
-    scale        = 17'(1) << power;
-    product_high = 33'($signed(operand[33:16]) * $signed(scale));
-    product_low  = 16'(31'(operand[15:0] * scale[15:0]) >> 15);
-    shifted      = {product_high, 1'b0} | 34'(product_low);
+    load     = first[12] || !energy_loaded;
+    operand  = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
+    distance = load ? 4'd15 - cfg.energy_baseline_shift : cfg.energy_baseline_shift;
+    shifted  = operand >>> distance;
 
     energy_scaled_13   <= shifted;
     energy_add_13      <= energy_sum + 34'(scaled_delayed_12);
