@@ -143,6 +143,25 @@ module pulse_hits
     end
   end
 
+  // Ring pointer tests as plain logic, like the compares and counts below (less_than, increment),
+  // because the packer adds four LUT sites to every carry chain. within_depth is
+  // (later - earlier) < 16, from the borrow of the slot bits.
+  function automatic logic within_depth(input logic [4:0] later, input logic [4:0] earlier);
+    return (later[4] ^ earlier[4]) == less_than(13'(later[3:0]), 13'(earlier[3:0]));
+  endfunction
+
+  function automatic logic [4:0] distance(input logic [4:0] later, input logic [4:0] earlier);
+    logic [4:0] result;
+    logic       borrow;
+
+    borrow = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      result[i] = later[i] ^ earlier[i] ^ borrow;
+      borrow    = (!later[i] && (earlier[i] || borrow)) || (earlier[i] && borrow);
+    end
+    return result;
+  endfunction
+
   // Opening
   logic               drop, open, open_refused, early, gate_early_open;
   logic [4:0]         tail_open;
@@ -150,8 +169,8 @@ module pulse_hits
   logic signed [12:0] push_distance;
 
   assign push_distance   = restart_distance[push_channel];
-  assign early           = push_distance < span_back;
-  assign gate_early_open = push_distance < $signed({8'd0, pre_gate_open});
+  assign early           = less_than(push_distance ^ 13'h1000, span_back ^ 13'h1000);
+  assign gate_early_open = push_distance[12] || less_than(13'(push_distance[11:0]), 13'(pre_gate_open));
   assign drop            = push_off || (push_stage && push_first);
   assign tail_open       = drop ? opening.done : opening.tail;
 
@@ -160,7 +179,7 @@ module pulse_hits
   always_ff @(posedge clk) begin
     logic [10:0] now_next;
 
-    now_next      = checking.now + 11'(check_stage);
+    now_next      = check_stage ? 11'(increment(13'(checking.now))) : checking.now;
     energy_sample <= now_next + energy_delay;
     long_target   <= GATE_TIME'(now_next) - GATE_TIME'(long_gate);
   end
@@ -168,13 +187,10 @@ module pulse_hits
   // Every term here but drop comes from registers, so drop, which arrives last, only selects. A
   // dropping sample leaves no entry pending.
   always_comb begin
-    logic [4:0]  pending;
-    logic        room, free_slot;
+    logic room, free_slot;
 
-    pending      = opening.tail - opening.done;
-    room         = drop || pending < 5'(PENDING_DEPTH);
-    free_slot    = drop ? (opening.done - opening.head) < 5'(PENDING_DEPTH)
-                        : (opening.tail - opening.head) < 5'(PENDING_DEPTH);
+    room         = drop || within_depth(opening.tail, opening.done);
+    free_slot    = drop ? within_depth(opening.done, opening.head) : within_depth(opening.tail, opening.head);
     open         = push_stage && arm && room && free_slot;
     open_refused = push_stage && arm && room && !open;
   end
@@ -184,7 +200,7 @@ module pulse_hits
   // read is not of the slot being opened.
   always_comb begin
     opened            = opening;
-    opened.head       = opening.head + 5'(hit_grant[push_channel]);
+    opened.head       = hit_grant[push_channel] ? 5'(increment(13'(opening.head))) : opening.head;
     opened.opened_now = open;
     opened.long_live  = !drop && opening.long_end != opening.tail;
     if (drop) begin
@@ -194,11 +210,11 @@ module pulse_hits
       opened.searching = 1'b0;
     end
     if (push_stage && arm) begin
-      opened.arm_count = opening.arm_count + 11'd1;
+      opened.arm_count = 11'(increment(13'(opening.arm_count)));
       opened.searching = 1'b0;
     end
     if (open) begin
-      opened.tail        = tail_open + 5'd1;
+      opened.tail        = 5'(increment(13'(tail_open)));
       opened.searching   = 1'b1;
       opened.search_left = search_length;
     end
@@ -216,7 +232,12 @@ module pulse_hits
   // choose among them.
   logic [4:0] newest;
 
-  always_ff @(posedge clk) newest <= open ? tail_open : drop ? opening.done - 5'd1 : opening.tail - 5'd1;
+  logic [4:0] done_before, tail_before;
+
+  assign done_before = 5'(decrement(13'(opening.done)));
+  assign tail_before = 5'(decrement(13'(opening.tail)));
+
+  always_ff @(posedge clk) newest <= open ? tail_open : drop ? done_before : tail_before;
 
   // Energy samples, one per entry, both channels in one memory. The next one due lies at most
   // 2,047 samples ahead, so eleven bits of it tell its sample apart.
@@ -241,10 +262,10 @@ module pulse_hits
   logic long_near, taken_ahead, long_ahead, done_at_newest;
 
   always_ff @(posedge clk) begin
-    long_near      <= drop || opening.long_end == opening.tail || (!open && opening.long_end == opening.tail - 5'd1);
+    long_near      <= drop || opening.long_end == opening.tail || (!open && opening.long_end == tail_before);
     taken_ahead    <= !drop && opening.taken != opening.done;
     long_ahead     <= !drop && opening.long_end != opening.done;
-    done_at_newest <= open ? drop || opening.done == opening.tail : !drop && opening.done == opening.tail - 5'd1;
+    done_at_newest <= open ? drop || opening.done == opening.tail : !drop && opening.done == tail_before;
   end
 
   // Crossing, gate ends and completion
@@ -256,7 +277,7 @@ module pulse_hits
 
   always_ff @(posedge clk) check_distance <= push_distance;
 
-  assign gate_early_cross = check_distance <= $signed({8'd0, pre_gate_cross});
+  assign gate_early_cross = check_distance[12] || !less_than(13'(pre_gate_cross), 13'(check_distance[11:0]));
   assign check_pending    = checking.tail - checking.done;
   assign crossing         = check_stage && checking.searching && !(checking.previous_positive && !check_first)
                          && cfd_positive;
@@ -269,7 +290,7 @@ module pulse_hits
 
     long_back  = crossing && checking.long_end == checking.tail;
     long_first = long_back ? newest : checking.long_end;
-    long_after = long_back ? checking.tail : checking.long_end + 5'd1;
+    long_after = long_back ? checking.tail : 5'(increment(13'(checking.long_end)));
     if (crossing && long_near)  long_hit = long_one;
     else                        long_hit = check_stage && checking.long_live && long_due[!push_channel];
 
@@ -286,18 +307,18 @@ module pulse_hits
 
   always_comb begin
     checked            = checking;
-    checked.head       = checking.head + 5'(hit_grant[!push_channel]);
+    checked.head       = hit_grant[!push_channel] ? 5'(increment(13'(checking.head))) : checking.head;
     checked.long_fire  = long_hit;
     checked.long_slot  = long_first[3:0];
     if (check_stage) begin
-      checked.now               = checking.now + 11'd1;
+      checked.now               = 11'(increment(13'(checking.now)));
       checked.previous_positive = cfd_positive;
       if (crossing)                        checked.searching   = 1'b0;
       else if (checking.search_left == '0) checked.searching   = 1'b0;
-      else                                 checked.search_left = checking.search_left - 11'd1;
+      else                                 checked.search_left = 11'(decrement(13'(checking.search_left)));
       checked.long_end  = long_hit ? long_after : long_first;
-      checked.taken     = checking.taken + 5'(take);
-      checked.done      = checking.done + 5'(complete_normal);
+      checked.taken     = take ? 5'(increment(13'(checking.taken))) : checking.taken;
+      checked.done      = complete_normal ? 5'(increment(13'(checking.done))) : checking.done;
       if (fault_complete) begin
         checked.done      = checking.tail;
         checked.taken     = checking.tail;
@@ -353,7 +374,7 @@ module pulse_hits
         own_searching <= 1'b0;
       end else begin
         if (own_opening) own_tail <= opened.tail;
-        own_head      <= own_head + 5'(hit_grant[c]);
+        if (hit_grant[c]) own_head <= 5'(increment(13'(own_head)));
         own_searching <= own_opening ? opened.searching : checked.searching;
       end
     end
@@ -387,7 +408,9 @@ module pulse_hits
     end
 
     always_ff @(posedge clk) begin
-      if (own_opening && open) mark_memory[tail_open[3:0]] <= {pileup_self, early, opening.arm_count + 11'd1};
+      if (own_opening && open) begin
+        mark_memory[tail_open[3:0]] <= {pileup_self, early, 11'(increment(13'(opening.arm_count)))};
+      end
     end
 
     // Completion events, each with its length less one, and the energy of each entry, taken at
@@ -422,7 +445,8 @@ module pulse_hits
 
     assign divide_input = crossing_memory[divide[3:0]];
     assign divide_ready = !divide_busy && divide != own_tail && !(own_searching && divide_next == own_tail);
-    assign divide_abort = drop && own_opening && 5'(divide - opening.head) >= 5'(opening.done - opening.head);
+    assign divide_abort = drop && own_opening
+                       && !less_than(13'(distance(divide, opening.head)), 13'(distance(opening.done, opening.head)));
 
     // One subtraction per step; its borrow is the quotient bit
     logic [32:0] trial;
@@ -528,13 +552,13 @@ module pulse_hits
         own_refused      <= '0;
       end else begin
         // Events
-        if (own_complete) event_tail       <= event_tail + 5'd1;
-        if (own_event)    event_ready_tail <= event_ready_tail + 5'd1;
+        if (own_complete) event_tail       <= 5'(increment(13'(event_tail)));
+        if (own_event)    event_ready_tail <= 5'(increment(13'(event_ready_tail)));
 
         // Divider
         if (divide_abort) begin
           divide      <= opening.done;
-          divide_next <= opening.done + 5'd1;
+          divide_next <= 5'(increment(13'(opening.done)));
           divide_busy <= 1'b0;
         end else begin
           if (divide_ready && divide_input.found) begin
@@ -546,14 +570,14 @@ module pulse_hits
           end
           if (divide_write) begin
             divide      <= divide_next;
-            divide_next <= divide_next + 5'd1;
+            divide_next <= 5'(increment(13'(divide_next)));
           end
         end
 
         // Mover and hand-over
         if (!moving && event_head != event_ready_tail) begin
           moving     <= 1'b1;
-          event_head <= event_head + 5'd1;
+          event_head <= 5'(increment(13'(event_head)));
         end else if (emit && move_left == '0) begin
           moving <= 1'b0;
         end

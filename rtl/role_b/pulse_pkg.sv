@@ -111,6 +111,31 @@ package pulse_pkg;
     return result;
   endfunction
 
+  // value + 1 and value - 1 for pointers and counts of up to 13 bits, as plain logic
+  function automatic logic [12:0] increment(input logic [12:0] value);
+    logic [12:0] result;
+    logic        carry;
+
+    carry = 1'b1;
+    for (int i = 0; i < 13; i++) begin
+      result[i] = value[i] ^ carry;
+      carry     = carry && value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [12:0] decrement(input logic [12:0] value);
+    logic [12:0] result;
+    logic        borrow;
+
+    borrow = 1'b1;
+    for (int i = 0; i < 13; i++) begin
+      result[i] = value[i] ^ borrow;
+      borrow    = borrow && !value[i];
+    end
+    return result;
+  endfunction
+
   // Hits waiting in one channel, pending or completed, and hits held per channel in the merge
   localparam int PENDING_DEPTH  = 16;
   localparam int MERGE_DEPTH    = 64;
