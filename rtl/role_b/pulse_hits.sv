@@ -143,13 +143,8 @@ module pulse_hits
     end
   end
 
-  // Ring pointer tests as plain logic, like the compares and counts below (less_than, increment),
-  // because the packer adds four LUT sites to every carry chain. within_depth is
-  // (later - earlier) < 16, from the borrow of the slot bits.
-  function automatic logic within_depth(input logic [4:0] later, input logic [4:0] earlier);
-    return (later[4] ^ earlier[4]) == less_than(13'(later[3:0]), 13'(earlier[3:0]));
-  endfunction
-
+  // Ring pointer distance as plain logic, like the compares and counts below (less_than,
+  // increment), because the packer adds four LUT sites to every carry chain
   function automatic logic [4:0] distance(input logic [4:0] later, input logic [4:0] earlier);
     logic [4:0] result;
     logic       borrow;
@@ -185,12 +180,16 @@ module pulse_hits
   end
 
   // Every term here but drop comes from registers, so drop, which arrives last, only selects. A
-  // dropping sample leaves no entry pending.
+  // dropping sample leaves no entry pending. These tests stay subtractions, because as plain
+  // logic they put two more LUT levels in front of open.
   always_comb begin
-    logic room, free_slot;
+    logic [4:0]  pending;
+    logic        room, free_slot;
 
-    room         = drop || within_depth(opening.tail, opening.done);
-    free_slot    = drop ? within_depth(opening.done, opening.head) : within_depth(opening.tail, opening.head);
+    pending      = opening.tail - opening.done;
+    room         = drop || pending < 5'(PENDING_DEPTH);
+    free_slot    = drop ? (opening.done - opening.head) < 5'(PENDING_DEPTH)
+                        : (opening.tail - opening.head) < 5'(PENDING_DEPTH);
     open         = push_stage && arm && room && free_slot;
     open_refused = push_stage && arm && room && !open;
   end
