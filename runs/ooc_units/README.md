@@ -1307,3 +1307,54 @@ Left for the `pulse_hits` owner: that file still has 36 carry chains per pair, 3
 pointers, counts and compares of up to twelve bits, where the plain-logic forms could save
 roughly 60 to 100 LUT sites per pair, about 200 of them in the middle, where three pairs' hits
 blocks sit. This was estimated from the chain count and not built.
+
+We then took the timing back and paid for it in `pulse_hits`. Commit 910fde2 was undone, so the
+energy baseline is shifted by the barrel shifter again and its loop has no multiplier. That put
+the strips 118 and 25 sites over their limits. The pointer compares, ring distances and counts of
+`pulse_hits` became plain logic (`less_than`, and `increment` and `decrement` in `pulse_pkg`),
+which takes a pair's hits block from 36 carry chains to 7 (155 CCU2C to 54 in Yosys). The three
+that are left besides the divider's subtraction and the two sums of `now` are the room and free
+slot tests of the open decision. As plain logic they made that decision two LUT levels deeper,
+and it became the worst path of seed 3 (88.0 MHz, from the opening stage's registers through
+`open` into the entry memory's write enable), so they went back to subtractions for about 15 LUT
+sites a pair.
+
+Every version of `pulse_hits` was checked against the one of commit 06ef1af with a Yosys
+equivalence run over the whole module (`equiv_make`, `equiv_simple` and `equiv_induct`, memories
+mapped to flip-flops), and all 6,738 equivalence cells were proven. The same run left 3 cells
+unproven on a copy with the operands of one ring test swapped.
+
+| Build | Left LUT (limit 16,783) | Right LUT (limit 17,236) | Middle LUT, build (limit 7,603) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| commit 9e0657e | 16,542 | 16,937 | 7,307 | 84.5 | 87.2 | 71.0 |
+| barrel shifter back, commit 06ef1af | 16,901 | 17,261 | 7,337 | not run | not run | not run |
+| plain logic in `pulse_hits`, commit 0e9ddb2 | 16,549 | 16,840 | 6,821 | 98.3 | 90.9 | 88.0 |
+| open decision on subtractions, commit dbce9bc | 16,591 (89.0%) | 16,897 (88.2%) | 6,930 | 98.5 | 100.2 | 104.2 |
+
+```
+region role_left      role  lut  need  16591 (build  16591, image B  14554, reserve    0) sites  18648 fill  89.0% limit 90%
+region role_right     role  lut  need  16897 (build  16897, image B  14802, reserve    0) sites  19152 fill  88.2% limit 90%
+region role_middle    role  lut  need   7297 (build   6930, image B   7297, reserve    0) sites   8448 fill  86.4% limit 90%
+FAIL ooc dgtz_role_role_step3 seed 1: clk 98.5 of 107 MHz, 40420 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_role_step3 seed 2: clk 100.2 of 107 MHz, 40420 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_role_step3 seed 3: clk 104.2 of 107 MHz, 40420 logic cells, nextpnr exit 1
+```
+
+The worst paths of the last build are the idle reduction into `role_idle` (seed 1, 1.29 / 8.86)
+and the open decision into the entry memory's write enable (seeds 2 and 3, 1.38 / 8.60 and
+1.76 / 7.83), all mostly routing.
+
+The region check itself does not pass on either `pulse_hits` commit. It stops before the site
+count with `FLOORPLAN: 1 role flip-flops take a constant data input, first
+u_role.u_regs.counting_TRELLIS_FF_Q`, because the packer now leaves its VCC driver on the data
+input of the register block's `counting` flop, which loads a constant 1 in every build (as does a
+flop of the merge's `time_low_d`). On commit 06ef1af the driver went to a shell flop
+(`u_proc.synced_in`), so which flop keeps it depends on the netlist and not on these flops. The
+LUT figures above come from a copy of `flow/floorplan.py` that reports this stop and carries on,
+which was not committed. The fix belongs in `pulse_regs` and `pulse_merge` and was not made here.
+
+The unit bench (`tb/unit/role_b/run`, 27 of 27 including `waiting_16`), its cases `sync`,
+`fault16`, `first_crossing` and `waiting_16`, `tb/unit/role_b/settings` on seeds 1 to 3, and
+`flow/lint.sh verilator b` and `flow/lint.sh icarus b` passed on every commit above. The shell
+digest was `ad4387de` in every build. Not run: the placed full-device build of image B, `make
+pack-b` and the top-level testbench.
