@@ -234,10 +234,10 @@ module pulse_merge
       index_before <= sample_index;
       time_before  <= timestamp;
       epoch_before <= timestamp_epoch;
-      if (long_now) begin
-        long_start <= index_before - 48'd8192;
-        long_valid <= 1'b1;
-      end
+      // long_valid is held by its own feedback rather than loaded with a constant, because the
+      // packer's constant driver would follow a flop that loads one into the role
+      if (long_now) long_start <= index_before - 48'd8192;
+      long_valid <= long_valid || long_now;
       if (sync_now && (long_now || !next_valid)) next_start <= sample_index;
       if (long_now)      next_valid <= sync_now;
       else if (sync_now) next_valid <= 1'b1;

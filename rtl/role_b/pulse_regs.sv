@@ -371,8 +371,10 @@ module pulse_regs
   // The snapshot follows that count while the domain runs and keeps it through a reset, and the
   // folded snapshot holds it from the reset until the total has taken it in, a cycle after the
   // reset ends, and is zero otherwise, so a read returns the total plus the folded snapshot.
-  // counting rises a cycle after the reset ends, so that no flop reads the reset as data. The
-  // snapshots and the total have no processing reset, and only configuration clears them.
+  // counting rises when the RAM clear after the reset ends, 16 cycles before any hit can reach
+  // the merge, so that no flop reads the reset as data. A flop that loads a constant would take
+  // the packer's constant driver into the role. The snapshots and the total have no processing
+  // reset, and only configuration clears them.
   /* verilator lint_off PROCASSINIT */
   logic [10:0] held_snapshot = '0;
   logic [10:0] fold_snapshot = '0;
@@ -381,10 +383,7 @@ module pulse_regs
   logic        counting;
   logic [31:0] reset_lost;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) counting <= 1'b0;
-    else     counting <= 1'b1;
-  end
+  assign counting = clear_slot[4];
 
   assign reset_lost = lost_total + 32'(fold_snapshot);
 
