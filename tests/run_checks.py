@@ -56,7 +56,7 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--logs", default="build/checks")
-    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "6")))
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "8")))
     args = parser.parse_args()
 
     checks = read_list(args.list)
