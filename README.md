@@ -139,21 +139,20 @@ Every missed target, failing test and part not yet built, with its reason.
    Image A's role still feeds its 16 channels' strobe copies from the boundary's one shell flop;
    one of those nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock
    since.
-2. Image B's role and the later change's reserve do not fit the role regions at 80% (review row
-   E2). With the reserve, image B needs 88.8%, 87.7% and 86.4% of the left, right and middle
-   role regions' LUT sites (region check of commit ac854cb). The shell's regions are filled to
-   50 to 80% of their LUT sites, the system box took two rows of the role middle so that the design routes
-   (`runs/floorplan`), and the EBR rows that the captures' pre-trigger rings need keep the
-   capture band from giving up rows. The floorplan carries a written waiver to 90%, which every
-   build prints, and the `region-e2` check runs without it and fails, listed in
-   `tests/known_misses.list`. To stay inside the waiver, the divider and mover of channel 1 of
-   the pair at channel 10 sit in the role middle and those of the pair at channel 4 in the left
-   strip, apart from the rest of their hits blocks (commit 18d4ac8). Image B did place on the
-   committed shell placement of release 1.1 in strips shrunk by the reserve's rows, every cell
-   in its region, but router2 ran about one iteration a minute and its overuse stayed level near
-   15,000 wires from its 51st iteration to its 66th, where we stopped it (`runs/release_1_1`), as
-   it had 15,654 at its 72nd on release 1.0's placement. Routing with the reserve taken out is
-   therefore not shown.
+2. Image B's role, with the charge integration that spent the later change's reserve, does not
+   fit the role regions at 80% (review row E2). It needs 88.9%, 88.2% and 81.7% of the left,
+   right and middle role regions' LUT sites (region check of commit {FINAL}), within the
+   floorplan's written 90% waiver, which every build prints. The `region-e2` check runs without
+   the waiver and fails, listed in `tests/known_misses.list`. The shell's regions are filled to
+   50 to 80% of their LUT sites, the system box took two rows of the role middle so that the
+   design routes (`runs/floorplan`), and every shell region's rows hold shell cells, so no role
+   region can grow without moving the frozen shell. The first charge RTL needed 93.2%, 92.7%
+   and 90.4%. It came within the waiver by writing small compares and counts as plain logic
+   instead of carry chains (the packer adds two carry cells to every chain), the merge's head
+   keys in block RAM, and the rise line's address without a first-sample choice
+   (`runs/ooc_units`). A version that moved each pair's energy-baseline shift onto two
+   multipliers saved 100 more LUT sites per pair but put them into a two-cycle loop, and the
+   role alone fell to 71.0 MHz, so it was reverted.
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
@@ -161,10 +160,13 @@ Every missed target, failing test and part not yet built, with its reason.
 4. A locked build places in two stages: the whole image in its regions, then the role refined
    from those sites around the committed shell (`flow/pnr.py`). Without it nextpnr's static
    placer left the role 20 to 27% more wire and the builds did not converge.
-5. Image B's whole role reaches 102.4, 105.4 and 101.4 MHz out of context on seeds 1 to 3
-   against 107 MHz (commit a057be4, `runs/ooc_units`), on paths inside the pairs that are
-   mostly routing. In the full device the processing clock met 87.5 to 101.6 MHz on the four
-   seeds of the release run of commit ac854cb.
+5. Image B's whole role with the charge integration reaches 98.5, 100.2 and 104.2 MHz out of
+   context on seeds 1 to 3 against 107 MHz (commit dbce9bc, `runs/ooc_units`), where it reached
+   102.4, 105.4 and 101.4 MHz before the change (commit a057be4). The worst paths are mostly
+   routing: the idle reduction into `role_idle` (seed 1) and the open decision of a pair's hits
+   block into its entry memory's write enable (seeds 2 and 3). In the full device the processing
+   clock met 87.5 to 101.6 MHz on the four seeds of the release run of commit ac854cb, before
+   the change.
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
    A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
    garble samples without a fault until the next training.
