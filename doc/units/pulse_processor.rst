@@ -1145,10 +1145,12 @@ delay of *u*. A half-scale (8,192 codes) pulse with a 1 us decay integrates to 2
 20-bit field at shift 0. A full 14-bit step held for 80 samples (1,310,640) needs shift 1, and a
 full-scale 16-bit sample at the front end's largest gain (2,621,360) needs shift 2.
 
-The change does not fit the role regions under the floorplan's 90% waiver. Packed with the shell,
-the left strip needs 17,389 LUT sites against 16,783, the right strip 17,746 against 17,236 and
-the middle 7,637 against 7,603 (commit 24527b7, counted without the reserve that the floorplan
-keeps for this change). Flip-flops, EBRs and multipliers fit every region.
+The first charge RTL did not fit the role regions under the floorplan's 90% waiver (17,389,
+17,746 and 7,637 LUT sites against 16,783, 17,236 and 7,603 on commit 24527b7). Small compares
+and counts written as plain logic instead of carry chains, the merge's head keys in block RAM and
+a rise line address without a first-sample choice brought the role to 16,573, 16,894 and 6,901
+LUT sites (88.9%, 88.2% and 81.7%), with the reserve that the floorplan kept for this change
+retired. Flip-flops, EBRs and multipliers fit every region. The steps are in ``runs/ooc_units``.
 
 Event-list merge
 ^^^^^^^^^^^^^^^^
