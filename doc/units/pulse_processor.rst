@@ -668,13 +668,15 @@ in the interface specification, section Role window, image B.
 the low three offset bits that names it, and it takes part in both register sets and the read RAM
 like the others. ``PULSE_RESET_LOST`` comes from a count in the merge of the hits taken into its
 queues and not yet sent in full, one up for each queue write and one down when word 1 leaves. The
-count is cleared by the processing reset. A snapshot register follows it in every cycle from the
-second cycle after a reset and holds it while the reset lasts, so it keeps the count at the reset.
-Until the total has taken the snapshot in, which it does in that second cycle, a read returns
-their sum, so a read from the first cycle after the reset on includes the reset's loss. The two
-flags that tell these cycles have the processing reset, and the snapshot and the total have none:
-their flops are loaded with zero by the device's configuration, which is how the register takes
-its reset value of 0.
+count is cleared by the processing reset. A snapshot register follows it in every cycle once the
+register block's RAM clear after a reset has ended (16 cycles, long before a hit can reach the
+merge), and holds it from then until the clear after the next reset ends, so it keeps the count
+at the reset. Until the total has taken the snapshot in, at the end of that clear, a read returns
+their sum, so a read from the first cycle after the reset on includes the reset's loss. The clear
+count has the processing reset, and the snapshot and the total have none: their flops are loaded
+with zero by the device's configuration, which is how the register takes its reset value of 0.
+The end of the clear serves as the enable, rather than a flop that loads a constant one, because
+the packer's constant driver would follow such a flop into the role.
 
 Measured resources
 """"""""""""""""""
