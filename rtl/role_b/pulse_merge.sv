@@ -16,6 +16,7 @@ module pulse_merge
 
   input  logic [NUM_CHANNELS-1:0]             hit_valid,
   input  pulse_hit_t [NUM_CHANNELS-1:0]       hit,
+  input  pulse_charges_t [3:0]                group_charges,
   output logic [NUM_CHANNELS-1:0]             hit_grant,
   output logic [NUM_CHANNELS-1:0]             hit_take,
   output logic [NUM_CHANNELS-1:0]             hit_refused,
@@ -32,6 +33,7 @@ module pulse_merge
   input  logic                                event_ready,
 
   output logic [31:0]                         sent_count,
+  output logic [10:0]                         held_count,
   output logic                                count_hit,
   output logic [3:0]                          count_hit_channel,
   output logic                                count_pileup,
@@ -49,6 +51,7 @@ module pulse_merge
   logic [3:0]                   pick, grant_index_b, offer_index, grant_index_c, round;
   logic                         pick_any, grant_valid_b, offer_valid, grant_valid_c, offer_full;
   pulse_hit_t                   gathered_c;
+  pulse_charges_t               charges_c;
   logic [5:0]                   write_slot_c;
   logic [NUM_CHANNELS-1:0][6:0] queue_count;
   logic                         write, write_full;
@@ -125,6 +128,7 @@ module pulse_merge
     gathered = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) gathered |= hit[c];
     gathered_c    <= gathered;
+    charges_c     <= group_charges[0] | group_charges[1] | group_charges[2] | group_charges[3];
     grant_index_b <= pick;
     offer_index   <= grant_index_b;
     grant_index_c <= offer_index;
@@ -154,12 +158,12 @@ module pulse_merge
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)           clear_slot <= '0;
-    else if (clearing) clear_slot <= clear_slot + 5'd1;
+    else if (clearing) clear_slot <= 5'(plus_one(6'(clear_slot)));
   end
 
   always_ff @(posedge clk) begin
     if (clearing) head_slot[clear_slot[3:0]] <= '0;
-    else if (pop) head_slot[pop_index]       <= chosen_slot + 6'd1;
+    else if (pop) head_slot[pop_index]       <= plus_one(chosen_slot);
   end
 
   // Write slot of each queue in distributed RAM as well, cleared with the head slots. It is read
@@ -169,7 +173,7 @@ module pulse_merge
   always_ff @(posedge clk) begin
     write_slot_c <= write_slot[offer_index];
     if (clearing)   write_slot[clear_slot[3:0]] <= '0;
-    else if (write) write_slot[grant_index_c]   <= write_slot_c + 6'd1;
+    else if (write) write_slot[grant_index_c]   <= plus_one(write_slot_c);
   end
 
   // One fetch at a time: pick a channel, look up its slot, then read in a cycle without a pop
@@ -230,10 +234,10 @@ module pulse_merge
       index_before <= sample_index;
       time_before  <= timestamp;
       epoch_before <= timestamp_epoch;
-      if (long_now) begin
-        long_start <= index_before - 48'd8192;
-        long_valid <= 1'b1;
-      end
+      // long_valid is held by its own feedback rather than loaded with a constant, because the
+      // packer's constant driver would follow a flop that loads one into the role
+      if (long_now) long_start <= index_before - 48'd8192;
+      long_valid <= long_valid || long_now;
       if (sync_now && (long_now || !next_valid)) next_start <= sample_index;
       if (long_now)      next_valid <= sync_now;
       else if (sync_now) next_valid <= 1'b1;
@@ -248,8 +252,8 @@ module pulse_merge
   logic [47:0] index_d;
   logic [LOW_BITS-1:0] time_low_d;
   logic [1:0]  epoch_d;
-  logic [33:0] rest_d;
-  logic [131:0] write_word_e;
+  logic [73:0] rest_d;
+  logic [171:0] write_word_e;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -268,7 +272,7 @@ module pulse_merge
     index_d         <= {index_before[47:LOW_BITS] - (48-LOW_BITS)'(borrow), gathered_c.index_low};
     time_low_d      <= gathered_c.time_low;
     epoch_d         <= gathered_c.epoch;
-    rest_d          <= {gathered_c.fraction, gathered_c.energy, gathered_c.flags};
+    rest_d          <= {gathered_c.fraction, gathered_c.energy, gathered_c.flags, charges_c};
     write_channel_d <= grant_index_c;
     write_slot_d    <= write_slot_c;
 
@@ -279,12 +283,13 @@ module pulse_merge
     write_slot_e    <= write_slot_d;
   end
 
-  // Hit memory: index, time, epoch, fraction, energy, flags. A read that is used never meets a
+  // Hit memory: index, time, epoch, fraction, energy, flags, long and short charges. A read that is used never meets a
   // write on the same word, because a queue's head and write slots differ while it holds a hit
   // and is not full, so synthesis adds no collision logic.
   (* no_rw_check *)
-  logic [131:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
-  logic [131:0] memory_read, memory_data;
+  logic [171:0] hit_memory [NUM_CHANNELS * MERGE_DEPTH];
+  logic [171:0] memory_read;
+  logic [123:0] memory_data;
   logic [9:0]  read_address;
 
   assign read_address = pop ? {pop_index, chosen_slot} : {fetch_index, fetch_slot};
@@ -294,8 +299,9 @@ module pulse_merge
     memory_read <= hit_memory[read_address];
   end
 
-  // The memory's read data is registered once more before it crosses the merge
-  always_ff @(posedge clk) memory_data <= memory_read;
+  // The memory's read data is registered once more before it crosses the merge, all but the
+  // index, which only the head keys take
+  always_ff @(posedge clk) memory_data <= memory_read[123:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -343,16 +349,21 @@ module pulse_merge
     fetch_index_data <= fetch_index_q;
   end
 
-  // Head keys in two distributed RAMs, channels 0 to 7 and 8 to 15: index and fraction
+  // Head keys in two block RAMs, channels 0 to 7 and 8 to 15: index and fraction. A key is
+  // written from the hit memory's read port, a cycle before its head_valid rises, because the
+  // scan reads the RAMs at the edge that starts its cycle. So a head read with its valid bit set
+  // never meets its own write, and a read that does meet a write belongs to a head not yet valid.
   logic [57:0] head_key;
+  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [57:0] head_lower [8];
+  (* syn_ramstyle = "block_ram", no_rw_check *)
   logic [57:0] head_upper [8];
 
-  assign head_key = {memory_data[131:84], memory_data[33:24]};
+  assign head_key = {memory_read[171:124], memory_read[73:64]};
 
   always_ff @(posedge clk) begin
-    if (fetch_data && !fetch_index_data[3]) head_lower[fetch_index_data[2:0]] <= head_key;
-    if (fetch_data && fetch_index_data[3])  head_upper[fetch_index_data[2:0]] <= head_key;
+    if (fetch_q && !fetch_index_q[3]) head_lower[fetch_index_q[2:0]] <= head_key;
+    if (fetch_q && fetch_index_q[3])  head_upper[fetch_index_q[2:0]] <= head_key;
   end
 
   // Scan of the heads: each cycle one head from each RAM, kept if smaller than the best so far.
@@ -387,9 +398,12 @@ module pulse_merge
     return {valid, !valid && filled, key, channel};
   endfunction
 
-  logic [2:0] scan_position, scan_step;
-  node_t      lower_candidate, upper_candidate, lower_best, upper_best, root;
-  logic       candidate_first, candidate_last, scan_done;
+  logic [2:0]  scan_position, scan_next, scan_step;
+  logic [57:0] lower_read, upper_read;
+  node_t       lower_candidate, upper_candidate, lower_best, upper_best, root;
+  logic        candidate_first, candidate_last, scan_done;
+
+  assign scan_next = pop ? pop_index[2:0] + 3'd1 : scan_position + 3'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -399,7 +413,7 @@ module pulse_merge
       candidate_last  <= 1'b0;
       scan_done       <= 1'b0;
     end else begin
-      scan_position   <= pop ? pop_index[2:0] + 3'd1 : scan_position + 3'd1;
+      scan_position   <= scan_next;
       scan_step       <= pop ? 3'd0 : scan_step + 3'd1;
       candidate_first <= !pop && scan_step == 3'd0;
       candidate_last  <= !pop && scan_step == 3'd7;
@@ -407,10 +421,17 @@ module pulse_merge
     end
   end
 
+  // The RAMs read at the next position, so their data belongs to scan_position, as the valid and
+  // filled flags do. In the first cycle after a reset they do not, but no head is valid then.
   always_ff @(posedge clk) begin
-    lower_candidate <= candidate(head_lower[scan_position], {1'b0, scan_position},
+    lower_read <= head_lower[scan_next];
+    upper_read <= head_upper[scan_next];
+  end
+
+  always_ff @(posedge clk) begin
+    lower_candidate <= candidate(lower_read, {1'b0, scan_position},
                                  head_valid[{1'b0, scan_position}], queue_filled[{1'b0, scan_position}]);
-    upper_candidate <= candidate(head_upper[scan_position], {1'b1, scan_position},
+    upper_candidate <= candidate(upper_read, {1'b1, scan_position},
                                  head_valid[{1'b1, scan_position}], queue_filled[{1'b1, scan_position}]);
     lower_best <= candidate_first ? lower_candidate : smaller(lower_best, lower_candidate);
     upper_best <= candidate_first ? upper_candidate : smaller(upper_best, upper_candidate);
@@ -439,11 +460,11 @@ module pulse_merge
     end else begin
       if (!capture_fault) hold_index <= index_before;
       if (!capture_fault)      fault_wait <= '0;
-      else if (!fault_wait[5]) fault_wait <= fault_wait + 6'd1;
+      else if (!fault_wait[5]) fault_wait <= plus_one(fault_wait);
       drained <= fault_wait[5] && &channel_idle && hit_valid == '0 && grant_b == '0 && offer_grant == '0
               && !grant_valid_c && !write_d && !write_e;
       if (!drained)            drain_wait <= '0;
-      else if (!drain_wait[5]) drain_wait <= drain_wait + 6'd1;
+      else if (!drain_wait[5]) drain_wait <= plus_one(drain_wait);
       flush <= drain_wait[5];
     end
   end
@@ -481,7 +502,11 @@ module pulse_merge
       event_valid <= 1'b0;
       event_last  <= 1'b0;
       sent_count  <= '0;
+      held_count  <= '0;
     end else begin
+      // Hits taken into the queues and not yet sent in full, for the count of reset losses
+      if (write != (out_state == OUT_SECOND && event_ready))
+        held_count <= held_count + (write ? 11'd1 : 11'h7FF);
       // No pop until the root comes from a scan that started after the last pop
       if (pop)                settle <= 4'd11;
       else if (settle != '0)  settle <= settle - 4'd1;
@@ -517,10 +542,10 @@ module pulse_merge
   always_ff @(posedge clk) begin
     if (pop) pop_channel <= pop_index;
     if (pop_data)
-      event_data <= hit_word0(memory_data[83:36], memory_data[35:34], memory_data[33:24], pop_channel);
+      event_data <= hit_word0(memory_data[123:76], memory_data[75:74], memory_data[73:64], pop_channel);
     else if (out_state == OUT_FIRST && event_ready)
       event_data <= second_word;
-    if (pop_data) second_word <= hit_word1(memory_data[23:8], memory_data[7:0], 20'd0, 20'd0);
+    if (pop_data) second_word <= hit_word1(memory_data[63:48], memory_data[47:40], memory_data[39:20], memory_data[19:0]);
   end
 
   // Every granted hit is counted for its channel in its grant cycle, and its pile-up mark in the

@@ -1138,3 +1138,223 @@ All three are inside a pair, as on commit d6dbab9 (107.7, 101.1 and 101.5 MHz), 
 routing. The role misses its margin on every seed. In the full device image B's locked builds
 met the processing clock at 92.4 and 88.4 MHz on seeds 1 and 4 (`runs/release_1_0`).
 
+
+## Image B role with the charge integration
+
+The short- and long-gate charges add to every pair a running sum of *u* delayed by *P* + 1, the
+gate sums beside the datapath (`pulse_charge`), the long gate's pointer and a completion at the
+later of the energy sample and the long gate's end in `pulse_hits`, and 40 bits to the merge's
+words. The delay of *u* takes no LUTs: the fast filter's near and far lines became one EBR whose
+words hold a sample's *u* beside its *kf* tap, and the freed EBR holds the delay.
+
+### Region budget
+
+Under the floorplan's 90% waiver the role regions had 2,229 (left), 2,434 (right) and 306
+(middle) LUT sites free before the change, counting each strip's reserve of 2,000 as free. Each
+figure below is the region check of `flow/floorplan.py` on the joined netlist of `make synth-b`,
+run with `DGTZ_REGION_CHECK_ONLY=1`, and the build's own count without the reserve. `make pack-b`
+gives the device totals.
+
+| Build | Left LUT (limit 16,783) | Right LUT (limit 17,236) | Middle LUT (limit 7,603) | Left, right, middle FF | Left, right, middle EBR | Left, right MULT18 | `make pack-b` LUT, FF, EBR, MULT18 |
+|---|---|---|---|---|---|---|---|
+| before, commit 133669f | 14,554 | 14,802 | 7,297 | 12,638, 12,239, 5,132 | 32, 32, 9 | 24, 24 | 62,160, 50,970, 153, 64 |
+| prototype, commit faa7a16 | 17,478 | 17,721 | 7,990 | 15,099, 14,652, 5,599 | 32, 32, 11 | 32, 32 | 68,696, 56,311, 155, 80 |
+| trims, commit e3607e5 | 17,363 | 17,663 | 7,681 | 15,071, 14,651, 5,532 | 32, 32, 11 | 40, 40 | 68,214, 56,215, 155, 96 |
+| short pointer beside the sums, commit 281d769 | 17,426 | 17,565 | 7,596 | 15,088, 14,603, 5,491 | 32, 32, 11 | 40, 40 | 68,094, 56,143, 155, 96 |
+| final, commit 24527b7 | 17,389 (93.2%) | 17,746 (92.7%) | 7,637 (90.4%) | 15,151, 14,671, 5,618 | 32, 32, 11 | 40, 40 | 68,279, 56,401, 155, 96 |
+
+The prototype was 695, 485 and 387 LUT sites over the limits. Counted by the region the floorplan
+gives each cell, one channel's `pulse_charge` took about 212 sites, of which 126 were 21
+distributed RAMs (start sum 24 bits, two copies of the time, long and short charges 20 bits each),
+the pair's datapath about 185 more and the merge about 210 in the middle, where the 16-input OR of
+the charges had been folded into its register. The trims kept the four-channel ORs in their
+strips with a kept net (middle -301), took the low six bits of the shift onto a second multiplier
+(about 21 LUTs a channel), narrowed the energy samples and the sample count of `pulse_hits` to
+11 bits and formed the delay's address and age test from the inverse of *P*. Moving the short
+gate's pointer into `pulse_charge` let one time memory serve both pointers, two distributed RAMs
+less a channel, and took its logic out of the `pulse_hits` blocks that sit in the middle. The
+timing fixes below gave back some of it.
+
+The change does not fit: the final build is 606, 510 and 34 LUT sites over the limits, and
+`region-e2` and the pnr flow's region check both fail. The region check also still adds each
+strip's reserve of 2,000 LUTs and 8 MULT18 for this change, which the floorplan keeps. Flip-flops
+(81.2%, 76.6% and 66.5%), EBRs and multipliers fit. We did not find a further saving large
+enough: the 19 distributed RAMs of a channel's entries (114 sites) and its subtractor and
+saturation (about 50) are needed once per channel, and the middle has no room for moving the
+saturation to the merge, which would save about 20 sites a channel in the strips.
+
+### Timing
+
+`python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b> --seed n`, seeds 1 to 3 side by side.
+Logic and routing are those of the slowest path of each seed, in ns.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Logic cells | Worst paths |
+|---|---|---|---|---|---|
+| before, commit a057be4 | 102.4 | 105.4 | 101.4 | 36,655 | inside the pairs, see the section above |
+| commit e3607e5 | 104.6 | 102.4 | 100.5 | 42,709 | seed 1: the merge's round robin from a grant (1.66 / 7.90); seed 2: the open decision through the tail's decrement into `done_at_newest` (2.54 / 7.23); seed 3: the input baseline loop of the pair at channel 12 (2.04 / 7.94) |
+| commit e13ff43 | 89.4 | 102.7 | 85.6 | 42,739 | seed 1: the divider's decision into the fraction memory's write enable, 2.3 ns across the role (2.07 / 9.12); seeds 2 and 3: the short pointer's time read, compare and increment (2.40 / 7.34, 2.34 / 9.33) |
+| commit c20f062 | 88.8 | 100.8 | 88.0 | 42,804 | seeds 1 and 2: the *p* x 2^*F* multiplier placed 40 to 57 columns from its pair (3.47 / 7.80, 3.47 / 6.46); seed 3: the short pointer from the pair's copy of the channel bit, a 4.1 ns net (2.02 / 9.35) |
+| final, commit 24527b7 | 95.3 | 105.1 | 94.7 | 42,774 | seeds 1 and 2: the wide idle and drain reductions of the merge over every channel's offer (1.84 / 8.67, 1.12 / 8.40); seed 3: the *p* x 2^*F* multiplier again (3.47 / 7.11) |
+
+```
+FAIL ooc dgtz_role_t4 seed 1: clk 95.3 of 107 MHz, 42774 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_t4 seed 2: clk 105.1 of 107 MHz, 42774 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_t4 seed 3: clk 94.7 of 107 MHz, 42774 logic cells, nextpnr exit 1
+```
+
+Four paths of the new logic were fixed. The open decision now only chooses among pointer
+compares formed from the opening stage's registers. Both gate pointers choose between a pointer
+and its successor formed from registers, so the late end decision runs into no carry chain. Each
+channel of the gate sums has its own register of whether it is in the opening stage. The fraction
+is written a cycle after the divider's decision, which is safe because the mover reads it no
+sooner than two cycles after the divider moves on.
+
+None of the final worst paths is new logic. The merge's idle and drain flags reduce the offers
+and idle flags of all 16 channels, and the role alone spreads over the whole die out of context,
+with 96 multipliers in rows that the pairs share. We left those paths alone: a register in front
+of the idle reduction would move `role_idle` by a cycle at the boundary, and the multiplier path
+depends on where the placer puts 96 multipliers without the floorplan's regions. The role missed
+107 MHz on every seed before the change as well. No log reports a hold violation.
+
+### What was run
+
+The role unit bench (`tb/unit/role_b/run`, 18 of 18) on every commit above, on the model of
+commit 3f22e24, with the reset gate settings. During development a copy of the bench that also
+writes `PULSE_GATE` with chosen and random settings (gates of 1, 255 and 63 samples, pre-gates of
+0 to 31, shifts of 0 to 7, fields of 0 and long gates below short ones) passed every case but
+`pileup`, `fast_arming` and `fast_arming_all`, and those three fail only after a hit that the
+ring refused: the channel then opens a hit that the equations turn away at 16 pending hits
+(pulse processor document, Hits and hand-over). That copy was not committed, and the new test
+cases are not part of this record. `PULSE_RESET_LOST` read 42 after the reset of
+`reset_in_traffic`, the number of hits taken into the queues less those received. Not run: the
+full-device build of image B and the top-level testbench.
+
+### Bringing the role within the waiver
+
+The final build of the charge integration was 606, 510 and 34 LUT sites over the 90% limits. Most
+of the saving came from one fact about the packer: `nextpnr-ecp5` gives every carry chain two
+more CCU2C cells than Yosys mapped, so each chain costs four LUT sites before its first bit. A
+pair had 102 chains (724 CCU2C from Yosys, 928 after packing), and many of them were compares of
+five to thirteen bits whose only output is the carry. Those compares, and the short counters,
+are now written as plain logic (`less_than` and `plus_one` in `pulse_pkg`), which the LUT mapper
+packs into fewer sites. The energy baseline's 34-bit barrel shifter became a product on the two
+MULT18 per pair that the strips still had, and the merge's head keys moved from 30 distributed
+RAMs into four of the middle's free EBRs.
+
+Each step was packed with the region check on the joined netlist (shell digest `ad4387de` every
+time). A pair packed alone went from 4,919 to 4,707 LUT sites, the merge from 2,081 to 1,865 and
+the register block from 1,348 to 1,220.
+
+| Build | Left LUT (limit 16,783) | Right LUT (limit 17,236) | Middle LUT (limit 7,603) | Middle EBR | Strip MULT18 |
+|---|---|---|---|---|---|
+| before, commit 24527b7 | 17,389 | 17,746 | 7,637 | 11 | 40 |
+| energy baseline shift on multipliers, commit 910fde2 | 17,041 | 17,348 | 7,660 | 11 | 48 |
+| rise line address without the first-sample choice, commit fbbdfb8 | 16,897 | 17,449 | 7,563 | 11 | 48 |
+| short compares as plain logic, commit f85fe87 | 16,679 | 16,867 | 7,714 | 11 | 48 |
+| head keys in block RAM, commit dc7f5fa | 16,608 | 16,976 | 7,457 | 15 | 48 |
+| short counters as plain logic, commit 9e0657e | 16,542 (88.7%) | 16,937 (88.4%) | 7,307 (86.5%) | 15 | 48 |
+
+```
+region role_left      role  lut  need  16542 (build  16542, image B  14554, reserve    0) sites  18648 fill  88.7% limit 90%
+region role_right     role  lut  need  16937 (build  16937, image B  14802, reserve    0) sites  19152 fill  88.4% limit 90%
+region role_middle    role  lut  need   7307 (build   7307, image B   7297, reserve    0) sites   8448 fill  86.5% limit 90%
+```
+
+The totals fall steadily (42,772, 42,049, 41,909, 41,260, 41,041 and 40,786 sites), but single
+regions move by up to 150 sites from a change that does not touch them. The hits blocks of the
+pairs at channels 4 and 10 are split between a strip and the middle, and the region vote gives
+their renamed cells to one side or the other from build to build. The margins of the last build
+(241, 299 and 296 sites) are about twice that movement. The strips' multipliers are now all in
+use.
+
+Tried and dropped: the merge's borrow compare of the index rebuild as plain logic saved 2 sites
+and was not kept. ORing the hit fields of channels 12 to 15 in the right strip, like the charges,
+was tried twice. With channels 0 to 3 and 12 to 15 ORed in their strips the merge alone was 122
+sites smaller, but in both versions, the second with channels 12 to 15 only and the unused flags
+masked behind the kept OR, the region check stopped on a merge flip-flop with a constant input,
+so the step was not kept.
+
+The role alone (`python3 flow/ooc.py dgtz_role --role <copy of rtl/role_b> --seed n`, seeds 1
+to 3 side by side) got worse, and this is not fixed. The new multipliers sit in the loop of *B*,
+from the registers of stage 12 to those of stage 13, and out of context the placer puts them up
+to 56 columns from their pair, so routing takes 7 to 12 ns of the path.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Logic cells | Worst paths |
+|---|---|---|---|---|---|
+| before, commit 24527b7 | 95.3 | 105.1 | 94.7 | 42,774 | merge reductions, a far *p* x 2^*F* multiplier |
+| commit 9e0657e | 84.5 | 87.2 | 71.0 | 40,788 | every seed: *kb2* through the power decode into the energy baseline's multiplier and out to `energy_baseline_13` (4.00 / 7.84, 4.00 / 7.47, 4.00 / 10.07) |
+| the same with the load decision and both powers registered, not committed | 62.8 | 67.7 | 102.5 | 40,824 | seeds 1 and 2: the same multiplier placed far (3.64 / 12.29, 3.82 / 10.96); seed 3: the charge shift's multiplier (3.64 / 6.11) |
+
+A run of the state with the hits of channels 12 to 15 ORed in the right strip gave 89.9, 87.8 and
+81.2 MHz on the same kinds of path. Registering the multiplier's operand choice only moved the
+slack between seeds, because the distance to the multiplier dominates. Undoing the first step
+(commit 910fde2) gives the timing back but costs about 100 LUT sites per pair, which puts both
+strips over their limits again, so the two aims conflict and the choice is left open. Neither
+version was placed with the floorplan, where each strip's 48 multipliers are confined to the
+strip's own columns.
+
+The unit bench (`tb/unit/role_b/run`), its cases `sync`, `fault16` and `first_crossing`, and
+`tb/unit/role_b/settings` ran on every step, each on a copy of the role. Every case but
+`waiting_16` passes, and `waiting_16` fails at the same hit as on commit 24527b7 (the
+`pulse_hits` fault that is being fixed apart). The logs of the whole bench are identical to
+those of commit 24527b7 line for line apart from lint, including every hand-over figure.
+`flow/lint.sh verilator b` and `flow/lint.sh icarus b` are clean on every commit. The new
+multiplier shift and `less_than` were checked against the expressions they replace with a Yosys
+SAT miter over all inputs, and the shift's miter failed once a planted one-bit change was added.
+Not run: the full-device build of image B, `make pack-b`, and the top-level testbench.
+
+Left for the `pulse_hits` owner: that file still has 36 carry chains per pair, 34 of them
+pointers, counts and compares of up to twelve bits, where the plain-logic forms could save
+roughly 60 to 100 LUT sites per pair, about 200 of them in the middle, where three pairs' hits
+blocks sit. This was estimated from the chain count and not built.
+
+We then took the timing back and paid for it in `pulse_hits`. Commit 910fde2 was undone, so the
+energy baseline is shifted by the barrel shifter again and its loop has no multiplier. That put
+the strips 118 and 25 sites over their limits. The pointer compares, ring distances and counts of
+`pulse_hits` became plain logic (`less_than`, and `increment` and `decrement` in `pulse_pkg`),
+which takes a pair's hits block from 36 carry chains to 7 (155 CCU2C to 54 in Yosys). The three
+that are left besides the divider's subtraction and the two sums of `now` are the room and free
+slot tests of the open decision. As plain logic they made that decision two LUT levels deeper,
+and it became the worst path of seed 3 (88.0 MHz, from the opening stage's registers through
+`open` into the entry memory's write enable), so they went back to subtractions for about 15 LUT
+sites a pair.
+
+Every version of `pulse_hits` was checked against the one of commit 06ef1af with a Yosys
+equivalence run over the whole module (`equiv_make`, `equiv_simple` and `equiv_induct`, memories
+mapped to flip-flops), and all 6,738 equivalence cells were proven. The same run left 3 cells
+unproven on a copy with the operands of one ring test swapped.
+
+| Build | Left LUT (limit 16,783) | Right LUT (limit 17,236) | Middle LUT, build (limit 7,603) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| commit 9e0657e | 16,542 | 16,937 | 7,307 | 84.5 | 87.2 | 71.0 |
+| barrel shifter back, commit 06ef1af | 16,901 | 17,261 | 7,337 | not run | not run | not run |
+| plain logic in `pulse_hits`, commit 0e9ddb2 | 16,549 | 16,840 | 6,821 | 98.3 | 90.9 | 88.0 |
+| open decision on subtractions, commit dbce9bc | 16,591 (89.0%) | 16,897 (88.2%) | 6,930 | 98.5 | 100.2 | 104.2 |
+
+```
+region role_left      role  lut  need  16591 (build  16591, image B  14554, reserve    0) sites  18648 fill  89.0% limit 90%
+region role_right     role  lut  need  16897 (build  16897, image B  14802, reserve    0) sites  19152 fill  88.2% limit 90%
+region role_middle    role  lut  need   7297 (build   6930, image B   7297, reserve    0) sites   8448 fill  86.4% limit 90%
+FAIL ooc dgtz_role_role_step3 seed 1: clk 98.5 of 107 MHz, 40420 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_role_step3 seed 2: clk 100.2 of 107 MHz, 40420 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_role_step3 seed 3: clk 104.2 of 107 MHz, 40420 logic cells, nextpnr exit 1
+```
+
+The worst paths of the last build are the idle reduction into `role_idle` (seed 1, 1.29 / 8.86)
+and the open decision into the entry memory's write enable (seeds 2 and 3, 1.38 / 8.60 and
+1.76 / 7.83), all mostly routing.
+
+The region check itself does not pass on either `pulse_hits` commit. It stops before the site
+count with `FLOORPLAN: 1 role flip-flops take a constant data input, first
+u_role.u_regs.counting_TRELLIS_FF_Q`, because the packer now leaves its VCC driver on the data
+input of the register block's `counting` flop, which loads a constant 1 in every build (as does a
+flop of the merge's `time_low_d`). On commit 06ef1af the driver went to a shell flop
+(`u_proc.synced_in`), so which flop keeps it depends on the netlist and not on these flops. The
+LUT figures above come from a copy of `flow/floorplan.py` that reports this stop and carries on,
+which was not committed. The fix belongs in `pulse_regs` and `pulse_merge` and was not made here.
+
+The unit bench (`tb/unit/role_b/run`, 27 of 27 including `waiting_16`), its cases `sync`,
+`fault16`, `first_crossing` and `waiting_16`, `tb/unit/role_b/settings` on seeds 1 to 3, and
+`flow/lint.sh verilator b` and `flow/lint.sh icarus b` passed on every commit above. The shell
+digest was `ad4387de` in every build. Not run: the placed full-device build of image B, `make
+pack-b` and the top-level testbench.
