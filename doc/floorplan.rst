@@ -173,17 +173,18 @@ Fill of both images
 -------------------
 
 The figures below are the cells that the pre-place script constrained to each region in the
-joined netlists of the release 1.1 run (commit ac854cb, shell netlist ``ad4387de``), taken with the
-committed shell placement applied and the check stopped before placement::
+joined netlists, taken with the committed shell placement applied and the check stopped before
+placement. Image A's are those of the release 1.1 run (commit ac854cb, shell netlist
+``ad4387de``), whose sources have not changed since, and image B's those of commit 750cb79, with
+the charge integration::
 
     DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT=constraints/shell_placement.json \
     DGTZ_REGION_CHECK_ONLY=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json build/synth/image_a.json --lpf constraints/dgtz.lpf --pre-place flow/floorplan.py --no-route
 
-Their totals equal the utilization of the routed release builds, image A's 50,229 LUT cells,
-49,766 flip-flops, 112 EBRs and 80 MULT18 and image B's 62,160 LUT cells, 50,970 flip-flops,
-153 EBRs and 64 MULT18 (``runs/release_1_1``). LUT figures are packed LUT sites, so a carry cell
-counts as two.
+Image A's totals equal the utilization of its routed release 1.1 builds, 50,229 LUT cells,
+49,766 flip-flops, 112 EBRs and 80 MULT18 (``runs/release_1_1``). LUT figures are packed LUT
+sites, so a carry cell counts as two.
 
 .. list-table::
    :header-rows: 1
@@ -246,93 +247,79 @@ counts as two.
      - 0 / 0
    * - ``role_left``
      - 10,209 (54.7%)
-     - 14,554 (78.0%)
+     - 16,573 (88.9%)
      - 13,020 (69.8%)
-     - 12,638 (67.8%)
+     - 15,117 (81.1%)
      - 16 / 32
-     - 32 / 24
+     - 32 / 40
    * - ``role_right``
      - 10,215 (53.3%)
-     - 14,802 (77.3%)
+     - 16,894 (88.2%)
      - 13,020 (68.0%)
-     - 12,239 (63.9%)
+     - 14,666 (76.6%)
      - 16 / 32
-     - 32 / 24
+     - 32 / 40
    * - ``role_middle``
      - 4,298 (50.9%)
-     - 7,297 (86.4%)
+     - 6,901 (81.7%)
      - 2,765 (32.7%)
-     - 5,132 (60.7%)
-     - 0 / 9
+     - 5,528 (65.4%)
+     - 0 / 15
      - 0 / 0
 
 The seven shell regions carry the same counts in both images, as they must, because the shell
 netlist and its placement are the same. Image B fills every EBR site of the two role strips.
 
-Reserve for the later change
-----------------------------
+The charge integration and the 80% rule
+---------------------------------------
 
-The short- and long-gate charge integration will need about 250 LUTs and one MULT18 per channel,
-so each strip keeps 2,000 LUTs and 8 MULT18 for it (the ``reserve`` of each strip in
-``constraints/floorplan.json``). A role region is sized from image B's demand plus this reserve,
-which must stay at or below 80% of its LUT and flip-flop sites, because carry chains and the
-shared clock, reset and clock-enable nets of a slice keep a region from filling. Image B's demand
-is the larger of the build's count and the floorplan's ``image_b`` figure, which is the count of
-commit 18d4ac8 (14,554, 14,802 and 7,297 LUT sites).
+The strips kept 2,000 LUTs and 8 MULT18 each for the short- and long-gate charge integration,
+the later change that the plan foresaw. That change is now in image B, so the reserve is retired
+(``constraints/floorplan.json`` carries none), and the region check measures image B's own
+demand, the larger of the build's count and the floorplan's ``image_b`` figure, now the count of
+commit 750cb79. A role region should be filled to 80% at most, because carry chains and the
+shared clock, reset and clock-enable nets of a slice keep a region from filling.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - LUT sites
-     - Image B
-     - Reserve
-     - Need
-     - Fill
-     - Free LUTs at 80%
-     - Free LUTs at 90%
-     - MULT18 free beyond the reserve
+     - Image B before the change (commit 18d4ac8)
+     - Image B with the charges (commit 750cb79)
+     - Limit at 80%
+     - Limit at 90% (waiver)
    * - ``role_left``
      - 18,648
-     - 14,554
-     - 2,000
-     - 16,554
-     - 88.8%
-     - none (1,636 over)
-     - 229
-     - 16
+     - 14,554 (78.0%)
+     - 16,573 (88.9%)
+     - 14,918
+     - 16,783
    * - ``role_right``
      - 19,152
-     - 14,802
-     - 2,000
-     - 16,802
-     - 87.7%
-     - none (1,481 over)
-     - 434
-     - 16
+     - 14,802 (77.3%)
+     - 16,894 (88.2%)
+     - 15,321
+     - 17,236
    * - ``role_middle``
      - 8,448
-     - 7,297
-     - 0
-     - 7,297
-     - 86.4%
-     - none (539 over)
-     - 306
-     - 20
+     - 7,297 (86.4%)
+     - 6,901 (81.7%)
+     - 6,758
+     - 7,603
 
-The 80% rule is not met: image B alone already takes 86.4% of the role middle, and with the
-reserve the strips need 88.8% and 87.7%. To stay within the waiver, the divider and mover of
-channel 1 of the pair at channel 10 sit in the role middle, next to the right strip, and those
-of the pair at channel 4 in the left strip, beside that pair's datapath (commit 18d4ac8).
+The 80% rule is not met in any role region. The floorplan carries a written waiver to 90%,
+which every build prints as a ``WAIVED:`` line, and the ``region-e2`` check runs without it and
+fails, listed in ``tests/known_misses.list`` (README known issue 2). The first charge RTL needed
+93.2%, 92.7% and 90.4%, above the waiver, and the savings that brought it within are recorded in
+``runs/ooc_units``. The divider and mover of channel 1 of the pair at channel 10 still sit in the
+role middle, next to the right strip, and those of the pair at channel 4 in the left strip,
+beside that pair's datapath (commit 18d4ac8).
 
-The floorplan carries a written waiver to 90%, which every build prints as a ``WAIVED:`` line,
-and the ``region-e2`` check runs without it and fails, listed in ``tests/known_misses.list``
-(README known issue 2). Image B was also placed and routed on the committed shell placement in
-role strips shrunk by seven logic rows each (2,072 and 2,128 LUT sites, the reserve's share)
-with ``--shrink-role`` (``runs/release_1_0`` and ``runs/release_1_1``, sections on the reserve).
-
-The strips' EBRs are all used by image B, so the later change must not need block RAM in the
-strips. The role middle has 11 free EBRs and 20 free MULT18 sites.
+Image B fills every EBR site of the two role strips. The charge integration needed none there,
+because each pair joined its two fast-filter lines into one EBR and the freed one holds the delay
+of the restored sample. The role middle has 5 free EBRs and 20 free MULT18 sites, and each strip
+8 free MULT18 sites.
 
 Why the layout is drawn this way
 --------------------------------
@@ -393,8 +380,8 @@ shell cells.
 What was not checked
 --------------------
 
-- The reserve was not placed as logic. Only the shrunk-region placement of image B shows that
-  the strips can give up its rows, and it was not routed.
+- The figures of image B with the charges are from the region check of commit 750cb79 before
+  placement. Its routed builds are recorded in ``runs/release_2_0``.
 - The figures above count constrained cells before placement. The region check also counts the
   logic tiles that each region's flip-flops need at least, given that a tile's flip-flops share
   one clock and one reset net. The highest is 71.4% of ``role_left``'s tiles in image A, against
