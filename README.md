@@ -114,7 +114,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
 | Testbench covers 90% of the RTL's lines | met | 4,513 of 4,911 lines (91.9%), release run of commit ac854cb |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
-| Planted bugs caught by CI | met | 17 rows of `tests/mutants/table.csv` in the clean-clone CI run of commit 0972437 |
+| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), in the clean-clone CI run of commit 750cb79 |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 102.4, 105.4 and 101.4 of 107 (commit a057be4, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B and the reserve need 88.8%, 87.7% and 86.4% of the role regions (known issue 2, `region-e2` listed miss) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb) |
