@@ -96,9 +96,11 @@ legalises each into its region, left the role 20 to 27% more wire around a fixed
 builds did not route (``runs/floorplan``). Every build routes with router2's alternate weights.
 
 On some seeds of image B the first stage's static placer never leaves its strict legaliser,
-while the seeds that legalise do so in seconds. ``flow/pnr.py`` stops a first stage whose log has
-ended in that step for 8 minutes and places it again from the build's seed plus 100, then plus
-200, and only then with the heap placer, whose placements carried 15 to 18% more wire. The
+because a few role-middle LUT RAMs without a read flop find no tile with three free slices
+(``runs/image_b_pnr``), while the seeds that legalise do so within 15 s. ``flow/pnr.py`` stops a
+first stage whose log has ended in that step for 2 minutes, or that has run for 90 minutes, and
+places it again from the build's seed plus 100, then plus 200, and only then with the heap
+placer, whose placements carried 15 to 18% more wire. The
 second stage always runs on the build's own seed, and the first stage's placer and seed are kept
 in the build's ``first_stage.json`` and summary.
 
