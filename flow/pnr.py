@@ -49,7 +49,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--floorplan", default="constraints/floorplan.json")
     parser.add_argument("--placement", default="")
-    parser.add_argument("--placer", default="static")
+    # Image B with the charge integration fills its role strips to 81% of their flip-flops, and the
+    # static placer's spreading then stayed at 17 to 18% flip-flop overlap for over 40 minutes on
+    # every seed without reaching the 10% at which it legalises (release 1.1 legalised at 9%). So
+    # image B places with the heap placer, image A with the static one.
+    parser.add_argument("--placer", default="",
+                        help="static or heap; by default heap for image B and static for image A")
     # Image B's static first stage took over 35 minutes, still converging, with four builds and
     # other runs sharing the machine; a stall in the legaliser is caught on its own
     parser.add_argument("--first-stage-minutes", type=int, default=90,
@@ -79,6 +84,8 @@ def main():
     parser.add_argument("--diagnostic", action="store_true",
                         help="let a timing failure finish the run, for its reports; never a sign-off run")
     args = parser.parse_args()
+    if not args.placer:
+        args.placer = "heap" if args.image == "b" else "static"
 
     os.makedirs(args.out, exist_ok=True)
     if os.path.exists(os.path.join(args.out, "first_stage.json")):
