@@ -86,6 +86,10 @@ def main():
     args = parser.parse_args()
     if not args.placer:
         args.placer = "heap" if args.image == "b" else "static"
+        # At its attempt budget the heap placer gave up on a flip-flop of image B's left strip on
+        # every seed; unlimited, it placed image B's role at 88.7% of a strip before
+        if args.image == "b":
+            args.heap_timeout = 0
 
     os.makedirs(args.out, exist_ok=True)
     if os.path.exists(os.path.join(args.out, "first_stage.json")):
