@@ -63,6 +63,20 @@ a miss with its reason; it fails the run if it passes.
 Every flow stage is keyed on the digest of its inputs, so a stage runs again only when a source,
 script or setting it reads has changed.
 
+## Release 2.0 (not closed)
+
+Release 2.0 adds short- and long-gate charge integration to image B (pulse processor section,
+Charges): the model, the RTL within the role regions' 90% waiver, bit-exact unit and top-level
+cases, and the model's energy resolution, pile-up and pulse-shape figures. The shell netlist
+(`ad4387de`) and `constraints/shell_placement.json` did not change. `make release` ran three
+times from clean clones (commits 750cb79, 9294b48 and 091e1c5, `runs/release_2_0`). Synthesis,
+the shell digest, both four-state runs, both long sets, coverage (4,668 of 5,056 lines, 92.3%)
+and the netlist smoke tests passed, but image B did not place on any seed: the static placer's
+flip-flop overlap stayed at 17 to 18% without reaching legalisation, and the heap placer found
+no legal site for a flip-flop. The strips now hold 81.1% and 76.6% of their flip-flop sites
+against 67.8% and 63.9% before the change (known issue 20). Image B's closure on the frozen
+shell is therefore open, and release 1.1 below remains the last closed release.
+
 ## Release 1.1
 
 The shell took its last two fixes after release 1.0 (commit d1028d7): ADC register reads picked
@@ -230,3 +244,15 @@ Every missed target, failing test and part not yet built, with its reason.
 19. The model's energy line is 3% wider than the width expected from its noise (FWHM 5.23
     against 5.07 units at 5,000 codes, `runs/model`), about four times the fit's statistical
     error, and the rest has not been traced.
+20. Image B with the charge integration does not place. Its role fills the left and right strips
+    to 88.9% and 88.2% of their LUT sites, within the 90% waiver, and to 81.1% and 76.6% of their
+    flip-flop sites, where release 1.1's image B used 67.8% and 63.9%; the left strip's
+    flip-flops need at least 83.4% of its logic tiles by their clock and reset nets. On all four
+    seeds of the release runs of commits 750cb79 and 091e1c5 the static placer stayed at 17 to
+    18% flip-flop overlap for 40 minutes without legalising, and the heap placer found no legal
+    site for a left-strip flip-flop within its budget and made no iteration in 19 minutes
+    without one (`runs/release_2_0`). Timing, crossings, membership, bitstreams and the
+    shell-site comparison of image B with the charges are therefore not shown. The charge
+    integration's flip-flops (about 2,500 per strip, many of them pipeline registers added to
+    meet 107 MHz out of context) must come down, or the strips' control sets be merged, before
+    image B can be closed again.
