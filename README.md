@@ -124,16 +124,16 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit 750cb79; `gates-long` and `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062 |
 | Energy resolution, pile-up and pulse-shape figures from the model | recorded | `runs/model` (model of commit 8ad3922): FWHM 5.23 units (0.026%, 1.31 codes) at a 5,000-code line with 4 codes rms of noise; 87.10% of hits marked pile-up at 250,000 counts/s against 86.94% expected, smallest marked separation 16.75 samples; figure of merit 6.22 at 2,000 codes and 0.84 at 200, one shape's short-to-long ratio equal within 0.0008 at amplitudes ten times apart |
 | Shell netlist and placement untouched by the charge integration | met | `shell-digest` in the clean-clone CI run of commit 750cb79: both joined images and the committed placement at `ad4387de`; `constraints/shell_placement.json` unchanged since commit ac854cb |
-| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b`: 21,270 hits bit-exact, none refused, 61.8 MB/s, release run of commit ac854cb |
+| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 3 passed in the long set of the release run of commit 091e1c5; 21,269 hits bit-exact with charges, none refused, 61.6 MB/s on commit c20f062 |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
-| Testbench covers 90% of the RTL's lines | met | 4,513 of 4,911 lines (91.9%), release run of commit ac854cb |
+| Testbench covers 90% of the RTL's lines | met | 4,668 of 5,056 lines (92.3%), charge integration included, release run of commit 091e1c5 (`runs/release_2_0`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
 | Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), in the clean-clone CI run of commit 750cb79 |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 102.4, 105.4 and 101.4 of 107 (commit a057be4, known issue 5) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B and the reserve need 88.8%, 87.7% and 86.4% of the role regions (known issue 2, `region-e2` listed miss) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B with the charge integration needs 88.9%, 88.2% and 81.7% of the role regions' LUT sites, within the 90% waiver (region check of commit 750cb79, known issue 2, `region-e2` listed miss) |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb) |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release run of commit ac854cb) |
-| Image B meets every clock on the locked shell; shell placement identical in both images | met on all four seeds | seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
+| Image B meets every clock on the locked shell; shell placement identical in both images | open with the charge integration | image B with the charges did not place on any seed in the release runs of commits 750cb79 and 091e1c5 (known issue 20, `runs/release_2_0`). Without them (release run of commit ac854cb) it met every clock on all four seeds: seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
 | Crossings within their bounds in the routed design | met | all 56 rows in the eight release builds of commit ac854cb and in the four `r13` references |
 
 ## Known issues
