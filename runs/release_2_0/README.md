@@ -64,3 +64,48 @@ it keeps searching for a cell that has no legal site, so we stopped the four bui
 run finish its other rows. Image B's place-and-route rows therefore fail, and so do its timing,
 crossing, membership, bitstream and shell-site rows, which need a routed image B.
 
+The run's summary ended `35 passed, 28 failed` in 56 minutes. Every failed row is image B's: the
+four place-and-route rows and the 24 timing, membership, crossing, bitstream and shell-site rows
+that read a routed image B.
+
+    PASS shell-netlist: 0.0 min, SHELL DIGEST PASSED: shell ad4387de, the placement's, in image_a.json, image_b.json, shell.json
+    PASS x-check-a: 3.4 min, PASS x-check
+    PASS x-check-b: 6.2 min, PASS x-check-b
+    PASS long-b: 10.4 min, 3 passed, 0 failed
+    PASS long-a: 15.2 min, 3 passed, 0 failed
+    PASS coverage: 17.8 min, PASS line coverage: 4668 of 5056 lines, 92.3%, at least 90% required
+    PASS netlist-smoke: 30.6 min, PASS netlist smoke caught the planted fault
+    FAIL pnr-b-seed1: 19.1 min, first stage unread: ..., exit -15: REGION CHECK PASSED
+    PASS pnr-a-seed4: 50.2 min, first stage static seed 4, 1,487 router2 iterations, Fmax proc_clk 100.6, ...
+    35 passed, 28 failed
+
+The place-and-route and bitstream rows now give what they measured (minutes, first-stage placer
+and seed, router iterations, Fmax per clock, bitstream bytes) instead of `}` and `no output`.
+
+Image A, rebuilt from unchanged sources, met every clock on all four seeds with no hold
+violation, all 56 crossing rows, membership and bitstreams, and 0 shell-site differences against
+the placement over 46,927 cells. Its figures equal release 1.1's build for build, since its
+netlist and the placement are the same:
+
+| Image A | Processing (80) | System (125) | Capture L (140) | Capture R (140) | Receive (125) | Router iterations | Minutes | Bitstream bytes |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 106.2 | 144.5 | 164.8 | 159.6 | 187.8 | 438 | 32.4 | 1,435,305 |
+| seed 2 | 103.6 | 129.9 | 158.9 | 166.3 | 172.3 | 1,080 | 44.7 | 1,439,378 |
+| seed 3 | 102.4 | 132.6 | 162.3 | 166.4 | 162.6 | 768 | 38.4 | 1,439,841 |
+| seed 4 | 100.6 | 145.6 | 152.2 | 149.4 | 164.3 | 1,487 | 50.2 | 1,440,214 |
+
+`placement_image_a.png` is image A seed 1 of this run. No picture of image B exists, because no
+image B build placed.
+
+The clean-clone `make test` of commit 091e1c5, with an empty HOME and build folder, ended
+`50 passed, 0 failed` in 22 minutes, with `region-e2` as its listed miss (image B at 88.9%,
+88.2% and 81.7% against 80%).
+
+## What was not run
+
+- No image B with the charges was placed, routed, timed or packed into a bitstream, so the
+  charge integration's full-device timing and the shell-site comparison between the images are
+  not shown.
+- The top-level `gates-long` case is in the image B long set of `tb/top_b/run` but not in the
+  release's long set, which runs `r1-long`, `r2-long` and `rate-b`.
+- Reducing the role's flip-flops, the likely fix, was not tried.
