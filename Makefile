@@ -45,10 +45,13 @@ $(BUILD)/synth/role_%.json: FORCE
 	  flow/io_cells.v $(ECP5_CELLS) --key "$(YOSYS_VERSION)" \
 	  --outputs $@ --log $(BUILD)/synth/role_$*.log -- yosys -c flow/synth_role.tcl
 
+# Image B's role has its carry operand inverters folded into the carry cells (flow/join.py)
+JOIN_b := --fold-carry-inverters
+
 $(BUILD)/synth/image_%.json: $(BUILD)/synth/shell.json $(BUILD)/synth/role_%.json FORCE
 	$(STAGE) join-$* --inputs $(BUILD)/synth/shell.json $(BUILD)/synth/role_$*.json flow/join.py \
-	  --outputs $@ -- python3 flow/join.py --shell $(BUILD)/synth/shell.json \
-	  --role $(BUILD)/synth/role_$*.json --output $@
+	  --key="$(JOIN_$*)" --outputs $@ -- python3 flow/join.py --shell $(BUILD)/synth/shell.json \
+	  --role $(BUILD)/synth/role_$*.json --output $@ $(JOIN_$*)
 
 # Keep each role netlist: make would delete it as an intermediate file, and the role stage
 # would then rerun on every build

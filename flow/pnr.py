@@ -9,6 +9,7 @@ import subprocess
 import sys
 import time
 
+import carry_outs
 import check_timing
 
 CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_clk": 140.0,
@@ -74,6 +75,11 @@ def main():
     parser.add_argument("--default-weights", action="store_true", help="router2's default weights")
     parser.add_argument("--heap-timeout", type=int, default=10000,
                         help="heap placer's N in its max(10000, cells^2 / N) attempts per cell")
+    parser.add_argument("--parallel-refine", action="store_true",
+                        help="trial: nextpnr's parallel refiner after the heap placer instead of its annealing pass")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--no-tmdriv", action="store_true", help="trial: placement for wirelength alone")
+    parser.add_argument("--start-temperature", type=float, default=0.0, help="trial: the annealing placer's start")
     parser.add_argument("--heatmap", action="store_true", help="router2's congestion maps under heatmap/")
     parser.add_argument("--role-start", default="",
                         help="site dump of a placement of the whole image; the role starts from its sites "
@@ -83,6 +89,8 @@ def main():
     parser.add_argument("--place-only", action="store_true",
                         help="stop after placement, once the site dump and membership check are written")
     parser.add_argument("--no-route", action="store_true")
+    parser.add_argument("--minutes", type=int, default=0,
+                        help="time limit of the build's own nextpnr run, after which it is stopped and fails; 0 for none")
     parser.add_argument("--diagnostic", action="store_true",
                         help="let a timing failure finish the run, for its reports; never a sign-off run")
     args = parser.parse_args()
@@ -126,6 +134,9 @@ def main():
                        "--place-only", "--out", first]
             command += (["--role-fill", str(args.role_fill)] if args.role_fill else [])
             command += (["--shrink-role"] if args.shrink_role else [])
+            command += (["--parallel-refine", "--threads", str(args.threads)] if args.parallel_refine else [])
+            command += (["--density", str(args.density)] if args.density else [])
+            command += (["--no-tmdriv"] if args.no_tmdriv else [])
             stage = subprocess.Popen(command, start_new_session=True)
             stalled = wait_first_stage(stage, os.path.join(first, "nextpnr.log"),
                                        args.first_stage_minutes if placer == "static" else 0)
@@ -146,6 +157,7 @@ def main():
 
     env = dict(os.environ)
     env["DGTZ_FLOORPLAN"] = os.path.abspath(args.floorplan)
+    env["DGTZ_IMAGE"] = args.image
     env["DGTZ_PLACEMENT"] = os.path.abspath(args.placement) if args.placement else ""
     env["DGTZ_SITES_OUT"] = os.path.join(os.path.abspath(args.out), "shell_sites.json")
     env["DGTZ_CROSSINGS_OUT"] = os.path.join(os.path.abspath(args.out), "crossings.json")
@@ -158,8 +170,12 @@ def main():
     digest_path = args.json + ".shell_sha256"
     env["DGTZ_SHELL_SHA"] = open(digest_path).read().strip() if os.path.exists(digest_path) else ""
     log = os.path.join(args.out, "nextpnr.log")
+    netlist = args.json
+    if args.image == "b":
+        netlist = os.path.join(args.out, "netlist.json")
+        print(f"{args.out}: {carry_outs.drop(args.json, netlist)} unread role carry outs left unconnected")
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
-               "--json", args.json, "--lpf", args.lpf, "--seed", str(args.seed),
+               "--json", netlist, "--lpf", args.lpf, "--seed", str(args.seed),
                "--placer", args.placer, "--router", args.router,
                "--pre-place", os.path.abspath("flow/floorplan.py"),
                "--report", os.path.join(args.out, "report.json"), "--detailed-timing-report",
@@ -173,6 +189,13 @@ def main():
         command += ["--placer-heap-cell-placement-timeout", str(args.heap_timeout)]
     if args.density:
         command += ["--placer-heap-beta", str(args.density)]
+    command += ["--threads", str(args.threads)]
+    if args.no_tmdriv:
+        command.append("--no-tmdriv")
+    if args.start_temperature:
+        command += ["--starttemp", str(args.start_temperature)]
+    if args.parallel_refine:
+        command.append("--parallel-refine")
     if not args.default_weights:
         command.append("--router2-alt-weights")
     if args.heatmap:
@@ -191,16 +214,26 @@ def main():
     if os.path.exists(marker):
         os.remove(marker)
     start = time.time()
-    result = subprocess.run(command, env=env)
+    stage = subprocess.Popen(command, env=env, start_new_session=True)
+    stopped = False
+    try:
+        code = stage.wait(timeout=args.minutes * 60 if args.minutes else None)
+    except subprocess.TimeoutExpired:
+        os.killpg(stage.pid, signal.SIGKILL)
+        stage.wait()
+        code, stopped = 1, True
+        print(f"STOPPED: {args.out} did not finish in {args.minutes} minutes")
+    result = subprocess.CompletedProcess(command, code)
     minutes = (time.time() - start) / 60
     summary = {"image": args.image, "seed": args.seed, "exit": result.returncode,
                "commit": commit + ("+changes" if dirty else ""),
                "diagnostic": args.diagnostic, "role_fill": args.role_fill, "shrink_role": args.shrink_role,
-               "alt_weights": not args.default_weights, "role_start": args.role_start,
+               "alt_weights": not args.default_weights, "parallel_refine": args.parallel_refine, "role_start": args.role_start,
                "place_only": args.place_only,
                "first_stage": (json.load(open(os.path.join(args.out, "first_stage.json")))
                                if os.path.exists(os.path.join(args.out, "first_stage.json")) else None),
-               "minutes": round(minutes, 1)}
+               "minutes": round(minutes, 1), "time_limit": args.minutes,
+               "stopped": stopped}
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
 
