@@ -119,8 +119,9 @@ netlist-planted: $(BUILD)/synth/image_a.json
 	tb/netlist/planted_fail.sh
 
 # Full-size release runs from a clean checkout
+PNR_MINUTES ?= 180
 release:
-	python3 flow/release.py --seeds $(SEEDS)
+	python3 flow/release.py --seeds $(SEEDS) --pnr-minutes $(PNR_MINUTES)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/checks

@@ -157,7 +157,6 @@ def main():
 
     env = dict(os.environ)
     env["DGTZ_FLOORPLAN"] = os.path.abspath(args.floorplan)
-    env["DGTZ_IMAGE"] = args.image
     env["DGTZ_PLACEMENT"] = os.path.abspath(args.placement) if args.placement else ""
     env["DGTZ_SITES_OUT"] = os.path.join(os.path.abspath(args.out), "shell_sites.json")
     env["DGTZ_CROSSINGS_OUT"] = os.path.join(os.path.abspath(args.out), "crossings.json")

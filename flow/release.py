@@ -74,11 +74,11 @@ def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True).stdout.strip()
 
 
-def place_and_route(release, image, seed, out):
+def place_and_route(release, image, seed, out, minutes):
     command = ["python3", "flow/pnr.py", "--image", image, "--seed", str(seed),
                "--json", os.path.join(release.build, "synth", f"image_{image}.json"),
                "--lpf", "constraints/dgtz.lpf", "--floorplan", "constraints/floorplan.json",
-               "--placement", PLACEMENT, "--out", out]
+               "--placement", PLACEMENT, "--minutes", str(minutes), "--out", out]
     return release.run(f"pnr-{image}-seed{seed}", command, describe=lambda: release_tables.pnr_row(out))
 
 
@@ -114,6 +114,9 @@ def main():
     parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--sim-jobs", type=int, default=4, help="cases run side by side in each set")
+    # A build whose router does not converge would otherwise keep the sign-off running without end
+    parser.add_argument("--pnr-minutes", type=int, default=180,
+                        help="time limit of each build's second placement stage and routing")
     args = parser.parse_args()
 
     out_root = os.path.join(args.build, "release")
@@ -143,7 +146,8 @@ def main():
     builds = [(image, seed, os.path.join(out_root, f"{image}_seed{seed}")) for image in IMAGES for seed in args.seeds]
     workers = len(builds) + len(SIMULATIONS)
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        jobs = [pool.submit(place_and_route, release, image, seed, out) for image, seed, out in builds]
+        jobs = [pool.submit(place_and_route, release, image, seed, out, args.pnr_minutes)
+                for image, seed, out in builds]
         for name, command, folder in SIMULATIONS:
             # The four-state runs' 7-minute wall time limit is sized for CI. Beside eight
             # place-and-route runs image B's took longer than that in one release run.

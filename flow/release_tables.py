@@ -76,7 +76,8 @@ def router_iterations(lines):
                 raise Unreadable(f"router iterations unread: {line.strip()}")
             iterations.append((int(match.group(1)), int(match.group(2))))
     else:
-        raise Unreadable("router iterations unread: router2 did not finish")
+        reached = f", iteration {iterations[-1][0]} with {iterations[-1][1]:,} overused wires" if iterations else ""
+        raise Unreadable(f"router iterations unread: router2 did not finish{reached}")
     if not iterations or [number for number, _ in iterations] != list(range(1, len(iterations) + 1)):
         raise Unreadable(f"router iterations unread: {len(iterations)} lines, not numbered from 1")
     if iterations[-1][1]:
