@@ -139,6 +139,28 @@ on small site dumps in ``tests/cases/membership/``.
      - region file without cells
      - refused
 
+Carry netlist changes of image B
+--------------------------------
+
+Image B's role is placed from a netlist that differs from the synthesized one in two ways that
+keep its logic. The join folds every role inverter or buffer that only feeds carry cell operands
+into those carry cells' tables (``flow/join.py --fold-carry-inverters``), and the copy that
+``flow/pnr.py`` hands to nextpnr leaves every role carry out that nothing reads unconnected
+(``flow/carry_outs.py``), so that the packer adds no pass-out slice to its chain. The folded
+netlist is the one the netlist smoke test runs. A fold that leaves the tables alone fails that
+test (role register 8108 reads 00021700 against 00000000 in the model).
+
+Two CI checks run the same code on a case of their own, ``tests/cases/carry_chains``, a
+registered unit of subtractions, negations, compares and sums placed once as the role and once
+as the shell. ``flow/tests/carry_fold.sh`` (``flow-carry-fold``) folds it, compares the result
+with the fold rule worked out apart (including probe LUTs that must stay, such as one that loads
+a LUT or a shell carry cell), and runs the original and the folded netlist side by side in
+Icarus over 4,000 random operand sets, with the project's cell models. It also plants a fold that
+keeps the old tables, which must differ. ``flow/tests/carry_outs.sh`` (``flow-carry-outs``)
+checks the count and every other cell of the copy, refuses three planted copies (a read carry
+out dropped, a shell carry out dropped, an unread role carry out kept), and packs both netlists,
+which must differ by two packed LUT sites per dropped carry out (340 and 330 for 5).
+
 Shell netlist digest
 --------------------
 
