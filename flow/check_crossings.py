@@ -245,15 +245,17 @@ def main():
         return 0
 
     errors = []
+    unreadable = 0
     for dump in args.dumps:
         try:
             errors += check_dump(dump, clocks, margin, rows, args.show)
         except (OSError, ValueError, KeyError) as error:
-            errors.append(f"{dump}: cannot be read ({error})")
+            unreadable += 1
             print(f"  FAIL  {dump}: cannot be read ({error})")
 
-    if errors:
-        print(f"FAIL crossings: {len(errors)} violations")
+    if errors or unreadable:
+        found = ([f"{len(errors)} violations"] if errors else []) + ([f"{unreadable} dump(s) unreadable"] if unreadable else [])
+        print(f"FAIL crossings: {', '.join(found)}")
         return 1
     print(f"PASS crossings: {len(args.dumps)} dump(s), {len(rows)} table rows")
     return 0

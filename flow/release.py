@@ -62,8 +62,9 @@ class Release:
             except release_tables.Unreadable as error:
                 detail += f", {error}"
                 passed = False
+            # pnr.py ends its output with its summary, whose closing bracket tells nothing
             if code:
-                detail += f", exit {code}: {last}"
+                detail += f", exit {code}" + (f": {last}" if last.strip("{}[] ") else "")
         else:
             detail += ", " + last
         self.record(name, passed, detail)
@@ -97,8 +98,10 @@ def check_build(release, image, seed, out):
            and all(clock["pass"] for clock in clocks.values()) and not summary.get("timing_error"))
     hold_text = ("hold unread" if hold is None else "hold none" if not hold["violations"] else
                  f"hold {hold['violations']} violations, worst {hold['worst_ns']:.2f} ns")
-    release.record(f"timing-{name}", met, ", ".join(
-        f"{clock} {value['fmax']:.1f}/{value['target']:.0f}" for clock, value in clocks.items()) + f", {hold_text}")
+    clock_text = ", ".join(f"{clock} {value['fmax']:.1f}/{value['target']:.0f}" for clock, value in clocks.items())
+    if not clock_text:
+        clock_text = f"no Fmax, {summary.get('timing_error') or 'no clock in the report'}"
+    release.record(f"timing-{name}", met, f"{clock_text}, {hold_text}")
     release.run(f"membership-{name}", ["python3", "flow/check_membership.py",
                                        "--sites", os.path.join(out, "shell_sites_all.json"),
                                        "--regions", os.path.join(out, "regions.json")])
