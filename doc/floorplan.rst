@@ -175,8 +175,10 @@ Fill of both images
 The figures below are the cells that the pre-place script constrained to each region in the
 joined netlists, taken with the committed shell placement applied and the check stopped before
 placement. Image A's are those of the release 1.1 run (commit ac854cb, shell netlist
-``ad4387de``), whose sources have not changed since, and image B's those of commit 6e0defd, with
-the charge integration and the role's products in their multipliers' registers::
+``ad4387de``), whose sources have not changed since, and image B's those of commit 325d4f4, with
+the charge integration, the role's products in their multipliers' registers and its carry
+operand inverters folded, counted on the copy that image B's builds place, whose unread carry
+outs are left unconnected (``flow/carry_outs.py``)::
 
     DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT=constraints/shell_placement.json \
     DGTZ_REGION_CHECK_ONLY=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
@@ -247,21 +249,21 @@ sites, so a carry cell counts as two.
      - 0 / 0
    * - ``role_left``
      - 10,209 (54.7%)
-     - 16,541 (88.7%)
+     - 15,955 (85.6%)
      - 13,020 (69.8%)
      - 13,943 (74.8%)
      - 16 / 32
      - 32 / 40
    * - ``role_right``
      - 10,215 (53.3%)
-     - 16,820 (87.8%)
+     - 16,226 (84.7%)
      - 13,020 (68.0%)
      - 13,499 (70.5%)
      - 16 / 32
      - 32 / 40
    * - ``role_middle``
      - 4,298 (50.9%)
-     - 6,971 (82.5%)
+     - 6,827 (80.8%)
      - 2,765 (32.7%)
      - 5,517 (65.3%)
      - 0 / 15
@@ -277,7 +279,7 @@ The strips kept 2,000 LUTs and 8 MULT18 each for the short- and long-gate charge
 the later change that the plan foresaw. That change is now in image B, so the reserve is retired
 (``constraints/floorplan.json`` carries none), and the region check measures image B's own
 demand, the larger of the build's count and the floorplan's ``image_b`` figure, now the count of
-commit 6e0defd. A role region should be filled to 80% at most, because carry chains and the
+commit 325d4f4. A role region should be filled to 80% at most, because carry chains and the
 shared clock, reset and clock-enable nets of a slice keep a region from filling.
 
 .. list-table::
@@ -287,24 +289,28 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - LUT sites
      - Image B before the change (commit 18d4ac8)
      - Image B with the charges (commit 6e0defd)
+     - Image B, carry changes (commit 325d4f4)
      - Limit at 80%
      - Limit at 90% (waiver)
    * - ``role_left``
      - 18,648
      - 14,554 (78.0%)
      - 16,541 (88.7%)
+     - 15,955 (85.6%)
      - 14,918
      - 16,783
    * - ``role_right``
      - 19,152
      - 14,802 (77.3%)
      - 16,820 (87.8%)
+     - 16,226 (84.7%)
      - 15,321
      - 17,236
    * - ``role_middle``
      - 8,448
      - 7,297 (86.4%)
      - 6,971 (82.5%)
+     - 6,827 (80.8%)
      - 6,758
      - 7,603
 
@@ -380,8 +386,8 @@ shell cells.
 What was not checked
 --------------------
 
-- The figures of image B with the charges are from the region check of commit 6e0defd before
-  placement. Image B with the charges has placed but not routed (``runs/release_2_0``).
+- The figures of image B with the charges are from the region checks of commits 6e0defd and
+  325d4f4 before placement. Image B with the charges has placed but not routed (``runs/release_2_0``).
 - The figures above count constrained cells before placement. The region check also counts the
   logic tiles that each region's flip-flops need at least, given that a tile's flip-flops share
   one clock and one reset net. The highest is 71.4% of ``role_left``'s tiles in image A, against

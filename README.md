@@ -68,18 +68,18 @@ script or setting it reads has changed.
 Release 2.0 adds short- and long-gate charge integration to image B (pulse processor section,
 Charges): the model, the RTL within the role regions' 90% waiver, bit-exact unit and top-level
 cases, and the model's energy resolution, pile-up and pulse-shape figures. The shell netlist
-(`ad4387de`) and `constraints/shell_placement.json` did not change. `make release` ran three
-times from clean clones (commits 750cb79, 9294b48 and 091e1c5, `runs/release_2_0`); the last ended `35 passed, 28 failed`, every failure an image B row. Synthesis,
-the shell digest, both four-state runs, both long sets, coverage (4,668 of 5,056 lines, 92.3%)
-and the netlist smoke tests passed, image A met every clock on all four seeds with figures equal to release 1.1's and 0 shell-site differences, but image B did not place on any seed: the static placer's
-flip-flop overlap stayed at 17 to 18% without reaching legalisation, and the heap placer found
-no legal site for a flip-flop. The strips held 81.1% and 76.6% of their flip-flop sites
-against 67.8% and 63.9% before the change. The role's products now sit in their multipliers'
-own registers, which brings the strips to 74.8% and 70.5% (commit 6e0defd). Image B then places
-with the heap placer on all four seeds, every cell in its region, but its placements are about
-38% longer than release 1.1's and router2 stood at 16,000 to 22,000 overused wires after more
-than 100 iterations (known issue 20). `make release` was not run again. Image B's closure on the
-frozen shell is therefore open, and release 1.1 below remains the last closed release.
+(`ad4387de`) and `constraints/shell_placement.json` did not change. The release of record is
+`make release PNR_MINUTES=110` from a clean clone of commit fa300c9 with an empty build folder
+(`runs/release_2_0`), which ended `47 passed, 16 failed`. Synthesis, the shell digest, both
+four-state runs, both long sets, coverage (4,652 of 5,040 lines, 92.3%) and the netlist smoke
+tests passed. Image A met every clock on all four seeds with figures equal to release 1.1's, all
+56 crossing rows, membership, bitstreams and 0 shell-site differences against the placement.
+Image B placed on all four seeds with every cell in its region and every shell cell on its
+committed site, but router2 still had 20,779 to 27,065 overused wires when each build reached
+the run's 110-minute limit, so its place-and-route, timing, crossing and bitstream rows, 16 in
+all, failed (known issue 20). The three runs before did not place image B, and a fourth was cut
+off when the build machine stopped. Image B's closure on the frozen shell is therefore open, and
+release 1.1 below remains the last closed release.
 
 ## Release 1.1
 
@@ -128,16 +128,16 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone `make test` of commit d057c17 (52 passed, 0 failed, 22 minutes); `gates-long` and `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062 |
 | Energy resolution, pile-up and pulse-shape figures from the model | recorded | `runs/model` (model of commit 8ad3922): FWHM 5.23 units (0.026%, 1.31 codes) at a 5,000-code line with 4 codes rms of noise; 87.10% of hits marked pile-up at 250,000 counts/s against 86.94% expected, smallest marked separation 16.75 samples; figure of merit 6.22 at 2,000 codes and 0.84 at 200, one shape's short-to-long ratio equal within 0.0008 at amplitudes ten times apart |
 | Shell netlist and placement untouched by the charge integration | met | `shell-digest` in the clean-clone `make test` of commit d057c17 (52 passed, 0 failed, 22 minutes): both joined images and the committed placement at `ad4387de`; `constraints/shell_placement.json` unchanged since commit ac854cb |
-| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 3 passed in the long set of the release run of commit 091e1c5; 21,269 hits bit-exact with charges, none refused, 61.6 MB/s on commit c20f062 |
+| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 3 passed in the long set of the release run of commit fa300c9; 21,269 hits bit-exact with charges, none refused, 61.6 MB/s on commit c20f062 |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
-| Testbench covers 90% of the RTL's lines | met | 4,668 of 5,056 lines (92.3%), charge integration included, release run of commit 091e1c5 (`runs/release_2_0`) |
+| Testbench covers 90% of the RTL's lines | met | 4,652 of 5,040 lines (92.3%), charge integration included, release run of commit fa300c9 (`runs/release_2_0`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
 | Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone `make test` of commit d057c17 (52 passed, 0 failed, 22 minutes) |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 101.1, 100.1 and 101.0 of 107 with the charges (commit 6e0defd, known issue 5) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B with the charge integration needs 88.7%, 87.8% and 82.5% of the role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops, within the 90% waiver (region check of commit 6e0defd, known issue 2, `region-e2` listed miss); every cell inside its region in the four heap-placed image B builds of commit ea28ffd |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb) |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release run of commit ac854cb) |
-| Image B meets every clock on the locked shell; shell placement identical in both images | open with the charge integration | image B with the charges did not place on any seed in the release runs of commits 750cb79 and 091e1c5; with its products in the multipliers it places on all four seeds but does not route (commit ea28ffd, known issue 20, `runs/release_2_0`). Without them (release run of commit ac854cb) it met every clock on all four seeds: seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B with the charge integration needs 85.6%, 84.7% and 80.8% of the role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops, within the 90% waiver (region check of commit 325d4f4, known issue 2, `region-e2` listed miss); every cell inside its region in the four placed, unrouted image B builds of the release run of commit fa300c9 |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for release 1.1, open for image B with the charges | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb); in the release run of commit fa300c9 the same for image A's four routed builds, and image B's four builds matched only as placed, since none routed |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release runs of commits ac854cb and fa300c9, the same figures) |
+| Image B meets every clock on the locked shell; shell placement identical in both images | open with the charge integration | image B with the charges did not place on any seed in the release runs of commits 750cb79 and 091e1c5; with its products in the multipliers and the carry changes it places on all four seeds, every cell in its region, but does not route: router2 had 20,779 to 27,065 overused wires at the 110-minute limit (release run of commit fa300c9, known issue 20, `runs/release_2_0`). Without them (release run of commit ac854cb) it met every clock on all four seeds: seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
 | Crossings within their bounds in the routed design | met | all 56 rows in the eight release builds of commit ac854cb and in the four `r13` references |
 
 ## Known issues
@@ -156,14 +156,16 @@ Every missed target, failing test and part not yet built, with its reason.
    in that step instead of 8, because every legalisation that finished left it within 15 s.
    With the charge integration, image B's static first stage no longer reaches that step (known
    issue 20), and image B places with the heap placer, whose first stages placed the same LUT
-   RAMs on all four seeds of commit ea28ffd. Image A's static stages have not stalled.
+   RAMs on all four seeds of commit ea28ffd and of the release run of commit fa300c9. Image A's
+   static stages have not stalled.
    Image A's role still feeds its 16 channels' strobe copies from the boundary's one shell flop;
    one of those nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock
    since.
 2. Image B's role, with the charge integration that spent the later change's reserve, does not
-   fit the role regions at 80% (review row E2). It needs 88.7%, 87.8% and 82.5% of the left,
+   fit the role regions at 80% (review row E2). It needs 85.6%, 84.7% and 80.8% of the left,
    right and middle role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops
-   (region check of commit 6e0defd), within the
+   (region check of commit 325d4f4, 88.7%, 87.8% and 82.5% of the LUT sites before the carry
+   changes of that commit), within the
    floorplan's written 90% waiver, which every build prints. The `region-e2` check runs without
    the waiver and fails, listed in `tests/known_misses.list`. The shell's regions are filled to
    50 to 80% of their LUT sites, the system box took two rows of the role middle so that the
@@ -174,7 +176,12 @@ Every missed target, failing test and part not yet built, with its reason.
    keys in block RAM, and the rise line's address without a first-sample choice
    (`runs/ooc_units`). A version that moved each pair's energy-baseline shift onto two
    multipliers saved 100 more LUT sites per pair but put them into a two-cycle loop, and the
-   role alone fell to 71.0 MHz, so it was reverted.
+   role alone fell to 71.0 MHz, so it was reverted. Commit 325d4f4 took about 1,500 more LUT
+   sites out without changing the logic: image B's builds place a copy of the netlist without
+   the 497 unread carry outs on which nextpnr's packer adds a pass-out carry slice, and the
+   join folds 330 inverters in front of carry cells into the cells' tables. The feed-in slice
+   that the packer puts before every chain (499 in the role, about 1,000 LUT sites) stays,
+   because a chain's first carry cell would otherwise read its neighbour's carry.
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
@@ -253,18 +260,25 @@ Every missed target, failing test and part not yet built, with its reason.
     against 5.07 units at 5,000 codes, `runs/model`), about four times the fit's statistical
     error, and the rest has not been traced.
 20. Image B with the charge integration places but does not route. Its role fills the left and
-    right strips to 88.7% and 87.8% of their LUT sites and, with every product in its
-    multiplier's registers, 74.8% and 70.5% of their flip-flops (commit 6e0defd; 81.1% and 76.6%
-    before, 67.8% and 63.9% in release 1.1). The static placer, which gave release 1.1 its short
-    placements, stays at about 10% flip-flop overlap and does not legalise (it did near 7%). The
-    heap placer legalises on all four seeds with every cell in its region, but its placements are
-    616,515 to 637,251 long against 454,981 for release 1.1's image B, and router2 stood at
-    16,336 to 21,665 overused wires after 114 to 170 iterations, a tenth below its level at
-    iteration 25 (commit ea28ffd, `runs/release_2_0`). Timing, crossings, bitstreams and the
-    shell-site comparison of image B with the charges are therefore not shown. Three attempts
-    have missed the closure: the release runs on the charge RTL as it was (static and heap
-    placers), the flip-flop cut with the products in the multipliers, and the static placer
-    around the locked shell without a first stage. The cause we see is the strips' LUT fill,
-    88% against release 1.1's 78%, which the heap placer packs tightly and the static placer
-    cannot spread within its flip-flop limit. The next step is to take LUTs out of the strips,
-    not flip-flops; no change of that kind has been tried yet.
+    right strips to 85.6% and 84.7% of their LUT sites (commit 325d4f4; 88.7% and 87.8% before
+    the carry changes, 78.0% and 77.3% in release 1.1) and 74.8% and 70.5% of their flip-flops.
+    The static placer, which gave release 1.1 its short placements, never reaches its
+    legalisation step: after 3,500 iterations on commit fa300c9's netlist its overlap stood at
+    25% of the LUTs and 11% of the flip-flops. The heap placer legalises on every seed with every
+    cell in its region, but its placements are 616,515 to 669,535 long against 454,981 for
+    release 1.1's image B, router2 binds about 1.33 million wires at its first iteration against
+    1.12 million, and the overuse levels off. In the release run of commit fa300c9 the four
+    builds stood at 20,652 to 27,504 overused wires at iteration 40 and at 20,779 to 27,065 when
+    the 110-minute limit stopped them after 67 to 104 iterations, so image B's timing,
+    crossings and bitstreams are not shown, and its shell sites were compared only as placed.
+    The attempts that missed: the release runs on the charge RTL as it was (static and heap
+    placers), the flip-flop cut with the products in the multipliers, the static placer around
+    the locked shell without a first stage, 1,500 LUT sites less through the carry changes,
+    boxes that kept each pair's multipliers and EBRs beside its datapath, nextpnr's parallel
+    refinement, density, untimed and annealing settings, router1 in place of router2 (33,488
+    arcs still unrouted after more than 75 minutes, cut off), and the mapper's own options,
+    none of which saves more than 0.5% of the role's LUTs (`runs/release_2_0`). The cause we see
+    is the routing demand of strips filled to 85% of their LUT sites, against 78% when image B
+    last routed. Closing it needs several hundred fewer LUT sites per channel pair. The largest
+    share left is the slot memories of the pending-hit rings, 1,006 distributed RAMs that take
+    4,024 LUT sites and their write ports, and changing them changes the role's RTL.

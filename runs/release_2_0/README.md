@@ -3,14 +3,18 @@
 Release 2.0 adds short- and long-gate charge integration to image B's role (the pulse processor
 section, Charges) and was to close image B again on the shell of release 1.1, whose netlist
 (digest `ad4387de`) and committed placement did not change. Image A is rebuilt from unchanged
-sources. `make release` ran three times from clean clones with empty build folders. None of them
-placed image B, so release 2.0 is not closed: image B with the charges does not place in its role
-regions with either of nextpnr's placers, and the cause is the strips' flip-flop density.
+sources. `make release` ran from clean clones with empty build folders five times. The first
+three did not place image B. The fourth was cut off when the build machine stopped. The fifth,
+of commit fa300c9, is the run of record and ended `47 passed, 16 failed`. Image A met every
+clock on all four seeds with release 1.1's figures, and image B placed on all four seeds with
+every cell in its region and every shell cell on its committed site, but did not route. Release
+2.0 is therefore not closed, and the cause we see is the routing demand of role strips filled to
+85% of their LUT sites.
 
 ## What image B needs
 
-The region check of commit 750cb79 (the RTL of all three runs) counts image B's role at 16,573,
-16,894 and 6,901 LUT sites in the left, right and middle role regions (88.9%, 88.2% and 81.7%),
+The region check of commit 750cb79 (the RTL of the first three runs) counts image B's role at
+16,573, 16,894 and 6,901 LUT sites in the left, right and middle role regions (88.9%, 88.2% and 81.7%),
 within the floorplan's written 90% waiver, and at 15,117, 14,666 and 5,528 flip-flops (81.1%,
 76.6% and 65.4%). Before the change the strips held 67.8% and 63.9% of their flip-flop sites.
 The check also counts the logic tiles that each region's flip-flops need at least, given their
@@ -52,7 +56,7 @@ run, from a clean clone of that commit, stopped at once on every image B seed:
 
 The heap placer's attempt budget is the flow's `--heap-timeout`, and without a budget the heap
 placer had placed image B at 88.7% of a shrunk strip before (`runs/image_b_pnr`). Image B's heap
-placer now has no budget (commit 091e1c5), and the third run below is the release.
+placer now has no budget (commit 091e1c5), which the third run below used.
 
 ## The third run
 
@@ -93,10 +97,6 @@ netlist and the placement are the same:
 | seed 2 | 103.6 | 129.9 | 158.9 | 166.3 | 172.3 | 1,080 | 44.7 | 1,439,378 |
 | seed 3 | 102.4 | 132.6 | 162.3 | 166.4 | 162.6 | 768 | 38.4 | 1,439,841 |
 | seed 4 | 100.6 | 145.6 | 152.2 | 149.4 | 164.3 | 1,487 | 50.2 | 1,440,214 |
-
-`placement_image_a.png` is image A seed 1 of this run. `placement_image_b.png` is image B
-seed 1 of commit 6e0defd as placed before routing (section Placement now legal, routing does not
-converge), drawn by `flow/placement_picture.py`.
 
 The clean-clone `make test` of commit 091e1c5, with an empty HOME and build folder, ended
 `50 passed, 0 failed` in 22 minutes, with `region-e2` as its listed miss (image B at 88.9%,
@@ -178,12 +178,149 @@ The clean-clone `make test` of commit d057c17, with an empty HOME and build fold
 `52 passed, 0 failed` in 22 minutes, with `region-e2` as its listed miss and the two new
 multiplier checks passing.
 
+## Fewer LUT sites, and what else was tried on the placement
+
+The strips' LUT fill is the remaining cause we see, so the next changes took LUT sites out of
+image B's role without touching its logic (commit 325d4f4):
+
+- nextpnr's packer ends a carry chain with a pass-out carry slice whenever the chain's last carry
+  out has a net, even one that nothing reads, and it starts every chain with a feed-in slice. Yosys
+  leaves such a net on 497 of the role's 499 chains. `flow/carry_outs.py` leaves those carry outs
+  unconnected in the copy of the netlist that image B's builds place, so the packer adds no
+  pass-out to them. The feed-ins stay, because a chain's first carry cell reads its neighbour's
+  carry otherwise.
+- abc leaves a one-input LUT in front of a carry cell wherever a subtraction inverts a register.
+  The join (`flow/join.py --fold-carry-inverters`, image B only) folds 330 of them into the carry
+  cells' INIT tables. The image B smoke case passes on the folded netlist. A planted fold that
+  removes the inverters and leaves the tables alone fails it:
+
+      FAIL netlist-b: ERROR 1431356.0 ns: role register 8108 reads 00021700, model 00000000
+
+| Role region | LUT sites, commit 6e0defd | Folded and without unread carry outs, commit 325d4f4 |
+|---|---|---|
+| `role_left` | 16,541 (88.7%) | 15,955 (85.6%) |
+| `role_right` | 16,820 (87.8%) | 16,226 (84.7%) |
+| `role_middle` | 6,971 (82.5%) | 6,827 (80.8%) |
+
+This did not change routing. A build of seed 1 without the unread carry outs (fold not yet in)
+placed at 646,228 and had 31,640 overused wires at router2 iteration 10 and 25,617 at
+iteration 40, against 26,121 and 18,678 for commit 6e0defd's seed 1 at 631,685. The wire demand
+stays about 20% above release 1.1's (1.33 against 1.12 million wires bound at iteration 1).
+
+The placements showed that every pair's gate-sum logic sat at the top of its strip (mean rows 6
+to 18), 30 to 50 rows from its datapath, next to the top multiplier row, which held exactly the
+16 gate-sum multipliers of each strip. We boxed each pair's multipliers and EBRs near its
+datapath inside the strip (a trial, not committed). The gate-sum logic stayed at the top (mean
+rows 11 to 25) with its multipliers moved away, so the multipliers had not been what held it
+there, and the builds were no better: seeds 1 to 3 placed at 646,411 to 665,000 and seed 1 had
+31,781 overused wires at iteration 10 (seed 3 31,446), the same as without the boxes. Seed 4's
+first stage stayed in the heap placer's second iteration for 30 minutes.
+
+Trials of nextpnr's placer settings on seed 1, none of them better than the flow's heap placer
+with its annealing refinement:
+
+| Trial | Result |
+|---|---|
+| parallel refinement (`--parallel-refine`, 2 threads) instead of the annealing pass | 712,514 after 5 refinement iterations and 15 minutes, where the annealing pass takes 12 minutes for all 40; stopped |
+| heap placer density 0.95 and 0.98 (`--placer-heap-beta`) | the same placement as the default, iteration for iteration; stopped |
+| placement without timing weights (`--no-tmdriv`) | 669,535 after both stages, 33,147 overused wires at iteration 10 |
+| annealing placer from a placed first stage, start temperature 0.02 | temperature fell to 0 at once and no move was taken in 56 iterations; stopped |
+| static placer, whole image, on commit fa300c9's netlist (after the carry changes) | lowest overlap COMB 20.6%, FF 12.3% at iteration 552, then COMB 25.4%, FF 10.9% at iteration 3,537 after 36 minutes, not legalised; stopped |
+| static placer around the locked shell, same netlist (`--single-stage`) | lowest COMB 22.0%, FF 13.7% at iteration 532, then COMB 33.7%, FF 20.1% at iteration 3,581, not legalised; stopped |
+
+Router1 in place of router2 on the same build (seed 1 of commit 325d4f4's netlist, first stage
+675,949, `--router router1`) brought its arcs still to route from 297,695 at the start to
+104,748 at one reading, then 51,011 after 44 more minutes, 38,716 after 65 and 33,488 after 75,
+each step slower than the one before. The build machine stopped before it finished, so it has no
+timing figure.
+
+Where the LUT sites go, from the role netlist of `make synth-b` on commit fa300c9: 22,678 LUT4,
+4,811 CCU2C (two LUT sites each) and 1,006 TRELLIS_DPR16X4. A distributed RAM of 16 words by 4
+bits is four LUTs of a logic tile with the tile's write-port cell beside them, so the role's slot
+memories take 4,024 of its LUT sites as the region check counts them, and the write ports come
+on top. Most of them are the rings of 16 pending hits of each channel: the crossing
+operands of the divider (16 RAMs a channel), the entry fields (8), the start sums (6), both
+charges (5 each), the energies (5), the events and marks (4 each) and the gate times and
+fractions (3 each). The strips' EBRs are all in use, so none of this can move there. We also
+tried the mapper's own options on the role alone (trial scripts, not committed), none of which
+saves more than 0.5% of the LUTs, so the flow keeps its mapping:
+
+| `synth_ecp5` of the role | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| the flow's (`-nowidelut`, abc9 at its own delay, 4,207 ps) | 22,678 | 4,811 | 32,959 |
+| wide LUTs (without `-nowidelut`) | 24,309, and 3,725 PFUMX and 567 L6MUX21 | 4,811 | 32,959 |
+| `-dff` (abc9 sees the flip-flops) | 22,894 | 4,795 | 32,871 |
+| abc9 delay target 6,000 ps (`abc9 -D`) | 22,560 | 4,811 | 32,959 |
+| abc9 delay target 9,000 or 12,000 ps | 22,562 | 4,811 | 32,959 |
+
+## The release run of commit fa300c9
+
+`make release PNR_MINUTES=110` from a clean clone of commit fa300c9 with an empty build folder,
+the RTL and flow of commit 325d4f4 with the release's time limit (commit af12f46). Each build's
+nextpnr run stops at 110 minutes, so that a router that does not converge cannot hold the
+sign-off. An earlier run of commit af12f46 had printed the same rows up to image B's routing
+when the build machine stopped. The summary ended
+
+    PASS synth-b: 3.2 min, joined 40243 shell cells and 61283 role cells, shell netlist ad4387de32e2bae4
+    PASS shell-netlist: 0.0 min, SHELL DIGEST PASSED: shell ad4387de, the placement's, in image_a.json, image_b.json, shell.json
+    PASS coverage: 22.5 min, PASS line coverage: 4652 of 5040 lines, 92.3%, at least 90% required
+    PASS netlist-smoke: 32.7 min, PASS netlist smoke caught the planted fault
+    PASS pnr-a-seed4: 54.1 min, first stage static seed 4, 1,487 router2 iterations, Fmax proc_clk 100.6, ...
+    FAIL pnr-b-seed1: 144.1 min, router iterations unread: router2 did not finish, iteration 67 with 27,065 overused wires, exit 1: }
+    FAIL timing-b-seed1: , hold unread
+    PASS membership-b-seed1: 0.0 min, MEMBERSHIP PASSED
+    FAIL crossings-b-seed1: 0.0 min, FAIL crossings: 1 violations
+    PASS sites-seed1-a-b: 0.0 min, compare: 46927 and 46927 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+    47 passed, 16 failed
+
+Synthesis, the shell digest, both four-state runs, both long sets (`r1-long`, `r2-long`,
+`rate-a` and `rate-b`, 3 passed each), coverage and the netlist smoke tests passed. Image A met
+every clock on all four seeds with no hold violation, all 56 crossing rows, membership and
+bitstreams, and its figures equal release 1.1's build for build:
+
+| Image A | Processing (80) | System (125) | Capture L (140) | Capture R (140) | Receive (125) | Router iterations | Minutes | Bitstream bytes |
+|---|---|---|---|---|---|---|---|---|
+| seed 1 | 106.2 | 144.5 | 164.8 | 159.6 | 187.8 | 438 | 33.1 | 1,435,305 |
+| seed 2 | 103.6 | 129.9 | 158.9 | 166.3 | 172.3 | 1,080 | 46.6 | 1,439,378 |
+| seed 3 | 102.4 | 132.6 | 162.3 | 166.4 | 162.6 | 768 | 40.6 | 1,439,841 |
+| seed 4 | 100.6 | 145.6 | 152.2 | 149.4 | 164.3 | 1,487 | 54.1 | 1,440,214 |
+
+Image B's four builds placed with the heap placer in both stages, every cell in its region
+(membership passed on all four), and router2 stood still at 20,000 to 27,000 overused wires
+when the time limit stopped them. The 16 failed rows are image B's place-and-route, timing,
+crossing and bitstream rows, none of which has a routed design to read.
+
+| Image B | First stage | Wirelength, first stage | Wirelength, second stage | Overused wires at router iteration 10 | at 25 | at 40 | last |
+|---|---|---|---|---|---|---|---|
+| seed 1 | heap, seed 1 | 675,907 | 653,670 | 32,721 | 28,225 | 27,504 | 27,065 (iteration 67) |
+| seed 2 | heap, seed 2 | 656,699 | 633,962 | 27,280 | 21,888 | 20,652 | 21,294 (iteration 104) |
+| seed 3 | heap, seed 3 | 663,896 | 639,157 | 29,778 | 24,526 | 23,638 | 23,547 (iteration 89) |
+| seed 4 | heap, seed 4 | 658,974 | 639,116 | 27,841 | 22,140 | 21,469 | 20,779 (iteration 98) |
+
+Release 1.1's image B ended placement at 454,981 on seed 1. The shell-site rows of image B
+passed on all four seeds, 0 differences against the placement and against image A of the same
+seed, but they compare placed builds that were not routed. The requirement is a comparison of
+routed images, so it is not met for image B.
+
+The rows above show the summary as it was printed. Three of image B's failure rows said little:
+`exit 1: }` is the last line of `flow/pnr.py`, its summary's closing bracket, the timing row had
+no text before its hold figure, and the crossing row counted a missing dump as a violation. The
+release now leaves out a bracket as the last line, gives a timing row without clocks the build's
+own timing error (`no Fmax, no routed design (no 'Routing complete.' line), hold unread`), and
+the crossing check counts unreadable dumps apart from violations (`1 dump(s) unreadable`). These
+changes came after the run and only change the text of failed rows.
+
+`placement_image_a.png` and `placement_image_b.png` are seed 1 of each image in this run, image
+B as placed before routing, drawn by `flow/placement_picture.py` from the builds' site dumps.
+
 ## What was not run
 
-- No image B with the charges was placed, routed, timed or packed into a bitstream, so the
-  charge integration's full-device timing and the shell-site comparison between the images are
-  not shown.
+- No image B with the charges was routed, timed or packed into a bitstream, so the charge
+  integration's full-device timing, its crossing rows and the comparison of shell sites between
+  routed images are not shown.
 - The top-level `gates-long` case is in the image B long set of `tb/top_b/run` but not in the
   release's long set, which runs `r1-long`, `r2-long` and `rate-b`.
-- Image B with the products in the multipliers was not routed to completion on any seed, and
-  `make release` was not run again on it, because no image B build has routed.
+- The router1 trial was cut off by the machine's stop, and the static placer trials were stopped
+  after 36 minutes each, so neither shows where those runs would have ended.
+- No change to the role's slot memories, which hold most of the LUT sites that the strips would
+  need to give up, was tried.
