@@ -638,7 +638,7 @@ small event buffer, made side by side with the main one.
 
    tb/top_b/run              # CI set
    tb/top_b/run ci -settings # CI set without one case
-   tb/top_b/run long         # r1-long, r2-long, rate-b, fault-16-long and sync-close-long
+   tb/top_b/run long         # r1-long, r2-long, rate-b, fault-16-long, sync-close-long, gates-long
    build/tb_b/obj_main/tb_top_b +case=r5 +seed=2 +verbose   # one run by hand
 
 The check list runs the CI set as ``top-b-short`` without the cases listed as known misses, and
@@ -853,7 +853,9 @@ Cases
      - pass on all six seeds (RTL of commit faa7a16), 69 to 85 hits, energies within 0.00
        unit and ratios within 0.00003 on each, 1 min 50 s for the six seeds and ``gates``
        with the build. The bound of 70 hits failed on seed 64 (69 hits) and became 60, about
-       what the placed pulses give without the Poisson ones
+       what the placed pulses give without the Poisson ones. Passed again on all six seeds on commit
+       ad8ec10 (77 model hits on seed 61, every one received, 2 min 51 s with the build), and
+       the release runs it in image B's long set
 
 The CI set is the cases from ``smoke`` to ``gate-faults`` and the long set the cases after
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the

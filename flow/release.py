@@ -17,7 +17,7 @@ PLACEMENT = "constraints/shell_placement.json"
 # Simulation sets of the sign-off, each in a build folder of its own so that they run side by side
 SIMULATIONS = [
     ("long-a", ["tb/top/run", "r1-long", "r2-long", "rate-a"], "tb_a"),
-    ("long-b", ["tb/top_b/run", "r1-long", "r2-long", "rate-b"], "tb_b"),
+    ("long-b", ["tb/top_b/run", "r1-long", "r2-long", "rate-b", "gates-long"], "tb_b"),
     ("coverage", ["make", "-s", "coverage"], None),
     ("netlist-smoke", ["make", "-s", "netlist-smoke"], None),
     ("x-check-a", ["tb/top/xcheck"], "xcheck_a"),

@@ -318,8 +318,9 @@ B as placed before routing, drawn by `flow/placement_picture.py` from the builds
 - No image B with the charges was routed, timed or packed into a bitstream, so the charge
   integration's full-device timing, its crossing rows and the comparison of shell sites between
   routed images are not shown.
-- The top-level `gates-long` case is in the image B long set of `tb/top_b/run` but not in the
-  release's long set, which runs `r1-long`, `r2-long` and `rate-b`.
+- The top-level `gates-long` case was not in this run's image B long set, which ran `r1-long`,
+  `r2-long` and `rate-b`. It passed alone on all six seeds on commit ad8ec10, and later
+  release runs have it in image B's long set.
 - The router1 trial was cut off by the machine's stop, and the static placer trials were stopped
   after 36 minutes each, so neither shows where those runs would have ended.
 - No change to the role's slot memories, which hold most of the LUT sites that the strips would
