@@ -285,10 +285,26 @@ bitstreams, and its figures equal release 1.1's build for build:
 | seed 3 | 102.4 | 132.6 | 162.3 | 166.4 | 162.6 | 768 | 40.6 | 1,439,841 |
 | seed 4 | 100.6 | 145.6 | 152.2 | 149.4 | 164.3 | 1,487 | 54.1 | 1,440,214 |
 
-Image B's four builds placed with the heap placer in both stages, every cell in its region
-(membership passed on all four), and router2 stood still at 20,000 to 27,000 overused wires
-when the time limit stopped them. The 16 failed rows are image B's place-and-route, timing,
-crossing and bitstream rows, none of which has a routed design to read.
+Image A's closest paths are the same as in release 1.1, because its builds are. The shell's are
+in README known issue 17, for example the network parser's `landed_data` into `at_position` on
+seed 2, 7.70 ns of the system clock's 8.0. The processing clock's closest is on seed 4, an
+operand of image A's FIR into its product, 9.94 ns of 12.5.
+
+| Packed, every seed | Logic cells | Flip-flops | EBR | MULT18 | LUT RAM write ports |
+|---|---|---|---|---|---|
+| image A | 50,229 of 83,640 | 49,766 | 112 of 208 | 80 of 156 | |
+| image B | 64,515 of 83,640 | 53,920 | 159 of 208 | 96 of 156 | 1,152 |
+| image B, release 1.1 | 62,160 | 50,970 | 153 | 64 | |
+| specification's estimate, A / B | 46,400 / about 51,100 LUTs | | 120 / 124 | 80 / 96 | |
+
+Image B's four builds placed with the heap placer in both stages, every cell in its region on
+all four,
+
+    MEMBERSHIP: 119842 constrained cells, 0 outside their region, 0 tiles with shell and role cells, 0 without a site
+
+and router2 stood still at 20,000 to 27,000 overused wires when the time limit stopped them.
+The 16 failed rows are image B's place-and-route, timing, crossing and bitstream rows, none of
+which has a routed design to read.
 
 | Image B | First stage | Wirelength, first stage | Wirelength, second stage | Overused wires at router iteration 10 | at 25 | at 40 | last |
 |---|---|---|---|---|---|---|---|
