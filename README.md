@@ -58,7 +58,7 @@ a miss with its reason; it fails the run if it passes.
 | `make -j2 netlist-images` | smoke case of both top-level testbenches on the joined netlists (CI) |
 | `make -j2 netlist-smoke` | the same, and a copy of image A's netlist with a planted LUT fault that the case must report |
 | `make coverage` | line coverage of the RTL by the CI sets of both top-level testbenches, failing below 90% |
-| `make release` | the whole sign-off from a clean checkout: synthesis, both images locked on seeds 1 to 4 on the committed placement, timing with hold, region membership, every crossing row, shell sites against the placement and between the images, bitstreams, both images' long sets, coverage, the netlist smoke tests and both four-state runs; one summary in `build/release/summary.txt` ending in `N passed, N failed` |
+| `make release` | the whole sign-off from a clean checkout: synthesis, both images locked on seeds 1 to 4 on the committed placement, timing with hold, region membership, every crossing row, shell sites against the placement and between the images, bitstreams, both images' long sets, coverage, the netlist smoke tests and both four-state runs; one summary in `build/release/summary.txt` ending in `N passed, N failed`; each build's nextpnr run stops after `PNR_MINUTES` (180 by default) and fails |
 
 Every flow stage is keyed on the digest of its inputs, so a stage runs again only when a source,
 script or setting it reads has changed.
