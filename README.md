@@ -281,4 +281,4 @@ Every missed target, failing test and part not yet built, with its reason.
     is the routing demand of strips filled to 85% of their LUT sites, against 78% when image B
     last routed. Closing it needs several hundred fewer LUT sites per channel pair. The largest
     share left is the slot memories of the pending-hit rings, 1,006 distributed RAMs that take
-    4,024 LUT sites and their write ports, and changing them changes the role's RTL.
+    6,036 LUT sites with their write ports, and changing them changes the role's RTL.

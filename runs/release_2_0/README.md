@@ -236,9 +236,10 @@ timing figure.
 
 Where the LUT sites go, from the role netlist of `make synth-b` on commit fa300c9: 22,678 LUT4,
 4,811 CCU2C (two LUT sites each) and 1,006 TRELLIS_DPR16X4. A distributed RAM of 16 words by 4
-bits is four LUTs of a logic tile with the tile's write-port cell beside them, so the role's slot
-memories take 4,024 of its LUT sites as the region check counts them, and the write ports come
-on top. Most of them are the rings of 16 pending hits of each channel: the crossing
+bits is four LUTs of a logic tile, and its write port takes the tile's third slice, whose two
+LUTs the packer fills with blocking cells (`$RAMW_BLOCK0` and `$RAMW_BLOCK1` in the site dumps).
+The role's slot memories therefore take 6,036 of its 39,008 LUT sites as the region check counts
+them, 15%. Most of them are the rings of 16 pending hits of each channel: the crossing
 operands of the divider (16 RAMs a channel), the entry fields (8), the start sums (6), both
 charges (5 each), the energies (5), the events and marks (4 each) and the gate times and
 fractions (3 each). The strips' EBRs are all in use, so none of this can move there. We also
