@@ -242,7 +242,9 @@ The role's slot memories therefore take 6,036 of its 39,008 LUT sites as the reg
 them, 15%. Most of them are the rings of 16 pending hits of each channel: the crossing
 operands of the divider (16 RAMs a channel), the entry fields (8), the start sums (6), both
 charges (5 each), the energies (5), the events and marks (4 each) and the gate times and
-fractions (3 each). The strips' EBRs are all in use, so none of this can move there. We also
+fractions (3 each). The strips' EBRs are all in use, so none of this can move there. Nor can
+the divider's operands be stored narrower: *f* has 21 bits, so *c* = 256 *f*[*n* - *D*] - alpha
+*f*[*n*] needs 30 and -lower and upper - lower need 30 and 31. We also
 tried the mapper's own options on the role alone (trial scripts, not committed), none of which
 saves more than 0.5% of the LUTs, so the flow keeps its mapping:
 
