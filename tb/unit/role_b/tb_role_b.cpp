@@ -1820,6 +1820,114 @@ void case_gate_interruptions(Bench& bench) {
   if (old_gates != 20 || new_gates != 4 || after_reset < 8) fail("hits missing from a part of the case");
 }
 
+// Energy delays of 0, 1 and 2 samples (E = c % 3), so the energy sample falls on the arming
+// sample or just after it and the crossing search is cut short at a + E. Every channel gets four
+// isolated pulses and four pairs close enough to pile up, once with the reset gates, once with a
+// 255-sample long gate and once with one-sample gates, with which a hit completes at a + E.
+// Decays are cut to 200 samples so that no tail reaches the next round's constant start.
+void case_energy_delay_small(Bench& bench) {
+  static const unsigned gates[3][4] = {{4, 8, 40, 2}, {12, 30, 255, 3}, {0, 1, 1, 0}};
+  static const int ramp[6] = {100, 300, 600, 1000, 1500, 2000};
+  bench.reference.keep_log = true;
+  for (const auto& gate : gates) {
+    // Channels 12 to 15 cross within one sample of arming (kf = 1, D = 1), so that E decides
+    // whether the search finds the crossing
+    std::array<Shaping, CHANNELS> settings;
+    uint64_t t0 = setup_all(bench, [&](unsigned c, Shaping& s) {
+      s.energy_delay = c % 3;
+      s.decay = std::min(s.decay, 200.0);
+      if (c >= 12) {
+        s.fast = 1;
+        s.cfd_delay = 1;
+        s.fraction = 150;
+        s.threshold = 250;
+      }
+      s.pre_gate = gate[0];
+      s.short_gate = gate[1];
+      s.long_gate = gate[2];
+      s.charge_shift = gate[3];
+      settings[c] = s;
+    });
+    size_t logged = bench.reference.log.size();
+
+    // Isolated pulses, then pairs from just past the fast filter's reach to beyond the long gate
+    std::array<unsigned, CHANNELS> planned{};
+    uint64_t end = t0;
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+      const Shaping& s = settings[c];
+      auto& channel = bench.channels[c];
+      uint64_t at = t0 + 100 + 11 * c;
+      for (unsigned k = 0; k < 4; ++k, at += 1200, ++planned[c])
+        channel.pulses.emplace(at, Pulse{1500.0 + 700.0 * k, 1.5, s.decay});
+      const unsigned gaps[4] = {2 * s.fast + s.cfd_delay + 2, 3 * s.fast + s.cfd_delay + 6, 30 + s.fast, 70 + s.fast};
+      for (unsigned gap : gaps) {
+        channel.pulses.emplace(at, Pulse{3000.0, 1.5, s.decay});
+        channel.pulses.emplace(at + gap, Pulse{2000.0 + 10.0 * gap, 1.5, s.decay});
+        at += 1200;
+        planned[c] += 2;
+      }
+
+      // A rising slope arms on its third sample, where c[a - 1] < 0 < c[a], so the time sample
+      // is a - 1 and even E = 0 finds the crossing
+      if (c >= 12) {
+        for (unsigned j = 0; j < 30; ++j) channel.exact[at + j] = ramp[std::min(j, 5u)];
+        at += 1200;
+        ++planned[c];
+      }
+      end = std::max(end, at);
+    }
+    bench.run_to_index(end);
+    bench.drain();
+    bench.check_registers();
+
+    // No entry or offered hit left in any channel, nothing held in the merge
+    uint64_t idle_by = bench.index() + dgtz::MERGE_HOLD + 200;
+    while (!bench.top->role_idle) {
+      bench.step();
+      if (bench.index() > idle_by)
+        fail("role_idle still low " + std::to_string(dgtz::MERGE_HOLD + 200) + " samples after the drain");
+    }
+
+    // Every pulse arms once and its hit arrives, with a pile-up mark on each channel
+    std::string label = "gates " + std::to_string(gate[0]) + ", " + std::to_string(gate[1]) + ", " +
+                        std::to_string(gate[2]);
+    std::array<unsigned, CHANNELS> count{}, marked{};
+    unsigned crossings = 0, before_arming = 0, at_energy = 0;
+    for (size_t k = logged; k < bench.reference.log.size(); ++k) {
+      const dgtz::Hit& hit = bench.reference.log[k];
+      unsigned c = hit.channel & 15;
+      ++count[c];
+      marked[c] += (hit.flags & dgtz::FLAG_PILEUP) != 0;
+      crossings += hit.crossing_index != hit.arm_index || hit.fraction != 0;
+      before_arming += hit.crossing_index + 1 == hit.arm_index;
+      role_b::Gates g = gates_of_shaping(settings[c]);
+      at_energy += hit.arm_index + settings[c].energy_delay >= hit.crossing_index + g.long_length;
+    }
+    unsigned total = 0, total_marked = 0;
+    for (unsigned c = 0; c < CHANNELS; ++c) {
+      if (count[c] != planned[c] || marked[c] == 0)
+        fail(label + ", channel " + std::to_string(c) + " (E = " + std::to_string(settings[c].energy_delay) + "): " +
+             std::to_string(count[c]) + " hits received, " + std::to_string(marked[c]) + " marked pile-up, " +
+             std::to_string(planned[c]) + " pulses planned");
+      total += count[c];
+      total_marked += marked[c];
+    }
+    std::printf("  %s: %u hits, %u marked pile-up, %u with a crossing (%u a sample before arming), %u completed at "
+                "a + E\n", label.c_str(), total, total_marked, crossings, before_arming, at_energy);
+    if (before_arming < 4) fail(label + ": " + std::to_string(before_arming) + " time samples before arming, 4 planned");
+
+    // A channel left enabled runs on through the next reset with the settings it started with,
+    // so every channel is stopped before the next round writes its own. The noise stops as well,
+    // because the role and the model start a channel some samples apart and need a constant input.
+    for (unsigned c = 0; c < CHANNELS; ++c) bench.write_channel(c, role_b::PULSE_CONTROL, 0);
+    for (auto& channel : bench.channels) channel.noise_from = UINT64_MAX;
+  }
+  bench.report("energy delays of 0 to 2");
+  if (bench.reference.received != bench.reference.produced)
+    fail(std::to_string(bench.reference.received) + " hits received of the model's " +
+         std::to_string(bench.reference.produced));
+}
+
 // Planted swap of hits 30 and 31 on their way to the checker, which must report it
 void case_planted_swap(Bench& bench) {
   bench.swap_at = 30;
@@ -1878,6 +1986,7 @@ int main(int argc, char** argv) {
       {"waiting_16", case_waiting_16},
       {"charge_saturation", case_charge_saturation},
       {"gate_interruptions", case_gate_interruptions},
+      {"energy_delay_small", case_energy_delay_small},
       {"planted_swap", case_planted_swap},
   };
 
