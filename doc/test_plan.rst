@@ -1056,6 +1056,13 @@ case names, and ``-name`` leaves a case out.
        ``PULSE_GATE`` written to channels 0 to 7 while a gate is open (the old gates apply until
        a stop and start, then the new ones), and a processing reset while gates are open with
        pulses from the first samples after it
+   * - ``energy_delay_small``
+     - *E* = 0, 1 and 2 (channel number modulo 3) with isolated pulses and pile-up pairs, and on
+       channels 12 to 15 crossings within a sample of arming, under the reset gates, a 255-sample
+       long gate and one-sample gates. Every hit of every pulse, in order, with the model's
+       energy and charges. As first written it failed on every channel with *E* = 0, whose
+       energy was taken 2,048 samples late (energy 0 where the model had 45 on channel 0, and
+       the hand-over limit missed); the opening stage now flags such an entry as due itself
    * - ``planted_swap``
      - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
        checker reports the first difference at position 30

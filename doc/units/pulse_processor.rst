@@ -485,10 +485,11 @@ gate sample), which the crossing rewrites, and the marks of its opening (pile-up
 arming count) sit in separate memories, so the crossing writes only the first. The energy samples
 of both channels share one memory with the channel as an address bit, 11 bits each, because the
 next one due lies at most 2,047 samples ahead. The opening stage looks up the next energy sample a
-cycle before the crossing stage needs it, because that read was the longest path of the pair. It
-never writes an entry that is due at the next crossing stage, since every energy sample it writes
-lies after the current sample. The lookup is ignored when no energy is pending or the entries
-are dropped, where the memory's word is stale.
+cycle before the crossing stage needs it, because that read was the longest path of the pair.
+The lookup is ignored when no energy is pending or the entries are dropped, where the memory's
+word is stale. An entry opened with *E* = 0 is due at the next crossing stage, before the memory
+holds its sample, so the opening stage flags it as due itself. Every earlier entry of the channel
+has been taken by then, because *E* does not change while the channel runs.
 
 The long gate's pointer is decided in the crossing stage from a prediction that the gate sums
 return a cycle earlier (see Charge sums). A crossing moves the newest entry's time to the sample

@@ -247,14 +247,16 @@ module pulse_hits
   end
 
   // The next energy sample is looked up in the opening stage, a cycle before its channel's
-  // crossing stage. The opening stage never writes an entry that is due then, because its
-  // energy sample lies after the current one, and a lookup of an empty queue is ignored.
+  // crossing stage, and a lookup of an empty queue is ignored. With E = 0 the entry being opened
+  // is due at once, before the memory holds its sample, so the opening flags it directly. All
+  // earlier entries have been taken by then, since a running channel's E does not change.
   logic [10:0] front_sample;
-  logic        front_due;
+  logic        front_due, opened_due;
 
   assign front_sample = energy_sample_memory[{push_channel, opening.taken[3:0]}];
+  assign opened_due   = open && energy_sample == opening.now && (drop || opening.taken == opening.tail);
 
-  always_ff @(posedge clk) front_due <= !drop && opening.taken != opening.tail && front_sample == opening.now;
+  always_ff @(posedge clk) front_due <= !drop && opening.taken != opening.tail && front_sample == opening.now || opened_due;
 
   // Pointer compares for the crossing stage, a stage early: whether the long gate pointer is at
   // the newest entry or past it, and whether the completion pointer lags the others
