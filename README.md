@@ -79,9 +79,11 @@ committed site, but router2 still had 20,779 to 27,065 overused wires when each 
 the run's 110-minute limit, so its place-and-route, timing, crossing and bitstream rows, 16 in
 all, failed (known issue 20). The three runs before did not place image B, and a fourth was cut
 off when the build machine stopped. Image B's closure on the frozen shell is therefore open, and
-release 1.1 below remains the last closed release. The clean-clone CI run of commit eec58f4
-(`.ci/run` with an empty HOME) ended `54 passed, 0 failed` in 23 minutes, with `region-e2` as
-its listed miss.
+release 1.1 below remains the last closed release. After the run, a new unit case found that
+image B took the energy of a hit opened with an energy delay *E* of 0 2,048 samples late. That
+is fixed (commit 73cf030), so the RTL of the release run still has it. The clean-clone CI run
+of commit 73cf030 (`.ci/run` with an empty HOME), the fix included, ended `54 passed, 0 failed`
+in 24 minutes, with `region-e2` as its listed miss.
 
 ## Release 1.1
 
@@ -117,24 +119,24 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 | Target | State | Figure and source |
 |---|---|---|
-| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit eec58f4 |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit eec58f4; `r1-long` of both images (16 seeds, three locks each) in the release run of commit ac854cb |
+| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit 73cf030 |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit 73cf030; `r1-long` of both images (16 seeds, three locks each) in the release run of commit ac854cb |
 | Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant over 112 locks of image A and 120 of image B (`r2-long` of each, release run of commit ac854cb) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit eec58f4; `drift-r` on commit 739ae7a |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit eec58f4 |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit eec58f4 |
-| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit eec58f4 |
-| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit eec58f4 |
-| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit eec58f4 (the channel's next start, `doc/interface.rst`) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit 73cf030; `drift-r` on commit 739ae7a |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit 73cf030 |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit 73cf030 |
+| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit 73cf030 |
+| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 73cf030 |
+| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 73cf030 (the channel's next start, `doc/interface.rst`) |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit ac854cb |
-| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit eec58f4 (54 passed, 0 failed, 23 minutes); `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062; `gates-long` on all six seeds on commit ad8ec10 |
+| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes); `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062; `gates-long` on all six seeds on commit ad8ec10 |
 | Energy resolution, pile-up and pulse-shape figures from the model | recorded | `runs/model` (model of commit 8ad3922): FWHM 5.23 units (0.026%, 1.31 codes) at a 5,000-code line with 4 codes rms of noise; 87.10% of hits marked pile-up at 250,000 counts/s against 86.94% expected, smallest marked separation 16.75 samples; figure of merit 6.22 at 2,000 codes and 0.84 at 200, one shape's short-to-long ratio equal within 0.0008 at amplitudes ten times apart |
-| Shell netlist and placement untouched by the charge integration | met | `shell-digest` in the clean-clone CI run of commit eec58f4 (54 passed, 0 failed, 23 minutes): both joined images and the committed placement at `ad4387de`; `constraints/shell_placement.json` unchanged since commit ac854cb |
+| Shell netlist and placement untouched by the charge integration | met | `shell-digest` in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes): both joined images and the committed placement at `ad4387de`; `constraints/shell_placement.json` unchanged since commit ac854cb |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 3 passed in the long set of the release run of commit fa300c9; 21,269 hits bit-exact with charges, none refused, 61.6 MB/s on commit c20f062 |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
 | Testbench covers 90% of the RTL's lines | met | 4,652 of 5,040 lines (92.3%), charge integration included, release run of commit fa300c9 (`runs/release_2_0`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
-| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit eec58f4 (54 passed, 0 failed, 23 minutes) |
+| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes) |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 101.1, 100.1 and 101.0 of 107 with the charges (commit 6e0defd, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B with the charge integration needs 85.6%, 84.7% and 80.8% of the role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops, within the 90% waiver (region check of commit 325d4f4, known issue 2, `region-e2` listed miss); every cell inside its region in the four placed, unrouted image B builds of the release run of commit fa300c9 |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met for release 1.1, open for image B with the charges | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb); in the release run of commit fa300c9 the same for image A's four routed builds, and image B's four builds matched only as placed, since none routed |
@@ -167,7 +169,7 @@ Every missed target, failing test and part not yet built, with its reason.
    fit the role regions at 80% (review row E2). It needs 85.6%, 84.7% and 80.8% of the left,
    right and middle role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops
    (region check of commit 325d4f4, 88.7%, 87.8% and 82.5% of the LUT sites before the carry
-   changes of that commit), within the
+   changes of that commit, and 85.6%, 85.0% and 80.8% with the fix of commit 73cf030), within the
    floorplan's written 90% waiver, which every build prints. The `region-e2` check runs without
    the waiver and fails, listed in `tests/known_misses.list`. The shell's regions are filled to
    50 to 80% of their LUT sites, the system box took two rows of the role middle so that the

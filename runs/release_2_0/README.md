@@ -332,6 +332,22 @@ changes came after the run and only change the text of failed rows.
 `placement_image_a.png` and `placement_image_b.png` are seed 1 of each image in this run, image
 B as placed before routing, drawn by `flow/placement_picture.py` from the builds' site dumps.
 
+## Found after the run
+
+A unit case written afterwards from the pulse processor section (`energy_delay_small`, *E* = 0, 1
+and 2) failed on every channel with *E* = 0:
+
+    FAIL energy_delay_small at cycle 8596: first difference at position 0 of the hit list since the last processing reset (hit 1 received): got ... (channel 0, epoch 0, time 2049, fraction 0, energy 0, flags 0x88, ...); the model has ... (channel 0, epoch 0, time 2049, fraction 0, energy 45, flags 0x08, ...)
+
+The opening stage looks up the next energy sample a cycle ahead, in a memory that the entry being
+opened has not written yet, so an entry whose energy sample is its own arming sample was missed
+and matched again 2,048 samples later. The opening stage now flags such an entry as due itself
+(commit 73cf030). The role unit bench then passed all 27 cases it runs in CI and the top-level CI
+set 17 of 17. The fix costs about 2 LUT sites in all by the region check (15,964, 16,277 and
+6,769 in the left, right and middle role regions, against 15,955, 16,226 and 6,827), within the
+region vote's usual movement between the strips and the middle. The RTL of the run above has
+this fault.
+
 ## What was not run
 
 - No image B with the charges was routed, timed or packed into a bitstream, so the charge
