@@ -418,11 +418,15 @@ tells Yosys to leave the collision undefined. The merge's hit memory and the reg
 RAM carry it too, for the reasons given with them.
 
 A stage uses the settings of the channel it holds. The settings of the channel in the even
-stages are registered once per pair, chosen by the strobe, and the odd stages use a copy of
-them delayed by one cycle, which then belongs to their channel. The derived spans follow the same
-rule: each register step moves a value from the even stages' channel to the odd stages', so every
-span is used in a stage of the parity on which its chain of registers ends. A register write
-therefore reaches the stages one cycle later than a direct read would, and the spans within six.
+stages are chosen once per pair from the register block by a registered copy of the strobe, and
+the odd stages use a copy of them delayed by one cycle, which then belongs to their channel. The
+derived spans follow the same rule: each register step moves a value from the even stages'
+channel to the odd stages', so every span is used in a stage of the parity on which its chain of
+registers ends. Only the enable bit is registered before the select, because it decides the
+first and last samples. The other fields change only while the channel is stopped and its last
+sample has left the pipeline, so they need no register of their own, which saves 150
+flip-flops per pair. A new set therefore reaches the stages as soon as the register block
+applies it, and the spans within five cycles.
 
 The product *alpha* x *f* is formed in stage 3 on two multipliers, the low 12 bits of *f* and the
 high 9, because stage 4 already holds the other channel. *p* x 2\ :sup:`F` is formed by two
@@ -465,24 +469,28 @@ because arming samples and time samples both increase from entry to entry and a 
 settings do not change. So each is a pointer over the ring, the energy pointer and the long gate's
 pointer, and an entry completes when both have passed it. That too happens in entry order and
 at one sample at most, except at a capture fault, which completes every pending entry at once.
-Each completion is queued as an event with the arming count of its sample, and an entry is marked
-as piled up by a later arming when that count differs from its own, so armings up to the later of
-the energy sample and the long gate's end mark it. An event holds the number of entries it
-completes less one, which is zero except at a fault, so that it fits in 16 bits of distributed
-RAM. The energy of the sample at *a* + *E* reaches stage 16 ten stages after the take, and it is
+Every arming marks the entries still waiting, and entries open in arming order, so an entry
+is marked at its completion exactly when a newer entry exists or an arming since the newest one
+opened has opened none. The channel keeps that last condition as a flag, which an opening or a
+drop clears. Each completion is queued as an event with the newest slot and the flag as they
+stand at its sample, and the mover marks every entry of the event that is not the newest slot,
+and all of them when the flag is set. Armings up to the later of the energy sample and the long
+gate's end therefore mark an entry, as the rule requires. An event also holds the number of
+entries it completes less one, which is zero except at a fault, so that it fits in 10 bits of
+distributed RAM. The energy of the sample at *a* + *E* reaches stage 16 ten stages after the take, and it is
 written into a memory of one word per entry with the slot that the take carried along. The
 mover reads it there, however late the long gate ends.
 
 In every cycle the opening stage holds one channel of the pair and the crossing stage the other,
 so one copy of each serves the pair. Their state (the ring pointers, the search of the newest
-entry, the sample count and the arming count) passes between two registers in every cycle, like
+entry, the sample count and the armed flag) passes between two registers in every cycle, like
 the datapath's loop registers. The opening stage writes what the same channel's crossing stage
 reads in the next cycle, and the crossing stage writes what the opening stage reads in the cycle
 after that, so neither stage selects by channel. Each channel keeps its own slot memories, because
 the opening of one channel and the crossing of the other write in the same cycle. The time fields
 of an entry and its two gate marks (the gate rule's pile-up and the clock-loss span of its first
-gate sample), which the crossing rewrites, and the marks of its opening (pile-up, early span and
-arming count) sit in separate memories, so the crossing writes only the first. The energy samples
+gate sample), which the crossing rewrites, and the marks of its opening (pile-up and early
+span) sit in separate memories, so the crossing writes only the first. The energy samples
 of both channels share one memory with the channel as an address bit, 11 bits each, because the
 next one due lies at most 2,047 samples ahead. The opening stage looks up the next energy sample a
 cycle before the crossing stage needs it, because that read was the longest path of the pair.

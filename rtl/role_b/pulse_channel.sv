@@ -64,13 +64,24 @@ module pulse_channel
   assign entering_sample = strobe_late ? sample_late : sample[0];
   assign entering_fault  = strobe_late ? fault_late : capture_fault;
 
-  // Settings of the channel in the even stages, registered from the strobe, so they take a
-  // cycle longer to land than a direct read would. The odd stages hold the other channel, whose
-  // settings are the even ones of a cycle before. The select has its own copy of the strobe,
-  // because its 150 loads pulled the datapath's strobe away from stage 0.
+  // Settings of the channel in the even stages. The odd stages hold the other channel, whose
+  // settings are the even ones of a cycle before. Only the enable bit is registered here, because
+  // it sets the first and last samples. The other fields change only while the channel is
+  // stopped and its last sample has left the pipeline, so a registered select picks them
+  // straight from the register block and saves 150 flops per pair. The select has its own copy
+  // of the strobe, because its 150 loads pulled the datapath's strobe away from stage 0.
   pulse_settings_t cfg;
+  logic            settings_odd, enable_even;
 
-  always_ff @(posedge clk) cfg <= settings_strobe ? settings[1] : settings[0];
+  always_ff @(posedge clk) begin
+    settings_odd <= settings_strobe;
+    enable_even  <= settings_strobe ? settings[1].enable : settings[0].enable;
+  end
+
+  always_comb begin
+    cfg        = settings_odd ? settings[1] : settings[0];
+    cfg.enable = enable_even;
+  end
 
   logic               restorer_odd;
   logic [3:0]         baseline_shift_odd;

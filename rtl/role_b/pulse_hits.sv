@@ -98,7 +98,6 @@ module pulse_hits
   typedef struct packed {
     logic        pileup;
     logic        early;
-    logic [10:0] tag;
   } mark_t;
 
   typedef struct packed {
@@ -108,8 +107,9 @@ module pulse_hits
   } crossing_t;
 
   // Opening and crossing state of one channel. Ring pointers are one bit wider than the slot
-  // number: mover, completed, energy taken, long gate ended, opened. The fire flag carries a long
-  // gate end to the sums in the next opening stage.
+  // number: mover, completed, energy taken, long gate ended, opened. The armed flag records an
+  // arming since the newest entry opened that opened no entry of its own. The fire flag carries a
+  // long gate end to the sums in the next opening stage.
   typedef struct packed {
     logic [4:0]  head;
     logic [4:0]  done;
@@ -120,7 +120,7 @@ module pulse_hits
     logic [10:0] search_left;
     logic        previous_positive;
     logic [10:0] now;
-    logic [10:0] arm_count;
+    logic        armed;
     logic        opened_now;
     logic        long_live;
     logic        long_fire;
@@ -207,15 +207,17 @@ module pulse_hits
       opened.taken     = opening.done;
       opened.long_end  = opening.done;
       opened.searching = 1'b0;
+      opened.armed     = 1'b0;
     end
     if (push_stage && arm) begin
-      opened.arm_count = 11'(increment(13'(opening.arm_count)));
+      opened.armed     = 1'b1;
       opened.searching = 1'b0;
     end
     if (open) begin
       opened.tail        = 5'(increment(13'(tail_open)));
       opened.searching   = 1'b1;
       opened.search_left = search_length;
+      opened.armed       = 1'b0;
     end
   end
 
@@ -410,13 +412,16 @@ module pulse_hits
 
     always_ff @(posedge clk) begin
       if (own_opening && open) begin
-        mark_memory[tail_open[3:0]] <= {pileup_self, early, 11'(increment(13'(opening.arm_count)))};
+        mark_memory[tail_open[3:0]] <= {pileup_self, early};
       end
     end
 
     // Completion events, each with its length less one, and the energy of each entry, taken at
-    // its energy sample
-    logic [15:0] event_memory  [PENDING_DEPTH];
+    // its energy sample. Every arming marks the entries still waiting, and entries open in
+    // arming order, so an entry that completes is marked exactly when a newer entry exists or
+    // the armed flag is set. An event therefore keeps the newest slot and that flag, which serve
+    // every entry it completes.
+    logic [9:0]  event_memory  [PENDING_DEPTH];
     logic [16:0] energy_memory [PENDING_DEPTH];
     logic [4:0]  event_head, event_tail, event_ready_tail;
     logic        own_complete, own_event, own_energy;
@@ -426,7 +431,7 @@ module pulse_hits
     assign own_energy   = energy_stage[c] && take_delay[9];
 
     always_ff @(posedge clk) begin
-      if (own_complete) event_memory[event_tail[3:0]] <= {4'(complete_length - 5'd1), fault_complete, checking.arm_count};
+      if (own_complete) event_memory[event_tail[3:0]] <= {4'(complete_length - 5'd1), fault_complete, newest[3:0], checking.armed};
       if (own_energy)   energy_memory[take_slot_delay[9]] <= {energy, energy_ready};
     end
 
@@ -499,7 +504,8 @@ module pulse_hits
     logic        moving;
     logic [3:0]  move_left;
     logic        move_fault;
-    logic [10:0] move_arms;
+    logic [3:0]  move_newest;
+    logic        move_armed;
     logic        offer, emit;
     entry_t      emit_entry;
     mark_t       emit_mark;
@@ -515,7 +521,7 @@ module pulse_hits
     assign emit_mark     = mark_memory[own_head[3:0]];
     assign emit_fraction = fraction_memory[own_head[3:0]];
     assign {emit_energy, emit_ready} = energy_memory[own_head[3:0]];
-    assign emit_pileup   = emit_mark.pileup || emit_entry.gate_pileup || move_arms != emit_mark.tag;
+    assign emit_pileup   = emit_mark.pileup || emit_entry.gate_pileup || move_armed || own_head[3:0] != move_newest;
 
     always_ff @(posedge clk) begin
       if (emit) begin
@@ -532,7 +538,7 @@ module pulse_hits
         own_hit <= '0;
       end
       if (!moving && event_head != event_ready_tail) begin
-        {move_left, move_fault, move_arms} <= event_memory[event_head[3:0]];
+        {move_left, move_fault, move_newest, move_armed} <= event_memory[event_head[3:0]];
       end else if (emit) begin
         move_left <= move_left - 4'd1;
       end
