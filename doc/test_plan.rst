@@ -1063,6 +1063,19 @@ case names, and ``-name`` leaves a case out.
        energy and charges. As first written it failed on every channel with *E* = 0, whose
        energy was taken 2,048 samples late (energy 0 where the model had 45 on channel 0, and
        the hand-over limit missed); the opening stage now flags such an entry as due itself
+   * - ``pileup_marks``
+     - one plan per channel, built from steps and staircases whose time sample lies on, one
+       before or one after the arming sample. Second armings come at *c* - 1, *c* and *c* + 1
+       of a first hit, where *a* + *E* sets *c* (*E* of 30, 45 and 2,047) and where *t* + *Ll*
+       does (*Ll* of 60 to 255, and *E* = 0). Other channels have four or five hits waiting and
+       an arming just after the first completes or after two have, or 16 waiting and an arming
+       that opens none, inside their wait or exactly at the first one's completion sample. On
+       channel 9 such a refused arming is the previous arming that the energy span rule marks
+       the next hit for. The capture fault closes hits after accepted armings, after a refused
+       one, and past an energy sample with the long gate open. Hits, marks and fault closures
+       of every channel match the counts worked out by hand (118 of 155 marked, 37 closed),
+       every hit arms and times on its planned sample, and the armings next to a completion
+       sample are counted
    * - ``planted_swap``
      - ``pulses`` with hits 30 and 31 handed to the checker swapped; passes only if the
        checker reports the first difference at position 30
@@ -1459,6 +1472,13 @@ on the RTL of commit faa7a16 with the faulty model, where every hit also differs
    * - RTL: top bit of the charge shift dropped from ``PULSE_GATE``'s read
      - ``registers``, ``reset_in_traffic``; ``check_role_registers`` in ``smoke`` (channels
        3, 7, 11 and 13)
+   * - RTL: an arming on a completion sample left out of that completion's count
+     - ``pileup``, ``overload``, ``queue_fill``, ``gate_pileup``, ``energy_delay_small``,
+       ``pileup_marks`` (channel 0, a first hit unmarked under a second arming at its *c*)
+   * - RTL: an arming that finds 16 hits waiting not counted
+     - ``pileup_marks`` alone (channel 8, the newest of 16 unmarked)
+   * - RTL: no marks in the batch that a fault closes
+     - ``capture_fault``, ``fault16``, ``gate_interruptions``, ``pileup_marks``
 
 The checks that count situations were seen to fail with their expectation moved past what the
 cases reach, in copies of the benches: at the top level the hits completed at their long

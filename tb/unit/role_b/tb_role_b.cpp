@@ -1928,6 +1928,146 @@ void case_energy_delay_small(Bench& bench) {
          std::to_string(bench.reference.produced));
 }
 
+// Pile-up marks at the edges of the rules, on channels of unlike settings. Three shapes fix the
+// time sample t against the arming sample a: a step of 800 with kf = 1 times at a, a staircase of
+// 300 then 500 times one sample before it, and a step of 1,000 with kf = 2 and D = 2 one sample
+// after it. The hits, marks and fault closures of every plan were worked out by hand from the
+// rules, with the completion sample c = max(a + E, t + Ll).
+void case_pileup_marks(Bench& bench) {
+  enum Shape { STEP, STAIR, WIDE };
+  struct Plan {
+    Shape shape;
+    unsigned rise, flat, energy_delay, short_gate, long_gate;
+    unsigned spacing;  // between groups, or 0 for one group placed before the fault
+    std::vector<std::vector<int>> groups;
+    std::vector<int> refused;  // armings of the first group that find 16 hits waiting
+    unsigned hits, marked, truncated;
+  };
+  auto sixteen = [](int first, int apart, const std::vector<int>& more) {
+    std::vector<int> arms;
+    for (int k = 0; k < 16; ++k) arms.push_back(first + apart * k);
+    arms.insert(arms.end(), more.begin(), more.end());
+    return arms;
+  };
+  const Plan plans[CHANNELS] = {
+      // Second arming at c - 1, c and c + 1 of the first. a + E sets c on channels 0, 1 and 15,
+      // t + Ll on 2, 3, 4 and 14, where the gate rule also marks some of the second hits.
+      {STEP, 4, 2, 30, 4, 8, 800, {{0, 29}, {0, 30}, {0, 31}}, {}, 6, 2, 0},
+      {STAIR, 6, 3, 45, 4, 8, 800, {{0, 44}, {0, 45}, {0, 46}}, {}, 6, 2, 0},
+      {WIDE, 4, 2, 4, 10, 120, 800, {{0, 120}, {0, 121}, {0, 122}}, {}, 6, 2, 0},
+      {STAIR, 8, 4, 6, 20, 200, 800, {{0, 198}, {0, 199}, {0, 200}}, {}, 6, 5, 0},
+      {STEP, 4, 0, 2, 6, 60, 800, {{0, 59}, {0, 60}, {0, 61}}, {}, 6, 3, 0},
+
+      // Several waiting, then an arming just after the first completes or after two have
+      {STEP, 4, 2, 60, 1, 1, 800, {{0, 61, 63, 65, 67, 69}, {0, 4, 8, 12, 66}}, {}, 11, 8, 0},
+      {STAIR, 4, 2, 40, 1, 1, 800, {{0, 41, 44, 47, 50}, {0, 3, 6, 9, 12, 45}}, {}, 11, 8, 0},
+
+      // 16 waiting and an arming that opens none, inside their wait or at the first one's c. On
+      // channel 9 the refused arming at 290 is the previous arming of the hit at 340, which the
+      // energy span rule marks (290 >= 340 + 300 - 400 + 1), while the last opened one at 180 is
+      // out of its reach.
+      {STEP, 4, 2, 200, 2, 4, 800, {sixteen(0, 4, {64}), {0}}, {64}, 17, 16, 0},
+      {STEP, 4, 2, 50, 1, 3, 800, {sixteen(0, 3, {50}), {0}}, {50}, 17, 16, 0},
+      {STEP, 150, 100, 300, 4, 8, 800, {sixteen(0, 12, {290, 340}), {0}}, {290}, 18, 17, 0},
+
+      // Closed by the fault: after accepted armings, after a refused one, 16 with no arming after
+      // the newest, and one past its energy sample with its long gate open
+      {STEP, 4, 2, 400, 4, 8, 0, {{-600, -80, -70, -60, -5}}, {}, 5, 3, 4},
+      {STEP, 4, 2, 500, 2, 4, 0, {sixteen(-200, 4, {-100})}, {-100}, 16, 16, 16},
+      {STAIR, 4, 2, 500, 1, 2, 0, {sixteen(-100, 3, {})}, {}, 16, 15, 16},
+      {WIDE, 4, 2, 10, 10, 200, 0, {{-400, -150}}, {}, 2, 0, 1},
+
+      // Pairs again, with E = 0 and with E = 2,047
+      {STEP, 10, 5, 0, 8, 255, 800, {{0, 254}, {0, 255}, {0, 256}}, {}, 6, 3, 0},
+      {STEP, 16, 4, 2047, 8, 40, 4300, {{0, 2046}, {0, 2047}, {0, 2048}}, {}, 6, 2, 0},
+  };
+
+  bench.reference.keep_log = true;
+  bench.reset();
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    const Plan& plan = plans[c];
+    bool wide = plan.shape == WIDE;
+    Shaping s = {plan.rise, plan.flat, wide ? 2u : 1u, wide ? 2u : 1u, 128, wide ? 500u : 400u, plan.energy_delay,
+                 5, 64, 5, 2000.0, 4.0, c % 2 == 1, false};
+    s.pre_gate = 3 * c % 8;
+    s.short_gate = plan.short_gate;
+    s.long_gate = plan.long_gate;
+    s.charge_shift = c % 4;
+    bench.channels[c].baseline = 0;
+    bench.channels[c].noise = 0;
+    configure(bench, c, s);
+  }
+
+  // Pulses held to the end of their group, and the armings that open a hit
+  uint64_t first = bench.index() + 1500;
+  uint64_t fault = first + 13500;
+  std::array<std::vector<uint64_t>, CHANNELS> opened;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    const Plan& plan = plans[c];
+    auto& exact = bench.channels[c].exact;
+    for (size_t g = 0; g < plan.groups.size(); ++g) {
+      uint64_t origin = plan.spacing ? first + plan.spacing * g + 5 * c : fault;
+      uint64_t end = plan.spacing ? origin + plan.spacing - 100 : fault + 200;
+      for (int offset : plan.groups[g]) {
+        uint64_t at = uint64_t(int64_t(origin) + offset);
+        if (plan.shape == STAIR) exact[at - 1] += 300;
+        for (uint64_t n = at; n < end; ++n) exact[n] += plan.shape == WIDE ? 1000 : 800;
+        if (g > 0 || std::find(plan.refused.begin(), plan.refused.end(), offset) == plan.refused.end())
+          opened[c].push_back(at);
+      }
+    }
+  }
+  bench.fault_at = fault;
+  bench.run_to_index(fault + 400);
+  bench.drain();
+  bench.check_registers();
+  bench.report("pile-up marks");
+
+  // Every planned hit at its arming and time sample, and the counts worked out for its channel
+  std::array<unsigned, 3> energy_edges{}, gate_edges{};
+  std::string counts;
+  for (unsigned c = 0; c < CHANNELS; ++c) {
+    const Plan& plan = plans[c];
+    std::vector<dgtz::Hit> list = hits_of(bench, c);
+    int64_t delta = plan.shape == STAIR ? -1 : plan.shape == WIDE ? 1 : 0;
+    unsigned marked = 0, truncated = 0;
+    for (size_t k = 0; k < list.size(); ++k) {
+      const dgtz::Hit& hit = list[k];
+      if (k >= opened[c].size() || hit.arm_index != opened[c][k] ||
+          int64_t(hit.crossing_index) - int64_t(hit.arm_index) != delta)
+        fail("channel " + std::to_string(c) + ": hit " + std::to_string(k) + " armed at sample " +
+             std::to_string(hit.arm_index) + " with time sample " + std::to_string(hit.crossing_index) +
+             ", planned arming " + (k < opened[c].size() ? std::to_string(opened[c][k]) : std::string("none")) +
+             " with the time sample " + std::to_string(delta) + " from it");
+      marked += (hit.flags & dgtz::FLAG_PILEUP) != 0;
+      truncated += (hit.flags & dgtz::FLAG_TRUNCATED) != 0;
+
+      // Where this arming fell against the completion of the hit before
+      if (k == 0 || (list[k - 1].flags & dgtz::FLAG_TRUNCATED)) continue;
+      int64_t by_energy = int64_t(list[k - 1].arm_index) + plan.energy_delay;
+      int64_t by_gate = int64_t(list[k - 1].crossing_index) + plan.long_gate;
+      int64_t offset = int64_t(hit.arm_index) - std::max(by_energy, by_gate);
+      if (offset >= -1 && offset <= 1) ++(by_energy > by_gate ? energy_edges : gate_edges)[size_t(offset + 1)];
+    }
+    if (list.size() != plan.hits || marked != plan.marked || truncated != plan.truncated)
+      fail("channel " + std::to_string(c) + ": " + std::to_string(list.size()) + " hits, " + std::to_string(marked) +
+           " marked pile-up, " + std::to_string(truncated) + " closed by the fault, " + std::to_string(plan.hits) +
+           ", " + std::to_string(plan.marked) + " and " + std::to_string(plan.truncated) + " expected");
+    counts += " " + std::to_string(marked) + "/" + std::to_string(list.size());
+  }
+  std::printf("  marked and received hits by channel:%s\n", counts.c_str());
+  std::printf("  armings at c - 1, c and c + 1 of the hit before: %u, %u, %u where a + E sets c, %u, %u, %u where "
+              "t + Ll does\n", energy_edges[0], energy_edges[1], energy_edges[2], gate_edges[0], gate_edges[1],
+              gate_edges[2]);
+  if (energy_edges != std::array<unsigned, 3>{3, 3, 5} || gate_edges != std::array<unsigned, 3>{4, 4, 4})
+    fail("armings next to the completion sample differ from the plans");
+
+  // The check resolves a refused arming only when a later hit completes, which the refusal
+  // before the fault never gets
+  if (bench.reference.spec.sixteen_waiting != 3)
+    fail(std::to_string(bench.reference.spec.sixteen_waiting) + " armings found 16 hits waiting, 3 expected");
+}
+
 // Planted swap of hits 30 and 31 on their way to the checker, which must report it
 void case_planted_swap(Bench& bench) {
   bench.swap_at = 30;
@@ -1987,6 +2127,7 @@ int main(int argc, char** argv) {
       {"charge_saturation", case_charge_saturation},
       {"gate_interruptions", case_gate_interruptions},
       {"energy_delay_small", case_energy_delay_small},
+      {"pileup_marks", case_pileup_marks},
       {"planted_swap", case_planted_swap},
   };
 
