@@ -45,8 +45,9 @@ $(BUILD)/synth/role_%.json: FORCE
 	  flow/io_cells.v $(ECP5_CELLS) --key "$(YOSYS_VERSION)" \
 	  --outputs $@ --log $(BUILD)/synth/role_$*.log -- yosys -c flow/synth_role.tcl
 
-# Image B's role has its carry operand inverters folded into the carry cells (flow/join.py)
-JOIN_b := --fold-carry-inverters
+# Image B's role has its carry operand inverters folded into the carry cells, and its carry
+# chains start with a half that ignores the carry in (flow/join.py)
+JOIN_b := --fold-carry-inverters --start-carry-chains
 
 $(BUILD)/synth/image_%.json: $(BUILD)/synth/shell.json $(BUILD)/synth/role_%.json FORCE
 	$(STAGE) join-$* --inputs $(BUILD)/synth/shell.json $(BUILD)/synth/role_$*.json flow/join.py \

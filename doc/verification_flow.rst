@@ -142,13 +142,22 @@ on small site dumps in ``tests/cases/membership/``.
 Carry netlist changes of image B
 --------------------------------
 
-Image B's role is placed from a netlist that differs from the synthesized one in two ways that
+Image B's role is placed from a netlist that differs from the synthesized one in three ways that
 keep its logic. The join folds every role inverter or buffer that only feeds carry cell operands
-into those carry cells' tables (``flow/join.py --fold-carry-inverters``), and the copy that
-``flow/pnr.py`` hands to nextpnr leaves every role carry out that nothing reads unconnected
-(``flow/carry_outs.py``), so that the packer adds no pass-out slice to its chain. The folded
-netlist is the one the netlist smoke test runs. A fold that leaves the tables alone fails that
-test (role register 8108 reads 00021700 against 00000000 in the model).
+into those carry cells' tables (``flow/join.py --fold-carry-inverters``). It also starts every
+role chain that has a constant carry in with a half that ignores that input
+(``--start-carry-chains``). A carry half whose propagate LUT4 is zero passes on its generate
+LUT2, the table's four low bits on B and A. Where the chain's last half is unread, every half
+moves up by one behind a half with all inputs tied high and a table of 0x0008 (carry in 1) or
+0x0000 (carry in 0). Otherwise the first half keeps A and B, its C and D are tied high, and its
+low table bits give the carry out of bit 0, while a LUT4 beside it forms the bit's sum from the
+old table. The copy that ``flow/pnr.py`` hands to nextpnr then leaves every role carry out that
+nothing reads unconnected, and the carry in of every chain whose first half ignores it
+(``flow/carry_outs.py``), so that the packer adds neither a pass-out nor a feed-in slice. Of the
+role's 499 chains, 290 are moved up and 209 started in place, which saves 789 packed LUT sites
+(63,861 to 63,072 for image B). The folded and started netlist is the one the netlist smoke test
+runs. A fold that leaves the tables alone fails that test (role register 8108 reads 00021700
+against 00000000 in the model).
 
 Two CI checks run the same code on a case of their own, ``tests/cases/carry_chains``, a
 registered unit of subtractions, negations, compares and sums placed once as the role and once
@@ -160,6 +169,12 @@ keeps the old tables, which must differ. ``flow/tests/carry_outs.sh`` (``flow-ca
 checks the count and every other cell of the copy, refuses three planted copies (a read carry
 out dropped, a shell carry out dropped, an unread role carry out kept), and packs both netlists,
 which must differ by two packed LUT sites per dropped carry out (340 and 330 for 5).
+``flow/tests/carry_heads.sh`` (``flow-carry-heads``) starts the case's chains (3 moved up, 4 in
+place), checks that only role carry cells changed and one sum LUT was added per chain started in
+place, and runs the started netlist and the one with its carry ins unconnected against the
+original in Icarus, where both must match with no unknown bit. A start half with the other
+constant and inverted sum LUTs must both differ, and the packed copies with and without the
+freed carry ins must differ by two LUT sites per chain (334 and 320 for 7).
 
 Shell netlist digest
 --------------------

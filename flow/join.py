@@ -72,6 +72,107 @@ def fold_carry_inverters(top):
     return len(folded)
 
 
+def start_carry_chains(top):
+    """Start every role carry chain with a half that ignores its carry in.
+
+    nextpnr puts a feed-in slice, two LUT sites, in front of every chain whose first carry in has
+    a net, constants included, because the first slice would otherwise read its neighbour's
+    carry. A half whose propagate LUT4 is zero passes on its generate LUT2, the INIT[3:0] table
+    on B and A, and never reads its carry in. Where a chain's last half is unread we move every
+    half up by one and start with a half whose inputs are all tied high and whose INIT is 0x0008
+    (or 0x0000), which gives the chain's constant carry in, so the chain keeps its cells. In every
+    other chain with a constant carry in and tied C and D on its first half, that half keeps A
+    and B and makes the carry of bit 0 itself, and a LUT4 beside it forms the bit's sum. Either
+    way the packer adds no feed-in once carry_outs.py leaves the first carry in unconnected.
+    """
+    cells = top["cells"]
+    readers = set()
+    for cell in cells.values():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                readers.update(bit for bit in bits if isinstance(bit, int))
+    readers.update(bit for port in top["ports"].values() for bit in port["bits"] if isinstance(bit, int))
+
+    carries = {name: cell for name, cell in cells.items() if cell["type"] == "CCU2C" and name.startswith(ROLE_PREFIX)}
+    next_cell = {}
+    by_carry_in = {}
+    for name, cell in carries.items():
+        carry_in = cell["connections"]["CIN"][0]
+        if isinstance(carry_in, int):
+            by_carry_in[carry_in] = name
+    for name, cell in carries.items():
+        carry_out = cell["connections"]["COUT"][0]
+        if isinstance(carry_out, int) and carry_out in by_carry_in:
+            next_cell[name] = by_carry_in[carry_out]
+    has_previous = set(next_cell.values())
+
+    # A start half's sum is read by nothing, but yosys refuses an output tied to x, so each gets
+    # a net of its own
+    free_net = 1 + max(bit for cell in cells.values() for bits in cell["connections"].values()
+                       for bit in bits if isinstance(bit, int))
+
+    # One half as (inputs, INIT, INJECT1, sum)
+    def half(cell, index):
+        pins = {pin: cell["connections"][pin + str(index)] for pin in "ABCD"}
+        return (pins, cell["parameters"]["INIT" + str(index)], cell["parameters"]["INJECT1_" + str(index)],
+                cell["connections"]["S" + str(index)])
+
+    shifted = started = 0
+    sums = {}
+    for head in list(carries):
+        first = carries[head]
+        carry_in = first["connections"]["CIN"][0]
+        if head in has_previous or carry_in not in ("0", "1") or first["parameters"]["INJECT1_0"] != "NO":
+            continue
+        chain = [head]
+        while chain[-1] in next_cell:
+            chain.append(next_cell[chain[-1]])
+        last = carries[chain[-1]]
+
+        # Free last half: every half moves up by one behind a tied start half
+        if not any(isinstance(bit, int) and bit in readers for bit in last["connections"]["S1"] + last["connections"]["COUT"]):
+            halves = [half(carries[name], index) for name in chain for index in (0, 1)]
+            start = ({pin: ["1"] for pin in "ABCD"}, format(8 if carry_in == "1" else 0, "016b"), "NO", [free_net])
+            free_net += 1
+            halves = [start] + halves[:-1]
+            for position, (pins, init, inject, total) in enumerate(halves):
+                cell = carries[chain[position // 2]]
+                index = str(position % 2)
+                for pin in "ABCD":
+                    cell["connections"][pin + index] = pins[pin]
+                cell["parameters"]["INIT" + index] = init
+                cell["parameters"]["INJECT1_" + index] = inject
+                cell["connections"]["S" + index] = total
+            shifted += 1
+            continue
+
+        # Otherwise the first half makes the carry of bit 0 from A and B, with C and D tied
+        tied_c, tied_d = first["connections"]["C0"][0], first["connections"]["D0"][0]
+        if tied_c not in ("0", "1") or tied_d not in ("0", "1"):
+            continue
+        init = int(first["parameters"]["INIT0"], 2)
+        upper = (int(tied_d) << 3) | (int(tied_c) << 2)
+        table = 0
+        for index in range(4):
+            propagate = (init >> (upper | index)) & 1
+            carry = int(carry_in) if propagate else (init >> index) & 1
+            table |= carry << index
+        sum_table = init ^ (0xFFFF if carry_in == "1" else 0)
+        sums[head + "$bit0_sum"] = {
+            "hide_name": 1, "type": "LUT4", "parameters": {"INIT": format(sum_table, "016b")},
+            "attributes": {}, "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+            "connections": {"A": first["connections"]["A0"], "B": first["connections"]["B0"], "C": [tied_c],
+                            "D": [tied_d], "Z": first["connections"]["S0"]}}
+        first["parameters"]["INIT0"] = format(table, "016b")
+        first["connections"]["C0"] = ["1"]
+        first["connections"]["D0"] = ["1"]
+        first["connections"]["S0"] = [free_net]
+        free_net += 1
+        started += 1
+    cells.update(sums)
+    return shifted, started
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--shell", required=True)
@@ -79,6 +180,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--top", default="dgtz_top")
     parser.add_argument("--fold-carry-inverters", action="store_true")
+    parser.add_argument("--start-carry-chains", action="store_true")
     args = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as scratch:
@@ -111,6 +213,10 @@ def main():
     top["cells"] = ordered
     if args.fold_carry_inverters:
         print(f"folded {fold_carry_inverters(top)} role inverters into their carry cells")
+    if args.start_carry_chains:
+        shifted, started = start_carry_chains(top)
+        print(f"started {shifted} role carry chains with a half of their own and {started} with a carry of "
+              f"bit 0 and its sum beside them")
 
     shell_digest = hashlib.sha256(open(args.shell, "rb").read()).hexdigest()
     top.setdefault("attributes", {})["shell_netlist_sha256"] = shell_digest

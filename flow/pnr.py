@@ -18,8 +18,14 @@ CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_cl
 
 LEGALISE_STALL_MINUTES = 2
 
+# The static placer legalises its logic once the spreading has brought the overlap low enough,
+# after 601 to 631 iterations in every first stage of image B that did (release 1.1 and commit
+# 61129b3's successors). Stages that had not by then were still spreading after 3,500. Image A's
+# stages are not limited this way, because their counts were not recorded.
+SPREAD_ITERATIONS = 1000
 
-def wait_first_stage(stage, log, limit_minutes):
+
+def wait_first_stage(stage, log, limit_minutes, spread_limit):
     """Wait for a first stage; a reason string if it must be stopped, empty once it has ended."""
     start = time.time()
     last_size, last_change = -1, time.time()
@@ -29,6 +35,8 @@ def wait_first_stage(stage, log, limit_minutes):
             continue
         if time.time() - start > limit_minutes * 60:
             return f"did not finish in {limit_minutes} minutes"
+        if spread_limit and spread_stalled(log):
+            return f"had not legalised after {SPREAD_ITERATIONS} spreading iterations"
         size = os.path.getsize(log) if os.path.exists(log) else 0
         if size != last_size:
             last_size, last_change = size, time.time()
@@ -41,6 +49,17 @@ def wait_first_stage(stage, log, limit_minutes):
     return ""
 
 
+def spread_stalled(log):
+    """True when a static placement has spread past SPREAD_ITERATIONS without legalising its logic."""
+    if not os.path.exists(log):
+        return False
+    text = open(log, errors="replace").read()
+    if text.count("Strict legalising") >= 2:
+        return False
+    iterations = re.findall(r"^Info: iter=(\d+) ", text, re.MULTILINE)
+    return bool(iterations) and int(iterations[-1]) >= SPREAD_ITERATIONS
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--image", required=True)
@@ -50,12 +69,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--floorplan", default="constraints/floorplan.json")
     parser.add_argument("--placement", default="")
-    # Image B with the charge integration fills its role strips to 81% of their flip-flops, and the
-    # static placer's spreading then stayed at 17 to 18% flip-flop overlap for over 40 minutes on
-    # every seed without reaching the 10% at which it legalises (release 1.1 legalised at 9%). So
-    # image B places with the heap placer, image A with the static one.
-    parser.add_argument("--placer", default="",
-                        help="static or heap; by default heap for image B and static for image A")
+    # Both images place with the static placer, whose placements of image B were 25% shorter than
+    # the heap placer's. With the charge integration image B's static stages only legalise since
+    # its role lost 1,500 packed logic cells (the settings select, the pile-up flag and the carry
+    # starts), and not on every seed, so a first stage falls back to other seeds and then to the
+    # heap placer.
+    parser.add_argument("--placer", default="static", help="static or heap")
     # Image B's static first stage took over 35 minutes, still converging, with four builds and
     # other runs sharing the machine; a stall in the legaliser is caught on its own
     parser.add_argument("--first-stage-minutes", type=int, default=90,
@@ -94,12 +113,10 @@ def main():
     parser.add_argument("--diagnostic", action="store_true",
                         help="let a timing failure finish the run, for its reports; never a sign-off run")
     args = parser.parse_args()
-    if not args.placer:
-        args.placer = "heap" if args.image == "b" else "static"
-        # At its attempt budget the heap placer gave up on a flip-flop of image B's left strip on
-        # every seed; unlimited, it placed image B's role at 88.7% of a strip before
-        if args.image == "b":
-            args.heap_timeout = 0
+    # At its attempt budget the heap placer gave up on a flip-flop of image B's left strip on
+    # every seed; unlimited, it placed image B's role at 88.7% of a strip before
+    if args.image == "b" and args.placer == "heap":
+        args.heap_timeout = 0
 
     os.makedirs(args.out, exist_ok=True)
     if os.path.exists(os.path.join(args.out, "first_stage.json")):
@@ -139,7 +156,7 @@ def main():
             command += (["--no-tmdriv"] if args.no_tmdriv else [])
             stage = subprocess.Popen(command, start_new_session=True)
             stalled = wait_first_stage(stage, os.path.join(first, "nextpnr.log"),
-                                       args.first_stage_minutes if placer == "static" else 0)
+                                       args.first_stage_minutes if placer == "static" else 0, args.image == "b")
             if stalled:
                 os.killpg(stage.pid, signal.SIGKILL)
                 stage.wait()
@@ -173,6 +190,7 @@ def main():
     if args.image == "b":
         netlist = os.path.join(args.out, "netlist.json")
         print(f"{args.out}: {carry_outs.drop(args.json, netlist)} unread role carry outs left unconnected")
+        print(f"{args.out}: {carry_outs.free_carry_ins(netlist)} constant role carry ins left unconnected")
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                "--json", netlist, "--lpf", args.lpf, "--seed", str(args.seed),
                "--placer", args.placer, "--router", args.router,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist checks of the carry inverter fold and the dropped carry outs, on the carry_chains case."""
+"""Netlist checks of the carry inverter fold, the dropped carry outs and the shifted carry heads, on the carry_chains case."""
 import argparse
 import copy
 import json
@@ -348,6 +348,57 @@ def outs_check(args):
     return 1 if failures else 0
 
 
+def heads_check(args):
+    """Started chains: counts, untouched cells, freed carry ins and planted wrong starts."""
+    failures = []
+    design, top = load(args.source)
+    original = copy.deepcopy(top)
+    shifted, started = join.start_carry_chains(top)
+    save(design, args.shifted)
+    changed = sorted(name for name, cell in top["cells"].items()
+                     if name in original["cells"] and cell != original["cells"][name])
+    added = sorted(name for name in top["cells"] if name not in original["cells"])
+    print(f"started: {shifted} role chains shifted behind a tied half, {started} with a bit 0 carry, "
+          f"{len(changed)} carry cells changed, {len(added)} sum LUTs added")
+    if shifted == 0 or started == 0:
+        failures.append("the case needs chains of both kinds")
+    if any(not is_role(name) or top["cells"][name]["type"] != "CCU2C" for name in changed):
+        failures.append("a cell other than a role carry cell changed")
+    if len(added) != started or any(not is_role(name) or top["cells"][name]["type"] != "LUT4" for name in added):
+        failures.append(f"{len(added)} cells added for {started} chains started in place")
+
+    # Every shifted chain starts with a tied half
+    tied = [name for name in changed if all(top["cells"][name]["connections"][pin + "0"] == ["1"] for pin in "ABCD")]
+    if len(tied) != shifted:
+        failures.append(f"{len(tied)} chains start with a tied half, {shifted} were shifted")
+
+    # Planted: every tied half gives the other constant, and every added sum is inverted
+    planted = copy.deepcopy(design)
+    planted_cells = planted["modules"]["carry_top"]["cells"]
+    for name in tied:
+        planted_cells[name]["parameters"]["INIT0"] = format(int(planted_cells[name]["parameters"]["INIT0"], 2) ^ 8, "016b")
+    save(planted, args.planted)
+    planted_sum = copy.deepcopy(design)
+    for name in added:
+        cell = planted_sum["modules"]["carry_top"]["cells"][name]
+        cell["parameters"]["INIT"] = format(int(cell["parameters"]["INIT"], 2) ^ 0xFFFF, "016b")
+    save(planted_sum, args.planted_sum)
+
+    # Freed carry ins only, since yosys refuses the unconnected carry outs of nextpnr's copy
+    save(design, args.freed)
+    freed = carry_outs.free_carry_ins(args.freed)
+    print(f"freed: {freed} carry ins left unconnected")
+    if freed != shifted + started:
+        failures.append(f"{freed} carry ins freed for {shifted + started} started chains")
+    unstarted = args.freed + ".unstarted"
+    carry_outs.drop(args.source, unstarted)
+    if carry_outs.free_carry_ins(unstarted):
+        failures.append("carry ins freed on chains that were not started")
+
+    for failure in failures:
+        print("FAIL carry-heads: " + failure)
+    return 1 if failures else 0
+
 def comb_sites(args):
     """TRELLIS_COMB count of a nextpnr log's utilisation section."""
     try:
@@ -378,6 +429,13 @@ def main():
     outs.add_argument("dropped")
     outs.add_argument("printed", help="the line carry_outs.py printed")
     outs.set_defaults(run=outs_check)
+    heads = commands.add_parser("heads")
+    heads.add_argument("source")
+    heads.add_argument("shifted")
+    heads.add_argument("planted")
+    heads.add_argument("planted_sum")
+    heads.add_argument("freed")
+    heads.set_defaults(run=heads_check)
     comb = commands.add_parser("comb")
     comb.add_argument("log")
     comb.set_defaults(run=comb_sites)

@@ -7,8 +7,8 @@ mkdir -p "$build"
 netlist=${BUILD:-build}/synth/image_b.json
 [ -f "$netlist" ] || make -s synth-b || exit 1
 
-# The netlist as image B's builds place it, without unread carry outs
-python3 flow/carry_outs.py "$netlist" "$build/image_b.json" > "$build/carry_outs.out" 2>&1 ||
+# The netlist as image B's builds place it, without unread carry outs and constant carry ins
+python3 flow/carry_outs.py --carry-ins "$netlist" "$build/image_b.json" > "$build/carry_outs.out" 2>&1 ||
   { echo "FAIL region-e2: carry outs not dropped, see $build/carry_outs.out"; exit 1; }
 
 DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT= DGTZ_REGION_CHECK_ONLY=1 DGTZ_NO_WAIVER=1 \
