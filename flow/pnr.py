@@ -140,8 +140,12 @@ def main():
         # plus 100, then 200), and after that with the heap placer, which fails or finishes.
         first_placer = args.first_placer or args.placer
         attempts = [(first_placer, args.seed)]
+        # Image B's static spreading legalised on about half of its seeds (seed 1 of commit
+        # e61250c, not seed 2), and a seed that does not is stopped after 1,000 iterations, about
+        # 15 minutes, so image B tries four more seeds before the heap placer
         if first_placer == "static":
-            attempts += [("static", args.seed + 100), ("static", args.seed + 200), ("heap", args.seed)]
+            retries = 4 if args.image == "b" else 2
+            attempts += [("static", args.seed + 100 * step) for step in range(1, retries + 1)] + [("heap", args.seed)]
         code = 1
         for placer, first_seed in attempts:
             command = [sys.executable, os.path.abspath(__file__), "--image", args.image,
