@@ -175,10 +175,11 @@ Fill of both images
 The figures below are the cells that the pre-place script constrained to each region in the
 joined netlists, taken with the committed shell placement applied and the check stopped before
 placement. Image A's are those of the release 1.1 run (commit ac854cb, shell netlist
-``ad4387de``), whose sources have not changed since, and image B's those of commit 325d4f4, with
-the charge integration, the role's products in their multipliers' registers and its carry
-operand inverters folded, counted on the copy that image B's builds place, whose unread carry
-outs are left unconnected (``flow/carry_outs.py``)::
+``ad4387de``), whose sources have not changed since, and image B's those of commit e61250c, with
+the charge integration, the role's products in their multipliers' registers, its carry operand
+inverters folded and its chains started in their first half, counted on the copy that image B's
+builds place, whose unread carry outs and constant carry ins are left unconnected
+(``flow/carry_outs.py``)::
 
     DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT=constraints/shell_placement.json \
     DGTZ_REGION_CHECK_ONLY=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
@@ -249,23 +250,23 @@ sites, so a carry cell counts as two.
      - 0 / 0
    * - ``role_left``
      - 10,209 (54.7%)
-     - 15,955 (85.6%)
+     - 15,435 (82.8%)
      - 13,020 (69.8%)
-     - 13,943 (74.8%)
+     - 13,291 (71.3%)
      - 16 / 32
      - 32 / 40
    * - ``role_right``
      - 10,215 (53.3%)
-     - 16,226 (84.7%)
+     - 15,778 (82.4%)
      - 13,020 (68.0%)
-     - 13,499 (70.5%)
+     - 12,834 (67.0%)
      - 16 / 32
      - 32 / 40
    * - ``role_middle``
      - 4,298 (50.9%)
-     - 6,827 (80.8%)
+     - 6,352 (75.2%)
      - 2,765 (32.7%)
-     - 5,517 (65.3%)
+     - 5,370 (63.6%)
      - 0 / 15
      - 0 / 0
 
@@ -279,7 +280,7 @@ The strips kept 2,000 LUTs and 8 MULT18 each for the short- and long-gate charge
 the later change that the plan foresaw. That change is now in image B, so the reserve is retired
 (``constraints/floorplan.json`` carries none), and the region check measures image B's own
 demand, the larger of the build's count and the floorplan's ``image_b`` figure, now the count of
-commit 325d4f4. A role region should be filled to 80% at most, because carry chains and the
+commit e61250c. A role region should be filled to 80% at most, because carry chains and the
 shared clock, reset and clock-enable nets of a slice keep a region from filling.
 
 .. list-table::
@@ -290,6 +291,7 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - Image B before the change (commit 18d4ac8)
      - Image B with the charges (commit 6e0defd)
      - Image B, carry changes (commit 325d4f4)
+     - Image B, settings select, pile-up flag and carry starts (commit e61250c)
      - Limit at 80%
      - Limit at 90% (waiver)
    * - ``role_left``
@@ -297,6 +299,7 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - 14,554 (78.0%)
      - 16,541 (88.7%)
      - 15,955 (85.6%)
+     - 15,435 (82.8%)
      - 14,918
      - 16,783
    * - ``role_right``
@@ -304,6 +307,7 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - 14,802 (77.3%)
      - 16,820 (87.8%)
      - 16,226 (84.7%)
+     - 15,778 (82.4%)
      - 15,321
      - 17,236
    * - ``role_middle``
@@ -311,10 +315,11 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - 7,297 (86.4%)
      - 6,971 (82.5%)
      - 6,827 (80.8%)
+     - 6,352 (75.2%)
      - 6,758
      - 7,603
 
-The 80% rule is not met in any role region. The floorplan carries a written waiver to 90%,
+The 80% rule is not met in the two strips, and the role middle now meets it. The floorplan carries a written waiver to 90%,
 which every build prints as a ``WAIVED:`` line, and the ``region-e2`` check runs without it and
 fails, listed in ``tests/known_misses.list`` (README known issue 2). The first charge RTL needed
 93.2%, 92.7% and 90.4%, above the waiver, and the savings that brought it within are recorded in
@@ -386,8 +391,8 @@ shell cells.
 What was not checked
 --------------------
 
-- The figures of image B with the charges are from the region checks of commits 6e0defd and
-  325d4f4 before placement. Image B with the charges has placed but not routed (``runs/release_2_0``).
+- The figures of image B with the charges are from the region checks of commits 6e0defd,
+  325d4f4 and e61250c before placement. Image B with the charges has placed but not routed (``runs/release_2_0``).
 - The figures above count constrained cells before placement. The region check also counts the
   logic tiles that each region's flip-flops need at least, given that a tile's flip-flops share
   one clock and one reset net. The highest is 71.4% of ``role_left``'s tiles in image A, against

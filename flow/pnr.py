@@ -158,6 +158,10 @@ def main():
             command += (["--parallel-refine", "--threads", str(args.threads)] if args.parallel_refine else [])
             command += (["--density", str(args.density)] if args.density else [])
             command += (["--no-tmdriv"] if args.no_tmdriv else [])
+            # A new attempt writes its own log, so that the stall checks never read the last one's
+            first_log = os.path.join(first, "nextpnr.log")
+            if os.path.exists(first_log):
+                os.remove(first_log)
             stage = subprocess.Popen(command, start_new_session=True)
             stalled = wait_first_stage(stage, os.path.join(first, "nextpnr.log"),
                                        args.first_stage_minutes if placer == "static" else 0, args.image == "b")

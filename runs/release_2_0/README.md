@@ -348,6 +348,55 @@ set 17 of 17. The fix costs about 2 LUT sites in all by the region check (15,964
 region vote's usual movement between the strips and the middle. The RTL of the run above has
 this fault.
 
+## Back to the static placer
+
+After that run we looked again at why the static placer, which gave release 1.1 its short
+placements, had stopped legalising image B. Its global placement spreads every cell over the
+whole device without regard to its region, and only its legaliser puts cells into their regions,
+so what it sees is the design's total of packed logic cells, not one region's fill. A density
+dump of one first stage (`--static-dump-density`, the netlist of commit 61129b3) put 30% of the
+logic overflow in tile row 68, the last logic row of the strips above the capture regions, 11% in
+row 92 and 6% in row 56, the last rows of the capture regions and of the role middle. Every stage
+that legalised did so between its 601st and 631st spreading iteration with the log's logic
+overlap at 15.4 to 19.6%, and every stage above 20% by then was still spreading thousands of
+iterations later.
+
+Two trial copies of the role without the gate sums (not committed) set the scale: without them in
+all eight pairs (59,175 packed logic cells) or only in the left strip's four pairs (61,559, the
+right strip still at 83.8% of its LUT sites) the first stage legalised at iteration 602 or 601.
+Release 1.1's image B packed 62,160. So we took logic cells out of the role without changing its
+function:
+
+- Commit 61129b3: the pair's settings are selected straight from the register block, with only
+  the enable bit registered (150 flip-flops less per pair), and a completing hit is marked piled
+  up from the newest slot and an armed flag instead of 11-bit arming tags (four LUT RAMs less per
+  channel). The new unit case `pileup_marks`, written from the pulse processor section, passes on
+  it and fails on three planted marking faults.
+- Commit e61250c: every role carry chain starts with a half that ignores its carry in, so the
+  packer adds no feed-in slice to its 499 chains (`flow/join.py --start-carry-chains` and
+  `flow/carry_outs.py`, checked by `flow-carry-heads` and the netlist smoke case of image B, which
+  passed on the started netlist).
+
+| Netlist | Packed logic cells | LUT sites, left / right / middle | Static first stage |
+|---|---|---|---|
+| release 1.1 (commit ac854cb) | 62,160 | 78.0% / 77.3% / 86.4% | legalised at iteration 631 |
+| commit fa300c9 | 64,515 | 85.6% / 84.7% / 80.8% | still spreading at 3,537 (25.4% logic overlap) |
+| commit 61129b3 | 63,861 | 84.6% / 84.2% / 76.5% | seeds 1 and 2 still spreading at 1,665 and 1,661 (22 to 23%, flip-flops 7%) |
+| trial, no gate sums in the left strip | 61,559 | 72.5% / 83.8% / 76.7% | legalised at 601 (19.3%) |
+| trial, no gate sums | 59,175 | 72.7% / 72.0% / 74.8% | legalised at 602 (15.4%) |
+| commit e61250c | 63,072 | 82.8% / 82.4% / 75.2% | seed 1 legalised at 603 (19.6%), seed 2 still spreading at 1,634 (20.9 to 22.9%) |
+
+Seed 1 of commit e61250c then annealed to a wirelength of 524,557, and its second stage around the
+committed shell ended at 521,929 with every cell in its region (116,871 constrained cells), against
+454,981 for release 1.1's image B and 616,515 to 669,535 for the heap placer's builds. Four heap
+builds of commit 61129b3, run before that, placed at 622,403 to 628,287 and stood at 17,076 to
+20,879 overused wires after 43 to 52 router iterations, no better than before, and were stopped.
+Image B now places with the static placer again, and `flow/pnr.py` stops a first stage that has
+spread for 1,000 iterations without legalising and places it from the next of five seeds, then
+with the heap placer. Out of context, commit 61129b3's role reached 102.8, 101.8 and 102.9 MHz on
+seeds 1 to 3 against 107 (`python3 flow/ooc.py dgtz_role`), against 101.1, 100.1 and 101.0 for
+commit 6e0defd.
+
 ## What was not run
 
 - No image B with the charges was routed, timed or packed into a bitstream, so the charge
