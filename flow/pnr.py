@@ -49,6 +49,25 @@ def wait_first_stage(stage, log, limit_minutes, spread_limit):
     return ""
 
 
+def stop_nextpnr(log):
+    """Stop the nextpnr run that writes log. The stage's own pnr.py starts it in a session of
+    its own, so stopping that pnr.py leaves it running."""
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            arguments = open(f"/proc/{entry}/cmdline", "rb").read().split(b"\0")
+        except OSError:
+            continue
+        if arguments and os.path.basename(arguments[0]) == b"nextpnr-ecp5" and \
+                os.path.abspath(log).encode() in [os.path.abspath(argument.decode(errors="replace")).encode()
+                                                   for argument in arguments[1:]]:
+            try:
+                os.kill(int(entry), signal.SIGKILL)
+            except OSError:
+                pass
+
+
 def spread_stalled(log):
     """True when a static placement has spread past SPREAD_ITERATIONS without legalising its logic."""
     if not os.path.exists(log):
@@ -168,6 +187,7 @@ def main():
             if stalled:
                 os.killpg(stage.pid, signal.SIGKILL)
                 stage.wait()
+                stop_nextpnr(first_log)
                 print(f"FIRST STAGE: the {placer} placer on seed {first_seed} {stalled}")
                 continue
             code = stage.returncode
