@@ -332,9 +332,12 @@ module pulse_channel
 
   always_ff @(posedge clk) fault_q <= fault[STAGES-2:0];
 
-  // Input baseline loop registers: accumulator A, its shift S = A >>> kb and b = sat16(S), one
-  // set per channel with an enable, so that the late hold decision only drives the enables
-  logic [1:0][31:0] accumulator, baseline_shifted;
+  // Input baseline loop registers: accumulator A and b = A >>> kb, one set per channel with an
+  // enable, so that the late hold decision only drives the enables. A stays within -2^15 x 2^kb
+  // and 2^15 x 2^kb - 1, because the load is z x 2^kb and an update with q = A >>> kb and
+  // A = q x 2^kb + r gives q x (2^kb - 1) + r + z[n - 16]. So A >>> kb always fits 16 bits, its
+  // sat16 never saturates, and b serves as S in the update.
+  logic [1:0][31:0] accumulator;
   logic [1:0][15:0] baseline;
 
   // Fast filter registers, each read in the cycle after its write. An armed discriminator
@@ -350,7 +353,8 @@ module pulse_channel
 
   // Stage 1: restored sample, threshold compare parts, candidate accumulator, first difference
   logic signed [15:0] restored_2, restored_3;
-  logic signed [31:0] update_2, update_low_2;
+  logic signed [31:0] update_2;
+  logic signed [27:0] update_low_2;
   logic [1:0]         update_high_shift_2;
   logic signed [16:0] rise_difference_2;
 
@@ -388,7 +392,7 @@ module pulse_channel
   end
 
   // The channel bit of stage 1 has two copies of its own for the operand selects of the update,
-  // one for A and one for S. The copies have resets only so that synthesis does not merge them
+  // one for A and one for b. The copies have resets only so that synthesis does not merge them
   // with lane, and unequal reset values so that it does not merge them with each other. No
   // sample is in stage 1 in the cycle after a reset, so the value there does not matter.
   logic update_lane_1, shifted_lane_1;
@@ -416,9 +420,10 @@ module pulse_channel
     // z x 2^kb below. The shift A >>> kb starts here with the two low bits of kb, to shorten
     // stage 2.
     update              = first[1] ? 32'(polar_copy_1)
-                                   : accumulator[update_lane_1] + 32'(restorer_tap_1) - baseline_shifted[shifted_lane_1];
+                                   : accumulator[update_lane_1] + 32'(restorer_tap_1)
+                                     - 32'($signed(baseline[shifted_lane_1]));
     update_2            <= update;
-    update_low_2        <= update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]);
+    update_low_2        <= 28'(update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]));
     update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
 
     fast_partial <= first[1] ? 21'sd0 : fast_sum + fast_rest;
@@ -495,29 +500,13 @@ module pulse_channel
   logic               armed_held, arm_3, armed_3;
   logic [11:0]        hold_count, hold_count_held;
   logic signed [20:0] fast_value_2;
-  logic signed [31:0] update_shift_2;
-  logic signed [15:0] update_baseline_2;
+  logic signed [15:0] update_shift_2;
   logic               take_update_2;
   logic               armed_now, arm_now;
   logic [11:0]        count_before;
 
   assign fast_value_2      = fast_partial + 21'(restored_2);
-  assign update_shift_2 = update_low_2 >>> {update_high_shift_2, 2'd0};
-
-  // sat16 of the shifted value, with the test of the dropped bits formed on the unshifted one in
-  // four groups, so that it runs beside the shift rather than after it
-  always_comb begin
-    logic [3:0] group_fits;
-    logic       fits;
-
-    for (int g = 0; g < 4; g++)
-      group_fits[g] = update_low_2[15 + 4 * g +: 4] == {4{update_low_2[31]}};
-    fits = group_fits[3] && (update_high_shift_2 >= 2'd3 || group_fits[2])
-                         && (update_high_shift_2 >= 2'd2 || group_fits[1])
-                         && (update_high_shift_2 >= 2'd1 || group_fits[0]);
-    if (fits) update_baseline_2 = update_shift_2[15:0];
-    else      update_baseline_2 = update_low_2[31] ? 16'sh8000 : 16'sh7FFF;
-  end
+  assign update_shift_2 = 16'(update_low_2 >>> {update_high_shift_2, 2'd0});
 
   always_comb begin
     logic armed_before;
@@ -571,13 +560,8 @@ module pulse_channel
     end
 
     always_ff @(posedge clk) begin
-      if (own && !cfg.restorer) begin
-        baseline_shifted[c] <= '0;
-        baseline[c]         <= '0;
-      end else if (own && take_update_2) begin
-        baseline_shifted[c] <= update_shift_2;
-        baseline[c]         <= update_baseline_2;
-      end
+      if (own && !cfg.restorer)       baseline[c] <= '0;
+      else if (own && take_update_2) baseline[c] <= update_shift_2;
     end
   end
 
