@@ -849,28 +849,30 @@ module pulse_channel
 
   always_ff @(posedge clk) quiet <= {quiet[11:4], quiet_4};
 
-  // Stages 12 and 13: energy baseline B, 34 bits, shift and add, then the choice. A sample that
-  // loads B needs e x 2^kb2 and no B >>> kb2, so one right shifter serves both, and the load is
-  // formed as (e x 2^15) >>> (15 - kb2), which only drops zeros.
-  logic signed [33:0] energy_sum, energy_sum_held, energy_scaled_13, energy_add_13;
+  // Stages 12 and 13: energy baseline B, shift and add, then the choice. A sample that loads B
+  // needs e x 2^kb2 and no B >>> kb2, so one right shifter serves both, and the load is formed as
+  // (e x 2^15) >>> (15 - kb2), which only drops zeros. B is loaded with e x 2^kb2 and updated
+  // like the input baseline, so it stays within -2^17 x 2^kb2 and 2^17 x 2^kb2 - 1. That fits 33
+  // bits, and eb = B >>> kb2 fits the 18 bits of e.
+  logic signed [32:0] energy_sum, energy_sum_held, energy_scaled_13, energy_add_13;
   logic               energy_loaded, energy_loaded_held;
-  logic signed [31:0] energy_baseline_13;
+  logic signed [17:0] energy_baseline_13;
   logic               ready_13;
   logic signed [17:0] scaled_13;
 
   always_ff @(posedge clk) begin
     logic               load;
-    logic signed [33:0] operand, shifted;
+    logic signed [32:0] operand, shifted;
     logic [3:0]         distance;
 
     load     = first[12] || !energy_loaded;
-    operand  = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
+    operand  = load ? 33'(scaled_delayed_12) <<< 15 : energy_sum;
     distance = load ? 4'd15 - cfg.energy_baseline_shift : cfg.energy_baseline_shift;
     shifted  = operand >>> distance;
 
     energy_scaled_13   <= shifted;
-    energy_add_13      <= energy_sum + 34'(scaled_delayed_12);
-    energy_baseline_13 <= load ? 32'sd0 : shifted[31:0];
+    energy_add_13      <= energy_sum + 33'(scaled_delayed_12);
+    energy_baseline_13 <= load ? 18'sd0 : shifted[17:0];
     ready_13           <= !load;
     scaled_13          <= scaled_12;
   end
@@ -892,18 +894,18 @@ module pulse_channel
 
   // Stages 13 to 15: energy = clamp((sat18(e - eb) x G + 2^15) >>> 16), the product registered
   // in its multiplier
-  logic signed [32:0] height_difference;
+  logic signed [18:0] height_difference;
   logic signed [17:0] height_14;
   logic signed [35:0] energy_product;
   logic signed [19:0] energy_upper_15;
   logic [15:0]        energy_16;
   logic               ready_14, ready_15, ready_16;
 
-  assign height_difference = 33'(scaled_13) - 33'(energy_baseline_13);
+  assign height_difference = 19'(scaled_13) - 19'(energy_baseline_13);
 
   always_ff @(posedge clk) begin
-    if (height_difference[32:17] == {16{height_difference[32]}}) height_14 <= height_difference[17:0];
-    else                                                         height_14 <= height_difference[32] ? 18'sh20000 : 18'sh1FFFF;
+    if (height_difference[18] == height_difference[17]) height_14 <= height_difference[17:0];
+    else                                                 height_14 <= height_difference[18] ? 18'sh20000 : 18'sh1FFFF;
   end
 
   pulse_multiply u_energy_product (
