@@ -336,8 +336,8 @@ module pulse_channel
   // enable, so that the late hold decision only drives the enables. A stays within -2^15 x 2^kb
   // and 2^15 x 2^kb - 1, because the load is z x 2^kb and an update with q = A >>> kb and
   // A = q x 2^kb + r gives q x (2^kb - 1) + r + z[n - 16]. So A >>> kb always fits 16 bits, its
-  // sat16 never saturates, and b serves as S in the update.
-  logic [1:0][31:0] accumulator;
+  // sat16 never saturates, and b serves as S in the update. A fits 31 bits.
+  logic [1:0][30:0] accumulator;
   logic [1:0][15:0] baseline;
 
   // Fast filter registers, each read in the cycle after its write. An armed discriminator
@@ -353,9 +353,9 @@ module pulse_channel
 
   // Stage 1: restored sample, threshold compare parts, candidate accumulator, first difference
   logic signed [15:0] restored_2, restored_3;
-  logic signed [31:0] update_2;
-  logic signed [27:0] update_low_2;
-  logic [1:0]         update_high_shift_2;
+  logic signed [30:0] update_2;
+  logic signed [18:0] update_high_2;
+  logic [1:0]         update_low_shift_2;
   logic signed [16:0] rise_difference_2;
 
   function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
@@ -409,7 +409,7 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     logic signed [15:0] rise_tap;
-    logic signed [31:0] update;
+    logic signed [30:0] update;
 
     rise_tap          = rise_old_1 ? rise_read : 16'sd0;
     rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_tap);
@@ -417,14 +417,14 @@ module pulse_channel
     restored_3        <= restored_2;
 
     // The first sample loads z, which is taken as an update, shifted by zero, and shifted up to
-    // z x 2^kb below. The shift A >>> kb starts here with the two low bits of kb, to shorten
-    // stage 2.
-    update              = first[1] ? 32'(polar_copy_1)
-                                   : accumulator[update_lane_1] + 32'(restorer_tap_1)
-                                     - 32'($signed(baseline[shifted_lane_1]));
-    update_2            <= update;
-    update_low_2        <= 28'(update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]));
-    update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
+    // z x 2^kb below. The shift A >>> kb starts here with the two high bits of kb, which leaves
+    // stage 2 the 19 bits that can still reach b.
+    update             = first[1] ? 31'(polar_copy_1)
+                                  : accumulator[update_lane_1] + 31'(restorer_tap_1)
+                                    - 31'($signed(baseline[shifted_lane_1]));
+    update_2           <= update;
+    update_high_2      <= 19'(update >>> {first[1] ? 2'd0 : baseline_shift_odd[3:2], 2'd0});
+    update_low_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[1:0];
 
     fast_partial <= first[1] ? 21'sd0 : fast_sum + fast_rest;
     if (first[1])   limit_part_2 <= -23'($signed({1'b0, threshold_odd}));
@@ -506,7 +506,7 @@ module pulse_channel
   logic [11:0]        count_before;
 
   assign fast_value_2      = fast_partial + 21'(restored_2);
-  assign update_shift_2 = 16'(update_low_2 >>> {update_high_shift_2, 2'd0});
+  assign update_shift_2 = 16'(update_high_2 >>> update_low_shift_2);
 
   always_comb begin
     logic armed_before;
