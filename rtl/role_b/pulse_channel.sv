@@ -108,7 +108,7 @@ module pulse_channel
   // parity its chain of registers ends on.
   logic [9:0]         rise_odd, rise_even, gap_odd, gap_even;
   logic [4:0]         fast_odd;
-  logic [5:0]         fast_twice_odd, fast_twice_even;
+  logic [5:0]         fast_twice_odd, fast_span_even;
   logic [3:0]         fast_less_odd;  // kf - 1, so the tap tests look at the low bits of the age only
   logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
@@ -142,7 +142,7 @@ module pulse_channel
 
     rise_even       <= rise_odd;
     gap_even        <= gap_odd;
-    fast_twice_even <= fast_twice_odd;
+    fast_span_even  <= fast_twice_odd + 6'(cfd_delay_odd);
     fast_one_even   <= fast_odd == 5'd1;
     cfd_delay_even  <= cfd_delay_odd;
     pz_power        <= 16'(1) << pz_shift_odd;
@@ -151,7 +151,7 @@ module pulse_channel
     rise_gap      = 13'(rise_even) + 13'(gap_even);
     quiet_span    <= 12'(rise_gap + 13'd16);
     pile_limit    <= rise_gap + ~13'(cfg.energy_delay);
-    span_fast_odd <= 13'(fast_twice_even) + 13'(cfd_delay_even);
+    span_fast_odd <= 13'(fast_span_even);
 
     span_energy_even <= pile_limit;
     span_fast_even   <= span_fast_odd;
@@ -165,7 +165,6 @@ module pulse_channel
   // the short one. The hold in use covers the long gate from the latest time sample on.
   logic [5:0]  short_value;
   logic [7:0]  long_value;
-  logic [3:0]  cfd_delay_value;
   logic [5:0]  short_odd;
   logic [7:0]  long_odd, long_even;
   logic        short_one_even, long_one_even;
@@ -175,7 +174,6 @@ module pulse_channel
 
   assign short_value     = cfg.short_gate == '0 ? 6'd1 : cfg.short_gate;
   assign long_value      = less_than(13'(cfg.long_gate), 13'(short_value)) ? 8'(short_value) : cfg.long_gate;
-  assign cfd_delay_value = cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
   always_ff @(posedge clk) begin
     short_odd      <= short_value;
@@ -185,7 +183,7 @@ module pulse_channel
     long_one_even  <= long_odd == 8'd1;
     pre_odd        <= cfg.pre_gate;
     pre_inverse_odd <= ~cfg.pre_gate;
-    gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
+    gate_span_odd  <= 9'(long_even) + 9'(fast_span_even);
     hold_odd       <= cfg.baseline_hold;
     hold_even      <= less_than(13'(gate_span_odd), 13'(hold_odd)) ? hold_odd : 12'(gate_span_odd);
   end
