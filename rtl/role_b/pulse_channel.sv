@@ -247,12 +247,12 @@ module pulse_channel
 
   // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
   // before the start.
-  logic rise_old_1, far_young_1;
+  logic rise_old_0, far_young_1;
 
-  always_ff @(posedge clk) begin
-    rise_old_1  <= !first_now && (age_held[11:10] != '0 || !less_than(13'(age_held[9:0]), 13'(rise_value)));
+  assign rise_old_0 = !first_now && (age_held[11:10] != '0 || !less_than(13'(age_held[9:0]), 13'(rise_value)));
+
+  always_ff @(posedge clk)
     far_young_1 <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
-  end
 
   logic signed [15:0] polar_0;
 
@@ -312,14 +312,16 @@ module pulse_channel
     {restorer_tap_1, scaled_delayed_12} <= delay_read;
   end
 
-  // Rise delay line, z by k, 1,024 samples per channel in two EBRs
+  // Rise delay line, z by k, 1,024 samples per channel in two EBRs. A tap before the start is
+  // cleared by the synchronous reset of the EBR's read register, which costs no LUT.
   (* no_rw_check *)
   logic signed [15:0] rise_line [2048];
   logic signed [15:0] rise_read;
 
   always_ff @(posedge clk) begin
     if (stage[1]) rise_line[{lane[1], position_1}] <= polar_copy_1;
-    rise_read <= rise_line[{lane[0], rise_address}];
+    if (!rise_old_0) rise_read <= '0;
+    else             rise_read <= rise_line[{lane[0], rise_address}];
   end
 
   // Fault of each sample, carried along
@@ -406,11 +408,9 @@ module pulse_channel
   end
 
   always_ff @(posedge clk) begin
-    logic signed [15:0] rise_tap;
     logic signed [30:0] update;
 
-    rise_tap          = rise_old_1 ? rise_read : 16'sd0;
-    rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_tap);
+    rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_read);
     restored_2        <= restored_1;
     restored_3        <= restored_2;
 
@@ -430,17 +430,21 @@ module pulse_channel
     else            limit_part_2 <= 23'(fast_sum) + 23'(rest_half);
   end
 
-  // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs
+  // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs, with the taps before
+  // the start cleared in the read register like those of the rise line
   (* no_rw_check *)
   logic signed [16:0] gap_line [2048];
   logic signed [16:0] gap_read;
   logic [9:0]         gap_address;
+  logic               gap_old_1;
 
   assign gap_address = position_1 - gap_odd;
+  assign gap_old_1   = age_1[11:10] != '0 || !less_than(13'(age_1[9:0]), 13'(gap_odd));
 
   always_ff @(posedge clk) begin
     if (stage[2]) gap_line[{lane[2], position_2}] <= rise_difference_2;
-    gap_read <= gap_line[{lane[1], gap_address}];
+    if (!gap_old_1) gap_read <= '0;
+    else            gap_read <= gap_line[{lane[1], gap_address}];
   end
 
   // Fast filter delay line, 32 samples per channel in one EBR, read in stage 1. A word holds a
@@ -564,11 +568,10 @@ module pulse_channel
   end
 
   // Tap age tests of stage 2, a stage early
-  logic near_young_2, gap_old_2;
+  logic near_young_2;
 
   always_ff @(posedge clk) begin
     near_young_2 <= age_1[11:4] == '0 && age_1[3:0] < fast_less_odd;
-    gap_old_2    <= age_1[11:10] != '0 || !less_than(13'(age_1[9:0]), 13'(gap_odd));
   end
 
   assign fast_near = near_young_2  ? 16'sd0
@@ -596,10 +599,8 @@ module pulse_channel
 
   // Second difference
   logic signed [17:0] difference_2, difference_3;
-  logic signed [16:0] gap_tap;
 
-  assign gap_tap      = gap_old_2 ? gap_read : 17'sd0;
-  assign difference_2 = 18'(rise_difference_2) - 18'(gap_tap);
+  assign difference_2 = 18'(rise_difference_2) - 18'(gap_read);
 
   always_ff @(posedge clk) difference_3 <= difference_2;
 
