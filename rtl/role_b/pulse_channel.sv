@@ -848,45 +848,51 @@ module pulse_channel
 
   always_ff @(posedge clk) quiet <= {quiet[11:4], quiet_4};
 
-  // Stages 12 and 13: energy baseline B, shift and add, then the choice. A sample that loads B
-  // needs e x 2^kb2 and no B >>> kb2, so one right shifter serves both, and the load is formed as
-  // (e x 2^15) >>> (15 - kb2), which only drops zeros. B is loaded with e x 2^kb2 and updated
-  // like the input baseline, so it stays within -2^17 x 2^kb2 and 2^17 x 2^kb2 - 1. That fits 33
-  // bits, and eb = B >>> kb2 fits the 18 bits of e.
-  logic signed [32:0] energy_sum, energy_sum_held, energy_scaled_13, energy_add_13;
+  // Stages 12 and 13: energy baseline B, kept as its quotient q = B >>> kb2 and remainder r, so
+  // that B = q x 2^kb2 + r with r below 2^kb2. An update B + e[n - 16] - q is q x 2^kb2 + t with
+  // t = r + e[n - 16] - q, so stage 12 forms t, and stage 13 adds t >>> kb2 to q and keeps the
+  // low kb2 bits of t as r. A load is q = e[n - 16] and r = 0, and eb is q itself, so neither
+  // needs a shifter of the whole of B. B stays within -2^17 x 2^kb2 and 2^17 x 2^kb2 - 1, like
+  // the input baseline, so q fits the 18 bits of e, and t lies within -2^18 and 2^18 + 2^15.
+  logic signed [17:0] energy_quotient, energy_quotient_held, energy_input_13;
+  logic [14:0]        energy_remainder, energy_remainder_held;
+  logic signed [19:0] energy_step_13;
   logic               energy_loaded, energy_loaded_held;
   logic signed [17:0] energy_baseline_13;
   logic               ready_13;
   logic signed [17:0] scaled_13;
+  logic [3:0]         energy_shift_13;
+  logic [14:0]        remainder_mask_13;
 
   always_ff @(posedge clk) begin
-    logic               load;
-    logic signed [32:0] operand, shifted;
-    logic [3:0]         distance;
+    logic load;
 
-    load     = first[12] || !energy_loaded;
-    operand  = load ? 33'(scaled_delayed_12) <<< 15 : energy_sum;
-    distance = load ? 4'd15 - cfg.energy_baseline_shift : cfg.energy_baseline_shift;
-    shifted  = operand >>> distance;
+    load = first[12] || !energy_loaded;
 
-    energy_scaled_13   <= shifted;
-    energy_add_13      <= energy_sum + 33'(scaled_delayed_12);
-    energy_baseline_13 <= load ? 18'sd0 : shifted[17:0];
+    energy_step_13     <= 20'(energy_remainder) + 20'(scaled_delayed_12) - 20'(energy_quotient);
+    energy_input_13    <= scaled_delayed_12;
+    energy_baseline_13 <= load ? 18'sd0 : energy_quotient;
     ready_13           <= !load;
     scaled_13          <= scaled_12;
+    energy_shift_13    <= cfg.energy_baseline_shift;
+    remainder_mask_13  <= 15'((16'd1 << cfg.energy_baseline_shift) - 16'd1);
   end
 
   always_ff @(posedge clk) begin
-    energy_sum_held    <= energy_sum;
-    energy_loaded_held <= energy_loaded;
-    energy_sum         <= energy_sum_held;
-    energy_loaded      <= energy_loaded_held && !first[13];
+    energy_quotient_held  <= energy_quotient;
+    energy_remainder_held <= energy_remainder;
+    energy_loaded_held    <= energy_loaded;
+    energy_quotient       <= energy_quotient_held;
+    energy_remainder      <= energy_remainder_held;
+    energy_loaded         <= energy_loaded_held && !first[13];
     if (quiet[12]) begin
       if (first[13] || !energy_loaded_held) begin
-        energy_sum    <= energy_scaled_13;
-        energy_loaded <= 1'b1;
+        energy_quotient  <= energy_input_13;
+        energy_remainder <= '0;
+        energy_loaded    <= 1'b1;
       end else begin
-        energy_sum <= energy_add_13 - energy_scaled_13;
+        energy_quotient  <= energy_quotient_held + 18'(energy_step_13 >>> energy_shift_13);
+        energy_remainder <= 15'(energy_step_13) & remainder_mask_13;
       end
     end
   end
