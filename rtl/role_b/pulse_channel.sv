@@ -850,32 +850,35 @@ module pulse_channel
 
   // Stages 12 and 13: energy baseline B, kept as its quotient q = B >>> kb2 and remainder r, so
   // that B = q x 2^kb2 + r with r below 2^kb2. An update B + e[n - 16] - q is q x 2^kb2 + t with
-  // t = r + e[n - 16] - q, so stage 12 forms t, and stage 13 adds t >>> kb2 to q and keeps the
-  // low kb2 bits of t as r. A load is q = e[n - 16] and r = 0, and eb is q itself, so neither
-  // needs a shifter of the whole of B. B stays within -2^17 x 2^kb2 and 2^17 x 2^kb2 - 1, like
-  // the input baseline, so q fits the 18 bits of e, and t lies within -2^18 and 2^18 + 2^15.
+  // t = r + e[n - 16] - q, so stage 12 forms t, keeps its low kb2 bits as the new r and shifts it
+  // by the high bits of kb2, and stage 13 ends the shift and adds t >>> kb2 to q. A load is
+  // q = e[n - 16] and r = 0, and eb is q itself, so neither needs a shifter of the whole of B.
+  // B stays within -2^17 x 2^kb2 and 2^17 x 2^kb2 - 1, like the input baseline, so q fits the
+  // 18 bits of e, and t lies within -2^18 and 2^18 + 2^15.
   logic signed [17:0] energy_quotient, energy_quotient_held, energy_input_13;
   logic [14:0]        energy_remainder, energy_remainder_held;
   logic signed [19:0] energy_step_13;
+  logic [14:0]        energy_rest_13;
   logic               energy_loaded, energy_loaded_held;
   logic signed [17:0] energy_baseline_13;
   logic               ready_13;
   logic signed [17:0] scaled_13;
-  logic [3:0]         energy_shift_13;
-  logic [14:0]        remainder_mask_13;
+  logic [1:0]         energy_shift_13;
 
   always_ff @(posedge clk) begin
-    logic load;
+    logic               load;
+    logic signed [19:0] step;
 
     load = first[12] || !energy_loaded;
+    step = 20'(energy_remainder) + 20'(scaled_delayed_12) - 20'(energy_quotient);
 
-    energy_step_13     <= 20'(energy_remainder) + 20'(scaled_delayed_12) - 20'(energy_quotient);
+    energy_step_13     <= step >>> {cfg.energy_baseline_shift[3:2], 2'd0};
+    energy_rest_13     <= 15'(step) & 15'((16'd1 << cfg.energy_baseline_shift) - 16'd1);
     energy_input_13    <= scaled_delayed_12;
     energy_baseline_13 <= load ? 18'sd0 : energy_quotient;
     ready_13           <= !load;
     scaled_13          <= scaled_12;
-    energy_shift_13    <= cfg.energy_baseline_shift;
-    remainder_mask_13  <= 15'((16'd1 << cfg.energy_baseline_shift) - 16'd1);
+    energy_shift_13    <= cfg.energy_baseline_shift[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -892,7 +895,7 @@ module pulse_channel
         energy_loaded    <= 1'b1;
       end else begin
         energy_quotient  <= energy_quotient_held + 18'(energy_step_13 >>> energy_shift_13);
-        energy_remainder <= 15'(energy_step_13) & remainder_mask_13;
+        energy_remainder <= energy_rest_13;
       end
     end
   end
