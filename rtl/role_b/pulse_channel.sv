@@ -117,7 +117,7 @@ module pulse_channel
   logic signed [12:0] pile_limit, span_fast_odd, span_energy_even, span_fast_even, span_back;
   logic [10:0]        search_length;
 
-  // Clipped k and kf of the even stages, also read by the tap tests of stage 0
+  // Clipped k and kf of the even stages, kf also read by a tap test of stage 0
   logic [9:0] rise_value;
   logic [4:0] fast_value;
   logic [3:0] fast_less_value;
@@ -246,13 +246,18 @@ module pulse_channel
   always_ff @(posedge clk) rise_address <= position - rise_odd;
 
   // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
-  // before the start.
-  logic rise_old_0, far_young_1;
+  // before the start. The tests of the rise and gap taps drive the synchronous resets of their
+  // EBRs' read registers, whose setup is long, so they come from registers: the rise test from
+  // the age that age_held takes next, a cycle ahead, and the gap test from stage 0.
+  logic rise_young_0, rise_clear_0, gap_young_1, far_young_1;
 
-  assign rise_old_0 = !first_now && (age_held[11:10] != '0 || !less_than(13'(age_held[9:0]), 13'(rise_value)));
+  assign rise_clear_0 = first_now || rise_young_0;
 
-  always_ff @(posedge clk)
-    far_young_1 <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
+  always_ff @(posedge clk) begin
+    rise_young_0 <= age[11:10] == '0 && less_than(13'(age[9:0]), 13'(rise_odd));
+    gap_young_1  <= first_now || (age_held[11:10] == '0 && less_than(13'(age_held[9:0]), 13'(gap_even)));
+    far_young_1  <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
+  end
 
   logic signed [15:0] polar_0;
 
@@ -320,8 +325,8 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     if (stage[1]) rise_line[{lane[1], position_1}] <= polar_copy_1;
-    if (!rise_old_0) rise_read <= '0;
-    else             rise_read <= rise_line[{lane[0], rise_address}];
+    if (rise_clear_0) rise_read <= '0;
+    else              rise_read <= rise_line[{lane[0], rise_address}];
   end
 
   // Fault of each sample, carried along
@@ -436,15 +441,13 @@ module pulse_channel
   logic signed [16:0] gap_line [2048];
   logic signed [16:0] gap_read;
   logic [9:0]         gap_address;
-  logic               gap_old_1;
 
   assign gap_address = position_1 - gap_odd;
-  assign gap_old_1   = age_1[11:10] != '0 || !less_than(13'(age_1[9:0]), 13'(gap_odd));
 
   always_ff @(posedge clk) begin
     if (stage[2]) gap_line[{lane[2], position_2}] <= rise_difference_2;
-    if (!gap_old_1) gap_read <= '0;
-    else            gap_read <= gap_line[{lane[1], gap_address}];
+    if (gap_young_1) gap_read <= '0;
+    else             gap_read <= gap_line[{lane[1], gap_address}];
   end
 
   // Fast filter delay line, 32 samples per channel in one EBR, read in stage 1. A word holds a
