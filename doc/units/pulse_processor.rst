@@ -312,11 +312,11 @@ in stage 2 and should drive only the enables, as it did in the single channel.
      - Stages
      - Closure
      - Per channel
-   * - input baseline *A*, with *S* = *A* >>> *kb* and *b* = sat16(*S*)
-     - 32
+   * - input baseline *A*, with *b* = *A* >>> *kb*
+     - 31, 16
      - 1 and 2
-     - *A* + *z*\[*n* - 16] - *S* and its shift by the low two bits of *kb* in stage 1, the
-       rest of the shift and the saturation in stage 2, then the hold enables the registers
+     - *A* + *z*\[*n* - 16] - *b* and its shift by the high two bits of *kb* in stage 1, the
+       rest of the shift in stage 2, then the hold enables the registers
      - one set each, with enables, selected by the channel bit in stage 1
    * - fast filter *f* and discriminator with hold
      - 21, 1, 12
@@ -335,10 +335,11 @@ in stage 2 and should drive only the enables, as it did in the single channel.
      - 7
      - *r* formed in stages 4 to 6 by the multipliers, one add
      - rotating
-   * - energy baseline *B*
-     - 34
+   * - energy baseline *B*, as *q* = *B* >>> *kb2* and the remainder *r*
+     - 18, 15
      - 12 and 13
-     - shift and add in stage 12, the choice in stage 13
+     - *t* = *r* + *e*\[*n* - 16] - *q*, its low *kb2* bits and its shift by the high two bits
+       of *kb2* in stage 12, the rest of the shift, the add to *q* and the choice in stage 13
      - rotating
    * - position, age, samples since the last arming
      - 10, 12, 12
@@ -348,18 +349,27 @@ in stage 2 and should drive only the enables, as it did in the single channel.
 
 The input baseline and the discriminator form one loop, which the loop list does not show on
 its own: the hold of sample *n* depends on *f*\[*n*], which depends on *u*\[*n*] and so on
-*A*. We therefore form the updated *A*, *S* and *b* before the hold is known, and the hold only
+*A*. We therefore form the updated *A* and *b* before the hold is known, and the hold only
 enables their registers at the end of stage 2, in time for stage 1 of the next sample. The
 restored sample *u*\[*n*] = sat16(*z*\[*n*] - *b*) is formed in stage 1. *z* - *b* is formed with
 the *b* of both channels and chosen after the subtraction, because the channel bit has many loads
 and would otherwise arrive last.
+
+The equations saturate *b*, but *A* >>> *kb* never leaves the 16-bit range, so the RTL keeps
+*b* as the shift itself and uses it in the update in place of a 32-bit *S*. The load sets *A* =
+*z*\[0] x 2\ :sup:`kb`, and an update with *q* = *A* >>> *kb* and *A* = *q* x 2\ :sup:`kb` + *r*
+gives *q* (2\ :sup:`kb` - 1) + *r* + *z*\[*n* - 16]. So *A* stays within -2\ :sup:`15` x
+2\ :sup:`kb` and 2\ :sup:`15` x 2\ :sup:`kb` - 1, which also fits 31 bits. For example, with
+*kb* = 3 and *A* = 262,143 (*q* = 32,767, *r* = 7), an update with *z* = 32,767 gives 262,143
+again. Only 19 bits of the shift by the high two bits of *kb* can still reach *b*, so stage 1
+shifts by those and stage 2 by the low two.
 
 Only one threshold compare is needed per sample: an armed discriminator compares *f*\[*n*] with *T*
 and a disarmed one with *T* >>> 1. Stage 1 knows the armed state, so it registers the part of
 *f*\[*n*] that comes from the older taps less the limit that applies (less *T* for a first
 sample). Stage 2 adds *u*\[*n*] from a register of its own and takes the sign. Everything else the
 hold needs (the armed state, the hold count, *n* >= 16, a zero threshold and the fault) is also
-known in stage 1, so the enables of *A*, *S* and *b* come from two registered cases, one taken
+known in stage 1, so the enables of *A* and *b* come from two registered cases, one taken
 whatever the sign and one taken when the sign says below. For example, with *T* = 500 an armed
 channel with older taps summing to 900 registers 400, and a *u*\[*n*] of -450 gives -50, so the
 sample is below *T*, does not arm, and updates the baseline if the hold count is zero. The compare
@@ -367,8 +377,8 @@ takes the sign of a sum formed without the 21-bit wrap of *f*, so it equals the 
 whenever *f* does not wrap, which holds for settings constant since the start.
 
 The first sample does not need a second barrel shifter for its load *A* = *z*\[0] x
-2\ :sup:`kb`. It loads *A* = *z*\[0], takes *S* and *b* from it with a shift of zero, and then
-shifts *A* left by one place per cycle, *kb* times. *S* and *b* are all that samples 1 to 15
+2\ :sup:`kb`. It loads *A* = *z*\[0], takes *b* from it with a shift of zero, and then
+shifts *A* left by one place per cycle, *kb* times. *b* is all that samples 1 to 15
 use, and *A* itself is next read by the update of sample 16, more than 30 cycles later. Each
 channel has its own *A* and its own shift count, so the shifts go on in the other channel's
 cycles as well. The *kb* used for these shifts is the one in force at the first sample's
@@ -407,7 +417,11 @@ delay of *u* for the gate sums (see Charge sums). Each read address is formed in
 its tap, so the EBR's read register takes the place of the address register that the distributed
 RAM needed. The rise line's address is formed a cycle ahead from the rotating position
 (position less *k*). A first sample reads at a stale address, which does not matter, because its
-tap lies before the start and reads zero.
+tap lies before the start and reads zero. The rise and gap taps before the start are cleared by
+the synchronous reset of their EBRs' read registers, which takes the masks out of the fabric.
+That reset has a long setup, so both tests come from registers: the rise test is formed a cycle
+ahead from the age register that the held age takes next, and only the first-sample term is added
+in its cycle.
 
 For a RAM whose read may meet a write on one word, Yosys adds a compare of the two addresses and a
 bypass of the written word, which costs LUTs and lies on the read path. None of the lines needs it.
@@ -433,8 +447,13 @@ high 9, because stage 4 already holds the other channel. *p* x 2\ :sup:`F` is fo
 multipliers on the two halves of *p*, so a pair uses six multipliers where one channel used five.
 The divider of a crossing needs -*c*\[*n* - 1] and *c*\[*n*] - *c*\[*n* - 1], which the datapath
 forms once for both channels from *c* and the value of *c* two cycles before. The energy baseline
-needs *B* >>> *kb2* for an update and *e* x 2\ :sup:`kb2` for a load, never both for one sample, so
-one right shifter forms both, the load as (*e* x 2\ :sup:`15`) >>> (15 - *kb2*). The energy scale
+is kept as the quotient *q* = *B* >>> *kb2*, which is *eb*, and the remainder *r* = *B* - *q* x
+2\ :sup:`kb2`. An update *B* + *e*\[*n* - 16] - *q* equals *q* x 2\ :sup:`kb2` + *t* with *t* =
+*r* + *e*\[*n* - 16] - *q*, so *q* gains *t* >>> *kb2* and *r* becomes the low *kb2* bits of *t*,
+and a load is *q* = *e*\[*n* - 16] with *r* = 0. No shifter of the whole 34-bit *B* is needed.
+*B* is bounded like *A*, within -2\ :sup:`17` x 2\ :sup:`kb2` and 2\ :sup:`17` x 2\ :sup:`kb2`
+- 1, so *q* fits 18 bits, *t* lies within -2\ :sup:`18` and 2\ :sup:`18` + 2\ :sup:`15`, and
+*e* - *eb* is taken in 19 bits. The energy scale
 shift takes stages 8 to 10, and the energy of every sample, with its *eb* and whether *B* was
 loaded, is ready in stage 16. Each shift stage keeps only the bits that can still reach *e* (33,
 then 21, then 18 of the 52) and checks the bits it drops against the sign of *s*, so sat18 is
@@ -446,10 +465,6 @@ it. Each of these three rewrites was checked against the expression it replaces 
 miter over all inputs (the rounding over the products that 18-bit heights and 16-bit gains can
 give), and each miter reported a difference once one of its terms was changed by a bit. The miters
 are not part of the test suite, where the unit testbench covers the same logic against the model.
-The saturation of *b* in stage 2 is tested the same way: it checks the bits that the shift will
-drop on the unshifted value, in four groups of four, so that the test runs beside the shift
-rather than after it. Its miter against sat16 of the shifted value passed, and failed once one
-group's bound was changed.
 
 Every product of the role is registered inside its MULT18X18D, in the output register and, where
 the datapath held the product for one more stage, in the pipeline register. The cycle of every
@@ -645,9 +660,10 @@ hands the entry over waits ten stages after the completion, so both charges are 
 mover reads them. A hit closed by a fault reads both charges as zero, and a hit completed before
 the fault keeps them, because its gates ended before it completed.
 
-The datapath also forms the hold in use *H'* = max(*H*, *Ll* + 2 *kf* + *D*) from the clipped
-settings in two register steps, and the gate rule's pile-up mark from the number of samples since
-the arming before the last one, which a second saturating counter keeps beside the samples since
+The datapath also forms the hold in use *H'* = max(*H*, *Ll* + 2 *kf* + *D*) in four register
+steps, adding the registered *Ll* to the registered 2 *kf* + *D* so that the settings select stays
+off the path. It forms the gate rule's pile-up mark from the number of samples since the arming
+before the last one, which a second saturating counter keeps beside the samples since
 the last arming. At an arming sample that count is the distance *a* - *p* to the previous arming,
 and at a crossing sample *n* it is *n* - *p*. A time sample at *a* is marked when *a* - *p* <=
 *Ll* - 1, and one at *n* - 1 when *n* - *p* <= *Ll*. The clock-loss span's gate term compares the
@@ -1170,6 +1186,61 @@ and counts written as plain logic instead of carry chains, the merge's head keys
 a rise line address without a first-sample choice brought the role to 16,573, 16,894 and 6,901
 LUT sites (88.9%, 88.2% and 81.7%), with the reserve that the floorplan kept for this change
 retired. Flip-flops, EBRs and multipliers fit every region. The steps are in ``runs/ooc_units``.
+
+The static placer still did not legalise image B, so we then took LUT sites out of the pair
+datapaths without changing anything seen at their ports. The ranges of *b* and *B* are bounded
+as described above, the taps before the start are cleared by the EBRs, and the hold in use and
+the energy baseline need fewer adders and shifters. The role's netlist (``make synth-b``, a CCU2C
+counted as two LUT sites and a DPR16X4 as six) went from 37,626 to 36,001 LUT sites and from
+31,495 to 30,615 flip-flops, with the EBRs and multipliers unchanged. Packed with the shell,
+image B needs 63,254 LUT sites against 64,855. The cells named in the pair datapaths are counted
+apart from ``pulse_hits`` and ``pulse_charge``, but the names of cells at their boundary move
+between the two from one synthesis to the next, so the role's total is the figure to compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Role LUT sites
+     - Named in the pair datapaths
+   * - before, commit 2d879c3
+     - 37,626
+     - 21,355
+   * - *b* as the shift of *A* itself, without sat16 and a 32-bit *S*
+     - 37,044
+     - 20,797
+   * - *B* in 33 bits and *eb* in 18
+     - 36,838
+     - 20,540
+   * - *A* shifted by the high bits of *kb* first, *A* in 31 bits
+     - 36,647
+     - 20,437
+   * - hold in use from the registered 2 *kf* + *D* and *Ll*
+     - 36,544
+     - 20,265
+   * - rise and gap taps before the start cleared by the EBR read reset
+     - 36,253
+     - 19,802
+   * - *B* as quotient and remainder
+     - 36,046
+     - 19,527
+   * - the step of *B* shifted over both stages
+     - 36,014
+     - 19,567
+   * - reset tests of the rise and gap taps from registers
+     - 36,001
+     - 19,653
+
+The whole role alone (``python3 flow/ooc.py dgtz_role``) reached 102.9, 101.8 and 102.9 MHz on
+seeds 1 to 3 before these changes and 103.7, 92.3 and 99.0 MHz after them, so seed 2 now misses
+by 9.5 MHz more. Its worst path runs inside ``pulse_hits``, from the divider's state to the
+enable of its remainder, with 9.72 ns of its 10.84 ns in routing and 6.15 ns on a single net
+that spans three tiles. The worst paths of seeds 1 and 3 are the opening decision of
+``pulse_hits`` into its entry memory and the merge's write register, also mostly routing. No
+changed datapath path is the worst on any seed. With the EBR reset but the tests still formed in
+their own cycle, seeds 2 and 3 ended on the settings select through the clipped *k* and its
+compare into the rise line's reset (setup 0.45 ns), which is why those tests now come from
+registers.
 
 Event-list merge
 ^^^^^^^^^^^^^^^^

@@ -1358,3 +1358,40 @@ The unit bench (`tb/unit/role_b/run`, 27 of 27 including `waiting_16`), its case
 `flow/lint.sh verilator b` and `flow/lint.sh icarus b` passed on every commit above. The shell
 digest was `ad4387de` in every build. Not run: the placed full-device build of image B, `make
 pack-b` and the top-level testbench.
+
+## Image B pair datapaths in fewer LUT sites
+
+The static placer legalises image B only with about 1,000 to 1,700 fewer logic cells on the
+device, so the pair datapaths (`pulse_channel` without `pulse_hits` and `pulse_charge`) were
+narrowed where a range is bounded, and their tap masks moved into the EBRs' read resets. Every
+change keeps the ports bit and cycle exact. Sites are counted from `build/synth/role_b.json`
+(LUT4 + 2 x CCU2C + 6 x DPR16X4), the device figure from `make pack-b`.
+
+| Build | Role LUT sites | Role FF | Image B TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| commit 2d879c3 | 37,626 | 31,495 | 64,855 | 102.9 | 101.8 | 102.9 |
+| EBR read reset, tests in their own cycle, commit c2bacc1 | 36,253 | not counted | not packed | 97.8 | 105.5 | 96.1 |
+| commit 237a671 | 36,001 | 30,615 | 63,254 | 103.7 | 92.3 | 99.0 |
+
+```
+FAIL ooc dgtz_role_role_b_head seed 2: clk 101.8 of 107 MHz, 39624 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_role_b_cut seed 2: clk 92.3 of 107 MHz, 38031 logic cells, nextpnr exit 1
+Info:    routing  6.15  6.55 Net g_channel[10].u_channel.u_hits.g_channel[1].divide[1] (68,63) -> (69,61)
+Info: 1.12 ns logic, 9.72 ns routing
+PACK: fits: TRELLIS_COMB 63254/83640, TRELLIS_FF 51576/83640, DP16KD 159/208, MULT18X18D 96/156
+```
+
+The EBR read reset first took its test straight from the settings select, and on seeds 2 and 3
+the worst path ran from `settings_odd` through the clipped *k* and the age compare into the rise
+line's `RSTB` (setup 0.45 ns). Both reset tests now come from registers. On the last build no
+datapath path is the worst on any seed: seed 2 ends inside `pulse_hits` (divider state into the
+remainder's enable, 6.15 ns on a net of three tiles), seed 1 on its opening decision into the
+entry memory, seed 3 on the merge's write register. Seed 2 is 9.5 MHz below its figure before,
+so the rule that the slowest seed may lose at most 1 MHz is not met by this build.
+
+The unit bench (29 of 29, and `sync`, `fault16` and `first_crossing` alone),
+`tb/unit/role_b/settings`, the checks `top-b-short`, `top-b-r5`, `top-b-settings`, `top-b-gates`
+and `pack-b`, and the netlist smoke case of image B (`tb/netlist/run b`) passed on commit
+237a671, and the unit bench on every commit before it. Not run: the region check, the placed
+full-device build of image B and any equivalence proof of the narrowed loops, whose bounds hold
+only over a run and are argued in the implementation notes.
