@@ -1237,7 +1237,9 @@ by 9.5 MHz more. Its worst path runs inside ``pulse_hits``, from the divider's s
 enable of its remainder, with 9.72 ns of its 10.84 ns in routing and 6.15 ns on a single net
 that spans three tiles. The worst paths of seeds 1 and 3 are the opening decision of
 ``pulse_hits`` into its entry memory and the merge's write register, also mostly routing. No
-changed datapath path is the worst on any seed. With the EBR reset but the tests still formed in
+changed datapath path is the worst on any seed. On seeds 4 and 5 the role reached 80.6 and
+100.4 MHz before and 94.1 and 94.6 MHz after, so the figures move by several MHz with the
+placement alone. With the EBR reset but the tests still formed in
 their own cycle, seeds 2 and 3 ended on the settings select through the clipped *k* and its
 compare into the rise line's reset (setup 0.45 ns), which is why those tests now come from
 registers.

@@ -1387,7 +1387,10 @@ line's `RSTB` (setup 0.45 ns). Both reset tests now come from registers. On the 
 datapath path is the worst on any seed: seed 2 ends inside `pulse_hits` (divider state into the
 remainder's enable, 6.15 ns on a net of three tiles), seed 1 on its opening decision into the
 entry memory, seed 3 on the merge's write register. Seed 2 is 9.5 MHz below its figure before,
-so the rule that the slowest seed may lose at most 1 MHz is not met by this build.
+so the rule that the slowest seed may lose at most 1 MHz is not met by this build. Seeds 4 and 5
+were run as well to see the spread: commit 2d879c3 reached 80.6 and 100.4 MHz, its seed 4 on the
+settings select into the old shifter of *B* (`energy_baseline_13`, 11.11 ns of routing), and
+commit 237a671 reached 94.1 and 94.6 MHz, both on `pulse_charge` into `pulse_hits`.
 
 The unit bench (29 of 29, and `sync`, `fault16` and `first_crossing` alone),
 `tb/unit/role_b/settings`, the checks `top-b-short`, `top-b-r5`, `top-b-settings`, `top-b-gates`
