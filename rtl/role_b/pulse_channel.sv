@@ -108,7 +108,7 @@ module pulse_channel
   // parity its chain of registers ends on.
   logic [9:0]         rise_odd, rise_even, gap_odd, gap_even;
   logic [4:0]         fast_odd;
-  logic [5:0]         fast_twice_odd, fast_twice_even;
+  logic [5:0]         fast_twice_odd, fast_span_even;
   logic [3:0]         fast_less_odd;  // kf - 1, so the tap tests look at the low bits of the age only
   logic               fast_one_odd, fast_one_even;
   logic [3:0]         cfd_delay_odd, cfd_delay_even;
@@ -117,7 +117,7 @@ module pulse_channel
   logic signed [12:0] pile_limit, span_fast_odd, span_energy_even, span_fast_even, span_back;
   logic [10:0]        search_length;
 
-  // Clipped k and kf of the even stages, also read by the tap tests of stage 0
+  // Clipped k and kf of the even stages, kf also read by a tap test of stage 0
   logic [9:0] rise_value;
   logic [4:0] fast_value;
   logic [3:0] fast_less_value;
@@ -142,7 +142,7 @@ module pulse_channel
 
     rise_even       <= rise_odd;
     gap_even        <= gap_odd;
-    fast_twice_even <= fast_twice_odd;
+    fast_span_even  <= fast_twice_odd + 6'(cfd_delay_odd);
     fast_one_even   <= fast_odd == 5'd1;
     cfd_delay_even  <= cfd_delay_odd;
     pz_power        <= 16'(1) << pz_shift_odd;
@@ -151,7 +151,7 @@ module pulse_channel
     rise_gap      = 13'(rise_even) + 13'(gap_even);
     quiet_span    <= 12'(rise_gap + 13'd16);
     pile_limit    <= rise_gap + ~13'(cfg.energy_delay);
-    span_fast_odd <= 13'(fast_twice_even) + 13'(cfd_delay_even);
+    span_fast_odd <= 13'(fast_span_even);
 
     span_energy_even <= pile_limit;
     span_fast_even   <= span_fast_odd;
@@ -165,7 +165,6 @@ module pulse_channel
   // the short one. The hold in use covers the long gate from the latest time sample on.
   logic [5:0]  short_value;
   logic [7:0]  long_value;
-  logic [3:0]  cfd_delay_value;
   logic [5:0]  short_odd;
   logic [7:0]  long_odd, long_even;
   logic        short_one_even, long_one_even;
@@ -175,7 +174,6 @@ module pulse_channel
 
   assign short_value     = cfg.short_gate == '0 ? 6'd1 : cfg.short_gate;
   assign long_value      = less_than(13'(cfg.long_gate), 13'(short_value)) ? 8'(short_value) : cfg.long_gate;
-  assign cfd_delay_value = cfg.cfd_delay == '0 ? 4'd1 : cfg.cfd_delay;
 
   always_ff @(posedge clk) begin
     short_odd      <= short_value;
@@ -185,7 +183,7 @@ module pulse_channel
     long_one_even  <= long_odd == 8'd1;
     pre_odd        <= cfg.pre_gate;
     pre_inverse_odd <= ~cfg.pre_gate;
-    gate_span_odd  <= 9'(long_value) + 9'({fast_value, 1'b0}) + 9'(cfd_delay_value);
+    gate_span_odd  <= 9'(long_even) + 9'(fast_span_even);
     hold_odd       <= cfg.baseline_hold;
     hold_even      <= less_than(13'(gate_span_odd), 13'(hold_odd)) ? hold_odd : 12'(gate_span_odd);
   end
@@ -248,12 +246,17 @@ module pulse_channel
   always_ff @(posedge clk) rise_address <= position - rise_odd;
 
   // Tap age tests of stage 1, a stage early. A first sample has age 0, which every tap reads as
-  // before the start.
-  logic rise_old_1, far_young_1;
+  // before the start. The tests of the rise and gap taps drive the synchronous resets of their
+  // EBRs' read registers, whose setup is long, so they come from registers: the rise test from
+  // the age that age_held takes next, a cycle ahead, and the gap test from stage 0.
+  logic rise_young_0, rise_clear_0, gap_young_1, far_young_1;
+
+  assign rise_clear_0 = first_now || rise_young_0;
 
   always_ff @(posedge clk) begin
-    rise_old_1  <= !first_now && (age_held[11:10] != '0 || !less_than(13'(age_held[9:0]), 13'(rise_value)));
-    far_young_1 <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
+    rise_young_0 <= age[11:10] == '0 && less_than(13'(age[9:0]), 13'(rise_odd));
+    gap_young_1  <= first_now || (age_held[11:10] == '0 && less_than(13'(age_held[9:0]), 13'(gap_even)));
+    far_young_1  <= first_now || (age_held[11:5] == '0 && less_than(13'(age_held[4:0]), 13'({fast_less_value, 1'b1})));
   end
 
   logic signed [15:0] polar_0;
@@ -314,14 +317,16 @@ module pulse_channel
     {restorer_tap_1, scaled_delayed_12} <= delay_read;
   end
 
-  // Rise delay line, z by k, 1,024 samples per channel in two EBRs
+  // Rise delay line, z by k, 1,024 samples per channel in two EBRs. A tap before the start is
+  // cleared by the synchronous reset of the EBR's read register, which costs no LUT.
   (* no_rw_check *)
   logic signed [15:0] rise_line [2048];
   logic signed [15:0] rise_read;
 
   always_ff @(posedge clk) begin
     if (stage[1]) rise_line[{lane[1], position_1}] <= polar_copy_1;
-    rise_read <= rise_line[{lane[0], rise_address}];
+    if (rise_clear_0) rise_read <= '0;
+    else              rise_read <= rise_line[{lane[0], rise_address}];
   end
 
   // Fault of each sample, carried along
@@ -332,9 +337,12 @@ module pulse_channel
 
   always_ff @(posedge clk) fault_q <= fault[STAGES-2:0];
 
-  // Input baseline loop registers: accumulator A, its shift S = A >>> kb and b = sat16(S), one
-  // set per channel with an enable, so that the late hold decision only drives the enables
-  logic [1:0][31:0] accumulator, baseline_shifted;
+  // Input baseline loop registers: accumulator A and b = A >>> kb, one set per channel with an
+  // enable, so that the late hold decision only drives the enables. A stays within -2^15 x 2^kb
+  // and 2^15 x 2^kb - 1, because the load is z x 2^kb and an update with q = A >>> kb and
+  // A = q x 2^kb + r gives q x (2^kb - 1) + r + z[n - 16]. So A >>> kb always fits 16 bits, its
+  // sat16 never saturates, and b serves as S in the update. A fits 31 bits.
+  logic [1:0][30:0] accumulator;
   logic [1:0][15:0] baseline;
 
   // Fast filter registers, each read in the cycle after its write. An armed discriminator
@@ -350,8 +358,9 @@ module pulse_channel
 
   // Stage 1: restored sample, threshold compare parts, candidate accumulator, first difference
   logic signed [15:0] restored_2, restored_3;
-  logic signed [31:0] update_2, update_low_2;
-  logic [1:0]         update_high_shift_2;
+  logic signed [30:0] update_2;
+  logic signed [18:0] update_high_2;
+  logic [1:0]         update_low_shift_2;
   logic signed [16:0] rise_difference_2;
 
   function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
@@ -388,7 +397,7 @@ module pulse_channel
   end
 
   // The channel bit of stage 1 has two copies of its own for the operand selects of the update,
-  // one for A and one for S. The copies have resets only so that synthesis does not merge them
+  // one for A and one for b. The copies have resets only so that synthesis does not merge them
   // with lane, and unequal reset values so that it does not merge them with each other. No
   // sample is in stage 1 in the cycle after a reset, so the value there does not matter.
   logic update_lane_1, shifted_lane_1;
@@ -404,22 +413,21 @@ module pulse_channel
   end
 
   always_ff @(posedge clk) begin
-    logic signed [15:0] rise_tap;
-    logic signed [31:0] update;
+    logic signed [30:0] update;
 
-    rise_tap          = rise_old_1 ? rise_read : 16'sd0;
-    rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_tap);
+    rise_difference_2 <= 17'(polar_copy_1) - 17'(rise_read);
     restored_2        <= restored_1;
     restored_3        <= restored_2;
 
     // The first sample loads z, which is taken as an update, shifted by zero, and shifted up to
-    // z x 2^kb below. The shift A >>> kb starts here with the two low bits of kb, to shorten
-    // stage 2.
-    update              = first[1] ? 32'(polar_copy_1)
-                                   : accumulator[update_lane_1] + 32'(restorer_tap_1) - baseline_shifted[shifted_lane_1];
-    update_2            <= update;
-    update_low_2        <= update >>> (first[1] ? 2'd0 : baseline_shift_odd[1:0]);
-    update_high_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[3:2];
+    // z x 2^kb below. The shift A >>> kb starts here with the two high bits of kb, which leaves
+    // stage 2 the 19 bits that can still reach b.
+    update             = first[1] ? 31'(polar_copy_1)
+                                  : accumulator[update_lane_1] + 31'(restorer_tap_1)
+                                    - 31'($signed(baseline[shifted_lane_1]));
+    update_2           <= update;
+    update_high_2      <= 19'(update >>> {first[1] ? 2'd0 : baseline_shift_odd[3:2], 2'd0});
+    update_low_shift_2 <= first[1] ? 2'd0 : baseline_shift_odd[1:0];
 
     fast_partial <= first[1] ? 21'sd0 : fast_sum + fast_rest;
     if (first[1])   limit_part_2 <= -23'($signed({1'b0, threshold_odd}));
@@ -427,7 +435,8 @@ module pulse_channel
     else            limit_part_2 <= 23'(fast_sum) + 23'(rest_half);
   end
 
-  // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs
+  // Shaper gap delay line, a by l, 1,024 samples per channel in two EBRs, with the taps before
+  // the start cleared in the read register like those of the rise line
   (* no_rw_check *)
   logic signed [16:0] gap_line [2048];
   logic signed [16:0] gap_read;
@@ -437,7 +446,8 @@ module pulse_channel
 
   always_ff @(posedge clk) begin
     if (stage[2]) gap_line[{lane[2], position_2}] <= rise_difference_2;
-    gap_read <= gap_line[{lane[1], gap_address}];
+    if (gap_young_1) gap_read <= '0;
+    else             gap_read <= gap_line[{lane[1], gap_address}];
   end
 
   // Fast filter delay line, 32 samples per channel in one EBR, read in stage 1. A word holds a
@@ -495,29 +505,13 @@ module pulse_channel
   logic               armed_held, arm_3, armed_3;
   logic [11:0]        hold_count, hold_count_held;
   logic signed [20:0] fast_value_2;
-  logic signed [31:0] update_shift_2;
-  logic signed [15:0] update_baseline_2;
+  logic signed [15:0] update_shift_2;
   logic               take_update_2;
   logic               armed_now, arm_now;
   logic [11:0]        count_before;
 
   assign fast_value_2      = fast_partial + 21'(restored_2);
-  assign update_shift_2 = update_low_2 >>> {update_high_shift_2, 2'd0};
-
-  // sat16 of the shifted value, with the test of the dropped bits formed on the unshifted one in
-  // four groups, so that it runs beside the shift rather than after it
-  always_comb begin
-    logic [3:0] group_fits;
-    logic       fits;
-
-    for (int g = 0; g < 4; g++)
-      group_fits[g] = update_low_2[15 + 4 * g +: 4] == {4{update_low_2[31]}};
-    fits = group_fits[3] && (update_high_shift_2 >= 2'd3 || group_fits[2])
-                         && (update_high_shift_2 >= 2'd2 || group_fits[1])
-                         && (update_high_shift_2 >= 2'd1 || group_fits[0]);
-    if (fits) update_baseline_2 = update_shift_2[15:0];
-    else      update_baseline_2 = update_low_2[31] ? 16'sh8000 : 16'sh7FFF;
-  end
+  assign update_shift_2 = 16'(update_high_2 >>> update_low_shift_2);
 
   always_comb begin
     logic armed_before;
@@ -571,22 +565,16 @@ module pulse_channel
     end
 
     always_ff @(posedge clk) begin
-      if (own && !cfg.restorer) begin
-        baseline_shifted[c] <= '0;
-        baseline[c]         <= '0;
-      end else if (own && take_update_2) begin
-        baseline_shifted[c] <= update_shift_2;
-        baseline[c]         <= update_baseline_2;
-      end
+      if (own && !cfg.restorer)       baseline[c] <= '0;
+      else if (own && take_update_2) baseline[c] <= update_shift_2;
     end
   end
 
   // Tap age tests of stage 2, a stage early
-  logic near_young_2, gap_old_2;
+  logic near_young_2;
 
   always_ff @(posedge clk) begin
     near_young_2 <= age_1[11:4] == '0 && age_1[3:0] < fast_less_odd;
-    gap_old_2    <= age_1[11:10] != '0 || !less_than(13'(age_1[9:0]), 13'(gap_odd));
   end
 
   assign fast_near = near_young_2  ? 16'sd0
@@ -614,10 +602,8 @@ module pulse_channel
 
   // Second difference
   logic signed [17:0] difference_2, difference_3;
-  logic signed [16:0] gap_tap;
 
-  assign gap_tap      = gap_old_2 ? gap_read : 17'sd0;
-  assign difference_2 = 18'(rise_difference_2) - 18'(gap_tap);
+  assign difference_2 = 18'(rise_difference_2) - 18'(gap_read);
 
   always_ff @(posedge clk) difference_3 <= difference_2;
 
@@ -865,61 +851,72 @@ module pulse_channel
 
   always_ff @(posedge clk) quiet <= {quiet[11:4], quiet_4};
 
-  // Stages 12 and 13: energy baseline B, 34 bits, shift and add, then the choice. A sample that
-  // loads B needs e x 2^kb2 and no B >>> kb2, so one right shifter serves both, and the load is
-  // formed as (e x 2^15) >>> (15 - kb2), which only drops zeros.
-  logic signed [33:0] energy_sum, energy_sum_held, energy_scaled_13, energy_add_13;
+  // Stages 12 and 13: energy baseline B, kept as its quotient q = B >>> kb2 and remainder r, so
+  // that B = q x 2^kb2 + r with r below 2^kb2. An update B + e[n - 16] - q is q x 2^kb2 + t with
+  // t = r + e[n - 16] - q, so stage 12 forms t, keeps its low kb2 bits as the new r and shifts it
+  // by the high bits of kb2, and stage 13 ends the shift and adds t >>> kb2 to q. A load is
+  // q = e[n - 16] and r = 0, and eb is q itself, so neither needs a shifter of the whole of B.
+  // B stays within -2^17 x 2^kb2 and 2^17 x 2^kb2 - 1, like the input baseline, so q fits the
+  // 18 bits of e, and t lies within -2^18 and 2^18 + 2^15.
+  logic signed [17:0] energy_quotient, energy_quotient_held, energy_input_13;
+  logic [14:0]        energy_remainder, energy_remainder_held;
+  logic signed [19:0] energy_step_13;
+  logic [14:0]        energy_rest_13;
   logic               energy_loaded, energy_loaded_held;
-  logic signed [31:0] energy_baseline_13;
+  logic signed [17:0] energy_baseline_13;
   logic               ready_13;
   logic signed [17:0] scaled_13;
+  logic [1:0]         energy_shift_13;
 
   always_ff @(posedge clk) begin
     logic               load;
-    logic signed [33:0] operand, shifted;
-    logic [3:0]         distance;
+    logic signed [19:0] step;
 
-    load     = first[12] || !energy_loaded;
-    operand  = load ? 34'(scaled_delayed_12) <<< 15 : energy_sum;
-    distance = load ? 4'd15 - cfg.energy_baseline_shift : cfg.energy_baseline_shift;
-    shifted  = operand >>> distance;
+    load = first[12] || !energy_loaded;
+    step = 20'(energy_remainder) + 20'(scaled_delayed_12) - 20'(energy_quotient);
 
-    energy_scaled_13   <= shifted;
-    energy_add_13      <= energy_sum + 34'(scaled_delayed_12);
-    energy_baseline_13 <= load ? 32'sd0 : shifted[31:0];
+    energy_step_13     <= step >>> {cfg.energy_baseline_shift[3:2], 2'd0};
+    energy_rest_13     <= 15'(step) & 15'((16'd1 << cfg.energy_baseline_shift) - 16'd1);
+    energy_input_13    <= scaled_delayed_12;
+    energy_baseline_13 <= load ? 18'sd0 : energy_quotient;
     ready_13           <= !load;
     scaled_13          <= scaled_12;
+    energy_shift_13    <= cfg.energy_baseline_shift[1:0];
   end
 
   always_ff @(posedge clk) begin
-    energy_sum_held    <= energy_sum;
-    energy_loaded_held <= energy_loaded;
-    energy_sum         <= energy_sum_held;
-    energy_loaded      <= energy_loaded_held && !first[13];
+    energy_quotient_held  <= energy_quotient;
+    energy_remainder_held <= energy_remainder;
+    energy_loaded_held    <= energy_loaded;
+    energy_quotient       <= energy_quotient_held;
+    energy_remainder      <= energy_remainder_held;
+    energy_loaded         <= energy_loaded_held && !first[13];
     if (quiet[12]) begin
       if (first[13] || !energy_loaded_held) begin
-        energy_sum    <= energy_scaled_13;
-        energy_loaded <= 1'b1;
+        energy_quotient  <= energy_input_13;
+        energy_remainder <= '0;
+        energy_loaded    <= 1'b1;
       end else begin
-        energy_sum <= energy_add_13 - energy_scaled_13;
+        energy_quotient  <= energy_quotient_held + 18'(energy_step_13 >>> energy_shift_13);
+        energy_remainder <= energy_rest_13;
       end
     end
   end
 
   // Stages 13 to 15: energy = clamp((sat18(e - eb) x G + 2^15) >>> 16), the product registered
   // in its multiplier
-  logic signed [32:0] height_difference;
+  logic signed [18:0] height_difference;
   logic signed [17:0] height_14;
   logic signed [35:0] energy_product;
   logic signed [19:0] energy_upper_15;
   logic [15:0]        energy_16;
   logic               ready_14, ready_15, ready_16;
 
-  assign height_difference = 33'(scaled_13) - 33'(energy_baseline_13);
+  assign height_difference = 19'(scaled_13) - 19'(energy_baseline_13);
 
   always_ff @(posedge clk) begin
-    if (height_difference[32:17] == {16{height_difference[32]}}) height_14 <= height_difference[17:0];
-    else                                                         height_14 <= height_difference[32] ? 18'sh20000 : 18'sh1FFFF;
+    if (height_difference[18] == height_difference[17]) height_14 <= height_difference[17:0];
+    else                                                 height_14 <= height_difference[18] ? 18'sh20000 : 18'sh1FFFF;
   end
 
   pulse_multiply u_energy_product (
