@@ -250,23 +250,23 @@ sites, so a carry cell counts as two.
      - 0 / 0
    * - ``role_left``
      - 10,209 (54.7%)
-     - 15,435 (82.8%)
+     - 14,699 (78.8%)
      - 13,020 (69.8%)
-     - 13,291 (71.3%)
+     - 12,874 (69.0%)
      - 16 / 32
      - 32 / 40
    * - ``role_right``
      - 10,215 (53.3%)
-     - 15,778 (82.4%)
+     - 14,874 (77.7%)
      - 13,020 (68.0%)
-     - 12,834 (67.0%)
+     - 12,377 (64.6%)
      - 16 / 32
      - 32 / 40
    * - ``role_middle``
      - 4,298 (50.9%)
-     - 6,352 (75.2%)
+     - 6,345 (75.1%)
      - 2,765 (32.7%)
-     - 5,370 (63.6%)
+     - 5,364 (63.5%)
      - 0 / 15
      - 0 / 0
 
@@ -280,7 +280,7 @@ The strips kept 2,000 LUTs and 8 MULT18 each for the short- and long-gate charge
 the later change that the plan foresaw. That change is now in image B, so the reserve is retired
 (``constraints/floorplan.json`` carries none), and the region check measures image B's own
 demand, the larger of the build's count and the floorplan's ``image_b`` figure, now the count of
-commit e61250c. A role region should be filled to 80% at most, because carry chains and the
+commit 2af4a7e. A role region should be filled to 80% at most, because carry chains and the
 shared clock, reset and clock-enable nets of a slice keep a region from filling.
 
 .. list-table::
@@ -292,14 +292,16 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - Image B with the charges (commit 6e0defd)
      - Image B, carry changes (commit 325d4f4)
      - Image B, settings select, pile-up flag and carry starts (commit e61250c)
+     - Image B, pair datapaths narrowed (commit 2af4a7e)
      - Limit at 80%
-     - Limit at 90% (waiver)
+     - Limit at 90% (the former waiver)
    * - ``role_left``
      - 18,648
      - 14,554 (78.0%)
      - 16,541 (88.7%)
      - 15,955 (85.6%)
      - 15,435 (82.8%)
+     - 14,699 (78.8%)
      - 14,918
      - 16,783
    * - ``role_right``
@@ -308,6 +310,7 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - 16,820 (87.8%)
      - 16,226 (84.7%)
      - 15,778 (82.4%)
+     - 14,874 (77.7%)
      - 15,321
      - 17,236
    * - ``role_middle``
@@ -316,14 +319,17 @@ shared clock, reset and clock-enable nets of a slice keep a region from filling.
      - 6,971 (82.5%)
      - 6,827 (80.8%)
      - 6,352 (75.2%)
+     - 6,345 (75.1%)
      - 6,758
      - 7,603
 
-The 80% rule is not met in the two strips, and the role middle now meets it. The floorplan carries a written waiver to 90%,
-which every build prints as a ``WAIVED:`` line, and the ``region-e2`` check runs without it and
-fails, listed in ``tests/known_misses.list`` (README known issue 2). The first charge RTL needed
-93.2%, 92.7% and 90.4%, above the waiver, and the savings that brought it within are recorded in
-``runs/ooc_units``. The divider and mover of channel 1 of the pair at channel 10 still sit in the
+Every role region now meets the 80% rule, and the ``region-e2`` check passes. Until commit
+2af4a7e the strips needed more, and the floorplan carried a written waiver to 90%, which the
+builds printed as a ``WAIVED:`` line and which it no longer carries. The first charge RTL needed
+93.2%, 92.7% and 90.4%. The savings since are recorded in ``runs/ooc_units`` and
+``runs/release_2_0``: small compares and counts as plain logic, the merge's head keys in block
+RAM, the settings select, the pile-up flag, the carry starts without a feed-in slice, and pair
+datapaths narrowed to the ranges their loops can reach. The divider and mover of channel 1 of the pair at channel 10 still sit in the
 role middle, next to the right strip, and those of the pair at channel 4 in the left strip,
 beside that pair's datapath (commit 18d4ac8).
 

@@ -43,10 +43,11 @@ the LUTs whose every load, through up to four LUT levels, is such a flop, a writ
 RAM counting as a flop on its write clock. The capture boxes take the capture half of their
 register bridge this way and leave the system half to the system box.
 
-Image B's role and the reserve need more than 80% of the role regions (README known issues), so
-the floorplan carries a ``waiver`` with a fill limit of 0.9 and its reason, which every build
-prints as a ``WAIVED:`` line. ``flow/tests/region_e2.sh`` runs the check on image B's netlist
-with ``DGTZ_NO_WAIVER=1`` and fails, listed in ``tests/known_misses.list``. Two trial settings of
+A floorplan can carry a ``waiver`` with a role fill limit and its reason, which every build then
+prints as a ``WAIVED:`` line. The committed floorplan carried one to 0.9 while image B with the
+charge integration needed more than 80% of the role strips, and dropped it once image B fitted
+at 80% (README known issue 2). ``flow/tests/region_e2.sh`` runs the
+check on image B's netlist with ``DGTZ_NO_WAIVER=1`` and passes. Two trial settings of
 ``flow/pnr.py`` serve image B's studies and never a sign-off build: ``--role-fill`` sets the role
 regions' limit, and ``--shrink-role`` cuts from the top of each role strip the logic rows its
 reserve would take at that limit and drops the reserve.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Review row E2: image B's role, charge integration included, must fit the committed role regions at 80%,
-# checked without the floorplan's written waiver
+# checked without any written waiver the floorplan may carry
 set -uo pipefail
 build=${BUILD:-build}/region_e2
 mkdir -p "$build"
