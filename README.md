@@ -66,24 +66,25 @@ script or setting it reads has changed.
 ## Release 2.0 (not closed)
 
 Release 2.0 adds short- and long-gate charge integration to image B (pulse processor section,
-Charges): the model, the RTL within the role regions' 90% waiver, bit-exact unit and top-level
-cases, and the model's energy resolution, pile-up and pulse-shape figures. The shell netlist
-(`ad4387de`) and `constraints/shell_placement.json` did not change. The release of record is
-`make release PNR_MINUTES=110` from a clean clone of commit fa300c9 with an empty build folder
-(`runs/release_2_0`), which ended `47 passed, 16 failed`. Synthesis, the shell digest, both
-four-state runs, both long sets, coverage (4,652 of 5,040 lines, 92.3%) and the netlist smoke
-tests passed. Image A met every clock on all four seeds with figures equal to release 1.1's, all
-56 crossing rows, membership, bitstreams and 0 shell-site differences against the placement.
-Image B placed on all four seeds with every cell in its region and every shell cell on its
-committed site, but router2 still had 20,779 to 27,065 overused wires when each build reached
-the run's 110-minute limit, so its place-and-route, timing, crossing and bitstream rows, 16 in
-all, failed (known issue 20). The three runs before did not place image B, and a fourth was cut
-off when the build machine stopped. Image B's closure on the frozen shell is therefore open, and
-release 1.1 below remains the last closed release. After the run, a new unit case found that
-image B took the energy of a hit opened with an energy delay *E* of 0 2,048 samples late. That
-is fixed (commit 73cf030), so the RTL of the release run still has it. The clean-clone CI run
-of commit 73cf030 (`.ci/run` with an empty HOME), the fix included, ended `54 passed, 0 failed`
-in 24 minutes, with `region-e2` as its listed miss.
+Charges). The shell netlist (`ad4387de`) and `constraints/shell_placement.json` did not change.
+The latest release run is `make release PNR_MINUTES=110` from a clean clone of commit 2205023
+with an empty build folder (`runs/release_2_0`), which ended `46 passed, 17 failed`. Synthesis,
+the shell digest, both four-state runs, both long sets and the netlist smoke tests passed. Image
+A met every clock on all four seeds with release 1.1's figures, all 56 crossing rows, membership
+and bitstreams, and every build had 0 shell-site differences against the placement and between
+the images (image B compared as placed). Image B placed with the static placer on seeds 1, 3 and
+4 (wirelength 521,929 to 537,133) and with the heap placer on seed 2, but router2 still had 1,684
+to 2,126 overused wires (seed 2: 16,659) at the 110-minute limit, so its 16 place-and-route,
+timing, crossing and bitstream rows failed. Coverage failed on wall-time limits of eight image A
+cases under machine load (line coverage 4,623 of 5,047, 91.6%). After the run the pair datapaths
+were narrowed (commit 2af4a7e): image B packs in 61,425 logic cells, meets the 80% region rule
+(the waiver is gone), and its locked builds of seeds 1, 3 and 4 on that netlist, run outside a
+release with no time limit, routed in 72 to 74 minutes with no hold violation, but reached only
+61.1, 57.0 and 63.4 MHz on the processing clock against 80 (seed 3's system clock 117.4 against
+125). Image B's closure on the frozen shell is therefore still open, and release 1.1 remains the
+last closed release. The clean-clone CI run of commit afb4773 (`.ci/run` with an empty HOME)
+ended `56 passed, 1 failed`: the planted-bug row 10 no longer found its line after that commit
+rewrote it, and the row now follows the line (commit after afb4773).
 
 ## Release 1.1
 
@@ -158,34 +159,23 @@ Every missed target, failing test and part not yet built, with its reason.
    it moves each read a cycle and is not in the RTL. `flow/pnr.py` therefore still places a
    stalled stage again from the seed plus 100, then plus 200, and now stops it after 2 minutes
    in that step instead of 8, because every legalisation that finished left it within 15 s.
-   With the charge integration, image B's static first stage no longer reaches that step (known
-   issue 20), and image B places with the heap placer, whose first stages placed the same LUT
-   RAMs on all four seeds of commit ea28ffd and of the release run of commit fa300c9. Image A's
-   static stages have not stalled.
+   With the charge integration, image B's static first stage stopped reaching that step at all,
+   because its spreading needs the device's packed logic cells near release 1.1's 62,160
+   (`runs/release_2_0`). Since commits 61129b3 and e61250c (63,072 cells) it legalises again on
+   about three seeds in four: in the release run of commit 2205023 seeds 1, 3 and 4 legalised at
+   iterations 603 to 646. Seed 2 spread past 1,000, and its retries from seeds 102 to 402 were
+   stopped at once by the first attempt's log (fixed in commit cde1343), so it was placed with the
+   heap placer. Run again with the fix, its first stage legalised from seed 102. A first stage that has spread for 1,000 iterations without legalising is now
+   stopped and placed from the next of five seeds (`flow/pnr.py`), and a stopped stage now
+   stops its nextpnr run too (commit cf4b6f3), which had kept running. Image A's static stages
+   have not stalled.
    Image A's role still feeds its 16 channels' strobe copies from the boundary's one shell flop;
    one of those nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock
    since.
-2. Image B's role, with the charge integration that spent the later change's reserve, does not
-   fit the role regions at 80% (review row E2). It needs 85.6%, 84.7% and 80.8% of the left,
-   right and middle role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops
-   (region check of commit 325d4f4, 88.7%, 87.8% and 82.5% of the LUT sites before the carry
-   changes of that commit, and 85.6%, 85.0% and 80.8% with the fix of commit 73cf030), within the
-   floorplan's written 90% waiver, which every build prints. The `region-e2` check runs without
-   the waiver and fails, listed in `tests/known_misses.list`. The shell's regions are filled to
-   50 to 80% of their LUT sites, the system box took two rows of the role middle so that the
-   design routes (`runs/floorplan`), and every shell region's rows hold shell cells, so no role
-   region can grow without moving the frozen shell. The first charge RTL needed 93.2%, 92.7%
-   and 90.4%. It came within the waiver by writing small compares and counts as plain logic
-   instead of carry chains (the packer adds two carry cells to every chain), the merge's head
-   keys in block RAM, and the rise line's address without a first-sample choice
-   (`runs/ooc_units`). A version that moved each pair's energy-baseline shift onto two
-   multipliers saved 100 more LUT sites per pair but put them into a two-cycle loop, and the
-   role alone fell to 71.0 MHz, so it was reverted. Commit 325d4f4 took about 1,500 more LUT
-   sites out without changing the logic: image B's builds place a copy of the netlist without
-   the 497 unread carry outs on which nextpnr's packer adds a pass-out carry slice, and the
-   join folds 330 inverters in front of carry cells into the cells' tables. The feed-in slice
-   that the packer puts before every chain (499 in the role, about 1,000 LUT sites) stays,
-   because a chain's first carry cell would otherwise read its neighbour's carry.
+2. Review row E2's 80% region rule is met since commit afb4773: image B needs 78.8%, 77.7% and
+   75.1% of the left, right and middle role regions' LUT sites and 69.0%, 64.6% and 63.5% of
+   their flip-flops, `region-e2` passes and the floorplan's 90% waiver is gone. It had needed up
+   to 93.2% with the first charge RTL (`runs/ooc_units`, `runs/release_2_0`).
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
@@ -193,8 +183,9 @@ Every missed target, failing test and part not yet built, with its reason.
 4. A locked build places in two stages: the whole image in its regions, then the role refined
    from those sites around the committed shell (`flow/pnr.py`). Without it nextpnr's static
    placer left the role 20 to 27% more wire and the builds did not converge.
-5. Image B's whole role with the charge integration reaches 101.1, 100.1 and 101.0 MHz out of
-   context on seeds 1 to 3 against 107 MHz (commit 6e0defd, products in the multipliers), 98.5,
+5. Image B's whole role with the charge integration reaches 102.8, 101.8 and 102.9 MHz out of
+   context on seeds 1 to 3 against 107 MHz (commit 61129b3), 101.1, 100.1 and 101.0 MHz on
+   commit 6e0defd (products in the multipliers), 98.5,
    100.2 and 104.2 MHz before that (commit dbce9bc, `runs/ooc_units`) and 102.4, 105.4 and
    101.4 MHz before the change (commit a057be4). The worst paths are mostly routing: the idle
    reduction into `role_idle` and the hand-over from a pair's hits block into the merge. In the full device the processing
@@ -263,26 +254,12 @@ Every missed target, failing test and part not yet built, with its reason.
 19. The model's energy line is 3% wider than the width expected from its noise (FWHM 5.23
     against 5.07 units at 5,000 codes, `runs/model`), about four times the fit's statistical
     error, and the rest has not been traced.
-20. Image B with the charge integration places but does not route. Its role fills the left and
-    right strips to 85.6% and 84.7% of their LUT sites (commit 325d4f4; 88.7% and 87.8% before
-    the carry changes, 78.0% and 77.3% in release 1.1) and 74.8% and 70.5% of their flip-flops.
-    The static placer, which gave release 1.1 its short placements, never reaches its
-    legalisation step: after 3,500 iterations on commit fa300c9's netlist its overlap stood at
-    25% of the LUTs and 11% of the flip-flops. The heap placer legalises on every seed with every
-    cell in its region, but its placements are 616,515 to 669,535 long against 454,981 for
-    release 1.1's image B, router2 binds about 1.33 million wires at its first iteration against
-    1.12 million, and the overuse levels off. In the release run of commit fa300c9 the four
-    builds stood at 20,652 to 27,504 overused wires at iteration 40 and at 20,779 to 27,065 when
-    the 110-minute limit stopped them after 67 to 104 iterations, so image B's timing,
-    crossings and bitstreams are not shown, and its shell sites were compared only as placed.
-    The attempts that missed: the release runs on the charge RTL as it was (static and heap
-    placers), the flip-flop cut with the products in the multipliers, the static placer around
-    the locked shell without a first stage, 1,500 LUT sites less through the carry changes,
-    boxes that kept each pair's multipliers and EBRs beside its datapath, nextpnr's parallel
-    refinement, density, untimed and annealing settings, router1 in place of router2 (33,488
-    arcs still unrouted after more than 75 minutes, cut off), and the mapper's own options,
-    none of which saves more than 0.5% of the role's LUTs (`runs/release_2_0`). The cause we see
-    is the routing demand of strips filled to 85% of their LUT sites, against 78% when image B
-    last routed. Closing it needs several hundred fewer LUT sites per channel pair. The largest
-    share left is the slot memories of the pending-hit rings, 1,006 distributed RAMs that take
-    6,036 LUT sites with their write ports, and changing them changes the role's RTL.
+20. Image B with the charge integration does not meet the processing clock on the locked shell.
+    On the narrowed netlist of commit 2af4a7e (61,425 packed logic cells) its static first stages
+    legalise and seeds 1, 3 and 4 routed with no hold violation, but reached 61.1, 57.0 and 63.4
+    MHz against 80 (seed 3's system clock 117.4 against 125), in builds run outside a release.
+    The release run of commit 2205023, before that change, stopped at 1,684 to 2,126 overused
+    wires after 110 minutes on its static seeds. The limiting paths of the routed builds have not
+    been read yet. Earlier attempts that missed are in `runs/release_2_0`: heap placements of
+    616,515 to 669,535, router1, placer settings, per-pair boxes and mapping options. Out of
+    context the narrowed role reached 92.3 MHz on its worst seed of three, 9.5 MHz below before.

@@ -397,15 +397,72 @@ with the heap placer. Out of context, commit 61129b3's role reached 102.8, 101.8
 seeds 1 to 3 against 107 (`python3 flow/ooc.py dgtz_role`), against 101.1, 100.1 and 101.0 for
 commit 6e0defd.
 
+## The release run of commit 2205023
+
+`make release PNR_MINUTES=110` from a clean clone of commit 2205023 with an empty build folder
+(the RTL and flow of commits 61129b3 and e61250c, image B on the static placer with four retries)
+ended `46 passed, 17 failed`. Synthesis, the shell digest, both four-state runs, both long sets
+(`r1-long`, `r2-long`, `rate-a`, 3 passed; `r1-long`, `r2-long`, `rate-b`, `gates-long`, 4
+passed) and the netlist smoke tests passed. Image A met every clock on all four seeds with the
+figures of release 1.1, all 56 crossing rows, membership and bitstreams (1,435,305 to 1,440,214
+bytes). All eight builds had their shell cells on the committed sites and image A's and image B's
+on the same sites on every seed (0 differences over 46,927 cells), image B's compared as placed.
+
+    PASS synth-b: 4.0 min, joined 40243 shell cells and 59694 role cells, shell netlist ad4387de32e2bae4
+    FAIL coverage: 65.3 min, make[1]: *** [Makefile:109: coverage] Error 1
+    FAIL pnr-b-seed1: 129.8 min, router iterations unread: router2 did not finish, iteration 974 with 1,684 overused wires, exit 1
+    FAIL pnr-b-seed4: 130.2 min, router iterations unread: router2 did not finish, iteration 809 with 2,126 overused wires, exit 1
+    FAIL pnr-b-seed3: 135.1 min, router iterations unread: router2 did not finish, iteration 808 with 2,115 overused wires, exit 1
+    FAIL pnr-b-seed2: 152.4 min, router iterations unread: router2 did not finish, iteration 102 with 16,659 overused wires, exit 1
+    PASS sites-seed1-a-b: 0.0 min, compare: 46927 and 46927 shell cells, 0 only in the first, 0 only in the second, 0 on different sites
+    46 passed, 17 failed
+
+| Image B | First stage | Wirelength after placement | Router iterations at the limit | Overused wires |
+|---|---|---|---|---|
+| seed 1 | static, seed 1 | 521,929 | 974 | 1,684 |
+| seed 2 | heap, seed 2 | 614,929 | 102 | 16,659 |
+| seed 3 | static, seed 3 | 530,934 | 808 | 2,115 |
+| seed 4 | static, seed 4 | 537,133 | 809 | 2,126 |
+
+The static placements routed far better than the heap placements of the run of commit fa300c9
+(20,779 to 27,065 overused wires at the limit), but router2 came down slowly after its first few
+hundred iterations (seed 1: 4,813 at 54, 2,760 at 196, 1,600 at 628, 1,684 at 974) and none
+finished in 110 minutes, so image B's place-and-route, timing, crossing and bitstream rows, 16 in
+all, failed. Seed 2's first stage did not legalise from seed 2, and its retries were stopped at
+once by the first attempt's log, so it was placed with the heap placer. That fault is fixed
+(commit cde1343), and so is a second one that left the stopped attempt's nextpnr running for 53
+minutes beside the run (commit cf4b6f3). Run again with the first fix, seed 2's first stage
+legalised from seed 102. The coverage row failed because eight of image A's cases hit their wall
+time limits while the machine also ran the clean-clone CI and four extra place-and-route runs
+(load near 35 on 15 cores). The merged line coverage still read 4,623 of 5,047 lines (91.6%).
+That CI run was void for the same reason (synthesis and several simulations timed out).
+
+`placement_image_a.png` and `placement_image_b.png` are now seed 1 of each image in this run,
+image B as placed before routing.
+
+## Pair datapaths narrowed, and image B at 80%
+
+After the run the pair datapaths were narrowed to the ranges their loops can reach (commit
+2af4a7e, eight steps recorded in `runs/ooc_units`): the input baseline's shift can never leave 16
+bits, so its saturation and a second 32-bit copy went; the energy baseline is kept as quotient
+and remainder and needs no barrel shifter; the taps before a start are cleared by the EBR read
+registers' synchronous resets. The role unit bench (29 of 29 and its sync, fault16,
+first_crossing and settings runs), the top-level image B checks and the netlist smoke case
+passed on it. Image B then packs in 61,425 logic cells, below release 1.1's 62,160, and its
+region check needs 14,699, 14,874 and 6,345 LUT sites (78.8%, 77.7%, 75.1%), so every role region
+meets review row E2's 80% rule and the floorplan's 90% waiver was dropped (commit afb4773). Out of
+context the role reached 103.7, 92.3 and 99.0 MHz on seeds 1 to 3 against 102.9, 101.8 and 102.9
+before; the worst path of seed 2 is mostly routing inside `pulse_hits`, which the change did not
+touch, and seeds 4 and 5 moved from 80.6 and 100.4 to 94.1 and 94.6 MHz. The static first stages
+of image B on this netlist legalised on seeds 1 to 4 (iterations 595 to 631).
+
 ## What was not run
 
 - No image B with the charges was routed, timed or packed into a bitstream, so the charge
   integration's full-device timing, its crossing rows and the comparison of shell sites between
   routed images are not shown.
-- The top-level `gates-long` case was not in this run's image B long set, which ran `r1-long`,
-  `r2-long` and `rate-b`. It passed alone on all six seeds on commit ad8ec10, and later
-  release runs have it in image B's long set.
-- The router1 trial was cut off by the machine's stop, and the static placer trials were stopped
-  after 36 minutes each, so neither shows where those runs would have ended.
-- No change to the role's slot memories, which hold most of the LUT sites that the strips would
-  need to give up, was tried.
+- No release run has yet been made with the narrowed pair datapaths (commit 2af4a7e) or with the
+  first-stage fixes of commits cde1343 and cf4b6f3.
+- The router1 trial was cut off by the machine's stop, and the static placer trials on the
+  netlists of commits fa300c9 and 61129b3 were stopped while still spreading, so neither shows
+  where those runs would have ended.
