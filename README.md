@@ -84,7 +84,7 @@ release with no time limit, routed in 72 to 74 minutes with no hold violation, b
 125). Image B's closure on the frozen shell is therefore still open, and release 1.1 remains the
 last closed release. The clean-clone CI run of commit afb4773 (`.ci/run` with an empty HOME)
 ended `56 passed, 1 failed`: the planted-bug row 10 no longer found its line after that commit
-rewrote it, and the row now follows the line (commit after afb4773).
+rewrote it, and the row now follows the line (commit 43416f5).
 
 ## Release 1.1
 
@@ -139,7 +139,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
 | Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes) |
 | Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 101.1, 100.1 and 101.0 of 107 with the charges (commit 6e0defd, known issue 5) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | open | disjoint and every cell inside its region in all eight builds of the release run of commit ac854cb; image B with the charge integration needs 85.6%, 84.7% and 80.8% of the role regions' LUT sites and 74.8%, 70.5% and 65.3% of their flip-flops, within the 90% waiver (region check of commit 325d4f4, known issue 2, `region-e2` listed miss); every cell inside its region in the four placed, unrouted image B builds of the release run of commit fa300c9 |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met | image B needs 78.8%, 77.7% and 75.1% of the role regions' LUT sites and 69.0%, 64.6% and 63.5% of their flip-flops (region check of commit afb4773, `region-e2` passes, no waiver); every cell inside its region in all eight builds of the release run of commit 2205023 |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met for release 1.1, open for image B with the charges | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb); in the release run of commit fa300c9 the same for image A's four routed builds, and image B's four builds matched only as placed, since none routed |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release runs of commits ac854cb and fa300c9, the same figures) |
 | Image B meets every clock on the locked shell; shell placement identical in both images | open with the charge integration | image B with the charges did not place on any seed in the release runs of commits 750cb79 and 091e1c5; with its products in the multipliers and the carry changes it places on all four seeds, every cell in its region, but does not route: router2 had 20,779 to 27,065 overused wires at the 110-minute limit (release run of commit fa300c9, known issue 20, `runs/release_2_0`). Without them (release run of commit ac854cb) it met every clock on all four seeds: seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
