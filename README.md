@@ -83,8 +83,9 @@ release with no time limit, routed in 72 to 74 minutes with no hold violation, b
 61.1, 57.0 and 63.4 MHz on the processing clock against 80 (seed 3's system clock 117.4 against
 125). Image B's closure on the frozen shell is therefore still open, and release 1.1 remains the
 last closed release. The clean-clone CI run of commit afb4773 (`.ci/run` with an empty HOME)
-ended `56 passed, 1 failed`: the planted-bug row 10 no longer found its line after that commit
-rewrote it, and the row now follows the line (commit 43416f5).
+ended `56 passed, 1 failed`: planted-bug row 10 no longer found its line after commit 2af4a7e
+rewrote it. The row now follows the line (commit 43416f5) but survives, a listed miss (known
+issue 21). That later CI state was not rerun from a clean clone.
 
 ## Release 1.1
 
@@ -263,3 +264,7 @@ Every missed target, failing test and part not yet built, with its reason.
     been read yet. Earlier attempts that missed are in `runs/release_2_0`: heap placements of
     616,515 to 669,535, router1, placer settings, per-pair boxes and mapping options. Out of
     context the narrowed role reached 92.3 MHz on its worst seed of three, 9.5 MHz below before.
+21. Planted-bug row 10 (`stick_enable` on the saturation of image B's energy difference) survives
+    `unit-role-b` since commit 2af4a7e narrowed that difference to 19 bits, so the `mutants`
+    check fails and is listed in `tests/known_misses.list`. Whether the saturation can still be
+    reached, which would make the row equivalent and call for a new row, has not been worked out.
