@@ -137,6 +137,8 @@ relies on the ADC timing below, all of it assumed.
      - 0.2 ns per ADC
    * - drift and static phase error of the processing PLL
      - 0.5 ns
+   * - bit order on a lane
+     - each 14-bit word most significant bit first
 
 The section ADC capture and sample alignment derives from these figures the error budget of the
 pairing decision, which leaves 6.04 ns of the 25 ns sample period against the 5 ns required, and
@@ -822,7 +824,7 @@ three system cycles.
      - 0
      - resend time-outs
 
-Every address from 0x0000 to 0x0FFF that the table does not list, 0x0007 for example, answers
+Every address from 0x0000 to 0x0FFF that the table does not list, 0x000C for example, answers
 status 1, and so does every address from 0x4000 to 0x7FFF.
 
 .. list-table:: ``CTRL_STATUS``
@@ -1003,7 +1005,7 @@ status are cleared by it. *c* is the channel, 0 to 15.
      - ``PROC_CH_THRESHOLD``
      - RW
      - 0x0100, kept
-     - [15:0] discriminator threshold, 0 never fires
+     - [15:0] discriminator threshold, unsigned, 0 never fires
    * - 0x3103 + 16 *c*
      - ``PROC_CH_DISC``
      - RW

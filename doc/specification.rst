@@ -179,7 +179,8 @@ Image A writes one event per accepted trigger.
      - epoch, zero, trigger time
    * - 2
      - 63:32, 31:16, 15:0
-     - trigger number, window length, pre-trigger length
+     - trigger number, window length *L*, pre-trigger length as used, min(*P*, *L* - 1) with *P*
+       the stored ``WAVE_PRETRIGGER``
    * - channel word
      - 63:60, 59:56, 55:48, 47:32, 31:0
      - 0xC, channel, channel flags, segment count, block length in words including this word

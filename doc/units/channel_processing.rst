@@ -7,7 +7,9 @@ assembly. Image B's pulse processor has its own section. The C++ reference model
 implements every rule here, and the testbench compares the RTL against it.
 
 A sample is *valid* when ``capture_fault`` is low and its ``sample_index`` is not below
-``restart_index``. Delay lines start from zero at the first valid sample.
+``restart_index``. The front end's delay lines start from zero at the first valid sample.
+Image A's trigger FIR starts at the first sample after the processing reset instead, so its
+history includes the samples before ``restart_index`` (see Trigger FIR).
 
 Front end
 ^^^^^^^^^
@@ -94,7 +96,8 @@ Each image A channel has an 8-tap FIR on the corrected samples, on four MULT18X1
 per multiplier and sample.
 
 *f*\[*n*] = sum over *j* = 0 to 7 of *c*\ :sub:`j` *y*\[*n* - *j*], exact in 35 bits, with *y*
-zero before the first sample after reset. Then *g*\[*n*] = *f*\[*n*] >>> *shift* and
+zero before the first sample after the processing reset. Every sample from that one on enters the
+history, valid or not. Then *g*\[*n*] = *f*\[*n*] >>> *shift* and
 *fire*\[*n*] = *enable* and *g*\[*n*] >= *threshold*, compared in 36 bits. ``role_trigger`` is
 asserted for sample *n* when *fire*\[*n*] is set and *fire*\[*n* - 1] is not. The role asserts
 it a fixed ``trigger_latency`` samples after it received sample *n*, and the shell subtracts that

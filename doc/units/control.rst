@@ -161,6 +161,11 @@ Local registers
      - RO
      - 0
      - [15:0] confirmed clock losses
+   * - 0x0007
+     - ``CTRL_DRAIN_CUTS``
+     - RO
+     - 0
+     - [15:0] drains that ended on their time-out
    * - 0x0008 to 0x000B
      - ``CTRL_FREQ_ADC_L``, ``_ADC_R``, ``_PROC``, ``_RX``
      - RO

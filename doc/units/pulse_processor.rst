@@ -45,8 +45,8 @@ sat\ *w* saturates to a *w*-bit signed range, and every width is in bits includi
    sample on, where *H'* = max(*H*, *Ll* + 2 *kf* + *D*) is formed once at the start from the
    hold and the long gate (see Charges).
 8. Energy baseline: a sample is quiet when the discriminator is armed after step 7, the sample
-   did not arm, *n* >= *k* + *l* + 16, and no sample in the last *k* + *l* + 16 armed. The first
-   quiet sample loads *B* = *e*\[*n* - 16] x 2\ :sup:`kb2`, and each later one sets
+   did not arm, *n* >= *k* + *l* + 16, and no sample from *n* - *k* - *l* - 15 to *n* armed. The
+   first quiet sample loads *B* = *e*\[*n* - 16] x 2\ :sup:`kb2`, and each later one sets
    *B* = *B* + *e*\[*n* - 16] - (*B* >>> *kb2*). The energy baseline *eb* = *B* >>> *kb2* and
    whether *B* is loaded are both taken before the sample's own update.
 
@@ -198,7 +198,8 @@ Pile-up
 
 A pulse that starts inside another hit's span disturbs its energy, and one that starts inside its
 gates disturbs its charges. So when sample *a* arms, every hit that is still waiting is marked
-pile-up. The new hit is marked too when the previous arming sample since the start is
+pile-up. A hit still waits at its completion sample, so an arming there marks it. The new hit is
+marked too when the previous arming sample since the start is
 
 - at or after *a* + *E* - *k* - *l* + 1 (the earlier pulse lies in its energy span), or
 - at or after *t* - *Ll* + 1, where *t* is the new hit's time sample (its gates open over the
@@ -1579,7 +1580,7 @@ the field is used.
    * - 0x5
      - ``PULSE_THRESHOLD``
      - RW
-     - [19:0] *T*
+     - [19:0] *T*, unsigned
      - 0x400
    * - 0x6
      - ``PULSE_ENERGY``
