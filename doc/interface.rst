@@ -1672,9 +1672,11 @@ Network
      - ``eth_reg_server``
      - ``tb_eth``, case ``register_second_host_interleave``
    * - a frame arriving at a full receive FIFO
-     - the frame is cut, marked with the overflow flag and counted as bad
+     - the frame is cut, marked with the overflow flag and counted as bad. A frame that starts
+       while that frame's marker still waits for room is not written and is counted as bad
+       with the overflow flag, so every frame is either passed on or counted.
      - ``eth_mac_rx``
-     - none
+     - ``tb_eth``, case ``receive_overflow``
    * - an ARP request while a reply waits
      - the later request is dropped (the host repeats it)
      - ``eth_subsystem``

@@ -460,6 +460,11 @@ clock that samples it, because that clock samples it at least two edges after th
      - receive frame FIFO pointers
      - ``async_fifo`` Gray pointer (network section)
      - skew below 6.0 ns
+   * - ``rx_clk``
+     - ``sys_clk``
+     - frames dropped before the receive FIFO
+     - ``pulse_sync`` toggle, reset as a pair (network section)
+     - delay below 8 ns
    * - trigger-in, sync-in pins
      - ``proc_clk``
      - I/O-cell flops, then ``sync_bit`` (processing shell section)

@@ -112,7 +112,7 @@ The receive MAC registers the ``IDDRX1F`` outputs once. A byte is ``{Q1, Q0}`` o
    * - 1
      - end marker: bit 0 good, bit 1 FCS error, bit 2 overflow, bit 3 length outside 64 to 1,522 bytes, bit 4 ``RX_ER`` seen
 
-A frame that finds the FIFO full is cut at that point and its marker carries the overflow flag. A frame already running when the receive domain leaves reset is skipped whole.
+A frame that finds the FIFO full is cut at that point and its marker carries the overflow flag. That marker then waits for room, and the MAC keeps following the line meanwhile. A frame that starts while the marker still waits is not written at all. The MAC sends one pulse for it through ``pulse_sync`` to the system domain, where it counts as a dropped frame in status bits 15:8 and sets bit 29, like an overflow marker. So every frame either reaches the FIFO with its marker or is counted, and the count has no limit. Frame starts are at least 84 receive cycles apart (a 64-byte frame, preamble and gap), far more than the toggle synchronizer needs between pulses. For example, with seven 562-byte requests waiting in the FIFO behind a long request, the eighth is cut after the 183 words that still fit, and every later frame is counted until the parser frees room for the marker. A frame already running when the receive domain leaves reset is skipped whole.
 
 The parser takes one FIFO word per cycle. Nothing in a frame has any effect until its marker arrives good. The table lists what each kind of frame must satisfy. Anything else is dropped silently.
 
@@ -250,7 +250,7 @@ Where two requests meet
    * - register server
      - requests are taken one at a time in arrival order, later frames wait in the receive FIFO
    * - receive FIFO full
-     - the arriving frame is cut, marked with the overflow flag and counted as bad
+     - the arriving frame is cut, marked with the overflow flag and counted as bad, and a frame that starts while that marker waits for room is dropped whole and counted the same way
    * - ARP reply
      - one reply is held, a further request arriving while it waits is dropped (the host repeats ARP)
    * - packet slots
@@ -413,6 +413,8 @@ Verification
      - status 1 in the entry
    * - sequence wrap
      - 0xFFFF then 0x0000 both executed
+   * - receive FIFO overflow
+     - 16 requests of 64 reads from 16 hosts sent back to back while the first executes for about 150 us: every frame answered or counted in bits 15:8, bit 29 set, at least one frame dropped whole behind a waiting marker
    * - protocol cases ``register_repeat_after_second_host``, ``register_second_host_interleave``, ``register_stale_copy``
      - as written in the case files, with the trigger registers of the stub
    * - stream with stalls
@@ -426,4 +428,4 @@ Verification
 
 The same testbench was also run once under Icarus Verilog 13 and passed there too. That run is not part of the run script. The run script fails if any link case file (``register_*`` and ``stream_*``) in ``tests/cases/protocol`` has not been replayed. The event buffer cases in the same folder concern the manager and are not run here.
 
-Not covered by the testbench: receive FIFO overflow, the owner lease running out while a request executes, VLAN-tagged frames (dropped by the ethertype check), and the RGMII pin timing, which no simulation here models.
+Not covered by the testbench: the owner lease running out while a request executes, VLAN-tagged frames (dropped by the ethertype check), and the RGMII pin timing, which no simulation here models.

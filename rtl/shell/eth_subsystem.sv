@@ -71,18 +71,32 @@ module eth_subsystem
 
   reset_sync u_rx_reset (.clk(rx_clk), .rst_in(rst), .rst_out(rx_rst));
 
-  logic       rx_fifo_valid, rx_fifo_ready;
+  logic       rx_fifo_valid, rx_fifo_ready, rx_dropped;
   logic [8:0] rx_fifo_data;
 
   eth_mac_rx u_mac_rx (
-    .clk        (rx_clk),
-    .rst        (rx_rst),
-    .rx_data    (rx_data),
-    .rx_valid   (rx_valid),
-    .rx_error   (rx_error),
-    .fifo_valid (rx_fifo_valid),
-    .fifo_data  (rx_fifo_data),
-    .fifo_ready (rx_fifo_ready)
+    .clk           (rx_clk),
+    .rst           (rx_rst),
+    .rx_data       (rx_data),
+    .rx_valid      (rx_valid),
+    .rx_error      (rx_error),
+    .fifo_valid    (rx_fifo_valid),
+    .fifo_data     (rx_fifo_data),
+    .fifo_ready    (rx_fifo_ready),
+    .frame_dropped (rx_dropped)
+  );
+
+  // Frames dropped before the FIFO, one pulse per frame. Starts of frames are at least
+  // 84 receive cycles apart, far more than the toggle needs.
+  logic frame_dropped;
+
+  pulse_sync u_drop_sync (
+    .src_clk   (rx_clk),
+    .src_rst   (rx_rst),
+    .src_pulse (rx_dropped),
+    .dst_clk   (clk),
+    .dst_rst   (rst),
+    .dst_pulse (frame_dropped)
   );
 
   // Receive FIFO into the system domain. It holds the frames that arrive while a
@@ -314,10 +328,13 @@ module eth_subsystem
       overflow_seen  <= 1'b0;
     end else begin
       if (frame_good)     good_count     <= good_count + 1'b1;
-      if (frame_bad)      bad_count      <= bad_count + 1'b1;
       if (executed)       executed_count <= executed_count + 1'b1;
       if (replayed)       replay_count   <= replay_count + 1'b1;
       if (frame_overflow) overflow_seen  <= 1'b1;
+
+      // A frame dropped before the FIFO is bad and an overflow too, and it can meet a marker
+      bad_count <= bad_count + 8'(frame_bad) + 8'(frame_dropped);
+      if (frame_dropped) overflow_seen <= 1'b1;
     end
   end
 

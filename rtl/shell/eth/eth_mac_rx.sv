@@ -2,7 +2,8 @@
 // It strips preamble and SFD, checks the FCS and the length, and writes each frame into
 // the receive FIFO as data bytes followed by one end marker that carries the verdict.
 // The FCS is held back in a four-byte delay line, so it never reaches the FIFO. A frame
-// the FIFO cannot take whole is cut short and its marker says so.
+// the FIFO cannot take whole is cut short and its marker says so. A frame that starts while
+// that marker still waits for room is not written at all, and frame_dropped counts it.
 module eth_mac_rx
   import eth_pkg::*;
 (
@@ -15,10 +16,12 @@ module eth_mac_rx
 
   output logic       fifo_valid,
   output logic [8:0] fifo_data,
-  input  logic       fifo_ready
+  input  logic       fifo_ready,
+
+  output logic       frame_dropped
 );
 
-  typedef enum logic [2:0] {WAIT_IDLE, IDLE, PREAMBLE, FRAME, MARKER} state_t;
+  typedef enum logic [2:0] {WAIT_IDLE, IDLE, PREAMBLE, FRAME, DROP} state_t;
 
   state_t      state;
   logic [7:0]  data_q;
@@ -28,6 +31,7 @@ module eth_mac_rx
   logic [3:0][7:0] delay;
   logic        overflow, error_seen;
   logic [7:0]  verdict;
+  logic        marker_pending, marker_blocked;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -39,24 +43,31 @@ module eth_mac_rx
   // FIFO write
   logic push_data;
 
-  assign push_data  = (state == FRAME) && valid_q && (length >= 11'd4) && !overflow;
-  assign fifo_valid = push_data || (state == MARKER);
-  assign fifo_data  = (state == MARKER) ? {1'b1, verdict} : {1'b0, delay[3]};
+  assign push_data      = (state == FRAME) && valid_q && (length >= 11'd4) && !overflow;
+  assign fifo_valid     = push_data || marker_pending;
+  assign fifo_data      = marker_pending ? {1'b1, verdict} : {1'b0, delay[3]};
+  assign marker_blocked = marker_pending && !fifo_ready;
 
   always_ff @(posedge clk) begin
     if (valid_q) delay <= {delay[2:0], data_q};
   end
 
-  // Frame state
+  // Frame state. The line is followed while a marker waits for room, and a frame that
+  // starts behind that marker is dropped whole and counted.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state      <= WAIT_IDLE;
-      crc        <= '1;
-      length     <= '0;
-      overflow   <= 1'b0;
-      error_seen <= 1'b0;
-      verdict    <= '0;
+      state          <= WAIT_IDLE;
+      crc            <= '1;
+      length         <= '0;
+      overflow       <= 1'b0;
+      error_seen     <= 1'b0;
+      verdict        <= '0;
+      marker_pending <= 1'b0;
+      frame_dropped  <= 1'b0;
     end else begin
+      frame_dropped <= 1'b0;
+      if (fifo_ready) marker_pending <= 1'b0;
+
       case (state)
         // A frame already running when reset ends is skipped whole
         WAIT_IDLE: if (!valid_q) state <= IDLE;
@@ -67,16 +78,18 @@ module eth_mac_rx
           overflow   <= 1'b0;
           error_seen <= 1'b0;
           if (valid_q) begin
-            if (data_q == SFD_BYTE)           state <= FRAME;
+            if (data_q == SFD_BYTE)           state <= marker_blocked ? DROP : FRAME;
             else if (data_q == PREAMBLE_BYTE) state <= PREAMBLE;
             else                              state <= WAIT_IDLE;
           end
+          frame_dropped <= valid_q && (data_q == SFD_BYTE) && marker_blocked;
         end
 
         PREAMBLE: begin
-          if (!valid_q)                   state <= IDLE;
-          else if (data_q == SFD_BYTE)    state <= FRAME;
+          if (!valid_q)                     state <= IDLE;
+          else if (data_q == SFD_BYTE)      state <= marker_blocked ? DROP : FRAME;
           else if (data_q != PREAMBLE_BYTE) state <= WAIT_IDLE;
+          frame_dropped <= valid_q && (data_q == SFD_BYTE) && marker_blocked;
         end
 
         FRAME: begin
@@ -93,11 +106,12 @@ module eth_mac_rx
             verdict[MARK_ERROR]    <= error_seen;
             verdict[MARK_GOOD]     <= (crc == CRC_RESIDUE) && !overflow && !error_seen &&
                                       (length >= 11'(MIN_FRAME + 4)) && (length <= 11'(MAX_FRAME));
-            state <= MARKER;
+            marker_pending <= 1'b1;
+            state          <= IDLE;
           end
         end
 
-        MARKER: if (fifo_ready) state <= WAIT_IDLE;
+        DROP: if (!valid_q) state <= IDLE;
 
         default: state <= WAIT_IDLE;
       endcase
