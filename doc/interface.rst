@@ -1475,10 +1475,13 @@ Registers and the register bus
        alone.
      - ``reset_sequencer``
      - none
-   * - a capture fault and a clock loss together
-     - one recovery, and both counters step
+   * - a capture fault and a clock loss together, or one of them after the other has started
+       the recovery
+     - one recovery, and each counter steps once. A capture fault counts for the recovery until
+       every domain is held, and a confirmed loss until the clocks have been steady for
+       ``CLOCK_STEADY_CYCLES``. The fault that the hold itself raises is not counted.
      - ``reset_sequencer``
-     - none
+     - ``control_tb``
    * - a write of ``CAP_LANE_DELAY`` during training
      - applies to the eye runs that close after it. Write the calibration before training.
      - ``adc_capture``

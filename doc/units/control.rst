@@ -306,6 +306,19 @@ fault with it, so both counters then step. Either one starts the same recovery.
    waits for ``proc_on_fallback`` to fall, then trains both ADCs and releases the processing
    domain as at power-up.
 
+Whichever of the two starts the recovery, the other still counts for it when it comes later. The
+fault latch stays armed until the domains are held in step 3, and a loss confirmed after a capture
+fault has started the recovery counts until the clocks have been steady for
+``CLOCK_STEADY_CYCLES`` in step 4. Neither counter steps twice in one recovery. The hold itself
+raises ``capture_fault`` as well, but the latch is cleared with the hold and armed again only once
+the samples are aligned, so that fault is never counted.
+
+For example, when ADC R stops, its missing frames raise ``capture_fault`` within a few cycles and
+start the recovery. The monitor confirms the loss about 1 us into the stop, when the sequencer
+already holds the domains, and both counters step once. When both ADCs stop, the processing PLL
+can lose lock a few cycles before the missing frames raise ``capture_fault``. The loss then starts
+the recovery, and the fault is latched during the switch to the fallback or the drain.
+
 The 16-cycle wait in step 2 covers the last event words, which reach the FIFO's read side a few
 cycles after ``proc_idle`` is seen in the system domain. ``event_fifo_empty`` is a register in
 the event FIFO, and the sequencer registers both flags once more before it counts them, so the
@@ -528,8 +541,11 @@ Verilator testbench. ``reg_bridge_tb`` covers held domains, the first access aft
 stopped target clock with a time-out, a sweep of answer latencies across the time-out and a hold
 during an open access. ``control_tb`` runs the power-up, every region of the router, the
 frequency registers, two host SPI writes and reads, a capture fault with a delayed drain and an
-open access across the hold, a capture clock loss, a processing PLL loss with the fallback, and host
-resets of the processing domain and of capture R. The processing reset is run twice. The first
+open access across the hold, a capture clock loss, a processing PLL loss with the fallback, a
+capture fault followed by a clock stop once the domains are held, a clock stop followed by a
+capture fault during a busy drain, and host resets of the processing domain and of capture R.
+The two mixed recoveries must step each counter exactly once, and the capture clock loss must
+leave the fault count alone, although the hold raises ``capture_fault``. The processing reset is run twice. The first
 time the role and the FIFO report busy for a while: the testbench checks that triggers are held
 and step 14 is shown, that an access during the drain gets ``REG_ERR_RESET`` within three
 cycles, that the domain is held neither before ``proc_idle`` nor before ``event_fifo_empty``, nor

@@ -97,7 +97,7 @@ module reset_sequencer #(
   logic [3:0]            ticks;
   logic                  timer_done, ticks_done;
   logic                  target_capl, target_capr, target_proc;
-  logic                  armed, fault_pending;
+  logic                  armed, fault_pending, loss_open;
   logic [2:0]            host_pending, host_serve;
   logic [1:0]            spi_pending;
   logic                  spi_waiting;
@@ -176,6 +176,7 @@ module reset_sequencer #(
       capr_align_request <= 1'b0;
       armed              <= 1'b0;
       fault_pending      <= 1'b0;
+      loss_open          <= 1'b0;
       host_pending       <= '0;
       spi_pending        <= '0;
       spi_waiting        <= 1'b0;
@@ -195,11 +196,18 @@ module reset_sequencer #(
       drain_cut     <= 1'b0;
       host_pending  <= (host_pending | host_reset) & ~(host_serve & {3{!recovering}});
 
-      // Capture fault latch, counted once per fault
+      // Capture fault latch, counted once per fault. It stays armed through the recovery's
+      // drain, so a fault that follows the loss which started the recovery is counted too.
       if (armed && capture_fault) begin
         armed         <= 1'b0;
         fault_pending <= 1'b1;
         fault_counted <= 1'b1;
+      end
+
+      // A loss confirmed after a fault started the recovery, counted until the clocks are steady
+      if (loss_open && loss) begin
+        loss_open    <= 1'b0;
+        loss_counted <= 1'b1;
       end
 
       // Pattern writes, one per targeted ADC
@@ -239,6 +247,7 @@ module reset_sequencer #(
           if (!capl_present || !capr_present || !proc_locked) begin
             timer_load <= 1'b1;
           end else if (timer_done) begin
+            loss_open  <= 1'b0;
             timer_load <= 1'b1;
             state <= SWITCH_BACK;
           end
@@ -326,6 +335,7 @@ module reset_sequencer #(
           timer_load  <= 1'b1;
           if (loss || fault_pending) begin
             loss_counted <= loss;
+            loss_open    <= !loss;
             if ((!proc_locked || !proc_present) && !proc_on_fallback) proc_fallback <= 1'b1;
             timer_load <= 1'b1;
             state <= TO_FALLBACK;
@@ -343,7 +353,6 @@ module reset_sequencer #(
 
         // Recovery: keep proc_clk running, drain, then hold everything
         TO_FALLBACK: begin
-          armed         <= 1'b0;
           fault_pending <= 1'b0;
           if (!proc_fallback || proc_on_fallback || timer_done) begin
             ticks <= DRAIN_LOAD;
@@ -352,6 +361,7 @@ module reset_sequencer #(
         end
 
         DRAIN: begin
+          fault_pending <= 1'b0;
           if (drain_done || ticks_done) begin
             drain_cut  <= !drain_done;
             clock_loss <= 1'b1;
@@ -378,6 +388,7 @@ module reset_sequencer #(
           timer_load <= 1'b1;
           if (loss || fault_pending) begin
             loss_counted <= loss;
+            loss_open    <= !loss;
             if ((!proc_locked || !proc_present) && !proc_on_fallback) proc_fallback <= 1'b1;
             timer_load <= 1'b1;
             state <= TO_FALLBACK;
