@@ -92,12 +92,13 @@ module tb_eth;
   endtask
 
   // Register stub: 256 words, a software trigger counter in the trigger block, decode
-  // error elsewhere, and a varying answer delay
+  // error elsewhere, and a varying answer delay. While slow_accesses is above zero each
+  // access takes 300 cycles instead.
   localparam logic [15:0] TRIGGER_CONTROL  = REG_PROC_BASE + 16'(PROC_TRIGGER) + 16'(PROC_TRG_CONTROL);
   localparam logic [15:0] TRIGGER_ACCEPTED = REG_PROC_BASE + 16'(PROC_TRIGGER) + 16'(PROC_TRG_ACCEPTED);
 
   logic [31:0] registers [256];
-  int          stub_reads = 0, stub_writes = 0, stub_delay = 0, triggers = 0;
+  int          stub_reads = 0, stub_writes = 0, stub_delay = 0, triggers = 0, slow_accesses = 0;
   bit          stub_busy = 1'b0;
   logic [15:0] stub_address;
   logic [1:0]  stub_status;
@@ -109,7 +110,8 @@ module tb_eth;
       check(!stub_busy, "register request while one is outstanding");
       stub_busy    <= 1'b1;
       stub_address <= reg_addr;
-      stub_delay   <= 1 + (stub_reads + stub_writes) % 5;
+      stub_delay   <= (slow_accesses > 0) ? 300 : 1 + (stub_reads + stub_writes) % 5;
+      if (slow_accesses > 0) slow_accesses--;
       stub_status  <= REG_OK;
       if (reg_write) stub_writes++;
       else           stub_reads++;
@@ -213,6 +215,13 @@ module tb_eth;
 
   always @(posedge clk) begin
     if (ack_valid && (ack_offset == 64'd12344 || ack_offset == 64'd1604)) acks_seen_from_other++;
+  end
+
+  // Frames dropped whole by the receive MAC, as counted in the system domain
+  int frames_dropped = 0;
+
+  always @(posedge clk) begin
+    if (dut.frame_dropped) frames_dropped++;
   end
 
   // Nothing moves at a port while the system domain is in reset
@@ -392,7 +401,7 @@ module tb_eth;
   int          reads_before, writes_before, crc_before, frames_before, triggers_before, resends_before;
   logic [31:0] saved;
   realtime     spacing;
-  int          step;
+  int          step, answered;
   real         rate;
 
   initial begin
@@ -531,6 +540,31 @@ module tb_eth;
     request_one(16'h0000, 8'd1, 16'h0001, 32'd0);
     expect_one(16'h0000, 8'd1, 0, registers[1], 1'b1, "after wrap");
     check(stub_reads == reads_before + 1, "wrap: not executed");
+
+    // Receive FIFO overflow. Sixteen hosts send a 64-read request each, back to back, while
+    // the first request executes for about 150 us. Seven frames fit in the FIFO, the next is
+    // cut, and the rest start while its marker waits. Every frame is answered or counted.
+    reset_sys();
+    for (int i = 0; i < 64; i++) host.request_address[i] = 16'(i);
+    slow_accesses  = 64;
+    frames_dropped = 0;
+    for (int which = 0; which < 16; which++) begin
+      use_host(which);
+      host.send_request(16'(200 + which), 8'd1, 64);
+    end
+    use_host(0);
+    answered = 0;
+    host.next_frame(300us);
+    while (host.frame_length > 0) begin
+      answered++;
+      host.next_frame(60us);
+    end
+    $display("overflow: %0d answered, %0d counted as dropped, %0d of them dropped whole", answered,
+             status[15:8], frames_dropped);
+    check(answered + int'(status[15:8]) == 16, "overflow: frames neither answered nor counted");
+    check(status[29], "overflow: flag not set");
+    check(frames_dropped > 0, "overflow: no frame started behind a waiting marker");
+    case_done("receive_overflow");
 
     // Protocol cases: registers
     reset_sys();
