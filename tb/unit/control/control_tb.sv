@@ -252,7 +252,7 @@ module control_tb;
     fallback_seen = 0;
   endtask
 
-  logic [31:0] value, status, data;
+  logic [31:0] value, status, data, faults_before, losses_before, faults_after, losses_after;
   logic [1:0]  answer;
   int          cycles;
   realtime     restart_at, drained_at;
@@ -375,6 +375,8 @@ module control_tb;
     if ($realtime - restart_at < STEADY * 8) fail("capture released before its clock was steady");
     wait_running(200);
     expect_training(1, 1);
+    read_reg(CTRL_FAULT_COUNT, value);
+    if (value != 1) fail($sformatf("fault count %0d, the hold's own fault was counted", value));
 
     // Processing PLL loss: fallback, drain, hold, relock, switch back
     clear_seen();
@@ -390,6 +392,45 @@ module control_tb;
     read_reg(CTRL_LOSS_COUNT, value);
     if (value != 2) fail($sformatf("loss count %0d after a PLL loss", value));
     expect_training(1, 1);
+
+    // A capture fault starts the recovery, and ADC R's clock stops only once the domains are
+    // held. The loss still belongs to this recovery, and each counter steps once.
+    read_reg(CTRL_FAULT_COUNT, faults_before);
+    read_reg(CTRL_LOSS_COUNT, losses_before);
+    inject_fault = 1;
+    #500;
+    if (!proc_in_reset) fail("fault recovery not yet at the hold");
+    capr_run = 0;
+    #500 inject_fault = 0;
+    #5000 capr_run = 1;
+    wait_running(200);
+    expect_training(1, 1);
+    read_reg(CTRL_FAULT_COUNT, faults_after);
+    read_reg(CTRL_LOSS_COUNT, losses_after);
+    if (faults_after != faults_before + 1 || losses_after != losses_before + 1)
+      fail($sformatf("fault, then loss: counts stepped by %0d and %0d", faults_after - faults_before,
+                     losses_after - losses_before));
+
+    // ADC L's clock stops while the role is busy, and a capture fault follows in the drain.
+    // The fault still belongs to this recovery, and the hold's own fault does not count.
+    read_reg(CTRL_FAULT_COUNT, faults_before);
+    read_reg(CTRL_LOSS_COUNT, losses_before);
+    proc_idle = 0;
+    capl_run  = 0;
+    #3000;
+    read_reg(CTRL_STATUS, status);
+    if (status[19:16] != 4'd11) fail($sformatf("step %0d after a loss with the role busy", status[19:16]));
+    inject_fault = 1;
+    #1000 inject_fault = 0;
+    proc_idle = 1;
+    #3000 capl_run = 1;
+    wait_running(200);
+    expect_training(1, 1);
+    read_reg(CTRL_FAULT_COUNT, faults_after);
+    read_reg(CTRL_LOSS_COUNT, losses_after);
+    if (faults_after != faults_before + 1 || losses_after != losses_before + 1)
+      fail($sformatf("loss, then fault: counts stepped by %0d and %0d", faults_after - faults_before,
+                     losses_after - losses_before));
 
     // Host reset of the processing domain: a drain first, with triggers held and the bridge
     // refusing at once, then the processing domain alone is held
