@@ -78,17 +78,19 @@ module eth_mac_rx
           overflow   <= 1'b0;
           error_seen <= 1'b0;
           if (valid_q) begin
-            if (data_q == SFD_BYTE)           state <= marker_blocked ? DROP : FRAME;
-            else if (data_q == PREAMBLE_BYTE) state <= PREAMBLE;
-            else                              state <= WAIT_IDLE;
+            if (data_q == SFD_BYTE && marker_blocked) state <= DROP;
+            else if (data_q == SFD_BYTE)              state <= FRAME;
+            else if (data_q == PREAMBLE_BYTE)         state <= PREAMBLE;
+            else                                      state <= WAIT_IDLE;
           end
           frame_dropped <= valid_q && (data_q == SFD_BYTE) && marker_blocked;
         end
 
         PREAMBLE: begin
-          if (!valid_q)                     state <= IDLE;
-          else if (data_q == SFD_BYTE)      state <= marker_blocked ? DROP : FRAME;
-          else if (data_q != PREAMBLE_BYTE) state <= WAIT_IDLE;
+          if (!valid_q)                                  state <= IDLE;
+          else if (data_q == SFD_BYTE && marker_blocked) state <= DROP;
+          else if (data_q == SFD_BYTE)                   state <= FRAME;
+          else if (data_q != PREAMBLE_BYTE)              state <= WAIT_IDLE;
           frame_dropped <= valid_q && (data_q == SFD_BYTE) && marker_blocked;
         end
 
