@@ -1477,10 +1477,13 @@ Registers and the register bus
        alone.
      - ``reset_sequencer``
      - none
-   * - a capture fault and a clock loss together
-     - one recovery, and both counters step
+   * - a capture fault and a clock loss together, or one of them after the other has started
+       the recovery
+     - one recovery, and each counter steps once. A capture fault counts for the recovery until
+       every domain is held, and a confirmed loss until the clocks have been steady for
+       ``CLOCK_STEADY_CYCLES``. The fault that the hold itself raises is not counted.
      - ``reset_sequencer``
-     - none
+     - ``control_tb``
    * - a write of ``CAP_LANE_DELAY`` during training
      - applies to the eye runs that close after it. Write the calibration before training.
      - ``adc_capture``
@@ -1674,9 +1677,11 @@ Network
      - ``eth_reg_server``
      - ``tb_eth``, case ``register_second_host_interleave``
    * - a frame arriving at a full receive FIFO
-     - the frame is cut, marked with the overflow flag and counted as bad
+     - the frame is cut, marked with the overflow flag and counted as bad. A frame that starts
+       while that frame's marker still waits for room is not written and is counted as bad
+       with the overflow flag, so every frame is either passed on or counted.
      - ``eth_mac_rx``
-     - none
+     - ``tb_eth``, case ``receive_overflow``
    * - an ARP request while a reply waits
      - the later request is dropped (the host repeats it)
      - ``eth_subsystem``
