@@ -287,6 +287,17 @@ reset, and their results below were taken on the RTL before those were added.
        trigger-out after the processing reset), no SDRAM violation.
      -
      - pass (126 us simulated in about 2 minutes)
+   * - ``loss-counts``
+     - Seeds 71 to 74: both ADCs stop for 3 us, 8 us and 4 to 7 us with triggers running,
+       each time with an event on all 16 channels open over the stop, and resume on their old
+       timing. ``CTRL_STATUS`` read about 1.7 us into each stop must show both ADC clocks absent, so
+       the loss is confirmed. Once the sequencer is back in its run state ``CTRL_LOSS_COUNT``
+       and ``CTRL_FAULT_COUNT`` must each have stepped by exactly one. The events over the
+       stops carry ``FLAG_CLOCK_LOSS``, the event after each is exact, and no wrong code is
+       taken as good.
+     -
+     - fails on the RTL of commit b1d80ca, a known miss: 9 of the 12 stops step only
+       ``CTRL_LOSS_COUNT`` (every seed fails), all events and codes correct
    * - ``r1-long``
      - ``r1`` with 16 seeds.
      - R1
@@ -318,7 +329,9 @@ reset, and their results below were taken on the RTL before those were added.
        1,999,336 bytes (60.5 full events)
 
 Every case but ``x-check`` runs in Verilator. The CI set is the cases from ``smoke`` to
-``x-check``, run side by side, and the long set the cases after it.
+``loss-counts``, run side by side, and the long set the cases after it. The check list runs
+the CI set as ``top-a-short`` without ``loss-counts``, which is listed as a known miss and has
+a row of its own (``top-a-loss-counts``).
 
 Trigger-in on the crate clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,6 +833,15 @@ Cases
      - pass on seed 18 (RTL of commit faa7a16): the arming ten samples after
        ``restart_index`` flagged for its gate alone, 16 hits closed after their energy sample,
        16 with a sync-in inside their gates, 5 with gates before their start, 800 hits
+   * - ``loss-counts``
+     - No traffic. ADC R's bit clock, frame clock and lanes stop for 2 us, 8 us and 3 to 7 us
+       and resume on their old timing. ``CTRL_STATUS`` read about 1.7 us into each stop must show
+       ADC R's clock absent and ADC L's present, so the loss is confirmed. Once the sequencer
+       is back in its run state ``CTRL_LOSS_COUNT`` and ``CTRL_FAULT_COUNT`` must each have
+       stepped by exactly one.
+     -
+     - fails on the RTL of commit b1d80ca, a known miss: every stop steps
+       ``CTRL_FAULT_COUNT`` alone
    * - ``r1-long``
      - ``r1`` with 16 seeds (61 to 76), three locks each.
      - R1
@@ -857,7 +879,7 @@ Cases
        ad8ec10 (77 model hits on seed 61, every one received, 2 min 51 s with the build), and
        the release runs it in image B's long set
 
-The CI set is the cases from ``smoke`` to ``gate-faults`` and the long set the cases after
+The CI set is the cases from ``smoke`` to ``loss-counts`` and the long set the cases after
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
 build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
 ``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became

@@ -1066,6 +1066,77 @@ task automatic case_rate_a(input int events, input int period);
 endtask
 
 // ------------------------------------------------------------------
+// Clock loss counts: both ADCs stop for 3 to 8 us with triggers running and an event open,
+// then resume on their old timing. Both clocks read absent during the stop, so the loss is
+// confirmed, and the stopped frames raise capture_fault: one recovery, both counters step once.
+
+real         stop_marker_ps;
+bit          stop_probed;
+logic [31:0] stop_status;
+
+task automatic stop_both_counted(input int duration_ns, input int stop, input real fraction);
+  logic [31:0] faults_before, losses_before, faults_after, losses_after;
+  bit          recovered;
+  read_register(REG_CTRL_BASE + CTRL_FAULT_COUNT, faults_before);
+  read_register(REG_CTRL_BASE + CTRL_LOSS_COUNT, losses_before);
+
+  // CTRL_STATUS read 1 us into the stop, executed about 1.7 us into it. The probe uses
+  // module variables only, since it runs beside the task.
+  stop_probed    = 1'b0;
+  stop_marker_ps = $realtime * 1000.0;
+  fork
+    begin
+      wait (adc_l.loss_start_ps > stop_marker_ps);
+      #1us;
+      read_register(REG_CTRL_BASE + CTRL_STATUS, stop_status);
+      stop_probed = 1'b1;
+    end
+  join_none
+
+  disturb_in_window(DISTURB_DROPOUT, 0, duration_ns, fraction, recovered);
+  check(stop_probed, $sformatf("stop %0d: CTRL_STATUS not read during the stop", stop));
+  check(!stop_status[CTRL_STATUS_ADC_L_CLOCK] && !stop_status[CTRL_STATUS_ADC_R_CLOCK],
+        $sformatf("stop %0d: CTRL_STATUS %08x during the stop, both ADC clocks should read absent", stop, stop_status));
+  if (!recovered) return;
+  wait_for_run(1ms);
+  read_register(REG_CTRL_BASE + CTRL_FAULT_COUNT, faults_after);
+  read_register(REG_CTRL_BASE + CTRL_LOSS_COUNT, losses_after);
+  $display("[%0.1f us] stop %0d: CTRL_LOSS_COUNT %0d to %0d, CTRL_FAULT_COUNT %0d to %0d", $realtime / 1000.0, stop,
+           losses_before[15:0], losses_after[15:0], faults_before[15:0], faults_after[15:0]);
+  check(16'(losses_after - losses_before) == 16'd1 && 16'(faults_after - faults_before) == 16'd1,
+        $sformatf("stop %0d (%0d ns): CTRL_LOSS_COUNT stepped by %0d and CTRL_FAULT_COUNT by %0d, 1 each expected",
+                  stop, duration_ns, 16'(losses_after - losses_before), 16'(faults_after - faults_before)));
+endtask
+
+task automatic case_loss_counts();
+  int     durations [3];
+  longint sample;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  configure_full_events(256, 64);
+  tb_allow_trigger_flags(0);
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_ENABLE));
+  drain(1ms);
+  pulse_channels(32'hFFFF, 2500, 200, sample);
+  wait_for_events(1, 1ms);
+
+  durations[0] = 3000;
+  durations[1] = 8000;
+  durations[2] = random_range(4000, 7000);
+  for (int stop = 0; stop < 3; stop++)
+    stop_both_counted(durations[stop], stop + 1, (real'(stop) + real'(random_range(0, 999)) / 1000.0) / 3.0);
+  drain(2ms);
+
+  check(tb_events_checked() == 7, $sformatf("%0d events, 7 expected", tb_events_checked()));
+  check(tb_disturbed_flagged() == 3 && tb_disturbed_unflagged() == 0,
+        $sformatf("%0d events over a stop with FLAG_CLOCK_LOSS and %0d without, 3 expected with it",
+                  tb_disturbed_flagged(), tb_disturbed_unflagged()));
+  check(tb_triggers_undelivered(1) == 0, "accepted triggers without an event");
+  check(code_errors[0] == 0 && code_errors[1] == 0,
+        $sformatf("%0d ADC L and %0d ADC R codes wrong on samples taken as good", code_errors[0], code_errors[1]));
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1086,6 +1157,7 @@ task automatic run_case(input string name);
     "dropout7":     case_disturbances(DISTURB_DROPOUT, 0, 7, 8);
     "drift":        case_drift();
     "hostreset":    case_host_reset();
+    "losscounts":   case_loss_counts();
     "ratea":
       begin
         int events, period;

@@ -1079,6 +1079,60 @@ task automatic case_gate_faults();
 endtask
 
 // ------------------------------------------------------------------
+// Clock loss counts: ADC R's DCO, FCO and lanes stop for 2 to 8 us with no traffic and resume
+// on their old timing. ADC R's clock reads absent during the stop, so the loss is confirmed,
+// and the stopped frames raise capture_fault: one recovery, both counters step once.
+
+real stop_duration_ps, stop_phase_ps;
+
+task automatic stop_adc_r(input realtime duration, input int stop);
+  logic [31:0] faults_before, losses_before, faults_after, losses_after, status;
+  int          earlier;
+  realtime     give_up;
+  read_register(REG_CTRL_BASE + CTRL_FAULT_COUNT, faults_before);
+  read_register(REG_CTRL_BASE + CTRL_LOSS_COUNT, losses_before);
+  earlier = alignments;
+  $display("[%0.1f us] stop %0d: ADC R stops for %0.1f us", $realtime / 1000.0, stop, duration / 1000.0);
+
+  // Resume on the old timing: the phase the drift would have reached by the end of the stop.
+  // The stop runs beside the task, so its arguments are module variables.
+  stop_duration_ps = duration * 1000.0;
+  stop_phase_ps    = adc_r.sample_phase() + adc_r.drift_ps_per_us * duration / 1000.0;
+  fork
+    adc_r.lose_clock(stop_duration_ps, stop_phase_ps);
+  join_none
+
+  // The request goes out 1 us into the stop and is executed about 1.7 us into it
+  #1us;
+  read_register(REG_CTRL_BASE + CTRL_STATUS, status);
+  check(status[CTRL_STATUS_ADC_L_CLOCK] && !status[CTRL_STATUS_ADC_R_CLOCK],
+        $sformatf("stop %0d: CTRL_STATUS %08x during the stop, ADC R's clock should read absent and ADC L's present",
+                  stop, status));
+
+  give_up = $realtime + 3ms;
+  while (alignments == earlier && $realtime < give_up) #5us;
+  check(alignments > earlier, $sformatf("stop %0d: samples not aligned again within 3 ms", stop));
+  wait_for_run(1ms);
+  read_register(REG_CTRL_BASE + CTRL_FAULT_COUNT, faults_after);
+  read_register(REG_CTRL_BASE + CTRL_LOSS_COUNT, losses_after);
+  $display("[%0.1f us] stop %0d: CTRL_LOSS_COUNT %0d to %0d, CTRL_FAULT_COUNT %0d to %0d", $realtime / 1000.0, stop,
+           losses_before[15:0], losses_after[15:0], faults_before[15:0], faults_after[15:0]);
+  check(16'(losses_after - losses_before) == 16'd1 && 16'(faults_after - faults_before) == 16'd1,
+        $sformatf("stop %0d (%0.1f us): CTRL_LOSS_COUNT stepped by %0d and CTRL_FAULT_COUNT by %0d, 1 each expected",
+                  stop, duration / 1000.0, 16'(losses_after - losses_before), 16'(faults_after - faults_before)));
+endtask
+
+task automatic case_loss_counts();
+  place_adcs(random_skew(), 0.0);
+  power_up();
+  stop_adc_r(2us, 1);
+  stop_adc_r(8us, 2);
+  stop_adc_r(real'(random_range(3000, 7000)) * 1ns, 3);
+  check(code_errors[0] == 0 && code_errors[1] == 0,
+        $sformatf("%0d ADC L and %0d ADC R codes off their index", code_errors[0], code_errors[1]));
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1098,6 +1152,7 @@ task automatic run_case(input string name);
     "resetmerge":   case_reset_merge();
     "gates":        case_gates();
     "gatefaults":   case_gate_faults();
+    "losscounts":   case_loss_counts();
     default:        fail({"unknown case ", name});
   endcase
 endtask
