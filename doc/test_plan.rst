@@ -842,6 +842,22 @@ Cases
      -
      - fails on the RTL of commit b1d80ca, a known miss: every stop steps
        ``CTRL_FAULT_COUNT`` alone
+   * - ``rx-overflow``
+     - Seeds 20 and 21: 32 settings written by the owner (``PROC_CH_THRESHOLD`` and
+       ``PROC_CH_DISC`` of every channel), then sixteen register requests of 64 reads
+       (562-byte frames) sent back to back at line rate, one every 4.656 us (checked), the
+       first from the owner and one from each of fifteen other hosts with their own MAC
+       address, IP address and UDP port. The seed moves the burst's start within 1 us. The
+       requests queue in the receive FIFO while the owner's reads run, until a frame meets
+       the full FIFO. Every request must be answered at most once, to its own host, and the
+       answered ones plus the frames counted in
+       ``CTRL_NET_STATUS`` [15:8] must make 16, with bit 29 (overflow seen) set. The owner's
+       response carries status 0 and the front-end settings (the written ones, and
+       ``PROC_CH_GAIN`` and ``PROC_CH_OFFSET`` at their reset values), every other response
+       status 4 and data 0 in all 64 entries.
+     -
+     - fails on the RTL of commit b1d80ca, a known miss: on both seeds 14 answered (none
+       for hosts 13 and 14) and 1 counted, so one request was neither answered nor counted
    * - ``r1-long``
      - ``r1`` with 16 seeds (61 to 76), three locks each.
      - R1
@@ -879,7 +895,7 @@ Cases
        ad8ec10 (77 model hits on seed 61, every one received, 2 min 51 s with the build), and
        the release runs it in image B's long set
 
-The CI set is the cases from ``smoke`` to ``loss-counts`` and the long set the cases after
+The CI set is the cases from ``smoke`` to ``rx-overflow`` and the long set the cases after
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
 build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
 ``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became

@@ -207,6 +207,7 @@ module tb_top_b;
   // the host model's tasks are expanded once. Entries are set in host.request_* first.
   bit          link_pending = 1'b0;
   bit          link_await = 1'b0;
+  bit          link_any = 1'b0;
   logic [15:0] link_sequence;
   logic [7:0]  link_opcode;
   int          link_count;
@@ -222,7 +223,7 @@ module tb_top_b;
       forever begin
         host.next_frame(give_up - $realtime);
         if (host.frame_length == 0) break;
-        if (host.frame_u16(34) == host.reg_port && host.payload_le(0, 2) == 32'(link_sequence)) break;
+        if (host.frame_u16(34) == host.reg_port && (link_any || host.payload_le(0, 2) == 32'(link_sequence))) break;
         if ($realtime >= give_up) begin
           host.frame_length = 0;
           break;
@@ -248,6 +249,13 @@ module tb_top_b;
     link_await    = 1'b1;
     link_pending  = 1'b1;
     wait (!link_pending);
+  endtask
+
+  // Next register response of any sequence number and destination
+  task automatic await_any_response(input realtime limit);
+    link_any = 1'b1;
+    await_response(16'd0, limit);
+    link_any = 1'b0;
   endtask
 
   function automatic int entry_status(input int entry);

@@ -1133,6 +1133,163 @@ task automatic case_loss_counts();
 endtask
 
 // ------------------------------------------------------------------
+// Receive FIFO overflow: sixteen 562-byte register requests of 64 reads each, back to back at
+// line rate, the first from the owner and one from each of fifteen other hosts. They queue in
+// the receive FIFO while the owner's reads run, until a frame meets a full FIFO. Every frame
+// must be answered or counted as dropped, with the overflow flag set.
+
+localparam int BURST_HOSTS = 16;
+
+// End of every frame the host model sends during the burst
+bit      burst_watch = 1'b0;
+realtime burst_frame_ends [$];
+
+always @(host.tx_frames) if (burst_watch) burst_frame_ends.push_back($realtime);
+
+function automatic logic [15:0] front_end_register(input int entry);
+  return REG_PROC_BASE + PROC_CHANNEL + 16'(16 * (entry / 4)) + 16'(entry % 4);
+endfunction
+
+function automatic logic [15:0] threshold_of(input int channel);
+  return 16'h0100 + 16'(16 * channel);
+endfunction
+
+function automatic logic [4:0] disc_of(input int channel);
+  return 5'(channel);
+endfunction
+
+task automatic case_rx_overflow();
+  logic [47:0] owner_mac;
+  logic [31:0] owner_ip, status_before, status_after;
+  logic [15:0] owner_port, sequence_numbers [BURST_HOSTS];
+  int          answers [BURST_HOSTS];
+  int          answered, counted;
+  string       unanswered;
+  realtime     give_up;
+  place_adcs(random_skew(), 0.0);
+  power_up();
+
+  // Owner's settings to read back: a threshold and a discriminator word per channel
+  register_busy = 1'b1;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    host.request_address[2 * channel]     = front_end_register(4 * channel + int'(PROC_CH_THRESHOLD));
+    host.request_data[2 * channel]        = 32'(threshold_of(channel));
+    host.request_address[2 * channel + 1] = front_end_register(4 * channel + int'(PROC_CH_DISC));
+    host.request_data[2 * channel + 1]    = 32'(disc_of(channel));
+  end
+  send_raw_request(request_sequence, 8'd2, 32);
+  await_response(request_sequence, 300us);
+  check(host.frame_length > 0, "no response to the owner's settings");
+  for (int entry = 0; entry < 32 && host.frame_length > 0; entry++)
+    check(entry_status(entry) == 0, $sformatf("setting write %0d: status %0d", entry, entry_status(entry)));
+  request_sequence++;
+  register_busy = 1'b0;
+  read_register(REG_CTRL_BASE + CTRL_NET_STATUS, status_before);
+  check(!status_before[29], $sformatf("CTRL_NET_STATUS %08x shows an overflow before the burst", status_before));
+
+  // The burst: the host model sends queued frames with a 7-byte preamble, the SFD and a
+  // 12-byte gap, one 562-byte frame every 4.656 us. Its start moves with the seed, so the
+  // receive clock meets the system clock at another phase.
+  #(real'(random_range(0, 999)) * 1ns);
+  register_busy = 1'b1;
+  burst_frame_ends.delete();
+  burst_watch = 1'b1;
+  owner_mac  = host.source_mac;
+  owner_ip   = host.source_ip;
+  owner_port = host.host_port;
+  for (int entry = 0; entry < 64; entry++) begin
+    host.request_address[entry] = front_end_register(entry);
+    host.request_data[entry]    = 32'h0;
+  end
+  for (int k = 0; k < BURST_HOSTS; k++) begin
+    answers[k] = 0;
+    if (k == 0) begin
+      sequence_numbers[k] = request_sequence;
+    end else begin
+      sequence_numbers[k] = 16'h4000 + 16'(k);
+      host.source_mac     = 48'h02_00_00_00_01_00 + 48'(k);
+      host.source_ip      = 32'hC0A8_0100 + 32'(110 + k);
+      host.host_port      = 16'(7000 + k);
+    end
+    send_raw_request(sequence_numbers[k], 8'd1, 64);
+  end
+  host.source_mac = owner_mac;
+  host.source_ip  = owner_ip;
+  host.host_port  = owner_port;
+  $display("[%0.1f us] 16 requests queued", $realtime / 1000.0);
+
+  // Responses until none has come for 60 us
+  give_up = $realtime + 1ms;
+  while ($realtime < give_up) begin
+    int k;
+    await_any_response(60us);
+    if (host.frame_length == 0) break;
+    k = host.frame_u16(36) == owner_port ? 0 : int'(host.frame_u16(36)) - 7000;
+    if (k < 0 || k >= BURST_HOSTS || host.payload_le(0, 2) != 32'(sequence_numbers[k])) begin
+      fail($sformatf("response to port %0d with sequence number %0d belongs to no request", host.frame_u16(36),
+                     host.payload_le(0, 2)));
+      continue;
+    end
+    answers[k]++;
+    check(host.frame_u48(0) == (k == 0 ? owner_mac : 48'h02_00_00_00_01_00 + 48'(k)) &&
+          host.frame_u32(30) == (k == 0 ? owner_ip : 32'hC0A8_0100 + 32'(110 + k)),
+          $sformatf("response to host %0d sent to %012x, %08x", k, host.frame_u48(0), host.frame_u32(30)));
+    check(host.payload_le(2, 1) == 32'h81 && host.payload_le(3, 1) == 32'd64 && host.frame_u16(38) == 16'(8 + 516),
+          $sformatf("response to host %0d: opcode %02x, count %0d, UDP length %0d", k, host.payload_le(2, 1),
+                    host.payload_le(3, 1), host.frame_u16(38)));
+    for (int entry = 0; entry < 64; entry++) begin
+      logic [31:0] expected, mask;
+      int          status;
+      status = entry_status(entry);
+      case (entry % 4)
+        0:       begin expected = 32'h4000;                          mask = 32'hFFFF; end
+        1:       begin expected = 32'h0;                             mask = 32'hFFFF; end
+        2:       begin expected = 32'(threshold_of(entry / 4));      mask = 32'hFFFF; end
+        default: begin expected = 32'(disc_of(entry / 4));           mask = 32'h1F;   end
+      endcase
+      if (k != 0) begin
+        expected = 32'h0;
+        mask     = 32'hFFFF_FFFF;
+      end
+      if (host.payload_le(4 + 8 * entry, 2) != 32'(front_end_register(entry)) || status != (k == 0 ? 0 : 4) ||
+          (entry_data(entry) & mask) != expected) begin
+        fail($sformatf("response to host %0d, entry %0d: address %04x, status %0d, data %08x; expected %04x, %0d, %08x",
+                       k, entry, host.payload_le(4 + 8 * entry, 2), status, entry_data(entry),
+                       front_end_register(entry), k == 0 ? 0 : 4, expected));
+        break;
+      end
+    end
+  end
+  request_sequence++;
+  register_busy = 1'b0;
+  burst_watch = 1'b0;
+
+  // The stimulus itself: 16 frames, each 582 byte times after the one before
+  check(burst_frame_ends.size() == BURST_HOSTS, $sformatf("%0d frames sent in the burst", burst_frame_ends.size()));
+  for (int k = 1; k < burst_frame_ends.size(); k++)
+    check(burst_frame_ends[k] - burst_frame_ends[k - 1] == 4656.0,
+          $sformatf("burst frame %0d ended %0.1f ns after the one before, 4,656 expected", k,
+                    burst_frame_ends[k] - burst_frame_ends[k - 1]));
+
+  read_register(REG_CTRL_BASE + CTRL_NET_STATUS, status_after);
+  answered = 0;
+  unanswered = "";
+  for (int k = 0; k < BURST_HOSTS; k++) begin
+    if (answers[k] > 0) answered++;
+    else                unanswered = {unanswered, $sformatf(" %0d", k)};
+    check(answers[k] <= 1, $sformatf("request of host %0d answered %0d times", k, answers[k]));
+  end
+  counted = int'(8'(status_after[15:8] - status_before[15:8]));
+  $display("[%0.1f us] %0d of 16 requests answered (none for hosts%s), %0d frames counted as dropped, CTRL_NET_STATUS %08x to %08x",
+           $realtime / 1000.0, answered, unanswered, counted, status_before, status_after);
+  check(answers[0] == 1, "the owner's request was not answered");
+  check(answered + counted == BURST_HOSTS,
+        $sformatf("%0d of 16 requests answered and %0d frames counted in CTRL_NET_STATUS [15:8]: %0d frames neither answered nor counted",
+                  answered, counted, BURST_HOSTS - answered - counted));
+  check(status_after[29], $sformatf("CTRL_NET_STATUS %08x: receive FIFO overflow not flagged", status_after));
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1153,6 +1310,7 @@ task automatic run_case(input string name);
     "gates":        case_gates();
     "gatefaults":   case_gate_faults();
     "losscounts":   case_loss_counts();
+    "rxoverflow":   case_rx_overflow();
     default:        fail({"unknown case ", name});
   endcase
 endtask
