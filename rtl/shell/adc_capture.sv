@@ -389,10 +389,13 @@ module adc_capture
     if (folded_valid) lane_offset[folded_lane] <= skew_folded;
   end
 
+  // A lane may measure up to four bits although its skew is within three, because each
+  // lane takes its own eye and lane 0 is moved by a bit, so the taps of two lanes can lie
+  // up to 1.8 bits apart. The deskew therefore takes offsets of -4 to +4.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                          skew_bad <= 1'b0;
     else if (in_state[CENTRE_SETTLE]) skew_bad <= 1'b0;
-    else if (folded_valid && (skew_folded > 5'sd3 || skew_folded < -5'sd3)) skew_bad <= 1'b1;
+    else if (folded_valid && (skew_folded > 5'sd4 || skew_folded < -5'sd4)) skew_bad <= 1'b1;
   end
 
   // Cycles since the taps last stopped moving. The settled flag is registered, so every
@@ -796,16 +799,18 @@ module adc_capture
   // Deskew. Each lane's bits are copied into a second history, moved by the lane's offset
   // from lane 0, so that one select serves every lane. The copy takes the gearing's new
   // bits together with the history, so it lags the history by nothing, and deskewed bit k
-  // is history bit k + 4 - offset.
+  // is history bit k + 4 - offset. A shift of 8 is the only one with bit 3 set, and taking
+  // it apart from the 8-way select keeps ADC R's capture within its region.
   logic [3:0]  deskew_shift [LANES];
   logic [16:0] deskewed [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [10:0] incoming;
-      incoming = {history[lane][6:0], gear_word[lane]};
+      logic [11:0] incoming;
+      incoming = {history[lane][7:0], gear_word[lane]};
       deskew_shift[lane] <= 4'(5'sd4 - lane_offset[lane]);
-      deskewed[lane]     <= {deskewed[lane][12:0], incoming[deskew_shift[lane] +: 4]};
+      deskewed[lane]     <= {deskewed[lane][12:0], deskew_shift[lane][3] ? incoming[11:8] :
+                                                   incoming[{1'b0, deskew_shift[lane][2:0]} +: 4]};
     end
   end
 
