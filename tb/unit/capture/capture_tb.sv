@@ -631,7 +631,7 @@ module capture_tb #(
       for (int lane = 1; lane < lanes; lane++) begin
         int distance;
         distance = (int'(lane_status[side][lane][19:16]) - int'(data[19:16]) + 14) % 14;
-        if (distance > 3 && distance < 11)
+        if (distance > 4 && distance < 10)
           fail($sformatf("ADC %s lane %0d word position %0d, lane 0 at %0d", side ? "R" : "L", lane,
                          lane_status[side][lane][19:16], data[19:16]));
       end
@@ -700,6 +700,110 @@ module capture_tb #(
              acks_counted[0], acks_counted[1], back_to_back[0], back_to_back[1], first_cycle[0], first_cycle[1]);
     if (first_cycle[0] != 4 || first_cycle[1] != 4) fail("not every reset was followed by a first-cycle access");
     if (back_to_back[0] < 50 || back_to_back[1] < 50) fail("too few back-to-back register accesses");
+  endtask
+
+  // Lanes near the skew limit. A jitter of 640 to 690 ps narrows every eye to about 20 taps,
+  // so each lane has two complete eyes and two lanes can take eyes a bit apart. Both ADCs get
+  // the same board: every lane in step except lane 3, skewed by skew_bits.
+  localparam real BIT_PS = 25000.0 / 14.0;
+
+  task automatic skewed_board(input real offset_ps, input real skew_bits, input real jitter_ps);
+    randomize_adcs();
+    u_adc_l.dco_offset_ps = offset_ps;
+    u_adc_r.dco_offset_ps = offset_ps;
+    u_adc_l.jitter_ps     = jitter_ps;
+    u_adc_r.jitter_ps     = jitter_ps;
+    for (int lane = 0; lane <= 8; lane++) begin
+      u_adc_l.lane_skew_ps[lane] = lane == 3 ? skew_bits * BIT_PS : 0.0;
+      u_adc_r.lane_skew_ps[lane] = lane == 3 ? skew_bits * BIT_PS : 0.0;
+    end
+  endtask
+
+  // Both capture domains reset and trained, then the processing domain
+  task automatic retrain(output bit ok);
+    capl_rst_raw = 1'b1;
+    capr_rst_raw = 1'b1;
+    proc_rst_raw = 1'b1;
+    #50000;
+    capl_rst_raw = 1'b0;
+    capr_rst_raw = 1'b0;
+    #50000;
+    train(ok);
+    if (!ok) begin
+      fail($sformatf("training failed, status L %0d/%0d R %0d/%0d", capl_aligned, capl_align_error,
+                     capr_aligned, capr_align_error));
+      return;
+    end
+    relock(ok);
+    if (!ok) fail($sformatf("sample alignment failed, status 0x%08x", align_status));
+  endtask
+
+  // Tap of lane 0 and tap and word offset of lane 3, for one ADC
+  task automatic skewed_lanes(input bit right, output int reference_tap, output int skewed_tap,
+                              output int offset);
+    logic [31:0] reference, skewed;
+    logic        error;
+    cap_access(right, 1'b0, CAP_LANE_STATUS, '0, reference, error);
+    cap_access(right, 1'b0, CAP_LANE_STATUS + 16'd3, '0, skewed, error);
+    reference_tap = reference[6:0];
+    skewed_tap    = skewed[6:0];
+    offset = (int'(skewed[19:16]) - int'(reference[19:16]) + 21) % 14 - 7;
+    $display("capture_tb: ADC %s lane 0 tap %0d eye %0d, lane 3 tap %0d eye %0d, word offset %0d",
+             right ? "R" : "L", reference_tap, reference[14:8], skewed_tap, skewed[14:8], offset);
+  endtask
+
+  task automatic case_skew();
+    bit     ok;
+    longint index;
+    real    delay_ps;
+    int     reference_tap, skewed_tap, offset;
+    for (int run = 0; run < runs; run++) begin
+      // Lane 3 ahead by 2.95 to 3.0 bits, stored taps 0 and lane 0's first eye at taps 16 to
+      // 20, so lane 0 moves up a bit and lane 3 stays in its first eye
+      store_taps(0);
+      skewed_board(random_real(400.0, 500.0), -random_real(2.95, 3.0), 640.0);
+      if ($urandom_range(1)) u_capture_l.u_clkdiv.skip_edge();
+      if ($urandom_range(1)) u_capture_r.u_clkdiv.skip_edge();
+      retrain(ok);
+      for (int side = 0; side < 2; side++) begin
+        skewed_lanes(side, reference_tap, skewed_tap, offset);
+        if (reference_tap < 80 || skewed_tap > 40 || offset != -4)
+          fail($sformatf("ADC %s lane 3 ahead: lane 0 at tap %0d, lane 3 at tap %0d and %0d bits, not lane 0 moved up and -4",
+                         side ? "R" : "L", reference_tap, skewed_tap, offset));
+      end
+      if (ok) begin
+        pulse_check(index, delay_ps);
+        check_delay(delay_ps);
+      end
+
+      // Lane 3 behind by 2.9 bits with eyes of about 16 taps, trained from lane 0's own tap
+      // and a stored tap of 127 on lane 3, which takes its second eye
+      store_taps(0);
+      skewed_board(random_real(700.0, 850.0), 2.9, 690.0);
+      retrain(ok);
+      for (int side = 0; side < 2; side++) begin
+        logic [31:0] data;
+        logic        error;
+        skewed_lanes(side, reference_tap, skewed_tap, offset);
+        for (int lane = 0; lane < (side ? 9 : 8); lane++)
+          cap_access(side, 1'b1, CAP_LANE_DELAY + 16'(lane), lane == 3 ? 32'd127 : 32'(reference_tap), data, error);
+      end
+      retrain(ok);
+      for (int side = 0; side < 2; side++) begin
+        skewed_lanes(side, reference_tap, skewed_tap, offset);
+        if (reference_tap > 40 || skewed_tap < 98 || offset != 4)
+          fail($sformatf("ADC %s lane 3 behind: lane 0 at tap %0d, lane 3 at tap %0d and %0d bits, not its second eye and +4",
+                         side ? "R" : "L", reference_tap, skewed_tap, offset));
+      end
+      if (ok) begin
+        pulse_check(index, delay_ps);
+        check_delay(delay_ps);
+      end
+    end
+    u_adc_l.jitter_ps = 30.0;
+    u_adc_r.jitter_ps = 30.0;
+    $display("capture_tb: lane 3 near three bits from lane 0 on %0d boards, word offsets of -4 and +4 bits trained",
+             2 * runs);
   endtask
 
   // Delay from ADC L's sampling instant to the pulse's strobe must take one value
@@ -1103,6 +1207,7 @@ module capture_tb #(
     if (test_case == "slip"     || test_case == "all") case_slip();
     if (test_case == "drift_end" || test_case == "all") case_drift_end();
     if (test_case == "phase"    || test_case == "all") case_phase_sweep();
+    if (test_case == "skew"     || test_case == "all") case_skew();
 
     $display("capture_tb: status 0x%08x restart %0d errors %0d", align_status, restart_index, errors);
     if (errors == 0) $display("capture_tb: PASS");
