@@ -925,7 +925,7 @@ second and the data read in the third.
      - 0
      - [0] aligned, [1] align error, [7:4] training state, [12:8] ``bit_offset``, [16] tracking
        reached a delay line end (alignment is dropped), [17] no eye, [18] sync word time-out,
-       [19] lane skew over three bits, [20] frame lock lost, [30] frame lane present (ADC R),
+       [19] word offset over four bits, [20] frame lock lost, [30] frame lane present (ADC R),
        [31] side (0 for L, 1 for R)
    * - 0x022
      - ``CAP_ERRORS``

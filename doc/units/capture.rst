@@ -36,7 +36,7 @@ to 4\ *g*\ +3. Frame alignment gives the bit at which a frame starts (``bit_offs
 one cycle after the cycle that holds its last bit, so ``frame_valid`` comes two times in
 seven cycles, three and four cycles apart in turn. Lane 0 is the reference:
 ``bit_offset`` is its word position, and every other lane has its own offset of up to
-three bits from it, found in training.
+four bits either way from it, found in training.
 
 The frames are not cut from the histories directly. Each lane also shifts its bits into
 a 17-bit deskewed history, taking every new 4-bit group from a point that its offset
@@ -77,7 +77,8 @@ stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
 4. Every data lane, still carrying the sync word ``0x3F80``, and ADC R's frame lane are
    searched for the word ``11111110000000``. A lane's word position counts once it has
    been seen eight times at one position. Lane 0's position is ``bit_offset``. Every
-   other lane's offset from it, ADC R's frame lane included, must be within three bits.
+   other lane's offset from it, ADC R's frame lane included, must be within four bits
+   (see Word offsets below).
    One search serves all lanes, lane 0 first. It copies the selected lane's bits into
    a history of its own, waits seven cycles for that history to fill, and moves on to
    the next lane once the word is found. Each lane's offset is taken and checked as its
@@ -94,6 +95,28 @@ The whole sweep takes 128 x about 95 capture cycles, about 87 us with the defaul
 parameters on ADC R and a little less on ADC L. The word search then takes about 42 cycles per lane (seven to fill, and nine
 sightings of a word that comes every 3.5 cycles), about 2.7 us for ADC R's nine lanes.
 A new rising ``align_request`` restarts training at once, from tap 0 again.
+
+Word offsets
+""""""""""""
+
+The offset that the word search measures is not the lane's skew alone. A lane's eyes repeat
+every bit period, or 71.4 taps, and a lane that sits one eye further up its delay line sees
+every bit one bit period later. The measured offset is therefore the lane's skew against lane 0
+plus the difference of the two lanes' taps in bits. Both lanes sample near the centres of
+their eyes, so the sum is a whole number of bits. Each lane takes the eye nearest its own
+stored tap and lane 0 is then moved into taps 28 to 98, so the taps of two lanes are not
+related. A complete eye at least eight taps wide has its centre within taps 4 to 122, which
+is at most 94 taps (1.32 bits) from lane 0's range. A lane within the assumed skew of 5.4 ns
+(3.02 bits) thus measures at most 4.34 bits, which as a whole number is 4. Even two taps at
+opposite ends of the line (127 taps, 1.78 bits) stay below 5. The deskew takes offsets from
+-4 to +4 bits, so every lane within the assumed skew is aligned whatever the bit clock phase
+and the stored taps.
+
+For example, take stored taps of 0 and eyes about 20 taps wide. Lane 0 finds its first eye
+centred at tap 17 and is moved up to 88, and a lane 2.95 bits ahead of lane 0 stays in its
+own first eye at tap 13. That lane measures -2.95 - (88 - 13) / 71.4 = -4 bits. A lane 2.9
+bits behind lane 0 at tap 31, with a stored tap of 127, takes its second eye at tap 109 and
+measures 2.9 + 78 / 71.4 = +4 bits.
 
 Drift tracking
 """"""""""""""
@@ -147,7 +170,7 @@ Status and sequence with the control unit
 ``aligned`` is high from the end of training until the capture domain is reset, a new
 ``align_request`` rises, or, on ADC R, the frame lock is lost or tracking reaches a delay
 line end. ``align_error`` is high when training failed (no eye on a lane, no sync word
-within ``SYNC_TIMEOUT`` cycles, or a lane more than three bits from lane 0) or when
+within ``SYNC_TIMEOUT`` cycles, or a lane's word more than four bits from lane 0's) or when
 ADC R lost its frame lock or reached a delay line end. It clears with the next
 ``align_request`` or a capture-domain reset. Both are capture-domain
 levels that the control unit synchronizes.
@@ -202,9 +225,9 @@ Offset              Access Contents
                            Only ADC R, which has a frame lane, tracks.
 ``0x21`` STATUS     RO     [0] aligned, [1] align_error, [7:4] sequencer state,
                            [12:8] ``bit_offset``, [16] tracking reached a delay line
-                           end, [17] no eye, [18] sync word time-out, [19] lane skew
-                           over three bits, [20] frame lock lost, [30] frame lane
-                           present, [31] side (1 = R).
+                           end, [17] no eye, [18] sync word time-out, [19] word
+                           offset over four bits, [20] frame lock lost, [30] frame
+                           lane present, [31] side (1 = R).
 ``0x22`` ERRORS     RO     [15:0] frame word misses at the centre tap, [31:16] drift
                            corrections. Cleared by a capture-domain reset.
 =================== ====== ===========================================================
@@ -584,7 +607,7 @@ registers                both ADCs against the register map: stored taps 0 at
                          writes to every read-only register, with nothing changed;
                          after training, every lane's eye found, at least 8 taps wide
                          and centred on its tap (lane 0 within taps 28 to 98), its word
-                         found within three bits of lane 0's, which equals
+                         found within four bits of lane 0's, which equals
                          ``bit_offset``; each capture
                          reset alone with a read in flight, then an access in the first
                          cycle with the reset low, stored taps kept, ERRORS cleared and
@@ -621,6 +644,14 @@ drift_end                ADC R drifting at 6 ps/us from stored taps of 127 until
 phase                    ADC L's bit clock offset stepped over one bit period
                          (``+phase_steps``, 8 in CI, 32 in ``--long``), trained and
                          aligned, then held 50 us: no ``capture_fault``
+skew                     both ADCs with eyes of about 20 taps (640 or 690 ps of jitter)
+                         and lane 3 alone near three bits from lane 0: 2.95 to 3.0
+                         bits ahead with stored taps 0 and lane 0's first eye at
+                         taps 16 to 20, then 2.9 bits behind with every stored tap at
+                         lane 0's trained tap and 127 on lane 3. Lane 0 must move up
+                         a bit in the first board and lane 3 take its second eye in
+                         the second, lane 3 must measure -4 and +4 bits, and one
+                         pulse on all 16 channels lands on one ``sample_index``
 ======================== ===============================================================
 
 The dropout case takes ``+dropout_steps=N`` and ``+dropout_ps=T`` for other sweeps.
@@ -651,6 +682,9 @@ disturbed samples through. The drift_end case was run with the delay line end no
 dropping alignment, where tracking stopped at the end and the frame lock was lost instead
 (seed 3).
 
+The skew case fails when the deskew accepts only three bits either way, as training then
+fails on both ADCs for both boards (seed 1).
+
 The shared word search was run with every lane's offset held at zero (seed 1). The powerup
 case then missed the pulse on channel 1, and the dropout case let disturbed samples through
 at every start point. The training case still passed, because it checks only that every
@@ -660,7 +694,7 @@ Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context runs (Yosys ``synth_ecp5 -nowidelut``, nextpnr ``--placer static``) on seeds
-1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 50ec51d, which
+1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 27d7af8, which
 replaces the I/O and clock primitives by fabric stand-ins, times the logic behind them on the
 DCO port and routes with router1. The ``sample_align`` row comes from ``python3 flow/ooc.py
 sample_align`` (router2) on commit 67e98e1, and the unit has not changed since.
@@ -668,8 +702,8 @@ sample_align`` (router2) on commit 67e98e1, and the unit has not changed since.
 =========================== ============= ======== ======= ================ =====================
 Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Seeds 1, 2 and 3
 =========================== ============= ======== ======= ================ =====================
-``adc_capture``, ADC L      2,153         1,246    0       capture, 187 MHz 192.4, 189.5, 197.3 MHz
-``adc_capture``, ADC R      2,868         1,525    0       capture, 187 MHz 208.5, 203.7, 207.2 MHz
+``adc_capture``, ADC L      2,146         1,302    0       capture, 187 MHz 214.7, 195.4, 200.0 MHz
+``adc_capture``, ADC R      2,812         1,621    0       capture, 187 MHz 184.7, 198.9, 196.8 MHz
 ``sample_align``            2,068         1,427    64      capture L,       235.0, 217.1, 219.3 MHz
                                                            187 MHz
                                                            capture R,       217.8, 240.6, 198.9 MHz
@@ -681,14 +715,15 @@ Commit 67e98e1 registers the last shell paths of the routed images in these unit
 position of the frame count load, the eye bookkeeping's pick, the tap mover's settle compare,
 the register block's lane select and the slot logic's reset. The ``runs/ooc_units`` record has
 the paths and the figures of the commit before. The processing clock's worst path is now the
-static arrival chain into ``left_error`` (3.0 ns of logic). The captures' worst paths are the
-run measure from ``pick_stored`` and ``pick_start`` and the word search (ADC L), and the run
-measure, the eye window's end and the one-hot state (ADC R), four to six LUTs each.
+static arrival chain into ``left_error`` (3.0 ns of logic). ADC R's worst paths on seeds 1 to 5
+are register enables of the training sequencer, four or five LUTs with 3.5 to 4.3 ns of
+routing. On seed 1 the worst of them misses 187 MHz by 68 ps (184.7 MHz), while seeds 4 and 5
+reach 204.3 and 208.5 MHz.
 
 Commit 67e98e1 first selected the lane values in the read by one flag per lane. That cost
 151 LUT4 more than a select by the lane index, and ADC R's capture box then needed 3,013 LUTs
 against its limit of 2,956 (80% of 3,696), so the full-device flow stopped at the region check.
-Commit 50ec51d selects by the index and needs 2,946 (79.7%).
+Commit 50ec51d selects by the index. On commit 27d7af8 the box needs 2,938 LUTs (79.5%).
 
 On commit c27900a, before the slot write stage, ``sample_align`` reached only 174.2 and 178.5
 MHz on the two capture clocks on seed 3, its worst path the held count through the next count

@@ -139,7 +139,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Testbench covers 90% of the RTL's lines | met | 4,652 of 5,040 lines (92.3%), charge integration included, release run of commit fa300c9 (`runs/release_2_0`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
 | Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes) |
-| Units timed alone with a third of margin | met except image B's role | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 101.1, 100.1 and 101.0 of 107 with the charges (commit 6e0defd, known issue 5) |
+| Units timed alone with a third of margin | met except image B's role and ADC R's capture on seed 1 | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`) and 184.7 to 214.7 with the four-bit deskew (commit 27d7af8, known issue 22), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 101.1, 100.1 and 101.0 of 107 with the charges (commit 6e0defd, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met | image B needs 78.8%, 77.7% and 75.1% of the role regions' LUT sites and 69.0%, 64.6% and 63.5% of their flip-flops (region check of commit afb4773, `region-e2` passes, no waiver); every cell inside its region in all eight builds of the release run of commit 2205023 |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met for release 1.1, open for image B with the charges | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb); in the release run of commit fa300c9 the same for image A's four routed builds, and image B's four builds matched only as placed, since none routed |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release runs of commits ac854cb and fa300c9, the same figures) |
@@ -226,8 +226,8 @@ Every missed target, failing test and part not yet built, with its reason.
     delays, and three SDRAM statistics nets that lost their names in synthesis are tied low in
     its wrapper. Its planted fault is chosen by net name and LUT minterm, so a later synthesis
     that reorders that LUT's inputs makes the check fail loudly until a new pick is made.
-15. ADC R's capture box holds 2,947 of the 2,956 LUT sites its 80% limit allows (commit
-    d1028d7), so the captures have almost no room to grow. The transmit builder keeps its seven
+15. ADC R's capture box holds 2,938 of the 2,956 LUT sites its 80% limit allows (commit
+    27d7af8), so the captures have almost no room to grow. The transmit builder keeps its seven
     header group flags apart only because each starts and stops on a different builder step; a
     change that makes two of them equal lets synthesis merge them again. The same merging undid
     a copy of the event buffer's `ack_apply` that carried `keep`, so a register copy in the shell
@@ -268,3 +268,9 @@ Every missed target, failing test and part not yet built, with its reason.
     `unit-role-b` since commit 2af4a7e narrowed that difference to 19 bits, so the `mutants`
     check fails and is listed in `tests/known_misses.list`. Whether the saturation can still be
     reached, which would make the row equivalent and call for a new row, has not been worked out.
+22. ADC R's capture reaches 184.7 MHz out of context on seed 1 against 187 MHz (commit 27d7af8,
+    `tb/unit/capture/timing`), and 198.9 to 208.5 MHz on seeds 2 to 5. The path is a register
+    enable of the training sequencer, four LUTs with 4.3 ns of routing. That commit widened the
+    deskew and left the sequencer's logic as it was, so the miss comes from the placement. Before
+    it the same unit reached 200.6 to 218.7 MHz on seeds 1 to 5. The capture clocks have not been
+    timed in the full device on it.
