@@ -243,11 +243,57 @@ has no hold line at all. ``flow/check_timing.py`` therefore reads the whole timi
 when there is one, and the slack histogram, which closes every report. A missing section, an Fmax
 or hold line that does not parse, or fewer hold paths than the summary announces fails the check
 (exit 2). Hold is reported as ``hold: none`` or as the count with the worst slack, which is the
-running total on the path's ``hold`` line. ``flow/pnr.py`` runs it on every routed log and
-stores the result in ``summary.json``, and a run whose section cannot be read fails.
+running total on the path's ``hold`` line.
+
+The check then compares the Fmax lines with the design's clock table, ``CLOCK_TARGETS`` in
+``flow/check_timing.py``. A clock is named as nextpnr prints it, less the ``$glbnet$`` prefix of
+a global buffer and the ``$TRELLIS_IO_IN`` suffix of a pad. The check fails (exit 1) unless every
+clock of the table is in the log, timed at its target and met, and every clock in the log is in
+the table. A renamed ``proc_clk`` net, for example, is timed at nextpnr's default or not at all,
+and shows up as ``proc_clk`` missing and an unknown clock.
+
+.. list-table:: Clock table
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Target from
+   * - ``proc_clk``
+     - 80
+     - LPF net frequency
+   * - ``sys_clk``
+     - 125
+     - LPF net frequency
+   * - ``capl_clk``, ``capr_clk``
+     - 140
+     - LPF net frequency
+   * - ``rgmii_rxc``
+     - 125
+     - LPF pin frequency
+   * - ``phase_clk``
+     - 40
+     - derived by nextpnr from the processing PLL
+   * - ``u_clock_reset.pll_clk``
+     - 80
+     - derived by nextpnr from the processing PLL
+   * - ``u_clock_reset.fallback_clk``
+     - 62.5
+     - derived by nextpnr from the system PLL
+
+The last line of the output gives the verdict, each clock's Fmax against its target and the hold
+result. ``--clocks`` takes another table as a JSON map of names to MHz, for small test designs::
+
+    python3 flow/check_timing.py build/pnr/a_seed1/nextpnr.log
+    python3 flow/check_timing.py --clocks tests/cases/hold/clocks.json build/hold_check/global.log
+
+``flow/pnr.py`` runs the same reading and comparison on every routed log and stores the result
+in ``summary.json``. A run whose section cannot be read, or whose clocks differ from the table,
+fails. The release's ``timing-<image>-seed<n>`` rows run ``flow/check_timing.py`` on each build's
+log.
 
 ``flow/tests/hold_check.sh`` routes a 256-stage shift register (``tests/cases/hold/``) twice in
-about 20 s. With ``--no-promote-globals`` its clock stays in fabric routing, and the clock skew
+about 20 s and checks the logs against the register's own clock table (``clocks.json``, ``clk``
+at 100 MHz). With ``--no-promote-globals`` its clock stays in fabric routing, and the clock skew
 between neighbouring stages exceeds their clock-to-output and routing delay, which gives real hold
 violations. On the global clock network it has none.
 
@@ -626,9 +672,10 @@ no local changes, that ``constraints/shell_placement.json`` names its reference 
 both images synthesize to the shell netlist the placement was taken from. It then runs both
 images locked on seeds 1 to 4 beside the long simulation sets (``r1-long``, ``r2-long`` and
 ``rate-a`` or ``rate-b`` of each image), line coverage, the netlist smoke tests with their
-planted fault and both four-state runs. For each routed build it reads timing with hold, runs
-the membership and crossing checks and packs the bitstream, and it compares each build's shell
-sites with the committed placement and with the other image of the same seed. A build that
+planted fault and both four-state runs. For each routed build it runs the timing check with hold
+and the clock table, the membership and crossing checks and packs the bitstream, and it compares
+each build's shell sites with the committed placement and with the other image of the same
+seed. A build that
 does not finish or a report that is missing fails its rows. The run writes
 ``build/release/summary.txt`` with the commit and ends with ``N passed, N failed``.
 

@@ -13,6 +13,16 @@ HOLD_LINE = re.compile(r"^Info: +hold +(-?[\d.]+) +(-?[\d.]+) Source (\S+)$")
 HISTOGRAM = "Info: Slack histogram:"
 HISTOGRAM_BIN = re.compile(r"^Info: \[ *-?\d+, *-?\d+\) \|[*+ ]*$")
 
+# Every clock of the design with its target in MHz, named as nextpnr prints it less its global
+# buffer decoration. The last three have only a few flops each and are timed at the frequencies
+# that nextpnr derives from the PLLs.
+CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_clk": 140.0,
+                 "rgmii_rxc": 125.0, "phase_clk": 40.0, "u_clock_reset.pll_clk": 80.0,
+                 "u_clock_reset.fallback_clk": 62.5}
+
+# The log gives targets to two decimals
+TARGET_ROUNDING_MHZ = 0.006
+
 
 class Unparsed(Exception):
     pass
@@ -78,6 +88,47 @@ def read(lines):
     return {"clocks": clocks, "hold": hold}
 
 
+def clock_key(name):
+    """A clock's name in the log without the global buffer's prefix or the pad's suffix."""
+    if name.startswith("$glbnet$"):
+        name = name[len("$glbnet$"):]
+    if name.endswith("$TRELLIS_IO_IN"):
+        name = name[:-len("$TRELLIS_IO_IN")]
+    return name
+
+
+def compare(timing, targets):
+    """Problems of the log's clocks against the clock table: missing, extra, other target, missed."""
+    problems = []
+    found = {}
+    for name, clock in timing["clocks"].items():
+        key = clock_key(name)
+        if key in found:
+            problems.append(f"clock {key} reported twice ('{found[key][0]}' and '{name}')")
+            continue
+        found[key] = (name, clock)
+        if key not in targets:
+            problems.append(f"clock '{name}' is not in the clock table")
+    for key, target in targets.items():
+        if key not in found:
+            problems.append(f"{key} missing from the log")
+            continue
+        name, clock = found[key]
+        if abs(clock["target"] - target) > TARGET_ROUNDING_MHZ:
+            problems.append(f"{key} timed at {clock['target']:.2f} MHz, its target is {target:.2f} MHz")
+        elif not clock["pass"] or clock["fmax"] < target:
+            problems.append(f"{key} missed, {clock['fmax']:.2f} MHz against {target:.2f} MHz")
+    return problems
+
+
+def figures(timing, targets):
+    ordered = sorted(timing["clocks"].items(),
+                     key=lambda item: (list(targets).index(clock_key(item[0])) if clock_key(item[0]) in targets
+                                       else len(targets), item[0]))
+    clocks = ", ".join(f"{clock_key(name)} {clock['fmax']:.1f}/{clock['target']:g}" for name, clock in ordered)
+    return f"{clocks}, {describe(timing)}"
+
+
 def describe(timing):
     hold = timing["hold"]
     if hold["violations"]:
@@ -91,22 +142,31 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--clocks", help="JSON map of clock name to target in MHz, instead of the design's table")
     args = parser.parse_args()
     try:
+        targets = json.load(open(args.clocks)) if args.clocks else CLOCK_TARGETS
+        if not isinstance(targets, dict) or not targets or \
+                not all(isinstance(value, (int, float)) for value in targets.values()):
+            raise Unparsed(f"clock table {args.clocks} is not a map of names to MHz")
         lines = open(args.log, errors="replace").read().splitlines()
         timing = read(lines)
-    except (OSError, Unparsed) as error:
+    except (OSError, ValueError, Unparsed) as error:
         print(f"TIMING FAILED: {args.log}: {error}")
         return 2
     for name, clock in timing["clocks"].items():
         print(f"  {name}: {clock['fmax']:.2f} MHz against {clock['target']:.2f} MHz, "
               f"{'met' if clock['pass'] else 'missed'}")
     print(f"  {describe(timing)}")
+    problems = compare(timing, targets)
+    for problem in problems:
+        print(f"  {problem}")
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump(timing, handle, indent=1)
-    met = all(clock["pass"] for clock in timing["clocks"].values()) and not timing["hold"]["violations"]
-    print(f"TIMING {'MET' if met else 'MISSED'}: {args.log}")
+            json.dump({**timing, "problems": problems}, handle, indent=1)
+    met = not problems and not timing["hold"]["violations"]
+    print(f"TIMING {'MET' if met else 'MISSED'}: {figures(timing, targets)}"
+          + (f" ({len(problems)} clock problem{'s' if len(problems) > 1 else ''})" if problems else ""))
     return 0 if met else 1
 
 

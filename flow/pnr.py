@@ -12,10 +12,6 @@ import time
 import carry_outs
 import check_timing
 
-CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_clk": 140.0,
-                 "rx_clk": 125.0}
-
-
 LEGALISE_STALL_MINUTES = 2
 
 # The static placer legalises its logic once the spreading has brought the overlap low enough,
@@ -282,8 +278,9 @@ def main():
 
     text = open(log, errors="replace").read() if os.path.exists(log) else ""
 
-    # Timing after routing, hold included; a missing or unreadable section fails the run
-    summary["clocks"], summary["hold"], timing_error = {}, None, ""
+    # Timing after routing, hold included, against the clock table; a missing or unreadable
+    # section fails the run, and so does a clock that is missing, extra or timed at another target
+    summary["clocks"], summary["hold"], timing_error, clock_problems = {}, None, "", []
     placed = os.path.exists(marker)
     if args.place_only:
         summary["placed"] = placed
@@ -292,11 +289,15 @@ def main():
         try:
             timing = check_timing.read(text.splitlines())
             summary["clocks"], summary["hold"] = timing["clocks"], timing["hold"]
+            clock_problems = check_timing.compare(timing, check_timing.CLOCK_TARGETS)
             print(f"{args.out}: {check_timing.describe(timing)}")
+            for problem in clock_problems:
+                print(f"TIMING: {problem}")
         except check_timing.Unparsed as error:
             timing_error = str(error)
             print(f"TIMING FAILED: {log}: {error}")
     summary["timing_error"] = timing_error
+    summary["clock_problems"] = clock_problems
     summary["utilization"] = {m.group(1): (int(m.group(2)), int(m.group(3)))
                               for m in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", text)}
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
@@ -304,7 +305,7 @@ def main():
     print(json.dumps(summary, indent=1))
     if args.place_only:
         return 0 if placed else 1
-    return result.returncode or (1 if timing_error else 0)
+    return result.returncode or (1 if timing_error or (clock_problems and not args.diagnostic) else 0)
 
 
 if __name__ == "__main__":

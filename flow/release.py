@@ -92,16 +92,7 @@ def check_build(release, image, seed, out):
             release.record(f"{check}-{name}", False, "no summary of the build")
         return None
     summary = json.load(open(summary_path))
-    hold = summary.get("hold")
-    clocks = summary.get("clocks") or {}
-    met = (summary["exit"] == 0 and clocks and hold is not None and not hold["violations"]
-           and all(clock["pass"] for clock in clocks.values()) and not summary.get("timing_error"))
-    hold_text = ("hold unread" if hold is None else "hold none" if not hold["violations"] else
-                 f"hold {hold['violations']} violations, worst {hold['worst_ns']:.2f} ns")
-    clock_text = ", ".join(f"{clock} {value['fmax']:.1f}/{value['target']:.0f}" for clock, value in clocks.items())
-    if not clock_text:
-        clock_text = f"no Fmax, {summary.get('timing_error') or 'no clock in the report'}"
-    release.record(f"timing-{name}", met, f"{clock_text}, {hold_text}")
+    release.run(f"timing-{name}", ["python3", "flow/check_timing.py", os.path.join(out, "nextpnr.log")])
     release.run(f"membership-{name}", ["python3", "flow/check_membership.py",
                                        "--sites", os.path.join(out, "shell_sites_all.json"),
                                        "--regions", os.path.join(out, "regions.json")])

@@ -9,8 +9,9 @@ import sys
 
 import check_timing
 
-CLOCKS = [("proc_clk", "Processing", 80), ("sys_clk", "System", 125), ("capl_clk", "Capture L", 140),
-          ("capr_clk", "Capture R", 140), ("rgmii_rxc", "Receive", 125)]
+CLOCKS = [(key, label, check_timing.CLOCK_TARGETS[key]) for key, label in
+          [("proc_clk", "Processing"), ("sys_clk", "System"), ("capl_clk", "Capture L"),
+           ("capr_clk", "Capture R"), ("rgmii_rxc", "Receive")]]
 PART = "LFE5U-85F-8CABGA756"
 ROUTER2_ITERATION = re.compile(r"^Info: +iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+ archfail=\S+$")
 RESOURCES = [("TRELLIS_COMB", "Logic cells"), ("TRELLIS_FF", "Flip-flops"), ("DP16KD", "EBR"),
@@ -26,7 +27,7 @@ RELEASE_1_1 = {"a": {"TRELLIS_COMB": 50229, "TRELLIS_FF": 49766, "DP16KD": 112, 
 
 def clock_of(name):
     for key, label, target in CLOCKS:
-        if key in name:
+        if check_timing.clock_key(name.split()[-1]) == key:
             return key, label, target
     return None
 
@@ -215,7 +216,7 @@ def main():
     if args.rows:
         return release_rows(args.folders)
 
-    print("| Build | " + " | ".join(f"{label} ({target})" for _, label, target in CLOCKS) +
+    print("| Build | " + " | ".join(f"{label} ({target:g})" for _, label, target in CLOCKS) +
           " | Hold | Crossings | Membership | Shell sites vs placement | vs other image |")
     print("|---" * (len(CLOCKS) + 6) + "|")
     details = []

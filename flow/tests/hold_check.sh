@@ -16,7 +16,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$build/shift.json" --lpf
 
 expect() {
   local want=$1 name=$2 log=$3
-  python3 flow/check_timing.py "$log" >"$build/$name.out" 2>&1
+  python3 flow/check_timing.py --clocks tests/cases/hold/clocks.json "$log" >"$build/$name.out" 2>&1
   local got=$?
   if [ "$got" -eq "$want" ]; then
     echo "PASS hold-check: $name ($(grep -m1 -E "hold:|TIMING FAILED" "$build/$name.out"))"
