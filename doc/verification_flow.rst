@@ -328,7 +328,10 @@ Clock-crossing check
 ``flow/dump_crossings.py`` runs as nextpnr's post-route script and writes every
 register-to-register path whose two registers sit on different clock nets. Each path carries the
 source and sink cell, both clock nets, the number of LUTs between them, the routed delay (route
-delays plus 0.4 ns per LUT) and the fan-out of the sink. ``flow/check_crossings.py`` compares
+delays plus 0.4 ns per LUT) and the fan-out of the sink. The dump also holds the routed delay of
+every clock switch, a DCCA whose output is merged with others in a LUT, under the DCCA's name
+(``clock_switches``). It is the route to the LUT, 0.153 ns for the LUT and the route on to the
+merged clock's global buffer, or the reason it could not be traced. ``flow/check_crossings.py`` compares
 these paths with the crossing table ``constraints/crossings.json``::
 
     python3 flow/check_crossings.py build/pnr/a_seed1/crossings.json build/pnr/b_seed1/crossings.json
@@ -366,6 +369,13 @@ Every path must match a row.
    * - ``ram_port``
      - none, see below
      - none
+
+A ``level`` or ``toggle`` row whose receiving edge sits a fixed time after the launching one
+gives that time as ``sample_edge_ns`` instead of a bound, with the receiving clock's switch
+(``clock_switch``, a DCCA name) and the flop's ``setup_ns``. Its bound is the edge plus the switch
+delay of the dump, less the setup and the margin, and the row fails when the dump has no delay
+for that switch. The reference toggle is the one such row (6.25 ns, ``u_clock_reset.u_pll_gate``,
+0 ns), and the check prints its switch delay beside its bound.
 
 The 2 ns margin covers clock skew between the two ends, PLL jitter and the flops' setup and hold
 windows. For the event FIFO's read pointer the shorter period is the system clock's 8 ns, so the

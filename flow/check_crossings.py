@@ -43,6 +43,7 @@ def load_table(path):
         bound = row.get("bound_ns")
         if bound is not None and float(bound) < 0:
             raise TableError(f"{label}: negative bound")
+        switch = sampled_edge(row, label, sources, sinks, clocks, margin)
         if bound is not None and row["mechanism"] != "ram_port":
             for source in sources:
                 for sink in sinks:
@@ -54,8 +55,37 @@ def load_table(path):
         rows.append({"number": number, "name": row["name"], "from": sources, "to": sinks,
                      "source": as_list(row["source"]), "sink": as_list(row["sink"]),
                      "ports": re.compile(row["sink_ports"]) if "sink_ports" in row else None,
-                     "mechanism": row["mechanism"], "bound": None if bound is None else float(bound)})
+                     "mechanism": row["mechanism"], "bound": None if bound is None else float(bound),
+                     "switch": switch})
     return clocks, margin, rows
+
+
+def sampled_edge(row, label, sources, sinks, clocks, margin):
+    """Edge, clock switch and setup of a row whose receiving edge sits a fixed time after the launch."""
+    if "sample_edge_ns" not in row:
+        return None
+    if "bound_ns" in row:
+        raise TableError(f"{label}: a bound and a sampled edge")
+    if row["mechanism"] not in SYNCHRONIZERS - {"gray"} or len(sources) != 1 or len(sinks) != 1:
+        raise TableError(f"{label}: a sampled edge needs a level or toggle row between two clocks")
+    if not isinstance(row.get("clock_switch"), str) or not isinstance(row.get("setup_ns"), (int, float)):
+        raise TableError(f"{label}: a sampled edge needs its clock switch and setup time")
+    edge, setup = float(row["sample_edge_ns"]), float(row["setup_ns"])
+    if not 0 < edge - setup - margin or edge > clocks[sinks[0]]["period"]:
+        raise TableError(f"{label}: sampled edge {edge} ns leaves no time or lies beyond one period")
+    return {"edge": edge, "gate": row["clock_switch"], "setup": setup}
+
+
+def switch_bound(row, dump, margin):
+    """Bound of a sampled-edge row from the build's routed switch delay, or the reason it has none."""
+    switch = row["switch"]
+    switches = dump.get("clock_switches")
+    record = switches.get(switch["gate"]) if isinstance(switches, dict) else None
+    delay = record.get("delay_ns") if isinstance(record, dict) else None
+    if isinstance(delay, bool) or not isinstance(delay, (int, float)) or delay < 0:
+        reason = record.get("error", "no delay") if isinstance(record, dict) else "not in the dump"
+        return None, None, f"switch delay of {switch['gate']} cannot be read ({reason})"
+    return switch["edge"] + delay - switch["setup"] - margin, delay, None
 
 
 def as_list(value):
@@ -147,8 +177,22 @@ def check_dump(path_file, clocks, margin, rows, show):
         members = groups.get(row["number"], [])
         pairs = sorted({f"{source}->{sink}" for _, source, sink in members})
         row_errors = []
+        bound, switch_text = row["bound"], ""
+        if row["switch"]:
+            bound, delay, error = switch_bound(row, dump, margin)
+            period = clocks[row["to"][0]]["period"]
+            if error:
+                row_errors.append(error)
+            elif bound > period:
+                row_errors.append(f"switch delay {delay:.2f} ns puts the bound beyond one period")
+                bound = period
+            else:
+                switch_text = f", switch {delay:.2f} ns"
         if not members:
-            print(f"  ----  {row['name']}: no paths")
+            print(f"  {'FAIL' if row_errors else '----'}  {row['name']}: no paths")
+            for error in row_errors:
+                print(f"        {error}")
+            errors += [f"{row['name']}: {error}" for error in row_errors]
             continue
 
         luts = max(path["luts"] for path, _, _ in members)
@@ -174,7 +218,6 @@ def check_dump(path_file, clocks, margin, rows, show):
                     row_errors.append(f"first stage {path['sink']} drives {len(users)} loads ({names}), "
                                       f"not one {sink_clock} register")
 
-        bound = row["bound"]
         if row["mechanism"] == "gray":
             skew = worst - min(delays)
             limit = bound if bound is not None else min(
@@ -186,6 +229,8 @@ def check_dump(path_file, clocks, margin, rows, show):
                 slow = max(members, key=lambda member: member[0]["delay_ns"])[0]
                 row_errors.append(f"skew {skew:.2f} ns over {limit:.2f} ns "
                                   f"({slow['sink']} {slow['delay_ns']} ns, {fast['sink']} {fast['delay_ns']} ns)")
+        elif row["switch"] and bound is None:
+            figures += ", no bound without the switch delay"
         elif row["mechanism"] != "ram_port":
             over = []
             for path, source, sink in members:
@@ -196,7 +241,7 @@ def check_dump(path_file, clocks, margin, rows, show):
             shown = bound if bound is not None else min(
                 derived_bound(row["mechanism"], clocks[source]["period"], clocks[sink]["period"], margin)
                 for _, source, sink in members)
-            figures += f", bound {shown:.2f} ns"
+            figures += f"{switch_text}, bound {shown:.2f} ns"
             for path, limit in over[:show]:
                 row_errors.append(f"delay {path['delay_ns']} ns over {limit:.2f} ns "
                                   f"({path['source']} to {path['sink']})")

@@ -82,6 +82,39 @@ for path in paths:
                           "clock": clock_of(user.cell)})
     fanout[path["sink"]] = users
 
+# Clock switches: a DCCA gate merged with others in one LUT. Its delay runs from the gate's input
+# to the merged clock's global buffer. nextpnr times the DCCA at zero, and the LUT takes the
+# fastest figure of the speed-8 database, because this delay widens a crossing bound.
+SWITCH_LUT_NS = 0.153
+
+
+def switch_delay(gate):
+    gated = net_of(gate, "CLKO")
+    if gated is None:
+        return {"error": "gate output unconnected"}
+    loads = list(gated.users)
+    merges = [user for user in loads if user.cell.type in COMB_TYPES]
+    if len(merges) != 1 or len(loads) != 1:
+        return {"error": f"gate output {gated.name} drives {len(loads)} loads, not one LUT"}
+    merge = merges[0]
+    merged = net_of(merge.cell, "F")
+    buffers = [] if merged is None else [user for user in list(merged.users) if user.cell.type == "DCCA"]
+    if len(buffers) != 1:
+        return {"error": f"merged clock of {merge.cell.name} reaches {len(buffers)} global buffers, not one"}
+    to_merge = ctx.getNetinfoRouteDelay(gated, merge) / 1000.0
+    to_buffer = ctx.getNetinfoRouteDelay(merged, buffers[0]) / 1000.0
+    return {"merge": merge.cell.name, "merge_input": str(merge.port), "buffer": buffers[0].cell.name,
+            "merged_net": merged.name, "route_to_merge_ns": round(to_merge, 3), "lut_ns": SWITCH_LUT_NS,
+            "route_to_buffer_ns": round(to_buffer, 3), "delay_ns": round(to_merge + SWITCH_LUT_NS + to_buffer, 3)}
+
+
+switches = {}
+for name, cell in ctx.cells:
+    output = net_of(cell, "CLKO") if cell.type == "DCCA" else None
+    if output is not None and any(user.cell.type in COMB_TYPES for user in list(output.users)):
+        switches[name] = switch_delay(cell)
+
 with open(os.environ["DGTZ_CROSSINGS_OUT"], "w") as handle:
-    json.dump({"clock_nets": sorted(clock_nets), "paths": paths, "sink_fanout": fanout}, handle, indent=0)
+    json.dump({"clock_nets": sorted(clock_nets), "paths": paths, "sink_fanout": fanout,
+               "clock_switches": switches}, handle, indent=0)
 print(f"CROSSINGS: {len(paths)} register-to-register paths between clocks")

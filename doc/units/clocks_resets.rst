@@ -131,9 +131,21 @@ Had we fed back ``proc_clk`` with ``CLKFB_DIV`` 2, the feedback divider could se
 the two ``proc_clk`` edges in a reference period, and ``phase_clk`` would take one of two phases
 12.5 ns apart after each lock.
 
-The clock switch adds the delay of one DCCA and one LUT to ``proc_clk`` but not to ``phase_clk``.
-This delay (about 1 to 2 ns, to be read from the routed design) moves the sampling point later
-and stays well inside the 6.25 ns on either side.
+The clock switch adds the delay of one DCCA and one LUT to ``proc_clk`` but not to ``phase_clk``,
+so the processing edge that samples the toggle comes 6.25 ns plus this switch delay after the
+launching ``phase_clk`` edge. A toggle that arrives after that edge, less the synchronizer flop's
+setup, is taken one processing cycle (12.5 ns) later. ``sample_align`` and every
+``sample_strobe`` then move by a cycle, and the trigger-out latency no longer equals the other
+image's. The routed delay of the toggle must therefore stay below
+
+   *bound* = 6.25 ns + *switch delay* - *setup* - 2 ns
+
+where 2 ns is the crossing table's margin and the setup is 0 ns, the figure of the speed-8 timing
+database for a flop's ``M`` and ``DI`` inputs. The switch delay is read from each routed build.
+It is the route from the PLL gate's output to the LUT that merges the two gates, the LUT, and the
+route from that LUT to the global buffer of ``proc_clk``. nextpnr times the DCCA at zero, and the
+LUT is taken at 0.153 ns, the fastest figure of the database, because a larger figure would widen
+the bound. With a switch delay of 1.06 ns, for example, the toggle must arrive within 5.31 ns.
 
 Processing clock switch
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -362,7 +374,8 @@ The event FIFO's read pointer shows why the shorter period counts. It can move e
 two successive moves must reach the processing domain in order, although that domain samples
 only every 12.5 ns. For a synchronized level, toggle or reset the bound is on the path delay
 itself, which must stay below one period of the receiving clock, so that the latencies stated
-in each unit hold. Data held steady during a handshake must arrive within one period of the
+in each unit hold. The reference toggle is sampled half a processing cycle after its edge, so its
+bound is derived from that edge instead. Data held steady during a handshake must arrive within one period of the
 clock that samples it, because that clock samples it at least two edges after the toggle.
 
 .. list-table::
@@ -402,7 +415,8 @@ clock that samples it, because that clock samples it at least two edges after th
      - ``proc_clk``
      - reference toggle
      - ``sync_bit``, sampled 6.25 ns from its edges
-     - delay below 12.5 ns
+     - delay below 6.25 ns plus the routed switch delay, less setup and 2 ns (Deterministic
+       processing phase)
    * - ``sys_clk``
      - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``
      - register request toggle and held address, data and write flag
