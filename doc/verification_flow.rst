@@ -266,7 +266,7 @@ and shows up as ``proc_clk`` missing and an unknown clock.
      - LPF net frequency
    * - ``capl_clk``, ``capr_clk``
      - 140
-     - LPF net frequency
+     - derived by nextpnr from the bit clock's 280 MHz pin frequency
    * - ``rgmii_rxc``
      - 125
      - LPF pin frequency
@@ -279,6 +279,10 @@ and shows up as ``proc_clk`` missing and an unknown clock.
    * - ``u_clock_reset.fallback_clk``
      - 62.5
      - derived by nextpnr from the system PLL
+
+nextpnr keeps every period in whole picoseconds, so a target within 1.5 ps of the table's period
+counts as the table's. The capture clocks' period is twice the bit clock's 3,571 ps, and the log
+gives their target as 140.02 MHz.
 
 The last line of the output gives the verdict, each clock's Fmax against its target and the hold
 result. ``--clocks`` takes another table as a JSON map of names to MHz, for small test designs::

@@ -20,8 +20,9 @@ CLOCK_TARGETS = {"proc_clk": 80.0, "sys_clk": 125.0, "capl_clk": 140.0, "capr_cl
                  "rgmii_rxc": 125.0, "phase_clk": 40.0, "u_clock_reset.pll_clk": 80.0,
                  "u_clock_reset.fallback_clk": 62.5}
 
-# The log gives targets to two decimals
-TARGET_ROUNDING_MHZ = 0.006
+# nextpnr keeps each period in whole picoseconds, and derives the capture clocks' from the bit
+# clock's, so capl_clk's 7,143 ps becomes 2 x 3,571 ps and is printed as 140.02 MHz
+TARGET_ROUNDING_PS = 1.5
 
 
 class Unparsed(Exception):
@@ -114,7 +115,7 @@ def compare(timing, targets):
             problems.append(f"{key} missing from the log")
             continue
         name, clock = found[key]
-        if abs(clock["target"] - target) > TARGET_ROUNDING_MHZ:
+        if not clock["target"] > 0 or abs(1e6 / clock["target"] - 1e6 / target) > TARGET_ROUNDING_PS:
             problems.append(f"{key} timed at {clock['target']:.2f} MHz, its target is {target:.2f} MHz")
         elif not clock["pass"] or clock["fmax"] < target:
             problems.append(f"{key} missed, {clock['fmax']:.2f} MHz against {target:.2f} MHz")
