@@ -93,10 +93,9 @@ def switch_delay(gate):
     if gated is None:
         return {"error": "gate output unconnected"}
     loads = list(gated.users)
-    merges = [user for user in loads if user.cell.type in COMB_TYPES]
-    if len(merges) != 1 or len(loads) != 1:
-        return {"error": f"gate output {gated.name} drives {len(loads)} loads, not one LUT"}
-    merge = merges[0]
+    if len(loads) != 1:
+        return {"error": f"gate output {gated.name} drives {len(loads)} LUTs, not one"}
+    merge = loads[0]
     merged = net_of(merge.cell, "F")
     buffers = [] if merged is None else [user for user in list(merged.users) if user.cell.type == "DCCA"]
     if len(buffers) != 1:
@@ -108,10 +107,12 @@ def switch_delay(gate):
             "route_to_buffer_ns": round(to_buffer, 3), "delay_ns": round(to_merge + SWITCH_LUT_NS + to_buffer, 3)}
 
 
+# A global buffer that also feeds a LUT is no switch, so only gates whose every load is a LUT count
 switches = {}
 for name, cell in ctx.cells:
     output = net_of(cell, "CLKO") if cell.type == "DCCA" else None
-    if output is not None and any(user.cell.type in COMB_TYPES for user in list(output.users)):
+    loads = list(output.users) if output is not None else []
+    if loads and all(user.cell.type in COMB_TYPES for user in loads):
         switches[name] = switch_delay(cell)
 
 with open(os.environ["DGTZ_CROSSINGS_OUT"], "w") as handle:

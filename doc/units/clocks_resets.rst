@@ -145,7 +145,9 @@ database for a flop's ``M`` and ``DI`` inputs. The switch delay is read from eac
 It is the route from the PLL gate's output to the LUT that merges the two gates, the LUT, and the
 route from that LUT to the global buffer of ``proc_clk``. nextpnr times the DCCA at zero, and the
 LUT is taken at 0.153 ns, the fastest figure of the database, because a larger figure would widen
-the bound. With a switch delay of 1.06 ns, for example, the toggle must arrive within 5.31 ns.
+the bound. On image A's seed 1 build, for example, the switch delay is 3.48 ns, most of it the
+3.33 ns route from the LUT to the buffer, so the bound is 7.73 ns against a routed toggle delay
+of 0.62 ns.
 
 Processing clock switch
 ^^^^^^^^^^^^^^^^^^^^^^^
