@@ -148,7 +148,7 @@ def main():
     try:
         targets = json.load(open(args.clocks)) if args.clocks else CLOCK_TARGETS
         if not isinstance(targets, dict) or not targets or \
-                not all(isinstance(value, (int, float)) for value in targets.values()):
+                not all(isinstance(value, (int, float)) and value > 0 for value in targets.values()):
             raise Unparsed(f"clock table {args.clocks} is not a map of names to MHz")
         lines = open(args.log, errors="replace").read().splitlines()
         timing = read(lines)
