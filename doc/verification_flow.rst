@@ -243,11 +243,61 @@ has no hold line at all. ``flow/check_timing.py`` therefore reads the whole timi
 when there is one, and the slack histogram, which closes every report. A missing section, an Fmax
 or hold line that does not parse, or fewer hold paths than the summary announces fails the check
 (exit 2). Hold is reported as ``hold: none`` or as the count with the worst slack, which is the
-running total on the path's ``hold`` line. ``flow/pnr.py`` runs it on every routed log and
-stores the result in ``summary.json``, and a run whose section cannot be read fails.
+running total on the path's ``hold`` line.
+
+The check then compares the Fmax lines with the design's clock table, ``CLOCK_TARGETS`` in
+``flow/check_timing.py``. A clock is named as nextpnr prints it, less the ``$glbnet$`` prefix of
+a global buffer and the ``$TRELLIS_IO_IN`` suffix of a pad. The check fails (exit 1) unless every
+clock of the table is in the log, timed at its target and met, and every clock in the log is in
+the table. A renamed ``proc_clk`` net, for example, is timed at nextpnr's default or not at all,
+and shows up as ``proc_clk`` missing and an unknown clock.
+
+.. list-table:: Clock table
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Target from
+   * - ``proc_clk``
+     - 80
+     - LPF net frequency
+   * - ``sys_clk``
+     - 125
+     - LPF net frequency
+   * - ``capl_clk``, ``capr_clk``
+     - 140
+     - derived by nextpnr from the bit clock's 280 MHz pin frequency
+   * - ``rgmii_rxc``
+     - 125
+     - LPF pin frequency
+   * - ``phase_clk``
+     - 40
+     - derived by nextpnr from the processing PLL
+   * - ``u_clock_reset.pll_clk``
+     - 80
+     - derived by nextpnr from the processing PLL
+   * - ``u_clock_reset.fallback_clk``
+     - 62.5
+     - derived by nextpnr from the system PLL
+
+nextpnr keeps every period in whole picoseconds, so a target within 1.5 ps of the table's period
+counts as the table's. The capture clocks' period is twice the bit clock's 3,571 ps, and the log
+gives their target as 140.02 MHz.
+
+The last line of the output gives the verdict, each clock's Fmax against its target and the hold
+result. ``--clocks`` takes another table as a JSON map of names to MHz, for small test designs::
+
+    python3 flow/check_timing.py build/pnr/a_seed1/nextpnr.log
+    python3 flow/check_timing.py --clocks tests/cases/hold/clocks.json build/hold_check/global.log
+
+``flow/pnr.py`` runs the same reading and comparison on every routed log and stores the result
+in ``summary.json``. A run whose section cannot be read, or whose clocks differ from the table,
+fails. The release's ``timing-<image>-seed<n>`` rows run ``flow/check_timing.py`` on each build's
+log.
 
 ``flow/tests/hold_check.sh`` routes a 256-stage shift register (``tests/cases/hold/``) twice in
-about 20 s. With ``--no-promote-globals`` its clock stays in fabric routing, and the clock skew
+about 20 s and checks the logs against the register's own clock table (``clocks.json``, ``clk``
+at 100 MHz). With ``--no-promote-globals`` its clock stays in fabric routing, and the clock skew
 between neighbouring stages exceeds their clock-to-output and routing delay, which gives real hold
 violations. On the global clock network it has none.
 
@@ -282,7 +332,10 @@ Clock-crossing check
 ``flow/dump_crossings.py`` runs as nextpnr's post-route script and writes every
 register-to-register path whose two registers sit on different clock nets. Each path carries the
 source and sink cell, both clock nets, the number of LUTs between them, the routed delay (route
-delays plus 0.4 ns per LUT) and the fan-out of the sink. ``flow/check_crossings.py`` compares
+delays plus 0.4 ns per LUT) and the fan-out of the sink. The dump also holds the routed delay of
+every clock switch, a DCCA whose output is merged with others in a LUT, under the DCCA's name
+(``clock_switches``). It is the route to the LUT, 0.153 ns for the LUT and the route on to the
+merged clock's global buffer, or the reason it could not be traced. ``flow/check_crossings.py`` compares
 these paths with the crossing table ``constraints/crossings.json``::
 
     python3 flow/check_crossings.py build/pnr/a_seed1/crossings.json build/pnr/b_seed1/crossings.json
@@ -320,6 +373,13 @@ Every path must match a row.
    * - ``ram_port``
      - none, see below
      - none
+
+A ``level`` or ``toggle`` row whose receiving edge sits a fixed time after the launching one
+gives that time as ``sample_edge_ns`` instead of a bound, with the receiving clock's switch
+(``clock_switch``, a DCCA name) and the flop's ``setup_ns``. Its bound is the edge plus the switch
+delay of the dump, less the setup and the margin, and the row fails when the dump has no delay
+for that switch. The reference toggle is the one such row (6.25 ns, ``u_clock_reset.u_pll_gate``,
+0 ns), and the check prints its switch delay beside its bound.
 
 The 2 ns margin covers clock skew between the two ends, PLL jitter and the flops' setup and hold
 windows. For the event FIFO's read pointer the shorter period is the system clock's 8 ns, so the
@@ -626,9 +686,10 @@ no local changes, that ``constraints/shell_placement.json`` names its reference 
 both images synthesize to the shell netlist the placement was taken from. It then runs both
 images locked on seeds 1 to 4 beside the long simulation sets (``r1-long``, ``r2-long`` and
 ``rate-a`` or ``rate-b`` of each image), line coverage, the netlist smoke tests with their
-planted fault and both four-state runs. For each routed build it reads timing with hold, runs
-the membership and crossing checks and packs the bitstream, and it compares each build's shell
-sites with the committed placement and with the other image of the same seed. A build that
+planted fault and both four-state runs. For each routed build it runs the timing check with hold
+and the clock table, the membership and crossing checks and packs the bitstream, and it compares
+each build's shell sites with the committed placement and with the other image of the same
+seed. A build that
 does not finish or a report that is missing fails its rows. The run writes
 ``build/release/summary.txt`` with the commit and ends with ``N passed, N failed``.
 
