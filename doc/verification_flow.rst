@@ -326,6 +326,37 @@ violations. On the global clock network it has none.
      - one of the shown hold paths removed
      - refused
 
+``flow/tests/clock_table.sh`` takes the timing section of a routed image A build
+(``tests/cases/timing/routed.log``) and changes one line for each bad case.
+
+.. list-table:: Cases of the clock table test
+   :header-rows: 1
+
+   * - Case
+     - Change to the log
+     - Expected result
+   * - routed
+     - none
+     - ``TIMING MET``, exit 0
+   * - missing
+     - ``proc_clk``'s Fmax line removed
+     - ``proc_clk`` missing, exit 1
+   * - target
+     - ``proc_clk`` timed at 62.5 MHz
+     - other target, exit 1
+   * - renamed
+     - ``proc_clk`` printed under another net name
+     - unknown clock and ``proc_clk`` missing, exit 1
+   * - extra
+     - a copy of ``phase_clk``'s line under another name
+     - unknown clock, exit 1
+   * - missed
+     - ``proc_clk`` at 61.1 MHz, ``FAIL``
+     - missed, exit 1
+   * - cut
+     - histogram removed
+     - refused, exit 2
+
 Clock-crossing check
 --------------------
 
@@ -435,7 +466,38 @@ It first loads the project table. It takes about 10 s.
 All eight cases gave the expected result. With the LUT rule disabled in a copy of the check, the
 test reported ``FAIL crossings-lut: accepted`` and failed.
 
-The project table has not yet been run on a routed dump. We ran it on two stand-ins for image A.
+``flow/tests/toggle_bound.sh`` checks the reference toggle's row of the project table on the
+toggle path and switch record of a routed image A dump (``tests/cases/crossings/toggle_dump.json``,
+0.62 ns routed, switch 3.48 ns, bound 7.73 ns), changed once for each case.
+
+.. list-table:: Cases of the toggle bound test
+   :header-rows: 1
+
+   * - Case
+     - Change to the dump
+     - Expected result
+   * - routed, below
+     - none, and the path at 7.7 ns
+     - accepted
+   * - above
+     - path at 7.8 ns
+     - delay over the bound
+   * - generic
+     - path at 10 ns, inside the one-period bound of 12.5 ns
+     - delay over the bound
+   * - missing, unreadable
+     - switch record removed, or holding an error
+     - no bound, row fails
+   * - slow_switch
+     - switch at 9 ns
+     - bound beyond one period, row fails
+
+The check and table of the earlier commit, with the 12.5 ns bound, accepted all five cases
+that must fail, and ``flow/check_timing.py`` of that commit passed the missing, target, renamed
+and extra cases of the clock table test.
+
+Every routed build runs the project table on its own dump. Before the first build routed, we ran
+it on two stand-ins for image A.
 The first is a walk of the synthesized netlist with the dump's rules and zero delays, in which
 every path matched a row. The second is a dump taken at nextpnr's pre-route hook after a plain
 placement without the floorplan, so its delays are nextpnr's estimates. It has 951 paths, all
