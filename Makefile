@@ -120,9 +120,12 @@ netlist-planted: $(BUILD)/synth/image_a.json
 	tb/netlist/planted_fail.sh
 
 # Full-size release runs from a clean checkout
+# Simulation cases run two at a time in each set, so that the sets and the eight builds share the
+# machine without the cases reaching their wall time limits
 PNR_MINUTES ?= 180
+SIM_JOBS    ?= 2
 release:
-	python3 flow/release.py --seeds $(SEEDS) --pnr-minutes $(PNR_MINUTES)
+	python3 flow/release.py --seeds $(SEEDS) --pnr-minutes $(PNR_MINUTES) --sim-jobs $(SIM_JOBS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/checks
