@@ -126,6 +126,7 @@ PulseProcessor::PulseProcessor(unsigned channel, const PulseRegisters& initial)
 
 void PulseProcessor::reset() {
   running_ = false;
+  started_ = false;
   probe_ = PulseProbe{};
   position_ = 0;
   baseline_sum_ = 0;
@@ -200,10 +201,17 @@ void PulseProcessor::step(const PulseInput& input, std::vector<Hit>& completed) 
     return;
   }
 
-  // Start: every setting takes effect here and holds until the next stop
+  // Enable in effect: every setting is taken here and holds until the next stop
   if (!running_) {
     active_ = registers;
     running_ = true;
+  }
+
+  // Start at the first sample without a capture fault. After a reset every sample before
+  // restart_index carries the fault, so none of them reaches the processor's state.
+  if (!started_) {
+    if (input.capture_fault) return;
+    started_ = true;
   }
   const PulseRegisters& settings = active_;
   uint64_t n = position_;

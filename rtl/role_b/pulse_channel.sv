@@ -193,10 +193,18 @@ module pulse_channel
   logic [STAGES-1:0] stage, first, off, lane;
   logic [STAGES-1:1] stage_q, first_q, off_q, lane_q;
   logic [1:0]        running;
-  logic              enabled_now, first_now;
+  logic              starting_even, valid_now, enabled_now, first_now;
 
-  assign enabled_now = entering && cfg.enable;
-  assign first_now   = enabled_now && !running[strobe_late];
+  // An enabled channel that has not started waits for a sample without capture_fault, because
+  // after a reset the samples before restart_index carry it and must not reach any loop. Whether
+  // the next channel to enter is waiting is registered a cycle ahead, like its enable bit.
+  always_ff @(posedge clk) begin
+    starting_even <= settings_strobe ? settings[1].enable && !running[1] : settings[0].enable && !running[0];
+  end
+
+  assign valid_now   = strobe_late ? !fault_late : strobe && !capture_fault;
+  assign first_now   = starting_even && valid_now;
+  assign enabled_now = (entering && cfg.enable && !starting_even) || first_now;
   assign stage       = {stage_q, enabled_now};
   assign first       = {first_q, first_now};
   assign off         = {off_q, entering && !cfg.enable};
@@ -212,7 +220,7 @@ module pulse_channel
       stage_q <= stage[STAGES-2:0];
       first_q <= first[STAGES-2:0];
       off_q   <= off[STAGES-2:0];
-      if (entering) running[strobe_late] <= cfg.enable;
+      if (entering) running[strobe_late] <= enabled_now;
     end
   end
 

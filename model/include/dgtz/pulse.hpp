@@ -106,8 +106,9 @@ struct PulseProbe {
 
 class PulseProcessor {
  public:
-  // Settings as written. A running processor acts on the set it took at its start, so a write
-  // takes effect at the first sample after the next stop; only enable acts at once.
+  // Settings as written. An enabled processor acts on the set it took when the enable took
+  // effect, so a write takes effect at the first sample after the next stop; only enable acts at
+  // once.
   PulseRegisters registers;
 
   explicit PulseProcessor(unsigned channel, const PulseRegisters& initial = {});
@@ -122,7 +123,8 @@ class PulseProcessor {
   uint32_t pileup_count() const { return pileup_count_; }
 
   // Processing-domain reset, also what enable low does every sample. The next enabled sample
-  // starts the processor with the written settings.
+  // takes the written settings, and the processor starts at the first enabled sample without a
+  // capture fault.
   void reset();
 
  private:
@@ -148,9 +150,10 @@ class PulseProcessor {
   unsigned channel_;
   PulseProbe probe_;
 
-  // Settings in effect since the start
+  // Settings in effect since the enable, and whether the first valid sample has come since
   PulseRegisters active_;
   bool running_ = false;
+  bool started_ = false;
 
   // Stream position since the last reset, for delay-line taps
   uint64_t position_ = 0;

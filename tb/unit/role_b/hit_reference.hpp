@@ -252,6 +252,12 @@ class SpecCheck {
       ch = Channel();
       ch.running = true;
       ch.settings = written;
+    }
+
+    // The channel starts at its first sample without a capture fault
+    if (!ch.started) {
+      if (in.capture_fault) return;
+      ch.started = true;
       ch.start = in.index;
       ch.window = 0;
     }
@@ -295,7 +301,7 @@ class SpecCheck {
     unsigned c = hit.channel & 15;
     Channel& ch = channels_[c];
     ++hits_checked;
-    if (!ch.running) return fail(hit, "completed on a channel that is not running");
+    if (!ch.started) return fail(hit, "completed on a channel that has not started");
     const dgtz::PulseRegisters& s = ch.settings;
     Gates g = gates_of(s);
     bool truncated = in.capture_fault;
@@ -459,6 +465,7 @@ class SpecCheck {
   };
   struct Channel {
     bool running = false;
+    bool started = false;
     dgtz::PulseRegisters settings;
     uint64_t start = 0;
     int64_t sum = 0;
