@@ -59,8 +59,11 @@ struct Channel {
   bool negative = false;
   std::multimap<uint64_t, Pulse> pulses;
   std::map<uint64_t, int> exact;
+  std::map<uint64_t, int16_t> given;  // samples as the role receives them, in place of the waveform
 
   int16_t value(uint64_t index, unsigned channel) const {
+    auto given_it = given.find(index);
+    if (given_it != given.end()) return given_it->second;
     double signal = 0.0;
     for (auto it = pulses.lower_bound(index > 20000 ? index - 20000 : 0); it != pulses.end() && it->first <= index;
          ++it) {
@@ -93,6 +96,7 @@ class Bench {
   std::function<bool(uint64_t)> ready = [](uint64_t) { return true; };
   uint64_t restart_index = 0;
   uint64_t fault_at = UINT64_MAX;  // sample index from which capture_fault is high
+  uint64_t fault_until = 0;        // and below which it is high, as the shell holds it after a reset
 
   // sample_index of bench sample 0. The role sees every index modulo 2^48 and the model sees it
   // unwrapped, which the model's pulse processors need and its merge compares modulo 2^48.
@@ -503,7 +507,7 @@ class Bench {
       out_.epoch = epoch_;
       out_.synced = synced_;
       out_.restart_index = index_origin + restart_index;
-      out_.capture_fault = n >= fault_at;
+      out_.capture_fault = n >= fault_at || n < fault_until;
       for (unsigned c = 0; c < CHANNELS; ++c) out_.sample[c] = channels[c].value(n, c);
       reference.strobe(out_);
       for (const dgtz::Hit& hit : reference.completed_now)
@@ -783,6 +787,89 @@ void case_capture_fault(Bench& bench) {
   bench.report("after the restart");
   if (bench.reference.flagged_clock_loss <= bench.reference.flagged_truncated)
     fail("no hit flagged for a span before restart_index");
+}
+
+// A recovery as the shell presents it: a capture fault with hits waiting, a processing reset, and
+// capture_fault high from the reset to restart_index 24 samples later, over samples that are not
+// valid. Channel 3 is stopped and started again while the fault is high. Pulses of up to 4,000
+// codes follow 1,500 samples after restart_index, about 1,500 apart. Returns the hits received
+// after the reset.
+std::vector<dgtz::Hit> restart_run(Bench& bench, bool pattern) {
+  std::mt19937_64 random(53);
+  uint64_t t0 = setup_all(bench);
+  add_poisson(bench, t0, t0 + 5000, 30000.0 * 25e-9, random);
+  bench.fault_at = t0 + 5000;
+  bench.run_to_index(bench.fault_at + 40);
+  Shaping third = shaping_of(3);
+  uint32_t control = (third.negative ? 2u : 0u) | (third.restorer ? 4u : 0u);
+  bench.write_channel(3, role_b::PULSE_CONTROL, control);
+  bench.write_channel(3, role_b::PULSE_CONTROL, control | 1u);
+  bench.run_to_index(bench.fault_at + 300);
+  bench.drain();
+
+  bench.reset();
+  bench.reference.keep_log = true;
+  bench.reference.log.clear();
+  bench.fault_at = UINT64_MAX;
+  uint64_t first = bench.index();
+  bench.restart_index = first + 24;
+  bench.fault_until = bench.restart_index;
+
+  // Before restart_index: the sync word through the front end on the first seven samples, then
+  // lane data, or in the other run a ramp
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (uint64_t n = first; n < bench.restart_index; ++n) {
+      int word = n - first < 7 ? 8064 : int(mix(n * 31 + c) % 16384) - 8192;
+      if (!pattern) word = int(n - first) * 1000 - 12000 + int(c) * 50;
+      bench.channels[c].given[n] = int16_t(word);
+    }
+
+  for (unsigned c = 0; c < CHANNELS; ++c)
+    for (unsigned j = 0; j < 6; ++j)
+      bench.channels[c].pulses.emplace(bench.restart_index + 1500 + 1500 * j + 37 * c,
+                                       Pulse{1000.0 + 600.0 * j, 1.0, shaping_of(c).decay});
+  bench.run_to_index(bench.restart_index + 11000);
+  bench.drain();
+  bench.check_registers();
+  bench.report(pattern ? "after the restart, sync word and lane data before it" : "after the restart, a ramp before it");
+  return bench.reference.log;
+}
+
+// Every enabled channel starts at restart_index, so no sample before it reaches a channel's state
+// and the same run with other samples before it gives exactly the same hits
+void case_restart(Bench& bench) {
+  std::vector<dgtz::Hit> with_pattern = restart_run(bench, true);
+  std::vector<dgtz::Hit> with_ramp;
+  {
+    Bench other;
+    try {
+      with_ramp = restart_run(other, false);
+      other.check_takes();
+      if (!other.reference.spec.errors.empty())
+        fail("with a ramp before restart_index, a model hit disagrees with the pulse processor section: " +
+             other.reference.spec.errors.front());
+    } catch (...) {
+      current_bench = &bench;
+      throw;
+    }
+  }
+  current_bench = &bench;
+
+  if (with_pattern.size() < 16 * 6) fail("only " + std::to_string(with_pattern.size()) + " hits after the restart");
+  if (with_pattern.size() != with_ramp.size())
+    fail(std::to_string(with_pattern.size()) + " hits after the restart, " + std::to_string(with_ramp.size()) +
+         " with other samples before restart_index");
+  for (size_t k = 0; k < with_pattern.size(); ++k) {
+    uint64_t words[2][2];
+    dgtz::encode_hit(with_pattern[k], words[0]);
+    dgtz::encode_hit(with_ramp[k], words[1]);
+    if (words[0][0] != words[1][0] || words[0][1] != words[1][1])
+      fail("hit " + std::to_string(k) + " after the restart depends on the samples before restart_index: " +
+           role_b::describe(with_pattern[k]) + " against " + role_b::describe(with_ramp[k]));
+  }
+  for (const dgtz::Hit& hit : with_pattern)
+    if (hit.flags & dgtz::FLAG_CLOCK_LOSS) fail("hit after the restart with FLAG_CLOCK_LOSS: " + role_b::describe(hit));
+  std::printf("  %zu hits after the restart, equal in both runs\n", with_pattern.size());
 }
 
 void case_stalls(Bench& bench) {
@@ -2106,6 +2193,7 @@ int main(int argc, char** argv) {
       {"pileup", case_pileup},
       {"sync", case_sync},
       {"capture_fault", case_capture_fault},
+      {"restart", case_restart},
       {"stalls", case_stalls},
       {"overload", case_overload},
       {"reset_in_traffic", case_reset_in_traffic},
