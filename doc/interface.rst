@@ -1255,13 +1255,13 @@ The charge integration added two registers.
      - 0x0228_0804 (*P* = 4, *Ls* = 8, *Ll* = 40, *q* = 2)
      - the fields [4:0], [13:8], [23:16] and [26:24] as written, the other bits
        zero. Clipping (*Ls* of 0 as 1, *Ll* below *Ls* as *Ls*) is applied where the value is
-       used, and the value takes effect at the channel's next start.
+       used, and the value takes effect when the channel's enable next takes effect.
 
-A channel's settings (offsets 0x0 to 0x7 and ``PULSE_GATE`` at 0xB) read back as written at once, but a running channel
-keeps the settings it started with. Everything written while it runs takes effect together at
-its next start, at the first sample the channel processes, and only the enable bit acts on a
-running channel. To change the settings of a running channel, the host writes them, clears the
-enable bit and sets it again. The first sample to see a stop or a start is the first whose
+A channel's settings (offsets 0x0 to 0x7 and ``PULSE_GATE`` at 0xB) read back as written at once, but an enabled channel
+keeps the settings that it took when its enable bit took effect. Everything written after that
+takes effect together when the enable next takes effect, and only the enable bit acts on an
+enabled channel. To change the settings of a running channel, the host writes them, clears the
+enable bit and sets it again. The first sample to see a stop or an enable is the first whose
 strobe reaches the role's boundary in the cycle given below or later, counted from the cycle in
 which a write request is at the boundary. Odd channels see each change one cycle sooner.
 
@@ -1274,15 +1274,22 @@ which a write request is at the boundary. Odd channels see each change one cycle
    * - stop, counted from the write that clears the enable bit
      - 5 cycles
      - 4 cycles
-   * - start, counted from the latest write to the channel's settings, which includes the write
+   * - enable, counted from the latest write to the channel's settings, which includes the write
        that sets the enable bit
      - 25 cycles
      - 24 cycles
 
-A write that reaches a channel while its start is pending moves the start in the same way, and
-its value takes effect with the start. After a processing reset, every channel with its enable
-bit set starts at the first strobe that reaches the boundary one cycle or more after the reset
-is released.
+A write that reaches a channel while its enable is pending moves the enable in the same way, and
+its value takes effect with it. After a processing reset, the enable bit of every channel that
+has it set takes effect when the reset is released.
+
+A channel starts at the first sample with ``capture_fault`` low from the one that sees its enable
+on. That sample is its first (*n* = 0 in the pulse processor's equations), and no earlier sample
+reaches its state. In the run state it is the sample that sees the enable. The shell holds
+``capture_fault`` high from every processing reset until ``restart_index``, so every channel
+enabled through a processing reset, the host's or a clock-loss recovery's, starts exactly at
+``restart_index``. A channel whose enable takes effect while ``capture_fault`` is high waits for
+the next recovery.
 
 ``PULSE_HITS`` reads the count of the hits sent up to the request. The three counters of a
 channel (``PULSE_CH_HITS``, ``PULSE_CH_PILEUPS`` and ``PULSE_CH_REFUSED``) are gathered by a

@@ -16,9 +16,15 @@ Channel datapath
 ^^^^^^^^^^^^^^^^
 
 In the equations, *y*\[*n*] is ``sample`` and *n* counts strobes since the channel last started.
-A channel starts when the processing domain leaves reset or when its enable bit is set, and a
-delay-line tap that reaches before the start reads zero. ``>>>`` is an arithmetic shift (floor),
-sat\ *w* saturates to a *w*-bit signed range, and every width is in bits including the sign.
+A channel starts at the first sample with ``capture_fault`` low once its enable bit has taken
+effect (see Reset and enable). The shell holds ``capture_fault`` high from every processing reset
+until ``restart_index``, so a channel that is enabled through a reset, by the host or by a
+clock-loss recovery, starts exactly at ``restart_index``. For example, when the first strobe after
+a recovery comes 24 samples before ``restart_index``, those 24 samples reach no channel, and
+*z*\[0] is the sample at ``restart_index``. A channel enabled while a capture fault is high waits
+for the recovery in the same way. A delay-line tap that reaches before the start reads zero.
+``>>>`` is an arithmetic shift (floor), sat\ *w* saturates to a *w*-bit signed range, and every
+width is in bits including the sign.
 
 1. Polarity: *z*\[*n*] = sat16(-*y*\[*n*]) for negative pulses, otherwise *y*\[*n*].
 2. Input baseline: *b*\[*n*] = *A* >>> *kb*, and the restored sample is
@@ -437,10 +443,12 @@ the odd stages use a copy of them delayed by one cycle, which then belongs to th
 derived spans follow the same rule: each register step moves a value from the even stages'
 channel to the odd stages', so every span is used in a stage of the parity on which its chain of
 registers ends. Only the enable bit is registered before the select, because it decides the
-first and last samples. The other fields change only while the channel is stopped and its last
-sample has left the pipeline, so they need no register of their own, which saves 150
-flip-flops per pair. A new set therefore reaches the stages as soon as the register block
-applies it, and the spans within five cycles.
+first and last samples, and beside it a bit that is set while that channel is enabled but has
+not started. The first sample is then that bit and the entering sample's ``capture_fault``, so
+the start rule adds one gate ahead of the stage valids and nothing to the datapath. The other
+fields change only while the channel is stopped and its last sample has left the pipeline, so
+they need no register of their own, which saves 150 flip-flops per pair. A new set therefore
+reaches the stages as soon as the register block applies it, and the spans within five cycles.
 
 The product *alpha* x *f* is formed in stage 3 on two multipliers, the low 12 bits of *f* and the
 high 9, because stage 4 already holds the other channel. *p* x 2\ :sup:`F` is formed by two
@@ -542,8 +550,7 @@ after a start, so the crossing stage always has a sample before it. The search s
 arming sample, and a sample arms only when *f* >= *T*, where *T* >= 1 because a threshold of zero
 never arms. At the first sample the delayed tap *f*\[-*D*] reads zero (*D* is at least 1), so
 *c*\[0] = -*alpha* x *f*\[0] <= 0, and no crossing *c*\[*n* - 1] <= 0 < *c*\[*n*] can have
-*n* = 0. This holds at both kinds of start, the end of a processing reset and an enable in
-mid-run, because each reads every tap before it as zero.
+*n* = 0. This holds at every start, because every tap before the start reads zero.
 
 The hand-over to the merge takes four cycles. A channel with a completed entry raises
 ``hit_valid``. The merge grants one offering channel per cycle in turn, and the granted channel
@@ -1478,28 +1485,29 @@ A processing-domain reset clears every channel and the merge. Held hits that hav
 are lost, but ``capture_fault`` precedes every reset caused by a clock loss, and the merge sends
 every held hit once the channels have handed over the hits that the fault closed. ``event_valid`` is low and register requests are not acknowledged while the domain is in
 reset. A channel with its enable bit low is held in the same state as after a reset, and starts
-again at the first sample with the bit set. Registers keep their values through a processing
-reset and take the reset values in the tables only at configuration, so acquisition resumes
-after a clock-loss recovery. The counters are cleared by the reset.
+again as given under Channel datapath once the bit is set. Registers keep their values through
+a processing reset and take the reset values in the tables only at configuration, so
+acquisition resumes after a clock-loss recovery. The counters are cleared by the reset.
 
-A running channel keeps the settings it started with. Everything written to it while it runs
-reads back at once but takes effect only at its next start, where all its settings change
-together at the channel's first sample (*n* = 0 in the equations). Only the enable bit acts on a
-running channel, and clearing it stops the channel at once. To raise the threshold of a running
-channel, for example, the host writes ``PULSE_THRESHOLD``, then ``PULSE_CONTROL`` with the
-enable bit clear and again with it set. The samples at which a stop and a start take effect are
-given in the interface specification (Role window, image B). The model does the same: a
-``PulseProcessor`` copies its written settings at its first enabled sample and works only with
-that copy until the next sample with the enable bit low.
+A channel takes all its settings together when its enable bit takes effect and keeps them until
+it stops. Everything written to it meanwhile, while it waits for its first sample or while it
+runs, reads back at once but takes effect only after the next stop and enable. Only the enable
+bit acts on an enabled channel, and clearing it stops the channel at once. To raise the threshold
+of a running channel, for example, the host writes ``PULSE_THRESHOLD``, then ``PULSE_CONTROL``
+with the enable bit clear and again with it set. The samples at which a stop and an enable take
+effect are given in the interface specification (Role window, image B). The model does the same:
+a ``PulseProcessor`` copies its written settings at its first enabled sample, starts at its first
+enabled sample without a capture fault, and works only with that copy until the next sample with
+the enable bit low.
 
 The register block keeps two sets per channel. Writes go to the written set, and the datapath
 reads the set in effect, which the block copies from the written set in every cycle in which the
 channel is stopped and idle for 16 cycles. A running channel, or a write to it, restarts that
 count. Sixteen cycles after a stop the channel's last sample has left stage 16, so the last
-samples of a run finish with the settings they started with. The channel starts four cycles
-after the copy has begun, at an idle count of 20, so the set in effect is constant from four
-cycles before a channel's first sample until its last sample has left the pipeline. Every stage
-therefore uses the value that the sample entered stage 0 with. That includes the spans that the
+samples of a run finish with the settings they started with. The enable takes effect four
+cycles after the copy has begun, at an idle count of 20, so the set in effect is constant from
+at least four cycles before a channel's first sample until its last sample has left the
+pipeline. Every stage therefore uses the value that the sample entered stage 0 with. That includes the spans that the
 datapath forms from the settings ahead of stage 0 (the rise line's start address, for one, is
 registered from a value of the channel's previous sample slot, three cycles before its first
 sample enters). One 5-bit count per channel serves both waits, because the role regions have
