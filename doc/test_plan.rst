@@ -813,9 +813,11 @@ Cases
        pulses on every channel, past their energy samples and inside their long gates. A train
        of one-sample pulses every 16 samples, one sample later on each channel, gives exactly
        one channel an arming ten samples after ``restart_index``, which must carry
-       ``FLAG_CLOCK_LOSS`` for its pre-gate alone (the model check names the reasons: span,
-       gate, energy baseline or fault). Then *P* = 31 and a second clock loss, so that gates
-       reach before the channels' start. Every hit bit for bit and the model check.
+       ``FLAG_CLOCK_LOSS`` for its pre-gate and not for its span (the model check names the
+       reasons: span, gate, energy baseline or fault). Its energy baseline is not loaded yet,
+       because the channel starts at ``restart_index``, so that reason comes with it. Then
+       *P* = 31 and a second clock loss, so that gates reach before the channels' start. Every
+       hit bit for bit and the model check.
      - C5
      - pass on seed 18 (RTL of commit faa7a16): the arming ten samples after
        ``restart_index`` flagged for its gate alone, 16 hits closed after their energy sample,
@@ -870,10 +872,10 @@ image B rows took 50 s (``unit-role-b``), 65 s (``unit-role-b-waiting-16``), 214
 RTL of commit c20f062, merged last, the whole CI set passed (17 of 17 in 3 min 23 s, builds
 included), ``rate-b`` passed with the same figures, and the unit bench gave the results below;
 ``gates-long`` was not run again there. At
-the top level a channel runs 21 to 23 strobes with ``capture_fault`` high between a processing
-reset and ``restart_index``, so a gate can reach before the start only with *P* above about
-22, and the energy baseline of *k* = 4, *l* = 8 is loaded from about 6 samples after
-``restart_index`` when nothing arms before. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
+the top level 21 to 24 strobes with ``capture_fault`` high pass between a processing reset and
+``restart_index``, and every channel starts at ``restart_index``, so a gate reaches before the
+start whenever its first sample lies before ``restart_index``, and the energy baseline of
+*k* = 4, *l* = 8 is loaded 28 samples after ``restart_index`` at the earliest. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
 ``r1`` and ``planted-r1`` took 59 s together with a changed build, and ``reset-merge`` about
 90 s of simulation (5 ms simulated at 64 us/s). The ``top-b-short`` row with these cases
 (the CI set without the known misses and ``reset-merge``) then took 2 min 1 s with four
@@ -952,6 +954,13 @@ case names, and ``-name`` leaves a case out.
    * - ``capture_fault``
      - a fault with hits waiting on every channel, every hit in order, then a restart whose
        ``restart_index`` lies 9 samples inside the spans of one pulse per channel
+   * - ``restart``
+     - the 16 unequal settings into a capture fault, channel 3 stopped and started while it is
+       high, a reset, and ``capture_fault`` high for the 24 strobes before ``restart_index``,
+       which carry the sync word 8,064 and then lane data. Pulses of 1,000 to 4,000 codes from
+       1,500 samples after ``restart_index``, 1,500 apart. Every hit in order, and a second
+       run with a ramp before ``restart_index`` must give the same hits after the reset word
+       for word, none with ``FLAG_CLOCK_LOSS``
    * - ``stalls``
      - ``event_ready`` in short random gaps and 3,000-cycle stretches, short of a refusal
    * - ``overload``

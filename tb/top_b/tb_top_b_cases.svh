@@ -1052,13 +1052,16 @@ task automatic case_gate_faults();
   check(tb_spec_count("truncated_open") >= 16, $sformatf("%0d hits closed by the fault after their energy sample",
                                                         tb_spec_count("truncated_open")));
 
-  // C5: the arming ten samples after restart_index is flagged by its pre-gate alone
+  // C5: the arming ten samples after restart_index is flagged by its pre-gate, not by its span.
+  // The channels start at restart_index, and with k + l + 16 = 28 the energy baseline is not yet
+  // loaded at the energy sample 16 samples later, so that reason (4) comes with it.
   flags   = tb_flags_armed_after_restart(32'hFFFF, 10);
   reasons = tb_loss_reasons_after_restart(32'hFFFF, 10);
   $display("arming ten samples after restart_index: flags %02x, clock-loss reasons %0d", flags, reasons);
   check(flags >= 0 && (flags & (1 << FLAG_CLOCK_LOSS)) != 0, "the arming ten samples after restart_index has no FLAG_CLOCK_LOSS");
-  check(reasons == 2, $sformatf("clock-loss reasons %0d for the arming ten samples after restart_index, the pre-gate alone (2) expected",
-                                reasons));
+  check(reasons >= 0 && (reasons & 3) == 2,
+        $sformatf("clock-loss reasons %0d for the arming ten samples after restart_index, the pre-gate (2) without the span (1) expected",
+                  reasons));
 
   // Pre-gates of 31 reaching before the start at the next restart
   write_c5(31);
