@@ -210,10 +210,11 @@ module pulse_regs
 
     // Start and stop. The channel stops in the cycle after its enable bit is cleared. The set in
     // effect follows the written one once the channel has been stopped for 16 cycles, by which
-    // time its last sample has left stage 16, and the channel starts 4 cycles later, so the set
-    // is settled for the spans formed ahead of stage 0. One count serves both waits and a write
-    // restarts it, so the set stays fixed from 4 cycles before the first sample until the last
-    // sample is through.
+    // time its last sample has left stage 16, and the enable takes effect 4 cycles later, so the
+    // set is settled for the spans formed ahead of stage 0. The datapath then starts the channel
+    // at its first sample without capture_fault. One count serves both waits and a write restarts
+    // it, so the set stays fixed from 4 cycles before the first sample until the last sample is
+    // through.
     logic       running, drained, ready;
     logic [4:0] idle;
 
