@@ -1398,3 +1398,36 @@ and `pack-b`, and the netlist smoke case of image B (`tb/netlist/run b`) passed 
 237a671, and the unit bench on every commit before it. Not run: the region check, the placed
 full-device build of image B and any equivalence proof of the narrowed loops, whose bounds hold
 only over a run and are argued in the implementation notes.
+
+## Image B channels starting at restart_index
+
+After a processing reset every enabled channel used to start at the first strobe after the
+release, 21 to 24 samples before `restart_index`, and took the samples that carry
+`capture_fault` into its loops. A channel now waits for its first sample with `capture_fault`
+low. Each pair registers, beside the enable of the channel that enters next, whether that channel
+is enabled but has not started, so the start is that register and the entering sample's fault,
+one gate ahead of the stage valids. The role was copied to a scratch folder and timed with
+`python3 flow/ooc.py dgtz_role --role <copy> --seed N` on seeds 1 to 3. The region figures come
+from `flow/tests/region_e2.sh` on each commit (LUT sites of the build, at 80% of the sites).
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Logic cells | role_left | role_right | role_middle |
+|---|---|---|---|---|---|---|---|
+| commit b1d80ca, role as in commit 237a671 | 103.7 | 92.3 | 99.0 | 38,031 | 14,699 (78.8%) | 14,874 (77.7%) | 6,345 (75.1%) |
+| commit 5d1e93a | 99.9 | 102.6 | 105.1 | 37,986 | 14,563 (78.1%) | 14,928 (77.9%) | 6,382 (75.5%) |
+
+```
+FAIL ooc dgtz_role_fr_role_b seed 1: clk 99.9 of 107 MHz, 37986 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_fr_role_b seed 2: clk 102.6 of 107 MHz, 37986 logic cells, nextpnr exit 1
+FAIL ooc dgtz_role_fr_role_b seed 3: clk 105.1 of 107 MHz, 37986 logic cells, nextpnr exit 1
+PACK: fits: TRELLIS_COMB 63404/83640, TRELLIS_FF 51584/83640, DP16KD 159/208, MULT18X18D 96/156
+PASS region-e2: image B fits the role regions at 80%
+```
+
+The pair alone (`synth_ecp5 -nowidelut -top pulse_channel`) went from 2,363 LUT4 and 2,730
+flip-flops to 2,353 and 2,731, with the CCU2C, DPR16X4, EBR and multiplier counts unchanged, so
+the start rule costs no LUT that the mapping does not win back. The three regions together
+hold 45 LUT sites fewer, with 54 more in `role_right` and 37 more in `role_middle`. No worst
+path runs through the new logic: seeds 1 and 3 end on the opening decision of `pulse_hits` into
+its entry memory's write enable (8.25 and 7.58 ns of routing), and seed 2 on `pulse_charge`'s
+opening flag into the short gate's state. The role still misses 107 MHz on every seed. Not run:
+the placed full-device build of image B and its crossing bounds.
