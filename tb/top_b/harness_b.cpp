@@ -97,6 +97,7 @@ int waveform(unsigned channel, int64_t sample) {
 role_b::HitReference reference;
 int errors = 0;
 bool verbose = false;
+bool samples_checked = true;
 int64_t alignment_offset = 0;
 bool aligned = false;
 std::array<FrontEnd, NUM_CHANNELS> front_ends;
@@ -313,11 +314,11 @@ void tb_role_strobe(long long index, long long timestamp, int epoch, int synced,
     for (unsigned c = 0; c < NUM_CHANNELS; ++c) {
       int raw = waveform(c, index + alignment_offset);
       int16_t expected = front_ends[c].step(uint16_t(raw), uint64_t(index)).sample;
-      if (expected != in.sample[c] && errors < 20)
+      if (samples_checked && expected != in.sample[c] && errors < 20)
         error("role sample " + std::to_string(index) + " channel " + std::to_string(c) + ": " +
               std::to_string(in.sample[c]) + ", model front end " + std::to_string(expected));
     }
-    ++samples_compared;
+    if (samples_checked) ++samples_compared;
   }
   reference.strobe(in);
   for (; spec_reported < reference.spec.errors.size(); ++spec_reported)
@@ -336,8 +337,16 @@ void tb_role_sent() { ++sent_since_reset; }
 // PULSE_RESET_LOST as the cover points count it, or -1 without them
 long long tb_reset_lost_expected() { return cover_points ? (long long)(reset_lost & 0xFFFFFFFF) : -1; }
 
-// Front-end gain for the samples the checker expects
+// Front-end gain and offset for the samples the checker expects
 void tb_front_end_gain(int channel, int gain) { front_ends[unsigned(channel) & 15].registers.gain = uint16_t(gain); }
+
+void tb_front_end_offset(int channel, int offset) {
+  front_ends[unsigned(channel) & 15].registers.offset = int16_t(offset);
+}
+
+// Off while the bench changes a front-end setting, which the shell applies at a strobe the
+// bench cannot name
+void tb_check_samples(int on) { samples_checked = on != 0; }
 
 // A register write as it crosses the role boundary, after the strobe of the same cycle
 void tb_role_write(int address, int data) { reference.write(uint16_t(address), uint32_t(data)); }
@@ -425,6 +434,11 @@ long long tb_hits_flagged(int bit) {
   }
 }
 void tb_allow_gaps(int on) { reference.allow_gaps = on != 0; }
+void tb_start_when_valid(int on) { reference.start_when_valid = on != 0; }
+void tb_flagged_may_differ(int on) { reference.flagged_may_differ = on != 0; }
+long long tb_settle_flagged() { return (long long)reference.settle_flagged(); }
+long long tb_flagged_unmatched() { return (long long)reference.flagged_unmatched; }
+long long tb_flagged_passed() { return (long long)reference.flagged_passed; }
 int tb_gaps_allowed() { return reference.allow_gaps ? 1 : 0; }
 long long tb_settle_gaps() { return (long long)reference.settle(); }
 long long tb_expected_hits(int channel) { return (long long)reference.completed[unsigned(channel) & 15]; }

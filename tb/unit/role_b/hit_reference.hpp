@@ -529,6 +529,16 @@ class HitReference {
   // Refused hits may leave gaps in the received list; each one is counted for its channel
   bool allow_gaps = false;
 
+  // Every channel's equations start at the first valid sample (capture_fault low, index not
+  // below restart_index) or later, whatever the model does with the samples before it
+  bool start_when_valid = false;
+
+  // Hits with FLAG_CLOCK_LOSS need not follow the equations: a received one may have no
+  // counterpart, and the model's may be passed over. Every other hit is compared as usual.
+  bool flagged_may_differ = false;
+  uint64_t flagged_unmatched = 0;  // received with FLAG_CLOCK_LOSS and not in the model's list
+  uint64_t flagged_passed = 0;     // the model's with FLAG_CLOCK_LOSS, never received
+
   // Told once about each hit of the list when the host receives it or a gap passes over it
   std::function<void(const dgtz::Hit&, bool received)> on_fate;
 
@@ -557,8 +567,9 @@ class HitReference {
     unsigned offset = address & 15;
     // A hit refused at its opening never completes in the role, so with gaps the counts have
     // no fixed answer
-    if (offset == PULSE_CH_HITS) return allow_gaps ? -1 : int64_t(completed[channel]);
-    if (offset == PULSE_CH_PILEUPS) return allow_gaps ? -1 : int64_t(pileups[channel]);
+    bool counts_open = allow_gaps || flagged_unmatched + flagged_passed > 0;
+    if (offset == PULSE_CH_HITS) return counts_open ? -1 : int64_t(completed[channel]);
+    if (offset == PULSE_CH_PILEUPS) return counts_open ? -1 : int64_t(pileups[channel]);
     if (offset == PULSE_CH_REFUSED) return refused(channel);
     if (offset <= PULSE_GAIN || offset == PULSE_GATE) return register_word(registers[channel], offset);
     return 0;
@@ -567,6 +578,7 @@ class HitReference {
   // Processing-domain reset: channels and merge start afresh, settings stay
   void reset() {
     for (auto& processor : processors_) processor.reset();
+    started_.fill(false);
     spec.reset();
     for (auto& recent : recent_) recent.clear();
     merge_ = dgtz::HitMerge();
@@ -579,9 +591,13 @@ class HitReference {
 
   void strobe(const Strobe& in) {
     ++strobes;
+    bool valid = !in.capture_fault && in.index >= in.restart_index;
     std::vector<dgtz::Hit> done;
     for (unsigned c = 0; c < CHANNELS; ++c) {
-      processors_[c].registers = registers[c];
+      dgtz::PulseRegisters written = registers[c];
+      if (start_when_valid && !started_[c] && !valid) written.enable = false;
+      started_[c] = written.enable;
+      processors_[c].registers = written;
       dgtz::PulseInput input;
       input.sample = in.sample[c];
       input.index = in.index;
@@ -592,7 +608,7 @@ class HitReference {
       input.restart_index = in.restart_index;
       size_t before = done.size();
       processors_[c].step(input, done);
-      spec.sample(c, registers[c], in, processors_[c].probe());
+      spec.sample(c, written, in, processors_[c].probe());
       for (size_t k = before; k < done.size(); ++k) {
         ++completed[c];
         if (done[k].flags & dgtz::FLAG_PILEUP) ++pileups[c];
@@ -660,11 +676,34 @@ class HitReference {
         return true;
       }
 
+      // Flagged hits of the model passed over, when the received hit comes later in the list
+      if (flagged_may_differ && later < segment.list.size()) {
+        bool flagged = true;
+        for (size_t j = segment.next; j < later; ++j)
+          if (!segment.used[j] && !(segment.list[j].flags & dgtz::FLAG_CLOCK_LOSS)) flagged = false;
+        if (flagged) {
+          for (size_t j = segment.next; j < later; ++j)
+            if (!segment.used[j]) {
+              segment.used[j] = true;
+              ++flagged_passed;
+            }
+          segment.used[later] = true;
+          if (keep_log) log.push_back(segment.list[later]);
+          tell(segment.list[later], true);
+          return true;
+        }
+      }
+
       // Hits the model released before a processing reset that never left the board
       if (segment.closed && current_ + 1 < segments_.size()) {
         lost_in_reset += segment.remaining();
         ++current_;
         continue;
+      }
+
+      if (flagged_may_differ && (got.flags & dgtz::FLAG_CLOCK_LOSS)) {
+        ++flagged_unmatched;
+        return true;
       }
 
       std::string text = "first difference at position " + std::to_string(segment.next) +
@@ -710,11 +749,30 @@ class HitReference {
     return count;
   }
 
-  // Hits released by the model since the last processing reset and not yet received
+  // Hits released by the model since the last processing reset and not yet received, without
+  // the flagged ones where those may differ
   uint64_t missing() const {
     uint64_t count = 0;
     for (size_t s = current_; s < segments_.size(); ++s)
-      if (!segments_[s].closed) count += segments_[s].remaining();
+      if (!segments_[s].closed) count += segments_[s].remaining(flagged_may_differ);
+    return count;
+  }
+
+  // Flagged hits of the model still open once the role has sent everything, where those may differ
+  uint64_t settle_flagged() {
+    if (!flagged_may_differ) return 0;
+    uint64_t count = 0;
+    for (size_t s = current_; s < segments_.size(); ++s) {
+      Segment& segment = segments_[s];
+      if (segment.closed) continue;
+      segment.used.resize(segment.list.size(), false);
+      for (size_t k = segment.next; k < segment.list.size(); ++k)
+        if (!segment.used[k] && (segment.list[k].flags & dgtz::FLAG_CLOCK_LOSS)) {
+          segment.used[k] = true;
+          ++count;
+        }
+    }
+    flagged_passed += count;
     return count;
   }
 
@@ -736,10 +794,10 @@ class HitReference {
     bool closed = false;
 
     bool taken(size_t k) const { return k < used.size() && used[k]; }
-    uint64_t remaining() const {
+    uint64_t remaining(bool unflagged_only = false) const {
       uint64_t count = 0;
       for (size_t k = next; k < list.size(); ++k)
-        if (!taken(k)) ++count;
+        if (!taken(k) && !(unflagged_only && (list[k].flags & dgtz::FLAG_CLOCK_LOSS))) ++count;
       return count;
     }
     size_t find(const dgtz::Hit& got) const {
@@ -754,6 +812,7 @@ class HitReference {
   }
 
   std::vector<dgtz::PulseProcessor> processors_;
+  std::array<bool, CHANNELS> started_{};
   std::array<std::vector<dgtz::Hit>, CHANNELS> recent_;
   dgtz::HitMerge merge_;
   std::vector<Segment> segments_;
