@@ -1079,6 +1079,149 @@ task automatic case_gate_faults();
 endtask
 
 // ------------------------------------------------------------------
+// Restart: every channel running on a flat, noise-free input when ADC R alone stops for 2 us,
+// and again at a host processing reset. The model's channels start at the first valid sample
+// (restart_index), so nothing the role saw before it may reach a hit. From 1,500 samples after
+// each restart, pulses of up to 4,000 codes about 1,500 samples apart on every channel. Every
+// hit must be the model's bit for bit, or carry FLAG_CLOCK_LOSS.
+
+import "DPI-C" function void tb_front_end_offset(input int channel, input int offset);
+import "DPI-C" function void tb_check_samples(input int on);
+import "DPI-C" function void tb_start_when_valid(input int on);
+import "DPI-C" function void tb_flagged_may_differ(input int on);
+import "DPI-C" function longint tb_settle_flagged();
+import "DPI-C" function longint tb_flagged_unmatched();
+import "DPI-C" function longint tb_flagged_passed();
+
+localparam int RESTART_PULSES = 8;
+
+// Restorer off on channels 1, 4, 6, 9, 11, 12 and 14, where the front end's offset brings the
+// baseline to zero
+localparam logic [15:0] RESTART_NO_RESTORER = 16'h5A52;
+
+task automatic configure_restart();
+  int kb   [16] = '{8, 4, 10, 12, 6, 9, 3, 11, 7, 12, 5, 10, 8, 6, 11, 4};
+  int hold [16] = '{128, 64, 300, 512, 100, 200, 32, 800, 150, 1000, 80, 400, 256, 60, 40, 600};
+  int kb2  [16] = '{8, 12, 4, 10, 6, 11, 3, 9, 12, 5, 7, 10, 4, 8, 6, 12};
+  tb_check_samples(0);
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    shaping_t    s;
+    logic [31:0] polezero;
+    int          offset;
+    s        = channel_shaping(channel);
+    polezero = polezero_word(s.decay);
+    offset   = RESTART_NO_RESTORER[channel] ? 25 * (channel - 8) : 0;
+    write_register(REG_PROC_BASE + PROC_CHANNEL + 16'(16 * channel) + 16'(PROC_CH_OFFSET), 32'(offset) & 32'hFFFF);
+    tb_front_end_offset(channel, offset);
+    write_shaping(channel, s);
+    write_register(pulse_register(channel, 1), 32'(kb[channel]) | (32'(hold[channel]) << 16));
+    write_register(pulse_register(channel, 6),
+                   (energy_word(s, polezero) & ~32'h0F00_0000) | (32'(kb2[channel]) << 24));
+    write_register(pulse_register(channel, 11), channel_gates(channel));
+  end
+  #5us;
+  tb_check_samples(1);
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    write_register(pulse_register(channel, 0), RESTART_NO_RESTORER[channel] ? 32'h1 : 32'h5);
+  #40us;
+endtask
+
+// Pulses on every channel from 1,500 samples after restart_index; returns the crate sample of
+// the last one
+task automatic pulses_after_restart(output longint last);
+  longint restart_crate, sample;
+  restart_crate = alignment_index + alignment_offset;
+  check(crate_sample_now() < restart_crate + 1000, "alignment seen too late to place the pulses");
+  last = 0;
+  for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+    sample = restart_crate + 1500 + 40 * channel;
+    for (int k = 0; k < RESTART_PULSES; k++) begin
+      tb_add_pulse(sample, 1 << channel, real'(random_range(800, 4000)), real'(channel_shaping(channel).decay));
+      if (sample > last) last = sample;
+      sample += 1500 + random_range(-100, 100);
+    end
+  end
+endtask
+
+// Counts at a restart, to judge the run after it
+typedef struct {
+  longint produced, flagged, received, mismatched, unmatched;
+} restart_counts_t;
+
+function automatic restart_counts_t restart_counts();
+  return '{tb_hits_produced(), tb_hits_flagged(FLAG_CLOCK_LOSS), tb_hits_received(), tb_hits_mismatched(),
+           tb_flagged_unmatched()};
+endfunction
+
+// One hit per pulse on every channel in the model, and every received hit the model's or flagged
+task automatic check_restart_run(input string what, input restart_counts_t at_restart);
+  restart_counts_t now;
+  now = restart_counts();
+  for (int channel = 0; channel < NUM_CHANNELS; channel++)
+    check(tb_expected_hits(channel) >= RESTART_PULSES && tb_expected_hits(channel) <= RESTART_PULSES + 1,
+          $sformatf("%s: the model completed %0d hits on channel %0d for %0d pulses", what, tb_expected_hits(channel),
+                    channel, RESTART_PULSES));
+  check(now.mismatched == at_restart.mismatched,
+        $sformatf("%s: %0d received hits without FLAG_CLOCK_LOSS off the list of the model started at restart_index",
+                  what, now.mismatched - at_restart.mismatched));
+  $display("[%0.1f us] %s: restart_index %0d, model %0d hits (%0d with FLAG_CLOCK_LOSS), received %0d (%0d off the list, %0d flagged and not the model's)",
+           $realtime / 1000.0, what, tb_restart_index(), now.produced - at_restart.produced,
+           now.flagged - at_restart.flagged, now.received - at_restart.received,
+           now.mismatched - at_restart.mismatched, now.unmatched - at_restart.unmatched);
+endtask
+
+task automatic case_restart();
+  longint          last;
+  int              earlier;
+  realtime         give_up;
+  restart_counts_t at_restart;
+  place_adcs(random_skew(), 0.0);
+  tb_noise_channels(0);
+  tb_start_when_valid(1);
+  tb_flagged_may_differ(1);
+  power_up();
+  configure_restart();
+
+  // ADC R stops for 2 us in the run state
+  at_restart = restart_counts();
+  earlier = alignments;
+  adc_r.lose_clock(2.0e6, adc_r.sample_phase());
+  give_up = $realtime + 3ms;
+  wait (alignments > earlier || $realtime > give_up);
+  check(alignments > earlier, "samples not aligned again after ADC R stopped");
+  pulses_after_restart(last);
+  while (crate_sample_now() < last + 1500) #20us;
+  drain(3ms);
+  check_restart_run("after the clock loss", at_restart);
+
+  // Host processing reset with every channel enabled. On a flat input the samples before
+  // restart_index equal the valid ones, so a pulse starts as the domain enters reset and is
+  // still decaying in them.
+  at_restart = restart_counts();
+  earlier = alignments;
+  fork
+    begin
+      @(posedge dut.proc_rst);
+      for (int channel = 0; channel < NUM_CHANNELS; channel++)
+        tb_add_pulse(crate_sample_now() + 2, 1 << channel, 3000.0, real'(channel_shaping(channel).decay));
+    end
+  join_none
+  write_register(REG_CTRL_BASE + CTRL_RESET, 32'h4);
+  wait_for_alignment(earlier + 1, 3ms);
+  pulses_after_restart(last);
+  while (crate_sample_now() < last + 1500) #20us;
+  drain(3ms);
+  check_restart_run("after the host processing reset", at_restart);
+
+  void'(tb_settle_flagged());
+  check_role_registers();
+  expect_all_hits(2 * NUM_CHANNELS * RESTART_PULSES);
+  check(tb_hits_lost_in_reset() == 0, $sformatf("%0d hits lost in a reset", tb_hits_lost_in_reset()));
+  $display("restart: %0d hits received, %0d of them flagged and not in the model's list, %0d flagged model hits not received",
+           tb_hits_received(), tb_flagged_unmatched(), tb_flagged_passed());
+endtask
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1098,6 +1241,7 @@ task automatic run_case(input string name);
     "resetmerge":   case_reset_merge();
     "gates":        case_gates();
     "gatefaults":   case_gate_faults();
+    "restart":      case_restart();
     default:        fail({"unknown case ", name});
   endcase
 endtask
