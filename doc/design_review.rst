@@ -56,7 +56,9 @@ processor section and the floorplan's fill tables.
        ``restart_index`` is kept by the shell, and windows and shaper spans reaching before it
        are flagged.
      - ``unit-role-a`` fault cases; ``unit-role-b`` ``capture_fault`` case; top-level case
-       ``clock-loss`` (image A) and ``r4`` (image B, spans reaching before ``restart_index``)
+       ``clock-loss`` (image A), ``r4`` (image B, spans reaching before ``restart_index``) and
+       ``restart`` (image B, channels starting at ``restart_index`` after a recovery and a host
+       reset)
    * - R5
      - major
      - The timestamp restarted at sync-in while hits were still in the shapers, so a hit from

@@ -552,9 +552,11 @@ rise of one sample leaves (1 - *alpha*) / (1 - *beta*) of the amplitude behind (
 *beta* being the decay and rise factors per sample), which the plain pulses do not correct, and
 which for a 50 us decay is 0.03% of the step, more than one energy unit at 4 units per code. It
 also makes trains of rectangular pulses that start one or more samples later on each channel,
-keeps noise to chosen channels, and follows the front end's gain of chosen channels. The bench
-changes a gain only while that channel sits at code 8,192, where the sample is zero whichever
-gain applies.
+keeps noise to chosen channels, and follows the front end's gain and offset of chosen
+channels. The bench changes a gain only while that channel sits at code 8,192, where the sample
+is zero whichever gain applies. An offset changes the sample, so the harness stops comparing
+samples while the bench writes offsets, because the shell applies each write at a strobe the
+bench cannot name.
 
 Checker
 ~~~~~~~
@@ -573,7 +575,7 @@ time, fraction and channel around a sync-in and a capture fault as well, so the 
 sync-in or of a fault are compared in order like any others, and no comparison anywhere treats
 a run of hits as a set. A mismatch is reported with the first differing position in the list since the
 last processing reset, both hits in full, and where the received hit sits in the model's list
-if it is there at all. Two departures from the list are allowed, and each is counted:
+if it is there at all. Three departures from the list are allowed, and each is counted:
 
 * A hit the role refused (dead time) is missing from the stream. This is allowed only in cases
   that drive the role into refusals (``back-pressure``, ``fast-arming``), and each gap is
@@ -582,6 +584,14 @@ if it is there at all. Two departures from the list are allowed, and each is cou
 * Hits the model released before a processing reset that never left the board are counted as
   lost in that reset, which the pulse processor section allows for held hits. They can only be
   the last ones of the list before the reset.
+* In ``restart`` a hit that carries ``FLAG_CLOCK_LOSS`` need not follow the equations. A
+  received flagged hit may have no counterpart in the model's list, and a flagged hit of the
+  model may be passed over. Every hit without the flag is compared in order as above.
+
+In ``restart`` the harness also holds each enabled channel of the model in reset until the first
+valid sample after a processing reset (``capture_fault`` low and the index not below
+``restart_index``), so the equations start there whatever the model itself does with the strobes
+before it.
 
 A hit refused when it opens never completes in the role, so in the refusal cases
 ``PULSE_CH_HITS`` must lie between the model's count less the channel's refusals and the
@@ -644,9 +654,9 @@ small event buffer, made side by side with the main one.
 The check list runs the CI set as ``top-b-short`` without the cases listed as known misses, and
 each of those as a row of its own (``top-b-r5`` and so on), so that a listed case still runs
 and a fix shows as a pass. ``reset-merge`` also has a row of its own (``top-b-reset-merge``),
-so that a planted fault in the drain-cut count can be run against it alone, and so do ``gates``
-and ``gate-faults`` (``top-b-gates``, ``top-b-gate-faults``). Rows that share a build take it in
-turn.
+so that a planted fault in the drain-cut count can be run against it alone, and so do ``gates``,
+``gate-faults`` and ``restart`` (``top-b-gates``, ``top-b-gate-faults``, ``top-b-restart``). Rows
+that share a build take it in turn.
 
 Cases
 ~~~~~
@@ -820,6 +830,32 @@ Cases
      - pass on seed 18 (RTL of commit faa7a16): the arming ten samples after
        ``restart_index`` flagged for its gate alone, 16 hits closed after their energy sample,
        16 with a sync-in inside their gates, 5 with gates before their start, 800 hits
+   * - ``restart``
+     - All 16 channels enabled with the 16 settings, *kb* of 3 to 12, holds of 32 to 1,000
+       samples, *kb2* of 3 to 12 and the restorer off on channels 1, 4, 6, 9, 11, 12 and 14,
+       whose ``PROC_CH_OFFSET`` brings the baseline to 0. Inputs flat and without noise. In the
+       run state ADC R alone stops for 2 us, and the recovery retrains and releases the
+       processing domain. Then a host processing reset (``CTRL_RESET`` bit 2) with every channel
+       enabled and a 3,000-code pulse on every channel starting as the domain enters reset, so
+       that the samples before ``restart_index`` differ from the valid ones. After each restart,
+       eight pulses of 800 to 4,000 codes per channel, about 1,500 samples apart from 1,500
+       samples after ``restart_index``. The model's channels start at the first valid sample
+       (see Checker). Every hit bit for bit and in order or carrying ``FLAG_CLOCK_LOSS``, the
+       model's hits one per pulse on every channel (one more, flagged, where the pulse at the
+       reset arms at the start), every hit the model released received, none lost in a reset,
+       and every role register read back.
+     - R4
+     - known miss: fails on the RTL of commit b1d80ca on seeds 19 to 21. After the clock loss the
+       channels ran on the 20 or 21 strobes before ``restart_index``, and the first difference was a
+       hit on channel 10 with energy 0 and no ``FLAG_CLOCK_LOSS`` 100 samples after the restart,
+       which the equations do not have. The host received 173 to 180 hits against the model's 128,
+       30 to 38 of the extra ones flagged, and the checker found 134 or 135 received hits out of
+       step with the model's list after the clock loss and 128 after the host reset. With the model
+       started at the first strobe instead (seed 19), the same RTL gave the model's hits bit for bit
+       after both restarts, and the model then made up to 27 hits on a channel for 8 pulses. Passes
+       on seeds 19 to 21 with the RTL that starts a channel at its first sample without
+       ``capture_fault`` (commit 5e01df2 merged with this case): 263 hits bit for bit, 7 of them
+       flagged, 35 s of simulation each
    * - ``r1-long``
      - ``r1`` with 16 seeds (61 to 76), three locks each.
      - R1
@@ -857,7 +893,7 @@ Cases
        ad8ec10 (77 model hits on seed 61, every one received, 2 min 51 s with the build), and
        the release runs it in image B's long set
 
-The CI set is the cases from ``smoke`` to ``gate-faults`` and the long set the cases after
+The CI set is the cases from ``smoke`` to ``restart`` and the long set the cases after
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
 build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
 ``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became
