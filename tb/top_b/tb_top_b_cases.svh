@@ -1290,6 +1290,9 @@ task automatic case_rx_overflow();
         $sformatf("%0d of 16 requests answered and %0d frames counted in CTRL_NET_STATUS [15:8]: %0d frames neither answered nor counted",
                   answered, counted, BURST_HOSTS - answered - counted));
   check(status_after[29], $sformatf("CTRL_NET_STATUS %08x: receive FIFO overflow not flagged", status_after));
+endtask
+
+// ------------------------------------------------------------------
 // Restart: every channel running on a flat, noise-free input when ADC R alone stops for 2 us,
 // and again at a host processing reset. The model's channels start at the first valid sample
 // (restart_index), so nothing the role saw before it may reach a hit. From 1,500 samples after
