@@ -1097,6 +1097,15 @@ case names, and ``-name`` leaves a case out.
        at shifts 1 and 3 (-1,048,575 and -4,194,297 as well, where a truncating shift would
        differ), and the largest sums at shifts 4 and 7. Every long charge as the row gives it,
        every charge from the input, and the 24-bit sum past 2\ :sup:`23` on at least 8 channels
+   * - ``energy_saturation``
+     - *e* - *eb* beyond 18 bits at both ends, on an input an ADC gives at unit front-end gain.
+       The 50 us setting at 8 units per code (shift 21) makes a code 9.77 in *e*, and baselines
+       near ADC codes 1,000 and 15,383 in both polarities put *eb* near -7,024 or +7,023.
+       Pulses of 13,800 and 15,000 codes rise from there on channels 0 to 3, and on channels 4
+       to 7 the input falls as far on the sample after a 1,000-code spike that arms. One hit
+       per channel, with energy 65,535 at the top and 0 at the bottom, and the model's values
+       at the energy sample give four saturated differences at each end, two of them with *e*
+       itself inside its range. Planted-bug row 10 (the saturation stuck off) fails it.
    * - ``gate_interruptions``
      - a capture fault with hits past their energy samples and long gates open (32 closed, all
        with charges zero, 16 of them past their energy sample), sync-ins inside gates,

@@ -217,6 +217,11 @@ class SpecCheck {
   uint64_t before_start = 0;     // gates opening before the channel's start
   uint64_t waiting_at_reset = 0; // armings not yet completed when a reset or a stop came
 
+  // Hits whose e - eb lay beyond 18 bits at the energy sample, at the top end and at the bottom,
+  // and those of them with e itself inside its range
+  std::array<uint64_t, 2> saturated_heights{};
+  std::array<uint64_t, 2> saturated_inside{};
+
   // Why a hit carries FLAG_CLOCK_LOSS, by channel and arming sample
   enum Reason : unsigned { SPAN = 1, GATE = 2, BASELINE = 4, FAULT = 8 };
   std::map<std::pair<unsigned, uint64_t>, unsigned> loss_reasons;
@@ -349,7 +354,13 @@ class SpecCheck {
       if (!at) {
         fail(hit, "energy sample outside the channel's run");
       } else {
-        int64_t height = std::clamp<int64_t>(int64_t(at->scaled) - at->energy_baseline, -131072, 131071);
+        int64_t difference = int64_t(at->scaled) - at->energy_baseline;
+        int64_t height = std::clamp<int64_t>(difference, -131072, 131071);
+        if (height != difference) {
+          unsigned end = difference < 0;
+          ++saturated_heights[end];
+          if (at->scaled > -131072 && at->scaled < 131071) ++saturated_inside[end];
+        }
         int64_t energy = std::clamp<int64_t>((height * s.energy_gain + 32768) >> 16, 0, 65535);
         if (hit.energy != energy)
           fail(hit, "energy " + std::to_string(hit.energy) + ", sample a + E = " + std::to_string(energy_sample) +

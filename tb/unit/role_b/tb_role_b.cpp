@@ -1805,6 +1805,80 @@ void case_charge_saturation(Bench& bench) {
   if (wrapped < 8) fail("only " + std::to_string(wrapped) + " channels ran the 24-bit sum past 2^23");
 }
 
+// The difference e - eb beyond 18 bits at both ends, on an ADC input at unit gain. With 8 units
+// per code on the 50 us setting (shift 21) a code is 9.77 in e, and a baseline near ADC code 1,000
+// or 15,383 puts eb near -7,024 or +7,023. A pulse of 13,800 codes saturates the difference with
+// e still inside its range, and one of 15,000 codes saturates e too. Channels 4 to 7 fall that far
+// on the sample after a spike of 1,000 codes, which arms them. Their restorers are on, because
+// with it off a z that starts far above zero arms the channel on its first sample, and they hold
+// the input baseline for 4,000 samples, because a restorer that follows the undershoot's tail
+// raises u fast enough to arm again.
+void case_energy_saturation(Bench& bench) {
+  struct Plan {
+    bool negative, restorer;
+    int baseline;
+    bool falling;
+  };
+  static const Plan plans[4] = {
+      {false, false, -7192, false},
+      {true, true, 7191, false},
+      {false, true, 7191, true},
+      {true, true, -7192, true},
+  };
+  constexpr unsigned USED = 8;
+  bench.reference.keep_log = true;
+  bench.reset();
+  for (unsigned c = 0; c < USED; ++c) {
+    const Plan& plan = plans[c / 2];
+    unsigned hold = plan.falling ? 4000 : 512;
+    Shaping s = {160, 40, 4, 2, 128, 512, 180, 8, hold, 8, 2000, 8.0, plan.negative, plan.restorer};
+    bench.channels[c].baseline = plan.baseline;
+    bench.channels[c].noise = 3;
+    configure(bench, c, s);
+  }
+  uint64_t quiet_until = bench.index() + 1300;
+  std::array<uint64_t, USED> pulse_at{};
+  for (unsigned c = 0; c < USED; ++c) {
+    double height = c % 2 ? 15000.0 : 13800.0;
+    Channel& channel = bench.channels[c];
+    channel.noise_from = quiet_until;
+    pulse_at[c] = quiet_until + 500 + 20 * c;
+    if (plans[c / 2].falling) {
+      channel.pulses.emplace(pulse_at[c], Pulse{1000.0, 0.0, 2000.0});
+      channel.pulses.emplace(pulse_at[c] + 1, Pulse{-(height + 1000.0), 0.0, 2000.0});
+    } else {
+      channel.pulses.emplace(pulse_at[c], Pulse{height, 0.0, 2000.0});
+    }
+  }
+  bench.run_to_index(quiet_until + 1200);
+  bench.drain();
+  bench.check_registers();
+  bench.report("energy saturation");
+
+  // One clean hit per channel, at the top or the bottom of the energy range
+  for (unsigned c = 0; c < USED; ++c) {
+    std::vector<const dgtz::Hit*> found;
+    for (const dgtz::Hit& hit : bench.reference.log)
+      if ((hit.channel & 15) == c) found.push_back(&hit);
+    if (found.size() != 1) fail("channel " + std::to_string(c) + ": " + std::to_string(found.size()) + " hits, one expected");
+    const dgtz::Hit& hit = *found.front();
+    unsigned expected = plans[c / 2].falling ? 0 : 65535;
+    if (hit.arm_index != pulse_at[c] || hit.energy != expected ||
+        (hit.flags & (dgtz::FLAG_PILEUP | dgtz::FLAG_CLOCK_LOSS | dgtz::FLAG_TRUNCATED)))
+      fail("channel " + std::to_string(c) + ": energy " + std::to_string(hit.energy) + " where " +
+           std::to_string(expected) + " was expected from an arming at " + std::to_string(pulse_at[c]) + "; " +
+           role_b::describe(hit));
+  }
+
+  const role_b::SpecCheck& spec = bench.reference.spec;
+  std::printf("  e - eb saturated on %" PRIu64 " hits at the top and %" PRIu64 " at the bottom, e inside its range on %" PRIu64
+              " and %" PRIu64 "\n",
+              spec.saturated_heights[0], spec.saturated_heights[1], spec.saturated_inside[0], spec.saturated_inside[1]);
+  for (unsigned end = 0; end < 2; ++end)
+    if (spec.saturated_heights[end] != 4 || spec.saturated_inside[end] != 2)
+      fail(std::string("e - eb did not saturate as planned at the ") + (end ? "bottom" : "top"));
+}
+
 // Gates interrupted: a capture fault while long gates are open past their energy samples, a
 // sync-in inside gates, a gate setting written while a gate is open (it acts only at the next
 // start) and a processing reset while gates are open, followed by pulses at the new start
@@ -2213,6 +2287,7 @@ int main(int argc, char** argv) {
       {"gate_pileup", case_gate_pileup},
       {"waiting_16", case_waiting_16},
       {"charge_saturation", case_charge_saturation},
+      {"energy_saturation", case_energy_saturation},
       {"gate_interruptions", case_gate_interruptions},
       {"energy_delay_small", case_energy_delay_small},
       {"pileup_marks", case_pileup_marks},
