@@ -264,10 +264,10 @@ Every missed target, failing test and part not yet built, with its reason.
     been read yet. Earlier attempts that missed are in `runs/release_2_0`: heap placements of
     616,515 to 669,535, router1, placer settings, per-pair boxes and mapping options. Out of
     context the narrowed role reached 92.3 MHz on its worst seed of three, 9.5 MHz below before.
-21. Planted-bug row 10 (`stick_enable` on the saturation of image B's energy difference) survives
-    `unit-role-b` since commit 2af4a7e narrowed that difference to 19 bits, so the `mutants`
-    check fails and is listed in `tests/known_misses.list`. Whether the saturation can still be
-    reached, which would make the row equivalent and call for a new row, has not been worked out.
+21. The saturation of image B's energy difference, sat18(e - eb), can be reached within the
+    specification (a baseline near ADC code 1,000 and 8 units per code, for one), so planted-bug
+    row 10 (`stick_enable` on it) is not equivalent. The `unit-role-b` case `energy_saturation`
+    saturates the difference at both ends and catches the row.
 22. ADC R's capture reaches 184.7 MHz out of context on seed 1 against 187 MHz (commit 27d7af8,
     `tb/unit/capture/timing`), and 198.9 to 208.5 MHz on seeds 2 to 5. The path is a register
     enable of the training sequencer, four LUTs with 4.3 ns of routing. That commit widened the
