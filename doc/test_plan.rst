@@ -68,6 +68,26 @@ Each disturbance records the first crate sample it may have cut (``disturbed_sam
 frame on the lanes two bit periods before the first missing edge, or before a dropout starts.
 The two bits allow for an input delay line holding up to 3.2 ns of the lane.
 
+For lane training the model can also set its lanes apart (``lanes_apart``). Each lane then
+comes from a process of its own, late against lane 0 by its ``lane_skew_ps`` (early when
+negative), and each of its bit edges is moved by up to ``lane_jitter_ps`` either way, while
+the bit and frame clocks keep their 5 ps. The bit clock edge sits in the middle of a bit, so a
+lane's eyes centre at the delay that equals the bit clock's shift (``dco_offset_ps``) less the
+lane's skew, plus whole bits of 71.4 taps. The jitter sets the width. An eye is a little
+wider than the bit (1,786 ps) less twice the jitter, because the sweep judges each tap over
+32 capture cycles, meets only about 18 edges of the sync pattern there and so rarely sees the
+jitter's extremes:
+
+=========== ====================== ==============================
+Jitter      Eye width, intended    Eye width seen in ``training``
+=========== ====================== ==============================
+680 ps      about 20 taps          17 to 25 taps
+740 ps      about 16 taps          13 to 20 taps
+=========== ====================== ==============================
+
+With 740 ps the margin left at an eye centre is about 150 ps, so samples are still taken
+without error.
+
 The SDRAM model is compiled from a copy that ``tb/top/patch_sdram_model.py`` writes into
 ``build/tb``, with its read data driver held in a value and an enable, because Verilator
 cannot schedule a delayed assignment of high impedance. Its timing checks are unchanged. The

@@ -4,7 +4,8 @@
 // k * 25 ns + the sampling phase, and frame f on the lanes starts LATENCY_FRAMES frames
 // after the sampling instant of sample f - LATENCY_FRAMES. The bit clock edge sits in
 // the middle of each bit. All lanes of one ADC switch together, so a single process
-// drives the lanes, the frame clock and the bit clock.
+// drives the lanes, the frame clock and the bit clock, unless the testbench sets the lanes
+// apart with their own skew and jitter.
 module adc_octal_source #(
   parameter int SIDE           = 0,
   parameter int LATENCY_FRAMES = 16
@@ -39,6 +40,12 @@ module adc_octal_source #(
   real loss_end_ps         = -1.0;
   real hold_start_ps       = -1.0;
   real hold_end_ps         = -1.0;
+
+  // Lanes apart: each lane from its own process, late by its skew (early when negative) and
+  // with jitter of its own, which narrows its eye while the bit and frame clocks stay clean
+  bit  lanes_apart         = 1'b0;
+  real lane_skew_ps [8]    = '{default: 0.0};
+  real lane_jitter_ps      = 0.0;
 
   // Counters read by the testbench
   longint frames_sent      = 0;
@@ -135,6 +142,10 @@ module adc_octal_source #(
     return crate_origin_ps + (real'(edge_index) + 0.5) * BIT_PS + sample_phase() + dco_shift();
   endfunction
 
+  logic [7:0] common_lanes, apart_lanes;
+
+  assign lanes = lanes_apart ? apart_lanes : common_lanes;
+
   // Bits and bit clock edges in time order, from one process. With the bit clock in the
   // middle of each bit this is the same sequence of half-bit steps as a single counter, but
   // the bit clock can drift past a whole bit against the lanes. Only steps more than a
@@ -145,10 +156,10 @@ module adc_octal_source #(
     real         bit_due, edge_due, due;
     logic [13:0] codes [8];
     logic [13:0] shifted;
-    dco   = 1'b0;
-    fco   = 1'b0;
-    lanes = '0;
-    frame = -1;
+    dco          = 1'b0;
+    fco          = 1'b0;
+    common_lanes = '0;
+    frame        = -1;
     #(start_ps);
     bit_index  = 0;
     edge_index = 0;
@@ -167,9 +178,9 @@ module adc_octal_source #(
       due = (edge_due < bit_due ? edge_due : bit_due) + jitter();
       if (due > $realtime) #(due - $realtime);
       if (lost($realtime)) begin
-        dco   = 1'b0;
-        fco   = 1'b0;
-        lanes = '0;
+        dco          = 1'b0;
+        fco          = 1'b0;
+        common_lanes = '0;
       end else if (edge_due < bit_due) begin
         dco = !held($realtime) && (edge_index % 2) == 0;
       end else begin
@@ -180,12 +191,47 @@ module adc_octal_source #(
         end
         for (int lane = 0; lane < 8; lane++) begin
           shifted = codes[lane] << (bit_index % 14);
-          lanes[lane] = shifted[13];
+          common_lanes[lane] = shifted[13];
         end
         fco = (bit_index % 14) < 7;
       end
       if (edge_due < bit_due) edge_index = edge_index + 1;
       else                    bit_index = bit_index + 1;
+    end
+  end
+
+  // Lanes apart. A skew change or a phase jump skips the bits already past, and a lane made
+  // later holds its last bit until its next one is due.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_apart
+    initial begin
+      longint      bit_index, frame;
+      real         due;
+      logic [13:0] code;
+      apart_lanes[lane] = 1'b0;
+      wait (lanes_apart);
+      if (start_ps > $realtime) #(start_ps - $realtime);
+      bit_index = 0;
+      frame     = -1;
+      code      = '0;
+      forever begin
+        due = bit_time(bit_index) + lane_skew_ps[lane];
+        while (due < $realtime - BIT_PS / 2.0) begin
+          bit_index = bit_index + 1;
+          due       = bit_time(bit_index) + lane_skew_ps[lane];
+        end
+        due = due + lane_jitter_ps * (real'($urandom_range(2000)) / 1000.0 - 1.0);
+        if (due > $realtime) #(due - $realtime);
+        if (lost($realtime)) begin
+          apart_lanes[lane] = 1'b0;
+        end else begin
+          if (bit_index / 14 != frame) begin
+            frame = bit_index / 14;
+            code  = code_of(lane, frame);
+          end
+          apart_lanes[lane] = code[13 - int'(bit_index % 14)];
+        end
+        bit_index = bit_index + 1;
+      end
     end
   end
 
