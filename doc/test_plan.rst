@@ -169,7 +169,8 @@ The CI set of 24 cases took 9 min 38 s on 15 cores with other work loading the m
 about 27: 172 s for the Verilator build (about 90 s on a quiet machine), then the cases side
 by side, of which ``host-link``, ``host-reset`` and ``r3`` took longest at about 250 s each.
 On a quieter machine the 14 cases from ``smoke`` to ``back-pressure`` and ``x-check`` took
-3 min 20 s with the build. In the
+3 min 20 s with the build. ``training`` adds three seeds of about two minutes each, run side
+by side, which simulate 5 ms while three of its steps fail. In the
 long set ``r7`` took 17.5 minutes, ``rate-a`` 25 minutes and ``drift-r`` about 2 minutes of
 wall time under the same load. ``r1-long`` and ``r2-long`` were not run again with it.
 
@@ -301,6 +302,22 @@ reset, and their results below were taken on the RTL before those were added.
        with ``FLAG_TRUNCATED``), and the event after each reset must be exact.
      - R3
      - pass; before the drain (commit 945a88e) two accepted triggers had no event
+   * - ``training``
+     - Seeds 71 to 73, ADC L's lanes apart (see Testbench). Each step is a host reset of ADC
+       L's capture domain with lane 3 moved as the reset takes hold. From stored taps 0 with
+       eyes of about 20 taps whose centre nearest tap 0 lies at taps 16 to 20: lane 3 2.4 bits
+       ahead (control), 2.95 to 3 bits ahead, then as far behind. Across a 20 us loss of both
+       ADC clocks the eyes narrow to about 16 taps with lane 3 2.9 bits behind, lane 0 trains
+       at taps 28 to 34 from stored taps 0, and the step stores lane 0 at its own tap and lane
+       3 at 127. Across a second loss, from stored taps 127 with the eye nearest them at taps
+       101 to 109: lane 3 2.95 to 3 bits behind, then as far ahead. Every training is checked
+       against the stimulus (each lane's eye and word found, its width within 6 taps of the
+       intended one, its tap within 3 taps of a centre the model gives it). After each reset
+       the sequencer must be in its run state with the samples aligned within 1 ms, with
+       ``CTRL_STATUS`` bit 13 clear and ``capl_align_error`` never raised, and a pulse on all
+       16 channels must land on one index. Every sample of both ADCs is compared throughout.
+     -
+     - fails, a listed miss (see Lanes near three bits of skew)
    * - ``x-check``
      - Icarus, four-state: power-up, alignment and the first event with a 32-sample window;
        no unknown value on any control output from 16 system cycles after ``sys_rst`` (and on
@@ -398,6 +415,36 @@ the role finishes its windows first, so the case expects an event for every acce
 The truncated path is then reached only when the drain runs into its 2 ms time-out, which the
 host link in this case never allows, so that path is left to the event buffer's unit test.
 
+Lanes near three bits of skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit b1d80ca ``training`` fails on all three seeds in the same three steps, each with nine
+failed trainings in the 1 ms and ``CTRL_STATUS`` at 0x0035304F (training failed, sequencer in
+its align step):
+
+=============================================== ====================================
+Step                                            Result
+=============================================== ====================================
+stored taps 0, lane 3 2.4 bits ahead            running again 236 us after the reset
+stored taps 0, lane 3 2.95 to 3 bits ahead      not running after 1 ms
+stored taps 0, lane 3 2.95 to 3 bits behind     running again 236 us after the reset
+lane 0 stored at its tap, lane 3 at 127         not running after 1 ms
+stored taps 127, lane 3 2.95 to 3 bits behind   not running after 1 ms
+stored taps 127, lane 3 2.95 to 3 bits ahead    running again 236 us after the reset
+=============================================== ====================================
+
+The stimulus is as intended on every seed. From stored taps 0 the seven in-step lanes train
+at taps 14 to 19 and lane 0 at 86 to 89, a bit above, with word positions one apart. With
+the eyes of about 16 taps lane 0 trains at tap 31 or 32 and lane 3 at 36 to 39. From stored
+taps 127 the in-step lanes train at taps 100 to 109 and lane 0 a bit below, at 30 to 37. After
+a failed step the case puts lane 3 back in step, waits for the run state and goes on, so each
+run reports every step. The first line reported is
+
+.. code-block:: text
+
+   ERROR 1586836.0 ns: stored taps 0, ahead (lane 3 2.997 bit periods ahead of lane 0): not
+   running 1020 us after the capture reset, CTRL_STATUS 0035304f, ADC L training failed 9 times
+
 Full rate
 ~~~~~~~~~
 
@@ -429,6 +476,7 @@ Checks seen failing
   run by hand.
 * ``rate-a`` with ``+events=10 +period=2000`` (20,000 triggers/s) reported refused triggers,
   run by hand.
+* The run-state check of ``training`` on commit b1d80ca (see Lanes near three bits of skew).
 
 Protocol cases
 ~~~~~~~~~~~~~~
