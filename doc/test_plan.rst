@@ -22,6 +22,9 @@ Testbench
    * - scenarios
      - ``tb/top/tb_top_cases.svh``
      - one task per case, selected with ``+case=``
+   * - lane training
+     - ``tb/top/tb_training.svh``
+     - the ``training`` case, included by both images' scenarios
    * - harness
      - ``tb/top/harness.cpp``
      - ADC waveforms, the host's copy of the data stream, the event checker (DPI)
@@ -161,9 +164,13 @@ case that could not run. Logs are kept in ``build/tb/runs``.
 .. code-block:: sh
 
    tb/top/run              # CI set
+   tb/top/run ci -training # CI set without one case
    tb/top/run long         # long set
    tb/top/run r1 r4        # single cases
    build/tb/obj/tb_top +case=smoke +seed=1 +verbose   # one run by hand
+
+The check list runs the CI set as ``top-a-short`` without ``training``, a listed miss, which
+runs as ``top-a-training``. The two rows take the build in turn.
 
 The CI set of 24 cases took 9 min 38 s on 15 cores with other work loading the machine to
 about 27: 172 s for the Verilator build (about 90 s on a quiet machine), then the cases side
@@ -418,9 +425,9 @@ host link in this case never allows, so that path is left to the event buffer's 
 Lanes near three bits of skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On commit b1d80ca ``training`` fails on all three seeds in the same three steps, each with nine
-failed trainings in the 1 ms and ``CTRL_STATUS`` at 0x0035304F (training failed, sequencer in
-its align step):
+On commit b1d80ca ``training`` fails on all three seeds, and on image B's seed 74, in the same
+three steps, each with nine failed trainings in the 1 ms and ``CTRL_STATUS`` at 0x0035304F
+(training failed, sequencer in its align step):
 
 =============================================== ====================================
 Step                                            Result
@@ -586,6 +593,9 @@ signal is forced.
    * - scenarios
      - ``tb/top_b/tb_top_b_cases.svh``
      - one task per case, selected with ``+case=``
+   * - lane training
+     - ``tb/top/tb_training.svh``
+     - image A's ``training`` case, with the pulse check of ``r1``
    * - harness
      - ``tb/top_b/harness_b.cpp``
      - ADC waveforms, the host's copy of the hit stream, the hit checker (DPI)
@@ -888,6 +898,13 @@ Cases
      - pass on seed 18 (RTL of commit faa7a16): the arming ten samples after
        ``restart_index`` flagged for its gate alone, 16 hits closed after their energy sample,
        16 with a sync-in inside their gates, 5 with gates before their start, 800 hits
+   * - ``training``
+     - Image A's ``training`` on seed 74, with the channels set as in ``r1`` and ``r1``'s
+       pulse after every alignment: 16 hits, one on each channel, within half a sample of
+       crossing time. Every hit list against the model at the end.
+     -
+     - fails, a listed miss: on commit b1d80ca the same three steps as in image A never reach
+       the run state, and the other steps pass with 144 hits of 144
    * - ``r1-long``
      - ``r1`` with 16 seeds (61 to 76), three locks each.
      - R1
@@ -925,7 +942,7 @@ Cases
        ad8ec10 (77 model hits on seed 61, every one received, 2 min 51 s with the build), and
        the release runs it in image B's long set
 
-The CI set is the cases from ``smoke`` to ``gate-faults`` and the long set the cases after
+The CI set is the cases from ``smoke`` to ``training`` and the long set the cases after
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
 build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
 ``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became

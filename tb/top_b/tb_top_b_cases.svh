@@ -1079,6 +1079,27 @@ task automatic case_gate_faults();
 endtask
 
 // ------------------------------------------------------------------
+// Lane training near three bits of lane skew (shared with image A), with the pulse check of r1
+
+int training_pulses = 0;
+
+task automatic training_start();
+  configure_channels(1'b1);
+endtask
+
+task automatic training_pulse();
+  pulse_one_time(training_pulses);
+  training_pulses++;
+endtask
+
+task automatic training_end();
+  drain(2ms);
+  expect_all_hits(16 * training_pulses);
+endtask
+
+`include "tb_training.svh"
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1098,6 +1119,7 @@ task automatic run_case(input string name);
     "resetmerge":   case_reset_merge();
     "gates":        case_gates();
     "gatefaults":   case_gate_faults();
+    "training":     case_training();
     default:        fail({"unknown case ", name});
   endcase
 endtask
