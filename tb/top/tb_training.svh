@@ -9,8 +9,11 @@
 
 localparam real     EYE_TAP_PS       = 25.0;
 localparam real     EYE_BIT_TAPS     = 25000.0 / 14.0 / EYE_TAP_PS;
+
+// Lane jitter for eyes of about 20 and about 16 taps
 localparam real     JITTER_WIDE_PS   = 680.0;
 localparam real     JITTER_NARROW_PS = 740.0;
+
 localparam int      SKEWED_LANE      = 3;
 localparam realtime RETRAIN_LIMIT    = 1ms;
 
