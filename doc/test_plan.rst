@@ -22,6 +22,9 @@ Testbench
    * - scenarios
      - ``tb/top/tb_top_cases.svh``
      - one task per case, selected with ``+case=``
+   * - lane training
+     - ``tb/top/tb_training.svh``
+     - the ``training`` case, included by both images' scenarios
    * - harness
      - ``tb/top/harness.cpp``
      - ADC waveforms, the host's copy of the data stream, the event checker (DPI)
@@ -67,6 +70,26 @@ already had a bit clock drift of its own.
 Each disturbance records the first crate sample it may have cut (``disturbed_sample``): the
 frame on the lanes two bit periods before the first missing edge, or before a dropout starts.
 The two bits allow for an input delay line holding up to 3.2 ns of the lane.
+
+For lane training the model can also set its lanes apart (``lanes_apart``). Each lane then
+comes from a process of its own, late against lane 0 by its ``lane_skew_ps`` (early when
+negative), and each of its bit edges is moved by up to ``lane_jitter_ps`` either way, while
+the bit and frame clocks keep their 5 ps. The bit clock edge sits in the middle of a bit, so a
+lane's eyes centre at the delay that equals the bit clock's shift (``dco_offset_ps``) less the
+lane's skew, plus whole bits of 71.4 taps. The jitter sets the width. An eye is a little
+wider than the bit (1,786 ps) less twice the jitter, because the sweep judges each tap over
+32 capture cycles, meets only about 18 edges of the sync pattern there and so rarely sees the
+jitter's extremes:
+
+=========== ====================== ==============================
+Jitter      Eye width, intended    Eye width seen in ``training``
+=========== ====================== ==============================
+680 ps      about 20 taps          17 to 25 taps
+740 ps      about 16 taps          13 to 20 taps
+=========== ====================== ==============================
+
+With 740 ps the margin left at an eye centre is about 150 ps, so samples are still taken
+without error.
 
 The SDRAM model is compiled from a copy that ``tb/top/patch_sdram_model.py`` writes into
 ``build/tb``, with its read data driver held in a value and an enable, because Verilator
@@ -141,15 +164,20 @@ case that could not run. Logs are kept in ``build/tb/runs``.
 .. code-block:: sh
 
    tb/top/run              # CI set
+   tb/top/run ci -training # CI set without one case
    tb/top/run long         # long set
    tb/top/run r1 r4        # single cases
    build/tb/obj/tb_top +case=smoke +seed=1 +verbose   # one run by hand
+
+The check list runs the CI set as ``top-a-short`` without ``loss-counts`` and ``training``,
+which run as ``top-a-loss-counts`` and ``top-a-training``. The rows take the build in turn.
 
 The CI set of 24 cases took 9 min 38 s on 15 cores with other work loading the machine to
 about 27: 172 s for the Verilator build (about 90 s on a quiet machine), then the cases side
 by side, of which ``host-link``, ``host-reset`` and ``r3`` took longest at about 250 s each.
 On a quieter machine the 14 cases from ``smoke`` to ``back-pressure`` and ``x-check`` took
-3 min 20 s with the build. In the
+3 min 20 s with the build. ``training`` adds three seeds of about two minutes each, run side
+by side, which simulate 5 ms while three of its steps fail. In the
 long set ``r7`` took 17.5 minutes, ``rate-a`` 25 minutes and ``drift-r`` about 2 minutes of
 wall time under the same load. ``r1-long`` and ``r2-long`` were not run again with it.
 
@@ -281,6 +309,23 @@ reset, and their results below were taken on the RTL before those were added.
        with ``FLAG_TRUNCATED``), and the event after each reset must be exact.
      - R3
      - pass; before the drain (commit 945a88e) two accepted triggers had no event
+   * - ``training``
+     - Seeds 71 to 73, ADC L's lanes apart (see Testbench). Each step is a host reset of ADC
+       L's capture domain with lane 3 moved as the reset takes hold. From stored taps 0 with
+       eyes of about 20 taps whose centre nearest tap 0 lies at taps 16 to 20: lane 3 2.4 bits
+       ahead (control), 2.95 to 3 bits ahead, then as far behind. Across a 20 us loss of both
+       ADC clocks the eyes narrow to about 16 taps with lane 3 2.9 bits behind, lane 0 trains
+       at taps 28 to 34 from stored taps 0, and the step stores lane 0 at its own tap and lane
+       3 at 127. Across a second loss, from stored taps 127 with the eye nearest them at taps
+       101 to 109: lane 3 2.95 to 3 bits behind, then as far ahead. Every training is checked
+       against the stimulus (each lane's eye and word found, its width within 6 taps of the
+       intended one, its tap within 3 taps of a centre the model gives it). After each reset
+       the sequencer must be in its run state with the samples aligned within 1 ms, with
+       ``CTRL_STATUS`` bit 13 clear and ``capl_align_error`` never raised, and a pulse on all
+       16 channels must land on one index. Every sample of both ADCs is compared throughout.
+     -
+     - pass on seeds 71 to 73; fails on the lane training of commit b1d80ca (see Lanes near
+       three bits of skew)
    * - ``x-check``
      - Icarus, four-state: power-up, alignment and the first event with a 32-sample window;
        no unknown value on any control output from 16 system cycles after ``sys_rst`` (and on
@@ -329,9 +374,7 @@ reset, and their results below were taken on the RTL before those were added.
        1,999,336 bytes (60.5 full events)
 
 Every case but ``x-check`` runs in Verilator. The CI set is the cases from ``smoke`` to
-``loss-counts``, run side by side, and the long set the cases after it. The check list runs
-the CI set as ``top-a-short`` without ``loss-counts``, which has a row of its own
-(``top-a-loss-counts``).
+``loss-counts``, run side by side, and the long set the cases after it.
 
 Trigger-in on the crate clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,6 +434,36 @@ the role finishes its windows first, so the case expects an event for every acce
 The truncated path is then reached only when the drain runs into its 2 ms time-out, which the
 host link in this case never allows, so that path is left to the event buffer's unit test.
 
+Lanes near three bits of skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit b1d80ca ``training`` fails on all three seeds, and on image B's seed 74, in the same
+three steps, each with nine failed trainings in the 1 ms and ``CTRL_STATUS`` at 0x0035304F
+(training failed, sequencer in its align step):
+
+=============================================== ====================================
+Step                                            Result
+=============================================== ====================================
+stored taps 0, lane 3 2.4 bits ahead            running again 236 us after the reset
+stored taps 0, lane 3 2.95 to 3 bits ahead      not running after 1 ms
+stored taps 0, lane 3 2.95 to 3 bits behind     running again 236 us after the reset
+lane 0 stored at its tap, lane 3 at 127         not running after 1 ms
+stored taps 127, lane 3 2.95 to 3 bits behind   not running after 1 ms
+stored taps 127, lane 3 2.95 to 3 bits ahead    running again 236 us after the reset
+=============================================== ====================================
+
+The stimulus is as intended on every seed. From stored taps 0 the seven in-step lanes train
+at taps 14 to 19 and lane 0 at 86 to 89, a bit above, with word positions one apart. With
+the eyes of about 16 taps lane 0 trains at tap 31 or 32 and lane 3 at 36 to 39. From stored
+taps 127 the in-step lanes train at taps 100 to 109 and lane 0 a bit below, at 30 to 37. After
+a failed step the case puts lane 3 back in step, waits for the run state and goes on, so each
+run reports every step. The first line reported is
+
+.. code-block:: text
+
+   ERROR 1586836.0 ns: stored taps 0, ahead (lane 3 2.997 bit periods ahead of lane 0): not
+   running 1020 us after the capture reset, CTRL_STATUS 0035304f, ADC L training failed 9 times
+
 Full rate
 ~~~~~~~~~
 
@@ -422,6 +495,7 @@ Checks seen failing
   run by hand.
 * ``rate-a`` with ``+events=10 +period=2000`` (20,000 triggers/s) reported refused triggers,
   run by hand.
+* The run-state check of ``training`` on commit b1d80ca (see Lanes near three bits of skew).
 
 Protocol cases
 ~~~~~~~~~~~~~~
@@ -488,8 +562,8 @@ Findings
 Limits
 ------
 
-* All lanes of one ADC switch together. Lane-to-lane skew and the per-lane delay training are
-  not exercised here (the capture unit's own tests do that).
+* The lanes of one ADC switch together except in ``training``, whose lanes run apart with
+  their own skew and jitter.
 * The event buffer holds 64 MiB and cannot be filled in simulation time, so
   ``back-pressure`` backs the path up at the role's two event buffers. The SDRAM-full case
   is not run.
@@ -531,6 +605,9 @@ signal is forced.
    * - scenarios
      - ``tb/top_b/tb_top_b_cases.svh``
      - one task per case, selected with ``+case=``
+   * - lane training
+     - ``tb/top/tb_training.svh``
+     - image A's ``training`` case, with the pulse check of ``r1``
    * - harness
      - ``tb/top_b/harness_b.cpp``
      - ADC waveforms, the host's copy of the hit stream, the hit checker (DPI)
@@ -889,6 +966,13 @@ Cases
        on all three seeds: a hit on channel 10 with energy 0 and no ``FLAG_CLOCK_LOSS`` 100
        samples after the restart, which the equations do not have, came first, and the host
        received 173 to 180 hits against the model's 128
+   * - ``training``
+     - Image A's ``training`` on seed 74, with the channels set as in ``r1`` and ``r1``'s
+       pulse after every alignment: 16 hits, one on each channel, within half a sample of
+       crossing time. Every hit list against the model at the end.
+     -
+     - pass with 144 hits of 144; on the lane training of commit b1d80ca the same three steps
+       as in image A never reached the run state
    * - ``r1-long``
      - ``r1`` with 16 seeds (61 to 76), three locks each.
      - R1
@@ -926,7 +1010,7 @@ Cases
        ad8ec10 (77 model hits on seed 61, every one received, 2 min 51 s with the build), and
        the release runs it in image B's long set
 
-The CI set is the cases from ``smoke`` to ``restart`` and the long set the cases after
+The CI set is the cases from ``smoke`` to ``training`` and the long set the cases after
 it. With the charges, the whole CI set ran on the RTL of commit faa7a16 in 4 min 2 s with the
 build and 15 simulations at a time, and 16 of its 17 cases passed, ``r5``, ``settings`` and
 ``sync-close`` included. ``gates`` expected at least 100 hits and had 78, so the bound became

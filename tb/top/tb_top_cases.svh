@@ -1137,6 +1137,27 @@ task automatic case_loss_counts();
 endtask
 
 // ------------------------------------------------------------------
+// Lane training near three bits of lane skew (shared with image B), with the pulse check of r1
+
+task automatic training_start();
+  configure_full_events(64, 16);
+  tb_allow_trigger_flags(0);
+  write_register(trigger_register(PROC_TRG_CONTROL), TRG_RUN_BIT | (32'd1 << TRG_ENABLE));
+endtask
+
+task automatic training_pulse();
+  pulse_trigger_check(2500);
+endtask
+
+task automatic training_end();
+  drain(2ms);
+  check(code_errors[0] == 0 && code_errors[1] == 0,
+        $sformatf("%0d ADC L and %0d ADC R codes off their index", code_errors[0], code_errors[1]));
+endtask
+
+`include "tb_training.svh"
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1158,6 +1179,7 @@ task automatic run_case(input string name);
     "drift":        case_drift();
     "hostreset":    case_host_reset();
     "losscounts":   case_loss_counts();
+    "training":     case_training();
     "ratea":
       begin
         int events, period;

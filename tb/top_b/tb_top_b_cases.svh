@@ -1436,6 +1436,27 @@ task automatic case_restart();
 endtask
 
 // ------------------------------------------------------------------
+// Lane training near three bits of lane skew (shared with image A), with the pulse check of r1
+
+int training_pulses = 0;
+
+task automatic training_start();
+  configure_channels(1'b1);
+endtask
+
+task automatic training_pulse();
+  pulse_one_time(training_pulses);
+  training_pulses++;
+endtask
+
+task automatic training_end();
+  drain(2ms);
+  expect_all_hits(16 * training_pulses);
+endtask
+
+`include "tb_training.svh"
+
+// ------------------------------------------------------------------
 
 task automatic run_case(input string name);
   case (name)
@@ -1458,6 +1479,7 @@ task automatic run_case(input string name);
     "losscounts":   case_loss_counts();
     "rxoverflow":   case_rx_overflow();
     "restart":      case_restart();
+    "training":     case_training();
     default:        fail({"unknown case ", name});
   endcase
 endtask
