@@ -174,20 +174,16 @@ Fill of both images
 
 The figures below are the cells that the pre-place script constrained to each region in the
 joined netlists, taken with the committed shell placement applied and the check stopped before
-placement. Image A's are those of the release 1.1 run (commit ac854cb, shell netlist
-``ad4387de``), whose sources have not changed since, and image B's those of commit e61250c, with
-the charge integration, the role's products in their multipliers' registers, its carry operand
-inverters folded and its chains started in their first half, counted on the copy that image B's
-builds place, whose unread carry outs and constant carry ins are left unconnected
-(``flow/carry_outs.py``)::
+placement. Both are those of commit d0bb624 (shell netlist ``8e5a7658``), image B's counted on
+the copy that its builds place, with the role's carry operand inverters folded, its chains
+started in their first half and its unread carry outs and constant carry ins left unconnected
+(``flow/carry_outs.py``, ``flow/tests/region_e2.sh``)::
 
     DGTZ_FLOORPLAN=constraints/floorplan.json DGTZ_PLACEMENT=constraints/shell_placement.json \
     DGTZ_REGION_CHECK_ONLY=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
       --json build/synth/image_a.json --lpf constraints/dgtz.lpf --pre-place flow/floorplan.py --no-route
 
-Image A's totals equal the utilization of its routed release 1.1 builds, 50,229 LUT cells,
-49,766 flip-flops, 112 EBRs and 80 MULT18 (``runs/release_1_1``). LUT figures are packed LUT
-sites, so a carry cell counts as two.
+LUT figures are packed LUT sites, so a carry cell counts as two.
 
 .. list-table::
    :header-rows: 1
@@ -200,45 +196,45 @@ sites, so a carry cell counts as two.
      - EBR, A / B
      - MULT18, A / B
    * - ``system``
-     - 8,255 (71.7%)
-     - 8,255 (71.7%)
-     - 6,833 (59.3%)
-     - 6,833 (59.3%)
+     - 8,262 (71.7%)
+     - 8,262 (71.7%)
+     - 6,843 (59.4%)
+     - 6,843 (59.4%)
      - 16 / 16
      - 0 / 0
    * - ``shell_middle``
-     - 2,565 (60.7%)
-     - 2,565 (60.7%)
-     - 2,513 (59.5%)
-     - 2,513 (59.5%)
+     - 2,550 (60.4%)
+     - 2,550 (60.4%)
+     - 2,507 (59.4%)
+     - 2,507 (59.4%)
      - 0 / 0
      - 16 / 16
    * - ``capture_left_core``
-     - 2,216 (66.3%)
-     - 2,216 (66.3%)
+     - 2,219 (66.4%)
+     - 2,219 (66.4%)
      - 1,440 (43.1%)
      - 1,440 (43.1%)
      - 0 / 0
      - 0 / 0
    * - ``capture_left``
-     - 6,138 (72.7%)
-     - 6,138 (72.7%)
-     - 4,937 (58.4%)
-     - 4,937 (58.4%)
+     - 6,090 (72.1%)
+     - 6,090 (72.1%)
+     - 4,939 (58.5%)
+     - 4,939 (58.5%)
      - 32 / 32
      - 0 / 0
    * - ``capture_right``
-     - 1,586 (50.1%)
-     - 1,586 (50.1%)
+     - 1,651 (52.1%)
+     - 1,651 (52.1%)
      - 1,576 (49.7%)
      - 1,576 (49.7%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_outer``
-     - 1,800 (60.2%)
-     - 1,800 (60.2%)
-     - 1,689 (56.5%)
-     - 1,689 (56.5%)
+     - 1,854 (62.0%)
+     - 1,854 (62.0%)
+     - 1,688 (56.4%)
+     - 1,688 (56.4%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_core``
@@ -250,23 +246,23 @@ sites, so a carry cell counts as two.
      - 0 / 0
    * - ``role_left``
      - 10,209 (54.7%)
-     - 14,699 (78.8%)
+     - 14,563 (78.1%)
      - 13,020 (69.8%)
-     - 12,874 (69.0%)
+     - 12,849 (68.9%)
      - 16 / 32
      - 32 / 40
    * - ``role_right``
      - 10,215 (53.3%)
-     - 14,874 (77.7%)
+     - 14,928 (77.9%)
      - 13,020 (68.0%)
-     - 12,377 (64.6%)
+     - 12,403 (64.8%)
      - 16 / 32
      - 32 / 40
    * - ``role_middle``
      - 4,298 (50.9%)
-     - 6,345 (75.1%)
+     - 6,382 (75.5%)
      - 2,765 (32.7%)
-     - 5,364 (63.5%)
+     - 5,371 (63.6%)
      - 0 / 15
      - 0 / 0
 
