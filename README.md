@@ -139,7 +139,7 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 | Testbench covers 90% of the RTL's lines | met | 4,652 of 5,040 lines (92.3%), charge integration included, release run of commit fa300c9 (`runs/release_2_0`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
 | Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes) |
-| Units timed alone with a third of margin | met except image B's role and ADC R's capture on seed 1 | `runs/ooc_units`: control 169.4 to 178.3 of 167 (commit fecd9dc), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.2 to 180.8 of 167 (commit bcce6d8), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`) and 184.7 to 214.7 with the four-bit deskew (commit 27d7af8, known issue 22), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 101.1, 100.1 and 101.0 of 107 with the charges (commit 6e0defd, known issue 5) |
+| Units timed alone with a third of margin | met except image B's role and ADC R's capture on seed 1 | `runs/ooc_units`: control 180.5 and 188.3 of 167 (commit 0c393c8, seeds 1 and 2, `runs/release_2_1`), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.3 and 172.8 of 167 (commit 0c393c8, seeds 1 and 2, `runs/release_2_1`), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`) and 184.7 to 214.7 with the four-bit deskew (commit 27d7af8, known issue 21), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 99.9, 102.6 and 105.1 of 107 with the charges (commit 5d1e93a, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met | image B needs 78.8%, 77.7% and 75.1% of the role regions' LUT sites and 69.0%, 64.6% and 63.5% of their flip-flops (region check of commit afb4773, `region-e2` passes, no waiver); every cell inside its region in all eight builds of the release run of commit 2205023 |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met for release 1.1, open for image B with the charges | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb); in the release run of commit fa300c9 the same for image A's four routed builds, and image B's four builds matched only as placed, since none routed |
 | Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release runs of commits ac854cb and fa300c9, the same figures) |
@@ -173,10 +173,10 @@ Every missed target, failing test and part not yet built, with its reason.
    Image A's role still feeds its 16 channels' strobe copies from the boundary's one shell flop;
    one of those nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock
    since.
-2. Review row E2's 80% region rule is met since commit afb4773: image B needs 78.8%, 77.7% and
-   75.1% of the left, right and middle role regions' LUT sites and 69.0%, 64.6% and 63.5% of
-   their flip-flops, `region-e2` passes and the floorplan's 90% waiver is gone. It had needed up
-   to 93.2% with the first charge RTL (`runs/ooc_units`, `runs/release_2_0`).
+2. Review row E2's 80% region rule is met since commit afb4773: image B needs 78.1%, 77.9% and
+   75.5% of the left, right and middle role regions' LUT sites and 68.9%, 64.8% and 63.6% of
+   their flip-flops (commit d0bb624), `region-e2` passes and the floorplan's 90% waiver is gone.
+   It had needed up to 93.2% with the first charge RTL (`runs/ooc_units`, `runs/release_2_0`).
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
@@ -184,8 +184,9 @@ Every missed target, failing test and part not yet built, with its reason.
 4. A locked build places in two stages: the whole image in its regions, then the role refined
    from those sites around the committed shell (`flow/pnr.py`). Without it nextpnr's static
    placer left the role 20 to 27% more wire and the builds did not converge.
-5. Image B's whole role with the charge integration reaches 102.8, 101.8 and 102.9 MHz out of
-   context on seeds 1 to 3 against 107 MHz (commit 61129b3), 101.1, 100.1 and 101.0 MHz on
+5. Image B's whole role with the charge integration reaches 99.9, 102.6 and 105.1 MHz out of
+   context on seeds 1 to 3 against 107 MHz (commit 5d1e93a), 103.7, 92.3 and 99.0 MHz on
+   commit 2af4a7e, 102.8, 101.8 and 102.9 MHz on commit 61129b3, 101.1, 100.1 and 101.0 MHz on
    commit 6e0defd (products in the multipliers), 98.5,
    100.2 and 104.2 MHz before that (commit dbce9bc, `runs/ooc_units`) and 102.4, 105.4 and
    101.4 MHz before the change (commit a057be4). The worst paths are mostly routing: the idle
@@ -226,8 +227,8 @@ Every missed target, failing test and part not yet built, with its reason.
     delays, and three SDRAM statistics nets that lost their names in synthesis are tied low in
     its wrapper. Its planted fault is chosen by net name and LUT minterm, so a later synthesis
     that reorders that LUT's inputs makes the check fail loudly until a new pick is made.
-15. ADC R's capture box holds 2,938 of the 2,956 LUT sites its 80% limit allows (commit
-    27d7af8), so the captures have almost no room to grow. The transmit builder keeps its seven
+15. ADC R's capture box holds 2,947 of the 2,956 LUT sites its 80% limit allows (commit
+    d0bb624), so the captures have almost no room to grow. The transmit builder keeps its seven
     header group flags apart only because each starts and stops on a different builder step; a
     change that makes two of them equal lets synthesis merge them again. The same merging undid
     a copy of the event buffer's `ack_apply` that carried `keep`, so a register copy in the shell
@@ -264,13 +265,29 @@ Every missed target, failing test and part not yet built, with its reason.
     been read yet. Earlier attempts that missed are in `runs/release_2_0`: heap placements of
     616,515 to 669,535, router1, placer settings, per-pair boxes and mapping options. Out of
     context the narrowed role reached 92.3 MHz on its worst seed of three, 9.5 MHz below before.
-21. The saturation of image B's energy difference, sat18(e - eb), can be reached within the
-    specification (a baseline near ADC code 1,000 and 8 units per code, for one), so planted-bug
-    row 10 (`stick_enable` on it) is not equivalent. The `unit-role-b` case `energy_saturation`
-    saturates the difference at both ends and catches the row.
-22. ADC R's capture reaches 184.7 MHz out of context on seed 1 against 187 MHz (commit 27d7af8,
+21. ADC R's capture reaches 184.7 MHz out of context on seed 1 against 187 MHz (commit 27d7af8,
     `tb/unit/capture/timing`), and 198.9 to 208.5 MHz on seeds 2 to 5. The path is a register
     enable of the training sequencer, four LUTs with 4.3 ns of routing. That commit widened the
     deskew and left the sequencer's logic as it was, so the miss comes from the placement. Before
     it the same unit reached 200.6 to 218.7 MHz on seeds 1 to 5. The capture clocks have not been
     timed in the full device on it.
+22. The reference toggle's row compares the toggle's routed data delay with the half cycle plus
+    the clock switch's routed delay, less set-up and margin, as the clock and reset plan derives
+    it. The launching clock, `phase_clk`, runs on fabric routing, and its own arrival at the
+    toggle flop (about 3.4 ns in nextpnr's report of an image A build) and the flop's
+    clock-to-output are not in the comparison. With them the slack in that build was still
+    about 6.3 ns against the 2 ns margin, but the row as checked does not show it.
+23. In image A's clock-loss recovery the capture fault that follows a confirmed loss is counted
+    only if it rises before the sequencer holds the domains at the end of the drain. It did in
+    all 16 stops of `loss-counts` (both ADCs stopped, `proc_clk` on the fallback), with a few
+    cycles to spare against the drain's 16 settled cycles. A fault that rose later would again
+    go uncounted.
+24. Image B's channels start at their first sample without `capture_fault`. The role does not
+    compare `sample_index` with `restart_index`, and relies on the shell's rule that
+    `capture_fault` stays high from every processing reset until `restart_index`, which the
+    top-level cases check but no formal proof covers.
+25. Since channels start at `restart_index`, the energy baseline of the review row C5 settings
+    (*k* = 4, *l* = 8) loads 28 samples after the start at the earliest, so `gate-faults`' arming
+    ten samples after `restart_index` is flagged both for its pre-gate and for its unloaded
+    energy baseline. The case requires the pre-gate reason in the model and the flag in the
+    RTL, but no top-level case now shows an arming flagged by its pre-gate alone.
