@@ -1490,7 +1490,7 @@ Registers and the register bus
        every domain is held, and a confirmed loss until the clocks have been steady for
        ``CLOCK_STEADY_CYCLES``. The fault that the hold itself raises is not counted.
      - ``reset_sequencer``
-     - ``control_tb``
+     - ``control_tb``; ``tb_top`` and ``tb_top_b``, case ``loss-counts``
    * - a write of ``CAP_LANE_DELAY`` during training
      - applies to the eye runs that close after it. Write the calibration before training.
      - ``adc_capture``
@@ -1688,7 +1688,7 @@ Network
        while that frame's marker still waits for room is not written and is counted as bad
        with the overflow flag, so every frame is either passed on or counted.
      - ``eth_mac_rx``
-     - ``tb_eth``, case ``receive_overflow``
+     - ``tb_eth``, case ``receive_overflow``; ``tb_top_b``, case ``rx-overflow``
    * - an ARP request while a reply waits
      - the later request is dropped (the host repeats it)
      - ``eth_subsystem``
