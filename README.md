@@ -49,7 +49,7 @@ a miss with its reason; it fails the run if it passes.
 | `make lint` | Verilator lint and Icarus parse of both images |
 | `make synth-a`, `make synth-b` | shell alone, role alone, joined netlist in `build/synth/image_a.json` or `image_b.json` |
 | `make pack-a`, `make pack-b` | nextpnr packing with the real pin plan, failing when a resource is over capacity |
-| `make reference` | region-constrained build of image A (seed `REFERENCE_SEED`, 3 by default) whose shell placement the others apply |
+| `make reference` | region-constrained build of image A (seed `REFERENCE_SEED`, 4 by default) whose shell placement the others apply |
 | `make placement` | writes `constraints/shell_placement.json` from the reference build |
 | `make pnr-a SEED=n`, `make pnr-b SEED=n` | full place and route of one image on one seed, shell placement applied, in two stages (the whole image, then the role around the committed shell) |
 | `make compare FIRST=x SECOND=y` | shell sites of two builds under `build/pnr` |
@@ -63,29 +63,40 @@ a miss with its reason; it fails the run if it passes.
 Every flow stage is keyed on the digest of its inputs, so a stage runs again only when a source,
 script or setting it reads has changed.
 
-## Release 2.0 (not closed)
+## Release 2.1
 
-Release 2.0 adds short- and long-gate charge integration to image B (pulse processor section,
-Charges). The shell netlist (`ad4387de`) and `constraints/shell_placement.json` did not change.
-The latest release run is `make release PNR_MINUTES=110` from a clean clone of commit 2205023
-with an empty build folder (`runs/release_2_0`), which ended `46 passed, 17 failed`. Synthesis,
-the shell digest, both four-state runs, both long sets and the netlist smoke tests passed. Image
-A met every clock on all four seeds with release 1.1's figures, all 56 crossing rows, membership
-and bitstreams, and every build had 0 shell-site differences against the placement and between
-the images (image B compared as placed). Image B placed with the static placer on seeds 1, 3 and
-4 (wirelength 521,929 to 537,133) and with the heap placer on seed 2, but router2 still had 1,684
-to 2,126 overused wires (seed 2: 16,659) at the 110-minute limit, so its 16 place-and-route,
-timing, crossing and bitstream rows failed. Coverage failed on wall-time limits of eight image A
-cases under machine load (line coverage 4,623 of 5,047, 91.6%). After the run the pair datapaths
-were narrowed (commit 2af4a7e): image B packs in 61,425 logic cells, meets the 80% region rule
-(the waiver is gone), and its locked builds of seeds 1, 3 and 4 on that netlist, run outside a
-release with no time limit, routed in 72 to 74 minutes with no hold violation, but reached only
-61.1, 57.0 and 63.4 MHz on the processing clock against 80 (seed 3's system clock 117.4 against
-125). Image B's closure on the frozen shell is therefore still open, and release 1.1 remains the
-last closed release. The clean-clone CI run of commit afb4773 (`.ci/run` with an empty HOME)
-ended `56 passed, 1 failed`: planted-bug row 10 no longer found its line after commit 2af4a7e
-rewrote it. The row now follows the line (commit 43416f5) but survives, a listed miss (known
-issue 21). That later CI state was not rerun from a clean clone.
+Release 2.1 is the charge integration of image B (pulse processor section, Charges) on a shell
+with four defect fixes: the receive MAC counts every frame it cannot write, the reset sequencer
+counts a late loss or fault for the recovery under way, lane training accepts word offsets of
+-4 to +4 bits so that lanes within the assumed 3-bit skew align, and image B's channels start at
+`restart_index` after a processing reset. The fixes changed the shell netlist to `8e5a7658`, so
+the placement was taken again from four image A references of the fixed shell (`r14` seed 4,
+RTL of commit 904cee5, 46,998 shell cells), and both images were signed off on it. The
+reference toggle's crossing bound now follows each build's routed clock switch, and the timing
+rows check every clock against its target (`runs/release_2_1`).
+
+`make release` ran once from a clean clone of commit d0bb624 with an empty build folder and
+ended `63 passed, 0 failed` in 1.9 hours. All eight locked builds met every clock with no hold
+violation, all 58 crossing rows, membership and bitstreams passed, and every build had 0
+shell-site differences against the placement and between the images of each seed. Image B
+with the charges now closes on the locked shell, at 85.5 to 94.1 MHz on the processing clock.
+Release 2.0, whose runs on the earlier shell did not close image B, is recorded in
+`runs/release_2_0`. The clean-clone CI run of commit 8fb6efd (`.ci/run` with an empty HOME,
+run at low priority beside the release's eight place-and-route runs) ended `65 passed, 0
+failed` in 33.6 minutes.
+
+| Item | State | Figure |
+|---|---|---|
+| Synthesis of both images, one shell netlist | pass | shell digest `8e5a7658` in both images and in the committed placement |
+| Committed placement and its reference | pass | `r14` seed 4, RTL of commit 904cee5, 46,998 shell cells |
+| Image A locked, seeds 1 to 4 | 4 of 4 meet every clock | processing 99.1 to 110.1, system 128.9 to 148.0, capture L 159.0 to 184.5, capture R 150.8 to 166.3, receive 153.6 to 155.1 MHz; hold none |
+| Image B locked, seeds 1 to 4 | 4 of 4 meet every clock | processing 85.5 to 94.1, system 131.6 to 145.3, capture L 160.6 to 165.1, capture R 154.8 to 163.2, receive 143.8 to 152.1 MHz; hold none |
+| Crossings, membership, bitstreams | pass on all eight builds | all 58 crossing rows, 0 cells outside their region, 0 shared tiles |
+| Shell sites | pass on all eight builds | 0 differences against the committed placement, 0 between image A and image B on every seed |
+| Long sets of both images | pass | `r1-long`, `r2-long`, `rate-a`; `r1-long`, `r2-long`, `rate-b`, `gates-long` |
+| Coverage | pass | 4,694 of 5,062 lines, 92.7% |
+| Netlist smoke tests, planted fault | pass | both joined netlists pass the smoke case, the planted LUT fault is reported |
+| Four-state runs | pass | both images |
 
 ## Release 1.1
 
@@ -121,30 +132,30 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 | Target | State | Figure and source |
 |---|---|---|
-| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit 73cf030 |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture and top-level `r1` of both images in the clean-clone CI run of commit 73cf030; `r1-long` of both images (16 seeds, three locks each) in the release run of commit ac854cb |
-| Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant over 112 locks of image A and 120 of image B (`r2-long` of each, release run of commit ac854cb) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit 73cf030; `drift-r` on commit 739ae7a |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit 73cf030 |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit 73cf030 |
-| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`; image B `r4`, in the clean-clone CI run of commit 73cf030 |
-| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 73cf030 |
-| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 73cf030 (the channel's next start, `doc/interface.rst`) |
-| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit ac854cb |
-| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes); `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062; `gates-long` on all six seeds on commit ad8ec10 |
+| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit 8fb6efd |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture, top-level `r1` and `training` (lanes 2.95 to 3 bit periods from lane 0, stored taps 0 and 127) of both images in the clean-clone CI run of commit 8fb6efd; `r1-long` of both images (16 seeds, three locks each) in the release run of commit d0bb624 |
+| Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant in `r2-long` of both images, eight seeds each (release run of commit d0bb624) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit 8fb6efd; `drift-r` on commit 739ae7a |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit 8fb6efd |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit 8fb6efd |
+| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`, `loss-counts`; image B `r4`, `loss-counts`, `restart` (channels start at `restart_index`), in the clean-clone CI run of commit 8fb6efd |
+| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 8fb6efd |
+| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 8fb6efd (the channel's next start, `doc/interface.rst`) |
+| Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit d0bb624 |
+| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit 8fb6efd (65 passed, 0 failed); `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062; `gates-long` on all six seeds on commit ad8ec10 |
 | Energy resolution, pile-up and pulse-shape figures from the model | recorded | `runs/model` (model of commit 8ad3922): FWHM 5.23 units (0.026%, 1.31 codes) at a 5,000-code line with 4 codes rms of noise; 87.10% of hits marked pile-up at 250,000 counts/s against 86.94% expected, smallest marked separation 16.75 samples; figure of merit 6.22 at 2,000 codes and 0.84 at 200, one shape's short-to-long ratio equal within 0.0008 at amplitudes ten times apart |
-| Shell netlist and placement untouched by the charge integration | met | `shell-digest` in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes): both joined images and the committed placement at `ad4387de`; `constraints/shell_placement.json` unchanged since commit ac854cb |
-| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 3 passed in the long set of the release run of commit fa300c9; 21,269 hits bit-exact with charges, none refused, 61.6 MB/s on commit c20f062 |
-| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit ac854cb) |
-| Testbench covers 90% of the RTL's lines | met | 4,652 of 5,040 lines (92.3%), charge integration included, release run of commit fa300c9 (`runs/release_2_0`) |
+| One shell netlist and placement for both images | met | `shell-digest` in the clean-clone CI run of commit 8fb6efd (65 passed, 0 failed) and `shell-netlist` in the release run of commit d0bb624: both joined images and the committed placement at `8e5a7658`, the shell with the defect fixes of release 2.1; placement taken from `r14` seed 4 (commit f38599e) |
+| Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 21,269 hits bit-exact with charges, none refused, 61.6 MB/s, in the long set of the release run of commit d0bb624 |
+| SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit d0bb624) |
+| Testbench covers 90% of the RTL's lines | met | 4,694 of 5,062 lines (92.7%), release run of commit d0bb624 (`runs/release_2_1`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
-| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 73cf030 (54 passed, 0 failed, 24 minutes) |
+| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 8fb6efd (65 passed, 0 failed) |
 | Units timed alone with a third of margin | met except image B's role and ADC R's capture on seed 1 | `runs/ooc_units`: control 180.5 and 188.3 of 167 (commit 0c393c8, seeds 1 and 2, `runs/release_2_1`), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.3 and 172.8 of 167 (commit 0c393c8, seeds 1 and 2, `runs/release_2_1`), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`) and 184.7 to 214.7 with the four-bit deskew (commit 27d7af8, known issue 21), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 99.9, 102.6 and 105.1 of 107 with the charges (commit 5d1e93a, known issue 5) |
-| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met | image B needs 78.8%, 77.7% and 75.1% of the role regions' LUT sites and 69.0%, 64.6% and 63.5% of their flip-flops (region check of commit afb4773, `region-e2` passes, no waiver); every cell inside its region in all eight builds of the release run of commit 2205023 |
-| Locked build: shell placement applied, role fully placed, zero shell-site differences | met for release 1.1, open for image B with the charges | 0 differences over 46,927 shell cells in all eight release builds, against the placement and between the images of every seed (release run of commit ac854cb); in the release run of commit fa300c9 the same for image A's four routed builds, and image B's four builds matched only as placed, since none routed |
-| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 106.2, system 144.5, capture L 164.8, capture R 159.6, receive 187.8 MHz; seed 2: 103.6, 129.9, 158.9, 166.3, 172.3; seed 3: 102.4, 132.6, 162.3, 166.4, 162.6; seed 4: 100.6, 145.6, 152.2, 149.4, 164.3; hold none (release runs of commits ac854cb and fa300c9, the same figures) |
-| Image B meets every clock on the locked shell; shell placement identical in both images | open with the charge integration | image B with the charges did not place on any seed in the release runs of commits 750cb79 and 091e1c5; with its products in the multipliers and the carry changes it places on all four seeds, every cell in its region, but does not route: router2 had 20,779 to 27,065 overused wires at the 110-minute limit (release run of commit fa300c9, known issue 20, `runs/release_2_0`). Without them (release run of commit ac854cb) it met every clock on all four seeds: seed 1 (committed): processing 101.6, system 151.9, capture L 157.9, capture R 161.0, receive 172.8 MHz; seed 2: 90.6, 134.4, 172.3, 159.9, 183.1; seed 3: 94.9, 150.9, 156.3, 162.4, 178.9; seed 4: 87.5, 145.3, 155.6, 155.6, 170.6; hold none; 0 shell-site differences between the images (release run of commit ac854cb) |
-| Crossings within their bounds in the routed design | met | all 56 rows in the eight release builds of commit ac854cb and in the four `r13` references |
+| Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met | image B needs 78.1%, 77.9% and 75.5% of the role regions' LUT sites and 68.9%, 64.8% and 63.6% of their flip-flops (region check of commit d0bb624, `region-e2` passes, no waiver); every cell inside its region in all eight builds of the release run of commit d0bb624 |
+| Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,998 shell cells in all eight builds, against the placement and between the images of every seed (release run of commit d0bb624) |
+| Image A meets 80, 125 and 140 MHz in the full device, hold too | met on all four seeds | seed 1 (committed): processing 99.1, system 128.9, capture L 184.5, capture R 159.3, receive 153.6 MHz; seed 2: 110.1, 136.9, 169.6, 166.3, 155.1; seed 3: 109.0, 148.0, 162.5, 160.1, 153.9; seed 4: 100.0, 141.0, 159.0, 150.8, 154.8; hold none (release run of commit d0bb624) |
+| Image B meets every clock on the locked shell; shell placement identical in both images | met on all four seeds, charge integration included | seed 1 (committed): processing 94.1, system 145.3, capture L 160.6, capture R 156.8, receive 143.8 MHz; seed 2: 85.9, 135.7, 165.1, 154.8, 144.2; seed 3: 92.0, 142.8, 161.5, 163.2, 152.1; seed 4: 85.5, 131.6, 161.4, 162.6, 150.4; hold none; 0 shell-site differences between the images (release run of commit d0bb624) |
+| Crossings within their bounds in the routed design | met | all 58 rows in the eight release builds of commit d0bb624 and in the four `r14` references; the reference toggle's bound, from each build's switch delay, was 7.51 to 8.49 ns against a routed delay of 0.55 ns (known issue 22) |
 
 ## Known issues
 
@@ -169,7 +180,8 @@ Every missed target, failing test and part not yet built, with its reason.
    heap placer. Run again with the fix, its first stage legalised from seed 102. A first stage that has spread for 1,000 iterations without legalising is now
    stopped and placed from the next of five seeds (`flow/pnr.py`), and a stopped stage now
    stops its nextpnr run too (commit cf4b6f3), which had kept running. Image A's static stages
-   have not stalled.
+   have not stalled. In the release run of commit d0bb624 all eight first stages legalised on
+   their own seed.
    Image A's role still feeds its 16 channels' strobe copies from the boundary's one shell flop;
    one of those nets took a 12.4 ns detour in release 1.0's seed 4 and none came near the clock
    since.
@@ -180,19 +192,17 @@ Every missed target, failing test and part not yet built, with its reason.
 3. Router2 with its default weights diverged on most full builds of this design, and the flow
    uses its alternate weights (`runs/floorplan`). With them every run since has come down
    steadily, but the last few hundred overused wires take several hundred iterations, and a
-   build takes 30 to 60 minutes with both placement stages.
+   build takes 30 to 60 minutes with both placement stages (image B's seeds 3 and 4 took 89 and
+   81 minutes for the second stage and routing, 2,793 and 1,992 iterations, in the release run
+   of commit d0bb624).
 4. A locked build places in two stages: the whole image in its regions, then the role refined
    from those sites around the committed shell (`flow/pnr.py`). Without it nextpnr's static
    placer left the role 20 to 27% more wire and the builds did not converge.
 5. Image B's whole role with the charge integration reaches 99.9, 102.6 and 105.1 MHz out of
-   context on seeds 1 to 3 against 107 MHz (commit 5d1e93a), 103.7, 92.3 and 99.0 MHz on
-   commit 2af4a7e, 102.8, 101.8 and 102.9 MHz on commit 61129b3, 101.1, 100.1 and 101.0 MHz on
-   commit 6e0defd (products in the multipliers), 98.5,
-   100.2 and 104.2 MHz before that (commit dbce9bc, `runs/ooc_units`) and 102.4, 105.4 and
-   101.4 MHz before the change (commit a057be4). The worst paths are mostly routing: the idle
-   reduction into `role_idle` and the hand-over from a pair's hits block into the merge. In the full device the processing
-   clock met 87.5 to 101.6 MHz on the four seeds of the release run of commit ac854cb, before
-   the change.
+   context on seeds 1 to 3 against 107 MHz (commit 5d1e93a), and 101.4 to 105.4 MHz before the
+   change (commit a057be4, `runs/ooc_units`). The worst paths are mostly routing, in `pulse_hits`
+   and `pulse_charge`. In the full device the processing clock met 85.5 to 94.1 MHz on the four
+   seeds of the release run of commit d0bb624.
 6. ADC L has no lane with a known pattern in operation, so its lanes keep their trained taps.
    A drift of ADC L's lanes against its bit clock of more than half the narrowest eye would
    garble samples without a fault until the next training.
@@ -211,8 +221,8 @@ Every missed target, failing test and part not yet built, with its reason.
    measure it.
 9. The ADC captures take 1,615 and 2,048 LUTs (commit 305138b) against the specification's
    estimate of 1,200, and image A's role about 1,400 per channel against 1,300. Image B packs in
-   62,160 LUT sites, 50,970 flip-flops, 153 EBRs and 64 MULT18 (release run of commit ac854cb)
-   against the estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18, image A in 50,229 LUT
+   61,446 LUT sites, 51,589 flip-flops, 159 EBRs and 96 MULT18 (release run of commit d0bb624)
+   against the estimate of about 51,000 LUTs, 124 EBRs and 96 MULT18, image A in 50,295 LUT
    sites, 112 EBRs and 80 MULT18 against 46,400, 120 and 80. The estimates are not targets.
 10. Poisson triggers at image A's full rate (7,630/s of full events, `r7`) leave 24 of 91
     refused as dead time with two event buffers per channel; no window is lost or corrupted.
@@ -236,13 +246,13 @@ Every missed target, failing test and part not yet built, with its reason.
 16. In the processing register bridge, a role answer that arrives after the bridge's time-out
     while a new role request is open is taken as the new request's answer. Only the role's
     16-cycle answer limit prevents it (`doc/interface.rst`).
-17. The shell's closest paths in the eight builds of the release run of commit ac854cb are on
-    the system clock: the network parser's `landed_data` into `at_position` (7.70 ns of 8.0 on
-    image A seed 2, 3.8% margin), a system reset copy into the monitor's I2C enable (7.54 ns,
-    mostly routing) and the transmit builder's `source` into `total_length` (7.44 ns). They came
-    up with the new placement, after the shell's last change, so the frozen shell keeps them.
-    The capture clocks' closest paths are the training sequencers, at most 6.69 ns of 7.14
-    (`runs/release_1_1`).
+17. The shell's closest paths in the eight builds of the release run of commit d0bb624 are on
+    the system clock: a system reset copy into ADC R's SPI clock flop (7.76 ns of 8.0 on image A
+    seed 1, 3.0% margin, mostly routing), the network parser's `request_fields_ok` into
+    `arp_fixed_byte` (7.60 ns, image B seed 4) and the control unit's `clock_loss` into the
+    sequencer's `proc_in_reset` (7.01 to 7.37 ns). They come with the placement of `r14` seed 4,
+    whose own closest clock had 13.5% margin. The capture clocks' closest path is ADC R's
+    training sequencer, at most 6.63 ns of 7.14 (`runs/release_2_1`).
 18. A channel's ring of 16 slots holds pending hits and completed ones not yet granted by the
     merge. An arming that finds all 16 slots held while the equations see fewer than 16 hits
     waiting is refused and counted in `PULSE_CH_REFUSED` (unit case `waiting_16`: one refusal
@@ -256,15 +266,13 @@ Every missed target, failing test and part not yet built, with its reason.
 19. The model's energy line is 3% wider than the width expected from its noise (FWHM 5.23
     against 5.07 units at 5,000 codes, `runs/model`), about four times the fit's statistical
     error, and the rest has not been traced.
-20. Image B with the charge integration does not meet the processing clock on the locked shell.
-    On the narrowed netlist of commit 2af4a7e (61,425 packed logic cells) its static first stages
-    legalise and seeds 1, 3 and 4 routed with no hold violation, but reached 61.1, 57.0 and 63.4
-    MHz against 80 (seed 3's system clock 117.4 against 125), in builds run outside a release.
-    The release run of commit 2205023, before that change, stopped at 1,684 to 2,126 overused
-    wires after 110 minutes on its static seeds. The limiting paths of the routed builds have not
-    been read yet. Earlier attempts that missed are in `runs/release_2_0`: heap placements of
-    616,515 to 669,535, router1, placer settings, per-pair boxes and mapping options. Out of
-    context the narrowed role reached 92.3 MHz on its worst seed of three, 9.5 MHz below before.
+20. Image B's processing clock has the least margin of any clock in the release run of commit
+    d0bb624: 85.5 to 94.1 MHz against 80 (6.9% on seed 4). The worst paths are routing from a
+    pair's strobe or settings select flop, or a register block flag, into its datapath (10.6 to
+    11.7 ns, 1.3 to 1.9 ns of it logic) and one hand-over from a hits block into the merge. On
+    the placement of commit ac854cb a nearly equal role had reached only 57.0 to 63.4 MHz in
+    builds outside a release (commit 2af4a7e, `runs/release_2_0`). Why the new placement routes
+    so much better was not analysed.
 21. ADC R's capture reaches 184.7 MHz out of context on seed 1 against 187 MHz (commit 27d7af8,
     `tb/unit/capture/timing`), and 198.9 to 208.5 MHz on seeds 2 to 5. The path is a register
     enable of the training sequencer, four LUTs with 4.3 ns of routing. That commit widened the
