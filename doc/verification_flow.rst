@@ -592,8 +592,9 @@ fails on the mutant. A line found zero or several times, a surviving mutant and 
 checks already fail without the mutation all fail the row. Rows run six at a time, and the run
 ends with ``N passed, N failed``.
 
-The committed table has seven rows, drawn with seed 1: five from the RTL, one from the LPF and
-one from the lint waivers. It has not been run yet. A scratch table (four rows drawn with seed 11
+The committed table has 20 rows, the first seven drawn with seed 1 (five from the RTL, one from
+the LPF and one from the lint waivers) and the later ones added by later draws. All 20 were
+caught in the clean-clone CI run of commit 8fb6efd. Before the first run, a scratch table (four rows drawn with seed 11
 by an earlier version of the script and two written by hand) showed the runner's verdicts in
 about 40 s. Its three surviving RTL mutants point at gaps in the control unit's testbench, and
 the surviving LPF mutant at the constraint check, which accepts LVCMOS25 on ``trigger_out``
