@@ -183,8 +183,9 @@ processor section and the floorplan's fill tables.
        or below 80% of its sites, and image B is placed once in regions shrunk by the reserve's
        share before the shell placement is frozen.
      - ``flow-region-check`` in CI (fails on a short region and on a region above 80%), and
-       ``region-e2``, which checks image B's measured role and the reserve at 80% and fails, a
-       listed miss: image B needs up to 89.3% of a role region (README known issues). Image B
+       ``region-e2``, which checks image B's measured role and the reserve at 80% and passes:
+       image B needs 78.1%, 77.9% and 75.5% of the left, right and middle role regions' LUT
+       sites (commit d0bb624, README known issues). Image B
        placed in role regions shrunk by the reserve's share (seed 3, heap placer, every cell in
        its region, not routed; ``runs/image_b_pnr``), and placed again on the committed shell
        placements of release 1.0 and 1.1, every cell in its region, with router2 far from

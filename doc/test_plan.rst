@@ -741,9 +741,8 @@ small event buffer, made side by side with the main one.
    tb/top_b/run long         # r1-long, r2-long, rate-b, fault-16-long, sync-close-long, gates-long
    build/tb_b/obj_main/tb_top_b +case=r5 +seed=2 +verbose   # one run by hand
 
-The check list runs the CI set as ``top-b-short`` without the cases listed as known misses, and
-each of those as a row of its own (``top-b-r5`` and so on), so that a listed case still runs
-and a fix shows as a pass. ``reset-merge`` also has a row of its own (``top-b-reset-merge``),
+The check list runs the CI set as ``top-b-short`` without ``r5``, ``settings`` and
+``sync-close``, and each of those as a row of its own (``top-b-r5`` and so on). ``reset-merge`` also has a row of its own (``top-b-reset-merge``),
 so that a planted fault in the drain-cut count can be run against it alone, and so do ``gates``,
 ``gate-faults`` and ``restart`` (``top-b-gates``, ``top-b-gate-faults``, ``top-b-restart``). Rows
 that share a build take it in turn.
@@ -798,7 +797,7 @@ Cases
        sync. Poisson pulses at 30,000 counts/s on every channel throughout. Every hit in the
        model's order.
      - R5
-     - known miss: 21 of 343 hits out of order on seed 2, the first at position 2
+     - pass, 341 hits in order on seed 2 (CI run of commit 8468dbb)
    * - ``r4``
      - Both ADCs stop for 30 us about 10 samples after pulses armed on every channel. The
        hits closed by the fault carry ``FLAG_CLOCK_LOSS`` and ``FLAG_TRUNCATED``, and every
@@ -851,8 +850,7 @@ Cases
        in order and bit for bit, with each write applied by the model from the strobe after
        it crossed the role boundary.
      -
-     - known miss: first difference at position 19, the energy of a hit on channel 5 in
-       flight during a write
+     - pass, 469 hits bit for bit on seed 11 (CI run of commit 8468dbb)
    * - ``sync-close``
      - Three pairs of sync-in edges 2,178 samples apart, the smallest spacing for which the
        pulse processor section keeps epoch age and time rebuild unambiguous (more than the
@@ -860,8 +858,7 @@ Cases
        Poisson pulses at 40,000 counts/s. The interface specification states no minimum
        spacing of its own.
      - R5
-     - known miss: first difference at position 36, two hits of one time sample in the wrong
-       fraction order
+     - pass, 465 hits in order on seed 12 (CI run of commit 8468dbb)
    * - ``reset-merge``
      - Three host processing resets (``CTRL_RESET`` bit 2). The first comes 20 us after a
        burst of pulses, with hits held in the merge. The drain must complete, so nothing is
@@ -1029,7 +1026,7 @@ start whenever its first sample lies before ``restart_index``, and the energy ba
 *k* = 4, *l* = 8 is loaded 28 samples after ``restart_index`` at the earliest. ``r1``, ``planted-r1``, ``r1-long`` and the extended ``reset-merge`` ran on commit 40bb96a.
 ``r1`` and ``planted-r1`` took 59 s together with a changed build, and ``reset-merge`` about
 90 s of simulation (5 ms simulated at 64 us/s). The ``top-b-short`` row with these cases
-(the CI set without the known misses and ``reset-merge``) then took 2 min 1 s with four
+(the CI set without ``r5``, ``settings``, ``sync-close`` and ``reset-merge``) then took 2 min 1 s with four
 simulations at a time and the main build already made. The whole check list was not run. Before the comparison was made strictly ordered, the results were those of the role of
 commit 4a05c7f joined to the shell of commit 7dc048b: the CI set of that time (``smoke`` to
 ``back-pressure``) passed on commit 5523fc9 in about 6 minutes on 15 cores shared with other
@@ -1041,8 +1038,8 @@ stand-in role that calls the reference model through DPI.
 The results given for the ordered comparison (``planted-swap`` to ``reset-merge`` and ``r5``)
 come from the bench of commit c73d9ac on the RTL of commit f3f2f2e. That merge still sends
 an older epoch's hits as they arrive, and that role applies a write to a running channel in
-different stages at different samples, so ``r5``, ``settings`` and ``sync-close`` are listed in
-``tests/known_misses.list`` until the fixes land. ``fault-16-long`` and ``sync-close-long``
+different stages at different samples, so ``r5``, ``settings`` and ``sync-close`` failed there
+(they pass on the present RTL, as the case table gives). ``fault-16-long`` and ``sync-close-long``
 ran on the same commits, and the CI rows of image B (``unit-role-b`` to ``x-check-b-unreset``
 in ``tests/checks.list``) took 3 minutes 50 seconds with two rows of two simulations each at a
 time, the Verilator builds already made.
@@ -1554,7 +1551,10 @@ Checks seen failing
   ``cut_count + 1'b0``) failed as required in a scratch copy, with ``CTRL_DRAIN_CUTS 0 after a
   drain cut by its time-out, 0 before``. It passed on the unmutated copy in 138 s, build
   included.
-* The case lists of the known misses fail on the RTL of commit f3f2f2e as described above.
+* ``r5``, ``settings`` and ``sync-close`` failed on the RTL of commit f3f2f2e: ``r5`` with 21
+  of 343 hits out of order on seed 2, ``settings`` at position 19 (the energy of a hit on
+  channel 5 in flight during a write) and ``sync-close`` at position 36 (two hits of one time
+  sample in the wrong fraction order).
 * Before the role's RTL was complete, both benches were run against a stand-in role that
   calls the reference model through DPI (kept out of the tree). All cases passed on it, and
   the unit test reported each of three faults planted in it by hand: one hit's flag bit
