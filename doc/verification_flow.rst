@@ -739,7 +739,9 @@ flips minterm 1 (a word taken from the queue with both sources low), which most 
 through. The smoke case must end with ``FAIL smoke: N errors``. A build failure or a time-out does
 not count. ``make -j2 netlist-smoke`` runs both images and this check, and ``make release``
 runs it. The ``netlist-smoke`` row of ``tests/checks.list`` runs the two images alone
-(``make -j2 netlist-images``), to keep CI near twenty minutes.
+(``make -j2 netlist-images``), to keep CI near twenty minutes. It waits only for the ``synth``
+row (``after=synth``) and then runs beside the simulations of the first stage, because its two
+Verilator builds of the flat netlists are the longest chain in CI.
 
 Release sign-off
 ----------------

@@ -10,8 +10,13 @@ import time
 
 
 def read_list(path):
-    """Checks in stages: a line '---' ends a stage, and the checks of one stage run side by side."""
-    checks, stage = [], 0
+    """Checks in stages: a line '---' ends a stage, and the checks of one stage run side by side.
+
+    A command that starts with after=NAME waits for check NAME of the same stage and then starts
+    at once, outside the job limit, so that a long check behind a short one need not wait for
+    the whole stage.
+    """
+    checks, stage, names = [], 0, {}
     for number, line in enumerate(open(path), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
@@ -20,9 +25,16 @@ def read_list(path):
             stage += 1
             continue
         name, _, command = line.partition(" ")
-        if not command.strip():
+        command, after = command.strip(), None
+        if command.startswith("after="):
+            after, _, command = command[len("after="):].partition(" ")
+            command = command.strip()
+            if names.get(after) != stage:
+                sys.exit(f"{path}:{number}: check {name} waits for {after}, which is not an earlier check of its stage")
+        if not command:
             sys.exit(f"{path}:{number}: check {name} has no command")
-        checks.append((name, command.strip(), stage))
+        names[name] = stage
+        checks.append((name, command, stage, after))
     return checks
 
 
@@ -61,11 +73,11 @@ def main():
 
     checks = read_list(args.list)
     misses = read_misses(args.misses)
-    unknown_misses = set(misses) - {name for name, _, _ in checks}
+    unknown_misses = set(misses) - {check[0] for check in checks}
     if unknown_misses:
         sys.exit(f"known misses name no check: {' '.join(sorted(unknown_misses))}")
     if args.only:
-        unknown = set(args.only) - {name for name, _, _ in checks}
+        unknown = set(args.only) - {check[0] for check in checks}
         if unknown:
             sys.exit(f"unknown checks: {' '.join(sorted(unknown))}")
         checks = [check for check in checks if check[0] in args.only]
@@ -74,11 +86,22 @@ def main():
     passed, failed, missed = [], [], []
     for stage in sorted({check[2] for check in checks}):
         batch = [check for check in checks if check[2] == stage]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        waiting = [check for check in batch if check[3] is not None]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool, \
+                concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(waiting))) as later:
             futures = {name: pool.submit(run_one, name, command,
                                          os.path.join(args.logs, name + ".log"), args.timeout)
-                       for name, command, _ in batch}
-            for name, _, _ in batch:
+                       for name, command, _, after in batch if after is None}
+
+            # Checks behind another start when it ends, whether it passed or not
+            def run_after(name, command, after):
+                if after in futures:
+                    concurrent.futures.wait([futures[after]])
+                return run_one(name, command, os.path.join(args.logs, name + ".log"), args.timeout)
+            for name, command, _, after in waiting:
+                futures[name] = later.submit(run_after, name, command, after)
+
+            for name, _, _, _ in batch:
                 ok, reason, seconds = futures[name].result()
                 log_path = os.path.join(args.logs, name + ".log")
                 if name in misses:
