@@ -741,7 +741,9 @@ not count. ``make -j2 netlist-smoke`` runs both images and this check, and ``mak
 runs it. The ``netlist-smoke`` row of ``tests/checks.list`` runs the two images alone
 (``make -j2 netlist-images``), to keep CI near twenty minutes. It waits only for the ``synth``
 row (``after=synth``) and then runs beside the simulations of the first stage, because its two
-Verilator builds of the flat netlists are the longest chain in CI.
+Verilator builds of the flat netlists are the longest chain in CI. The runner stops before any
+check when a row waits for a name that is not an earlier row of its own stage. It was run once on
+a list with the waiting row first and once with its row in the next stage, and stopped on both.
 
 Release sign-off
 ----------------
