@@ -740,8 +740,10 @@ through. The smoke case must end with ``FAIL smoke: N errors``. A build failure 
 not count. ``make -j2 netlist-smoke`` runs both images and this check, and ``make release``
 runs it. The ``netlist-smoke`` row of ``tests/checks.list`` runs the two images alone
 (``make -j2 netlist-images``), to keep CI near twenty minutes. It waits only for the ``synth``
-row (``after=synth``) and then runs beside the simulations of the first stage, because its two
-Verilator builds of the flat netlists are the longest chain in CI. The runner stops before any
+row (``after=synth``) and then runs beside the simulations, because synthesis and its two
+Verilator builds of the flat netlists are the longest chain in CI. The other rows that read the
+synthesized netlists wait for ``synth`` in the same way, and the planted bugs, which build their
+own copies, start at once. The runner stops before any
 check when a row waits for a name that is not an earlier row of its own stage. It was run once on
 a list with the waiting row first and once with its row in the next stage, and stopped on both.
 
