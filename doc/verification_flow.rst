@@ -743,9 +743,11 @@ runs it. The ``netlist-smoke`` row of ``tests/checks.list`` runs the two images 
 row (``after=synth``) and then runs beside the simulations, because synthesis and its two
 Verilator builds of the flat netlists are the longest chain in CI. The other rows that read the
 synthesized netlists wait for ``synth`` in the same way, and the planted bugs, which build their
-own copies, start at once. The runner stops before any
-check when a row waits for a name that is not an earlier row of its own stage. It was run once on
-a list with the waiting row first and once with its row in the next stage, and stopped on both.
+own copies, start at once. The rows of this chain (every row with ``after=`` and every row waited
+for) run at normal priority and the rest with a niceness of 10, so that the simulations do not
+slow the chain's builds. The runner stops before any check when a row waits for a name that is
+not an earlier row of its own stage. It was run once on a list with the waiting row first and
+once with its row in the next stage, and stopped on both.
 
 Release sign-off
 ----------------

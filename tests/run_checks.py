@@ -14,7 +14,8 @@ def read_list(path):
 
     A command that starts with after=NAME waits for check NAME of the same stage and then starts
     at once, outside the job limit, so that a long check behind a short one need not wait for
-    the whole stage.
+    the whole stage. Such rows and the rows they wait for are the longest chain, and every other
+    row runs at a lower priority so that the chain is not slowed by the rest.
     """
     checks, stage, names = [], 0, {}
     for number, line in enumerate(open(path), 1):
@@ -38,12 +39,15 @@ def read_list(path):
     return checks
 
 
-def run_one(name, command, log_path, timeout):
+BACKGROUND_NICENESS = 10
+
+
+def run_one(name, command, log_path, timeout, niceness=0):
     start = time.time()
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(["bash", "-c", command], stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+                                    timeout=timeout, preexec_fn=(lambda: os.nice(niceness)) if niceness else None)
         ok, reason = result.returncode == 0, f"exit {result.returncode}"
     except subprocess.TimeoutExpired:
         ok, reason = False, f"timed out after {timeout} s"
@@ -87,10 +91,12 @@ def main():
     for stage in sorted({check[2] for check in checks}):
         batch = [check for check in checks if check[2] == stage]
         waiting = [check for check in batch if check[3] is not None]
+        chain = {check[0] for check in waiting} | {check[3] for check in waiting}
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool, \
                 concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(waiting))) as later:
             futures = {name: pool.submit(run_one, name, command,
-                                         os.path.join(args.logs, name + ".log"), args.timeout)
+                                         os.path.join(args.logs, name + ".log"), args.timeout,
+                                         0 if name in chain else BACKGROUND_NICENESS)
                        for name, command, _, after in batch if after is None}
 
             # Checks behind another start when it ends, whether it passed or not
