@@ -42,7 +42,9 @@ It runs every check listed in `tests/checks.list` (pin and flow checks, lint of 
 tests, the short top-level testbenches of both images, synthesis and nextpnr packing of both
 images, and the planted bugs of `tests/mutants/table.csv`) and ends with a line
 `N passed, N failed`. A check listed in `tests/known_misses.list` still runs and is reported as
-a miss with its reason; it fails the run if it passes.
+a miss with its reason; it fails the run if it passes. The checks run side by side, and the
+longest chain (synthesis, then the netlist smoke test) runs ahead of the rest at normal priority.
+A clean-clone `.ci/run` of commit 19e417a took 19.2 minutes on 15 cores (`65 passed, 0 failed`).
 
 | Target | What it does |
 |---|---|
@@ -83,7 +85,9 @@ with the charges now closes on the locked shell, at 85.5 to 94.1 MHz on the proc
 Release 2.0, whose runs on the earlier shell did not close image B, is recorded in
 `runs/release_2_0`. The clean-clone CI run of commit 8fb6efd (`.ci/run` with an empty HOME,
 run at low priority beside the release's eight place-and-route runs) ended `65 passed, 0
-failed` in 33.6 minutes.
+failed` in 33.6 minutes. Later CI runs from clean clones on an otherwise idle machine ended the
+same way: 26.0 minutes on commit 8468dbb, and 19.2 minutes on commit 19e417a, whose check runner
+starts the netlist smoke test when synthesis ends and runs the other rows at a lower priority.
 
 | Item | State | Figure |
 |---|---|---|
