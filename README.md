@@ -136,24 +136,24 @@ Simulation figures come from the testbenches listed in `doc/test_plan.rst` and t
 
 | Target | State | Figure and source |
 |---|---|---|
-| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit 8fb6efd |
-| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture, top-level `r1` and `training` (lanes 2.95 to 3 bit periods from lane 0, stored taps 0 and 127) of both images in the clean-clone CI run of commit 8fb6efd; `r1-long` of both images (16 seeds, three locks each) in the release run of commit d0bb624 |
+| Every port has its pin and I/O standard; exactly the board's 20 ADC input pairs | met | `constraints` and `pin-table` checks in the clean-clone CI run of commit 19e417a |
+| Both ADCs, all 16 lanes, paired on one sample index after every power-up and relock | met in simulation | unit-capture, top-level `r1` and `training` (lanes 2.95 to 3 bit periods from lane 0, stored taps 0 and 127) of both images in the clean-clone CI run of commit 19e417a; `r1-long` of both images (16 seeds, three locks each) in the release run of commit d0bb624 |
 | Trigger-out latency one value, the same in both images | met in simulation | 693.68 to 693.81 ns from ADC L's sampling instant in `r2-long` of both images, eight seeds each (release run of commit d0bb624) |
-| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit 8fb6efd; `drift-r` on commit 739ae7a |
-| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit 8fb6efd |
-| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit 8fb6efd |
-| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`, `loss-counts`; image B `r4`, `loss-counts`, `restart` (channels start at `restart_index`), in the clean-clone CI run of commit 8fb6efd |
-| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 8fb6efd |
-| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 8fb6efd (the channel's next start, `doc/interface.rst`) |
+| Slips of 1, 2, 4 and 6 bit-clock cycles, a 7 ns dropout and drift past the delay line's end flagged and retrained (E1) | met in simulation | unit-capture slip sweep and top-level `slip-*` and `dropout-7ns` in the clean-clone CI run of commit 19e417a; `drift-r` on commit 739ae7a |
+| Image A from the ADC pins to UDP packets, bit-exact against the reference model | met in simulation | top-level CI set in the clean-clone CI run of commit 19e417a |
+| Image B from the ADC pins to UDP packets, hit lists bit-exact and in order of epoch and time on all 16 channels | met in simulation | role unit bench and top-level CI set, every hit list compared as an ordered list, sync-in and capture fault included, in the clean-clone CI run of commit 19e417a |
+| Clock loss: affected events flagged, buffered events kept, retrain without reconfiguration | met in simulation | image A `r4`, `dropout`, `loss-counts`; image B `r4`, `loss-counts`, `restart` (channels start at `restart_index`), in the clean-clone CI run of commit 19e417a |
+| Host-requested processing reset drains or flags what it cuts | met in simulation, image B with a count | top-level `host-reset` (image A); image B `reset-merge`, where a drain cut under steady pulses steps `CTRL_DRAIN_CUTS` (known issue 7), in the clean-clone CI run of commit 19e417a |
+| Image B settings written to running channels take effect at one stated sample | met in simulation | top-level `settings` and `unit-role-b-settings` in the clean-clone CI run of commit 19e417a (the channel's next start, `doc/interface.rst`) |
 | Image A at full rate: 100 full events at 7,566/s, host at 100 MB/s, no trigger refused | met in simulation | `rate-a`: 100 of 100 bit-exact, SDRAM efficiency 94.42%, peak 1,997,336 bytes, release run of commit d0bb624 |
-| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit 8fb6efd (65 passed, 0 failed); `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062; `gates-long` on all six seeds on commit ad8ec10 |
+| Image B short- and long-gate charges, bit-exact against the model in every hit, at unit and top level | met in simulation | `unit-role-b` gate cases (`gate_extremes`, `long_gate_energy`, `held_baseline`, `amplitude_ratio`, `gate_clock_loss`, `gate_pileup`, `waiting_16`, `charge_saturation`, `gate_interruptions`) and top-level `gates` and `gate-faults`, every hit compared with both charges, in the clean-clone CI run of commit 19e417a (65 passed, 0 failed); `rate-b` (8 and 40 samples, 24-bit sums wrapped 114 times) on commit c20f062; `gates-long` on all six seeds on commit ad8ec10 |
 | Energy resolution, pile-up and pulse-shape figures from the model | recorded | `runs/model` (model of commit 8ad3922): FWHM 5.23 units (0.026%, 1.31 codes) at a 5,000-code line with 4 codes rms of noise; 87.10% of hits marked pile-up at 250,000 counts/s against 86.94% expected, smallest marked separation 16.75 samples; figure of merit 6.22 at 2,000 codes and 0.84 at 200, one shape's short-to-long ratio equal within 0.0008 at amplitudes ten times apart |
-| One shell netlist and placement for both images | met | `shell-digest` in the clean-clone CI run of commit 8fb6efd (65 passed, 0 failed) and `shell-netlist` in the release run of commit d0bb624: both joined images and the committed placement at `8e5a7658`, the shell with the defect fixes of release 2.1; placement taken from `r14` seed 4 (commit f38599e) |
+| One shell netlist and placement for both images | met | `shell-digest` in the clean-clone CI run of commit 19e417a (65 passed, 0 failed) and `shell-netlist` in the release run of commit d0bb624: both joined images and the committed placement at `8e5a7658`, the shell with the defect fixes of release 2.1; placement taken from `r14` seed 4 (commit f38599e) |
 | Image B at full rate: 250,000 counts/s on 16 channels, 64 MB/s | met in simulation | `rate-b` with gates of 8 and 40 samples: 21,269 hits bit-exact with charges, none refused, 61.6 MB/s, in the long set of the release run of commit d0bb624 |
 | SDRAM efficiency of at least 85% under image A's mix | met in simulation | 98.02% in `tb/unit/sdram` (commit d1028d7); 94.42% in `rate-a` (release run of commit d0bb624) |
 | Testbench covers 90% of the RTL's lines | met | 4,694 of 5,062 lines (92.7%), release run of commit d0bb624 (`runs/release_2_1`) |
 | Protocol models pass and catch their planted bugs | met | `make model` on commit 0d897b0 |
-| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 8fb6efd (65 passed, 0 failed) |
+| Planted bugs caught by CI | met | 20 rows of `tests/mutants/table.csv`, three of them in the gate charge unit (rows 18 to 20), and eight faults planted in the multiplier model and its wrapper (`unit-multiply-planted`), in the clean-clone CI run of commit 19e417a (65 passed, 0 failed) |
 | Units timed alone with a third of margin | met except image B's role and ADC R's capture on seed 1 | `runs/ooc_units`: control 180.5 and 188.3 of 167 (commit 0c393c8, seeds 1 and 2, `runs/release_2_1`), event buffer 170.3 to 178.9 of 167 (commit ab7b467), network unit 172.3 and 172.8 of 167 (commit 0c393c8, seeds 1 and 2, `runs/release_2_1`), `sample_align` 120.5 to 128.5 of 107 and 198.9 to 240.6 of 187, the captures 195.1 to 211.4 of 187 (commit d1028d7, seeds 1 and 2, in `runs/release_1_1`) and 184.7 to 214.7 with the four-bit deskew (commit 27d7af8, known issue 21), image A's role 112.0 to 124.7 of 107 (commit 94f507e); image B's role 99.9, 102.6 and 105.1 of 107 with the charges (commit 5d1e93a, known issue 5) |
 | Shell and role regions disjoint, filled to 80% at most, every cell inside its region | met | image B needs 78.1%, 77.9% and 75.5% of the role regions' LUT sites and 68.9%, 64.8% and 63.6% of their flip-flops (region check of commit d0bb624, `region-e2` passes, no waiver); every cell inside its region in all eight builds of the release run of commit d0bb624 |
 | Locked build: shell placement applied, role fully placed, zero shell-site differences | met | 0 differences over 46,998 shell cells in all eight builds, against the placement and between the images of every seed (release run of commit d0bb624) |
