@@ -466,9 +466,19 @@ It first loads the project table. It takes about 10 s.
 All eight cases gave the expected result. With the LUT rule disabled in a copy of the check, the
 test reported ``FAIL crossings-lut: accepted`` and failed.
 
-``flow/tests/toggle_bound.sh`` checks the reference toggle's row of the project table on the
-toggle path and switch record of a routed image A dump (``tests/cases/crossings/toggle_dump.json``,
-0.62 ns routed, switch 3.48 ns, bound 7.73 ns), changed once for each case.
+``flow/tests/toggle_bound.sh`` checks the reference toggle's row of the project table on
+``tests/cases/crossings/toggle_dump.json``, changed once for each case. The dump holds the
+toggle path (0.62 ns) and the switch record (3.48 ns from the gate to the global buffer) of a
+routed image A build. Its clock figures were written for the test at the same order of size.
+``phase_clk`` reaches the toggle flop 3.40 ns after the PLL output, the PLL-to-gate route takes
+0.50 ns and the global buffer reaches the synchronizer in 1.49 ns. The flop's clock-to-output
+is 0.328 to 0.395 ns and its hold 0.232 ns. This puts the launch side at 4.42 ns, the capture
+limit at 9.72 ns and the early limit at 1.46 ns. Every case computes its change from the base
+when it runs, so the test keeps its meaning when the base is replaced by a newer routed dump.
+A failing case must name its rule and show its figures in the row's lines, and a check that
+hangs for 60 s counts as a wrong result. The check of the previous commit, which bounded the
+data delay alone, accepted 26 of the 28 cases that must fail. It refused only the missing and
+the unreadable switch record.
 
 .. list-table:: Cases of the toggle bound test
    :header-rows: 1
@@ -476,21 +486,61 @@ toggle path and switch record of a routed image A dump (``tests/cases/crossings/
    * - Case
      - Change to the dump
      - Expected result
-   * - routed, below
-     - none, and the path at 7.7 ns
+   * - routed
+     - none
+     - accepted, both sides and the early limit shown
+   * - below, above
+     - data delay putting the launch side 0.01 ns below or above the capture limit
+     - accepted, or late rule fails
+   * - long_phase_route
+     - ``phase_clk`` route to the toggle flop 6 ns longer (more if the slack is larger)
+     - late rule fails
+   * - beyond
+     - launch side 0.5 ns beyond the capture limit
+     - late rule fails
+   * - late_sink_route, late_gate_route
+     - as beyond, with the buffer-to-synchronizer or PLL-to-gate route 1 ns longer
      - accepted
-   * - above
-     - path at 7.8 ns
-     - delay over the bound
-   * - generic
-     - path at 10 ns, inside the one-period bound of 12.5 ns
-     - delay over the bound
-   * - missing, unreadable
-     - switch record removed, or holding an error
-     - no bound, row fails
+   * - early_edge_pass, early_edge_fail
+     - buffer-to-synchronizer route putting the early limit 0.01 ns below or above the launch
+       side with the shortest clock-to-output
+     - accepted, or early rule fails
    * - slow_switch
-     - switch at 9 ns
-     - bound beyond one period, row fails
+     - switch delay putting the early limit 1 ns above the launch side
+     - early rule fails
+   * - other_pll_launch, other_pll_capture
+     - toggle flop clock or gate input taken from the system PLL
+     - row fails
+   * - fabric_launch, other_buffer_capture
+     - toggle flop clocked from a LUT, or synchronizer from the system clock's global buffer
+     - row fails
+   * - old_format
+     - every field added for this row removed
+     - row fails
+   * - no_source_arrival, no_sink_arrival, source_error
+     - arrival of either flop removed, or the toggle flop's holding an error
+     - row fails
+   * - no_switch, switch_error, no_gate_route
+     - switch record removed, holding an error, or without its PLL-to-gate route
+     - row fails
+   * - no_clock_to_output, clock_to_output_error, no_hold
+     - flop figures removed, or holding an error
+     - row fails
+   * - text_figure, boolean_figure, negative_figure
+     - toggle flop route as text, clock-to-output as ``true``, synchronizer route at -1 ns
+     - row fails
+   * - buffered
+     - ``phase_clk`` through a global buffer, the 3.40 ns split between its input and output
+     - accepted, same launch side
+   * - buffered_late, buffer_chain
+     - one or two buffers whose routes add up to a launch side 0.01 ns beyond the capture limit
+     - late rule fails
+   * - buffer_missing, buffer_error
+     - buffer not listed among the global buffers, or holding an error
+     - row fails
+   * - buffer_loop, buffer_from_fabric
+     - two buffers feeding each other, or a buffer fed from a LUT
+     - row fails
 
 The check and table of the earlier commit, with the 12.5 ns bound, accepted all five cases
 that must fail, and ``flow/check_timing.py`` of that commit passed the missing, target, renamed
