@@ -71,21 +71,140 @@ def sampled_edge(row, label, sources, sinks, clocks, margin):
     if not isinstance(row.get("clock_switch"), str) or not isinstance(row.get("setup_ns"), (int, float)):
         raise TableError(f"{label}: a sampled edge needs its clock switch and setup time")
     edge, setup = float(row["sample_edge_ns"]), float(row["setup_ns"])
-    if not 0 < edge - setup - margin or edge > clocks[sinks[0]]["period"]:
+    period = clocks[sinks[0]]["period"]
+    if not 0 < edge - setup - margin or edge > period:
         raise TableError(f"{label}: sampled edge {edge} ns leaves no time or lies beyond one period")
-    return {"edge": edge, "gate": row["clock_switch"], "setup": setup}
+    if period - setup - 2 * margin <= 0:
+        raise TableError(f"{label}: a {period} ns period leaves no window between the early and late limits")
+    return {"edge": edge, "gate": row["clock_switch"], "setup": setup, "period": period}
 
 
-def switch_bound(row, dump, margin):
-    """Bound of a sampled-edge row from the build's routed switch delay, or the reason it has none."""
+def figure(record, key):
+    value = record.get(key) if isinstance(record, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not 0 <= value < float("inf"):
+        return None
+    return float(value)
+
+
+def record_error(record, what):
+    if not isinstance(record, dict):
+        return f"{what} not in the dump"
+    if "error" in record:
+        return f"{what} cannot be read ({record['error']})"
+    return None
+
+
+def switch_figures(switch, dump):
+    """Capture-side figures of the row's clock switch and the flop figures of the database."""
+    records = dump.get("clock_switches")
+    record = records.get(switch["gate"]) if isinstance(records, dict) else None
+    error = record_error(record, f"clock switch {switch['gate']}")
+    if error:
+        return None, [error]
+
+    errors = []
+    for key in ("delay_ns", "route_to_gate_ns"):
+        if figure(record, key) is None:
+            errors.append(f"clock switch {switch['gate']} has no valid {key}")
+    if not isinstance(record.get("buffer"), str):
+        errors.append(f"clock switch {switch['gate']} names no global buffer")
+    if record.get("input_driver_type") != "EHXPLLL":
+        errors.append(f"clock switch {switch['gate']} is fed by {record.get('input_driver')} "
+                      f"({record.get('input_driver_type')}), not a PLL")
+    for key, columns in (("clock_to_output_ns", ("min", "max")), ("hold_ns", ("max",))):
+        error = record_error(dump.get(key), key)
+        missing = [column for column in columns if figure(dump.get(key), column) is None]
+        if error or missing:
+            errors.append(error or f"{key} has no valid {' or '.join(missing)}")
+    if errors:
+        return None, errors
+
+    return {"buffer": record["buffer"], "pll": record.get("input_driver"),
+            "switch": figure(record, "delay_ns") + figure(record, "route_to_gate_ns"),
+            "output_min": figure(dump["clock_to_output_ns"], "min"),
+            "output_max": figure(dump["clock_to_output_ns"], "max"),
+            "hold": figure(dump["hold_ns"], "max")}, []
+
+
+def launch_arrival(cell, gate, dump):
+    """Clock arrival of a launching flop from the first driver that is not a global buffer."""
+    arrivals = dump.get("clock_arrivals")
+    buffers = dump.get("global_buffers")
+    record = arrivals.get(cell) if isinstance(arrivals, dict) else None
+    error = record_error(record, f"clock arrival of {cell}")
+    if error:
+        return None, None, error
+    total = figure(record, "route_ns")
+    driver, kind = record.get("driver"), record.get("driver_type")
+    seen = set()
+    while total is not None and kind == "DCCA" and driver != gate and driver not in seen:
+        seen.add(driver)
+        buffer = buffers.get(driver) if isinstance(buffers, dict) else None
+        error = record_error(buffer, f"global buffer {driver}")
+        if error:
+            return None, None, error
+        route = figure(buffer, "route_ns")
+        total = None if route is None else total + route
+        driver, kind = buffer.get("input_driver"), buffer.get("input_driver_type")
+    if total is None:
+        return None, None, f"clock arrival of {cell} has no valid route_ns"
+    if kind != "EHXPLLL":
+        return None, None, f"clock of {cell} starts at {driver} ({kind}), not a PLL"
+    return total, driver, None
+
+
+def capture_arrival(cell, figures, dump):
+    """Clock arrival of a sampling flop through the row's switch, from the PLL output."""
+    arrivals = dump.get("clock_arrivals")
+    record = arrivals.get(cell) if isinstance(arrivals, dict) else None
+    error = record_error(record, f"clock arrival of {cell}")
+    if error:
+        return None, error
+    if record.get("driver") != figures["buffer"]:
+        return None, f"clock of {cell} comes from {record.get('driver')}, not the switch's buffer {figures['buffer']}"
+    route = figure(record, "route_ns")
+    if route is None:
+        return None, f"clock arrival of {cell} has no valid route_ns"
+    return route + figures["switch"], None
+
+
+def sampled_edge_check(row, members, dump, margin):
+    """Launch and capture sides of a sampled-edge row, as printed figures and failures."""
     switch = row["switch"]
-    switches = dump.get("clock_switches")
-    record = switches.get(switch["gate"]) if isinstance(switches, dict) else None
-    delay = record.get("delay_ns") if isinstance(record, dict) else None
-    if isinstance(delay, bool) or not isinstance(delay, (int, float)) or delay < 0:
-        reason = record.get("error", "no delay") if isinstance(record, dict) else "not in the dump"
-        return None, None, f"switch delay of {switch['gate']} cannot be read ({reason})"
-    return switch["edge"] + delay - switch["setup"] - margin, delay, None
+    figures, errors = switch_figures(switch, dump)
+    if figures is None:
+        return "", errors
+    shown, tightest = "", None
+    for path, _, _ in members:
+        where = f" ({path['source']} to {path['sink']})"
+        source, source_pll, error = launch_arrival(path["source"], switch["gate"], dump)
+        sink, sink_error = capture_arrival(path["sink"], figures, dump)
+        delay = figure(path, "delay_ns")
+        for problem in (error, sink_error, None if delay is not None else "no valid delay_ns"):
+            if problem:
+                errors.append(problem + where)
+        if error or sink_error or delay is None:
+            continue
+        if source_pll != figures["pll"]:
+            errors.append(f"launch clock starts at {source_pll}, capture clock at {figures['pll']}{where}")
+            continue
+
+        launch = source + figures["output_max"] + delay
+        earliest = source + figures["output_min"] + delay
+        capture = switch["edge"] + sink - switch["setup"] - margin
+        early = switch["edge"] - switch["period"] + sink + figures["hold"] + margin
+        if launch > capture:
+            errors.append(f"launch {launch:.2f} ns after the capture limit {capture:.2f} ns{where}")
+        if earliest < early:
+            errors.append(f"launch {earliest:.2f} ns (clock-to-output {figures['output_min']:.2f} ns) before the "
+                          f"early limit {early:.2f} ns{where}")
+        slack = min(capture - launch, earliest - early)
+        if tightest is None or slack < tightest:
+            tightest = slack
+            shown = (f", launch {source:.2f} + {figures['output_max']:.2f} + {delay:.2f} = {launch:.2f} ns, "
+                     f"capture {switch['edge']:.2f} + {sink:.2f} - {switch['setup']:.2f} - {margin:.2f} = "
+                     f"{capture:.2f} ns, early limit {early:.2f} ns")
+    return shown, errors
 
 
 def as_list(value):
@@ -177,17 +296,9 @@ def check_dump(path_file, clocks, margin, rows, show):
         members = groups.get(row["number"], [])
         pairs = sorted({f"{source}->{sink}" for _, source, sink in members})
         row_errors = []
-        bound, switch_text = row["bound"], ""
+        bound, sampled_text = row["bound"], ""
         if row["switch"]:
-            bound, delay, error = switch_bound(row, dump, margin)
-            period = clocks[row["to"][0]]["period"]
-            if error:
-                row_errors.append(error)
-            elif bound > period:
-                row_errors.append(f"switch delay {delay:.2f} ns puts the bound beyond one period")
-                bound = period
-            else:
-                switch_text = f", switch {delay:.2f} ns"
+            sampled_text, row_errors = sampled_edge_check(row, members, dump, margin)
         if not members:
             print(f"  {'FAIL' if row_errors else '----'}  {row['name']}: no paths")
             for error in row_errors:
@@ -229,8 +340,8 @@ def check_dump(path_file, clocks, margin, rows, show):
                 slow = max(members, key=lambda member: member[0]["delay_ns"])[0]
                 row_errors.append(f"skew {skew:.2f} ns over {limit:.2f} ns "
                                   f"({slow['sink']} {slow['delay_ns']} ns, {fast['sink']} {fast['delay_ns']} ns)")
-        elif row["switch"] and bound is None:
-            figures += ", no bound without the switch delay"
+        elif row["switch"]:
+            figures += sampled_text or ", no launch and capture figures"
         elif row["mechanism"] != "ram_port":
             over = []
             for path, source, sink in members:
@@ -241,7 +352,7 @@ def check_dump(path_file, clocks, margin, rows, show):
             shown = bound if bound is not None else min(
                 derived_bound(row["mechanism"], clocks[source]["period"], clocks[sink]["period"], margin)
                 for _, source, sink in members)
-            figures += f"{switch_text}, bound {shown:.2f} ns"
+            figures += f", bound {shown:.2f} ns"
             for path, limit in over[:show]:
                 row_errors.append(f"delay {path['delay_ns']} ns over {limit:.2f} ns "
                                   f"({path['source']} to {path['sink']})")
