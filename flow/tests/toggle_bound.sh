@@ -128,8 +128,10 @@ def shows(line):
     return all(any(abs(number - figure) <= 0.006 for number in numbers) for figure in expected)
 
 
-matched = [line.strip() for line in block if re.search(reason, line, re.IGNORECASE) and shows(line)]
+# A failure must be explained below the row line, which shows the figures of every case
 verdict = block[0].split()[0]
+searched = block if want == "pass" else block[1:]
+matched = [line.strip() for line in searched if re.search(reason, line, re.IGNORECASE) and shows(line)]
 print(matched[0] if matched else " | ".join(line.strip() for line in block))
 if want == "pass":
     sys.exit(0 if status == 0 and verdict == "PASS" and matched else 1)
@@ -188,7 +190,7 @@ for key in ('clock_arrivals', 'global_buffers', 'clock_to_output_ns', 'hold_ns')
 for key in ('input_net', 'input_driver', 'input_port', 'input_driver_type', 'route_to_gate_ns'):
     del switch[key]"
 variant old_format "$old_format"
-expect fail old_format "arrival|phase_toggle|clock_arrivals"
+expect fail old_format "arrival|route_to_gate|clock.to.output|hold"
 variant no_source_arrival "del dump['clock_arrivals'][path['source']]"
 expect fail no_source_arrival "arrival|phase_toggle"
 variant no_sink_arrival "del dump['clock_arrivals'][path['sink']]"
