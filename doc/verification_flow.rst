@@ -478,7 +478,10 @@ when it runs, so the test keeps its meaning when the base is replaced by a newer
 A failing case must name its rule and show its figures in the row's lines, and a check that
 hangs for 60 s counts as a wrong result. The check of the previous commit, which bounded the
 data delay alone, accepted 26 of the 28 cases that must fail. It refused only the missing and
-the unreadable switch record.
+the unreadable switch record. The check that compares both sides gives the expected result in
+all 34 cases. On copies of it that drop the hold, the PLL-to-gate route or a buffer's route,
+skip the PLL or buffer match, swap the clock-to-output columns, accept a negative or boolean
+figure or follow a buffer loop for ever, the test failed between 1 and 12 cases each.
 
 .. list-table:: Cases of the toggle bound test
    :header-rows: 1
