@@ -363,11 +363,37 @@ Clock-crossing check
 ``flow/dump_crossings.py`` runs as nextpnr's post-route script and writes every
 register-to-register path whose two registers sit on different clock nets. Each path carries the
 source and sink cell, both clock nets, the number of LUTs between them, the routed delay (route
-delays plus 0.4 ns per LUT) and the fan-out of the sink. The dump also holds the routed delay of
-every clock switch, a DCCA whose output is merged with others in a LUT, under the DCCA's name
-(``clock_switches``). It is the route to the LUT, 0.153 ns for the LUT and the route on to the
-merged clock's global buffer, or the reason it could not be traced. ``flow/check_crossings.py`` compares
-these paths with the crossing table ``constraints/crossings.json``::
+delays plus 0.4 ns per LUT) and the fan-out of the sink. The dump also holds the clock figures
+that a sampled-edge row needs. A record that cannot be traced holds an ``error`` with the reason
+instead.
+
+.. list-table:: Clock figures of the crossing dump
+   :header-rows: 1
+
+   * - Key
+     - Record
+     - Contents
+   * - ``clock_arrivals``
+     - source and sink of every path
+     - clock net, its driving cell, port and type, routed delay from that driver to the clock pin
+       (``route_ns``)
+   * - ``global_buffers``
+     - every DCCA
+     - input net, its driving cell, port and type, routed delay into ``CLKI`` (``route_ns``),
+       output net
+   * - ``clock_switches``
+     - every DCCA whose output is merged with others in a LUT
+     - merge LUT, global buffer (``buffer``), delay from the gate's output through the LUT
+       (0.153 ns) to the buffer (``delay_ns``), the gate's input net and driver, routed delay from that driver to
+       the gate (``route_to_gate_ns``)
+   * - ``clock_to_output_ns``, ``hold_ns``
+     - flop figures
+     - minimum and maximum of ``SLOGICB``'s ``CLK`` to ``Q0`` and ``Q1`` and of its hold on
+       ``M0``, ``M1``, ``DI0`` and ``DI1`` in the speed-8 ``cells.json`` of the Trellis database
+       (``TRELLIS_DB``, else the one installed beside ``ecppack``), with their source
+
+``flow/check_crossings.py`` compares these paths with the crossing table
+``constraints/crossings.json``::
 
     python3 flow/check_crossings.py build/pnr/a_seed1/crossings.json build/pnr/b_seed1/crossings.json
 
@@ -405,12 +431,30 @@ Every path must match a row.
      - none, see below
      - none
 
-A ``level`` or ``toggle`` row whose receiving edge sits a fixed time after the launching one
-gives that time as ``sample_edge_ns`` instead of a bound, with the receiving clock's switch
-(``clock_switch``, a DCCA name) and the flop's ``setup_ns``. Its bound is the edge plus the switch
-delay of the dump, less the setup and the margin, and the row fails when the dump has no delay
-for that switch. The reference toggle is the one such row (6.25 ns, ``u_clock_reset.u_pll_gate``,
-0 ns), and the check prints its switch delay beside its bound.
+A ``level`` or ``toggle`` row whose receiving edge sits a fixed time after the launching one at
+the PLL's output pins gives that time as ``sample_edge_ns`` instead of a bound, with the
+receiving clock's switch (``clock_switch``, a DCCA name) and the flop's ``setup_ns``. The
+reference toggle is the one such row (6.25 ns, ``u_clock_reset.u_pll_gate``, 0 ns). Each of its
+paths is timed from the PLL on both sides against a capture limit and an early limit, which are
+derived in the specification (Clocks and resets, Deterministic processing phase). The check takes their
+figures from the dump:
+
+* The source flop's clock arrival is its ``clock_arrivals`` route, plus the ``route_ns`` of each
+  global buffer (other than the row's switch) that drives it, back to the first driver that is
+  no DCCA.
+* The sink flop's clock arrival is its route from the switch's ``buffer``, plus the switch's
+  ``delay_ns`` and ``route_to_gate_ns``.
+* The launch adds the clock-to-output and the path's delay to the source arrival. It takes the
+  largest clock-to-output against the capture limit and the smallest against the early limit,
+  and the early limit takes the largest hold.
+
+The row fails when a launch passes either limit, when the two arrivals do not start at the same
+``EHXPLLL``, or when a figure is missing, negative or not a number, or its record holds an
+``error``. Its line shows both sides, for example ``launch 1.77 + 0.40 + 0.54 = 2.70 ns, capture
+6.25 + 1.13 - 0.00 - 2.00 = 5.38 ns, early limit -2.89 ns``, and a failure names the limit with
+the launch and the limit's figure. The table loader refuses a sampled edge beyond one receiving
+period or one that leaves no time after the setup and margin, and a receiving period shorter
+than the setup and two margins.
 
 The 2 ns margin covers clock skew between the two ends, PLL jitter and the flops' setup and hold
 windows. For the event FIFO's read pointer the shorter period is the system clock's 8 ns, so the
@@ -420,7 +464,8 @@ table whose bound exceeds the derivation. Without a dump the check only loads an
 table.
 
 The check prints one line per row with its path count, LUT count, delay range and, for a Gray
-pointer, the skew, then a line for unlisted paths and a last ``PASS`` or ``FAIL`` line.
+pointer, the skew, or for a sampled-edge row both sides. It then prints a line for unlisted paths
+and a last ``PASS`` or ``FAIL`` line.
 
 The dump files a dual-clock EBR under the clock of its A port, so the event FIFO and the receive
 FIFO appear as crossings into their read ports and out of their read data. The ``ram_port`` rows

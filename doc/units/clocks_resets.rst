@@ -120,34 +120,76 @@ Deterministic processing phase
 
 The processing PLL is fed back from ``phase_clk`` with ``CLKFB_DIV`` 1, so its phase detector
 compares a 40 MHz feedback edge with every frame clock edge, and there is only one lock point per
-reference period. Through the global network the feedback also compensates the clock tree, so
-``phase_clk`` rises at the flops when the frame clock rises at the PLL input. ``proc_clk`` is
-divided from the same VCO edges by a divider that starts with the other at configuration, and its
-``CPHASE`` of 11 puts its rising edges four VCO periods (6.25 ns) after each ``phase_clk`` edge.
-A ``phase_clk`` toggle flop is then sampled by ``proc_clk`` half a processing cycle away from
-its edges, and ``sample_strobe`` lands on the same processing edge after every lock.
+reference period. ``proc_clk`` is divided from the same VCO edges by a divider that starts with
+the other at configuration. Its ``CPHASE`` of 11 puts each rising edge at the PLL's ``CLKOP`` pin
+four VCO periods (6.25 ns) after a rising edge at the ``CLKOS`` pin. A ``phase_clk`` toggle flop
+is sampled by ``proc_clk`` half a processing cycle away from its edges, and ``sample_strobe``
+lands on the same processing edge after every lock.
 
 Had we fed back ``proc_clk`` with ``CLKFB_DIV`` 2, the feedback divider could settle on either of
 the two ``proc_clk`` edges in a reference period, and ``phase_clk`` would take one of two phases
 12.5 ns apart after each lock.
 
-The clock switch adds the delay of one DCCA and one LUT to ``proc_clk`` but not to ``phase_clk``,
-so the processing edge that samples the toggle comes 6.25 ns plus this switch delay after the
-launching ``phase_clk`` edge. A toggle that arrives after that edge, less the synchronizer flop's
-setup, is taken one processing cycle (12.5 ns) later. ``sample_align`` and every
-``sample_strobe`` then move by a cycle, and the trigger-out latency no longer equals the other
-image's. The routed delay of the toggle must therefore stay below
+The two clocks leave the PLL on different routes, so we time the toggle from the PLL's output
+pins. ``phase_clk`` reaches the toggle flop over fabric routing. ``proc_clk`` runs from ``CLKOP``
+to the gate ``u_pll_gate``, through the LUT that merges it with the fallback gate, into its
+global buffer and over the global network to the synchronizer ``u_reference_sync``. With a rising
+edge at ``CLKOS`` as time zero, the toggle reaches the synchronizer at
 
-   *bound* = 6.25 ns + *switch delay* - *setup* - 2 ns
+   *launch* = *phase arrival* + *clock-to-output* + *data delay*
 
-where 2 ns is the crossing table's margin and the setup is 0 ns, the figure of the speed-8 timing
-database for a flop's ``M`` and ``DI`` inputs. The switch delay is read from each routed build.
-It is the route from the PLL gate's output to the LUT that merges the two gates, the LUT, and the
-route from that LUT to the global buffer of ``proc_clk``. nextpnr times the DCCA at zero, and the
-LUT is taken at 0.153 ns, the fastest figure of the database, because a larger figure would widen
-the bound. On image A's seed 1 build, for example, the switch delay is 3.48 ns, most of it the
-3.33 ns route from the LUT to the buffer, so the bound is 7.73 ns against a routed toggle delay
-of 0.62 ns.
+and the processing edge that must take it arrives at 6.25 ns + *proc arrival*. The edge before it
+arrives 12.5 ns earlier. A toggle that misses the first edge is taken one processing cycle late,
+and one that reaches the edge before is taken one cycle early. Either way ``sample_align`` and
+every ``sample_strobe`` move by 12.5 ns, and the trigger-out latency no longer equals the other
+image's. Every routed build must therefore meet both limits:
+
+   *launch* (longest clock-to-output) <= 6.25 ns + *proc arrival* - *setup* - 2 ns
+
+   *launch* (shortest clock-to-output) >= 6.25 ns - 12.5 ns + *proc arrival* + *hold* + 2 ns
+
+.. list-table:: Figures of the reference toggle
+   :header-rows: 1
+
+   * - Figure
+     - Taken from
+     - Value
+   * - phase arrival
+     - routed delay from ``CLKOS`` to the toggle flop's clock
+     - each build
+   * - clock-to-output
+     - speed-8 timing database, ``SLOGICB``, ``CLK`` to ``Q0`` and ``Q1``
+     - 0.328 to 0.395 ns
+   * - data delay
+     - routed delay from the toggle flop to the synchronizer's first flop
+     - each build
+   * - proc arrival
+     - routed delay from ``CLKOP`` to the gate, switch delay, routed delay from the global
+       buffer to the synchronizer's clock
+     - each build
+   * - setup
+     - speed-8 timing database, ``M`` and ``DI``
+     - 0 ns
+   * - hold
+     - speed-8 timing database, largest of ``M0``, ``M1``, ``DI0`` and ``DI1``
+     - 0.232 ns
+   * - margin
+     - crossing table
+     - 2 ns
+
+The switch delay is the route from the gate's output to the merge LUT, the LUT, and the route
+from the LUT to the global buffer. nextpnr times the DCCA at zero, and the LUT is taken at
+0.153 ns, the fastest figure of the database. nextpnr gives the global network no delay either,
+so the routes from the gate and from the buffer both read 0 ns. The real insertion delay of the
+global network moves the processing edge later, which keeps the late limit on the safe side and
+uses up part of the early limit's margin.
+
+On a small routed design with ``clock_reset``, the toggle flop and its synchronizer, for example,
+``phase_clk`` reached the toggle flop 1.77 ns after ``CLKOS``. ``proc_clk`` reached the
+synchronizer 1.13 ns after ``CLKOP`` (0.15 ns to the gate and a switch delay of 0.98 ns), and the
+data delay was 0.54 ns. The launch of 1.77 + 0.40 + 0.54 = 2.70 ns stayed below the late limit of
+6.25 + 1.13 - 0 - 2 = 5.38 ns, and with the shortest clock-to-output it came at 2.64 ns, well
+after the early limit of -2.89 ns.
 
 Processing clock switch
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -376,9 +418,10 @@ The event FIFO's read pointer shows why the shorter period counts. It can move e
 two successive moves must reach the processing domain in order, although that domain samples
 only every 12.5 ns. For a synchronized level, toggle or reset the bound is on the path delay
 itself, which must stay below one period of the receiving clock, so that the latencies stated
-in each unit hold. The reference toggle is sampled half a processing cycle after its edge, so its
-bound is derived from that edge instead. Data held steady during a handshake must arrive within one period of the
-clock that samples it, because that clock samples it at least two edges after the toggle.
+in each unit hold. The reference toggle is sampled half a processing cycle after its edge, so it
+is timed from the PLL's output pins against that edge and the one before it instead. Data held
+steady during a handshake must arrive within one period of the clock that samples it, because
+that clock samples it at least two edges after the toggle.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +460,8 @@ clock that samples it, because that clock samples it at least two edges after th
      - ``proc_clk``
      - reference toggle
      - ``sync_bit``, sampled 6.25 ns from its edges
-     - delay below 6.25 ns plus the routed switch delay, less setup and 2 ns (Deterministic
-       processing phase)
+     - launch from ``CLKOS`` within the early and late limits of the processing edge 6.25 ns
+       after it (Deterministic processing phase)
    * - ``sys_clk``
      - ``adc_l_clk``, ``adc_r_clk``, ``proc_clk``
      - register request toggle and held address, data and write flag
