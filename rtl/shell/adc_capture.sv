@@ -274,13 +274,13 @@ module adc_capture
   localparam int GROUPS = (LANES + 3) / 4;
 
   logic [3:0]       cursor;
-  logic [2:0]       step;
+  logic [4:0]       step;
   logic             pick_good, pick_in_run, pick_have, pick_complete;
   logic [6:0]       pick_start, pick_stored, pick_distance, pick_width, pick_last;
   logic             run_closes, run_complete, run_better, run_good;
   logic [6:0]       run_width, run_centre, run_distance;
   logic             open_run, close_run, keep_run, last_lane, sweep_advance, sweep_finish;
-  logic             sweep_load;
+  logic             sweep_load, run_write;
   logic [LANES-1:0] lane_select;
 
   logic [GROUPS-1:0]      group_bad, group_in_run, group_have, group_complete;
@@ -290,7 +290,7 @@ module adc_capture
   // two registered steps. One step from the cursor to every lane's state set ADC L's
   // clock in the full device.
   always_ff @(posedge clk) begin
-    if (step == 3'd0) begin
+    if (step[0]) begin
       for (int group = 0; group < GROUPS; group++) begin
         for (int member = 0; member < 4; member++) begin
           if (cursor[1:0] == 2'(member) && 4 * group + member < LANES) begin
@@ -306,7 +306,7 @@ module adc_capture
         end
       end
     end
-    if (step == 3'd1) begin
+    if (step[1]) begin
       for (int group = 0; group < GROUPS; group++) begin
         if (cursor[3:2] == 2'(group)) begin
           pick_good     <= !group_bad[group];
@@ -321,7 +321,7 @@ module adc_capture
         end
       end
     end
-    if (step == 3'd2) begin
+    if (step[2]) begin
       run_good     <= pick_good;
       run_closes   <= pick_in_run && (!pick_good || sweep_tap == 7'd127);
       run_width    <= pick_last - pick_start + 7'd1;
@@ -331,7 +331,7 @@ module adc_capture
       else if (pick_stored > pick_last) run_distance <= pick_stored - pick_last;
       else                              run_distance <= '0;
     end
-    if (step == 3'd3) begin
+    if (step[3]) begin
       open_run  <= run_good && !pick_in_run;
       close_run <= run_closes;
       keep_run  <= run_width >= 7'(MIN_EYE) && run_better;
@@ -346,7 +346,7 @@ module adc_capture
   // sequencer's own copy drives only its state
   (* keep *)
   always_ff @(posedge clk) begin
-    if (step == 3'd3) sweep_load <= cursor == 4'(LANES - 1) && sweep_tap != 7'd127;
+    if (step[3]) sweep_load <= cursor == 4'(LANES - 1) && sweep_tap != 7'd127;
   end
 
   // A complete eye beats a cut one, then the nearer, then the wider
@@ -355,6 +355,48 @@ module adc_capture
     else if (run_complete != pick_complete) run_better = run_complete;
     else if (run_complete)                  run_better = run_distance < pick_distance;
     else                                    run_better = run_width > pick_width;
+  end
+
+  // Write-back, in the sweep's fifth step. Whether the fifth step follows is known in the
+  // fourth, so the eye records' enables come from flops and not from the state decode,
+  // whose enables set ADC R's clock out of context. Only a new request can break the two
+  // steps apart, and LOAD then clears the records anyway.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) run_write <= 1'b0;
+    else     run_write <= in_state[SWEEP_NEXT] && step[3] && !request_rise;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_run        <= '0;
+      run_start     <= '0;
+      have_eye      <= '0;
+      best_complete <= '0;
+      best_centre   <= '0;
+      best_width    <= '0;
+      best_distance <= '0;
+    end else if (in_state[LOAD]) begin
+      in_run        <= '0;
+      have_eye      <= '0;
+      best_complete <= '0;
+    end else if (run_write) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_select[lane] && open_run) begin
+          in_run[lane]    <= sweep_tap != 7'd127;
+          run_start[lane] <= sweep_tap;
+        end
+        if (lane_select[lane] && close_run) begin
+          in_run[lane] <= 1'b0;
+          if (keep_run) begin
+            have_eye[lane]      <= 1'b1;
+            best_complete[lane] <= run_complete;
+            best_centre[lane]   <= run_centre;
+            best_width[lane]    <= run_width;
+            best_distance[lane] <= run_distance;
+          end
+        end
+      end
+    end
   end
 
   // The reference lane is kept within one bit period in the middle of the delay line
@@ -478,7 +520,7 @@ module adc_capture
       delay_direction  <= '0;
       sweep_tap        <= '0;
       cursor           <= '0;
-      step             <= '0;
+      step             <= 5'd1;
       timer            <= '0;
       probe_right      <= 1'b0;
       left_fail        <= 1'b0;
@@ -488,13 +530,6 @@ module adc_capture
       target_moved     <= 1'b0;
       track_limit      <= 1'b0;
       eye_bad          <= '0;
-      in_run           <= '0;
-      run_start        <= '0;
-      have_eye         <= '0;
-      best_complete    <= '0;
-      best_centre      <= '0;
-      best_width       <= '0;
-      best_distance    <= '0;
       search_lane      <= '0;
       search_wait      <= '0;
       word_seen        <= 1'b0;
@@ -544,10 +579,7 @@ module adc_capture
           move_phase    <= 1'b0;
           sweep_tap     <= '0;
           cursor        <= '0;
-          step          <= '0;
-          in_run        <= '0;
-          have_eye      <= '0;
-          best_complete <= '0;
+          step          <= 5'd1;
           timer         <= '0;
           target_moved  <= 1'b1;
           in_state      <= enter(SWEEP_SETTLE);
@@ -568,25 +600,9 @@ module adc_capture
         end
 
         in_state[SWEEP_NEXT]: begin
-          step  <= step == 3'd4 ? 3'd0 : step + 3'd1;
+          step  <= {step[3:0], step[4]};
           timer <= '0;
-          if (step == 3'd4) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-              if (lane_select[lane] && open_run) begin
-                in_run[lane]    <= sweep_tap != 7'd127;
-                run_start[lane] <= sweep_tap;
-              end
-              if (lane_select[lane] && close_run) begin
-                in_run[lane] <= 1'b0;
-                if (keep_run) begin
-                  have_eye[lane]      <= 1'b1;
-                  best_complete[lane] <= run_complete;
-                  best_centre[lane]   <= run_centre;
-                  best_width[lane]    <= run_width;
-                  best_distance[lane] <= run_distance;
-                end
-              end
-            end
+          if (step[4]) begin
             cursor <= last_lane ? '0 : cursor + 4'd1;
             if (sweep_finish) in_state <= enter(CENTRE);
             if (sweep_advance) begin
