@@ -14,7 +14,8 @@ import release_tables
 IMAGES = ["a", "b"]
 PLACEMENT = "constraints/shell_placement.json"
 
-# Simulation sets of the sign-off, each in a build folder of its own so that they run side by side
+# Simulation sets of the sign-off and the capture units timed alone, each in a build folder of its own
+# so that they run side by side
 SIMULATIONS = [
     ("long-a", ["tb/top/run", "r1-long", "r2-long", "rate-a"], "tb_a"),
     ("long-b", ["tb/top_b/run", "r1-long", "r2-long", "rate-b", "gates-long"], "tb_b"),
@@ -22,6 +23,7 @@ SIMULATIONS = [
     ("netlist-smoke", ["make", "-s", "netlist-smoke"], None),
     ("x-check-a", ["tb/top/xcheck"], "xcheck_a"),
     ("x-check-b", ["tb/top/xcheck_b"], "xcheck_b"),
+    ("capture-timing", ["tb/unit/capture/timing_seeds"], None),
 ]
 
 

@@ -68,7 +68,8 @@ stored taps in ``CAP_LANE_DELAY`` only rank the eyes that the sweep finds.
    its best run. The bookkeeping takes one lane at a time in five cycles (pick the lane
    within its group of four, pick the group, measure, decide, write back), so no
    comparison feeds a register enable in the same cycle and no cursor reaches every
-   lane's state in one cycle.
+   lane's state in one cycle. The write-back is enabled by a flop set in the decide cycle,
+   not by the sequencer's state decode, which reached every lane's records.
 3. Lane 0 is kept within one bit period in the middle of the delay line, taps 28 to 98
    (71 taps of the assumed 25 ps make a bit). A centre above 98 is moved down by 71 taps
    to the same point of the previous bit, and one below 28 up by 71. Its tap therefore
@@ -694,16 +695,18 @@ Implementation results
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Out-of-context runs (Yosys ``synth_ecp5 -nowidelut``, nextpnr ``--placer static``) on seeds
-1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 27d7af8, which
+1 to 3. The ``adc_capture`` rows come from ``tb/unit/capture/timing`` on commit 3e6535c, which
 replaces the I/O and clock primitives by fabric stand-ins, times the logic behind them on the
-DCO port and routes with router1. The ``sample_align`` row comes from ``python3 flow/ooc.py
+DCO port and routes with router1. ``tb/unit/capture/timing_seeds`` runs it for both captures on
+seeds 1 to 3 side by side and fails when any run misses 187 MHz or gives no figure (CI check
+``capture-timing``, also in ``make release``). The ``sample_align`` row comes from ``python3 flow/ooc.py
 sample_align`` (router2) on commit 67e98e1, and the unit has not changed since.
 
 =========================== ============= ======== ======= ================ =====================
 Module                      LUT4 (comb)   FF       LUT RAM Clock, target    Seeds 1, 2 and 3
 =========================== ============= ======== ======= ================ =====================
-``adc_capture``, ADC L      2,146         1,302    0       capture, 187 MHz 214.7, 195.4, 200.0 MHz
-``adc_capture``, ADC R      2,812         1,621    0       capture, 187 MHz 184.7, 198.9, 196.8 MHz
+``adc_capture``, ADC L      2,153         1,305    0       capture, 187 MHz 216.9, 213.6, 212.1 MHz
+``adc_capture``, ADC R      2,860         1,624    0       capture, 187 MHz 210.0, 196.0, 205.5 MHz
 ``sample_align``            2,068         1,427    64      capture L,       235.0, 217.1, 219.3 MHz
                                                            187 MHz
                                                            capture R,       217.8, 240.6, 198.9 MHz
@@ -715,10 +718,10 @@ Commit 67e98e1 registers the last shell paths of the routed images in these unit
 position of the frame count load, the eye bookkeeping's pick, the tap mover's settle compare,
 the register block's lane select and the slot logic's reset. The ``runs/ooc_units`` record has
 the paths and the figures of the commit before. The processing clock's worst path is now the
-static arrival chain into ``left_error`` (3.0 ns of logic). ADC R's worst paths on seeds 1 to 5
-are register enables of the training sequencer, four or five LUTs with 3.5 to 4.3 ns of
-routing. On seed 1 the worst of them misses 187 MHz by 68 ps (184.7 MHz), while seeds 4 and 5
-reach 204.3 and 208.5 MHz.
+static arrival chain into ``left_error`` (3.0 ns of logic). With the write-back enabled from a
+flop (see Training), ADC R's worst paths on seeds 1 to 3 are a word search enable (four LUTs,
+3.8 ns of routing), the drift tracker's next centre tap and the run distance of the eye
+bookkeeping, and seeds 4 and 5 reach 209.3 and 205.2 MHz.
 
 Commit 67e98e1 first selected the lane values in the read by one flag per lane. That cost
 151 LUT4 more than a select by the lane index, and ADC R's capture box then needed 3,013 LUTs
