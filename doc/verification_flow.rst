@@ -590,9 +590,8 @@ figure or follow a buffer loop for ever, the test failed between 1 and 12 cases 
      - two buffers feeding each other, or a buffer fed from a LUT
      - row fails
 
-The check and table of the earlier commit, with the 12.5 ns bound, accepted all five cases
-that must fail, and ``flow/check_timing.py`` of that commit passed the missing, target, renamed
-and extra cases of the clock table test.
+Before the clock table was compared, ``flow/check_timing.py`` passed the missing, target,
+renamed and extra cases of the clock table test.
 
 Every routed build runs the project table on its own dump. Before the first build routed, we ran
 it on two stand-ins for image A.

@@ -300,6 +300,9 @@ def check_dump(path_file, clocks, margin, rows, show):
         if row["switch"]:
             sampled_text, row_errors = sampled_edge_check(row, members, dump, margin)
         if not members:
+            # A sampled-edge row times a path that must exist, so without one it cannot pass
+            if row["switch"]:
+                row_errors.append("no path to time against the sampled edge")
             print(f"  {'FAIL' if row_errors else '----'}  {row['name']}: no paths")
             for error in row_errors:
                 print(f"        {error}")
