@@ -84,7 +84,7 @@ pnr-a pnr-b: pnr-%: $(BUILD)/synth/image_%.json
 	  $(if $(PLACEMENT),--placement $(PLACEMENT)) --out $(BUILD)/pnr/$*_seed$(SEED)
 
 # Reference build of image A, whose shell placement every later build applies
-REFERENCE_SEED ?= 4
+REFERENCE_SEED ?= 3
 reference: $(BUILD)/synth/image_a.json
 	python3 flow/pnr.py --image a --seed $(REFERENCE_SEED) --json $< --lpf $(LPF) --floorplan $(FLOORPLAN) \
 	  --out $(BUILD)/pnr/reference
