@@ -174,7 +174,7 @@ Fill of both images
 
 The figures below are the cells that the pre-place script constrained to each region in the
 joined netlists, taken with the committed shell placement applied and the check stopped before
-placement. Both are those of commit d0bb624 (shell netlist ``8e5a7658``), image B's counted on
+placement. Both are those of commit 9d31317 (shell netlist ``458bdaca``), image B's counted on
 the copy that its builds place, with the role's carry operand inverters folded, its chains
 started in their first half and its unread carry outs and constant carry ins left unconnected
 (``flow/carry_outs.py``, ``flow/tests/region_e2.sh``)::
@@ -196,72 +196,72 @@ LUT figures are packed LUT sites, so a carry cell counts as two.
      - EBR, A / B
      - MULT18, A / B
    * - ``system``
-     - 8,262 (71.7%)
-     - 8,262 (71.7%)
+     - 8,268 (71.8%)
+     - 8,268 (71.8%)
      - 6,843 (59.4%)
      - 6,843 (59.4%)
      - 16 / 16
      - 0 / 0
    * - ``shell_middle``
-     - 2,550 (60.4%)
-     - 2,550 (60.4%)
-     - 2,507 (59.4%)
-     - 2,507 (59.4%)
+     - 2,567 (60.8%)
+     - 2,567 (60.8%)
+     - 2,521 (59.7%)
+     - 2,521 (59.7%)
      - 0 / 0
      - 16 / 16
    * - ``capture_left_core``
-     - 2,219 (66.4%)
-     - 2,219 (66.4%)
-     - 1,440 (43.1%)
-     - 1,440 (43.1%)
+     - 2,203 (65.9%)
+     - 2,203 (65.9%)
+     - 1,443 (43.2%)
+     - 1,443 (43.2%)
      - 0 / 0
      - 0 / 0
    * - ``capture_left``
-     - 6,090 (72.1%)
-     - 6,090 (72.1%)
-     - 4,939 (58.5%)
-     - 4,939 (58.5%)
+     - 6,095 (72.1%)
+     - 6,095 (72.1%)
+     - 4,924 (58.3%)
+     - 4,924 (58.3%)
      - 32 / 32
      - 0 / 0
    * - ``capture_right``
-     - 1,651 (52.1%)
-     - 1,651 (52.1%)
+     - 1,634 (51.6%)
+     - 1,634 (51.6%)
      - 1,576 (49.7%)
      - 1,576 (49.7%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_outer``
-     - 1,854 (62.0%)
-     - 1,854 (62.0%)
-     - 1,688 (56.4%)
-     - 1,688 (56.4%)
+     - 1,849 (61.8%)
+     - 1,849 (61.8%)
+     - 1,689 (56.5%)
+     - 1,689 (56.5%)
      - 16 / 16
      - 0 / 0
    * - ``capture_right_core``
      - 2,947 (79.7%)
      - 2,947 (79.7%)
-     - 1,973 (53.4%)
-     - 1,973 (53.4%)
+     - 1,976 (53.5%)
+     - 1,976 (53.5%)
      - 0 / 0
      - 0 / 0
    * - ``role_left``
-     - 10,209 (54.7%)
-     - 14,563 (78.1%)
+     - 10,209 (78.8%)
+     - 14,563 (78.8%)
      - 13,020 (69.8%)
-     - 12,849 (68.9%)
+     - 12,849 (69.0%)
      - 16 / 32
      - 32 / 40
    * - ``role_right``
-     - 10,215 (53.3%)
+     - 10,215 (77.7%)
      - 14,928 (77.9%)
      - 13,020 (68.0%)
      - 12,403 (64.8%)
      - 16 / 32
      - 32 / 40
    * - ``role_middle``
-     - 4,298 (50.9%)
+     - 4,298 (75.1%)
      - 6,382 (75.5%)
-     - 2,765 (32.7%)
+     - 2,765 (63.5%)
      - 5,371 (63.6%)
      - 0 / 15
      - 0 / 0

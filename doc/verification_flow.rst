@@ -200,7 +200,7 @@ Makefile's own rule. The check must fail on that netlist and pass on the netlist
 check. Small stand-ins of a joined image and of the placement cover the damaged inputs. The
 synthesis takes 70 to 100 s, and the other cases take under a second. Run with the argument
 ``control``, the script leaves the copy unchanged, and the copy then gave the committed digest
-``8e5a7658`` (commit d0bb624), so the changed case fails on the logic alone.
+``458bdaca`` (commit 9d31317), so the changed case fails on the logic alone.
 
 .. list-table:: Cases of the shell digest test
    :header-rows: 1

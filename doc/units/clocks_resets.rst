@@ -184,12 +184,13 @@ so the routes from the gate and from the buffer both read 0 ns. The real inserti
 global network moves the processing edge later, which keeps the late limit on the safe side and
 uses up part of the early limit's margin.
 
-On a small routed design with ``clock_reset``, the toggle flop and its synchronizer, for example,
-``phase_clk`` reached the toggle flop 1.77 ns after ``CLKOS``. ``proc_clk`` reached the
-synchronizer 1.13 ns after ``CLKOP`` (0.15 ns to the gate and a switch delay of 0.98 ns), and the
-data delay was 0.54 ns. The launch of 1.77 + 0.40 + 0.54 = 2.70 ns stayed below the late limit of
-6.25 + 1.13 - 0 - 2 = 5.38 ns, and with the shortest clock-to-output it came at 2.64 ns, well
-after the early limit of -2.89 ns.
+In the image A reference build whose shell placement is committed (``r15`` seed 3), for example,
+``phase_clk`` reaches the toggle flop 2.84 ns after ``CLKOS``. ``proc_clk`` reaches the
+synchronizer 3.36 ns after ``CLKOP``: 0.15 ns to the gate, then a switch delay of 3.21 ns, most
+of it the 3.05 ns route from the LUT to the buffer. The data delay is 0.52 ns. The launch of
+2.84 + 0.40 + 0.52 = 3.75 ns stays 3.85 ns below the late limit of 6.25 + 3.36 - 0 - 2 =
+7.61 ns, and with the shortest clock-to-output it comes at 3.69 ns, 4.35 ns after the early
+limit of 6.25 - 12.5 + 3.36 + 0.23 + 2 = -0.66 ns.
 
 Processing clock switch
 ^^^^^^^^^^^^^^^^^^^^^^^
