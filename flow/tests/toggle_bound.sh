@@ -183,6 +183,10 @@ expect fail fabric_launch "pll|phase_clk_LUT4_Z"
 variant other_buffer_capture "sink.update(net='\$glbnet\$sys_clk', driver='\$gbuf\$sys_clk')"
 expect fail other_buffer_capture "pll|gbuf|buffer"
 
+# The toggle path itself missing
+variant no_path "dump['paths'].remove(path); del dump['sink_fanout'][path['sink']]"
+expect fail no_path "no path to time against the sampled edge"
+
 # Figures missing, unreadable, non-numeric or negative
 old_format="
 for key in ('clock_arrivals', 'global_buffers', 'clock_to_output_ns', 'hold_ns'):
