@@ -124,7 +124,7 @@ expected = [figures[name] for name in names]
 
 
 def shows(line):
-    numbers = [float(number) for number in re.findall(r"\d+\.\d+", line)]
+    numbers = [float(number) for number in re.findall(r"-?\d+\.\d+", line)]
     return all(any(abs(number - figure) <= 0.006 for number in numbers) for figure in expected)
 
 
