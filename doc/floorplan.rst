@@ -372,22 +372,22 @@ The pictures are drawn by ``flow/placement_picture.py`` from a build's site dump
 block per tile, in these colours: role orange, ADC captures red, sample alignment yellow, front
 ends dark blue, other processing units light blue, system units green.
 
-.. figure:: ../runs/release_2_1/placement_image_a.png
+.. figure:: ../runs/release_2_2/placement_image_a.png
    :alt: placed image A, locked build
 
-   Image A, locked build on the committed placement (seed 1, release run of commit d0bb624,
-   ``runs/release_2_1``).
+   Image A, locked build on the committed placement (seed 1, release run of commit 9d31317,
+   ``runs/release_2_2``).
 
-.. figure:: ../runs/release_2_1/placement_image_b.png
+.. figure:: ../runs/release_2_2/placement_image_b.png
    :alt: placed image B, locked build
 
-   Image B, locked build on the committed placement (seed 1, release run of commit d0bb624,
-   ``runs/release_2_1``). Its shell pixels are the same as image A's, because every shell cell
+   Image B, locked build on the committed placement (seed 1, release run of commit 9d31317,
+   ``runs/release_2_2``). Its shell pixels are the same as image A's, because every shell cell
    sits at the same site.
 
 The release compares the placed site of every shell cell in the two routed images. In the
-release run of commit d0bb624 all eight routed builds compared with the committed placement,
-and image A's and image B's builds of each seed with each other, at 0 differences over 46,998
+release run of commit 9d31317 all eight routed builds compared with the committed placement,
+and image A's and image B's builds of each seed with each other, at 0 differences over 46,994
 shell cells.
 
 What was not checked

@@ -450,8 +450,9 @@ figures from the dump:
 
 The row fails when a launch passes either limit, when the two arrivals do not start at the same
 ``EHXPLLL``, or when a figure is missing, negative or not a number, or its record holds an
-``error``. Its line shows both sides, for example ``launch 1.77 + 0.40 + 0.54 = 2.70 ns, capture
-6.25 + 1.13 - 0.00 - 2.00 = 5.38 ns, early limit -2.89 ns``, and a failure names the limit with
+``error``. Its line shows both sides, for example ``launch 2.84 + 0.40 + 0.52 = 3.75 ns, capture
+6.25 + 3.36 - 0.00 - 2.00 = 7.61 ns, early limit -0.66 ns`` for the reference ``r15`` seed 3,
+and a failure names the limit with
 the launch and the limit's figure. The table loader refuses a sampled edge beyond one receiving
 period or one that leaves no time after the setup and margin, and a receiving period shorter
 than the setup and two margins.
@@ -862,7 +863,8 @@ no local changes, that ``constraints/shell_placement.json`` names its reference 
 both images synthesize to the shell netlist the placement was taken from. It then runs both
 images locked on seeds 1 to 4 beside the long simulation sets (``r1-long``, ``r2-long`` and
 ``rate-a`` or ``rate-b`` of each image), line coverage, the netlist smoke tests with their
-planted fault and both four-state runs. For each routed build it runs the timing check with hold
+planted fault, both four-state runs and both captures timed alone on seeds 1 to 3
+(``tb/unit/capture/timing_seeds``). For each routed build it runs the timing check with hold
 and the clock table, the membership and crossing checks and packs the bitstream, and it compares
 each build's shell sites with the committed placement and with the other image of the same
 seed. A build that
