@@ -44,7 +44,9 @@ images, and the planted bugs of `tests/mutants/table.csv`) and ends with a line
 `N passed, N failed`. A check listed in `tests/known_misses.list` still runs and is reported as
 a miss with its reason; it fails the run if it passes. The checks run side by side, and the
 longest chain (synthesis, then the netlist smoke test) runs ahead of the rest at normal priority.
-A clean-clone `.ci/run` of commit 19e417a took 19.2 minutes on 15 cores (`65 passed, 0 failed`).
+A clean-clone `.ci/run` of commit 62ecc46 took 21.5 minutes on 15 cores of an otherwise idle
+machine (`66 passed, 0 failed`), against the aim of 20; synthesis and the netlist smoke test
+took 262 and 1,027 s of it, against 230 and 917 s in the 19.2-minute run of commit 19e417a.
 
 | Target | What it does |
 |---|---|
@@ -342,3 +344,14 @@ Every missed target, failing test and part not yet built, with its reason.
     the other seven builds. The requirement of the committed seed and one of the three others is
     met for both images. A new shell placement, or a register in that enable path, would move
     the LUT to its loads; either needs another release run, which has not been made.
+26. Only the shell's placement is fixed. Its routes are made again in every build, so the routed
+    delays of the shell's crossings differ between builds and images, and each build's own
+    crossing check bounds them instead of one qualification for both images. In the release run
+    of commit 9d31317 the reference toggle's `phase_clk` arrival took 2.64 to 3.02 ns and
+    `proc_clk`'s arrival through the switch 3.05 to 3.98 ns, while its data route was 0.52 ns in
+    all eight builds. The flow neither locks nor reapplies the shell's routes.
+27. CI took 21.5 minutes on an idle machine for commit 62ecc46, against its aim of 20 (19.2 on
+    commit 19e417a). The longest chain is synthesis and the netlist smoke test's two Verilator
+    builds, which took 1,289 s together; the capture timing check, new in this run, starts its
+    six nextpnr runs beside synthesis at a lower priority. Whether that check or the variation
+    between runs added the time was not measured.
